@@ -1,0 +1,540 @@
+# ----------------------------------------------------------------------
+# stitch.tcl           Stitch scan chains by placement
+# ----------------------------------------------------------------------
+#
+# Settings, each set by the calling hook or left at its default
+#   ::scan_chain_count       chains of a block without hardened blocks
+#   ::scan_enable_port       scan enable port
+#   ::scan_port_in           scan input ports (pattern)
+#   ::scan_port_out          scan output ports (pattern)
+#   ::scan_end_lockup        lockup latch ahead of each scan output port
+#   ::scan_lockup_cell       lockup latch master
+#   ::scan_block_chains      chain files of hardened blocks, by master
+#   ::scan_chain_file        chain definition written here
+#
+# Runs on a placed design: after the first global placement, or after the
+# full one where every pin is placed at the floorplan and the flow skips
+# the first.
+
+source [file join [file dirname [info script]] procs.tcl]
+
+if {![info exists ::scan_chain_count]}  { set ::scan_chain_count  4 }
+if {![info exists ::scan_enable_port]}  { set ::scan_enable_port  scan_en }
+if {![info exists ::scan_port_in]}      { set ::scan_port_in      {scan_in*} }
+if {![info exists ::scan_port_out]}     { set ::scan_port_out     {scan_out*} }
+if {![info exists ::scan_end_lockup]}   { set ::scan_end_lockup   1 }
+if {![info exists ::scan_lockup_cell]}  { set ::scan_lockup_cell  DLLx1_ASAP7_75t_R }
+if {![info exists ::scan_block_chains]} { set ::scan_block_chains {} }
+if {![info exists ::scan_chain_file]}   { set ::scan_chain_file   [file join $::env(RESULTS_DIR) scan_chains.json] }
+
+set scan_block [ord::get_db_block]
+set scan_lockup_master [[ord::get_db] findMaster $::scan_lockup_cell]
+
+# ----------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------
+
+# Element of a chain: kind, instance, input pin, output pin, block chain
+proc scan_element {kind inst in_pin out_pin {chain {}}} {
+  return [dict create kind $kind inst $inst in $in_pin out $out_pin chain $chain]
+}
+
+# Serpentine walk over cells {inst x y} in the frame (u across, v away
+# from the pin edge); rising v when outbound, falling v when not
+proc scan_serpentine {cells width height outbound} {
+  set count [llength $cells]
+  if {$count == 0} {
+    return {}
+  }
+  set band [expr {max(1.0, sqrt(3.0 * max($width, 1.0) * max($height, 1.0) / $count))}]
+  set keyed {}
+  foreach cell $cells {
+    lassign $cell inst u v
+    set row [expr {int($v / $band)}]
+    set along [expr {$row % 2 ? -$u : $u}]
+    if {!$outbound} {
+      set row   [expr {-$row}]
+      set along [expr {-$along}]
+    }
+    lappend keyed [list $row $along $inst]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 $keyed] {
+    lappend order $entry
+  }
+  set walk {}
+  foreach entry [lsort -integer -index 0 $order] {
+    lappend walk [lindex $entry 2]
+  }
+  return $walk
+}
+
+# Lockup latch after a net, clocked by the launching cell's clock net
+proc scan_add_lockup {block master input_net clock_net near name} {
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm D] connect $input_net
+  [$latch findITerm CLK] connect $clock_net
+  set output [scan_new_net $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  scan_place_at $latch {*}[scan_centre $near]
+  return $latch
+}
+
+# Chain the scan cells of a list after a net; returns the last output net
+proc scan_connect_cells {cells net} {
+  foreach inst $cells {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [scan_iterm_net $inst QN]
+  }
+  return $net
+}
+
+proc scan_json {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+# ----------------------------------------------------------------------
+# Scan cells
+# ----------------------------------------------------------------------
+
+set scan_enable_net [[$scan_block findBTerm $::scan_enable_port] getNet]
+set scan_cells {}
+foreach inst [$scan_block getInsts] {
+  if {![scan_is_scan_flop [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[scan_iterm_net $inst SE] ne $scan_enable_net} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    error "scan stitch: [$inst getName] is not placed; run the stitch after a global placement"
+  }
+  lappend scan_cells $inst
+}
+
+set scan_ports_in  [scan_ports $scan_block $::scan_port_in]
+set scan_ports_out [scan_ports $scan_block $::scan_port_out]
+
+# Hardened blocks with scan ports of their own
+set scan_blocks {}
+foreach inst [$scan_block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[string match $::scan_port_in [$mterm getName]]} {
+      lappend scan_blocks $inst
+      break
+    }
+  }
+}
+
+set core [$scan_block getCoreArea]
+set dbu  [$scan_block getDbUnitsPerMicron]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set scan_chains {}
+
+# ----------------------------------------------------------------------
+# Block without hardened blocks: balanced strips, one chain each
+# ----------------------------------------------------------------------
+
+if {[llength $scan_blocks] == 0} {
+  set chain_count $::scan_chain_count
+  if {[llength $scan_ports_in] < $chain_count || [llength $scan_ports_out] < $chain_count} {
+    error "scan stitch: $chain_count chains need as many $::scan_port_in and $::scan_port_out ports"
+  }
+
+  # Pin edge and strip direction
+  set pin_points {}
+  foreach bterm [concat [lrange $scan_ports_in 0 $chain_count-1] [lrange $scan_ports_out 0 $chain_count-1]] {
+    if {[scan_port_placed $bterm]} {
+      lappend pin_points [scan_centre $bterm]
+    }
+  }
+  if {[llength $pin_points]} {
+    set pin_x [expr {[tcl::mathop::+ {*}[lmap p $pin_points {lindex $p 0}]] / [llength $pin_points]}]
+    set pin_y [expr {[tcl::mathop::+ {*}[lmap p $pin_points {lindex $p 1}]] / [llength $pin_points]}]
+  } else {
+    set pin_x [expr {($core_x0 + $core_x1) / 2}]
+    set pin_y $core_y0
+  }
+  set edge_distance [dict create \
+    south [expr {$pin_y - $core_y0}] north [expr {$core_y1 - $pin_y}] \
+    west  [expr {$pin_x - $core_x0}] east  [expr {$core_x1 - $pin_x}]]
+  set pin_edge [lindex [lsort -real -stride 2 -index 1 $edge_distance] 0]
+  puts "scan stitch: scan pins on the $pin_edge edge"
+
+  # Frame: u along the pin edge, v away from it
+  set frame {}
+  foreach inst $scan_cells {
+    lassign [scan_centre $inst] x y
+    switch $pin_edge {
+      south { set u $x; set v [expr {$y - $core_y0}] }
+      north { set u $x; set v [expr {$core_y1 - $y}] }
+      west  { set u $y; set v [expr {$x - $core_x0}] }
+      east  { set u $y; set v [expr {$core_x1 - $x}] }
+    }
+    lappend frame [list $inst $u $v]
+  }
+  set frame [lsort -real -index 1 $frame]
+  set depth [expr {$pin_edge in {south north} ? $core_y1 - $core_y0 : $core_x1 - $core_x0}]
+
+  # Chains in the order of their pins along the edge
+  set chain_order {}
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set bterm [lindex $scan_ports_in $k]
+    set along $k
+    if {[scan_port_placed $bterm]} {
+      lassign [scan_centre $bterm] x y
+      set along [expr {$pin_edge in {south north} ? $x : $y}]
+    }
+    lappend chain_order [list $k $along]
+  }
+  set chain_order [lsort -real -index 1 $chain_order]
+
+  set total [llength $frame]
+  set start 0
+  for {set strip 0} {$strip < $chain_count} {incr strip} {
+    set k     [lindex $chain_order $strip 0]
+    set size  [expr {$total / $chain_count + ($strip < $total % $chain_count)}]
+    set cells [lrange $frame $start [expr {$start + $size - 1}]]
+    incr start $size
+
+    # Out along the half nearer the input pin, back along the other
+    set half   [expr {$size / 2}]
+    set low    [lrange $cells 0 $half-1]
+    set high   [lrange $cells $half end]
+    set u_low  [lindex $cells 0 1]
+    set u_mid  [lindex $cells $half 1]
+    set u_high [lindex $cells end 1]
+    set in_u   [lindex $chain_order $strip 1]
+    if {abs($in_u - $u_low) <= abs($in_u - $u_high)} {
+      set out_cells $low
+      set back_cells $high
+    } else {
+      set out_cells $high
+      set back_cells $low
+    }
+    set width [expr {max(1.0, ($u_high - $u_low) / 2.0)}]
+    set walk [concat \
+      [scan_serpentine $out_cells $width $depth 1] \
+      [scan_serpentine $back_cells $width $depth 0]]
+
+    # Connect
+    set in_bterm  [lindex $scan_ports_in $k]
+    set out_bterm [lindex $scan_ports_out $k]
+    set elements {}
+    foreach inst $walk {
+      lappend elements [scan_element flop $inst SI QN]
+    }
+    set net [scan_connect_cells $walk [$in_bterm getNet]]
+
+    if {$::scan_end_lockup && [llength $walk]} {
+      set last  [lindex $walk end]
+      set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
+        [scan_iterm_net $last CLK] $last "scan_lockup_out_$k"]
+      lappend elements [scan_element lockup $latch D Q]
+      set net [scan_iterm_net $latch Q]
+    }
+
+    set old [$out_bterm getNet]
+    $out_bterm disconnect
+    if {$old ne "NULL" && $old ne $net} {
+      scan_remove_dangling $old
+    }
+    $out_bterm connect $net
+
+    lappend scan_chains [dict create in $in_bterm out $out_bterm elements $elements]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Top with hardened blocks: head, top cells, block chain, top cells, tail
+# ----------------------------------------------------------------------
+
+if {[llength $scan_blocks]} {
+
+  # Block chains from their own chain files
+  set block_chain_info [dict create]
+  foreach {master path} $::scan_block_chains {
+    set text [read [set channel [open $path]]]
+    close $channel
+    foreach {- scan_in scan_out length parity lockup} [regexp -all -inline \
+        {"scan_in": "([^"]+)", "scan_out": "([^"]+)", "length": ([0-9]+), "out_parity": ([01]), "end_lockup": ([01])} $text] {
+      dict set block_chain_info $master $scan_in [list $scan_out $length $parity $lockup]
+    }
+  }
+
+  # Each port's head and tail register and the block chain between them
+  set plans {}
+  set fixed_total 0
+  foreach in_bterm $scan_ports_in out_bterm $scan_ports_out {
+    set head [scan_register_after [$in_bterm getNet]]
+    set tail [scan_register_before [$out_bterm getNet]]
+    if {$head eq "NULL" || $tail eq "NULL"} {
+      error "scan stitch: no pipeline register at [$in_bterm getName] or [$out_bterm getName]"
+    }
+    set found ""
+    foreach inst $scan_blocks {
+      set master [[$inst getMaster] getName]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match $::scan_port_in $pin] || ![dict exists $block_chain_info $master $pin]} {
+          continue
+        }
+        if {[scan_link_parity [scan_iterm_net $head QN] $iterm] >= 0} {
+          set found [list $inst $pin {*}[dict get $block_chain_info $master $pin]]
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "scan stitch: [$head getName] reaches no block chain with a chain file"
+    }
+    lassign $found block_inst block_in block_out block_length block_parity block_lockup
+    set fixed [expr {2 + $block_length}]
+    incr fixed_total $fixed
+    lappend plans [dict create in $in_bterm out $out_bterm head $head tail $tail \
+      block $block_inst block_in $block_in block_out $block_out fixed $fixed \
+      block_length $block_length block_parity $block_parity block_lockup $block_lockup]
+  }
+
+  # Share the top cells out so that the whole chains come out equal
+  set chain_count [llength $plans]
+  set total [expr {$fixed_total + [llength $scan_cells]}]
+  set target [expr {$total / $chain_count}]
+  set spare  [expr {$total % $chain_count}]
+  set quotas {}
+  foreach plan $plans {
+    set quota [expr {$target - [dict get $plan fixed] + ($spare > 0)}]
+    incr spare -1
+    lappend quotas [expr {max(0, $quota)}]
+  }
+
+  # Segments: head to block input (a), block output to tail (b)
+  set segments {}
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set plan  [lindex $plans $i]
+    set block_inst [dict get $plan block]
+    set head_point [scan_centre [dict get $plan head]]
+    set tail_point [scan_centre [dict get $plan tail]]
+    set in_point   [scan_centre [$block_inst findITerm [dict get $plan block_in]]]
+    set out_point  [scan_centre [$block_inst findITerm [dict get $plan block_out]]]
+    set quota [lindex $quotas $i]
+    lappend segments [list $i a [expr {$quota / 2}] $head_point $in_point]
+    lappend segments [list $i b [expr {$quota - $quota / 2}] $out_point $tail_point]
+  }
+
+  # Nearest segment with room, closest pairs first
+  set pairs {}
+  foreach inst $scan_cells {
+    lassign [scan_centre $inst] x y
+    set index 0
+    foreach segment $segments {
+      lassign $segment - - - start end
+      lassign $start x0 y0
+      lassign $end x1 y1
+      set dx [expr {$x1 - $x0}]
+      set dy [expr {$y1 - $y0}]
+      set length2 [expr {max(1e-6, $dx * $dx + $dy * $dy)}]
+      set t [expr {max(0.0, min(1.0, (($x - $x0) * $dx + ($y - $y0) * $dy) / $length2))}]
+      set distance [expr {abs($x - $x0 - $t * $dx) + abs($y - $y0 - $t * $dy)}]
+      lappend pairs [list $distance $index $t $inst]
+      incr index
+    }
+  }
+  set room   [lmap segment $segments {lindex $segment 2}]
+  set placed [dict create]
+  set member [lrepeat [llength $segments] {}]
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance index t inst
+    if {[dict exists $placed $inst] || [lindex $room $index] == 0} {
+      continue
+    }
+    dict set placed $inst 1
+    lset room $index [expr {[lindex $room $index] - 1}]
+    lset member $index [concat [lindex $member $index] [list [list $inst $t [scan_clock_root [$inst findITerm CLK]]]]]
+  }
+
+  # Order each segment by domain, then along its line
+  set ordered {}
+  foreach segment $segments cells $member {
+    set domains [dict create]
+    foreach cell $cells {
+      lassign $cell inst t domain
+      dict lappend domains $domain [list $inst $t]
+    }
+    set groups {}
+    dict for {domain list} $domains {
+      set mean [expr {[tcl::mathop::+ {*}[lmap c $list {lindex $c 1}]] / [llength $list]}]
+      lappend groups [list $mean [lmap c [lsort -real -index 1 $list] {lindex $c 0}]]
+    }
+    set walk {}
+    foreach group [lsort -real -index 0 $groups] {
+      lappend walk {*}[lindex $group 1]
+    }
+    lappend ordered $walk
+  }
+
+  # Connect each chain
+  set lockups 0
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set plan  [lindex $plans $i]
+    set head  [dict get $plan head]
+    set tail  [dict get $plan tail]
+    set block_inst [dict get $plan block]
+    set elements [list [scan_element head $head D QN]]
+
+    # Head to block input, a lockup at every domain change and at the block
+    set block_in_iterm [$block_inst findITerm [dict get $plan block_in]]
+    set net [$block_in_iterm getNet]
+    $block_in_iterm disconnect
+    set previous $head
+    set previous_domain [scan_clock_root [$head findITerm CLK]]
+    foreach inst [lindex $ordered [expr {2 * $i}]] {
+      set domain [scan_clock_root [$inst findITerm CLK]]
+      if {$domain ne $previous_domain} {
+        set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
+          [scan_iterm_net $previous CLK] $previous "scan_lockup_[incr lockups]"]
+        lappend elements [scan_element lockup $latch D Q]
+        set net [scan_iterm_net $latch Q]
+      }
+      set net [scan_connect_cells [list $inst] $net]
+      lappend elements [scan_element flop $inst SI QN]
+      set previous $inst
+      set previous_domain $domain
+    }
+    set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
+      [scan_iterm_net $previous CLK] $previous "scan_lockup_[incr lockups]"]
+    lappend elements [scan_element lockup $latch D Q]
+    $block_in_iterm connect [scan_iterm_net $latch Q]
+
+    # Block chain; a block without its own end lockup gets one on its
+    # clock pin's net, the nearest point of its tree
+    lappend elements [scan_element block $block_inst [dict get $plan block_in] [dict get $plan block_out] \
+      [list [dict get $plan block_length] [dict get $plan block_parity]]]
+    set tail_d [$tail findITerm D]
+    set net [$tail_d getNet]
+    $tail_d disconnect
+    if {![dict get $plan block_lockup]} {
+      set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
+        [scan_iterm_net $block_inst clk_core] $tail "scan_lockup_[incr lockups]"]
+      lappend elements [scan_element lockup $latch D Q]
+      set net [scan_iterm_net $latch Q]
+    }
+
+    # Block output to tail
+    set previous_domain [scan_clock_root [$block_inst findITerm clk_core]]
+    set previous ""
+    foreach inst [lindex $ordered [expr {2 * $i + 1}]] {
+      set domain [scan_clock_root [$inst findITerm CLK]]
+      if {$previous ne "" && $domain ne $previous_domain} {
+        set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
+          [scan_iterm_net $previous CLK] $previous "scan_lockup_[incr lockups]"]
+        lappend elements [scan_element lockup $latch D Q]
+        set net [scan_iterm_net $latch Q]
+      }
+      set net [scan_connect_cells [list $inst] $net]
+      lappend elements [scan_element flop $inst SI QN]
+      set previous $inst
+      set previous_domain $domain
+    }
+    set tail_domain [scan_clock_root [$tail findITerm CLK]]
+    if {$previous ne "" && $tail_domain ne $previous_domain} {
+      set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
+        [scan_iterm_net $previous CLK] $previous "scan_lockup_[incr lockups]"]
+      lappend elements [scan_element lockup $latch D Q]
+      set net [scan_iterm_net $latch Q]
+    }
+    $tail_d connect $net
+    lappend elements [scan_element tail $tail D QN]
+
+    lappend scan_chains [dict create in [dict get $plan in] out [dict get $plan out] elements $elements]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Supplies of the new cells
+# ----------------------------------------------------------------------
+
+global_connect
+
+# ----------------------------------------------------------------------
+# Trace and write the chain definition
+# ----------------------------------------------------------------------
+
+# Each link is traced through the netlist, so that the written parity is
+# what the stitched netlist does, repeaters and inverters included.
+set json_chains {}
+set lengths {}
+set lockup_total 0
+foreach chain $scan_chains {
+  set in_bterm  [dict get $chain in]
+  set out_bterm [dict get $chain out]
+  set net       [$in_bterm getNet]
+  set parity    0
+  set length    0
+  set cells     {}
+  set lockups   {}
+  set previous  [$in_bterm getName]
+  foreach element [dict get $chain elements] {
+    set inst [dict get $element inst]
+    set link [scan_link_parity $net [$inst findITerm [dict get $element in]]]
+    if {$link < 0} {
+      error "scan stitch: no path from $previous to [$inst getName]/[dict get $element in]"
+    }
+    set parity [expr {$parity ^ $link}]
+    set name [scan_json [$inst getName]]
+    switch [dict get $element kind] {
+      lockup {
+        lappend lockups "{\"inst\": $name, \"after\": [scan_json $previous], \"clock_net\": [scan_json [[scan_iterm_net $inst CLK] getName]]}"
+        incr lockup_total
+      }
+      block {
+        lassign [dict get $element chain] block_length block_parity
+        lappend cells "{\"block\": $name, \"master\": [scan_json [[$inst getMaster] getName]], \"scan_in\": [scan_json [dict get $element in]], \"scan_out\": [scan_json [dict get $element out]], \"length\": $block_length, \"parity\": $parity}"
+        incr length $block_length
+        set parity [expr {$parity ^ $block_parity}]
+      }
+      default {
+        lassign [scan_centre $inst] x y
+        set edge [expr {[string match *SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+        lappend cells "{\"inst\": $name, \"kind\": \"[dict get $element kind]\", \"edge\": \"$edge\", \"parity\": $parity, \"x\": [format %.2f $x], \"y\": [format %.2f $y]}"
+        incr length
+        set parity [expr {$parity ^ 1}]
+      }
+    }
+    set net [scan_iterm_net $inst [dict get $element out]]
+    set previous [$inst getName]
+  }
+  set link [scan_link_parity $net $out_bterm]
+  if {$link < 0} {
+    error "scan stitch: no path from $previous to port [$out_bterm getName]"
+  }
+  set parity [expr {$parity ^ $link}]
+  set end_lockup [expr {[llength $lockups] && [dict get [lindex [dict get $chain elements] end] kind] eq "lockup"}]
+  lappend lengths $length
+  lappend json_chains [join [list \
+    "    {\"scan_in\": [scan_json [$in_bterm getName]], \"scan_out\": [scan_json [$out_bterm getName]], \"length\": $length, \"out_parity\": $parity, \"end_lockup\": $end_lockup," \
+    "     \"cells\": \[\n      [join $cells ",\n      "]\n     \]," \
+    "     \"lockups\": \[\n      [join $lockups ",\n      "]\n     \]}"] "\n"]
+}
+
+file mkdir [file dirname $::scan_chain_file]
+set channel [open $::scan_chain_file w]
+puts $channel "{"
+puts $channel "  \"design\": [scan_json [$scan_block getName]],"
+puts $channel "  \"scan_enable\": [scan_json $::scan_enable_port],"
+puts $channel "  \"chains\": \["
+puts $channel [join $json_chains ",\n"]
+puts $channel "  \]"
+puts $channel "}"
+close $channel
+
+puts "scan stitch: [llength $lengths] chains, lengths [lsort -integer $lengths], $lockup_total lockup latches"
+puts "scan stitch: chain definition in $::scan_chain_file"
