@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# dmu_slice.toml       Slice partition sign-off configuration
+# ----------------------------------------------------------------------
+
+include = "signoff/dmu_slice.limits.toml"
+design  = "designs/dmu_slice.json"
+
+[files]
+synth = "build/dmu_slice/synth/dmu_slice.v"
+def   = "build/dmu_slice/results/asap7/dmu_slice/base/6_final.def"
+gds   = "build/dmu_slice/results/asap7/dmu_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dmu_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dmu_slice/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/dmu_slice/bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc  = ["constraints/dmu_slice/tap.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+lib   = { typical = "build/macros/fakeram_256x128.lib" }
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lib   = { typical = "build/macros/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched by placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latches ahead of the scan outputs, where the top's clock tree takes over"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The slice runs inside the top's workload and is fed over its M6 pins.
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
