@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# scan.mk              Scan chain reports and shift simulation
+# ----------------------------------------------------------------------
+
+SCAN_BUILD        := $(BUILD)/scan
+SCAN_CELL_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MACRO_LEFS    = $(foreach macro,fakeram_256x128 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Stage whose database is simulated
+SCAN_STAGE        ?= 3_place
+
+SCAN_SLICE_RESULTS = $(BUILD)/dmu_slice/results/asap7/dmu_slice/$(or $(SLICE_RUN),base)
+SCAN_SLICE_CHAINS  = $(SCAN_SLICE_RESULTS)/scan_chains.json
+SCAN_SLICE_NETLIST = $(SCAN_BUILD)/dmu_slice/$(SCAN_STAGE).v
+
+SCAN_TOP_RESULTS   = $(BUILD)/dmu/results/asap7/dmu/$(or $(TOP_RUN),base)
+SCAN_TOP_CHAINS    = $(SCAN_TOP_RESULTS)/scan_chains.json
+SCAN_TOP_NETLIST   = $(SCAN_BUILD)/dmu/$(SCAN_STAGE).v
+
+.PHONY: scan-report scan-report-slice scan-report-top scan-report-case
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-broken
+
+scan-report: scan-report-slice scan-report-top
+scan-sim: scan-sim-slice scan-sim-top
+
+# ----------------------------------------------------------------------
+# Chain reports
+# ----------------------------------------------------------------------
+
+scan-report-slice:
+	mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_report.py $(SCAN_SLICE_CHAINS) --chains 4 \
+	  | tee $(SCAN_BUILD)/dmu_slice_chains.txt
+
+scan-report-top:
+	mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_report.py $(SCAN_TOP_CHAINS) --chains 32 \
+	  | tee $(SCAN_BUILD)/dmu_chains.txt
+
+# The hand-made chain file is unbalanced and ends a chain on a
+# synchronizer, so the report must reject it.
+scan-report-case:
+	! python3 scripts/scan_report.py tests/cases/scan_chains_unbalanced.json --chains 4
+
+# ----------------------------------------------------------------------
+# Netlists of the scanned databases
+# ----------------------------------------------------------------------
+
+scan_netlist = mkdir -p $(dir $(2)) && \
+               ODB_IN=$(1) NETLIST_OUT=$(2) $(PNR_RUN) scripts/scan_netlist.tcl > $(2).log
+
+# ----------------------------------------------------------------------
+# Shift simulation
+# ----------------------------------------------------------------------
+
+scan_bench = python3 scripts/scan_sim_bench.py --cell-models $(SCAN_CELL_MODELS) \
+             $(foreach lef,$(SCAN_MACRO_LEFS),--lef $(lef)) $(1)
+
+scan_run   = cd $(1) && $(SIM_RUN) -f files.f --top scan_shift_tb -nospecify > sim.log 2>&1; \
+             status=$$?; tail -n 40 sim.log; exit $$status
+
+scan-sim-slice:
+	$(call scan_netlist,$(SCAN_SLICE_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_SLICE_NETLIST))
+	$(call scan_bench,--chains $(SCAN_SLICE_CHAINS) --netlist $(SCAN_SLICE_NETLIST) \
+	  --top dmu_slice --out $(SCAN_BUILD)/dmu_slice/sim)
+	$(call scan_run,$(SCAN_BUILD)/dmu_slice/sim)
+
+# The top enters scan mode through its TAP, with the resets held off.
+scan-sim-top:
+	$(call scan_netlist,$(SCAN_SLICE_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_SLICE_NETLIST))
+	$(call scan_netlist,$(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_TOP_NETLIST))
+	$(call scan_bench,--chains $(SCAN_TOP_CHAINS) --netlist $(SCAN_TOP_NETLIST) \
+	  --netlist $(SCAN_SLICE_NETLIST) --top dmu --package rtl/dmu_pkg.sv \
+	  --high rst_core_n --high rst_ring_n --out $(SCAN_BUILD)/dmu/sim)
+	$(call scan_run,$(SCAN_BUILD)/dmu/sim)
+
+# A copy of the slice netlist with one cell of chain 1 bypassed must fail.
+scan-sim-broken:
+	$(call scan_netlist,$(SCAN_SLICE_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_SLICE_NETLIST))
+	$(call scan_bench,--chains $(SCAN_SLICE_CHAINS) --netlist $(SCAN_SLICE_NETLIST) \
+	  --top dmu_slice --break-chain 1 --out $(SCAN_BUILD)/dmu_slice/sim_broken)
+	! ( $(call scan_run,$(SCAN_BUILD)/dmu_slice/sim_broken) )
