@@ -1,0 +1,35 @@
+// ----------------------------------------------------------------------
+// dmu_rst_sync.sv      Reset synchronizer and reset copies
+// ----------------------------------------------------------------------
+
+module dmu_rst_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_pin_n,
+  input  logic              scan_mode,
+  output logic [COPIES-1:0] rst_n
+);
+
+  logic              rst_sync_n;
+  logic [COPIES-1:0] rst_copy_n;
+
+  // Assertion and release both pass the synchronizer
+  dmu_sync #(
+    .WIDTH (1)
+  ) u_sync (
+    .clk      (clk),
+    .async_in (rst_pin_n),
+    .sync_out (rst_sync_n)
+  );
+
+  // One register a consumer, all at the same depth, so that every unit and
+  // every port gate sees the reset change on the same edge.
+  always_ff @(posedge clk) begin
+    rst_copy_n <= {COPIES{rst_sync_n}};
+  end
+
+  // Test bypass
+  assign rst_n = scan_mode ? {COPIES{rst_pin_n}} : rst_copy_n;
+
+endmodule
