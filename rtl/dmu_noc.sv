@@ -1,0 +1,361 @@
+// ----------------------------------------------------------------------
+// dmu_noc.sv           NoC fill and drain ports
+// ----------------------------------------------------------------------
+
+module dmu_noc
+  import dmu_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // NoC fill, router to DMU
+  input  logic                              noc_in_active,
+  input  logic                              noc_in_valid,
+  input  logic [NOC_BITS-1:0]               noc_in_data,
+  input  logic [NOC_HDR_BITS-1:0]           noc_in_hdr,
+  output logic                              noc_in_credit,
+
+  // NoC drain, DMU to router
+  output logic                              noc_out_active,
+  output logic                              noc_out_valid,
+  output logic [NOC_BITS-1:0]               noc_out_data,
+  output logic [NOC_HDR_BITS-1:0]           noc_out_hdr,
+  input  logic                              noc_out_credit,
+
+  // Fill rows to the slices
+  output logic [NUM_SLICES-1:0]             fill_valid,
+  output logic [NUM_SLICES-1:0][4:0]        fill_buf,
+  output logic [NUM_SLICES-1:0]             fill_last,
+  output logic [NUM_SLICES-1:0][127:0]      fill_data,
+  input  logic [NUM_SLICES-1:0]             fill_credit,
+
+  // Drain rows from the slices
+  input  logic [NUM_SLICES-1:0]             drain_valid,
+  input  logic [NUM_SLICES-1:0][127:0]      drain_data,
+  input  logic [NUM_SLICES-1:0]             drain_last,
+  output logic [NUM_SLICES-1:0]             drain_credit,
+
+  // Drain jobs
+  input  logic                              drain_job_valid,
+  input  logic [DESC_BITS-1:0]              drain_job_desc,
+
+  // Status and errors
+  output logic                              link_up,
+  output logic                              error_fill_last,
+  output logic                              error_drain
+);
+
+  localparam int NS    = NUM_SLICES;
+  localparam int PAIRS = NUM_SLICES / 2;
+
+  // Flits in a tile less one: four for each row a slice holds
+  function automatic logic [5:0] last_flit(input logic [1:0] format);
+    unique case (format)
+      FMT_BF16: last_flit = 6'(4 * ROWS_BF16 - 1);
+      FMT_BFP8: last_flit = 6'(4 * ROWS_BFP8 - 1);
+      default:  last_flit = 6'(4 * ROWS_FP8 - 1);
+    endcase
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Link
+  // ----------------------------------------------------------------------
+
+  logic active_q;
+  logic link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= 1'b1;
+    end
+  end
+
+  assign noc_out_active = active_q && rst_n;
+  assign link           = noc_out_active && noc_in_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= link;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Fill input queue and its credits
+  // ----------------------------------------------------------------------
+
+  // The queue and the owed credits start over whenever the link is down.
+  logic                               fill_rst_n;
+  logic                               fill_push;
+  logic                               fill_pop;
+  logic                               fill_not_empty;
+  logic [NOC_BITS+7:0]                fill_head;
+  logic [$clog2(NOC_FILL_DEPTH+1)-1:0] credits_owed;
+
+  assign fill_rst_n = rst_n && link;
+  assign fill_push  = noc_in_valid && link;
+
+  dmu_wide_fifo #(
+    .WIDTH (NOC_BITS + 8),
+    .DEPTH (NOC_FILL_DEPTH)
+  ) u_fill_queue (
+    .clk       (clk),
+    .rst_n     (fill_rst_n),
+    .scan_en   (scan_en),
+    .push      (fill_push),
+    .push_data ({noc_in_hdr[7:0], noc_in_data}),
+    .pop       (fill_pop),
+    .head_data  (fill_head),
+    .head_valid (fill_not_empty),
+    .count      ()
+  );
+
+  logic credit_send;
+  logic credit_q;
+
+  assign credit_send   = (credits_owed != '0);
+  assign noc_in_credit = credit_q && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!fill_rst_n) begin
+      credits_owed <= ($clog2(NOC_FILL_DEPTH+1))'(NOC_FILL_DEPTH);
+      credit_q     <= 1'b0;
+    end else begin
+      credit_q     <= credit_send;
+      if (credit_send && !fill_pop) begin
+        credits_owed <= credits_owed - 1'b1;
+      end else if (!credit_send && fill_pop) begin
+        credits_owed <= credits_owed + 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Fill rows to slice pairs, flit k to pair k mod 4
+  // ----------------------------------------------------------------------
+
+  logic [5:0]                            fill_flit;
+  logic [1:0]                            fill_pair;
+  logic [5:0]                            fill_end;
+  logic                                  fill_head_last;
+  logic [NS-1:0][$clog2(FILL_CREDITS+1)-1:0] fill_credits;
+  logic [PAIRS-1:0]                      pair_ready;
+  logic [NS-1:0]                         fill_send;
+
+  assign fill_pair      = fill_flit[1:0];
+  assign fill_end       = last_flit(fill_head[NOC_BITS+HDR_FMT_LSB +: 2]);
+  assign fill_head_last = fill_head[NOC_BITS+HDR_LAST_BIT];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_ready
+    assign pair_ready[p] = (fill_credits[p] != '0) && (fill_credits[p+PAIRS] != '0);
+  end
+
+  assign fill_pop = fill_not_empty && pair_ready[fill_pair];
+
+  for (genvar s = 0; s < NS; s++) begin : g_fill_send
+    assign fill_send[s] = fill_pop && (fill_pair == 2'(s % PAIRS));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fill_rst_n) begin
+      fill_flit       <= '0;
+      error_fill_last <= 1'b0;
+    end else begin
+      error_fill_last <= fill_pop && (fill_head_last != (fill_flit == fill_end));
+      if (fill_pop) begin
+        fill_flit <= (fill_head_last || fill_flit == fill_end) ? 6'd0 : fill_flit + 1'b1;
+      end
+    end
+  end
+
+  // Per-slice credit counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < NS; s++) begin
+        fill_credits[s] <= ($clog2(FILL_CREDITS+1))'(FILL_CREDITS);
+      end
+    end else begin
+      for (int s = 0; s < NS; s++) begin
+        if (fill_send[s] && !fill_credit[s]) begin
+          fill_credits[s] <= fill_credits[s] - 1'b1;
+        end else if (!fill_send[s] && fill_credit[s]) begin
+          fill_credits[s] <= fill_credits[s] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // One row register for each row of slices: slices 0 to 3 take the low
+  // half of a flit and slices 4 to 7 the high half.
+  logic [1:0][127:0] fill_row_data;
+  logic [4:0]        fill_row_buf;
+  logic              fill_row_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid <= fill_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_row_data[0] <= fill_head[127:0];
+    fill_row_data[1] <= fill_head[255:128];
+    fill_row_buf     <= fill_head[NOC_BITS+HDR_BUF_LSB +: 5];
+    fill_row_last    <= (fill_flit[5:2] == fill_end[5:2]);
+  end
+
+  for (genvar s = 0; s < NS; s++) begin : g_fill_out
+    assign fill_data[s] = fill_row_data[s / PAIRS];
+    assign fill_buf[s]  = fill_row_buf;
+    assign fill_last[s] = fill_row_last;
+  end
+
+  // ----------------------------------------------------------------------
+  // Drain queues, one for each slice
+  // ----------------------------------------------------------------------
+
+  logic [NS-1:0]        drain_not_empty;
+  logic [NS-1:0][128:0] drain_head;
+  logic [NS-1:0]        drain_pop;
+
+  for (genvar s = 0; s < NS; s++) begin : g_drain
+    dmu_wide_fifo #(
+      .WIDTH (129),
+      .DEPTH (DRAIN_CREDITS)
+    ) u_fifo (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (drain_valid[s]),
+      .push_data ({drain_last[s], drain_data[s]}),
+      .pop       (drain_pop[s]),
+      .head_data  (drain_head[s]),
+      .head_valid (drain_not_empty[s]),
+      .count      ()
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_credit <= '0;
+    end else begin
+      drain_credit <= drain_pop;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Drain jobs
+  // ----------------------------------------------------------------------
+
+  logic        job_not_empty;
+  logic        job_pop;
+  logic [22:0] job_head;
+  logic        job_active;
+  logic [4:0]  job_buf;
+  logic [1:0]  job_format;
+  logic [7:0]  job_tiles;
+  logic [7:0]  job_tag;
+  logic [5:0]  drain_flit;
+  logic [5:0]  drain_end;
+  logic [1:0]  drain_pair;
+  logic        drain_send;
+  logic        tile_end;
+
+  dmu_fifo #(
+    .WIDTH (23),
+    .DEPTH (4)
+  ) u_job_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (drain_job_valid),
+    .push_data ({drain_job_desc[DESC_TAG_LSB +: 8], drain_job_desc[DESC_TILES_LSB +: 8],
+                 drain_job_desc[DESC_FMT_LSB +: 2], drain_job_desc[DESC_BUF_LSB +: 5]}),
+    .pop       (job_pop),
+    .head_data  (job_head),
+    .head_valid (job_not_empty),
+    .full       (),
+    .count      ()
+  );
+
+  assign job_pop = job_not_empty && !job_active;
+
+  // ----------------------------------------------------------------------
+  // Drain flits, flit k from pair k mod 4
+  // ----------------------------------------------------------------------
+
+  logic [5:0] out_credits;
+  logic       row_last;
+
+  assign drain_pair = drain_flit[1:0];
+  assign drain_end  = last_flit(job_format);
+  assign tile_end   = (drain_flit == drain_end);
+  assign row_last   = (drain_flit[5:2] == drain_end[5:2]);
+  assign drain_send = job_active && link && (out_credits != '0)
+                      && drain_not_empty[{1'b0, drain_pair}] && drain_not_empty[{1'b1, drain_pair}];
+
+  for (genvar s = 0; s < NS; s++) begin : g_drain_pop
+    assign drain_pop[s] = drain_send && (drain_pair == 2'(s % PAIRS));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
+      drain_flit <= '0;
+    end else if (job_pop) begin
+      job_active <= 1'b1;
+      drain_flit <= '0;
+    end else if (drain_send) begin
+      drain_flit <= tile_end ? 6'd0 : drain_flit + 1'b1;
+      if (tile_end && job_tiles == 8'd0) begin
+        job_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      {job_tag, job_tiles, job_format, job_buf} <= job_head;
+    end else if (drain_send && tile_end) begin
+      job_tiles <= job_tiles - 1'b1;
+    end
+  end
+
+  // Router credits, dropped with the link
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link) begin
+      out_credits <= '0;
+    end else if (noc_out_credit && !drain_send) begin
+      out_credits <= out_credits + 1'b1;
+    end else if (!noc_out_credit && drain_send) begin
+      out_credits <= out_credits - 1'b1;
+    end
+  end
+
+  // Output register
+  logic out_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      error_drain <= 1'b0;
+    end else begin
+      out_valid_q <= drain_send;
+      error_drain <= drain_send && ((drain_head[{1'b0, drain_pair}][128] != row_last)
+                                    || (drain_head[{1'b1, drain_pair}][128] != row_last));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    noc_out_data <= {drain_head[{1'b1, drain_pair}][127:0], drain_head[{1'b0, drain_pair}][127:0]};
+    noc_out_hdr  <= {job_tag, tile_end, job_format, job_buf};
+  end
+
+  assign noc_out_valid = out_valid_q && rst_n;
+
+endmodule
