@@ -1,0 +1,976 @@
+=================
+DMU Specification
+=================
+
+1. Design
+=========
+
+The DMU is the data-movement unit of a compute tile of an AI accelerator, built in ASAP7 for 1.0 GHz at
+the slow corner. It moves 32x32 tiles of BF16 elements between the tile's circular-buffer SRAM and the
+math engine, fills and drains the same buffers over the NoC, and carries its own production test. The
+chip holds 120 such tiles.
+
+Data moves in both directions at once. On the unpack side each slice reads its banks, decodes the stored
+format to BF16 and sends 8 elements a cycle, and the eight slices together form the 1,024-bit unpack
+stream. On the pack side the 1,024-bit pack stream is split into eight 128-bit lanes, and each slice
+encodes its lane and writes it to its own banks. The NoC port fills and drains the same banks at 256 bits
+a cycle. A credit and pointer tracker at the top keeps the state of every circular buffer.
+
+The block is built as two levels. The partition ``dmu_slice`` is hardened once and placed eight times.
+The top ``dmu`` holds the slices and the shared logic, which is placed in channels between them. Every
+unit and every macro is at full size from the first synthesis.
+
+The main targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Value
+     - Measured by
+   * - Unpack and pack at once
+     - one tile in 16 cycles
+     - ``FIGURE tile_cycles``
+   * - Unpack with cross-slice transpose
+     - one tile in 32 cycles
+     - ``FIGURE xpose_tile_cycles``
+   * - Unpack and pack while NoC fill runs
+     - one tile in 20 cycles
+     - ``FIGURE fill_tile_cycles``
+   * - Core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+     - sign-off timing
+   * - Size
+     - 224,000 instances, 32 macros
+     - synthesis, placement
+   * - Static IR drop
+     - 3% a rail at 1.25 times peak
+     - sign-off drop, both levels added
+
+2. Units
+========
+
+Instance names are fixed, because the floorplan scripts and the constraints find objects by them. SRAMs,
+clock gates, clock muxes and synchronizers are instantiated only through their wrappers
+(``dmu_sram_sp``, ``dmu_sram_2p``, ``dmu_clock_gate``, ``dmu_clock_mux``, ``dmu_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Instance
+     - Function
+   * - dmu_slice
+     - u_bank0, u_bank1
+     - 256x128 single-port bank wrapper with BIST collar on the inputs
+   * - dmu_slice
+     - u_bank_arb
+     - Bank arbitration, bank select and the read data register
+   * - dmu_slice
+     - u_unpack
+     - Address generation for both layouts, decode of BF16, E4M3, E5M2 and BFP8
+   * - dmu_slice
+     - u_stage0, u_stage1
+     - 64x64 1R1W staging macro wrappers
+   * - dmu_slice
+     - u_xpose
+     - Face transpose over the staging macros, crossbar send and receive
+   * - dmu_slice
+     - u_pack
+     - Shared exponent, rounding, saturation, encode and write-back
+   * - dmu_slice
+     - u_slice_ctl
+     - Job queues, pointer and configuration copies, lane credits, fill writer, drain engine
+   * - dmu_slice
+     - u_mbist
+     - March C- engine for the slice's four macros
+   * - dmu
+     - u_slice_0 to u_slice_7
+     - Slice partitions
+   * - dmu
+     - u_stream
+     - Unpack lane FIFOs and output register, pack input register and distribution
+   * - dmu
+     - u_xbar
+     - 8x8 crossbar, 64 bits a port, registered in and out
+   * - dmu
+     - u_tracker
+     - Credit and pointer tracker for ``NUM_BUFFERS`` buffers
+   * - dmu
+     - u_noc
+     - NoC fill queue, flit split, drain assembly, link handshake
+   * - dmu
+     - u_ring
+     - Register-ring node, ring registers, crossing into the core domain, core registers
+   * - dmu
+     - u_test
+     - IEEE 1149.1 TAP, test-mode register, BIST sequencer, ring test clock mux
+   * - dmu
+     - u_rst_core, u_rst_ring
+     - Reset synchronizers with the scan bypass
+
+3. Data Layout
+==============
+
+3.1 Faces, quadrants and slices
+-------------------------------
+
+A tile is 32x32 elements. Face ``f`` (0 to 3) covers tile rows ``16*(f/2)`` to ``16*(f/2)+15`` and
+columns ``16*(f%2)`` to ``16*(f%2)+15``. A face is split into four 8x8 quadrants: Q00 (face rows 0 to 7,
+columns 0 to 7), Q01 (rows 0 to 7, columns 8 to 15), Q10 (rows 8 to 15, columns 0 to 7) and Q11 (rows 8
+to 15, columns 8 to 15).
+
+Slice ``s`` holds face ``s % 4``. Slices 0 to 3 hold the diagonal quadrants, with A = Q00 and B = Q11.
+Slices 4 to 7 hold the off-diagonal quadrants, with A = Q01 and B = Q10. A slice's share of a tile is the
+8x16 block [A | B], with A in block columns 0 to 7 and B in columns 8 to 15. A face transpose therefore
+maps the data of each slice onto itself, and the slices ``f`` and ``f+4`` of a face stand in the same
+floorplan column.
+
+3.2 Stream order
+----------------
+
+Both streams use one order for every format. A tile is 16 beats. In beat ``k``, lane ``s`` (stream bits
+``128*s+127:128*s``) carries 8 BF16 elements of slice ``s``: row ``k`` of quadrant A for ``k < 8`` and row
+``k-8`` of quadrant B for ``k >= 8``. Element ``e`` of a lane (bits ``16*e+15:16*e``) is column ``e`` of
+that quadrant row. ``unp_last`` and ``pck_last`` mark beat 15.
+
+In tile coordinates, element ``e`` of lane ``s`` in beat ``k`` is
+
+* tile row ``16*(f/2) + k`` with ``f = s % 4``,
+* tile column ``16*(f%2) + e + 8*((k/8) XOR (s/4))``.
+
+Beat ``k`` therefore carries tile row ``k`` on lanes 0, 1, 4 and 5 and tile row ``16+k`` on lanes 2, 3,
+6 and 7.
+
+3.3 Storage layouts
+-------------------
+
+A tile takes R consecutive rows of a buffer in each slice, counted from the tile's first row (tile row
+``j`` is the row at pointer position ``start + j``). The job descriptor and the fill header name the
+format, and the job descriptor the layout. Tile rows per format are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Format
+     - Rows R
+     - Content
+   * - BF16
+     - 16
+     - one beat (128 bits) a row
+   * - E4M3, E5M2
+     - 8
+     - two beats (64 bits each) a row
+   * - BFP8
+     - 9
+     - 8 mantissa rows as for FP8, then one exponent row
+
+The two layouts place the beats as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layout
+     - BF16
+     - 8-bit formats (bits 63:0, bits 127:64)
+   * - Face (0)
+     - tile row ``j`` holds beat ``j``
+     - tile row ``j`` holds beats ``2j`` and ``2j+1``
+   * - Row-major (1)
+     - tile row ``2i`` holds beat ``i``, tile row ``2i+1`` holds beat ``i+8``
+     - tile row ``i`` holds beats ``i`` and ``i+8``
+
+In the row-major layout a tile row is one row of the slice's 8x16 block, or half of it for BF16.
+Element ``i`` of an 8-bit half row is bits ``8i+7:8i`` of that half.
+
+3.4 BFP8 groups and the exponent row
+------------------------------------
+
+A BFP8 group is the 16 elements of one mantissa row, so the group follows the layout: beats ``2j`` and
+``2j+1`` in the face layout, beats ``i`` and ``i+8`` in the row-major layout. The packer therefore finds
+every shared exponent inside its own slice, and for the row-major layout it holds beats 0 to 7 until
+their partner beats arrive.
+
+The exponent row holds the shared exponents of the tile's 8 groups, group ``j`` in bits ``8j+7:8j``,
+with bits 127:64 zero. There is exactly one exponent row per tile in each slice, written after the 8
+mantissa rows, and the tile is committed only after it. The unpacker reads the exponent row first and
+the mantissa rows after it. Mantissa element ``i`` of a row is bits ``8i+7:8i``, with the sign in bit 7
+and a 7-bit magnitude.
+
+3.5 NoC flits
+-------------
+
+A NoC flit is 256 bits and carries one tile row for each of two slices in the same floorplan column. Flit
+``k`` of a tile (``k`` = 0 to ``4R-1``) carries tile row ``k/4`` of slice pair ``p = k % 4``: slice ``p``
+takes bits 127:0 and slice ``p+4`` bits 255:128. The rotation gives every slice pair one row every four
+cycles, so no pair sees a burst. A tile takes 64 flits in BF16, 32 in FP8 and 36 in BFP8. Drain flits
+follow the same order and format. Tiles are not interleaved on the link.
+
+3.6 Buffers and bank rows
+-------------------------
+
+Each slice has 512 rows (9-bit row address) in two banks. The bank is bit 0 of the row address and the
+bank address is the row address shifted right by one, so consecutive rows alternate between the banks.
+Buffer ``b`` has a base (9 bits) and a size (10 bits, at most 512), the same in every slice. Pointer ``p``
+of buffer ``b`` maps to row ``(base[b] + (p mod size[b])) mod 512``. Pointers count rows modulo 1024. A
+size that is not a multiple of R is legal, and a tile then wraps inside the buffer.
+
+4. Number Formats
+=================
+
+Every format is converted to and from BF16. The reference model is the authority on every value, and
+the rules below are the ones it implements. Round to nearest even (RNE) is used throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 29 29
+
+   * - Format
+     - Fields
+     - Decode to BF16
+     - Encode from BF16
+   * - BF16
+     - 1, 8, 7, bias 127
+     - unchanged, NaN payload kept
+     - unchanged, NaN payload kept
+   * - E4M3
+     - 1, 4, 3, bias 7, no infinity, NaN S.1111.111, largest 448, subnormals
+     - exact; NaN gives ``0x7FC0`` with the sign
+     - RNE; overflow and infinity give 448 with the sign; NaN gives S.1111.111; BF16 subnormals give zero
+       with the sign
+   * - E5M2
+     - 1, 5, 2, bias 15, infinity S.11111.00, NaN S.11111.{01,10,11}, largest 57344
+     - exact; infinity stays infinity; NaN gives ``0x7FC0`` with the sign
+     - RNE; overflow and infinity give 57344 with the sign; NaN gives S.11111.11
+   * - BFP8
+     - sign and 7-bit magnitude ``m``, shared 8-bit exponent ``E``
+     - ``(-1)^s * m * 2^(E-133)``, exact, subnormal results included, ``m = 0`` gives zero with the sign
+     - see below
+
+The BFP8 encoder works on a group of 16 elements. Let ``e`` be an element's biased BF16 exponent, taken
+as 254 when it is 255 and as 1 when it is 0, and ``M`` its 8-bit significand (the implicit bit included
+for a normal number, the fraction alone when the exponent field is 0). The shared exponent ``E`` is the
+largest ``e`` of the group. The magnitude is ``m = RNE(M * 2^(e-E-1))``, saturated to 127. Infinity and
+NaN encode as 127 with the input's sign. A value that rounds up to 128 saturates to 127, which is the
+edge case that the formats test covers with ties, saturation, NaN, infinity and subnormals.
+
+5. Pipeline and Bank Access
+===========================
+
+5.1 Bank access budget
+----------------------
+
+At 128 bits a cycle a slice moves its share of a BF16 tile (16 rows) in 16 cycles, so full rate needs
+every bank slot. Each bank does one access a cycle. A slice reads at most one row a cycle, because one
+read data register sits behind the bank select, and writes at most two (one a bank). The budget per
+slice is shown below for the three targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 22
+
+   * - Case (BF16)
+     - Cycles
+     - Reads
+     - Pack writes
+     - Fill writes
+     - Slots used of 2 x cycles
+   * - Unpack and pack at once
+     - 16
+     - 16
+     - 16
+     - 0
+     - 32 of 32
+   * - Unpack and pack with NoC fill
+     - 20
+     - 16
+     - 16
+     - 5
+     - 37 of 40
+   * - Cross-slice transpose unpack with pack
+     - 32
+     - 16
+     - 32
+     - 0
+     - 48 of 64
+
+The fill arithmetic follows from the flit rotation. The NoC brings one flit a cycle, a BF16 tile takes 64
+flits, so each slice receives 16 rows in 64 cycles, which is 5 rows in a 20-cycle window. In the transpose
+case pack runs at its own full rate of one tile in 16 cycles, so it writes two tiles (32 rows) while one
+transposed tile leaves.
+
+The 32 of 32 case holds only while the read and the pack write go to different banks in every cycle. In
+the face layout both streams alternate banks every row, so a single lost slot puts them in opposite
+phase and they stay there. In the row-major BF16 layout each stream stays on one bank for 8 rows, and the
+streams settle 8 cycles apart after the first tile. Full rate is measured after that settling.
+
+5.2 Bank arbitration
+--------------------
+
+``u_bank_arb`` grants each bank to one request a cycle in the fixed order below. A request that loses
+waits and is granted in a later cycle. While BIST runs, ``u_mbist`` owns all four macros and no
+functional request is granted.
+
+1. NoC fill write, because the NoC rate is fixed by the router and its FIFO is short.
+2. Unpack read.
+3. Drain read, which also yields to an unpack read on the other bank, since there is one read a cycle.
+4. Pack write.
+
+5.3 Credit loops
+----------------
+
+Every slice port is driven by a register and captured by a register on the other side, so each data
+channel across the boundary is a credit-based push. A channel runs at one item a cycle only when its
+credits cover the loop from sending an item to sending again on the credit that the item's entry
+returns. The loops are counted in rising edges below, with the sender launching at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 10 12 14
+
+   * - Channel
+     - Loop (edge: event)
+     - Loop
+     - Credits
+     - Rate needed
+   * - Unpack lane
+     - 0 slice sends, 1 top FIFO written, 2 popped and credit registered, 3 slice captures, 4 sends again
+     - 4
+     - 4
+     - 1 a cycle
+   * - Pack lane
+     - 0 beat taken, 1 slice FIFO written, 2 popped and credit registered, 3 top captures, 4
+       ``pck_ready`` registered, 5 beat taken again
+     - 5
+     - 4
+     - 1 a cycle
+   * - Crossbar
+     - 0 slice sends, 1 crossbar in, 2 crossbar out, 3 destination FIFO written, 4 popped and credit
+       registered, 5 crossbar in, 6 crossbar out, 7 source captures, 8 sends again
+     - 8
+     - 4
+     - 1 a cycle
+   * - Fill rows
+     - 0 top sends, 1 slice FIFO written, 2 written to a bank and credit registered, 3 top captures, 4
+       sends again
+     - 4
+     - 4
+     - 1 in 4 cycles
+   * - Drain rows
+     - 0 slice sends, 1 top FIFO written, 2 flit sent and credit registered, 3 slice captures, 4 sends
+       again
+     - 4
+     - 2
+     - 1 in 4 cycles
+
+The unpack lane holds full rate with no spare credit. The pack lane and the crossbar do not: with 4
+credits the pack stream takes 4 beats in 5 cycles (one tile in 20 cycles) and the crossbar carries 4 items
+in 8 cycles (one transposed tile in 64 cycles). ``PCK_CREDITS`` must be at least 5 and ``XBAR_CREDITS``
+at least 8 for the 16- and 32-cycle targets, and one credit more than the loop leaves a spare cycle
+("DMU Design Review", the credit-loop findings).
+
+5.4 Transpose
+-------------
+
+The face transpose runs in each slice at full rate through the two staging macros, which give 128 bits of
+write and 128 bits of read a cycle. A 64-bit staging word is one 4-element column of a 4x4 block. The
+blocks of four beats are gathered in registers and written over the next four cycles, one word a cycle
+to each macro, with blocks (0,0) and (1,1) of a quadrant in one macro and (0,1) and (1,0) in the other.
+An 8-element quadrant column is then read as two words from the two macros in one cycle. Slices 0 to 3
+send A-transposed rows and then B-transposed rows. Slices 4 to 7 send B-transposed rows first, because the
+Q01 of the transposed face is the old Q10 transposed.
+
+The full transpose of the 32x32 tile also swaps faces 1 and 2. Slices 1 and 2, and 5 and 6, exchange
+their face-transposed data through the crossbar at 64 bits a cycle, and slices 0, 3, 4 and 7 send to
+themselves through it, so that every lane runs at one tile in 32 cycles. A slice changes its crossbar
+destination only with all its crossbar credits back.
+
+5.5 Latency bounds
+------------------
+
+The bench relies on the bounds below, counted in core clock cycles with the stream and the banks
+otherwise idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Path
+     - At most
+   * - Last pack beat of a tile taken on ``pck_*`` to its commit leaving the slice (rule 2, cycle 0)
+     - 16
+   * - Commit leaving the slice to the slice's pointer copy (rule 2)
+     - 6
+   * - Pointer copy showing a tile to its first unpack beat on ``unp_valid`` (no transpose)
+     - 16
+   * - Last pack beat of a tile to the first unpack beat of the same tile (sum)
+     - 38
+   * - Ring request at the node to its response, ring-domain register
+     - 2 ring cycles
+   * - ``bist_start`` to all 32 done bits (March C-, 10 operations a word)
+     - 6,000
+
+6. Fixed-Timing Rules
+=====================
+
+6.1 Free-space check and pointer update in one cycle
+----------------------------------------------------
+
+The tracker holds ``base[b]`` and ``size[b]`` for every buffer, and ``wr[b][s]`` and ``rd[b][s]`` (10
+bits, modulo 1024) for every buffer and slice, in registers. Buffer numbers are decoded one-hot. In its
+update cycle the tracker checks and applies every commit and release of all eight slices. A commit of
+``n`` rows passes when ``n <= size - (wr - rd)`` with the values before the cycle. A release of ``n`` rows
+passes when ``n <= wr - rd`` with ``wr`` after the same slice's commit of that cycle. An event that fails
+is not applied and sets ``OVERFLOW`` or ``UNDERFLOW`` in the error register. The new values are visible in
+the next cycle.
+
+6.2 Write commit within 6 cycles
+--------------------------------
+
+A packer's commit follows the pipeline below. The same path carries releases on ``trk_release_*`` and
+``trk_rd_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - The commit leaves the slice's register on ``trk_commit_*``, tagged by the slice's port.
+   * - 1
+     - It is captured in the tracker's input register.
+   * - 2
+     - The check passes and ``wr[b][s]`` is updated.
+   * - 3
+     - The new pointer is registered for the broadcast on ``trk_wr_*``.
+   * - 4
+     - Slice ``s`` captures it into its pointer copy, and its unpacker and drain engine can use it.
+
+Two cycles are spare. Each slice's unpacker reads only the rows that its own packer, or its own fill
+writer, has committed, because every slice stores only its own lane. The commit of packer ``s`` therefore
+has to reach unpacker ``s``, and the lane FIFOs of ``u_stream`` align the eight lanes. Within a slice the
+pack and fill commits share ``trk_commit`` (pack first, the other waits a cycle), and the unpack and drain
+releases share ``trk_release``.
+
+6.3 Read data in the access cycle
+---------------------------------
+
+The address reaches the bank at edge ``k``, and the read data register captures the bank's output through
+the bank select at edge ``k+1``. The BIST collar muxes sit only on the macro inputs, and the BIST
+comparator reads the same read data register, so no test logic lies between the macro output and that
+register. The path is 218 ps of macro clock-to-output (240 ps with the 10% derate), one mux and the
+register's setup. The staging macros are compared at the transpose unit's own read registers.
+
+7. Jobs
+=======
+
+Jobs are 32-bit descriptors written over the ring into ``UNPACK_JOB``, ``PACK_JOB`` and ``DRAIN_JOB``.
+The top broadcasts each job to all eight slices, and each slice queues up to 4 jobs of each kind and runs
+the kinds side by side. A write that finds a queue full answers ``FULL`` and is dropped. Each slice
+pulses its ``job_done`` bit for the kind when it finishes a job. NoC fill needs no job, because every
+flit header names its buffer and format.
+
+* An unpack job waits, for each tile, until the slice's pointer copy shows the tile's R rows, reads and
+  decodes them, sends 16 beats to its lane, and releases the R rows.
+* A pack job takes 16 beats from the pack lane, encodes and writes them, and commits R rows after the
+  tile's last row.
+* A drain job reads each tile's R rows in order, sends them to the top as drain rows, and releases them
+  after the tile.
+
+Fill writes rows in arrival order at the slice's write position of the flit's buffer, and commits R rows
+after the slice's last row of the tile. A writer writes only rows that the slice's read pointer copy
+shows free, and a reader reads only rows that the write pointer copy shows written. While ``bist_en`` is
+1 the macros belong to BIST and no job makes progress.
+
+8. Clocks and Modes
+===================
+
+The three clocks are asynchronous to one another. Every crossing uses ``dmu_sync`` or a request and
+acknowledge handshake built from it. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Clock
+     - Period
+     - Source and pin
+     - Domain
+   * - clk_core
+     - 1.0 ns
+     - ``clk_core``, middle of the south edge
+     - slices, stream, crossbar, tracker, NoC, core registers, BIST engines
+   * - clk_ring
+     - 5.0 ns
+     - ``clk_ring``, south edge
+     - ring node and ring registers
+   * - tck
+     - 40 ns
+     - ``tck``, south edge
+     - TAP and the BIST status collection
+
+Both levels are signed off in the four modes below. ``scan_mode`` and ``bist_en`` are TAP register
+bits, and ``scan_en`` is a port. The slice has only ``clk_core`` and takes ``scan_mode``, ``scan_en`` and
+``bist_start`` as ports, in the same four modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 10 12 10 10
+
+   * - Mode
+     - clk_core
+     - clk_ring
+     - tck
+     - scan_mode
+     - scan_en
+     - bist_en
+   * - func
+     - 1.0 ns
+     - 5.0 ns
+     - 40 ns
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - not defined
+     - 40 ns
+     - 1
+     - 1
+     - 0
+   * - bist
+     - 1.0 ns
+     - 5.0 ns
+     - 40 ns
+     - 0
+     - 0
+     - 1
+   * - tap
+     - 10 ns
+     - not defined
+     - 40 ns
+     - 1
+     - free
+     - 0
+
+In ``shift`` and ``tap`` the ring registers run on ``clk_core`` through the ring test clock mux
+(``dmu_clock_mux``, select ``scan_mode``), so the tester drives one clock. ``tap`` is the capture
+configuration, and ``scan_en`` is timed there as an input with its 4 ns budget. There is no mux on
+``clk_core``. BIST runs on the functional clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``dmu_clock_gate``, with ``scan_en`` on the test enable.
+
+9. Resets
+=========
+
+9.1 Reset structure
+-------------------
+
+``rst_core_n`` and ``rst_ring_n`` each enter a plain two-stage synchronizer (``dmu_sync``) clocked by
+their domain, so that both assertion and release are synchronous. The synchronizer's registered output
+drives the synchronous resets of the domain and the gating of every ``valid``, ``ready``, credit and
+``active`` output of the domain, so the ports and the logic behind them enter and leave reset on the same
+edge. The core reset reaches the slices as ``rst_n``, registered in the top, and the top's own gating is
+taken from a register of the same depth. Every core and ring register has a synchronous reset, because
+the ASAP7 scan flops have no asynchronous reset, so the clock must run while a reset is asserted. In
+``scan_mode`` a mux after the synchronizer lets the reset pin drive the reset net directly.
+
+The TAP controller and the TAP data registers use asynchronous-reset flops cleared by ``trst_n``, so
+``scan_mode`` and ``bist_en`` clear without TCK. Test-Logic-Reset clears them too.
+
+A reset takes effect at most 5 rising edges of its domain's clock after the pin falls, and ends at most
+5 rising edges after the pin rises. Transfers at earlier edges complete normally, and the reset then
+discards their state.
+
+9.2 A reset of one domain alone
+-------------------------------
+
+The table below gives what a reset of each domain alone does at every port and to the other domains. No
+port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port or unit
+     - Core reset
+     - Ring reset
+     - TAP reset
+   * - ``unp_valid``, ``pck_ready``
+     - 0
+     - unaffected
+     - unaffected
+   * - ``noc_out_active``, ``noc_out_valid``, ``noc_in_credit``
+     - 0, so the link is down
+     - unaffected
+     - unaffected
+   * - ``ring_out_valid``
+     - unaffected
+     - 0, arriving packets are lost
+     - unaffected
+   * - Ring-domain registers
+     - answer normally, STATUS bit 0 is 1
+     - reset (SCRATCH 0)
+     - unaffected
+   * - Core-domain registers over the ring
+     - answer ``CORE_RESET`` at once
+     - a pending access ends with no response
+     - unaffected
+   * - Buffers, pointers, job queues
+     - lost, pointers and BUF_CFG 0
+     - unaffected
+     - unaffected
+   * - BIST
+     - engines reset, run again from the start after release while ``bist_en`` is 1
+     - unaffected
+     - ``bist_en`` 0, BIST stops, jobs resume
+   * - ``tdo``, TAP registers
+     - unaffected
+     - unaffected
+     - TAP in Test-Logic-Reset, IR holds IDCODE, ``scan_mode`` and ``bist_en`` 0, ``tdo`` 0
+
+A core access that is pending in the ring's handshake when the core enters reset is answered with
+``CORE_RESET``, unless the core had completed it, in which case it is answered ``OK``. A core access
+pending when the ring enters reset may or may not take effect in the core, and the core side of the
+handshake returns to idle, so the first access after the ring's release works.
+
+A TAP reset while ``scan_mode`` is 1 switches the ring test clock mux with neither clock stopped, which can
+cut a ring clock pulse short. Both the core and the ring domains must therefore be reset after any time
+in ``scan_mode``, before functional use.
+
+10. Test
+========
+
+10.1 TAP
+--------
+
+The IEEE 1149.1 TAP has a 4-bit instruction register and the instructions BYPASS, IDCODE, SCAN_MODE,
+BIST_START and BIST_STATUS, whose codes and registers are given in the interface specification. SCAN_MODE
+loads the test-mode bit ``scan_mode``, and BIST_START loads ``bist_en``. TDO changes on the falling edge
+of TCK.
+
+10.2 Memory BIST
+----------------
+
+Each slice's ``u_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; any r0) with
+all-zero and all-one words. It tests the two staging macros at once and the two banks in turn, because
+both banks share the read data register. The banks are compared at the read data register and the staging
+macros at the transpose unit's read registers. The top's sequencer brings ``bist_en`` into the core
+domain through ``dmu_sync`` and starts all eight slices, and their done and fail bits return through
+``dmu_sync`` into the TCK domain. A bank takes 2,560 operations (10 a word), so the two banks take 5,120
+cycles, and all 32 done bits are set within 6,000 core cycles. After a completed BIST every macro word is
+0, so buffer contents are lost.
+
+10.3 Scan
+---------
+
+Full scan uses a mux before each flip-flop, selected by ``scan_en``, which turns the flops into shift
+registers (the scan principle of "Design for Testability of the Sequential Benchmark Circuit S344",
+section 1.1). There are 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, ordered by placement. Each
+slice carries four chains on its own ports ``scan_in[3:0]`` and ``scan_out[3:0]``, which are declared in
+its RTL. Top chain ``4s+k`` runs from ``scan_in[4s+k]`` through a head pipeline register near the pin,
+top registers near slice ``s``, slice ``s`` chain ``k``, further top registers and a tail pipeline register
+to ``scan_out[4s+k]``. The top's registers are shared out so that the longest chain is within 3% of the
+shortest. ASAP7 scan flops have only an inverted output, so chains invert, and the chain definitions give
+each cell's parity.
+
+The head and tail registers fix the delay between the scan ports on the south edge and chains that start
+in any slice, in the way that pipeline registers fix the codec-to-port path delay in "Research and Design
+of Test Coverage Optimization and Scan Compression" (the section on the scan compression codec). The
+chip's compression codec lies outside this block, and the ports here keep 4 ns in ``shift`` and 40% of
+the period in ``func`` and ``bist``, which only a register near the pin meets.
+
+A lockup latch (``DLLx1_ASAP7_75t_R``) sits at every crossing between the top's and a slice's clock tree,
+at both ends of every slice chain, and at every crossing between domains, clocked on the launching side.
+The TAP's registers, the reset synchronizers and the ``dmu_sync`` stages are not scanned, because they
+hold the test configuration during shift or must not end a chain. No chain ends on a synchronizer's first
+stage.
+
+11. Floorplan
+=============
+
+11.1 Regions
+------------
+
+The die is a 1.6:1 rectangle with its long edges north and south. The eight slices stand in two rows of
+four with channels between them. The regions of the first floorplan are listed below, for a slice sized
+for 3,500 um2 of cells (section 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Die
+     - 464 x 290
+     - 1.6:1, 134,560 um2
+   * - Slice, each
+     - 103 x 127
+     - 4 macros, 52% utilization
+   * - North channel
+     - 464 x 12
+     - Stream lane FIFOs and port registers, north-row NoC bus
+   * - Mid channel
+     - 464 x 12
+     - Crossbar links of columns 0 and 3, scan and BIST wires
+   * - South channel
+     - 464 x 12
+     - South-row NoC bus, ring node, TAP, scan pipeline registers, reset synchronizers
+   * - West channel
+     - 12 x 254
+     - NoC port logic and fill queue
+   * - Centre channel
+     - 12 x 254
+     - Crossbar, core registers, clock trunk
+   * - Column channels (0 and 1, 2 and 3)
+     - 12 x 254 each
+     - Tracker sections of columns 0 and 3, clock branches
+   * - East channel
+     - 4 x 254
+     - Die clearance
+
+The widths add up as 12 + 4 x 103 + 2 x 12 + 12 + 4 = 464 um, and the heights as 12 + 2 x 127 + 12 + 12 =
+290 um. Channels are at most 12 um wide.
+
+11.2 Slice placement and pins
+-----------------------------
+
+Slice ``s`` stands in column ``s % 4``, and the north row holds slices 0 to 3. The north row is placed R0
+and the south row mirrored top to bottom (MX). Columns 2 and 3 are also mirrored left to right, so that
+every slice's inner side edge faces the centre. In its own coordinates a slice has its stream and NoC pins
+on its north edge, its crossbar, tracker, job, configuration, clock and reset pins on its inner side edge
+(east), and its scan, BIST, identity and error pins on its south edge. The north row's stream and NoC
+pins thus face the north channel, the south row's face the south channel, and the south edges of both
+rows face the mid channel. Slice pins are on M4 and M5.
+
+In each slice the two banks stand side by side near the outer side edge, the outer one MY and the inner
+one R0, so that both pin edges face one logic column between them, which holds the bank arbiter and the
+read data register. The staging macros stand between the banks and the unpacker. Macros are placed
+upright (R0, MX, MY or R180), never rotated by 90 degrees.
+
+The block's pins are on these edges: the stream ports on the north edge, with lane ``s`` of both streams
+above slice column ``s % 4``; the NoC on the west edge; ring, test, scan, reset and clock pins on the
+south edge.
+
+11.3 Routing layers and channel tracks
+--------------------------------------
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The top's horizontal routes
+use only the channels, on M4 and M6, and M2 is left to the channels' own cells. Its vertical routes also
+cross the slices on M7, which the slices leave free. The south row's 256 stream wires in each column run
+north on M7 over their own slice and the north-row slice, with one repeater in the mid channel, and use
+256 of the 1,609 M7 tracks over a 103 um slice (16%).
+
+A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
+horizontal demand at the cut between columns 0 and 1 is counted from the slice ports below. The cut
+between columns 2 and 3 is the same. The per-slice widths are: crossbar 135 (64 data and 4 control each
+way, with credits), tracker 54, job and configuration 60 (broadcast), job done and errors 7, BIST 5, scan
+8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - Channel
+     - Wires across the cut
+     - Wires
+     - Share of 437
+   * - North
+     - fill bus 140 (128 data, 6 control, valid and credit of slices 1 to 3), drain bus 135, stream
+       control 10, job bus 35 of slice 0
+     - 320
+     - 73%
+   * - Mid
+     - crossbar of slices 0 and 4 (270), tracker read-back 26, scan 18, BIST 11, reset 1
+     - 326
+     - 75%
+   * - South
+     - fill bus 140, drain bus 135, configuration bus 25 of slice 4, job done and errors 14
+     - 314
+     - 72%
+
+The counts rest on three rules of the top's layout. Each row's NoC bus is one 128-bit fill bus broadcast
+to the row's four slices with a valid for each, and one 128-bit drain bus that the row's drain FIFOs drive
+in turn. The tracker's pointer section of slice ``s`` stands beside slice ``s``, since only that slice
+commits and releases those pointers. The job and configuration buses of columns 0 and 3 run in the row
+channels. This is the tightest point of the floorplan, and the first global route must show no overflow in
+these channels. The stock tap insertion leaves rows under 14 um beside a macro without taps, so the flow
+places a tap in every row segment of the channels by script and counts them.
+
+12. Clock Tree
+==============
+
+``clk_core`` enters at the middle of the south edge. The top's trunk runs up the centre channel to the mid
+channel and branches to the eight slice clock pins on the inner side edges with matched delay. The longest
+branch, to a column 0 or 3 slice, is about 145 um up the centre channel, 117 um along the mid channel and
+60 um along the slice edge. The budget at SS is shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Insertion
+     - Skew
+   * - Pin to the slice clock pins (top trunk)
+     - 280 ps
+     - 20 ps between slices
+   * - Slice pin to slice registers and macros, clock gates included
+     - 240 ps
+     - 50 ps
+   * - Reserve for test-clock and gating effects
+     - 70 ps
+     - 30 ps
+   * - Total (limit)
+     - 590 ps
+     - 100 ps
+
+The top's own registers are balanced to the mean arrival at the slices' registers, about 520 ps, and the
+registers on the block's port paths stand within 30 ps of that mean. Each slice's macros hang on its
+register tree, so that the bank's clock pin is not clocked ahead of the read data register. The test
+clock mux lies on ``clk_ring`` only. The ring registers' branch behind the mux is balanced to the same mean
+arrival as the core's registers, so that in ``shift`` and ``tap``, where it carries ``clk_core``, the ring
+registers join the core's skew window. The branch takes ``clk_core`` from the trunk near the pin and
+delays it to about 520 ps.
+
+13. Power
+=========
+
+Bumps sit on a 50 um pitch over the die, alternating between VDD and VSS, so each rail has one bump per
+5,000 um2, about 27 on the die. They feed M9, and M9 and M8 form the top mesh, whose straps carry no
+signals and are sized from the drop budget. M7 carries the vias down to the slices' M6 straps and to the
+channels' cell rails. Each slice's grid runs from the M1 rails to M6 straps, with M5 straps over the macros
+(whose pins are on M4), and its supply pins are on M6.
+
+The limit is 3% a rail at 1.25 times the peak workload. Static drop is linear in current, so at the
+workload's own power the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, so the limit is
+shared as 2.0% at the top and 0.4% in a slice, which is 14.0 mV and 2.8 mV at the typical 0.70 V. The
+workload's power window is the phase in which unpack, pack, full transpose and NoC fill run together.
+
+Each bank dissipates 6 mW and each staging macro 2 mW at full rate, 16 mW a slice and 128 mW in the
+block. The macros' Liberty files carry a placeholder clock energy of 1.345 pJ an edge (2.69 mW a clock
+pin at 1 GHz), so the flow and sign-off use copies with that energy set to zero, written by a committed
+script, and the specified macro power is added at sign-off. Macro power figures rest on these specified
+values and on typical-only models, so they are estimates.
+
+14. Sizes
+=========
+
+14.1 Instances
+--------------
+
+The estimates are 26,000 instances for each slice and 16,000 for the top's own logic, 224,000 in all.
+The storage that the top's units need is counted below at ``NUM_BUFFERS`` = 16. It comes to about 16,000
+flip-flops before any logic, and since an ASAP7 flop with a load enable needs a mux in front, the top's own
+logic is expected at 40,000 to 50,000 instances. This is an estimate until the first synthesis, and the
+sign-off size check allows 1.5 times the specified 32,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Unit
+     - Storage
+     - Flip-flops
+   * - u_stream
+     - 8 unpack lane FIFOs of 4 x 128, output register, pack input register
+     - 6,200
+   * - u_noc
+     - fill queue 8 x 272, drain FIFOs 8 x 2 x 129, output and row-bus registers
+     - 4,900
+   * - u_tracker
+     - ``2 x NUM_BUFFERS x 8 x 10`` pointers, base and size, input and broadcast registers
+     - 3,300
+   * - u_xbar
+     - input and output registers, 8 ports
+     - 1,100
+   * - u_ring, u_test, other
+     - ring registers and crossing, TAP, BIST status, job and configuration buses, scan ends
+     - 700
+
+``NUM_BUFFERS`` sets the tracker's buffer count, 16 by default and 12 to 24 allowed. It is chosen after
+the first synthesis so that the top comes nearest its estimate. Each step of 4 buffers moves about 640
+pointer flops in the tracker and 156 in each slice's copies. Throughput does not depend on it.
+
+14.2 Slice and die size
+-----------------------
+
+The slice is sized so that cells, taps and macros fill 52% of its core. The macros take 3,277 um2: two
+banks of 16.72 x 84.0 um (1,404.5 um2 each) and two staging macros of 8.36 x 28.0 um (234.1 um2 each).
+With 3,500 um2 of cells the slice needs (3,500 + 3,277) / 0.52 = 13,033 um2, and 103 x 127 um gives
+13,081 um2 (51.8%). The height of 127 um leaves room for the 84 um banks and the logic column beside
+them. The die then follows from the regions in section 11 as 464 x 290 um, which is 1.6:1. The slice size
+is recomputed from the synthesized cell area with the same shape, and the die with it.
+
+15. Slice Port Budgets
+======================
+
+Every slice port is driven by a register and captured by a register on the other side. The 1 ns cycle of
+such a path is split as shown below, so that each level closes alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Share of the cycle
+     - ps
+   * - Top register: clock to output and buffer, or input buffer and setup
+     - 150
+   * - Channel wire with its repeaters
+     - 450
+   * - Clock skew between a top register and a slice register
+     - 50
+   * - Setup uncertainty
+     - 30
+   * - Slice register: clock to output and buffer to the pin, or pin to register with setup
+     - 320
+   * - Total
+     - 1,000
+
+The longest channel wire is the NoC fill bus from the west channel to a column 3 slice, about 450 um on M4
+and M6 with three repeaters (about 280 ps at SS). The south row's stream lanes run about 280 um on M7 with
+one repeater (about 170 ps). The slice's constraints therefore give every port an input delay of 0.65 ns
+and an output delay of 0.65 ns (maximum), and 0.0 ns (minimum), from the mean clock arrival at the slice's
+registers. The clock pin has no budget. The slice keeps 10 ps of extra hold margin, since hold inside a
+block reads a few picoseconds worse in flat timing than alone.
+
+16. Margins
+===========
+
+The margins that every level's timing carries are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Margin
+     - Value
+   * - Setup uncertainty, every clock and mode
+     - 30 ps
+   * - Hold uncertainty, every clock and mode
+     - 8 ps
+   * - On-chip variation, cells and nets, early and late
+     - 5%
+   * - Derate on the macros, which have a typical view only
+     - 10%
+   * - Block port budgets
+     - from the mean clock arrival at the registers
+   * - SLVT share of instances
+     - under 32%
+
+Timing figures that involve a macro rest on its typical-only model with the 10% derate, so they are
+estimates.
+
+17. Protocol Models
+===================
+
+The buffer protocol is a main job of the block, so it is model-checked. One model covers the messages
+(commits, releases, pointer broadcasts, configuration writes and the NoC link re-initialization) and one
+the tracker pipeline cycle by cycle, with two slices on one buffer. What they check, what they leave out
+and their findings are given in "DMU Protocol Models".
