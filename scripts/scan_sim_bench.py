@@ -160,7 +160,8 @@ def write_bench(path, top, ports, chains, args, scan_mode_ir):
     connections = ",\n".join(f"    .{name}({name})" for _, _, name in ports)
     out.append(f"  {top} dut (\n{connections}\n  );")
     out.append("")
-    out.append(f"  always #{SHIFT_PERIOD_NS // 2} {args.clock} = ~{args.clock};")
+    for clock in args.clock:
+        out.append(f"  always #{SHIFT_PERIOD_NS // 2} {clock} = ~{clock};")
     out.append("")
 
     # Chain table
@@ -206,7 +207,7 @@ def write_bench(path, top, ports, chains, args, scan_mode_ir):
     elif "scan_mode" in port_names:
         out.append("    scan_mode = 1'b1;")
     out.append(f"    {args.enable} = 1'b1;")
-    out.append(f"    @(negedge {args.clock});")
+    out.append(f"    @(negedge {args.clock[0]});")
     out.append("")
     out.append("    // Shift: bit c of a chain is due at its output in cycle c + length")
     out.append("    for (int cycle = 0; cycle < CYCLES; cycle++) begin")
@@ -229,7 +230,7 @@ def write_bench(path, top, ports, chains, args, scan_mode_ir):
     out.append("          end")
     out.append("        end")
     out.append("      end")
-    out.append(f"      @(negedge {args.clock});")
+    out.append(f"      @(negedge {args.clock[0]});")
     out.append("    end")
     out.append("")
     out.append("    // Result")
@@ -295,12 +296,13 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
     parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--package", help="package with IR_SCAN_MODE, where a TAP sets scan mode")
-    parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--clock", action="append", help="clocks that shift, the first timing the bench")
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--high", action="append", default=[], help="inputs held at 1")
     parser.add_argument("--break-chain", type=int, help="bypass a cell of this chain in a netlist copy")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
+    args.clock = args.clock or ["clk_core"]
 
     os.makedirs(args.out, exist_ok=True)
     with open(args.chains) as handle:

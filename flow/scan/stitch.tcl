@@ -361,9 +361,15 @@ if {[llength $scan_blocks]} {
     lset member $index [concat [lindex $member $index] [list [list $inst $t [scan_clock_root [$inst findITerm CLK]]]]]
   }
 
-  # Order each segment by domain, then along its line
+  # Order each segment by domain, then along its line. The head's domain
+  # leads a head segment and the tail's closes a tail segment, so that a
+  # foreign domain costs one lockup latch, not two.
   set ordered {}
   foreach segment $segments cells $member {
+    lassign $segment i part
+    set plan [lindex $plans $i]
+    set end  [dict get $plan [expr {$part eq "a" ? "head" : "tail"}]]
+    set end_domain [scan_clock_root [$end findITerm CLK]]
     set domains [dict create]
     foreach cell $cells {
       lassign $cell inst t domain
@@ -372,11 +378,12 @@ if {[llength $scan_blocks]} {
     set groups {}
     dict for {domain list} $domains {
       set mean [expr {[tcl::mathop::+ {*}[lmap c $list {lindex $c 1}]] / [llength $list]}]
-      lappend groups [list $mean [lmap c [lsort -real -index 1 $list] {lindex $c 0}]]
+      set rank [expr {($domain eq $end_domain) == ($part eq "a") ? 0 : 1}]
+      lappend groups [list $rank $mean [lmap c [lsort -real -index 1 $list] {lindex $c 0}]]
     }
     set walk {}
-    foreach group [lsort -real -index 0 $groups] {
-      lappend walk {*}[lindex $group 1]
+    foreach group [lsort -integer -index 0 [lsort -real -index 1 $groups]] {
+      lappend walk {*}[lindex $group 2]
     }
     lappend ordered $walk
   }
