@@ -343,15 +343,15 @@ returns. The loops are counted in rising edges below, with the sender launching 
      - 4
      - 1 a cycle
    * - Pack lane
-     - 0 beat taken, 1 slice FIFO written, 2 popped and credit registered, 3 top captures, 4
-       ``pck_ready`` registered, 5 beat taken again
-     - 5
+     - 0 beat taken, 1 slice FIFO written, 2 popped and credit registered, 3 ``pck_ready`` registered
+       with the returned credit, 4 beat taken again
+     - 4
      - 4
      - 1 a cycle
    * - Crossbar
      - 0 slice sends, 1 crossbar in, 2 crossbar out, 3 destination FIFO written, 4 popped and credit
-       registered, 5 crossbar in, 6 crossbar out, 7 source captures, 8 sends again
-     - 8
+       registered, 5 crossbar credit register, 6 source captures, 7 sends again
+     - 7
      - 4
      - 1 a cycle
    * - Fill rows
@@ -367,11 +367,12 @@ returns. The loops are counted in rising edges below, with the sender launching 
      - 2
      - 1 in 4 cycles
 
-The unpack lane holds full rate with no spare credit. The pack lane and the crossbar do not: with 4
-credits the pack stream takes 4 beats in 5 cycles (one tile in 20 cycles) and the crossbar carries 4 items
-in 8 cycles (one transposed tile in 64 cycles). ``PCK_CREDITS`` must be at least 5 and ``XBAR_CREDITS``
-at least 8 for the 16- and 32-cycle targets, and one credit more than the loop leaves a spare cycle
-("DMU Design Review", the credit-loop findings).
+The unpack and pack lanes hold full rate with no spare credit. The pack loop is 4 only because the
+returned credits enter the top's credit counters and the ``pck_ready`` decision directly, without a
+capture register of their own, so that path must stay within the top's share of the slice port budget.
+Any further register in either loop costs a fifth of the rate. The crossbar does not hold its rate: with 4
+credits it carries 4 items in 7 cycles, one transposed tile in 56 cycles instead of 32. ``XBAR_CREDITS``
+must be at least 7, and 8 leaves a spare cycle ("DMU Design Review", the crossbar credit finding).
 
 5.4 Transpose
 -------------
@@ -617,7 +618,7 @@ port accepts a transfer while the logic behind it is in reset.
      - reset (SCRATCH 0)
      - unaffected
    * - Core-domain registers over the ring
-     - answer ``CORE_RESET`` at once
+     - answer ``CORE_RESET`` at once, unless an access is pending
      - a pending access ends with no response
      - unaffected
    * - Buffers, pointers, job queues
@@ -633,10 +634,12 @@ port accepts a transfer while the logic behind it is in reset.
      - unaffected
      - TAP in Test-Logic-Reset, IR holds IDCODE, ``scan_mode`` and ``bist_en`` 0, ``tdo`` 0
 
-A core access that is pending in the ring's handshake when the core enters reset is answered with
-``CORE_RESET``, unless the core had completed it, in which case it is answered ``OK``. A core access
-pending when the ring enters reset may or may not take effect in the core, and the core side of the
-handshake returns to idle, so the first access after the ring's release works.
+A core access that is pending in the ring's handshake when the core enters reset waits, and completes on
+the reset state after the core leaves reset. Other core-register requests answer ``BUSY`` in the meantime.
+A core access that is pending when the ring enters reset may or may not take effect in the core, and
+gets no response. The core side of the handshake still completes, and core-register requests answer
+``BUSY`` until its acknowledge has passed back through the ring's synchronizer, which takes at most 4 ring
+cycles after the ring's release.
 
 A TAP reset while ``scan_mode`` is 1 switches the ring test clock mux with neither clock stopped, which can
 cut a ring clock pulse short. Both the core and the ring domains must therefore be reset after any time
