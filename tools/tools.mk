@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# tools.mk             Tool commands and their standard options
+# ----------------------------------------------------------------------
+
+THREADS      ?= 4
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------
+
+PNR          := laypnr
+PNR_EXE      := $(shell command -v $(PNR))
+PNR_RUN       = $(PNR) -exit -no_init
+
+# OpenROAD-flow-scripts with the router in place of openroad
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=$(PNR) NUM_CORES=$(THREADS)
+
+# Pictures and DEF reading stay with openroad, which can't read the router's database
+VIEWER       := openroad
+VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -gui
+
+# ----------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------
+
+SIM          := poppy
+SIM_RUN       = $(SIM) sim
+SIM_VERILATE  = $(SIM) verilate
+
+EQUIV        := eqcheck
+EQUIV_RUN     = $(EQUIV) --config
