@@ -1,0 +1,870 @@
+===========================
+DMU Interface Specification
+===========================
+
+1. Overview
+===========
+
+The DMU is seen from outside through two 1,024-bit streams to the math engine, a 256-bit NoC port in
+each direction, a register ring, the scan ports and an IEEE 1149.1 TAP. Inside, each of the eight
+``dmu_slice`` partitions is seen by the top through registered ports. This document gives every port,
+protocol, register and test instruction, and the outcome wherever two requests meet on one address or
+resource. Data layouts, formats and timing rules are those of the "DMU Specification", which is cited by
+section.
+
+2. Top Ports
+============
+
+Every port of ``dmu`` is listed below. Budgets are the time that the outside takes, counted from the
+mean clock arrival at the block's registers, as input and output delays (maximum, with 0.0 ns minimum).
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 6 10 14 43
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - 
+     - 
+     - Core clock, 1.0 GHz (10 ns in shift and tap)
+   * - ``clk_ring``
+     - 1
+     - in
+     - 
+     - 
+     - Ring clock, 200 MHz
+   * - ``tck``
+     - 1
+     - in
+     - 
+     - 
+     - Test clock, 25 MHz
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - 
+     - Core domain reset, active low, synchronized inside
+   * - ``rst_ring_n``
+     - 1
+     - in
+     - async
+     - 
+     - Ring domain reset, active low, synchronized inside
+   * - ``trst_n``
+     - 1
+     - in
+     - async
+     - 
+     - TAP reset, active low, acts without TCK
+   * - ``unp_valid``
+     - 1
+     - out
+     - clk_core
+     - 0.35 ns
+     - Unpack beat valid
+   * - ``unp_ready``
+     - 1
+     - in
+     - clk_core
+     - 0.35 ns
+     - Math engine takes the unpack beat
+   * - ``unp_data``
+     - 1024
+     - out
+     - clk_core
+     - 0.35 ns
+     - Unpack beat, lane ``s`` in bits ``128*s+127:128*s``
+   * - ``unp_last``
+     - 1
+     - out
+     - clk_core
+     - 0.35 ns
+     - Beat 15 of a tile
+   * - ``pck_valid``
+     - 1
+     - in
+     - clk_core
+     - 0.35 ns
+     - Pack beat valid
+   * - ``pck_ready``
+     - 1
+     - out
+     - clk_core
+     - 0.35 ns
+     - DMU takes the pack beat
+   * - ``pck_data``
+     - 1024
+     - in
+     - clk_core
+     - 0.35 ns
+     - Pack beat, lane ``s`` in bits ``128*s+127:128*s``
+   * - ``pck_last``
+     - 1
+     - in
+     - clk_core
+     - 0.35 ns
+     - Beat 15 of a tile
+   * - ``noc_in_active``
+     - 1
+     - in
+     - clk_core
+     - 0.45 ns
+     - Router side of the link is up
+   * - ``noc_in_valid``
+     - 1
+     - in
+     - clk_core
+     - 0.45 ns
+     - Fill flit valid
+   * - ``noc_in_data``
+     - 256
+     - in
+     - clk_core
+     - 0.45 ns
+     - Fill flit
+   * - ``noc_in_hdr``
+     - 16
+     - in
+     - clk_core
+     - 0.45 ns
+     - Fill flit header
+   * - ``noc_in_credit``
+     - 1
+     - out
+     - clk_core
+     - 0.45 ns
+     - One fill credit to the router
+   * - ``noc_out_active``
+     - 1
+     - out
+     - clk_core
+     - 0.45 ns
+     - DMU side of the link is up
+   * - ``noc_out_valid``
+     - 1
+     - out
+     - clk_core
+     - 0.45 ns
+     - Drain flit valid
+   * - ``noc_out_data``
+     - 256
+     - out
+     - clk_core
+     - 0.45 ns
+     - Drain flit
+   * - ``noc_out_hdr``
+     - 16
+     - out
+     - clk_core
+     - 0.45 ns
+     - Drain flit header
+   * - ``noc_out_credit``
+     - 1
+     - in
+     - clk_core
+     - 0.45 ns
+     - One drain credit from the router
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - clk_ring
+     - 2.5 ns
+     - Ring slot holds a packet
+   * - ``ring_in_data``
+     - 64
+     - in
+     - clk_ring
+     - 2.5 ns
+     - Ring packet
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - clk_ring
+     - 2.5 ns
+     - Ring slot holds a packet
+   * - ``ring_out_data``
+     - 64
+     - out
+     - clk_ring
+     - 2.5 ns
+     - Ring packet
+   * - ``scan_en``
+     - 1
+     - in
+     - clk_core
+     - 4 ns, 40%
+     - Scan shift enable
+   * - ``scan_in``
+     - 32
+     - in
+     - clk_core
+     - 4 ns, 40%
+     - Scan chain inputs
+   * - ``scan_out``
+     - 32
+     - out
+     - clk_core
+     - 4 ns, 40%
+     - Scan chain outputs
+   * - ``tms``
+     - 1
+     - in
+     - tck
+     - 16 ns
+     - TAP mode select
+   * - ``tdi``
+     - 1
+     - in
+     - tck
+     - 16 ns
+     - TAP data in
+   * - ``tdo``
+     - 1
+     - out
+     - tck
+     - 16 ns
+     - TAP data out, changes on the falling edge of TCK
+
+The scan ports keep 4 ns in the ``shift`` and ``tap`` modes and 40% of the period in ``func`` and
+``bist``.
+
+3. Slice Ports
+==============
+
+Every port of ``dmu_slice`` is driven by a register and captured by a register on the other side, except
+for the credit inputs named in section 4.4. Every port except ``clk_core`` and ``slice_id`` has an input or
+output delay of 0.65 ns (maximum) and 0.0 ns (minimum) from the mean clock arrival at the slice's
+registers, as derived in the "DMU Specification", section 15. ``slice_id`` is tied to the slice number in
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 6 65
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - Core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - Synchronous reset, active low, from the top's reset copy
+   * - ``slice_id``
+     - 3
+     - in
+     - Slice number, constant
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     - Scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - 4, 4
+     - in, out
+     - The slice's four scan chains; ``scan_out`` is 0 until scan insertion
+   * - ``bist_start``
+     - 1
+     - in
+     - BIST runs while high; a rise starts it from the beginning
+   * - ``bist_done``
+     - 1
+     - out
+     - All four macros tested
+   * - ``bist_fail``
+     - 4
+     - out
+     - Fail per macro: 0 bank0, 1 bank1, 2 stage0, 3 stage1
+   * - ``job_valid``, ``job_kind``, ``job_desc``
+     - 1, 2, 32
+     - in
+     - Job broadcast: kind 0 unpack, 1 pack, 2 drain, and its descriptor
+   * - ``job_done``
+     - 3
+     - out
+     - One-cycle pulse per kind when the slice finishes a job
+   * - ``cfg_valid``, ``cfg_buf``, ``cfg_base``, ``cfg_size``
+     - 1, 5, 9, 10
+     - in
+     - Buffer configuration broadcast; clears the slice's pointer copies of the buffer
+   * - ``trk_commit_valid``, ``_buf``, ``_rows``
+     - 1, 5, 5
+     - out
+     - Rows committed to a buffer (pack or fill), rule 2 cycle 0
+   * - ``trk_release_valid``, ``_buf``, ``_rows``
+     - 1, 5, 5
+     - out
+     - Rows released from a buffer (unpack or drain)
+   * - ``trk_wr_valid``, ``_buf``, ``_ptr``
+     - 1, 5, 10
+     - in
+     - New write pointer of this slice for a buffer
+   * - ``trk_rd_valid``, ``_buf``, ``_ptr``
+     - 1, 5, 10
+     - in
+     - New read pointer of this slice for a buffer
+   * - ``unp_lane_valid``, ``_data``, ``_last``
+     - 1, 128, 1
+     - out
+     - Unpack lane push, one beat a cycle while credits last
+   * - ``unp_lane_credit``
+     - 1
+     - in
+     - One unpack lane credit returned
+   * - ``pck_lane_valid``, ``_data``, ``_last``
+     - 1, 128, 1
+     - in
+     - Pack lane push
+   * - ``pck_lane_credit``
+     - 1
+     - out
+     - One pack lane credit returned
+   * - ``xbar_tx_valid``, ``_dest``, ``_data``
+     - 1, 3, 64
+     - out
+     - Crossbar push to slice ``dest``
+   * - ``xbar_tx_credit``
+     - 1
+     - in
+     - One crossbar credit returned
+   * - ``xbar_rx_valid``, ``_data``
+     - 1, 64
+     - in
+     - Crossbar item for this slice
+   * - ``xbar_rx_credit``
+     - 1
+     - out
+     - One crossbar receive entry freed
+   * - ``fill_valid``, ``_buf``, ``_last``, ``_data``
+     - 1, 5, 1, 128
+     - in
+     - Fill row for a buffer; ``last`` marks the slice's last row of the tile
+   * - ``fill_credit``
+     - 1
+     - out
+     - One fill credit returned
+   * - ``drain_valid``, ``_data``, ``_last``
+     - 1, 128, 1
+     - out
+     - Drain row; ``last`` marks the slice's last row of the tile
+   * - ``drain_credit``
+     - 1
+     - in
+     - One drain credit returned
+   * - ``slice_error``
+     - 4
+     - out
+     - Sticky error flags of the slice, cleared by reset
+
+Credits at reset are ``UNP_CREDITS`` (4), ``PCK_CREDITS`` (4), ``XBAR_CREDITS`` (4), ``FILL_CREDITS`` (4)
+and ``DRAIN_CREDITS`` (2). The receiving FIFO of each channel has that many entries: unpack in the top,
+pack in the slice, crossbar in the destination slice, fill in the slice and drain in the top.
+
+4. Stream Protocol
+==================
+
+4.1 Handshake
+-------------
+
+Both streams use valid and ready. A beat is transferred at a rising edge of ``clk_core`` at which valid
+and ready are both high. On the unpack stream ``unp_valid``, ``unp_data`` and ``unp_last`` come from
+registers, and once ``unp_valid`` is high it stays high with the same data until the beat is taken. On the
+pack stream ``pck_ready`` comes from a register and may fall without a transfer. The math engine may hold
+``pck_valid`` low for any number of cycles between beats.
+
+4.2 Beats and lanes
+-------------------
+
+A tile is 16 beats, and ``unp_last`` and ``pck_last`` mark beat 15. Lane ``s`` of both streams belongs to
+slice ``s``, and element ``e`` of a lane is bits ``16*e+15:16*e``. The map from beat, lane and element to
+tile row and column is given in the "DMU Specification", section 3.2. For transpose jobs the unpack stream
+carries the face-transposed tile (every face transposed in place) or the transposed 32x32 tile in the same
+map.
+
+The unpack stream sends a beat only when all eight lanes have one, so its lanes are always aligned. The pack
+stream takes a beat only when all eight slices hold a pack credit. A ``pck_last`` that disagrees with the
+beat count (1 on a beat other than 15, or 0 on beat 15) sets ``ERROR.PACK_LAST`` and the count restarts
+after a beat with ``pck_last`` high.
+
+4.3 Throughput and latency
+--------------------------
+
+With ``unp_ready`` and ``pck_valid`` held high the streams move one tile in 16 cycles each, one tile in 32
+cycles on the unpack stream during a full transpose, and one tile in 20 cycles while NoC fill runs at full
+rate. The latency bounds are given in the "DMU Specification", section 5.5.
+
+4.4 Slice channels
+------------------
+
+Inside the block, every data channel across the slice boundary is a credit-based push. The sender may
+send one item a cycle while it holds a credit and decrements its count on each item. The receiver
+returns one credit pulse for each entry it frees. ``unp_lane_credit`` and ``pck_lane_credit`` feed the
+counters and the ready decision of the receiving side directly, so that the loops stay at 4 cycles. A
+slice changes its crossbar destination only with all its crossbar credits back, and the crossbar returns
+each credit to the source that last sent to that destination. Two sources that send to one destination
+in the same cycle break that rule: the lower-numbered source is passed and ``ERROR.XBAR_CONFLICT`` is set.
+
+5. NoC Protocol
+===============
+
+5.1 Link
+--------
+
+``noc_out_active`` is the DMU's side of the link. It comes from a register, is low in reset and rises one
+cycle after the core leaves reset. ``noc_in_active`` is the router's side. The link is up in a cycle in
+which both are high, and a flit or a credit counts only at an edge at which the link is up.
+
+When the link comes up, the DMU returns ``NOC_FILL_DEPTH`` (8) fill credits on ``noc_in_credit``, one a
+cycle, starting in the cycle after the first cycle of the link. The router starts with no fill credits.
+The DMU starts with no drain credits, and the router grants its own buffer depth (at most 63) on
+``noc_out_credit``, one a cycle. When the link goes down, both sides drop every credit they hold, and the
+DMU empties its fill input queue and restarts its flit count at flit 0.
+
+5.2 Fill
+--------
+
+The router sends a flit by raising ``noc_in_valid`` while it holds a fill credit. The header fields are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits of ``noc_in_hdr``
+     - Field
+     - Meaning
+   * - 4:0
+     - buffer
+     - Buffer number, below ``NUM_BUFFERS``
+   * - 6:5
+     - format
+     - 0 BF16, 1 E4M3, 2 E5M2, 3 BFP8; sets R
+   * - 7
+     - last
+     - Last flit of the tile
+   * - 15:8
+     - tag
+     - Source tag, ignored
+
+Flit ``k`` of a tile carries tile row ``k/4`` of slices ``k%4`` (bits 127:0) and ``k%4+4`` (bits 255:128),
+as in the "DMU Specification", section 3.5. A tile is ``4R`` flits, and tiles are not interleaved. The data
+is the stored row, so the layout plays no part. The DMU counts flits. A last bit that disagrees with the
+count sets ``ERROR.FILL_LAST``, and the count restarts at flit 0 after a flit whose last bit is high or whose
+count ends the tile, whichever comes first.
+
+5.3 Drain
+---------
+
+A drain job names the buffer, the format, the tile count and a tag. The DMU sends flit ``k`` of a tile from
+slices ``k%4`` and ``k%4+4`` in the fill order, with ``noc_out_hdr`` = {tag[7:0], last, format, buffer}
+in the fields of the fill header. A flit is sent only while the link is up and the DMU holds a drain
+credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. A slice's last-row marking
+that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``.
+
+5.4 A link drop in mid-traffic
+------------------------------
+
+A fill flit that the router presents at an edge at which the link is down is not transferred, and the
+router keeps it. Flits already in the DMU's fill queue when the link drops are discarded. A drain flit
+whose valid cycle ends at an edge at which the link is down is lost, and the drain goes on with the next
+flit of the tile after the link comes up.
+
+A link drop between tiles therefore loses nothing that both sides counted. A drop in the middle of a fill
+tile leaves the rows that the slices have already taken uncommitted in their fill writers, and the rows of
+the next tile complete that tile, so the buffer's data is not valid until the core is reset. The router
+must drop its link only between tiles.
+
+6. Ring Protocol
+================
+
+6.1 Packets
+-----------
+
+The ring is slotted and has no back-pressure. Each ring cycle a slot passes through every node, and the
+node's output is registered, so a packet takes 2 ring cycles through the DMU's node. ``ring_*_valid``
+marks a slot that holds a packet. The packet fields are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:57
+     - hop
+     - Nodes still to pass; 0 means this node
+   * - 56:55
+     - kind
+     - 0 read, 1 write, 2 response
+   * - 54:52
+     - status
+     - Response status, 0 in requests
+   * - 51:44
+     - tag
+     - Requester's tag, copied into the response
+   * - 43:32
+     - address
+     - Byte address of the register
+   * - 31:0
+     - data
+     - Write data, or read data in a response
+
+6.2 Hop rule and responses
+--------------------------
+
+A request with hop 0 is for this node and is consumed. A request with hop greater than 0 leaves with its
+hop decremented. Responses pass unchanged. A response has hop 0, kind 2, the request's tag and address, a
+status and data: the read value for a read, and the written value for a write.
+
+A request for a ring-domain register (ID, STATUS, SCRATCH), a bad address, a busy node or a core in reset
+is answered in the request's own slot. A request for a core-domain register starts an access through the
+request and acknowledge handshake into the core domain, leaves its slot empty, and is answered in the
+first empty slot after the access completes. The node holds one core access at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Status
+     - Meaning
+   * - 0
+     - OK
+     - Access done
+   * - 1
+     - CORE_RESET
+     - The core is in reset; the access was not made
+   * - 2
+     - BUSY
+     - A core access is pending; the new core-register request was not made
+   * - 3
+     - BAD_ADDR
+     - No register at this address; nothing was changed
+   * - 4
+     - FULL
+     - The job queue of that kind is full; the job was dropped
+
+While the ring is in reset ``ring_out_valid`` is 0 and arriving packets are lost.
+
+7. Registers
+============
+
+7.1 Register map
+----------------
+
+Registers are 32 bits at byte addresses. An address that is not listed, or not a multiple of 4, answers
+``BAD_ADDR``. A write to a read-only register and a read of a write-only register answer ``OK`` and change
+nothing; such a read returns 0. Ring-domain registers work while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 10 10 15 28
+
+   * - Address
+     - Register
+     - Domain
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - ring
+     - RO
+     - 0x444D5501
+     - Block identifier
+   * - 0x004
+     - STATUS
+     - ring
+     - RO
+     - 0x00000001 in core reset
+     - Section 7.2
+   * - 0x008
+     - SCRATCH
+     - ring
+     - RW
+     - 0
+     - Free for software
+   * - 0x010
+     - UNPACK_JOB
+     - core
+     - WO
+     - 
+     - Unpack job descriptor
+   * - 0x014
+     - PACK_JOB
+     - core
+     - WO
+     - 
+     - Pack job descriptor
+   * - 0x018
+     - DRAIN_JOB
+     - core
+     - WO
+     - 
+     - Drain job descriptor
+   * - 0x01C
+     - JOB_STATUS
+     - core
+     - RO
+     - 0
+     - Section 7.3
+   * - 0x020
+     - ERROR
+     - core
+     - RW1C
+     - 0
+     - Section 7.4
+   * - 0x100 + 4b
+     - BUF_CFG[b]
+     - core
+     - RW
+     - 0
+     - [8:0] base, [25:16] size (at most 512)
+   * - 0x400 + 32b + 4s
+     - BUF_PTR[b][s]
+     - core
+     - RO
+     - 0
+     - [9:0] wr, [25:16] rd of buffer ``b``, slice ``s``
+
+``b`` runs from 0 to ``NUM_BUFFERS``-1, and addresses of higher buffers answer ``BAD_ADDR``. A BUF_CFG write
+resets ``wr`` and ``rd`` of the buffer in every slice to 0 and broadcasts the new base and size to every
+slice. A BUF_CFG write with a size above 512 is not applied and sets ``ERROR.BAD_CFG``. A base and size
+whose sum exceeds 512 wrap modulo 512.
+
+7.2 STATUS
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - CORE_RESET
+     - The core domain is in reset, seen through a synchronizer
+   * - 1
+     - LINK_UP
+     - The NoC link is up, seen through a synchronizer
+   * - 31:2
+     - 
+     - 0
+
+7.3 JOB_STATUS
+--------------
+
+A job counts as held by a slice from its broadcast to the slice's ``job_done`` pulse for it. A kind is full
+when any slice holds 4 jobs of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - UNPACK
+     - Most unpack jobs held by any slice, 0 to 4
+   * - 6:4
+     - PACK
+     - Most pack jobs held by any slice, 0 to 4
+   * - 10:8
+     - DRAIN
+     - Most drain jobs held by any slice, 0 to 4
+   * - 23:16
+     - BUSY
+     - Bit ``s``: slice ``s`` holds a job of any kind
+   * - other
+     - 
+     - 0
+
+7.4 ERROR
+---------
+
+Each flag is set by its event and cleared by writing 1 to it. A flag whose event comes in the cycle of its
+clearing write stays set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Flag
+     - Event
+   * - 0
+     - OVERFLOW
+     - A commit exceeded the buffer's free rows, or named a buffer of ``NUM_BUFFERS`` or more; not applied
+   * - 1
+     - UNDERFLOW
+     - A release exceeded the buffer's used rows; not applied
+   * - 2
+     - BAD_DESC
+     - A job with buffer ``NUM_BUFFERS`` or more, or transpose 3, was written and dropped
+   * - 3
+     - PACK_LAST
+     - ``pck_last`` disagreed with the beat count
+   * - 4
+     - FILL_LAST
+     - A fill header's last bit disagreed with the flit count
+   * - 5
+     - DRAIN_LAST
+     - A slice's last drain row disagreed with the drain flit count
+   * - 6
+     - XBAR_CONFLICT
+     - Two slices sent to one crossbar destination in one cycle
+   * - 7
+     - BAD_CFG
+     - A BUF_CFG write with a size above 512 was dropped
+   * - 11:8
+     - SLICE
+     - OR over the slices of ``slice_error[3:0]``
+   * - 23:16
+     - SLICE_ANY
+     - Bit ``s``: slice ``s`` reports any error
+
+8. Job Descriptors
+==================
+
+A job descriptor is 32 bits, in the same form for the three job registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - buffer
+     - Buffer number, below ``NUM_BUFFERS``
+   * - 6:5
+     - format
+     - 0 BF16, 1 E4M3, 2 E5M2, 3 BFP8
+   * - 7
+     - layout
+     - 0 face, 1 row-major (unpack and pack)
+   * - 9:8
+     - transpose
+     - Unpack only: 0 none, 1 face, 2 full; 3 is a bad descriptor
+   * - 15:10
+     - 
+     - 0
+   * - 23:16
+     - tiles
+     - Tiles minus one, 1 to 256 tiles
+   * - 31:24
+     - tag
+     - Drain only: copied to ``noc_out_hdr[15:8]``
+
+Pack and drain ignore the transpose field, and unpack and pack ignore the tag. A bad descriptor answers
+``OK``, is dropped and sets ``ERROR.BAD_DESC``. A job written while its kind is full answers ``FULL`` and is
+dropped.
+
+9. TAP
+======
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001, and
+Test-Logic-Reset or ``trst_n`` loads IDCODE. Codes that are not listed select BYPASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Instruction
+     - Code
+     - DR length
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32
+     - Captures 0x1D3A0001
+   * - SCAN_MODE
+     - 0010
+     - 1
+     - Captures ``scan_mode``; Update-DR loads it
+   * - BIST_START
+     - 0011
+     - 1
+     - Captures ``bist_en``; Update-DR with 1 sets ``bist_en`` and starts BIST, with 0 clears it
+   * - BIST_STATUS
+     - 0100
+     - 64
+     - Captures {fail[31:0], done[31:0]}
+   * - BYPASS
+     - 1111
+     - 1
+     - Captures 0
+
+Data registers shift LSB first, so the first bit out of ``tdo`` from BIST_STATUS is done[0] and bit 32 is
+fail[0]. Bit ``m`` stands for macro ``m = 4s + k`` of slice ``s``, with ``k`` = 0 for bank0, 1 for bank1, 2
+for stage0 and 3 for stage1. The done bits of one slice's four macros rise together when the slice
+finishes. Updating BIST_START with 1 while ``bist_en`` is already 1 does not restart BIST. ``tdo`` changes on
+the falling edge of TCK and is 0 while ``trst_n`` is low. ``scan_mode`` and ``bist_en`` clear on ``trst_n``
+and in Test-Logic-Reset.
+
+10. Requests That Meet
+======================
+
+Every case in which two requests can meet on one address or resource is listed below with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Pack write and fill write on one bank in one cycle
+     - The fill write is made and the pack write waits a cycle (order of the "DMU Specification",
+       section 5.2).
+   * - Pack and fill writing one buffer in one slice
+     - A writer starts a tile on a buffer only when no other writer of the slice has an uncommitted tile on
+       it, and otherwise waits until that tile's commit has reached the slice's pointer copy. Tiles stay
+       whole and in the order in which they start. Pack goes first when both start in one cycle.
+   * - Unpack and drain reads in one cycle
+     - One read a cycle: the unpack read is made and the drain read waits, even on the other bank.
+   * - Unpack and drain reading one buffer in one slice
+     - Same rule as for writers: a reader starts a tile only when no other reader of the slice holds an
+       unreleased tile of that buffer, so each tile is read once.
+   * - Commit and release of one buffer in one cycle
+     - Both are checked and applied in that cycle. The commit is checked against the pointers before the
+       cycle, the release against the write pointer after the commit. A failing one is dropped and flagged
+       alone.
+   * - Commits of the pack engine and the fill writer in one cycle
+     - Pack goes first on ``trk_commit``; the fill commit follows a cycle later.
+   * - BUF_CFG write while a buffer is in use
+     - Base and size change and all pointers of the buffer go to 0 in every slice. Commits and releases of
+       that buffer that reach the tracker in the cycle of the write are dropped without a flag; later ones
+       are checked against the new state. Jobs on the buffer continue, and its data is abandoned.
+   * - Ring access to a core register while the core is in reset
+     - ``CORE_RESET`` at once, if no access is pending. Ring-domain registers answer normally.
+   * - A second ring request while a core access is pending
+     - A core-register request answers ``BUSY``; a ring-register request is served.
+   * - Credit return across a core reset, slice channels
+     - Both sides of every slice channel reset on the same edge, so a credit in flight is dropped and both
+       restart from the reset counts.
+   * - Credit return across a reset of either NoC side
+     - The link goes down, both sides drop all credits, and a credit pulse counts only while the link is
+       up. Credits start again at link-up (section 5.1).
+   * - A job written to a full queue
+     - ``FULL``; the job is dropped and the others are kept.
+   * - BIST started while jobs run
+     - BIST takes the macros at once. Jobs and fill make no bank or staging access, their credits stop, and
+       the streams and the NoC wait. After ``bist_en`` falls the jobs go on, over macros that BIST has left
+       at 0, with pointers unchanged.
+   * - BIST_START update while the core is in reset
+     - ``bist_en`` is set, and BIST starts when the core leaves reset.
