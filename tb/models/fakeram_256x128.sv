@@ -1,0 +1,68 @@
+// ----------------------------------------------------------------------
+// fakeram_256x128.sv   Simulation model of the 256x128 bank macro
+// ----------------------------------------------------------------------
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+  logic [127:0] stuck_mask;
+  logic [127:0] stuck_value;
+
+  // Stuck bit from +stuck_at=PATH:BIT:VALUE
+  initial begin
+    string arg;
+    string path;
+    string here;
+    int    colon1;
+    int    colon2;
+    int    bit_index;
+    int    bit_value;
+
+    stuck_mask  = '0;
+    stuck_value = '0;
+    here = $sformatf("%m");
+    if ($value$plusargs("stuck_at=%s", arg)) begin
+      colon1 = -1;
+      colon2 = -1;
+      for (int i = 0; i < arg.len(); i++) begin
+        if (arg.getc(i) == ":") begin
+          if (colon1 < 0)
+            colon1 = i;
+          else if (colon2 < 0)
+            colon2 = i;
+        end
+      end
+      if (colon1 > 0 && colon2 > colon1) begin
+        path      = {arg.substr(0, colon1 - 1), ".u_macro"};
+        bit_index = arg.substr(colon1 + 1, colon2 - 1).atoi();
+        bit_value = arg.substr(colon2 + 1, arg.len() - 1).atoi();
+        if (here.len() >= path.len() &&
+            here.substr(here.len() - path.len(), here.len() - 1) == path &&
+            (here.len() == path.len() || here.getc(here.len() - path.len() - 1) == ".") &&
+            bit_index >= 0 && bit_index < 128) begin
+          stuck_mask[bit_index]  = 1'b1;
+          stuck_value[bit_index] = (bit_value != 0);
+          $display("%m: bit %0d stuck at %0d", bit_index, bit_value != 0);
+        end
+      end
+    end
+  end
+
+  // One access a cycle, read data registered
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= (mem[addr_in] & ~stuck_mask) | (stuck_value & stuck_mask);
+    end
+  end
+
+endmodule

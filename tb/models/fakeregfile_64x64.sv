@@ -1,0 +1,73 @@
+// ----------------------------------------------------------------------
+// fakeregfile_64x64.sv Simulation model of the 64x64 staging macro
+// ----------------------------------------------------------------------
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [0:63];
+  logic [63:0] stuck_mask;
+  logic [63:0] stuck_value;
+
+  // Stuck bit from +stuck_at=PATH:BIT:VALUE
+  initial begin
+    string arg;
+    string path;
+    string here;
+    int    colon1;
+    int    colon2;
+    int    bit_index;
+    int    bit_value;
+
+    stuck_mask  = '0;
+    stuck_value = '0;
+    here = $sformatf("%m");
+    if ($value$plusargs("stuck_at=%s", arg)) begin
+      colon1 = -1;
+      colon2 = -1;
+      for (int i = 0; i < arg.len(); i++) begin
+        if (arg.getc(i) == ":") begin
+          if (colon1 < 0)
+            colon1 = i;
+          else if (colon2 < 0)
+            colon2 = i;
+        end
+      end
+      if (colon1 > 0 && colon2 > colon1) begin
+        path      = {arg.substr(0, colon1 - 1), ".u_macro"};
+        bit_index = arg.substr(colon1 + 1, colon2 - 1).atoi();
+        bit_value = arg.substr(colon2 + 1, arg.len() - 1).atoi();
+        if (here.len() >= path.len() &&
+            here.substr(here.len() - path.len(), here.len() - 1) == path &&
+            (here.len() == path.len() || here.getc(here.len() - path.len() - 1) == ".") &&
+            bit_index >= 0 && bit_index < 64) begin
+          stuck_mask[bit_index]  = 1'b1;
+          stuck_value[bit_index] = (bit_value != 0);
+          $display("%m: bit %0d stuck at %0d", bit_index, bit_value != 0);
+        end
+      end
+    end
+  end
+
+  // Write port, bit mask
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Read port, data registered
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= (mem[raddr_in] & ~stuck_mask) | (stuck_value & stuck_mask);
+  end
+
+endmodule
