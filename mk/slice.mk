@@ -77,3 +77,20 @@ slice_pictures = LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)" \
                  DEF_IN=$(SLICE_RESULTS)/$(1).def \
                  PICTURES=$(SLICE_REPORTS)/$(1) \
                  $(VIEWER_RUN) flow/common/pictures.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+SLICE_CHECK = python3 scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+              $(foreach lef,$(ASAP7_CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+check-floorplan-slice:
+	$(SLICE_CHECK) --stage floorplan --def $(SLICE_RESULTS)/2_floorplan.def
+	$(SLICE_CHECK) --stage place --def $(SLICE_RESULTS)/3_5_place_dp.def
+
+# The hand-made layout with a turned macro and a pin on the wrong edge
+# must be refused.
+.PHONY: check-floorplan-slice-case
+check-floorplan-slice-case:
+	! $(SLICE_CHECK) --stage floorplan --def tests/cases/slice_bad_floorplan.def
