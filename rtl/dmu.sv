@@ -69,14 +69,16 @@ module dmu
   logic [31:0] bist_fail;
 
   // Core reset copies: one for each slice, then stream, crossbar, tracker,
-  // NoC, register block and BIST sequencer.
-  localparam int RST_STREAM  = NS;
-  localparam int RST_XBAR    = NS + 1;
-  localparam int RST_TRACKER = NS + 2;
-  localparam int RST_NOC     = NS + 3;
-  localparam int RST_REGS    = NS + 4;
-  localparam int RST_TEST    = NS + 5;
-  localparam int RST_COPIES  = NS + 6;
+  // NoC, register block and BIST sequencer, and two that only gate ports.
+  localparam int RST_STREAM      = NS;
+  localparam int RST_XBAR        = NS + 1;
+  localparam int RST_TRACKER     = NS + 2;
+  localparam int RST_NOC         = NS + 3;
+  localparam int RST_REGS        = NS + 4;
+  localparam int RST_TEST        = NS + 5;
+  localparam int RST_STREAM_PORT = NS + 6;
+  localparam int RST_NOC_PORT    = NS + 7;
+  localparam int RST_COPIES      = NS + 8;
 
   logic [RST_COPIES-1:0] rst_core;
   logic                  rst_ring;
@@ -658,6 +660,7 @@ module dmu
   dmu_stream u_stream (
     .clk             (clk_core),
     .rst_n           (rst_core[RST_STREAM]),
+    .port_rst_n      (rst_core[RST_STREAM_PORT]),
     .scan_en         (scan_en),
     .unp_valid       (unp_valid),
     .unp_ready       (unp_ready),
@@ -759,6 +762,7 @@ module dmu
   dmu_noc u_noc (
     .clk             (clk_core),
     .rst_n           (rst_core[RST_NOC]),
+    .port_rst_n      (rst_core[RST_NOC_PORT]),
     .scan_en         (scan_en),
     .noc_in_active   (noc_in_active),
     .noc_in_valid    (noc_in_valid),

@@ -7,6 +7,7 @@ module dmu_noc
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_rst_n,
   input  logic                              scan_en,
 
   // NoC fill, router to DMU
@@ -73,9 +74,11 @@ module dmu_noc
     end
   end
 
-  assign noc_out_active = active_q && rst_n;
+  assign noc_out_active = active_q && port_rst_n;
   assign link           = noc_out_active && noc_in_active;
 
+  // Drain decisions take the registered link, which keeps the port off
+  // their path. A flit sent as the link drops is lost either way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_up <= 1'b0;
@@ -118,7 +121,7 @@ module dmu_noc
   logic credit_q;
 
   assign credit_send   = (credits_owed != '0);
-  assign noc_in_credit = credit_q && rst_n;
+  assign noc_in_credit = credit_q && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!fill_rst_n) begin
@@ -296,7 +299,7 @@ module dmu_noc
   assign drain_end  = last_flit(job_format);
   assign tile_end   = (drain_flit == drain_end);
   assign row_last   = (drain_flit[5:2] == drain_end[5:2]);
-  assign drain_send = job_active && link && (out_credits != '0)
+  assign drain_send = job_active && link_up && (out_credits != '0)
                       && drain_not_empty[{1'b0, drain_pair}] && drain_not_empty[{1'b1, drain_pair}];
 
   for (genvar s = 0; s < NS; s++) begin : g_drain_pop
@@ -356,6 +359,6 @@ module dmu_noc
     noc_out_hdr  <= {job_tag, tile_end, job_format, job_buf};
   end
 
-  assign noc_out_valid = out_valid_q && rst_n;
+  assign noc_out_valid = out_valid_q && port_rst_n;
 
 endmodule

@@ -7,6 +7,7 @@ module dmu_stream
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_rst_n,
   input  logic                             scan_en,
 
   // Unpack stream
@@ -117,7 +118,7 @@ module dmu_stream
     end
   end
 
-  assign unp_valid = out_valid && rst_n;
+  assign unp_valid = out_valid && port_rst_n;
 
   // ----------------------------------------------------------------------
   // Pack input register and lane credits
@@ -129,7 +130,7 @@ module dmu_stream
   logic                                  ready_if_idle;
   logic [NS-1:0][$clog2(PCK_CREDITS+1)-1:0] credits;
 
-  assign pck_ready = ready_q && rst_n;
+  assign pck_ready = ready_q && port_rst_n;
   assign accept    = pck_valid && pck_ready;
 
   always_ff @(posedge clk) begin

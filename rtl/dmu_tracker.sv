@@ -223,7 +223,7 @@ module dmu_tracker
       assign c_sel       = c_hot1[s][b] && ok_c[s];
       assign r_sel       = r_hot1[s][b] && ok_r_alone[s];
       assign wr_enable   = c_sel || cfg1_hot[b] || !rst_n;
-      assign used_enable = c_sel || r_sel || cfg1_hot[b] || !rst_n;
+      assign used_enable = c_sel || (r_hot1[s][b] && ok_r[s]) || cfg1_hot[b] || !rst_n;
 
       dmu_clock_gate u_wr_gate (
         .clk         (clk),
