@@ -1,0 +1,429 @@
+// ----------------------------------------------------------------------
+// dmu_pack.sv          Packer: row assembly, encode, write-back, commit
+// ----------------------------------------------------------------------
+
+module dmu_pack
+  import dmu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Claimed tile
+  input  logic         tile_valid,
+  output logic         tile_ready,
+  input  logic [4:0]   tile_buf,
+  input  logic [1:0]   tile_format,
+  input  logic         tile_layout,
+  input  logic [8:0]   tile_base,
+  input  logic [9:0]   tile_size,
+  input  logic [8:0]   tile_offset,
+  input  logic [4:0]   tile_rows,
+  input  logic         tile_job_last,
+
+  // Pack lane FIFO head
+  input  logic         lane_valid,
+  input  logic [127:0] lane_data,
+  input  logic         lane_last,
+  output logic         lane_pop,
+
+  // Bank write request
+  output logic         wr_valid,
+  output logic [8:0]   wr_row,
+  output logic [127:0] wr_data,
+  input  logic         wr_grant,
+
+  // Commit and errors
+  output logic         commit_valid,
+  output logic [4:0]   commit_buf,
+  output logic [4:0]   commit_rows,
+  output logic         commit_job_last,
+  output logic         last_error
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_WIDTH = 9 + 128 + 1 + 5 + 5 + 1;
+  localparam int ENCODE_STAGES = 5;
+
+  // ----------------------------------------------------------------------
+  // Current tile
+  // ----------------------------------------------------------------------
+
+  logic              cur_valid;
+  logic [4:0]        cur_buf;
+  logic [1:0]        cur_format;
+  logic              cur_layout;
+  logic [8:0]        cur_base;
+  logic signed [10:0] cur_offset;
+  logic signed [10:0] cur_offset_wrapped;
+  logic [4:0]        cur_rows;
+  logic              cur_job_last;
+  logic [3:0]        beat;
+  logic              last_path_encode;
+
+  logic              cur_encode;
+  logic              tile_encode;
+  logic              makes_row;
+  logic              makes_exp_row;
+  logic              beat_last;
+  logic              pop;
+  logic              start_tile;
+  logic              pipe_idle;
+  logic [3:0]        claims;
+  logic              claims_ok;
+  logic [3:0]        rel;
+  logic [3:0]        claim_count;
+  logic              queue_pop;
+
+  assign cur_encode  = (cur_format != FMT_BF16);
+  assign tile_encode = (tile_format != FMT_BF16);
+  assign beat_last   = (beat == 4'd15);
+
+  // A pair of beats completes a row: odd beats in face layout, beats 8-15 row-major
+  always_comb begin
+    if (!cur_encode)
+      makes_row = 1'b1;
+    else if (cur_layout == LAYOUT_FACE)
+      makes_row = beat[0];
+    else
+      makes_row = beat[3];
+  end
+
+  assign makes_exp_row = (cur_format == FMT_BFP8) && beat_last;
+  assign claims_ok     = (claims <= 4'(QUEUE_DEPTH - 2));
+  assign pop           = cur_valid && lane_valid && claims_ok;
+  assign lane_pop      = pop;
+
+  // A tile that changes between the direct and the encoded path waits for the pipeline to empty
+  assign start_tile = tile_valid &&
+                      (!cur_valid || (pop && beat_last)) &&
+                      ((tile_encode == last_path_encode) || (!cur_valid && pipe_idle));
+  assign tile_ready = start_tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid        <= 1'b0;
+      beat             <= 4'd0;
+      last_path_encode <= 1'b0;
+    end else begin
+      if (start_tile) begin
+        cur_valid        <= 1'b1;
+        beat             <= 4'd0;
+        last_path_encode <= tile_encode;
+      end else if (pop) begin
+        beat <= beat + 4'd1;
+        if (beat_last)
+          cur_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_tile) begin
+      cur_buf            <= tile_buf;
+      cur_format         <= tile_format;
+      cur_layout         <= tile_layout;
+      cur_base           <= tile_base;
+      cur_offset         <= $signed({2'b00, tile_offset});
+      cur_offset_wrapped <= $signed({2'b00, tile_offset}) - $signed({1'b0, tile_size});
+      cur_rows           <= tile_rows;
+      cur_job_last       <= tile_job_last;
+    end
+  end
+
+  // Row within the tile
+  always_comb begin
+    if (!cur_encode) begin
+      if (cur_layout == LAYOUT_FACE)
+        rel = beat;
+      else
+        rel = {beat[2:0], beat[3]};
+    end else if (cur_layout == LAYOUT_FACE) begin
+      rel = {1'b0, beat[3:1]};
+    end else begin
+      rel = {1'b0, beat[2:0]};
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Beat hold and pairing
+  // ----------------------------------------------------------------------
+
+  logic [127:0] hold [8];
+  logic [2:0]   hold_index;
+
+  assign hold_index = (cur_layout == LAYOUT_FACE) ? 3'd0 : beat[2:0];
+
+  always_ff @(posedge clk) begin
+    if (pop && cur_encode && !makes_row)
+      hold[hold_index] <= lane_data;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 1: row data and wrapped offsets
+  // ----------------------------------------------------------------------
+
+  logic               p1_valid;
+  logic               p1_encode;
+  logic               p1_exp_row;
+  logic [1:0]         p1_format;
+  logic [255:0]       p1_data;
+  logic [2:0]         p1_rel;
+  logic signed [10:0] p1_sum;
+  logic signed [10:0] p1_sum_wrapped;
+  logic [8:0]         p1_base;
+  logic               p1_commit;
+  logic [4:0]         p1_buf;
+  logic [4:0]         p1_rows;
+  logic               p1_job_last;
+
+  // Exponent row of a BFP8 tile, injected in the cycle after its last pair
+  logic               exp_pending;
+  logic signed [10:0] exp_sum;
+  logic signed [10:0] exp_sum_wrapped;
+  logic [8:0]         exp_base;
+  logic [4:0]         exp_buf;
+  logic [4:0]         exp_rows;
+  logic               exp_job_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid    <= 1'b0;
+      exp_pending <= 1'b0;
+    end else begin
+      p1_valid    <= (pop && makes_row) || exp_pending;
+      exp_pending <= pop && makes_exp_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && makes_exp_row) begin
+      exp_sum         <= cur_offset + 11'sd8;
+      exp_sum_wrapped <= cur_offset_wrapped + 11'sd8;
+      exp_base        <= cur_base;
+      exp_buf         <= cur_buf;
+      exp_rows        <= cur_rows;
+      exp_job_last    <= cur_job_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exp_pending) begin
+      p1_encode      <= 1'b1;
+      p1_exp_row     <= 1'b1;
+      p1_format      <= FMT_BFP8;
+      p1_rel         <= 3'd0;
+      p1_sum         <= exp_sum;
+      p1_sum_wrapped <= exp_sum_wrapped;
+      p1_base        <= exp_base;
+      p1_commit      <= 1'b1;
+      p1_buf         <= exp_buf;
+      p1_rows        <= exp_rows;
+      p1_job_last    <= exp_job_last;
+    end else if (pop && makes_row) begin
+      p1_encode      <= cur_encode;
+      p1_exp_row     <= 1'b0;
+      p1_format      <= cur_format;
+      p1_rel         <= rel[2:0];
+      p1_sum         <= cur_offset + $signed({7'd0, rel});
+      p1_sum_wrapped <= cur_offset_wrapped + $signed({7'd0, rel});
+      p1_base        <= cur_base;
+      p1_commit      <= beat_last && (cur_format != FMT_BFP8);
+      p1_buf         <= cur_buf;
+      p1_rows        <= cur_rows;
+      p1_job_last    <= cur_job_last;
+      if (cur_encode)
+        p1_data <= {lane_data, hold[hold_index]};
+      else
+        p1_data <= {128'd0, lane_data};
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 2: row address, direct path data
+  // ----------------------------------------------------------------------
+
+  logic         a_valid;
+  logic         a_encode;
+  logic         a_exp_row;
+  logic [2:0]   a_rel;
+  logic [8:0]   a_row;
+  logic [127:0] a_data;
+  logic         a_commit;
+  logic [4:0]   a_buf;
+  logic [4:0]   a_rows;
+  logic         a_job_last;
+  logic [8:0]   ring_offset;
+
+  assign ring_offset = (p1_sum_wrapped >= 11'sd0) ? p1_sum_wrapped[8:0] : p1_sum[8:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      a_valid <= 1'b0;
+    else
+      a_valid <= p1_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    a_encode   <= p1_encode;
+    a_exp_row  <= p1_exp_row;
+    a_rel      <= p1_rel;
+    a_row      <= p1_base + ring_offset;
+    a_commit   <= p1_commit;
+    a_buf      <= p1_buf;
+    a_rows     <= p1_rows;
+    a_job_last <= p1_job_last;
+    if (p1_valid && !p1_encode)
+      a_data <= p1_data[127:0];
+  end
+
+  // ----------------------------------------------------------------------
+  // Encoded path
+  // ----------------------------------------------------------------------
+
+  logic [127:0] encoded_row;
+  logic [7:0]   encoded_exponent;
+
+  dmu_encode u_encode (
+    .clk          (clk),
+    .in_format    (p1_format),
+    .in_elements  (p1_data),
+    .out_row      (encoded_row),
+    .out_exponent (encoded_exponent)
+  );
+
+  // Tags ride beside the encoder, one stage behind stage 2
+  localparam int TAG_STAGES = ENCODE_STAGES - 1;
+
+  logic       t_valid    [TAG_STAGES];
+  logic       t_exp_row  [TAG_STAGES];
+  logic [2:0] t_rel      [TAG_STAGES];
+  logic [8:0] t_row      [TAG_STAGES];
+  logic       t_commit   [TAG_STAGES];
+  logic [4:0] t_buf      [TAG_STAGES];
+  logic [4:0] t_rows     [TAG_STAGES];
+  logic       t_job_last [TAG_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TAG_STAGES; i++)
+        t_valid[i] <= 1'b0;
+    end else begin
+      t_valid[0] <= a_valid && a_encode;
+      for (int i = 1; i < TAG_STAGES; i++)
+        t_valid[i] <= t_valid[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_exp_row[0]  <= a_exp_row;
+    t_rel[0]      <= a_rel;
+    t_row[0]      <= a_row;
+    t_commit[0]   <= a_commit;
+    t_buf[0]      <= a_buf;
+    t_rows[0]     <= a_rows;
+    t_job_last[0] <= a_job_last;
+    for (int i = 1; i < TAG_STAGES; i++) begin
+      t_exp_row[i]  <= t_exp_row[i-1];
+      t_rel[i]      <= t_rel[i-1];
+      t_row[i]      <= t_row[i-1];
+      t_commit[i]   <= t_commit[i-1];
+      t_buf[i]      <= t_buf[i-1];
+      t_rows[i]     <= t_rows[i-1];
+      t_job_last[i] <= t_job_last[i-1];
+    end
+  end
+
+  // Shared exponents of the tile's eight groups
+  logic [63:0] exponent_row;
+  logic        encoded_valid;
+
+  assign encoded_valid = t_valid[TAG_STAGES-1];
+
+  always_ff @(posedge clk) begin
+    if (encoded_valid && !t_exp_row[TAG_STAGES-1])
+      exponent_row[8*t_rel[TAG_STAGES-1] +: 8] <= encoded_exponent;
+  end
+
+  // ----------------------------------------------------------------------
+  // Write queue
+  // ----------------------------------------------------------------------
+
+  logic                   queue_push;
+  logic [QUEUE_WIDTH-1:0] queue_in;
+  logic                   queue_head_valid;
+  logic [QUEUE_WIDTH-1:0] queue_head;
+  logic                   queue_full;
+  logic [3:0]             queue_count;
+  logic [127:0]           encoded_data;
+
+  assign encoded_data = t_exp_row[TAG_STAGES-1] ? {64'd0, exponent_row} : encoded_row;
+
+  always_comb begin
+    queue_push = 1'b0;
+    queue_in   = '0;
+    if (encoded_valid) begin
+      queue_push = 1'b1;
+      queue_in   = {t_row[TAG_STAGES-1], encoded_data, t_commit[TAG_STAGES-1],
+                    t_buf[TAG_STAGES-1], t_rows[TAG_STAGES-1], t_job_last[TAG_STAGES-1]};
+    end else if (a_valid && !a_encode) begin
+      queue_push = 1'b1;
+      queue_in   = {a_row, a_data, a_commit, a_buf, a_rows, a_job_last};
+    end
+  end
+
+  dmu_fifo #(
+    .WIDTH (QUEUE_WIDTH),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_write_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (queue_push),
+    .push_data  (queue_in),
+    .pop        (queue_pop),
+    .head_valid (queue_head_valid),
+    .head_data  (queue_head),
+    .full       (queue_full),
+    .count      (queue_count)
+  );
+
+  assign wr_valid  = queue_head_valid;
+  assign wr_row    = queue_head[QUEUE_WIDTH-1 -: 9];
+  assign wr_data   = queue_head[QUEUE_WIDTH-10 -: 128];
+  assign queue_pop = queue_head_valid && wr_grant;
+
+  // Rows claimed in the pipeline and the queue
+  assign claim_count = pop ? (4'(makes_row) + 4'(makes_exp_row)) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      claims <= 4'd0;
+    else
+      claims <= claims + claim_count - 4'(queue_pop);
+  end
+
+  assign pipe_idle = !p1_valid && !a_valid && !exp_pending && !t_valid[0] && !t_valid[1] &&
+                     !t_valid[2] && !t_valid[3];
+
+  // ----------------------------------------------------------------------
+  // Commit after the tile's last row is written
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      last_error   <= 1'b0;
+    end else begin
+      commit_valid <= queue_pop && queue_head[11];
+      last_error   <= pop && (lane_last != beat_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      commit_buf      <= queue_head[10:6];
+      commit_rows     <= queue_head[5:1];
+      commit_job_last <= queue_head[0];
+    end
+  end
+
+endmodule
