@@ -1,0 +1,178 @@
+// ----------------------------------------------------------------------
+// dmu_tile_claim.sv    Job sequencing and tile space claims
+// ----------------------------------------------------------------------
+
+module dmu_tile_claim
+  import dmu_pkg::*;
+#(
+  parameter bit WRITE_SIDE = 1'b0
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       bist_active,
+
+  // Job queue head
+  input  logic       job_valid,
+  output logic       job_pop,
+  input  logic [4:0] job_buf,
+  input  logic [1:0] job_format,
+  input  logic       job_layout,
+  input  logic [1:0] job_xpose,
+  input  logic [7:0] job_tiles,
+
+  // Buffer state of the job's buffer
+  output logic [4:0] sel_buf,
+  input  logic [9:0] buf_copy,
+  input  logic [9:0] buf_head,
+  input  logic [8:0] buf_offset,
+  input  logic [8:0] buf_base,
+  input  logic [9:0] buf_size,
+
+  // Head and offset written back on a claim
+  output logic       claim,
+  output logic [9:0] claim_head,
+  output logic [8:0] claim_offset,
+
+  // Claimed tile
+  output logic       tile_valid,
+  input  logic       tile_ready,
+  output logic [4:0] tile_buf,
+  output logic [1:0] tile_format,
+  output logic       tile_layout,
+  output logic [1:0] tile_xpose,
+  output logic [8:0] tile_base,
+  output logic [9:0] tile_size,
+  output logic [8:0] tile_offset,
+  output logic [4:0] tile_rows,
+  output logic       tile_job_last
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    RUN
+  } state_t;
+
+  state_t     state;
+  logic [4:0] job_buffer;
+  logic [1:0] job_fmt;
+  logic       job_lay;
+  logic [1:0] job_xp;
+  logic [7:0] tiles_left;
+  logic [4:0] rows;
+  logic [9:0] head;
+  logic [8:0] offset;
+  logic [1:0] settle;
+
+  logic [9:0] copy_reg;
+  logic [8:0] base_reg;
+  logic [9:0] size_reg;
+  logic [9:0] space;
+  logic       space_ok;
+  logic [8:0] offset_next;
+  logic [9:0] offset_sum;
+
+  assign sel_buf = job_buffer;
+
+  always_comb begin
+    case (job_fmt)
+      FMT_BF16: rows = 5'(ROWS_BF16);
+      FMT_BFP8: rows = 5'(ROWS_BFP8);
+      default:  rows = 5'(ROWS_FP8);
+    endcase
+  end
+
+  assign job_pop = (state == IDLE) && job_valid && !bist_active;
+  assign claim   = (state == RUN) && (settle == 2'd0) && space_ok && !bist_active &&
+                   (!tile_valid || tile_ready);
+  assign claim_head   = head + 10'(rows);
+  assign claim_offset = offset_next;
+
+  // Space check, pipelined; a claim waits for it to settle
+  assign offset_sum = {1'b0, offset} + 10'(rows);
+
+  always_ff @(posedge clk) begin
+    copy_reg    <= buf_copy;
+    base_reg    <= buf_base;
+    size_reg    <= buf_size;
+    offset_next <= (offset_sum >= size_reg) ? 9'(offset_sum - size_reg) : offset_sum[8:0];
+    if (WRITE_SIDE) begin
+      space    <= head + 10'(rows) - copy_reg;
+      space_ok <= (space <= size_reg);
+    end else begin
+      space    <= copy_reg - head;
+      space_ok <= (space >= 10'(rows));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state  <= IDLE;
+      settle <= 2'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (job_pop)
+            state <= LOAD;
+        end
+        LOAD: begin
+          state  <= RUN;
+          settle <= 2'd3;
+        end
+        default: begin
+          if (claim) begin
+            settle <= 2'd3;
+            if (tiles_left == 8'd0)
+              state <= IDLE;
+          end else if (settle != 2'd0) begin
+            settle <= settle - 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      job_buffer <= job_buf;
+      job_fmt    <= job_format;
+      job_lay    <= job_layout;
+      job_xp     <= job_xpose;
+      tiles_left <= job_tiles;
+    end else if (claim) begin
+      tiles_left <= tiles_left - 8'd1;
+    end
+    if (state == LOAD) begin
+      head   <= buf_head;
+      offset <= buf_offset;
+    end else if (claim) begin
+      head   <= claim_head;
+      offset <= offset_next;
+    end
+  end
+
+  // Tile record
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tile_valid <= 1'b0;
+    else if (claim)
+      tile_valid <= 1'b1;
+    else if (tile_ready)
+      tile_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim) begin
+      tile_buf      <= job_buffer;
+      tile_format   <= job_fmt;
+      tile_layout   <= job_lay;
+      tile_xpose    <= job_xp;
+      tile_base     <= base_reg;
+      tile_size     <= size_reg;
+      tile_offset   <= offset;
+      tile_rows     <= rows;
+      tile_job_last <= (tiles_left == 8'd0);
+    end
+  end
+
+endmodule
