@@ -191,12 +191,16 @@ by its script, and sign-off by its check at the level named.
        ``scan_mode`` (integration notes, reset sequencing).
      - ``+test=reset_tap``
    * - 26
-     - The plan gives no order between pack and fill writes on one bank. With pack first, unpack and pack
-       take all 32 slots of 32 and fill starves, so one tile in 20 cycles with fill at full rate is not
-       reached.
-     - minor
-     - Fixed order: fill write, unpack read, drain read, pack write.
-     - ``+test=workload`` (``fill_tile_cycles``)
+     - The plan's 37 of 40 slots ignore the banks' parity. In the face layout the unpack read and the pack
+       write alternate banks in opposite phase. A fill write on the pack's bank at cycle t makes the pack
+       wait, at t+1 the read is on that bank, and the pack writes only at t+2, so each fill costs two slots:
+       with reads first (then fill, then pack) pack gets one tile in 32 cycles, with fill first both get
+       one in 21.3.
+     - serious
+     - Fill written within 6 cycles, its slots shared in turn between the read and the pack write, and
+       fill and pack writers free to write either of their next two rows: about 17.5 and 19.2 cycles a
+       tile when the slots are counted cycle by cycle.
+     - ``+test=workload`` (``fill_tile_cycles``, both layouts)
    * - 27
      - Pack and fill writing one buffer in one slice both start at the slice's write pointer copy, so
        their rows overwrite each other and both commits pass.
@@ -228,7 +232,7 @@ The budgets that the plan rests on were recomputed as follows, and those not lis
      - holds
    * - Bank slots
      - 16 + 16 = 32 of 32 in 16 cycles; 16 + 16 + 5 = 37 of 40 in 20 cycles
-     - holds with the order of row 26
+     - row 26
    * - Credit loops
      - unpack 4, pack 4, crossbar 7, fill 4, drain 4 cycles against 4, 4, 4, 4, 2 credits
      - rows 21, 22

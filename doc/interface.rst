@@ -711,7 +711,7 @@ clearing write stays set.
      - A commit exceeded the buffer's free rows, or named a buffer of ``NUM_BUFFERS`` or more; not applied
    * - 1
      - UNDERFLOW
-     - A release exceeded the buffer's used rows; not applied
+     - A release exceeded the buffer's used rows, or named a buffer of ``NUM_BUFFERS`` or more; not applied
    * - 2
      - BAD_DESC
      - A job with buffer ``NUM_BUFFERS`` or more, or transpose 3, was written and dropped
@@ -829,8 +829,8 @@ Every case in which two requests can meet on one address or resource is listed b
    * - Case
      - Outcome
    * - Pack write and fill write on one bank in one cycle
-     - The fill write is made and the pack write waits a cycle (order of the "DMU Specification",
-       section 5.2).
+     - One waits a cycle, by the sharing rule of the "DMU Specification", section 5.2. The order is free
+       as seen at the ports, and a fill row is written within 6 cycles of reaching the slice.
    * - Pack and fill writing one buffer in one slice
      - A writer starts a tile on a buffer only when no other writer of the slice has an uncommitted tile on
        it, and otherwise waits until that tile's commit has reached the slice's pointer copy. Tiles stay

@@ -311,14 +311,28 @@ streams settle 8 cycles apart after the first tile. Full rate is measured after 
 5.2 Bank arbitration
 --------------------
 
-``u_bank_arb`` grants each bank to one request a cycle in the fixed order below. A request that loses
-waits and is granted in a later cycle. While BIST runs, ``u_mbist`` owns all four macros and no
-functional request is granted.
+``u_bank_arb`` grants each bank to one request a cycle. A request that loses waits and is granted in a
+later cycle. While BIST runs, ``u_mbist`` owns all four macros and no functional request is granted. The
+rules are these.
 
-1. NoC fill write, because the NoC rate is fixed by the router and its FIFO is short.
-2. Unpack read.
-3. Drain read, which also yields to an unpack read on the other bank, since there is one read a cycle.
-4. Pack write.
+1. One read a cycle in the slice: the unpack read before the drain read, even when they name different
+   banks.
+2. A fill write is granted within 6 cycles of its row reaching the slice's fill FIFO, since the NoC rate is
+   fixed by the router and the FIFO holds only ``FILL_CREDITS`` rows.
+3. The slots that fill takes are shared between the unpack read and the pack write, which yield to it in
+   turn.
+
+No fixed order of the three meets the 20-cycle target in the face layout. An unpack read and a pack write
+in order each alternate banks every cycle, in opposite phase. A fill write takes one of the two banks in
+every fourth cycle, and the access that it displaces then finds the other stream on its bank in the next
+cycle as well, so each fill costs two slots. With the read first the pack stream gets one tile in 32
+cycles, and with the fill first both streams get one tile in 21.3 cycles. Sharing works only if the fill
+and pack writers can each write either of their next two rows, so that a fill can take the bank of the
+stream whose turn it is and a displaced writer can take the free bank. Counting the slots cycle by cycle
+with these rules, and with a fill written once two rows wait or its head has waited 4 cycles, gives one
+tile in about 17.5 cycles for unpack and 19.2 for pack in the face layout. In the row-major layout, where
+each stream stays on one bank for 8 rows, fill first gives 18.7 cycles for both. The bench measures the
+figure in both layouts.
 
 5.3 Credit loops
 ----------------
