@@ -96,6 +96,61 @@ proc scan_ports {block pattern} {
   return $sorted
 }
 
+# Nets that a net reaches through repeaters, itself included
+proc scan_nets_after {net} {
+  set reached [dict create $net 1]
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![scan_is_repeater [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[scan_output_iterm $inst] getNet]
+        if {$output ne "NULL" && ![dict exists $reached $output]} {
+          dict set reached $output 1
+          lappend next $output
+        }
+      }
+    }
+    set front $next
+  }
+  return $reached
+}
+
+# Net behind a scan input port's buffers, where the chain starts
+proc scan_port_in_net {bterm} {
+  set net [$bterm getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set iterm  [lindex [$net getITerms] 0]
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[scan_output_iterm $inst] getNet]
+  }
+  return $net
+}
+
+# Pin ahead of a scan output port's buffers, where the chain ends: the
+# first buffer's input, or the port itself
+proc scan_port_out_pin {bterm} {
+  set pin $bterm
+  set net [$bterm getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] <= 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set pin [scan_input_iterm [$driver getInst]]
+    set net [$pin getNet]
+  }
+  return $pin
+}
+
 # Register fed by a net through repeaters, or NULL
 proc scan_register_after {net} {
   for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {

@@ -99,13 +99,14 @@ proc scan_json {text} {
 # Scan cells
 # ----------------------------------------------------------------------
 
-set scan_enable_net [[$scan_block findBTerm $::scan_enable_port] getNet]
+# The flow may have buffered the enable since the swap.
+set scan_enable_nets [scan_nets_after [[$scan_block findBTerm $::scan_enable_port] getNet]]
 set scan_cells {}
 foreach inst [$scan_block getInsts] {
   if {![scan_is_scan_flop [[$inst getMaster] getName]]} {
     continue
   }
-  if {[scan_iterm_net $inst SE] ne $scan_enable_net} {
+  if {![dict exists $scan_enable_nets [scan_iterm_net $inst SE]]} {
     continue
   }
   if {![$inst isPlaced]} {
@@ -233,7 +234,7 @@ if {[llength $scan_blocks] == 0} {
     foreach inst $walk {
       lappend elements [scan_element flop $inst SI QN]
     }
-    set net [scan_connect_cells $walk [$in_bterm getNet]]
+    set net [scan_connect_cells $walk [scan_port_in_net $in_bterm]]
 
     if {$::scan_end_lockup && [llength $walk]} {
       set last  [lindex $walk end]
@@ -243,12 +244,13 @@ if {[llength $scan_blocks] == 0} {
       set net [scan_iterm_net $latch Q]
     }
 
-    set old [$out_bterm getNet]
-    $out_bterm disconnect
+    set end [scan_port_out_pin $out_bterm]
+    set old [$end getNet]
+    $end disconnect
     if {$old ne "NULL" && $old ne $net} {
       scan_remove_dangling $old
     }
-    $out_bterm connect $net
+    $end connect $net
 
     lappend scan_chains [dict create in $in_bterm out $out_bterm elements $elements]
   }
