@@ -737,6 +737,29 @@ clearing write stays set.
      - SLICE_ANY
      - Bit ``s``: slice ``s`` reports any error
 
+The four slice flags are sticky in each slice until its reset, and each is raised by the events below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Flag
+     - Event in the slice
+   * - 0
+     - JOB_DROP
+     - A broadcast job was dropped, because it was bad or the slice's queue of that kind was full
+   * - 1
+     - LANE_LAST
+     - ``pck_lane_last`` disagreed with the slice's beat count
+   * - 2
+     - FILL_ROW
+     - A fill row named a buffer of ``NUM_BUFFERS`` or more and was dropped, named another buffer than
+       its tile, or was the 16th row of a tile without ``fill_last``
+   * - 3
+     - CREDIT
+     - A lane, fill or crossbar FIFO received an item while full, which means a credit was broken
+
 8. Job Descriptors
 ==================
 

@@ -954,7 +954,8 @@ The longest channel wire is the NoC fill bus from the west channel to a column 3
 and M6 with three repeaters (about 280 ps at SS). The south row's stream lanes run about 280 um on M7 with
 one repeater (about 170 ps). The slice's constraints therefore give every port an input delay of 0.65 ns
 and an output delay of 0.65 ns (maximum), and 0.0 ns (minimum), from the mean clock arrival at the slice's
-registers. The clock pin has no budget. The slice keeps 10 ps of extra hold margin, since hold inside a
+registers. That is 65% of the period, and in ``shift`` and ``tap`` the same share gives 6.5 ns. The clock
+pin has no budget. The slice keeps 10 ps of extra hold margin, since hold inside a
 block reads a few picoseconds worse in flat timing than alone.
 
 16. Margins
