@@ -279,7 +279,7 @@ def bypass_cell(text, chains, chain_index):
     first = instance(cells[middle]["inst"])
     si_net = re.search(r"\.SI\(([^()]*)\)", first.group(1)).group(1)
     second = instance(cells[middle + 1]["inst"])
-    body = re.sub(r"\.SI\([^()]*\)", f".SI({si_net})", second.group(1), count=1)
+    body = re.sub(r"\.SI\([^()]*\)", lambda _: f".SI({si_net})", second.group(1), count=1)
     print(f"scan bench: {cells[middle + 1]['inst']} now shifts from {si_net}, bypassing {cells[middle]['inst']}")
     return text[:second.start(1)] + body + text[second.end(1):]
 
