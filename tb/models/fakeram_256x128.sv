@@ -24,7 +24,9 @@ module fakeram_256x128 (
     int    colon2;
     int    bit_index;
     int    bit_value;
+    bit    found;
 
+    found       = 1'b0;
     stuck_mask  = '0;
     stuck_value = '0;
     here = $sformatf("%m");
@@ -43,10 +45,14 @@ module fakeram_256x128 (
         path      = {arg.substr(0, colon1 - 1), ".u_macro"};
         bit_index = arg.substr(colon1 + 1, colon2 - 1).atoi();
         bit_value = arg.substr(colon2 + 1, arg.len() - 1).atoi();
-        if (here.len() >= path.len() &&
-            here.substr(here.len() - path.len(), here.len() - 1) == path &&
-            (here.len() == path.len() || here.getc(here.len() - path.len() - 1) == ".") &&
-            bit_index >= 0 && bit_index < 128) begin
+        // A block inside this module adds its own scope to the path, so match it anywhere
+        for (int i = 0; i + path.len() <= here.len(); i++) begin
+          if (here.substr(i, i + path.len() - 1) == path &&
+              (i == 0 || here.getc(i - 1) == ".") &&
+              (i + path.len() == here.len() || here.getc(i + path.len()) == "."))
+            found = 1'b1;
+        end
+        if (found && bit_index >= 0 && bit_index < 128) begin
           stuck_mask[bit_index]  = 1'b1;
           stuck_value[bit_index] = (bit_value != 0);
           $display("%m: bit %0d stuck at %0d", bit_index, bit_value != 0);
