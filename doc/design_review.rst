@@ -202,12 +202,13 @@ by its script, and sign-off by its check at the level named.
        tile when the slots are counted cycle by cycle.
      - ``+test=workload`` (``fill_tile_cycles``, both layouts)
    * - 27
-     - Pack and fill writing one buffer in one slice both start at the slice's write pointer copy, so
-       their rows overwrite each other and both commits pass.
+     - Pack and fill writing one buffer in one slice claim disjoint rows, but commits count rows, not
+       places: a fill commit of 16 rows shows the pack's claimed rows 0 to 15 as written before the pack
+       has written them. Two readers of one buffer likewise free each other's tiles early.
      - minor
-     - A writer starts a tile only when no other writer of the slice holds an uncommitted tile of that
-       buffer, and readers alike.
-     - ``+test=noc``, ``model/buffer_protocol.m``
+     - None in the design: a buffer has one writer and one reader at a time, and the interface states the
+       outcome of breaking that rule.
+     - ``+test=backpressure`` (several buffers), ``model/buffer_protocol.m``
 
 2. Recomputed Budgets
 =====================

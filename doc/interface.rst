@@ -855,14 +855,14 @@ Every case in which two requests can meet on one address or resource is listed b
      - One waits a cycle, by the sharing rule of the "DMU Specification", section 5.2. The order is free
        as seen at the ports, and a fill row is written within 6 cycles of reaching the slice.
    * - Pack and fill writing one buffer in one slice
-     - A writer starts a tile on a buffer only when no other writer of the slice has an uncommitted tile on
-       it, and otherwise waits until that tile's commit has reached the slice's pointer copy. Tiles stay
-       whole and in the order in which they start. Pack goes first when both start in one cycle.
-   * - Unpack and drain reads in one cycle
-     - One read a cycle: the unpack read is made and the drain read waits, even on the other bank.
+     - Not a supported use: a buffer has one writer at a time. If both write, each claims its rows from
+       the slice's write head of the buffer (pack first in one cycle), so no row is written twice and the
+       pointers stay consistent. Commits count rows, not places, so a tile may be shown as written before
+       its rows are, and the buffer's data is undefined until it is configured again.
    * - Unpack and drain reading one buffer in one slice
-     - Same rule as for writers: a reader starts a tile only when no other reader of the slice holds an
-       unreleased tile of that buffer, so each tile is read once.
+     - Not a supported use: a buffer has one reader at a time. If both read, each claims whole tiles from
+       the slice's read head (unpack first in one cycle), so every tile is read once, but a release may free
+       a tile that the other reader is still reading.
    * - Commit and release of one buffer in one cycle
      - Both are checked and applied in that cycle. The commit is checked against the pointers before the
        cycle, the release against the write pointer after the commit. A failing one is dropped and flagged
