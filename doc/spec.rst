@@ -497,10 +497,11 @@ flit header names its buffer and format.
 * A drain job reads each tile's R rows in order, sends them to the top as drain rows, and releases them
   after the tile.
 
-Fill writes rows in arrival order at the slice's write position of the flit's buffer, and commits R rows
-after the slice's last row of the tile. A writer writes only rows that the slice's read pointer copy
-shows free, and a reader reads only rows that the write pointer copy shows written. While ``bist_en`` is
-1 the macros belong to BIST and no job makes progress.
+Each slice keeps a write head and a read head for every buffer, which run ahead of its pointer copies by
+the rows claimed and not yet committed or released. A pack or unpack job claims a whole tile at the head
+once the pointer copies show its rows free or written, and fill claims rows one at a time in arrival
+order and commits R rows after the slice's last row of the tile. A buffer has one writer and one reader
+at a time. While ``bist_en`` is 1 the macros belong to BIST and no job makes progress.
 
 8. Clocks and Modes
 ===================
