@@ -200,7 +200,8 @@ def write_bench(path, top, ports, chains, args, scan_mode_ir):
     if scan_mode_ir is not None:
         out.append("")
         out.append("    // SCAN_MODE through the TAP: reset, IR, then a 1 into its register")
-        out.append("    trst_n = 1'b0;")
+        out.append("    trst_n = 1'b1;")
+        out.append("    #1 trst_n = 1'b0;")
         out.append(f"    #{TCK_PERIOD_NS} trst_n = 1'b1;")
         for mode_select, data in tap_steps(scan_mode_ir):
             out.append(f"    tap_step(1'b{mode_select}, 1'b{data});")
