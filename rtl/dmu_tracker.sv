@@ -35,7 +35,7 @@ module dmu_tracker
   output logic [8:0]                   cfg_base,
   output logic [9:0]                   cfg_size,
 
-  // Register reads, three cycles
+  // Register reads
   input  logic                         read_req,
   input  logic                         read_ptr_reg,
   input  logic [4:0]                   read_buf,
@@ -77,6 +77,7 @@ module dmu_tracker
   logic [NS-1:0][10:0]         c_limit1;
   logic [NS-1:0]               c_bad1;
   logic [NS-1:0][NB-1:0]       r_hot1;
+  logic [NS-1:0]               r_event1;
   logic [NS-1:0][4:0]          r_buf1;
   logic [NS-1:0][4:0]          r_rows1;
   logic [NS-1:0]               r_bad1;
@@ -107,6 +108,17 @@ module dmu_tracker
     cfg1_size <= cfg_write_size;
   end
 
+  // A pointer read borrows a slice's release select in a cycle without a
+  // release, so that it needs no multiplexer of its own over every pointer.
+  logic          ptr_pending;
+  logic [NB-1:0] ptr_buf_hot;
+  logic [NS-1:0] ptr_slice_hot;
+  logic [NS-1:0] ptr_take;
+
+  for (genvar s = 0; s < NS; s++) begin : g_ptr_take
+    assign ptr_take[s] = ptr_pending && ptr_slice_hot[s] && !release_valid[s];
+  end
+
   // Events meeting a configuration write of their buffer are dropped here,
   // because that write clears the buffer in the same cycle 2.
   for (genvar s = 0; s < NS; s++) begin : g_input
@@ -122,16 +134,18 @@ module dmu_tracker
       if (!rst_n) begin
         c_hot1[s] <= '0;
         c_bad1[s] <= 1'b0;
-        r_hot1[s] <= '0;
-        r_bad1[s] <= 1'b0;
+        r_hot1[s]   <= '0;
+        r_event1[s] <= 1'b0;
+        r_bad1[s]   <= 1'b0;
         same1[s]  <= 1'b0;
       end else begin
         for (int b = 0; b < NB; b++) begin
           c_hot1[s][b] <= commit_valid[s] && (commit_buf[s] == 5'(b))
                           && !(cfg_write && cfg_write_buf == 5'(b));
-          r_hot1[s][b] <= release_valid[s] && (release_buf[s] == 5'(b))
-                          && !(cfg_write && cfg_write_buf == 5'(b));
+          r_hot1[s][b] <= release_valid[s] ? (release_buf[s] == 5'(b)) && !(cfg_write && cfg_write_buf == 5'(b))
+                                           : ptr_take[s] && ptr_buf_hot[b];
         end
+        r_event1[s] <= release_valid[s];
         c_bad1[s] <= commit_valid[s] && !commit_in_range;
         r_bad1[s] <= release_valid[s] && !release_in_range;
         same1[s]  <= commit_valid[s] && release_valid[s] && (commit_buf[s] == release_buf[s]);
@@ -143,7 +157,7 @@ module dmu_tracker
       c_rows1[s]  <= commit_rows[s];
       c_limit1[s] <= {1'b0, commit_size} - {6'd0, commit_rows[s]};
       r_buf1[s]   <= release_buf[s];
-      r_rows1[s]  <= release_rows[s];
+      r_rows1[s]  <= release_valid[s] ? release_rows[s] : 5'd0;
       net1[s]     <= {1'b0, commit_rows[s]} - {1'b0, release_rows[s]};
       back1[s]    <= {1'b0, release_rows[s]} - {1'b0, commit_rows[s]};
     end
@@ -189,7 +203,7 @@ module dmu_tracker
     end
 
     assign c_any     = |c_hot1[s];
-    assign r_any     = |r_hot1[s];
+    assign r_any     = r_event1[s] && (|r_hot1[s]);
     assign c_fail[s] = (c_any && !ok_c[s]) || c_bad1[s];
     assign r_fail[s] = (r_any && !ok_r[s]) || r_bad1[s];
 
@@ -340,68 +354,83 @@ module dmu_tracker
   // Register reads
   // ----------------------------------------------------------------------
 
-  logic          read1_valid;
-  logic          read1_ptr_reg;
-  logic [NB-1:0] read1_buf_hot;
-  logic [NS-1:0] read1_slice_hot;
-  logic          read2_valid;
-  logic          read2_ptr_reg;
-  logic [9:0]    read2_wr;
-  logic [9:0]    read2_used;
-  logic [8:0]    read2_base;
-  logic [9:0]    read2_size;
+  // BUF_PTR: rd and wr of the read slice come out of cycle 2 as for a
+  // release of zero rows, and are picked up in cycle 3.
+  logic       ptr_issue1;
+  logic       ptr_issue2;
+  logic [2:0] ptr_slice;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read1_valid <= 1'b0;
-      read2_valid <= 1'b0;
-      read_valid  <= 1'b0;
+      ptr_pending <= 1'b0;
+      ptr_issue1  <= 1'b0;
+      ptr_issue2  <= 1'b0;
     end else begin
-      read1_valid <= read_req;
-      read2_valid <= read1_valid;
-      read_valid  <= read2_valid;
+      if (read_req && read_ptr_reg) begin
+        ptr_pending <= 1'b1;
+      end else if (|ptr_take) begin
+        ptr_pending <= 1'b0;
+      end
+      ptr_issue1 <= |ptr_take;
+      ptr_issue2 <= ptr_issue1;
     end
   end
 
   always_ff @(posedge clk) begin
-    read1_ptr_reg <= read_ptr_reg;
-    for (int b = 0; b < NB; b++) begin
-      read1_buf_hot[b] <= (read_buf == 5'(b));
-    end
-    for (int s = 0; s < NS; s++) begin
-      read1_slice_hot[s] <= (read_slice == 3'(s));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [9:0] wr_pick;
-    logic [9:0] used_pick;
-    logic [8:0] base_pick;
-    logic [9:0] size_pick;
-    wr_pick   = '0;
-    used_pick = '0;
-    base_pick = '0;
-    size_pick = '0;
-    for (int b = 0; b < NB; b++) begin
-      base_pick = base_pick | ({9{read1_buf_hot[b]}} & base[b]);
-      size_pick = size_pick | ({10{read1_buf_hot[b]}} & size[b]);
+    if (read_req) begin
+      ptr_slice <= read_slice;
+      for (int b = 0; b < NB; b++) begin
+        ptr_buf_hot[b] <= (read_buf == 5'(b));
+      end
       for (int s = 0; s < NS; s++) begin
-        wr_pick   = wr_pick   | ({10{read1_buf_hot[b] && read1_slice_hot[s]}} & wr[b][s]);
-        used_pick = used_pick | ({10{read1_buf_hot[b] && read1_slice_hot[s]}} & used[b][s]);
+        ptr_slice_hot[s] <= (read_slice == 3'(s));
       end
     end
-    read2_ptr_reg <= read1_ptr_reg;
-    read2_wr      <= wr_pick;
-    read2_used    <= used_pick;
-    read2_base    <= base_pick;
-    read2_size    <= size_pick;
+  end
+
+  // BUF_CFG: three cycles
+  logic       cfg_read1;
+  logic       cfg_read2;
+  logic [8:0] base_pick;
+  logic [9:0] size_pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_read1 <= 1'b0;
+      cfg_read2 <= 1'b0;
+    end else begin
+      cfg_read1 <= read_req && !read_ptr_reg;
+      cfg_read2 <= cfg_read1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (read2_ptr_reg) begin
-      read_data <= {6'd0, read2_wr - read2_used, 6'd0, read2_wr};
+    logic [8:0] base_or;
+    logic [9:0] size_or;
+    base_or = '0;
+    size_or = '0;
+    for (int b = 0; b < NB; b++) begin
+      base_or = base_or | ({9{ptr_buf_hot[b]}} & base[b]);
+      size_or = size_or | ({10{ptr_buf_hot[b]}} & size[b]);
+    end
+    base_pick <= base_or;
+    size_pick <= size_or;
+  end
+
+  // Read data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
     end else begin
-      read_data <= {6'd0, read2_size, 7'd0, read2_base};
+      read_valid <= ptr_issue2 || cfg_read2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ptr_issue2) begin
+      read_data <= {6'd0, rd_wr2[ptr_slice] - rd_used2[ptr_slice], 6'd0, rd_wr2[ptr_slice]};
+    end else begin
+      read_data <= {6'd0, size_pick, 7'd0, base_pick};
     end
   end
 
