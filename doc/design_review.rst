@@ -48,7 +48,7 @@ by its script, and sign-off by its check at the level named.
      - March C- reading both banks in one cycle captures only one bank behind the bank select, so a stuck
        bit in the other passes, and the staging macros never reach that register.
      - serious
-     - Banks tested in turn; staging macros compared at the transpose unit's read registers.
+     - Banks tested in turn, and staging macros compared at the transpose unit's read registers.
      - ``+test=bist_fault``, ``+test=bist``
    * - 5
      - A BFP8 group along a face row would arrive as 8 elements on each of two slices, and the bank has no
@@ -119,8 +119,8 @@ by its script, and sign-off by its check at the level named.
      - A BFP8 exponent row gathered over 16 groups spans two tiles, so a tile packed alone never gets its
        exponents.
      - serious
-     - One exponent row per tile per slice, written after its 8 mantissa rows; the tile is committed only
-       after it.
+     - One exponent row per tile per slice, written after its 8 mantissa rows. The tile is committed
+       only after it.
      - ``+test=formats``, ``+test=workload``
    * - 17
      - A core reset alone loses NoC flits and leaves the credit counts wrong: the router sends into reset,
@@ -139,7 +139,8 @@ by its script, and sign-off by its check at the level named.
      - The asynchronous reset assertion reaches the synchronous handshake outputs (valid, ready, credits)
        on untimed paths, so a neighbour can see a runt or metastable handshake.
      - serious
-     - Reset assertion synchronized too; port gating and logic reset from the same registered signal.
+     - Reset assertion synchronized too, with port gating and logic reset from the same registered
+       signal.
      - ``+test=reset_core``, ``+test=reset_ring``, sign-off timing slack in ``func``
    * - 20
      - The mid channel's demand table counts 40 wires besides the crossbar. The slice ports put the
@@ -160,8 +161,8 @@ by its script, and sign-off by its check at the level named.
      - ``+test=workload`` (``xpose_tile_cycles``), ``+test=transpose``
    * - 22
      - The unpack and pack lane loops are exactly 4 cycles with 4 credits. The pack loop is 4 only if the
-       returned credit enters ``pck_ready`` without a capture register; one more register gives one tile in
-       20 cycles.
+       returned credit enters ``pck_ready`` without a capture register, and one more register gives one
+       tile in 20 cycles.
      - minor
      - None needed: the returned credits feed the counters and the ready decision directly, and the
        specification states the loops.

@@ -545,16 +545,16 @@ first empty slot after the access completes. The node holds one core access at a
      - Access done
    * - 1
      - CORE_RESET
-     - The core is in reset; the access was not made
+     - The core is in reset, and the access was not made
    * - 2
      - BUSY
-     - A core access is pending; the new core-register request was not made
+     - A core access is pending, and the new core-register request was not made
    * - 3
      - BAD_ADDR
-     - No register at this address; nothing was changed
+     - No register at this address, and nothing was changed
    * - 4
      - FULL
-     - The job queue of that kind is full; the job was dropped
+     - The job queue of that kind is full, and the job was dropped
 
 While the ring is in reset ``ring_out_valid`` is 0 and arriving packets are lost.
 
@@ -566,7 +566,7 @@ While the ring is in reset ``ring_out_valid`` is 0 and arriving packets are lost
 
 Registers are 32 bits at byte addresses. An address that is not listed, or not a multiple of 4, answers
 ``BAD_ADDR``. A write to a read-only register and a read of a write-only register answer ``OK`` and change
-nothing; such a read returns 0. Ring-domain registers work while the core is in reset.
+nothing, and such a read returns 0. Ring-domain registers work while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -868,15 +868,15 @@ Every case in which two requests can meet on one address or resource is listed b
        cycle, the release against the write pointer after the commit. A failing one is dropped and flagged
        alone.
    * - Commits of the pack engine and the fill writer in one cycle
-     - Pack goes first on ``trk_commit``; the fill commit follows a cycle later.
+     - Pack goes first on ``trk_commit``, and the fill commit follows a cycle later.
    * - BUF_CFG write while a buffer is in use
      - Base and size change and all pointers of the buffer go to 0 in every slice. Commits and releases of
-       that buffer that reach the tracker in the cycle of the write are dropped without a flag; later ones
-       are checked against the new state. Jobs on the buffer continue, and its data is abandoned.
+       that buffer that reach the tracker in the cycle of the write are dropped without a flag, and later
+       ones are checked against the new state. Jobs on the buffer continue, and its data is abandoned.
    * - Ring access to a core register while the core is in reset
      - ``CORE_RESET`` at once, if no access is pending. Ring-domain registers answer normally.
    * - A second ring request while a core access is pending
-     - A core-register request answers ``BUSY``; a ring-register request is served.
+     - A core-register request answers ``BUSY``, and a ring-register request is served.
    * - Credit return across a core reset, slice channels
      - Both sides of every slice channel reset on the same edge, so a credit in flight is dropped and both
        restart from the reset counts.
@@ -884,7 +884,7 @@ Every case in which two requests can meet on one address or resource is listed b
      - The link goes down, both sides drop all credits, and a credit pulse counts only while the link is
        up. Credits start again at link-up (section 5.1).
    * - A job written to a full queue
-     - ``FULL``; the job is dropped and the others are kept.
+     - ``FULL``. The job is dropped and the queued ones are kept.
    * - BIST started while jobs run
      - BIST takes the macros at once. Jobs and fill make no bank or staging access, their credits stop, and
        the streams and the NoC wait. After ``bist_en`` falls the jobs go on, over macros that BIST has left

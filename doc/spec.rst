@@ -235,21 +235,21 @@ the rules below are the ones it implements. Round to nearest even (RNE) is used 
      - Encode from BF16
    * - BF16
      - 1, 8, 7, bias 127
-     - unchanged, NaN payload kept
-     - unchanged, NaN payload kept
+     - Unchanged, NaN payload kept.
+     - Unchanged, NaN payload kept.
    * - E4M3
      - 1, 4, 3, bias 7, no infinity, NaN S.1111.111, largest 448, subnormals
-     - exact; NaN gives ``0x7FC0`` with the sign
-     - RNE; overflow and infinity give 448 with the sign; NaN gives S.1111.111; BF16 subnormals give zero
-       with the sign
+     - Exact. NaN gives ``0x7FC0`` with the sign.
+     - RNE. Overflow and infinity give 448 with the sign, NaN gives S.1111.111, and BF16 subnormals give
+       zero with the sign.
    * - E5M2
      - 1, 5, 2, bias 15, infinity S.11111.00, NaN S.11111.{01,10,11}, largest 57344
-     - exact; infinity stays infinity; NaN gives ``0x7FC0`` with the sign
-     - RNE; overflow and infinity give 57344 with the sign; NaN gives S.11111.11
+     - Exact. Infinity stays infinity, and NaN gives ``0x7FC0`` with the sign.
+     - RNE. Overflow and infinity give 57344 with the sign, and NaN gives S.11111.11.
    * - BFP8
      - sign and 7-bit magnitude ``m``, shared 8-bit exponent ``E``
-     - ``(-1)^s * m * 2^(E-133)``, exact, subnormal results included, ``m = 0`` gives zero with the sign
-     - see below
+     - ``(-1)^s * m * 2^(E-133)``, exact, subnormal results included. ``m = 0`` gives zero with the sign.
+     - See below.
 
 The BFP8 encoder works on a group of 16 elements. Let ``e`` be an element's biased BF16 exponent, taken
 as 254 when it is 255 and as 1 when it is 0, and ``M`` its 8-bit significand (the implicit bit included
@@ -772,9 +772,9 @@ one R0, so that both pin edges face one logic column between them, which holds t
 read data register. The staging macros stand between the banks and the unpacker. Macros are placed
 upright (R0, MX, MY or R180), never rotated by 90 degrees.
 
-The block's pins are on these edges: the stream ports on the north edge, with lane ``s`` of both streams
-above slice column ``s % 4``; the NoC on the west edge; ring, test, scan, reset and clock pins on the
-south edge.
+The block's stream ports are on the north edge, with lane ``s`` of both streams above slice column
+``s % 4``. The NoC is on the west edge, and the ring, test, scan, reset and clock pins are on the south
+edge.
 
 11.3 Routing layers and channel tracks
 --------------------------------------
