@@ -22,5 +22,7 @@ save_image -area $area -width 1000 $::env(PICTURES)_layout.png
 set_routing_layers -signal M2-M6
 global_route -allow_congestion -congestion_report_file $::env(PICTURES)_congestion.rpt
 gui::set_display_controls "Nets/*" visible false
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing rebuild
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 save_image -area $area -width 1000 $::env(PICTURES)_congestion.png

@@ -28,10 +28,12 @@ export GDS_ALLOW_EMPTY      = fake.*
 # Floorplan
 # ----------------------------------------------------------------------
 
-# 103.032 x 127.17 um, the plan's slice for 3,500 um2 of standard cells.
-# Standard cells, taps and the four macros then fill 52% of the core.
-export SLICE_WIDTH         ?= 103.032
-export SLICE_HEIGHT        ?= 127.17
+# The first synthesis gives 10,185 um2 of cells with the four macros, and
+# 11,219 um2 once the flops become scan flops. With about one tap for every
+# 240 um2 of core, a core of 132.462 x 164.43 um (the plan's shape, on sites
+# and rows) is 52% full.
+export SLICE_WIDTH         ?= 134.622
+export SLICE_HEIGHT        ?= 166.59
 export CORE_MARGIN_X        = 1.08
 export CORE_MARGIN_Y        = 1.08
 export DIE_AREA             = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
