@@ -760,6 +760,39 @@ The four slice flags are sticky in each slice until its reset, and each is raise
      - CREDIT
      - A lane, fill or crossbar FIFO received an item while full, which means a credit was broken
 
+7.5 BUF_CFG and BUF_PTR
+-----------------------
+
+The buffer registers have the fields below. Bits not listed read 0 and are ignored on a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - BUF_CFG[b]
+     - 8:0
+     - BASE
+     - First row of the buffer in every slice
+   * - BUF_CFG[b]
+     - 25:16
+     - SIZE
+     - Rows in the buffer, 0 to 512
+   * - BUF_PTR[b][s]
+     - 9:0
+     - WR
+     - Write pointer of slice ``s``, rows committed modulo 1024
+   * - BUF_PTR[b][s]
+     - 25:16
+     - RD
+     - Read pointer of slice ``s``, rows released modulo 1024
+
+A read of BUF_PTR gives the tracker's values, which lead the slice's own copies by the broadcast's two
+cycles.
+
 8. Job Descriptors
 ==================
 

@@ -479,7 +479,7 @@ The address reaches the bank at edge ``k``, and the read data register captures 
 the bank select at edge ``k+1``. The BIST collar muxes sit only on the macro inputs, and the BIST
 comparator reads the same read data register, so no test logic lies between the macro output and that
 register. The path is 218 ps of macro clock-to-output (240 ps with the 10% derate), one mux and the
-register's setup. The staging macros are compared at the transpose unit's own read registers.
+register's setup, an estimate that rests on the macro's typical-only model. The staging macros are compared at the transpose unit's own read registers.
 
 7. Jobs
 =======
