@@ -787,9 +787,9 @@ north on M7 over their own slice and the north-row slice, with one repeater in t
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
 horizontal demand at the cut between columns 0 and 1 is counted from the slice ports below. The cut
-between columns 2 and 3 is the same. The per-slice widths are: crossbar 135 (64 data and 4 control each
-way, with credits), tracker 54, job and configuration 60 (broadcast), job done and errors 7, BIST 5, scan
-8.
+between columns 2 and 3 is the same. A slice has 135 crossbar wires (64 data bits each way with valid,
+destination and credit), 54 tracker wires, 60 job and configuration wires (a broadcast), 7 for job done
+and errors, 5 for BIST and 8 for scan.
 
 .. list-table::
    :header-rows: 1
