@@ -15,6 +15,11 @@ def chain_length(chain):
     return cells + blocks
 
 
+def chain_wire(chain):
+    points = [(cell["x"], cell["y"]) for cell in chain["cells"] if "x" in cell]
+    return sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report and check a scan chain definition.")
     parser.add_argument("chain_file")
@@ -34,12 +39,12 @@ def main():
     # Chains
     print(f"Scan chains of {definition['design']} ({args.chain_file})")
     print()
-    print(f"{'chain':>5}  {'scan in':<14} {'scan out':<14} {'length':>7} {'parity':>6} {'lockups':>7}")
+    print(f"{'chain':>5}  {'scan in':<14} {'scan out':<14} {'length':>7} {'parity':>6} {'lockups':>7} {'wire um':>8}")
     seen = {}
     for index, chain in enumerate(chains):
         length = chain["length"]
         print(f"{index:>5}  {chain['scan_in']:<14} {chain['scan_out']:<14} {length:>7} "
-              f"{chain['out_parity']:>6} {len(chain['lockups']):>7}")
+              f"{chain['out_parity']:>6} {len(chain['lockups']):>7} {chain_wire(chain):>8.0f}")
         if chain_length(chain) != length:
             misses.append(f"{chain['scan_in']}: length {length}, but its cells add up to {chain_length(chain)}")
         if length == 0:

@@ -10,6 +10,7 @@
 #   ::scan_end_lockup        lockup latch ahead of each scan output port
 #   ::scan_lockup_cell       lockup latch master
 #   ::scan_block_chains      chain files of hardened blocks, by master
+#   ::scan_block_clock       clock pin of the hardened blocks
 #   ::scan_chain_file        chain definition written here
 #
 # Runs on a placed design: after the first global placement, or after the
@@ -25,6 +26,7 @@ if {![info exists ::scan_port_out]}     { set ::scan_port_out     {scan_out*} }
 if {![info exists ::scan_end_lockup]}   { set ::scan_end_lockup   1 }
 if {![info exists ::scan_lockup_cell]}  { set ::scan_lockup_cell  DLLx1_ASAP7_75t_R }
 if {![info exists ::scan_block_chains]} { set ::scan_block_chains {} }
+if {![info exists ::scan_block_clock]}  { set ::scan_block_clock  clk_core }
 if {![info exists ::scan_chain_file]}   { set ::scan_chain_file   [file join $::env(RESULTS_DIR) scan_chains.json] }
 
 set scan_block [ord::get_db_block]
@@ -432,13 +434,13 @@ if {[llength $scan_blocks]} {
     $tail_d disconnect
     if {![dict get $plan block_lockup]} {
       set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
-        [scan_iterm_net $block_inst clk_core] $tail "scan_lockup_[incr lockups]"]
+        [scan_iterm_net $block_inst $::scan_block_clock] $tail "scan_lockup_[incr lockups]"]
       lappend elements [scan_element lockup $latch D Q]
       set net [scan_iterm_net $latch Q]
     }
 
     # Block output to tail
-    set previous_domain [scan_clock_root [$block_inst findITerm clk_core]]
+    set previous_domain [scan_clock_root [$block_inst findITerm $::scan_block_clock]]
     set previous ""
     foreach inst [lindex $ordered [expr {2 * $i + 1}]] {
       set domain [scan_clock_root [$inst findITerm CLK]]
