@@ -106,12 +106,12 @@ module dmu_noc
     .WIDTH (NOC_BITS + 8),
     .DEPTH (NOC_FILL_DEPTH)
   ) u_fill_queue (
-    .clk       (clk),
-    .rst_n     (fill_rst_n),
-    .scan_en   (scan_en),
-    .push      (fill_push),
-    .push_data ({noc_in_hdr[7:0], noc_in_data}),
-    .pop       (fill_pop),
+    .clk        (clk),
+    .rst_n      (fill_rst_n),
+    .scan_en    (scan_en),
+    .push       (fill_push),
+    .push_data  ({noc_in_hdr[7:0], noc_in_data}),
+    .pop        (fill_pop),
     .head_data  (fill_head),
     .head_valid (fill_not_empty),
     .count      ()
@@ -232,12 +232,12 @@ module dmu_noc
       .WIDTH (129),
       .DEPTH (DRAIN_CREDITS)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (drain_valid[s]),
-      .push_data ({drain_last[s], drain_data[s]}),
-      .pop       (drain_pop[s]),
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (drain_valid[s]),
+      .push_data  ({drain_last[s], drain_data[s]}),
+      .pop        (drain_pop[s]),
       .head_data  (drain_head[s]),
       .head_valid (drain_not_empty[s]),
       .count      ()
@@ -274,12 +274,12 @@ module dmu_noc
     .WIDTH (23),
     .DEPTH (4)
   ) u_job_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (drain_job_valid),
-    .push_data ({drain_job_desc[DESC_TAG_LSB +: 8], drain_job_desc[DESC_TILES_LSB +: 8],
-                 drain_job_desc[DESC_FMT_LSB +: 2], drain_job_desc[DESC_BUF_LSB +: 5]}),
-    .pop       (job_pop),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (drain_job_valid),
+    .push_data  ({drain_job_desc[DESC_TAG_LSB +: 8], drain_job_desc[DESC_TILES_LSB +: 8],
+                  drain_job_desc[DESC_FMT_LSB +: 2], drain_job_desc[DESC_BUF_LSB +: 5]}),
+    .pop        (job_pop),
     .head_data  (job_head),
     .head_valid (job_not_empty),
     .full       (),

@@ -57,12 +57,12 @@ module dmu_stream
       .WIDTH (129),
       .DEPTH (UNP_CREDITS)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (unp_lane_valid[s]),
-      .push_data ({unp_lane_last[s], unp_lane_data[s]}),
-      .pop       (out_load),
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (unp_lane_valid[s]),
+      .push_data  ({unp_lane_last[s], unp_lane_data[s]}),
+      .pop        (out_load),
       .head_data  (lane_head[s]),
       .head_valid (lane_not_empty[s]),
       .count      ()
