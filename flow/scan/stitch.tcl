@@ -399,11 +399,12 @@ if {[llength $scan_blocks]} {
     set head  [dict get $plan head]
     set tail  [dict get $plan tail]
     set block_inst [dict get $plan block]
-    set elements [list [scan_element head $head D QN]]
+    set head_out [scan_output_iterm $head]
+    set elements [list [scan_element head $head D [[$head_out getMTerm] getName]]]
 
     # Head to block input, a lockup at every domain change and at the block
     set block_in_iterm [$block_inst findITerm [dict get $plan block_in]]
-    set net [$block_in_iterm getNet]
+    set net [$head_out getNet]
     $block_in_iterm disconnect
     set previous $head
     set previous_domain [scan_clock_root [$head findITerm CLK]]
@@ -430,8 +431,12 @@ if {[llength $scan_blocks]} {
     lappend elements [scan_element block $block_inst [dict get $plan block_in] [dict get $plan block_out] \
       [list [dict get $plan block_length] [dict get $plan block_parity]]]
     set tail_d [$tail findITerm D]
-    set net [$tail_d getNet]
+    set net [scan_iterm_net $block_inst [dict get $plan block_out]]
+    set old [$tail_d getNet]
     $tail_d disconnect
+    if {$old ne "NULL" && $old ne $net} {
+      scan_remove_dangling $old
+    }
     if {![dict get $plan block_lockup]} {
       set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
         [scan_iterm_net $block_inst $::scan_block_clock] $tail "scan_lockup_[incr lockups]"]
@@ -463,7 +468,7 @@ if {[llength $scan_blocks]} {
       set net [scan_iterm_net $latch Q]
     }
     $tail_d connect $net
-    lappend elements [scan_element tail $tail D QN]
+    lappend elements [scan_element tail $tail D [[[scan_output_iterm $tail] getMTerm] getName]]
 
     lappend scan_chains [dict create in [dict get $plan in] out [dict get $plan out] elements $elements]
   }
@@ -517,7 +522,7 @@ foreach chain $scan_chains {
         set edge [expr {[string match *SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
         lappend cells "{\"inst\": $name, \"kind\": \"[dict get $element kind]\", \"edge\": \"$edge\", \"parity\": $parity, \"x\": [format %.2f $x], \"y\": [format %.2f $y]}"
         incr length
-        set parity [expr {$parity ^ 1}]
+        set parity [expr {$parity ^ ([dict get $element out] eq "QN")}]
       }
     }
     set net [scan_iterm_net $inst [dict get $element out]]
