@@ -69,19 +69,19 @@ module dmu
   logic [31:0] bist_fail;
 
   // Core reset copies: one for each slice, then stream, crossbar, tracker,
-  // NoC, register block and BIST sequencer, and two that only gate ports.
-  localparam int RST_STREAM      = NS;
-  localparam int RST_XBAR        = NS + 1;
-  localparam int RST_TRACKER     = NS + 2;
-  localparam int RST_NOC         = NS + 3;
-  localparam int RST_REGS        = NS + 4;
-  localparam int RST_TEST        = NS + 5;
-  localparam int RST_STREAM_PORT = NS + 6;
-  localparam int RST_NOC_PORT    = NS + 7;
-  localparam int RST_COPIES      = NS + 8;
+  // NoC, register block and BIST sequencer.
+  localparam int RST_STREAM  = NS;
+  localparam int RST_XBAR    = NS + 1;
+  localparam int RST_TRACKER = NS + 2;
+  localparam int RST_NOC     = NS + 3;
+  localparam int RST_REGS    = NS + 4;
+  localparam int RST_TEST    = NS + 5;
+  localparam int RST_COPIES  = NS + 6;
 
   logic [RST_COPIES-1:0] rst_core;
+  logic                  rst_core_port;
   logic                  rst_ring;
+  logic                  rst_ring_port;
 
   dmu_test u_test (
     .tck        (tck),
@@ -102,19 +102,21 @@ module dmu
   dmu_rst_sync #(
     .COPIES (RST_COPIES)
   ) u_rst_core (
-    .clk       (clk_core),
-    .rst_pin_n (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n     (rst_core)
+    .clk        (clk_core),
+    .rst_pin_n  (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (rst_core),
+    .rst_port_n (rst_core_port)
   );
 
   dmu_rst_sync #(
     .COPIES (1)
   ) u_rst_ring (
-    .clk       (ring_clk),
-    .rst_pin_n (rst_ring_n),
-    .scan_mode (scan_mode),
-    .rst_n     (rst_ring)
+    .clk        (ring_clk),
+    .rst_pin_n  (rst_ring_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (rst_ring),
+    .rst_port_n (rst_ring_port)
   );
 
   // ----------------------------------------------------------------------
@@ -660,7 +662,7 @@ module dmu
   dmu_stream u_stream (
     .clk             (clk_core),
     .rst_n           (rst_core[RST_STREAM]),
-    .port_rst_n      (rst_core[RST_STREAM_PORT]),
+    .port_rst_n      (rst_core_port),
     .scan_en         (scan_en),
     .unp_valid       (unp_valid),
     .unp_ready       (unp_ready),
@@ -762,7 +764,7 @@ module dmu
   dmu_noc u_noc (
     .clk             (clk_core),
     .rst_n           (rst_core[RST_NOC]),
-    .port_rst_n      (rst_core[RST_NOC_PORT]),
+    .port_rst_n      (rst_core_port),
     .scan_en         (scan_en),
     .noc_in_active   (noc_in_active),
     .noc_in_valid    (noc_in_valid),
@@ -797,6 +799,7 @@ module dmu
   dmu_ring u_ring (
     .ring_clk        (ring_clk),
     .ring_rst_n      (rst_ring),
+    .ring_port_rst_n (rst_ring_port),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),

@@ -67,14 +67,14 @@ module dmu_noc
   logic link;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       active_q <= 1'b0;
     end else begin
       active_q <= 1'b1;
     end
   end
 
-  assign noc_out_active = active_q && port_rst_n;
+  assign noc_out_active = active_q;
   assign link           = noc_out_active && noc_in_active;
 
   // Drain decisions take the registered link, which keeps the port off
@@ -121,10 +121,10 @@ module dmu_noc
   logic credit_q;
 
   assign credit_send   = (credits_owed != '0);
-  assign noc_in_credit = credit_q && port_rst_n;
+  assign noc_in_credit = credit_q;
 
   always_ff @(posedge clk) begin
-    if (!fill_rst_n) begin
+    if (!fill_rst_n || !port_rst_n) begin
       credits_owed <= ($clog2(NOC_FILL_DEPTH+1))'(NOC_FILL_DEPTH);
       credit_q     <= 1'b0;
     end else begin
@@ -344,7 +344,7 @@ module dmu_noc
   logic out_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       out_valid_q <= 1'b0;
       error_drain <= 1'b0;
     end else begin
@@ -359,6 +359,6 @@ module dmu_noc
     noc_out_hdr  <= {job_tag, tile_end, job_format, job_buf};
   end
 
-  assign noc_out_valid = out_valid_q && port_rst_n;
+  assign noc_out_valid = out_valid_q;
 
 endmodule

@@ -8,6 +8,7 @@ module dmu_ring
   // Ring domain, on the ring test clock
   input  logic                             ring_clk,
   input  logic                             ring_rst_n,
+  input  logic                             ring_port_rst_n,
   input  logic                             ring_in_valid,
   input  logic [RING_BITS-1:0]             ring_in_data,
   output logic                             ring_out_valid,
@@ -249,7 +250,7 @@ module dmu_ring
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !ring_port_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= (in_valid && !start_access) || rsp_send;
@@ -268,7 +269,7 @@ module dmu_ring
     end
   end
 
-  assign ring_out_valid = out_valid && ring_rst_n;
+  assign ring_out_valid = out_valid;
 
   // ======================================================================
   // Core domain

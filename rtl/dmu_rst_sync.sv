@@ -8,7 +8,8 @@ module dmu_rst_sync #(
   input  logic              clk,
   input  logic              rst_pin_n,
   input  logic              scan_mode,
-  output logic [COPIES-1:0] rst_n
+  output logic [COPIES-1:0] rst_n,
+  output logic              rst_port_n
 );
 
   logic              rst_sync_n;
@@ -31,5 +32,10 @@ module dmu_rst_sync #(
 
   // Test bypass
   assign rst_n = scan_mode ? {COPIES{rst_pin_n}} : rst_copy_n;
+
+  // Port registers clear from the synchronizer output, one stage ahead, so
+  // that they fall on the edge on which the copies fall and need no gate
+  // between them and the port.
+  assign rst_port_n = scan_mode ? rst_pin_n : rst_sync_n;
 
 endmodule

@@ -83,7 +83,7 @@ module dmu_stream
   // ----------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       out_valid <= 1'b0;
     end else if (out_load) begin
       out_valid <= 1'b1;
@@ -118,7 +118,7 @@ module dmu_stream
     end
   end
 
-  assign unp_valid = out_valid && port_rst_n;
+  assign unp_valid = out_valid;
 
   // ----------------------------------------------------------------------
   // Pack input register and lane credits
@@ -130,7 +130,7 @@ module dmu_stream
   logic                                  ready_if_idle;
   logic [NS-1:0][$clog2(PCK_CREDITS+1)-1:0] credits;
 
-  assign pck_ready = ready_q && port_rst_n;
+  assign pck_ready = ready_q;
   assign accept    = pck_valid && pck_ready;
 
   always_ff @(posedge clk) begin
@@ -178,7 +178,7 @@ module dmu_stream
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= accept ? ready_if_taken : ready_if_idle;
