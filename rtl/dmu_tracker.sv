@@ -354,8 +354,8 @@ module dmu_tracker
   // Register reads
   // ----------------------------------------------------------------------
 
-  // BUF_PTR: rd and wr of the read slice come out of cycle 2 as for a
-  // release of zero rows, and are picked up in cycle 3.
+  // Pointer reads come out of cycle 2 as a release of zero rows would, and
+  // are picked up in cycle 3.
   logic       ptr_issue1;
   logic       ptr_issue2;
   logic [2:0] ptr_slice;
@@ -388,7 +388,7 @@ module dmu_tracker
     end
   end
 
-  // BUF_CFG: three cycles
+  // Configuration reads
   logic       cfg_read1;
   logic       cfg_read2;
   logic [8:0] base_pick;

@@ -45,7 +45,7 @@ module dmu_wide_fifo #(
 
   assign head_valid = (count != '0);
 
-  // Storage: a gated clock replaces the load mux of every bit
+  // Storage, with a gated clock in place of a load mux on every bit
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     dmu_clock_gate u_gate (
       .clk         (clk),

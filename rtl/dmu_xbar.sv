@@ -51,8 +51,8 @@ module dmu_xbar
   // Switch and output registers
   // ----------------------------------------------------------------------
 
-  // Two sources naming one destination in a cycle break the credit rule:
-  // the lower-numbered source is passed and the error flag is raised.
+  // Two sources naming one destination in a cycle break the credit rule.
+  // The lower-numbered source is passed and the error flag is raised.
   logic [NS-1:0][NS-1:0] pick;
   logic [NS-1:0]         conflict;
   logic [NS-1:0][2:0]    last_source;
