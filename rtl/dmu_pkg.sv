@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 `ifndef DMU_NUM_BUFFERS
-`define DMU_NUM_BUFFERS 16
+`define DMU_NUM_BUFFERS 12
 `endif
 
 package dmu_pkg;
