@@ -291,27 +291,37 @@ def check_chains(report, layout, count):
         loads[net] = connections
     masters = {name: c["master"] for name, c in layout["components"].items()}
 
+    def next_element(net, depth):
+        """The scan cell, lockup latch or scan output behind a net, through repeaters."""
+        repeaters = []
+        for inst, pin in loads.get(net, []):
+            master = masters.get(inst, "")
+            if inst == "PIN" and pin.startswith("scan_out"):
+                return ("port", pin, None)
+            if pin == "SI" and master.startswith("SDF"):
+                return ("flop", inst, by_pin.get((inst, "QN")))
+            if pin == "D" and master.startswith("DLL"):
+                return ("latch", inst, by_pin.get((inst, "Q")))
+            if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                repeaters.append(by_pin.get((inst, "Y")))
+        if depth < 6:
+            for out in repeaters:
+                found = next_element(out, depth + 1)
+                if found:
+                    return found
+        return None
+
     def follow(net, visited):
         length = 0
         while net and net not in visited:
             visited.add(net)
-            step = None
-            for inst, pin in loads.get(net, []):
-                if inst == "PIN" and pin.startswith("scan_out"):
-                    return length, pin
-                master = masters.get(inst, "")
-                if pin == "SI" and master.startswith("SDF"):
-                    step = (by_pin.get((inst, "QN")), 1)
-                elif pin == "D" and master.startswith("DLL"):
-                    step = (by_pin.get((inst, "Q")), 0)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
-                    step = (by_pin.get((inst, "Y")), 0)
-                if step:
-                    break
-            if not step:
+            found = next_element(net, 0)
+            if not found:
                 return length, None
-            net, flops = step
-            length += flops
+            kind, name, net = found
+            if kind == "port":
+                return length, name
+            length += kind == "flop"
         return length, None
 
     chains = []
