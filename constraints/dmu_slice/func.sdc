@@ -14,3 +14,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_start]
 
 source constraints/dmu_slice/ports.sdc
+
+# Scan outputs
+# The scan outputs leave through the end lockup latches, which launch on
+# the falling edge. Outside the slice they reach only the scan inputs of
+# the top's registers, which scan_en deselects in this mode.
+set_false_path -to [get_ports scan_out*]
