@@ -52,53 +52,21 @@ module dmu_tracker
   localparam int NS = NUM_SLICES;
 
   // ----------------------------------------------------------------------
-  // State
+  // Configuration writes
   // ----------------------------------------------------------------------
 
-  logic [NB-1:0][8:0]          base;
-  logic [NB-1:0][9:0]          size;
-  logic [NB-1:0][9:0]          size_next;
-  logic [NB-1:0][NS-1:0][9:0]  wr;
-  logic [NB-1:0][NS-1:0][9:0]  used;
-
-  // ----------------------------------------------------------------------
-  // Cycle 1: input registers
-  // ----------------------------------------------------------------------
-
-  logic                        cfg1_valid;
-  logic [NB-1:0]               cfg1_hot;
-  logic [4:0]                  cfg1_buf;
-  logic [8:0]                  cfg1_base;
-  logic [9:0]                  cfg1_size;
-
-  logic [NS-1:0][NB-1:0]       c_hot1;
-  logic [NS-1:0][4:0]          c_buf1;
-  logic [NS-1:0][4:0]          c_rows1;
-  logic [NS-1:0][10:0]         c_limit1;
-  logic [NS-1:0]               c_bad1;
-  logic [NS-1:0][NB-1:0]       r_hot1;
-  logic [NS-1:0]               r_event1;
-  logic [NS-1:0][4:0]          r_buf1;
-  logic [NS-1:0][4:0]          r_rows1;
-  logic [NS-1:0]               r_bad1;
-  logic [NS-1:0]               same1;
-  logic [NS-1:0][5:0]          net1;
-  logic [NS-1:0][5:0]          back1;
-
-  // The size that stands when an event reaches cycle 2
-  for (genvar b = 0; b < NB; b++) begin : g_size_next
-    assign size_next[b] = (cfg1_valid && cfg1_buf == 5'(b)) ? cfg1_size : size[b];
-  end
+  // The cycle 1 register is also the sections' configuration broadcast,
+  // from which they clear their pointers and load their size copies.
+  logic       cfg1_valid;
+  logic [4:0] cfg1_buf;
+  logic [8:0] cfg1_base;
+  logic [9:0] cfg1_size;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg1_valid <= 1'b0;
-      cfg1_hot   <= '0;
     end else begin
       cfg1_valid <= cfg_write;
-      for (int b = 0; b < NB; b++) begin
-        cfg1_hot[b] <= cfg_write && (cfg_write_buf == 5'(b));
-      end
     end
   end
 
@@ -108,176 +76,17 @@ module dmu_tracker
     cfg1_size <= cfg_write_size;
   end
 
-  // A pointer read borrows a slice's release select in a cycle without a
-  // release, so that it needs no multiplexer of its own over every pointer.
-  logic          ptr_pending;
-  logic [NB-1:0] ptr_buf_hot;
-  logic [NS-1:0] ptr_slice_hot;
-  logic [NS-1:0] ptr_take;
+  // Base and size for read-back
+  logic [NB-1:0][8:0] base;
+  logic [NB-1:0][9:0] size;
 
-  for (genvar s = 0; s < NS; s++) begin : g_ptr_take
-    assign ptr_take[s] = ptr_pending && ptr_slice_hot[s] && !release_valid[s];
-  end
-
-  // Events meeting a configuration write of their buffer are dropped here,
-  // because that write clears the buffer in the same cycle 2.
-  for (genvar s = 0; s < NS; s++) begin : g_input
-    logic       commit_in_range;
-    logic       release_in_range;
-    logic [9:0] commit_size;
-
-    assign commit_in_range  = (commit_buf[s] < 5'(NB));
-    assign release_in_range = (release_buf[s] < 5'(NB));
-    assign commit_size      = commit_in_range ? size_next[commit_buf[s]] : 10'd0;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        c_hot1[s] <= '0;
-        c_bad1[s] <= 1'b0;
-        r_hot1[s]   <= '0;
-        r_event1[s] <= 1'b0;
-        r_bad1[s]   <= 1'b0;
-        same1[s]  <= 1'b0;
-      end else begin
-        for (int b = 0; b < NB; b++) begin
-          c_hot1[s][b] <= commit_valid[s] && (commit_buf[s] == 5'(b))
-                          && !(cfg_write && cfg_write_buf == 5'(b));
-          r_hot1[s][b] <= release_valid[s] ? (release_buf[s] == 5'(b)) && !(cfg_write && cfg_write_buf == 5'(b))
-                                           : ptr_take[s] && ptr_buf_hot[b];
-        end
-        r_event1[s] <= release_valid[s];
-        c_bad1[s] <= commit_valid[s] && !commit_in_range;
-        r_bad1[s] <= release_valid[s] && !release_in_range;
-        same1[s]  <= commit_valid[s] && release_valid[s] && (commit_buf[s] == release_buf[s]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      c_buf1[s]   <= commit_buf[s];
-      c_rows1[s]  <= commit_rows[s];
-      c_limit1[s] <= {1'b0, commit_size} - {6'd0, commit_rows[s]};
-      r_buf1[s]   <= release_buf[s];
-      r_rows1[s]  <= release_valid[s] ? release_rows[s] : 5'd0;
-      net1[s]     <= {1'b0, commit_rows[s]} - {1'b0, release_rows[s]};
-      back1[s]    <= {1'b0, release_rows[s]} - {1'b0, commit_rows[s]};
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Cycle 2: check and update, one datapath a slice
-  // ----------------------------------------------------------------------
-
-  logic [NS-1:0]       ok_c;
-  logic [NS-1:0]       ok_r;
-  logic [NS-1:0]       ok_r_alone;
-  logic [NS-1:0]       c_fail;
-  logic [NS-1:0]       r_fail;
-  logic [NS-1:0][9:0]  wc_new;
-  logic [NS-1:0][9:0]  uc_new;
-  logic [NS-1:0][9:0]  ur_new;
-  logic [NS-1:0][9:0]  wr_after;
-  logic [NS-1:0][9:0]  used_after;
-
-  for (genvar s = 0; s < NS; s++) begin : g_check
-    logic [9:0] uc;
-    logic [9:0] wc;
-    logic [9:0] ur;
-    logic [9:0] wrr;
-    logic       c_any;
-    logic       r_any;
-    logic       r_fits;
-    logic       r_fits_after_commit;
-
-    // One-hot selects of this slice's pointers
-    always_comb begin
-      uc  = '0;
-      wc  = '0;
-      ur  = '0;
-      wrr = '0;
-      for (int b = 0; b < NB; b++) begin
-        uc  = uc  | ({10{c_hot1[s][b]}} & used[b][s]);
-        wc  = wc  | ({10{c_hot1[s][b]}} & wr[b][s]);
-        ur  = ur  | ({10{r_hot1[s][b]}} & used[b][s]);
-        wrr = wrr | ({10{r_hot1[s][b]}} & wr[b][s]);
-      end
-    end
-
-    assign c_any     = |c_hot1[s];
-    assign r_any     = r_event1[s] && (|r_hot1[s]);
-    assign c_fail[s] = (c_any && !ok_c[s]) || c_bad1[s];
-    assign r_fail[s] = (r_any && !ok_r[s]) || r_bad1[s];
-
-    // Commit fits: used + rows <= size, with the limit size - rows from cycle 1
-    assign ok_c[s] = c_any && ($signed({1'b0, uc}) <= $signed(c_limit1[s]));
-
-    // Release fits: rows <= used, counting this cycle's commit of the same buffer
-    assign r_fits              = (ur >= {5'd0, r_rows1[s]});
-    assign r_fits_after_commit = back1[s][5] || (ur >= {5'd0, back1[s][4:0]});
-    assign ok_r[s]             = r_any && ((same1[s] && ok_c[s]) ? r_fits_after_commit : r_fits);
-    assign ok_r_alone[s]       = ok_r[s] && !(same1[s] && ok_c[s]);
-
-    // New values
-    assign wc_new[s]     = wc + {5'd0, c_rows1[s]};
-    assign uc_new[s]     = (same1[s] && ok_r[s]) ? uc + {{4{net1[s][5]}}, net1[s]} : uc + {5'd0, c_rows1[s]};
-    assign ur_new[s]     = ur - {5'd0, r_rows1[s]};
-    assign wr_after[s]   = (same1[s] && ok_c[s]) ? wc_new[s] : wrr;
-    assign used_after[s] = (same1[s] && ok_c[s]) ? uc_new[s] : ur_new[s];
-  end
-
-  // Pointer registers, a gated clock for each group of ten
-  for (genvar b = 0; b < NB; b++) begin : g_buffer
-    for (genvar s = 0; s < NS; s++) begin : g_slice
-      logic c_sel;
-      logic r_sel;
-      logic wr_enable;
-      logic used_enable;
-      logic wr_clk;
-      logic used_clk;
-
-      assign c_sel       = c_hot1[s][b] && ok_c[s];
-      assign r_sel       = r_hot1[s][b] && ok_r_alone[s];
-      assign wr_enable   = c_sel || cfg1_hot[b] || !rst_n;
-      assign used_enable = c_sel || (r_hot1[s][b] && ok_r[s]) || cfg1_hot[b] || !rst_n;
-
-      dmu_clock_gate u_wr_gate (
-        .clk         (clk),
-        .enable      (wr_enable),
-        .test_enable (scan_en),
-        .gated_clk   (wr_clk)
-      );
-
-      dmu_clock_gate u_used_gate (
-        .clk         (clk),
-        .enable      (used_enable),
-        .test_enable (scan_en),
-        .gated_clk   (used_clk)
-      );
-
-      // A configuration write or reset leaves both selects low, so zero is loaded
-      logic [9:0] wr_q;
-      logic [9:0] used_q;
-
-      always_ff @(posedge wr_clk) begin
-        wr_q <= {10{c_sel}} & wc_new[s];
-      end
-
-      always_ff @(posedge used_clk) begin
-        used_q <= ({10{c_sel}} & uc_new[s]) | ({10{r_sel}} & ur_new[s]);
-      end
-
-      assign wr[b][s]   = wr_q;
-      assign used[b][s] = used_q;
-    end
-  end
-
-  // Base and size
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base <= '0;
       size <= '0;
     end else begin
       for (int b = 0; b < NB; b++) begin
-        if (cfg1_hot[b]) begin
+        if (cfg1_valid && cfg1_buf == 5'(b)) begin
           base[b] <= cfg1_base;
           size[b] <= cfg1_size;
         end
@@ -285,108 +94,329 @@ module dmu_tracker
     end
   end
 
-  // ----------------------------------------------------------------------
-  // Cycle 3: broadcast registers
-  // ----------------------------------------------------------------------
-
-  logic [NS-1:0]       wr_valid2;
-  logic [NS-1:0][4:0]  wr_buf2;
-  logic [NS-1:0][9:0]  wr_ptr2;
-  logic [NS-1:0]       rd_valid2;
-  logic [NS-1:0][4:0]  rd_buf2;
-  logic [NS-1:0][9:0]  rd_wr2;
-  logic [NS-1:0][9:0]  rd_used2;
-  logic                cfg2_valid;
-  logic [4:0]          cfg2_buf;
-  logic [8:0]          cfg2_base;
-  logic [9:0]          cfg2_size;
+  // Broadcast to the slices in cycle 3, with the pointer updates
+  logic       cfg2_valid;
+  logic [4:0] cfg2_buf;
+  logic [8:0] cfg2_base;
+  logic [9:0] cfg2_size;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid2  <= '0;
-      rd_valid2  <= '0;
-      wr_valid   <= '0;
-      rd_valid   <= '0;
       cfg2_valid <= 1'b0;
       cfg_valid  <= 1'b0;
     end else begin
-      wr_valid2  <= ok_c;
-      rd_valid2  <= ok_r;
-      wr_valid   <= wr_valid2;
-      rd_valid   <= rd_valid2;
       cfg2_valid <= cfg1_valid;
       cfg_valid  <= cfg2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_buf2   <= c_buf1;
-    wr_ptr2   <= wc_new;
-    rd_buf2   <= r_buf1;
-    rd_wr2    <= wr_after;
-    rd_used2  <= used_after;
     cfg2_buf  <= cfg1_buf;
     cfg2_base <= cfg1_base;
     cfg2_size <= cfg1_size;
-    wr_buf    <= wr_buf2;
-    wr_ptr    <= wr_ptr2;
-    rd_buf    <= rd_buf2;
     cfg_buf   <= cfg2_buf;
     cfg_base  <= cfg2_base;
     cfg_size  <= cfg2_size;
-    for (int s = 0; s < NS; s++) begin
-      rd_ptr[s] <= rd_wr2[s] - rd_used2[s];
-    end
-  end
-
-  // Error pulses
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_overflow  <= 1'b0;
-      error_underflow <= 1'b0;
-    end else begin
-      error_overflow  <= |c_fail;
-      error_underflow <= |r_fail;
-    end
   end
 
   // ----------------------------------------------------------------------
-  // Register reads
+  // Pointer read requests
   // ----------------------------------------------------------------------
 
-  // Pointer reads come out of cycle 2 as a release of zero rows would, and
-  // are picked up in cycle 3.
-  logic       ptr_issue1;
-  logic       ptr_issue2;
-  logic [2:0] ptr_slice;
+  logic [NS-1:0] read_start;
+  logic [4:0]    read_buf_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ptr_pending <= 1'b0;
-      ptr_issue1  <= 1'b0;
-      ptr_issue2  <= 1'b0;
+      read_start <= '0;
     end else begin
-      if (read_req && read_ptr_reg) begin
-        ptr_pending <= 1'b1;
-      end else if (|ptr_take) begin
-        ptr_pending <= 1'b0;
+      for (int s = 0; s < NS; s++) begin
+        read_start[s] <= read_req && read_ptr_reg && (read_slice == 3'(s));
       end
-      ptr_issue1 <= |ptr_take;
-      ptr_issue2 <= ptr_issue1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_req) begin
-      ptr_slice <= read_slice;
-      for (int b = 0; b < NB; b++) begin
-        ptr_buf_hot[b] <= (read_buf == 5'(b));
-      end
-      for (int s = 0; s < NS; s++) begin
-        ptr_slice_hot[s] <= (read_slice == 3'(s));
-      end
+      read_buf_q <= read_buf;
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Sections, one beside each slice
+  // ----------------------------------------------------------------------
+
+  // The read-back chain of each column runs from the north slice's section
+  // to the south slice's section and on to this shared part.
+  logic [NS-1:0]      chain_valid;
+  logic [NS-1:0][9:0] chain_wr;
+  logic [NS-1:0][9:0] chain_rd;
+  logic [NS-1:0]      section_overflow;
+  logic [NS-1:0]      section_underflow;
+
+  dmu_tracker_section u_section_0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[0]),
+    .commit_buf      (commit_buf[0]),
+    .commit_rows     (commit_rows[0]),
+    .release_valid   (release_valid[0]),
+    .release_buf     (release_buf[0]),
+    .release_rows    (release_rows[0]),
+    .wr_valid        (wr_valid[0]),
+    .wr_buf          (wr_buf[0]),
+    .wr_ptr          (wr_ptr[0]),
+    .rd_valid        (rd_valid[0]),
+    .rd_buf          (rd_buf[0]),
+    .rd_ptr          (rd_ptr[0]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[0]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (1'b0),
+    .chain_wr_in     (10'd0),
+    .chain_rd_in     (10'd0),
+    .chain_valid_out (chain_valid[0]),
+    .chain_wr_out    (chain_wr[0]),
+    .chain_rd_out    (chain_rd[0]),
+    .error_overflow  (section_overflow[0]),
+    .error_underflow (section_underflow[0])
+  );
+
+  dmu_tracker_section u_section_1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[1]),
+    .commit_buf      (commit_buf[1]),
+    .commit_rows     (commit_rows[1]),
+    .release_valid   (release_valid[1]),
+    .release_buf     (release_buf[1]),
+    .release_rows    (release_rows[1]),
+    .wr_valid        (wr_valid[1]),
+    .wr_buf          (wr_buf[1]),
+    .wr_ptr          (wr_ptr[1]),
+    .rd_valid        (rd_valid[1]),
+    .rd_buf          (rd_buf[1]),
+    .rd_ptr          (rd_ptr[1]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[1]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (1'b0),
+    .chain_wr_in     (10'd0),
+    .chain_rd_in     (10'd0),
+    .chain_valid_out (chain_valid[1]),
+    .chain_wr_out    (chain_wr[1]),
+    .chain_rd_out    (chain_rd[1]),
+    .error_overflow  (section_overflow[1]),
+    .error_underflow (section_underflow[1])
+  );
+
+  dmu_tracker_section u_section_2 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[2]),
+    .commit_buf      (commit_buf[2]),
+    .commit_rows     (commit_rows[2]),
+    .release_valid   (release_valid[2]),
+    .release_buf     (release_buf[2]),
+    .release_rows    (release_rows[2]),
+    .wr_valid        (wr_valid[2]),
+    .wr_buf          (wr_buf[2]),
+    .wr_ptr          (wr_ptr[2]),
+    .rd_valid        (rd_valid[2]),
+    .rd_buf          (rd_buf[2]),
+    .rd_ptr          (rd_ptr[2]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[2]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (1'b0),
+    .chain_wr_in     (10'd0),
+    .chain_rd_in     (10'd0),
+    .chain_valid_out (chain_valid[2]),
+    .chain_wr_out    (chain_wr[2]),
+    .chain_rd_out    (chain_rd[2]),
+    .error_overflow  (section_overflow[2]),
+    .error_underflow (section_underflow[2])
+  );
+
+  dmu_tracker_section u_section_3 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[3]),
+    .commit_buf      (commit_buf[3]),
+    .commit_rows     (commit_rows[3]),
+    .release_valid   (release_valid[3]),
+    .release_buf     (release_buf[3]),
+    .release_rows    (release_rows[3]),
+    .wr_valid        (wr_valid[3]),
+    .wr_buf          (wr_buf[3]),
+    .wr_ptr          (wr_ptr[3]),
+    .rd_valid        (rd_valid[3]),
+    .rd_buf          (rd_buf[3]),
+    .rd_ptr          (rd_ptr[3]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[3]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (1'b0),
+    .chain_wr_in     (10'd0),
+    .chain_rd_in     (10'd0),
+    .chain_valid_out (chain_valid[3]),
+    .chain_wr_out    (chain_wr[3]),
+    .chain_rd_out    (chain_rd[3]),
+    .error_overflow  (section_overflow[3]),
+    .error_underflow (section_underflow[3])
+  );
+
+  dmu_tracker_section u_section_4 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[4]),
+    .commit_buf      (commit_buf[4]),
+    .commit_rows     (commit_rows[4]),
+    .release_valid   (release_valid[4]),
+    .release_buf     (release_buf[4]),
+    .release_rows    (release_rows[4]),
+    .wr_valid        (wr_valid[4]),
+    .wr_buf          (wr_buf[4]),
+    .wr_ptr          (wr_ptr[4]),
+    .rd_valid        (rd_valid[4]),
+    .rd_buf          (rd_buf[4]),
+    .rd_ptr          (rd_ptr[4]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[4]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (chain_valid[0]),
+    .chain_wr_in     (chain_wr[0]),
+    .chain_rd_in     (chain_rd[0]),
+    .chain_valid_out (chain_valid[4]),
+    .chain_wr_out    (chain_wr[4]),
+    .chain_rd_out    (chain_rd[4]),
+    .error_overflow  (section_overflow[4]),
+    .error_underflow (section_underflow[4])
+  );
+
+  dmu_tracker_section u_section_5 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[5]),
+    .commit_buf      (commit_buf[5]),
+    .commit_rows     (commit_rows[5]),
+    .release_valid   (release_valid[5]),
+    .release_buf     (release_buf[5]),
+    .release_rows    (release_rows[5]),
+    .wr_valid        (wr_valid[5]),
+    .wr_buf          (wr_buf[5]),
+    .wr_ptr          (wr_ptr[5]),
+    .rd_valid        (rd_valid[5]),
+    .rd_buf          (rd_buf[5]),
+    .rd_ptr          (rd_ptr[5]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[5]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (chain_valid[1]),
+    .chain_wr_in     (chain_wr[1]),
+    .chain_rd_in     (chain_rd[1]),
+    .chain_valid_out (chain_valid[5]),
+    .chain_wr_out    (chain_wr[5]),
+    .chain_rd_out    (chain_rd[5]),
+    .error_overflow  (section_overflow[5]),
+    .error_underflow (section_underflow[5])
+  );
+
+  dmu_tracker_section u_section_6 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[6]),
+    .commit_buf      (commit_buf[6]),
+    .commit_rows     (commit_rows[6]),
+    .release_valid   (release_valid[6]),
+    .release_buf     (release_buf[6]),
+    .release_rows    (release_rows[6]),
+    .wr_valid        (wr_valid[6]),
+    .wr_buf          (wr_buf[6]),
+    .wr_ptr          (wr_ptr[6]),
+    .rd_valid        (rd_valid[6]),
+    .rd_buf          (rd_buf[6]),
+    .rd_ptr          (rd_ptr[6]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[6]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (chain_valid[2]),
+    .chain_wr_in     (chain_wr[2]),
+    .chain_rd_in     (chain_rd[2]),
+    .chain_valid_out (chain_valid[6]),
+    .chain_wr_out    (chain_wr[6]),
+    .chain_rd_out    (chain_rd[6]),
+    .error_overflow  (section_overflow[6]),
+    .error_underflow (section_underflow[6])
+  );
+
+  dmu_tracker_section u_section_7 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .commit_valid    (commit_valid[7]),
+    .commit_buf      (commit_buf[7]),
+    .commit_rows     (commit_rows[7]),
+    .release_valid   (release_valid[7]),
+    .release_buf     (release_buf[7]),
+    .release_rows    (release_rows[7]),
+    .wr_valid        (wr_valid[7]),
+    .wr_buf          (wr_buf[7]),
+    .wr_ptr          (wr_ptr[7]),
+    .rd_valid        (rd_valid[7]),
+    .rd_buf          (rd_buf[7]),
+    .rd_ptr          (rd_ptr[7]),
+    .cfg_valid       (cfg1_valid),
+    .cfg_buf         (cfg1_buf),
+    .cfg_size        (cfg1_size),
+    .read_start      (read_start[7]),
+    .read_buf        (read_buf_q),
+    .chain_valid_in  (chain_valid[3]),
+    .chain_wr_in     (chain_wr[3]),
+    .chain_rd_in     (chain_rd[3]),
+    .chain_valid_out (chain_valid[7]),
+    .chain_wr_out    (chain_wr[7]),
+    .chain_rd_out    (chain_rd[7]),
+    .error_overflow  (section_overflow[7]),
+    .error_underflow (section_underflow[7])
+  );
+
+  // Error pulses, registered in the sections
+  assign error_overflow  = |section_overflow;
+  assign error_underflow = |section_underflow;
+
+  // ----------------------------------------------------------------------
+  // Register reads
+  // ----------------------------------------------------------------------
+
+  logic       ptr_valid;
+  logic [9:0] ptr_wr;
+  logic [9:0] ptr_rd;
+
+  assign ptr_valid = chain_valid[4] || chain_valid[5] || chain_valid[6] || chain_valid[7];
+  assign ptr_wr    = chain_wr[4] | chain_wr[5] | chain_wr[6] | chain_wr[7];
+  assign ptr_rd    = chain_rd[4] | chain_rd[5] | chain_rd[6] | chain_rd[7];
 
   // Configuration reads
   logic       cfg_read1;
@@ -410,8 +440,8 @@ module dmu_tracker
     base_or = '0;
     size_or = '0;
     for (int b = 0; b < NB; b++) begin
-      base_or = base_or | ({9{ptr_buf_hot[b]}} & base[b]);
-      size_or = size_or | ({10{ptr_buf_hot[b]}} & size[b]);
+      base_or = base_or | ({9{read_buf_q == 5'(b)}} & base[b]);
+      size_or = size_or | ({10{read_buf_q == 5'(b)}} & size[b]);
     end
     base_pick <= base_or;
     size_pick <= size_or;
@@ -422,13 +452,13 @@ module dmu_tracker
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= ptr_issue2 || cfg_read2;
+      read_valid <= ptr_valid || cfg_read2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ptr_issue2) begin
-      read_data <= {6'd0, rd_wr2[ptr_slice] - rd_used2[ptr_slice], 6'd0, rd_wr2[ptr_slice]};
+    if (ptr_valid) begin
+      read_data <= {6'd0, ptr_rd, 6'd0, ptr_wr};
     end else begin
       read_data <= {6'd0, size_pick, 7'd0, base_pick};
     end
