@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# pictures.tcl         Top layout, power mesh and congestion pictures
+# ----------------------------------------------------------------------
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_IN)
+
+# The offscreen view has no window to fit, so every picture names the die
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set area  [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+# Layout without supplies
+gui::set_display_controls "Nets/Power"  visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -width 1600 $::env(PICTURES)_layout.png
+
+# Power mesh
+gui::set_display_controls "Nets/Power"  visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+save_image -area $area -width 1600 $::env(PICTURES)_power.png
+gui::set_display_controls "Instances/StdCells/*" visible true
+
+# Congestion of a first global route, once cells are placed
+if {[llength [get_cells -quiet *]] && $::env(CONGESTION)} {
+  gui::set_display_controls "Nets/Power"  visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7
+  global_route -allow_congestion
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -area $area -width 1600 $::env(PICTURES)_congestion.png
+}
