@@ -34,17 +34,17 @@ module dmu_tracker_section
   input  logic          read_start,
   input  logic [4:0]    read_buf,
 
-  // Read-back chain
+  // Read-back and error chain
   input  logic          chain_valid_in,
   input  logic [9:0]    chain_wr_in,
   input  logic [9:0]    chain_rd_in,
+  input  logic          chain_overflow_in,
+  input  logic          chain_underflow_in,
   output logic          chain_valid_out,
   output logic [9:0]    chain_wr_out,
   output logic [9:0]    chain_rd_out,
-
-  // Error pulses
-  output logic          error_overflow,
-  output logic          error_underflow
+  output logic          chain_overflow_out,
+  output logic          chain_underflow_out
 );
 
   localparam int NB = NUM_BUFFERS;
@@ -311,6 +311,9 @@ module dmu_tracker_section
   end
 
   // Error pulses
+  logic error_overflow;
+  logic error_underflow;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_overflow  <= 1'b0;
@@ -321,12 +324,16 @@ module dmu_tracker_section
     end
   end
 
+  assign chain_overflow_out  = error_overflow || chain_overflow_in;
+  assign chain_underflow_out = error_underflow || chain_underflow_in;
+
   // ----------------------------------------------------------------------
   // Pointer read-back
   // ----------------------------------------------------------------------
 
   // A pointer read comes out of cycle 2 as a release of zero rows would.
-  // Sections pass their answers along a chain, at most one of them valid.
+  // The sections of a column pass their answers and error pulses along a
+  // chain, with at most one answer valid.
   logic read_issue1;
   logic read_issue2;
 
