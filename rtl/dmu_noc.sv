@@ -220,35 +220,151 @@ module dmu_noc
   end
 
   // ----------------------------------------------------------------------
-  // Drain queues, one for each slice
+  // Drain FIFOs, one beside each slice, and the row buses
   // ----------------------------------------------------------------------
 
-  logic [NS-1:0]        drain_not_empty;
-  logic [NS-1:0][128:0] drain_head;
-  logic [NS-1:0]        drain_pop;
+  // Each row's bus is a chain from its east slice to the port, and the
+  // slice whose turn it is in the flit order drives it.
+  logic [PAIRS-1:0]     drain_turn;
+  logic                 drain_send;
+  logic [NS-1:0][128:0] drain_bus;
 
-  for (genvar s = 0; s < NS; s++) begin : g_drain
-    dmu_wide_fifo #(
-      .WIDTH (129),
-      .DEPTH (DRAIN_CREDITS)
-    ) u_fifo (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .push       (drain_valid[s]),
-      .push_data  ({drain_last[s], drain_data[s]}),
-      .pop        (drain_pop[s]),
-      .head_data  (drain_head[s]),
-      .head_valid (drain_not_empty[s]),
-      .count      ()
-    );
+  dmu_noc_drain u_drain_0 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[0]),
+    .drain_data   (drain_data[0]),
+    .drain_last   (drain_last[0]),
+    .drain_credit (drain_credit[0]),
+    .turn         (drain_turn[0]),
+    .send         (drain_send),
+    .bus_in       (drain_bus[1]),
+    .bus_out      (drain_bus[0])
+  );
+
+  dmu_noc_drain u_drain_1 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[1]),
+    .drain_data   (drain_data[1]),
+    .drain_last   (drain_last[1]),
+    .drain_credit (drain_credit[1]),
+    .turn         (drain_turn[1]),
+    .send         (drain_send),
+    .bus_in       (drain_bus[2]),
+    .bus_out      (drain_bus[1])
+  );
+
+  dmu_noc_drain u_drain_2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[2]),
+    .drain_data   (drain_data[2]),
+    .drain_last   (drain_last[2]),
+    .drain_credit (drain_credit[2]),
+    .turn         (drain_turn[2]),
+    .send         (drain_send),
+    .bus_in       (drain_bus[3]),
+    .bus_out      (drain_bus[2])
+  );
+
+  dmu_noc_drain u_drain_3 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[3]),
+    .drain_data   (drain_data[3]),
+    .drain_last   (drain_last[3]),
+    .drain_credit (drain_credit[3]),
+    .turn         (drain_turn[3]),
+    .send         (drain_send),
+    .bus_in       (129'd0),
+    .bus_out      (drain_bus[3])
+  );
+
+  dmu_noc_drain u_drain_4 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[4]),
+    .drain_data   (drain_data[4]),
+    .drain_last   (drain_last[4]),
+    .drain_credit (drain_credit[4]),
+    .turn         (drain_turn[0]),
+    .send         (drain_send),
+    .bus_in       (drain_bus[5]),
+    .bus_out      (drain_bus[4])
+  );
+
+  dmu_noc_drain u_drain_5 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[5]),
+    .drain_data   (drain_data[5]),
+    .drain_last   (drain_last[5]),
+    .drain_credit (drain_credit[5]),
+    .turn         (drain_turn[1]),
+    .send         (drain_send),
+    .bus_in       (drain_bus[6]),
+    .bus_out      (drain_bus[5])
+  );
+
+  dmu_noc_drain u_drain_6 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[6]),
+    .drain_data   (drain_data[6]),
+    .drain_last   (drain_last[6]),
+    .drain_credit (drain_credit[6]),
+    .turn         (drain_turn[2]),
+    .send         (drain_send),
+    .bus_in       (drain_bus[7]),
+    .bus_out      (drain_bus[6])
+  );
+
+  dmu_noc_drain u_drain_7 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .drain_valid  (drain_valid[7]),
+    .drain_data   (drain_data[7]),
+    .drain_last   (drain_last[7]),
+    .drain_credit (drain_credit[7]),
+    .turn         (drain_turn[3]),
+    .send         (drain_send),
+    .bus_in       (129'd0),
+    .bus_out      (drain_bus[7])
+  );
+
+  // Rows held in each FIFO
+  logic [NS-1:0][$clog2(DRAIN_CREDITS+1)-1:0] drain_count;
+  logic [NS-1:0]                              drain_pop;
+  logic [PAIRS-1:0]                           pair_held;
+
+  for (genvar s = 0; s < NS; s++) begin : g_drain_pop
+    assign drain_pop[s] = drain_send && drain_turn[s % PAIRS];
+  end
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_held
+    assign pair_held[p] = (drain_count[p] != '0) && (drain_count[p+PAIRS] != '0);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_credit <= '0;
+      drain_count <= '0;
     end else begin
-      drain_credit <= drain_pop;
+      for (int s = 0; s < NS; s++) begin
+        if (drain_valid[s] && !drain_pop[s]) begin
+          drain_count[s] <= drain_count[s] + 1'b1;
+        end else if (!drain_valid[s] && drain_pop[s]) begin
+          drain_count[s] <= drain_count[s] - 1'b1;
+        end
+      end
     end
   end
 
@@ -266,8 +382,6 @@ module dmu_noc
   logic [7:0]  job_tag;
   logic [5:0]  drain_flit;
   logic [5:0]  drain_end;
-  logic [1:0]  drain_pair;
-  logic        drain_send;
   logic        tile_end;
 
   dmu_fifo #(
@@ -295,16 +409,10 @@ module dmu_noc
   logic [5:0] out_credits;
   logic       row_last;
 
-  assign drain_pair = drain_flit[1:0];
   assign drain_end  = last_flit(job_format);
   assign tile_end   = (drain_flit == drain_end);
   assign row_last   = (drain_flit[5:2] == drain_end[5:2]);
-  assign drain_send = job_active && link_up && (out_credits != '0)
-                      && drain_not_empty[{1'b0, drain_pair}] && drain_not_empty[{1'b1, drain_pair}];
-
-  for (genvar s = 0; s < NS; s++) begin : g_drain_pop
-    assign drain_pop[s] = drain_send && (drain_pair == 2'(s % PAIRS));
-  end
+  assign drain_send = job_active && link_up && (out_credits != '0) && (|(drain_turn & pair_held));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,6 +426,16 @@ module dmu_noc
       if (tile_end && job_tiles == 8'd0) begin
         job_active <= 1'b0;
       end
+    end
+  end
+
+  // Pair that sends next, one-hot. A tile is four flits a row, so the turn
+  // is back at pair 0 whenever the flit count restarts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_turn <= PAIRS'(1);
+    end else if (drain_send) begin
+      drain_turn <= {drain_turn[PAIRS-2:0], drain_turn[PAIRS-1]};
     end
   end
 
@@ -349,13 +467,12 @@ module dmu_noc
       error_drain <= 1'b0;
     end else begin
       out_valid_q <= drain_send;
-      error_drain <= drain_send && ((drain_head[{1'b0, drain_pair}][128] != row_last)
-                                    || (drain_head[{1'b1, drain_pair}][128] != row_last));
+      error_drain <= drain_send && ((drain_bus[0][128] != row_last) || (drain_bus[PAIRS][128] != row_last));
     end
   end
 
   always_ff @(posedge clk) begin
-    noc_out_data <= {drain_head[{1'b1, drain_pair}][127:0], drain_head[{1'b0, drain_pair}][127:0]};
+    noc_out_data <= {drain_bus[PAIRS][127:0], drain_bus[0][127:0]};
     noc_out_hdr  <= {job_tag, tile_end, job_format, job_buf};
   end
 

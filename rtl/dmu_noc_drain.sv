@@ -1,0 +1,84 @@
+// ----------------------------------------------------------------------
+// dmu_noc_drain.sv     Drain FIFO and row bus stage of one slice
+// ----------------------------------------------------------------------
+
+module dmu_noc_drain
+  import dmu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // Drain rows from the slice
+  input  logic          drain_valid,
+  input  logic [127:0]  drain_data,
+  input  logic          drain_last,
+  output logic          drain_credit,
+
+  // Row bus, driven by the slice whose turn it is
+  input  logic          turn,
+  input  logic          send,
+  input  logic [128:0]  bus_in,
+  output logic [128:0]  bus_out
+);
+
+  localparam int DEPTH      = DRAIN_CREDITS;
+  localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic                  pop;
+  logic [INDEX_BITS-1:0] write_ptr;
+  logic [INDEX_BITS-1:0] read_ptr;
+  logic [128:0]          entry [DEPTH];
+  logic [128:0]          head;
+
+  assign pop = send && turn;
+
+  // Pointers only. The NoC port counts the entries, since it decides every pop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      if (drain_valid) begin
+        write_ptr <= (write_ptr == INDEX_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == INDEX_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+    end
+  end
+
+  // Storage, a gated clock on each entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [128:0] value;
+
+    dmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (drain_valid && (write_ptr == INDEX_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {drain_last, drain_data};
+    end
+
+    assign entry[i] = value;
+  end
+
+  assign head = entry[read_ptr];
+
+  // A credit for each row taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_credit <= 1'b0;
+    end else begin
+      drain_credit <= pop;
+    end
+  end
+
+  // Bus stage
+  assign bus_out = turn ? head : bus_in;
+
+endmodule
