@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------
+# sim.mk               Simulator command line for the testbench
+# ----------------------------------------------------------------------
+
+# Four-state simulation: compile and run in one call, one thread
+BENCH_SIM         := poppy
+BENCH_SIM_RUN      = $(BENCH_SIM) sim --threads 1 -f tb/bench.f --top dmu_tb
+BENCH_SIM_DEFINE   = -D
