@@ -1,0 +1,192 @@
+// ----------------------------------------------------------------------
+// dmu_tb_noc.sv        NoC router model with link-active and credits
+// ----------------------------------------------------------------------
+
+module dmu_tb_noc
+  import dmu_pkg::*;
+  import dmu_tb_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         judge,
+
+  // Fill, router to DMU
+  output logic         noc_in_active,
+  output logic         noc_in_valid,
+  output logic [255:0] noc_in_data,
+  output logic [15:0]  noc_in_hdr,
+  input  logic         noc_in_credit,
+
+  // Drain, DMU to router
+  input  logic         noc_out_active,
+  input  logic         noc_out_valid,
+  input  logic [255:0] noc_out_data,
+  input  logic [15:0]  noc_out_hdr,
+  output logic         noc_out_credit
+);
+
+  typedef struct packed {
+    logic [15:0]  header;
+    logic [255:0] data;
+  } flit_t;
+
+  // ----------------------------------------------------------------------
+  // Controls set by the tests
+  // ----------------------------------------------------------------------
+
+  logic  router_active;
+  int    fill_percent;
+  int    drain_percent;
+  flit_t fill_queue [$];
+  flit_t drain_expected [$];
+
+  // ----------------------------------------------------------------------
+  // State seen by the tests
+  // ----------------------------------------------------------------------
+
+  logic    link_up;
+  int      fill_credits;
+  int      credits_since_up;
+  int      flits_sent;
+  int      flits_kept;
+  int      drain_lost;
+  int      drain_granted;
+  int      drain_buffered;
+  int      drain_received;
+  longint  fill_tile_times [$];
+  longint  cycle;
+
+  initial begin
+    router_active    = 1'b1;
+    fill_percent     = 100;
+    drain_percent    = 100;
+    noc_in_active    = 1'b0;
+    noc_in_valid     = 1'b0;
+    noc_in_data      = '0;
+    noc_in_hdr       = '0;
+    noc_out_credit   = 1'b0;
+    link_up          = 1'b0;
+    fill_credits     = 0;
+    credits_since_up = 0;
+    flits_sent       = 0;
+    flits_kept       = 0;
+    drain_lost       = 0;
+    drain_granted    = 0;
+    drain_buffered   = 0;
+    drain_received   = 0;
+    cycle            = 0;
+  end
+
+  // ----------------------------------------------------------------------
+  // Link, credits and both directions
+  // ----------------------------------------------------------------------
+
+  // Every count follows the values sampled at the edge, so a credit or a
+  // flit counts only in a cycle where both active signals were high, as it
+  // does for the DMU.
+  always @(posedge clk_core) begin
+    logic  link;
+    flit_t flit;
+    cycle <= cycle + 1;
+    link = noc_in_active && noc_out_active === 1'b1;
+
+    // Link state
+    if (!link) begin
+      fill_credits     = 0;
+      drain_granted    = 0;
+      credits_since_up = 0;
+    end
+    // A flit presented at an edge without the link stays with the router.
+    if (noc_in_valid) begin
+      if (link) begin
+        flits_sent++;
+        if (noc_in_hdr[HDR_LAST_BIT])
+          fill_tile_times.push_back(cycle);
+      end
+      else begin
+        fill_queue.push_front('{header: noc_in_hdr, data: noc_in_data});
+        flits_kept++;
+      end
+    end
+
+    // Fill credits
+    if (link && noc_in_credit === 1'b1) begin
+      fill_credits++;
+      credits_since_up++;
+      if (judge && fill_credits > NOC_FILL_DEPTH)
+        fail($sformatf("noc: %0d fill credits held, more than the depth of %0d", fill_credits, NOC_FILL_DEPTH));
+    end
+    if (judge && $isunknown(noc_in_credit))
+      fail("noc: noc_in_credit is unknown");
+
+    // Drain flits
+    if (link && noc_out_credit)
+      drain_granted++;
+    if (judge && $isunknown(noc_out_valid))
+      fail("noc: noc_out_valid is unknown");
+    // A drain flit at an edge without the link is lost, and the drain goes
+    // on with the next flit.
+    if (judge && !link && noc_out_valid === 1'b1 && drain_expected.size() > 0) begin
+      void'(drain_expected.pop_front());
+      drain_lost++;
+    end
+    if (judge && link && noc_out_valid === 1'b1) begin
+      if (drain_granted == 0)
+        fail("noc: drain flit sent without a credit");
+      else
+        drain_granted--;
+      drain_buffered++;
+      drain_received++;
+      if (drain_expected.size() == 0)
+        fail($sformatf("noc: unexpected drain flit, header %04h", noc_out_hdr));
+      else begin
+        flit = drain_expected.pop_front();
+        if (noc_out_hdr !== flit.header)
+          fail($sformatf("noc: drain flit %0d header %04h, expected %04h",
+                         drain_received - 1, noc_out_hdr, flit.header));
+        else if (noc_out_data !== flit.data)
+          fail($sformatf("noc: drain flit %0d data\n  got      %h\n  expected %h",
+                         drain_received - 1, noc_out_data, flit.data));
+        else
+          passed_check();
+      end
+    end
+
+    // Router output buffer drains at its own rate
+    if (drain_buffered > 0 && $urandom_range(99) < drain_percent)
+      drain_buffered--;
+
+    // Next cycle's outputs
+    noc_in_active <= router_active;
+    if (link && router_active && fill_credits > 0 && fill_queue.size() > 0
+        && $urandom_range(99) < fill_percent) begin
+      flit = fill_queue.pop_front();
+      fill_credits--;
+      noc_in_valid <= 1'b1;
+      noc_in_data  <= flit.data;
+      noc_in_hdr   <= flit.header;
+    end
+    else begin
+      noc_in_valid <= 1'b0;
+      noc_in_data  <= '0;
+      noc_in_hdr   <= '0;
+    end
+    noc_out_credit <= link && router_active
+                      && drain_granted + drain_buffered < NOC_ROUTER_DEPTH;
+    link_up <= link;
+  end
+
+  // ----------------------------------------------------------------------
+  // Test helpers
+  // ----------------------------------------------------------------------
+
+  task automatic wait_idle(int limit, output logic done);
+    int waited;
+    waited = 0;
+    while ((fill_queue.size() > 0 || drain_expected.size() > 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    done = fill_queue.size() == 0 && drain_expected.size() == 0;
+  endtask
+
+endmodule

@@ -1,0 +1,1016 @@
+// ----------------------------------------------------------------------
+// dmu_tb_tests.svh     The bench's runs, one task per +test
+// ----------------------------------------------------------------------
+
+  // ----------------------------------------------------------------------
+  // Buffers
+  // ----------------------------------------------------------------------
+
+  // Four buffers of eight BF16 tiles fill a slice's 512 rows. The numbers
+  // reach the top of the configured range.
+  function automatic int buffer_number(int index);
+    case (index)
+      0:       return NUM_BUFFERS - 1;
+      1:       return 0;
+      2:       return NUM_BUFFERS / 2;
+      default: return 1 + index;
+    endcase
+  endfunction
+
+  task automatic setup_quarters();
+    for (int i = 0; i < 4; i++)
+      setup_buffer(buffer_number(i), 128 * i, 128);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // workload
+  // ----------------------------------------------------------------------
+
+  task automatic report_period(string name, longint times [$], int first, int count, int target);
+    real period;
+    period = steady_period(times, first, count);
+    if (period < 0.0)
+      fail($sformatf("workload: too few tiles for %s", name));
+    else if (period > real'(target))
+      fail($sformatf("workload: %s is %s cycles, target %0d", name, figure_text(period), target));
+    else
+      passed_check();
+  endtask
+
+  // Unpack and pack of eight tiles each at once, with NoC fill of three
+  // tiles into a third buffer, and the slower stream's period.
+  task automatic fill_phase(int from, int to, int target, logic layout, output real period);
+    int     unpack_first, pack_first;
+    real    unpack_period, pack_period;
+    longint fill_first;
+    unpack_first = u_unpack.last_times.size();
+    pack_first   = u_pack.last_times.size();
+    fill_first   = u_noc.cycle;
+    fill_random(target, FMT_BF16, layout, 3);
+    unpack_tiles(from, FMT_BF16, layout, XPOSE_NONE, 8);
+    pack_random(to, FMT_BF16, layout, 8);
+    wait_traffic("workload with fill", 3000);
+    unpack_period = steady_period(u_unpack.last_times, unpack_first, 8);
+    pack_period   = steady_period(u_pack.last_times, pack_first, 8);
+    period        = unpack_period > pack_period ? unpack_period : pack_period;
+    $display("workload: with fill in the %s layout, unpack %s, pack %s cycles a tile", layout_name(layout),
+             figure_text(unpack_period), figure_text(pack_period));
+    report_period("unpack tile period with fill", u_unpack.last_times, unpack_first, 8, 20);
+    report_period("pack tile period with fill", u_pack.last_times, pack_first, 8, 20);
+    if (u_noc.fill_tile_times.size() > 0 && u_noc.fill_tile_times[$] - fill_first > 3 * 64 + 40)
+      fail($sformatf("workload: NoC fill of three tiles took %0d cycles, not near full rate",
+                     u_noc.fill_tile_times[$] - fill_first));
+  endtask
+
+  task automatic test_workload();
+    int  a, b, c, d;
+    int  unpack_first, pack_first;
+    real unpack_period, pack_period, period, face_period, row_period;
+    real peak_start, peak_end;
+
+    a = buffer_number(0);
+    b = buffer_number(1);
+    c = buffer_number(2);
+    d = buffer_number(3);
+    setup_quarters();
+
+    // Prefill A
+    pack_random(a, FMT_BF16, LAYOUT_FACE, 8);
+    wait_traffic("workload prefill", 2000);
+
+    // Both directions at once
+    unpack_first = u_unpack.last_times.size();
+    pack_first   = u_pack.last_times.size();
+    unpack_tiles(a, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
+    pack_random(b, FMT_BF16, LAYOUT_FACE, 8);
+    wait_traffic("workload both directions", 2000);
+    unpack_period = steady_period(u_unpack.last_times, unpack_first, 8);
+    pack_period   = steady_period(u_pack.last_times, pack_first, 8);
+    period        = unpack_period > pack_period ? unpack_period : pack_period;
+    $display("FIGURE tile_cycles %s", figure_text(period));
+    $display("workload: unpack %s, pack %s cycles a tile", figure_text(unpack_period), figure_text(pack_period));
+    report_period("unpack tile period", u_unpack.last_times, unpack_first, 8, 16);
+    report_period("pack tile period", u_pack.last_times, pack_first, 8, 16);
+
+    // Full transpose, with A and D refilled behind it
+    unpack_first = u_unpack.last_times.size();
+    unpack_tiles(b, FMT_BF16, LAYOUT_FACE, XPOSE_FULL, 8);
+    pack_random(a, FMT_BF16, LAYOUT_FACE, 8);
+    pack_random(d, FMT_BF16, LAYOUT_ROW, 8);
+    wait_traffic("workload full transpose", 3000);
+    period = steady_period(u_unpack.last_times, unpack_first, 8);
+    $display("FIGURE xpose_tile_cycles %s", figure_text(period));
+    report_period("full transpose tile period", u_unpack.last_times, unpack_first, 8, 32);
+
+    // Both directions with NoC fill at full rate, in both layouts
+    fill_phase(a, b, c, LAYOUT_FACE, face_period);
+    wait_traffic("workload between fill phases", 500);
+    fill_phase(d, a, c, LAYOUT_ROW, row_period);
+    period = face_period > row_period ? face_period : row_period;
+    $display("FIGURE fill_tile_cycles %s", figure_text(period));
+
+    // Peak: unpack with full transpose, pack and NoC fill together
+    unpack_first = u_unpack.first_times.size();
+    pack_first   = u_pack.last_times.size();
+    unpack_tiles(a, FMT_BF16, LAYOUT_ROW, XPOSE_FULL, 8);
+    pack_random(d, FMT_BF16, LAYOUT_FACE, 8);
+    fill_random(c, FMT_BF16, LAYOUT_FACE, 2);
+    wait (u_unpack.first_times.size() > unpack_first);
+    peak_start = $realtime;
+    $display("FIGURE peak_start_ns %0d", int'(peak_start));
+    wait (u_pack.last_times.size() >= pack_first + 8 || u_noc.fill_queue.size() == 0);
+    peak_end = $realtime;
+    $display("FIGURE peak_end_ns %0d", int'(peak_end));
+    wait_traffic("workload peak", 4000);
+
+    // Remaining tiles
+    unpack_tiles(c, FMT_BF16, LAYOUT_FACE, XPOSE_FACE, 3);
+    unpack_tiles(c, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 3);
+    unpack_tiles(c, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+    unpack_tiles(b, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
+    unpack_tiles(d, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
+    wait_traffic("workload tail", 3000);
+    expect_no_error("workload");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // formats
+  // ----------------------------------------------------------------------
+
+  // Each format's edge cases in BF16: ties to even, the largest values and
+  // the first ones beyond, NaN, infinity, subnormals and, for BFP8, a
+  // significand that rounds up into saturation.
+  function automatic void edge_values(logic [1:0] format, ref bf16_t values [$]);
+    values = '{16'h0000, 16'h8000, 16'h7F80, 16'hFF80, 16'h7FC0, 16'hFFC1, 16'h7F81,
+               16'h0001, 16'h8001, 16'h007F, 16'h0080, 16'h7F7F, 16'hFF7F};
+    case (format)
+      FMT_E4M3: values = {values, 16'h43E0, 16'h43E8, 16'hC3E8, 16'h43F0, 16'h43F8, 16'h4400,
+                          16'h3F88, 16'h3F98, 16'hBF98, 16'h3B00, 16'h3A80, 16'h3AC0,
+                          16'h3C00, 16'h3C80, 16'h3C70, 16'h3BC0};
+      FMT_E5M2: values = {values, 16'h4760, 16'h4770, 16'hC770, 16'h4780, 16'h3780, 16'h3700,
+                          16'h3740, 16'h3F90, 16'h3FB0, 16'hBFB0, 16'h3880, 16'h3860};
+      FMT_BFP8: values = {values, 16'h3FFF, 16'hBFFF, 16'h3FFE, 16'h3F80, 16'h3F02, 16'h3F06,
+                          16'h3E81, 16'h3E83, 16'h3FFF, 16'h3FFD};
+      default:  values = {values, 16'h3F80, 16'h4049, 16'hC2F7, 16'h0010};
+    endcase
+  endfunction
+
+  function automatic tile_t edge_tile(logic [1:0] format);
+    tile_t  tile;
+    bf16_t  values [$];
+    int     position;
+    tile = random_tile(format);
+    edge_values(format, values);
+    foreach (values[i]) begin
+      position = (i * 37 + 5) % 1024;
+      tile[position / 32][position % 32] = values[i];
+    end
+    return tile;
+  endfunction
+
+  // For BFP8 the whole group matters, so one tile holds groups whose
+  // largest element rounds up into saturation, with ties below it.
+  function automatic tile_t bfp8_round_up_tile();
+    tile_t tile;
+    for (int r = 0; r < 32; r++)
+      for (int c = 0; c < 32; c++)
+        case ((r + c) % 4)
+          0:       tile[r][c] = 16'h3FFF;
+          1:       tile[r][c] = 16'hBF02;
+          2:       tile[r][c] = 16'h3F06;
+          default: tile[r][c] = 16'h3E81;
+        endcase
+    return tile;
+  endfunction
+
+  task automatic test_formats();
+    int    buffer;
+    tile_t tiles [$];
+    for (int combination = 0; combination < 8; combination++) begin
+      logic [1:0] format;
+      logic       layout;
+      format = 2'(combination / 2);
+      layout = 1'(combination % 2);
+      buffer = combination;
+      setup_buffer(buffer, 64 * combination, 64);
+      tiles = '{edge_tile(format), random_tile(format)};
+      if (format == FMT_BFP8)
+        tiles.push_back(bfp8_round_up_tile());
+      $display("formats: %s %s layout", format_name(format), layout_name(layout));
+      pack_tiles(buffer, format, layout, tiles);
+      unpack_tiles(buffer, format, layout, XPOSE_NONE, tiles.size());
+      if (combination % 2 == 1)
+        wait_traffic($sformatf("formats %s", format_name(format)), 2000);
+    end
+    wait_traffic("formats", 2000);
+    expect_no_error("formats");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // transpose
+  // ----------------------------------------------------------------------
+
+  task automatic test_transpose();
+    tile_t tiles [$];
+    for (int combination = 0; combination < 8; combination++) begin
+      logic [1:0] format;
+      logic       layout;
+      format = 2'(combination / 2);
+      layout = 1'(combination % 2);
+      setup_buffer(combination, 64 * combination, 64);
+      tiles = '{random_tile(format), random_tile(format), random_tile(format)};
+      $display("transpose: %s %s layout", format_name(format), layout_name(layout));
+      pack_tiles(combination, format, layout, tiles);
+      unpack_tiles(combination, format, layout, XPOSE_FACE, 2);
+      unpack_tiles(combination, format, layout, XPOSE_FULL, 1);
+      if (combination % 2 == 1)
+        wait_traffic($sformatf("transpose %s", format_name(format)), 3000);
+    end
+
+    // Numbered tile, which names every misplaced element
+    setup_buffer(0, 0, 64);
+    tiles = '{numbered_tile(16'h3000), numbered_tile(16'h3400)};
+    pack_tiles(0, FMT_BF16, LAYOUT_FACE, tiles);
+    unpack_tiles(0, FMT_BF16, LAYOUT_FACE, XPOSE_FACE, 1);
+    unpack_tiles(0, FMT_BF16, LAYOUT_FACE, XPOSE_FULL, 1);
+    wait_traffic("transpose numbered", 2000);
+    expect_no_error("transpose");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // noc
+  // ----------------------------------------------------------------------
+
+  task automatic wait_fill_credits(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (u_noc.fill_credits < count && waited < limit) begin
+      u_clocks.core_cycles(1);
+      waited++;
+    end
+    if (u_noc.fill_credits < count)
+      fail($sformatf("%s: router holds %0d fill credits %0d cycles on, expected %0d",
+                     what, u_noc.fill_credits, limit, count));
+    else
+      passed_check();
+  endtask
+
+  task automatic test_noc();
+    int fill_buffer, drain_buffer, round_buffer, error_buffer;
+    tile_t tiles [$];
+
+    fill_buffer  = buffer_number(0);
+    drain_buffer = buffer_number(1);
+    round_buffer = buffer_number(2);
+    error_buffer = buffer_number(3);
+    setup_quarters();
+    wait_fill_credits(NOC_FILL_DEPTH, 20, "noc start");
+
+    // Fill, then unpack
+    fill_random(fill_buffer, FMT_BF16, LAYOUT_FACE, 2);
+    fill_random(fill_buffer, FMT_E4M3, LAYOUT_ROW, 1);
+    fill_random(fill_buffer, FMT_BFP8, LAYOUT_FACE, 1);
+    unpack_tiles(fill_buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+    unpack_tiles(fill_buffer, FMT_E4M3, LAYOUT_ROW, XPOSE_FACE, 1);
+    unpack_tiles(fill_buffer, FMT_BFP8, LAYOUT_FACE, XPOSE_NONE, 1);
+    wait_traffic("noc fill", 3000);
+
+    // Pack, then drain against a slow router
+    u_noc.drain_percent = 30;
+    pack_random(drain_buffer, FMT_BFP8, LAYOUT_ROW, 2);
+    drain_tiles(drain_buffer, FMT_BFP8, 2, 8'h3C);
+    pack_random(drain_buffer, FMT_BF16, LAYOUT_FACE, 1);
+    drain_tiles(drain_buffer, FMT_BF16, 1, 8'h3D);
+    wait_traffic("noc drain", 4000);
+
+    // Fill and drain round trip, with the fill throttled by its credits
+    // while both streams keep the banks busy
+    u_noc.drain_percent = 60;
+    fill_random(round_buffer, FMT_E5M2, LAYOUT_FACE, 2);
+    pack_random(fill_buffer, FMT_BF16, LAYOUT_FACE, 3);
+    unpack_tiles(fill_buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
+    wait_traffic("noc round trip fill", 3000);
+    drain_tiles(round_buffer, FMT_E5M2, 2, 8'h77);
+    wait_traffic("noc round trip drain", 3000);
+
+    // Link down and up between fill tiles, in mid-traffic
+    u_noc.drain_percent = 100;
+    fill_random(round_buffer, FMT_BF16, LAYOUT_FACE, 1);
+    pack_random(fill_buffer, FMT_BF16, LAYOUT_FACE, 4);
+    unpack_tiles(fill_buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 4);
+    wait (u_noc.fill_queue.size() == 0 && !u_noc.noc_in_valid);
+    u_clocks.core_cycles(2);
+    u_noc.router_active = 1'b0;
+    u_clocks.core_cycles(3);
+    if (u_noc.link_up || u_noc.fill_credits != 0)
+      fail($sformatf("noc: link still up or %0d credits held with the router inactive", u_noc.fill_credits));
+    u_clocks.core_cycles(20);
+    u_noc.router_active = 1'b1;
+    wait_link_up(10);
+    wait_fill_credits(NOC_FILL_DEPTH, NOC_FILL_DEPTH + 6, "noc link up again");
+    fill_random(round_buffer, FMT_BF16, LAYOUT_FACE, 1);
+    wait_traffic("noc after the link drop", 3000);
+    unpack_tiles(round_buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+    wait_traffic("noc unpack after the link drop", 2000);
+
+    // Drop in the middle of a drain: the flit at the dropping edge is lost
+    pack_random(drain_buffer, FMT_BF16, LAYOUT_FACE, 2);
+    drain_tiles(drain_buffer, FMT_BF16, 2, 8'h41);
+    wait (u_noc.drain_received > 0 && u_noc.drain_expected.size() < 100);
+    u_noc.router_active = 1'b0;
+    u_clocks.core_cycles(12);
+    u_noc.router_active = 1'b1;
+    wait_traffic("noc drain across a link drop", 3000);
+    $display("noc: %0d drain flits lost at the link drop", u_noc.drain_lost);
+    expect_no_error("noc");
+
+    // Header last bit on flit 3 of a BF16 tile sets FILL_LAST
+    begin
+      tile_flits_t flits;
+      flits = stored_flits(FMT_BF16, LAYOUT_FACE, random_tile(FMT_BF16));
+      for (int k = 0; k < 4; k++)
+        u_noc.fill_queue.push_back('{header: fill_header(error_buffer, FMT_BF16, k == 3), data: flits[k]});
+      wait_traffic("noc last mismatch", 200);
+      u_clocks.core_cycles(20);
+      expect_error(ERR_FILL_LAST, "noc fill last mismatch");
+      wait_fill_credits(NOC_FILL_DEPTH, 20, "noc after the mismatch");
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // backpressure
+  // ----------------------------------------------------------------------
+
+  task automatic check_pointers(int buffer, int wr, int rd, string what);
+    logic [31:0] value;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      u_ring.read(buf_ptr_addr(buffer, s), value);
+      if (value[9:0] !== 10'(wr) || value[25:16] !== 10'(rd))
+        fail($sformatf("%s: BUF_PTR[%0d][%0d] wr %0d rd %0d, expected %0d and %0d",
+                       what, buffer, s, value[9:0], value[25:16], wr, rd));
+      else
+        passed_check();
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int          narrow, other, third, waiting;
+    int          accepted;
+    logic [31:0] value;
+    tile_t       tiles [$];
+
+    narrow   = buffer_number(0);
+    other   = buffer_number(1);
+    third   = buffer_number(2);
+    waiting = buffer_number(3);
+    setup_buffer(narrow, 0, 32);
+    setup_buffer(other, 32, 96);
+    setup_buffer(third, 128, 128);
+    setup_buffer(waiting, 256, 256);
+    u_unpack.ready_percent = 40;
+    u_pack.valid_percent   = 60;
+
+    // Pack stalls on a full buffer
+    pack_random(narrow, FMT_BF16, LAYOUT_FACE, 4);
+    u_clocks.core_cycles(300);
+    accepted = u_pack.beats_accepted;
+    u_clocks.core_cycles(100);
+    if (u_pack.beats_accepted != accepted || accepted >= 64)
+      fail($sformatf("backpressure: pack took %0d beats into a buffer of two tiles", u_pack.beats_accepted));
+    else
+      passed_check();
+    check_pointers(narrow, 32, 0, "backpressure full");
+    unpack_tiles(narrow, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 4);
+    wait_traffic("backpressure full buffer", 3000);
+    check_pointers(narrow, 64, 64, "backpressure drained");
+
+    // Unpack waits on an empty buffer
+    accepted = u_unpack.beats_received;
+    unpack_tiles(other, FMT_BFP8, LAYOUT_ROW, XPOSE_NONE, 2);
+    u_clocks.core_cycles(200);
+    if (u_unpack.beats_received != accepted)
+      fail("backpressure: unpack sent beats from an empty buffer");
+    else
+      passed_check();
+    pack_random(other, FMT_BFP8, LAYOUT_ROW, 2);
+    wait_traffic("backpressure empty buffer", 3000);
+
+    // Several buffers and formats, unpacked in another order
+    pack_random(narrow, FMT_E4M3, LAYOUT_FACE, 3);
+    pack_random(other, FMT_BF16, LAYOUT_ROW, 2);
+    pack_random(third, FMT_E5M2, LAYOUT_ROW, 3);
+    unpack_tiles(third, FMT_E5M2, LAYOUT_ROW, XPOSE_FACE, 3);
+    unpack_tiles(narrow, FMT_E4M3, LAYOUT_FACE, XPOSE_NONE, 3);
+    unpack_tiles(other, FMT_BF16, LAYOUT_ROW, XPOSE_FULL, 2);
+    wait_traffic("backpressure several buffers", 6000);
+
+    // Job queue FULL: four unpack jobs wait on an empty buffer, the fifth
+    // is refused
+    for (int i = 0; i < 4; i++)
+      unpack_tiles(waiting, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
+    u_clocks.core_cycles(20);
+    u_ring.read(REG_JOB_STATUS, value);
+    if (value[2:0] !== 3'd4 || value[23:16] !== 8'hFF)
+      fail($sformatf("backpressure: JOB_STATUS 0x%08h with four unpack jobs held", value));
+    else
+      passed_check();
+    write_job(REG_UNPACK_JOB, job_desc(waiting, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1), RING_FULL);
+    pack_random(waiting, FMT_BF16, LAYOUT_FACE, 4);
+    wait_traffic("backpressure queued jobs", 4000);
+    u_clocks.core_cycles(20);
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, "JOB_STATUS after the queued jobs");
+    u_unpack.ready_percent = 100;
+    u_pack.valid_percent   = 100;
+    expect_no_error("backpressure");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // tracker
+  // ----------------------------------------------------------------------
+
+  task automatic test_tracker();
+    int          through, filled, single, odd, spare;
+    int          first_index, latency, worst;
+    logic [31:0] value;
+    tile_t       tile [$];
+
+    through = buffer_number(0);
+    filled  = buffer_number(1);
+    single  = buffer_number(2);
+    odd     = buffer_number(3);
+    spare   = 5;
+    setup_buffer(through, 0, 128);
+    setup_buffer(filled, 128, 128);
+    setup_buffer(single, 256, 16);
+    setup_buffer(odd, 272, 24);
+    setup_buffer(spare, 320, 32);
+
+    // Commit to unpack: an unpack job waits on each tile, and its first
+    // beat follows the tile's last pack beat within the bound
+    repeat (4)
+      tile.push_back(random_tile(FMT_BF16));
+    foreach (tile[i])
+      stored[through].push_back('{tile: tile[i], format: FMT_BF16, layout: LAYOUT_FACE});
+    unpack_tiles(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 4);
+    write_job(REG_PACK_JOB, job_desc(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 4));
+    worst = 0;
+    foreach (tile[i]) begin
+      first_index = u_unpack.first_times.size();
+      u_pack.push_stream(pack_stream(tile[i]));
+      wait (u_unpack.first_times.size() > first_index);
+      latency = int'(u_unpack.first_times[first_index] - u_pack.last_times[$]);
+      if (latency > worst)
+        worst = latency;
+      if (latency > PACK_TO_UNPACK_CYCLES)
+        fail($sformatf("tracker: tile %0d unpacked %0d cycles after its last pack beat, bound %0d",
+                       i, latency, PACK_TO_UNPACK_CYCLES));
+      else
+        passed_check();
+      u_clocks.core_cycles(40);
+    end
+    $display("FIGURE commit_to_unpack_cycles %0d", worst);
+    wait_traffic("tracker latency", 1000);
+    check_pointers(through, 64, 64, "tracker after four tiles");
+
+    // Skewed commits: NoC fill to another buffer loads the slice pairs in
+    // turn while pack and unpack share one buffer
+    u_pack.valid_percent = 70;
+    fill_random(filled, FMT_BF16, LAYOUT_FACE, 3);
+    pack_random(through, FMT_BF16, LAYOUT_FACE, 6);
+    unpack_tiles(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 6);
+    wait_traffic("tracker skewed commits", 4000);
+    u_pack.valid_percent = 100;
+    check_pointers(through, 160, 160, "tracker after skewed commits");
+    unpack_tiles(filled, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
+    wait_traffic("tracker filled buffer", 2000);
+
+    // A buffer of one tile: every commit waits for the release before it
+    pack_random(single, FMT_BF16, LAYOUT_ROW, 4);
+    unpack_tiles(single, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 4);
+    wait_traffic("tracker one-tile buffer", 3000);
+    check_pointers(single, 64, 64, "tracker one-tile buffer");
+
+    // A size that is no multiple of the tile: tiles wrap inside it
+    pack_random(odd, FMT_E4M3, LAYOUT_FACE, 5);
+    unpack_tiles(odd, FMT_E4M3, LAYOUT_FACE, XPOSE_NONE, 5);
+    wait_traffic("tracker wrapping buffer", 3000);
+    check_pointers(odd, 40, 40, "tracker wrapping buffer");
+    expect_no_error("tracker");
+
+    // BUF_CFG resets every slice's pointers
+    setup_buffer(through, 0, 128);
+    check_pointers(through, 0, 0, "tracker after BUF_CFG");
+
+    // Overflow: the pack job holds its tile while the buffer shrinks under it
+    begin
+      stream_t stream;
+      stream = pack_stream(random_tile(FMT_BF16));
+      write_job(REG_PACK_JOB, job_desc(spare, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1));
+      for (int k = 0; k < 8; k++)
+        u_pack.queue.push_back('{last: 1'b0, data: stream[k]});
+      wait_traffic("tracker overflow half tile", 200);
+      u_clocks.core_cycles(20);
+      u_ring.write(buf_cfg_addr(spare), buf_cfg_value(320, 8));
+      for (int k = 8; k < 16; k++)
+        u_pack.queue.push_back('{last: k == 15, data: stream[k]});
+      wait_traffic("tracker overflow", 200);
+      u_clocks.core_cycles(40);
+      expect_error(ERR_OVERFLOW, "tracker overflow");
+      check_pointers(spare, 0, 0, "tracker after the overflow");
+    end
+
+    // Underflow: the unpack job holds its tile while BUF_CFG empties the buffer
+    setup_buffer(spare, 320, 32);
+    pack_random(spare, FMT_BF16, LAYOUT_FACE, 1);
+    wait_traffic("tracker underflow fill", 500);
+    u_unpack.ready_percent = 0;
+    unpack_tiles(spare, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1, 1'b0);
+    u_clocks.core_cycles(60);
+    u_ring.write(buf_cfg_addr(spare), buf_cfg_value(320, 32));
+    u_unpack.ready_percent = 100;
+    wait_traffic("tracker underflow", 500);
+    u_clocks.core_cycles(40);
+    expect_error(ERR_UNDERFLOW, "tracker underflow");
+    check_pointers(spare, 0, 0, "tracker after the underflow");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reset_core
+  // ----------------------------------------------------------------------
+
+  // A ring access to a core register right after a reset may still meet
+  // the synchronized reset, so it is repeated until it answers OK.
+  task automatic write_after_reset(logic [11:0] address, logic [31:0] data, string what);
+    logic [2:0]  status;
+    logic [31:0] ignored;
+    int          tries;
+    tries = 0;
+    do begin
+      u_ring.access(RING_WRITE, address, data, status, ignored);
+      tries++;
+    end while (status == RING_CORE_RESET && tries < 4);
+    if (status != RING_OK)
+      fail($sformatf("%s: write to 0x%03h answered status %0d", what, address, status));
+  endtask
+
+  task automatic test_reset_core();
+    int          source, target;
+    int          edges, accepted_at_reset;
+    logic [31:0] value;
+    tile_t       fresh;
+
+    source = buffer_number(0);
+    target = buffer_number(1);
+    setup_buffer(source, 0, 256);
+    setup_buffer(target, 256, 256);
+    pack_random(source, FMT_BF16, LAYOUT_FACE, 3);
+    wait_traffic("reset_core prefill", 2000);
+    unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
+    pack_random(target, FMT_BF16, LAYOUT_FACE, 4);
+    fill_random(target, FMT_BF16, LAYOUT_FACE, 1);
+
+    // Assert the reset in a cycle in which both streams transfer
+    edges = 0;
+    do begin
+      @(negedge clk_core);
+      edges++;
+    end while (!(unp_valid && unp_ready && pck_valid && pck_ready) && edges < 2000);
+    if (edges >= 2000)
+      fail("reset_core: no cycle with both streams transferring");
+    #(u_clocks.core_period_ns * 0.2);
+    u_clocks.set_core_reset(1'b0);
+    u_clocks.core_cycles(CORE_RESET_EDGES + 1);
+
+    // The domain is in reset: ports closed, ring answers for the core
+    accepted_at_reset = u_pack.beats_accepted;
+    u_unpack.flush();
+    u_pack.flush();
+    u_noc.fill_queue.delete();
+    u_noc.drain_expected.delete();
+    foreach (stored[b])
+      stored[b].delete();
+    u_ring.read(REG_JOB_STATUS, value, RING_CORE_RESET);
+    u_ring.write(REG_PACK_JOB, 32'h0, RING_CORE_RESET);
+    u_ring.check_read(REG_ID, RING_ID_VALUE, 32'hFFFF_FFFF, "ID in core reset");
+    u_ring.write(REG_SCRATCH, 32'hC0DE_0001);
+    u_ring.check_read(REG_SCRATCH, 32'hC0DE_0001, 32'hFFFF_FFFF, "SCRATCH in core reset");
+    u_ring.check_read(REG_STATUS, 32'h1, 32'h3, "STATUS in core reset");
+    if (u_noc.link_up || u_noc.fill_credits != 0)
+      fail("reset_core: NoC link up or fill credits held in core reset");
+    if (u_pack.beats_accepted != accepted_at_reset)
+      fail("reset_core: pack beats accepted in core reset");
+
+    // The first pack beat of a fresh tile waits on the port at release
+    fresh = random_tile(FMT_BF16);
+    u_pack.push_stream(pack_stream(fresh));
+    u_clocks.core_cycles(10);
+    accepted_at_reset = u_pack.beats_accepted;
+    #(u_clocks.core_period_ns * 0.4);
+    u_clocks.set_core_reset(1'b1);
+    edges = 0;
+    while (u_pack.beats_accepted == accepted_at_reset && edges < 20) begin
+      u_clocks.core_cycles(1);
+      edges++;
+    end
+    if (u_pack.beats_accepted == accepted_at_reset)
+      fail("reset_core: no pack beat taken 20 cycles after release");
+    else if (edges > CORE_RESET_EDGES + 2)
+      fail($sformatf("reset_core: first pack beat taken %0d edges after release", edges));
+    else
+      passed_check();
+
+    // NoC link back with fresh credits
+    wait_link_up(CORE_RESET_EDGES + 4);
+    wait_fill_credits(NOC_FILL_DEPTH, NOC_FILL_DEPTH + 4, "reset_core link up");
+
+    // Core registers return to their reset values, then run again
+    write_after_reset(REG_SCRATCH, 32'h0, "reset_core ring after release");
+    u_ring.check_read(buf_cfg_addr(source), 32'h0, 32'hFFFF_FFFF, "BUF_CFG after core reset");
+    u_ring.check_read(buf_ptr_addr(target, 3), 32'h0, 32'hFFFF_FFFF, "BUF_PTR after core reset");
+    u_ring.check_read(REG_STATUS, 32'h2, 32'h3, "STATUS after core reset");
+    setup_buffer(source, 0, 256);
+    setup_buffer(target, 256, 256);
+    stored[source].push_back('{tile: fresh, format: FMT_BF16, layout: LAYOUT_FACE});
+    write_job(REG_PACK_JOB, job_desc(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1));
+    pack_random(source, FMT_BF16, LAYOUT_FACE, 2);
+    unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
+    fill_random(target, FMT_BF16, LAYOUT_FACE, 1);
+    unpack_tiles(target, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
+    wait_traffic("reset_core after release", 3000);
+    expect_no_error("reset_core");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reset_ring
+  // ----------------------------------------------------------------------
+
+  task automatic test_reset_ring();
+    int          source, target;
+    logic [31:0] value;
+
+    source = buffer_number(0);
+    target = buffer_number(1);
+    setup_buffer(source, 0, 256);
+    setup_buffer(target, 256, 256);
+    u_ring.write(REG_SCRATCH, 32'h5555_AAAA);
+    pack_random(source, FMT_BF16, LAYOUT_FACE, 3);
+    wait_traffic("reset_ring prefill", 2000);
+    unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
+    pack_random(target, FMT_E4M3, LAYOUT_ROW, 6);
+    fill_random(source, FMT_BF16, LAYOUT_FACE, 1);
+    u_unpack.ready_percent = 70;
+
+    // Ring reset in mid-traffic; a request sent into it is lost
+    u_clocks.core_cycles(30);
+    u_clocks.set_ring_reset(1'b0);
+    u_clocks.ring_cycles(RING_RESET_EDGES + 1);
+    begin
+      logic [7:0] tag;
+      tag = u_ring.take_tag();
+      u_ring.send(u_ring.packet(0, RING_READ, RING_OK, tag, REG_ID, 32'h0));
+      u_clocks.ring_cycles(10);
+      if (u_ring.responses.exists(tag))
+        fail("reset_ring: a request sent into the ring reset was answered");
+      else
+        passed_check();
+    end
+    u_clocks.ring_cycles(10);
+
+    // First slot after the reset has ended: an access must be served
+    @(posedge clk_ring);
+    #0.9;
+    u_clocks.set_ring_reset(1'b1);
+    u_clocks.ring_cycles(RING_RESET_EDGES - 1);
+    u_ring.check_read(REG_ID, RING_ID_VALUE, 32'hFFFF_FFFF, "ID in the first slot after ring reset");
+    u_ring.check_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after ring reset");
+
+    // The core kept running through it
+    wait_traffic("reset_ring traffic", 3000);
+    u_unpack.ready_percent = 100;
+    unpack_tiles(target, FMT_E4M3, LAYOUT_ROW, XPOSE_NONE, 6);
+    unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
+    wait_traffic("reset_ring after release", 3000);
+    u_ring.read(REG_STATUS, value);
+    if (value[1:0] !== 2'b10)
+      fail($sformatf("reset_ring: STATUS 0x%08h after ring reset", value));
+    expect_no_error("reset_ring");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reset_tap
+  // ----------------------------------------------------------------------
+
+  task automatic pulse_trst_stopped();
+    u_clocks.run_tck(1'b0);
+    #13.0;
+    u_clocks.set_tap_reset(1'b0);
+    #60.0;
+    if (tdo !== 1'b0)
+      fail($sformatf("reset_tap: tdo %b while trst_n is low", tdo));
+    #40.0;
+    u_clocks.set_tap_reset(1'b1);
+    #7.0;
+    u_clocks.run_tck(1'b1);
+  endtask
+
+  task automatic check_tap_bit(logic [3:0] code, logic expected, string what);
+    logic captured;
+    u_tap.write_bit(code, expected, captured);
+    if (captured !== expected)
+      fail($sformatf("reset_tap: %s captured %b, expected %b", what, captured, expected));
+    else
+      passed_check();
+  endtask
+
+  // Straight after trst_n the instruction is IDCODE, so a data scan with
+  // no instruction scan reads the identifier.
+  task automatic check_idcode_after_reset(string what);
+    logic [63:0] data_out;
+    u_tap.step_tms(1'b0);
+    u_tap.dr_scan(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: first data scan read 0x%08h, not IDCODE", what, data_out[31:0]));
+    else
+      passed_check();
+  endtask
+
+  task automatic test_reset_tap();
+    int          buffer;
+    logic        captured;
+    logic [31:0] done, failed;
+
+    buffer = buffer_number(0);
+    u_tap.reset_to_idle();
+
+    // scan_mode cleared by trst_n with TCK stopped
+    check_tap_bit(IR_SCAN_MODE, 1'b1, "scan_mode set");
+    u_tap.write_bit(IR_SCAN_MODE, 1'b1, captured);
+    if (captured !== 1'b1)
+      fail("reset_tap: scan_mode did not load");
+    pulse_trst_stopped();
+    check_idcode_after_reset("reset_tap after scan_mode");
+    check_tap_bit(IR_SCAN_MODE, 1'b0, "scan_mode after trst_n");
+
+    // The ring clock mux switched under scan_mode, so both domains restart
+    u_clocks.set_core_reset(1'b0);
+    u_clocks.set_ring_reset(1'b0);
+    u_clocks.ring_cycles(6);
+    u_clocks.set_ring_reset(1'b1);
+    u_clocks.core_cycles(3);
+    u_clocks.set_core_reset(1'b1);
+    u_clocks.ring_cycles(RING_RESET_EDGES + 2);
+    wait_link_up(40);
+    u_ring.check_read(REG_ID, RING_ID_VALUE, 32'hFFFF_FFFF, "ID after scan_mode cleared");
+
+    // TAP reset in mid-BIST: bist_en clears and jobs run again
+    setup_buffer(buffer, 0, 128);
+    u_tap.write_bit(IR_BIST_START, 1'b1, captured);
+    u_clocks.core_cycles(1500);
+    u_tap.read_bist_status(done, failed);
+    if (done === 32'hFFFF_FFFF)
+      fail("reset_tap: BIST done before the TAP reset, so the reset was not in mid-BIST");
+    pulse_trst_stopped();
+    check_idcode_after_reset("reset_tap in mid-BIST");
+    check_tap_bit(IR_BIST_START, 1'b0, "bist_en after trst_n");
+    u_clocks.core_cycles(20);
+    pack_random(buffer, FMT_BF16, LAYOUT_FACE, 2);
+    unpack_tiles(buffer, FMT_BF16, LAYOUT_FACE, XPOSE_FACE, 2);
+    wait_traffic("reset_tap jobs after BIST stopped", 2000);
+    expect_no_error("reset_tap");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // bist and bist_fault
+  // ----------------------------------------------------------------------
+
+  task automatic run_bist(output logic [31:0] done, output logic [31:0] failed);
+    logic        captured;
+    logic [63:0] data_out;
+    int          polls;
+
+    u_tap.reset_to_idle();
+    check_idcode_after_reset("bist");
+    u_tap.instruction(IR_IDCODE);
+    u_tap.dr_scan(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("bist: IDCODE 0x%08h", data_out[31:0]));
+
+    // BYPASS delays TDI by one bit through a register that captures 0
+    u_tap.instruction(IR_BYPASS);
+    u_tap.dr_scan(9, 64'h0B5, data_out);
+    if (data_out[8:0] !== 9'h16A)
+      fail($sformatf("bist: BYPASS shifted out %b for 010110101", data_out[8:0]));
+    else
+      passed_check();
+    u_tap.instruction(4'b0111);
+    u_tap.dr_scan(4, 64'hF, data_out);
+    if (data_out[3:0] !== 4'hE)
+      fail($sformatf("bist: unlisted instruction shifted out %b, not BYPASS", data_out[3:0]));
+
+    // Start and poll
+    u_tap.write_bit(IR_BIST_START, 1'b1, captured);
+    polls = 0;
+    do begin
+      u_clocks.core_cycles(1500);
+      u_tap.read_bist_status(done, failed);
+      polls++;
+    end while (done !== 32'hFFFF_FFFF && polls < 8);
+    $display("bist: done 0x%08h fail 0x%08h after %0d polls", done, failed, polls);
+    if (done !== 32'hFFFF_FFFF)
+      fail($sformatf("bist: done bits 0x%08h after %0d cycles", done, polls * 1500));
+    check_tap_bit(IR_BIST_START, 1'b1, "bist_en while set");
+    u_tap.write_bit(IR_BIST_START, 1'b0, captured);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] done, failed;
+    run_bist(done, failed);
+    if (failed !== 32'h0)
+      fail($sformatf("bist: fail bits 0x%08h on fault-free macros", failed));
+    else
+      passed_check();
+  endtask
+
+  // The stuck bits come from +stuck_at, a comma-separated list of
+  // PATH:BIT:VALUE that the macro models read, with PATH naming a slice's
+  // bank or staging macro (u_slice_S.u_bank0 and so on).
+  function automatic logic [31:0] planted_mask(string list);
+    logic [31:0] mask;
+    string       entry;
+    int          start, slice, macro;
+    mask  = '0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        entry = list.substr(start, i - 1);
+        start = i + 1;
+        slice = -1;
+        macro = -1;
+        for (int j = 0; j + 8 < entry.len(); j++)
+          if (entry.substr(j, j + 7) == "u_slice_")
+            slice = entry.getc(j + 8) - "0";
+        for (int j = 0; j + 7 <= entry.len(); j++) begin
+          if (entry.substr(j, j + 6) == "u_bank0")  macro = 0;
+          if (entry.substr(j, j + 6) == "u_bank1")  macro = 1;
+          if (entry.substr(j, j + 7 < entry.len() ? j + 7 : j + 6) == "u_stage0") macro = 2;
+          if (entry.substr(j, j + 7 < entry.len() ? j + 7 : j + 6) == "u_stage1") macro = 3;
+        end
+        if (slice >= 0 && slice < NUM_SLICES && macro >= 0)
+          mask[4 * slice + macro] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  task automatic test_bist_fault();
+    string       list;
+    logic [31:0] expected, done, failed;
+    if (!$value$plusargs("stuck_at=%s", list)) begin
+      fail("bist_fault: no +stuck_at list given");
+      return;
+    end
+    expected = planted_mask(list);
+    $display("bist_fault: planted %s, expected fail bits 0x%08h", list, expected);
+    if ($countones(expected) != 4)
+      fail($sformatf("bist_fault: the list names %0d macros, the run needs four", $countones(expected)));
+    run_bist(done, failed);
+    if (failed !== expected)
+      fail($sformatf("bist_fault: fail bits 0x%08h, expected exactly 0x%08h", failed, expected));
+    else
+      passed_check();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // ring
+  // ----------------------------------------------------------------------
+
+  task automatic test_ring();
+    int          buffer, top;
+    logic [7:0]  first_tag, second_tag;
+    logic [2:0]  status;
+    logic [31:0] value;
+    logic [63:0] passed;
+
+    buffer = buffer_number(1);
+    top    = NUM_BUFFERS - 1;
+
+    // Ring-domain registers, answered in their own slot
+    u_ring.check_read(REG_ID, RING_ID_VALUE, 32'hFFFF_FFFF, "ID");
+    if (u_ring.last_latency > RING_LOCAL_CYCLES)
+      fail($sformatf("ring: ID answered after %0d ring cycles", u_ring.last_latency));
+    u_ring.check_read(REG_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS with the link up");
+    u_ring.check_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH at reset");
+    u_ring.write(REG_SCRATCH, 32'hA5A5_5A5A);
+    u_ring.check_read(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH");
+    u_ring.write(REG_SCRATCH, 32'h1234_5678);
+    u_ring.check_read(REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "SCRATCH rewritten");
+    u_ring.write(REG_ID, 32'h0);
+    u_ring.check_read(REG_ID, RING_ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+
+    // A write's response carries the written value
+    begin
+      logic [31:0] echoed;
+      u_ring.access(RING_WRITE, REG_SCRATCH, 32'h0BAD_F00D, status, echoed);
+      if (status != RING_OK || echoed !== 32'h0BAD_F00D)
+        fail($sformatf("ring: write response status %0d data 0x%08h", status, echoed));
+    end
+
+    // BUF_CFG at both ends of the range, and a size above 512
+    u_ring.write(buf_cfg_addr(0), buf_cfg_value(9'h1FF, 512));
+    u_ring.check_read(buf_cfg_addr(0), 32'h0200_01FF, 32'hFFFF_FFFF, "BUF_CFG[0]");
+    u_ring.write(buf_cfg_addr(top), 32'hFFFF_FE00 | 32'h0100_0040);
+    u_ring.check_read(buf_cfg_addr(top), 32'h0100_0040, 32'hFFFF_FFFF, "BUF_CFG top buffer fields");
+    u_ring.write(buf_cfg_addr(top), buf_cfg_value(0, 513));
+    u_ring.check_read(buf_cfg_addr(top), 32'h0100_0040, 32'hFFFF_FFFF, "BUF_CFG after a bad size");
+    expect_error(ERR_BAD_CFG, "ring BUF_CFG size 513");
+
+    // Jobs, JOB_STATUS and BUF_PTR
+    setup_buffer(buffer, 0, 64);
+    u_ring.read(REG_UNPACK_JOB, value);
+    if (value !== 32'h0)
+      fail($sformatf("ring: UNPACK_JOB reads 0x%08h", value));
+    begin
+      tile_t tiles [$];
+      tiles = '{random_tile(FMT_E4M3)};
+      stored[buffer].push_back('{tile: tiles[0], format: FMT_E4M3, layout: LAYOUT_ROW});
+      unpack_tiles(buffer, FMT_E4M3, LAYOUT_ROW, XPOSE_NONE, 1);
+      u_clocks.core_cycles(20);
+      u_ring.check_read(REG_JOB_STATUS, 32'h00FF_0001, 32'hFFFF_FFFF, "JOB_STATUS with one waiting unpack");
+      pack_tiles(buffer, FMT_E4M3, LAYOUT_ROW, tiles, 1'b0);
+    end
+    pack_random(buffer, FMT_BF16, LAYOUT_FACE, 1);
+    drain_tiles(buffer, FMT_BF16, 1, 8'h21);
+    wait_traffic("ring jobs", 2000);
+    u_clocks.core_cycles(20);
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, "JOB_STATUS idle");
+    for (int s = 0; s < NUM_SLICES; s++)
+      u_ring.check_read(buf_ptr_addr(buffer, s), 32'h0018_0018, 32'hFFFF_FFFF, "BUF_PTR after two tiles");
+
+    // ERROR: bad descriptors, write 1 to clear, 0 leaves it
+    write_job(REG_UNPACK_JOB, job_desc(NUM_BUFFERS, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1));
+    u_clocks.core_cycles(10);
+    read_error(value);
+    if (value[ERR_BAD_DESC] !== 1'b1)
+      fail($sformatf("ring: ERROR 0x%08h after a job for buffer %0d", value, NUM_BUFFERS));
+    u_ring.write(REG_ERROR, ~(32'(1) << ERR_BAD_DESC));
+    read_error(value);
+    if (value[ERR_BAD_DESC] !== 1'b1)
+      fail("ring: ERROR.BAD_DESC cleared by a write of 0 to it");
+    expect_error(ERR_BAD_DESC, "ring bad buffer");
+    write_job(REG_UNPACK_JOB, job_desc(buffer, FMT_BF16, LAYOUT_FACE, 2'd3, 1));
+    u_clocks.core_cycles(10);
+    expect_error(ERR_BAD_DESC, "ring transpose 3");
+    u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
+    expect_no_error("ring after clearing");
+
+    // Bad addresses
+    u_ring.read(12'h024, value, RING_BAD_ADDR);
+    u_ring.read(12'h006, value, RING_BAD_ADDR);
+    u_ring.write(12'h0FC, 32'h1, RING_BAD_ADDR);
+    u_ring.read(buf_cfg_addr(NUM_BUFFERS), value, RING_BAD_ADDR);
+    u_ring.read(buf_ptr_addr(NUM_BUFFERS, 0), value, RING_BAD_ADDR);
+    u_ring.read(buf_ptr_addr(top, 7), value);
+
+    // BUSY: a second core request while one is pending; a ring register
+    // is still served
+    first_tag  = u_ring.take_tag();
+    second_tag = u_ring.take_tag();
+    u_ring.send_pair(u_ring.packet(0, RING_READ, RING_OK, first_tag, REG_JOB_STATUS, 32'h0),
+                     u_ring.packet(0, RING_READ, RING_OK, second_tag, buf_cfg_addr(0), 32'h0));
+    u_ring.wait_response(second_tag, buf_cfg_addr(0), status, value, "second core read");
+    if (status != RING_BUSY)
+      fail($sformatf("ring: second core request answered %s, expected BUSY", u_ring.status_name(status)));
+    else
+      passed_check();
+    u_ring.wait_response(first_tag, REG_JOB_STATUS, status, value, "first core read");
+    if (status != RING_OK)
+      fail($sformatf("ring: first core request answered %s", u_ring.status_name(status)));
+    first_tag  = u_ring.take_tag();
+    second_tag = u_ring.take_tag();
+    u_ring.send_pair(u_ring.packet(0, RING_READ, RING_OK, first_tag, REG_ERROR, 32'h0),
+                     u_ring.packet(0, RING_READ, RING_OK, second_tag, REG_ID, 32'h0));
+    u_ring.wait_response(second_tag, REG_ID, status, value, "ring read behind a core read");
+    if (status != RING_OK || value !== RING_ID_VALUE)
+      fail($sformatf("ring: ID behind a pending core read answered %s 0x%08h", u_ring.status_name(status), value));
+    u_ring.wait_response(first_tag, REG_ERROR, status, value, "core read ahead of a ring read");
+
+    // Packets for other nodes and responses pass through
+    u_ring.passed_packets.delete();
+    passed = u_ring.packet(3, RING_WRITE, RING_OK, 8'hE1, REG_SCRATCH, 32'hFEED_0003);
+    u_ring.send(passed);
+    u_clocks.ring_cycles(4);
+    if (u_ring.passed_packets.size() != 1)
+      fail($sformatf("ring: %0d packets passed for a request with hop 3", u_ring.passed_packets.size()));
+    else if (u_ring.passed_packets[0] !== (passed - (64'd1 << RING_HOP_LSB)))
+      fail($sformatf("ring: hop 3 request left as %h", u_ring.passed_packets[0]));
+    else
+      passed_check();
+    u_ring.check_read(REG_SCRATCH, 32'h0BAD_F00D, 32'hFFFF_FFFF, "SCRATCH after a packet for another node");
+    passed = u_ring.packet(0, RING_RESPONSE, RING_OK, 8'hE2, REG_ID, 32'h1357_9BDF);
+    u_ring.send(passed);
+    u_clocks.ring_cycles(4);
+    if (!u_ring.responses.exists(8'hE2) || u_ring.responses[8'hE2].data !== 32'h1357_9BDF)
+      fail("ring: a passing response did not leave unchanged");
+    else
+      passed_check();
+  endtask
