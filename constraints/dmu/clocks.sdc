@@ -10,6 +10,10 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 # clock mux, so clk_ring is left undefined there.
 if {$ring_period ne ""} {
   create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+} else {
+  # The unused pin reaches nothing past the mux, whose select is held, and
+  # a zero delay keeps it from reading as an open input.
+  set_input_delay 0 -clock clk_core [get_ports clk_ring]
 }
 
 # TAP clock

@@ -27,13 +27,18 @@ if {$ring_period ne ""} {
 
 # Reset pins
 # Each reset pin enters a plain two-stage synchronizer (or, in scan_mode,
-# the reset net directly), so it has no input delay. The bound is one
-# period of the clock that takes it, and hold is left to the synchronizer.
+# the reset net directly). A zero input delay on the clock that takes it
+# gives the bound a start, the bound is one period of that clock, and hold
+# is left to the synchronizer.
+set ring_reset_clock [expr {$ring_period ne "" ? "clk_ring" : "clk_core"}]
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_max_delay $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
+set_input_delay 0 -clock $ring_reset_clock [get_ports rst_ring_n]
 set_max_delay $ring_reset_bound -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # The TAP reset clears its flops asynchronously, as IEEE 1149.1 requires.
+set_input_delay 0 -clock tck [get_ports trst_n]
 set_max_delay $tck_period -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]

@@ -14,6 +14,10 @@ set ring_reset_bound $core_period
 source constraints/dmu/clocks.sdc
 
 # Test controls
+# The mode table sets scan_mode 1 and bist_en 0 in tap mode.
+source constraints/dmu/test_controls.sdc
+hold_tap_register scan_mode 1
+hold_tap_register bist_en   0
 # scan_en stays free, so that the switch between shift and capture is timed
 
 source constraints/dmu/environment.sdc
