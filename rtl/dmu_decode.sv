@@ -86,40 +86,59 @@ module dmu_decode
   end
 
   // ----------------------------------------------------------------------
-  // Stage 2: normalize and assemble BF16
+  // Stage 2: exponent and normalized fraction
+  // ----------------------------------------------------------------------
+
+  logic [1:0]        s2_format;
+  logic [127:0]      s2_raw;
+  logic              s2_sign     [LANES];
+  logic signed [9:0] s2_exponent [LANES];
+  logic [6:0]        s2_fraction [LANES];
+  logic [6:0]        s2_tiny     [LANES];
+  logic              s2_zero     [LANES];
+  logic              s2_nan      [LANES];
+  logic              s2_inf      [LANES];
+
+  always_ff @(posedge clk) begin
+    s2_format <= s1_format;
+    s2_raw    <= s1_raw;
+    for (int i = 0; i < LANES; i++) begin
+      s2_sign[i]     <= s1_sign[i];
+      s2_exponent[i] <= s1_scale[i] + $signed({7'd0, s1_lead[i]});
+      s2_fraction[i] <= s1_sig[i] << (3'd7 - s1_lead[i]);
+      s2_tiny[i]     <= s1_sig[i] << (s1_scale[i][3:0] + 4'd6);
+      s2_zero[i]     <= s1_zero[i];
+      s2_nan[i]      <= s1_nan[i];
+      s2_inf[i]      <= s1_inf[i];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 3: assemble BF16
   // ----------------------------------------------------------------------
 
   logic [15:0] element_next [LANES];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic signed [9:0] exponent;
-      logic [6:0]        fraction;
-      logic [6:0]        tiny;
-      logic [3:0]        tiny_shift;
-
-      exponent   = s1_scale[i] + $signed({7'd0, s1_lead[i]});
-      fraction   = s1_sig[i] << (3'd7 - s1_lead[i]);
-      tiny_shift = s1_scale[i][3:0] + 4'd6;
-      tiny       = s1_sig[i] << tiny_shift;
-      if (s1_nan[i])
-        element_next[i] = {s1_sign[i], 8'hFF, 7'h40};
-      else if (s1_inf[i])
-        element_next[i] = {s1_sign[i], 8'hFF, 7'h00};
-      else if (s1_zero[i])
-        element_next[i] = {s1_sign[i], 15'd0};
-      else if (exponent >= 10'sd1)
-        element_next[i] = {s1_sign[i], exponent[7:0], fraction};
+      if (s2_nan[i])
+        element_next[i] = {s2_sign[i], 8'hFF, 7'h40};
+      else if (s2_inf[i])
+        element_next[i] = {s2_sign[i], 8'hFF, 7'h00};
+      else if (s2_zero[i])
+        element_next[i] = {s2_sign[i], 15'd0};
+      else if (s2_exponent[i] >= 10'sd1)
+        element_next[i] = {s2_sign[i], s2_exponent[i][7:0], s2_fraction[i]};
       else
         // Only BFP8 reaches the BF16 subnormal range
-        element_next[i] = {s1_sign[i], 8'h00, tiny};
+        element_next[i] = {s2_sign[i], 8'h00, s2_tiny[i]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (s1_format == FMT_BF16)
-        out_beat[16*i+15 -: 16] <= s1_raw[16*i+15 -: 16];
+      if (s2_format == FMT_BF16)
+        out_beat[16*i+15 -: 16] <= s2_raw[16*i+15 -: 16];
       else
         out_beat[16*i+15 -: 16] <= element_next[i];
     end

@@ -50,7 +50,7 @@ module dmu_drain
   logic               credit_in;
 
   logic               addr_valid;
-  logic signed [10:0] addr_sum;
+  logic [8:0]         addr_sum;
   logic signed [10:0] addr_sum_wrapped;
   logic               addr_last;
   logic               request_last;
@@ -103,12 +103,12 @@ module dmu_drain
       cur_job_last       <= tile_job_last;
     end
     if (step) begin
-      addr_sum         <= cur_offset + $signed({6'd0, row});
+      addr_sum         <= 9'(cur_offset + $signed({6'd0, row}));
       addr_sum_wrapped <= cur_offset_wrapped + $signed({6'd0, row});
       addr_last        <= row_last;
     end
     if (addr_valid) begin
-      rd_row       <= cur_base + ((addr_sum_wrapped >= 11'sd0) ? addr_sum_wrapped[8:0] : addr_sum[8:0]);
+      rd_row       <= cur_base + ((addr_sum_wrapped >= 11'sd0) ? addr_sum_wrapped[8:0] : addr_sum);
       request_last <= addr_last;
     end
   end

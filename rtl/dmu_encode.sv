@@ -194,7 +194,7 @@ module dmu_encode
       aligned_next[i] = s3_sig[i] >> s3_shift[i];
       guard  = 1'b0;
       if (s3_shift[i] != 4'd0)
-        guard = extended[s3_shift[i] - 4'd1];
+        guard = |(extended & (9'd1 << (s3_shift[i] - 4'd1)));
       below_mask = (s3_shift[i] > 4'd1) ? ((9'd1 << (s3_shift[i] - 4'd1)) - 9'd1) : 9'd0;
       sticky = |(extended & below_mask);
       // Round to nearest, ties to even

@@ -50,8 +50,16 @@ module dmu_fifo #(
     end
   end
 
+  // Read mux over the real entries only, so that a depth other than 2^n has no undefined select
+  always_comb begin
+    head_data = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_ptr == PTR_BITS'(i))
+        head_data = entry[i];
+    end
+  end
+
   assign head_valid = (count != '0);
-  assign head_data  = entry[read_ptr];
   assign full       = (count == COUNT_BITS'(DEPTH));
 
 endmodule

@@ -168,7 +168,7 @@ module dmu_pack
   logic [1:0]         p1_format;
   logic [255:0]       p1_data;
   logic [2:0]         p1_rel;
-  logic signed [10:0] p1_sum;
+  logic [8:0]         p1_sum;
   logic signed [10:0] p1_sum_wrapped;
   logic [8:0]         p1_base;
   logic               p1_commit;
@@ -178,7 +178,7 @@ module dmu_pack
 
   // Exponent row of a BFP8 tile, injected in the cycle after its last pair
   logic               exp_pending;
-  logic signed [10:0] exp_sum;
+  logic [8:0]         exp_sum;
   logic signed [10:0] exp_sum_wrapped;
   logic [8:0]         exp_base;
   logic [4:0]         exp_buf;
@@ -197,7 +197,7 @@ module dmu_pack
 
   always_ff @(posedge clk) begin
     if (pop && makes_exp_row) begin
-      exp_sum         <= cur_offset + 11'sd8;
+      exp_sum         <= 9'(cur_offset + 11'sd8);
       exp_sum_wrapped <= cur_offset_wrapped + 11'sd8;
       exp_base        <= cur_base;
       exp_buf         <= cur_buf;
@@ -224,7 +224,7 @@ module dmu_pack
       p1_exp_row     <= 1'b0;
       p1_format      <= cur_format;
       p1_rel         <= rel[2:0];
-      p1_sum         <= cur_offset + $signed({7'd0, rel});
+      p1_sum         <= 9'(cur_offset + $signed({7'd0, rel}));
       p1_sum_wrapped <= cur_offset_wrapped + $signed({7'd0, rel});
       p1_base        <= cur_base;
       p1_commit      <= beat_last && (cur_format != FMT_BFP8);
@@ -254,7 +254,7 @@ module dmu_pack
   logic         a_job_last;
   logic [8:0]   ring_offset;
 
-  assign ring_offset = (p1_sum_wrapped >= 11'sd0) ? p1_sum_wrapped[8:0] : p1_sum[8:0];
+  assign ring_offset = (p1_sum_wrapped >= 11'sd0) ? p1_sum_wrapped[8:0] : p1_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -352,8 +352,6 @@ module dmu_pack
   logic [QUEUE_WIDTH-1:0] queue_in;
   logic                   queue_head_valid;
   logic [QUEUE_WIDTH-1:0] queue_head;
-  logic                   queue_full;
-  logic [3:0]             queue_count;
   logic [127:0]           encoded_data;
 
   assign encoded_data = t_exp_row[TAG_STAGES-1] ? {64'd0, exponent_row} : encoded_row;
@@ -382,8 +380,8 @@ module dmu_pack
     .pop        (queue_pop),
     .head_valid (queue_head_valid),
     .head_data  (queue_head),
-    .full       (queue_full),
-    .count      (queue_count)
+    .full       (),
+    .count      ()
   );
 
   assign wr_valid  = queue_head_valid;

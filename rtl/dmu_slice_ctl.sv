@@ -302,6 +302,23 @@ module dmu_slice_ctl
     end
   end
 
+  // Reads cover only the configured entries, since NUM_BUFFERS need not be a power of 2
+  function automatic logic [9:0] pick10(input logic [9:0] values [NUM_BUFFERS], input logic [4:0] index);
+    pick10 = values[0];
+    for (int b = 1; b < NUM_BUFFERS; b++) begin
+      if (index == 5'(b))
+        pick10 = values[b];
+    end
+  endfunction
+
+  function automatic logic [8:0] pick9(input logic [8:0] values [NUM_BUFFERS], input logic [4:0] index);
+    pick9 = values[0];
+    for (int b = 1; b < NUM_BUFFERS; b++) begin
+      if (index == 5'(b))
+        pick9 = values[b];
+    end
+  endfunction
+
   // ----------------------------------------------------------------------
   // Tile claims
   // ----------------------------------------------------------------------
@@ -318,11 +335,11 @@ module dmu_slice_ctl
     .job_xpose     (unpack_job[9:8]),
     .job_tiles     (unpack_job[7:0]),
     .sel_buf       (unpack_sel),
-    .buf_copy      (wr_copy[unpack_sel]),
-    .buf_head      (rd_head[unpack_sel]),
-    .buf_offset    (rd_offset[unpack_sel]),
-    .buf_base      (buf_base[unpack_sel]),
-    .buf_size      (buf_size[unpack_sel]),
+    .buf_copy      (pick10(wr_copy, unpack_sel)),
+    .buf_head      (pick10(rd_head, unpack_sel)),
+    .buf_offset    (pick9(rd_offset, unpack_sel)),
+    .buf_base      (pick9(buf_base, unpack_sel)),
+    .buf_size      (pick10(buf_size, unpack_sel)),
     .claim         (unpack_claim),
     .claim_head    (unpack_claim_head),
     .claim_offset  (unpack_claim_offset),
@@ -351,11 +368,11 @@ module dmu_slice_ctl
     .job_xpose     (2'd0),
     .job_tiles     (pack_job[7:0]),
     .sel_buf       (pack_sel),
-    .buf_copy      (rd_copy[pack_sel]),
-    .buf_head      (wr_head[pack_sel]),
-    .buf_offset    (wr_offset[pack_sel]),
-    .buf_base      (buf_base[pack_sel]),
-    .buf_size      (buf_size[pack_sel]),
+    .buf_copy      (pick10(rd_copy, pack_sel)),
+    .buf_head      (pick10(wr_head, pack_sel)),
+    .buf_offset    (pick9(wr_offset, pack_sel)),
+    .buf_base      (pick9(buf_base, pack_sel)),
+    .buf_size      (pick10(buf_size, pack_sel)),
     .claim         (pack_claim),
     .claim_head    (pack_claim_head),
     .claim_offset  (pack_claim_offset),
@@ -393,11 +410,11 @@ module dmu_slice_ctl
     .job_xpose     (2'd0),
     .job_tiles     (drain_job[7:0]),
     .sel_buf       (drain_sel),
-    .buf_copy      (wr_copy[drain_sel]),
-    .buf_head      (rd_head[drain_sel]),
-    .buf_offset    (rd_offset[drain_sel]),
-    .buf_base      (buf_base[drain_sel]),
-    .buf_size      (buf_size[drain_sel]),
+    .buf_copy      (pick10(wr_copy, drain_sel)),
+    .buf_head      (pick10(rd_head, drain_sel)),
+    .buf_offset    (pick9(rd_offset, drain_sel)),
+    .buf_base      (pick9(buf_base, drain_sel)),
+    .buf_size      (pick10(buf_size, drain_sel)),
     .claim         (drain_claim),
     .claim_head    (drain_claim_head),
     .claim_offset  (drain_claim_offset),
@@ -463,11 +480,11 @@ module dmu_slice_ctl
     .fill_data    (fill_data),
     .fill_credit  (fill_credit),
     .sel_buf      (fill_sel),
-    .buf_copy     (rd_copy[fill_sel]),
-    .buf_head     (wr_head[fill_sel]),
-    .buf_offset   (wr_offset[fill_sel]),
-    .buf_base     (buf_base[fill_sel]),
-    .buf_size     (buf_size[fill_sel]),
+    .buf_copy     (pick10(rd_copy, fill_sel)),
+    .buf_head     (pick10(wr_head, fill_sel)),
+    .buf_offset   (pick9(wr_offset, fill_sel)),
+    .buf_base     (pick9(buf_base, fill_sel)),
+    .buf_size     (pick10(buf_size, fill_sel)),
     .claim        (fill_claim),
     .claim_head   (fill_claim_head),
     .claim_offset (fill_claim_offset),

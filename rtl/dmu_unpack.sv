@@ -179,7 +179,7 @@ module dmu_unpack
   localparam int TAG_BITS = 1 + 1 + 3 + 2 + 2;
 
   logic                a1_valid;
-  logic signed [10:0]  a1_sum;
+  logic [8:0]          a1_sum;
   logic signed [10:0]  a1_sum_wrapped;
   logic [8:0]          a1_base;
   logic [TAG_BITS-1:0] a1_tag;
@@ -204,10 +204,10 @@ module dmu_unpack
     end
   end
 
-  assign ring_offset = (a1_sum_wrapped >= 11'sd0) ? a1_sum_wrapped[8:0] : a1_sum[8:0];
+  assign ring_offset = (a1_sum_wrapped >= 11'sd0) ? a1_sum_wrapped[8:0] : a1_sum;
 
   always_ff @(posedge clk) begin
-    a1_sum         <= cur_offset + $signed({7'd0, rel});
+    a1_sum         <= 9'(cur_offset + $signed({7'd0, rel}));
     a1_sum_wrapped <= cur_offset_wrapped + $signed({7'd0, rel});
     a1_base        <= cur_base;
     a1_tag         <= {exp_phase, half, rel[2:0], cur_format, cur_xpose};
@@ -236,6 +236,8 @@ module dmu_unpack
   logic [1:0]   d2_xpose;
   logic         d3_valid;
   logic [1:0]   d3_xpose;
+  logic         d4_valid;
+  logic [1:0]   d4_xpose;
   logic [127:0] decoded;
 
   assign {t4_exp, t4_half, t4_group, t4_format, t4_xpose} = t4_tag;
@@ -251,10 +253,12 @@ module dmu_unpack
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;
+      d4_valid <= 1'b0;
     end else begin
       d1_valid <= t4_valid && !t4_exp;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
+      d4_valid <= d3_valid;
     end
   end
 
@@ -268,6 +272,7 @@ module dmu_unpack
       d1_data <= {64'd0, t4_half ? rd_data[127:64] : rd_data[63:0]};
     d2_xpose <= d1_xpose;
     d3_xpose <= d2_xpose;
+    d4_xpose <= d3_xpose;
   end
 
   dmu_decode u_decode (
@@ -278,9 +283,9 @@ module dmu_unpack
     .out_beat    (decoded)
   );
 
-  assign xp_in_valid = d3_valid && (d3_xpose != XPOSE_NONE);
+  assign xp_in_valid = d4_valid && (d4_xpose != XPOSE_NONE);
   assign xp_in_data  = decoded;
-  assign xp_in_full  = (d3_xpose == XPOSE_FULL);
+  assign xp_in_full  = (d4_xpose == XPOSE_FULL);
 
   // ----------------------------------------------------------------------
   // Output FIFO, entries route to the lane or to the crossbar
@@ -300,7 +305,7 @@ module dmu_unpack
     if (xp_out_valid) begin
       fifo_push = 1'b1;
       fifo_in   = {xp_out_route, xp_out_data};
-    end else if (d3_valid && (d3_xpose == XPOSE_NONE)) begin
+    end else if (d4_valid && (d4_xpose == XPOSE_NONE)) begin
       fifo_push = 1'b1;
     end
   end
@@ -338,7 +343,7 @@ module dmu_unpack
       fifo_overflow <= 1'b0;
     else
       fifo_overflow <= (fifo_push && fifo_full && !fifo_pop) ||
-                       (xp_out_valid && d3_valid && (d3_xpose == XPOSE_NONE));
+                       (xp_out_valid && d4_valid && (d4_xpose == XPOSE_NONE));
   end
 
   // ----------------------------------------------------------------------
@@ -370,7 +375,8 @@ module dmu_unpack
   );
 
   assign send_remote = order_head_valid && order_head_remote && rx_valid;
-  assign send        = (lane_credits != 4'd0) &&
+  // A credit returned in the previous cycle is spent at once, to shorten the credit loop
+  assign send        = ((lane_credits != 4'd0) || credit_in) &&
                        (send_remote ||
                         (order_head_valid && !order_head_remote && fifo_head_valid && !fifo_head[128]));
   assign lane_pop    = send && !order_head_remote;

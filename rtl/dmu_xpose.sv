@@ -258,7 +258,7 @@ module dmu_xpose
   logic       tx_credit_in;
   logic       tx_send;
 
-  assign tx_send = tx_head_valid && (tx_credits != 5'd0);
+  assign tx_send = tx_head_valid && ((tx_credits != 5'd0) || tx_credit_in);
   assign tx_pop  = tx_send && tx_half;
 
   // Faces 1 and 2 swap, the others send to themselves
