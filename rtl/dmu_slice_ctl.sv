@@ -119,24 +119,14 @@ module dmu_slice_ctl
   logic [4:0]  cfg_in_buf;
   logic [8:0]  cfg_in_base;
   logic [9:0]  cfg_in_size;
-  logic        wr_in_valid;
-  logic [4:0]  wr_in_buf;
-  logic [9:0]  wr_in_ptr;
-  logic        rd_in_valid;
-  logic [4:0]  rd_in_buf;
-  logic [9:0]  rd_in_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_in_valid <= 1'b0;
       cfg_in_valid <= 1'b0;
-      wr_in_valid  <= 1'b0;
-      rd_in_valid  <= 1'b0;
     end else begin
       job_in_valid <= job_valid;
       cfg_in_valid <= cfg_valid;
-      wr_in_valid  <= trk_wr_valid;
-      rd_in_valid  <= trk_rd_valid;
     end
   end
 
@@ -146,10 +136,6 @@ module dmu_slice_ctl
     cfg_in_buf  <= cfg_buf;
     cfg_in_base <= cfg_base;
     cfg_in_size <= cfg_size;
-    wr_in_buf   <= trk_wr_buf;
-    wr_in_ptr   <= trk_wr_ptr;
-    rd_in_buf   <= trk_rd_buf;
-    rd_in_ptr   <= trk_rd_ptr;
   end
 
   // ----------------------------------------------------------------------
@@ -279,10 +265,12 @@ module dmu_slice_ctl
           rd_head[b]   <= 10'd0;
           rd_offset[b] <= 9'd0;
         end else begin
-          if (wr_in_valid && (wr_in_buf == 5'(b)))
-            wr_copy[b] <= wr_in_ptr;
-          if (rd_in_valid && (rd_in_buf == 5'(b)))
-            rd_copy[b] <= rd_in_ptr;
+          // The copies are the capture registers of the pointer broadcast, so a
+          // commit reaches them in its fourth cycle
+          if (trk_wr_valid && (trk_wr_buf == 5'(b)))
+            wr_copy[b] <= trk_wr_ptr;
+          if (trk_rd_valid && (trk_rd_buf == 5'(b)))
+            rd_copy[b] <= trk_rd_ptr;
           if (pack_claim && (pack_sel == 5'(b))) begin
             wr_head[b]   <= pack_claim_head;
             wr_offset[b] <= pack_claim_offset;
