@@ -54,15 +54,12 @@ module dmu_tracker_section
   // ----------------------------------------------------------------------
 
   logic [NB-1:0][9:0] size;
-  logic [NB-1:0][9:0] size_next;
   logic [NB-1:0][9:0] wr;
   logic [NB-1:0][9:0] used;
   logic [NB-1:0]      cfg_hot;
 
-  // The size that stands when an event reaches cycle 2
-  for (genvar b = 0; b < NB; b++) begin : g_size_next
-    assign cfg_hot[b]   = cfg_valid && (cfg_buf == 5'(b));
-    assign size_next[b] = cfg_hot[b] ? cfg_size : size[b];
+  for (genvar b = 0; b < NB; b++) begin : g_cfg_hot
+    assign cfg_hot[b] = cfg_valid && (cfg_buf == 5'(b));
   end
 
   // ----------------------------------------------------------------------
@@ -100,13 +97,23 @@ module dmu_tracker_section
     end
   end
 
+  // The size that stands when the commit reaches cycle 2
   logic       commit_in_range;
   logic       release_in_range;
   logic [9:0] commit_size;
 
   assign commit_in_range  = (commit_buf < 5'(NB));
   assign release_in_range = (release_buf < 5'(NB));
-  assign commit_size      = commit_in_range ? size_next[commit_buf] : 10'd0;
+
+  always_comb begin
+    if (!commit_in_range) begin
+      commit_size = 10'd0;
+    end else if (cfg_valid && cfg_buf == commit_buf) begin
+      commit_size = cfg_size;
+    end else begin
+      commit_size = size[commit_buf];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
