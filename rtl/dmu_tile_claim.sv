@@ -74,11 +74,14 @@ module dmu_tile_claim
 
   assign sel_buf = job_buffer;
 
+  logic [4:0] job_rows;
+  logic [9:0] head_end;
+
   always_comb begin
-    case (job_fmt)
-      FMT_BF16: rows = 5'(ROWS_BF16);
-      FMT_BFP8: rows = 5'(ROWS_BFP8);
-      default:  rows = 5'(ROWS_FP8);
+    case (job_format)
+      FMT_BF16: job_rows = 5'(ROWS_BF16);
+      FMT_BFP8: job_rows = 5'(ROWS_BFP8);
+      default:  job_rows = 5'(ROWS_FP8);
     endcase
   end
 
@@ -96,8 +99,9 @@ module dmu_tile_claim
     base_reg    <= buf_base;
     size_reg    <= buf_size;
     offset_next <= (offset_sum >= size_reg) ? 9'(offset_sum - size_reg) : offset_sum[8:0];
+    head_end    <= head + 10'(rows);
     if (WRITE_SIDE) begin
-      space    <= head + 10'(rows) - copy_reg;
+      space    <= head_end - copy_reg;
       space_ok <= (space <= size_reg);
     end else begin
       space    <= copy_reg - head;
@@ -138,6 +142,7 @@ module dmu_tile_claim
       job_fmt    <= job_format;
       job_lay    <= job_layout;
       job_xp     <= job_xpose;
+      rows       <= job_rows;
       tiles_left <= job_tiles;
     end else if (claim) begin
       tiles_left <= tiles_left - 8'd1;
