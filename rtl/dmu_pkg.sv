@@ -25,7 +25,7 @@ package dmu_pkg;
 
   // Credits across the slice boundary
   localparam int UNP_CREDITS   = 4;
-  localparam int PCK_CREDITS   = 4;
+  localparam int PCK_CREDITS   = 8;
   localparam int XBAR_CREDITS  = 8;
   localparam int FILL_CREDITS  = 4;
   localparam int DRAIN_CREDITS = 2;
