@@ -174,7 +174,7 @@ module dmu_tb;
   // runs as separate functions.
   string test_names [12] = '{"workload", "formats", "transpose", "noc", "backpressure", "tracker",
                              "reset_core", "reset_ring", "reset_tap", "bist", "bist_fault", "ring"};
-  logic  started = 1'b0;
+  int    test_index = -1;
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -184,24 +184,26 @@ module dmu_tb;
       watchdog();
     join_none
     start_bench();
-    started = 1'b1;
-    if (!(test_name inside {test_names})) begin
+    foreach (test_names[i])
+      if (test_names[i] == test_name)
+        test_index = i;
+    if (test_index < 0) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
   end
 
-  initial begin wait (started && test_name == "workload");     test_workload();     finish_bench(); end
-  initial begin wait (started && test_name == "formats");      test_formats();      finish_bench(); end
-  initial begin wait (started && test_name == "transpose");    test_transpose();    finish_bench(); end
-  initial begin wait (started && test_name == "noc");          test_noc();          finish_bench(); end
-  initial begin wait (started && test_name == "backpressure"); test_backpressure(); finish_bench(); end
-  initial begin wait (started && test_name == "tracker");      test_tracker();      finish_bench(); end
-  initial begin wait (started && test_name == "reset_core");   test_reset_core();   finish_bench(); end
-  initial begin wait (started && test_name == "reset_ring");   test_reset_ring();   finish_bench(); end
-  initial begin wait (started && test_name == "reset_tap");    test_reset_tap();    finish_bench(); end
-  initial begin wait (started && test_name == "bist");         test_bist();         finish_bench(); end
-  initial begin wait (started && test_name == "bist_fault");   test_bist_fault();   finish_bench(); end
-  initial begin wait (started && test_name == "ring");         test_ring();         finish_bench(); end
+  initial begin wait (test_index == 0);  test_workload();       finish_bench(); end
+  initial begin wait (test_index == 1);  test_formats();        finish_bench(); end
+  initial begin wait (test_index == 2);  test_transpose();      finish_bench(); end
+  initial begin wait (test_index == 3);  test_noc();            finish_bench(); end
+  initial begin wait (test_index == 4);  test_backpressure();   finish_bench(); end
+  initial begin wait (test_index == 5);  test_tracker();        finish_bench(); end
+  initial begin wait (test_index == 6);  test_reset_core();     finish_bench(); end
+  initial begin wait (test_index == 7);  test_reset_ring();     finish_bench(); end
+  initial begin wait (test_index == 8);  test_reset_tap();      finish_bench(); end
+  initial begin wait (test_index == 9);  test_bist();           finish_bench(); end
+  initial begin wait (test_index == 10); test_bist_fault();     finish_bench(); end
+  initial begin wait (test_index == 11); test_ring();           finish_bench(); end
 
 endmodule

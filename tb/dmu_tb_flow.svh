@@ -3,14 +3,35 @@
 // ----------------------------------------------------------------------
 
   typedef struct packed {
+    int         buffer;
     tile_t      tile;
     logic [1:0] format;
     logic       layout;
   } stored_t;
 
-  // What each buffer holds, oldest tile first, as the bench wrote it.
-  stored_t stored [NUM_BUFFERS][$];
+  // What the buffers hold, oldest tile first, as the bench wrote it.
+  stored_t stored [$];
   int      job_count = 0;
+
+  function automatic void remember(int buffer, tile_t tile, logic [1:0] format, logic layout);
+    stored.push_back('{buffer: buffer, tile: tile, format: format, layout: layout});
+  endfunction
+
+  function automatic logic recall(int buffer, output stored_t entry);
+    foreach (stored[i])
+      if (stored[i].buffer == buffer) begin
+        entry = stored[i];
+        stored.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void forget(int buffer);
+    for (int i = stored.size() - 1; i >= 0; i--)
+      if (stored[i].buffer == buffer)
+        stored.delete(i);
+  endfunction
 
   // ----------------------------------------------------------------------
   // Start and verdict
@@ -24,9 +45,14 @@
       begin
         u_clocks.ring_cycles(8);
         judge = 1'b1;
+        if (u_noc.link_up)
+          fail("noc: link up in core reset");
       end
     join
-    wait_link_up(100);
+    fork
+      u_clocks.ring_cycles(RING_RESET_EDGES + 1);
+      wait_link_up(CORE_RESET_EDGES + 4);
+    join
   endtask
 
   task automatic finish_bench();
@@ -102,7 +128,7 @@
 
   task automatic setup_buffer(int buffer, int base, int size);
     u_ring.write(buf_cfg_addr(buffer), buf_cfg_value(base, size));
-    stored[buffer].delete();
+    forget(buffer);
   endtask
 
   task automatic write_job(logic [11:0] address, logic [31:0] desc,
@@ -168,15 +194,24 @@
   endfunction
 
   // Queue the pack beats and remember what the buffer will hold.
-  task automatic pack_tiles(int buffer, logic [1:0] format, logic layout, tile_t tiles [$],
-                            logic remember = 1'b1);
-    write_job(REG_PACK_JOB, job_desc(buffer, format, layout, XPOSE_NONE, tiles.size()));
-    foreach (tiles[i]) begin
-      if (remember)
-        stored[buffer].push_back('{tile: tiles[i], format: format, layout: layout});
-      u_pack.push_stream(pack_stream(tiles[i]));
-    end
+  task automatic pack_tiles(int buffer, logic [1:0] format, logic layout, tile_t tiles [$]);
+    foreach (tiles[i])
+      remember(buffer, tiles[i], format, layout);
+    pack_job(buffer, format, layout, tiles);
   endtask
+
+  // A pack job for tiles already remembered, so that an unpack job can be
+  // queued ahead of the data that it waits for.
+  task automatic pack_job(int buffer, logic [1:0] format, logic layout, tile_t tiles [$]);
+    write_job(REG_PACK_JOB, job_desc(buffer, format, layout, XPOSE_NONE, tiles.size()));
+    foreach (tiles[i])
+      u_pack.push_stream(pack_stream(tiles[i]));
+  endtask
+
+  function automatic void remember_tiles(int buffer, logic [1:0] format, logic layout, tile_t tiles [$]);
+    foreach (tiles[i])
+      remember(buffer, tiles[i], format, layout);
+  endfunction
 
   task automatic pack_random(int buffer, logic [1:0] format, logic layout, int count);
     tile_t tiles [$];
@@ -192,11 +227,10 @@
     int      job;
     job = job_count + 1;
     for (int i = 0; i < count; i++) begin
-      if (stored[buffer].size() == 0) begin
+      if (!recall(buffer, entry)) begin
         fail($sformatf("bench: unpack of buffer %0d asks for more tiles than were written", buffer));
         break;
       end
-      entry = stored[buffer].pop_front();
       u_unpack.expect_stream(expected_unpack(entry, format, layout, transpose), job, i, check);
     end
     write_job(REG_UNPACK_JOB, job_desc(buffer, format, layout, transpose, count));
@@ -212,7 +246,7 @@
       for (int k = 0; k < count; k++)
         u_noc.fill_queue.push_back('{header: fill_header(buffer, format, k == count - 1, tag),
                                      data:   flits[k]});
-      stored[buffer].push_back('{tile: tiles[i], format: format, layout: layout});
+      remember(buffer, tiles[i], format, layout);
     end
   endtask
 
@@ -228,7 +262,8 @@
     tile_flits_t flits;
     int          length;
     for (int i = 0; i < count; i++) begin
-      entry  = stored[buffer].pop_front();
+      if (!recall(buffer, entry))
+        fail($sformatf("bench: drain of buffer %0d asks for more tiles than were written", buffer));
       flits  = stored_flits(entry.format, entry.layout, entry.tile);
       length = 4 * rows_per_tile(format);
       for (int k = 0; k < length; k++)

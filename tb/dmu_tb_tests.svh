@@ -74,9 +74,11 @@
     d = buffer_number(3);
     setup_quarters();
 
-    // Prefill A
+    // Prefill A, which also gives the rate of pack alone
+    pack_first = u_pack.last_times.size();
     pack_random(a, FMT_BF16, LAYOUT_FACE, 8);
     wait_traffic("workload prefill", 2000);
+    $display("workload: pack alone %s cycles a tile", figure_text(steady_period(u_pack.last_times, pack_first, 8)));
 
     // Both directions at once
     unpack_first = u_unpack.last_times.size();
@@ -386,13 +388,15 @@
 
     // Unpack waits on an empty buffer
     accepted = u_unpack.beats_received;
+    tiles    = '{random_tile(FMT_BFP8), random_tile(FMT_BFP8)};
+    remember_tiles(other, FMT_BFP8, LAYOUT_ROW, tiles);
     unpack_tiles(other, FMT_BFP8, LAYOUT_ROW, XPOSE_NONE, 2);
     u_clocks.core_cycles(200);
     if (u_unpack.beats_received != accepted)
       fail("backpressure: unpack sent beats from an empty buffer");
     else
       passed_check();
-    pack_random(other, FMT_BFP8, LAYOUT_ROW, 2);
+    pack_job(other, FMT_BFP8, LAYOUT_ROW, tiles);
     wait_traffic("backpressure empty buffer", 3000);
 
     // Several buffers and formats, unpacked in another order
@@ -406,6 +410,8 @@
 
     // Job queue FULL: four unpack jobs wait on an empty buffer, the fifth
     // is refused
+    tiles = '{random_tile(FMT_BF16), random_tile(FMT_BF16), random_tile(FMT_BF16), random_tile(FMT_BF16)};
+    remember_tiles(waiting, FMT_BF16, LAYOUT_FACE, tiles);
     for (int i = 0; i < 4; i++)
       unpack_tiles(waiting, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
     u_clocks.core_cycles(20);
@@ -415,7 +421,7 @@
     else
       passed_check();
     write_job(REG_UNPACK_JOB, job_desc(waiting, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1), RING_FULL);
-    pack_random(waiting, FMT_BF16, LAYOUT_FACE, 4);
+    pack_job(waiting, FMT_BF16, LAYOUT_FACE, tiles);
     wait_traffic("backpressure queued jobs", 4000);
     u_clocks.core_cycles(20);
     u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, "JOB_STATUS after the queued jobs");
@@ -450,7 +456,7 @@
     repeat (4)
       tile.push_back(random_tile(FMT_BF16));
     foreach (tile[i])
-      stored[through].push_back('{tile: tile[i], format: FMT_BF16, layout: LAYOUT_FACE});
+      remember(through, tile[i], FMT_BF16, LAYOUT_FACE);
     unpack_tiles(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 4);
     write_job(REG_PACK_JOB, job_desc(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 4));
     worst = 0;
@@ -526,6 +532,7 @@
     u_unpack.ready_percent = 0;
     unpack_tiles(spare, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1, 1'b0);
     u_clocks.core_cycles(60);
+    check_pointers(spare, 16, 0, "tracker unpack held by unp_ready");
     u_ring.write(buf_cfg_addr(spare), buf_cfg_value(320, 32));
     u_unpack.ready_percent = 100;
     wait_traffic("tracker underflow", 500);
@@ -587,8 +594,7 @@
     u_pack.flush();
     u_noc.fill_queue.delete();
     u_noc.drain_expected.delete();
-    foreach (stored[b])
-      stored[b].delete();
+    stored.delete();
     u_ring.read(REG_JOB_STATUS, value, RING_CORE_RESET);
     u_ring.write(REG_PACK_JOB, 32'h0, RING_CORE_RESET);
     u_ring.check_read(REG_ID, RING_ID_VALUE, 32'hFFFF_FFFF, "ID in core reset");
@@ -630,7 +636,7 @@
     u_ring.check_read(REG_STATUS, 32'h2, 32'h3, "STATUS after core reset");
     setup_buffer(source, 0, 256);
     setup_buffer(target, 256, 256);
-    stored[source].push_back('{tile: fresh, format: FMT_BF16, layout: LAYOUT_FACE});
+    remember(source, fresh, FMT_BF16, LAYOUT_FACE);
     write_job(REG_PACK_JOB, job_desc(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1));
     pack_random(source, FMT_BF16, LAYOUT_FACE, 2);
     unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
@@ -743,10 +749,8 @@
     u_tap.reset_to_idle();
 
     // scan_mode cleared by trst_n with TCK stopped
+    check_tap_bit(IR_SCAN_MODE, 1'b0, "scan_mode after power-on");
     check_tap_bit(IR_SCAN_MODE, 1'b1, "scan_mode set");
-    u_tap.write_bit(IR_SCAN_MODE, 1'b1, captured);
-    if (captured !== 1'b1)
-      fail("reset_tap: scan_mode did not load");
     pulse_trst_stopped();
     check_idcode_after_reset("reset_tap after scan_mode");
     check_tap_bit(IR_SCAN_MODE, 1'b0, "scan_mode after trst_n");
@@ -918,7 +922,7 @@
     // BUF_CFG at both ends of the range, and a size above 512
     u_ring.write(buf_cfg_addr(0), buf_cfg_value(9'h1FF, 512));
     u_ring.check_read(buf_cfg_addr(0), 32'h0200_01FF, 32'hFFFF_FFFF, "BUF_CFG[0]");
-    u_ring.write(buf_cfg_addr(top), 32'hFFFF_FE00 | 32'h0100_0040);
+    u_ring.write(buf_cfg_addr(top), 32'hFD00_FE40);
     u_ring.check_read(buf_cfg_addr(top), 32'h0100_0040, 32'hFFFF_FFFF, "BUF_CFG top buffer fields");
     u_ring.write(buf_cfg_addr(top), buf_cfg_value(0, 513));
     u_ring.check_read(buf_cfg_addr(top), 32'h0100_0040, 32'hFFFF_FFFF, "BUF_CFG after a bad size");
@@ -932,11 +936,12 @@
     begin
       tile_t tiles [$];
       tiles = '{random_tile(FMT_E4M3)};
-      stored[buffer].push_back('{tile: tiles[0], format: FMT_E4M3, layout: LAYOUT_ROW});
+      remember(buffer, tiles[0], FMT_E4M3, LAYOUT_ROW);
       unpack_tiles(buffer, FMT_E4M3, LAYOUT_ROW, XPOSE_NONE, 1);
       u_clocks.core_cycles(20);
       u_ring.check_read(REG_JOB_STATUS, 32'h00FF_0001, 32'hFFFF_FFFF, "JOB_STATUS with one waiting unpack");
-      pack_tiles(buffer, FMT_E4M3, LAYOUT_ROW, tiles, 1'b0);
+      write_job(REG_PACK_JOB, job_desc(buffer, FMT_E4M3, LAYOUT_ROW, XPOSE_NONE, 1));
+      u_pack.push_stream(pack_stream(tiles[0]));
     end
     pack_random(buffer, FMT_BF16, LAYOUT_FACE, 1);
     drain_tiles(buffer, FMT_BF16, 1, 8'h21);

@@ -1,0 +1,216 @@
+==========================
+DMU Verification Test Plan
+==========================
+
+1. Testbench
+============
+
+The top-level testbench ``dmu_tb`` instantiates the design once as ``dut`` and drives it only through its
+ports. It is written from the "DMU Specification" and the "DMU Interface Specification", and every
+expected data value comes from the reference model package ``dmu_ref_pkg``. The bench is self-checking:
+a run passes when its last line is ``BENCH PASS``, and every failed check prints a line that starts with
+``BENCH FAIL``. Each run is selected by ``+test=NAME`` and ends at a watchdog if it hangs.
+
+The bench is built from the file list ``tb/bench.f`` and runs in Verilator (``--binary --timing``) and in
+the four-state simulator. It overrides no parameter, reaches into no instance of the design, and uses no
+DPI and no file output. The buffer numbers of every run are taken from ``dmu_pkg::NUM_BUFFERS``, so the
+runs hold for any count from 12 to 24 (``DMU_NUM_BUFFERS``).
+
+1.1 Components
+--------------
+
+The bench consists of the modules below, each wired to one group of ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Function
+   * - ``tb/dmu_tb.sv``
+     - Top: ports, the design, the components, run selection and watchdog
+   * - ``tb/dmu_tb_flow.svh``
+     - Bench steps: buffer set-up, jobs, tiles, expected data from the model, waits
+   * - ``tb/dmu_tb_tests.svh``
+     - One task for each run
+   * - ``tb/dmu_tb_pkg.sv``
+     - Bench constants, descriptor and header builders, failure count
+   * - ``tb/dmu_tb_clocks.sv``
+     - ``clk_core`` from ``+period_ns``, ``clk_ring`` at 5 ns, ``tck`` at 40 ns with a stop, and the
+       three resets
+   * - ``tb/dmu_tb_ring.sv``
+     - Ring master: packets, tags, response monitor with latency, pass-through record
+   * - ``tb/dmu_tb_tap.sv``
+     - IEEE 1149.1 driver: TMS and TDI on the falling edge, TDO sampled on the rising edge
+   * - ``tb/dmu_tb_noc.sv``
+     - Router model: link-active, fill credits, drain credits with a 4-flit router buffer, drain
+       scoreboard
+   * - ``tb/dmu_tb_pack_source.sv``
+     - Pack stream source with random gaps, holding each beat until it is taken
+   * - ``tb/dmu_tb_unpack_sink.sv``
+     - Unpack stream sink with random ``unp_ready`` and the beat scoreboard, element by element
+   * - ``tb/dmu_tb_checks.sv``
+     - Port assertions (section 3)
+
+1.2 Clocks, resets and judging
+------------------------------
+
+The three clocks start at unrelated offsets. ``clk_core`` takes its period from ``+period_ns``, which
+sign-off adds to every run. Every run starts with all three resets asserted for 20 ring cycles. The ring
+and TAP resets are released first and the core reset three core cycles later, each away from any clock
+edge. No output is judged until the resets have been held for 8 ring cycles, because a gate-level
+simulation starts from a random state. A reset is taken to have reached its domain's ports 5 rising edges
+after its pin falls, the bound that the specification gives, and the assertions of section 3 apply from
+there until the pin rises.
+
+Every tile that the bench writes, by pack or by NoC fill, is recorded with its format and layout for its
+buffer. An unpack job's expected beats are the model's encoding of the tile, decoded in the job's format
+and layout and transposed as the job asks. A drain job's expected flits are the model's stored rows in
+the flit order. The unpack sink names the lane and element of the first differing values, which points to
+a slice.
+
+2. Runs
+=======
+
+The twelve runs are listed below with what each covers and the rule or review finding of the "DMU Design
+Review" that it answers. All data is checked against the model in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - Coverage
+     - Rule or finding
+   * - ``+test=workload``
+     - Sustained traffic: unpack and pack at once (``FIGURE tile_cycles``), full-transpose unpack with pack
+       behind it (``FIGURE xpose_tile_cycles``), unpack and pack with NoC fill at full rate into another
+       buffer in the face and the row-major layouts (``FIGURE fill_tile_cycles``, the larger), and a peak
+       phase of full-transpose unpack, pack and NoC fill together between ``FIGURE peak_start_ns`` and
+       ``FIGURE peak_end_ns``.
+     - Throughput targets, findings 1, 3, 16, 18, 21, 22, 26, the power window
+   * - ``+test=formats``
+     - Pack then unpack of BF16, E4M3, E5M2 and BFP8 in both layouts, with ties to even, the largest
+       values and those beyond, NaN payloads, infinities, subnormals and BFP8 groups that round up into
+       saturation.
+     - Findings 5 and 16
+   * - ``+test=transpose``
+     - Face and full transpose in both layouts and every format, and a numbered BF16 tile whose values
+       name their own position.
+     - Findings 1 and 21
+   * - ``+test=noc``
+     - Fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
+       credits while both streams run, a link drop between fill tiles in mid-traffic with the credits
+       given again at link-up, a drop in mid-drain, and a last bit on the wrong flit setting
+       ``ERROR.FILL_LAST``.
+     - Findings 3, 17, 18, 24
+   * - ``+test=backpressure``
+     - Random ``unp_ready`` and ``pck_valid`` gaps. Pack stalls on a full buffer with ``BUF_PTR`` showing
+       two tiles, unpack waits on an empty one, several buffers and formats at once, and a fifth waiting
+       unpack job answered ``FULL`` with ``JOB_STATUS`` at 4.
+     - Finding 22, job queue rule
+   * - ``+test=tracker``
+     - The first unpack beat of a tile within 38 cycles of its last pack beat (``FIGURE
+       commit_to_unpack_cycles``), skewed commits with NoC fill loading the slice pairs in turn, a buffer of
+       one tile, a buffer of 1.5 tiles in which tiles wrap, ``BUF_PTR`` of every slice after each, a
+       ``BUF_CFG`` write resetting the pointers, ``OVERFLOW`` from a buffer shrunk under a pack job and
+       ``UNDERFLOW`` from a buffer emptied under an unpack job.
+     - Rules 1 and 2, finding 2
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone, asserted in a cycle in which both streams transfer. Ports closed and the NoC
+       link down in reset, core registers answering ``CORE_RESET`` while ring registers work, a pack beat
+       waiting on the port and taken in the first cycle after release, the link up again with 8 fresh
+       credits, and the registers at their reset values.
+     - Findings 10, 17, 19
+   * - ``+test=reset_ring``
+     - ``rst_ring_n`` alone in mid-traffic. Streams and NoC keep running, ``ring_out_valid`` stays low, a
+       request sent into the reset is lost, an access in the first slot after the reset has ended is
+       served, and ``SCRATCH`` is 0 again.
+     - Findings 10 and 19
+   * - ``+test=reset_tap``
+     - ``trst_n`` pulsed with TCK stopped clears ``scan_mode`` and ``bist_en`` (seen through the TAP, and
+       through the ring and jobs working again), ``tdo`` low during ``trst_n``, a TAP reset in mid-BIST,
+       and a data scan right after release reading IDCODE.
+     - Findings 8 and 25
+   * - ``+test=bist``
+     - Through the TAP alone: Capture-IR, IDCODE, BYPASS and an unlisted code, BIST_START, polling of
+       BIST_STATUS until all 32 done bits are set, and no fail bit.
+     - Finding 4
+   * - ``+test=bist_fault``
+     - Stuck bits planted in a bank0, a bank1, a stage0 and a stage1 macro of four slices by
+       ``+stuck_at``. BIST through the TAP must report exactly those four fail bits.
+     - Finding 4
+   * - ``+test=ring``
+     - Every register: ID, STATUS, SCRATCH, the job registers, JOB_STATUS, ERROR write 1 to clear,
+       BUF_CFG fields and a size above 512, BUF_PTR of every slice, bad addresses, BUSY on a second core
+       request, a ring register served behind a pending core access, hop decrement and responses passing
+       through, and the 2-cycle answer of a ring register.
+     - Ring protocol and register map
+
+3. Assertions
+=============
+
+The checks below run in every run from the end of the first reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Where it is seen
+   * - No transfer while a domain is in reset
+     - ``unp_valid``, ``pck_ready``, ``noc_in_credit``, ``noc_out_valid`` and ``noc_out_active`` low from
+       the fifth core edge after ``rst_core_n`` falls, and ``ring_out_valid`` low from the fifth ring edge
+       after ``rst_ring_n`` falls, until the pin rises
+   * - Unpack beat held until taken
+     - ``unp_valid``, ``unp_data`` and ``unp_last`` stable while ``unp_ready`` is low
+   * - NoC credits within the depth
+     - The router never holds more than 8 fill credits, and the DMU never sends a drain flit without one
+   * - Known handshakes
+     - No unknown value on the valid, ready, credit and active outputs out of reset
+   * - Free-space check and pointer update in one cycle (rule 1)
+     - ``BUF_PTR`` equal in every slice after every phase, no ``OVERFLOW`` in normal traffic, and a
+       one-tile buffer run at the rate of its commits and releases
+   * - Commit reaches the unpacker within 6 cycles (rule 2)
+     - First unpack beat within 38 cycles of the tile's last pack beat, the sum of the latency bounds in
+       the specification
+   * - Read data in the access cycle (rule 3)
+     - One read a cycle in each slice, seen only as the full-rate unpack figure
+
+4. Figures
+==========
+
+The runs print the figures below. The throughput figures are the mean cycles between the last beats of
+consecutive tiles, leaving out the first tile of each phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Figure
+     - Target
+     - Run and phase
+   * - ``tile_cycles``
+     - 16
+     - workload, unpack and pack at once, the slower of the two
+   * - ``xpose_tile_cycles``
+     - 32
+     - workload, full-transpose unpack
+   * - ``fill_tile_cycles``
+     - 20
+     - workload, unpack and pack with NoC fill, the slowest of both streams in both layouts
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - 
+     - workload, the window of the power analysis
+   * - ``commit_to_unpack_cycles``
+     - 38
+     - tracker, the worst tile
+
+5. Running
+==========
+
+``make bench`` builds the bench in Verilator under ``build/tb`` and runs every run, and ``make bench-sim``
+runs them in the four-state simulator. Both print one line for each run and close with a count of the runs
+passed and failed. ``BENCH_DEFINES=DMU_NUM_BUFFERS=24`` builds for another buffer count. The stuck bits of
+``+test=bist_fault`` are given as a comma-separated list of ``PATH:BIT:VALUE``, which both the macro models
+and the bench read.
