@@ -2,10 +2,21 @@
   "top": "dmu_slice",
   "files": [
     "rtl/dmu_pkg.sv",
-    "rtl/dmu_clock_gate.sv",
+    "rtl/dmu_bank_arb.sv",
+    "rtl/dmu_decode.sv",
+    "rtl/dmu_drain.sv",
+    "rtl/dmu_encode.sv",
     "rtl/dmu_fifo.sv",
+    "rtl/dmu_fill.sv",
+    "rtl/dmu_mbist.sv",
+    "rtl/dmu_pack.sv",
     "rtl/dmu_slice.sv",
-    "rtl/dmu_sync.sv"
+    "rtl/dmu_slice_ctl.sv",
+    "rtl/dmu_sram_2p.sv",
+    "rtl/dmu_sram_sp.sv",
+    "rtl/dmu_tile_claim.sv",
+    "rtl/dmu_unpack.sv",
+    "rtl/dmu_xpose.sv"
   ],
   "inc": [],
   "clocks": [
@@ -24,11 +35,18 @@
     "top": "dmu_tb",
     "files": [
       "rtl/dmu.sv",
+      "rtl/dmu_clock_gate.sv",
       "rtl/dmu_clock_mux.sv",
+      "rtl/dmu_noc.sv",
+      "rtl/dmu_noc_drain.sv",
+      "rtl/dmu_ring.sv",
       "rtl/dmu_rst_sync.sv",
       "rtl/dmu_stream.sv",
+      "rtl/dmu_sync.sv",
       "rtl/dmu_test.sv",
       "rtl/dmu_tracker.sv",
+      "rtl/dmu_tracker_section.sv",
+      "rtl/dmu_wide_fifo.sv",
       "rtl/dmu_xbar.sv",
       "model/dmu_ref_pkg.sv",
       "tb/dmu_tb_pkg.sv",
