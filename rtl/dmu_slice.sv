@@ -92,6 +92,18 @@ module dmu_slice
   assign scan_out = 4'd0;
 
   // ----------------------------------------------------------------------
+  // Slice number register
+  // ----------------------------------------------------------------------
+
+  // The number is a constant tie in the top, and this register keeps the
+  // port off every internal path like any other slice input.
+  logic [2:0] slice_id_reg;
+
+  always_ff @(posedge clk_core) begin
+    slice_id_reg <= slice_id;
+  end
+
+  // ----------------------------------------------------------------------
   // Nets between units
   // ----------------------------------------------------------------------
 
@@ -348,7 +360,7 @@ module dmu_slice
   dmu_xpose u_xpose (
     .clk             (clk_core),
     .rst_n           (rst_n),
-    .slice_id        (slice_id),
+    .slice_id        (slice_id_reg),
     .in_valid        (xp_in_valid),
     .in_data         (xp_in_data),
     .in_full         (xp_in_full),

@@ -262,11 +262,11 @@ module dmu_xpose
   assign tx_pop  = tx_send && tx_half;
 
   // Faces 1 and 2 swap, the others send to themselves
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (slice_id[1:0] == 2'd1 || slice_id[1:0] == 2'd2)
-      xbar_tx_dest = slice_id ^ 3'd3;
+      xbar_tx_dest <= slice_id ^ 3'd3;
     else
-      xbar_tx_dest = slice_id;
+      xbar_tx_dest <= slice_id;
   end
 
   always_ff @(posedge clk) begin
