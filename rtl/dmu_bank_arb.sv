@@ -3,83 +3,131 @@
 // ----------------------------------------------------------------------
 
 module dmu_bank_arb (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
   // BIST owns the banks while active
-  input  logic         bist_active,
-  input  logic         bist_read,
-  input  logic         bist_bank,
+  input  logic                  bist_active,
+  input  logic                  bist_read,
+  input  logic                  bist_bank,
 
-  // Unpack read, first priority
-  input  logic         unpack_valid,
-  input  logic [8:0]   unpack_row,
+  // Unpack read, never refused at the bank; it yields through read_gap
+  input  logic                  unpack_valid,
+  input  logic [8:0]            unpack_row,
+  output logic                  read_gap,
 
   // Drain read
-  input  logic         drain_valid,
-  input  logic [8:0]   drain_row,
-  output logic         drain_grant,
+  input  logic                  drain_valid,
+  input  logic [8:0]            drain_row,
+  output logic                  drain_grant,
 
-  // Fill write
-  input  logic         fill_valid,
-  input  logic [8:0]   fill_row,
-  input  logic [127:0] fill_data,
-  output logic         fill_grant,
+  // Fill writes, one waiting row for each bank
+  input  logic [1:0]            fill_valid,
+  input  logic                  fill_urgent,
+  input  logic [1:0][7:0]       fill_addr,
+  input  logic [1:0][127:0]     fill_data,
+  output logic [1:0]            fill_grant,
 
-  // Pack write
-  input  logic         pack_valid,
-  input  logic [8:0]   pack_row,
-  input  logic [127:0] pack_data,
-  output logic         pack_grant,
+  // Pack writes, one waiting row for each bank
+  input  logic [1:0]            pack_valid,
+  input  logic [1:0][7:0]       pack_addr,
+  input  logic [1:0][127:0]     pack_data,
+  output logic [1:0]            pack_grant,
 
   // Banks
-  output logic [1:0]   bank_ce,
-  output logic [1:0]   bank_we,
-  output logic [7:0]   bank0_addr,
-  output logic [7:0]   bank1_addr,
-  output logic [127:0] bank0_wdata,
-  output logic [127:0] bank1_wdata,
-  input  logic [127:0] bank0_rdata,
-  input  logic [127:0] bank1_rdata,
+  output logic [1:0]            bank_ce,
+  output logic [1:0]            bank_we,
+  output logic [7:0]            bank0_addr,
+  output logic [7:0]            bank1_addr,
+  output logic [127:0]          bank0_wdata,
+  output logic [127:0]          bank1_wdata,
+  input  logic [127:0]          bank0_rdata,
+  input  logic [127:0]          bank1_rdata,
 
   // Read data register
-  output logic [127:0] read_data
+  output logic [127:0]          read_data
 );
 
+  // ----------------------------------------------------------------------
+  // Fill slot sharing
+  // ----------------------------------------------------------------------
+
+  // An urgent fill row takes a slot from the pack write and from the unpack
+  // read in turn. The pack write yields at the bank. The read yields through
+  // a gap in the unpacker's issue, which reaches the bank two cycles after
+  // read_gap, because the read pipeline has no stall once it has issued.
   logic       read_valid;
   logic [8:0] read_row;
   logic [1:0] read_hit;
-  logic [1:0] fill_hit;
-  logic [1:0] pack_hit;
-  logic [1:0] fill_take;
-  logic [1:0] pack_take;
+  logic [1:0] bank_free;
+  logic       read_turn;
+  logic       gap_pending;
+  logic [1:0] gap_delay;
+  logic       gap_here;
+  logic       fill_first;
+  logic       fill_blocked;
+  logic       gap_request;
+  logic       pack_yields;
+
+  // A fill row that only the unpack read stands in front of asks for a gap
+  // out of turn, since the read may stay on its bank for eight rows.
+  assign gap_here     = gap_delay[1];
+  assign fill_first   = gap_here || (fill_urgent && !read_turn);
+  assign fill_blocked = unpack_valid && ((fill_valid & ~read_hit) == 2'b00);
+  assign gap_request  = fill_urgent && (read_turn || fill_blocked) && !gap_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_turn   <= 1'b0;
+      gap_pending <= 1'b0;
+      read_gap    <= 1'b0;
+      gap_delay   <= 2'b00;
+    end else begin
+      read_gap  <= gap_request;
+      gap_delay <= {gap_delay[0], read_gap};
+      if (gap_request)
+        gap_pending <= 1'b1;
+      else if (gap_here)
+        gap_pending <= 1'b0;
+      if (gap_here)
+        read_turn <= 1'b0;
+      else if (pack_yields)
+        read_turn <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Grants
+  // ----------------------------------------------------------------------
 
   // One read a cycle: unpack, then drain
   assign read_valid  = !bist_active && (unpack_valid || drain_valid);
   assign read_row    = unpack_valid ? unpack_row : drain_row;
   assign drain_grant = !bist_active && drain_valid && !unpack_valid;
 
-  // Each bank: the read, then the fill write, then the pack write
+  // Each bank: the read, then the pack write unless an urgent fill goes first
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_hit[b]  = read_valid && (read_row[0] == b[0]);
-      fill_hit[b]  = !bist_active && fill_valid && (fill_row[0] == b[0]);
-      pack_hit[b]  = !bist_active && pack_valid && (pack_row[0] == b[0]);
-      fill_take[b] = fill_hit[b] && !read_hit[b];
-      pack_take[b] = pack_hit[b] && !read_hit[b] && !fill_hit[b];
+      read_hit[b]   = read_valid && (read_row[0] == b[0]);
+      bank_free[b]  = !bist_active && !read_hit[b];
+      fill_grant[b] = bank_free[b] && fill_valid[b] && (fill_first || !pack_valid[b]);
+      pack_grant[b] = bank_free[b] && pack_valid[b] && !fill_grant[b];
     end
   end
 
-  assign fill_grant = |fill_take;
-  assign pack_grant = |pack_take;
+  assign pack_yields = |(fill_grant & pack_valid);
 
-  assign bank_ce = read_hit | fill_take | pack_take;
-  assign bank_we = fill_take | pack_take;
+  assign bank_ce = read_hit | fill_grant | pack_grant;
+  assign bank_we = fill_grant | pack_grant;
 
-  assign bank0_addr  = read_hit[0] ? read_row[8:1] : (fill_take[0] ? fill_row[8:1] : pack_row[8:1]);
-  assign bank1_addr  = read_hit[1] ? read_row[8:1] : (fill_take[1] ? fill_row[8:1] : pack_row[8:1]);
-  assign bank0_wdata = fill_take[0] ? fill_data : pack_data;
-  assign bank1_wdata = fill_take[1] ? fill_data : pack_data;
+  assign bank0_addr  = read_hit[0] ? read_row[8:1] : (fill_grant[0] ? fill_addr[0] : pack_addr[0]);
+  assign bank1_addr  = read_hit[1] ? read_row[8:1] : (fill_grant[1] ? fill_addr[1] : pack_addr[1]);
+  assign bank0_wdata = fill_grant[0] ? fill_data[0] : pack_data[0];
+  assign bank1_wdata = fill_grant[1] ? fill_data[1] : pack_data[1];
+
+  // ----------------------------------------------------------------------
+  // Read data register
+  // ----------------------------------------------------------------------
 
   // Bank select and capture enable follow the access
   logic read_pending;

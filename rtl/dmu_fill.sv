@@ -27,11 +27,12 @@ module dmu_fill
   output logic [9:0]   claim_head,
   output logic [8:0]   claim_offset,
 
-  // Bank write
-  output logic         wr_valid,
-  output logic [8:0]   wr_row,
-  output logic [127:0] wr_data,
-  input  logic         wr_grant,
+  // Bank writes, one waiting row for each bank
+  output logic [1:0]        wr_valid,
+  output logic              wr_urgent,
+  output logic [1:0][7:0]   wr_addr,
+  output logic [1:0][127:0] wr_data,
+  input  logic [1:0]        wr_grant,
 
   // Commit and errors
   output logic         commit_valid,
@@ -113,34 +114,72 @@ module dmu_fill
   logic [9:0] size_reg;
   logic [9:0] used;
   logic       space_ok;
+  logic       space_two_ok;
+  logic       claimed_before;
+  logic       claimed_last;
+  logic       head_current;
+  logic       tile_next;
+  logic       reload;
   logic [8:0] offset_next;
   logic       bad_buf;
+  logic [8:0] row_address;
+  logic       row_bank;
   logic       write_row;
   logic       tile_end;
   logic       drop_row;
-  logic       commit_at_grant;
-  logic [4:0] commit_count;
 
-  assign sel_buf   = tile_buf;
-  assign bad_buf   = (head_buf >= 5'(NUM_BUFFERS));
-  assign drop_row  = (state == IDLE) && head_valid && bad_buf;
-  assign write_row = (state == RUN) && (settle == 2'd0) && space_ok && head_valid && !wr_valid && !bist_active;
-  assign tile_end  = head_last || (count == 5'd15);
-  assign queue_pop = write_row || drop_row;
+  logic [1:0]      slot_valid;
+  logic [1:0]      slot_remain;
+  logic [1:0]      slot_commit;
+  logic [1:0][4:0] slot_buf;
+  logic [1:0][4:0] slot_rows;
+  logic            slot_older;
+
+  assign sel_buf     = tile_buf;
+  assign bad_buf     = (head_buf >= 5'(NUM_BUFFERS));
+  assign drop_row    = (state == IDLE) && head_valid && bad_buf;
+  assign row_address = base_reg + offset;
+  assign row_bank    = row_address[0];
+  assign tile_end    = head_last || (count == 5'd15);
+  assign queue_pop   = write_row || drop_row;
+
+  // A tile of the same buffer follows on at the local head, unless the
+  // buffer's head has moved under it (a configuration write)
+  assign tile_next = (count == 5'd0) && ((head_buf != tile_buf) || !head_current);
+  assign reload    = (state == RUN) && (settle == 2'd0) && head_valid && tile_next;
+
+  // A claim needs the slot of its bank empty, so no grant reaches the claim
+  assign write_row = (state == RUN) && (settle == 2'd0) && head_valid && !bist_active && !tile_next &&
+                     (claimed_before ? space_two_ok : space_ok) && !slot_valid[row_bank];
 
   assign claim        = write_row;
   assign claim_head   = head_ptr + 10'd1;
   assign claim_offset = offset_next;
 
+  // Space check, pipelined two cycles behind the head. A claim two cycles
+  // back is not yet in the check, so the next claim needs room for two.
   always_ff @(posedge clk) begin
-    copy_reg    <= buf_copy;
-    base_reg    <= buf_base;
-    size_reg    <= buf_size;
-    used        <= head_ptr + 10'd1 - copy_reg;
-    space_ok    <= (used <= size_reg);
-    offset_next <= ({1'b0, offset} + 10'd1 >= size_reg) ? 9'd0 : offset + 9'd1;
+    copy_reg     <= buf_copy;
+    base_reg     <= buf_base;
+    size_reg     <= buf_size;
+    used         <= head_ptr + 10'd1 - copy_reg;
+    space_ok     <= (used <= size_reg);
+    space_two_ok <= (used < size_reg);
+    offset_next  <= ({1'b0, offset} + 10'd1 >= size_reg) ? 9'd0 : offset + 9'd1;
+    head_current <= (buf_head == head_ptr) && (buf_offset == offset);
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed_last   <= 1'b0;
+      claimed_before <= 1'b0;
+    end else begin
+      claimed_last   <= write_row;
+      claimed_before <= claimed_last;
+    end
+  end
+
+  // A claim waits one cycle for the next offset, two after a new tile's load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state  <= IDLE;
@@ -154,15 +193,15 @@ module dmu_fill
         end
         LOAD: begin
           state  <= RUN;
-          settle <= 2'd3;
+          settle <= 2'd2;
           count  <= 5'd0;
         end
         default: begin
           if (write_row) begin
-            settle <= 2'd3;
-            count  <= count + 5'd1;
-            if (tile_end)
-              state <= IDLE;
+            settle <= 2'd1;
+            count  <= tile_end ? 5'd0 : count + 5'd1;
+          end else if (reload) begin
+            state <= bad_buf ? IDLE : LOAD;
           end else if (settle != 2'd0) begin
             settle <= settle - 2'd1;
           end
@@ -172,7 +211,7 @@ module dmu_fill
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE)
+    if ((state == IDLE) || reload)
       tile_buf <= head_buf;
     if (state == LOAD) begin
       head_ptr <= buf_head;
@@ -183,42 +222,70 @@ module dmu_fill
     end
   end
 
-  // Write request, held until granted
+  // ----------------------------------------------------------------------
+  // Write slots, one claimed row for each bank
+  // ----------------------------------------------------------------------
+
+  // Consecutive rows alternate banks, so the arbiter can write whichever of
+  // the next two rows finds its bank free. The tile's last row waits for the
+  // older row in the other slot, so the commit follows the whole tile.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      slot_remain[b] = slot_valid[b] && !wr_grant[b];
+      wr_valid[b]    = slot_valid[b] &&
+                       !(slot_commit[b] && slot_valid[1-b] && (slot_older == !b[0]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
-    end else if (write_row) begin
-      wr_valid <= 1'b1;
-    end else if (wr_grant) begin
-      wr_valid <= 1'b0;
+      slot_valid <= 2'b00;
+      slot_older <= 1'b0;
+      wr_urgent  <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++)
+        slot_valid[b] <= slot_remain[b] || (write_row && (row_bank == b[0]));
+      if (write_row && slot_remain[!row_bank])
+        slot_older <= !row_bank;
+      // A row takes free slots in its first cycle and is urgent after it
+      wr_urgent <= |slot_remain;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_row) begin
-      wr_row          <= base_reg + offset;
-      wr_data         <= head_data;
-      commit_at_grant <= tile_end;
-      commit_count    <= count + 5'd1;
+    for (int b = 0; b < 2; b++) begin
+      if (write_row && (row_bank == b[0])) begin
+        wr_addr[b]     <= row_address[8:1];
+        wr_data[b]     <= head_data;
+        slot_commit[b] <= tile_end;
+        slot_buf[b]    <= tile_buf;
+        slot_rows[b]   <= count + 5'd1;
+      end
     end
   end
 
+  // ----------------------------------------------------------------------
   // Commit once the tile's last row is in the bank
+  // ----------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_valid <= 1'b0;
       fill_error   <= 1'b0;
     end else begin
-      commit_valid <= wr_valid && wr_grant && commit_at_grant;
+      commit_valid <= |(wr_grant & slot_commit);
       fill_error   <= drop_row ||
                       (write_row && ((head_buf != tile_buf) || ((count == 5'd15) && !head_last)));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wr_valid && wr_grant) begin
-      commit_buf  <= tile_buf;
-      commit_rows <= commit_count;
+    if (wr_grant[0] && slot_commit[0]) begin
+      commit_buf  <= slot_buf[0];
+      commit_rows <= slot_rows[0];
+    end else if (wr_grant[1] && slot_commit[1]) begin
+      commit_buf  <= slot_buf[1];
+      commit_rows <= slot_rows[1];
     end
   end
 

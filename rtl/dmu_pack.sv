@@ -26,11 +26,11 @@ module dmu_pack
   input  logic         lane_last,
   output logic         lane_pop,
 
-  // Bank write request
-  output logic         wr_valid,
-  output logic [8:0]   wr_row,
-  output logic [127:0] wr_data,
-  input  logic         wr_grant,
+  // Bank write requests, one waiting row for each bank
+  output logic [1:0]        wr_valid,
+  output logic [1:0][7:0]   wr_addr,
+  output logic [1:0][127:0] wr_data,
+  input  logic [1:0]        wr_grant,
 
   // Commit and errors
   output logic         commit_valid,
@@ -384,19 +384,71 @@ module dmu_pack
     .count      ()
   );
 
-  assign wr_valid  = queue_head_valid;
-  assign wr_row    = queue_head[QUEUE_WIDTH-1 -: 9];
-  assign wr_data   = queue_head[QUEUE_WIDTH-10 -: 128];
-  assign queue_pop = queue_head_valid && wr_grant;
+  // ----------------------------------------------------------------------
+  // Write slots, one row for each bank
+  // ----------------------------------------------------------------------
 
-  // Rows claimed in the pipeline and the queue
+  // Rows leave the queue in order, each into the slot of its bank, so that
+  // the arbiter can write whichever of the next two rows finds its bank
+  // free. A tile's commit row waits until the older row in the other slot
+  // is written, so the commit never runs ahead of the tile's data.
+  logic [1:0]        slot_valid;
+  logic [1:0]        slot_load;
+  logic [1:0]        slot_remain;
+  logic [1:0]        slot_commit;
+  logic [1:0][4:0]   slot_buf;
+  logic [1:0][4:0]   slot_rows;
+  logic [1:0]        slot_job_last;
+  logic              slot_older;
+  logic              head_bank;
+
+  assign head_bank = queue_head[QUEUE_WIDTH-9];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      slot_remain[b] = slot_valid[b] && !wr_grant[b];
+      slot_load[b]   = queue_head_valid && (head_bank == b[0]) && !slot_remain[b];
+      wr_valid[b]    = slot_valid[b] &&
+                       !(slot_commit[b] && slot_valid[1-b] && (slot_older == !b[0]));
+    end
+  end
+
+  assign queue_pop = |slot_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 2'b00;
+      slot_older <= 1'b0;
+    end else begin
+      slot_valid <= slot_load | slot_remain;
+      if (slot_load[0] && slot_remain[1])
+        slot_older <= 1'b1;
+      else if (slot_load[1] && slot_remain[0])
+        slot_older <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (slot_load[b]) begin
+        wr_addr[b]       <= queue_head[QUEUE_WIDTH-1 -: 8];
+        wr_data[b]       <= queue_head[QUEUE_WIDTH-10 -: 128];
+        slot_commit[b]   <= queue_head[11];
+        slot_buf[b]      <= queue_head[10:6];
+        slot_rows[b]     <= queue_head[5:1];
+        slot_job_last[b] <= queue_head[0];
+      end
+    end
+  end
+
+  // Rows claimed in the pipeline, the queue and the slots
   assign claim_count = pop ? (4'(makes_row) + 4'(makes_exp_row)) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       claims <= 4'd0;
     else
-      claims <= claims + claim_count - 4'(queue_pop);
+      claims <= claims + claim_count - 4'(wr_grant[0]) - 4'(wr_grant[1]);
   end
 
   assign pipe_idle = !p1_valid && !a_valid && !exp_pending && !t_valid[0] && !t_valid[1] &&
@@ -411,16 +463,20 @@ module dmu_pack
       commit_valid <= 1'b0;
       last_error   <= 1'b0;
     end else begin
-      commit_valid <= queue_pop && queue_head[11];
+      commit_valid <= |(wr_grant & slot_commit);
       last_error   <= pop && (lane_last != beat_last);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      commit_buf      <= queue_head[10:6];
-      commit_rows     <= queue_head[5:1];
-      commit_job_last <= queue_head[0];
+    if (wr_grant[0] && slot_commit[0]) begin
+      commit_buf      <= slot_buf[0];
+      commit_rows     <= slot_rows[0];
+      commit_job_last <= slot_job_last[0];
+    end else if (wr_grant[1] && slot_commit[1]) begin
+      commit_buf      <= slot_buf[1];
+      commit_rows     <= slot_rows[1];
+      commit_job_last <= slot_job_last[1];
     end
   end
 

@@ -148,14 +148,16 @@ module dmu_slice
   logic         drain_rd_valid;
   logic [8:0]   drain_rd_row;
   logic         drain_rd_grant;
-  logic         fill_wr_valid;
-  logic [8:0]   fill_wr_row;
-  logic [127:0] fill_wr_data;
-  logic         fill_wr_grant;
-  logic         pack_wr_valid;
-  logic [8:0]   pack_wr_row;
-  logic [127:0] pack_wr_data;
-  logic         pack_wr_grant;
+  logic                read_gap;
+  logic [1:0]          fill_wr_valid;
+  logic                fill_wr_urgent;
+  logic [1:0][7:0]     fill_wr_addr;
+  logic [1:0][127:0]   fill_wr_data;
+  logic [1:0]          fill_wr_grant;
+  logic [1:0]          pack_wr_valid;
+  logic [1:0][7:0]     pack_wr_addr;
+  logic [1:0][127:0]   pack_wr_data;
+  logic [1:0]          pack_wr_grant;
 
   logic         unpack_tile_valid;
   logic         unpack_tile_ready;
@@ -253,15 +255,17 @@ module dmu_slice
     .bist_bank    (bist_bank_select),
     .unpack_valid (unpack_rd_valid),
     .unpack_row   (unpack_rd_row),
+    .read_gap     (read_gap),
     .drain_valid  (drain_rd_valid),
     .drain_row    (drain_rd_row),
     .drain_grant  (drain_rd_grant),
     .fill_valid   (fill_wr_valid),
-    .fill_row     (fill_wr_row),
+    .fill_urgent  (fill_wr_urgent),
+    .fill_addr    (fill_wr_addr),
     .fill_data    (fill_wr_data),
     .fill_grant   (fill_wr_grant),
     .pack_valid   (pack_wr_valid),
-    .pack_row     (pack_wr_row),
+    .pack_addr    (pack_wr_addr),
     .pack_data    (pack_wr_data),
     .pack_grant   (pack_wr_grant),
     .bank_ce      (bank_ce),
@@ -283,6 +287,7 @@ module dmu_slice
     .clk              (clk_core),
     .rst_n            (rst_n),
     .bist_active      (bist_active),
+    .read_gap         (read_gap),
     .tile_valid       (unpack_tile_valid),
     .tile_ready       (unpack_tile_ready),
     .tile_buf         (unpack_tile_buf),
@@ -423,7 +428,7 @@ module dmu_slice
     .lane_last       (lane_last),
     .lane_pop        (lane_pop),
     .wr_valid        (pack_wr_valid),
-    .wr_row          (pack_wr_row),
+    .wr_addr         (pack_wr_addr),
     .wr_data         (pack_wr_data),
     .wr_grant        (pack_wr_grant),
     .commit_valid    (pack_commit_valid),
@@ -508,7 +513,8 @@ module dmu_slice
     .pack_commit_rows        (pack_commit_rows),
     .pack_commit_job_last    (pack_commit_job_last),
     .fill_wr_valid           (fill_wr_valid),
-    .fill_wr_row             (fill_wr_row),
+    .fill_wr_urgent          (fill_wr_urgent),
+    .fill_wr_addr            (fill_wr_addr),
     .fill_wr_data            (fill_wr_data),
     .fill_wr_grant           (fill_wr_grant),
     .drain_rd_valid          (drain_rd_valid),

@@ -8,6 +8,7 @@ module dmu_unpack
   input  logic         clk,
   input  logic         rst_n,
   input  logic         bist_active,
+  input  logic         read_gap,
 
   // Claimed tile
   input  logic         tile_valid,
@@ -96,7 +97,8 @@ module dmu_unpack
 
   assign narrow     = (cur_format != FMT_BF16);
   assign claims_ok  = (claims <= 5'(FIFO_DEPTH - 2));
-  assign issue      = cur_valid && !bist_active && (exp_phase || (cur_xpose != XPOSE_NONE) || claims_ok);
+  assign issue      = cur_valid && !bist_active && !read_gap &&
+                      (exp_phase || (cur_xpose != XPOSE_NONE) || claims_ok);
   assign issue_last = issue && !exp_phase && (beat == 4'd15);
 
   // Untransposed tiles wait for the transpose unit to empty, so that lane order holds
