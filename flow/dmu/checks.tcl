@@ -90,7 +90,8 @@ foreach first $macros {
 # Supplies
 # ----------------------------------------------------------------------
 
-# Every supply pin on a net, and each supply net one connected grid
+# Every supply pin on a net, and each supply net one connected grid. Cells
+# are not yet on their rows, so the grid is checked without them.
 set loose 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -105,7 +106,7 @@ if {$loose > 10} {
   lappend failures "[expr {$loose - 10}] more supply pins unconnected"
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -error_file [file join $::env(REPORTS_DIR) 3_3_grid_$net.rpt]} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file [file join $::env(REPORTS_DIR) 3_3_grid_$net.rpt]} message]} {
     lappend failures "supply $net: $message"
   }
 }

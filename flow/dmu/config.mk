@@ -34,23 +34,26 @@ export ADDITIONAL_LIBS   = $(VIEWS)/dmu_slice_slow.lib
 
 # The die follows the slice abstract: a west channel, four slice columns
 # with three channels between them and a 4 um east clearance, and three
-# channels around two slice rows. Channels are aimed 0.04 um inside the
-# 12 um limit, because place_macro moves a slice by up to half a track to
-# put its pins on the tracks.
+# channels around two slice rows, each channel up to 12 um.
 SLICE_SIZE      := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(VIEWS)/dmu_slice.lef 2>/dev/null)
-export CHANNEL_UM      = 11.96
-export EAST_CHANNEL_UM = 4.04
-DIE_WIDTH       := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 4 * $$1 + 4 * $(CHANNEL_UM) + $(EAST_CHANNEL_UM) }')
-DIE_HEIGHT      := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", 2 * $$2 + 3 * $(CHANNEL_UM) }')
-export DIE_AREA         = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-
+DIE_SIZE        := $(shell tclsh $(TOP_ROOT)/flow/dmu/geometry.tcl $(SLICE_SIZE))
+export SLICE_SIZE
+export DIE_AREA         = 0 0 $(DIE_SIZE)
+export CORE_AREA        = 0 0 $(DIE_SIZE)
 export FOOTPRINT_TCL        = $(TOP_ROOT)/flow/dmu/floorplan.tcl
 export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export TAPCELL_TCL          = $(TOP_ROOT)/flow/dmu/tapcell.tcl
 export PDN_TCL              = $(TOP_ROOT)/flow/dmu/pdn.tcl
+
+# Scan flops replace the flops once the floorplan stands, and the chains
+# are stitched by placement after global placement.
+export TOP_SCAN            ?= 1
+export TOP_SCAN_STITCH     ?= 1
+export SCAN_FLOW            = $(TOP_ROOT)/flow/scan
+export SLICE_SCAN_CHAINS   ?= $(VIEWS)/dmu_slice_chains.json
+export POST_FLOORPLAN_TCL   = $(TOP_ROOT)/flow/dmu/scan_swap.tcl
 
 # ----------------------------------------------------------------------
 # Placement
@@ -59,7 +62,7 @@ export PDN_TCL              = $(TOP_ROOT)/flow/dmu/pdn.tcl
 export PLACE_DENSITY        = 0.55
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/place_report.tcl
 export TNS_END_PERCENT      = 100
 

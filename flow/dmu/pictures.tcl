@@ -13,16 +13,17 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set area  [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
-# Layout without supplies
-gui::set_display_controls "Nets/Power"  visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1600 $::env(PICTURES)_layout.png
+# Layout, cells without wires. Cells are drawn only in the detailed view
+# and at a width where each takes a few pixels.
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+save_image -area $area -width 2400 $::env(PICTURES)_layout.png
 
 # Power mesh
 gui::set_display_controls "Nets/Power"  visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
-save_image -area $area -width 1600 $::env(PICTURES)_power.png
+save_image -area $area -width 2400 $::env(PICTURES)_power.png
 gui::set_display_controls "Instances/StdCells/*" visible true
 
 # Congestion of a first global route, once cells are placed
@@ -33,5 +34,5 @@ if {[llength [get_cells -quiet *]] && $::env(CONGESTION)} {
   set_routing_layers -signal M2-M7
   global_route -allow_congestion
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -area $area -width 1600 $::env(PICTURES)_congestion.png
+  save_image -area $area -width 2400 $::env(PICTURES)_congestion.png
 }

@@ -8,7 +8,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_width  [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
-set channel    $::env(CHANNEL_UM)
 
 # Place one pin with its centre at (x, y) on a layer, at the layer's width
 proc pin_at {name layer x y} {
@@ -44,6 +43,13 @@ proc bits {name first last} {
   set names {}
   for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$name\[$bit\]" }
   return $names
+}
+
+# Edges of a slice in um: xmin ymin xmax ymax
+proc slice_box {slice} {
+  set box [[[ord::get_db_block] findInst u_slice_$slice] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
 }
 
 # x of a slice pin's centre
@@ -88,7 +94,7 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Stream handshakes above the centre channel, where the stream logic sits
-set centre [expr {($die_width - $::env(EAST_CHANNEL_UM) + $channel) / 2}]
+set centre [expr {([lindex [slice_box 1] 2] + [lindex [slice_box 2] 0]) / 2}]
 spread {unp_valid unp_ready unp_last pck_valid pck_ready pck_last} \
   [expr {$centre - 3}] [expr {$centre + 3}] north M5
 
@@ -98,19 +104,20 @@ spread {unp_valid unp_ready unp_last pck_valid pck_ready pck_last} \
 
 # Each flit splits into a half for the north row (bits 127:0) and a half
 # for the south row (bits 255:128), so each half faces its own slice row.
-set row_height [expr {($die_height - 3 * $channel) / 2}]
+lassign [slice_box 4] - south_bottom - south_top
+lassign [slice_box 0] - north_bottom - north_top
 set north_half {}
 set south_half {}
 for {set bit 0} {$bit < 128} {incr bit} {
   lappend north_half "noc_in_data\[$bit\]" "noc_out_data\[$bit\]"
   lappend south_half "noc_in_data\[[expr {$bit + 128}]\]" "noc_out_data\[[expr {$bit + 128}]\]"
 }
-spread $south_half [expr {$channel + 1}] [expr {$channel + $row_height - 1}] west M4
-spread $north_half [expr {2 * $channel + $row_height + 1}] [expr {2 * $channel + 2 * $row_height - 1}] west M4
+spread $south_half [expr {$south_bottom + 1}] [expr {$south_top - 1}] west M4
+spread $north_half [expr {$north_bottom + 1}] [expr {$north_top - 1}] west M4
 
 set noc_control [concat {noc_in_active noc_in_valid noc_in_credit} [bits noc_in_hdr 0 15] \
   {noc_out_active noc_out_valid noc_out_credit} [bits noc_out_hdr 0 15]]
-spread $noc_control [expr {$channel + $row_height + 0.5}] [expr {2 * $channel + $row_height - 0.5}] west M4
+spread $noc_control [expr {$south_top + 0.5}] [expr {$north_bottom - 0.5}] west M4
 
 # ----------------------------------------------------------------------
 # South edge: clocks, resets, ring, TAP and scan

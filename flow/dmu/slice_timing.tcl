@@ -8,11 +8,21 @@ foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB_IN)
-read_sdc $::env(SLICE_SDC)
 
-# The top drives every slice pin itself, so the slice's own port drivers
-# leave the view. A driving cell would count into every arc.
-set_drive 0 [all_inputs]
+# The top drives every slice pin from its own cells, so the slice's port
+# drivers stay out of the view: a driving cell would count into every arc.
+# One view serves every mode, so the mode's controls and false paths stay
+# out too, and the view keeps the arcs of the scan and BIST pins.
+set left_out {set_driving_cell set_case_analysis set_false_path}
+foreach command $left_out {
+  rename $command slice_$command
+  proc $command {args} {}
+}
+read_sdc $::env(SLICE_SDC)
+foreach command $left_out {
+  rename $command {}
+  rename slice_$command $command
+}
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------
+# top.mk               Top synthesis, floorplan, placement and views
+# ----------------------------------------------------------------------
+
+include flow/common/asap7.mk
+
+TOP_BUILD       := $(BUILD)/dmu
+TOP_RTL         ?= rtl/dmu_pkg.sv $(filter-out rtl/dmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_DEFINES     ?=
+TOP_SDC         := constraints/dmu/func.sdc
+TOP_SDC_ALL     := $(wildcard constraints/dmu/*.sdc)
+TOP_NETLIST     := $(TOP_BUILD)/synth/dmu.v
+TOP_VIEWS       := $(TOP_BUILD)/views
+SLICE_LEF_VIEW  := $(TOP_VIEWS)/dmu_slice.lef
+SLICE_LIB_VIEWS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/dmu_slice_$(corner).lib)
+SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
+
+.PHONY: synth-top floorplan-top place-top views-slice ci-early
+
+# ----------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------
+
+# The abstract comes from the slice's floorplan and the timing views from
+# its placed database, one corner a session.
+SLICE_VIEW_STAGE ?= 3_place
+
+# Liberty of one corner: slow, typical or fast
+corner_code       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+asap7_corner_libs = $(foreach vt,$(ASAP7_VT),$(subst _SS_,_$(call corner_code,$(1))_,$(call asap7_ss_libs,$(vt))))
+
+views-slice: $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(SLICE_CHAINS)
+
+# The slice's chain definition, which the top's stitch follows
+$(SLICE_CHAINS): $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
+	mkdir -p $(dir $@)
+	cp $(SLICE_RESULTS)/scan_chains.json $@
+
+$(SLICE_LEF_VIEW): $(SLICE_RESULTS)/2_floorplan.odb flow/dmu/slice_abstract.tcl
+	mkdir -p $(dir $@)
+	ODB_IN=$< LEF_OUT=$@ $(PNR_RUN) flow/dmu/slice_abstract.tcl
+
+$(TOP_VIEWS)/dmu_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/dmu/slice_timing.tcl $(MACRO_LIBS)
+	mkdir -p $(dir $@)
+	ODB_IN=$< LIB_OUT=$@ CORNER_NAME=$* \
+	CORNER_LIBS="$(call asap7_corner_libs,$*) $(MACRO_LIBS)" \
+	SLICE_SDC=$(SLICE_SDC) \
+	$(PNR_RUN) flow/dmu/slice_timing.tcl
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The slice is a black box, timed by its slow view where one is built.
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT)
+	mkdir -p $(dir $@)
+	SYNTH_TOP=dmu \
+	SYNTH_OUTPUT=$@ \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=high \
+	SYNTH_LIBS="$(ASAP7_SS_LIBS)" \
+	SYNTH_MACRO_LIBS="$(wildcard $(TOP_VIEWS)/dmu_slice_slow.lib)" \
+	SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
+	SYNTH_LEFS="$(ASAP7_CELL_LEFS) $(wildcard $(SLICE_LEF_VIEW))" \
+	SYNTH_DONT_USE="$(ASAP7_DONT_USE)" \
+	SYNTH_DEFINES="$(TOP_DEFINES)" \
+	SYNTH_BLACKBOXES="dmu_slice" \
+	SYNTH_SOURCES="$(TOP_RTL)" \
+	SYNTH_SDC=$(TOP_SDC) \
+	$(SYNTH_RUN) 2>&1 | tee $(TOP_BUILD)/synth/synth.log
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+TOP_RUN         ?= base
+TOP_CONFIG      := flow/dmu/config.mk
+TOP_RESULTS      = $(TOP_BUILD)/results/asap7/dmu/$(TOP_RUN)
+TOP_REPORTS      = $(TOP_BUILD)/reports/asap7/dmu/$(TOP_RUN)
+TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
+                   WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) \
+                   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+                   DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
+                   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
+                   -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(SLICE_CHAINS)
+	$(TOP_FLOW_MAKE) floorplan
+	$(call top_def,2_floorplan)
+	$(call top_pictures,2_floorplan,0)
+
+place-top: floorplan-top
+	$(TOP_FLOW_MAKE) place
+	$(call top_def,3_5_place_dp)
+	ODB_IN=$(TOP_RESULTS)/3_5_place_dp.odb \
+	CONGESTION_RPT=$(TOP_REPORTS)/3_congestion.rpt \
+	CONGESTION_TABLE=$(TOP_REPORTS)/3_congestion_channels.txt \
+	$(PNR_RUN) flow/dmu/congestion.tcl
+	$(call top_pictures,3_5_place_dp,1)
+
+top_def = ODB_IN=$(TOP_RESULTS)/$(1).odb DEF_OUT=$(TOP_RESULTS)/$(1).def \
+          $(PNR_RUN) flow/common/write_def.tcl
+
+top_pictures = mkdir -p $(TOP_REPORTS) && LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_LEF_VIEW)" \
+               DEF_IN=$(TOP_RESULTS)/$(1).def \
+               PICTURES=$(TOP_REPORTS)/$(1) CONGESTION=$(2) \
+               $(VIEWER_RUN) flow/dmu/pictures.tcl
+
+# ----------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------
+
+# Each level is judged on its placed DEF, or on its synthesized netlist
+# where it has not been placed.
+SLICE_PLACED_DEF = $(SLICE_RESULTS)/3_5_place_dp.def
+TOP_PLACED_DEF   = $(TOP_RESULTS)/3_5_place_dp.def
+
+ci-early: $(SLICE_NETLIST) views-slice $(TOP_NETLIST)
+	signoff run signoff/dmu_slice.toml --early $(or $(wildcard $(SLICE_PLACED_DEF)),$(SLICE_NETLIST))
+	signoff run signoff/dmu.toml --early $(or $(wildcard $(TOP_PLACED_DEF)),$(TOP_NETLIST))
