@@ -11,9 +11,8 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 if {$ring_period ne ""} {
   create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 } else {
-  # The unused pin reaches nothing past the mux, whose select is held, and
-  # a zero delay keeps it from reading as an open input.
-  set_input_delay 0 -clock clk_core [get_ports clk_ring]
+  # The tester drives only clk_core in these modes and holds clk_ring.
+  set_case_analysis 0 [get_ports clk_ring]
 }
 
 # TAP clock

@@ -2,27 +2,22 @@
 # crossings.sdc        DMU clock domain crossings and reset pins
 # ----------------------------------------------------------------------
 
-# Core and TAP
-# The two clocks are asynchronous and meet only in dmu_sync chains. The
-# bound keeps the skew between bits of a handshake within a core cycle,
-# and hold across the crossing means nothing.
+# Core to TAP
+# BIST done and fail bits reach the TAP through dmu_sync chains. The bound
+# keeps the bits of the status within a core cycle of each other, and hold
+# across the crossing means nothing. The TAP's own outputs into the core
+# (scan_mode, bist_en) are held in every mode, so they need no bound.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 
-# Core, ring and TAP
+# Core and ring
 # The ring node reaches the core registers by a request and acknowledge
 # handshake built from dmu_sync, so its crossings take the same bound.
 if {$ring_period ne ""} {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-  set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks tck]
-  set_max_delay $ring_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_ring]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
   set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks tck]
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_ring]
 }
 
 # Reset pins
