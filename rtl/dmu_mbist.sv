@@ -148,14 +148,20 @@ module dmu_mbist (
     end
   end
 
+  // March data is a solid pattern, so one register holds it for every
+  // data bit, and one address register serves both macro kinds
+  logic write_value;
+
   always_ff @(posedge clk) begin
     bank_addr   <= address;
-    bank_wdata  <= {128{op_value}};
+    write_value <= op_value;
     bank_select <= (target == TARGET_BANK1);
-    stage_raddr <= address[5:0];
-    stage_waddr <= address[5:0];
-    stage_wdata <= {64{op_value}};
   end
+
+  assign bank_wdata  = {128{write_value}};
+  assign stage_raddr = bank_addr[5:0];
+  assign stage_waddr = bank_addr[5:0];
+  assign stage_wdata = {64{write_value}};
 
   // ----------------------------------------------------------------------
   // Compare two cycles after the access, at the read registers
@@ -165,7 +171,6 @@ module dmu_mbist (
   logic       check_stage [2];
   logic       check_value [2];
   logic       check_which [2];
-  logic       expect_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,8 +187,7 @@ module dmu_mbist (
   end
 
   always_ff @(posedge clk) begin
-    expect_value   <= op_value;
-    check_value[0] <= expect_value;
+    check_value[0] <= write_value;
     check_value[1] <= check_value[0];
     check_which[0] <= bank_select;
     check_which[1] <= check_which[0];

@@ -40,7 +40,7 @@ module dmu_pack
   output logic         last_error
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 6;
   localparam int QUEUE_WIDTH = 9 + 128 + 1 + 5 + 5 + 1;
   localparam int ENCODE_STAGES = 5;
 
@@ -88,8 +88,11 @@ module dmu_pack
       makes_row = beat[3];
   end
 
+  // A pop claims up to two rows. The queue never fills past its depth with
+  // QUEUE_DEPTH + 1 rows claimed, because a row stays in the queue only
+  // while the slot of its bank is taken.
   assign makes_exp_row = (cur_format == FMT_BFP8) && beat_last;
-  assign claims_ok     = (claims <= 4'(QUEUE_DEPTH - 2));
+  assign claims_ok     = (claims <= 4'(QUEUE_DEPTH - 1));
   assign pop           = cur_valid && lane_valid && claims_ok;
   assign lane_pop      = pop;
 

@@ -64,7 +64,7 @@ module dmu_unpack
   output logic         fifo_overflow
 );
 
-  localparam int FIFO_DEPTH  = 12;
+  localparam int FIFO_DEPTH  = 11;
   localparam int ORDER_DEPTH = 8;
 
   // ----------------------------------------------------------------------
@@ -95,8 +95,12 @@ module dmu_unpack
   logic               claims_ok;
   logic               order_full;
 
+  // The read and decode pipeline takes ten cycles from issue to the FIFO's
+  // pop, so the FIFO is sized to one claim a cycle over that loop. A
+  // claim comes from the read issue or from the transpose unit, never both
+  // in one cycle, since untransposed tiles wait for the transpose unit.
   assign narrow     = (cur_format != FMT_BF16);
-  assign claims_ok  = (claims <= 5'(FIFO_DEPTH - 2));
+  assign claims_ok  = (claims <= 5'(FIFO_DEPTH - 1));
   assign issue      = cur_valid && !bist_active && !read_gap &&
                       (exp_phase || (cur_xpose != XPOSE_NONE) || claims_ok);
   assign issue_last = issue && !exp_phase && (beat == 4'd15);
