@@ -108,13 +108,14 @@ Review" that it answers. All data is checked against the model in every run.
      - Random ``unp_ready`` and ``pck_valid`` gaps. Pack stalls on a full buffer with ``BUF_PTR`` showing
        two tiles, unpack waits on an empty one, several buffers and formats at once, and a fifth waiting
        unpack job answered ``FULL`` with ``JOB_STATUS`` at 4.
-     - Finding 22, job queue rule
+     - Findings 22 and 27, job queue rule
    * - ``+test=tracker``
      - The first unpack beat of a tile within 38 cycles of its last pack beat (``FIGURE
        commit_to_unpack_cycles``), skewed commits with NoC fill loading the slice pairs in turn, a buffer of
        one tile, a buffer of 1.5 tiles in which tiles wrap, ``BUF_PTR`` of every slice after each, a
-       ``BUF_CFG`` write resetting the pointers, ``OVERFLOW`` from a buffer shrunk under a pack job and
-       ``UNDERFLOW`` from a buffer emptied under an unpack job.
+       ``BUF_CFG`` write resetting the pointers, ``OVERFLOW`` from a buffer shrunk under a pack job whose
+       tile is half taken, and ``UNDERFLOW`` from a buffer emptied under an unpack job whose second tile is
+       held by ``unp_ready``.
      - Rules 1 and 2, finding 2
    * - ``+test=reset_core``
      - ``rst_core_n`` alone, asserted in a cycle in which both streams transfer. Ports closed and the NoC

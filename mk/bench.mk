@@ -4,10 +4,10 @@
 
 include tools/sim.mk
 
-BENCH_BUILD    := $(BUILD)/tb
+BENCH_DEFINES  ?=
+BENCH_BUILD    := $(BUILD)/tb$(if $(BENCH_DEFINES),_$(subst =,_,$(firstword $(BENCH_DEFINES))))
 BENCH_THREADS  ?= 2
 BENCH_PERIOD   ?= 1.0
-BENCH_DEFINES  ?=
 BENCH_SOURCES  := $(shell sed -n 's/^\([a-z].*\.sv\)$$/\1/p' tb/bench.f) $(wildcard tb/*.svh)
 BENCH_BINARY   := $(BENCH_BUILD)/obj/Vdmu_tb
 

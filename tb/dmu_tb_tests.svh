@@ -525,15 +525,19 @@
       check_pointers(spare, 0, 0, "tracker after the overflow");
     end
 
-    // Underflow: the unpack job holds its tile while BUF_CFG empties the buffer
-    setup_buffer(spare, 320, 32);
-    pack_random(spare, FMT_BF16, LAYOUT_FACE, 1);
+    // Underflow: BUF_CFG empties the buffer while the unpack job holds a
+    // tile. The lane buffers take a whole tile, so the job's second tile is
+    // the one held.
+    setup_buffer(spare, 320, 64);
+    pack_random(spare, FMT_BF16, LAYOUT_FACE, 2);
     wait_traffic("tracker underflow fill", 500);
     u_unpack.ready_percent = 0;
-    unpack_tiles(spare, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1, 1'b0);
-    u_clocks.core_cycles(60);
-    check_pointers(spare, 16, 0, "tracker unpack held by unp_ready");
-    u_ring.write(buf_cfg_addr(spare), buf_cfg_value(320, 32));
+    unpack_tiles(spare, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2, 1'b0);
+    u_clocks.core_cycles(80);
+    u_ring.read(buf_ptr_addr(spare, 0), value);
+    if (value[25:16] == value[9:0])
+      fail($sformatf("tracker: every tile released with unp_ready low (BUF_PTR 0x%08h), no tile held", value));
+    u_ring.write(buf_cfg_addr(spare), buf_cfg_value(320, 64));
     u_unpack.ready_percent = 100;
     wait_traffic("tracker underflow", 500);
     u_clocks.core_cycles(40);
@@ -750,6 +754,7 @@
 
     // scan_mode cleared by trst_n with TCK stopped
     check_tap_bit(IR_SCAN_MODE, 1'b0, "scan_mode after power-on");
+    u_tap.write_bit(IR_SCAN_MODE, 1'b1, captured);
     check_tap_bit(IR_SCAN_MODE, 1'b1, "scan_mode set");
     pulse_trst_stopped();
     check_idcode_after_reset("reset_tap after scan_mode");
