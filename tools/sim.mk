@@ -2,7 +2,7 @@
 # sim.mk               Simulator command line for the testbench
 # ----------------------------------------------------------------------
 
-# Four-state simulation: compile and run in one call, one thread
+# Four-state simulation: compile and run in one call, on two threads
 BENCH_SIM         := poppy
-BENCH_SIM_RUN      = $(BENCH_SIM) sim --threads 1 -f tb/bench.f --top dmu_tb
+BENCH_SIM_RUN      = $(BENCH_SIM) sim --threads 1 --build-threads 2 -f tb/bench.f --top dmu_tb
 BENCH_SIM_DEFINE   = -D
