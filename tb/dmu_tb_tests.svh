@@ -576,8 +576,8 @@
     setup_buffer(target, 256, 256);
     pack_random(source, FMT_BF16, LAYOUT_FACE, 3);
     wait_traffic("reset_core prefill", 2000);
+    pack_random(target, FMT_BF16, LAYOUT_FACE, 12);
     unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
-    pack_random(target, FMT_BF16, LAYOUT_FACE, 4);
     fill_random(target, FMT_BF16, LAYOUT_FACE, 1);
 
     // Assert the reset in a cycle in which both streams transfer
