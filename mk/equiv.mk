@@ -24,7 +24,9 @@ EQUIV_SLICE_REMOVED  := scan_out
 equiv_slice_results   = $(SLICE_BUILD)/results/asap7/dmu_slice/$(1)
 
 # Synthesis of the current sources with its stages, as the slice's own
-# synthesis runs it: output netlist, stage folder, log
+# synthesis runs it: output netlist, stage folder, log. The stages are
+# needed as hints, because without them the proof of the placed netlist
+# paired no registers within 9 minutes; with them it ends in seconds.
 equiv_slice_synth = SYNTH_TOP=dmu_slice \
                     SYNTH_OUTPUT=$(1) \
                     SYNTH_STAGES=$(2) \
@@ -56,7 +58,7 @@ define equiv_slice_proof
 	cmp -s $(1)/synth/dmu_slice.v $(call equiv_slice_results,$(2))/1_2_yosys.v || \
 	  { echo "equiv: run $(2) was not synthesized from the current sources"; exit 1; }
 	test $(call equiv_slice_results,$(2))/$(EQUIV_SLICE_STAGE).odb -nt $(call equiv_slice_results,$(2))/1_2_yosys.v || \
-	  { echo "equiv: $(EQUIV_SLICE_STAGE).odb of run $(2) is older than its netlist"; exit 1; }
+	  { echo "equiv: $(EQUIV_SLICE_STAGE).odb of run $(2) is older than its netlist; clear the run and place it again"; exit 1; }
 
 	ODB_IN=$(call equiv_slice_results,$(2))/$(EQUIV_SLICE_STAGE).odb \
 	NETLIST_OUT=$(1)/$(EQUIV_SLICE_STAGE).v \
