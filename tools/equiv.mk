@@ -4,7 +4,7 @@
 
 EQUIV_STAGES_SCRIPT := tools/synth_stages.tcl
 EQUIV_JOB_TEMPLATE  := tools/equiv_job.yaml.in
-EQUIV_BUDGET_S      ?= 900
+EQUIV_BUDGET_S      ?= 300
 
 equiv_comma := ,
 equiv_empty :=
