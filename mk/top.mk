@@ -11,6 +11,7 @@ TOP_SDC         := constraints/dmu/func.sdc
 TOP_SDC_ALL     := $(wildcard constraints/dmu/*.sdc)
 TOP_NETLIST     := $(TOP_BUILD)/synth/dmu.v
 TOP_VIEWS       := $(TOP_BUILD)/views
+TOP_VT          ?= R
 SLICE_LEF_VIEW  := $(TOP_VIEWS)/dmu_slice.lef
 SLICE_LIB_VIEWS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/dmu_slice_$(corner).lib)
 SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
@@ -60,10 +61,10 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT)
 	SYNTH_OUTPUT=$@ \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_EFFORT=high \
-	SYNTH_LIBS="$(ASAP7_SS_LIBS)" \
+	SYNTH_LIBS="$(foreach vt,$(TOP_VT),$(call asap7_ss_libs,$(vt)))" \
 	SYNTH_MACRO_LIBS="$(wildcard $(TOP_VIEWS)/dmu_slice_slow.lib)" \
 	SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
-	SYNTH_LEFS="$(ASAP7_CELL_LEFS) $(wildcard $(SLICE_LEF_VIEW))" \
+	SYNTH_LEFS="$(foreach vt,$(TOP_VT),$(call asap7_cell_lef,$(vt))) $(wildcard $(SLICE_LEF_VIEW))" \
 	SYNTH_DONT_USE="$(ASAP7_DONT_USE)" \
 	SYNTH_DEFINES="$(TOP_DEFINES)" \
 	SYNTH_BLACKBOXES="dmu_slice" \
@@ -82,6 +83,7 @@ TOP_REPORTS      = $(TOP_BUILD)/reports/asap7/dmu/$(TOP_RUN)
 TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
                    WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) \
                    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+                   ASAP7_USE_VT="$(addsuffix VT,$(TOP_VT))" \
                    DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
                    -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
                    -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
@@ -108,7 +110,7 @@ place-top: floorplan-top
 top_def = ODB_IN=$(TOP_RESULTS)/$(1).odb DEF_OUT=$(TOP_RESULTS)/$(1).def \
           $(PNR_RUN) flow/common/write_def.tcl
 
-top_pictures = mkdir -p $(TOP_REPORTS) && LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_LEF_VIEW)" \
+top_pictures = mkdir -p $(TOP_REPORTS) && LEFS="$(ASAP7_TECH_LEF) $(foreach vt,$(TOP_VT),$(call asap7_cell_lef,$(vt))) $(SLICE_LEF_VIEW)" \
                DEF_IN=$(TOP_RESULTS)/$(1).def \
                PICTURES=$(TOP_REPORTS)/$(1) CONGESTION=$(2) \
                $(VIEWER_RUN) flow/dmu/pictures.tcl
