@@ -108,8 +108,9 @@ on one buffer starts only while the other buffer is quiet, because both buffers 
 five minutes, so the two buffers meet only in turn on the shared commit and release registers. A job is
 one tile and is given to a slice only when its previous job is done, so the job queue is not modelled.
 The router queues one fill tile at a time, a ``BUF_CFG`` write keeps the size at 3 rows, and the drain
-credit depth is 1. Pointers count modulo 6, which a size of 3 divides, so the row wrap of finding 1 is
-shown with pointers modulo 8. The tracker's base
+credit depth is 1. Pointers count modulo 6, which a size of 3 divides, so this model cannot show the row wrap of
+finding 1. A run with pointers modulo 8 and the bank row taken as the pointer modulo the size found no
+error within 90 seconds, so finding 1 rests on the arithmetic alone and on its bench test. The tracker's base
 addresses are not modelled, since buffers never share rows.
 
 4. Pipeline model
