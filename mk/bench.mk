@@ -21,7 +21,7 @@ BENCH_ARGS_bist_fault := +stuck_at=$(BENCH_STUCK)
 
 # A run passes when its last line of its own is BENCH PASS and it printed
 # no BENCH FAIL. Verilator's closing report lines start with a dash.
-BENCH_JUDGE = grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+BENCH_JUDGE = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
 
 .PHONY: bench bench-sim
 

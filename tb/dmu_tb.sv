@@ -166,7 +166,8 @@ module dmu_tb;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
-    $display("BENCH FAIL: %0d failures, %0d checks passed", failures, checks);
+    $display("dmu_tb: %0d checks passed, %0d failed", checks, failures);
+    $display("BENCH FAIL");
     $finish;
   endtask
 

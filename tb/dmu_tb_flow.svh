@@ -65,10 +65,11 @@
       fail($sformatf("end: %0d drain flits never arrived", u_noc.drain_expected.size()));
     if (checks == 0)
       fail("end: the run checked nothing");
+    $display("dmu_tb: %0d checks passed, %0d failed", checks, failures);
     if (failures == 0)
-      $display("BENCH PASS: %0d checks", checks);
+      $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d failures, %0d checks passed", failures, checks);
+      $display("BENCH FAIL");
     $finish;
   endtask
 

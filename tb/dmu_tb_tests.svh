@@ -1023,4 +1023,18 @@
       fail("ring: a passing response did not leave unchanged");
     else
       passed_check();
+
+    // pck_last on beat 7 of a tile sets PACK_LAST. The slices keep their own
+    // flags until reset, so this comes last.
+    begin
+      stream_t stream;
+      stream = pack_stream(random_tile(FMT_BF16));
+      setup_buffer(buffer, 0, 64);
+      write_job(REG_PACK_JOB, job_desc(buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1));
+      for (int k = 0; k < 16; k++)
+        u_pack.queue.push_back('{last: k == 7 || k == 15, data: stream[k]});
+      wait_traffic("ring pck_last mismatch", 300);
+      u_clocks.core_cycles(20);
+      expect_error(ERR_PACK_LAST, "ring pck_last on beat 7");
+    end
   endtask
