@@ -8,8 +8,8 @@ DMU Verification Test Plan
 The top-level testbench ``dmu_tb`` instantiates the design once as ``dut`` and drives it only through its
 ports. It is written from the "DMU Specification" and the "DMU Interface Specification", and every
 expected data value comes from the reference model package ``dmu_ref_pkg``. The bench is self-checking:
-a run passes when its last line is ``BENCH PASS``, and every failed check prints a line that starts with
-``BENCH FAIL``. Each run is selected by ``+test=NAME`` and ends at a watchdog if it hangs.
+every failed check prints a line that starts with ``BENCH FAIL``, and a run closes with a count of its
+checks and a last line of ``BENCH PASS`` or ``BENCH FAIL``. Each run is selected by ``+test=NAME`` and ends at a watchdog if it hangs.
 
 The bench is built from the file list ``tb/bench.f`` and runs in Verilator (``--binary --timing``) and in
 the four-state simulator. It overrides no parameter, reaches into no instance of the design, and uses no
@@ -215,3 +215,75 @@ runs them in the four-state simulator. Both print one line for each run and clos
 passed and failed. ``BENCH_DEFINES=DMU_NUM_BUFFERS=24`` builds for another buffer count. The stuck bits of
 ``+test=bist_fault`` are given as a comma-separated list of ``PATH:BIT:VALUE``, which both the macro models
 and the bench read.
+
+6. Results
+==========
+
+The table below gives the runs on the RTL as it stands, in Verilator (``make bench``) with
+``NUM_BUFFERS`` at 12. All twelve runs also pass with ``NUM_BUFFERS`` at 24, in the four-state simulator
+(``make bench-sim``), and there from a random start state of the design for the workload, reset_core,
+ring and bist runs. The twelve runs take 7.6 s together in Verilator, against the 40 s allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 54
+
+   * - Run
+     - Result
+     - Time (s)
+     - Figures
+   * - workload
+     - pass
+     - 0.3
+     - ``tile_cycles`` 16, ``xpose_tile_cycles`` 32, ``fill_tile_cycles`` 19.5 (face layout 17.3,
+       row-major 19.5)
+   * - formats
+     - pass
+     - 0.2
+     - 
+   * - transpose
+     - pass
+     - 0.2
+     - 
+   * - noc
+     - pass
+     - 0.2
+     - 
+   * - backpressure
+     - pass
+     - 0.4
+     - 
+   * - tracker
+     - pass
+     - 0.6
+     - ``commit_to_unpack_cycles`` 31
+   * - reset_core
+     - pass
+     - 0.1
+     - 
+   * - reset_ring
+     - pass
+     - 0.1
+     - 
+   * - reset_tap
+     - pass
+     - 1.4
+     - 
+   * - bist
+     - pass
+     - 1.9
+     - 
+   * - bist_fault
+     - pass
+     - 1.9
+     - 
+   * - ring
+     - pass
+     - 0.3
+     - 
+
+Some rules are not checked at the ports. Rule 3 is seen only through the full-rate unpack figure.
+``ERROR.DRAIN_LAST`` and ``ERROR.XBAR_CONFLICT`` flag faults inside the block that no sequence at the
+ports can cause. A link drop in the middle of a fill tile is not run, because the interface specification
+leaves that buffer's data invalid until a core reset, and the router drops its link only between tiles.
+Gate-level runs of the same bench are made by sign-off.
