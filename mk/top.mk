@@ -23,8 +23,9 @@ SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
 # ----------------------------------------------------------------------
 
 # The abstract comes from the slice's floorplan and the timing views from
-# its placed database, one corner a session.
-SLICE_VIEW_STAGE ?= 3_place
+# its latest placed database, one corner a session.
+SLICE_VIEW_STAGE ?= $(basename $(notdir $(firstword $(wildcard \
+                    $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.odb))))
 
 # Liberty of one corner: slow, typical or fast
 corner_code       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -124,6 +125,6 @@ top_pictures = mkdir -p $(TOP_REPORTS) && LEFS="$(ASAP7_TECH_LEF) $(foreach vt,$
 SLICE_PLACED_DEF = $(SLICE_RESULTS)/3_5_place_dp.def
 TOP_PLACED_DEF   = $(TOP_RESULTS)/3_5_place_dp.def
 
-ci-early: $(SLICE_NETLIST) views-slice $(TOP_NETLIST)
+ci-early: $(SLICE_NETLIST) $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(TOP_NETLIST)
 	signoff run signoff/dmu_slice.toml --early $(or $(wildcard $(SLICE_PLACED_DEF)),$(SLICE_NETLIST))
 	signoff run signoff/dmu.toml --early $(or $(wildcard $(TOP_PLACED_DEF)),$(TOP_NETLIST))

@@ -67,6 +67,57 @@ names  = ["scan_lockup*"]
 reason = "lockup latches where a scan chain crosses between clock trees or domains"
 
 # ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift", "tap"]
+reason = "in scan_mode each reset pin drives its reset net through the bypass mux and is held by the tester"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func", "bist"]
+reason = "each reset pin enters a plain two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the TAP reset clears the TAP flops directly, as IEEE 1149.1 requires, and is released with TCK stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring/req_ring*"]
+reason = "register request toggle from the ring into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring/req_addr*", "u_ring/req_value*", "u_ring/req_write*", "u_ring/req_tag*"]
+reason = "request fields held from the request toggle until the core acknowledges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring/ack_core*", "u_noc/link_up*", "u_rst_core/rst_copy_n*"]
+reason = "acknowledge, NoC link state and core reset state into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring/rsp_status_core*", "u_ring/rsp_value_core*"]
+reason = "response fields held from the acknowledge until the ring takes them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_test/done_core*", "u_test/fail_core*", "u_test/bist_en*"]
+reason = "BIST done and fail levels into the TAP domain, and the BIST enable into the core domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_test/scan_mode*"]
+reason = "test mode bit of the TAP, written while the core is idle and held through a mode"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

@@ -26,13 +26,15 @@ gui::set_display_controls "Instances/StdCells/*" visible false
 save_image -area $area -width 2400 $::env(PICTURES)_power.png
 gui::set_display_controls "Instances/StdCells/*" visible true
 
-# Congestion of a first global route, once cells are placed
+# Congestion of a first global route, once cells are placed. Two rounds
+# of rerouting draw the demand; the figures come from the router's own
+# full route in the congestion step.
 if {[llength [get_cells -quiet *]] && $::env(CONGESTION)} {
   gui::set_display_controls "Nets/Power"  visible false
   gui::set_display_controls "Nets/Ground" visible false
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -signal M2-M7
-  global_route -allow_congestion
+  global_route -allow_congestion -congestion_iterations 2
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   save_image -area $area -width 2400 $::env(PICTURES)_congestion.png
 }
