@@ -31,6 +31,20 @@ name = "tap"
 sdc  = ["constraints/dmu_slice/tap.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Every slice port faces a register of the top across a channel. The cycle
+# is split in half in every mode: the slice's register and pin buffer take
+# one half, the top's register and the channel's wires the other.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
