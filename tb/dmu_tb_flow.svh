@@ -176,25 +176,33 @@
     return rows;
   endfunction
 
-  function automatic tile_flits_t stored_flits(logic [1:0] format, logic layout, tile_t tile);
+  function automatic tile_flits_t row_flits(logic [1:0] format, tile_rows_t rows);
     /*verilator no_inline_task*/
-    return tile_to_flits(format, stored_rows(format, layout, tile));
+    return tile_to_flits(format, rows);
   endfunction
 
-  // What an unpack job sends for a stored tile: the rows as the writer
-  // encoded them, decoded in the job's format and layout, then transposed.
-  function automatic stream_t expected_unpack(stored_t entry, logic [1:0] format, logic layout,
-                                              logic [1:0] transpose);
+  function automatic tile_flits_t stored_flits(logic [1:0] format, logic layout, tile_t tile);
     /*verilator no_inline_task*/
-    tile_rows_t  rows;
+    return row_flits(format, stored_rows(format, layout, tile));
+  endfunction
+
+  // What an unpack job sends for stored rows: the rows decoded in the job's
+  // format and layout, then transposed.
+  function automatic stream_t expected_from_rows(tile_rows_t rows, logic [1:0] format, logic layout,
+                                                 logic [1:0] transpose);
+    /*verilator no_inline_task*/
     tile_lanes_t lanes;
-    rows = stored_rows(entry.format, entry.layout, entry.tile);
     for (int s = 0; s < NUM_SLICES; s++)
       lanes[s] = decode_lane(format, layout, rows[s]);
     return pack_stream(transposed(transpose, stream_tile(lanes_to_stream(lanes))));
   endfunction
 
-  // Queue the pack beats and remember what the buffer will hold.
+  function automatic stream_t expected_unpack(stored_t entry, logic [1:0] format, logic layout,
+                                              logic [1:0] transpose);
+    /*verilator no_inline_task*/
+    return expected_from_rows(stored_rows(entry.format, entry.layout, entry.tile), format, layout, transpose);
+  endfunction
+
   task automatic pack_tiles(int buffer, logic [1:0] format, logic layout, tile_t tiles [$]);
     foreach (tiles[i])
       remember(buffer, tiles[i], format, layout);

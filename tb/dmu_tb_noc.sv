@@ -54,6 +54,7 @@ module dmu_tb_noc
   int      drain_received;
   longint  fill_tile_times [$];
   longint  cycle;
+  longint  up_cycle;
 
   initial begin
     router_active    = 1'b1;
@@ -74,6 +75,7 @@ module dmu_tb_noc
     drain_buffered   = 0;
     drain_received   = 0;
     cycle            = 0;
+    up_cycle         = 0;
   end
 
   // ----------------------------------------------------------------------
@@ -89,7 +91,19 @@ module dmu_tb_noc
     cycle <= cycle + 1;
     link = noc_in_active && noc_out_active === 1'b1;
 
-    // Link state
+    // Link state. The DMU gives its fill credits one a cycle from the
+    // cycle after the link's first, so credit k counts at edge k after it.
+    if (link && !link_up)
+      up_cycle = cycle;
+    if (link && noc_in_credit === 1'b1 && credits_since_up < NOC_FILL_DEPTH) begin
+      if (cycle - up_cycle != longint'(credits_since_up + 1)) begin
+        if (judge)
+          fail($sformatf("noc: fill credit %0d after link-up came %0d cycles after the link's first cycle",
+                         credits_since_up + 1, cycle - up_cycle));
+      end
+      else
+        passed_check();
+    end
     if (!link) begin
       fill_credits     = 0;
       drain_granted    = 0;

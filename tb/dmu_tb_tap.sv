@@ -51,6 +51,7 @@ module dmu_tb_tap
   int          scan_length;
   logic [63:0] scan_in;
   logic [63:0] scan_out;
+  int          scan_pause_at;
   int          scans_made;
   int          scans_done;
 
@@ -67,8 +68,14 @@ module dmu_tb_tap
       step_tms(1'b0);
       step_tms(1'b0);
       for (int i = 0; i < scan_length; i++) begin
-        step(i == scan_length - 1, scan_in[i], bit_out);
+        step(i == scan_length - 1 || i == scan_pause_at - 1, scan_in[i], bit_out);
         scan_out[i] = bit_out;
+        if (i == scan_pause_at - 1 && i != scan_length - 1) begin
+          step_tms(1'b0);
+          step_tms(1'b0);
+          step_tms(1'b1);
+          step_tms(1'b0);
+        end
       end
       step_tms(1'b1);
       step_tms(1'b0);
@@ -76,8 +83,12 @@ module dmu_tb_tap
     end
   end
 
-  task automatic shift(logic select_ir, int length, logic [63:0] data_in, output logic [63:0] data_out);
+  // A scan with pause_at above 0 goes through Exit1, Pause and Exit2 after
+  // that many bits and then shifts the rest.
+  task automatic shift(logic select_ir, int length, logic [63:0] data_in, output logic [63:0] data_out,
+                       input int pause_at = 0);
     wait (scans_made == scans_done);
+    scan_pause_at  = pause_at;
     scan_select_ir = select_ir;
     scan_length    = length;
     scan_in        = data_in;

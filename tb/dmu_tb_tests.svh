@@ -185,6 +185,33 @@
     return tile;
   endfunction
 
+  // Rows holding every 8-bit code four times over, so that decode meets
+  // codes that no encode writes, such as E5M2 infinity. A BFP8 tile's
+  // exponent row takes the extreme shared exponents.
+  function automatic tile_rows_t every_code_rows(logic [1:0] format);
+    tile_rows_t rows;
+    rows = '0;
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int j = 0; j < 8; j++)
+        for (int i = 0; i < 16; i++)
+          rows[s][j][8*i +: 8] = 8'(128 * s + 16 * j + i + 37 * (s / 2));
+    if (format == FMT_BFP8)
+      for (int s = 0; s < NUM_SLICES; s++)
+        rows[s][8][63:0] = {8'd255, 8'd254, 8'd160, 8'd134, 8'd133, 8'd127, 8'd1, 8'd0} ^ 64'(s);
+    return rows;
+  endfunction
+
+  task automatic fill_and_unpack_rows(int buffer, logic [1:0] format, logic layout, tile_rows_t rows);
+    tile_flits_t flits;
+    int          count;
+    flits = row_flits(format, rows);
+    count = 4 * rows_per_tile(format);
+    for (int k = 0; k < count; k++)
+      u_noc.fill_queue.push_back('{header: fill_header(buffer, format, k == count - 1), data: flits[k]});
+    u_unpack.expect_stream(expected_from_rows(rows, format, layout, XPOSE_NONE), job_count + 1, 0);
+    write_job(REG_UNPACK_JOB, job_desc(buffer, format, layout, XPOSE_NONE, 1));
+  endtask
+
   task automatic test_formats();
     int    buffer;
     tile_t tiles [$];
@@ -205,6 +232,14 @@
         wait_traffic($sformatf("formats %s", format_name(format)), 2000);
     end
     wait_traffic("formats", 2000);
+
+    // Every stored code of the 8-bit formats, written raw over the NoC
+    for (int format = FMT_E4M3; format <= FMT_BFP8; format++) begin
+      setup_buffer(format, 64 * format, 64);
+      fill_and_unpack_rows(format, 2'(format), LAYOUT_FACE, every_code_rows(2'(format)));
+      fill_and_unpack_rows(format, 2'(format), LAYOUT_ROW, every_code_rows(2'(format)));
+    end
+    wait_traffic("formats every code", 2000);
     expect_no_error("formats");
   endtask
 
@@ -803,6 +838,16 @@
     u_tap.dr_scan(32, '0, data_out);
     if (data_out[31:0] !== IDCODE_VALUE)
       fail($sformatf("bist: IDCODE 0x%08h", data_out[31:0]));
+
+    // Pause states in the middle of an instruction and a data scan
+    u_tap.shift(1'b1, TAP_IR_BITS, 64'(IR_IDCODE), data_out, 2);
+    if (data_out[3:0] !== 4'b0001)
+      fail($sformatf("bist: Capture-IR loaded %b in a paused scan", data_out[3:0]));
+    u_tap.shift(1'b0, 32, '0, data_out, 13);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("bist: IDCODE 0x%08h in a paused scan", data_out[31:0]));
+    else
+      passed_check();
 
     // BYPASS delays TDI by one bit through a register that captures 0
     u_tap.instruction(IR_BYPASS);
