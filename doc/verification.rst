@@ -92,7 +92,9 @@ Review" that it answers. All data is checked against the model in every run.
    * - ``+test=formats``
      - Pack then unpack of BF16, E4M3, E5M2 and BFP8 in both layouts, with ties to even, the largest
        values and those beyond, NaN payloads, infinities, subnormals and BFP8 groups that round up into
-       saturation.
+       saturation. Rows holding every 8-bit code, and BFP8 exponent rows with the extreme shared
+       exponents, are written raw by NoC fill and unpacked in both layouts, so that decode also meets codes
+       that no encode writes (E5M2 infinity, every NaN).
      - Findings 5 and 16
    * - ``+test=transpose``
      - Face and full transpose in both layouts and every format, and a numbered BF16 tile whose values
@@ -134,8 +136,9 @@ Review" that it answers. All data is checked against the model in every run.
        and a data scan right after release reading IDCODE.
      - Findings 8 and 25
    * - ``+test=bist``
-     - Through the TAP alone: Capture-IR, IDCODE, BYPASS and an unlisted code, BIST_START, polling of
-       BIST_STATUS until all 32 done bits are set, and no fail bit.
+     - Through the TAP alone: Capture-IR, IDCODE, instruction and data scans paused in Pause-IR and
+       Pause-DR, BYPASS and an unlisted code, BIST_START, polling of BIST_STATUS until all 32 done bits
+       are set, and no fail bit.
      - Finding 4
    * - ``+test=bist_fault``
      - Stuck bits planted in a bank0, a bank1, a stage0 and a stage1 macro of four slices by
@@ -167,6 +170,8 @@ The checks below run in every run from the end of the first reset.
      - ``unp_valid``, ``unp_data`` and ``unp_last`` stable while ``unp_ready`` is low
    * - NoC credits within the depth
      - The router never holds more than 8 fill credits, and the DMU never sends a drain flit without one
+   * - Fill credits at link-up
+     - Credit ``k`` of the 8 arrives ``k`` cycles after the link's first cycle
    * - Known handshakes
      - No unknown value on the valid, ready, credit and active outputs out of reset
    * - Free-space check and pointer update in one cycle (rule 1)
@@ -222,7 +227,7 @@ and the bench read.
 The table below gives the runs on the RTL as it stands, in Verilator (``make bench``) with
 ``NUM_BUFFERS`` at 12. All twelve runs also pass with ``NUM_BUFFERS`` at 24, in the four-state simulator
 (``make bench-sim``), and there from a random start state of the design for the workload, reset_core,
-ring and bist runs. The twelve runs take 7.6 s together in Verilator, against the 40 s allowed.
+ring and bist runs. The twelve runs take 8.1 s together in Verilator, against the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +240,8 @@ ring and bist runs. The twelve runs take 7.6 s together in Verilator, against th
    * - workload
      - pass
      - 0.3
-     - ``tile_cycles`` 16, ``xpose_tile_cycles`` 32, ``fill_tile_cycles`` 19.5 (face layout 17.3,
-       row-major 19.5)
+     - ``tile_cycles`` 16, ``xpose_tile_cycles`` 32, ``fill_tile_cycles`` 19.33 (face layout 17.5,
+       row-major 19.33)
    * - formats
      - pass
      - 0.2
@@ -271,11 +276,11 @@ ring and bist runs. The twelve runs take 7.6 s together in Verilator, against th
      - 
    * - bist
      - pass
-     - 1.9
+     - 2.1
      - 
    * - bist_fault
      - pass
-     - 1.9
+     - 2.2
      - 
    * - ring
      - pass
