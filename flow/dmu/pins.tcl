@@ -64,13 +64,12 @@ proc slice_pin_x {slice pin} {
 # ----------------------------------------------------------------------
 
 # Lane s of both streams leaves above slice column s % 4. The north row's
-# lane goes straight up through the north channel on M5. The south row's
-# lane crosses both slices on M7, which the slices leave free, so its pins
-# are on M7 and sit between the north row's, each lane in the order of its
-# slice's own pins.
+# lane goes straight up through the north channel on M5, each pin right
+# above its slice pin. The south row's lane crosses both slices on M7,
+# which the slices leave free, so its pins are on M7, each halfway between
+# two of the north row's.
 for {set column 0} {$column < 4} {incr column} {
-  set lanes {}
-  foreach slice [list $column [expr {$column + 4}]] {
+  foreach slice [list $column [expr {$column + 4}]] layer {M5 M7} {
     set order {}
     foreach stream {unp pck} {
       for {set bit 0} {$bit < 128} {incr bit} {
@@ -78,18 +77,12 @@ for {set column 0} {$column < 4} {incr column} {
         lappend order [list $x "${stream}_data\[[expr {128 * $slice + $bit}]\]"]
       }
     }
-    lappend lanes [lmap item [lsort -real -index 0 $order] { lindex $item 1 }]
-  }
-
-  set inst [$block findInst u_slice_$column]
-  set left  [expr {double([[$inst getBBox] xMin]) / $dbu + 1}]
-  set right [expr {double([[$inst getBBox] xMax]) / $dbu - 1}]
-  set step  [expr {($right - $left) / 512}]
-  set place [expr {$left + $step / 2}]
-  foreach north_pin [lindex $lanes 0] south_pin [lindex $lanes 1] {
-    pin_at $north_pin M5 $place $die_height
-    pin_at $south_pin M7 [expr {$place + $step}] $die_height
-    set place [expr {$place + 2 * $step}]
+    set order [lsort -real -index 0 $order]
+    set shift [expr {$layer eq "M7" ? ([lindex $order 1 0] - [lindex $order 0 0]) / 2 : 0}]
+    foreach item $order {
+      lassign $item x name
+      pin_at $name $layer [expr {$x + $shift}] $die_height
+    }
   }
 }
 
