@@ -513,17 +513,23 @@
     wait_traffic("tracker latency", 1000);
     check_pointers(through, 64, 64, "tracker after four tiles");
 
-    // Skewed commits: NoC fill to another buffer loads the slice pairs in
-    // turn while pack and unpack share one buffer
+    // Skewed commits: pack and unpack share one buffer while NoC fill loads
+    // the slice pairs in turn, and then while a drain held back by the
+    // router reads each pair at its own time
     u_pack.valid_percent = 70;
     fill_random(filled, FMT_BF16, LAYOUT_FACE, 3);
     pack_random(through, FMT_BF16, LAYOUT_FACE, 6);
     unpack_tiles(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 6);
-    wait_traffic("tracker skewed commits", 4000);
+    wait_traffic("tracker skewed commits with fill", 4000);
+    check_pointers(through, 160, 160, "tracker after skewed commits with fill");
+    u_noc.drain_percent = 25;
+    drain_tiles(filled, FMT_BF16, 3, 8'h52);
+    pack_random(through, FMT_BF16, LAYOUT_FACE, 6);
+    unpack_tiles(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 6);
+    wait_traffic("tracker skewed commits with drain", 4000);
+    check_pointers(through, 256, 256, "tracker after skewed commits with drain");
+    u_noc.drain_percent = 100;
     u_pack.valid_percent = 100;
-    check_pointers(through, 160, 160, "tracker after skewed commits");
-    unpack_tiles(filled, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
-    wait_traffic("tracker filled buffer", 2000);
 
     // A buffer of one tile: every commit waits for the release before it
     pack_random(single, FMT_BF16, LAYOUT_ROW, 4);
