@@ -151,13 +151,14 @@ module dmu_tb;
   string test_name;
   real   watchdog_ns;
 
-  // A run that hangs fails here. The limits sit near twice each run's
-  // length, so a hang costs little of the runs' time budget.
+  // A run that hangs fails here. The limits sit at two to four times each
+  // run's length, so a hang costs little of the runs' time budget.
   function automatic real watchdog_limit(string name);
     case (name)
-      "workload", "bist", "bist_fault": return 40000.0;
-      "reset_tap":                       return 60000.0;
-      default:                           return 25000.0;
+      "bist", "bist_fault":        return 40000.0;
+      "reset_tap":                 return 30000.0;
+      "backpressure", "tracker":   return 15000.0;
+      default:                     return 10000.0;
     endcase
   endfunction
 

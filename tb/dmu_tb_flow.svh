@@ -65,7 +65,7 @@
       fail($sformatf("end: %0d drain flits never arrived", u_noc.drain_expected.size()));
     if (checks == 0)
       fail("end: the run checked nothing");
-    $display("dmu_tb: %0d checks passed, %0d failed", checks, failures);
+    $display("dmu_tb: %0d checks passed, %0d failed, %0.0f ns", checks, failures, $realtime);
     if (failures == 0)
       $display("BENCH PASS");
     else
