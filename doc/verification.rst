@@ -9,7 +9,8 @@ The top-level testbench ``dmu_tb`` instantiates the design once as ``dut`` and d
 ports. It is written from the "DMU Specification" and the "DMU Interface Specification", and every
 expected data value comes from the reference model package ``dmu_ref_pkg``. The bench is self-checking:
 every failed check prints a line that starts with ``BENCH FAIL``, and a run closes with a count of its
-checks and a last line of ``BENCH PASS`` or ``BENCH FAIL``. Each run is selected by ``+test=NAME`` and ends at a watchdog if it hangs.
+checks and a last line of ``BENCH PASS`` or ``BENCH FAIL``. Each run is selected by ``+test=NAME`` and
+ends at a watchdog if it hangs.
 
 The bench is built from the file list ``tb/bench.f`` and runs in Verilator (``--binary --timing``) and in
 the four-state simulator. It overrides no parameter, reaches into no instance of the design, and uses no
@@ -219,7 +220,10 @@ consecutive tiles, leaving out the first tile of each phase.
 runs them in the four-state simulator. Both print one line for each run and close with a count of the runs
 passed and failed. ``BENCH_DEFINES=DMU_NUM_BUFFERS=24`` builds for another buffer count. The stuck bits of
 ``+test=bist_fault`` are given as a comma-separated list of ``PATH:BIT:VALUE``, which both the macro models
-and the bench read.
+and the bench read. The make targets plant bit 5 of slice 1's bank0 at 1, bit 77 of slice 3's bank1 at 0,
+bit 12 of slice 4's stage0 at 1 and bit 40 of slice 6's stage1 at 0, and the sign-off run list gives the
+same plusarg (``+test=bist_fault +stuck_at=u_slice_1.u_bank0:5:1,u_slice_3.u_bank1:77:0,``
+``u_slice_4.u_stage0:12:1,u_slice_6.u_stage1:40:0``).
 
 6. Results
 ==========
