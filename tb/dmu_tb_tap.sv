@@ -66,7 +66,7 @@ module dmu_tb_tap
       if (scan_select_ir)
         step_tms(1'b1);
       step_tms(1'b0);
-      step_tms(1'b0);
+      step_tms(scan_length == 0);
       for (int i = 0; i < scan_length; i++) begin
         step(i == scan_length - 1 || i == scan_pause_at - 1, scan_in[i], bit_out);
         scan_out[i] = bit_out;
@@ -84,7 +84,8 @@ module dmu_tb_tap
   end
 
   // A scan with pause_at above 0 goes through Exit1, Pause and Exit2 after
-  // that many bits and then shifts the rest.
+  // that many bits and then shifts the rest. A scan of length 0 goes from
+  // Capture straight to Exit1.
   task automatic shift(logic select_ir, int length, logic [63:0] data_in, output logic [63:0] data_out,
                        input int pause_at = 0);
     wait (scans_made == scans_done);

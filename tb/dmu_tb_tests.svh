@@ -372,6 +372,22 @@
       expect_error(ERR_FILL_LAST, "noc fill last mismatch");
       wait_fill_credits(NOC_FILL_DEPTH, 20, "noc after the mismatch");
     end
+
+    // A fill flit for a buffer beyond NUM_BUFFERS is dropped by both slices
+    // of its pair, which keep FILL_ROW until reset, so this comes last
+    begin
+      logic [31:0] value;
+      u_noc.fill_queue.push_back('{header: fill_header(NUM_BUFFERS, FMT_BF16, 1'b0), data: '1});
+      wait_traffic("noc fill to a missing buffer", 200);
+      u_clocks.core_cycles(20);
+      read_error(value);
+      if (value[8 + 2] !== 1'b1 || value[23:16] !== 8'h11)
+        fail($sformatf("noc: ERROR 0x%08h after a fill flit for buffer %0d, expected FILL_ROW from slices 0 and 4",
+                       value, NUM_BUFFERS));
+      else
+        passed_check();
+      wait_fill_credits(NOC_FILL_DEPTH, 20, "noc after the dropped flit");
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -854,6 +870,14 @@
       fail($sformatf("bist: IDCODE 0x%08h in a paused scan", data_out[31:0]));
     else
       passed_check();
+
+    // Capture straight to Exit1 with no shift, in both columns
+    u_tap.shift(1'b1, 0, '0, data_out);
+    u_tap.shift(1'b0, 0, '0, data_out);
+    u_tap.instruction(IR_IDCODE);
+    u_tap.dr_scan(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("bist: IDCODE 0x%08h after scans with no shift", data_out[31:0]));
 
     // BYPASS delays TDI by one bit through a register that captures 0
     u_tap.instruction(IR_BYPASS);
