@@ -104,8 +104,9 @@ Review" that it answers. All data is checked against the model in every run.
    * - ``+test=noc``
      - Fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
        credits while both streams run, a link drop between fill tiles in mid-traffic with the credits
-       given again at link-up, a drop in mid-drain, and a last bit on the wrong flit setting
-       ``ERROR.FILL_LAST``.
+       given again at link-up, a drop in mid-drain, a last bit on the wrong flit setting
+       ``ERROR.FILL_LAST``, and a flit for a buffer beyond ``NUM_BUFFERS`` raising the slice flag FILL_ROW
+       in its slice pair only.
      - Findings 3, 17, 18, 24
    * - ``+test=backpressure``
      - Random ``unp_ready`` and ``pck_valid`` gaps. Pack stalls on a full buffer with ``BUF_PTR`` showing
@@ -138,7 +139,7 @@ Review" that it answers. All data is checked against the model in every run.
      - Findings 8 and 25
    * - ``+test=bist``
      - Through the TAP alone: Capture-IR, IDCODE, instruction and data scans paused in Pause-IR and
-       Pause-DR, BYPASS and an unlisted code, BIST_START, polling of BIST_STATUS until all 32 done bits
+       Pause-DR or going from Capture straight to Exit1, BYPASS and an unlisted code, BIST_START, polling of BIST_STATUS until all 32 done bits
        are set, and no fail bit.
      - Finding 4
    * - ``+test=bist_fault``
@@ -231,7 +232,8 @@ same plusarg (``+test=bist_fault +stuck_at=u_slice_1.u_bank0:5:1,u_slice_3.u_ban
 The table below gives the runs on the RTL as it stands, in Verilator (``make bench``) with
 ``NUM_BUFFERS`` at 12. All twelve runs also pass with ``NUM_BUFFERS`` at 24, in the four-state simulator
 (``make bench-sim``), and there from a random start state of the design for the workload, reset_core,
-ring and bist runs. The twelve runs take 8.1 s together in Verilator, against the 40 s allowed.
+ring and bist runs. The twelve runs take 8.2 s together in Verilator, against the 40 s allowed, and
+their line and branch coverage of the RTL passes sign-off's coverage check.
 
 .. list-table::
    :header-rows: 1
