@@ -97,10 +97,18 @@ clock gates, clock muxes and synchronizers are instantiated only through their w
      - 8x8 crossbar, 64 bits a port, registered in and out
    * - dmu
      - u_tracker
-     - Credit and pointer tracker for ``NUM_BUFFERS`` buffers
+     - Credit and pointer tracker for ``NUM_BUFFERS`` buffers: base and size, configuration broadcast,
+       register read-back and error collection
+   * - dmu
+     - u_tracker.u_section_0 to u_section_7
+     - Pointer section of slice ``s`` (``dmu_tracker_section``): write pointers, used counts and size
+       copies of every buffer, the check and update, input and broadcast registers
    * - dmu
      - u_noc
-     - NoC fill queue, flit split, drain assembly, link handshake
+     - NoC fill queue, flit split, fill row buses, drain flit assembly, link handshake
+   * - dmu
+     - u_noc.u_drain_0 to u_drain_7
+     - Drain FIFO of slice ``s`` (``dmu_noc_drain``) and its stage of the row's drain bus
    * - dmu
      - u_ring
      - Register-ring node, ring registers, crossing into the core domain, core registers
@@ -215,9 +223,16 @@ follow the same order and format. Tiles are not interleaved on the link.
 
 Each slice has 512 rows (9-bit row address) in two banks. The bank is bit 0 of the row address and the
 bank address is the row address shifted right by one, so consecutive rows alternate between the banks.
-Buffer ``b`` has a base (9 bits) and a size (10 bits, at most 512), the same in every slice. Pointer ``p``
-of buffer ``b`` maps to row ``(base[b] + (p mod size[b])) mod 512``. Pointers count rows modulo 1024. A
-size that is not a multiple of R is legal, and a tile then wraps inside the buffer.
+Buffer ``b`` has a base (9 bits) and a size (10 bits, at most 512), the same in every slice. Pointers count
+rows modulo 1024.
+
+Every agent that writes or reads a buffer (packer, fill writer, unpacker and drain engine) keeps the row
+offset of its pointer beside the pointer, advances both together and wraps the offset to 0 at the size.
+The row of a pointer is ``(base[b] + offset) mod 512``. This equals ``base[b] + (p mod size[b])`` only until
+the pointer first wraps at 1024, and differs after that whenever the size does not divide 1024, so the
+offset is never derived from the pointer. A size that is not a multiple of R is legal, and a tile then
+wraps inside the buffer. A buffer must hold at least one tile, that is R rows (16, 8 or 9), or a job on
+it waits for ever.
 
 4. Number Formats
 =================
@@ -320,7 +335,12 @@ rules are these.
 2. A fill write is granted within 6 cycles of its row reaching the slice's fill FIFO, since the NoC rate is
    fixed by the router and the FIFO holds only ``FILL_CREDITS`` rows.
 3. The slots that fill takes are shared between the unpack read and the pack write, which yield to it in
-   turn.
+   turn. The fill writer and the pack writer each hold one waiting row for each bank, so either of their
+   next two rows can take a free bank. A fill row takes any free slot in its first cycle and is urgent
+   after it. An urgent fill row takes the pack write's bank when it is the pack's turn to yield. When it is
+   the read's turn, or when only the read stands in front of it, the bank arbiter asks the unpacker for a
+   gap in its read issue, which reaches the bank two cycles later, because a read that has issued is
+   never stalled.
 
 No fixed order of the three meets the 20-cycle target in the face layout. An unpack read and a pack write
 in order each alternate banks every cycle, in opposite phase. A fill write takes one of the two banks in
@@ -338,9 +358,9 @@ figure in both layouts.
 ----------------
 
 Every slice port is driven by a register and captured by a register on the other side, so each data
-channel across the boundary is a credit-based push. A channel runs at one item a cycle only when its
-credits cover the loop from sending an item to sending again on the credit that the item's entry
-returns. The loops are counted in rising edges below, with the sender launching at edge 0.
+channel across the boundary is a credit-based push. A channel runs at its rate only when its credits
+cover the loop from sending an item to sending again on the credit that the item's entry returns. The
+loops are counted in rising edges below, with the sender launching at edge 0.
 
 .. list-table::
    :header-rows: 1
@@ -352,81 +372,115 @@ returns. The loops are counted in rising edges below, with the sender launching 
      - Credits
      - Rate needed
    * - Unpack lane
-     - 0 slice sends, 1 top FIFO written, 2 popped and credit registered, 3 slice captures, 4 sends again
+     - 0 slice sends, 1 top FIFO written, 2 popped and credit registered, 3 slice captures the credit and
+       spends it at once, 4 sends again
      - 4
      - 4
      - 1 a cycle
    * - Pack lane
-     - 0 beat taken, 1 slice FIFO written, 2 popped and credit registered, 3 ``pck_ready`` registered
-       with the returned credit, 4 beat taken again
-     - 4
-     - 4
+     - 0 beat taken, 1 slice input register, 2 slice FIFO written, 3 popped and credit registered, 4
+       ``pck_ready`` registered with the returned credit, 5 beat taken again
+     - 5
+     - 8
      - 1 a cycle
    * - Crossbar
-     - 0 slice sends, 1 crossbar in, 2 crossbar out, 3 destination FIFO written, 4 popped and credit
-       registered, 5 crossbar credit register, 6 source captures, 7 sends again
-     - 7
-     - 4
+     - 0 slice sends, 1 crossbar input register, 2 crossbar output register, 3 destination input
+       register, 4 destination FIFO written, 5 popped and credit registered, 6 crossbar credit register, 7
+       source captures the credit and spends it at once, 8 sends again
+     - 8
+     - 8
      - 1 a cycle
    * - Fill rows
-     - 0 top sends, 1 slice FIFO written, 2 written to a bank and credit registered, 3 top captures, 4
-       sends again
-     - 4
+     - 0 top sends, 1 slice input register, 2 slice FIFO written, 3 taken by the fill writer and credit
+       registered, 4 top credit count, 5 sends again
+     - 5
      - 4
      - 1 in 4 cycles
    * - Drain rows
-     - 0 slice sends, 1 top FIFO written, 2 flit sent and credit registered, 3 slice captures, 4 sends
-       again
-     - 4
+     - 0 slice issues a read against a credit, 1 row address registered, 2 bank access, 3 read data
+       register, 4 slice sends the row, 5 top FIFO written, 6 flit sent and credit registered, 7 slice
+       captures the credit, 8 credit counted, 9 next read issued
+     - 9
      - 2
      - 1 in 4 cycles
 
-The unpack and pack lanes hold full rate with no spare credit. The pack loop is 4 only because the
-returned credits enter the top's credit counters and the ``pck_ready`` decision directly, without a
-capture register of their own, so that path must stay within the top's share of the slice port budget.
-Any further register in either loop costs a fifth of the rate. The crossbar does not hold its rate: with 4
-credits it carries 4 items in 7 cycles, one transposed tile in 56 cycles instead of 32. ``XBAR_CREDITS``
-must be at least 7, and 8 leaves a spare cycle ("DMU Design Review", the crossbar credit finding).
+The credits are the package constants ``UNP_CREDITS``, ``PCK_CREDITS``, ``XBAR_CREDITS``,
+``FILL_CREDITS`` and ``DRAIN_CREDITS``. The unpack lane holds full rate with no spare credit. The pack
+loop is 5 because the slice captures the lane in an input register ahead of its FIFO, so 4 credits would
+give one tile in 20 cycles. With 8 credits the pack lane keeps 3 spare, which cover a packer that holds a
+beat for a cycle. The returned pack credits enter the top's counters and the ``pck_ready`` decision
+directly, without a capture register of their own, so that path must stay within the top's share of the
+slice port budget (section 15). The crossbar loop is 8 and ``XBAR_CREDITS`` is 8, so the crossbar holds
+one transposed tile in 32 cycles with no spare credit, and any further register in its loop costs an
+eighth of the rate. Fill needs one row in 4 cycles in each slice and gets 4 in 5.
+
+The drain rows do not hold the link's rate. A slice spends a drain credit when it issues the read, four
+edges before the row leaves it, so its loop is 9 cycles and 2 credits carry 2 rows in 9 cycles, where
+one flit a cycle needs 2 rows in 8. A drain therefore runs at no more than 8/9 of the link's rate, one
+BF16 tile in about 72 cycles ("DMU Design Review", the drain credit finding). No throughput target rests
+on the drain.
 
 5.4 Transpose
 -------------
 
 The face transpose runs in each slice at full rate through the two staging macros, which give 128 bits of
-write and 128 bits of read a cycle. A 64-bit staging word is one 4-element column of a 4x4 block. The
-blocks of four beats are gathered in registers and written over the next four cycles, one word a cycle
-to each macro, with blocks (0,0) and (1,1) of a quadrant in one macro and (0,1) and (1,0) in the other.
-An 8-element quadrant column is then read as two words from the two macros in one cycle. Slices 0 to 3
-send A-transposed rows and then B-transposed rows. Slices 4 to 7 send B-transposed rows first, because the
-Q01 of the transposed face is the old Q10 transposed.
+write and 128 bits of read a cycle. A 64-bit staging word holds four rows of one quadrant column: word
+``(q, c)`` of quadrant A or B holds rows ``4q`` to ``4q+3`` of column ``c``, row ``4q+i`` in bits
+``16i+15:16i``. It is stored in macro ``(q + c) mod 2`` at address {tile slot (2 bits), quadrant, ``q``,
+``c[2:1]``}, so the two words of one 8-element column always lie in different macros and are read in one
+cycle. The four tile slots let a tile be gathered while earlier ones are read. Each completed group of
+four rows is written over the next four cycles, two words a cycle, and the reads take one column a cycle
+from both macros. Slices 0 to 3 send A-transposed rows and then B-transposed rows. Slices 4 to 7 send
+B-transposed rows first, because the Q01 of the transposed face is the old Q10 transposed.
 
 The full transpose of the 32x32 tile also swaps faces 1 and 2. Slices 1 and 2, and 5 and 6, exchange
 their face-transposed data through the crossbar at 64 bits a cycle, and slices 0, 3, 4 and 7 send to
-themselves through it, so that every lane runs at one tile in 32 cycles. A slice changes its crossbar
-destination only with all its crossbar credits back.
+themselves through it, so that every lane runs at one tile in 32 cycles. Each 128-bit beat crosses as two
+64-bit items, low half first. A slice changes its crossbar destination only with all its crossbar credits
+back.
 
-5.5 Latency bounds
-------------------
+5.5 Latencies
+-------------
 
-The bench relies on the bounds below, counted in core clock cycles with the stream and the banks
-otherwise idle.
+The latencies below are counted in core clock cycles with the stream and the banks otherwise idle. The
+bench relies on the bounds in the last column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 15
+   :widths: 60 15 15
 
    * - Path
+     - As built
      - At most
-   * - Last pack beat of a tile taken on ``pck_*`` to its commit leaving the slice (rule 2, cycle 0)
+   * - Read request register to the read data register
+     - 2
+     -
+   * - Unpack lane beat sent by the slice to ``unp_data``
+     - 2 or more
+     -
+   * - Tile's last row written to its commit leaving the slice (rule 2, cycle 0), pack or fill
+     - 3
+     -
+   * - Tile's last read issued to its release leaving the slice, unpack or drain
+     - 2
+     -
+   * - Last pack beat of a tile taken on ``pck_*`` to its commit leaving the slice
+     -
      - 16
    * - Commit leaving the slice to the slice's pointer copy (rule 2)
+     - 4
      - 6
    * - Pointer copy showing a tile to its first unpack beat on ``unp_valid`` (no transpose)
+     -
      - 16
    * - Last pack beat of a tile to the first unpack beat of the same tile (sum)
+     -
      - 38
    * - Ring request at the node to its response, ring-domain register
      - 2 ring cycles
-   * - ``bist_start`` to all 32 done bits (March C-, 10 operations a word)
+     - 2 ring cycles
+   * - ``bist_start`` to all 32 done bits
+     - about 5,770
      - 6,000
 
 6. Fixed-Timing Rules
@@ -435,13 +489,17 @@ otherwise idle.
 6.1 Free-space check and pointer update in one cycle
 ----------------------------------------------------
 
-The tracker holds ``base[b]`` and ``size[b]`` for every buffer, and ``wr[b][s]`` and ``rd[b][s]`` (10
-bits, modulo 1024) for every buffer and slice, in registers. Buffer numbers are decoded one-hot. In its
-update cycle the tracker checks and applies every commit and release of all eight slices. A commit of
-``n`` rows passes when ``n <= size - (wr - rd)`` with the values before the cycle. A release of ``n`` rows
-passes when ``n <= wr - rd`` with ``wr`` after the same slice's commit of that cycle. An event that fails
-is not applied and sets ``OVERFLOW`` or ``UNDERFLOW`` in the error register. The new values are visible in
-the next cycle.
+The tracker is split into a shared part and eight sections. The shared part holds ``base[b]`` and
+``size[b]`` of every buffer. The section of slice ``s`` (``u_tracker.u_section_s``) stands beside that
+slice, since only that slice commits and releases its pointers, and holds for every buffer the write
+pointer ``wr[b][s]``, the used count ``wr - rd`` (10 bits each, modulo 1024) and a copy of ``size[b]``
+loaded from the configuration write. The read pointer is ``wr - used`` wherever it is sent or read.
+Buffer numbers are decoded one-hot, and the eight sections work in parallel, so every commit and
+release of all eight slices is checked and applied in one update cycle. A commit of ``n`` rows passes
+when ``used + n <= size``. A release of ``n`` rows passes when ``n <= used``, with ``used`` after the same
+slice's commit of that cycle. An event that fails, or names a buffer of ``NUM_BUFFERS`` or more, is not
+applied and sets ``OVERFLOW`` or ``UNDERFLOW`` in the error register. The new values are visible in the
+next cycle.
 
 6.2 Write commit within 6 cycles
 --------------------------------
@@ -458,13 +516,14 @@ A packer's commit follows the pipeline below. The same path carries releases on 
    * - 0
      - The commit leaves the slice's register on ``trk_commit_*``, tagged by the slice's port.
    * - 1
-     - It is captured in the tracker's input register.
+     - It is captured in the input register of section ``s``.
    * - 2
      - The check passes and ``wr[b][s]`` is updated.
    * - 3
-     - The new pointer is registered for the broadcast on ``trk_wr_*``.
+     - The new pointer is registered in the section's broadcast register on ``trk_wr_*``.
    * - 4
-     - Slice ``s`` captures it into its pointer copy, and its unpacker and drain engine can use it.
+     - Slice ``s`` captures it straight into its pointer copy, and its unpacker and drain engine can use
+       it.
 
 Two cycles are spare. Each slice's unpacker reads only the rows that its own packer, or its own fill
 writer, has committed, because every slice stores only its own lane. The commit of packer ``s`` therefore
@@ -475,20 +534,22 @@ releases share ``trk_release``.
 6.3 Read data in the access cycle
 ---------------------------------
 
-The address reaches the bank at edge ``k``, and the read data register captures the bank's output through
-the bank select at edge ``k+1``. The BIST collar muxes sit only on the macro inputs, and the BIST
+The read request is registered at edge ``k-1``, the address reaches the bank at edge ``k``, and the read
+data register captures the bank's output through the bank select at edge ``k+1``. The BIST collar muxes sit only on the macro inputs, and the BIST
 comparator reads the same read data register, so no test logic lies between the macro output and that
 register. The path is 218 ps of macro clock-to-output (240 ps with the 10% derate), one mux and the
 register's setup, an estimate that rests on the macro's typical-only model. The staging macros are compared at the transpose unit's own read registers.
 
-7. Jobs
-=======
+7. Jobs and Buffer Configuration
+================================
+
+7.1 Jobs
+--------
 
 Jobs are 32-bit descriptors written over the ring into ``UNPACK_JOB``, ``PACK_JOB`` and ``DRAIN_JOB``.
 The top broadcasts each job to all eight slices, and each slice queues up to 4 jobs of each kind and runs
-the kinds side by side. A write that finds a queue full answers ``FULL`` and is dropped. Each slice
-pulses its ``job_done`` bit for the kind when it finishes a job. NoC fill needs no job, because every
-flit header names its buffer and format.
+the kinds side by side, each kind in order. A write that finds a queue full answers ``FULL`` and is
+dropped. NoC fill needs no job, because every flit header names its buffer and format.
 
 * An unpack job waits, for each tile, until the slice's pointer copy shows the tile's R rows, reads and
   decodes them, sends 16 beats to its lane, and releases the R rows.
@@ -497,11 +558,57 @@ flit header names its buffer and format.
 * A drain job reads each tile's R rows in order, sends them to the top as drain rows, and releases them
   after the tile.
 
-Each slice keeps a write head and a read head for every buffer, which run ahead of its pointer copies by
-the rows claimed and not yet committed or released. A pack or unpack job claims a whole tile at the head
-once the pointer copies show its rows free or written, and fill claims rows one at a time in arrival
-order and commits R rows after the slice's last row of the tile. A buffer has one writer and one reader
-at a time. While ``bist_en`` is 1 the macros belong to BIST and no job makes progress.
+Each slice pulses bit ``k`` of ``job_done`` (0 unpack, 1 pack, 2 drain) for one cycle when it finishes a
+job of kind ``k``, in the cycle in which the job's last commit (pack) or last release (unpack, drain)
+leaves the slice on the tracker ports, which is cycle 0 of rule 2. While ``bist_en`` is 1 the macros
+belong to BIST, jobs stay queued and no tile starts.
+
+7.2 Producer and consumer pointers
+----------------------------------
+
+Each producer and consumer keeps its own pointer, and the slice keeps it as a write head and a read head
+for every buffer. The heads run ahead of the slice's pointer copies by the rows claimed and not yet
+committed or released and broadcast back. The packer and the fill writer check free space from the write
+head against the read copy, and the unpacker and the drain engine wait until the write copy, counted from
+the read head, shows the whole tile. A pack or unpack job claims a whole tile at the head once the
+copies show its rows free or written, and fill claims rows one at a time in arrival order and commits R
+rows after the slice's last row of the tile. A check made from a copy in place of the head lets a packer
+write a row that is still unread, and a copy moved forward when the commit leaves the slice runs ahead of
+the tracker, so neither is allowed. A buffer has one writer and one reader at a time.
+
+7.3 Job completion and configuration
+------------------------------------
+
+A ``BUF_CFG[b]`` write resets the pointers of buffer ``b`` in the tracker and in every slice. A commit or
+release of the buffer that reaches the tracker after the write is checked against the new, empty buffer,
+so a configuration must not overtake the last commit or release of a job. The rules are these.
+
+1. Software writes ``BUF_CFG[b]`` only when every job on buffer ``b`` has finished in every slice and no
+   fill tile to ``b`` is outstanding. A job has finished when a ``JOB_STATUS`` read shows no more jobs of
+   its kind held than were written after it, since each kind runs in order. A fill tile has finished when
+   ``BUF_PTR`` shows its rows committed in every slice.
+2. Jobs and fills on buffer ``b`` start only after the ring has answered the ``BUF_CFG[b]`` write. Job and
+   configuration broadcasts keep their order.
+
+``job_done`` pulses when the last commit or release leaves the slice, four cycles before the slice's copy
+shows it and two cycles before the tracker applies it. A job leaves the ``JOB_STATUS`` count two cycles
+after its ``job_done``, so a ``JOB_STATUS`` read that shows it finished is made after the tracker has
+applied its last event. The following ``BUF_CFG`` write needs the read's answer to cross back into the
+ring domain and a new request to cross into the core, more than 20 core cycles at the specified clocks,
+so it reaches the tracker after the slice's copy holds that event. The order therefore rests on this
+latency rather than on ``job_done`` itself. The end of a job seen on the streams is not enough: a pack
+tile's commit can leave its slice up to 16 cycles after its last beat on ``pck_*``, and a ring write can
+reach the tracker 8 core cycles after its request enters the node, so software reads ``JOB_STATUS``
+before it writes ``BUF_CFG``.
+
+The configuration write is registered at the top in cycle 1, clears the sections' pointers in cycle 2, is
+broadcast to the slices in cycle 3 with the pointer updates, and is held in every slice's copies from
+cycle 5. The core side acknowledges the write in cycle 1, and the acknowledge crosses two synchronizer
+stages and the node's response register at 5 ns each, so the answer leaves the node at least 15 ns
+later, more than 10 core cycles after every slice holds the new configuration. The ring thus answers a
+``BUF_CFG`` write only after every slice holds it at the specified clocks, by latency again rather than by
+a wait for the slices. A job written after the answer is broadcast after the configuration, since the
+node holds one access at a time. A fill is ordered only by rule 2.
 
 8. Clocks and Modes
 ===================
@@ -587,20 +694,41 @@ configuration, and ``scan_en`` is timed there as an input with its 4 ns budget. 
 -------------------
 
 ``rst_core_n`` and ``rst_ring_n`` each enter a plain two-stage synchronizer (``dmu_sync``) clocked by
-their domain, so that both assertion and release are synchronous. The synchronizer's registered output
-drives the synchronous resets of the domain and the gating of every ``valid``, ``ready``, credit and
-``active`` output of the domain, so the ports and the logic behind them enter and leave reset on the same
-edge. The core reset reaches the slices as ``rst_n``, registered in the top, and the top's own gating is
-taken from a register of the same depth. Every core and ring register has a synchronous reset, because
-the ASAP7 scan flops have no asynchronous reset, so the clock must run while a reset is asserted. In
-``scan_mode`` a mux after the synchronizer lets the reset pin drive the reset net directly.
+their domain, so that both assertion and release are synchronous. The synchronizer's output drives one
+register for each consumer, all at the same depth: each slice's ``rst_n`` and the core units of the top
+take one copy each, and the ring node one. Every core and ring register has a synchronous reset from its
+copy, because the ASAP7 scan flops have no asynchronous reset, so the clock must run while a reset is
+asserted. The port registers of ``valid``, ``ready``, credit and ``active`` outputs (``unp_valid``,
+``pck_ready``, ``noc_out_active``, ``noc_in_credit``, ``noc_out_valid`` and ``ring_out_valid``) clear from
+the synchronizer output itself, one stage ahead, so they fall on the edge on which the copies fall and
+need no gate between register and pin. In ``scan_mode`` a mux after the synchronizer lets the reset pin
+drive the reset nets and the port clears directly.
 
-The TAP controller and the TAP data registers use asynchronous-reset flops cleared by ``trst_n``, so
-``scan_mode`` and ``bist_en`` clear without TCK. Test-Logic-Reset clears them too.
+The timing, counted from the first rising edge at which the synchronizer samples the pin low, is shown
+below. Release follows the same count from the first edge that samples the pin high.
 
-A reset takes effect at most 5 rising edges of its domain's clock after the pin falls, and ends at most
-5 rising edges after the pin rises. Transfers at earlier edges complete normally, and the reset then
-discards their state.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Assertion
+   * - 0
+     - The first stage samples the pin low.
+   * - 1
+     - The synchronizer output falls.
+   * - 2
+     - The reset copies fall, and the port registers clear, so every port of the domain is closed.
+   * - 3
+     - The logic registers clear.
+
+On release the logic leaves reset at edge 3, and a port register can rise at edge 3 at the earliest,
+so the first transfer at a port is at edge 4. A transfer at edge 2 or earlier completes normally, and
+the reset then discards its state. No port accepts a transfer while the logic behind it is in reset.
+
+The TAP controller and the TAP data registers use asynchronous-reset flops (``DFFASRHQNx1_ASAP7_75t_R``)
+cleared by ``trst_n``, so ``scan_mode`` and ``bist_en`` clear without TCK. Test-Logic-Reset clears them
+too and loads IDCODE into the instruction register.
 
 9.2 A reset of one domain alone
 -------------------------------
@@ -674,14 +802,18 @@ of TCK.
 10.2 Memory BIST
 ----------------
 
-Each slice's ``u_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; any r0) with
-all-zero and all-one words. It tests the two staging macros at once and the two banks in turn, because
+Each slice's ``u_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with
+all-zero and all-one words. It tests the two staging macros at once, then bank 0, then bank 1, because
 both banks share the read data register. The banks are compared at the read data register and the staging
-macros at the transpose unit's read registers. The top's sequencer brings ``bist_en`` into the core
-domain through ``dmu_sync`` and starts all eight slices, and their done and fail bits return through
-``dmu_sync`` into the TCK domain. A bank takes 2,560 operations (10 a word), so the two banks take 5,120
-cycles, and all 32 done bits are set within 6,000 core cycles. After a completed BIST every macro word is
-0, so buffer contents are lost.
+macros at the transpose unit's read registers. A word takes 10 operations, so the staging pair takes 640
+cycles and each bank 2,560, and a slice finishes in about 5,770 cycles.
+
+The top's sequencer brings ``bist_en`` into the core domain through ``dmu_sync`` and registers it as
+``bist_start`` to all eight slices, which see it 3 core cycles after ``bist_en`` is set. ``bist_start`` is
+a level. Its rising edge clears the slice's done and fail bits and starts the run, and the macros belong
+to BIST while it is high. Done and fail hold until the next start, and they return to the TCK domain
+through a register and a two-stage ``dmu_sync``, so BIST_STATUS is read after done. All 32 done bits are
+set within 6,000 core cycles. After a completed BIST every macro word is 0, so buffer contents are lost.
 
 10.3 Scan
 ---------
@@ -715,8 +847,8 @@ stage.
 ------------
 
 The die is a 1.6:1 rectangle with its long edges north and south. The eight slices stand in two rows of
-four with channels between them. The regions of the first floorplan are listed below, for a slice sized
-for 3,500 um2 of cells (section 14).
+four with channels between them. The slice is 134.622 x 166.59 um (section 14.2), and the regions of the
+floorplan are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -726,35 +858,42 @@ for 3,500 um2 of cells (section 14).
      - Size (um)
      - Contents
    * - Die
-     - 464 x 290
-     - 1.6:1, 134,560 um2
+     - 589.626 x 368.550
+     - 1.6:1, 217,307 um2
    * - Slice, each
-     - 103 x 127
+     - 134.622 x 166.590
      - 4 macros, 52% utilization
    * - North channel
-     - 464 x 12
-     - Stream lane FIFOs and port registers, north-row NoC bus
+     - 589.626 x 11.880
+     - Stream lane FIFOs and port registers, north-row NoC buses, north-row drain FIFOs
    * - Mid channel
-     - 464 x 12
-     - Crossbar links of columns 0 and 3, scan and BIST wires
+     - 589.626 x 11.880
+     - Crossbar links of columns 0 and 3, tracker read-back and configuration of columns 0 and 3, scan
+       and BIST wires
    * - South channel
-     - 464 x 12
-     - South-row NoC bus, ring node, TAP, scan pipeline registers, reset synchronizers
+     - 589.626 x 11.610
+     - South-row NoC buses and drain FIFOs, ring node, TAP, scan pipeline registers, reset synchronizers
    * - West channel
-     - 12 x 254
+     - 11.664 x 345.060
      - NoC port logic and fill queue
+   * - Column channel 0 and 1
+     - 11.826 x 345.060
+     - Tracker sections of column 0, clock branches
    * - Centre channel
-     - 12 x 254
-     - Crossbar, core registers, clock trunk
-   * - Column channels (0 and 1, 2 and 3)
-     - 12 x 254 each
-     - Tracker sections of columns 0 and 3, clock branches
+     - 11.772 x 345.060
+     - Crossbar, core registers, tracker shared part and sections of columns 1 and 2, clock trunk
+   * - Column channel 2 and 3
+     - 11.826 x 345.060
+     - Tracker sections of column 3, clock branches
    * - East channel
-     - 4 x 254
+     - 4.050 x 345.060
      - Die clearance
 
-The widths add up as 12 + 4 x 103 + 2 x 12 + 12 + 4 = 464 um, and the heights as 12 + 2 x 127 + 12 + 12 =
-290 um. Channels are at most 12 um wide.
+The widths add up as 11.664 + 4 x 134.622 + 11.826 + 11.772 + 11.826 + 4.050 = 589.626 um, and the
+heights as 11.610 + 2 x 166.590 + 11.880 + 11.880 = 368.550 um, so the ratio is 1.600. A channel is the
+widest that the grids allow up to 12 um: every slice origin lies on the 0.054 x 0.27 um site grid and puts
+the slice's pins on the top's 0.048 um M4 and M5 tracks, and a mirrored slice puts its far edge there
+instead. The floorplan script computes the origins and the die from the slice abstract's size.
 
 11.2 Slice placement and pins
 -----------------------------
@@ -783,51 +922,65 @@ Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. Th
 use only the channels, on M4 and M6, and M2 is left to the channels' own cells. Its vertical routes also
 cross the slices on M7, which the slices leave free. The south row's 256 stream wires in each column run
 north on M7 over their own slice and the north-row slice, with one repeater in the mid channel, and use
-256 of the 1,609 M7 tracks over a 103 um slice (16%).
+256 of the 2,103 M7 tracks over a 134.622 um slice (12%).
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
-horizontal demand at the cut between columns 0 and 1 is counted from the slice ports below. The cut
-between columns 2 and 3 is the same. A slice has 135 crossbar wires (64 data bits each way with valid,
-destination and credit), 54 tracker wires, 60 job and configuration wires (a broadcast), 7 for job done
-and errors, 5 for BIST and 8 for scan.
+built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the south channel (11.61 um) has
+241 and 181, 422 in all. The horizontal demand at the cut between columns 0 and 1 is counted from the
+slice ports below, and the cut between columns 2 and 3 is the same. A slice has 135 crossbar wires (64
+data bits each way with valid, destination and credit), 35 job wires and 25 configuration wires (both
+broadcasts), 7 for job done and errors, 5 for BIST and 8 for scan. A tracker section's read-back and error
+chain has 23 wires, and the size copies of the sections take 16 configuration wires.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 14 16
+   :widths: 12 52 10 13 13
 
    * - Channel
      - Wires across the cut
      - Wires
      - Share of 437
+     - Share of the built tracks
    * - North
-     - fill bus 140 (128 data, 6 control, valid and credit of slices 1 to 3), drain bus 135, stream
-       control 10, job bus 35 of slice 0
-     - 320
+     - fill bus 140 (128 data, 6 control, valid and credit of slices 1 to 3), drain bus 136 (129-bit
+       chain, turn selects of slices 1 to 3, send, row valids of slices 1 to 3), stream control 10, job bus
+       35 of slice 0
+     - 321
      - 73%
+     - 74%
    * - Mid
-     - crossbar of slices 0 and 4 (270), tracker read-back 26, scan 18, BIST 11, reset 1
-     - 326
-     - 75%
+     - crossbar of slices 0 and 4 (270), tracker read-back of column 0 (23-wire chain, 2 read starts, 5
+       buffer wires), section configuration 16, scan 18, BIST 11, reset 1
+     - 346
+     - 79%
+     - 80%
    * - South
-     - fill bus 140, drain bus 135, configuration bus 25 of slice 4, job done and errors 14
-     - 314
+     - fill bus 140, drain bus 136, configuration bus 25 of slice 4, job done and errors 14
+     - 315
      - 72%
+     - 75%
 
-The counts rest on three rules of the top's layout. Each row's NoC bus is one 128-bit fill bus broadcast
-to the row's four slices with a valid for each, and one 128-bit drain bus that the row's drain FIFOs drive
-in turn. The tracker's pointer section of slice ``s`` stands beside slice ``s``, since only that slice
-commits and releases those pointers. The job and configuration buses of columns 0 and 3 run in the row
-channels. This is the tightest point of the floorplan, and the first global route must show no overflow in
-these channels. The stock tap insertion leaves rows under 14 um beside a macro without taps, so the flow
-places a tap in every row segment of the channels by script and counts them.
+The counts rest on three rules of the top's layout. Each row's fill is one 128-bit bus from one register,
+broadcast to the row's four slices with a valid for each. Slices 0 to 3 take the low half of a flit and
+slices 4 to 7 the high half. Each row's drain is one 129-bit bus chained through the row's drain FIFOs
+(``u_noc.u_drain_s``), each beside its slice, from the east slice to the port (3, 2, 1, 0 and 7, 6, 5, 4),
+and the FIFO whose turn it is drives it, from a one-hot turn register that rotates with every flit sent.
+The tracker section of slice ``s`` stands beside slice ``s``, and the read-back answers and error pulses
+run along a chain from the north section to the south section of each column and on to the shared part,
+so only the chains and the configuration cross the row channels. The job and configuration buses are
+single broadcasts, and those of columns 0 and 3 run in the row channels. This is the tightest point of the
+floorplan, and the first global route must show no overflow in these channels. The stock tap insertion
+leaves rows under 14 um beside a macro without taps, so the flow places a tap in every row segment of the
+channels by script and counts them.
 
 12. Clock Tree
 ==============
 
 ``clk_core`` enters at the middle of the south edge. The top's trunk runs up the centre channel to the mid
 channel and branches to the eight slice clock pins on the inner side edges with matched delay. The longest
-branch, to a column 0 or 3 slice, is about 145 um up the centre channel, 117 um along the mid channel and
-60 um along the slice edge. The budget at SS is shown below.
+branch, to a column 0 or 3 slice, is about 185 um up the centre channel, 145 um along the mid channel and
+90 um along the column channel to the clock pin at the middle of the slice's inner edge, about 420 um in
+all. The budget at SS is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -861,7 +1014,7 @@ delays it to about 520 ps.
 =========
 
 Bumps sit on a 50 um pitch over the die, alternating between VDD and VSS, so each rail has one bump per
-5,000 um2, about 27 on the die. They feed M9, and M9 and M8 form the top mesh, whose straps carry no
+5,000 um2, about 43 on the die of 217,307 um2. They feed M9, and M9 and M8 form the top mesh, whose straps carry no
 signals and are sized from the drop budget. M7 carries the vias down to the slices' M6 straps and to the
 channels' cell rails. Each slice's grid runs from the M1 rails to M6 straps, with M5 straps over the macros
 (whose pins are on M4), and its supply pins are on M6.
@@ -884,80 +1037,140 @@ values and on typical-only models, so they are estimates.
 --------------
 
 The estimates are 26,000 instances for each slice and 16,000 for the top's own logic, 224,000 in all.
-The storage that the top's units need is counted below at ``NUM_BUFFERS`` = 16. It comes to about 16,000
-flip-flops before any logic, and since an ASAP7 flop with a load enable needs a mux in front, the top's own
-logic is expected at 40,000 to 50,000 instances. This is an estimate until the first synthesis, and the
-sign-off size check allows 1.5 times the specified 32,000 cells.
+The table below sets them against synthesis at the slow corner with ``NUM_BUFFERS`` at 12, measured by
+``make synth-slice`` and ``make synth-top`` (the top with the slices as boxes), which write the cell and
+register counts and the area in a results file beside each netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 28 16 16 16 24
+
+   * - Level
+     - Estimate
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - ``dmu_slice``, each
+     - 26,000
+     - 43,608
+     - 13,679
+     - 10,424.8 with the macros
+   * - ``dmu``, own logic
+     - 16,000
+     - 41,141
+     - 17,695
+     -
+   * - Block
+     - 224,000
+     - about 390,000
+     - 127,127
+     -
+
+Both levels exceed their estimates because every slice port is registered on both sides and every data
+channel has a receiving FIFO as deep as its credits. The storage alone of the top's units was counted
+at about 16,000 flip-flops before the first synthesis ("DMU Design Review", the instance finding). The
+sign-off size check allows 1.5 times the specified cells, 78,000 for the slice and 48,000 for the top.
+The top's cells and registers by unit are shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 54 14 14
 
    * - Unit
      - Storage
-     - Flip-flops
+     - Registers
+     - Cells
    * - u_stream
-     - 8 unpack lane FIFOs of 4 x 128, output register, pack input register
-     - 6,200
+     - 8 unpack lane FIFOs of 4 x 129, output register, pack lane registers and credit counters
+     - 6,268
+     - 9,840
    * - u_noc
-     - fill queue 8 x 272, drain FIFOs 8 x 2 x 129, output and row-bus registers
-     - 4,900
+     - fill queue of 8 x 264, 8 drain FIFOs of 2 x 129, fill row registers, drain output register
+     - 4,947
+     - 7,840
    * - u_tracker
-     - ``2 x NUM_BUFFERS x 8 x 10`` pointers, base and size, input and broadcast registers
-     - 3,300
+     - 8 sections with ``wr``, used count and size copy of every buffer and their input and broadcast
+       registers, shared base and size
+     - 4,450
+     - 13,424
    * - u_xbar
-     - input and output registers, 8 ports
-     - 1,100
-   * - u_ring, u_test, other
-     - ring registers and crossing, TAP, BIST status, job and configuration buses, scan ends
-     - 700
+     - input and output registers of 8 ports
+     - 1,129
+     - 3,765
+   * - u_ring, u_test, u_rst_core, u_rst_ring
+     - ring registers and crossing, job counts, error register, TAP, BIST status, reset copies
+     - 837
+     - 2,575
+   * - top level
+     - scan head and tail registers, inverters at the slice ports
+     - 64
+     - 3,697
 
-``NUM_BUFFERS`` sets the tracker's buffer count, 16 by default and 12 to 24 allowed. It is chosen after
-the first synthesis so that the top comes nearest its estimate. Each step of 4 buffers moves about 640
-pointer flops in the tracker and 156 in each slice's copies. Throughput does not depend on it.
+``NUM_BUFFERS`` sets the tracker's buffer count, 12 to 24 allowed, through the define
+``DMU_NUM_BUFFERS``, and the slice and the top are synthesized with the same value. Each buffer adds 259
+registers to the tracker (``wr``, used count and size copy in each of the eight sections, and base and
+size in the shared part) and 77 to each slice's copies and heads. The first synthesis of the top gave
+40,096 cells at 12 buffers, 43,307 at 16 and 48,547 at 24, so a buffer costs 650 to 800 cells of the top
+and 24 buffers pass the size limit. ``NUM_BUFFERS`` is 12, the count nearest the estimate. Throughput does
+not depend on it.
 
 14.2 Slice and die size
 -----------------------
 
 The slice is sized so that cells, taps and macros fill 52% of its core. The macros take 3,277 um2: two
 banks of 16.72 x 84.0 um (1,404.5 um2 each) and two staging macros of 8.36 x 28.0 um (234.1 um2 each).
-With 3,500 um2 of cells the slice needs (3,500 + 3,277) / 0.52 = 13,033 um2, and 103 x 127 um gives
-13,081 um2 (51.8%). The height of 127 um leaves room for the 84 um banks and the logic column beside
-them. The die then follows from the regions in section 11 as 464 x 290 um, which is 1.6:1. The slice size
-is recomputed from the synthesized cell area with the same shape, and the die with it.
+The first floorplan assumed 3,500 um2 of cells, which gave (3,500 + 3,277) / 0.52 = 13,033 um2 and a
+slice of 103 x 127 um. The first synthesis of the slice gave about 46,600 cells and 13,600 registers in
+10,185 um2 with the macros, and 11,219 um2 once its flops became scan flops. That area at 52%, with about
+one tap for every 240 um2 of core, needs a core of about 21,700 um2. In the first floorplan's shape, on
+the site grid and rows, this is a core of 132.462 x 164.43 um (21,781 um2), and with a margin of 1.08 um
+on each side the slice is 134.622 x 166.59 um. The height leaves room for the 84 um banks and the logic
+column beside them. The die follows from the regions in section 11.1 as 589.626 x 368.550 um, which is
+1.6:1. The placed slice (``make place-slice``) reads 53% after the resizing at placement.
 
 15. Slice Port Budgets
 ======================
 
-Every slice port is driven by a register and captured by a register on the other side. The 1 ns cycle of
-such a path is split as shown below, so that each level closes alone.
+Every slice port is driven by a register and captured by a register on the other side, across a channel.
+The 1 ns cycle of such a path is split in half, so that each level closes alone. The slice's constraints
+give every port except ``clk_core`` an input delay and an output delay of 0.5 ns (maximum) and 0.0 ns
+(minimum) from the mean clock arrival at the slice's registers. In ``shift`` and ``tap`` the same half
+gives 5 ns. The clock pin has no budget. The two halves are filled as shown below, for a path from a top
+register to a slice register. A path from a slice register to a top register takes the same parts in the
+other order.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Share of the cycle
+   * - Part of the path
      - ps
-   * - Top register: clock to output and buffer, or input buffer and setup
-     - 150
-   * - Channel wire with its repeaters
-     - 450
+   * - Top register clock to output and its driver
+     - 100
+   * - Channel wire up to about 450 um with three repeaters, at SS
+     - 280
    * - Clock skew between a top register and a slice register
      - 50
+   * - Margin in the top's half
+     - 70
+   * - Top's half (the slice's input delay)
+     - 500
    * - Setup uncertainty
      - 30
-   * - Slice register: clock to output and buffer to the pin, or pin to register with setup
-     - 320
-   * - Total
-     - 1,000
+   * - Slice pin buffer and register setup, or register clock to output and pin buffer
+     - 100 to 150
+   * - Margin in the slice's half
+     - 320 to 370
+   * - Slice's half
+     - 500
 
-The longest channel wire is the NoC fill bus from the west channel to a column 3 slice, about 450 um on M4
-and M6 with three repeaters (about 280 ps at SS). The south row's stream lanes run about 280 um on M7 with
-one repeater (about 170 ps). The slice's constraints therefore give every port an input delay of 0.65 ns
-and an output delay of 0.65 ns (maximum), and 0.0 ns (minimum), from the mean clock arrival at the slice's
-registers. That is 65% of the period, and in ``shift`` and ``tap`` the same share gives 6.5 ns. The clock
-pin has no budget. The slice keeps 10 ps of extra hold margin, since hold inside a
-block reads a few picoseconds worse in flat timing than alone.
+The longest slice port wire is a row's fill bus, from its register to the farthest slice of the row. The
+row's NoC pins span about 570 um, so from a register placed near their middle no pin is more than about
+300 um away, and the south row's stream lanes run about 360 um north on M7 with one repeater. The top's
+half thus keeps about 70 ps at the 450 um bound, and more on every wire placed as planned. The slice's half
+holds a register and a pin buffer with a wide margin, and the slice's flow met timing at placement with
+these budgets. The top's margin rests on the wire estimate, so the flat timing
+across both levels checks every boundary path.
 
 16. Margins
 ===========
@@ -980,6 +1193,8 @@ The margins that every level's timing carries are listed below.
      - 10%
    * - Block port budgets
      - from the mean clock arrival at the registers
+   * - Slice port budgets, in and out
+     - 0.5 ns, half the cycle (section 15)
    * - SLVT share of instances
      - under 32%
 
@@ -991,5 +1206,26 @@ estimates.
 
 The buffer protocol is a main job of the block, so it is model-checked. One model covers the messages
 (commits, releases, pointer broadcasts, configuration writes and the NoC link re-initialization) and one
-the tracker pipeline cycle by cycle, with two slices on one buffer. What they check, what they leave out
-and their findings are given in "DMU Protocol Models".
+the tracker pipeline cycle by cycle, with two slices on one buffer. What they check, what they leave out,
+their results and the rules that they rejected are given in "DMU Protocol Models".
+
+The rules that the models needed stand in this specification as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Where it stands
+   * - The row offset is counted beside the pointer, not taken as the pointer modulo the size
+     - Section 3.6
+   * - Producers and consumers keep their own pointers, which run ahead of the slice's copies
+     - Section 7.2
+   * - No configuration write overtakes a job's last commit or release
+     - Section 7.3, rule 1, held by the ring's latency rather than by ``job_done``
+   * - The ring answers ``BUF_CFG`` only after every slice holds the new configuration
+     - Section 7.3, held by the ring's latency at the specified clocks
+   * - After a link drop in the middle of a fill tile the router resends the tile and the DMU skips the
+       flits it holds
+     - Not built. The router drops its link only between tiles ("DMU Interface Specification", section
+       5.4)
