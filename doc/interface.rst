@@ -240,11 +240,10 @@ The scan ports keep 4 ns in the ``shift`` and ``tap`` modes and 40% of the perio
 3. Slice Ports
 ==============
 
-Every port of ``dmu_slice`` is driven by a register and captured by a register on the other side, except
-for the credit inputs named in section 4.4. Every port except ``clk_core`` and ``slice_id`` has an input or
-output delay of 0.65 ns (maximum) and 0.0 ns (minimum) from the mean clock arrival at the slice's
-registers, as derived in the "DMU Specification", section 15. ``slice_id`` is tied to the slice number in
-the top.
+Every port of ``dmu_slice`` is driven by a register and captured by a register on the other side. Every
+port except ``clk_core`` has an input or output delay of 0.5 ns (maximum) and 0.0 ns (minimum) from the
+mean clock arrival at the slice's registers, half the cycle, as derived in the "DMU Specification",
+section 15. ``slice_id`` is tied to the slice number in the top and registered at the slice's input.
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +292,12 @@ the top.
    * - ``job_done``
      - 3
      - out
-     - One-cycle pulse per kind when the slice finishes a job
+     - One-cycle pulse per kind (0 unpack, 1 pack, 2 drain) in the cycle in which the job's last commit or
+       release leaves on ``trk_commit_*`` or ``trk_release_*``
    * - ``cfg_valid``, ``cfg_buf``, ``cfg_base``, ``cfg_size``
      - 1, 5, 9, 10
      - in
-     - Buffer configuration broadcast; clears the slice's pointer copies of the buffer
+     - Buffer configuration broadcast; clears the slice's pointer copies and heads of the buffer
    * - ``trk_commit_valid``, ``_buf``, ``_rows``
      - 1, 5, 5
      - out
@@ -367,7 +367,7 @@ the top.
      - out
      - Sticky error flags of the slice, cleared by reset
 
-Credits at reset are ``UNP_CREDITS`` (4), ``PCK_CREDITS`` (4), ``XBAR_CREDITS`` (4), ``FILL_CREDITS`` (4)
+Credits at reset are ``UNP_CREDITS`` (4), ``PCK_CREDITS`` (8), ``XBAR_CREDITS`` (8), ``FILL_CREDITS`` (4)
 and ``DRAIN_CREDITS`` (2). The receiving FIFO of each channel has that many entries: unpack in the top,
 pack in the slice, crossbar in the destination slice, fill in the slice and drain in the top.
 
@@ -409,10 +409,11 @@ rate. The latency bounds are given in the "DMU Specification", section 5.5.
 
 Inside the block, every data channel across the slice boundary is a credit-based push. The sender may
 send one item a cycle while it holds a credit and decrements its count on each item. The receiver
-returns one credit pulse for each entry it frees. ``unp_lane_credit`` and ``pck_lane_credit`` feed the
-counters and the ready decision of the receiving side directly, so that the loops stay at 4 cycles. A
-slice changes its crossbar destination only with all its crossbar credits back, and the crossbar returns
-each credit to the source that last sent to that destination. Two sources that send to one destination
+returns one credit pulse for each entry it frees. A slice captures each returned credit in a register and
+may spend it in the next cycle. ``pck_lane_credit`` feeds the top's counters and the ``pck_ready``
+decision directly. The loops that result are given in the "DMU Specification", section 5.3. A slice
+changes its crossbar destination only with all its crossbar credits back, and the crossbar returns each
+credit, through one register, to the source that last sent to that destination. Two sources that send to one destination
 in the same cycle break that rule: the lower-numbered source is passed and ``ERROR.XBAR_CONFLICT`` is set.
 
 5. NoC Protocol
@@ -469,8 +470,11 @@ count ends the tile, whichever comes first.
 A drain job names the buffer, the format, the tile count and a tag. The DMU sends flit ``k`` of a tile from
 slices ``k%4`` and ``k%4+4`` in the fill order, with ``noc_out_hdr`` = {tag[7:0], last, format, buffer}
 in the fields of the fill header. A flit is sent only while the link is up and the DMU holds a drain
-credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. A slice's last-row marking
-that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``.
+credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. The DMU decides each flit
+on the link state of the cycle before, so a flit can leave in the first cycle of a drop. A slice's
+last-row marking that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``. A drain sends at most 8
+flits in 9 cycles, because each slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification",
+section 5.3).
 
 5.4 A link drop in mid-traffic
 ------------------------------
@@ -483,7 +487,8 @@ flit of the tile after the link comes up.
 A link drop between tiles therefore loses nothing that both sides counted. A drop in the middle of a fill
 tile leaves the rows that the slices have already taken uncommitted in their fill writers, and the rows of
 the next tile complete that tile, so the buffer's data is not valid until the core is reset. The router
-must drop its link only between tiles.
+must drop its link only between tiles. The DMU does not support a resend of a tile after a drop in its
+middle.
 
 6. Ring Protocol
 ================
@@ -525,13 +530,15 @@ marks a slot that holds a packet. The packet fields are listed below.
 --------------------------
 
 A request with hop 0 is for this node and is consumed. A request with hop greater than 0 leaves with its
-hop decremented. Responses pass unchanged. A response has hop 0, kind 2, the request's tag and address, a
+hop decremented. Responses, and packets of kind 3, pass unchanged. A response has hop 0, kind 2, the request's tag and address, a
 status and data: the read value for a read, and the written value for a write.
 
 A request for a ring-domain register (ID, STATUS, SCRATCH), a bad address, a busy node or a core in reset
-is answered in the request's own slot. A request for a core-domain register starts an access through the
+is answered in the request's own slot, so a request that arrives in ring cycle ``k`` is answered on
+``ring_out`` in cycle ``k+2``. A request for a core-domain register starts an access through the
 request and acknowledge handshake into the core domain, leaves its slot empty, and is answered in the
-first empty slot after the access completes. The node holds one core access at a time.
+first empty slot after the access completes. The node holds one core access at a time. It is busy from the access's start until its response has
+left, and after a ring reset until an acknowledge left over from an access cut short has fallen.
 
 .. list-table::
    :header-rows: 1
@@ -639,9 +646,10 @@ nothing, and such a read returns 0. Ring-domain registers work while the core is
      - 0
      - [9:0] wr, [25:16] rd of buffer ``b``, slice ``s``
 
-``b`` runs from 0 to ``NUM_BUFFERS``-1, and addresses of higher buffers answer ``BAD_ADDR``. A BUF_CFG write
-resets ``wr`` and ``rd`` of the buffer in every slice to 0 and broadcasts the new base and size to every
-slice. A BUF_CFG write with a size above 512 is not applied and sets ``ERROR.BAD_CFG``. A base and size
+``b`` runs from 0 to ``NUM_BUFFERS``-1 (``NUM_BUFFERS`` is 12), and addresses of higher buffers answer
+``BAD_ADDR``. A BUF_CFG write resets ``wr`` and ``rd`` of the buffer in every slice to 0 and broadcasts
+the new base and size to every slice, and the ring answers it after every slice holds them. When it may
+be written, and what may start after its answer, is given in the "DMU Specification", section 7.3. A BUF_CFG write with a size above 512 is not applied and sets ``ERROR.BAD_CFG``. A base and size
 whose sum exceeds 512 wrap modulo 512.
 
 7.2 STATUS
@@ -748,17 +756,20 @@ The four slice flags are sticky in each slice until its reset, and each is raise
      - Event in the slice
    * - 0
      - JOB_DROP
-     - A broadcast job was dropped, because it was bad or the slice's queue of that kind was full
+     - A broadcast job was dropped, because it named a buffer of ``NUM_BUFFERS`` or more, kind 3, or
+       transpose 3 on an unpack job, or because the slice's queue of that kind was full
    * - 1
      - LANE_LAST
      - ``pck_lane_last`` disagreed with the slice's beat count
    * - 2
      - FILL_ROW
-     - A fill row named a buffer of ``NUM_BUFFERS`` or more and was dropped, named another buffer than
-       its tile, or was the 16th row of a tile without ``fill_last``
+     - A fill row named a buffer of ``NUM_BUFFERS`` or more and was dropped, or named another buffer
+       than the rows before it in its tile, or a tile ran past 16 rows without ``fill_last``, in which case
+       16 rows were committed
    * - 3
      - CREDIT
-     - A lane, fill or crossbar FIFO received an item while full, which means a credit was broken
+     - The pack lane, fill or crossbar receive FIFO, or the unpack beat FIFO, took an item while full,
+       which means a credit was broken
 
 7.5 BUF_CFG and BUF_PTR
 -----------------------
@@ -791,7 +802,8 @@ The buffer registers have the fields below. Bits not listed read 0 and are ignor
      - Read pointer of slice ``s``, rows released modulo 1024
 
 A read of BUF_PTR gives the tracker's values, which lead the slice's own copies by the broadcast's two
-cycles.
+cycles. The read waits in the tracker for a cycle in which that slice presents no release, so it takes at
+least 4 core cycles there and longer while the slice releases rows in every cycle.
 
 8. Job Descriptors
 ==================
@@ -816,7 +828,7 @@ A job descriptor is 32 bits, in the same form for the three job registers.
      - 0 face, 1 row-major (unpack and pack)
    * - 9:8
      - transpose
-     - Unpack only: 0 none, 1 face, 2 full; 3 is a bad descriptor
+     - Unpack: 0 none, 1 face, 2 full. 3 is a bad descriptor for every kind
    * - 15:10
      - 
      - 0
@@ -827,7 +839,7 @@ A job descriptor is 32 bits, in the same form for the three job registers.
      - tag
      - Drain only: copied to ``noc_out_hdr[15:8]``
 
-Pack and drain ignore the transpose field, and unpack and pack ignore the tag. A bad descriptor answers
+Pack and drain ignore the transpose values 0 to 2, and unpack and pack ignore the tag. A bad descriptor answers
 ``OK``, is dropped and sets ``ERROR.BAD_DESC``. A job written while its kind is full answers ``FULL`` and is
 dropped.
 
@@ -906,6 +918,14 @@ Every case in which two requests can meet on one address or resource is listed b
      - Base and size change and all pointers of the buffer go to 0 in every slice. Commits and releases of
        that buffer that reach the tracker in the cycle of the write are dropped without a flag, and later
        ones are checked against the new state. Jobs on the buffer continue, and its data is abandoned.
+   * - BUF_CFG write after a job on the buffer has finished
+     - Written after a ``JOB_STATUS`` read that shows the job finished, the configuration reaches the
+       tracker after the job's last commit or release and the slices after their copies show it, so no
+       flag is set and the next jobs on the buffer start from the new base. Written on the evidence of the
+       streams alone it can overtake a pack tile's commit ("DMU Specification", section 7.3).
+   * - NoC fill to a buffer and a BUF_CFG write to it
+     - A fill whose first flit enters after the ring's answer to the write lands at the new base in every
+       slice. A fill that meets the write is not a supported use, and its rows may land at the old base.
    * - Ring access to a core register while the core is in reset
      - ``CORE_RESET`` at once, if no access is pending. Ring-domain registers answer normally.
    * - A second ring request while a core access is pending
@@ -919,8 +939,8 @@ Every case in which two requests can meet on one address or resource is listed b
    * - A job written to a full queue
      - ``FULL``. The job is dropped and the queued ones are kept.
    * - BIST started while jobs run
-     - BIST takes the macros at once. Jobs and fill make no bank or staging access, their credits stop, and
-       the streams and the NoC wait. After ``bist_en`` falls the jobs go on, over macros that BIST has left
-       at 0, with pointers unchanged.
+     - BIST takes the macros at once. Queued jobs stay queued and no tile starts, jobs and fill make no
+       bank or staging access, their credits stop, and the streams and the NoC wait. After ``bist_en`` falls
+       the jobs go on, over macros that BIST has left at 0, with pointers unchanged.
    * - BIST_START update while the core is in reset
      - ``bist_en`` is set, and BIST starts when the core leaves reset.
