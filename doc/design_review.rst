@@ -7,22 +7,26 @@ DMU Design Review
 
 The plan of the DMU was reviewed from the requirements and the plan alone before design work, by working
 concrete cases through it and recomputing its budgets. A second review followed once the ports and
-protocols were fixed, and the budgets were recomputed again while the specification was written. Every
+protocols were fixed, and the budgets were recomputed again while the specification was written. The
+design as built was reviewed in the same way against the specification and the protocol models. Every
 finding below is a fault shown by its failing case. Rows 1 to 15 come from the first review, rows 16 to 19
-from the second, and rows 20 to 27 from the recomputation.
+from the second, rows 20 to 27 from the recomputation, and rows 28 to 30 from the review of the built
+design. A row is closed when its fix, or the rule that the interface states in its place, is built and
+covered, and open while its fault remains to be decided.
 
 Tests are named by their bench plusargs (``+test=NAME``), the protocol models by file, the floorplan check
 by its script, and sign-off by its check at the level named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 32 8 28 20 8
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Status
    * - 1
      - With 16 rows of each tile in each slice, a face spans two slices, so element (0,8) of a face must
        leave on the other slice's lane after a face transpose.
@@ -30,6 +34,7 @@ by its script, and sign-off by its check at the level named.
      - Face ``f`` is held by slices ``f`` and ``f+4``, one with the diagonal and one with the
        off-diagonal quadrants, so a face transpose stays in the slice.
      - ``+test=transpose``, ``+test=workload``
+     - closed
    * - 2
      - One write pointer per buffer with eight skewed packers either lets unpackers read unwritten rows
        (moved on the first commit) or delays the first packer by about 7 cycles (moved on the eighth).
@@ -37,6 +42,7 @@ by its script, and sign-off by its check at the level named.
      - A write and a read pointer for every slice in every buffer, commits tagged by slice, all eight
        applied in one cycle.
      - ``+test=tracker``, ``model/tracker_pipeline.m``
+     - closed
    * - 3
      - A row channel carrying the full 256-bit port each way needs 512 wires (117% of its tracks), and with
        128 bits a face-order fill sends 32 flits in a row to one slice row.
@@ -44,52 +50,61 @@ by its script, and sign-off by its check at the level named.
      - Each row bus carries 128 bits of fill and 128 of drain, and every flit splits into halves for
        slices ``s`` and ``s+4``.
      - ``+test=noc``, ``+test=workload`` (fill phase), first global route
+     - closed
    * - 4
      - March C- reading both banks in one cycle captures only one bank behind the bank select, so a stuck
        bit in the other passes, and the staging macros never reach that register.
      - serious
      - Banks tested in turn, and staging macros compared at the transpose unit's read registers.
      - ``+test=bist_fault``, ``+test=bist``
+     - closed
    * - 5
      - A BFP8 group along a face row would arrive as 8 elements on each of two slices, and the bank has no
        write mask for an exponent byte.
      - minor
      - A group is 16 elements of one lane over two beats, and exponents are written as whole rows.
      - ``+test=formats``
+     - closed
    * - 6
      - Two upright 84 um banks do not stack in a 127 um slice.
      - minor
      - Banks side by side, the outer one MY, both pin edges facing one logic column.
      - ``scripts/check_floorplan.py`` (macro positions and orientations)
+     - closed
    * - 7
      - The regions added up to 456 um, not the 464 um die.
      - minor
      - Column channels 12 um wide.
      - ``scripts/check_floorplan.py`` (die outline, channel widths)
+     - closed
    * - 8
      - With synchronous resets ``trst_n`` resets nothing while TCK is stopped, so ``scan_mode`` or
        ``bist_en`` can power up at 1.
      - serious
      - TAP controller and registers on asynchronous-reset flops cleared by ``trst_n``.
      - ``+test=reset_tap``, sign-off gate simulation from random starts
+     - closed
    * - 9
      - Behind the test clock mux the ring registers are ``clk_core`` sinks 300 to 400 ps early, which
        breaks the 100 ps skew and fails hold on ring-to-core paths at FF in ``shift`` and ``tap``.
      - serious
      - The ring branch behind the mux is balanced to the core's mean arrival.
      - sign-off timing slack in ``shift`` and ``tap``, own insertion and skew report across levels
+     - closed
    * - 10
      - A reset asserted in mid-cycle lowers a registered ``ready`` only at the next edge, where the sender
        counts a beat that every register drops.
      - serious
      - The reset synchronizer's output gates every ``ready``, ``valid`` and credit output directly.
      - ``+test=reset_core``, ``+test=reset_ring``
+     - closed
    * - 11
      - The macros' Liberty gives 1.345 pJ an edge, and sign-off adds the specified power on top, so a
        staging macro reads 7.4 mW against 2 mW.
      - serious
      - Flow and sign-off use Liberty copies with that energy set to zero, written by a committed script.
      - sign-off power and ``ir`` (macro power 16 mW a slice)
+     - closed
    * - 12
      - With VDD and VSS sharing a 50 um bump grid each rail has one bump per 5,000 um2, so a 1.9% top share
        could not be assumed.
@@ -97,24 +112,28 @@ by its script, and sign-off by its check at the level named.
      - M8 and M9 straps sized from the drop budget, bumps modelled by their pad footprint, 2.0% top and
        0.4% slice.
      - sign-off ``ir`` at both levels, own drop sum
+     - closed
    * - 13
      - Holding ``scan_en`` by case analysis in all four modes fails the rule that an inserted enable may
        not keep one value in every mode, and leaves the shift-to-capture switch untimed.
      - serious
      - ``scan_en`` is free in ``tap`` at both levels, with its 4 ns budget.
      - sign-off timing slack in ``tap`` at both levels
+     - closed
    * - 14
      - Stock tap insertion skips rows under 14 um beside a macro, so channel logic lies beyond the 30 um tap
        distance.
      - serious
      - A tap in every row segment of the channels, placed by script and counted.
      - ``signoff run --early`` on the placed top
+     - closed
    * - 15
      - The slice was to be signed off without a capture mode, though capture runs mostly in slice
        registers.
      - minor
      - The slice has the same four modes as the top.
      - sign-off timing slack of the slice in every mode
+     - closed
    * - 16
      - A BFP8 exponent row gathered over 16 groups spans two tiles, so a tile packed alone never gets its
        exponents.
@@ -122,6 +141,7 @@ by its script, and sign-off by its check at the level named.
      - One exponent row per tile per slice, written after its 8 mantissa rows. The tile is committed
        only after it.
      - ``+test=formats``, ``+test=workload``
+     - closed
    * - 17
      - A core reset alone loses NoC flits and leaves the credit counts wrong: the router sends into reset,
        and after release the two sides disagree, so the port hangs or overflows.
@@ -129,12 +149,14 @@ by its script, and sign-off by its check at the level named.
      - Link-active signals on both sides, credits dropped while the link is down and re-initialized at
        link-up.
      - ``+test=reset_core``, ``+test=noc``, ``model/buffer_protocol.m``
+     - closed
    * - 18
      - NoC fill in face order sends 16 flits in a row to slices ``f`` and ``f+4``, so one tile in 20
        cycles cannot be held.
      - serious
      - Flit ``k`` goes to slice pair ``k % 4``.
      - ``+test=workload`` (``fill_tile_cycles``), ``+test=noc``
+     - closed
    * - 19
      - The asynchronous reset assertion reaches the synchronous handshake outputs (valid, ready, credits)
        on untimed paths, so a neighbour can see a runt or metastable handshake.
@@ -142,48 +164,59 @@ by its script, and sign-off by its check at the level named.
      - Reset assertion synchronized too, with port gating and logic reset from the same registered
        signal.
      - ``+test=reset_core``, ``+test=reset_ring``, sign-off timing slack in ``func``
+     - closed
    * - 20
      - The mid channel's demand table counts 40 wires besides the crossbar. The slice ports put the
        tracker (54 a slice), job and configuration (60), scan, BIST, error and reset wires of slices 0 and
        4 there as well: 482 wires across the cut between columns 0 and 1, 110% of 437 tracks.
      - serious
-     - Tracker pointer sections beside their slices, one broadcast fill bus and one shared drain bus per
-       row, and the job and configuration buses of columns 0 and 3 in the row channels: 320, 326 and 314
-       wires (73%, 75%, 72%).
+     - Tracker pointer sections beside their slices (``u_tracker.u_section_s``), one broadcast fill bus
+       per row, one drain bus per row chained through drain stages beside the slices
+       (``u_noc.u_drain_s``), and the job and configuration buses of columns 0 and 3 in the row channels:
+       321, 346 and 315 wires (73%, 79%, 72% of 437).
      - first global route (overflow per channel), ``scripts/check_floorplan.py`` (pin sides, channel
        widths)
+     - closed
    * - 21
-     - The crossbar's credit loop is 7 cycles (two top registers each way, the destination FIFO and the
-       source's capture), so 4 credits carry 4 items in 7 cycles and a full transpose takes 56 cycles a
-       tile against 32.
+     - The crossbar's credit loop is 8 cycles as built (two crossbar registers, the destination's input
+       register and FIFO, the credit register and the source's capture), so 4 credits carry 4 items in 8
+       cycles and a full transpose takes 64 cycles a tile against 32.
      - serious
-     - ``XBAR_CREDITS`` of 8, with an 8-entry receive FIFO in each slice.
+     - ``XBAR_CREDITS`` of 8, with an 8-entry receive FIFO in each slice, which holds the rate with no
+       spare credit.
      - ``+test=workload`` (``xpose_tile_cycles``), ``+test=transpose``
+     - closed
    * - 22
-     - The unpack and pack lane loops are exactly 4 cycles with 4 credits. The pack loop is 4 only if the
-       returned credit enters ``pck_ready`` without a capture register, and one more register gives one
-       tile in 20 cycles.
-     - minor
-     - None needed: the returned credits feed the counters and the ready decision directly, and the
-       specification states the loops.
+     - The unpack lane loop is exactly 4 cycles with 4 credits. The pack loop is 5 as built, because the
+       slice captures the lane in an input register ahead of its FIFO, so 4 pack credits give one tile in
+       20 cycles.
+     - serious
+     - ``PCK_CREDITS`` of 8, with an 8-entry pack FIFO in each slice. The returned pack credits feed the
+       top's counters and ``pck_ready`` directly.
      - ``+test=workload`` (``tile_cycles``), ``+test=backpressure``
+     - closed
    * - 23
      - The top's own storage alone is about 16,000 flip-flops (lane FIFOs 4,096, fill queue 2,176, drain
        FIFOs 2,064, pointers 2,560 at 16 buffers), so with load-enable muxes the top comes to 40,000 to
        50,000 instances against the 16,000 estimate.
      - serious
      - None in the architecture, since every register stage follows from the boundary and credit rules.
-       The first synthesis count replaces the estimate, and ``NUM_BUFFERS`` goes to 12 if the count passes
-       1.5 times the specified cells.
+       The first synthesis gave 40,096 cells at 12 buffers, 43,307 at 16 and 48,547 at 24, against a limit
+       of 48,000, so ``NUM_BUFFERS`` is 12, the count nearest the estimate.
      - synthesis count, sign-off size check, ``scripts/check_floorplan.py`` (utilization)
+     - closed
    * - 24
      - A link drop in the middle of a fill tile empties the fill queue and restarts the flit count, but the
        rows that the slices already took stay in their fill writers, and the slice port has no way to drop
-       them, so the next tile's rows complete the old tile. A drain flit on the wires at the drop is lost.
+       them, so the next tile's rows complete the old tile. A router that resends the tile after link-up
+       delivers its first rows twice. A drain flit on the wires at the drop is lost.
      - serious
-     - None in the slice port, which is fixed. The router drops its link only between tiles, and a core
-       reset recovers the buffers after any other drop.
+     - None built. The router drops its link only between tiles, and a core reset recovers the buffers after
+       any other drop. The message model found a resend rule that works (the router resends the oldest tile
+       not fully credited, and the DMU skips and credits the flits that the slices already hold, adding a
+       second drop's skip to the first), which the NoC port alone could carry out.
      - ``+test=noc`` (drop between tiles), ``+test=reset_core``, ``model/buffer_protocol.m``
+     - open
    * - 25
      - A TAP reset while ``scan_mode`` is 1 switches the ring clock mux with both clocks running, which can
        cut a ring clock pulse short.
@@ -191,6 +224,7 @@ by its script, and sign-off by its check at the level named.
      - None in the mux, whose select is static in every mode. Both domains are reset after any time in
        ``scan_mode`` (integration notes, reset sequencing).
      - ``+test=reset_tap``
+     - closed
    * - 26
      - The plan's 37 of 40 slots ignore the banks' parity. In the face layout the unpack read and the pack
        write alternate banks in opposite phase. A fill write on the pack's bank at cycle t makes the pack
@@ -202,6 +236,7 @@ by its script, and sign-off by its check at the level named.
        fill and pack writers free to write either of their next two rows: about 17.5 and 19.2 cycles a
        tile when the slots are counted cycle by cycle.
      - ``+test=workload`` (``fill_tile_cycles``, both layouts)
+     - closed
    * - 27
      - Pack and fill writing one buffer in one slice claim disjoint rows, but commits count rows, not
        places: a fill commit of 16 rows shows the pack's claimed rows 0 to 15 as written before the pack
@@ -210,11 +245,45 @@ by its script, and sign-off by its check at the level named.
      - None in the design: a buffer has one writer and one reader at a time, and the interface states the
        outcome of breaking that rule.
      - ``+test=backpressure`` (several buffers), ``model/buffer_protocol.m``
+     - closed
+   * - 28
+     - A slice spends a drain credit when it issues the read, four edges before the row leaves it, so the
+       drain loop is 9 cycles. Two credits carry 2 rows in 9 cycles where one flit a cycle needs 2 in 8,
+       and a BF16 drain tile takes about 72 cycles, not 64.
+     - minor
+     - None in the fixed package. Three drain credits, with 3-entry drain FIFOs in ``u_noc``, would hold
+       the link's rate. No throughput target rests on the drain.
+     - ``+test=noc`` (drain content, not rate)
+     - open
+   * - 29
+     - ``job_done`` pulses when a job's last commit or release leaves the slice, four cycles before the
+       slice's copy shows it. A ``BUF_CFG`` write sent on the evidence of the streams (the last pack beat
+       taken) reaches the tracker 8 core cycles after its request enters the node, ahead of a pack commit
+       that may leave 16 cycles after that beat, and the commit then lands on the reset buffer.
+     - minor
+     - None in the RTL. Software reads ``JOB_STATUS`` before a ``BUF_CFG`` write, and the read's answer
+       and the next request's crossing take more than 20 core cycles, so the write follows the last
+       commit or release ("DMU Specification", section 7.3).
+     - ``model/buffer_protocol.m`` (the rule that fails), bench case of a configuration written just
+       after the last job's end
+     - open
+   * - 30
+     - The ring answers a ``BUF_CFG`` write once the core side acknowledges it, one cycle after the write
+       and four cycles before the slices hold the new configuration. The answer follows the slices only
+       because the acknowledge's crossing takes at least 15 ns. With a ring clock as fast as the core clock
+       the answer would leave in the cycle in which the slices take the configuration, with no margin.
+     - minor
+     - None in the RTL. At the specified clocks the answer leaves more than 10 core cycles after every
+       slice holds the configuration. A faster ring clock needs the core side to acknowledge only after
+       the broadcast.
+     - ``model/buffer_protocol.m`` (the rule that fails), bench case of a fill started on the answer
+     - open
 
 2. Recomputed Budgets
 =====================
 
 The budgets that the plan rests on were recomputed as follows, and those not listed as findings hold.
+Where the built design changed a figure, the built one follows the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +296,8 @@ The budgets that the plan rests on were recomputed as follows, and those not lis
      - 12 um / 0.048 um = 250 M4 tracks, 12 um / 0.064 um = 187 M6 tracks, 437 in all
      - row 20
    * - Clock insertion
-     - 280 + 240 + 70 = 590 ps; skew 20 + 50 + 30 = 100 ps; longest trunk branch about 320 um
+     - 280 + 240 + 70 = 590 ps; skew 20 + 50 + 30 = 100 ps; longest trunk branch about 320 um, about
+       420 um in the built floorplan
      - holds
    * - IR split
      - 3% / 1.25 = 2.4% at workload power = 2.0% top + 0.4% slice
@@ -236,14 +306,18 @@ The budgets that the plan rests on were recomputed as follows, and those not lis
      - 16 + 16 = 32 of 32 in 16 cycles; 16 + 16 + 5 = 37 of 40 in 20 cycles
      - row 26
    * - Credit loops
-     - unpack 4, pack 4, crossbar 7, fill 4, drain 4 cycles against 4, 4, 4, 4, 2 credits
-     - rows 21, 22
+     - unpack 4, pack 4, crossbar 7, fill 4, drain 4 cycles against 4, 4, 4, 4, 2 credits; as built
+       unpack 4, pack 5, crossbar 8, fill 5, drain 9 cycles against 4, 8, 8, 4, 2 credits
+     - rows 21, 22, 28
    * - Slice size
-     - (3,500 + 3,277) um2 / 0.52 = 13,033 um2; 103 x 127 um = 13,081 um2
-     - holds
+     - (3,500 + 3,277) um2 / 0.52 = 13,033 um2; 103 x 127 um = 13,081 um2; as built, 11,219 um2 of
+       cells and macros at 52% with taps, a 132.462 x 164.43 um core and a 134.622 x 166.59 um slice
+     - holds, resized
    * - Die
-     - 12 + 4 x 103 + 2 x 12 + 12 + 4 = 464 um; 12 + 2 x 127 + 12 + 12 = 290 um; 1.6:1
-     - holds
+     - 12 + 4 x 103 + 2 x 12 + 12 + 4 = 464 um; 12 + 2 x 127 + 12 + 12 = 290 um; as built,
+       11.664 + 4 x 134.622 + 11.826 + 11.772 + 11.826 + 4.050 = 589.626 um and 11.610 + 2 x 166.590 +
+       11.880 + 11.880 = 368.550 um; 1.6:1
+     - holds, resized
    * - Instances
      - storage of the top's units, section 14.1 of the "DMU Specification"
      - row 23
