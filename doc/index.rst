@@ -21,6 +21,6 @@ below in reading order.
    * - `DMU Design Review <design_review.rst>`_
      - Every finding of the plan's reviews with its fix and the test that covers it
    * - `DMU Protocol Models <protocol_models.rst>`_
-     - The model-checked buffer protocol and tracker pipeline
-   * - `DMU Verification Plan <verification.rst>`_
-     - The bench runs and what each covers
+     - The model-checked buffer protocol and tracker pipeline, their results and the rules they decided
+   * - `DMU Verification Test Plan <verification.rst>`_
+     - The bench runs, what each covers, and their results

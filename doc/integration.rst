@@ -5,7 +5,7 @@ DMU Integration Notes
 1. The Block in the Tile
 ========================
 
-The DMU is a hard block of 464 x 290 um that sits on the tile's spine beside the math engine and the
+The DMU is a hard block of 589.626 x 368.550 um that sits on the tile's spine beside the math engine and the
 router. It takes three asynchronous clocks and three resets, exchanges two 1,024-bit streams with the math
 engine on its north edge and a 256-bit NoC port each way with the router on its west edge, and joins the
 register ring, the chip's scan and the chip's JTAG chain on its south edge. Its ports, protocols and
@@ -57,7 +57,10 @@ in any order.
    credits follow once the router raises ``noc_in_active``.
 3. Before a ring access to a core register, read STATUS: bit 0 is 1 while the core is in reset, and such
    accesses answer ``CORE_RESET``.
-4. Configure the buffers (BUF_CFG) before writing jobs or sending fill. A core reset clears them.
+4. Configure the buffers (BUF_CFG) and wait for the ring's answer before writing jobs or sending fill to
+   them. A core reset clears them. Before a buffer is configured again, read ``JOB_STATUS`` until every
+   job on it has finished, and ``BUF_PTR`` until every fill tile to it is committed ("DMU Specification",
+   section 7.3).
 5. After any use of ``scan_mode``, reset both the core and the ring domain before functional use, since
    leaving scan mode switches the ring clock mux and the reset bypass while the clocks run.
 6. After BIST every macro word is 0. Reset the core, or write BUF_CFG again, before using the buffers.
@@ -195,7 +198,7 @@ BIST runs on the functional clocks and is controlled only through the TAP.
 ===================
 
 The block's supplies are VDD and VSS on M9, fed by bumps on a 50 um pitch that alternate between VDD and
-VSS, about 27 bumps a rail over the die. M9 and M8 form the block's mesh, and M7 connects it to the slices'
+VSS, about 43 bumps a rail over the die. M9 and M8 form the block's mesh, and M7 connects it to the slices'
 M6 straps and the channel rails. The block holds its static drop to 3% a rail at 1.25 times the peak
 workload, which is 2.4% at the workload's own power, 2.0% in the top mesh and 0.4% in each slice. The drop
 in the bumps and the package is outside that budget. The macros dissipate 6 mW a bank and 2 mW a staging
