@@ -10,7 +10,7 @@ own copy of that state, so the buffer protocol is model-checked. Two Murphi mode
 model ``model/buffer_protocol.m`` treats every commit, release, pointer update, configuration and NoC
 flit as a message with no timing, so that every order of arrival is explored. The pipeline model
 ``model/tracker_pipeline.m`` steps the tracker and the slice's pointer copies one clock at a time, with
-the registers of the "DMU Specification", section "Pipeline and fixed timing", rules 1 and 2.
+the registers of the "DMU Specification", section 6, rules 1 and 2.
 
 Both models run at the smallest size at which requests collide: two slices, tiles of two rows, buffers
 of three rows (so tiles wrap around the end of a buffer), and short pointers in place of 10-bit ones
@@ -68,7 +68,10 @@ return, link down and link up, and the drain with its own credits.
 3.2 Rules decided in the model
 ------------------------------
 
-The model needed the rules below, which the specification now states.
+The model needed the rules below. The specification states rules 1 and 2 (sections 3.6 and 7.2) and
+rules 3 and 4 (section 7.3). In the built design rules 3 and 4 hold through the ring's crossing latency
+rather than through ``job_done`` and a wait for the slices, so software reads ``JOB_STATUS`` before it
+writes ``BUF_CFG``. Rule 5 is not built, and the router drops its link only between tiles.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +196,9 @@ Each rejected rule was run once in a copy of its model, and each failed as liste
 6. Findings
 ===========
 
-The models found that the rules of the first plan left the cases below open. Each now has a bench test.
+The models found that the rules of the first plan left the cases below open. Findings 1 to 3 each have
+a bench case. Findings 4 and 5 follow a resend after a drop in the middle of a tile, which the ports do
+not allow, so they have none.
 
 .. list-table::
    :header-rows: 1
