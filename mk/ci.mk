@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# ci.mk                Landing checks called by .ci/run
+# ----------------------------------------------------------------------
+
+CI_RUN ?= ci
+
+.PHONY: ci-bench ci-flow ci-checks
+
+# ----------------------------------------------------------------------
+# Bench, design description and lock
+# ----------------------------------------------------------------------
+
+# Mutants run at the top, where the bench stands. The slice is tested
+# where it stands in the top's bench, so its runs repeat the same bench.
+ci-bench:
+	signoff run signoff/dmu.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci-dmu-bench
+	signoff run signoff/dmu_slice.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci-dmu_slice-bench
+
+# ----------------------------------------------------------------------
+# Slice flow through placement
+# ----------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) --no-print-directory place-slice SLICE_RUN=$(CI_RUN)
+
+# ----------------------------------------------------------------------
+# Floorplan, scan and model checks, each with its bad input
+# ----------------------------------------------------------------------
+
+ci-checks:
+	$(MAKE) --no-print-directory check-floorplan-slice SLICE_RUN=$(CI_RUN)
+	$(MAKE) --no-print-directory check-floorplan-slice-case
+	$(MAKE) --no-print-directory scan-report-slice SLICE_RUN=$(CI_RUN)
+	$(MAKE) --no-print-directory scan-report-case
+	$(MAKE) --no-print-directory model-selftest
