@@ -596,14 +596,14 @@ after its ``job_done``, so a ``JOB_STATUS`` read that shows it finished is made 
 applied its last event. The following ``BUF_CFG`` write needs the read's answer to cross back into the
 ring domain and a new request to cross into the core, more than 20 core cycles at the specified clocks,
 so it reaches the tracker after the slice's copy holds that event. The order therefore rests on this
-latency rather than on ``job_done`` itself. The end of a job seen on the streams is not enough: a pack
+latency rather than on ``job_done`` itself. The end of a job seen on the streams is not enough, because a pack
 tile's commit can leave its slice up to 16 cycles after its last beat on ``pck_*``, and a ring write can
 reach the tracker 8 core cycles after its request enters the node, so software reads ``JOB_STATUS``
 before it writes ``BUF_CFG``.
 
-The configuration write is registered at the top in cycle 1, clears the sections' pointers in cycle 2, is
-broadcast to the slices in cycle 3 with the pointer updates, and is held in every slice's copies from
-cycle 5. The core side acknowledges the write in cycle 1, and the acknowledge crosses two synchronizer
+Counted from the cycle in which the ring node's core side issues the write (cycle 0), the configuration
+is registered in the tracker in cycle 1, clears the sections' pointers in cycle 2, is broadcast to the
+slices in cycle 3 with the pointer updates, and is held in every slice's copies from cycle 5. The core side acknowledges the write in cycle 1, and the acknowledge crosses two synchronizer
 stages and the node's response register at 5 ns each, so the answer leaves the node at least 15 ns
 later, more than 10 core cycles after every slice holds the new configuration. The ring thus answers a
 ``BUF_CFG`` write only after every slice holds it at the specified clocks, by latency again rather than by
@@ -682,7 +682,9 @@ bits, and ``scan_en`` is a port. The slice has only ``clk_core`` and takes ``sca
      - 0
 
 In ``shift`` and ``tap`` the ring registers run on ``clk_core`` through the ring test clock mux
-(``dmu_clock_mux``, select ``scan_mode``), so the tester drives one clock. ``tap`` is the capture
+(``dmu_clock_mux``, select ``scan_mode``), so the tester drives one clock. The mux is one
+``AO22x2_ASAP7_75t_R``, because the kit has no 2:1 clock mux, which leaves one non-inverting stage on each
+clock path behind a static select. ``tap`` is the capture
 configuration, and ``scan_en`` is timed there as an input with its 4 ns budget. There is no mux on
 ``clk_core``. BIST runs on the functional clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``dmu_clock_gate``, with ``scan_en`` on the test enable.
