@@ -349,9 +349,9 @@ cycle as well, so each fill costs two slots. With the read first the pack stream
 cycles, and with the fill first both streams get one tile in 21.3 cycles. Sharing works only if the fill
 and pack writers can each write either of their next two rows, so that a fill can take the bank of the
 stream whose turn it is and a displaced writer can take the free bank. Counting the slots cycle by cycle
-with these rules, and with a fill written once two rows wait or its head has waited 4 cycles, gives one
-tile in about 17.5 cycles for unpack and 19.2 for pack in the face layout. In the row-major layout, where
-each stream stays on one bank for 8 rows, fill first gives 18.7 cycles for both. The bench measures the
+with these rules, before the RTL was written, gave one tile in about 17.5 cycles for unpack and 19.2 for
+pack in the face layout. In the row-major layout, where
+each stream stays on one bank for 8 rows, fill first gave 18.7 cycles for both. The bench measures the
 figure in both layouts.
 
 5.3 Credit loops
