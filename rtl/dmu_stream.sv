@@ -47,10 +47,13 @@ module dmu_stream
   logic [NS-1:0][128:0]  lane_head;
   logic                  all_lanes;
   logic                  out_valid;
-  logic                  out_load;
+  logic                  skid_valid;
+  logic                  pop;
 
+  // The lanes are popped against the registered skid state only, so that
+  // unp_ready reaches nothing but the port registers beside its pin.
   assign all_lanes = &lane_not_empty;
-  assign out_load  = all_lanes && (!out_valid || unp_ready);
+  assign pop       = all_lanes && !skid_valid;
 
   for (genvar s = 0; s < NS; s++) begin : g_lane
     dmu_wide_fifo #(
@@ -62,7 +65,7 @@ module dmu_stream
       .scan_en    (scan_en),
       .push       (unp_lane_valid[s]),
       .push_data  ({unp_lane_last[s], unp_lane_data[s]}),
-      .pop        (out_load),
+      .pop        (pop),
       .head_data  (lane_head[s]),
       .head_valid (lane_not_empty[s]),
       .count      ()
@@ -74,82 +77,127 @@ module dmu_stream
     if (!rst_n) begin
       unp_lane_credit <= '0;
     end else begin
-      unp_lane_credit <= {NS{out_load}};
+      unp_lane_credit <= {NS{pop}};
     end
   end
 
   // ----------------------------------------------------------------------
-  // Unpack output register, held until taken
+  // Unpack output register and skid register
   // ----------------------------------------------------------------------
 
+  // A beat popped while the output register is held waits in the skid
+  // register, which the output register takes before the lanes again.
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
-      out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= 1'b1;
-    end else if (unp_ready) begin
-      out_valid <= 1'b0;
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid  <= skid_valid || pop || (out_valid && !unp_ready);
+      skid_valid <= out_valid && !unp_ready && (skid_valid || pop);
     end
   end
 
   for (genvar s = 0; s < NS; s++) begin : g_out
-    logic out_clk;
+    logic         skid_clk;
+    logic [128:0] skid_beat;
+    logic [128:0] next_beat;
+    logic [128:0] held_beat;
+    logic [128:0] out_beat;
 
-    dmu_clock_gate u_gate (
+    dmu_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (out_load),
+      .enable      (pop),
       .test_enable (scan_en),
-      .gated_clk   (out_clk)
+      .gated_clk   (skid_clk)
     );
 
-    logic [127:0] lane_out;
-
-    always_ff @(posedge out_clk) begin
-      lane_out <= lane_head[s][127:0];
+    always_ff @(posedge skid_clk) begin
+      skid_beat <= lane_head[s];
     end
 
-    assign unp_data[LANE_BITS*s +: LANE_BITS] = lane_out;
+    // unp_ready steers only the last mux ahead of the output register
+    assign next_beat = skid_valid ? skid_beat : lane_head[s];
+    assign held_beat = out_valid ? out_beat : next_beat;
+
+    always_ff @(posedge clk) begin
+      out_beat <= unp_ready ? next_beat : held_beat;
+    end
+
+    assign unp_data[LANE_BITS*s +: LANE_BITS] = out_beat[127:0];
 
     // The lanes end their tiles together, so lane 0 gives the last flag
     if (s == 0) begin : g_last
-      always_ff @(posedge out_clk) begin
-        unp_last <= lane_head[0][128];
-      end
+      assign unp_last = out_beat[128];
     end
   end
 
   assign unp_valid = out_valid;
 
   // ----------------------------------------------------------------------
-  // Pack input register and lane credits
+  // Pack port registers
   // ----------------------------------------------------------------------
 
-  logic                                  ready_q;
-  logic                                  accept;
-  logic                                  ready_if_taken;
-  logic                                  ready_if_idle;
-  logic [NS-1:0][$clog2(PCK_CREDITS+1)-1:0] credits;
+  logic                 ready_q;
+  logic                 accept;
+  logic                 port_valid;
+  logic                 port_last;
+  logic [NS-1:0][127:0] port_data;
 
   assign pck_ready = ready_q;
-  assign accept    = pck_valid && pck_ready;
+  assign accept    = pck_valid && ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  // Data is loaded every cycle, and the valid says which cycles count
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NS; s++) begin
+      port_data[s] <= pck_data[LANE_BITS*s +: LANE_BITS];
+    end
+    port_last <= pck_last;
+  end
+
+  // ----------------------------------------------------------------------
+  // Pack lane registers beside the slices
+  // ----------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pck_lane_valid <= '0;
     end else begin
-      pck_lane_valid <= {NS{accept}};
+      pck_lane_valid <= {NS{port_valid}};
     end
   end
 
-  // Data is loaded every cycle, and the lane valid says which cycles count
   always_ff @(posedge clk) begin
-    for (int s = 0; s < NS; s++) begin
-      pck_lane_data[s] <= pck_data[LANE_BITS*s +: LANE_BITS];
-    end
-    pck_lane_last <= {NS{pck_last}};
+    pck_lane_data <= port_data;
+    pck_lane_last <= {NS{port_last}};
   end
 
-  // Credit counters
+  // ----------------------------------------------------------------------
+  // Pack lane credits and ready
+  // ----------------------------------------------------------------------
+
+  // Returned credits are captured beside the counters, since the slices
+  // stand up to the far corners of the die from the ready pin.
+  logic [NS-1:0]                            credit_back;
+  logic [NS-1:0][$clog2(PCK_CREDITS+1)-1:0] credits;
+  logic                                     ready_if_taken;
+  logic                                     ready_if_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_back <= '0;
+    end else begin
+      credit_back <= pck_lane_credit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < NS; s++) begin
@@ -157,9 +205,9 @@ module dmu_stream
       end
     end else begin
       for (int s = 0; s < NS; s++) begin
-        if (accept && !pck_lane_credit[s]) begin
+        if (accept && !credit_back[s]) begin
           credits[s] <= credits[s] - 1'b1;
-        end else if (!accept && pck_lane_credit[s]) begin
+        end else if (!accept && credit_back[s]) begin
           credits[s] <= credits[s] + 1'b1;
         end
       end
@@ -172,8 +220,8 @@ module dmu_stream
     ready_if_taken = 1'b1;
     ready_if_idle  = 1'b1;
     for (int s = 0; s < NS; s++) begin
-      ready_if_taken &= (credits[s] >= 2) || ((credits[s] >= 1) && pck_lane_credit[s]);
-      ready_if_idle  &= (credits[s] >= 1) || pck_lane_credit[s];
+      ready_if_taken &= (credits[s] >= 2) || ((credits[s] >= 1) && credit_back[s]);
+      ready_if_idle  &= (credits[s] >= 1) || credit_back[s];
     end
   end
 
@@ -196,9 +244,9 @@ module dmu_stream
       pack_beat       <= '0;
       error_pack_last <= 1'b0;
     end else begin
-      error_pack_last <= accept && (pck_last != (pack_beat == 4'd15));
-      if (accept) begin
-        pack_beat <= pck_last ? 4'd0 : pack_beat + 1'b1;
+      error_pack_last <= port_valid && (port_last != (pack_beat == 4'd15));
+      if (port_valid) begin
+        pack_beat <= port_last ? 4'd0 : pack_beat + 1'b1;
       end
     end
   end
