@@ -33,6 +33,7 @@ module dmu_bank_arb (
   input  logic [1:0][7:0]       pack_addr,
   input  logic [1:0][127:0]     pack_data,
   output logic [1:0]            pack_grant,
+  input  logic                  pack_waiting,
 
   // Banks
   output logic [1:0]            bank_ce,
@@ -52,10 +53,10 @@ module dmu_bank_arb (
   // Fill slot sharing
   // ----------------------------------------------------------------------
 
-  // An urgent fill row takes a slot from the pack write and from the unpack
-  // read in turn. The pack write yields at the bank. The read yields through
-  // a gap in the unpacker's issue, which reaches the bank two cycles after
-  // read_gap, because the read pipeline has no stall once it has issued.
+  // An urgent fill row takes a slot from the pack write or from the unpack
+  // read, in turn. The pack write yields at the bank. The read yields through
+  // a gap in the unpacker's issue, which reaches the bank three cycles after
+  // the request, because the read pipeline has no stall once it has issued.
   logic       read_valid;
   logic [8:0] read_row;
   logic [1:0] read_hit;
@@ -66,15 +67,38 @@ module dmu_bank_arb (
   logic       gap_here;
   logic       fill_first;
   logic       fill_blocked;
+  logic       gap_bank;
+  logic       read_helps;
+  logic       read_last_bank;
+  logic       read_alternates;
   logic       gap_request;
   logic       pack_yields;
 
-  // A fill row that only the unpack read stands in front of asks for a gap
-  // out of turn, since the read may stay on its bank for eight rows.
-  assign gap_here     = gap_delay[1];
-  assign fill_first   = gap_here || (fill_urgent && !read_turn);
-  assign fill_blocked = unpack_valid && ((fill_valid & ~read_hit) == 2'b00);
-  assign gap_request  = fill_urgent && (read_turn || fill_blocked) && !gap_pending;
+  // At the gap a read that alternates banks (face layout) would be on the
+  // other bank, and one that stays (row-major layout) on the same. A gap is
+  // asked for only where it frees a bank that a fill row waits for, and out
+  // of turn when the read alone stands in front of the fill. A fill row on
+  // the other bank takes the pack write's slot instead. A pack row refused
+  // twice behind a read that stays on its bank asks for a gap as well,
+  // since that read can hold the bank for eight rows.
+  assign gap_bank      = read_alternates ? !unpack_row[0] : unpack_row[0];
+  assign read_helps    = unpack_valid && fill_valid[gap_bank];
+  assign fill_blocked  = unpack_valid && ((fill_valid & ~read_hit) == 2'b00);
+  assign gap_here      = gap_delay[1];
+  assign fill_first    = fill_urgent && (gap_here || !(read_helps && read_turn));
+  assign gap_request   = !gap_pending && unpack_valid &&
+                         ((pack_waiting && !read_alternates) ||
+                          (fill_urgent && read_helps && (read_turn || fill_blocked)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_last_bank  <= 1'b0;
+      read_alternates <= 1'b0;
+    end else if (unpack_valid) begin
+      read_last_bank  <= unpack_row[0];
+      read_alternates <= (unpack_row[0] != read_last_bank);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +113,7 @@ module dmu_bank_arb (
         gap_pending <= 1'b1;
       else if (gap_here)
         gap_pending <= 1'b0;
-      if (gap_here)
+      if (gap_here && (|fill_grant))
         read_turn <= 1'b0;
       else if (pack_yields)
         read_turn <= 1'b1;
