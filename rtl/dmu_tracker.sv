@@ -94,19 +94,28 @@ module dmu_tracker
     end
   end
 
-  // Broadcast to the slices in cycle 3, with the pointer updates
+  // Broadcast to the slices in cycle 4, with the pointer updates. The
+  // sections register the write before they clear their pointers in cycle
+  // 3, and the broadcast keeps one cycle behind, so that no pointer update
+  // from before the clear reaches a slice after the new configuration.
   logic       cfg2_valid;
   logic [4:0] cfg2_buf;
   logic [8:0] cfg2_base;
   logic [9:0] cfg2_size;
+  logic       cfg3_valid;
+  logic [4:0] cfg3_buf;
+  logic [8:0] cfg3_base;
+  logic [9:0] cfg3_size;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg2_valid <= 1'b0;
+      cfg3_valid <= 1'b0;
       cfg_valid  <= 1'b0;
     end else begin
       cfg2_valid <= cfg1_valid;
-      cfg_valid  <= cfg2_valid;
+      cfg3_valid <= cfg2_valid;
+      cfg_valid  <= cfg3_valid;
     end
   end
 
@@ -114,9 +123,12 @@ module dmu_tracker
     cfg2_buf  <= cfg1_buf;
     cfg2_base <= cfg1_base;
     cfg2_size <= cfg1_size;
-    cfg_buf   <= cfg2_buf;
-    cfg_base  <= cfg2_base;
-    cfg_size  <= cfg2_size;
+    cfg3_buf  <= cfg2_buf;
+    cfg3_base <= cfg2_base;
+    cfg3_size <= cfg2_size;
+    cfg_buf   <= cfg3_buf;
+    cfg_base  <= cfg3_base;
+    cfg_size  <= cfg3_size;
   end
 
   // ----------------------------------------------------------------------
@@ -147,7 +159,8 @@ module dmu_tracker
   // ----------------------------------------------------------------------
 
   // The read-back and error chain of each column runs from the north
-  // slice's section to the south slice's section and on to this shared part.
+  // slice's section to the south slice's section and on to this shared
+  // part, with a register in each section.
   logic [NS-1:0]      chain_valid;
   logic [NS-1:0][9:0] chain_wr;
   logic [NS-1:0][9:0] chain_rd;
@@ -418,7 +431,7 @@ module dmu_tracker
     .chain_underflow_out (chain_underflow[7])
   );
 
-  // Error pulses, registered in the sections
+  // Error pulses, from the chain registers of the south sections
   assign error_overflow  = chain_overflow[4] || chain_overflow[5] || chain_overflow[6] || chain_overflow[7];
   assign error_underflow = chain_underflow[4] || chain_underflow[5] || chain_underflow[6] || chain_underflow[7];
 

@@ -50,35 +50,58 @@ module dmu_tracker_section
   localparam int NB = NUM_BUFFERS;
 
   // ----------------------------------------------------------------------
-  // State
-  // ----------------------------------------------------------------------
-
-  logic [NB-1:0][9:0] size;
-  logic [NB-1:0][9:0] wr;
-  logic [NB-1:0][9:0] used;
-  logic [NB-1:0]      cfg_hot;
-
-  for (genvar b = 0; b < NB; b++) begin : g_cfg_hot
-    assign cfg_hot[b] = cfg_valid && (cfg_buf == 5'(b));
-  end
-
-  // ----------------------------------------------------------------------
   // Cycle 1: input registers
   // ----------------------------------------------------------------------
 
-  logic [NB-1:0] c_hot1;
-  logic [4:0]    c_buf1;
-  logic [4:0]    c_rows1;
-  logic [10:0]   c_limit1;
-  logic          c_bad1;
-  logic [NB-1:0] r_hot1;
-  logic          r_event1;
-  logic [4:0]    r_buf1;
-  logic [4:0]    r_rows1;
-  logic          r_bad1;
-  logic          same1;
-  logic [5:0]    net1;
-  logic [5:0]    back1;
+  // The slice's ports are captured as they are, because the commit leaves
+  // the slice late in its cycle and crosses a channel to reach this section.
+  logic       c_valid1;
+  logic [4:0] c_buf1;
+  logic [4:0] c_rows1;
+  logic       r_valid1;
+  logic [4:0] r_buf1;
+  logic [4:0] r_rows1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid1 <= 1'b0;
+      r_valid1 <= 1'b0;
+    end else begin
+      c_valid1 <= commit_valid;
+      r_valid1 <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_buf1  <= commit_buf;
+    c_rows1 <= commit_rows;
+    r_buf1  <= release_buf;
+    r_rows1 <= release_rows;
+  end
+
+  // Configuration and pointer reads from the shared part, registered here
+  // since that part stands in the centre channel.
+  logic       cfg_valid1;
+  logic [4:0] cfg_buf1;
+  logic [9:0] cfg_size1;
+  logic       read_start1;
+  logic [4:0] read_buf1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid1  <= 1'b0;
+      read_start1 <= 1'b0;
+    end else begin
+      cfg_valid1  <= cfg_valid;
+      read_start1 <= read_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_buf1  <= cfg_buf;
+    cfg_size1 <= cfg_size;
+    read_buf1 <= read_buf;
+  end
 
   // A pointer read borrows the release select in a cycle without a
   // release, so that it needs no multiplexer of its own over the pointers.
@@ -86,152 +109,139 @@ module dmu_tracker_section
   logic read_waiting;
   logic read_take;
 
-  assign read_waiting = read_start || read_pending;
-  assign read_take    = read_waiting && !release_valid;
+  assign read_waiting = read_start1 || read_pending;
+  assign read_take    = read_waiting && !r_valid1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_waiting && release_valid;
+      read_pending <= read_waiting && r_valid1;
     end
-  end
-
-  // The size that stands when the commit reaches cycle 2
-  logic       commit_in_range;
-  logic       release_in_range;
-  logic [9:0] commit_size;
-
-  assign commit_in_range  = (commit_buf < 5'(NB));
-  assign release_in_range = (release_buf < 5'(NB));
-
-  always_comb begin
-    if (!commit_in_range) begin
-      commit_size = 10'd0;
-    end else if (cfg_valid && cfg_buf == commit_buf) begin
-      commit_size = cfg_size;
-    end else begin
-      commit_size = size[commit_buf];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      c_hot1   <= '0;
-      c_bad1   <= 1'b0;
-      r_hot1   <= '0;
-      r_event1 <= 1'b0;
-      r_bad1   <= 1'b0;
-      same1    <= 1'b0;
-    end else begin
-      for (int b = 0; b < NB; b++) begin
-        c_hot1[b] <= commit_valid && (commit_buf == 5'(b));
-        r_hot1[b] <= release_valid ? (release_buf == 5'(b)) : read_take && (read_buf == 5'(b));
-      end
-      r_event1 <= release_valid;
-      c_bad1   <= commit_valid && !commit_in_range;
-      r_bad1   <= release_valid && !release_in_range;
-      same1    <= commit_valid && release_valid && (commit_buf == release_buf);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    c_buf1   <= commit_buf;
-    c_rows1  <= commit_rows;
-    c_limit1 <= {1'b0, commit_size} - {6'd0, commit_rows};
-    r_buf1   <= release_buf;
-    r_rows1  <= release_valid ? release_rows : 5'd0;
-    net1     <= {1'b0, commit_rows} - {1'b0, release_rows};
-    back1    <= {1'b0, release_rows} - {1'b0, commit_rows};
   end
 
   // ----------------------------------------------------------------------
   // Cycle 2: check and update
   // ----------------------------------------------------------------------
 
-  logic [9:0] uc;
-  logic [9:0] wc;
-  logic [9:0] ur;
-  logic [9:0] wrr;
+  // Each buffer keeps its used and free row counts, so that both checks
+  // compare a 5-bit row count with its own registers and need no select.
+  logic [NB-1:0][9:0] wr;
+  logic [NB-1:0][9:0] used;
+  logic [NB-1:0][9:0] free;
 
-  // One-hot selects of the pointers
-  always_comb begin
-    uc  = '0;
-    wc  = '0;
-    ur  = '0;
-    wrr = '0;
-    for (int b = 0; b < NB; b++) begin
-      uc  = uc  | ({10{c_hot1[b]}} & used[b]);
-      wc  = wc  | ({10{c_hot1[b]}} & wr[b]);
-      ur  = ur  | ({10{r_hot1[b]}} & used[b]);
-      wrr = wrr | ({10{r_hot1[b]}} & wr[b]);
-    end
+  logic [4:0] r_rows;
+  logic [5:0] r_over_c;
+
+  assign r_rows   = {5{r_valid1}} & r_rows1;
+  assign r_over_c = {1'b0, r_rows} - {1'b0, c_rows1};
+
+  logic [NB-1:0] c_pick;
+  logic [NB-1:0] r_pick;
+  logic [NB-1:0] cfg_hot;
+  logic [NB-1:0] c_ok;
+  logic [NB-1:0] r_ok;
+
+  for (genvar b = 0; b < NB; b++) begin : g_check
+    logic c_fits;
+    logic r_fits;
+    logic r_fits_after_commit;
+
+    assign c_pick[b]  = (c_buf1 == 5'(b));
+    assign r_pick[b]  = r_valid1 ? (r_buf1 == 5'(b)) : read_take && (read_buf1 == 5'(b));
+    assign cfg_hot[b] = cfg_valid1 && (cfg_buf1 == 5'(b));
+
+    // Commit: rows <= size - used. Release: rows <= used, plus this
+    // cycle's commit of the same buffer when that passes.
+    assign c_fits              = (free[b] >= {5'd0, c_rows1});
+    assign r_fits              = (used[b] >= {5'd0, r_rows});
+    assign r_fits_after_commit = r_over_c[5] || (used[b] >= {5'd0, r_over_c[4:0]});
+
+    // Events that meet a configuration write of their buffer are dropped
+    // without a flag, because that write clears the buffer in this cycle.
+    assign c_ok[b] = c_valid1 && c_pick[b] && c_fits && !cfg_hot[b];
+    assign r_ok[b] = r_valid1 && r_pick[b] && !cfg_hot[b] && (r_fits || (c_ok[b] && r_fits_after_commit));
   end
-
-  // Events that meet a configuration write of their buffer are dropped
-  // without a flag, because that write clears the buffer in this cycle.
-  logic commit_drop;
-  logic release_drop;
-  logic c_live;
-  logic r_live;
-
-  assign commit_drop  = cfg_valid && (cfg_buf == c_buf1);
-  assign release_drop = cfg_valid && (cfg_buf == r_buf1);
-  assign c_live       = (|c_hot1) && !commit_drop;
-  assign r_live       = r_event1 && (|r_hot1) && !release_drop;
 
   logic ok_c;
   logic ok_r;
-  logic ok_r_alone;
+  logic both;
   logic c_fail;
   logic r_fail;
-  logic r_fits;
-  logic r_fits_after_commit;
+  logic c_drop;
+  logic r_drop;
 
-  // Commit fits: used + rows <= size, with the limit size - rows from cycle 1
-  assign ok_c   = c_live && ($signed({1'b0, uc}) <= $signed(c_limit1));
-  assign c_fail = (c_live && !ok_c) || c_bad1;
+  assign ok_c   = |c_ok;
+  assign ok_r   = |r_ok;
+  assign both   = |(c_ok & r_pick);
+  assign c_drop = cfg_valid1 && (cfg_buf1 == c_buf1) && (c_buf1 < 5'(NB));
+  assign r_drop = cfg_valid1 && (cfg_buf1 == r_buf1) && (r_buf1 < 5'(NB));
+  assign c_fail = c_valid1 && !ok_c && !c_drop;
+  assign r_fail = r_valid1 && !ok_r && !r_drop;
 
-  // Release fits: rows <= used, counting this cycle's commit of the same buffer
-  assign r_fits              = (ur >= {5'd0, r_rows1});
-  assign r_fits_after_commit = back1[5] || (ur >= {5'd0, back1[4:0]});
-  assign ok_r                = r_live && ((same1 && ok_c) ? r_fits_after_commit : r_fits);
-  assign ok_r_alone          = ok_r && !(same1 && ok_c);
-  assign r_fail              = (r_live && !ok_r) || r_bad1;
+  // One-hot selects of the counts
+  logic [9:0] wc;
+  logic [9:0] uc;
+  logic [9:0] fc;
+  logic [9:0] wrr;
+  logic [9:0] ur;
+  logic [9:0] fr;
 
-  // New values
+  always_comb begin
+    wc  = '0;
+    uc  = '0;
+    fc  = '0;
+    wrr = '0;
+    ur  = '0;
+    fr  = '0;
+    for (int b = 0; b < NB; b++) begin
+      wc  = wc  | ({10{c_pick[b]}} & wr[b]);
+      uc  = uc  | ({10{c_pick[b]}} & used[b]);
+      fc  = fc  | ({10{c_pick[b]}} & free[b]);
+      wrr = wrr | ({10{r_pick[b]}} & wr[b]);
+      ur  = ur  | ({10{r_pick[b]}} & used[b]);
+      fr  = fr  | ({10{r_pick[b]}} & free[b]);
+    end
+  end
+
+  // New counts for a commit, a release, and both on one buffer
+  logic [9:0] net;
   logic [9:0] wc_new;
   logic [9:0] uc_new;
+  logic [9:0] fc_new;
   logic [9:0] ur_new;
-  logic [9:0] wr_after;
-  logic [9:0] used_after;
+  logic [9:0] fr_new;
+  logic [9:0] ub_new;
+  logic [9:0] fb_new;
 
-  assign wc_new     = wc + {5'd0, c_rows1};
-  assign uc_new     = (same1 && ok_r) ? uc + {{4{net1[5]}}, net1} : uc + {5'd0, c_rows1};
-  assign ur_new     = ur - {5'd0, r_rows1};
-  assign wr_after   = (same1 && ok_c) ? wc_new : wrr;
-  assign used_after = (same1 && ok_c) ? uc_new : ur_new;
+  assign net    = {5'd0, c_rows1} - {5'd0, r_rows};
+  assign wc_new = wc + {5'd0, c_rows1};
+  assign uc_new = uc + {5'd0, c_rows1};
+  assign fc_new = fc - {5'd0, c_rows1};
+  assign ur_new = ur - {5'd0, r_rows};
+  assign fr_new = fr + {5'd0, r_rows};
+  assign ub_new = uc + net;
+  assign fb_new = fc - net;
 
-  // Pointer and size registers, a gated clock for each group of ten
+  // Count registers, a gated clock for each group of ten
   logic [9:0] size_load;
 
-  assign size_load = {10{rst_n}} & cfg_size;
+  assign size_load = {10{rst_n}} & cfg_size1;
 
   for (genvar b = 0; b < NB; b++) begin : g_buffer
+    logic both_sel;
     logic c_sel;
     logic r_sel;
     logic wr_enable;
-    logic used_enable;
-    logic size_enable;
+    logic count_enable;
     logic wr_clk;
-    logic used_clk;
-    logic size_clk;
+    logic count_clk;
 
-    assign c_sel       = c_hot1[b] && ok_c;
-    assign r_sel       = r_hot1[b] && ok_r_alone;
-    assign wr_enable   = c_sel || cfg_hot[b] || !rst_n;
-    assign used_enable = c_sel || (r_hot1[b] && ok_r) || cfg_hot[b] || !rst_n;
-    assign size_enable = cfg_hot[b] || !rst_n;
+    assign both_sel     = c_ok[b] && r_ok[b];
+    assign c_sel        = c_ok[b] && !r_ok[b];
+    assign r_sel        = r_ok[b] && !c_ok[b];
+    assign wr_enable    = c_ok[b] || cfg_hot[b] || !rst_n;
+    assign count_enable = c_ok[b] || r_ok[b] || cfg_hot[b] || !rst_n;
 
     dmu_clock_gate u_wr_gate (
       .clk         (clk),
@@ -240,40 +250,32 @@ module dmu_tracker_section
       .gated_clk   (wr_clk)
     );
 
-    dmu_clock_gate u_used_gate (
+    dmu_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (used_enable),
+      .enable      (count_enable),
       .test_enable (scan_en),
-      .gated_clk   (used_clk)
+      .gated_clk   (count_clk)
     );
 
-    dmu_clock_gate u_size_gate (
-      .clk         (clk),
-      .enable      (size_enable),
-      .test_enable (scan_en),
-      .gated_clk   (size_clk)
-    );
-
-    // A configuration write or reset leaves both selects low, so zero is loaded
+    // A configuration write or reset leaves every select low, so the
+    // pointer and used count load zero and the free count the new size
     logic [9:0] wr_q;
     logic [9:0] used_q;
-    logic [9:0] size_q;
+    logic [9:0] free_q;
 
     always_ff @(posedge wr_clk) begin
-      wr_q <= {10{c_sel}} & wc_new;
+      wr_q <= {10{c_ok[b]}} & wc_new;
     end
 
-    always_ff @(posedge used_clk) begin
-      used_q <= ({10{c_sel}} & uc_new) | ({10{r_sel}} & ur_new);
-    end
-
-    always_ff @(posedge size_clk) begin
-      size_q <= size_load;
+    always_ff @(posedge count_clk) begin
+      used_q <= ({10{both_sel}} & ub_new) | ({10{c_sel}} & uc_new) | ({10{r_sel}} & ur_new);
+      free_q <= ({10{both_sel}} & fb_new) | ({10{c_sel}} & fc_new) | ({10{r_sel}} & fr_new)
+              | ({10{cfg_hot[b]}} & size_load);
     end
 
     assign wr[b]   = wr_q;
     assign used[b] = used_q;
-    assign size[b] = size_q;
+    assign free[b] = free_q;
   end
 
   // ----------------------------------------------------------------------
@@ -309,53 +311,47 @@ module dmu_tracker_section
     wr_buf2  <= c_buf1;
     wr_ptr2  <= wc_new;
     rd_buf2  <= r_buf1;
-    rd_wr2   <= wr_after;
-    rd_used2 <= used_after;
+    rd_wr2   <= both ? wc_new : wrr;
+    rd_used2 <= both ? (ok_r ? ub_new : uc_new) : ur_new;
     wr_buf   <= wr_buf2;
     wr_ptr   <= wr_ptr2;
     rd_buf   <= rd_buf2;
     rd_ptr   <= rd_next;
   end
 
-  // Error pulses
-  logic error_overflow;
-  logic error_underflow;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_overflow  <= 1'b0;
-      error_underflow <= 1'b0;
-    end else begin
-      error_overflow  <= c_fail;
-      error_underflow <= r_fail;
-    end
-  end
-
-  assign chain_overflow_out  = error_overflow || chain_overflow_in;
-  assign chain_underflow_out = error_underflow || chain_underflow_in;
-
   // ----------------------------------------------------------------------
-  // Pointer read-back
+  // Read-back and error chain
   // ----------------------------------------------------------------------
 
   // A pointer read comes out of cycle 2 as a release of zero rows would.
   // The sections of a column pass their answers and error pulses along a
-  // chain, with at most one answer valid.
-  logic read_issue1;
+  // chain, with at most one answer valid, and each section registers its
+  // stage of the chain.
   logic read_issue2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_issue1 <= 1'b0;
       read_issue2 <= 1'b0;
     end else begin
-      read_issue1 <= read_take;
-      read_issue2 <= read_issue1;
+      read_issue2 <= read_take;
     end
   end
 
-  assign chain_valid_out = read_issue2 || chain_valid_in;
-  assign chain_wr_out    = ({10{read_issue2}} & rd_wr2) | chain_wr_in;
-  assign chain_rd_out    = ({10{read_issue2}} & rd_next) | chain_rd_in;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_valid_out     <= 1'b0;
+      chain_overflow_out  <= 1'b0;
+      chain_underflow_out <= 1'b0;
+    end else begin
+      chain_valid_out     <= read_issue2 || chain_valid_in;
+      chain_overflow_out  <= c_fail || chain_overflow_in;
+      chain_underflow_out <= r_fail || chain_underflow_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_wr_out <= ({10{read_issue2}} & rd_wr2) | chain_wr_in;
+    chain_rd_out <= ({10{read_issue2}} & rd_next) | chain_rd_in;
+  end
 
 endmodule
