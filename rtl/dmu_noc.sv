@@ -175,7 +175,18 @@ module dmu_noc
     end
   end
 
-  // Per-slice credit counters
+  // Per-slice credit counters, from credits captured on their way back
+  // from the far slices
+  logic [NS-1:0] fill_credit_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_credit_back <= '0;
+    end else begin
+      fill_credit_back <= fill_credit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < NS; s++) begin
@@ -183,9 +194,9 @@ module dmu_noc
       end
     end else begin
       for (int s = 0; s < NS; s++) begin
-        if (fill_send[s] && !fill_credit[s]) begin
+        if (fill_send[s] && !fill_credit_back[s]) begin
           fill_credits[s] <= fill_credits[s] - 1'b1;
-        end else if (!fill_send[s] && fill_credit[s]) begin
+        end else if (!fill_send[s] && fill_credit_back[s]) begin
           fill_credits[s] <= fill_credits[s] + 1'b1;
         end
       end
@@ -194,15 +205,16 @@ module dmu_noc
 
   // One row register for each row of slices: slices 0 to 3 take the low
   // half of a flit and slices 4 to 7 the high half.
+  logic [NS-1:0]     fill_row_valid;
   logic [1:0][127:0] fill_row_data;
   logic [4:0]        fill_row_buf;
   logic              fill_row_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= '0;
+      fill_row_valid <= '0;
     end else begin
-      fill_valid <= fill_send;
+      fill_row_valid <= fill_send;
     end
   end
 
@@ -213,19 +225,42 @@ module dmu_noc
     fill_row_last    <= (fill_flit[5:2] == fill_end[5:2]);
   end
 
+  // A register beside each slice drives its fill port, since a row
+  // register cannot reach four slices across the die in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid <= fill_row_valid;
+    end
+  end
+
   for (genvar s = 0; s < NS; s++) begin : g_fill_out
-    assign fill_data[s] = fill_row_data[s / PAIRS];
-    assign fill_buf[s]  = fill_row_buf;
-    assign fill_last[s] = fill_row_last;
+    logic slice_clk;
+
+    dmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_row_valid[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      fill_data[s] <= fill_row_data[s / PAIRS];
+      fill_buf[s]  <= fill_row_buf;
+      fill_last[s] <= fill_row_last;
+    end
   end
 
   // ----------------------------------------------------------------------
   // Drain FIFOs, one beside each slice, and the row buses
   // ----------------------------------------------------------------------
 
-  // Each row's bus is a chain from its east slice to the port, and the
-  // slice whose turn it is in the flit order drives it.
-  logic [PAIRS-1:0]     drain_turn;
+  // Each row's bus is a chain of registers from its east slice to the
+  // port. All eight FIFOs load their stages at once, and the four flits
+  // then leave pair 0 first, one a send, so that every stage is a register
+  // and the flits still keep the order of the fill.
+  logic                 drain_load;
   logic                 drain_send;
   logic [NS-1:0][128:0] drain_bus;
 
@@ -237,8 +272,8 @@ module dmu_noc
     .drain_data   (drain_data[0]),
     .drain_last   (drain_last[0]),
     .drain_credit (drain_credit[0]),
-    .turn         (drain_turn[0]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (drain_bus[1]),
     .bus_out      (drain_bus[0])
   );
@@ -251,8 +286,8 @@ module dmu_noc
     .drain_data   (drain_data[1]),
     .drain_last   (drain_last[1]),
     .drain_credit (drain_credit[1]),
-    .turn         (drain_turn[1]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (drain_bus[2]),
     .bus_out      (drain_bus[1])
   );
@@ -265,8 +300,8 @@ module dmu_noc
     .drain_data   (drain_data[2]),
     .drain_last   (drain_last[2]),
     .drain_credit (drain_credit[2]),
-    .turn         (drain_turn[2]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (drain_bus[3]),
     .bus_out      (drain_bus[2])
   );
@@ -279,8 +314,8 @@ module dmu_noc
     .drain_data   (drain_data[3]),
     .drain_last   (drain_last[3]),
     .drain_credit (drain_credit[3]),
-    .turn         (drain_turn[3]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (129'd0),
     .bus_out      (drain_bus[3])
   );
@@ -293,8 +328,8 @@ module dmu_noc
     .drain_data   (drain_data[4]),
     .drain_last   (drain_last[4]),
     .drain_credit (drain_credit[4]),
-    .turn         (drain_turn[0]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (drain_bus[5]),
     .bus_out      (drain_bus[4])
   );
@@ -307,8 +342,8 @@ module dmu_noc
     .drain_data   (drain_data[5]),
     .drain_last   (drain_last[5]),
     .drain_credit (drain_credit[5]),
-    .turn         (drain_turn[1]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (drain_bus[6]),
     .bus_out      (drain_bus[5])
   );
@@ -321,8 +356,8 @@ module dmu_noc
     .drain_data   (drain_data[6]),
     .drain_last   (drain_last[6]),
     .drain_credit (drain_credit[6]),
-    .turn         (drain_turn[2]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (drain_bus[7]),
     .bus_out      (drain_bus[6])
   );
@@ -335,23 +370,18 @@ module dmu_noc
     .drain_data   (drain_data[7]),
     .drain_last   (drain_last[7]),
     .drain_credit (drain_credit[7]),
-    .turn         (drain_turn[3]),
-    .send         (drain_send),
+    .load         (drain_load),
+    .shift        (drain_send),
     .bus_in       (129'd0),
     .bus_out      (drain_bus[7])
   );
 
   // Rows held in each FIFO
   logic [NS-1:0][$clog2(DRAIN_CREDITS+1)-1:0] drain_count;
-  logic [NS-1:0]                              drain_pop;
-  logic [PAIRS-1:0]                           pair_held;
+  logic [NS-1:0]                              slice_held;
 
-  for (genvar s = 0; s < NS; s++) begin : g_drain_pop
-    assign drain_pop[s] = drain_send && drain_turn[s % PAIRS];
-  end
-
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_held
-    assign pair_held[p] = (drain_count[p] != '0) && (drain_count[p+PAIRS] != '0);
+  for (genvar s = 0; s < NS; s++) begin : g_slice_held
+    assign slice_held[s] = (drain_count[s] != '0);
   end
 
   always_ff @(posedge clk) begin
@@ -359,9 +389,9 @@ module dmu_noc
       drain_count <= '0;
     end else begin
       for (int s = 0; s < NS; s++) begin
-        if (drain_valid[s] && !drain_pop[s]) begin
+        if (drain_valid[s] && !drain_load) begin
           drain_count[s] <= drain_count[s] + 1'b1;
-        end else if (!drain_valid[s] && drain_pop[s]) begin
+        end else if (!drain_valid[s] && drain_load) begin
           drain_count[s] <= drain_count[s] - 1'b1;
         end
       end
@@ -400,7 +430,10 @@ module dmu_noc
     .count      ()
   );
 
-  assign job_pop = job_not_empty && !job_active;
+  logic [7:0] head_tiles;
+
+  assign job_pop    = job_not_empty && !job_active;
+  assign head_tiles = job_head[14:7];
 
   // ----------------------------------------------------------------------
   // Drain flits, flit k from pair k mod 4
@@ -408,11 +441,18 @@ module dmu_noc
 
   logic [5:0] out_credits;
   logic       row_last;
+  logic [2:0] chain_flits;
+  logic       chain_free;
+  logic       load_active;
+  logic [3:0] load_row;
+  logic [7:0] load_tiles;
 
   assign drain_end  = last_flit(job_format);
   assign tile_end   = (drain_flit == drain_end);
   assign row_last   = (drain_flit[5:2] == drain_end[5:2]);
-  assign drain_send = job_active && link_up && (out_credits != '0) && (|(drain_turn & pair_held));
+  assign drain_send = job_active && link_up && (out_credits != '0) && (chain_flits != '0);
+  assign chain_free = (chain_flits == 3'd0) || ((chain_flits == 3'd1) && drain_send);
+  assign drain_load = load_active && chain_free && (&slice_held);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -429,13 +469,42 @@ module dmu_noc
     end
   end
 
-  // Pair that sends next, one-hot. A tile is four flits a row, so the turn
-  // is back at pair 0 whenever the flit count restarts.
+  // Flits held in the chain of stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_turn <= PAIRS'(1);
+      chain_flits <= '0;
+    end else if (drain_load) begin
+      chain_flits <= 3'(PAIRS);
     end else if (drain_send) begin
-      drain_turn <= {drain_turn[PAIRS-2:0], drain_turn[PAIRS-1]};
+      chain_flits <= chain_flits - 1'b1;
+    end
+  end
+
+  // Rows of the job still to load, a tile of R rows at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      load_row    <= '0;
+    end else if (job_pop) begin
+      load_active <= 1'b1;
+      load_row    <= '0;
+    end else if (drain_load) begin
+      if (load_row == drain_end[5:2]) begin
+        load_row <= '0;
+        if (load_tiles == 8'd0) begin
+          load_active <= 1'b0;
+        end
+      end else begin
+        load_row <= load_row + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      load_tiles <= head_tiles;
+    end else if (drain_load && load_row == drain_end[5:2]) begin
+      load_tiles <= load_tiles - 1'b1;
     end
   end
 

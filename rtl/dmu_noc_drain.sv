@@ -15,9 +15,10 @@ module dmu_noc_drain
   input  logic          drain_last,
   output logic          drain_credit,
 
-  // Row bus, driven by the slice whose turn it is
-  input  logic          turn,
-  input  logic          send,
+  // Row bus stage: loaded from the FIFO with the other stages, then
+  // shifted towards the port one flit a send
+  input  logic          load,
+  input  logic          shift,
   input  logic [128:0]  bus_in,
   output logic [128:0]  bus_out
 );
@@ -31,7 +32,7 @@ module dmu_noc_drain
   logic [128:0]          entry [DEPTH];
   logic [128:0]          head;
 
-  assign pop = send && turn;
+  assign pop = load;
 
   // Pointers only. The NoC port counts the entries, since it decides every pop.
   always_ff @(posedge clk) begin
@@ -79,6 +80,20 @@ module dmu_noc_drain
   end
 
   // Bus stage
-  assign bus_out = turn ? head : bus_in;
+  logic         stage_clk;
+  logic [128:0] stage;
+
+  dmu_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (load || shift),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage <= load ? head : bus_in;
+  end
+
+  assign bus_out = stage;
 
 endmodule
