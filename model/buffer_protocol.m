@@ -155,7 +155,7 @@ var
   router_row      : tile_row_t;
 
 -- ----------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------
 
 function distance(first: pointer_t; last: pointer_t): pointer_t;

@@ -99,7 +99,7 @@ var
   pack_row       : tile_row_t;
 
 -- ----------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------
 
 function distance(first: pointer_t; last: pointer_t): pointer_t;
