@@ -8,6 +8,7 @@ SLICE_BUILD     := $(BUILD)/dmu_slice
 SLICE_RTL       ?= rtl/dmu_pkg.sv $(filter-out rtl/dmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_DEFINES   ?=
 SLICE_SDC       := constraints/dmu_slice/func.sdc
+SLICE_FLOW_SDC  := constraints/dmu_slice/flow.sdc
 SLICE_SDC_ALL   := $(wildcard constraints/dmu_slice/*.sdc)
 SLICE_NETLIST   := $(SLICE_BUILD)/synth/dmu_slice.v
 
@@ -55,7 +56,7 @@ SLICE_FLOW_MAKE  = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) \
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(dir $@)
 	cp $< $@
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(MACRO_LIBS)
 	$(SLICE_FLOW_MAKE) floorplan

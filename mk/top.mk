@@ -8,6 +8,7 @@ TOP_BUILD       := $(BUILD)/dmu
 TOP_RTL         ?= rtl/dmu_pkg.sv $(filter-out rtl/dmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_DEFINES     ?=
 TOP_SDC         := constraints/dmu/func.sdc
+TOP_FLOW_SDC    := constraints/dmu/flow.sdc
 TOP_SDC_ALL     := $(wildcard constraints/dmu/*.sdc)
 TOP_NETLIST     := $(TOP_BUILD)/synth/dmu.v
 TOP_VIEWS       := $(TOP_BUILD)/views
@@ -92,7 +93,7 @@ TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
 	cp $< $@
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
 floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(SLICE_CHAINS)
 	$(TOP_FLOW_MAKE) floorplan

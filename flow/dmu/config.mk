@@ -17,7 +17,8 @@ export FLOW_VARIANT     = base
 # ----------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/dmu.v
-export SDC_FILE            = $(TOP_ROOT)/constraints/dmu/func.sdc
+# The layout runs func with scan_en free, so that shift paths get hold repair
+export SDC_FILE            = $(TOP_ROOT)/constraints/dmu/flow.sdc
 export FLOW_CHECK_SDC      = $(SDC_FILE)
 
 export ASAP7_USE_VT     ?= RVT

@@ -17,7 +17,8 @@ include $(COMMON_FLOW)/asap7.mk
 # ----------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES ?= $(abspath build/dmu_slice/synth/dmu_slice.v)
-export SDC_FILE             = $(abspath constraints/dmu_slice/func.sdc)
+# The layout runs func with scan_en free, so that shift paths get hold repair
+export SDC_FILE             = $(abspath constraints/dmu_slice/flow.sdc)
 export CORNER               = WC
 export ASAP7_USE_VT         = $(foreach vt,$(ASAP7_VT),$(vt)VT)
 export ADDITIONAL_LEFS      = $(MACRO_LEFS)
