@@ -97,11 +97,15 @@ module dmu_stream
     end
   end
 
+  // unp_ready reaches the output registers only through their clock gates
+  logic out_load;
+
+  assign out_load = unp_ready || !out_valid;
+
   for (genvar s = 0; s < NS; s++) begin : g_out
     logic         skid_clk;
+    logic         out_clk;
     logic [128:0] skid_beat;
-    logic [128:0] next_beat;
-    logic [128:0] held_beat;
     logic [128:0] out_beat;
 
     dmu_clock_gate u_skid_gate (
@@ -111,16 +115,19 @@ module dmu_stream
       .gated_clk   (skid_clk)
     );
 
+    dmu_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
     always_ff @(posedge skid_clk) begin
       skid_beat <= lane_head[s];
     end
 
-    // unp_ready steers only the last mux ahead of the output register
-    assign next_beat = skid_valid ? skid_beat : lane_head[s];
-    assign held_beat = out_valid ? out_beat : next_beat;
-
-    always_ff @(posedge clk) begin
-      out_beat <= unp_ready ? next_beat : held_beat;
+    always_ff @(posedge out_clk) begin
+      out_beat <= skid_valid ? skid_beat : lane_head[s];
     end
 
     assign unp_data[LANE_BITS*s +: LANE_BITS] = out_beat[127:0];
@@ -134,14 +141,13 @@ module dmu_stream
   assign unp_valid = out_valid;
 
   // ----------------------------------------------------------------------
-  // Pack port registers
+  // Pack port registers, which drive the slices' lanes
   // ----------------------------------------------------------------------
 
-  logic                 ready_q;
-  logic                 accept;
-  logic                 port_valid;
-  logic                 port_last;
-  logic [NS-1:0][127:0] port_data;
+  logic ready_q;
+  logic accept;
+  logic port_valid;
+  logic port_last;
 
   assign pck_ready = ready_q;
   assign accept    = pck_valid && ready_q;
@@ -157,27 +163,13 @@ module dmu_stream
   // Data is loaded every cycle, and the valid says which cycles count
   always_ff @(posedge clk) begin
     for (int s = 0; s < NS; s++) begin
-      port_data[s] <= pck_data[LANE_BITS*s +: LANE_BITS];
+      pck_lane_data[s] <= pck_data[LANE_BITS*s +: LANE_BITS];
     end
     port_last <= pck_last;
   end
 
-  // ----------------------------------------------------------------------
-  // Pack lane registers beside the slices
-  // ----------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pck_lane_valid <= '0;
-    end else begin
-      pck_lane_valid <= {NS{port_valid}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pck_lane_data <= port_data;
-    pck_lane_last <= {NS{port_last}};
-  end
+  assign pck_lane_valid = {NS{port_valid}};
+  assign pck_lane_last  = {NS{port_last}};
 
   // ----------------------------------------------------------------------
   // Pack lane credits and ready
