@@ -26,13 +26,14 @@ proc scan_is_flop {master_name} {
   return [regexp {^(SDF[HL]x|DFF[HL]Q)} $master_name]
 }
 
-# Buffers, inverters and delay cells that a scan path may pass
+# Buffers, inverters and delay cells that a scan path may pass. Repair
+# also drives the enable tree with the clock inverters (CKINVDC).
 proc scan_is_repeater {master_name} {
-  return [regexp {^(BUF|INV|HB)[0-9x]} $master_name]
+  return [regexp {^(BUF|INV|HB|CKINVDC)[0-9x]} $master_name]
 }
 
 proc scan_is_inverter {master_name} {
-  return [string match INV* $master_name]
+  return [regexp {^(INV|CKINVDC)[0-9x]} $master_name]
 }
 
 proc scan_iterm_net {inst pin} {
@@ -96,21 +97,24 @@ proc scan_ports {block pattern} {
   return $sorted
 }
 
-# Nets that a net reaches through repeaters, itself included
+# Nets that a net reaches through repeaters, itself included, each with
+# its inversions from the net (0 or 1)
 proc scan_nets_after {net} {
-  set reached [dict create $net 1]
+  set reached [dict create $net 0]
   set front [list $net]
   while {[llength $front]} {
     set next {}
     foreach net $front {
+      set parity [dict get $reached $net]
       foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![scan_is_repeater [[$inst getMaster] getName]]} {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![scan_is_repeater $master]} {
           continue
         }
         set output [[scan_output_iterm $inst] getNet]
         if {$output ne "NULL" && ![dict exists $reached $output]} {
-          dict set reached $output 1
+          dict set reached $output [expr {$parity ^ [scan_is_inverter $master]}]
           lappend next $output
         }
       }
@@ -286,9 +290,11 @@ proc scan_link_parity {net target} {
 # ----------------------------------------------------------------------
 
 # Remove a net left without loads, with the tie cells and repeaters that
-# drove only it
-proc scan_remove_dangling {net} {
-  while {$net ne "NULL"} {
+# drove only it. The walk back stops at the kept net, which the caller is
+# about to connect: repair may have buffered a scan output straight into
+# the register that the stitch now moves away.
+proc scan_remove_dangling {net {keep "NULL"}} {
+  while {$net ne "NULL" && $net ne $keep} {
     if {[llength [$net getBTerms]]} {
       return
     }

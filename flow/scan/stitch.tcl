@@ -101,14 +101,18 @@ proc scan_json {text} {
 # Scan cells
 # ----------------------------------------------------------------------
 
-# The flow may have buffered the enable since the swap.
+# The flow may have buffered the enable since the swap. A scan flop whose
+# enable is not found is a stitch fault, since it would be lost to test.
 set scan_enable_nets [scan_nets_after [[$scan_block findBTerm $::scan_enable_port] getNet]]
 set scan_cells {}
+set scan_lost {}
 foreach inst [$scan_block getInsts] {
   if {![scan_is_scan_flop [[$inst getMaster] getName]]} {
     continue
   }
-  if {![dict exists $scan_enable_nets [scan_iterm_net $inst SE]]} {
+  set enable_net [scan_iterm_net $inst SE]
+  if {![dict exists $scan_enable_nets $enable_net] || [dict get $scan_enable_nets $enable_net]} {
+    lappend scan_lost $inst
     continue
   }
   if {![$inst isPlaced]} {
@@ -116,6 +120,16 @@ foreach inst [$scan_block getInsts] {
   }
   lappend scan_cells $inst
 }
+if {[llength $scan_lost]} {
+  foreach inst [lrange $scan_lost 0 9] {
+    set net    [scan_iterm_net $inst SE]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set source [expr {$driver eq "NULL" ? "nothing" : [[[$driver getInst] getMaster] getName]}]
+    puts "scan stitch: [$inst getName] has its enable from $source, not $::scan_enable_port itself"
+  }
+  error "scan stitch: [llength $scan_lost] scan flops are not on the $::scan_enable_port tree, or take it inverted"
+}
+puts "scan stitch: [llength $scan_cells] scan flops on the $::scan_enable_port tree"
 
 set scan_ports_in  [scan_ports $scan_block $::scan_port_in]
 set scan_ports_out [scan_ports $scan_block $::scan_port_out]
@@ -250,7 +264,7 @@ if {[llength $scan_blocks] == 0} {
     set old [$end getNet]
     $end disconnect
     if {$old ne "NULL" && $old ne $net} {
-      scan_remove_dangling $old
+      scan_remove_dangling $old $net
     }
     $end connect $net
 
@@ -405,6 +419,7 @@ if {[llength $scan_blocks]} {
     # Head to block input, a lockup at every domain change and at the block
     set block_in_iterm [$block_inst findITerm [dict get $plan block_in]]
     set net [$head_out getNet]
+    set old_in [$block_in_iterm getNet]
     $block_in_iterm disconnect
     set previous $head
     set previous_domain [scan_clock_root [$head findITerm CLK]]
@@ -425,6 +440,9 @@ if {[llength $scan_blocks]} {
       [scan_iterm_net $previous CLK] $previous "scan_lockup_[incr lockups]"]
     lappend elements [scan_element lockup $latch D Q]
     $block_in_iterm connect [scan_iterm_net $latch Q]
+    if {$old_in ne "NULL"} {
+      scan_remove_dangling $old_in [$head_out getNet]
+    }
 
     # Block chain; a block without its own end lockup gets one on its
     # clock pin's net, the nearest point of its tree
@@ -435,7 +453,7 @@ if {[llength $scan_blocks]} {
     set old [$tail_d getNet]
     $tail_d disconnect
     if {$old ne "NULL" && $old ne $net} {
-      scan_remove_dangling $old
+      scan_remove_dangling $old $net
     }
     if {![dict get $plan block_lockup]} {
       set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
