@@ -447,7 +447,7 @@ if {[llength $scan_blocks]} {
     # Block chain; a block without its own end lockup gets one on its
     # clock pin's net, the nearest point of its tree
     lappend elements [scan_element block $block_inst [dict get $plan block_in] [dict get $plan block_out] \
-      [list [dict get $plan block_length] [dict get $plan block_parity]]]
+      [list [dict get $plan block_length] [dict get $plan block_parity] [dict get $plan block_lockup]]]
     set tail_d [$tail findITerm D]
     set net [scan_iterm_net $block_inst [dict get $plan block_out]]
     set old [$tail_d getNet]
@@ -524,21 +524,25 @@ foreach chain $scan_chains {
     }
     set parity [expr {$parity ^ $link}]
     set name [scan_json [$inst getName]]
+    set clock ""
+    if {[dict get $element kind] ne "block"} {
+      set clock [scan_clock_root [$inst findITerm CLK]]
+    }
     switch [dict get $element kind] {
       lockup {
-        lappend lockups "{\"inst\": $name, \"after\": [scan_json $previous], \"clock_net\": [scan_json [[scan_iterm_net $inst CLK] getName]]}"
+        lappend lockups "{\"inst\": $name, \"after\": [scan_json $previous], \"clock_net\": [scan_json [[scan_iterm_net $inst CLK] getName]], \"clock\": [scan_json $clock]}"
         incr lockup_total
       }
       block {
-        lassign [dict get $element chain] block_length block_parity
-        lappend cells "{\"block\": $name, \"master\": [scan_json [[$inst getMaster] getName]], \"scan_in\": [scan_json [dict get $element in]], \"scan_out\": [scan_json [dict get $element out]], \"length\": $block_length, \"parity\": $parity}"
+        lassign [dict get $element chain] block_length block_parity block_lockup
+        lappend cells "{\"block\": $name, \"master\": [scan_json [[$inst getMaster] getName]], \"scan_in\": [scan_json [dict get $element in]], \"scan_out\": [scan_json [dict get $element out]], \"length\": $block_length, \"parity\": $parity, \"end_lockup\": $block_lockup, \"clock\": [scan_json "block:[$inst getName]"]}"
         incr length $block_length
         set parity [expr {$parity ^ $block_parity}]
       }
       default {
         lassign [scan_centre $inst] x y
         set edge [expr {[string match *SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
-        lappend cells "{\"inst\": $name, \"kind\": \"[dict get $element kind]\", \"edge\": \"$edge\", \"parity\": $parity, \"x\": [format %.2f $x], \"y\": [format %.2f $y]}"
+        lappend cells "{\"inst\": $name, \"kind\": \"[dict get $element kind]\", \"edge\": \"$edge\", \"parity\": $parity, \"clock\": [scan_json $clock], \"x\": [format %.2f $x], \"y\": [format %.2f $y]}"
         incr length
         set parity [expr {$parity ^ ([dict get $element out] eq "QN")}]
       }
