@@ -17,7 +17,7 @@ SCAN_TOP_RESULTS   = $(BUILD)/dmu/results/asap7/dmu/$(or $(TOP_RUN),base)
 SCAN_TOP_CHAINS    = $(SCAN_TOP_RESULTS)/scan_chains.json
 SCAN_TOP_NETLIST   = $(SCAN_BUILD)/dmu/$(SCAN_STAGE).v
 
-.PHONY: scan-report scan-report-slice scan-report-top scan-report-case
+.PHONY: scan-report scan-report-slice scan-report-top scan-report-case scan-report-outputs-case
 .PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-broken
 
 scan-report: scan-report-slice scan-report-top
@@ -27,20 +27,35 @@ scan-sim: scan-sim-slice scan-sim-top
 # Chain reports
 # ----------------------------------------------------------------------
 
+# The slice's chains leave through lockup latches, since the top clocks
+# what follows them from its own tree.
 scan-report-slice:
 	mkdir -p $(SCAN_BUILD)
-	python3 scripts/scan_report.py $(SCAN_SLICE_CHAINS) --chains 4 \
+	python3 scripts/scan_report.py $(SCAN_SLICE_CHAINS) --chains 4 --end-lockup \
 	  | tee $(SCAN_BUILD)/dmu_slice_chains.txt
 
+# The top's netlist shows where the slices' scan outputs go, which is what
+# the slice's false path on them rests on.
 scan-report-top:
-	mkdir -p $(SCAN_BUILD)
-	python3 scripts/scan_report.py $(SCAN_TOP_CHAINS) --chains 32 \
+	$(call scan_netlist,$(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_TOP_NETLIST))
+	python3 scripts/scan_report.py $(SCAN_TOP_CHAINS) --chains 32 --netlist $(SCAN_TOP_NETLIST) \
 	  | tee $(SCAN_BUILD)/dmu_chains.txt
 
 # The hand-made chain file is unbalanced and ends a chain on a
 # synchronizer, so the report must reject it.
 scan-report-case:
 	! python3 scripts/scan_report.py tests/cases/scan_chains_unbalanced.json --chains 4
+
+# The hand-made top passes on its chain file alone, and must fail once its
+# netlist shows one slice scan output on a register's data input and one
+# on a port.
+scan-report-outputs-case:
+	mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_report.py tests/cases/scan_top_outputs.json --chains 1
+	! python3 scripts/scan_report.py tests/cases/scan_top_outputs.json --chains 1 \
+	  --netlist tests/cases/scan_top_outputs_bad.v | tee $(SCAN_BUILD)/outputs_case.txt
+	grep -q 'MISS u_slice_0/scan_out\[2\] reaches scan_out\[2\]' $(SCAN_BUILD)/outputs_case.txt
+	grep -q 'MISS u_slice_0/scan_out\[3\] reaches port' $(SCAN_BUILD)/outputs_case.txt
 
 # ----------------------------------------------------------------------
 # Netlists of the scanned databases

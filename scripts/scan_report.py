@@ -6,7 +6,12 @@
 import argparse
 import fnmatch
 import json
+import re
 import sys
+
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINVDC)[0-9x]")
+LOCKUP = re.compile(r"^DLL")
+SCAN_FLOP = re.compile(r"^SDF[HL]x[0-9]")
 
 
 def chain_length(chain):
@@ -20,6 +25,153 @@ def chain_wire(chain):
     return sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
 
 
+def cell_name(cell):
+    return cell.get("inst", cell.get("block"))
+
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+def crossing_misses(chain):
+    """Every change of clock tree along a chain needs a lockup latch after
+    the launching cell, or a block chain that ends on its own lockup."""
+    cells = chain["cells"]
+    if any("clock" not in cell for cell in cells):
+        return [f"{chain['scan_in']}: no clock tree recorded for its cells, crossings unchecked"], 0
+    after = {lockup["after"] for lockup in chain["lockups"]}
+    misses = []
+    crossings = 0
+    for launch, capture in zip(cells, cells[1:]):
+        if launch["clock"] == capture["clock"]:
+            continue
+        crossings += 1
+        if cell_name(launch) in after or launch.get("end_lockup"):
+            continue
+        misses.append(f"{chain['scan_in']}: no lockup latch from {cell_name(launch)} ({launch['clock']}) "
+                      f"to {cell_name(capture)} ({capture['clock']})")
+    return misses, crossings
+
+
+# ----------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------
+
+def split_top_level(text):
+    parts, depth, start = [], 0, 0
+    for position, char in enumerate(text):
+        if char in "({":
+            depth += 1
+        elif char in ")}":
+            depth -= 1
+        elif char == "," and depth == 0:
+            parts.append(text[start:position])
+            start = position + 1
+    parts.append(text[start:])
+    return [part.strip() for part in parts if part.strip()]
+
+
+def plain(name):
+    return name[1:].strip() if name.startswith("\\") else name.strip()
+
+
+def read_netlist(path, module):
+    """Instances of one module: {name: (master, {pin: net})}, bus pins
+    split into bits, and the module's port names."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^\s*module\s+" + re.escape(module) + r"\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not match:
+        sys.exit(f"scan report: no module {module} in {path}")
+    body = match.group(1)
+    ports = set()
+    for width, names in re.findall(r"^\s*(?:input|output|inout)\b\s*(\[[^\]]+\])?\s*([^;]+);", body, re.M):
+        for name in names.split(","):
+            ports.add(plain(name))
+            if width:
+                high, low = sorted(int(bound) for bound in re.findall(r"\d+", width))[::-1]
+                ports.update(f"{plain(name)}[{bit}]" for bit in range(low, high + 1))
+    instances = {}
+    assigned = set()
+    for statement in re.split(r";\s*\n", body):
+        statement = statement.strip()
+        if statement.startswith("assign"):
+            assigned.update(plain(side) for side in re.split(r"=", statement[len("assign"):]))
+            continue
+        head = re.match(r"([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", statement, re.S)
+        if not head or head.group(1) in ("module", "input", "output", "inout", "wire", "reg"):
+            continue
+        master, name, connections = head.group(1), plain(head.group(2)), head.group(3)
+        pins = {}
+        for connection in split_top_level(connections):
+            pin_match = re.match(r"\.(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)$", connection, re.S)
+            if not pin_match:
+                continue
+            pin, expression = plain(pin_match.group(1)), pin_match.group(2).strip()
+            if expression.startswith("{"):
+                bits = split_top_level(expression[1:-1])
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = plain(bit)
+            elif expression:
+                pins[pin] = plain(expression)
+        instances[name] = (master, pins)
+    return instances, ports, assigned
+
+
+def scan_output_misses(definition, netlist, module):
+    """Prove from the stitched netlist that every scan output of a
+    hardened block reaches only lockup latch D or scan flop SI pins."""
+    masters = {cell["master"] for chain in definition["chains"] for cell in chain["cells"] if "block" in cell}
+    outputs = {cell["scan_out"].split("[")[0] for chain in definition["chains"] for cell in chain["cells"] if "block" in cell}
+    if not masters:
+        return [f"no hardened block in {definition['design']}'s chains, so no scan output to prove"], []
+    instances, ports, assigned = read_netlist(netlist, module)
+
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, master, pin))
+
+    misses = []
+    rows = []
+    for name, (master, pins) in sorted(instances.items()):
+        if master not in masters:
+            continue
+        for pin in sorted(p for p in pins if p.split("[")[0] in outputs):
+            start = pins[pin]
+            reached = {"lockup D": 0, "scan SI": 0}
+            bad = []
+            front, seen = [(start, (name, pin))], {start}
+            while front:
+                net, driver = front.pop()
+                if net in ports or net in assigned:
+                    bad.append(f"port or assignment {net}")
+                for sink, sink_master, sink_pin in loads.get(net, []):
+                    if (sink, sink_pin) == driver:
+                        continue
+                    if REPEATER.match(sink_master) and sink_pin == "A":
+                        output = instances[sink][1].get("Y")
+                        if output and output not in seen:
+                            seen.add(output)
+                            front.append((output, (sink, "Y")))
+                    elif LOCKUP.match(sink_master) and sink_pin == "D":
+                        reached["lockup D"] += 1
+                    elif SCAN_FLOP.match(sink_master) and sink_pin == "SI":
+                        reached["scan SI"] += 1
+                    else:
+                        bad.append(f"{sink}/{sink_pin} ({sink_master})")
+            if not reached["lockup D"] and not reached["scan SI"] and not bad:
+                bad.append("nothing")
+            rows.append((f"{name}/{pin}", reached, len(seen) - 1, bad))
+            for item in bad:
+                misses.append(f"{name}/{pin} reaches {item}")
+    return misses, rows
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
 def main():
     parser = argparse.ArgumentParser(description="Report and check a scan chain definition.")
     parser.add_argument("chain_file")
@@ -29,6 +181,9 @@ def main():
                         help="instances that may not end a chain (pattern)")
     parser.add_argument("--not-scanned", action="append", default=["*sync_stage*", "*u_rst_core*", "*u_rst_ring*"],
                         help="instances that may not be in a chain (pattern)")
+    parser.add_argument("--end-lockup", action="store_true",
+                        help="each chain must leave through a lockup latch, as a hardened block's do")
+    parser.add_argument("--netlist", help="stitched netlist, to prove where the blocks' scan outputs go")
     args = parser.parse_args()
 
     with open(args.chain_file) as handle:
@@ -41,6 +196,7 @@ def main():
     print()
     print(f"{'chain':>5}  {'scan in':<14} {'scan out':<14} {'length':>7} {'parity':>6} {'lockups':>7} {'wire um':>8}")
     seen = {}
+    crossing_total = 0
     for index, chain in enumerate(chains):
         length = chain["length"]
         print(f"{index:>5}  {chain['scan_in']:<14} {chain['scan_out']:<14} {length:>7} "
@@ -50,7 +206,7 @@ def main():
         if length == 0:
             misses.append(f"{chain['scan_in']}: empty chain")
         for cell in chain["cells"]:
-            name = cell.get("inst", cell.get("block"))
+            name = cell_name(cell)
             key = (name, cell.get("scan_in", ""))
             if key in seen:
                 misses.append(f"{name} is in {seen[key]} and {chain['scan_in']}")
@@ -60,13 +216,19 @@ def main():
         last = [cell for cell in chain["cells"] if "inst" in cell]
         if last and any(fnmatch.fnmatchcase(last[-1]["inst"], p) for p in args.not_last):
             misses.append(f"{chain['scan_in']}: ends on {last[-1]['inst']}")
+        if args.end_lockup and not chain.get("end_lockup"):
+            misses.append(f"{chain['scan_in']}: no lockup latch ahead of {chain['scan_out']}")
 
         # A lockup latch must follow the cell ahead of each hardened block
-        names = [cell.get("inst", cell.get("block")) for cell in chain["cells"]]
+        names = [cell_name(cell) for cell in chain["cells"]]
         after = {lockup["after"] for lockup in chain["lockups"]}
         for position, cell in enumerate(chain["cells"]):
             if "block" in cell and position > 0 and names[position - 1] not in after:
                 misses.append(f"{chain['scan_in']}: no lockup latch ahead of {cell['block']}")
+
+        chain_misses, crossings = crossing_misses(chain)
+        misses += chain_misses
+        crossing_total += crossings
 
     # Balance
     print()
@@ -83,10 +245,26 @@ def main():
 
     # Lockup latches
     print()
-    print(f"Lockup latches: {sum(len(chain['lockups']) for chain in chains)}")
+    print(f"Lockup latches: {sum(len(chain['lockups']) for chain in chains)}, "
+          f"clock tree changes inside the chains: {crossing_total}")
     for chain in chains:
         for lockup in chain["lockups"]:
             print(f"  {chain['scan_in']:<14} {lockup['inst']:<24} after {lockup['after']}, clock {lockup['clock_net']}")
+
+    # Scan outputs of the hardened blocks
+    if args.netlist:
+        output_misses, rows = scan_output_misses(definition, args.netlist, definition["design"])
+        misses += output_misses
+        print()
+        print(f"Block scan outputs in {args.netlist}")
+        print()
+        print(f"  {'pin':<28} {'scan SI':>7} {'lockup D':>8} {'repeaters':>9}  other loads")
+        for pin, reached, repeaters, bad in rows:
+            print(f"  {pin:<28} {reached['scan SI']:>7} {reached['lockup D']:>8} {repeaters:>9}  "
+                  f"{', '.join(bad) if bad else 'none'}")
+        clean = sum(1 for row in rows if not row[3])
+        print()
+        print(f"{clean} of {len(rows)} scan outputs reach only lockup latch D and scan flop SI pins")
 
     print()
     for miss in misses:
