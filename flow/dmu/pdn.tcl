@@ -21,7 +21,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offs
 add_pdn_stripe -grid top -layer M9 -width 4.0   -spacing 46.0  -pitch 100  -offset 23.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Each M7 strap takes a via stack down to every rail of its net, and in the
+# horizontal channels those stacks stand as walls across M4 and M6. Their
+# pads are put on the routing tracks so that each stack closes as few
+# tracks as it can.
+add_pdn_connect -grid top -layers {M2 M7} -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
