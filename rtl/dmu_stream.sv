@@ -176,11 +176,16 @@ module dmu_stream
   // ----------------------------------------------------------------------
 
   // Returned credits are captured beside the counters, since the slices
-  // stand up to the far corners of the die from the ready pin.
-  logic [NS-1:0]                            credit_back;
-  logic [NS-1:0][$clog2(PCK_CREDITS+1)-1:0] credits;
-  logic                                     ready_if_taken;
-  logic                                     ready_if_idle;
+  // stand up to the far corners of the die from the ready pin. The
+  // counters take the registered valid, so that pck_valid only steers the
+  // ready register.
+  localparam int CREDIT_BITS = $clog2(PCK_CREDITS+1) + 1;
+
+  logic [NS-1:0]                  credit_back;
+  logic [NS-1:0][CREDIT_BITS-1:0] credits;
+  logic [NS-1:0][CREDIT_BITS-1:0] available;
+  logic                           ready_if_taken;
+  logic                           ready_if_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,15 +198,11 @@ module dmu_stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < NS; s++) begin
-        credits[s] <= ($clog2(PCK_CREDITS+1))'(PCK_CREDITS);
+        credits[s] <= CREDIT_BITS'(PCK_CREDITS);
       end
     end else begin
       for (int s = 0; s < NS; s++) begin
-        if (accept && !credit_back[s]) begin
-          credits[s] <= credits[s] - 1'b1;
-        end else if (!accept && credit_back[s]) begin
-          credits[s] <= credits[s] + 1'b1;
-        end
+        credits[s] <= available[s];
       end
     end
   end
@@ -212,8 +213,9 @@ module dmu_stream
     ready_if_taken = 1'b1;
     ready_if_idle  = 1'b1;
     for (int s = 0; s < NS; s++) begin
-      ready_if_taken &= (credits[s] >= 2) || ((credits[s] >= 1) && credit_back[s]);
-      ready_if_idle  &= (credits[s] >= 1) || credit_back[s];
+      available[s]   = credits[s] + CREDIT_BITS'(credit_back[s]) - CREDIT_BITS'(port_valid);
+      ready_if_taken &= (available[s] >= CREDIT_BITS'(2));
+      ready_if_idle  &= (available[s] >= CREDIT_BITS'(1));
     end
   end
 
