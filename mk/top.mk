@@ -90,8 +90,11 @@ TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
                    -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
                    -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
+# The flow is told never to remake the netlist copy, so it would keep the
+# stages of an older netlist: they are removed with each new copy.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_RESULTS)/scan_chains.json
 	cp $< $@
 	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
