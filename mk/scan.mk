@@ -18,7 +18,7 @@ SCAN_TOP_CHAINS    = $(SCAN_TOP_RESULTS)/scan_chains.json
 SCAN_TOP_NETLIST   = $(SCAN_BUILD)/dmu/$(SCAN_STAGE).v
 
 .PHONY: scan-report scan-report-slice scan-report-top scan-report-case scan-report-outputs-case
-.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-broken
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-broken scan-sim-top-broken
 
 scan-report: scan-report-slice scan-report-top
 scan-sim: scan-sim-slice scan-sim-top
@@ -88,6 +88,16 @@ scan-sim-top:
 	  --netlist $(SCAN_SLICE_NETLIST) --top dmu --package rtl/dmu_pkg.sv \
 	  --high rst_core_n --high rst_ring_n --out $(SCAN_BUILD)/dmu/sim)
 	$(call scan_run,$(SCAN_BUILD)/dmu/sim)
+
+# A copy of the top netlist with one top cell of chain 17 bypassed must
+# fail, through the TAP as above.
+scan-sim-top-broken:
+	$(call scan_netlist,$(SCAN_SLICE_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_SLICE_NETLIST))
+	$(call scan_netlist,$(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_TOP_NETLIST))
+	$(call scan_bench,--chains $(SCAN_TOP_CHAINS) --netlist $(SCAN_TOP_NETLIST) \
+	  --netlist $(SCAN_SLICE_NETLIST) --top dmu --package rtl/dmu_pkg.sv \
+	  --high rst_core_n --high rst_ring_n --break-chain 17 --out $(SCAN_BUILD)/dmu/sim_broken)
+	! ( $(call scan_run,$(SCAN_BUILD)/dmu/sim_broken) )
 
 # A copy of the slice netlist with one cell of chain 1 bypassed must fail.
 scan-sim-broken:

@@ -131,6 +131,11 @@ def tap_steps(instruction):
     return steps
 
 
+# Lockup latches of a chain, those that end its block chains included
+def chain_lockups(chain):
+    return len(chain["lockups"]) + sum(cell.get("end_lockup", 0) for cell in chain["cells"] if "block" in cell)
+
+
 def write_bench(path, top, ports, chains, args, scan_mode_ir):
     port_names = {name for _, _, name in ports}
     cycles = 2 * max(chain["length"] for chain in chains) + MARGIN_CYCLES
@@ -167,6 +172,7 @@ def write_bench(path, top, ports, chains, args, scan_mode_ir):
     # Chain table
     out.append("  int unsigned length [CHAINS] = '{" + ", ".join(str(c["length"]) for c in chains) + "};")
     out.append("  bit          parity [CHAINS] = '{" + ", ".join(str(c["out_parity"]) for c in chains) + "};")
+    out.append("  int unsigned lockups [CHAINS] = '{" + ", ".join(str(chain_lockups(c)) for c in chains) + "};")
     out.append("  bit          sent   [CHAINS][CYCLES];")
     out.append("  int unsigned checked [CHAINS];")
     out.append("  int unsigned missed  [CHAINS];")
@@ -207,6 +213,8 @@ def write_bench(path, top, ports, chains, args, scan_mode_ir):
             out.append(f"    tap_step(1'b{mode_select}, 1'b{data});")
     elif "scan_mode" in port_names:
         out.append("    scan_mode = 1'b1;")
+    if scan_mode_ir is not None:
+        out.append(f"    $display(\"scan_mode loaded through the TAP, instruction SCAN_MODE ({scan_mode_ir:04b})\");")
     out.append(f"    {args.enable} = 1'b1;")
     out.append(f"    @(negedge {args.clock[0]});")
     out.append("")
@@ -236,10 +244,15 @@ def write_bench(path, top, ports, chains, args, scan_mode_ir):
     out.append("")
     out.append("    // Result")
     out.append("    for (int k = 0; k < CHAINS; k++) begin")
-    out.append("      $display(\"chain %0d: length %0d, %0d bits checked, %0d missed\", k, length[k], checked[k], missed[k]);")
+    out.append("      $display(\"chain %0d: length %0d, %0d lockups, %0d bits checked, %0d missed\", k, length[k], lockups[k],")
+    out.append("               checked[k], missed[k]);")
     out.append("      if (missed[k] != 0 || checked[k] == 0)")
     out.append("        failed++;")
     out.append("    end")
+    lengths = [chain["length"] for chain in chains]
+    spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths)
+    out.append(f"    $display(\"balance: longest {max(lengths)}, shortest {min(lengths)}, {spread:.2f}%%\");")
+    out.append(f"    $display(\"lockup latches: {sum(chain_lockups(c) for c in chains)}\");")
     out.append("    if (failed != 0)")
     out.append("      $fatal(1, \"SCAN SHIFT FAIL: %0d of %0d chains\", failed, CHAINS);")
     out.append("    $display(\"SCAN SHIFT PASS: %0d chains\", CHAINS);")
