@@ -71,6 +71,33 @@ proc scan_serpentine {cells width height outbound} {
   return $walk
 }
 
+# Greedy walk over instances, each step to the nearest one left
+proc scan_nearest_walk {insts point} {
+  set left {}
+  foreach inst $insts {
+    lappend left [list $inst {*}[scan_centre $inst]]
+  }
+  lassign $point x y
+  set walk {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach cell $left {
+      set distance [expr {abs([lindex $cell 1] - $x) + abs([lindex $cell 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend walk $inst
+    set left [lreplace $left $best $best]
+  }
+  return $walk
+}
+
 # Lockup latch after a net, clocked by the launching cell's clock net
 proc scan_add_lockup {block master input_net clock_net near name} {
   set latch [odb::dbInst_create $block $master $name]
@@ -379,12 +406,14 @@ if {[llength $scan_blocks]} {
     lset member $index [concat [lindex $member $index] [list [list $inst $t [scan_clock_root [$inst findITerm CLK]]]]]
   }
 
-  # Order each segment by domain, then along its line. The head's domain
-  # leads a head segment and the tail's closes a tail segment, so that a
-  # foreign domain costs one lockup latch, not two.
+  # Order each segment by domain, then from cell to nearest cell. The
+  # head's domain leads a head segment and the tail's closes a tail
+  # segment, so that a foreign domain costs one lockup latch, not two.
+  # Cells in order of their projection alone zigzag across the channels,
+  # which gave up to 25 mm of scan wire a chain.
   set ordered {}
   foreach segment $segments cells $member {
-    lassign $segment i part
+    lassign $segment i part - point
     set plan [lindex $plans $i]
     set end  [dict get $plan [expr {$part eq "a" ? "head" : "tail"}]]
     set end_domain [scan_clock_root [$end findITerm CLK]]
@@ -397,11 +426,15 @@ if {[llength $scan_blocks]} {
     dict for {domain list} $domains {
       set mean [expr {[tcl::mathop::+ {*}[lmap c $list {lindex $c 1}]] / [llength $list]}]
       set rank [expr {($domain eq $end_domain) == ($part eq "a") ? 0 : 1}]
-      lappend groups [list $rank $mean [lmap c [lsort -real -index 1 $list] {lindex $c 0}]]
+      lappend groups [list $rank $mean [lmap c $list {lindex $c 0}]]
     }
     set walk {}
     foreach group [lsort -integer -index 0 [lsort -real -index 1 $groups]] {
-      lappend walk {*}[lindex $group 2]
+      set group_walk [scan_nearest_walk [lindex $group 2] $point]
+      lappend walk {*}$group_walk
+      if {[llength $group_walk]} {
+        set point [scan_centre [lindex $group_walk end]]
+      }
     }
     lappend ordered $walk
   }
