@@ -12,7 +12,7 @@ SLICE_FLOW_SDC  := constraints/dmu_slice/flow.sdc
 SLICE_SDC_ALL   := $(wildcard constraints/dmu_slice/*.sdc)
 SLICE_NETLIST   := $(SLICE_BUILD)/synth/dmu_slice.v
 
-.PHONY: synth-slice floorplan-slice place-slice check-floorplan-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice check-floorplan-slice
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -20,7 +20,19 @@ SLICE_NETLIST   := $(SLICE_BUILD)/synth/dmu_slice.v
 
 synth-slice: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC_ALL) $(MACRO_LIBS) $(SYNTH_SCRIPT)
+# Inputs by content: the stamp is rewritten only when a file's content
+# changes, so a checkout or a touched file alone rebuilds nothing.
+SLICE_INPUTS    := $(SLICE_BUILD)/synth/inputs.sha256
+
+$(SLICE_INPUTS): FORCE
+	mkdir -p $(dir $@)
+	sha256sum $(SLICE_RTL) $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SLICE_NETLIST): $(SLICE_INPUTS) $(MACRO_LIBS)
 	mkdir -p $(dir $@)
 	SYNTH_TOP=dmu_slice \
 	SYNTH_OUTPUT=$@ \
@@ -53,10 +65,11 @@ SLICE_FLOW_MAKE  = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) \
                    -o $(abspath $(SLICE_RESULTS))/1_2_yosys.sdc
 
 # The netlist enters the flow as its synthesis result.
+# An unchanged netlist leaves the layout stages as they are.
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(dir $@)
-	cp $< $@
-	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	cmp -s $< $@ || cp $< $@
+	cmp -s $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc || cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(MACRO_LIBS)
 	$(SLICE_FLOW_MAKE) floorplan
@@ -68,6 +81,68 @@ place-slice: floorplan-slice
 	$(call slice_def,3_4_place_resized)
 	$(call slice_def,3_5_place_dp)
 	$(call slice_pictures,3_5_place_dp)
+
+# A stage is cleaned, and so runs again, when the content of its hooks
+# or of the settings changes.
+slice_stage_inputs = mkdir -p $(SLICE_RESULTS) && \
+	sha256sum $(SLICE_CONFIG) $(2) > $(SLICE_RESULTS)/$(1).inputs.new && \
+	if cmp -s $(SLICE_RESULTS)/$(1).inputs.new $(SLICE_RESULTS)/$(1).inputs; then \
+	  rm $(SLICE_RESULTS)/$(1).inputs.new; \
+	else \
+	  $(SLICE_FLOW_MAKE) clean_$(1) && \
+	  mv $(SLICE_RESULTS)/$(1).inputs.new $(SLICE_RESULTS)/$(1).inputs; \
+	fi
+
+SLICE_CTS_HOOKS   := flow/dmu_slice/cts_pre.tcl flow/dmu_slice/cts.tcl
+SLICE_ROUTE_HOOKS :=
+
+# The flow itself brings placement up to date first, without the
+# placement pictures.
+cts-slice: $(SLICE_RESULTS)/1_2_yosys.v $(MACRO_LIBS)
+	$(call slice_stage_inputs,cts,$(SLICE_CTS_HOOKS))
+	$(SLICE_FLOW_MAKE) cts
+	$(call slice_def,4_cts)
+	$(call slice_clock_report,4_cts,,$(SLICE_REPORTS)/4_clock_tree.txt)
+
+route-slice: cts-slice
+	$(call slice_stage_inputs,route,$(SLICE_ROUTE_HOOKS))
+	$(SLICE_FLOW_MAKE) route
+	$(call slice_def,5_route)
+
+gds-slice: route-slice
+	$(call slice_stage_inputs,finish,)
+	$(SLICE_FLOW_MAKE) finish
+	$(call slice_clock_report,6_final,$(SLICE_RESULTS)/6_final.spef,$(SLICE_REPORTS)/6_clock_tree.txt)
+	$(call slice_pictures,6_final)
+
+# ----------------------------------------------------------------------
+# Clock tree report
+# ----------------------------------------------------------------------
+
+# Insertion and skew at every register and macro clock pin, each corner
+# in a session of its own, against the slice's share of the clock budget
+SLICE_INSERTION_MAX = 240
+SLICE_SKEW_MAX      = 50
+
+# Liberty of the layout's flavours at one corner: SS or FF
+SLICE_LAYOUT_VT   := $(ASAP7_VT) SL
+slice_corner_libs  = $(foreach vt,$(SLICE_LAYOUT_VT),$(subst _SS_,_$(1)_,$(call asap7_ss_libs,$(vt)))) $(MACRO_LIBS)
+
+slice_clock_report = rm -f $(3) $(foreach corner,slow:SS fast:FF, && \
+	ODB_IN=$(SLICE_RESULTS)/$(1).odb SPEF_IN=$(2) SDC_IN=$(SLICE_RESULTS)/$(1).sdc \
+	CORNER_NAME=$(word 1,$(subst :, ,$(corner))) \
+	CORNER_LIBS="$(call slice_corner_libs,$(word 2,$(subst :, ,$(corner))))" \
+	INSERTION_MAX=$(SLICE_INSERTION_MAX) SKEW_MAX=$(SLICE_SKEW_MAX) REPORT_OUT=$(3) \
+	$(PNR_RUN) scripts/clock_tree_report.tcl)
+
+# A limit that no tree can meet must be refused.
+.PHONY: clock-report-slice-case
+clock-report-slice-case:
+	! $(MAKE) --no-print-directory SLICE_INSERTION_MAX=50 slice-clock-report
+
+.PHONY: slice-clock-report
+slice-clock-report:
+	$(call slice_clock_report,4_cts,,$(SLICE_REPORTS)/4_clock_tree_case.txt)
 
 # DEF of one stage's database, for openroad and the checks
 slice_def = ODB_IN=$(SLICE_RESULTS)/$(1).odb DEF_OUT=$(SLICE_RESULTS)/$(1).def \

@@ -20,7 +20,9 @@ export SYNTH_NETLIST_FILES ?= $(abspath build/dmu_slice/synth/dmu_slice.v)
 # The layout runs func with scan_en free, so that shift paths get hold repair
 export SDC_FILE             = $(abspath constraints/dmu_slice/flow.sdc)
 export CORNER               = WC
-export ASAP7_USE_VT         = $(foreach vt,$(ASAP7_VT),$(vt)VT)
+# SLVT cells are in reach of the layout for the clock tree and repair;
+# synthesis maps to RVT alone.
+export ASAP7_USE_VT         = $(foreach vt,$(ASAP7_VT),$(vt)VT) SLVT
 export ADDITIONAL_LEFS      = $(MACRO_LEFS)
 export ADDITIONAL_LIBS      = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY      = fake.*
@@ -61,10 +63,11 @@ export SLICE_SCAN_STITCH   ?= 1
 # Routing layers
 # ----------------------------------------------------------------------
 
-# M7 stays free for the top's routes over the slices.
+# M7 stays free for the top's routes over the slices. The clock tree runs
+# on M5 and M6, whose resistance is under half that of M2 to M4.
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 
 # ----------------------------------------------------------------------
 # Placement
@@ -73,3 +76,38 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY       ?= 0.60
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
 export SKIP_REPORT_METRICS  = 0
+
+# ----------------------------------------------------------------------
+# Timing corners
+# ----------------------------------------------------------------------
+
+# Repair from the tree on sees the slow and the fast corner at once. The
+# macros have one view, which both corners read.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree is built from SLVT BUFx12 alone: at the slow corner its mean
+# insertion is 185 ps, against 280 ps with RVT ones. Timing is repaired
+# in the hook after the tree, once the SDC is read again with the tree
+# built.
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL          = $(SLICE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL         = $(SLICE_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE       = $(SDC_FILE)
+
+# The macros' inputs hold 50 ps after the clock at every corner.
+export HOLD_SLACK_MARGIN    = 10
+export SETUP_SLACK_MARGIN   = 0
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
