@@ -51,11 +51,7 @@ export PDN_TCL              = $(TOP_ROOT)/flow/dmu/pdn.tcl
 # Scan flops replace the flops once the floorplan stands, and the chains
 # are stitched by placement after global placement.
 export TOP_SCAN            ?= 1
-
-# The top's stitch stops where repair has buffered a slice's scan output
-# ahead of its tail register, so it stays off until it follows such
-# buffers. The scan flops are in place either way.
-export TOP_SCAN_STITCH     ?= 0
+export TOP_SCAN_STITCH     ?= 1
 export SCAN_FLOW            = $(TOP_ROOT)/flow/scan
 export SLICE_SCAN_CHAINS   ?= $(VIEWS)/dmu_slice_chains.json
 export POST_FLOORPLAN_TCL   = $(TOP_ROOT)/flow/dmu/scan_swap.tcl
