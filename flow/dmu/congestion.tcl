@@ -24,11 +24,11 @@ proc edges {slice} {
 }
 lassign [edges 4] west_end south_end - south_top
 lassign [edges 0] - north_bottom - north_top
-set horizontal [list \
+set row_channels [list \
   south [list [$die yMin] $south_end] \
   mid   [list $south_top $north_bottom] \
   north [list $north_top [$die yMax]]]
-set vertical [list \
+set column_channels [list \
   west          [list [$die xMin] $west_end] \
   column_0_1    [list [lindex [edges 0] 2] [lindex [edges 1] 0]] \
   centre        [list [lindex [edges 1] 2] [lindex [edges 2] 0]] \
@@ -36,10 +36,10 @@ set vertical [list \
   east          [list [lindex [edges 3] 2] [$die xMax]]]
 
 proc region_of {x y} {
-  foreach {name span} $::horizontal {
+  foreach {name span} $::row_channels {
     if {$y >= [lindex $span 0] && $y < [lindex $span 1]} { return $name }
   }
-  foreach {name span} $::vertical {
+  foreach {name span} $::column_channels {
     if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { return $name }
   }
   return slices
@@ -49,16 +49,22 @@ proc region_of {x y} {
 # Overflow
 # ----------------------------------------------------------------------
 
+# Each region's figures are split by direction. Over the slices only M7 is
+# open to the top, and M2 to M6 are closed by the slice abstract: a route
+# that crosses a slice on them is counted as its own row, since it shows a
+# detour that the channels could not take, not a shortage of M7.
 set grid  [$block getGCellGrid]
 set xs    [$grid getGridX]
 set ys    [$grid getGridY]
 set tech  [ord::get_db_tech]
+set regions {north mid south west column_0_1 centre column_2_3 east slices slices_closed}
 set totals {}
-foreach name {north mid south west column_0_1 centre column_2_3 east slices} {
-  dict set totals $name {overflow 0 cells 0 demand 0 capacity 0}
+foreach name $regions {
+  dict set totals $name {demand 0 capacity 0 horizontal 0 vertical 0 cells 0}
 }
 foreach layer_name {M2 M3 M4 M5 M6 M7} {
-  set layer [$tech findLayer $layer_name]
+  set layer     [$tech findLayer $layer_name]
+  set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "horizontal" : "vertical"}]
   for {set i 0} {$i < [llength $xs] - 1} {incr i} {
     set x [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2}]
     for {set j 0} {$j < [llength $ys] - 1} {incr j} {
@@ -66,11 +72,12 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
       set room   [$grid getCapacity $layer $i $j]
       set used   [$grid getUsage $layer $i $j]
       set region [region_of $x $y]
+      if {$region eq "slices" && $layer_name ne "M7"} { set region slices_closed }
       dict with totals $region {
         set demand   [expr {$demand + $used}]
         set capacity [expr {$capacity + $room}]
         if {$used > $room} {
-          set overflow [expr {$overflow + $used - $room}]
+          set $direction [expr {[set $direction] + $used - $room}]
           incr cells
         }
       }
@@ -79,10 +86,11 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
 }
 
 set report [open $::env(CONGESTION_TABLE) w]
-puts $report [format "%-12s %10s %10s %10s %14s" region demand capacity overflow overflow_gcells]
-dict for {name figures} $totals {
-  dict with figures {
-    puts $report [format "%-12s %10.0f %10.0f %10.0f %14d" $name $demand $capacity $overflow $cells]
+puts $report [format "%-14s %10s %10s %10s %10s %10s %14s" region demand capacity overflow horizontal vertical overflow_gcells]
+foreach name $regions {
+  dict with totals $name {
+    puts $report [format "%-14s %10.0f %10.0f %10.0f %10.0f %10.0f %14d" $name $demand $capacity \
+      [expr {$horizontal + $vertical}] $horizontal $vertical $cells]
   }
 }
 close $report
