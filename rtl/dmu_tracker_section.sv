@@ -124,8 +124,10 @@ module dmu_tracker_section
   // Cycle 2: check and update
   // ----------------------------------------------------------------------
 
-  // Each buffer keeps its used and free row counts, so that both checks
-  // compare a 5-bit row count with its own registers and need no select.
+  // Each buffer keeps its used and free row counts. The counts of the
+  // buffers named by the registered commit and release are selected first,
+  // and each check is one comparison of a selected count with a 5-bit row
+  // count.
   logic [NB-1:0][9:0] wr;
   logic [NB-1:0][9:0] used;
   logic [NB-1:0][9:0] free;
@@ -139,45 +141,12 @@ module dmu_tracker_section
   logic [NB-1:0] c_pick;
   logic [NB-1:0] r_pick;
   logic [NB-1:0] cfg_hot;
-  logic [NB-1:0] c_ok;
-  logic [NB-1:0] r_ok;
 
-  for (genvar b = 0; b < NB; b++) begin : g_check
-    logic c_fits;
-    logic r_fits;
-    logic r_fits_after_commit;
-
+  for (genvar b = 0; b < NB; b++) begin : g_pick
     assign c_pick[b]  = (c_buf1 == 5'(b));
     assign r_pick[b]  = r_valid1 ? (r_buf1 == 5'(b)) : read_take && (read_buf1 == 5'(b));
     assign cfg_hot[b] = cfg_valid1 && (cfg_buf1 == 5'(b));
-
-    // Commit: rows <= size - used. Release: rows <= used, plus this
-    // cycle's commit of the same buffer when that passes.
-    assign c_fits              = (free[b] >= {5'd0, c_rows1});
-    assign r_fits              = (used[b] >= {5'd0, r_rows});
-    assign r_fits_after_commit = r_over_c[5] || (used[b] >= {5'd0, r_over_c[4:0]});
-
-    // Events that meet a configuration write of their buffer are dropped
-    // without a flag, because that write clears the buffer in this cycle.
-    assign c_ok[b] = c_valid1 && c_pick[b] && c_fits && !cfg_hot[b];
-    assign r_ok[b] = r_valid1 && r_pick[b] && !cfg_hot[b] && (r_fits || (c_ok[b] && r_fits_after_commit));
   end
-
-  logic ok_c;
-  logic ok_r;
-  logic both;
-  logic c_fail;
-  logic r_fail;
-  logic c_drop;
-  logic r_drop;
-
-  assign ok_c   = |c_ok;
-  assign ok_r   = |r_ok;
-  assign both   = |(c_ok & r_pick);
-  assign c_drop = cfg_valid1 && (cfg_buf1 == c_buf1) && (c_buf1 < 5'(NB));
-  assign r_drop = cfg_valid1 && (cfg_buf1 == r_buf1) && (r_buf1 < 5'(NB));
-  assign c_fail = c_valid1 && !ok_c && !c_drop;
-  assign r_fail = r_valid1 && !ok_r && !r_drop;
 
   // One-hot selects of the counts
   logic [9:0] wc;
@@ -203,6 +172,46 @@ module dmu_tracker_section
       fr  = fr  | ({10{r_pick[b]}} & free[b]);
     end
   end
+
+  // Commit: rows <= size - used. Release: rows <= used, or, with a commit
+  // to the same buffer that passes, rows - commit rows <= used.
+  logic c_known;
+  logic r_known;
+  logic same_buf;
+  logic c_fits;
+  logic r_fits;
+  logic r_fits_after_commit;
+
+  assign c_known             = (c_buf1 < 5'(NB));
+  assign r_known             = (r_buf1 < 5'(NB));
+  assign same_buf            = (c_buf1 == r_buf1);
+  assign c_fits              = (fc >= {5'd0, c_rows1});
+  assign r_fits              = (ur >= {5'd0, r_rows});
+  assign r_fits_after_commit = r_over_c[5] || (uc >= {5'd0, r_over_c[4:0]});
+
+  // Events that meet a configuration write of their buffer are dropped
+  // without a flag, because that write clears the buffer in this cycle.
+  logic c_drop;
+  logic r_drop;
+  logic ok_c;
+  logic ok_r;
+  logic both;
+  logic c_fail;
+  logic r_fail;
+
+  assign c_drop = cfg_valid1 && (cfg_buf1 == c_buf1) && c_known;
+  assign r_drop = cfg_valid1 && (cfg_buf1 == r_buf1) && r_known;
+  assign ok_c   = c_valid1 && c_known && c_fits && !c_drop;
+  assign ok_r   = r_valid1 && r_known && !r_drop && (r_fits || (ok_c && same_buf && r_fits_after_commit));
+  assign c_fail = c_valid1 && !ok_c && !c_drop;
+  assign r_fail = r_valid1 && !ok_r && !r_drop;
+
+  logic [NB-1:0] c_ok;
+  logic [NB-1:0] r_ok;
+
+  assign c_ok = {NB{ok_c}} & c_pick;
+  assign r_ok = {NB{ok_r}} & r_pick;
+  assign both = |(c_ok & r_pick);
 
   // New counts for a commit, a release, and both on one buffer
   logic [9:0] net;
