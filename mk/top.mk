@@ -23,14 +23,17 @@ SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
 # Slice views
 # ----------------------------------------------------------------------
 
-# The abstract comes from the slice's floorplan and the timing views from
-# its latest placed database, one corner a session.
+# The views come from the slice's routed database, with its extracted
+# parasitics, once there is one. Before that the abstract comes from the
+# floorplan and the timing views from the latest placed database. Timing
+# views are written one corner a session.
 SLICE_VIEW_STAGE ?= $(basename $(notdir $(firstword $(wildcard \
-                    $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.odb))))
+                    $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/3_place.odb \
+                    $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.odb))))
+SLICE_LEF_STAGE  ?= $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),6_final,2_floorplan)
 
-# Liberty of one corner: slow, typical or fast
+# Liberty code of one corner: slow, typical or fast
 corner_code       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-asap7_corner_libs = $(foreach vt,$(ASAP7_VT),$(subst _SS_,_$(call corner_code,$(1))_,$(call asap7_ss_libs,$(vt))))
 
 views-slice: $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(SLICE_CHAINS)
 
@@ -39,14 +42,15 @@ $(SLICE_CHAINS): $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 	mkdir -p $(dir $@)
 	cp $(SLICE_RESULTS)/scan_chains.json $@
 
-$(SLICE_LEF_VIEW): $(SLICE_RESULTS)/2_floorplan.odb flow/dmu/slice_abstract.tcl
+$(SLICE_LEF_VIEW): $(SLICE_RESULTS)/$(SLICE_LEF_STAGE).odb flow/dmu/slice_abstract.tcl
 	mkdir -p $(dir $@)
 	ODB_IN=$< LEF_OUT=$@ $(PNR_RUN) flow/dmu/slice_abstract.tcl
 
 $(TOP_VIEWS)/dmu_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/dmu/slice_timing.tcl $(MACRO_LIBS)
 	mkdir -p $(dir $@)
 	ODB_IN=$< LIB_OUT=$@ CORNER_NAME=$* \
-	CORNER_LIBS="$(call asap7_corner_libs,$*) $(MACRO_LIBS)" \
+	SPEF_IN=$(wildcard $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).spef) \
+	CORNER_LIBS="$(call slice_corner_libs,$(call corner_code,$*))" \
 	SLICE_SDC=$(SLICE_SDC) \
 	$(PNR_RUN) flow/dmu/slice_timing.tcl
 

@@ -9,6 +9,10 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(ODB_IN)
 
+# A routed slice brings its own tree, whose latency goes into the view.
+set routed [expr {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""}]
+set ::clock_tree_built $routed
+
 # The top drives every slice pin from its own cells, so the slice's port
 # drivers stay out of the view: a driving cell would count into every arc.
 # One view serves every mode, so the mode's controls and false paths stay
@@ -24,6 +28,12 @@ foreach command $left_out {
   rename slice_$command $command
 }
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_IN)
+  set_clock_latency -source 0 [all_clocks]
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name dmu_slice_$::env(CORNER_NAME) -cell_name dmu_slice $::env(LIB_OUT)
