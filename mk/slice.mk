@@ -124,8 +124,9 @@ gds-slice: route-slice
 SLICE_INSERTION_MAX = 240
 SLICE_SKEW_MAX      = 50
 
-# Liberty of the layout's flavours at one corner: SS or FF
+# Views of the layout's flavours: LEF, and Liberty at one corner (SS or FF)
 SLICE_LAYOUT_VT   := $(ASAP7_VT) SL
+SLICE_LAYOUT_LEFS  = $(foreach vt,$(SLICE_LAYOUT_VT),$(call asap7_cell_lef,$(vt)))
 slice_corner_libs  = $(foreach vt,$(SLICE_LAYOUT_VT),$(subst _SS_,_$(1)_,$(call asap7_ss_libs,$(vt)))) $(MACRO_LIBS)
 
 slice_clock_report = rm -f $(3) $(foreach corner,slow:SS fast:FF, && \
@@ -149,7 +150,7 @@ slice_def = ODB_IN=$(SLICE_RESULTS)/$(1).odb DEF_OUT=$(SLICE_RESULTS)/$(1).def \
             $(PNR_RUN) flow/common/write_def.tcl
 
 # Layout and congestion pictures from a stage's DEF
-slice_pictures = LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)" \
+slice_pictures = LEFS="$(ASAP7_TECH_LEF) $(SLICE_LAYOUT_LEFS) $(MACRO_LEFS)" \
                  DEF_IN=$(SLICE_RESULTS)/$(1).def \
                  PICTURES=$(SLICE_REPORTS)/$(1) \
                  $(VIEWER_RUN) flow/common/pictures.tcl
@@ -159,7 +160,7 @@ slice_pictures = LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)" \
 # ----------------------------------------------------------------------
 
 SLICE_CHECK = python3 scripts/check_floorplan.py --config $(SLICE_CONFIG) \
-              $(foreach lef,$(ASAP7_CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+              $(foreach lef,$(SLICE_LAYOUT_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 check-floorplan-slice:
 	$(SLICE_CHECK) --stage floorplan --def $(SLICE_RESULTS)/2_floorplan.def
