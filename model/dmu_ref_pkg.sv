@@ -31,7 +31,7 @@ package dmu_ref_pkg;
   localparam fp8_t  FP8_NAN   = 8'h7F;
 
   // ----------------------------------------------------------------------
-  // Field helpers
+  // Field access
   // ----------------------------------------------------------------------
 
   function automatic int rows_per_tile(logic [1:0] format);
@@ -177,10 +177,13 @@ package dmu_ref_pkg;
 
   function automatic logic [7:0] bfp8_shared_exponent(group_t group);
     int largest;
+    int exponent;
     largest = 1;
-    for (int i = 0; i < 16; i++)
-      if (bfp8_element_exponent(group[i]) > largest)
-        largest = bfp8_element_exponent(group[i]);
+    for (int i = 0; i < 16; i++) begin
+      exponent = bfp8_element_exponent(group[i]);
+      if (exponent > largest)
+        largest = exponent;
+    end
     return 8'(largest);
   endfunction
 
@@ -237,10 +240,17 @@ package dmu_ref_pkg;
     return (layout == LAYOUT_FACE) ? beat % 2 : beat / 8;
   endfunction
 
+  // Verilator unrolls every loop of up to 64 passes and inlines every
+  // call, so the loops over elements run flat over more passes than that.
+  // Each conversion is then compiled once and not once for every element.
   function automatic slice_rows_t encode_slice(logic [1:0] format, logic layout, lane_beats_t beats);
-    slice_rows_t rows;
-    group_t      group;
-    logic [7:0]  shared;
+    slice_rows_t          rows;
+    logic [7:0][15:0][15:0] groups;
+    logic [7:0]           shared;
+    int                   beat;
+    int                   element;
+    int                   row;
+    int                   index;
     rows = '0;
 
     if (format == FMT_BF16) begin
@@ -249,37 +259,46 @@ package dmu_ref_pkg;
       return rows;
     end
 
-    for (int j = 0; j < 8; j++) begin
-      for (int k = 0; k < 16; k++)
-        if (row_of_beat(format, layout, k) == j)
-          for (int e = 0; e < 8; e++)
-            group[8 * half_of_beat(format, layout, k) + e] = beats[k][16*e +: 16];
-      shared = bfp8_shared_exponent(group);
+    // Groups of 16, one for each mantissa row
+    for (int n = 0; n < 128; n++) begin
+      beat    = n / 8;
+      element = n % 8;
+      groups[row_of_beat(format, layout, beat)][8 * half_of_beat(format, layout, beat) + element]
+        = beats[beat][16*element +: 16];
+    end
+
+    // Shared exponent at the start of each group, then its elements
+    for (int n = 0; n < 128; n++) begin
+      row   = n / 16;
+      index = n % 16;
+      if (index == 0)
+        shared = bfp8_shared_exponent(groups[row]);
       if (format == FMT_BFP8)
-        rows[8][8*j +: 8] = shared;
-      for (int i = 0; i < 16; i++)
-        rows[j][8*i +: 8] = (format == FMT_BFP8) ? bfp8_encode(group[i], shared)
-                                                 : fp8_encode(format, group[i]);
+        rows[8][8*row +: 8] = shared;
+      rows[row][8*index +: 8] = (format == FMT_BFP8) ? bfp8_encode(groups[row][index], shared)
+                                                     : fp8_encode(format, groups[row][index]);
     end
     return rows;
   endfunction
 
   function automatic lane_beats_t decode_slice(logic [1:0] format, logic layout, slice_rows_t rows);
     lane_beats_t beats;
+    int          beat;
+    int          element;
     int          row;
     int          half;
     fp8_t        code;
-    for (int k = 0; k < 16; k++) begin
-      row  = row_of_beat(format, layout, k);
-      half = half_of_beat(format, layout, k);
-      for (int e = 0; e < 8; e++) begin
-        code = rows[row][64*half + 8*e +: 8];
-        case (format)
-          FMT_BF16: beats[k][16*e +: 16] = rows[row][16*e +: 16];
-          FMT_BFP8: beats[k][16*e +: 16] = bfp8_decode(code, rows[8][8*row +: 8]);
-          default:  beats[k][16*e +: 16] = fp8_decode(format, code);
-        endcase
-      end
+    for (int n = 0; n < 128; n++) begin
+      beat    = n / 8;
+      element = n % 8;
+      row     = row_of_beat(format, layout, beat);
+      half    = half_of_beat(format, layout, beat);
+      code    = rows[row][64*half + 8*element +: 8];
+      case (format)
+        FMT_BF16: beats[beat][16*element +: 16] = rows[row][16*element +: 16];
+        FMT_BFP8: beats[beat][16*element +: 16] = bfp8_decode(code, rows[8][8*row +: 8]);
+        default:  beats[beat][16*element +: 16] = fp8_decode(format, code);
+      endcase
     end
     return beats;
   endfunction
@@ -305,19 +324,29 @@ package dmu_ref_pkg;
 
   function automatic stream_t tile_to_stream(tile_t tile);
     stream_t stream;
-    for (int k = 0; k < 16; k++)
-      for (int s = 0; s < 8; s++)
-        for (int e = 0; e < 8; e++)
-          stream[k][128*s + 16*e +: 16] = tile[stream_row(k, s)][stream_column(k, s, e)];
+    int      beat;
+    int      lane;
+    int      element;
+    for (int n = 0; n < 1024; n++) begin
+      beat    = n / 64;
+      lane    = (n / 8) % 8;
+      element = n % 8;
+      stream[beat][128*lane + 16*element +: 16] = tile[stream_row(beat, lane)][stream_column(beat, lane, element)];
+    end
     return stream;
   endfunction
 
   function automatic tile_t stream_to_tile(stream_t stream);
     tile_t tile;
-    for (int k = 0; k < 16; k++)
-      for (int s = 0; s < 8; s++)
-        for (int e = 0; e < 8; e++)
-          tile[stream_row(k, s)][stream_column(k, s, e)] = stream[k][128*s + 16*e +: 16];
+    int    beat;
+    int    lane;
+    int    element;
+    for (int n = 0; n < 1024; n++) begin
+      beat    = n / 64;
+      lane    = (n / 8) % 8;
+      element = n % 8;
+      tile[stream_row(beat, lane)][stream_column(beat, lane, element)] = stream[beat][128*lane + 16*element +: 16];
+    end
     return tile;
   endfunction
 
@@ -330,9 +359,8 @@ package dmu_ref_pkg;
 
   function automatic stream_t lanes_to_stream(tile_lanes_t lanes);
     stream_t stream;
-    for (int k = 0; k < 16; k++)
-      for (int s = 0; s < 8; s++)
-        stream[k][128*s +: 128] = lanes[s][k];
+    for (int n = 0; n < 128; n++)
+      stream[n / 8][128*(n % 8) +: 128] = lanes[n % 8][n / 8];
     return stream;
   endfunction
 
@@ -370,18 +398,21 @@ package dmu_ref_pkg;
 
   function automatic tile_t transpose_tile(logic [1:0] mode, tile_t tile);
     tile_t result;
+    int    r;
+    int    c;
     int    face_row;
     int    face_column;
-    for (int r = 0; r < 32; r++)
-      for (int c = 0; c < 32; c++) begin
-        face_row    = r - r % 16;
-        face_column = c - c % 16;
-        case (mode)
-          XPOSE_FACE: result[r][c] = tile[face_row + c % 16][face_column + r % 16];
-          XPOSE_FULL: result[r][c] = tile[c][r];
-          default:    result[r][c] = tile[r][c];
-        endcase
-      end
+    for (int n = 0; n < 1024; n++) begin
+      r           = n / 32;
+      c           = n % 32;
+      face_row    = r - r % 16;
+      face_column = c - c % 16;
+      case (mode)
+        XPOSE_FACE: result[r][c] = tile[face_row + c % 16][face_column + r % 16];
+        XPOSE_FULL: result[r][c] = tile[c][r];
+        default:    result[r][c] = tile[r][c];
+      endcase
+    end
     return result;
   endfunction
 
@@ -407,8 +438,9 @@ package dmu_ref_pkg;
 
   function automatic tile_flits_t tile_to_flits(logic [1:0] format, tile_rows_t rows);
     tile_flits_t flits;
-    for (int k = 0; k < 64; k++)
-      flits[k] = (k < 4 * rows_per_tile(format)) ? tile_flit(rows, k) : '0;
+    flits = '0;
+    for (int k = 0; k < 4 * rows_per_tile(format); k++)
+      flits[k] = tile_flit(rows, k);
     return flits;
   endfunction
 
