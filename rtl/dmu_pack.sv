@@ -343,9 +343,14 @@ module dmu_pack
 
   assign encoded_valid = t_valid[TAG_STAGES-1];
 
+  // Each group's byte has its own compare and a constant part-select. A
+  // variable base on the left becomes a shift by a negative amount in the
+  // netlist that sign-off simulates, and Verilator reads it as zero.
   always_ff @(posedge clk) begin
-    if (encoded_valid && !t_exp_row[TAG_STAGES-1])
-      exponent_row[8*t_rel[TAG_STAGES-1] +: 8] <= encoded_exponent;
+    for (int g = 0; g < 8; g++) begin
+      if (encoded_valid && !t_exp_row[TAG_STAGES-1] && (t_rel[TAG_STAGES-1] == 3'(g)))
+        exponent_row[8*g +: 8] <= encoded_exponent;
+    end
   end
 
   // ----------------------------------------------------------------------
