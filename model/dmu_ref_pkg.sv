@@ -240,9 +240,10 @@ package dmu_ref_pkg;
     return (layout == LAYOUT_FACE) ? beat % 2 : beat / 8;
   endfunction
 
-  // Verilator unrolls every loop of up to 64 passes and inlines every
-  // call, so the loops over elements run flat over more passes than that.
-  // Each conversion is then compiled once and not once for every element.
+  // Loops over elements run flat over more than 64 passes, so that the
+  // bench's Verilator build compiles each conversion once. That build
+  // unrolls shorter loops and inlines every call, so nested loops would
+  // compile a conversion for every element.
   function automatic slice_rows_t encode_slice(logic [1:0] format, logic layout, lane_beats_t beats);
     slice_rows_t          rows;
     logic [7:0][15:0][15:0] groups;
