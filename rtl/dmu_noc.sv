@@ -225,8 +225,10 @@ module dmu_noc
     fill_row_last    <= (fill_flit[5:2] == fill_end[5:2]);
   end
 
-  // A register beside each slice drives its fill port, since a row
-  // register cannot reach four slices across the die in one cycle.
+  // A register between each two columns of a row drives the fill ports of
+  // both slices, since a row register cannot reach four slices across the
+  // die in one cycle. Each slice takes the row only in the cycle of its own
+  // valid, so the two slices can share the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= '0;
@@ -235,20 +237,34 @@ module dmu_noc
     end
   end
 
-  for (genvar s = 0; s < NS; s++) begin : g_fill_out
-    logic slice_clk;
+  for (genvar g = 0; g < NS / 2; g++) begin : g_fill_out
+    localparam int LEFT = 2 * g;
+
+    logic         group_clk;
+    logic [127:0] data_n;
+    logic [4:0]   buf_n;
+    logic         last_n;
 
     dmu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fill_row_valid[s]),
+      .enable      (fill_row_valid[LEFT] || fill_row_valid[LEFT+1]),
       .test_enable (scan_en),
-      .gated_clk   (slice_clk)
+      .gated_clk   (group_clk)
     );
 
-    always_ff @(posedge slice_clk) begin
-      fill_data[s] <= fill_row_data[s / PAIRS];
-      fill_buf[s]  <= fill_row_buf;
-      fill_last[s] <= fill_row_last;
+    // Held inverted, because the kit's flops have only an inverted output:
+    // the row register's output then feeds these flops and their outputs
+    // feed the slices, with no inverter on either side.
+    always_ff @(posedge group_clk) begin
+      data_n <= ~fill_row_data[LEFT / PAIRS];
+      buf_n  <= ~fill_row_buf;
+      last_n <= ~fill_row_last;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_slice
+      assign fill_data[LEFT+k] = ~data_n;
+      assign fill_buf[LEFT+k]  = ~buf_n;
+      assign fill_last[LEFT+k] = ~last_n;
     end
   end
 
@@ -540,10 +556,18 @@ module dmu_noc
     end
   end
 
+  // Held inverted like the fill registers, so that neither the bus stage
+  // nor the port needs an inverter.
+  logic [NOC_BITS-1:0]     out_data_n;
+  logic [NOC_HDR_BITS-1:0] out_hdr_n;
+
   always_ff @(posedge clk) begin
-    noc_out_data <= {drain_bus[PAIRS][127:0], drain_bus[0][127:0]};
-    noc_out_hdr  <= {job_tag, tile_end, job_format, job_buf};
+    out_data_n <= ~{drain_bus[PAIRS][127:0], drain_bus[0][127:0]};
+    out_hdr_n  <= ~{job_tag, tile_end, job_format, job_buf};
   end
+
+  assign noc_out_data = ~out_data_n;
+  assign noc_out_hdr  = ~out_hdr_n;
 
   assign noc_out_valid = out_valid_q;
 
