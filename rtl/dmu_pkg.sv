@@ -26,7 +26,7 @@ package dmu_pkg;
   // Credits across the slice boundary
   localparam int UNP_CREDITS   = 4;
   localparam int PCK_CREDITS   = 8;
-  localparam int XBAR_CREDITS  = 8;
+  localparam int XBAR_CREDITS  = 10;
   localparam int FILL_CREDITS  = 4;
   localparam int DRAIN_CREDITS = 2;
   localparam int NOC_FILL_DEPTH = 8;

@@ -88,6 +88,10 @@ module dmu_xbar
     end
   end
 
+  // The output data is held inverted, because the kit's flops have only an
+  // inverted output, so the slices' inputs need no inverter.
+  logic [NS-1:0][63:0] rx_data_n;
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < NS; d++) begin
       logic [63:0] merged;
@@ -95,15 +99,35 @@ module dmu_xbar
       for (int s = 0; s < NS; s++) begin
         merged = merged | ({64{pick[d][s]}} & in_data[s]);
       end
-      rx_data[d] <= merged;
+      rx_data_n[d] <= ~merged;
     end
   end
+
+  assign rx_data = ~rx_data_n;
 
   // ----------------------------------------------------------------------
   // Credits back to the source that last sent to each destination
   // ----------------------------------------------------------------------
 
-  // One register from slice to slice keeps the credit loop short.
+  // The returned credits are captured beside the crossbar with the source
+  // that each destination last took, so that the route back starts from
+  // registers. The pair is taken in the same cycle, which keeps the credit
+  // with the source that was current when the slice returned it.
+  logic [NS-1:0]      credit_in;
+  logic [NS-1:0][2:0] credit_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= rx_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_source <= last_source;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_credit <= '0;
@@ -112,7 +136,7 @@ module dmu_xbar
         logic returned;
         returned = 1'b0;
         for (int d = 0; d < NS; d++) begin
-          returned = returned || (rx_credit[d] && last_source[d] == 3'(s));
+          returned = returned || (credit_in[d] && credit_source[d] == 3'(s));
         end
         tx_credit[s] <= returned;
       end
