@@ -97,6 +97,18 @@ module dmu_stream
     end
   end
 
+  // Each lane keeps its own copy of the skid state beside its output
+  // registers, so that no one register steers all 1,032 output muxes.
+  logic [NS-1:0] lane_skid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      lane_skid <= '0;
+    end else begin
+      lane_skid <= {NS{out_valid && !unp_ready && (skid_valid || pop)}};
+    end
+  end
+
   // unp_ready reaches the output registers only through their clock gates
   logic out_load;
 
@@ -106,7 +118,7 @@ module dmu_stream
     logic         skid_clk;
     logic         out_clk;
     logic [128:0] skid_beat;
-    logic [128:0] out_beat;
+    logic [128:0] out_beat_n;
 
     dmu_clock_gate u_skid_gate (
       .clk         (clk),
@@ -126,15 +138,17 @@ module dmu_stream
       skid_beat <= lane_head[s];
     end
 
+    // Held inverted, because the kit's flops have only an inverted output
+    // and the port then needs no inverter.
     always_ff @(posedge out_clk) begin
-      out_beat <= skid_valid ? skid_beat : lane_head[s];
+      out_beat_n <= ~(lane_skid[s] ? skid_beat : lane_head[s]);
     end
 
-    assign unp_data[LANE_BITS*s +: LANE_BITS] = out_beat[127:0];
+    assign unp_data[LANE_BITS*s +: LANE_BITS] = ~out_beat_n[127:0];
 
     // The lanes end their tiles together, so lane 0 gives the last flag
     if (s == 0) begin : g_last
-      assign unp_last = out_beat[128];
+      assign unp_last = ~out_beat_n[128];
     end
   end
 
