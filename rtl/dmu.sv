@@ -186,6 +186,49 @@ module dmu
   assign slice_scan_in = scan_head;
 
   // ----------------------------------------------------------------------
+  // Job broadcast
+  // ----------------------------------------------------------------------
+
+  // A register beside each column of slices takes the job from the node
+  // and drives both slices of the column, since one register cannot reach
+  // all eight in a cycle. Configuration writes keep their own path: the
+  // ring's handshake puts more than 20 core cycles between two writes, so
+  // the extra cycle here cannot reorder a job and a configuration.
+  localparam int COLUMNS = NS / 2;
+
+  logic [NS-1:0]       slice_job_valid;
+  logic [NS-1:0][1:0]  slice_job_kind;
+  logic [NS-1:0][31:0] slice_job_desc;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_job_column
+    logic        valid_n;
+    logic [1:0]  kind_n;
+    logic [31:0] desc_n;
+
+    // Held inverted, because the kit's flops have only an inverted output
+    // and the slices' inputs then need no inverter.
+    always_ff @(posedge clk_core) begin
+      if (!rst_core[RST_REGS]) begin
+        valid_n <= 1'b1;
+      end else begin
+        valid_n <= !job_valid;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      kind_n <= ~job_kind;
+      desc_n <= ~job_desc;
+    end
+
+    assign slice_job_valid[c]           = !valid_n;
+    assign slice_job_kind[c]            = ~kind_n;
+    assign slice_job_desc[c]            = ~desc_n;
+    assign slice_job_valid[c+COLUMNS]   = !valid_n;
+    assign slice_job_kind[c+COLUMNS]    = ~kind_n;
+    assign slice_job_desc[c+COLUMNS]    = ~desc_n;
+  end
+
+  // ----------------------------------------------------------------------
   // Slices
   // ----------------------------------------------------------------------
 
@@ -200,9 +243,9 @@ module dmu
     .bist_start        (bist_start[0]),
     .bist_done         (bist_done[0]),
     .bist_fail         (bist_fail[3:0]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[0]),
+    .job_kind          (slice_job_kind[0]),
+    .job_desc          (slice_job_desc[0]),
     .job_done          (job_done[0]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
@@ -258,9 +301,9 @@ module dmu
     .bist_start        (bist_start[1]),
     .bist_done         (bist_done[1]),
     .bist_fail         (bist_fail[7:4]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[1]),
+    .job_kind          (slice_job_kind[1]),
+    .job_desc          (slice_job_desc[1]),
     .job_done          (job_done[1]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
@@ -316,9 +359,9 @@ module dmu
     .bist_start        (bist_start[2]),
     .bist_done         (bist_done[2]),
     .bist_fail         (bist_fail[11:8]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[2]),
+    .job_kind          (slice_job_kind[2]),
+    .job_desc          (slice_job_desc[2]),
     .job_done          (job_done[2]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
@@ -374,9 +417,9 @@ module dmu
     .bist_start        (bist_start[3]),
     .bist_done         (bist_done[3]),
     .bist_fail         (bist_fail[15:12]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[3]),
+    .job_kind          (slice_job_kind[3]),
+    .job_desc          (slice_job_desc[3]),
     .job_done          (job_done[3]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
@@ -432,9 +475,9 @@ module dmu
     .bist_start        (bist_start[4]),
     .bist_done         (bist_done[4]),
     .bist_fail         (bist_fail[19:16]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[4]),
+    .job_kind          (slice_job_kind[4]),
+    .job_desc          (slice_job_desc[4]),
     .job_done          (job_done[4]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
@@ -490,9 +533,9 @@ module dmu
     .bist_start        (bist_start[5]),
     .bist_done         (bist_done[5]),
     .bist_fail         (bist_fail[23:20]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[5]),
+    .job_kind          (slice_job_kind[5]),
+    .job_desc          (slice_job_desc[5]),
     .job_done          (job_done[5]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
@@ -548,9 +591,9 @@ module dmu
     .bist_start        (bist_start[6]),
     .bist_done         (bist_done[6]),
     .bist_fail         (bist_fail[27:24]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[6]),
+    .job_kind          (slice_job_kind[6]),
+    .job_desc          (slice_job_desc[6]),
     .job_done          (job_done[6]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
@@ -606,9 +649,9 @@ module dmu
     .bist_start        (bist_start[7]),
     .bist_done         (bist_done[7]),
     .bist_fail         (bist_fail[31:28]),
-    .job_valid         (job_valid),
-    .job_kind          (job_kind),
-    .job_desc          (job_desc),
+    .job_valid         (slice_job_valid[7]),
+    .job_kind          (slice_job_kind[7]),
+    .job_desc          (slice_job_desc[7]),
     .job_done          (job_done[7]),
     .cfg_valid         (cfg_valid),
     .cfg_buf           (cfg_buf),
