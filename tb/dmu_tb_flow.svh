@@ -98,17 +98,18 @@
     return value;
   endfunction
 
+  // Loops over a tile's elements run flat over 1024 passes, so that the
+  // bench's Verilator build compiles the body once.
   function automatic tile_t random_tile(logic [1:0] format);
     /*verilator no_inline_task*/
     tile_t tile;
-    for (int r = 0; r < 32; r++)
-      for (int c = 0; c < 32; c++)
-        case (format)
-          FMT_BF16: tile[r][c] = 16'($urandom);
-          FMT_E4M3: tile[r][c] = random_value(116, 136);
-          FMT_E5M2: tile[r][c] = random_value(108, 144);
-          default:  tile[r][c] = random_value(118, 128);
-        endcase
+    for (int n = 0; n < 1024; n++)
+      case (format)
+        FMT_BF16: tile[n / 32][n % 32] = 16'($urandom);
+        FMT_E4M3: tile[n / 32][n % 32] = random_value(116, 136);
+        FMT_E5M2: tile[n / 32][n % 32] = random_value(108, 144);
+        default:  tile[n / 32][n % 32] = random_value(118, 128);
+      endcase
     return tile;
   endfunction
 
@@ -117,9 +118,8 @@
   function automatic tile_t numbered_tile(int offset);
     /*verilator no_inline_task*/
     tile_t tile;
-    for (int r = 0; r < 32; r++)
-      for (int c = 0; c < 32; c++)
-        tile[r][c] = 16'(offset + 32 * r + c);
+    for (int n = 0; n < 1024; n++)
+      tile[n / 32][n % 32] = 16'(offset + n);
     return tile;
   endfunction
 

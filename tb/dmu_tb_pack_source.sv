@@ -68,9 +68,19 @@ module dmu_tb_pack_source
   // Test helpers
   // ----------------------------------------------------------------------
 
-  task automatic push_stream(dmu_ref_pkg::stream_t stream);
+  typedef beat_t tile_beats_t [$];
+
+  // Built out of line and appended whole, as in the unpack sink.
+  function automatic tile_beats_t tile_beats(dmu_ref_pkg::stream_t stream);
+    /*verilator no_inline_task*/
+    tile_beats_t beats;
     for (int k = 0; k < 16; k++)
-      queue.push_back('{last: k == 15, data: stream[k]});
+      beats.push_back('{last: k == 15, data: stream[k]});
+    return beats;
+  endfunction
+
+  task automatic push_stream(dmu_ref_pkg::stream_t stream);
+    queue = {queue, tile_beats(stream)};
   endtask
 
   function automatic int pending();

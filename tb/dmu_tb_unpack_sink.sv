@@ -100,9 +100,20 @@ module dmu_tb_unpack_sink
   // Test helpers
   // ----------------------------------------------------------------------
 
-  task automatic expect_stream(dmu_ref_pkg::stream_t stream, int job, int tile, logic check = 1'b1);
+  typedef beat_t tile_beats_t [$];
+
+  // The beats of a tile are built out of line and appended whole, because
+  // the bench build would otherwise compile the 16 pushes at every call.
+  function automatic tile_beats_t tile_beats(dmu_ref_pkg::stream_t stream, int job, int tile, logic check);
+    /*verilator no_inline_task*/
+    tile_beats_t beats;
     for (int k = 0; k < 16; k++)
-      expected.push_back('{last: k == 15, check: check, data: stream[k], label: {16'(job), 12'(tile), 4'(k)}});
+      beats.push_back('{last: k == 15, check: check, data: stream[k], label: {16'(job), 12'(tile), 4'(k)}});
+    return beats;
+  endfunction
+
+  task automatic expect_stream(dmu_ref_pkg::stream_t stream, int job, int tile, logic check = 1'b1);
+    expected = {expected, tile_beats(stream, job, tile, check)};
   endtask
 
   function automatic void flush();
