@@ -174,14 +174,13 @@
   // largest element rounds up into saturation, with ties below it.
   function automatic tile_t bfp8_round_up_tile();
     tile_t tile;
-    for (int r = 0; r < 32; r++)
-      for (int c = 0; c < 32; c++)
-        case ((r + c) % 4)
-          0:       tile[r][c] = 16'h3FFF;
-          1:       tile[r][c] = 16'hBF02;
-          2:       tile[r][c] = 16'h3F06;
-          default: tile[r][c] = 16'h3E81;
-        endcase
+    for (int n = 0; n < 1024; n++)
+      case ((n / 32 + n % 32) % 4)
+        0:       tile[n / 32][n % 32] = 16'h3FFF;
+        1:       tile[n / 32][n % 32] = 16'hBF02;
+        2:       tile[n / 32][n % 32] = 16'h3F06;
+        default: tile[n / 32][n % 32] = 16'h3E81;
+      endcase
     return tile;
   endfunction
 
@@ -190,11 +189,12 @@
   // exponent row takes the extreme shared exponents.
   function automatic tile_rows_t every_code_rows(logic [1:0] format);
     tile_rows_t rows;
+    int slice;
     rows = '0;
-    for (int s = 0; s < NUM_SLICES; s++)
-      for (int j = 0; j < 8; j++)
-        for (int i = 0; i < 16; i++)
-          rows[s][j][8*i +: 8] = 8'(128 * s + 16 * j + i + 37 * (s / 2));
+    for (int n = 0; n < 1024; n++) begin
+      slice = n / 128;
+      rows[slice][(n / 16) % 8][8*(n % 16) +: 8] = 8'(n + 37 * (slice / 2));
+    end
     if (format == FMT_BFP8)
       for (int s = 0; s < NUM_SLICES; s++)
         rows[s][8][63:0] = {8'd255, 8'd254, 8'd160, 8'd134, 8'd133, 8'd127, 8'd1, 8'd0} ^ 64'(s);
@@ -293,13 +293,14 @@
   endtask
 
   task automatic test_noc();
-    int fill_buffer, drain_buffer, round_buffer, error_buffer;
+    int fill_buffer, drain_buffer, round_buffer, error_buffer, witness_buffer;
     tile_t tiles [$];
 
-    fill_buffer  = buffer_number(0);
-    drain_buffer = buffer_number(1);
-    round_buffer = buffer_number(2);
-    error_buffer = buffer_number(3);
+    fill_buffer    = buffer_number(0);
+    drain_buffer   = buffer_number(1);
+    round_buffer   = buffer_number(2);
+    error_buffer   = buffer_number(3);
+    witness_buffer = buffer_number(4);
     setup_quarters();
     wait_fill_credits(NOC_FILL_DEPTH, 20, "noc start");
 
@@ -360,6 +361,21 @@
     wait_traffic("noc drain across a link drop", 3000);
     $display("noc: %0d drain flits lost at the link drop", u_noc.drain_lost);
     expect_no_error("noc");
+
+    // A fill held by the router until the ring answers a BUF_CFG write to
+    // its buffer lands at the new base in every slice. The old base's rows
+    // belong to a second buffer, whose tile must come back unchanged.
+    setup_buffer(witness_buffer, 256, 128);
+    pack_random(witness_buffer, FMT_BF16, LAYOUT_FACE, 1);
+    wait_traffic("noc tile at the old base", 500);
+    u_noc.fill_percent = 0;
+    fill_random(round_buffer, FMT_BF16, LAYOUT_FACE, 1);
+    u_ring.write(buf_cfg_addr(round_buffer), buf_cfg_value(448, 64));
+    u_noc.fill_percent = 100;
+    unpack_tiles(round_buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
+    unpack_tiles(witness_buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
+    wait_traffic("noc fill started on the configuration's answer", 1000);
+    expect_no_error("noc fill after a configuration");
 
     // Header last bit on flit 3 of a BF16 tile sets FILL_LAST
     begin
@@ -485,17 +501,34 @@
   // tracker
   // ----------------------------------------------------------------------
 
+  // JOB_STATUS is polled back to back until no job of the kind is held,
+  // and the buffer is configured in the ring slot after that answer.
+  task automatic configure_after_jobs(int buffer, int field, int base, int size, string what);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      u_ring.read(REG_JOB_STATUS, value);
+      polls++;
+    end while (value[field +: 3] != 3'd0 && polls < 100);
+    if (value[field +: 3] != 3'd0)
+      fail($sformatf("%s: JOB_STATUS 0x%08h still shows jobs after %0d reads", what, value, polls));
+    setup_buffer(buffer, base, size);
+  endtask
+
   task automatic test_tracker();
-    int          through, filled, single, odd, spare;
+    int          through, filled, single, odd, spare, wrapping;
     int          first_index, latency, worst;
+    longint      wrap_start;
     logic [31:0] value;
     tile_t       tile [$];
 
-    through = buffer_number(0);
-    filled  = buffer_number(1);
-    single  = buffer_number(2);
-    odd     = buffer_number(3);
-    spare   = 5;
+    through  = buffer_number(0);
+    filled   = buffer_number(1);
+    single   = buffer_number(2);
+    odd      = buffer_number(3);
+    spare    = 5;
+    wrapping = NUM_BUFFERS - 2;
     setup_buffer(through, 0, 128);
     setup_buffer(filled, 128, 128);
     setup_buffer(single, 256, 16);
@@ -558,11 +591,60 @@
     unpack_tiles(odd, FMT_E4M3, LAYOUT_FACE, XPOSE_NONE, 5);
     wait_traffic("tracker wrapping buffer", 3000);
     check_pointers(odd, 40, 40, "tracker wrapping buffer");
+
+    // The same buffer is 1.5 BF16 tiles. Of two tiles packed back to back
+    // the second waits for the first one's release, because the packer
+    // counts free rows from its own head and not from its pointer copy.
+    pack_random(odd, FMT_BF16, LAYOUT_FACE, 2);
+    u_clocks.core_cycles(150);
+    check_pointers(odd, 56, 40, "tracker 1.5-tile buffer with the second tile waiting");
+    unpack_tiles(odd, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+    wait_traffic("tracker 1.5-tile buffer", 1000);
+    check_pointers(odd, 72, 72, "tracker 1.5-tile buffer");
     expect_no_error("tracker");
+
+    // Both pointers past 1024 in a buffer of 48 rows, which does not divide
+    // 1024. BF16 pack writes a row a cycle, the fastest way to 1024 rows. The
+    // packer keeps three tiles ahead, so a row taken from the pointer modulo
+    // the size would land on an unread tile after the wrap, and the drain
+    // reads the tile that straddles it.
+    setup_buffer(wrapping, 400, 48);
+    wrap_start = u_clocks.core_cycle;
+    pack_random(wrapping, FMT_BF16, LAYOUT_FACE, 65);
+    u_clocks.core_cycles(100);
+    unpack_tiles(wrapping, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 62);
+    wait_traffic("tracker pointer wrap", 2000);
+    $display("tracker: 65 tiles packed and 62 unpacked through 48 rows in %0d cycles",
+             u_clocks.core_cycle - wrap_start);
+    check_pointers(wrapping, 16, 992, "tracker with the write pointer past 1024");
+    unpack_tiles(wrapping, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+    wait_traffic("tracker unpack across the pointer wrap", 500);
+    drain_tiles(wrapping, FMT_BF16, 1, 8'h64);
+    wait_traffic("tracker drain across the pointer wrap", 500);
+    check_pointers(wrapping, 16, 16, "tracker with both pointers past 1024");
+    expect_no_error("tracker pointer wrap");
 
     // BUF_CFG resets every slice's pointers
     setup_buffer(through, 0, 128);
     check_pointers(through, 0, 0, "tracker after BUF_CFG");
+
+    // BUF_CFG right after JOB_STATUS shows the last pack job, and then the
+    // last unpack job, finished: their last commit and release are already
+    // applied, so no flag is set and the next jobs start from the new base
+    pack_random(through, FMT_BF16, LAYOUT_FACE, 2);
+    configure_after_jobs(through, 4, 16, 112, "tracker configuration after a pack job");
+    check_pointers(through, 0, 0, "tracker configuration after a pack job");
+    pack_random(through, FMT_BF16, LAYOUT_FACE, 2);
+    wait_traffic("tracker pack ahead of the unpack job", 500);
+    unpack_tiles(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+    configure_after_jobs(through, 0, 0, 128, "tracker configuration after an unpack job");
+    wait_traffic("tracker unpack ahead of the configuration", 500);
+    check_pointers(through, 0, 0, "tracker configuration after an unpack job");
+    expect_no_error("tracker configuration after finished jobs");
+    pack_random(through, FMT_BF16, LAYOUT_FACE, 2);
+    unpack_tiles(through, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+    wait_traffic("tracker jobs after the configuration", 500);
+    check_pointers(through, 32, 32, "tracker jobs after the configuration");
 
     // Overflow: the pack job holds its tile while the buffer shrinks under it
     begin
@@ -580,6 +662,28 @@
       u_clocks.core_cycles(40);
       expect_error(ERR_OVERFLOW, "tracker overflow");
       check_pointers(spare, 0, 0, "tracker after the overflow");
+    end
+
+    // The slice's pointer copy follows the tracker and not its own commit,
+    // so an unpack job does not see the refused tile. The job then takes a
+    // tile packed after the buffer is configured again.
+    begin
+      tile_t held [$];
+      int    received;
+      held     = '{random_tile(FMT_BF16)};
+      received = u_unpack.beats_received;
+      remember_tiles(spare, FMT_BF16, LAYOUT_FACE, held);
+      unpack_tiles(spare, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
+      u_clocks.core_cycles(100);
+      if (u_unpack.beats_received != received)
+        fail($sformatf("tracker: %0d beats unpacked from the tile whose commit was refused",
+                       u_unpack.beats_received - received));
+      else
+        passed_check();
+      setup_buffer(spare, 320, 64);
+      pack_job(spare, FMT_BF16, LAYOUT_FACE, held);
+      wait_traffic("tracker unpack after the refused commit", 500);
+      check_pointers(spare, 16, 16, "tracker unpack after the refused commit");
     end
 
     // Underflow: BUF_CFG empties the buffer while the unpack job holds a
