@@ -111,11 +111,9 @@ module dmu_tracker
     if (!rst_n) begin
       cfg2_valid <= 1'b0;
       cfg3_valid <= 1'b0;
-      cfg_valid  <= 1'b0;
     end else begin
       cfg2_valid <= cfg1_valid;
       cfg3_valid <= cfg2_valid;
-      cfg_valid  <= cfg3_valid;
     end
   end
 
@@ -126,10 +124,34 @@ module dmu_tracker
     cfg3_buf  <= cfg2_buf;
     cfg3_base <= cfg2_base;
     cfg3_size <= cfg2_size;
-    cfg_buf   <= cfg3_buf;
-    cfg_base  <= cfg3_base;
-    cfg_size  <= cfg3_size;
   end
+
+  // The broadcast register holds its value inverted, because the kit's
+  // flops have only an inverted output and the slices' inputs then need
+  // no inverter.
+  logic       cfg_valid_n;
+  logic [4:0] cfg_buf_n;
+  logic [8:0] cfg_base_n;
+  logic [9:0] cfg_size_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid_n <= 1'b1;
+    end else begin
+      cfg_valid_n <= !cfg3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_buf_n  <= ~cfg3_buf;
+    cfg_base_n <= ~cfg3_base;
+    cfg_size_n <= ~cfg3_size;
+  end
+
+  assign cfg_valid = !cfg_valid_n;
+  assign cfg_buf   = ~cfg_buf_n;
+  assign cfg_base  = ~cfg_base_n;
+  assign cfg_size  = ~cfg_size_n;
 
   // ----------------------------------------------------------------------
   // Pointer read requests

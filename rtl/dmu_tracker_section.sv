@@ -306,13 +306,9 @@ module dmu_tracker_section
     if (!rst_n) begin
       wr_valid2 <= 1'b0;
       rd_valid2 <= 1'b0;
-      wr_valid  <= 1'b0;
-      rd_valid  <= 1'b0;
     end else begin
       wr_valid2 <= ok_c;
       rd_valid2 <= ok_r;
-      wr_valid  <= wr_valid2;
-      rd_valid  <= rd_valid2;
     end
   end
 
@@ -322,11 +318,41 @@ module dmu_tracker_section
     rd_buf2  <= r_buf1;
     rd_wr2   <= both ? wc_new : wrr;
     rd_used2 <= both ? (ok_r ? ub_new : uc_new) : ur_new;
-    wr_buf   <= wr_buf2;
-    wr_ptr   <= wr_ptr2;
-    rd_buf   <= rd_buf2;
-    rd_ptr   <= rd_next;
   end
+
+  // The broadcast registers hold their values inverted, because the kit's
+  // flops have only an inverted output: the cycle 2 registers then feed
+  // them and they feed the slice, with no inverter on either side.
+  logic       wr_valid_n;
+  logic [4:0] wr_buf_n;
+  logic [9:0] wr_ptr_n;
+  logic       rd_valid_n;
+  logic [4:0] rd_buf_n;
+  logic [9:0] rd_ptr_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid_n <= 1'b1;
+      rd_valid_n <= 1'b1;
+    end else begin
+      wr_valid_n <= !wr_valid2;
+      rd_valid_n <= !rd_valid2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_buf_n <= ~wr_buf2;
+    wr_ptr_n <= ~wr_ptr2;
+    rd_buf_n <= ~rd_buf2;
+    rd_ptr_n <= ~rd_next;
+  end
+
+  assign wr_valid = !wr_valid_n;
+  assign wr_buf   = ~wr_buf_n;
+  assign wr_ptr   = ~wr_ptr_n;
+  assign rd_valid = !rd_valid_n;
+  assign rd_buf   = ~rd_buf_n;
+  assign rd_ptr   = ~rd_ptr_n;
 
   // ----------------------------------------------------------------------
   // Read-back and error chain
