@@ -607,7 +607,7 @@
     // 1024. BF16 pack writes a row a cycle, the fastest way to 1024 rows. The
     // packer keeps three tiles ahead, so a row taken from the pointer modulo
     // the size would land on an unread tile after the wrap, and the drain
-    // reads the tile that straddles it.
+    // reads the first tile after it.
     setup_buffer(wrapping, 400, 48);
     wrap_start = u_clocks.core_cycle;
     pack_random(wrapping, FMT_BF16, LAYOUT_FACE, 65);
