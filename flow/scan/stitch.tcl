@@ -375,11 +375,14 @@ if {[llength $scan_blocks]} {
     lappend segments [list $i b [expr {$quota - $quota / 2}] $out_point $tail_point]
   }
 
-  # Nearest segment with room, closest pairs first
-  set pairs {}
+  # Nearest segment with room. The cells farthest from every segment
+  # choose first: taken last, they went to whatever segment had room left,
+  # up to 870 um from it.
+  set choices {}
   foreach inst $scan_cells {
     lassign [scan_centre $inst] x y
     set index 0
+    set options {}
     foreach segment $segments {
       lassign $segment - - - start end
       lassign $start x0 y0
@@ -389,31 +392,69 @@ if {[llength $scan_blocks]} {
       set length2 [expr {max(1e-6, $dx * $dx + $dy * $dy)}]
       set t [expr {max(0.0, min(1.0, (($x - $x0) * $dx + ($y - $y0) * $dy) / $length2))}]
       set distance [expr {abs($x - $x0 - $t * $dx) + abs($y - $y0 - $t * $dy)}]
-      lappend pairs [list $distance $index $t $inst]
+      lappend options [list $distance $index $t]
       incr index
     }
+    set options [lsort -real -index 0 $options]
+    lappend choices [list [lindex $options 0 0] $inst $options]
   }
   set room   [lmap segment $segments {lindex $segment 2}]
-  set placed [dict create]
   set member [lrepeat [llength $segments] {}]
-  foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance index t inst
-    if {[dict exists $placed $inst] || [lindex $room $index] == 0} {
+
+  # Each segment first takes the free cell nearest its block pin, because
+  # the hops on either side of the block have half a cycle: the block's
+  # end lockup and the lockup ahead of the block both launch on the
+  # falling edge.
+  set anchored [dict create]
+  set index 0
+  foreach segment $segments {
+    lassign $segment - part room_size start end
+    lassign [expr {$part eq "a" ? $end : $start}] px py
+    set best ""
+    set best_distance Inf
+    foreach inst $scan_cells {
+      if {$room_size == 0 || [dict exists $anchored $inst]} {
+        continue
+      }
+      lassign [scan_centre $inst] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      dict set anchored $best 1
+      lset room $index [expr {[lindex $room $index] - 1}]
+      lset member $index [list [list $best [expr {$part eq "a" ? 1.0 : 0.0}] [scan_clock_root [$best findITerm CLK]]]]
+    }
+    incr index
+  }
+
+  foreach choice [lsort -real -decreasing -index 0 $choices] {
+    lassign $choice - inst options
+    if {[dict exists $anchored $inst]} {
       continue
     }
-    dict set placed $inst 1
-    lset room $index [expr {[lindex $room $index] - 1}]
-    lset member $index [concat [lindex $member $index] [list [list $inst $t [scan_clock_root [$inst findITerm CLK]]]]]
+    foreach option $options {
+      lassign $option distance index t
+      if {[lindex $room $index] > 0} {
+        lset room $index [expr {[lindex $room $index] - 1}]
+        lset member $index [concat [lindex $member $index] [list [list $inst $t [scan_clock_root [$inst findITerm CLK]]]]]
+        break
+      }
+    }
   }
 
   # Order each segment by domain, then from cell to nearest cell. The
   # head's domain leads a head segment and the tail's closes a tail
   # segment, so that a foreign domain costs one lockup latch, not two.
   # Cells in order of their projection alone zigzag across the channels,
-  # which gave up to 25 mm of scan wire a chain.
+  # which gave up to 25 mm of scan wire a chain. A head segment is walked
+  # back from the block, so that it ends on the cell nearest the block.
   set ordered {}
   foreach segment $segments cells $member {
-    lassign $segment i part - point
+    lassign $segment i part - start_point end_point
     set plan [lindex $plans $i]
     set end  [dict get $plan [expr {$part eq "a" ? "head" : "tail"}]]
     set end_domain [scan_clock_root [$end findITerm CLK]]
@@ -428,13 +469,23 @@ if {[llength $scan_blocks]} {
       set rank [expr {($domain eq $end_domain) == ($part eq "a") ? 0 : 1}]
       lappend groups [list $rank $mean [lmap c $list {lindex $c 0}]]
     }
+    set groups [lsort -integer -index 0 [lsort -real -index 1 $groups]]
+    if {$part eq "a"} {
+      set groups [lreverse $groups]
+      set point  $end_point
+    } else {
+      set point  $start_point
+    }
     set walk {}
-    foreach group [lsort -integer -index 0 [lsort -real -index 1 $groups]] {
+    foreach group $groups {
       set group_walk [scan_nearest_walk [lindex $group 2] $point]
       lappend walk {*}$group_walk
       if {[llength $group_walk]} {
         set point [scan_centre [lindex $group_walk end]]
       }
+    }
+    if {$part eq "a"} {
+      set walk [lreverse $walk]
     }
     lappend ordered $walk
   }
