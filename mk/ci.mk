@@ -34,4 +34,5 @@ ci-checks:
 	$(MAKE) --no-print-directory check-floorplan-slice-case
 	$(MAKE) --no-print-directory scan-report-slice SLICE_RUN=$(CI_RUN)
 	$(MAKE) --no-print-directory scan-report-case
+	$(MAKE) --no-print-directory scan-report-outputs-case
 	$(MAKE) --no-print-directory model-selftest
