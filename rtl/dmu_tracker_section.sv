@@ -195,7 +195,6 @@ module dmu_tracker_section
   logic r_drop;
   logic ok_c;
   logic ok_r;
-  logic both;
   logic c_fail;
   logic r_fail;
 
@@ -211,7 +210,6 @@ module dmu_tracker_section
 
   assign c_ok = {NB{ok_c}} & c_pick;
   assign r_ok = {NB{ok_r}} & r_pick;
-  assign both = |(c_ok & r_pick);
 
   // New counts for a commit, a release, and both on one buffer
   logic [9:0] net;
@@ -291,16 +289,23 @@ module dmu_tracker_section
   // Cycle 3: broadcast registers
   // ----------------------------------------------------------------------
 
+  // The read pointer is the write pointer less the used count. A commit
+  // moves both alike, so the new read pointer is the old one plus the
+  // released rows, and it is summed here in cycle 2 to keep the carry chain
+  // off the broadcast and read-back registers. For the same reason a
+  // pointer read returns the write pointer from before a commit in its
+  // cycle, which is the value one cycle earlier.
+  logic [9:0] rd_sum;
+
+  assign rd_sum = wrr - ur + {5'd0, r_rows};
+
   logic       wr_valid2;
   logic [4:0] wr_buf2;
   logic [9:0] wr_ptr2;
   logic       rd_valid2;
   logic [4:0] rd_buf2;
   logic [9:0] rd_wr2;
-  logic [9:0] rd_used2;
   logic [9:0] rd_next;
-
-  assign rd_next = rd_wr2 - rd_used2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,8 +321,8 @@ module dmu_tracker_section
     wr_buf2  <= c_buf1;
     wr_ptr2  <= wc_new;
     rd_buf2  <= r_buf1;
-    rd_wr2   <= both ? wc_new : wrr;
-    rd_used2 <= both ? (ok_r ? ub_new : uc_new) : ur_new;
+    rd_wr2   <= wrr;
+    rd_next  <= rd_sum;
   end
 
   // The broadcast registers hold their values inverted, because the kit's
