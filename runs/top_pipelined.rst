@@ -1,0 +1,158 @@
+==================================
+Top placement of the pipelined RTL
+==================================
+
+1. Runs
+=======
+
+Two runs placed the top after the RTL was pipelined, both with the rail via stacks on the tracks and the
+flow SDC in which ``scan_en`` is free, and both with the slice views of the slice's new base run (RTL
+``f33ca2b``, chains stitched).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Run
+     - RTL
+     - What changed in the RTL
+   * - pipelined
+     - ``f33ca2b``
+     - skid register on each unpack lane and registered pack port (``8eb0d13``, ``b6969b5``), tracker
+       sections that capture the slice ports as they are (``3672010``), a fill register beside each
+       slice and a drain bus of registers (``416f1b1``)
+   * - pipelined2
+     - ``7999c24``
+     - a copy of the skid state beside each lane's output registers (``0e6238b``), one fill register for
+       each two columns (``3f15f58``), crossbar and tracker section changes (``ed2226d``, ``cc4811b``) and
+       a job register beside each column (``7999c24``)
+
+Run ``pipelined`` was placed without chains. Run ``pipelined2`` stitched the top's 32 chains by placement,
+4,130 flops each with 38 lockup latches, which the flow now does by default. Its func timing is the same
+with and without the chains, because ``scan_en`` is timed over ten cycles and the chain paths are
+checked for hold only.
+
+2. Timing
+=========
+
+WNS and TNS at detailed placement are compared below with run ``base``. Hold is read with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - base
+     - pipelined
+     - pipelined2
+   * - WNS
+     - -900.5 ps
+     - -728.4 ps
+     - -758.1 ps
+   * - TNS
+     - -420.5 ns
+     - -392.7 ns
+     - -395.9 ns
+   * - Worst hold
+     - not measured
+     - -4.7 ps
+     - -4.4 ps
+   * - Failing endpoints
+     - not counted
+     - 1,820
+     - 2,379
+   * - Top cells (area)
+     - 65,784 (11,142 um2)
+     - 77,191 (13,119 um2)
+     - 72,339 (12,694 um2)
+   * - Repair buffers
+     - 24,593
+     - 23,322
+     - 24,206
+
+The stream handshake paths of run ``base`` are gone in run ``pipelined2``, and no stream path misses by
+more than 141 ps (the pack data ports). The failing endpoints of run ``pipelined2`` fall into two groups::
+
+   Startpoint                            Endpoint                                  Slack
+   u_noc/drain_count[11]$_DFFE_PP_/QN    u_noc/u_drain_6/stage[18]$_DFF_P_/D     -758.06
+   u_tracker/u_section_6/rd_wr2[3]$_DFF_P_/QN
+                                         u_tracker/u_section_6/chain_rd_out[9]$_DFF_P_/D  -526.03
+
+The first group holds 1,046 endpoints and 351 ns of the 396 ns. The drain counter's decode loads all
+eight drain stages at once. In run ``pipelined`` the worst such path crosses the die through 15 repair
+buffers to a buffer that drives 62 stage registers, and arrives after 1.66 ns. The load enable needs a
+register beside each drain stage. The second group holds 1,104 endpoints and 31 ns. In each tracker
+section a 10-bit ripple of full adders runs from ``rd_wr2`` to the read-back chain, and in run
+``pipelined`` the section's cells are spread so far along the channel that a repair buffer stands between
+each two adders. The rest is small: the fill queue (-106 ps), the crossbar
+(-80 ps) and the pack data ports (-141 ps).
+
+3. Overflow
+===========
+
+The first global route of each run is compared below, in track-gcells. The row ``slices, closed`` is the
+overflow of routes that cross a slice on M2 to M6, which the slice abstract closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Region
+     - base
+     - pipelined
+     - pipelined2
+   * - North channel
+     - 76,091
+     - 54,335
+     - 60,302
+   * - Mid channel
+     - 53,255
+     - 47,345
+     - 21,455
+   * - South channel
+     - 67,091
+     - 66,689
+     - 77,914
+   * - Centre channel
+     - 22,938
+     - 42,045
+     - 42,017
+   * - Columns 0-1 and 2-3
+     - 3,698
+     - 4,303
+     - 3,771
+   * - West and east
+     - 1
+     - 0
+     - 1
+   * - Slices, M7
+     - 2,781
+     - 4,564
+     - 6,992
+   * - Slices, closed
+     - 240,777
+     - 140,981
+     - 181,565
+   * - All regions
+     - 466,632
+     - 360,262
+     - 394,017
+
+In the row channels the overflow is almost all horizontal, and in the centre channel almost all vertical. The wires
+crossing each row channel in run ``pipelined`` now match the plan at the cut between columns 0 and 1:
+311 north, 336 mid and 333 south, against 321, 346 and 315. Above and below the middle of columns 1 and
+2 they still number 432 to 542. There the NoC's fill and drain buses take 207 to 272 wires of the north
+and south channels, as planned, and the stream lanes, the ring node's bus, repair chains and crossbar
+wires come on top. The free M4 and M6 tracks are 283 to 298 between straps and 220 to 231 at a strap,
+so the row channels overflow wherever more than the NoC buses cross them.
+
+Removing every rail via stack from the row channels of run ``pipelined2`` did not lower the overflow
+(north 62,123, mid 28,059, south 87,811), although it freed the M4 tracks at the straps. The stacks are
+therefore not what limits the channels: the demand above columns 1 and 2 is.
+
+4. Open
+=======
+
+The drain stage load enable and the tracker section's adder chain are RTL work. The row channels need
+fewer wires above columns 1 and 2 than they carry now, and the plan's count of 437 tracks a channel is
+about 300 free tracks at the first global route. Neither run has a clock tree or routing.
