@@ -394,11 +394,6 @@ module dmu_noc
 
   // Rows held in each FIFO
   logic [NS-1:0][$clog2(DRAIN_CREDITS+1)-1:0] drain_count;
-  logic [NS-1:0]                              slice_held;
-
-  for (genvar s = 0; s < NS; s++) begin : g_slice_held
-    assign slice_held[s] = (drain_count[s] != '0);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -458,17 +453,18 @@ module dmu_noc
   logic [5:0] out_credits;
   logic       row_last;
   logic [2:0] chain_flits;
-  logic       chain_free;
   logic       load_active;
   logic [3:0] load_row;
   logic [7:0] load_tiles;
+  logic       job_ends;
+  logic       load_ends;
 
   assign drain_end  = last_flit(job_format);
   assign tile_end   = (drain_flit == drain_end);
   assign row_last   = (drain_flit[5:2] == drain_end[5:2]);
   assign drain_send = job_active && link_up && (out_credits != '0) && (chain_flits != '0);
-  assign chain_free = (chain_flits == 3'd0) || ((chain_flits == 3'd1) && drain_send);
-  assign drain_load = load_active && chain_free && (&slice_held);
+  assign job_ends   = drain_send && tile_end && (job_tiles == 8'd0);
+  assign load_ends  = drain_load && (load_row == drain_end[5:2]) && (load_tiles == 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -479,7 +475,7 @@ module dmu_noc
       drain_flit <= '0;
     end else if (drain_send) begin
       drain_flit <= tile_end ? 6'd0 : drain_flit + 1'b1;
-      if (tile_end && job_tiles == 8'd0) begin
+      if (job_ends) begin
         job_active <= 1'b0;
       end
     end
@@ -496,6 +492,39 @@ module dmu_noc
     end
   end
 
+  // Load decision, one cycle ahead
+  //
+  // The load steers the stage multiplexers of all eight FIFOs across the
+  // die, so it leaves a register. Its input repeats the load rule on the
+  // next values of the counts, the chain and the send, which are exact
+  // copies of what those registers take at this edge.
+  logic          load_active_next;
+  logic          job_active_next;
+  logic [2:0]    chain_flits_next;
+  logic          credits_next;
+  logic          send_next;
+  logic          chain_free_next;
+  logic [NS-1:0] held_next;
+
+  assign load_active_next = job_pop || (load_active && !load_ends);
+  assign job_active_next  = job_pop || (job_active && !job_ends);
+  assign chain_flits_next = drain_load ? 3'(PAIRS) : chain_flits - 3'(drain_send);
+  assign credits_next     = link && (noc_out_credit || (out_credits > 6'd1) || ((out_credits == 6'd1) && !drain_send));
+  assign send_next        = job_active_next && link && credits_next && (chain_flits_next != 3'd0);
+  assign chain_free_next  = (chain_flits_next == 3'd0) || ((chain_flits_next == 3'd1) && send_next);
+
+  for (genvar s = 0; s < NS; s++) begin : g_held_next
+    assign held_next[s] = drain_valid[s] || (drain_count[s] > 2'd1) || ((drain_count[s] == 2'd1) && !drain_load);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_load <= 1'b0;
+    end else begin
+      drain_load <= load_active_next && chain_free_next && (&held_next);
+    end
+  end
+
   // Rows of the job still to load, a tile of R rows at a time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -507,7 +536,7 @@ module dmu_noc
     end else if (drain_load) begin
       if (load_row == drain_end[5:2]) begin
         load_row <= '0;
-        if (load_tiles == 8'd0) begin
+        if (load_ends) begin
           load_active <= 1'b0;
         end
       end else begin
