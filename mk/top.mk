@@ -113,7 +113,12 @@ place-top: floorplan-top
 	ODB_IN=$(TOP_RESULTS)/3_5_place_dp.odb \
 	CONGESTION_RPT=$(TOP_REPORTS)/3_congestion.rpt \
 	CONGESTION_TABLE=$(TOP_REPORTS)/3_congestion_channels.txt \
+	CONGESTION_GUIDES=$(TOP_RESULTS)/3_congestion.guide \
+	CONGESTION_SLICES=$(TOP_RESULTS)/3_slices.txt \
 	$(PNR_RUN) flow/dmu/congestion.tcl
+	python3 scripts/channel_cuts.py --guides $(TOP_RESULTS)/3_congestion.guide \
+	  --boxes $(TOP_RESULTS)/3_slices.txt \
+	  | tee $(TOP_REPORTS)/3_channel_cuts.txt
 	$(call top_pictures,3_5_place_dp,1)
 
 top_def = ODB_IN=$(TOP_RESULTS)/$(1).odb DEF_OUT=$(TOP_RESULTS)/$(1).def \

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 read_db $::env(ODB_IN)
+set_thread_count $::env(THREADS)
 
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -84,6 +85,15 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
     }
   }
 }
+
+# Guides and slice boxes for the count of wires across the channel cuts
+write_guides $::env(CONGESTION_GUIDES)
+set boxes [open $::env(CONGESTION_SLICES) w]
+puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach slice {0 1 2 3 4 5 6 7} {
+  puts $boxes "u_slice_$slice [edges $slice]"
+}
+close $boxes
 
 set report [open $::env(CONGESTION_TABLE) w]
 puts $report [format "%-14s %10s %10s %10s %10s %10s %14s" region demand capacity overflow horizontal vertical overflow_gcells]
