@@ -81,14 +81,17 @@ with fewer free tracks. The free tracks across a channel are listed below.
 
 With the stacks' pads on the tracks (``-ongrid``), the walls leave 220, 231 and 230 free tracks. Lowering
 the adjustment to 0.15 on M4, M6 and M7 and raising it to 0.5 on M2 left the overflow as it was (north
-80,005, mid 58,340, south 73,544) on the same placement, so the stock adjustment is kept.
+80,005, mid 58,340, south 73,544) on the same placement, so the stock adjustment is kept. Removing the
+stacks altogether did not lower the overflow of a later run either ("Top placement of the pipelined
+RTL"), so the walls are not what limits the channels.
 
 3.4 Demand in the row channels
 ------------------------------
 
-The wires crossing a channel are counted from the global route's guides on M2, M4 and M6. The specified
-cut between columns 0 and 1 carries close to the planned count in the north and south channels, but the
-middle of columns 1 and 2 carries up to twice as many, as the counts below show.
+The wires crossing a channel are counted from the global route's guides on M2, M4 and M6
+(``channel_cuts.py``). The specified cut between columns 0 and 1 carries close to the planned count in the
+north and south channels, but the middle of columns 1 and 2 carries up to twice as many, as the counts
+below show.
 
 .. list-table::
    :header-rows: 1
@@ -102,32 +105,31 @@ middle of columns 1 and 2 carries up to twice as many, as the counts below show.
      - Column 2
      - Plan (cut 0-1)
    * - North
-     - 340
-     - 373
-     - 327
-     - 525
-     - 644
+     - 343
+     - 386
+     - 339
+     - 527
+     - 647
      - 321
    * - Mid
-     - 220
-     - 436
-     - 262
+     - 236
+     - 449
+     - 281
      - 498
-     - 589
+     - 595
      - 346
    * - South
-     - 381
-     - 447
+     - 384
+     - 457
      - 253
      - 498
-     - 628
+     - 629
      - 315
 
-At the centre cut the north channel carries 205 wires of slice drain data and the south channel 174,
-because each slice's 128-bit drain output runs to the NoC logic rather than into a chained bus beside its
-slice. In the mid channel 245 of the 436 are the crossbar's own wires between its registers. Above column
-2 the north channel also carries 92 unpack output wires and 74 lane inputs of the stream logic, whose
-registers sit away from the lane's pins.
+At the centre cut about 200 wires of the north channel and 170 of the south channel are slice drain data
+outputs whose loads stand on the far side of the centre from their slice. In the mid channel about 245 are the crossbar's own wires between its registers. Above column 2 the north
+channel also carries about 90 unpack output wires and 70 lane inputs of the stream logic, whose registers
+sit away from the lane's pins.
 
 3.5 Repair buffers
 ------------------

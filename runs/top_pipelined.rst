@@ -138,13 +138,16 @@ overflow of routes that cross a slice on M2 to M6, which the slice abstract clos
      - 360,262
      - 394,017
 
-In the row channels the overflow is almost all horizontal, and in the centre channel almost all vertical. The wires
-crossing each row channel in run ``pipelined`` now match the plan at the cut between columns 0 and 1:
-311 north, 336 mid and 333 south, against 321, 346 and 315. Above and below the middle of columns 1 and
-2 they still number 432 to 542. There the NoC's fill and drain buses take 207 to 272 wires of the north
-and south channels, as planned, and the stream lanes, the ring node's bus, repair chains and crossbar
+In the row channels the overflow is almost all horizontal, and in the centre channel almost all vertical.
+The wires crossing each row channel in run ``pipelined`` now match the plan at the cut between columns 0
+and 1: 315 north, 341 mid and 334 south, against 321, 346 and 315. Above and below the middle of columns
+1 and 2 they still number 435 to 543. There the NoC's fill and drain buses take about 210 to 270 wires of
+the north and south channels, as planned, and the stream lanes, the ring node's bus, repair chains and crossbar
 wires come on top. The free M4 and M6 tracks are 283 to 298 between straps and 220 to 231 at a strap,
 so the row channels overflow wherever more than the NoC buses cross them.
+
+In run ``pipelined2`` the gap between columns 0 and 1 carries 366 north, 264 mid and 377 south, and the
+middle of columns 1 and 2 carries 383 to 551.
 
 Removing every rail via stack from the row channels of run ``pipelined2`` did not lower the overflow
 (north 62,123, mid 28,059, south 87,811), although it freed the M4 tracks at the straps. The stacks are
