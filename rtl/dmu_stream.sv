@@ -43,17 +43,42 @@ module dmu_stream
   // Unpack lane FIFOs
   // ----------------------------------------------------------------------
 
-  logic [NS-1:0]         lane_not_empty;
-  logic [NS-1:0][128:0]  lane_head;
-  logic                  all_lanes;
-  logic                  out_valid;
-  logic                  skid_valid;
-  logic                  pop;
+  localparam int LANE_COUNT_BITS = $clog2(UNP_CREDITS+1);
 
-  // The lanes are popped against the registered skid state only, so that
-  // unp_ready reaches nothing but the port registers beside its pin.
-  assign all_lanes = &lane_not_empty;
-  assign pop       = all_lanes && !skid_valid;
+  logic [NS-1:0]                      lane_not_empty;
+  logic [NS-1:0]                      lane_two;
+  logic [NS-1:0][LANE_COUNT_BITS-1:0] lane_count;
+  logic [NS-1:0][128:0]               lane_head;
+  logic                               lanes_next;
+  logic                               out_valid;
+  logic                               skid_valid;
+  logic                               skid_next;
+  logic                               pop;
+  logic                               pop_next;
+
+  // Pop decided a cycle ahead
+  //
+  // The pop leaves a register, since the lanes stand along the whole north
+  // edge. Every lane holds a beat in the next cycle if it holds one more
+  // than this cycle's pop takes; a beat that arrives now is popped a cycle
+  // later. The credit leaves with the pop, not a cycle after it, so the
+  // credit loop stays at four cycles and four credits keep the full rate.
+  for (genvar s = 0; s < NS; s++) begin : g_lane_state
+    assign lane_not_empty[s] = (lane_count[s] != '0);
+    assign lane_two[s]       = (lane_count[s] > LANE_COUNT_BITS'(1));
+  end
+
+  assign lanes_next = (&lane_two) || (!pop && (&lane_not_empty));
+  assign skid_next  = out_valid && !unp_ready && (skid_valid || pop);
+  assign pop_next   = lanes_next && !skid_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= pop_next;
+    end
+  end
 
   for (genvar s = 0; s < NS; s++) begin : g_lane
     dmu_wide_fifo #(
@@ -67,17 +92,17 @@ module dmu_stream
       .push_data  ({unp_lane_last[s], unp_lane_data[s]}),
       .pop        (pop),
       .head_data  (lane_head[s]),
-      .head_valid (lane_not_empty[s]),
-      .count      ()
+      .head_valid (),
+      .count      (lane_count[s])
     );
   end
 
-  // Credit for each entry taken
+  // Credit for each entry taken, in the cycle of its pop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unp_lane_credit <= '0;
     end else begin
-      unp_lane_credit <= {NS{pop}};
+      unp_lane_credit <= {NS{pop_next}};
     end
   end
 
@@ -93,7 +118,7 @@ module dmu_stream
       skid_valid <= 1'b0;
     end else begin
       out_valid  <= skid_valid || pop || (out_valid && !unp_ready);
-      skid_valid <= out_valid && !unp_ready && (skid_valid || pop);
+      skid_valid <= skid_next;
     end
   end
 
@@ -105,7 +130,7 @@ module dmu_stream
     if (!rst_n || !port_rst_n) begin
       lane_skid <= '0;
     end else begin
-      lane_skid <= {NS{out_valid && !unp_ready && (skid_valid || pop)}};
+      lane_skid <= {NS{skid_next}};
     end
   end
 
