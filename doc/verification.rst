@@ -104,10 +104,11 @@ Review" that it answers. All data is checked against the model in every run.
    * - ``+test=noc``
      - Fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
        credits while both streams run, a link drop between fill tiles in mid-traffic with the credits
-       given again at link-up, a drop in mid-drain, a last bit on the wrong flit setting
+       given again at link-up, a drop in mid-drain, a fill held by the router until the ring answers a
+       ``BUF_CFG`` write to its buffer (section 2.1), a last bit on the wrong flit setting
        ``ERROR.FILL_LAST``, and a flit for a buffer beyond ``NUM_BUFFERS`` raising the slice flag FILL_ROW
        in its slice pair only.
-     - Findings 3, 17, 18, 24
+     - Findings 3, 17, 18, 24, 30
    * - ``+test=backpressure``
      - Random ``unp_ready`` and ``pck_valid`` gaps. Pack stalls on a full buffer with ``BUF_PTR`` showing
        two tiles, unpack waits on an empty one, several buffers and formats at once, and a fifth waiting
@@ -116,11 +117,13 @@ Review" that it answers. All data is checked against the model in every run.
    * - ``+test=tracker``
      - The first unpack beat of a tile within 38 cycles of its last pack beat (``FIGURE
        commit_to_unpack_cycles``), skewed commits with NoC fill loading the slice pairs in turn, a buffer of
-       one tile, a buffer of 1.5 tiles in which tiles wrap, ``BUF_PTR`` of every slice after each, a
-       ``BUF_CFG`` write resetting the pointers, ``OVERFLOW`` from a buffer shrunk under a pack job whose
-       tile is half taken, and ``UNDERFLOW`` from a buffer emptied under an unpack job whose second tile is
-       held by ``unp_ready``.
-     - Rules 1 and 2, finding 2
+       one tile, a buffer of 24 rows in which FP8 tiles wrap and which holds the second of two BF16 tiles
+       until the first is released, both pointers past 1024 in a buffer of 48 rows, ``BUF_PTR`` of every
+       slice after each, a ``BUF_CFG`` write resetting the pointers, ``BUF_CFG`` written right after the
+       last pack and unpack job, ``OVERFLOW`` from a buffer shrunk under a pack job whose tile is half
+       taken, an unpack job that does not see that refused tile, and ``UNDERFLOW`` from a buffer emptied
+       under an unpack job whose second tile is held by ``unp_ready``.
+     - Rules 1 and 2, findings 2 and 29
    * - ``+test=reset_core``
      - ``rst_core_n`` alone, asserted in a cycle in which both streams transfer. Ports closed and the NoC
        link down in reset, core registers answering ``CORE_RESET`` while ring registers work, a pack beat
@@ -152,6 +155,68 @@ Review" that it answers. All data is checked against the model in every run.
        request, a ring register served behind a pending core access, hop decrement and responses passing
        through, and the 2-cycle answer of a ring register.
      - Ring protocol and register map
+
+2.1 Cases from the protocol models
+----------------------------------
+
+Each rule that the "DMU Protocol Models" rejected, and each of their findings, gives a case below, run
+at the ports in the run named. Review findings are those of the "DMU Design Review". The specification's rules are those of the "DMU Specification", sections
+3.6 and 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Rejected rule or finding
+     - Run
+     - Case and check
+   * - Slice copy moved forward as the commit leaves the slice
+     - tracker
+     - A copy that runs ahead of the tracker is seen at the ports only where the tracker refuses a commit.
+       After the ``OVERFLOW`` case an unpack job waits on the buffer for 100 cycles and must send no beat,
+       then takes a tile packed after the buffer is configured again. The bound from the other side, the
+       unpack within 38 cycles of the last pack beat, is the rule 2 check.
+   * - Packer's free-space check from the ``wr`` copy
+     - tracker
+     - Two BF16 tiles packed back to back into 24 rows, starting at row offset 16, with the unpack job
+       written 150 cycles later. ``BUF_PTR`` shows only the first tile committed, ``OVERFLOW`` stays clear,
+       and both tiles unpack intact.
+   * - ``job_done`` as soon as the last commit or release leaves (models' finding 2, review finding 29)
+     - tracker
+     - ``JOB_STATUS`` is read back to back until the pack job, and then the unpack job, is finished, and
+       ``BUF_CFG`` is written to the buffer with a new base in the next ring slot. No flag is set, every
+       slice's pointers read 0, and the next pack and unpack jobs run from the new base.
+   * - Fill before the slices hold a new configuration (models' finding 3, review finding 30)
+     - noc
+     - The router holds a BF16 fill tile until the ring answers a ``BUF_CFG`` write that moves the buffer,
+       and sends its first flit in the next core cycle. A second buffer holds a tile at the old base. Both
+       buffers unpack intact.
+   * - Row from the pointer modulo the size (models' finding 1)
+     - tracker
+     - 65 BF16 tiles are packed into 48 rows, which do not divide 1024, and 62 unpacked, with the packer
+       three tiles ahead, so ``BUF_PTR`` reads ``wr`` 16 and ``rd`` 992. Two more tiles unpack and the
+       first tile past the wrap is drained, which leaves both pointers at 16.
+   * - Resend after a link drop in mid-tile (models' findings 4 and 5)
+     - none
+     - Not allowed at the ports, see below.
+
+The pointer wrap needs 1024 committed rows in every slice. BF16 pack commits one row a cycle, which no
+other writer reaches (8-bit formats half a row, fill a quarter), so 65 tiles in about 1,400 cycles is the
+shortest traffic that crosses it. A smaller buffer would not shorten it, and below two tiles a row
+taken from the pointer would land only on rows already released, which the data would not show. The
+wrap is run for the packer, the unpacker and the drain engine. The fill writer keeps its offset the
+same way, but a wrap by fill alone would take over 4,000 cycles and is not run.
+
+``job_done`` itself is not seen at the ports, and ``JOB_STATUS`` is the evidence that the specification
+gives software. A read's answer and the next request's crossing take more than 20 core cycles, so the
+configuration case confirms the order as software sees it, and cannot show a ``job_done`` that comes
+early by less than that. The same holds for the ring's answer to ``BUF_CFG``, which leaves more than 10
+core cycles after the slices hold the configuration.
+
+A link drop in the middle of a fill tile, a second drop during a resend, and a drop just after a tile's
+last flit (the models' link cases) are not run. The interface specification lets the router drop its
+link only between tiles and does not support a resend, so these cases have no outcome to check at the
+ports. The drop between fill tiles and the drop in mid-drain are run in ``+test=noc``.
 
 3. Assertions
 =============
@@ -226,14 +291,25 @@ bit 12 of slice 4's stage0 at 1 and bit 40 of slice 6's stage1 at 0, and the sig
 same plusarg (``+test=bist_fault +stuck_at=u_slice_1.u_bank0:5:1,u_slice_3.u_bank1:77:0,``
 ``u_slice_4.u_stage0:12:1,u_slice_6.u_stage1:40:0``).
 
+Sign-off builds the bench twice: once as the design description gives it, with ``NUM_BUFFERS`` at 12, and
+once as the extra bench of its configuration, with ``DMU_NUM_BUFFERS=24`` and only the tracker and ring
+runs, which use the highest buffer numbers. The extra bench's runs count towards coverage and mutants.
+
+The bench's loops over the elements of a tile, in the bench and in the reference model, run flat over
+more than 64 passes, and the conversions of a whole tile are called only through the out-of-line
+functions of ``tb/dmu_tb_flow.svh``. Verilator unrolls shorter loops and inlines every other call, and
+nested loops over elements more than doubled the bench's C++ and its build time.
+
 6. Results
 ==========
 
-The table below gives the runs on the RTL as it stands, in Verilator (``make bench``) with
-``NUM_BUFFERS`` at 12. All twelve runs also pass with ``NUM_BUFFERS`` at 24, in the four-state simulator
-(``make bench-sim``), and there from a random start state of the design for the workload, reset_core,
-ring and bist runs. The twelve runs take 8.2 s together in Verilator, against the 40 s allowed, and
-their line and branch coverage of the RTL passes sign-off's coverage check.
+The table below gives the runs on the RTL as it stands, in Verilator with ``NUM_BUFFERS`` at 12, from
+``signoff run signoff/dmu.toml --only design,bench``, which passes all twelve and gives 7.0 s of
+simulation for them together (``rtl_simulation_s``), against the 40 s allowed. The times in the table
+come from the command lines of ``make bench`` on a loaded machine, 12.3 s together. The extra bench's tracker and ring runs
+pass with ``NUM_BUFFERS`` at 24 in ``signoff run signoff/dmu.toml --only coverage``, which gives 99.9% of
+the RTL's lines and 99.6% of its branches. Every case of section 2.1 passes, so the RTL shows no miss
+against the specification's rules on buffers and configuration.
 
 .. list-table::
    :header-rows: 1
@@ -245,32 +321,32 @@ their line and branch coverage of the RTL passes sign-off's coverage check.
      - Figures
    * - workload
      - pass
-     - 0.3
-     - ``tile_cycles`` 16, ``xpose_tile_cycles`` 32, ``fill_tile_cycles`` 19.33 (face layout 17.5,
-       row-major 19.33)
+     - 0.4
+     - ``tile_cycles`` 16, ``xpose_tile_cycles`` 32, ``fill_tile_cycles`` 18.17 (face layout 17.5,
+       row-major 18.17)
    * - formats
      - pass
      - 0.2
      - 
    * - transpose
      - pass
-     - 0.2
+     - 0.3
      - 
    * - noc
      - pass
-     - 0.2
+     - 0.4
      - 
    * - backpressure
      - pass
-     - 0.4
+     - 0.5
      - 
    * - tracker
      - pass
-     - 0.6
-     - ``commit_to_unpack_cycles`` 31
+     - 1.8
+     - ``commit_to_unpack_cycles`` 31, pointer wrap phase 1,373 cycles
    * - reset_core
      - pass
-     - 0.1
+     - 0.2
      - 
    * - reset_ring
      - pass
@@ -278,23 +354,26 @@ their line and branch coverage of the RTL passes sign-off's coverage check.
      - 
    * - reset_tap
      - pass
-     - 1.4
+     - 1.8
      - 
    * - bist
      - pass
-     - 2.1
+     - 3.1
      - 
    * - bist_fault
      - pass
-     - 2.2
+     - 3.1
      - 
    * - ring
      - pass
-     - 0.3
+     - 0.4
      - 
+
+The bench's Verilator build, with the flat loops of section 5, writes 21.5 MB of C++ and compiles it in
+135 s on two threads (4.1 minutes of processor time). With nested loops it wrote 40.9 MB and took 200 s
+(6.5 minutes), both measured on the same RTL and machine load with the build command of ``make bench``.
+About half of the remaining C++ is the model of the slice itself.
 
 Some rules are not checked at the ports. Rule 3 is seen only through the full-rate unpack figure.
 ``ERROR.DRAIN_LAST`` and ``ERROR.XBAR_CONFLICT`` flag faults inside the block that no sequence at the
-ports can cause. A link drop in the middle of a fill tile is not run, because the interface specification
-leaves that buffer's data invalid until a core reset, and the router drops its link only between tiles.
-Gate-level runs of the same bench are made by sign-off.
+ports can cause. A link drop in the middle of a fill tile is not run (section 2.1). Gate-level runs of the same bench are made by sign-off.
