@@ -5,10 +5,14 @@
 include = "signoff/dmu_slice.limits.toml"
 design  = "designs/dmu_slice.json"
 
+# The layout run that is judged: signoff run ... -D run=NAME for another
+[vars]
+run = "route3"
+
 [files]
-synth = "build/dmu_slice/synth/dmu_slice.v"
-def   = "build/dmu_slice/results/asap7/dmu_slice/base/6_final.def"
-gds   = "build/dmu_slice/results/asap7/dmu_slice/base/6_final.gds"
+synth = "build/dmu_slice/results/asap7/dmu_slice/$run/1_2_yosys.v"
+def   = "build/dmu_slice/results/asap7/dmu_slice/$run/6_final.def"
+gds   = "build/dmu_slice/results/asap7/dmu_slice/$run/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

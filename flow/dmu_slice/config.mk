@@ -101,8 +101,11 @@ export POST_CTS_TCL         = $(SLICE_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE       = $(SDC_FILE)
 
-# The macros' inputs hold 50 ps after the clock at every corner.
-export HOLD_SLACK_MARGIN    = 10
+# The macros' inputs hold 50 ps after the clock at every corner. Hold is
+# repaired 20 ps over its limit, because inside the top's flat timing a
+# block's hold reads 4 to 6 ps worse than alone, and at 10 ps the fast
+# corner kept 5.8 ps at sign-off.
+export HOLD_SLACK_MARGIN    = 20
 export SETUP_SLACK_MARGIN   = 0
 
 # ----------------------------------------------------------------------
