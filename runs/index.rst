@@ -52,7 +52,7 @@ committed. No run has been routed, so no DRC count exists yet.
      - detailed placement
      - +39.5
      - 0
-     - not measured
+     - -8.7
      - not measured
      - not routed
      - 12,096

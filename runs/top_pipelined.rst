@@ -153,8 +153,15 @@ Removing every rail via stack from the row channels of run ``pipelined2`` did no
 (north 62,123, mid 28,059, south 87,811), although it freed the M4 tracks at the straps. The stacks are
 therefore not what limits the channels: the demand above columns 1 and 2 is.
 
-4. Open
-=======
+4. Early sign-off
+=================
+
+The early sign-off run on the placed DEF of run ``pipelined2`` (``signoff run signoff/dmu.toml --early``)
+ends SIGNOFF PARTIAL, with its lock, placement (taps), exceptions, constrained and sdc checks passing in
+all four modes over 203,730 timed endpoints.
+
+5. Open
+========
 
 The drain stage load enable and the tracker section's adder chain are RTL work. The row channels need
 fewer wires above columns 1 and 2 than they carry now, and the plan's count of 437 tracks a channel is
