@@ -101,14 +101,14 @@ clock gates, clock muxes and synchronizers are instantiated only through their w
        register read-back and error collection
    * - dmu
      - u_tracker.u_section_0 to u_section_7
-     - Pointer section of slice ``s`` (``dmu_tracker_section``): write pointers, used counts and size
-       copies of every buffer, the check and update, input and broadcast registers
+     - Pointer section of slice ``s`` (``dmu_tracker_section``): write pointer, used count and free count
+       of every buffer, the check and update, input and broadcast registers
    * - dmu
      - u_noc
-     - NoC fill queue, flit split, fill row buses, drain flit assembly, link handshake
+     - NoC fill queue, flit split, fill row and column registers, drain flit assembly, link handshake
    * - dmu
      - u_noc.u_drain_0 to u_drain_7
-     - Drain FIFO of slice ``s`` (``dmu_noc_drain``) and its stage of the row's drain bus
+     - Drain FIFO of slice ``s`` (``dmu_noc_drain``) and its stage of the row's drain chain
    * - dmu
      - u_ring
      - Register-ring node, ring registers, crossing into the core domain, core registers
@@ -323,24 +323,58 @@ the face layout both streams alternate banks every row, so a single lost slot pu
 phase and they stay there. In the row-major BF16 layout each stream stays on one bank for 8 rows, and the
 streams settle 8 cycles apart after the first tile. Full rate is measured after that settling.
 
+The bench measures one tile in 16 cycles with unpack and pack at once, and one tile in 32 cycles with
+the full transpose. With NoC fill at full rate into another buffer the two streams measure as shown
+below, in cycles between tiles in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layout, with NoC fill
+     - Unpack
+     - Pack
+   * - Face
+     - 17.50
+     - 17.33
+   * - Row-major
+     - 18.17
+     - 17.67
+
+``FIGURE fill_tile_cycles`` is the slowest of the four, 18.17 in Verilator and 18.33 in the four-state
+simulator, against the target of 20.
+
 5.2 Bank arbitration
 --------------------
 
-``u_bank_arb`` grants each bank to one request a cycle. A request that loses waits and is granted in a
-later cycle. While BIST runs, ``u_mbist`` owns all four macros and no functional request is granted. The
-rules are these.
+``u_bank_arb`` grants each bank to one access a cycle. While BIST runs, ``u_mbist`` owns all four macros
+and no functional request is granted. The unpack read is never refused at the bank, because its pipeline
+has no stall once a read has issued. The rules are these.
 
 1. One read a cycle in the slice: the unpack read before the drain read, even when they name different
    banks.
-2. A fill write is granted within 6 cycles of its row reaching the slice's fill FIFO, since the NoC rate is
-   fixed by the router and the FIFO holds only ``FILL_CREDITS`` rows.
-3. The slots that fill takes are shared between the unpack read and the pack write, which yield to it in
-   turn. The fill writer and the pack writer each hold one waiting row for each bank, so either of their
-   next two rows can take a free bank. A fill row takes any free slot in its first cycle and is urgent
-   after it. An urgent fill row takes the pack write's bank when it is the pack's turn to yield. When it is
-   the read's turn, or when only the read stands in front of it, the bank arbiter asks the unpacker for a
-   gap in its read issue, which reaches the bank two cycles later, because a read that has issued is
-   never stalled.
+2. On each bank the read goes first, then the pack write, then the fill write, except where rule 4 lets an
+   urgent fill row go before the pack write.
+3. The pack writer and the fill writer each hold one waiting row for each bank, and each is granted
+   whichever of its rows finds its bank free. The row that completes a tile (its last row, or the BFP8
+   exponent row) is written only after the older row in the other slot.
+4. A fill row takes a free bank in its first cycle in its slot and is urgent from its second cycle. An
+   urgent fill row goes before the pack write when it is the pack's turn to yield, when a gap in the read
+   could not free its bank, or when a gap reaches the bank.
+5. The read yields through a one-cycle gap in the unpacker's issue (``read_gap``), which reaches the bank 3
+   cycles after it is asked for. A gap is asked for an urgent fill row only if the fill has a row waiting
+   on the bank that the read is predicted to use at the gap. That is the other bank if the read changed
+   banks in the last cycle, and the same bank if it did not. Gaps are asked for in turn, or out of turn
+   when every waiting fill row is behind the read. A pack row refused twice while the read stays on its
+   bank also asks for a gap, because a row-major read can hold one bank for 8 rows.
+6. After the pack write yields to a fill row it is the read's turn, and after a fill row uses a gap it is
+   the pack's turn.
+
+The fill writer claims a row at most every 2 cycles, twice the arrival rate, so a row that loses a bank
+is written at the next chance, and it goes on into the next tile of the same buffer without a pause.
+Every fill row is granted within 6 cycles of reaching the slice's fill FIFO, since the NoC rate is fixed
+by the router and the FIFO holds only ``FILL_CREDITS`` rows. The bench measures this bound in its
+workload, noc and tracker runs.
 
 No fixed order of the three meets the 20-cycle target in the face layout. An unpack read and a pack write
 in order each alternate banks every cycle, in opposite phase. A fill write takes one of the two banks in
@@ -349,10 +383,9 @@ cycle as well, so each fill costs two slots. With the read first the pack stream
 cycles, and with the fill first both streams get one tile in 21.3 cycles. Sharing works only if the fill
 and pack writers can each write either of their next two rows, so that a fill can take the bank of the
 stream whose turn it is and a displaced writer can take the free bank. Counting the slots cycle by cycle
-with these rules, before the RTL was written, gave one tile in about 17.5 cycles for unpack and 19.2 for
-pack in the face layout. In the row-major layout, where
-each stream stays on one bank for 8 rows, fill first gave 18.7 cycles for both. The bench measures the
-figure in both layouts.
+with the plan's sharing rules, before the RTL was written, gave one tile in about 17.5 cycles for unpack
+and 19.2 for pack in the face layout. In the row-major layout, where each stream stays on one bank for 8
+rows, fill first gave 18.7 cycles for both. The built arbiter gives the figures of section 5.1.
 
 5.3 Credit loops
 ----------------
@@ -372,53 +405,58 @@ loops are counted in rising edges below, with the sender launching at edge 0.
      - Credits
      - Rate needed
    * - Unpack lane
-     - 0 slice sends, 1 top FIFO written, 2 popped and credit registered, 3 slice captures the credit and
-       spends it at once, 4 sends again
+     - 0 slice sends, 1 top FIFO written, 2 pop decided from the lane counts and credit registered, 3
+       slice captures the credit and spends it at once, 4 sends again
      - 4
      - 4
      - 1 a cycle
    * - Pack lane
-     - 0 beat taken, 1 slice input register, 2 slice FIFO written, 3 popped and credit registered, 4
-       ``pck_ready`` registered with the returned credit, 5 beat taken again
-     - 5
+     - 0 beat taken into the port registers, 1 slice input register, 2 slice FIFO written, 3 popped and
+       credit registered, 4 top captures the credit, 5 ``pck_ready`` registered with it, 6 beat taken
+       again
+     - 6
      - 8
      - 1 a cycle
    * - Crossbar
      - 0 slice sends, 1 crossbar input register, 2 crossbar output register, 3 destination input
-       register, 4 destination FIFO written, 5 popped and credit registered, 6 crossbar credit register, 7
-       source captures the credit and spends it at once, 8 sends again
-     - 8
-     - 8
+       register, 4 destination FIFO written, 5 popped and credit registered, 6 crossbar captures the
+       credit with the destination's last source, 7 credit registered towards that source, 8 source
+       captures the credit and spends it at once, 9 sends again
+     - 9
+     - 10
      - 1 a cycle
    * - Fill rows
-     - 0 top sends, 1 slice input register, 2 slice FIFO written, 3 taken by the fill writer and credit
-       registered, 4 top credit count, 5 sends again
-     - 5
+     - 0 row register, 1 column register, 2 slice input register, 3 slice FIFO written, 4 taken by the
+       fill writer and credit registered, 5 top captures the credit, 6 credit counted, 7 sends again
+     - 7
      - 4
      - 1 in 4 cycles
    * - Drain rows
      - 0 slice issues a read against a credit, 1 row address registered, 2 bank access, 3 read data
-       register, 4 slice sends the row, 5 top FIFO written, 6 flit sent and credit registered, 7 slice
-       captures the credit, 8 credit counted, 9 next read issued
+       register, 4 slice sends the row, 5 top FIFO written and the load decided, 6 chain stage loaded and
+       credit registered, 7 slice captures the credit, 8 credit counted, 9 next read issued
      - 9
      - 2
      - 1 in 4 cycles
 
 The credits are the package constants ``UNP_CREDITS``, ``PCK_CREDITS``, ``XBAR_CREDITS``,
-``FILL_CREDITS`` and ``DRAIN_CREDITS``. The unpack lane holds full rate with no spare credit. The pack
-loop is 5 because the slice captures the lane in an input register ahead of its FIFO, so 4 credits would
-give one tile in 20 cycles. With 8 credits the pack lane keeps 3 spare, which cover a packer that holds a
-beat for a cycle. The returned pack credits enter the top's counters and the ``pck_ready`` decision
-directly, without a capture register of their own, so that path must stay within the top's share of the
-slice port budget (section 15). The crossbar loop is 8 and ``XBAR_CREDITS`` is 8, so the crossbar holds
-one transposed tile in 32 cycles with no spare credit, and any further register in its loop costs an
-eighth of the rate. Fill needs one row in 4 cycles in each slice and gets 4 in 5.
+``FILL_CREDITS`` and ``DRAIN_CREDITS``. The unpack lane holds full rate with no spare credit. Its pop
+leaves a register and is decided from lane counts one cycle old, and the credit leaves with the pop, so
+the loop stays at 4 cycles. A beat that reaches an empty lane FIFO is therefore popped one cycle after it
+is written. The pack loop is 6, because the port registers drive the slices' lanes, the slice captures
+the lane in an input register ahead of its FIFO, and the top captures each returned credit before its
+counters. With 8 credits the pack lane keeps 2 spare, which cover a packer that holds a beat for a cycle.
+The crossbar loop is 9 and ``XBAR_CREDITS`` is 10, so the crossbar holds one transposed tile in 32 cycles
+with one spare credit. With 8 credits it gives one tile in 36 cycles. Fill needs one row in 4 cycles in
+each slice and gets 4 in 7.
 
 The drain rows do not hold the link's rate. A slice spends a drain credit when it issues the read, four
 edges before the row leaves it, so its loop is 9 cycles and 2 credits carry 2 rows in 9 cycles, where
-one flit a cycle needs 2 rows in 8. A drain therefore runs at no more than 8/9 of the link's rate, one
-BF16 tile in about 72 cycles ("DMU Design Review", the drain credit finding). No throughput target rests
-on the drain.
+one flit a cycle needs 2 rows in 8. The drain FIFOs of all eight slices load their chain stages at once,
+when every slice holds a row and the chain has sent its last flit, and the chain then shifts its four
+flits to the port, pair 0 first. A drain therefore runs at no more than 8/9 of the link's rate, one BF16
+tile in about 72 cycles, and the slowest slice sets the pace of all eight ("DMU Design Review", the drain
+credit finding). No throughput target rests on the drain.
 
 5.4 Transpose
 -------------
@@ -456,7 +494,7 @@ bench relies on the bounds in the last column.
      - 2
      -
    * - Unpack lane beat sent by the slice to ``unp_data``
-     - 2 or more
+     - 3 or more
      -
    * - Tile's last row written to its commit leaving the slice (rule 2, cycle 0), pack or fill
      - 3
@@ -464,9 +502,9 @@ bench relies on the bounds in the last column.
    * - Tile's last read issued to its release leaving the slice, unpack or drain
      - 2
      -
-   * - Last pack beat of a tile taken on ``pck_*`` to its commit leaving the slice
+   * - Last pack beat of a BF16 tile taken on ``pck_*`` to its commit leaving the slice
+     - 9
      -
-     - 16
    * - Commit leaving the slice to the slice's pointer copy (rule 2)
      - 4
      - 6
@@ -474,14 +512,22 @@ bench relies on the bounds in the last column.
      -
      - 16
    * - Last pack beat of a tile to the first unpack beat of the same tile (sum)
-     -
+     - 31 at worst
      - 38
+   * - Job issued by the ring node's core side to the slices' job input registers
+     - 2
+     -
    * - Ring request at the node to its response, ring-domain register
      - 2 ring cycles
      - 2 ring cycles
    * - ``bist_start`` to all 32 done bits
      - about 5,770
      - 6,000
+
+The pack path holds each row in a slot stage before the bank, so the last pack beat reaches its commit 9
+cycles later with idle banks. With the banks shared and in the 8-bit formats the path is longer, up to 18
+cycles in the formats run, so only the sum from the last pack beat to the first unpack beat is bounded.
+The worst sum in the tracker run is 31 cycles (``FIGURE commit_to_unpack_cycles``).
 
 6. Fixed-Timing Rules
 =====================
@@ -490,16 +536,24 @@ bench relies on the bounds in the last column.
 ----------------------------------------------------
 
 The tracker is split into a shared part and eight sections. The shared part holds ``base[b]`` and
-``size[b]`` of every buffer. The section of slice ``s`` (``u_tracker.u_section_s``) stands beside that
-slice, since only that slice commits and releases its pointers, and holds for every buffer the write
-pointer ``wr[b][s]``, the used count ``wr - rd`` (10 bits each, modulo 1024) and a copy of ``size[b]``
-loaded from the configuration write. The read pointer is ``wr - used`` wherever it is sent or read.
-Buffer numbers are decoded one-hot, and the eight sections work in parallel, so every commit and
-release of all eight slices is checked and applied in one update cycle. A commit of ``n`` rows passes
-when ``used + n <= size``. A release of ``n`` rows passes when ``n <= used``, with ``used`` after the same
-slice's commit of that cycle. An event that fails, or names a buffer of ``NUM_BUFFERS`` or more, is not
-applied and sets ``OVERFLOW`` or ``UNDERFLOW`` in the error register. The new values are visible in the
-next cycle.
+``size[b]`` of every buffer for read-back and broadcasts the configuration. The section of slice ``s``
+(``u_tracker.u_section_s``) stands beside that slice, since only that slice commits and releases its
+pointers. For every buffer it holds the write pointer ``wr[b][s]``, the used count ``wr - rd`` and the
+free count ``size - used``, 10 bits each, with pointers modulo 1024. The read pointer is not stored, and
+is formed as ``wr - used`` wherever it is sent or read.
+
+The section captures the slice's commit and release ports in its input register with no logic in front.
+In the next cycle it selects the counts of the buffers that they name, checks each event with one
+comparison and writes the new counts. A commit of ``n`` rows passes when ``n <= free``. A release of
+``n`` rows passes when ``n <= used``, with ``used`` after the same slice's commit of that cycle. An event
+that fails, or names a buffer of ``NUM_BUFFERS`` or more, is not applied and sets ``OVERFLOW`` or
+``UNDERFLOW`` in the error register. The eight sections work in parallel, so every commit and release of
+all eight slices is checked and applied in one update cycle, and the new values are visible in the next
+cycle.
+
+In the same cycle the section registers the new write pointer and the new read pointer for broadcast.
+The new read pointer is summed as the old one plus the released rows, because a commit moves ``wr`` and
+``used`` alike, and the sum keeps the carry chain off the broadcast and read-back registers.
 
 6.2 Write commit within 6 cycles
 --------------------------------
@@ -518,7 +572,8 @@ A packer's commit follows the pipeline below. The same path carries releases on 
    * - 1
      - It is captured in the input register of section ``s``.
    * - 2
-     - The check passes and ``wr[b][s]`` is updated.
+     - The check passes, ``wr[b][s]``, the used count and the free count are updated, and the new pointer
+       is registered.
    * - 3
      - The new pointer is registered in the section's broadcast register on ``trk_wr_*``.
    * - 4
@@ -540,6 +595,37 @@ comparator reads the same read data register, so no test logic lies between the 
 register. The path is 218 ps of macro clock-to-output (240 ps with the 10% derate), one mux and the
 register's setup, an estimate that rests on the macro's typical-only model. The staging macros are compared at the transpose unit's own read registers.
 
+6.4 Configuration broadcast
+---------------------------
+
+A ``BUF_CFG[b]`` write takes its own path to the tracker and the slices. Its cycles are counted below from
+the cycle in which the ring node's core side issues the write (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 1
+     - The shared part of the tracker registers the write.
+   * - 2
+     - Every section registers it, and the shared part holds the new base and size for read-back.
+   * - 3
+     - Every section clears ``wr`` and the used count of buffer ``b`` and loads its free count with the new
+       size. A commit or release of ``b`` whose check falls in this cycle, one that left its slice in
+       cycle 1, is dropped without a flag.
+   * - 4
+     - The configuration is registered in the broadcast register on ``cfg_*``.
+   * - 5
+     - Every slice captures it in its input register.
+   * - 6
+     - Every slice's copies hold the new base and size, and its pointer copies and heads of buffer ``b``
+       are 0.
+
+The broadcast keeps one cycle behind the sections' clear. The last pointer update from before the clear
+reaches the slices in cycle 4, so no stale update reaches a slice after the new configuration.
+
 7. Jobs and Buffer Configuration
 ================================
 
@@ -547,8 +633,9 @@ register's setup, an estimate that rests on the macro's typical-only model. The 
 --------
 
 Jobs are 32-bit descriptors written over the ring into ``UNPACK_JOB``, ``PACK_JOB`` and ``DRAIN_JOB``.
-The top broadcasts each job to all eight slices, and each slice queues up to 4 jobs of each kind and runs
-the kinds side by side, each kind in order. A write that finds a queue full answers ``FULL`` and is
+The top broadcasts each job to all eight slices through a register beside each column of slices, which
+drives both slices of the column. Each slice queues up to 4 jobs of each kind and runs the kinds side by
+side, each kind in order. A write that finds a queue full answers ``FULL`` and is
 dropped. NoC fill needs no job, because every flit header names its buffer and format.
 
 * An unpack job waits, for each tile, until the slice's pointer copy shows the tile's R rows, reads and
@@ -597,18 +684,19 @@ applied its last event. The following ``BUF_CFG`` write needs the read's answer 
 ring domain and a new request to cross into the core, more than 20 core cycles at the specified clocks,
 so it reaches the tracker after the slice's copy holds that event. The order therefore rests on this
 latency rather than on ``job_done`` itself. The end of a job seen on the streams is not enough, because a pack
-tile's commit can leave its slice up to 16 cycles after its last beat on ``pck_*``, and a ring write can
+tile's commit can leave its slice 18 cycles after its last beat on ``pck_*``, and a ring write can
 reach the tracker 8 core cycles after its request enters the node, so software reads ``JOB_STATUS``
 before it writes ``BUF_CFG``.
 
-Counted from the cycle in which the ring node's core side issues the write (cycle 0), the configuration
-is registered in the tracker in cycle 1, clears the sections' pointers in cycle 2, is broadcast to the
-slices in cycle 3 with the pointer updates, and is held in every slice's copies from cycle 5. The core side acknowledges the write in cycle 1, and the acknowledge crosses two synchronizer
-stages and the node's response register at 5 ns each, so the answer leaves the node at least 15 ns
-later, more than 10 core cycles after every slice holds the new configuration. The ring thus answers a
-``BUF_CFG`` write only after every slice holds it at the specified clocks, by latency again rather than by
-a wait for the slices. A job written after the answer is broadcast after the configuration, since the
-node holds one access at a time. A fill is ordered only by rule 2.
+The configuration reaches the tracker and the slices as given in section 6.4, and every slice holds it
+from cycle 6. The core side acknowledges the write in cycle 1, and the acknowledge crosses two
+synchronizer stages and the node's response register at 5 ns each, so the answer leaves the node at
+least 15 ns later, in cycle 16 at the earliest, 10 core cycles after every slice holds the new
+configuration. The ring thus answers a ``BUF_CFG`` write only after every slice holds it at the specified
+clocks, by latency again rather than by a wait for the slices. A job written after the answer is issued
+more than 20 core cycles after the configuration, since the node holds one access at a time, so it
+reaches the slices after the configuration although its own path takes only 2 cycles. A fill is ordered
+only by rule 2.
 
 8. Clocks and Modes
 ===================
