@@ -47,8 +47,17 @@ column, 871 of the 2,111 M7 tracks are closed: 528 by the adjustment and 343 (16
 straps on a 5.4 um pitch (112 straps over the die) and their vias. The signal wires crossing a line
 through the middle of a slice row on M7 number 108 to 342 a column, against the 256 that the plan
 counts for the south row's streams, so the most used column fills 57% of M7 with the straps included.
-M7 is not short over the slices, and the straps stay as they are. Their pitch is set by the vias to the
-slices' M6 straps and the channel rails, and no drop analysis was run to size them further.
+M7 is not short over the slices, and the straps stay as they are.
+
+The drop budget leads to the same pitch. A slice draws about 65 mW at the slow corner by the placed
+slice's power report (input activity 0.2, no clock tree), and 81 mW with its four macros, so about 129 mA
+at 0.63 V. Each slice lies under 12.5 M7 straps of each supply (10.8 um pitch) and 8.3 M8 straps (20 um
+pitch), and each M7 strap carries its share of about 1.2 mA from an M8 crossing up to 10 um to the
+slice's M6 straps. At 0.74 ohm/um for a 0.544 um strap (the platform's M7 resistance), that drops about
+2.3 mV, 0.36% of the supply, against the top's 2.0% for each rail. Half as many straps over the slices
+would double that to about 0.7%, and the slices' own M6 straps would carry each current twice as far.
+These figures are estimates from a placed slice and the platform's wire resistance, not from a drop
+analysis.
 
 3.3 Free tracks in the row channels
 -----------------------------------
