@@ -1032,10 +1032,9 @@ chain has 23 wires, and the size copies of the sections take 16 configuration wi
      - Share of 437
      - Share of the built tracks
    * - North
-     - fill bus 140 (128 data, 6 control, valid and credit of slices 1 to 3), drain bus 136 (129-bit
-       chain, turn selects of slices 1 to 3, send, row valids of slices 1 to 3), stream control 10, job bus
-       35 of slice 0
-     - 321
+     - fill bus 140 (128 data, 6 control, valid and credit of slices 1 to 3), drain chain 134 (129-bit
+       chain, load, shift, row valids of slices 1 to 3), stream control 10, job bus 35 of slice 0
+     - 319
      - 73%
      - 74%
    * - Mid
@@ -1045,20 +1044,22 @@ chain has 23 wires, and the size copies of the sections take 16 configuration wi
      - 79%
      - 80%
    * - South
-     - fill bus 140, drain bus 136, configuration bus 25 of slice 4, job done and errors 14
-     - 315
+     - fill bus 140, drain chain 134, configuration bus 25 of slice 4, job done and errors 14
+     - 313
      - 72%
-     - 75%
+     - 74%
 
-The counts rest on three rules of the top's layout. Each row's fill is one 128-bit bus from one register,
-broadcast to the row's four slices with a valid for each. Slices 0 to 3 take the low half of a flit and
-slices 4 to 7 the high half. Each row's drain is one 129-bit bus chained through the row's drain FIFOs
-(``u_noc.u_drain_s``), each beside its slice, from the east slice to the port (3, 2, 1, 0 and 7, 6, 5, 4),
-and the FIFO whose turn it is drives it, from a one-hot turn register that rotates with every flit sent.
+The counts rest on three rules of the top's layout. Each row's fill is one 128-bit bus from one row
+register with a valid for each slice, and a register between each two columns of the row drives the fill
+ports of both its slices. Slices 0 to 3 take the low half of a flit and slices 4 to 7 the high half.
+Each row's drain is one 129-bit chain of registers through the row's drain stages
+(``u_noc.u_drain_s``), each beside its slice, from the east slice to the port (3, 2, 1, 0 and 7, 6, 5, 4).
+All eight stages load from their FIFOs at once and then shift towards the port, one flit a send.
 The tracker section of slice ``s`` stands beside slice ``s``, and the read-back answers and error pulses
 run along a chain from the north section to the south section of each column and on to the shared part,
-so only the chains and the configuration cross the row channels. The job and configuration buses are
-single broadcasts, and those of columns 0 and 3 run in the row channels. This is the tightest point of the
+so only the chains and the configuration cross the row channels. The configuration bus is a single
+broadcast, and the job bus ends in a register beside each column. Those of columns 0 and 3 run in the row
+channels. This is the tightest point of the
 floorplan, and the first global route must show no overflow in these channels. The stock tap insertion
 leaves rows under 14 um beside a macro without taps, so the flow places a tap in every row segment of the
 channels by script and counts them.
@@ -1142,63 +1143,58 @@ register counts and the area in a results file beside each netlist.
      - Cell area (um2)
    * - ``dmu_slice``, each
      - 26,000
-     - 43,608
-     - 13,679
-     - 10,424.8 with the macros
+     - 44,692
+     - 14,115
+     - 10,653.1 with the macros
    * - ``dmu``, own logic
      - 16,000
-     - 41,141
-     - 17,695
+     - 47,398
+     - 20,470
      -
    * - Block
      - 224,000
-     - about 390,000
-     - 127,127
+     - about 405,000
+     - 133,390
      -
 
 Both levels exceed their estimates because every slice port is registered on both sides and every data
 channel has a receiving FIFO as deep as its credits. The storage alone of the top's units was counted
 at about 16,000 flip-flops before the first synthesis ("DMU Design Review", the instance finding). The
-sign-off size check allows 1.5 times the specified cells, 78,000 for the slice and 48,000 for the top.
-The top's cells and registers by unit are shown below.
+top's pipeline registers for placement timing are part of the count: the tracker sections' input and
+broadcast stages, the fill column registers, the drain chain, the unpack skid registers and the
+crossbar's credit capture. Registers that drive the slices or the ports are held inverted where the
+kit's flops, which have only an inverted output, would otherwise need an inverter after them.
+
+The sign-off size check allows 1.5 times the specified cells, 78,000 for the slice and 48,000 for the top,
+and leaves buffers and ties aside. ``make synth-top`` followed by ``signoff run signoff/dmu.toml --only
+size`` counts 47,540 logic cells in the top's netlist, within the 48,000. The storage of the top's units
+is shown below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 54 14 14
+   :widths: 24 76
 
    * - Unit
      - Storage
-     - Registers
-     - Cells
    * - u_stream
-     - 8 unpack lane FIFOs of 4 x 129, output register, pack lane registers and credit counters
-     - 6,268
-     - 9,840
+     - 8 unpack lane FIFOs of 4 x 129, skid and output registers, pack port registers, returned credit
+       registers and credit counters
    * - u_noc
-     - fill queue of 8 x 264, 8 drain FIFOs of 2 x 129, fill row registers, drain output register
-     - 4,947
-     - 7,840
+     - fill queue of 8 x 264, fill row and column registers, 8 drain FIFOs of 2 x 129 with their chain
+       stages, drain output register
    * - u_tracker
-     - 8 sections with ``wr``, used count and size copy of every buffer and their input and broadcast
-       registers, shared base and size
-     - 4,450
-     - 13,424
+     - 8 sections with ``wr``, used count and free count of every buffer and their input, update and
+       broadcast registers, shared base and size, configuration stages
    * - u_xbar
-     - input and output registers of 8 ports
-     - 1,129
-     - 3,765
+     - input and output registers of 8 ports, returned credits with their sources
    * - u_ring, u_test, u_rst_core, u_rst_ring
      - ring registers and crossing, job counts, error register, TAP, BIST status, reset copies
-     - 837
-     - 2,575
    * - top level
-     - scan head and tail registers, inverters at the slice ports
-     - 64
-     - 3,697
+     - job registers of the four columns, scan head and tail registers
 
 ``NUM_BUFFERS`` sets the tracker's buffer count, 12 to 24 allowed, through the define
 ``DMU_NUM_BUFFERS``, and the slice and the top are synthesized with the same value. Each buffer adds 259
-registers to the tracker (``wr``, used count and size copy in each of the eight sections, and base and
+registers to the tracker (``wr``, used count and free count in each of the eight sections, and base and
 size in the shared part) and 77 to each slice's copies and heads. The first synthesis of the top gave
 40,096 cells at 12 buffers, 43,307 at 16 and 48,547 at 24, so a buffer costs 650 to 800 cells of the top
 and 24 buffers pass the size limit. ``NUM_BUFFERS`` is 12, the count nearest the estimate. Throughput does
@@ -1254,10 +1250,10 @@ other order.
    * - Slice's half
      - 500
 
-The longest slice port wire is a row's fill bus, from its register to the farthest slice of the row. The
-row's NoC pins span about 570 um, so from a register placed near their middle no pin is more than about
-300 um away, and the south row's stream lanes run about 360 um north on M7 with one repeater. The top's
-half thus keeps about 70 ps at the 450 um bound, and more on every wire placed as planned. The slice's half
+The longest slice port wires are the south row's stream lanes, which run about 360 um north on M7 with
+one repeater. A row's fill reaches its slices from a register between each two columns, which drives the
+fill ports of those two slices only, and the drain chain and the job bus have a register beside each
+slice or column. The top's half thus keeps about 70 ps at the 450 um bound, and more on every wire placed as planned. The slice's half
 holds a register and a pin buffer with a wide margin, and the slice's flow met timing at placement with
 these budgets. The top's margin rests on the wire estimate, so the flat timing
 across both levels checks every boundary path.
