@@ -149,16 +149,16 @@ so the row channels overflow wherever more than the NoC buses cross them.
 In run ``pipelined2`` the gap between columns 0 and 1 carries 366 north, 264 mid and 377 south, and the
 middle of columns 1 and 2 carries 383 to 551.
 
+Removing every rail via stack from the row channels of run ``pipelined2`` did not lower the overflow
+(north 62,123, mid 28,059, south 87,811), although it freed the M4 tracks at the straps. The stacks are
+therefore not what limits the channels: the demand above columns 1 and 2 is.
+
 The centre channel's overflow is vertical. A line across it through the middle of the south row is
 crossed by 682 nets in run ``pipelined2`` (507 in the north row), against 477 free tracks on M3, M5 and
 M7 (731 before the adjustment and the straps). Of the 682, about 290 belong to the crossbar, 104 are
 unpack lanes of the south row that climb the centre channel to the stream logic instead of crossing
 their own slice on M7, and 83 each are ring node wires and repair chains. The column channels carry 353
 to 483 nets against 477 to 494 free tracks.
-
-Removing every rail via stack from the row channels of run ``pipelined2`` did not lower the overflow
-(north 62,123, mid 28,059, south 87,811), although it freed the M4 tracks at the straps. The stacks are
-therefore not what limits the channels: the demand above columns 1 and 2 is.
 
 4. Early sign-off
 =================
