@@ -367,7 +367,7 @@ section 15. ``slice_id`` is tied to the slice number in the top and registered a
      - out
      - Sticky error flags of the slice, cleared by reset
 
-Credits at reset are ``UNP_CREDITS`` (4), ``PCK_CREDITS`` (8), ``XBAR_CREDITS`` (8), ``FILL_CREDITS`` (4)
+Credits at reset are ``UNP_CREDITS`` (4), ``PCK_CREDITS`` (8), ``XBAR_CREDITS`` (10), ``FILL_CREDITS`` (4)
 and ``DRAIN_CREDITS`` (2). The receiving FIFO of each channel has that many entries: unpack in the top,
 pack in the slice, crossbar in the destination slice, fill in the slice and drain in the top.
 
@@ -410,10 +410,11 @@ rate. The latency bounds are given in the "DMU Specification", section 5.5.
 Inside the block, every data channel across the slice boundary is a credit-based push. The sender may
 send one item a cycle while it holds a credit and decrements its count on each item. The receiver
 returns one credit pulse for each entry it frees. A slice captures each returned credit in a register and
-may spend it in the next cycle. ``pck_lane_credit`` feeds the top's counters and the ``pck_ready``
-decision directly. The loops that result are given in the "DMU Specification", section 5.3. A slice
-changes its crossbar destination only with all its crossbar credits back, and the crossbar returns each
-credit, through one register, to the source that last sent to that destination. Two sources that send to one destination
+may spend it in the next cycle. The top captures each returned pack and fill credit in a register before
+its counters. The loops that result are given in the "DMU Specification", section 5.3. A slice changes its
+crossbar destination only with all its crossbar credits back. The crossbar captures each returned credit
+together with the source that last sent to that destination, and passes it to that source through a
+second register. Two sources that send to one destination
 in the same cycle break that rule: the lower-numbered source is passed and ``ERROR.XBAR_CONFLICT`` is set.
 
 5. NoC Protocol
@@ -472,9 +473,11 @@ slices ``k%4`` and ``k%4+4`` in the fill order, with ``noc_out_hdr`` = {tag[7:0]
 in the fields of the fill header. A flit is sent only while the link is up and the DMU holds a drain
 credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. The DMU decides each flit
 on the link state of the cycle before, so a flit can leave in the first cycle of a drop. A slice's
-last-row marking that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``. A drain sends at most 8
-flits in 9 cycles, because each slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification",
-section 5.3).
+last-row marking that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``. The flits leave in groups
+of four, one row of every slice, and a group starts only when all eight slices hold their rows. Flit
+``p`` of a group (pair ``p``) leaves on ``noc_out_data`` ``p + 2`` edges after the edge at which the
+group's load is registered, link and credits allowing. A drain sends at most 8 flits in 9 cycles, because each slice's 2 drain credits
+cover 2 rows in 9 cycles ("DMU Specification", section 5.3).
 
 5.4 A link drop in mid-traffic
 ------------------------------
@@ -675,7 +678,8 @@ whose sum exceeds 512 wrap modulo 512.
 7.3 JOB_STATUS
 --------------
 
-A job counts as held by a slice from its broadcast to the slice's ``job_done`` pulse for it. A kind is full
+A job counts as held by a slice from the cycle after the ring node issues its broadcast until two cycles
+after the slice's ``job_done`` pulse for it. A kind is full
 when any slice holds 4 jobs of it.
 
 .. list-table::
@@ -801,9 +805,11 @@ The buffer registers have the fields below. Bits not listed read 0 and are ignor
      - RD
      - Read pointer of slice ``s``, rows released modulo 1024
 
-A read of BUF_PTR gives the tracker's values, which lead the slice's own copies by the broadcast's two
-cycles. The read waits in the tracker for a cycle in which that slice presents no release, so it takes at
-least 4 core cycles there and longer while the slice releases rows in every cycle.
+A read of BUF_PTR gives the tracker's values as they stood before the cycle in which the read is served,
+and the tracker's values lead the slice's own copies by the broadcast's two cycles. The read waits in the
+section of that slice for a cycle in which the slice presents no release. It takes at least 5 core cycles
+in the tracker for slices 4 to 7 and 6 for slices 0 to 3, whose answers pass the south section of their
+column, and longer while the slice releases rows in every cycle.
 
 8. Job Descriptors
 ==================
@@ -912,12 +918,16 @@ Every case in which two requests can meet on one address or resource is listed b
      - Both are checked and applied in that cycle. The commit is checked against the pointers before the
        cycle, the release against the write pointer after the commit. A failing one is dropped and flagged
        alone.
+   * - BUF_PTR read and a commit of that buffer in that slice's section in one cycle
+     - The read is served in a cycle in which the slice presents no release, and returns ``wr`` and ``rd``
+       from before that cycle's commit. A later read shows the commit.
    * - Commits of the pack engine and the fill writer in one cycle
      - Pack goes first on ``trk_commit``, and the fill commit follows a cycle later.
    * - BUF_CFG write while a buffer is in use
-     - Base and size change and all pointers of the buffer go to 0 in every slice. Commits and releases of
-       that buffer that reach the tracker in the cycle of the write are dropped without a flag, and later
-       ones are checked against the new state. Jobs on the buffer continue, and its data is abandoned.
+     - Base and size change and all pointers of the buffer go to 0 in every slice. A commit or release of
+       that buffer that leaves its slice in cycle 1 of the write ("DMU Specification", section 6.4) is
+       dropped without a flag, earlier ones are applied before the clear, and later ones are checked
+       against the new state. Jobs on the buffer continue, and its data is abandoned.
    * - BUF_CFG write after a job on the buffer has finished
      - Written after a ``JOB_STATUS`` read that shows the job finished, the configuration reaches the
        tracker after the job's last commit or release and the slices after their copies show it, so no
