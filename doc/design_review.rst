@@ -173,26 +173,29 @@ by its script, and sign-off by its check at the level named.
      - Tracker pointer sections beside their slices (``u_tracker.u_section_s``), one broadcast fill bus
        per row, one drain bus per row chained through drain stages beside the slices
        (``u_noc.u_drain_s``), and the job and configuration buses of columns 0 and 3 in the row channels:
-       321, 346 and 315 wires (73%, 79%, 72% of 437).
+       319, 346 and 313 wires (73%, 79%, 72% of 437).
      - first global route (overflow per channel), ``scripts/check_floorplan.py`` (pin sides, channel
        widths)
      - closed
    * - 21
-     - The crossbar's credit loop is 8 cycles as built (two crossbar registers, the destination's input
-       register and FIFO, the credit register and the source's capture), so 4 credits carry 4 items in 8
-       cycles and a full transpose takes 64 cycles a tile against 32.
+     - The crossbar's credit loop is 9 cycles as built (two crossbar registers, the destination's input
+       register and FIFO, the crossbar's capture of the credit with its source, the credit register and
+       the source's capture), so 4 credits carry 4 items in 9 cycles and a full transpose takes 72 cycles
+       a tile against 32.
      - serious
-     - ``XBAR_CREDITS`` of 8, with an 8-entry receive FIFO in each slice, which holds the rate with no
-       spare credit.
+     - ``XBAR_CREDITS`` of 10, with a 10-entry receive FIFO in each slice, which holds the rate with one
+       spare credit. With 8 credits a transposed tile takes 36 cycles.
      - ``+test=workload`` (``xpose_tile_cycles``), ``+test=transpose``
      - closed
    * - 22
-     - The unpack lane loop is exactly 4 cycles with 4 credits. The pack loop is 5 as built, because the
-       slice captures the lane in an input register ahead of its FIFO, so 4 pack credits give one tile in
-       20 cycles.
+     - The unpack lane loop is exactly 4 cycles with 4 credits. The pack loop is 6 as built, because the
+       port registers drive the slices' lanes, the slice captures the lane in an input register ahead of
+       its FIFO, and the top captures the returned credits before its counters, so 4 pack credits give
+       one tile in 24 cycles.
      - serious
-     - ``PCK_CREDITS`` of 8, with an 8-entry pack FIFO in each slice. The returned pack credits feed the
-       top's counters and ``pck_ready`` directly.
+     - ``PCK_CREDITS`` of 8, with an 8-entry pack FIFO in each slice, which keeps 2 spare credits. The
+       unpack pop is decided from lane counts one cycle old and returns its credit with the pop, which
+       keeps the unpack loop at 4.
      - ``+test=workload`` (``tile_cycles``), ``+test=backpressure``
      - closed
    * - 23
@@ -202,7 +205,8 @@ by its script, and sign-off by its check at the level named.
      - serious
      - None in the architecture, since every register stage follows from the boundary and credit rules.
        The first synthesis gave 40,096 cells at 12 buffers, 43,307 at 16 and 48,547 at 24, against a limit
-       of 48,000, so ``NUM_BUFFERS`` is 12, the count nearest the estimate.
+       of 48,000, so ``NUM_BUFFERS`` is 12, the count nearest the estimate. With the pipeline registers for
+       placement timing the sign-off size check counts 47,540 logic cells.
      - synthesis count, sign-off size check, ``scripts/check_floorplan.py`` (utilization)
      - closed
    * - 24
@@ -234,7 +238,8 @@ by its script, and sign-off by its check at the level named.
      - serious
      - Fill written within 6 cycles, its slots shared in turn between the read and the pack write, and
        fill and pack writers free to write either of their next two rows: about 17.5 and 19.2 cycles a
-       tile when the slots are counted cycle by cycle.
+       tile when the slots are counted cycle by cycle. As built, 17.50 and 17.33 in the face layout and
+       18.17 and 17.67 in the row-major layout.
      - ``+test=workload`` (``fill_tile_cycles``, both layouts)
      - closed
    * - 27
@@ -249,7 +254,8 @@ by its script, and sign-off by its check at the level named.
    * - 28
      - A slice spends a drain credit when it issues the read, four edges before the row leaves it, so the
        drain loop is 9 cycles. Two credits carry 2 rows in 9 cycles where one flit a cycle needs 2 in 8,
-       and a BF16 drain tile takes about 72 cycles, not 64.
+       and a BF16 drain tile takes about 72 cycles, not 64. As built the drain chain loads one row of every
+       slice at once, only when all eight hold one, so the slowest slice paces the drain.
      - minor
      - None in the fixed package. Three drain credits, with 3-entry drain FIFOs in ``u_noc``, would hold
        the link's rate. No throughput target rests on the drain.
@@ -269,13 +275,13 @@ by its script, and sign-off by its check at the level named.
      - open
    * - 30
      - The ring answers a ``BUF_CFG`` write once the core side acknowledges it, one cycle after the write
-       and four cycles before the slices hold the new configuration. The answer follows the slices only
+       and five cycles before the slices hold the new configuration. The answer follows the slices only
        because the acknowledge's crossing takes at least 15 ns. With a ring clock as fast as the core clock
-       the answer would leave in the cycle in which the slices take the configuration, with no margin.
+       the answer would leave a cycle before the slices take the configuration.
      - minor
-     - None in the RTL. At the specified clocks the answer leaves more than 10 core cycles after every
-       slice holds the configuration. A faster ring clock needs the core side to acknowledge only after
-       the broadcast.
+     - None in the RTL. At the specified clocks the answer leaves 10 core cycles after every slice holds
+       the configuration. A faster ring clock needs the core side to acknowledge only after the
+       broadcast.
      - ``model/buffer_protocol.m`` (the rule that fails), bench case of a fill started on the answer
      - open
 
@@ -307,7 +313,7 @@ Where the built design changed a figure, the built one follows the plan's.
      - row 26
    * - Credit loops
      - unpack 4, pack 4, crossbar 7, fill 4, drain 4 cycles against 4, 4, 4, 4, 2 credits; as built
-       unpack 4, pack 5, crossbar 8, fill 5, drain 9 cycles against 4, 8, 8, 4, 2 credits
+       unpack 4, pack 6, crossbar 9, fill 7, drain 9 cycles against 4, 8, 10, 4, 2 credits
      - rows 21, 22, 28
    * - Slice size
      - (3,500 + 3,277) um2 / 0.52 = 13,033 um2; 103 x 127 um = 13,081 um2; as built, 11,219 um2 of
