@@ -44,6 +44,11 @@ budgets (350 ps and 450 ps of outside time) count from the mean clock arrival at
 and the block's port registers stand within 30 ps of that mean. A neighbour whose own registers are
 clocked at a different latency owes the difference out of its share.
 
+The ring answers a ``BUF_CFG`` write only after every slice holds the new configuration, and that order
+rests on the time that the answer's acknowledge takes through the ring clock's synchronizer. It holds
+with a margin of 10 core cycles at 200 MHz and for any ``clk_ring`` up to about 600 MHz ("DMU Design
+Review", row 30).
+
 3. Reset Sequencing
 ===================
 
