@@ -265,7 +265,7 @@ by its script, and sign-off by its check at the level named.
      - ``job_done`` pulses when a job's last commit or release leaves the slice, four cycles before the
        slice's copy shows it. A ``BUF_CFG`` write sent on the evidence of the streams (the last pack beat
        taken) reaches the tracker 8 core cycles after its request enters the node, ahead of a pack commit
-       that may leave 16 cycles after that beat, and the commit then lands on the reset buffer.
+       that may leave 18 cycles after that beat, and the commit then lands on the reset buffer.
      - minor
      - None in the RTL. Software reads ``JOB_STATUS`` before a ``BUF_CFG`` write, and the read's answer
        and the next request's crossing take more than 20 core cycles, so the write follows the last

@@ -1020,7 +1020,8 @@ built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the so
 slice ports below, and the cut between columns 2 and 3 is the same. A slice has 135 crossbar wires (64
 data bits each way with valid, destination and credit), 35 job wires and 25 configuration wires (both
 broadcasts), 7 for job done and errors, 5 for BIST and 8 for scan. A tracker section's read-back and error
-chain has 23 wires, and the size copies of the sections take 16 configuration wires.
+chain has 23 wires, and the sections take 16 configuration wires, the buffer and size for their free
+counts and a valid.
 
 .. list-table::
    :header-rows: 1
