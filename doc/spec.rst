@@ -91,7 +91,7 @@ clock gates, clock muxes and synchronizers are instantiated only through their w
      - Slice partitions
    * - dmu
      - u_stream
-     - Unpack lane FIFOs and output register, pack input register and distribution
+     - Unpack lane FIFOs, skid and output registers, pack port registers and lane credits
    * - dmu
      - u_xbar
      - 8x8 crossbar, 64 bits a port, registered in and out
@@ -512,7 +512,7 @@ bench relies on the bounds in the last column.
      -
      - 16
    * - Last pack beat of a tile to the first unpack beat of the same tile (sum)
-     - 31 at worst
+     -
      - 38
    * - Job issued by the ring node's core side to the slices' job input registers
      - 2
@@ -525,8 +525,9 @@ bench relies on the bounds in the last column.
      - 6,000
 
 The pack path holds each row in a slot stage before the bank, so the last pack beat reaches its commit 9
-cycles later with idle banks. With the banks shared and in the 8-bit formats the path is longer, up to 18
-cycles in the formats run, so only the sum from the last pack beat to the first unpack beat is bounded.
+cycles later with idle banks. The path is longer while the banks are busy or a format packs two beats
+into a row, and reaches 18 cycles at worst in the formats run, so only the sum from the last pack beat to
+the first unpack beat is bounded.
 The worst sum in the tracker run is 31 cycles (``FIGURE commit_to_unpack_cycles``).
 
 6. Fixed-Timing Rules
