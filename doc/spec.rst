@@ -453,7 +453,7 @@ each slice and gets 4 in 7.
 The drain rows do not hold the link's rate. A slice spends a drain credit when it issues the read, four
 edges before the row leaves it, so its loop is 9 cycles and 2 credits carry 2 rows in 9 cycles, where
 one flit a cycle needs 2 rows in 8. The drain FIFOs of all eight slices load their chain stages at once,
-when every slice holds a row and the chain has sent its last flit, and the chain then shifts its four
+when every slice holds a row and the chain's last flit is leaving, and the chain then shifts its four
 flits to the port, pair 0 first. A drain therefore runs at no more than 8/9 of the link's rate, one BF16
 tile in about 72 cycles, and the slowest slice sets the pace of all eight ("DMU Design Review", the drain
 credit finding). No throughput target rests on the drain.
@@ -540,8 +540,8 @@ The tracker is split into a shared part and eight sections. The shared part hold
 ``size[b]`` of every buffer for read-back and broadcasts the configuration. The section of slice ``s``
 (``u_tracker.u_section_s``) stands beside that slice, since only that slice commits and releases its
 pointers. For every buffer it holds the write pointer ``wr[b][s]``, the used count ``wr - rd`` and the
-free count ``size - used``, 10 bits each, with pointers modulo 1024. The read pointer is not stored, and
-is formed as ``wr - used`` wherever it is sent or read.
+free count ``size - used``, 10 bits each, with pointers modulo 1024. The read pointer ``wr - used`` is
+not stored.
 
 The section captures the slice's commit and release ports in its input register with no logic in front.
 In the next cycle it selects the counts of the buffers that they name, checks each event with one
@@ -553,8 +553,9 @@ all eight slices is checked and applied in one update cycle, and the new values 
 cycle.
 
 In the same cycle the section registers the new write pointer and the new read pointer for broadcast.
-The new read pointer is summed as the old one plus the released rows, because a commit moves ``wr`` and
-``used`` alike, and the sum keeps the carry chain off the broadcast and read-back registers.
+The new read pointer is summed there as the old one (``wr - used`` before the update) plus the released
+rows, because a commit moves ``wr`` and ``used`` alike. This keeps the carry chain off the broadcast and
+read-back registers, which take the sum from a register.
 
 6.2 Write commit within 6 cycles
 --------------------------------
