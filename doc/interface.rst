@@ -476,8 +476,8 @@ on the link state of the cycle before, so a flit can leave in the first cycle of
 last-row marking that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``. The flits leave in groups
 of four, one row of every slice, and a group starts only when all eight slices hold their rows. Flit
 ``p`` of a group (pair ``p``) leaves on ``noc_out_data`` ``p + 2`` edges after the edge at which the
-group's load is registered, link and credits allowing. A drain sends at most 8 flits in 9 cycles, because each slice's 2 drain credits
-cover 2 rows in 9 cycles ("DMU Specification", section 5.3).
+group's load is registered, link and credits allowing. A drain sends at most 8 flits in 9 cycles,
+because each slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification", section 5.3).
 
 5.4 A link drop in mid-traffic
 ------------------------------
@@ -679,8 +679,7 @@ whose sum exceeds 512 wrap modulo 512.
 --------------
 
 A job counts as held by a slice from the cycle after the ring node issues its broadcast until two cycles
-after the slice's ``job_done`` pulse for it. A kind is full
-when any slice holds 4 jobs of it.
+after the slice's ``job_done`` pulse for it. A kind is full when any slice holds 4 jobs of it.
 
 .. list-table::
    :header-rows: 1
