@@ -1215,7 +1215,8 @@ one tap for every 240 um2 of core, needs a core of about 21,700 um2. In the firs
 the site grid and rows, this is a core of 132.462 x 164.43 um (21,781 um2), and with a margin of 1.08 um
 on each side the slice is 134.622 x 166.59 um. The height leaves room for the 84 um banks and the logic
 column beside them. The die follows from the regions in section 11.1 as 589.626 x 368.550 um, which is
-1.6:1. The placed slice (``make place-slice``) reads 53% after the resizing at placement.
+1.6:1. The routed slice reads 56.5% in its first sign-off (run record "Slice clock tree, routing and
+first sign-off (route1)").
 
 15. Slice Port Budgets
 ======================
