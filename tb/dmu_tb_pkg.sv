@@ -65,6 +65,7 @@ package dmu_tb_pkg;
 
   function automatic logic [31:0] job_desc(int buffer, logic [1:0] format, logic layout,
                                            logic [1:0] transpose, int tiles, int tag = 0);
+    /*verilator no_inline_task*/
     logic [31:0] desc;
     desc                                   = '0;
     desc[DESC_BUF_LSB +: 5]                = 5'(buffer);

@@ -48,6 +48,7 @@ module dmu_tb_ring
   endfunction
 
   function automatic string status_name(logic [2:0] status);
+    /*verilator no_inline_task*/
     case (status)
       RING_OK:         return "OK";
       RING_CORE_RESET: return "CORE_RESET";
