@@ -206,7 +206,7 @@ by its script, and sign-off by its check at the level named.
      - None in the architecture, since every register stage follows from the boundary and credit rules.
        The first synthesis gave 40,096 cells at 12 buffers, 43,307 at 16 and 48,547 at 24, against a limit
        of 48,000, so ``NUM_BUFFERS`` is 12, the count nearest the estimate. With the pipeline registers for
-       placement timing the sign-off size check counts 47,540 logic cells.
+       placement timing the sign-off size check counts 47,388 logic cells.
      - synthesis count, sign-off size check, ``scripts/check_floorplan.py`` (utilization)
      - closed
    * - 24

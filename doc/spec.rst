@@ -1170,7 +1170,7 @@ kit's flops, which have only an inverted output, would otherwise need an inverte
 
 The sign-off size check allows 1.5 times the specified cells, 78,000 for the slice and 48,000 for the top,
 and leaves buffers and ties aside. ``make synth-top`` followed by ``signoff run signoff/dmu.toml --only
-size`` counts 47,540 logic cells in the top's netlist, within the 48,000. The storage of the top's units
+size`` counts 47,388 logic cells in the top's netlist, within the 48,000. The storage of the top's units
 is shown below.
 
 .. list-table::
