@@ -304,11 +304,14 @@ nested loops over elements more than doubled the bench's C++ and its build time.
 ==========
 
 The table below gives the runs on the RTL as it stands, in Verilator with ``NUM_BUFFERS`` at 12, from
-``signoff run signoff/dmu.toml --only design,bench``, which passes all twelve and gives 7.0 s of
+``signoff run signoff/dmu.toml --only design,bench``, which passes all twelve and gives 8.4 s of
 simulation for them together (``rtl_simulation_s``), against the 40 s allowed. The times in the table
 come from the command lines of ``make bench`` on a loaded machine, 12.3 s together. The extra bench's tracker and ring runs
 pass with ``NUM_BUFFERS`` at 24 in ``signoff run signoff/dmu.toml --only coverage``, which gives 99.9% of
-the RTL's lines and 99.6% of its branches. Every case of section 2.1 passes, so the RTL shows no miss
+the RTL's lines and 99.6% of its branches. All twelve runs also pass at 24 buffers in Verilator (``make
+bench BENCH_DEFINES=DMU_NUM_BUFFERS=24``), at both counts in the four-state simulator (``make
+bench-sim``), and there from a random start state of the design for the workload, noc, tracker,
+reset_core, ring and bist runs. Every case of section 2.1 passes, so the RTL shows no miss
 against the specification's rules on buffers and configuration.
 
 .. list-table::
@@ -343,7 +346,7 @@ against the specification's rules on buffers and configuration.
    * - tracker
      - pass
      - 1.8
-     - ``commit_to_unpack_cycles`` 31, pointer wrap phase 1,373 cycles
+     - ``commit_to_unpack_cycles`` 32, pointer wrap phase 1,373 cycles
    * - reset_core
      - pass
      - 0.2
@@ -369,8 +372,8 @@ against the specification's rules on buffers and configuration.
      - 0.4
      - 
 
-The bench's Verilator build, with the flat loops of section 5, writes 21.5 MB of C++ and compiles it in
-135 s on two threads (4.1 minutes of processor time). With nested loops it wrote 40.9 MB and took 200 s
+The bench's Verilator build, with the flat loops of section 5, writes about 21 MB of C++ and compiles it
+in 135 s on two threads (4.1 minutes of processor time). With nested loops it wrote 40.9 MB and took 200 s
 (6.5 minutes), both measured on the same RTL and machine load with the build command of ``make bench``.
 About half of the remaining C++ is the model of the slice itself.
 
