@@ -12,11 +12,15 @@ CI_RUN ?= ci
 
 # Mutants run at the top, where the bench stands. The slice is tested
 # where it stands in the top's bench, so its runs repeat the same bench.
+# The design is built with 12 buffers; the bench also runs at 24, the top
+# of the allowed range, outside sign-off, because the mutant check reads
+# the RTL with the design's own buffer count for every bench it runs.
 ci-bench:
 	signoff run signoff/dmu.toml --only lock,design,bench,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci-dmu-bench
 	signoff run signoff/dmu_slice.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci-dmu_slice-bench
+	$(MAKE) --no-print-directory bench BENCH_DEFINES=DMU_NUM_BUFFERS=24 BUILD=$(BUILD)/buffers24
 
 # ----------------------------------------------------------------------
 # Slice flow through placement

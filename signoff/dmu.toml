@@ -52,24 +52,6 @@ lib   = { typical = "build/macros/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------
-# Bench at another buffer count
-# ----------------------------------------------------------------------
-
-# The design is built with 12 buffers, the count chosen from synthesis.
-# This bench builds the same testbench at 24, the top of the allowed
-# range, and runs the tracker and the register map there, which use the
-# highest buffer numbers and the addresses beyond them.
-[[extra_bench]]
-top       = "dmu_tb"
-files     = ["model/dmu_ref_pkg.sv", "tb/dmu_tb_pkg.sv", "tb/dmu_tb_clocks.sv", "tb/dmu_tb_ring.sv",
-             "tb/dmu_tb_tap.sv", "tb/dmu_tb_noc.sv", "tb/dmu_tb_pack_source.sv",
-             "tb/dmu_tb_unpack_sink.sv", "tb/dmu_tb_checks.sv", "tb/dmu_tb.sv"]
-inc       = ["tb"]
-timescale = "1ns/1ps"
-defines   = ["DMU_NUM_BUFFERS=24"]
-plusargs  = ["+test=tracker", "+test=ring"]
-
-# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
