@@ -107,12 +107,22 @@ committed. No run has been routed, so no DRC count exists yet.
      - not routed
      - 12,694
      - 7999c24
+   * - pipelined3
+     - top
+     - detailed placement
+     - -423.0
+     - -72.7
+     - -4.7
+     - 386,398
+     - not routed
+     - 12,612
+     - 2d095a8
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
-slice views from slice ``scan`` and the top netlist of RTL commit ``01ebc87``; runs ``pipelined`` and
-``pipelined2`` took their views from the new slice ``base``. Only run ``pipelined2`` has the top's chains
-stitched.
+slice views from slice ``scan`` and the top netlist of RTL commit ``01ebc87``; runs ``pipelined`` to
+``pipelined3`` took their views from the new slice ``base``, and runs ``pipelined2`` and ``pipelined3``
+have the top's chains stitched.
 
 2. Records
 ==========
