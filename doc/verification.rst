@@ -207,6 +207,11 @@ taken from the pointer would land only on rows already released, which the data 
 wrap is run for the packer, the unpacker and the drain engine. The fill writer keeps its offset the
 same way, but a wrap by fill alone would take over 4,000 cycles and is not run.
 
+Two cases were also run against copies of the RTL with the rejected rule built in. With the row taken
+from the pointer modulo the size, the tracker run fails at tile 63 of the wrap, which the tile after the
+wrap overwrote. With the slice's ``wr`` copy advanced as the commit leaves, it fails first at the
+refused commit, where 16 beats leave from the refused tile.
+
 ``job_done`` itself is not seen at the ports, and ``JOB_STATUS`` is the evidence that the specification
 gives software. A read's answer and the next request's crossing take more than 20 core cycles, so the
 configuration case confirms the order as software sees it, and cannot show a ``job_done`` that comes
