@@ -185,6 +185,11 @@ In run ``pipelined2`` the gap between columns 0 and 1 carries 366 north, 264 mid
 middle of columns 1 and 2 carries 383 to 551. In run ``pipelined3`` they carry 375, 307 and 371, and 374
 to 622, the most above column 2 in the north channel, whose overflow rose to 93,060 while the mid and
 south channels fell to 12,361 and 45,174.
+Above column 2 the north channel of run ``pipelined3`` is crossed by about 200 NoC wires, 107 slice
+drain data outputs, 92 crossbar wires and 82 ``unp_data`` outputs. The pack port registers stand within
+2.2 um of their pins in x (the south row's in the mid channel, as planned), but the unpack output
+registers stand a median 8 to 48 um from their pins, lane by lane, so each lane's 128 outputs run along
+the channel before they turn north.
 
 Removing every rail via stack from the row channels of run ``pipelined2`` did not lower the overflow
 (north 62,123, mid 28,059, south 87,811), although it freed the M4 tracks at the straps. The stacks are
