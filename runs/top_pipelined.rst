@@ -186,8 +186,8 @@ middle of columns 1 and 2 carries 383 to 551. In run ``pipelined3`` they carry 3
 to 622, the most above column 2 in the north channel, whose overflow rose to 93,060 while the mid and
 south channels fell to 12,361 and 45,174.
 Above column 2 the north channel of run ``pipelined3`` is crossed by about 200 NoC wires, 107 slice
-drain data outputs, 92 crossbar wires and 82 ``unp_data`` outputs. The pack port registers stand within
-2.2 um of their pins in x (the south row's in the mid channel, as planned), but the unpack output
+drain data outputs, 92 crossbar wires and 82 ``unp_data`` outputs. The pack port registers stand a median
+0.4 to 1.6 um from their pins in x (the south row's in the mid channel, as planned), but the unpack output
 registers stand a median 8 to 48 um from their pins, lane by lane, so each lane's 128 outputs run along
 the channel before they turn north.
 
