@@ -296,9 +296,10 @@ bit 12 of slice 4's stage0 at 1 and bit 40 of slice 6's stage1 at 0, and the sig
 same plusarg (``+test=bist_fault +stuck_at=u_slice_1.u_bank0:5:1,u_slice_3.u_bank1:77:0,``
 ``u_slice_4.u_stage0:12:1,u_slice_6.u_stage1:40:0``).
 
-Sign-off builds the bench twice: once as the design description gives it, with ``NUM_BUFFERS`` at 12, and
-once as the extra bench of its configuration, with ``DMU_NUM_BUFFERS=24`` and only the tracker and ring
-runs, which use the highest buffer numbers. The extra bench's runs count towards coverage and mutants.
+The design is built with 12 buffers. The landing checks also run every run at 24, the top of the allowed
+range, with ``make bench BENCH_DEFINES=DMU_NUM_BUFFERS=24``. This is not an extra bench of the sign-off
+configuration, because sign-off's mutant check simulates every bench on the RTL as Yosys reads it, with
+the design's own 12 buffers, where the buffer numbers above 11 that the bench then uses are refused.
 
 The bench's loops over the elements of a tile, in the bench and in the reference model, run flat over
 more than 64 passes, and the conversions of a whole tile are called only through the out-of-line
@@ -311,13 +312,12 @@ nested loops over elements more than doubled the bench's C++ and its build time.
 The table below gives the runs on the RTL as it stands, in Verilator with ``NUM_BUFFERS`` at 12, from
 ``signoff run signoff/dmu.toml --only design,bench``, which passes all twelve and gives 8.4 s of
 simulation for them together (``rtl_simulation_s``), against the 40 s allowed. The times in the table
-come from the command lines of ``make bench`` on a loaded machine, 12.3 s together. The extra bench's tracker and ring runs
-pass with ``NUM_BUFFERS`` at 24 in ``signoff run signoff/dmu.toml --only coverage``, which gives 99.9% of
-the RTL's lines and 99.6% of its branches. All twelve runs also pass at 24 buffers in Verilator (``make
-bench BENCH_DEFINES=DMU_NUM_BUFFERS=24``), at both counts in the four-state simulator (``make
-bench-sim``), and there from a random start state of the design for the workload, noc, tracker,
-reset_core, ring and bist runs. Every case of section 2.1 passes, so the RTL shows no miss
-against the specification's rules on buffers and configuration.
+come from the command lines of ``make bench`` on a loaded machine, 12.3 s together. ``signoff run
+signoff/dmu.toml --only coverage`` gives 99.9% of the RTL's lines and 99.6% of its branches. All twelve
+runs also pass at 24 buffers in Verilator (``make bench BENCH_DEFINES=DMU_NUM_BUFFERS=24``), at both
+counts in the four-state simulator (``make bench-sim``), and there from a random start state of the
+design for the workload, noc, tracker, reset_core, ring and bist runs. Every case of section 2.1 passes,
+so the RTL shows no miss against the specification's rules on buffers and configuration.
 
 .. list-table::
    :header-rows: 1
