@@ -189,7 +189,9 @@ Above column 2 the north channel of run ``pipelined3`` is crossed by about 200 N
 drain data outputs, 92 crossbar wires and 82 ``unp_data`` outputs. The pack port registers stand a median
 0.4 to 1.6 um from their pins in x (the south row's in the mid channel, as planned), but the unpack output
 registers stand a median 8 to 48 um from their pins, lane by lane, so each lane's 128 outputs run along
-the channel before they turn north.
+the channel before they turn north. Moving those 1,024 registers under their pins after placement (and
+legalizing) made the first global route worse (north 112,062, mid 35,605, closed layers over the slices
+252,781), since their inputs then ran along the channel instead, so the placer's choice was kept.
 
 Removing every rail via stack from the row channels of run ``pipelined2`` did not lower the overflow
 (north 62,123, mid 28,059, south 87,811), although it freed the M4 tracks at the straps. The stacks are
