@@ -190,7 +190,7 @@ module dmu_tb_noc
   end
 
   // ----------------------------------------------------------------------
-  // Test helpers
+  // Test tasks
   // ----------------------------------------------------------------------
 
   task automatic wait_idle(int limit, output logic done);
