@@ -405,8 +405,8 @@ loops are counted in rising edges below, with the sender launching at edge 0.
      - Credits
      - Rate needed
    * - Unpack lane
-     - 0 slice sends, 1 top FIFO written, 2 pop decided from the lane counts and credit registered, 3
-       slice captures the credit and spends it at once, 4 sends again
+     - 0 slice sends, 1 top FIFO written, 2 pop registered from the lane counts and credit registered
+       with it, 3 slice captures the credit and spends it at once, 4 sends again
      - 4
      - 4
      - 1 a cycle
@@ -433,8 +433,8 @@ loops are counted in rising edges below, with the sender launching at edge 0.
      - 1 in 4 cycles
    * - Drain rows
      - 0 slice issues a read against a credit, 1 row address registered, 2 bank access, 3 read data
-       register, 4 slice sends the row, 5 top FIFO written and the load decided, 6 chain stage loaded and
-       credit registered, 7 slice captures the credit, 8 credit counted, 9 next read issued
+       register, 4 slice sends the row, 5 top FIFO written and the load registered, 6 chain stage loaded
+       and credit registered, 7 slice captures the credit, 8 credit counted, 9 next read issued
      - 9
      - 2
      - 1 in 4 cycles
@@ -442,21 +442,24 @@ loops are counted in rising edges below, with the sender launching at edge 0.
 The credits are the package constants ``UNP_CREDITS``, ``PCK_CREDITS``, ``XBAR_CREDITS``,
 ``FILL_CREDITS`` and ``DRAIN_CREDITS``. The unpack lane holds full rate with no spare credit. Its pop
 leaves a register and is decided from lane counts one cycle old, and the credit leaves with the pop, so
-the loop stays at 4 cycles. A beat that reaches an empty lane FIFO is therefore popped one cycle after it
-is written. The pack loop is 6, because the port registers drive the slices' lanes, the slice captures
-the lane in an input register ahead of its FIFO, and the top captures each returned credit before its
-counters. With 8 credits the pack lane keeps 2 spare, which cover a packer that holds a beat for a cycle.
-The crossbar loop is 9 and ``XBAR_CREDITS`` is 10, so the crossbar holds one transposed tile in 32 cycles
-with one spare credit. With 8 credits it gives one tile in 36 cycles. Fill needs one row in 4 cycles in
-each slice and gets 4 in 7.
+the loop stays at 4 cycles. A beat that reaches an empty lane FIFO is therefore popped a cycle later than
+a pop on the present counts would take it (section 5.5). The pack loop is 6, because the port registers
+drive the slices' lanes, the slice captures the lane in an input register ahead of its FIFO, and the top
+captures each returned credit before its counters. With 8 credits the pack lane keeps 2 spare, which
+cover a packer that holds a beat for a cycle. The crossbar loop is 9 and ``XBAR_CREDITS`` is 10, so the
+crossbar holds one transposed tile in 32 cycles with one spare credit. With 8 credits it gives one tile
+in 36 cycles. Fill needs one row in 4 cycles in each slice and gets 4 in 7.
 
 The drain rows do not hold the link's rate. A slice spends a drain credit when it issues the read, four
-edges before the row leaves it, so its loop is 9 cycles and 2 credits carry 2 rows in 9 cycles, where
-one flit a cycle needs 2 rows in 8. The drain FIFOs of all eight slices load their chain stages at once,
-when every slice holds a row and the chain's last flit is leaving, and the chain then shifts its four
-flits to the port, pair 0 first. A drain therefore runs at no more than 8/9 of the link's rate, one BF16
-tile in about 72 cycles, and the slowest slice sets the pace of all eight ("DMU Design Review", the drain
-credit finding). No throughput target rests on the drain.
+edges before the row leaves it, so its loop is 9 cycles and 2 credits carry 2 rows in 9 cycles, where one
+flit a cycle needs 2 rows in 8. The drain FIFOs of all eight slices load their chain stages at once, when
+every slice holds a row and the chain's last flit is leaving, and the chain then shifts its four flits to
+the port, pair 0 first. The load steers the stage multiplexers of all eight FIFOs across the die, so it
+leaves a register. Its input applies the same rule to the values that the row counts, the chain's flit
+count, the job state and the router's credits take at the coming edge, so the chain loads in the same
+cycles as it would from the rule on the present values. A drain therefore runs at no more than 8/9 of the
+link's rate, one BF16 tile in about 72 cycles, and the slowest slice sets the pace of all eight ("DMU
+Design Review", the drain credit finding). No throughput target rests on the drain.
 
 5.4 Transpose
 -------------
@@ -527,8 +530,13 @@ bench relies on the bounds in the last column.
 The pack path holds each row in a slot stage before the bank, so the last pack beat reaches its commit 9
 cycles later with idle banks. The path is longer while the banks are busy or a format packs two beats
 into a row, and reaches 18 cycles at worst in the formats run, so only the sum from the last pack beat to
-the first unpack beat is bounded.
-The worst sum in the tracker run is 31 cycles (``FIGURE commit_to_unpack_cycles``).
+the first unpack beat is bounded. The worst sum in the tracker run is 32 cycles (``FIGURE
+commit_to_unpack_cycles``).
+
+An unpack beat takes 3 cycles from its slice's lane register to ``unp_data`` when it reaches an empty
+lane FIFO and the other lanes are not behind it. The FIFO is written at the first edge, the pop is
+registered at the second from the lane counts that the write left, and the output register takes the
+beat at the third. A lane that is behind, or a held output register, makes it longer.
 
 6. Fixed-Timing Rules
 =====================
@@ -575,7 +583,7 @@ A packer's commit follows the pipeline below. The same path carries releases on 
      - It is captured in the input register of section ``s``.
    * - 2
      - The check passes, ``wr[b][s]``, the used count and the free count are updated, and the new pointer
-       is registered.
+       is registered. A release's new read pointer is summed as the old one plus the released rows.
    * - 3
      - The new pointer is registered in the section's broadcast register on ``trk_wr_*``.
    * - 4
