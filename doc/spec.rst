@@ -1065,7 +1065,8 @@ register with a valid for each slice, and a register between each two columns of
 ports of both its slices. Slices 0 to 3 take the low half of a flit and slices 4 to 7 the high half.
 Each row's drain is one 129-bit chain of registers through the row's drain stages
 (``u_noc.u_drain_s``), each beside its slice, from the east slice to the port (3, 2, 1, 0 and 7, 6, 5, 4).
-All eight stages load from their FIFOs at once and then shift towards the port, one flit a send.
+All eight stages load from their FIFOs at once, on one load register in ``u_noc`` (section 5.3), and
+then shift towards the port, one flit a send.
 The tracker section of slice ``s`` stands beside slice ``s``, and the read-back answers and error pulses
 run along a chain from the north section to the south section of each column and on to the shared part,
 so only the chains and the configuration cross the row channels. The configuration bus is a single
