@@ -402,20 +402,23 @@ after a beat with ``pck_last`` high.
 
 With ``unp_ready`` and ``pck_valid`` held high the streams move one tile in 16 cycles each, one tile in 32
 cycles on the unpack stream during a full transpose, and one tile in 20 cycles while NoC fill runs at full
-rate. The latency bounds are given in the "DMU Specification", section 5.5.
+rate. The latencies from a slice's lane to ``unp_data`` and the bounds that the bench checks are given
+in the "DMU Specification", section 5.5.
 
 4.4 Slice channels
 ------------------
 
 Inside the block, every data channel across the slice boundary is a credit-based push. The sender may
-send one item a cycle while it holds a credit and decrements its count on each item. The receiver
-returns one credit pulse for each entry it frees. A slice captures each returned credit in a register and
-may spend it in the next cycle. The top captures each returned pack and fill credit in a register before
-its counters. The loops that result are given in the "DMU Specification", section 5.3. A slice changes its
-crossbar destination only with all its crossbar credits back. The crossbar captures each returned credit
-together with the source that last sent to that destination, and passes it to that source through a
-second register. Two sources that send to one destination
-in the same cycle break that rule: the lower-numbered source is passed and ``ERROR.XBAR_CONFLICT`` is set.
+send one item a cycle while it holds a credit and decrements its count on each item. The receiver returns
+one credit pulse for each entry it frees. The top pops its unpack lane FIFOs from their counts of the
+cycle before and returns each lane's credit in the cycle of the pop, so a beat that reaches an empty lane
+FIFO is popped in its second cycle there. A slice captures each returned
+credit in a register and may spend it in the next cycle. The top captures each returned pack and fill
+credit in a register before its counters. The loops that result are given in the "DMU Specification",
+section 5.3. A slice changes its crossbar destination only with all its crossbar credits back. The
+crossbar captures each returned credit together with the source that last sent to that destination, and
+passes it to that source through a second register. Two sources that send to one destination in the same
+cycle break that rule: the lower-numbered source is passed and ``ERROR.XBAR_CONFLICT`` is set.
 
 5. NoC Protocol
 ===============
@@ -468,16 +471,18 @@ count ends the tile, whichever comes first.
 5.3 Drain
 ---------
 
-A drain job names the buffer, the format, the tile count and a tag. The DMU sends flit ``k`` of a tile from
-slices ``k%4`` and ``k%4+4`` in the fill order, with ``noc_out_hdr`` = {tag[7:0], last, format, buffer}
-in the fields of the fill header. A flit is sent only while the link is up and the DMU holds a drain
-credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. The DMU decides each flit
-on the link state of the cycle before, so a flit can leave in the first cycle of a drop. A slice's
+A drain job names the buffer, the format, the tile count and a tag. The DMU sends flit ``k`` of a tile
+from slices ``k%4`` and ``k%4+4`` in the fill order, with ``noc_out_hdr`` = {tag[7:0], last, format,
+buffer} in the fields of the fill header. A flit is sent only while the link is up and the DMU holds a
+drain credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. The DMU decides each
+flit on the link state of the cycle before, so a flit can leave in the first cycle of a drop. A slice's
 last-row marking that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``. The flits leave in groups
 of four, one row of every slice, and a group starts only when all eight slices hold their rows. Flit
 ``p`` of a group (pair ``p``) leaves on ``noc_out_data`` ``p + 2`` edges after the edge at which the
-group's load is registered, link and credits allowing. A drain sends at most 8 flits in 9 cycles,
-because each slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification", section 5.3).
+group's load is registered, link and credits allowing. The load is registered at the earliest at the edge
+at which the last of the eight rows is written into its drain FIFO in the top. A drain sends at most 8
+flits in 9 cycles, because each slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification",
+section 5.3).
 
 5.4 A link drop in mid-traffic
 ------------------------------
@@ -647,7 +652,7 @@ nothing, and such a read returns 0. Ring-domain registers work while the core is
      - core
      - RO
      - 0
-     - [9:0] wr, [25:16] rd of buffer ``b``, slice ``s``
+     - [9:0] wr, [25:16] rd of buffer ``b``, slice ``s``, section 7.5
 
 ``b`` runs from 0 to ``NUM_BUFFERS``-1 (``NUM_BUFFERS`` is 12), and addresses of higher buffers answer
 ``BAD_ADDR``. A BUF_CFG write resets ``wr`` and ``rd`` of the buffer in every slice to 0 and broadcasts
@@ -918,8 +923,9 @@ Every case in which two requests can meet on one address or resource is listed b
        cycle, the release against the write pointer after the commit. A failing one is dropped and flagged
        alone.
    * - BUF_PTR read and a commit of that buffer in that slice's section in one cycle
-     - The read is served in a cycle in which the slice presents no release, and returns ``wr`` and ``rd``
-       from before that cycle's commit. A later read shows the commit.
+     - The read is served in a cycle in which the slice presents no release, and returns WR and RD
+       from before that cycle's commit, so WR does not yet count its rows. A later read shows the
+       commit.
    * - Commits of the pack engine and the fill writer in one cycle
      - Pack goes first on ``trk_commit``, and the fill commit follows a cycle later.
    * - BUF_CFG write while a buffer is in use
