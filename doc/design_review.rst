@@ -255,7 +255,8 @@ by its script, and sign-off by its check at the level named.
      - A slice spends a drain credit when it issues the read, four edges before the row leaves it, so the
        drain loop is 9 cycles. Two credits carry 2 rows in 9 cycles where one flit a cycle needs 2 in 8,
        and a BF16 drain tile takes about 72 cycles, not 64. As built the drain chain loads one row of every
-       slice at once, only when all eight hold one, so the slowest slice paces the drain.
+       slice at once, from a register decided a cycle ahead, only when all eight hold one, so the slowest
+       slice paces the drain.
      - minor
      - None in the fixed package. Three drain credits, with 3-entry drain FIFOs in ``u_noc``, would hold
        the link's rate. No throughput target rests on the drain.
@@ -315,6 +316,11 @@ Where the built design changed a figure, the built one follows the plan's.
      - unpack 4, pack 4, crossbar 7, fill 4, drain 4 cycles against 4, 4, 4, 4, 2 credits; as built
        unpack 4, pack 6, crossbar 9, fill 7, drain 9 cycles against 4, 8, 10, 4, 2 credits
      - rows 21, 22, 28
+   * - Write commit
+     - 4 of 6 cycles from the slice to its pointer copy, with the new read pointer summed in the update
+       cycle; last pack beat to first unpack beat at most 18 + 4 + 16 = 38 cycles, 32 in the tracker run
+       with the unpack pop registered
+     - holds
    * - Slice size
      - (3,500 + 3,277) um2 / 0.52 = 13,033 um2; 103 x 127 um = 13,081 um2; as built, 11,219 um2 of
        cells and macros at 52% with taps, a 132.462 x 164.43 um core and a 134.622 x 166.59 um slice
