@@ -138,7 +138,10 @@ emptied in the same cycle, so a packer can write a row every cycle.
 The model has one buffer, because the tracker decodes buffer numbers one-hot into entries that share no
 logic. Configuration writes are left to the message model. The pack commit and the fill commit share the
 slice's commit register with the pack commit first, so the packer's commit never waits and the fill
-commit is not modelled.
+commit is not modelled. The built tracker holds the write pointer and the used and free counts of each
+buffer in place of the ``rd`` table and sums a release's new read pointer in cycle 2 from the old one and
+the released rows, and the model's properties are stated on ``wr`` and ``rd``, which those counts
+determine (``rd`` is ``wr`` less the used count).
 
 5. Results
 ==========
