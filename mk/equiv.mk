@@ -16,7 +16,7 @@ EQUIV_BUILD          := $(BUILD)/equiv
 # CI proves the run that its flow step placed.
 EQUIV_SLICE_RUN      ?= $(SLICE_RUN)
 EQUIV_SLICE_STAGE    ?= 3_place
-EQUIV_SLICE_LIBS      = $(ASAP7_SS_LIBS) $(MACRO_LIBS)
+EQUIV_SLICE_LIBS      = $(call slice_corner_libs,SS)
 EQUIV_SLICE_CLOCKS   := clk_core
 EQUIV_SLICE_FIXED    := scan_en=0 scan_mode=0
 EQUIV_SLICE_REMOVED  := scan_out
