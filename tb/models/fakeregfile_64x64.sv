@@ -18,17 +18,43 @@ module fakeregfile_64x64 (
   logic [63:0] stuck_mask;
   logic [63:0] stuck_value;
 
-  // Stuck bits from +stuck_at=PATH:BIT:VALUE[,PATH:BIT:VALUE...]
+  // Name matching for the stuck bits
+  function automatic bit word_char(byte c);
+    return (c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || (c >= "0" && c <= "9") || c == "_";
+  endfunction
+
+  // A name counts where no letter or digit stands before it and no word
+  // character after it, so that a flattened netlist's u_u_bank0.u_macro or
+  // u_bank0/u_macro matches u_bank0 as well as the RTL's u_bank0.u_macro.
+  function automatic int find_name(string here, string name, int from);
+    byte previous;
+    for (int i = from; i + name.len() <= here.len(); i++) begin
+      previous = (i == 0) ? "." : here.getc(i - 1);
+      if (here.substr(i, i + name.len() - 1) == name &&
+          !(word_char(previous) && previous != "_") &&
+          (i + name.len() == here.len() || !word_char(here.getc(i + name.len()))))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Stuck bits from +stuck_at=SLICE.MACRO:BIT:VALUE[,...], such as
+  // u_slice_1.u_bank0:5:1. The slice's instance and the macro's wrapper
+  // are found apart in this model's path, in that order.
   initial begin
     string arg;
     string entry;
     string path;
+    string slice_name;
+    string macro_name;
     string here;
     int    start;
     int    colon1;
     int    colon2;
     int    bit_index;
     int    bit_value;
+    int    dot;
+    int    slice_at;
     bit    found;
 
     stuck_mask  = '0;
@@ -51,21 +77,21 @@ module fakeregfile_64x64 (
             end
           end
           if (colon1 > 0 && colon2 > colon1) begin
-            path      = {entry.substr(0, colon1 - 1), ".u_macro"};
+            path      = entry.substr(0, colon1 - 1);
             bit_index = entry.substr(colon1 + 1, colon2 - 1).atoi();
             bit_value = entry.substr(colon2 + 1, entry.len() - 1).atoi();
-            found     = 1'b0;
-            // A block inside this module adds its own scope to the path, so match it anywhere
-            for (int i = 0; i + path.len() <= here.len(); i++) begin
-              if (here.substr(i, i + path.len() - 1) == path &&
-                  (i == 0 || here.getc(i - 1) == ".") &&
-                  (i + path.len() == here.len() || here.getc(i + path.len()) == "."))
-                found = 1'b1;
-            end
+            dot       = -1;
+            for (int i = 0; i < path.len(); i++)
+              if (path.getc(i) == ".")
+                dot = i;
+            slice_name = (dot > 0) ? path.substr(0, dot - 1) : "";
+            macro_name = path.substr(dot + 1, path.len() - 1);
+            slice_at   = (dot > 0) ? find_name(here, slice_name, 0) : 0;
+            found      = slice_at >= 0 && find_name(here, macro_name, slice_at) >= 0;
             if (found && bit_index >= 0 && bit_index < 64) begin
               stuck_mask[bit_index]  = 1'b1;
               stuck_value[bit_index] = (bit_value != 0);
-              $display("%s: bit %0d stuck at %0d", path, bit_index, bit_value != 0);
+              $display("%s: bit %0d stuck at %0d", here, bit_index, bit_value != 0);
             end
           end
         end
