@@ -54,6 +54,12 @@ module dmu_tb;
 
   logic          judge;
 
+  // In scan_mode the ring node runs on clk_core, and so does the ring master
+  logic          ring_on_core;
+  logic          ring_clock;
+
+  assign ring_clock = ring_on_core ? clk_core : clk_ring;
+
   // ----------------------------------------------------------------------
   // Design and bench components
   // ----------------------------------------------------------------------
@@ -70,7 +76,7 @@ module dmu_tb;
   );
 
   dmu_tb_ring u_ring (
-    .clk_ring       (clk_ring),
+    .clk_ring       (ring_clock),
     .rst_ring_n     (rst_ring_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -136,8 +142,9 @@ module dmu_tb;
   );
 
   initial begin
-    judge   = 1'b0;
-    scan_en = 1'b0;
+    judge        = 1'b0;
+    ring_on_core = 1'b0;
+    scan_en      = 1'b0;
     scan_in = '0;
   end
 

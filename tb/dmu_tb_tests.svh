@@ -129,9 +129,19 @@
     unpack_tiles(c, FMT_BF16, LAYOUT_FACE, XPOSE_FACE, 3);
     unpack_tiles(c, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 3);
     unpack_tiles(c, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
-    unpack_tiles(b, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
-    unpack_tiles(d, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
     wait_traffic("workload tail", 3000);
+
+    // Face transpose at full rate while pack refills C
+    unpack_first = u_unpack.last_times.size();
+    unpack_tiles(b, FMT_BF16, LAYOUT_FACE, XPOSE_FACE, 8);
+    pack_random(c, FMT_BF16, LAYOUT_FACE, 8);
+    wait_traffic("workload face transpose", 3000);
+    $display("workload: face transpose %s cycles a tile",
+             figure_text(steady_period(u_unpack.last_times, unpack_first, 8)));
+    report_period("face transpose tile period", u_unpack.last_times, unpack_first, 8, 16);
+    unpack_tiles(c, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
+    unpack_tiles(d, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
+    wait_traffic("workload last tiles", 3000);
     expect_no_error("workload");
   endtask
 
@@ -272,6 +282,24 @@
     unpack_tiles(0, FMT_BF16, LAYOUT_FACE, XPOSE_FULL, 1);
     wait_traffic("transpose numbered", 2000);
     expect_no_error("transpose");
+
+    // Full transpose with the unpack stream stopped long enough for every
+    // crossbar FIFO to fill, so that each source waits on its credits
+    setup_buffer(1, 64, 64);
+    pack_random(1, FMT_BF16, LAYOUT_FACE, 3);
+    wait_traffic("transpose stall prefill", 1000);
+    unpack_tiles(1, FMT_BF16, LAYOUT_FACE, XPOSE_FULL, 3);
+    wait (u_unpack.beats_received % 16 == 4);
+    u_unpack.ready_percent = 0;
+    u_clocks.core_cycles(200);
+    u_unpack.ready_percent = 100;
+    u_clocks.core_cycles(20);
+    u_unpack.ready_percent = 0;
+    u_clocks.core_cycles(150);
+    u_unpack.ready_percent = 30;
+    wait_traffic("transpose with the stream stalled", 2000);
+    u_unpack.ready_percent = 100;
+    expect_no_error("transpose with the stream stalled");
   endtask
 
   // ----------------------------------------------------------------------
@@ -301,6 +329,26 @@
     round_buffer   = buffer_number(2);
     error_buffer   = buffer_number(3);
     witness_buffer = buffer_number(4);
+
+    // Fill into buffers 1 to 7 while each one's pointers stand at 8 rows a
+    // buffer number, so that a fill row placed by another buffer's pointer
+    // lands on the wrong row
+    for (int b = 1; b < 8; b++) begin
+      setup_buffer(b, 64 * b, 64);
+      pack_random(b, FMT_E4M3, LAYOUT_FACE, b);
+      unpack_tiles(b, FMT_E4M3, LAYOUT_FACE, XPOSE_NONE, b);
+    end
+    wait_traffic("noc pointers apart", 2000);
+    for (int b = 1; b < 8; b++)
+      fill_random(b, FMT_BF16, b % 2 ? LAYOUT_ROW : LAYOUT_FACE, 1);
+    for (int b = 1; b < 8; b++)
+      if (b % 3 == 0)
+        drain_tiles(b, FMT_BF16, 1, 8'h70 + b);
+      else
+        unpack_tiles(b, FMT_BF16, b % 2 ? LAYOUT_ROW : LAYOUT_FACE, XPOSE_NONE, 1);
+    wait_traffic("noc fill into seven buffers", 3000);
+    expect_no_error("noc fill into seven buffers");
+
     setup_quarters();
     wait_fill_credits(NOC_FILL_DEPTH, 20, "noc start");
 
@@ -610,10 +658,15 @@
     // reads the first tile after it.
     setup_buffer(wrapping, 400, 48);
     wrap_start = u_clocks.core_cycle;
-    pack_random(wrapping, FMT_BF16, LAYOUT_FACE, 65);
+    pack_random(wrapping, FMT_BF16, LAYOUT_FACE, 35);
     u_clocks.core_cycles(100);
-    unpack_tiles(wrapping, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 62);
-    wait_traffic("tracker pointer wrap", 2000);
+    unpack_tiles(wrapping, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 32);
+    wait_traffic("tracker pointers past 512", 1200);
+    check_pointers(wrapping, 560, 512, "tracker with both pointers past 512");
+    pack_random(wrapping, FMT_BF16, LAYOUT_FACE, 30);
+    u_clocks.core_cycles(100);
+    unpack_tiles(wrapping, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 30);
+    wait_traffic("tracker pointer wrap", 1200);
     $display("tracker: 65 tiles packed and 62 unpacked through 48 rows in %0d cycles",
              u_clocks.core_cycle - wrap_start);
     check_pointers(wrapping, 16, 992, "tracker with the write pointer past 1024");
@@ -917,7 +970,21 @@
     check_tap_bit(IR_SCAN_MODE, 1'b0, "scan_mode after power-on");
     u_tap.write_bit(IR_SCAN_MODE, 1'b1, captured);
     check_tap_bit(IR_SCAN_MODE, 1'b1, "scan_mode set");
+
+    // Ring access in scan_mode, on clk_core's timing. The ring pin drives
+    // the node's reset directly in this mode, which clears the switch.
+    ring_on_core = 1'b1;
+    u_clocks.core_cycles(2);
+    u_clocks.set_ring_reset(1'b0);
+    u_clocks.core_cycles(8);
+    u_clocks.set_ring_reset(1'b1);
+    u_clocks.core_cycles(8);
+    u_ring.check_read(REG_ID, RING_ID_VALUE, 32'hFFFF_FFFF, "ID in scan_mode");
+    u_ring.write(REG_SCRATCH, 32'h5CA7_0D0E);
+    u_ring.check_read(REG_SCRATCH, 32'h5CA7_0D0E, 32'hFFFF_FFFF, "SCRATCH in scan_mode");
+
     pulse_trst_stopped();
+    ring_on_core = 1'b0;
     check_idcode_after_reset("reset_tap after scan_mode");
     check_tap_bit(IR_SCAN_MODE, 1'b0, "scan_mode after trst_n");
 
