@@ -88,7 +88,8 @@ Review" that it answers. All data is checked against the model in every run.
        behind it (``FIGURE xpose_tile_cycles``), unpack and pack with NoC fill at full rate into another
        buffer in the face and the row-major layouts (``FIGURE fill_tile_cycles``, the larger), and a peak
        phase of full-transpose unpack, pack and NoC fill together between ``FIGURE peak_start_ns`` and
-       ``FIGURE peak_end_ns``.
+       ``FIGURE peak_end_ns``, and face-transpose unpack with pack held to one tile in 16 cycles, the full
+       rate that the specification gives for the face transpose.
      - Throughput targets, findings 1, 3, 16, 18, 21, 22, 26, the power window
    * - ``+test=formats``
      - Pack then unpack of BF16, E4M3, E5M2 and BFP8 in both layouts, with ties to even, the largest
@@ -98,11 +99,14 @@ Review" that it answers. All data is checked against the model in every run.
        that no encode writes (E5M2 infinity, every NaN).
      - Findings 5 and 16
    * - ``+test=transpose``
-     - Face and full transpose in both layouts and every format, and a numbered BF16 tile whose values
-       name their own position.
+     - Face and full transpose in both layouts and every format, a numbered BF16 tile whose values
+       name their own position, and a full transpose with ``unp_ready`` held low for 200 and then 150
+       cycles, long enough for every crossbar receive FIFO to fill, checked for its data and for a clear
+       ``ERROR`` with no slice flag, CREDIT included.
      - Findings 1 and 21
    * - ``+test=noc``
-     - Fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
+     - NoC fill into buffers 1 to 7 while their pointers stand 8 rows a buffer number apart, each tile
+       checked by unpack or drain, fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
        credits while both streams run, a link drop between fill tiles in mid-traffic with the credits
        given again at link-up, a drop in mid-drain, a fill held by the router until the ring answers a
        ``BUF_CFG`` write to its buffer (section 2.1), a last bit on the wrong flit setting
@@ -118,8 +122,8 @@ Review" that it answers. All data is checked against the model in every run.
      - The first unpack beat of a tile within 38 cycles of its last pack beat (``FIGURE
        commit_to_unpack_cycles``), skewed commits with NoC fill loading the slice pairs in turn, a buffer of
        one tile, a buffer of 24 rows in which FP8 tiles wrap and which holds the second of two BF16 tiles
-       until the first is released, both pointers past 1024 in a buffer of 48 rows, ``BUF_PTR`` of every
-       slice after each, a ``BUF_CFG`` write resetting the pointers, ``BUF_CFG`` written right after the
+       until the first is released, both pointers past 512 and then past 1024 in a buffer of 48 rows,
+       ``BUF_PTR`` of every slice after each, a ``BUF_CFG`` write resetting the pointers, ``BUF_CFG`` written right after the
        last pack and unpack job, ``OVERFLOW`` from a buffer shrunk under a pack job whose tile is half
        taken, an unpack job that does not see that refused tile, and ``UNDERFLOW`` from a buffer emptied
        under an unpack job whose second tile is held by ``unp_ready``.
@@ -138,7 +142,9 @@ Review" that it answers. All data is checked against the model in every run.
    * - ``+test=reset_tap``
      - ``trst_n`` pulsed with TCK stopped clears ``scan_mode`` and ``bist_en`` (seen through the TAP, and
        through the ring and jobs working again), ``tdo`` low during ``trst_n``, a TAP reset in mid-BIST,
-       and a data scan right after release reading IDCODE.
+       and a data scan right after release reading IDCODE. With ``scan_mode`` set the ring node runs on
+       ``clk_core``, so the ring master moves to that clock, pulses the ring reset and reads ID and
+       writes and reads SCRATCH, before the TAP reset ends the mode and both domains are reset.
      - Findings 8 and 25
    * - ``+test=bist``
      - Through the TAP alone: Capture-IR, IDCODE, instruction and data scans paused in Pause-IR and
@@ -290,8 +296,10 @@ consecutive tiles, leaving out the first tile of each phase.
 ``make bench`` builds the bench in Verilator under ``build/tb`` and runs every run, and ``make bench-sim``
 runs them in the four-state simulator. Both print one line for each run and close with a count of the runs
 passed and failed. ``BENCH_DEFINES=DMU_NUM_BUFFERS=24`` builds for another buffer count. The stuck bits of
-``+test=bist_fault`` are given as a comma-separated list of ``PATH:BIT:VALUE``, which both the macro models
-and the bench read. The make targets plant bit 5 of slice 1's bank0 at 1, bit 77 of slice 3's bank1 at 0,
+``+test=bist_fault`` are given as a comma-separated list of ``SLICE.MACRO:BIT:VALUE``, which both the macro
+models and the bench read. A model takes an entry when its own path holds the slice's instance and, after
+it, the wrapper's instance, each as a whole name. The names are matched apart because a flattened netlist
+joins them (``u_u_bank0.u_macro`` or ``u_bank0/u_macro`` for the RTL's ``u_bank0.u_macro``). The make targets plant bit 5 of slice 1's bank0 at 1, bit 77 of slice 3's bank1 at 0,
 bit 12 of slice 4's stage0 at 1 and bit 40 of slice 6's stage1 at 0, and the sign-off run list gives the
 same plusarg (``+test=bist_fault +stuck_at=u_slice_1.u_bank0:5:1,u_slice_3.u_bank1:77:0,``
 ``u_slice_4.u_stage0:12:1,u_slice_6.u_stage1:40:0``).
