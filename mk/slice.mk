@@ -64,12 +64,18 @@ SLICE_FLOW_MAKE  = $(FLOW_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) \
                    -o $(abspath $(SLICE_RESULTS))/1_2_yosys.v \
                    -o $(abspath $(SLICE_RESULTS))/1_2_yosys.sdc
 
-# The netlist enters the flow as its synthesis result.
-# An unchanged netlist leaves the layout stages as they are.
+# The netlist enters the flow as its synthesis result. The flow is told
+# that this file is old (-o), so it never synthesizes, but it then also
+# ignores a new netlist: a changed netlist or SDC removes the database
+# that the flow builds from it, and every stage after it runs again. An
+# unchanged one leaves the layout stages as they are.
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(dir $@)
-	cmp -s $< $@ || cp $< $@
-	cmp -s $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc || cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	if ! cmp -s $< $@ || ! cmp -s $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; then \
+	  cp $< $@; \
+	  cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc; \
+	fi
 
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(MACRO_LIBS)
 	$(SLICE_FLOW_MAKE) floorplan
