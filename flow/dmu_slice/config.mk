@@ -31,12 +31,12 @@ export GDS_ALLOW_EMPTY      = fake.*
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The first synthesis gives 10,185 um2 of cells with the four macros, and
-# 11,219 um2 once the flops become scan flops. With about one tap for every
-# 240 um2 of core, a core of 132.462 x 164.43 um (the plan's shape, on sites
-# and rows) is 52% full.
-export SLICE_WIDTH         ?= 134.622
-export SLICE_HEIGHT        ?= 166.59
+# Cells with scan flops, taps and the four macros take 11,849 um2 at the
+# floorplan (run ci of the check_floorplan script, 54.4% of the last core).
+# A core of 135.486 x 168.21 um (2,509 sites by 623 rows, the plan's
+# shape) is 52% full.
+export SLICE_WIDTH         ?= 137.646
+export SLICE_HEIGHT        ?= 170.37
 export CORE_MARGIN_X        = 1.08
 export CORE_MARGIN_Y        = 1.08
 export DIE_AREA             = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
