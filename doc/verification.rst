@@ -105,8 +105,8 @@ Review" that it answers. All data is checked against the model in every run.
        ``ERROR`` with no slice flag, CREDIT included.
      - Findings 1 and 21
    * - ``+test=noc``
-     - NoC fill into buffers 1 to 7 while their pointers stand 8 rows a buffer number apart, each tile
-       checked by unpack or drain, fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
+     - NoC fill into buffers 1 to 11 while their pointers stand 8 rows a buffer number apart and buffer
+       0's at 0, each tile checked by unpack or drain, fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
        credits while both streams run, a link drop between fill tiles in mid-traffic with the credits
        given again at link-up, a drop in mid-drain, a fill held by the router until the ring answers a
        ``BUF_CFG`` write to its buffer (section 2.1), a last bit on the wrong flit setting

@@ -330,24 +330,29 @@
     error_buffer   = buffer_number(3);
     witness_buffer = buffer_number(4);
 
-    // Fill into buffers 1 to 7 while each one's pointers stand at 8 rows a
-    // buffer number, so that a fill row placed by another buffer's pointer
-    // lands on the wrong row
-    for (int b = 1; b < 8; b++) begin
-      setup_buffer(b, 64 * b, 64);
+    // Fill into buffers 1 to 11 while each one's pointers stand at 8 rows a
+    // buffer number and buffer 0's at 0, so that a fill row placed by
+    // another buffer's pointer lands on the wrong row
+    for (int b = 1; b < 12 && b < NUM_BUFFERS; b++) begin
+      setup_buffer(b, 32 * b, 32);
       pack_random(b, FMT_E4M3, LAYOUT_FACE, b);
       unpack_tiles(b, FMT_E4M3, LAYOUT_FACE, XPOSE_NONE, b);
+      if (b % 3 == 0)
+        wait_traffic("noc pointers apart", 1000);
     end
-    wait_traffic("noc pointers apart", 2000);
-    for (int b = 1; b < 8; b++)
+    wait_traffic("noc pointers apart", 1000);
+    for (int b = 1; b < 12 && b < NUM_BUFFERS; b++)
       fill_random(b, FMT_BF16, b % 2 ? LAYOUT_ROW : LAYOUT_FACE, 1);
-    for (int b = 1; b < 8; b++)
+    for (int b = 1; b < 12 && b < NUM_BUFFERS; b++) begin
       if (b % 3 == 0)
         drain_tiles(b, FMT_BF16, 1, 8'h70 + b);
       else
         unpack_tiles(b, FMT_BF16, b % 2 ? LAYOUT_ROW : LAYOUT_FACE, XPOSE_NONE, 1);
-    wait_traffic("noc fill into seven buffers", 3000);
-    expect_no_error("noc fill into seven buffers");
+      if (b % 4 == 0)
+        wait_traffic("noc fill into eleven buffers", 2000);
+    end
+    wait_traffic("noc fill into eleven buffers", 2000);
+    expect_no_error("noc fill into eleven buffers");
 
     setup_quarters();
     wait_fill_credits(NOC_FILL_DEPTH, 20, "noc start");
