@@ -5,13 +5,17 @@ Runs
 1. Table of runs
 ================
 
-Each run below is a placement of one level, judged at the slow corner in func mode with 5% OCV, the
-30 ps setup uncertainty and ideal clocks. WNS, TNS and hold come from the placement report
-(``3_place_timing.rpt`` at the top, ``3_detailed_place.rpt`` in the slice). Overflow is the sum over all
-regions of the top's first global route (``3_congestion_channels.txt``, in track-gcells). Area is the
-top's own standard cells without taps, and the slice's design area with its macros. The commit names the
-RTL and flow that the run was built from; runs ``regions`` and ``lvt`` also used settings that were never
-committed. No run has been routed, so no DRC count exists yet.
+Each placement run below is judged at the slow corner in func mode with 5% OCV, the 30 ps setup
+uncertainty and ideal clocks. WNS, TNS and hold come from the placement report (``3_place_timing.rpt``
+at the top, ``3_detailed_place.rpt`` in the slice). Overflow is the sum over all regions of the top's
+first global route (``3_congestion_channels.txt``, in track-gcells). Area is the top's own standard
+cells without taps, and the slice's design area with its macros. The commit names the RTL and flow that
+the run was built from; runs ``regions`` and ``lvt`` also used settings that were never committed. The
+slice's runs ``route1`` to ``route4`` went on to GDS, with a clock tree and extracted parasitics. Their
+WNS and TNS are sign-off's setup in func mode at the slow corner, their hold is sign-off's at the fast
+corner, their overflow is that of the global route after its extra iterations, and DRC is the router's
+count of violations. Run ``route2`` was not judged by sign-off: its WNS is the flow's final report over
+both corners.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +61,46 @@ committed. No run has been routed, so no DRC count exists yet.
      - not routed
      - 12,096
      - f33ca2b
+   * - route1
+     - slice
+     - GDS
+     - +61.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 12,312
+     - 1b45f35
+   * - route2
+     - slice
+     - GDS
+     - +37.4
+     - 0
+     - not measured
+     - 0
+     - 0
+     - 12,327
+     - 5374336
+   * - route3
+     - slice
+     - GDS
+     - +43.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 12,404
+     - 07ef505
+   * - route4
+     - slice
+     - GDS
+     - +37.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 12,488
+     - 81223b2
    * - regions
      - top
      - detailed placement
@@ -122,7 +166,8 @@ The old slice ``base`` kept plain flops, and its area is the global placement's 
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
 slice views from slice ``scan`` and the top netlist of RTL commit ``01ebc87``; runs ``pipelined`` to
 ``pipelined3`` took their views from the new slice ``base``, and runs ``pipelined2`` and ``pipelined3``
-have the top's chains stitched.
+have the top's chains stitched. Slice runs ``route1`` to ``route3`` were laid out from the netlist of
+the RTL before the crossbar credits became 10, and ``route4`` from the current one.
 
 2. Records
 ==========
@@ -133,3 +178,8 @@ The runs that decided something have a record of their own:
 * "Top placement with aligned pins (base)": the overflow is horizontal, and its causes.
 * "Top placement with fences": fences were dropped.
 * "Top placement of the pipelined RTL": figures against run ``base`` and the paths that remain.
+* "Slice clock tree, routing and first sign-off (route1)": an SLVT tree with the macros' clock pins on
+  the register tree, and the sign-off misses that followed.
+* "Slice scan output buffers and hold margin (route2, route3)": the port buffers, 20 ps of hold margin,
+  and a netlist that the flow had not read.
+* "Slice sign-off of the current netlist (route4)": the slice's sign-off run and what stays open.
