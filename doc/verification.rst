@@ -350,7 +350,7 @@ so the RTL shows no miss against the specification's rules on buffers and config
      - 
    * - noc
      - pass
-     - 0.4
+     - 0.7
      - 
    * - backpressure
      - pass
@@ -384,6 +384,34 @@ so the RTL shows no miss against the specification's rules on buffers and config
      - pass
      - 0.4
      - 
+
+``signoff run signoff/dmu.toml --only lock,design,bench,mutants -j 4`` catches 28 of the 30 mutants drawn
+over all modules (26 needed) and 17 of the 20 in control logic (14 needed), with 9.6 s of simulation for
+the twelve runs. The survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no run fails
+   * - ``dmu_bank_arb.sv:97``, read alternation inverted
+     - Changes only the order of bank reads against NoC fill. The fill case stays within its bound of 20
+       cycles a tile, and the specification gives no tighter one.
+   * - ``dmu_unpack.sv:105``, transposed tiles also wait on claims
+     - Face transpose still measures 16 cycles a tile and full transpose 32, the specification's bounds.
+   * - ``dmu_slice.sv:102``, bit 1 of slice 6's number stuck at 1
+     - Slice 6 has that bit set, so only the state before reset differs. Sign-off did not try the proof,
+       because the design is too large for it.
+   * - ``dmu_xpose.sv:349``, ``!low_valid`` stuck at 1 in the load of ``low_data``
+     - Not yet analysed.
+   * - ``dmu_tracker_section.sv:204``, a release not credited with the same slice's commit in its cycle
+     - Needs a release that fits only with a commit of the same slice and buffer in the same cycle. No run
+       makes that case yet.
+
+On the slice's layout run route3, ``signoff run signoff/dmu_slice.toml --only gatesim -j 2`` passes every
+run on the synthesized netlist, ``bist_fault`` included, and every run but ``workload`` on the routed
+netlist, where the full transpose measures 36 cycles a tile against 32 from every start state.
 
 The bench's Verilator build, with the flat loops of section 5, writes about 21 MB of C++ and compiles it
 in 135 s on two threads (4.1 minutes of processor time). With nested loops it wrote 40.9 MB and took 200 s
