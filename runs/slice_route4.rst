@@ -71,12 +71,15 @@ The sign-off timing of the four modes is shown below. No func or bist path misse
      - -97.9 ps
      - +11.6 ps
 
-Placement, grid, macros, routing, electrical, parasitics, corners, power, IR drop, DRC and LVS passed.
-The workload that failed on the stale netlist of run ``route3`` passed here with a full transpose tile
-every 32 cycles, and its activity gave the power for the IR drop check. The drc group ran its deck on 48
-of the die's 238 windows and passed, and the lvs group traced the GDS's metal to the cells' pins, since
-ASAP7 has no LVS deck. The macros' power and the drop are estimates, because the macros have only a
-typical view.
+Placement, grid, macros, routing, electrical, parasitics, corners, clocks, sdc, constrained, exceptions,
+power, IR drop, DRC and LVS passed. Sign-off measured a mean clock arrival of 178.1 ps at the slow
+corner and 115.3 ps at the fast one, against 178.2 and 114.9 ps in the own report, with 16.6 ps of skew
+at the registers, 12.2 ps at the port registers and a clock slew of 30.0 ps. The workload that failed on
+the stale netlist of run ``route3`` passed here with a full transpose tile every 32 cycles. Its activity
+gave 49.4 mW, 16.6 mW of it in the macros, and a static drop of 0.19% (1.36 mV) against the slice's
+0.4%. The drc group ran its deck on 48 of the die's 238 windows and passed, and the lvs group traced the
+GDS's metal to the cells' pins, since ASAP7 has no LVS deck. The macros' timing, power and the drop are
+estimates, because the macros have only a typical view.
 
 The only misses are the four scan output paths in shift and tap, which stand in the pending list:
 
@@ -87,8 +90,8 @@ The only misses are the four scan output paths in shift and tap, which stand in 
 
 Each chain ends on a lockup latch that is transparent while the clock is low, so the scan outputs launch
 at 5 ns of the 10 ns shift period, and the output budget of half the period leaves them nothing. A shorter
-budget for these outputs, or the end latch moved to the top's side of the boundary, would close them;
-neither is a layout setting.
+budget for these outputs, or the end latch moved to the top's side of the boundary, would close them.
+Neither is a layout setting.
 
 4. Not run
 ==========
