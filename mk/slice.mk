@@ -99,12 +99,18 @@ slice_stage_inputs = mkdir -p $(SLICE_RESULTS) && \
 	  mv $(SLICE_RESULTS)/$(1).inputs.new $(SLICE_RESULTS)/$(1).inputs; \
 	fi
 
-SLICE_CTS_HOOKS   := flow/dmu_slice/cts_pre.tcl flow/dmu_slice/cts.tcl
-SLICE_ROUTE_HOOKS :=
+SLICE_FLOORPLAN_HOOKS := flow/dmu_slice/floorplan.tcl flow/dmu_slice/macros.tcl flow/dmu_slice/taps.tcl \
+                         flow/dmu_slice/pdn.tcl flow/common/pins.tcl flow/common/taps.tcl \
+                         flow/scan/swap.tcl flow/scan/procs.tcl
+SLICE_PLACE_HOOKS     := flow/dmu_slice/place.tcl flow/scan/stitch.tcl flow/scan/procs.tcl
+SLICE_CTS_HOOKS       := flow/dmu_slice/cts_pre.tcl flow/dmu_slice/cts.tcl
+SLICE_ROUTE_HOOKS     :=
 
 # The flow itself brings placement up to date first, without the
 # placement pictures.
 cts-slice: $(SLICE_RESULTS)/1_2_yosys.v $(MACRO_LIBS)
+	$(call slice_stage_inputs,floorplan,$(SLICE_FLOORPLAN_HOOKS))
+	$(call slice_stage_inputs,place,$(SLICE_PLACE_HOOKS))
 	$(call slice_stage_inputs,cts,$(SLICE_CTS_HOOKS))
 	$(SLICE_FLOW_MAKE) cts
 	$(call slice_def,4_cts)
@@ -119,7 +125,9 @@ gds-slice: route-slice
 	$(call slice_stage_inputs,finish,)
 	$(SLICE_FLOW_MAKE) finish
 	$(call slice_clock_report,6_final,$(SLICE_RESULTS)/6_final.spef,$(SLICE_REPORTS)/6_clock_tree.txt)
-	$(call slice_pictures,6_final)
+	if [ $(SLICE_RESULTS)/6_final.def -nt $(SLICE_REPORTS)/6_final_layout.png ]; then \
+	  $(call slice_pictures,6_final); \
+	fi
 
 # ----------------------------------------------------------------------
 # Clock tree report
