@@ -7,8 +7,9 @@ Slice sign-off of the current netlist (route4)
 
 Run ``route4`` took the current slice netlist (44,034 cells before scan, with 10 crossbar credits)
 through the whole flow of commit ``81223b2``, with the scan output buffers and 20 ps of hold margin of
-run ``route3``. It was judged by ``signoff run signoff/dmu_slice.toml --only timing,layout -j 6 --out
-build/signoff/slice_route4``, then by ``--only drc`` and ``--only lvs``, one at a time.
+run ``route3``, on the slice of 134.622 x 166.59 um. It was judged by ``signoff run
+signoff/dmu_slice.toml --only timing,layout -j 6 --out build/signoff/slice_route4``, then by ``--only
+drc`` and ``--only lvs``, one at a time.
 
 2. Figures by stage
 ===================
@@ -97,8 +98,7 @@ Neither is a layout setting.
 ==========
 
 The design, bench, equivalence, crossings and other groups were not part of this run. The floorplan
-check (``make check-floorplan-slice``) of a placement of the same netlist and flow reads 54.4%
-utilization at the floorplan, against its band of 50% to 54%. The slice's ``base`` placement of the
-netlist before the credits change, without SLVT cells in reach, read 54.0% and failed as well. The RTL
-has grown since the floorplan was sized, and the floorplan belongs to the top's plan, so it is left as
-it is.
+check (``make check-floorplan-slice``) of a placement of the same netlist and flow read 54.4%
+utilization at the floorplan, against its band of 50% to 54%, because the RTL has grown since the slice
+was sized. The slice was enlarged to 137.646 x 170.37 um for 52% in commit ``78e5853``, after this run's
+floorplan, so run ``route5`` repeats it at that size.
