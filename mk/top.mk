@@ -27,15 +27,22 @@ SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
 # parasitics, once there is one. Before that the abstract comes from the
 # floorplan and the timing views from the latest placed database. Timing
 # views are written one corner a session.
-SLICE_VIEW_STAGE ?= $(basename $(notdir $(firstword $(wildcard \
+SLICE_VIEW_STAGE ?= $(or $(basename $(notdir $(firstword $(wildcard \
                     $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/3_place.odb \
-                    $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.odb))))
+                    $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.odb)))),3_place)
 SLICE_LEF_STAGE  ?= $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),6_final,2_floorplan)
 
 # Liberty code of one corner: slow, typical or fast
 corner_code       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 views-slice: $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(SLICE_CHAINS)
+
+# A clean build places the slice first; its views then come from placement.
+$(SLICE_RESULTS)/2_floorplan.odb:
+	$(MAKE) --no-print-directory floorplan-slice
+
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory place-slice
 
 # The slice's chain definition, which the top's stitch follows
 $(SLICE_CHAINS): $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
