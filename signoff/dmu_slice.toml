@@ -7,7 +7,7 @@ design  = "designs/dmu_slice.json"
 
 # The layout run that is judged: signoff run ... -D run=NAME for another
 [vars]
-run = "route4"
+run = "route5"
 
 [files]
 synth = "build/dmu_slice/results/asap7/dmu_slice/$run/1_2_yosys.v"
