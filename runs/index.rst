@@ -11,7 +11,7 @@ at the top, ``3_detailed_place.rpt`` in the slice). Overflow is the sum over all
 first global route (``3_congestion_channels.txt``, in track-gcells). Area is the top's own standard
 cells without taps, and the slice's design area with its macros. The commit names the RTL and flow that
 the run was built from; runs ``regions`` and ``lvt`` also used settings that were never committed. The
-slice's runs ``route1`` to ``route4`` went on to GDS, with a clock tree and extracted parasitics. Their
+slice's runs ``route1`` to ``route5`` went on to GDS, with a clock tree and extracted parasitics. Their
 WNS and TNS are sign-off's setup in func mode at the slow corner, their hold is sign-off's at the fast
 corner, their overflow is that of the global route after its extra iterations, and DRC is the router's
 count of violations. Run ``route2`` was not judged by sign-off: its WNS is the flow's final report over
@@ -101,6 +101,16 @@ both corners.
      - 0
      - 12,488
      - 81223b2
+   * - route5
+     - slice
+     - GDS
+     - +67.4
+     - 0
+     - +12.7
+     - 1
+     - 0
+     - 12,518
+     - a85a176
    * - regions
      - top
      - detailed placement
@@ -167,7 +177,9 @@ ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs 
 slice views from slice ``scan`` and the top netlist of RTL commit ``01ebc87``; runs ``pipelined`` to
 ``pipelined3`` took their views from the new slice ``base``, and runs ``pipelined2`` and ``pipelined3``
 have the top's chains stitched. Slice runs ``route1`` to ``route3`` were laid out from the netlist of
-the RTL before the crossbar credits became 10, and ``route4`` from the current one.
+the RTL before the crossbar credits became 10, and ``route4`` and ``route5`` from the current one. Run
+``route5`` is laid out on the slice of 137.646 x 170.37 um, and runs ``route1`` to ``route4`` on 134.622
+x 166.59 um.
 
 2. Records
 ==========
@@ -183,3 +195,5 @@ The runs that decided something have a record of their own:
 * "Slice scan output buffers and hold margin (route2, route3)": the port buffers, 20 ps of hold margin,
   and a netlist that the flow had not read.
 * "Slice sign-off of the current netlist (route4)": the slice's sign-off run and what stays open.
+* "Slice on its enlarged floorplan (route5)": the run that sign-off names, and one track of global
+  route overflow between the banks.
