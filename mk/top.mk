@@ -95,6 +95,7 @@ TOP_RESULTS      = $(TOP_BUILD)/results/asap7/dmu/$(TOP_RUN)
 TOP_REPORTS      = $(TOP_BUILD)/reports/asap7/dmu/$(TOP_RUN)
 TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
                    WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) \
+                   TOP_BUILD=$(abspath $(TOP_BUILD)) VIEWS=$(abspath $(TOP_VIEWS)) \
                    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
                    ASAP7_USE_VT="$(addsuffix VT,$(TOP_VT))" \
                    DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
