@@ -171,6 +171,16 @@ both corners.
      - not routed
      - 12,612
      - 2d095a8
+   * - final
+     - top
+     - detailed placement
+     - -422.2
+     - -78.8
+     - -4.4
+     - 432,550
+     - not routed
+     - 12,676
+     - 6ca96fb
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
@@ -179,7 +189,8 @@ slice views from slice ``scan`` and the top netlist of RTL commit ``01ebc87``; r
 have the top's chains stitched. Slice runs ``route1`` to ``route3`` were laid out from the netlist of
 the RTL before the crossbar credits became 10, and ``route4`` and ``route5`` from the current one. Run
 ``route5`` is laid out on the slice of 137.646 x 170.37 um, and runs ``route1`` to ``route4`` on 134.622
-x 166.59 um.
+x 166.59 um. Top run ``final`` took its views from a placement of that enlarged slice, so its die is
+larger than that of runs ``base`` to ``pipelined3``.
 
 2. Records
 ==========
@@ -190,6 +201,8 @@ The runs that decided something have a record of their own:
 * "Top placement with aligned pins (base)": the overflow is horizontal, and its causes.
 * "Top placement with fences": fences were dropped.
 * "Top placement of the pipelined RTL": figures against run ``base`` and the paths that remain.
+* "Top placement on the enlarged slice (final)": the committed floorplan's figures and the paths that
+  remain.
 * "Slice clock tree, routing and first sign-off (route1)": an SLVT tree with the macros' clock pins on
   the register tree, and the sign-off misses that followed.
 * "Slice scan output buffers and hold margin (route2, route3)": the port buffers, 20 ps of hold margin,
