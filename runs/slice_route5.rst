@@ -70,3 +70,41 @@ face each other and their escapes turn onto M3. Run ``route4`` had its tightest 
 at 104%, without overflow. Detailed routing closed the one track with no violation. A wider column, or a
 lower cell density in it, would remove the overflow. Both change the floorplan and were not tried in
 this run.
+
+4. Sign-off
+===========
+
+The run was judged by ``signoff run signoff/dmu_slice.toml --only timing,layout -j 6 --out
+build/signoff/slice_route5``, then by ``--only drc`` and ``--only lvs``. The sign-off timing of the four
+modes is shown below. No func or bist path misses, so their TNS is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - func, bist
+     - +67.4 ps
+     - +35.3 ps
+     - +258.8 ps
+     - +12.7 ps
+   * - shift, tap
+     - -176.5 ps
+     - +35.3 ps
+     - -99.3 ps
+     - +12.7 ps
+
+The four scan output paths of shift and tap miss as in run ``route4`` and stand in the pending list.
+Placement, grid, macros, routing, electrical, parasitics, corners, clocks, sdc, constrained, exceptions,
+power and IR drop passed. Sign-off measured a mean clock arrival of 174.1 ps at the slow corner and
+112.0 ps at the fast one, against 174.3 and 111.9 ps in the own report, with 20.1 ps of skew at the
+registers, 15.2 ps at the port registers and a clock slew of 23.3 ps. The workload gave 49.4 mW, 16.6 mW
+of it in the macros, and a static drop of 0.35% (2.4 mV) against the slice's share of 0.4%, up from
+0.19% in run ``route4``. The utilization was 54.9%. The drc group ran its deck on 51 of the die's 252
+windows and passed, with 37,556 markers in the 12 rules that stock blocks break too, and the lvs group
+passed. The macros' timing, power and the drop are estimates, because the macros have only a typical
+view.
