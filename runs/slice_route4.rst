@@ -82,7 +82,7 @@ gave 49.4 mW, 16.6 mW of it in the macros, and a static drop of 0.19% (1.36 mV) 
 GDS's metal to the cells' pins, since ASAP7 has no LVS deck. The macros' timing, power and the drop are
 estimates, because the macros have only a typical view.
 
-The only misses are the four scan output paths in shift and tap, which stand in the pending list:
+The only misses were the four scan output paths in shift and tap, which stood in the pending list:
 
 .. code-block:: text
 

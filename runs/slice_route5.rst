@@ -98,13 +98,15 @@ modes is shown below. No func or bist path misses, so their TNS is 0.
      - -99.3 ps
      - +12.7 ps
 
-The four scan output paths of shift and tap miss as in run ``route4`` and stand in the pending list.
-Placement, grid, macros, routing, electrical, parasitics, corners, clocks, sdc, constrained, exceptions,
-power and IR drop passed. Sign-off measured a mean clock arrival of 174.1 ps at the slow corner and
-112.0 ps at the fast one, against 174.3 and 111.9 ps in the own report, with 20.1 ps of skew at the
-registers, 15.2 ps at the port registers and a clock slew of 23.3 ps. The workload gave 49.4 mW, 16.6 mW
-of it in the macros, and a static drop of 0.35% (2.4 mV) against the slice's share of 0.4%, up from
-0.19% in run ``route4``. The utilization was 54.9%. The drc group ran its deck on 51 of the die's 252
-windows and passed, with 37,556 markers in the 12 rules that stock blocks break too, and the lvs group
-passed. The macros' timing, power and the drop are estimates, because the macros have only a typical
-view.
+The four scan output paths of shift and tap missed as in run ``route4``, under the budget of half the
+period. Commit ``c6f2b4d`` then gave the scan outputs a quarter of the period on each side of the
+boundary, under which the slack check of this layout passes, as that commit records, and their pending
+rows were removed. Placement, grid, macros, routing, electrical, parasitics, corners, clocks, sdc,
+constrained, exceptions, power and IR drop passed. Sign-off measured a mean clock arrival of 174.1 ps at
+the slow corner and 112.0 ps at the fast one, against 174.3 and 111.9 ps in the own report, with 20.1 ps
+of skew at the registers, 15.2 ps at the port registers and a clock slew of 23.3 ps. The workload gave
+49.4 mW, 16.6 mW of it in the macros, and a static drop of 0.35% (2.4 mV) against the slice's share of
+0.4%, up from 0.19% in run ``route4``. The utilization was 54.9%. The drc group ran its deck on 51 of
+the die's 252 windows and passed, with 37,556 markers in the 12 rules that stock blocks break too, and
+the lvs group passed. The macros' timing, power and the drop are estimates, because the macros have only
+a typical view.
