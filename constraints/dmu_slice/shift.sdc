@@ -14,3 +14,4 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_start]
 
 source constraints/dmu_slice/ports.sdc
+source constraints/dmu_slice/scan_ends.sdc
