@@ -203,6 +203,8 @@ The runs that decided something have a record of their own:
 * "Top placement of the pipelined RTL": figures against run ``base`` and the paths that remain.
 * "Top placement on the enlarged slice (final)": the committed floorplan's figures and the paths that
   remain.
+* "Whole sign-off of the slice (route5)": every check passes but the slice's own draw of control
+  mutants.
 * "Slice clock tree, routing and first sign-off (route1)": an SLVT tree with the macros' clock pins on
   the register tree, and the sign-off misses that followed.
 * "Slice scan output buffers and hold margin (route2, route3)": the port buffers, 20 ps of hold margin,

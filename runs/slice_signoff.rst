@@ -1,0 +1,45 @@
+=======================================
+Whole sign-off of the slice (route5)
+=======================================
+
+1. Run
+======
+
+The slice's layout of run ``route5`` (137.646 x 170.37 um, RTL and flow of commit ``a85a176``) was judged
+by the whole sign-off command at commit ``e2e8eb6``, whose constraints give the scan outputs a quarter
+period in shift and tap and whose configuration lists the slice's unread inputs:
+``signoff run signoff/dmu_slice.toml -j 8 --record``. It took 28 minutes on 8 cores. Its figures are
+in ``runs/signoff.csv``.
+
+2. Result
+=========
+
+Every check that applies passed but the mutants. The report's last lines read:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1454 s
+   FAIL  mutants      1 of 2 items passed, 1626 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   PASS  exceptions   3 of 3 items passed, 1676 s
+   PASS  clocks       20 of 20 items passed, 1678 s
+   PASS  constrained  33 of 33 items passed, 1678 s
+   PASS  sdc          38 of 38 items passed, 1679 s
+   SIGNOFF FAIL dmu_slice (not signed off): 26 passed; failed: mutants; not applicable: frozen,
+   antenna, rebuilt, levels, goals, faults, record
+
+Setup slack was +67.4 ps and hold slack +12.7 ps over all modes and corners, power 49.4 mW on the
+workload's peak window, and the IR drop within the slice's 0.4% share. Placement, grid, macros,
+routing, DRC, LVS, equivalence with the synthesized netlist and the RTL, crossings, coverage and gate
+simulation from random and all-ones starts passed as well.
+
+3. Diagnosis
+============
+
+The slice's own draw of 20 control mutants left seven survivors. Two sit behind guards of the top
+(the pack job queue's full flag, which the top's queue count never lets fill, and the crossbar receive
+valid's reset); the others need directed cases that the bench does not yet have: a fill tile that runs
+past 16 rows without its last flag, a core reset with fill rows queued and a drain claim settling, a
+drain release while another buffer's drain is pending, and a pack row that waits for its bank. The top's
+draw of the same bench passes (28 of 30, 17 of 20). The survivors stand in the pending list until the
+bench has those cases; the design and the draw stay as they are.
