@@ -475,10 +475,10 @@ A drain job names the buffer, the format, the tile count and a tag. The DMU send
 from slices ``k%4`` and ``k%4+4`` in the fill order, with ``noc_out_hdr`` = {tag[7:0], last, format,
 buffer} in the fields of the fill header. A flit is sent only while the link is up and the DMU holds a
 drain credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. The DMU decides each
-flit on the link state of the cycle before, so a flit can leave in the first cycle of a drop. A slice's
+flit on the link state of two cycles before, so a flit can leave in the first two cycles of a drop. A slice's
 last-row marking that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``. The flits leave in groups
 of four, one row of every slice, and a group starts only when all eight slices hold their rows. Flit
-``p`` of a group (pair ``p``) leaves on ``noc_out_data`` ``p + 2`` edges after the edge at which the
+``p`` of a group (pair ``p``) leaves on ``noc_out_data`` ``p + 3`` edges after the edge at which the
 group's load is registered, link and credits allowing. The load is registered at the earliest at the edge
 at which the last of the eight rows is written into its drain FIFO in the top. A drain sends at most 8
 flits in 9 cycles, because each slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification",

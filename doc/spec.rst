@@ -454,10 +454,15 @@ The drain rows do not hold the link's rate. A slice spends a drain credit when i
 edges before the row leaves it, so its loop is 9 cycles and 2 credits carry 2 rows in 9 cycles, where one
 flit a cycle needs 2 rows in 8. The drain FIFOs of all eight slices load their chain stages at once, when
 every slice holds a row and the chain's last flit is leaving, and the chain then shifts its four flits to
-the port, pair 0 first. The load steers the stage multiplexers of all eight FIFOs across the die, so it
-leaves a register. Its input applies the same rule to the values that the row counts, the chain's flit
-count, the job state and the router's credits take at the coming edge, so the chain loads in the same
-cycles as it would from the rule on the present values. A drain therefore runs at no more than 8/9 of the
+the port, pair 0 first. The load decision leaves a register whose input applies the same rule to the
+values that the row counts, the chain's flit count, the job state and the router's credits take at the
+coming edge, so the decisions fall in the same cycles as they would from the rule on the present values.
+The decisions reach stages across the die, so each stage takes the load and the send through a register of
+its own, and the whole chain runs one cycle behind them. The send, the header and the check of each row's
+last flag are delayed by a cycle to meet it, so the port's output register still takes the flit of each
+send. The drain credit leaves with the decision, in the cycle of the pop, and the slice registers it before
+it can send again, so no row reaches a full FIFO and the credit loop keeps its length. A drain therefore
+runs at no more than 8/9 of the
 link's rate, one BF16 tile in about 72 cycles, and the slowest slice sets the pace of all eight ("DMU
 Design Review", the drain credit finding). No throughput target rests on the drain.
 
@@ -1065,8 +1070,8 @@ register with a valid for each slice, and a register between each two columns of
 ports of both its slices. Slices 0 to 3 take the low half of a flit and slices 4 to 7 the high half.
 Each row's drain is one 129-bit chain of registers through the row's drain stages
 (``u_noc.u_drain_s``), each beside its slice, from the east slice to the port (3, 2, 1, 0 and 7, 6, 5, 4).
-All eight stages load from their FIFOs at once, on one load register in ``u_noc`` (section 5.3), and
-then shift towards the port, one flit a send.
+All eight stages load from their FIFOs at once, each on its own copy of the load register of ``u_noc``
+(section 5.3), and then shift towards the port, one flit a send.
 The tracker section of slice ``s`` stands beside slice ``s``, and the read-back answers and error pulses
 run along a chain from the north section to the south section of each column and on to the shared part,
 so only the chains and the configuration cross the row channels. The configuration bus is a single

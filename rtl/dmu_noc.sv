@@ -572,6 +572,27 @@ module dmu_noc
     end
   end
 
+  // Send and header, a cycle behind to meet the chain
+  //
+  // The stages take each load and send a cycle after the decision, so the
+  // flit of a send stands at the head of the chain a cycle later.
+  logic                    send_q;
+  logic                    row_last_q;
+  logic [NOC_HDR_BITS-1:0] hdr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      send_q <= 1'b0;
+    end else begin
+      send_q <= drain_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_last_q <= row_last;
+    hdr_q      <= {job_tag, tile_end, job_format, job_buf};
+  end
+
   // Output register
   logic out_valid_q;
 
@@ -580,8 +601,8 @@ module dmu_noc
       out_valid_q <= 1'b0;
       error_drain <= 1'b0;
     end else begin
-      out_valid_q <= drain_send;
-      error_drain <= drain_send && ((drain_bus[0][128] != row_last) || (drain_bus[PAIRS][128] != row_last));
+      out_valid_q <= send_q;
+      error_drain <= send_q && ((drain_bus[0][128] != row_last_q) || (drain_bus[PAIRS][128] != row_last_q));
     end
   end
 
@@ -592,7 +613,7 @@ module dmu_noc
 
   always_ff @(posedge clk) begin
     out_data_n <= ~{drain_bus[PAIRS][127:0], drain_bus[0][127:0]};
-    out_hdr_n  <= ~{job_tag, tile_end, job_format, job_buf};
+    out_hdr_n  <= ~hdr_q;
   end
 
   assign noc_out_data = ~out_data_n;

@@ -16,7 +16,8 @@ module dmu_noc_drain
   output logic          drain_credit,
 
   // Row bus stage: loaded from the FIFO with the other stages, then
-  // shifted towards the port one flit a send
+  // shifted towards the port one flit a send, each a cycle after the port
+  // decides it
   input  logic          load,
   input  logic          shift,
   input  logic [128:0]  bus_in,
@@ -27,12 +28,27 @@ module dmu_noc_drain
   localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
   logic                  pop;
+  logic                  shift_stage;
   logic [INDEX_BITS-1:0] write_ptr;
   logic [INDEX_BITS-1:0] read_ptr;
   logic [128:0]          entry [DEPTH];
   logic [128:0]          head;
 
-  assign pop = load;
+  // Load and shift, registered beside the stage
+  //
+  // The port's load and send reach all eight stages across the die, so
+  // each stage takes them through a register of its own. The whole chain
+  // then runs a cycle behind the port's decisions, and the port delays its
+  // output register to match.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop         <= 1'b0;
+      shift_stage <= 1'b0;
+    end else begin
+      pop         <= load;
+      shift_stage <= shift;
+    end
+  end
 
   // Pointers only. The NoC port counts the entries, since it decides every pop.
   always_ff @(posedge clk) begin
@@ -71,11 +87,15 @@ module dmu_noc_drain
   assign head = entry[read_ptr];
 
   // A credit for each row taken
+  //
+  // The credit leaves with the decision, in the cycle of the pop, so the
+  // slice's loop keeps its length. The slice registers the credit before it
+  // sends again, so the next row reaches the FIFO after the pop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_credit <= 1'b0;
     end else begin
-      drain_credit <= pop;
+      drain_credit <= load;
     end
   end
 
@@ -85,13 +105,13 @@ module dmu_noc_drain
 
   dmu_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (load || shift),
+    .enable      (pop || shift_stage),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage <= load ? head : bus_in;
+    stage <= pop ? head : bus_in;
   end
 
   assign bus_out = stage;
