@@ -762,6 +762,42 @@
     u_clocks.core_cycles(40);
     expect_error(ERR_UNDERFLOW, "tracker underflow");
     check_pointers(spare, 0, 0, "tracker after the underflow");
+
+    // A BF16 fill tile whose header marks flit 60 as its last. Flit 60 brings
+    // row 15 of pair 0, which ends that pair's tile by the count, but pairs 1
+    // to 3 stop at row 14 without fill_last, so their rows run on into the
+    // next tile. A slice commits 16 rows whenever 16 arrive without
+    // fill_last, so two such tiles and a whole one leave 16 + 16 + 14 rows in
+    // pairs 1 to 3 and 48 in pair 0. The slices keep FILL_ROW until reset,
+    // so this comes last.
+    begin
+      tile_flits_t flits;
+      int          count;
+      setup_buffer(filled, 128, 128);
+      for (int t = 0; t < 3; t++) begin
+        flits = stored_flits(FMT_BF16, LAYOUT_FACE, random_tile(FMT_BF16));
+        count = (t < 2) ? 61 : 64;
+        for (int k = 0; k < count; k++)
+          u_noc.fill_queue.push_back('{header: fill_header(filled, FMT_BF16, k == count - 1), data: flits[k]});
+      end
+      wait_traffic("tracker fill rows past 16", 1000);
+      u_clocks.core_cycles(40);
+      read_error(value);
+      if (value[8 + 2] !== 1'b1 || value[23:16] !== 8'hEE)
+        fail($sformatf("tracker: ERROR 0x%08h after fill rows past 16, expected FILL_ROW from pairs 1 to 3",
+                       value));
+      else
+        passed_check();
+      expect_error(ERR_FILL_LAST, "tracker fill last on flit 60");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        u_ring.read(buf_ptr_addr(filled, s), value);
+        if (value[9:0] !== ((s % 4 == 0) ? 10'd48 : 10'd46) || value[25:16] !== 10'd0)
+          fail($sformatf("tracker: BUF_PTR[%0d][%0d] wr %0d rd %0d after fill rows past 16, expected %0d and 0",
+                         filled, s, value[9:0], value[25:16], (s % 4 == 0) ? 48 : 46));
+        else
+          passed_check();
+      end
+    end
   endtask
 
   // ----------------------------------------------------------------------
