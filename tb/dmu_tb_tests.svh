@@ -821,7 +821,7 @@
 
   task automatic test_reset_core();
     int          source, target;
-    int          edges, accepted_at_reset;
+    int          edges, accepted_at_reset, received;
     logic [31:0] value;
     tile_t       fresh;
 
@@ -903,6 +903,30 @@
     unpack_tiles(target, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
     wait_traffic("reset_core after release", 3000);
     expect_no_error("reset_core");
+
+    // The shortest core reset, low at one clock edge, in the middle of a
+    // full transpose. Every unit clears at that edge, so no crossbar item of
+    // the cut tile is left to shift the next transpose.
+    pack_random(source, FMT_BF16, LAYOUT_FACE, 2);
+    wait_traffic("reset_core short reset prefill", 1000);
+    received = u_unpack.beats_received;
+    unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_FULL, 2);
+    wait (u_unpack.beats_received >= received + 20);
+    @(negedge clk_core);
+    u_clocks.set_core_reset(1'b0);
+    @(negedge clk_core);
+    u_clocks.set_core_reset(1'b1);
+    u_clocks.core_cycles(CORE_RESET_EDGES + 2);
+    u_unpack.flush();
+    stored.delete();
+    wait_link_up(CORE_RESET_EDGES + 4);
+    wait_fill_credits(NOC_FILL_DEPTH, NOC_FILL_DEPTH + 4, "reset_core link up after the short reset");
+    u_ring.check_read(buf_cfg_addr(source), 32'h0, 32'hFFFF_FFFF, "BUF_CFG after the short reset");
+    setup_buffer(source, 0, 256);
+    pack_random(source, FMT_BF16, LAYOUT_FACE, 2);
+    unpack_tiles(source, FMT_BF16, LAYOUT_FACE, XPOSE_FULL, 2);
+    wait_traffic("reset_core full transpose after the short reset", 2000);
+    expect_no_error("reset_core after the short reset");
   endtask
 
   // ----------------------------------------------------------------------
