@@ -1024,10 +1024,18 @@ edge.
 --------------------------------------
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The top's horizontal routes
-use only the channels, on M4 and M6, and M2 is left to the channels' own cells. Its vertical routes also
-cross the slices on M7, which the slices leave free. The south row's 256 stream wires in each column run
-north on M7 over their own slice and the north-row slice, with one repeater in the mid channel, and use
-256 of the 2,103 M7 tracks over a 134.622 um slice (12%).
+run in the channels on M4 and M6, and M2 is left to the channels' own cells. They also cross the slices on
+M6 between the slice's own M6 shapes. A routed slice uses M6 for its supply straps (0.288 um on a 4.32 um
+pitch, which are its supply pins) and a few signal wires, which close 907 um2 of its 23,451 um2 (3.9%,
+run ``route5``), so the top's abstract of the slice keeps those shapes and leaves the rest of M6 open. Its
+vertical routes cross the slices on M7, which the slices leave free. The south row's 256 stream wires in
+each column run north on M7 over their own slice and the north-row slice, with one repeater in the mid
+channel, and use 256 of the 2,150 M7 tracks over a 137.646 um slice (12%).
+
+The channels alone were planned for the counts below. The built top carries about twice as many wires
+past columns 1 and 2, because the placed registers of the streams, the NoC and the crossbar do not all
+stand beside their pins, and with the channels alone its first global route overflowed by 432,550
+track-gcells (run ``final``). With M6 open over the slices it overflowed by 8,092 (run ``m6``).
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
 built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the south channel (11.61 um) has

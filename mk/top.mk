@@ -16,8 +16,9 @@ TOP_VT          ?= R
 SLICE_LEF_VIEW  := $(TOP_VIEWS)/dmu_slice.lef
 SLICE_LIB_VIEWS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/dmu_slice_$(corner).lib)
 SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth-top floorplan-top place-top views-slice ci-early
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top views-slice ci-early
 
 # ----------------------------------------------------------------------
 # Slice views
@@ -49,9 +50,15 @@ $(SLICE_CHAINS): $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 	mkdir -p $(dir $@)
 	cp $(SLICE_RESULTS)/scan_chains.json $@
 
-$(SLICE_LEF_VIEW): $(SLICE_RESULTS)/$(SLICE_LEF_STAGE).odb flow/dmu/slice_abstract.tcl
+# A routed slice's abstract keeps only the slice's own M6 shapes, so that the
+# top's horizontal routes can cross the slices on M6 as well as use the
+# channels. An abstract from the floorplan keeps M6 closed.
+$(SLICE_LEF_VIEW): $(SLICE_RESULTS)/$(SLICE_LEF_STAGE).odb flow/dmu/slice_abstract.tcl flow/dmu/slice_open_m6.py
 	mkdir -p $(dir $@)
 	ODB_IN=$< LEF_OUT=$@ $(PNR_RUN) flow/dmu/slice_abstract.tcl
+	if [ $(SLICE_LEF_STAGE) = 6_final ]; then \
+	  $(KLAYOUT_PYTHON) flow/dmu/slice_open_m6.py $@ $(SLICE_RESULTS)/6_final.gds $@.open && mv $@.open $@; \
+	fi
 
 $(TOP_VIEWS)/dmu_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/dmu/slice_timing.tcl $(MACRO_LIBS)
 	mkdir -p $(dir $@)
@@ -97,6 +104,7 @@ TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
                    WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) \
                    TOP_BUILD=$(abspath $(TOP_BUILD)) VIEWS=$(abspath $(TOP_VIEWS)) \
                    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+                   SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds \
                    ASAP7_USE_VT="$(addsuffix VT,$(TOP_VT))" \
                    DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
                    -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
@@ -128,6 +136,34 @@ place-top: floorplan-top
 	  --boxes $(TOP_RESULTS)/3_slices.txt \
 	  | tee $(TOP_REPORTS)/3_channel_cuts.txt
 	$(call top_pictures,3_5_place_dp,1)
+
+# Clock tree, routing and GDS. The flow brings the earlier stages up to
+# date itself. A stage is cleaned, and so runs again, when the content of
+# its hooks or of the settings changes.
+top_stage_inputs = mkdir -p $(TOP_RESULTS) && \
+	sha256sum $(TOP_CONFIG) $(2) > $(TOP_RESULTS)/$(1).inputs.new && \
+	if cmp -s $(TOP_RESULTS)/$(1).inputs.new $(TOP_RESULTS)/$(1).inputs; then \
+	  rm $(TOP_RESULTS)/$(1).inputs.new; \
+	else \
+	  $(TOP_FLOW_MAKE) clean_$(1) && \
+	  mv $(TOP_RESULTS)/$(1).inputs.new $(TOP_RESULTS)/$(1).inputs; \
+	fi
+
+cts-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(call top_stage_inputs,cts,flow/dmu/cts_pre.tcl flow/dmu/cts.tcl)
+	$(TOP_FLOW_MAKE) cts
+	$(call top_def,4_cts)
+
+route-top: cts-top
+	$(call top_stage_inputs,route,)
+	$(TOP_FLOW_MAKE) route
+	$(call top_def,5_route)
+
+gds-top: route-top
+	$(call top_stage_inputs,finish,flow/dmu/final_pre.tcl)
+	$(TOP_FLOW_MAKE) finish
+	$(call top_def,6_final)
+	$(call top_pictures,6_final,0)
 
 top_def = ODB_IN=$(TOP_RESULTS)/$(1).odb DEF_OUT=$(TOP_RESULTS)/$(1).def \
           $(PNR_RUN) flow/common/write_def.tcl

@@ -181,6 +181,16 @@ both corners.
      - not routed
      - 12,676
      - 6ca96fb
+   * - m6
+     - top
+     - detailed placement
+     - -326.8
+     - -19.8
+     - -4.7
+     - 8,092
+     - not routed
+     - 12,700
+     - 314df84
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
@@ -203,6 +213,8 @@ The runs that decided something have a record of their own:
 * "Top placement of the pipelined RTL": figures against run ``base`` and the paths that remain.
 * "Top placement on the enlarged slice (final)": the committed floorplan's figures and the paths that
   remain.
+* "Top placement with M6 open over slices (m6)": the slice abstract opens M6 and the overflow falls
+  from 432,550 to 8,092.
 * "Whole sign-off of the slice (route5)": every check passes but the slice's own draw of control
   mutants.
 * "Slice clock tree, routing and first sign-off (route1)": an SLVT tree with the macros' clock pins on

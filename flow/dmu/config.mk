@@ -76,3 +76,26 @@ export MAX_ROUTING_LAYER    = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree balances the slices' clock pins by their views' insertion
+# delay, so the slices' registers and the top's see the clock together.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL            = $(TOP_ROOT)/flow/dmu/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_ROOT)/flow/dmu/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------
+# Routing and GDS
+# ----------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_FINAL_REPORT_TCL   = $(TOP_ROOT)/flow/dmu/final_pre.tcl
+export ADDITIONAL_GDS         = $(SLICE_GDS)

@@ -50,10 +50,11 @@ proc region_of {x y} {
 # Overflow
 # ----------------------------------------------------------------------
 
-# Each region's figures are split by direction. Over the slices only M7 is
-# open to the top, and M2 to M6 are closed by the slice abstract: a route
-# that crosses a slice on them is counted as its own row, since it shows a
-# detour that the channels could not take, not a shortage of M7.
+# Each region's figures are split by direction. Over the slices M7 is open
+# to the top, and so is M6 between the slice's own shapes where the abstract
+# comes from the routed slice. M2 to M5 are closed: a route that crosses a
+# slice on them is counted as its own row, since it shows a detour that the
+# channels could not take, not a shortage of M6 or M7.
 set grid  [$block getGCellGrid]
 set xs    [$grid getGridX]
 set ys    [$grid getGridY]
@@ -73,7 +74,7 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
       set room   [$grid getCapacity $layer $i $j]
       set used   [$grid getUsage $layer $i $j]
       set region [region_of $x $y]
-      if {$region eq "slices" && $layer_name ne "M7"} { set region slices_closed }
+      if {$region eq "slices" && $layer_name ni {M6 M7}} { set region slices_closed }
       dict with totals $region {
         set demand   [expr {$demand + $used}]
         set capacity [expr {$capacity + $room}]

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------
+# cts.tcl              Top constraints and repair after the tree
+# ----------------------------------------------------------------------
+
+# Constraints with the tree built
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the SDC is read again.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
