@@ -285,6 +285,23 @@ by its script, and sign-off by its check at the level named.
        broadcast.
      - ``model/buffer_protocol.m`` (the rule that fails), bench case of a fill started on the answer
      - open
+   * - 31
+     - The specification gives pack its full rate of 16 cycles a tile while the unpacker runs a full
+       transpose. Pack under a full-transpose unpack measured 20.17 cycles a tile with either pack layout
+       (RTL before commit ``314df84``, bench workload extended by hand, not committed). No run checks pack's
+       rate during a full transpose, and no throughput target rests on it.
+     - minor
+     - None yet. The bank slots that the transpose's reads take leave pack's writes short.
+     - none; a check would fail on the current RTL
+     - open
+   * - 32
+     - The specification drops a fill row that names a buffer of ``NUM_BUFFERS`` or more. The RTL drops it
+       only at the start of a tile: in the middle of a tile the row is written into that tile's buffer and
+       ``FILL_ROW`` is set.
+     - minor
+     - None yet. The specification is to say which is intended.
+     - none
+     - open
 
 2. Recomputed Budgets
 =====================

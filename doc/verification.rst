@@ -125,14 +125,17 @@ Review" that it answers. All data is checked against the model in every run.
        until the first is released, both pointers past 512 and then past 1024 in a buffer of 48 rows,
        ``BUF_PTR`` of every slice after each, a ``BUF_CFG`` write resetting the pointers, ``BUF_CFG`` written right after the
        last pack and unpack job, ``OVERFLOW`` from a buffer shrunk under a pack job whose tile is half
-       taken, an unpack job that does not see that refused tile, and ``UNDERFLOW`` from a buffer emptied
-       under an unpack job whose second tile is held by ``unp_ready``.
+       taken, an unpack job that does not see that refused tile, ``UNDERFLOW`` from a buffer emptied
+       under an unpack job whose second tile is held by ``unp_ready``, and fill tiles whose header ends them
+       at flit 60, so that three slice pairs run past 16 rows without a last flag and must still commit 16
+       rows at a time (``BUF_PTR``, ``FILL_ROW``, ``ERROR.FILL_LAST``).
      - Rules 1 and 2, findings 2 and 29
    * - ``+test=reset_core``
      - ``rst_core_n`` alone, asserted in a cycle in which both streams transfer. Ports closed and the NoC
        link down in reset, core registers answering ``CORE_RESET`` while ring registers work, a pack beat
        waiting on the port and taken in the first cycle after release, the link up again with 8 fresh
-       credits, and the registers at their reset values.
+       credits, and the registers at their reset values. Then the shortest core reset, low at one edge, in
+       the middle of a full transpose, and the next full transpose checked against the model.
      - Findings 10, 17, 19
    * - ``+test=reset_ring``
      - ``rst_ring_n`` alone in mid-traffic. Streams and NoC keep running, ``ring_out_valid`` stays low, a
@@ -359,7 +362,7 @@ so the RTL shows no miss against the specification's rules on buffers and config
    * - tracker
      - pass
      - 1.8
-     - ``commit_to_unpack_cycles`` 32, pointer wrap phase 1,373 cycles
+     - ``commit_to_unpack_cycles`` 32, pointer wrap phase 1,941 cycles
    * - reset_core
      - pass
      - 0.2
@@ -385,9 +388,11 @@ so the RTL shows no miss against the specification's rules on buffers and config
      - 0.4
      - 
 
-``signoff run signoff/dmu.toml --only lock,design,bench,mutants -j 4`` catches 28 of the 30 mutants drawn
-over all modules (26 needed) and 17 of the 20 in control logic (14 needed), with 9.6 s of simulation for
-the twelve runs. The survivors are listed below.
+``signoff run signoff/dmu.toml --only lock,design,bench,mutants -j 6`` (run ``tb4_top``, RTL of commit
+``314df84``) catches 27 of the 30 mutants drawn over all modules (26 needed) and 17 of the 20 in control
+logic (14 needed), with 8.9 s of simulation for the twelve runs. The slice's own draw
+(``signoff run signoff/dmu_slice.toml --only lock,design,bench,mutants -j 6``, run ``tb4_slice_1``)
+catches 27 of 30 and 15 of 20. The survivors are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -395,23 +400,42 @@ the twelve runs. The survivors are listed below.
 
    * - Mutant
      - Why no run fails
-   * - ``dmu_bank_arb.sv:97``, read alternation inverted
+   * - ``dmu_bank_arb.sv:97``, read alternation inverted (top)
      - Changes only the order of bank reads against NoC fill. The fill case stays within its bound of 20
        cycles a tile, and the specification gives no tighter one.
-   * - ``dmu_unpack.sv:105``, transposed tiles also wait on claims
-     - Face transpose still measures 16 cycles a tile and full transpose 32, the specification's bounds.
-   * - ``dmu_slice.sv:102``, bit 1 of slice 6's number stuck at 1
+   * - ``dmu_noc_drain.sv:44``, reset of a drain stage's pop register removed (top)
+     - The register takes the load decision every cycle, and the decision register is itself reset, so
+       the pop is 0 from the first edge of any reset. Equivalent for every reset of at least one cycle.
+   * - ``dmu_slice.sv:102``, bit 1 of slice 6's number stuck at 1 (top)
      - Slice 6 has that bit set, so only the state before reset differs. Sign-off did not try the proof,
        because the design is too large for it.
-   * - ``dmu_xpose.sv:349``, ``!low_valid`` stuck at 1 in the load of ``low_data``
-     - Not yet analysed.
-   * - ``dmu_tracker_section.sv:204``, a release not credited with the same slice's commit in its cycle
+   * - ``dmu_xpose.sv:349``, ``!low_valid`` stuck at 1 in the load of ``low_data`` (top)
+     - Not analysed.
+   * - ``dmu_unpack.sv:105``, transposed tiles also wait on claims (top)
+     - Face transpose still measures 16 cycles a tile and full transpose 32, the specification's bounds.
+   * - ``dmu_tracker_section.sv:204``, a release not credited with the same slice's commit in its cycle (top)
      - Needs a release that fits only with a commit of the same slice and buffer in the same cycle. No run
        makes that case yet.
-
-On the slice's layout run route3, ``signoff run signoff/dmu_slice.toml --only gatesim -j 2`` passes every
-run on the synthesized netlist, ``bist_fault`` included, and every run but ``workload`` on the routed
-netlist, where the full transpose measures 36 cycles a tile against 32 from every start state.
+   * - ``dmu_slice_ctl.sv:299`` and ``:272``, a bit of a buffer's size or write copy stuck (slice, all)
+     - Not analysed.
+   * - ``dmu_bank_arb.sv:89``, the unpack request left out of the gap request (slice, all)
+     - Not analysed.
+   * - ``dmu_pack.sv:444``, the pack writer's wait for bank 0 (slice, control)
+     - Changes only performance, and the mutant measured as fast or faster: row-major both ways 16.17
+       against 16.17 cycles a tile of pack, face pack under row-major unpack 18.33 against 20, and pack under
+       a full-transpose unpack 18 against 20.17 (measured on the RTL before commit ``314df84``).
+   * - ``dmu_fill.sv:241``, the fill row queue's age held at reset (slice, control)
+     - Changes only commit timing. The older row is urgent from its second cycle and is granted within
+       the specified 6 cycles, and a reader's first read comes about 11 cycles after the commit.
+   * - ``dmu_tile_claim.sv:113``, reset value of the drain claim's settle count (slice, control)
+     - Equivalent: the count is read only in the run state, which is entered only through the load
+       state, and that writes it.
+   * - ``dmu_slice_ctl.sv:600``, the drain release's pending buffer loaded every cycle (slice, control)
+     - Equivalent at the ports: the release buffer changes only at the edge that raises the release's
+       valid, so the register holds the same value.
+   * - ``dmu_fifo.sv:63``, the pack job queue's full flag stuck at 0 (slice, control)
+     - Unreachable from the top's ports: the top counts a job as held from its broadcast until two cycles
+       after its ``job_done`` and answers ``FULL`` at 4, and the slice pops its queue when a job starts.
 
 The bench's Verilator build, with the flat loops of section 5, writes about 21 MB of C++ and compiles it
 in 135 s on two threads (4.1 minutes of processor time). With nested loops it wrote 40.9 MB and took 200 s
