@@ -13,6 +13,7 @@ TOP_SDC_ALL     := $(wildcard constraints/dmu/*.sdc)
 TOP_NETLIST     := $(TOP_BUILD)/synth/dmu.v
 TOP_VIEWS       := $(TOP_BUILD)/views
 TOP_VT          ?= R
+TOP_LAYOUT_VT   ?= R SL
 SLICE_LEF_VIEW  := $(TOP_VIEWS)/dmu_slice.lef
 SLICE_LIB_VIEWS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/dmu_slice_$(corner).lib)
 SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
@@ -105,18 +106,21 @@ TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
                    TOP_BUILD=$(abspath $(TOP_BUILD)) VIEWS=$(abspath $(TOP_VIEWS)) \
                    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
                    SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds \
-                   ASAP7_USE_VT="$(addsuffix VT,$(TOP_VT))" \
+                   ASAP7_USE_VT="$(addsuffix VT,$(TOP_LAYOUT_VT))" \
                    DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
                    -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
                    -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
 # The flow is told never to remake the netlist copy, so it would keep the
-# stages of an older netlist: they are removed with each new copy.
+# stages of an older netlist: they are removed with each changed copy. A
+# netlist and SDC of unchanged content leave the layout stages as they are.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
-	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_RESULTS)/scan_chains.json
-	cp $< $@
-	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	if ! cmp -s $< $@ || ! cmp -s $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; then \
+	  rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_RESULTS)/scan_chains.json; \
+	  cp $< $@; \
+	  cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
+	fi
 
 floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(SLICE_CHAINS)
 	$(TOP_FLOW_MAKE) floorplan
@@ -163,14 +167,14 @@ gds-top: route-top
 	$(call top_stage_inputs,finish,flow/dmu/final_pre.tcl)
 	$(TOP_FLOW_MAKE) finish
 	$(call top_def,6_final)
-	$(call top_pictures,6_final,0)
+	$(call top_pictures,6_final,0,1)
 
 top_def = ODB_IN=$(TOP_RESULTS)/$(1).odb DEF_OUT=$(TOP_RESULTS)/$(1).def \
           $(PNR_RUN) flow/common/write_def.tcl
 
-top_pictures = mkdir -p $(TOP_REPORTS) && LEFS="$(ASAP7_TECH_LEF) $(foreach vt,$(TOP_VT),$(call asap7_cell_lef,$(vt))) $(SLICE_LEF_VIEW)" \
+top_pictures = mkdir -p $(TOP_REPORTS) && LEFS="$(ASAP7_TECH_LEF) $(foreach vt,$(TOP_LAYOUT_VT),$(call asap7_cell_lef,$(vt))) $(SLICE_LEF_VIEW)" \
                DEF_IN=$(TOP_RESULTS)/$(1).def \
-               PICTURES=$(TOP_REPORTS)/$(1) CONGESTION=$(2) \
+               PICTURES=$(TOP_REPORTS)/$(1) CONGESTION=$(2) ROUTED=$(or $(3),0) \
                $(VIEWER_RUN) flow/dmu/pictures.tcl
 
 # ----------------------------------------------------------------------
@@ -185,3 +189,34 @@ TOP_PLACED_DEF   = $(TOP_RESULTS)/3_5_place_dp.def
 ci-early: $(SLICE_NETLIST) $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(TOP_NETLIST)
 	signoff run signoff/dmu_slice.toml --early $(or $(wildcard $(SLICE_PLACED_DEF)),$(SLICE_NETLIST))
 	signoff run signoff/dmu.toml --early $(or $(wildcard $(TOP_PLACED_DEF)),$(TOP_NETLIST))
+
+# ----------------------------------------------------------------------
+# Clock insertion and skew across levels
+# ----------------------------------------------------------------------
+
+# Every register and macro clock pin of clk_core in both levels, in every
+# mode and at both corners, against the plan's 590 ps and 100 ps. The
+# slice's arrivals come from its own routed database, counted from its
+# clock pin, and are added to the top's arrival at each slice's pin.
+LEVELS_INSERTION_MAX = 590
+LEVELS_SKEW_MAX      = 100
+LEVELS_REPORT        = $(TOP_REPORTS)/6_clock_levels.txt
+top_corner_libs      = $(foreach vt,$(TOP_LAYOUT_VT),$(subst _SS_,_$(1)_,$(call asap7_ss_libs,$(vt))))
+
+clock_arrivals = ODB_IN=$(1) SPEF_IN=$(2) SDC_IN=$(3) CORNER_NAME=$(4) CORNER_LIBS="$(5)" \
+                 CLOCK_NAME=clk_core ARRIVALS_ONLY=1 ARRIVALS_OUT=$(6) \
+                 INSERTION_MAX=$(LEVELS_INSERTION_MAX) SKEW_MAX=$(LEVELS_SKEW_MAX) REPORT_OUT=/dev/null \
+                 $(PNR_RUN) scripts/clock_tree_report.tcl
+
+levels_mode   = $(call clock_arrivals,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,constraints/dmu/$(3).sdc,$(1),$(call top_corner_libs,$(2)) $(TOP_VIEWS)/dmu_slice_$(1).lib,$(TOP_REPORTS)/clock_top_$(3)_$(1).tsv) && \
+                { python3 scripts/clock_levels.py --top $(TOP_REPORTS)/clock_top_$(3)_$(1).tsv \
+                    --slice $(TOP_REPORTS)/clock_slice_$(1).tsv --label "$(3) $(1)" \
+                    --insertion-max $(LEVELS_INSERTION_MAX) --skew-max $(LEVELS_SKEW_MAX) \
+                    --report $(LEVELS_REPORT) || failed=1; }
+levels_corner = $(call clock_arrivals,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_RESULTS)/6_final.sdc,$(1),$(call slice_corner_libs,$(2)),$(TOP_REPORTS)/clock_slice_$(1).tsv) && \
+                $(foreach mode,func shift bist tap,$(call levels_mode,$(1),$(2),$(mode)) && ) true
+
+.PHONY: clock-report-levels
+clock-report-levels:
+	rm -f $(LEVELS_REPORT)
+	failed=0; $(call levels_corner,slow,SS) && $(call levels_corner,fast,FF) && exit $$failed

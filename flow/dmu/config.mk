@@ -73,7 +73,7 @@ export TNS_END_PERCENT      = 100
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 
 export SKIP_REPORT_METRICS  = 1
 
@@ -83,12 +83,15 @@ export SKIP_REPORT_METRICS  = 1
 
 # The tree balances the slices' clock pins by their views' insertion
 # delay, so the slices' registers and the top's see the clock together.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+# Its buffers are SLVT and its wires run on M5 to M7, which cut the
+# latency of a tree that spans the die, and with it the derated skew that
+# hold repair pads.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(TOP_ROOT)/flow/dmu/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/dmu/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------
@@ -99,3 +102,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL   = $(TOP_ROOT)/flow/dmu/final_pre.tcl
 export ADDITIONAL_GDS         = $(SLICE_GDS)
+
+# The slice's staging macros have no layout of their own, and the merge
+# would stop on their empty cells.
+export GDS_ALLOW_EMPTY        = fake.*

@@ -2,6 +2,6 @@
 # cts_pre.tcl          Clock wires before the top's tree
 # ----------------------------------------------------------------------
 
-# The platform prices clock wires at M1's resistance. The top's clock
-# routes run on M4 to M7, so the tree is built for M5.
-set_wire_rc -clock -layer M5
+# The platform prices clock wires at 51 ohm/um. The top's clock
+# routes run on M5 to M7, so the tree is built for M6.
+set_wire_rc -clock -layer M6

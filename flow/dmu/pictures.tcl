@@ -38,3 +38,12 @@ if {[llength [get_cells -quiet *]] && $::env(CONGESTION)} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   save_image -area $area -width 2400 $::env(PICTURES)_congestion.png
 }
+
+# Routed layout, signal wires over the cells
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+  gui::set_display_controls "Nets/*"      visible true
+  gui::set_display_controls "Nets/Power"  visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -area $area -width 2400 $::env(PICTURES)_routed.png
+}
