@@ -220,3 +220,10 @@ levels_corner = $(call clock_arrivals,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESUL
 clock-report-levels:
 	rm -f $(LEVELS_REPORT)
 	failed=0; $(call levels_corner,slow,SS) && $(call levels_corner,fast,FF) && exit $$failed
+
+# Hand-made arrivals in which one slice's pin is 80 ps late must be refused.
+.PHONY: clock-report-levels-case
+clock-report-levels-case:
+	! python3 scripts/clock_levels.py --top tests/cases/clock_top_late_slice.tsv \
+	  --slice tests/cases/clock_slice.tsv --insertion-max $(LEVELS_INSERTION_MAX) \
+	  --skew-max $(LEVELS_SKEW_MAX) --label case

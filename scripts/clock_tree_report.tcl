@@ -60,8 +60,18 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
-# Sinks: register clock pins and the macros' clock pins
-set sinks [all_registers -clock_pins]
+# Sinks: register clock pins and the macros' clock pins, of one clock
+# where CLOCK_NAME names it
+set clock_pattern {\S+}
+if {[info exists ::env(CLOCK_NAME)] && $::env(CLOCK_NAME) ne ""} {
+  if {[llength [get_clocks -quiet $::env(CLOCK_NAME)]] == 0} {
+    fail "no clock $::env(CLOCK_NAME) in $::env(SDC_IN)"
+  }
+  set clock_pattern $::env(CLOCK_NAME)
+  set sinks [all_registers -clock [get_clocks $::env(CLOCK_NAME)] -clock_pins]
+} else {
+  set sinks [all_registers -clock_pins]
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -78,12 +88,21 @@ if {[llength $sinks] == 0} {
 set arrivals {}
 foreach pin $sinks {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp "\\($clock_pattern \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     fail "no clock arrives at [get_full_name $pin]"
   }
   lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
 }
 set arrivals [lsort -real -index 0 $arrivals]
+
+# Every sink's arrival, for the report across levels
+if {[info exists ::env(ARRIVALS_OUT)] && $::env(ARRIVALS_OUT) ne ""} {
+  set out [open $::env(ARRIVALS_OUT) w]
+  foreach entry $arrivals {
+    puts $out [format "%.3f\t%s" {*}$entry]
+  }
+  close $out
+}
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set total 0.0
@@ -92,6 +111,12 @@ foreach entry $arrivals {
 }
 set mean [expr {$total / [llength $arrivals]}]
 set skew [expr {$latest - $earliest}]
+
+# Where only the arrivals are asked for, the limits are judged across the
+# levels by clock_levels.py.
+if {[info exists ::env(ARRIVALS_ONLY)] && $::env(ARRIVALS_ONLY) eq "1"} {
+  exit 0
+}
 
 # Report
 set verdict pass
