@@ -227,3 +227,40 @@ clock-report-levels-case:
 	! python3 scripts/clock_levels.py --top tests/cases/clock_top_late_slice.tsv \
 	  --slice tests/cases/clock_slice.tsv --insertion-max $(LEVELS_INSERTION_MAX) \
 	  --skew-max $(LEVELS_SKEW_MAX) --label case
+
+# ----------------------------------------------------------------------
+# Drop of both levels
+# ----------------------------------------------------------------------
+
+TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff/dmu/report.json
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/dmu_slice/report.json
+
+.PHONY: drop-sum drop-sum-case
+drop-sum:
+	python3 scripts/drop_sum.py --top $(TOP_SIGNOFF_REPORT) --slice $(SLICE_SIGNOFF_REPORT)
+
+# A top drop of 2.3% with a slice's 0.35% must be refused.
+drop-sum-case:
+	! python3 scripts/drop_sum.py --top tests/cases/drop_top_high.json --slice tests/cases/drop_slice.json
+
+# ----------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------
+
+# The top's and the slice's routed netlists with their own parasitics, in
+# every mode at SS and FF, one session each. Any negative slack fails.
+FLAT_REPORT  = $(TOP_REPORTS)/6_flat_timing.txt
+flat_timing  = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+               SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+               MODE_SDC=constraints/dmu/$(1).sdc MODE=$(1) CORNER_NAME=$(2) \
+               CORNER_LIBS="$(sort $(call top_corner_libs,$(3)) $(call slice_corner_libs,$(3)))" \
+               REPORT_OUT=$(FLAT_REPORT) \
+               $(PNR_RUN) scripts/flat_timing.tcl > $(TOP_REPORTS)/6_flat_$(1)_$(2).log 2>&1
+
+.PHONY: flat-timing
+flat-timing:
+	rm -f $(FLAT_REPORT)
+	failed=0; \
+	$(foreach mode,func shift bist tap,$(foreach corner,slow:SS fast:FF, \
+	  { $(call flat_timing,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) || failed=1; };)) \
+	cat $(FLAT_REPORT); exit $$failed
