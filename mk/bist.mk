@@ -9,9 +9,10 @@ BIST_CELL_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BIST_MACRO_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
 
 # The runs that sign-off judges, unless TOP_RUN or SLICE_RUN is given
-bist_signoff_run  = $(shell sed -n 's/^$(1) *= *"\(.*\)"/\1/p' signoff/dmu.toml)
-BIST_TOP_RUN      = $(if $(filter-out file undefined,$(origin TOP_RUN)),$(TOP_RUN),$(call bist_signoff_run,run))
-BIST_SLICE_RUN    = $(if $(filter-out file undefined,$(origin SLICE_RUN)),$(SLICE_RUN),$(call bist_signoff_run,slice_run))
+bist_given        = $(filter-out file undefined,$(origin $(1)))
+bist_signoff_run  = $(firstword $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' signoff/$(1).toml))
+BIST_TOP_RUN      = $(if $(call bist_given,TOP_RUN),$(TOP_RUN),$(or $(call bist_signoff_run,dmu,run),$(TOP_RUN)))
+BIST_SLICE_RUN    = $(if $(call bist_given,SLICE_RUN),$(SLICE_RUN),$(or $(call bist_signoff_run,dmu,slice_run),$(call bist_signoff_run,dmu_slice,run),$(SLICE_RUN)))
 BIST_TOP_NETLIST  = $(BUILD)/dmu/results/asap7/dmu/$(BIST_TOP_RUN)/6_final.v
 BIST_SLICE_NETLIST = $(BUILD)/dmu_slice/results/asap7/dmu_slice/$(BIST_SLICE_RUN)/6_final.v
 
