@@ -73,7 +73,7 @@ export TNS_END_PERCENT      = 100
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
 
 export SKIP_REPORT_METRICS  = 1
 
@@ -83,9 +83,10 @@ export SKIP_REPORT_METRICS  = 1
 
 # The tree balances the slices' clock pins by their views' insertion
 # delay, so the slices' registers and the top's see the clock together.
-# Its buffers are SLVT and its wires run on M5 to M7, which cut the
-# latency of a tree that spans the die, and with it the derated skew that
-# hold repair pads.
+# Its buffers are SLVT, which cut the latency of a tree that spans the die,
+# and with it the derated skew that hold repair pads. Clock wires keep M4
+# to M7: with M5 as their lowest layer the router left 557 violations
+# around the clock port at the south edge (run m6b).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(TOP_ROOT)/flow/dmu/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/dmu/cts.tcl

@@ -3,5 +3,5 @@
 # ----------------------------------------------------------------------
 
 # The platform prices clock wires at 51 ohm/um. The top's clock
-# routes run on M5 to M7, so the tree is built for M6.
-set_wire_rc -clock -layer M6
+# routes run on M4 to M7, so the tree is built for M5.
+set_wire_rc -clock -layer M5
