@@ -2,6 +2,9 @@
 Whole sign-off of the slice (route5)
 =======================================
 
+The slice's layout of run ``route5`` is signed off: the whole run at commit ``5bb247f`` ended in
+``SIGNOFF PASS`` (section 4). The first whole run, at commit ``e2e8eb6``, is kept below for its diagnosis.
+
 1. Run
 ======
 
@@ -43,3 +46,23 @@ past 16 rows without its last flag, a core reset with fill rows queued and a dra
 drain release while another buffer's drain is pending, and a pack row that waits for its bank. The top's
 draw of the same bench passes (28 of 30, 17 of 20). The survivors stand in the pending list until the
 bench has those cases; the design and the draw stay as they are.
+
+4. Whole run with the new bench cases
+=====================================
+
+Two directed cases were added to the bench (commits ``6661bd7`` and ``c6147ac``): fill tiles whose rows
+run past 16 without a last flag, and the shortest core reset in the middle of a full transpose. The
+whole run on the same layout, ``signoff run signoff/dmu_slice.toml -j 4 --record``, at commit ``5bb247f``,
+took 55 minutes on 4 cores beside other runs and ended as follows.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2983 s
+   PASS  drc          3 of 3 items passed, 2985 s
+   PASS  mutants      2 of 2 items passed, 3288 s
+   SIGNOFF PASS dmu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults,
+   record
+
+The slice's draw caught 27 of 30 mutants and 15 of 20 in control logic. The recorded figures equal those
+of the first whole run, so ``runs/signoff.csv`` is unchanged. The survivors and why each escapes are listed
+in the "DMU Verification Plan".
