@@ -31,11 +31,23 @@ module dmu_rst_sync #(
   end
 
   // Test bypass
-  assign rst_n = scan_mode ? {COPIES{rst_pin_n}} : rst_copy_n;
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    dmu_reset_mux u_bypass (
+      .rst_func_n  (rst_copy_n[i]),
+      .rst_test_n  (rst_pin_n),
+      .select_test (scan_mode),
+      .rst_out_n   (rst_n[i])
+    );
+  end
 
   // Port registers clear from the synchronizer output, one stage ahead, so
   // that they fall on the edge on which the copies fall and need no gate
   // between them and the port.
-  assign rst_port_n = scan_mode ? rst_pin_n : rst_sync_n;
+  dmu_reset_mux u_port_bypass (
+    .rst_func_n  (rst_sync_n),
+    .rst_test_n  (rst_pin_n),
+    .select_test (scan_mode),
+    .rst_out_n   (rst_port_n)
+  );
 
 endmodule

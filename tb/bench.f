@@ -16,6 +16,7 @@ rtl/dmu_mbist.sv
 rtl/dmu_noc.sv
 rtl/dmu_noc_drain.sv
 rtl/dmu_pack.sv
+rtl/dmu_reset_mux.sv
 rtl/dmu_ring.sv
 rtl/dmu_rst_sync.sv
 rtl/dmu_slice.sv
