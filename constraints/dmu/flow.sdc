@@ -16,3 +16,9 @@ unset_case_analysis [get_ports scan_en]
 # launching edge.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+# The ring registers take scan_en only in shift and tap, where they run on
+# clk_core through the test clock mux and the multicycle above holds. In
+# this SDC they stay on clk_ring, whose crossing bound from clk_core would
+# give scan_en 1 ns across the die, so its setup to them is not timed.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ring]
