@@ -103,7 +103,7 @@ def flavour_wrappers(masters, models):
         for port, direction in ports:
             lines.append(f"  {direction} {port};")
         connections = ", ".join(f".{p}({p})" for p, _ in ports)
-        lines.append(f"  {regular} cell ({connections});")
+        lines.append(f"  {regular} u_regular ({connections});")
         lines.append("endmodule")
         lines.append("")
     return lines
