@@ -10,13 +10,13 @@ CI_RUN ?= ci
 # Bench, design description and lock
 # ----------------------------------------------------------------------
 
-# Mutants run at the top, where the bench stands. The slice is tested
+# Mutants and coverage run at the top, where the bench stands. The slice is tested
 # where it stands in the top's bench, so its runs repeat the same bench.
 # The design is built with 12 buffers; the bench also runs at 24, the top
 # of the allowed range, outside sign-off, because the mutant check reads
 # the RTL with the design's own buffer count for every bench it runs.
 ci-bench:
-	signoff run signoff/dmu.toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/dmu.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci-dmu-bench
 	signoff run signoff/dmu_slice.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci-dmu_slice-bench
