@@ -19,7 +19,7 @@ SLICE_LIB_VIEWS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/dmu_slice_$(c
 SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top views-slice ci-early
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-route-top gds-top views-slice ci-early
 
 # ----------------------------------------------------------------------
 # Slice views
@@ -161,6 +161,23 @@ cts-top: $(TOP_RESULTS)/1_2_yosys.v
 route-top: cts-top
 	$(call top_stage_inputs,route,)
 	$(TOP_FLOW_MAKE) route
+	$(call top_def,5_route)
+
+# The nets that detailed routing leaves in violation are routed again on
+# the routed database, each call a round from the present database and the
+# last report of violations. The router's own result is kept beside it as
+# 5_route_pre_eco.odb.
+TOP_ECO_ITERATIONS ?= 20
+
+eco-route-top:
+	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	drc=$(TOP_REPORTS)/5_route_eco_drc.rpt; [ -f $$drc ] || drc=$(TOP_REPORTS)/5_route_drc.rpt; \
+	cp $$drc $(TOP_REPORTS)/5_route_eco_in.rpt; \
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco_in.odb
+	ODB_IN=$(TOP_RESULTS)/5_route_eco_in.odb ODB_OUT=$(TOP_RESULTS)/5_route.odb \
+	DRC_IN=$(TOP_REPORTS)/5_route_eco_in.rpt DRC_OUT=$(TOP_REPORTS)/5_route_eco_drc.rpt \
+	ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) \
+	$(PNR_RUN) flow/dmu/route_eco.tcl 2>&1 | tee -a $(TOP_REPORTS)/5_route_eco.log
 	$(call top_def,5_route)
 
 gds-top: route-top

@@ -92,10 +92,14 @@ def macro_stubs(masters, macros):
     return lines
 
 
-def flavour_wrappers(masters, models):
+def flavour_wrappers(masters, models, portless=()):
     lines = []
     for master in sorted(masters):
         regular = re.sub(r"_ASAP7_75t_(L|SL|SRAM)$", "_ASAP7_75t_R", master)
+        if regular in portless and regular not in models:
+            # Decap, filler and tap cells of a final netlist have no ports
+            lines += [f"module {master};", "endmodule", ""]
+            continue
         if regular not in models:
             sys.exit(f"scan bench: no cell model for {master}")
         ports = models[regular]
@@ -353,7 +357,7 @@ def main():
 
     support = os.path.join(args.out, "scan_models.v")
     with open(support, "w") as handle:
-        handle.write("\n".join(["`timescale 1ns/1ps", ""] + flavour_wrappers(flavours, models) + macro_stubs(stubs, macros)))
+        handle.write("\n".join(["`timescale 1ns/1ps", ""] + flavour_wrappers(flavours, models, defined_modules(cell_texts)) + macro_stubs(stubs, macros)))
 
     scan_mode_ir = None
     if args.package:
