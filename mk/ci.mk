@@ -41,4 +41,5 @@ ci-checks:
 	$(MAKE) --no-print-directory scan-report-outputs-case
 	$(MAKE) --no-print-directory clock-report-levels-case
 	$(MAKE) --no-print-directory drop-sum-case
+	$(MAKE) --no-print-directory vt-share-case
 	$(MAKE) --no-print-directory model-selftest

@@ -281,3 +281,16 @@ flat-timing:
 	$(foreach mode,func shift bist tap,$(foreach corner,slow:SS fast:FF, \
 	  { $(call flat_timing,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) || failed=1; };)) \
 	cat $(FLAT_REPORT); exit $$failed
+
+# ----------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------
+
+.PHONY: vt-share vt-share-case
+vt-share:
+	python3 scripts/vt_share.py --def $(SLICE_RESULTS)/6_final.def
+	python3 scripts/vt_share.py --def $(TOP_RESULTS)/6_final.def
+
+# A hand-made DEF with half its cells SLVT must be refused.
+vt-share-case:
+	! python3 scripts/vt_share.py --def tests/cases/vt_share_high.def
