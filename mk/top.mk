@@ -294,3 +294,18 @@ vt-share:
 # A hand-made DEF with half its cells SLVT must be refused.
 vt-share-case:
 	! python3 scripts/vt_share.py --def tests/cases/vt_share_high.def
+
+# ----------------------------------------------------------------------
+# Top floorplan: die shape, slice placement and channel widths
+# ----------------------------------------------------------------------
+
+TOP_CHECK = python3 scripts/check_top_floorplan.py --slice-size $(SLICE_SIZE_UM)
+SLICE_SIZE_UM = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF_VIEW))
+
+.PHONY: check-floorplan-top check-floorplan-top-case
+check-floorplan-top:
+	$(TOP_CHECK) --def $(TOP_RESULTS)/$(or $(TOP_CHECK_STAGE),3_5_place_dp).def
+
+# A hand-made placement with a 14 um centre channel must be refused.
+check-floorplan-top-case:
+	! python3 scripts/check_top_floorplan.py --slice-size 137.646 170.37 --def tests/cases/top_wide_channel.def
