@@ -15,7 +15,10 @@ slice's runs ``route1`` to ``route5`` went on to GDS, with a clock tree and extr
 WNS and TNS are sign-off's setup in func mode at the slow corner, their hold is sign-off's at the fast
 corner, their overflow is that of the global route after its extra iterations, and DRC is the router's
 count of violations. Run ``route2`` was not judged by sign-off: its WNS is the flow's final report over
-both corners.
+both corners. The top's routed rows give the project's flat timing in func mode (setup and TNS at SS,
+hold at FF), the tracks over the adjusted capacity of the routing stage's global route, and the router's
+count of violations; the row of ``m6b`` gives the figures after the tree (placement parasitics), since
+its detailed routing was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +194,46 @@ both corners.
      - not routed
      - 12,700
      - 314df84
+   * - m6
+     - top
+     - routed (flat timing, func)
+     - -185.0
+     - -42.8
+     - -49.7
+     - 17,332
+     - 0
+     - 17,892
+     - ebb4576
+   * - m6b
+     - top
+     - after the tree
+     - -132.6
+     - not measured
+     - 10.0
+     - 12,330
+     - 557, stopped
+     - not measured
+     - 1463f09
+   * - m7
+     - top
+     - detailed placement
+     - -269.0
+     - -21.4
+     - -4.5
+     - 5,247
+     - not routed
+     - 12,700
+     - 3a0b741
+   * - m7
+     - top
+     - routed (flat timing, func)
+     - -67.4
+     - -0.3
+     - -45.1
+     - 15,024
+     - 77, 0 after ECO
+     - 17,438
+     - 3a0b741
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
@@ -215,6 +258,8 @@ The runs that decided something have a record of their own:
   remain.
 * "Top placement with M6 open over slices (m6)": the slice abstract opens M6 and the overflow falls
   from 432,550 to 8,092.
+* "Top clock tree, routing and GDS (m6, m6b, m7)": the first routed tops, their clock trees and the top
+  that sign-off judges.
 * "Whole sign-off of the slice (route5)": every check passes but the slice's own draw of control
   mutants.
 * "Slice clock tree, routing and first sign-off (route1)": an SLVT tree with the macros' clock pins on
