@@ -28,5 +28,34 @@ all: place-slice place-top
 ci:
 	bash .ci/run
 
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# and the project's own measurements, in the runs that sign-off names.
+# The router's leftover violations go to the routing ECO, up to three
+# rounds. A failing measurement does not stop the others; make fails at
+# the end if any failed.
+SIGNOFF_SLICE_RUN = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu_slice.toml)
+SIGNOFF_TOP_RUN   = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu.toml)
+SIGNOFF_RUNS      = SLICE_RUN=$(SIGNOFF_SLICE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN)
+SIGNOFF_TOP_DRC   = $(BUILD)/dmu/reports/asap7/dmu/$(SIGNOFF_TOP_RUN)/5_route_drc.rpt
+
+signoff:
+	$(MAKE) gds-slice $(SIGNOFF_RUNS)
+	$(MAKE) place-top route-top $(SIGNOFF_RUNS)
+	for round in 1 2 3; do \
+	  drc=$(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt; [ -f $$drc ] || drc=$(SIGNOFF_TOP_DRC); \
+	  grep -q "violation type" $$drc || break; \
+	  $(MAKE) eco-route-top $(SIGNOFF_RUNS) || true; \
+	done
+	$(MAKE) gds-top $(SIGNOFF_RUNS)
+	failed=0; \
+	signoff run signoff/dmu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dmu_slice || failed=1; \
+	signoff run signoff/dmu.toml -j $(THREADS) --out $(BUILD)/signoff/dmu || failed=1; \
+	for target in check-floorplan-top vt-share clock-report-levels flat-timing drop-sum \
+	              bist-sim-final bist-sim-final-fault; do \
+	  $(MAKE) $$target $(SIGNOFF_RUNS) || failed=1; \
+	done; \
+	$(MAKE) scan-sim-top SCAN_STAGE=6_final $(SIGNOFF_RUNS) || failed=1; \
+	exit $$failed
+
 clean:
 	rm -rf $(BUILD)/*
