@@ -309,3 +309,58 @@ check-floorplan-top:
 # A hand-made placement with a 14 um centre channel must be refused.
 check-floorplan-top-case:
 	! python3 scripts/check_top_floorplan.py --slice-size 137.646 170.37 --def tests/cases/top_wide_channel.def
+
+# ----------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------
+
+# GDS, abstract, Liberty of each corner (each written in a session of its
+# own, from the SDC without its driving cells), netlist, parasitics and the
+# SDC of every mode, from the routed top.
+TOP_HANDOFF = $(TOP_BUILD)/handoff/$(TOP_RUN)
+
+.PHONY: views-top
+views-top:
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
+	cp constraints/dmu/*.sdc $(TOP_HANDOFF)/
+	ODB_IN=$(TOP_RESULTS)/6_final.odb LEF_OUT=$(TOP_HANDOFF)/dmu.lef $(PNR_RUN) flow/dmu/slice_abstract.tcl
+	for corner in slow:SS typical:TT fast:FF; do \
+	  name=$${corner%%:*}; code=$${corner##*:}; \
+	  ODB_IN=$(TOP_RESULTS)/6_final.odb LIB_OUT=$(TOP_HANDOFF)/dmu_$$name.lib CORNER_NAME=$$name CELL_NAME=dmu \
+	  SPEF_IN=$(TOP_RESULTS)/6_final.spef SLICE_SDC=constraints/dmu/func.sdc \
+	  CORNER_LIBS="$$(echo '$(call top_corner_libs,SS) $(TOP_VIEWS)/dmu_slice_slow.lib' | sed "s/_SS_/_$${code}_/g; s/dmu_slice_slow/dmu_slice_$$name/")" \
+	  $(PNR_RUN) flow/dmu/slice_timing.tcl > $(TOP_HANDOFF)/dmu_$$name.log 2>&1 || exit 1; \
+	done
+	ls -la $(TOP_HANDOFF)
+
+# ----------------------------------------------------------------------
+# Bench on the top's final netlist
+# ----------------------------------------------------------------------
+
+# Every run of the bench, in the four-state simulator, on the top's routed
+# netlist with the slices from the RTL. This stands in for sign-off's gate
+# simulation of the final top netlist (see signoff/pending).
+GATE_BUILD   = $(BUILD)/gate/$(TOP_RUN)
+GATE_RUNS    = $(shell python3 -c "import json; print(' '.join(p.replace(' ', '~') for p in json.load(open('design.json'))['bench']['plusargs']))")
+gate_files   = python3 scripts/gate_bench_files.py --netlist $(1) --cell-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+               --design design.json --out $(2)
+gate_run     = $(SIM_RUN) --threads 1 --build-threads 2 -f $(1)/files.f --top dmu_tb +define+FUNCTIONAL \
+               $(subst ~, ,$(2)) +period_ns=1 > $(1)/$(subst ~,_,$(subst +,,$(subst =,_,$(firstword $(subst ~, ,$(2)))))).log 2>&1 && \
+               tail -n 1 $(1)/$(subst ~,_,$(subst +,,$(subst =,_,$(firstword $(subst ~, ,$(2)))))).log | grep -q "^BENCH PASS$$"
+
+.PHONY: gatesim-final-top gatesim-final-top-case
+gatesim-final-top:
+	$(call gate_files,$(TOP_RESULTS)/6_final.v,$(GATE_BUILD))
+	failed=0; \
+	$(foreach run,$(GATE_RUNS),if $(call gate_run,$(GATE_BUILD),$(run)); then echo "$(firstword $(subst ~, ,$(run))) pass"; \
+	  else echo "$(firstword $(subst ~, ,$(run))) FAIL"; failed=1; fi;) \
+	exit $$failed
+
+# The same netlist with the ring's request tag register stuck at 0 must fail
+# the ring run.
+gatesim-final-top-case:
+	python3 tests/tie_register_input.py $(TOP_RESULTS)/6_final.v --register 'u_ring/req_tag[0]$$_DFFE_PP_' \
+	  --out $(GATE_BUILD)_case/netlist.v
+	$(call gate_files,$(GATE_BUILD)_case/netlist.v,$(GATE_BUILD)_case)
+	! ( $(call gate_run,$(GATE_BUILD)_case,+test=ring) )

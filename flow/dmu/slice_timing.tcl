@@ -36,4 +36,5 @@ if {$routed} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
 }
-write_timing_model -library_name dmu_slice_$::env(CORNER_NAME) -cell_name dmu_slice $::env(LIB_OUT)
+set cell [expr {[info exists ::env(CELL_NAME)] ? $::env(CELL_NAME) : "dmu_slice"}]
+write_timing_model -library_name ${cell}_$::env(CORNER_NAME) -cell_name $cell $::env(LIB_OUT)
