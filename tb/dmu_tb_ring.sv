@@ -71,12 +71,19 @@ module dmu_tb_ring
   end
 
   // One packet in one ring slot. The node samples it at the second edge.
+  //
+  // Inputs change 1 ns after the ring clock's edge, inside the ring's 2.5 ns
+  // input budget. The ring registers of a routed netlist are clocked through
+  // the test clock mux and a tree, and a zero-delay simulation that changed
+  // the inputs on the edge itself let them take the new value at that edge.
   task automatic send(logic [63:0] value);
     @(posedge clk_ring);
+    #1;
     ring_in_valid <= 1'b1;
     ring_in_data  <= value;
     @(posedge clk_ring);
     sample_cycle = ring_cycle;
+    #1;
     ring_in_valid <= 1'b0;
     ring_in_data  <= '0;
   endtask
@@ -84,11 +91,14 @@ module dmu_tb_ring
   // Two packets in consecutive slots.
   task automatic send_pair(logic [63:0] first, logic [63:0] second);
     @(posedge clk_ring);
+    #1;
     ring_in_valid <= 1'b1;
     ring_in_data  <= first;
     @(posedge clk_ring);
+    #1;
     ring_in_data  <= second;
     @(posedge clk_ring);
+    #1;
     ring_in_valid <= 1'b0;
     ring_in_data  <= '0;
   endtask
