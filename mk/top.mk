@@ -364,3 +364,28 @@ gatesim-final-top-case:
 	  --out $(GATE_BUILD)_case/netlist.v
 	$(call gate_files,$(GATE_BUILD)_case/netlist.v,$(GATE_BUILD)_case)
 	! ( $(call gate_run,$(GATE_BUILD)_case,+test=ring) )
+
+# ----------------------------------------------------------------------
+# Timing ECO on the routed top
+# ----------------------------------------------------------------------
+
+# A round in one mode (TOP_ECO_MODE) from the routed database and the last
+# finish stage's parasitics; gds-top then extracts and streams it again.
+# The router's own database stays beside it as 5_route_pre_timing_eco.odb.
+TOP_ECO_MODE         ?= func
+TOP_ECO_SETUP        ?= 1
+TOP_ECO_HOLD_MARGIN  ?= 10
+TOP_FILL_CELLS        = $(foreach vt,$(TOP_LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+.PHONY: timing-eco-top
+timing-eco-top:
+	test -f $(TOP_RESULTS)/5_route_pre_timing_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_timing_eco.odb
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_timing_eco_in.odb
+	ODB_IN=$(TOP_RESULTS)/5_route_timing_eco_in.odb ODB_OUT=$(TOP_RESULTS)/5_route.odb \
+	SPEF_IN=$(TOP_RESULTS)/6_final.spef MODE_SDC=constraints/dmu/$(TOP_ECO_MODE).sdc \
+	SLOW_LIBS="$(call top_corner_libs,SS) $(TOP_VIEWS)/dmu_slice_slow.lib" \
+	FAST_LIBS="$(call top_corner_libs,FF) $(TOP_VIEWS)/dmu_slice_fast.lib" \
+	REPAIR_SETUP=$(TOP_ECO_SETUP) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	DRC_OUT=$(TOP_REPORTS)/5_route_eco_drc.rpt ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) \
+	$(PNR_RUN) flow/dmu/timing_eco.tcl 2>&1 | tee $(TOP_REPORTS)/5_timing_eco_$(TOP_ECO_MODE).log
+	$(call top_def,5_route)

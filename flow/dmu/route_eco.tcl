@@ -31,7 +31,12 @@ foreach name [dict keys $names] {
 }
 utl::info FLW 751 "[llength $nets] nets in violation are routed again"
 if {[llength $nets] == 0} {
-  utl::error FLW 752 "no routed net found in $::env(DRC_IN)"
+  if {[llength [dict keys $names]] > 0} {
+    utl::error FLW 752 "no routed net of the violations in $::env(DRC_IN) is in the design"
+  }
+  utl::info FLW 754 "no violation to repair"
+  write_db $::env(ODB_OUT)
+  exit 0
 }
 
 # Guides for every net, then fresh wires for those in violation

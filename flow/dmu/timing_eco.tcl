@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------
+# timing_eco.tcl       Setup and hold repair of the routed top in one mode
+# ----------------------------------------------------------------------
+
+# A round reads the routed database with its extracted parasitics at both
+# corners and one mode's SDC, repairs what that mode misses, places the
+# new and resized cells, and routes again the nets whose pins moved. The
+# cells that repair does not touch stay where they are.
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB_IN)
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# The mode after the tree
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SPEF_IN)
+read_spef -corner fast $::env(SPEF_IN)
+
+report_worst_slack -max
+report_worst_slack -min
+
+# Cells as they stand
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# Repair, hold last so that setup repair does not undo it
+if {$::env(REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net on a new, resized or moved cell
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+utl::info FLW 761 "$changed cells added, resized or moved"
+global_route -end_incremental
+detailed_route -output_drc $::env(DRC_OUT) -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ODB_OUT)
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
