@@ -31,8 +31,7 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own measurements, in the runs that sign-off names.
 # The router's leftover violations go to the routing ECO, up to three
-# rounds, and a timing ECO in shift (hold) and then func (setup and hold)
-# follows, each with its routing ECO. A failing measurement does not stop the others; make fails at
+# rounds. A failing measurement does not stop the others; make fails at
 # the end if any failed.
 SIGNOFF_SLICE_RUN = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu_slice.toml)
 SIGNOFF_TOP_RUN   = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu.toml)
@@ -48,11 +47,6 @@ signoff:
 	  $(MAKE) eco-route-top $(SIGNOFF_RUNS) || true; \
 	done
 	$(MAKE) gds-top $(SIGNOFF_RUNS)
-	for mode in shift func; do \
-	  $(MAKE) timing-eco-top TOP_ECO_MODE=$$mode TOP_ECO_SETUP=$$([ $$mode = func ] && echo 1 || echo 0) $(SIGNOFF_RUNS); \
-	  for round in 1 2 3; do $(MAKE) eco-route-top $(SIGNOFF_RUNS) && break; done; \
-	  $(MAKE) gds-top $(SIGNOFF_RUNS); \
-	done
 	$(MAKE) views-top $(SIGNOFF_RUNS)
 	failed=0; \
 	signoff run signoff/dmu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dmu_slice || failed=1; \

@@ -88,9 +88,11 @@ by its script, and sign-off by its check at the level named.
      - Behind the test clock mux the ring registers are ``clk_core`` sinks 300 to 400 ps early, which
        breaks the 100 ps skew and fails hold on ring-to-core paths at FF in ``shift`` and ``tap``.
      - serious
-     - The ring branch behind the mux is balanced to the core's mean arrival.
+     - The ring branch behind the mux is balanced to the core's mean arrival. On the routed top (run
+       ``m7``) the ring's registers still miss hold in ``shift`` and ``tap`` (-54.6 ps at SS, -77.6 ps at
+       FF, at the ring's inputs and synchronizers), and the skew across both levels is 141.8 ps at SS.
      - sign-off timing slack in ``shift`` and ``tap``, own insertion and skew report across levels
-     - closed
+     - open
    * - 10
      - A reset asserted in mid-cycle lowers a registered ``ready`` only at the next edge, where the sender
        counts a beat that every register drops.
@@ -110,16 +112,17 @@ by its script, and sign-off by its check at the level named.
        could not be assumed.
      - serious
      - M8 and M9 straps sized from the drop budget, bumps modelled by their pad footprint, 2.0% top and
-       0.4% slice.
+       0.4% slice. The slice's drop is 0.35% (run ``route5``); the top's is not yet measured.
      - sign-off ``ir`` at both levels, own drop sum
-     - closed
+     - open
    * - 13
      - Holding ``scan_en`` by case analysis in all four modes fails the rule that an inserted enable may
        not keep one value in every mode, and leaves the shift-to-capture switch untimed.
      - serious
-     - ``scan_en`` is free in ``tap`` at both levels, with its 4 ns budget.
+     - ``scan_en`` is free in ``tap`` at both levels, with its 4 ns budget. The slice meets it; the top
+       (run ``m7``) misses hold in ``tap`` at the ring's inputs, as in finding 9.
      - sign-off timing slack in ``tap`` at both levels
-     - closed
+     - open
    * - 14
      - Stock tap insertion skips rows under 14 um beside a macro, so channel logic lies beyond the 30 um tap
        distance.
@@ -173,10 +176,12 @@ by its script, and sign-off by its check at the level named.
      - Tracker pointer sections beside their slices (``u_tracker.u_section_s``), one broadcast fill bus
        per row, one drain bus per row chained through drain stages beside the slices
        (``u_noc.u_drain_s``), and the job and configuration buses of columns 0 and 3 in the row channels:
-       319, 346 and 313 wires (73%, 79%, 72% of 437).
+       319, 346 and 313 wires (73%, 79%, 72% of 437). The built top carries about twice these counts
+       past columns 1 and 2, so M6 is also open to it over the slices; its first global route still
+       overflows by 5,247 track-gcells, most in the north and south channels (run ``m7``).
      - first global route (overflow per channel), ``scripts/check_floorplan.py`` (pin sides, channel
        widths)
-     - closed
+     - open
    * - 21
      - The crossbar's credit loop is 9 cycles as built (two crossbar registers, the destination's input
        register and FIFO, the crossbar's capture of the credit with its source, the credit register and
