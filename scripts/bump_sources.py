@@ -2,16 +2,18 @@
 # bump_sources.py      Power feed points under the top's bumps
 # ----------------------------------------------------------------------
 #
-# Bumps stand on a 50 um pitch, VDD over the M9 straps at x = 25 + 100 k
-# and VSS over those at x = 75 + 100 k. Each bump feeds its strap at five
-# points along the 16 um pad, which sign-off takes as the rail's sources.
+# Bumps stand on a 50 um pitch over the M9 straps, VSS over those at
+# x = 23 + 100 k and VDD over those at x = 73 + 100 k, as the top's grid
+# places them. Each bump feeds its strap at five points along the 16 um
+# pad, which sign-off takes as the rail's sources.
 #
 # Usage: python3 bump_sources.py DIE_WIDTH DIE_HEIGHT
 
 import sys
 
 PITCH = 50.0
-FIRST = 25.0
+FIRST_X = 23.0
+FIRST_Y = 25.0
 PAD = 16.0
 POINTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
@@ -19,10 +21,10 @@ width, height = (float(value) for value in sys.argv[1:3])
 
 sources = {"VDD": [], "VSS": []}
 column = 0
-x = FIRST
+x = FIRST_X
 while x + PAD / 2 <= width:
-    rail = "VDD" if column % 2 == 0 else "VSS"
-    y = FIRST
+    rail = "VSS" if column % 2 == 0 else "VDD"
+    y = FIRST_Y
     while y + PAD / 2 <= height:
         sources[rail].extend(("M9", x, y + offset) for offset in POINTS)
         y += PITCH
