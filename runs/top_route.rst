@@ -164,3 +164,56 @@ and at the fill queue's clock gates; the hold misses at FF are ``noc_in_data`` i
 queue, whose gated branch is late against the mean arrival that the port budgets count from, and in
 shift and tap ``ring_in_data`` into the ring's input register, whose branch behind the test clock mux is
 late by the same measure.
+
+5. Sign-off of m7
+=================
+
+The whole sign-off run ``signoff run signoff/dmu.toml -j 8 --record`` on ``m7`` (configuration of commit
+``9a7233c``) took more than two hours on 8 cores, most of it in DRC (464 windows) and in the audit of the
+SDC in each mode. Its results, and those of the partial runs that followed, are below.
+
+.. code-block:: text
+
+   PASS  size, placement, grid, design, bench, coverage, crossings (16 of 16), macros, parasitics,
+         corners, lvs, mutants
+   FAIL  slack        setup -62.0 ps in func and bist at SS (19 ends, drain chain between slices 6 and 5);
+                      hold -13.7 ps in func and bist at FF (17 ends, noc_in_data into the fill queue);
+                      hold -54.6 ps (SS), -68.0 (TT), -77.6 (FF) in shift and tap (ring inputs and the
+                      ring's synchronizer of the link state)
+   FAIL  electrical   one pin at 0.352 ns against the 0.32 ns slew limit
+   FAIL  drc          V6.S.1-2-3: 51,416 V6 cuts closer than 45 nm in the grid's via stacks
+   FAIL  equiv, rtl   the scan tail registers and the slices' scan inputs, rewired by the stitch
+   FAIL  gatesim      every run on the final netlist at the first ring access (the bench's ring inputs
+                      changed on the clock edge); the synthesized netlist passed
+   ERROR power, ir    the workload's run failed as in gatesim
+   FAIL  structure, routing   only on rows of the pending list that nothing failed under any more
+
+With the bench's ring inputs moved 1 ns after the edge (commit ``12c2cd4``), partial runs on
+the same layout gave:
+
+.. code-block:: text
+
+   signoff run signoff/dmu.toml --only lock,gatesim,power,ir -j 4     gatesim 24 of 24 passed;
+                                                                      power 452.7 mW (395.0 mW of it the
+                                                                      slices' own runs)
+   signoff run signoff/dmu.toml --only lock,power,ir -j 4             ir: VDD 6.33% (44.3 mV),
+   (commit d34ff3c, feed points over the built straps)               VSS 8.74% (61.2 mV), both at the
+                                                                      north edge
+
+The first partial run's drop check found its feed points off the M9 straps, which the grid places at
+x = 23 + 100 k (VSS) and 73 + 100 k (VDD); the generator was corrected before the second. The drop is
+highest at the north edge, which the bump rows (y = 25 to 325 um) and the M9 straps (to 354.8 um for VDD)
+stop short of, while the top's grid carries all 452.7 mW, the slices' included. The project's drop sum
+reads 8.74% + 0.35% = 9.09% against 2.4%.
+
+6. Timing ECO attempt (m7e)
+===========================
+
+Run ``m7e`` is a copy of ``m7`` taken through ``make timing-eco-top TOP_ECO_MODE=shift TOP_ECO_SETUP=0``,
+a hold round in shift, where sign-off saw the ring's inputs and synchronizers miss hold. The round found
+1,006 ends below its 10 ps margin, inserted 5,653 hold buffers and changed 10,827 cells, and its routing
+left 49 violations. Three rounds of the routing ECO brought them to 46, 35 and 41, all in the south
+channel under slice 4 (x 100 to 150 um), where the router had also left ``m7``'s 77, and the finish
+stage refused extraction. The run was dropped, and ``m7`` stays the top that sign-off judges. The hold
+misses need fewer, better placed cells there: the ring's input register and synchronizers balanced to
+the core's mean arrival (review finding 9), rather than padding at every end.
