@@ -5,7 +5,7 @@ DMU Integration Notes
 1. The Block in the Tile
 ========================
 
-The DMU is a hard block of 589.626 x 368.550 um that sits on the tile's spine beside the math engine and the
+The DMU is a hard block of 601.722 x 374.490 um that sits on the tile's spine beside the math engine and the
 router. It takes three asynchronous clocks and three resets, exchanges two 1,024-bit streams with the math
 engine on its north edge and a 256-bit NoC port each way with the router on its west edge, and joins the
 register ring, the chip's scan and the chip's JTAG chain on its south edge. Its ports, protocols and

@@ -952,7 +952,7 @@ stage.
 ------------
 
 The die is a 1.6:1 rectangle with its long edges north and south. The eight slices stand in two rows of
-four with channels between them. The slice is 134.622 x 166.59 um (section 14.2), and the regions of the
+four with channels between them. The slice is 137.646 x 170.37 um (section 14.2), and the regions of the
 floorplan are listed below.
 
 .. list-table::
@@ -963,39 +963,40 @@ floorplan are listed below.
      - Size (um)
      - Contents
    * - Die
-     - 589.626 x 368.550
-     - 1.6:1, 217,307 um2
+     - 601.722 x 374.490
+     - 1.607:1, 225,339 um2
    * - Slice, each
-     - 134.622 x 166.590
+     - 137.646 x 170.370
      - 4 macros, 52% utilization
    * - North channel
-     - 589.626 x 11.880
+     - 601.722 x 11.880
      - Stream lane FIFOs and port registers, north-row NoC buses, north-row drain FIFOs
    * - Mid channel
-     - 589.626 x 11.880
+     - 601.722 x 11.880
      - Crossbar links of columns 0 and 3, tracker read-back and configuration of columns 0 and 3, scan
        and BIST wires
    * - South channel
-     - 589.626 x 11.610
+     - 601.722 x 9.990
      - South-row NoC buses and drain FIFOs, ring node, TAP, scan pipeline registers, reset synchronizers
    * - West channel
-     - 11.664 x 345.060
+     - 11.664 x 352.620
      - NoC port logic and fill queue
    * - Column channel 0 and 1
-     - 11.826 x 345.060
+     - 11.826 x 352.620
      - Tracker sections of column 0, clock branches
    * - Centre channel
-     - 11.772 x 345.060
+     - 11.772 x 352.620
      - Crossbar, core registers, tracker shared part and sections of columns 1 and 2, clock trunk
    * - Column channel 2 and 3
-     - 11.826 x 345.060
+     - 11.826 x 352.620
      - Tracker sections of column 3, clock branches
    * - East channel
-     - 4.050 x 345.060
+     - 4.050 x 352.620
      - Die clearance
 
-The widths add up as 11.664 + 4 x 134.622 + 11.826 + 11.772 + 11.826 + 4.050 = 589.626 um, and the
-heights as 11.610 + 2 x 166.590 + 11.880 + 11.880 = 368.550 um, so the ratio is 1.600. A channel is the
+The widths add up as 11.664 + 4 x 137.646 + 11.826 + 11.772 + 11.826 + 4.050 = 601.722 um, and the
+heights as 9.990 + 2 x 170.370 + 11.880 + 11.880 = 374.490 um, so the ratio is 1.607
+(``make check-floorplan-top``, run ``m7``). A channel is the
 widest that the grids allow up to 12 um: every slice origin lies on the 0.054 x 0.27 um site grid and puts
 the slice's pins on the top's 0.048 um M4 and M5 tracks, and a mirrored slice puts its far edge there
 instead. The floorplan script computes the origins and the die from the slice abstract's size.
@@ -1235,9 +1236,10 @@ slice of 103 x 127 um. The first synthesis of the slice gave about 46,600 cells 
 10,185 um2 with the macros, and 11,219 um2 once its flops became scan flops. That area at 52%, with about
 one tap for every 240 um2 of core, needs a core of about 21,700 um2. In the first floorplan's shape, on
 the site grid and rows, this is a core of 132.462 x 164.43 um (21,781 um2), and with a margin of 1.08 um
-on each side the slice is 134.622 x 166.59 um. The height leaves room for the 84 um banks and the logic
-column beside them. The die follows from the regions in section 11.1 as 589.626 x 368.550 um, which is
-1.6:1. The routed slice reads 56.5% in its first sign-off (run record "Slice clock tree, routing and
+on each side the slice was 134.622 x 166.59 um. The height leaves room for the 84 um banks and the logic
+column beside them. The slice was later enlarged to 137.646 x 170.37 um (run record "Slice on its
+enlarged floorplan (route5)"), and the die follows from the regions in section 11.1 as 601.722 x
+374.490 um, which is 1.607:1. The routed slice reads 56.5% in its first sign-off (run record "Slice clock tree, routing and
 first sign-off (route1)").
 
 15. Slice Port Budgets
