@@ -187,6 +187,9 @@ SDC in each mode. Its results, and those of the partial runs that followed, are 
                       changed on the clock edge); the synthesized netlist passed
    ERROR power, ir    the workload's run failed as in gatesim
    FAIL  structure, routing   only on rows of the pending list that nothing failed under any more
+   not finished  clocks, sdc, constrained, exceptions: the SDC audit of tap mode was still running after
+                 two and a half hours, while func, shift and bist had ended; the run was stopped with
+                 the session, and its figures were not recorded in runs/signoff.csv
 
 With the bench's ring inputs moved 1 ns after the edge (commit ``12c2cd4``), partial runs on
 the same layout gave:
