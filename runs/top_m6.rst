@@ -1,6 +1,6 @@
-=====================================
+======================================
 Top placement with M6 open over slices
-=====================================
+======================================
 
 1. Run
 ======
