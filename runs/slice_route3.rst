@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Slice scan output buffers and hold margin (route2, route3)
-=========================================================
+==========================================================
 
 1. Runs
 =======
