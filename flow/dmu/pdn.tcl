@@ -24,8 +24,9 @@ add_pdn_connect -grid top -layers {M1 M2}
 # Each M7 strap takes a via stack down to every rail of its net, and in the
 # horizontal channels those stacks stand as walls across M4 and M6. Their
 # pads are put on the routing tracks so that each stack closes as few
-# tracks as it can.
-add_pdn_connect -grid top -layers {M2 M7} -ongrid {M3 M4 M5 M6}
+# tracks as it can. The stock cut pitch set V6 cuts 34 nm apart, where the
+# deck wants 45 nm, so the cuts keep an 80 nm pitch.
+add_pdn_connect -grid top -layers {M2 M7} -ongrid {M3 M4 M5 M6} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
