@@ -220,3 +220,12 @@ channel under slice 4 (x 100 to 150 um), where the router had also left ``m7``'s
 stage refused extraction. The run was dropped, and ``m7`` stays the top that sign-off judges. The hold
 misses need fewer, better placed cells there: the ring's input register and synchronizers balanced to
 the core's mean arrival (review finding 9), rather than padding at every end.
+
+7. Grid via check (pdn)
+=======================
+
+Run ``pdn`` built only the floorplan and grid of ``m7``'s netlist with the grid of commit
+``d37ed7b`` (``make floorplan-top TOP_RUN=pdn``), to read the via arrays that the grid generates.
+Before, the stacks from the channels' M2 rails to the M7 straps used ``via6_7_544_36_1_8_66_66``: 8 V6
+cuts of 32 nm, 34 nm apart. With the 80 nm cut pitch they use ``via6_7_544_36_1_7_80_80``: 7 cuts, 48 nm
+apart, against the deck's 45 nm. The slices' M6-to-M7 arrays keep 308 by 48 nm.
