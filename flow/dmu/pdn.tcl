@@ -11,14 +11,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Mesh and channel rails
 # ----------------------------------------------------------------------
 
-# M9 straps run under the bump columns, VDD and VSS alternating every
-# 50 um from 25 um. M8 and M9 carry power only, so their straps are wide.
+# M8 and M9 carry power only, and the kit's rules allow at most 2 um of
+# width on either. M8 alternates VSS and VDD straps of 2 um, 1.2 um apart.
+# M9 puts a bundle of five 2 um straps under each column of 16 um bump
+# pads, whose nets alternate every 50 um from VSS at the west. The bump
+# array is centred on the die.
+set bump_pitch 50.0
+set bump_pad 16.0
+set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set bump_first_x [expr {($die_width - $bump_pitch * ($bump_columns - 1)) / 2.0}]
+
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 4.0   -spacing 46.0  -pitch 100  -offset 23.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0 -starts_with GROUND
+for {set column 0} {$column < $bump_columns} {incr column} {
+  set x [expr {$bump_first_x + $bump_pitch * $column}]
+  add_pdn_stripe -grid top -layer M9 -nets [expr {$column % 2 ? "VDD" : "VSS"}] \
+    -width 2.0 -spacing 1.2 -pitch 3.2 -offset [expr {$x - 6.4}] -number_of_straps 5
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 # Each M7 strap takes a via stack down to every rail of its net, and in the
