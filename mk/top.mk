@@ -154,12 +154,12 @@ top_stage_inputs = mkdir -p $(TOP_RESULTS) && \
 	fi
 
 cts-top: $(TOP_RESULTS)/1_2_yosys.v
-	$(call top_stage_inputs,cts,flow/dmu/cts_pre.tcl flow/dmu/cts.tcl)
+	$(call top_stage_inputs,cts,flow/dmu/cts_pre.tcl flow/dmu/cts.tcl flow/dmu/modes.tcl constraints/dmu/shift.sdc)
 	$(TOP_FLOW_MAKE) cts
 	$(call top_def,4_cts)
 
 route-top: cts-top
-	$(call top_stage_inputs,route,)
+	$(call top_stage_inputs,route,flow/dmu/grt_pre.tcl flow/dmu/modes.tcl)
 	$(TOP_FLOW_MAKE) route
 	$(call top_def,5_route)
 

@@ -92,13 +92,17 @@ export PRE_CTS_TCL            = $(TOP_ROOT)/flow/dmu/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/dmu/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+
+# Routing took 24 ps of hold and 62 ps of setup from what repair left at
+# global route in run m7, so repair keeps 20 ps of each in hand.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 20
 
 # ----------------------------------------------------------------------
 # Routing and GDS
 # ----------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_ROOT)/flow/dmu/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL   = $(TOP_ROOT)/flow/dmu/final_pre.tcl

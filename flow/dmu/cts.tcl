@@ -4,13 +4,12 @@
 
 # Constraints with the tree built
 # Port budgets count from the mean clock arrival at the registers, which
-# exists only now, so the SDC is read again.
+# exists only now, so the SDC is read again, and shift beside it.
 set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(TOP_ROOT)/flow/dmu/modes.tcl
 estimate_parasitics -placement
 
-# Timing repair at both corners
+# Timing repair at both corners in both modes
 repair_timing_helper
 detailed_placement
 check_placement -verbose
