@@ -31,8 +31,10 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own measurements, in the runs that sign-off names.
 # The router's leftover violations go to the routing ECO, up to three
-# rounds. A failing measurement does not stop the others; make fails at
-# the end if any failed.
+# rounds, and two rounds of the timing ECO follow, the second keeping
+# 15 ps of setup in hand. The top's thread counts are those that its run
+# was built with, so that it repeats exactly. A failing measurement does
+# not stop the others; make fails at the end if any failed.
 SIGNOFF_SLICE_RUN = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu_slice.toml)
 SIGNOFF_TOP_RUN   = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu.toml)
 SIGNOFF_RUNS      = SLICE_RUN=$(SIGNOFF_SLICE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN)
@@ -40,13 +42,17 @@ SIGNOFF_TOP_DRC   = $(BUILD)/dmu/reports/asap7/dmu/$(SIGNOFF_TOP_RUN)/5_route_dr
 
 signoff:
 	$(MAKE) gds-slice $(SIGNOFF_RUNS)
-	$(MAKE) place-top route-top $(SIGNOFF_RUNS)
+	$(MAKE) place-top route-top THREADS=8 $(SIGNOFF_RUNS)
 	for round in 1 2 3; do \
 	  drc=$(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt; [ -f $$drc ] || drc=$(SIGNOFF_TOP_DRC); \
 	  grep -q "violation type" $$drc || break; \
 	  $(MAKE) eco-route-top $(SIGNOFF_RUNS) || true; \
 	done
 	$(MAKE) gds-top $(SIGNOFF_RUNS)
+	for margin in 5 15; do \
+	  $(MAKE) timing-eco-top TOP_ECO_SETUP_MARGIN=$$margin THREADS=6 $(SIGNOFF_RUNS) && \
+	  $(MAKE) gds-top $(SIGNOFF_RUNS) || exit 1; \
+	done
 	$(MAKE) views-top $(SIGNOFF_RUNS)
 	failed=0; \
 	signoff run signoff/dmu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dmu_slice || failed=1; \

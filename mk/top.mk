@@ -369,12 +369,20 @@ gatesim-final-top-case:
 # Timing ECO on the routed top
 # ----------------------------------------------------------------------
 
-# A round in one mode (TOP_ECO_MODE) from the routed database and the last
-# finish stage's parasitics; gds-top then extracts and streams it again.
+# A round in one mode (TOP_ECO_MODE), with shift beside it unless
+# TOP_ECO_SHIFT is 0, from the routed database and the last finish stage's
+# parasitics; gds-top then extracts and streams it again. The margins are
+# small so that only the few ends that miss take new cells. Design repair
+# is off by default: on the routed top of run m8 it buffered 372 nets over
+# the slices for sharper edges, and the router could not fit them at the
+# south edge (run m8e).
 # The router's own database stays beside it as 5_route_pre_timing_eco.odb.
 TOP_ECO_MODE         ?= func
+TOP_ECO_SHIFT        ?= 1
+TOP_ECO_DESIGN       ?= 0
 TOP_ECO_SETUP        ?= 1
-TOP_ECO_HOLD_MARGIN  ?= 10
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN  ?= 3
 TOP_FILL_CELLS        = $(foreach vt,$(TOP_LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 .PHONY: timing-eco-top
@@ -385,7 +393,8 @@ timing-eco-top:
 	SPEF_IN=$(TOP_RESULTS)/6_final.spef MODE_SDC=constraints/dmu/$(TOP_ECO_MODE).sdc \
 	SLOW_LIBS="$(call top_corner_libs,SS) $(TOP_VIEWS)/dmu_slice_slow.lib" \
 	FAST_LIBS="$(call top_corner_libs,FF) $(TOP_VIEWS)/dmu_slice_fast.lib" \
-	REPAIR_SETUP=$(TOP_ECO_SETUP) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	SHIFT_MODE=$(TOP_ECO_SHIFT) REPAIR_DESIGN=$(TOP_ECO_DESIGN) REPAIR_SETUP=$(TOP_ECO_SETUP) \
+	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
 	DRC_OUT=$(TOP_REPORTS)/5_route_eco_drc.rpt ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) \
 	$(PNR_RUN) flow/dmu/timing_eco.tcl 2>&1 | tee $(TOP_REPORTS)/5_timing_eco_$(TOP_ECO_MODE).log
 	$(call top_def,5_route)

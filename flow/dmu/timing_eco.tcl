@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------
 
 # A round reads the routed database with its extracted parasitics at both
-# corners and one mode's SDC, repairs what that mode misses, places the
-# new and resized cells, and routes again the nets whose pins moved. The
-# cells that repair does not touch stay where they are.
+# corners and one mode's SDC, with shift beside it where asked, repairs
+# what these miss, places the new and resized cells, and routes again the
+# nets whose pins moved. The cells that repair does not touch stay where
+# they are.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -22,8 +23,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(SPEF_IN)
-read_spef -corner fast $::env(SPEF_IN)
+if {$::env(SHIFT_MODE)} {
+  set ::env(TOP_SDC_FILE) $::env(MODE_SDC)
+  source flow/dmu/modes.tcl
+}
+read_spef $::env(SPEF_IN)
 
 report_worst_slack -max
 report_worst_slack -min
@@ -39,8 +43,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
 # Repair, hold last so that setup repair does not undo it
+if {$::env(REPAIR_DESIGN)} {
+  repair_design
+}
 if {$::env(REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
