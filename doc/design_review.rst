@@ -88,11 +88,13 @@ by its script, and sign-off by its check at the level named.
      - Behind the test clock mux the ring registers are ``clk_core`` sinks 300 to 400 ps early, which
        breaks the 100 ps skew and fails hold on ring-to-core paths at FF in ``shift`` and ``tap``.
      - serious
-     - The ring branch behind the mux is balanced to the core's mean arrival. On the routed top (run
-       ``m7``) the ring's registers still miss hold in ``shift`` and ``tap`` (-54.6 ps at SS, -77.6 ps at
-       FF, at the ring's inputs and synchronizers), and the skew across both levels is 141.8 ps at SS.
+     - The ring branch behind the mux is balanced to the core's mean arrival, and the repairs after the
+       tree and after global route time ``shift`` beside ``func``. On the routed top (run ``m8e``) the
+       ring's registers see ``clk_core`` at 451 to 513 ps in ``shift`` at SS (mean 469.1 ps), inside the
+       core registers' 447 to 561 ps (mean 491.9 ps), and hold passes in ``shift`` and ``tap`` at every
+       corner. The skew across both levels (121.4 ps at SS) is set by other branches.
      - sign-off timing slack in ``shift`` and ``tap``, own insertion and skew report across levels
-     - open
+     - closed
    * - 10
      - A reset asserted in mid-cycle lowers a registered ``ready`` only at the next edge, where the sender
        counts a beat that every register drops.
@@ -119,10 +121,10 @@ by its script, and sign-off by its check at the level named.
      - Holding ``scan_en`` by case analysis in all four modes fails the rule that an inserted enable may
        not keep one value in every mode, and leaves the shift-to-capture switch untimed.
      - serious
-     - ``scan_en`` is free in ``tap`` at both levels, with its 4 ns budget. The slice meets it; the top
-       (run ``m7``) misses hold in ``tap`` at the ring's inputs, as in finding 9.
+     - ``scan_en`` is free in ``tap`` at both levels, with its 4 ns budget. Both levels meet it (slice run
+       ``route5``, top run ``m8e``).
      - sign-off timing slack in ``tap`` at both levels
-     - open
+     - closed
    * - 14
      - Stock tap insertion skips rows under 14 um beside a macro, so channel logic lies beyond the 30 um tap
        distance.
@@ -178,7 +180,8 @@ by its script, and sign-off by its check at the level named.
        (``u_noc.u_drain_s``), and the job and configuration buses of columns 0 and 3 in the row channels:
        319, 346 and 313 wires (73%, 79%, 72% of 437). The built top carries about twice these counts
        past columns 1 and 2, so M6 is also open to it over the slices; its first global route still
-       overflows by 5,247 track-gcells, most in the north and south channels (run ``m7``).
+       overflows by 5,247 track-gcells, most in the north and south channels (run ``m7``; 10,244 in run
+       ``m8``, whose detailed routing left no violation).
      - first global route (overflow per channel), ``scripts/check_floorplan.py`` (pin sides, channel
        widths)
      - open

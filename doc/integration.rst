@@ -203,7 +203,8 @@ BIST runs on the functional clocks and is controlled only through the TAP.
 ===================
 
 The block's supplies are VDD and VSS on M9, fed by bumps on a 50 um pitch that alternate between VDD and
-VSS, about 43 bumps a rail over the die. M9 and M8 form the block's mesh, and M7 connects it to the slices'
+VSS by column, 48 bumps a rail in an array of 12 columns and 8 rows centred on the die (the first column
+at x = 25.861 um, VSS, and the first row at y = 12.245 um). M9 and M8 form the block's mesh, and M7 connects it to the slices'
 M6 straps and the channel rails. The block holds its static drop to 3% a rail at 1.25 times the peak
 workload, which is 2.4% at the workload's own power, 2.0% in the top mesh and 0.4% in each slice. The drop
 in the bumps and the package is outside that budget. The macros dissipate 6 mW a bank and 2 mW a staging

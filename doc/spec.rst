@@ -996,7 +996,7 @@ floorplan are listed below.
 
 The widths add up as 11.664 + 4 x 137.646 + 11.826 + 11.772 + 11.826 + 4.050 = 601.722 um, and the
 heights as 9.990 + 2 x 170.370 + 11.880 + 11.880 = 374.490 um, so the ratio is 1.607
-(``make check-floorplan-top``, run ``m7``). A channel is the
+(``make check-floorplan-top``, runs ``m7`` and ``m8e``). A channel is the
 widest that the grids allow up to 12 um: every slice origin lies on the 0.054 x 0.27 um site grid and puts
 the slice's pins on the top's 0.048 um M4 and M5 tracks, and a mirrored slice puts its far edge there
 instead. The floorplan script computes the origins and the die from the slice abstract's size.
@@ -1124,16 +1124,23 @@ registers on the block's port paths stand within 30 ps of that mean. Each slice'
 register tree, so that the bank's clock pin is not clocked ahead of the read data register. The test
 clock mux lies on ``clk_ring`` only. The ring registers' branch behind the mux is balanced to the same mean
 arrival as the core's registers, so that in ``shift`` and ``tap``, where it carries ``clk_core``, the ring
-registers join the core's skew window. The branch takes ``clk_core`` from the trunk near the pin and
-delays it to about 520 ps.
+registers join the core's skew window. The tree builder takes the mux's ``clk_core`` input as a sink of
+the core tree and the branch behind it as the mux's delay. Because the layout's own constraints time
+``func``, where the ring registers are on ``clk_ring``, the repairs after the tree and after global
+route time ``shift`` beside ``func``, so that the ring registers' hold against the core's registers is
+repaired too.
 
 13. Power
 =========
 
-Bumps sit on a 50 um pitch over the die, alternating between VDD and VSS, so each rail has one bump per
-5,000 um2, about 43 on the die of 217,307 um2. They feed M9, and M9 and M8 form the top mesh, whose straps carry no
-signals and are sized from the drop budget. M7 carries the vias down to the slices' M6 straps and to the
-channels' cell rails. Each slice's grid runs from the M1 rails to M6 straps, with M5 straps over the macros
+Bumps sit on a 50 um pitch over the die, alternating between VDD and VSS by column, so each rail has one
+bump per 5,000 um2. The array is centred on the die: 12 columns from x = 25.861 um and 8 rows from
+y = 12.245 um, 48 bumps a rail on the die of 601.722 x 374.490 um. They feed M9, and M9 and M8 form the
+top mesh, whose straps carry no signals. The kit allows M8 and M9 at most 2 um wide, so each rail is built
+from 2 um straps 1.2 um apart: five M9 straps under each column of 16 um pads, and M8 straps that
+alternate between VSS and VDD every 3.2 um. M7 carries the vias down to the slices' M6 straps and to the
+channels' cell rails, in straps of 0.544 um every 10.8 um. The two cell rows along the north edge are
+left out, because the north pins on M7 stop the M7 straps short of their rails. Each slice's grid runs from the M1 rails to M6 straps, with M5 straps over the macros
 (whose pins are on M4), and its supply pins are on M6.
 
 The limit is 3% a rail at 1.25 times the peak workload. Static drop is linear in current, so at the

@@ -234,6 +234,36 @@ its detailed routing was stopped.
      - 77, 0 after ECO
      - 17,438
      - 3a0b741
+   * - m8
+     - top
+     - detailed placement
+     - -607.5
+     - -25.5
+     - -4.6
+     - 10,244
+     - not routed
+     - 12,675
+     - 9f48e06
+   * - m8
+     - top
+     - routed (flat timing, func)
+     - -23.7
+     - -0.1
+     - -0.5
+     - 19,057
+     - 0
+     - 18,027
+     - 9f48e06
+   * - m8e
+     - top
+     - timing ECO, two rounds (flat timing, func)
+     - +9.1
+     - 0.0
+     - +3.0
+     - not rerouted
+     - 0
+     - 18,035
+     - b8ad51e
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
@@ -258,7 +288,9 @@ The runs that decided something have a record of their own:
   remain.
 * "Top placement with M6 open over slices (m6)": the slice abstract opens M6 and the overflow falls
   from 432,550 to 8,092.
-* "Top clock tree, routing and GDS (m6, m6b, m7)": the first routed tops, their clock trees and the top
+* "Top clock tree, routing and GDS (m6, m6b, m7)": the first routed tops and their clock trees.
+* "Top grid, shift-mode repair and timing ECO (m8, m8e)": the grid of 2 um straps, repairs that time
+  ``shift`` beside ``func``, and the two ECO rounds after which the top meets timing at sign-off; the top
   that sign-off judges.
 * "Whole sign-off of the slice (route5)": every check passes but the slice's own draw of control
   mutants.

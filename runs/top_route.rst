@@ -106,8 +106,8 @@ The project's flat timing of ``m6`` with the routed slice (``scripts/flat_timing
 4. Run m7
 =========
 
-Run ``m7`` is the top that sign-off judges. It was built from the RTL of commit ``3a0b741`` (the reset
-bypass behind ``dmu_reset_mux``) with the flow of commits ``04eae8d`` and ``1c9c7aa``: SLVT clock buffers,
+Run ``m7`` was the top that sign-off judged until run ``m8e`` (record "Top grid, shift-mode repair and
+timing ECO"). It was built from the RTL of commit ``3a0b741`` (the reset bypass behind ``dmu_reset_mux``) with the flow of commits ``04eae8d`` and ``1c9c7aa``: SLVT clock buffers,
 clock wires on M4 to M7, a hold margin of 10 ps, and no setup from ``scan_en`` to the ring registers in
 the flow's SDC. ``make place-top`` and ``make gds-top`` ran it from synthesis through detailed routing in
 34 minutes on 8 threads. The final report then refused extraction on the router's 77 violations (RCX-0577,
@@ -217,7 +217,7 @@ a hold round in shift, where sign-off saw the ring's inputs and synchronizers mi
 1,006 ends below its 10 ps margin, inserted 5,653 hold buffers and changed 10,827 cells, and its routing
 left 49 violations. Three rounds of the routing ECO brought them to 46, 35 and 41, all in the south
 channel under slice 4 (x 100 to 150 um), where the router had also left ``m7``'s 77, and the finish
-stage refused extraction. The run was dropped, and ``m7`` stays the top that sign-off judges. The hold
+stage refused extraction. The run was dropped, and ``m7`` stayed the top that sign-off judged. The hold
 misses need fewer, better placed cells there: the ring's input register and synchronizers balanced to
 the core's mean arrival (review finding 9), rather than padding at every end.
 
