@@ -114,7 +114,9 @@ by its script, and sign-off by its check at the level named.
        could not be assumed.
      - serious
      - M8 and M9 straps sized from the drop budget, bumps modelled by their pad footprint, 2.0% top and
-       0.4% slice. The slice's drop is 0.35% (run ``route5``); the top's is not yet measured.
+       0.4% slice. The slice's drop is 0.34% (run ``route5``). The top's is 2.34% (VDD) and 2.26% (VSS)
+       at the centres of the slices furthest from a bump column of their rail (run ``m8e``), 2.67% with
+       the slice's, after three grids were tried.
      - sign-off ``ir`` at both levels, own drop sum
      - open
    * - 13

@@ -1,8 +1,27 @@
 name,figure,value
+dmu,bench_commit_to_unpack_cycles,32
+dmu,bench_fill_tile_cycles,18.17
+dmu,bench_peak_end_ns,1716
+dmu,bench_peak_start_ns,1589
+dmu,bench_tile_cycles,16
+dmu,bench_xpose_tile_cycles,32
+dmu,cell_area_um2,18034.7
+dmu,core_area_um2,225014
+dmu,die_area_um2,225339
+dmu,excepted_endpoints,10420
+dmu,exceptions,26
+dmu,hold_slack_ns,0.00294
+dmu,max_delays_ns,56
+dmu,period_ns,1
+dmu,power_mw,454.833
+dmu,setup_slack_ns,0.003955
+dmu,synth_cells,47104
+dmu,timed_endpoints,204086
+dmu,wire_length_um,2.2079e+06
 dmu_slice,bench_commit_to_unpack_cycles,32
 dmu_slice,bench_fill_tile_cycles,18.17
-dmu_slice,bench_peak_end_ns,1646
-dmu_slice,bench_peak_start_ns,1519
+dmu_slice,bench_peak_end_ns,1716
+dmu_slice,bench_peak_start_ns,1589
 dmu_slice,bench_tile_cycles,16
 dmu_slice,bench_xpose_tile_cycles,32
 dmu_slice,cell_area_um2,9149.47
@@ -12,7 +31,7 @@ dmu_slice,excepted_endpoints,8
 dmu_slice,exceptions,13
 dmu_slice,hold_slack_ns,0.01274
 dmu_slice,period_ns,1
-dmu_slice,power_mw,49.379
+dmu_slice,power_mw,49.1506
 dmu_slice,setup_slack_ns,0.067381
 dmu_slice,synth_cells,44688
 dmu_slice,timed_endpoints,130116

@@ -66,3 +66,21 @@ took 55 minutes on 4 cores beside other runs and ended as follows.
 The slice's draw caught 27 of 30 mutants and 15 of 20 in control logic. The recorded figures equal those
 of the first whole run, so ``runs/signoff.csv`` is unchanged. The survivors and why each escapes are listed
 in the "DMU Verification Plan".
+
+5. Whole run at the top's sign-off
+==================================
+
+The top's whole run on ``m8e`` failed its levels check, because the slice's report was older than the
+RTL's last change (a top module, at commit ``3a0b741``). The slice's whole run was repeated on the same
+layout at commit ``785998e``, ``signoff run signoff/dmu_slice.toml -j 8 --record``, and took 28 minutes.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1343 s
+   SIGNOFF PASS dmu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults,
+   record
+   figures: power_mw=49.151 setup_slack_ns=0.067381 hold_slack_ns=0.01274
+
+The bench's peak window moved with the top's bench changes (1,589 to 1,716 ns, was 1,519 to 1,646 ns), so
+the slice's power and drop read 49.15 mW and 0.336% (VSS), against 49.38 mW and 0.35% before; the
+recorded figures in ``runs/signoff.csv`` changed with them.

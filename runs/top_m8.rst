@@ -119,3 +119,45 @@ design repair is off in the ECO by default. The one slew pin above stays.
 
 ``m8e`` has 126,920 cells and 18,035 um2 of the top's own cells (``m7``: 123,300 and 17,438 um2), 15.84%
 of them SLVT.
+
+5. Sign-off of m8e
+==================
+
+The whole sign-off run ``signoff run signoff/dmu.toml -j 8 --record`` on ``m8e`` (configuration of
+commit ``aa24043``) gave the results below. Its DRC, on 464 windows, ended 98 minutes after the start.
+
+.. code-block:: text
+
+   PASS  size, placement, structure, design, bench, grid, coverage, crossings (16 of 16), macros,
+         gatesim (24 of 24), power, parasitics, corners, mutants, lvs, routing
+   FAIL  slack        84 of 90 items passed: every setup and hold item in func, shift, bist and tap at
+                      SS, TT and FF passed (worst setup +4.0 ps in func and bist at SS, worst hold +2.9 ps
+                      at FF); the six failed items are the pending rows of m7's timing misses, under
+                      which nothing failed any more
+   FAIL  drc          3 of 4 items passed: no class beyond a stock block's; the failed item is the pending
+                      row of m7's V6 spacing, under which nothing failed any more
+   OPEN  electrical   one pin, u_noc/u_drain_2/u_stage_gate/remap70980/B, 0.350 ns against 0.32 ns at SS
+   OPEN  ir           VDD 2.34% (16.4 mV at the centre of slice 1), VSS 2.26% (15.8 mV at slice 2)
+   OPEN  equiv, rtl   the scan tail registers and the slices' scan inputs (tool: rows)
+   PASS  exceptions, clocks (38 of 38, port skew included), constrained, sdc: the audit of every mode's
+         SDC, tap's included, ended 123 minutes after the start
+   FAIL  levels       the slice's whole run (slice_whole3, commit 5bb247f) was older than the RTL's last
+                      change (rtl/dmu_rst_sync.sv, a top module, at commit 3a0b741)
+   figures: power 454.83 mW, cell area 18,035 um2, wire length 2.21 m, 204,086 timed ends
+
+The stale rows were removed from the pending list (commit ``785998e``), and a run of the timing checks
+alone on the same layout then gave:
+
+.. code-block:: text
+
+   signoff run signoff/dmu.toml --only lock,slack,electrical -j 8
+   PASS  slack        84 of 84 items passed
+   OPEN  electrical   the one slew pin above
+   figures: period_ns=1 setup_slack_ns=0.003955 hold_slack_ns=0.00294
+
+The slice's whole run, repeated at commit ``785998e`` (``signoff run signoff/dmu_slice.toml -j 8
+--record``), ended in ``SIGNOFF PASS`` with 27 checks (power 49.15 mW, drop 0.336%), and the top's levels
+check then passed (``signoff run signoff/dmu.toml --only lock,levels``).
+
+The project's drop sum, with that slice run, reads 2.337% + 0.336% = 2.673% against 2.4% (``make
+drop-sum``).
