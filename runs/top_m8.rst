@@ -114,8 +114,9 @@ on them.
 
 A first try of round 1 also ran design repair, which buffered 372 nets over the slices for sharper
 edges. It changed 1,697 cells, and the router left 48 violations at the south edge (x 311 to 317 um),
-more nets than tracks; three rounds of the routing ECO gave 36, 56 and 52. The try was dropped, and
-design repair is off in the ECO by default. The one slew pin above stays.
+where more nets crossed than there were tracks. Two rounds of the routing ECO left 36 and 56, and a third
+was stopped at 52. The try was dropped, and design repair is off in the ECO by default, so the one slew
+pin above stays.
 
 ``m8e`` has 126,920 cells and 18,035 um2 of the top's own cells (``m7``: 123,300 and 17,438 um2), 15.84%
 of them SLVT.
