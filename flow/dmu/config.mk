@@ -60,11 +60,19 @@ export POST_FLOORPLAN_TCL   = $(TOP_ROOT)/flow/dmu/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.55
+# At a target density of 0.55 the centre channel could not hold the four
+# tracker sections of slices 1, 2, 5 and 6 with the crossbar: one section
+# spilled into the south channel and stretched along it, and its own nets
+# crossed that channel's cuts horizontally (155 of them at x = 380 um in
+# run m9). At 0.70 the sections stay beside their slices' pins and the first
+# global route's overflow falls from 10,203 to 4,199 track-gcells; at 0.80
+# the channels' own cells crowd their routes and it rises to 23,000.
+export PLACE_DENSITY        = 0.70
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/place.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/place_repair.tcl
+export TOP_PLACE_SETUP_MARGIN ?= 20
 export TNS_END_PERCENT      = 100
 
 # ----------------------------------------------------------------------
