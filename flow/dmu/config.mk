@@ -60,14 +60,13 @@ export POST_FLOORPLAN_TCL   = $(TOP_ROOT)/flow/dmu/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-# At a target density of 0.55 the centre channel could not hold the four
-# tracker sections of slices 1, 2, 5 and 6 with the crossbar: one section
-# spilled into the south channel and stretched along it, and its own nets
-# crossed that channel's cuts horizontally (155 of them at x = 380 um in
-# run m9). At 0.70 the sections stay beside their slices' pins and the first
-# global route's overflow falls from 10,203 to 4,199 track-gcells; at 0.80
-# the channels' own cells crowd their routes and it rises to 23,000.
-export PLACE_DENSITY        = 0.70
+# The target density stays at 0.55. At 0.70 the centre channel held the
+# tracker sections of slices 1, 2, 5 and 6, and the first global route's
+# overflow fell from 10,169 to 4,199 track-gcells, but the 20,098 buffers
+# that design repair adds after global route then crowded the south
+# channel beside the centre channel (1,273 nets across 1,033 tracks), and
+# global routing stopped (run m10).
+export PLACE_DENSITY        = 0.55
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/place.tcl
