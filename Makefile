@@ -32,8 +32,10 @@ ci:
 # and the project's own measurements, in the runs that sign-off names.
 # The router's leftover violations go to the routing ECO, up to three
 # rounds, and two rounds of the timing ECO follow, the second keeping
-# 15 ps of setup in hand. The top's thread counts are those that its run
-# was built with, so that it repeats exactly. A failing measurement does
+# 15 ps of setup in hand, each with up to three routing ECO rounds where
+# its own routing leaves violations. The slice's views are written before
+# the top is synthesized, which times the slices by them. The thread counts
+# are those that the runs were built with, so that they repeat exactly. A failing measurement does
 # not stop the others; make fails at the end if any failed.
 SIGNOFF_SLICE_RUN = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu_slice.toml)
 SIGNOFF_TOP_RUN   = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu.toml)
@@ -41,7 +43,8 @@ SIGNOFF_RUNS      = SLICE_RUN=$(SIGNOFF_SLICE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN)
 SIGNOFF_TOP_DRC   = $(BUILD)/dmu/reports/asap7/dmu/$(SIGNOFF_TOP_RUN)/5_route_drc.rpt
 
 signoff:
-	$(MAKE) gds-slice $(SIGNOFF_RUNS)
+	$(MAKE) gds-slice THREADS=8 $(SIGNOFF_RUNS)
+	$(MAKE) views-slice $(SIGNOFF_RUNS)
 	$(MAKE) place-top route-top THREADS=8 $(SIGNOFF_RUNS)
 	for round in 1 2 3; do \
 	  drc=$(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt; [ -f $$drc ] || drc=$(SIGNOFF_TOP_DRC); \
@@ -50,7 +53,11 @@ signoff:
 	done
 	$(MAKE) gds-top $(SIGNOFF_RUNS)
 	for margin in 5 15; do \
-	  $(MAKE) timing-eco-top TOP_ECO_SETUP_MARGIN=$$margin THREADS=6 $(SIGNOFF_RUNS) && \
+	  $(MAKE) timing-eco-top TOP_ECO_SETUP_MARGIN=$$margin THREADS=6 $(SIGNOFF_RUNS) || exit 1; \
+	  for round in 1 2 3; do \
+	    grep -q "violation type" $(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt || break; \
+	    $(MAKE) eco-route-top THREADS=6 $(SIGNOFF_RUNS) || true; \
+	  done; \
 	  $(MAKE) gds-top $(SIGNOFF_RUNS) || exit 1; \
 	done
 	$(MAKE) views-top $(SIGNOFF_RUNS)
