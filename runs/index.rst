@@ -10,7 +10,7 @@ uncertainty and ideal clocks. WNS, TNS and hold come from the placement report (
 at the top, ``3_detailed_place.rpt`` in the slice). Overflow is the sum over all regions of the top's
 first global route (``3_congestion_channels.txt``, in track-gcells). Area is the top's own standard
 cells without taps, and the slice's design area with its macros. The commit names the RTL and flow that
-the run was built from; runs ``regions`` and ``lvt`` also used settings that were never committed. The
+the run was built from; runs ``regions``, ``lvt``, ``m9d70``, ``m9d80``, ``m9f70``, ``m9h`` and the first try of ``m9`` also used settings that were never committed (commit "working tree"). The
 slice's runs ``route1`` to ``route5`` went on to GDS, with a clock tree and extracted parasitics. Their
 WNS and TNS are sign-off's setup in func mode at the slow corner, their hold is sign-off's at the fast
 corner, their overflow is that of the global route after its extra iterations, and DRC is the router's
@@ -264,6 +264,86 @@ its detailed routing was stopped.
      - 0
      - 18,035
      - b8ad51e
+   * - m9 first try
+     - top
+     - detailed placement
+     - -156.7
+     - not measured
+     - not measured
+     - 11,408
+     - not routed
+     - not measured
+     - working tree
+   * - m9
+     - top
+     - detailed placement
+     - +42.4
+     - 0.0
+     - -4.6
+     - 10,169
+     - not routed
+     - 12,384
+     - 8ce29c3
+   * - m9d70
+     - top
+     - detailed placement
+     - +46.9
+     - 0.0
+     - not measured
+     - 4,199
+     - not routed
+     - 12,187
+     - working tree
+   * - m9d80
+     - top
+     - detailed placement
+     - +32.5
+     - 0.0
+     - not measured
+     - 19,905
+     - not routed
+     - not measured
+     - working tree
+   * - m9f70
+     - top
+     - detailed placement
+     - +30.6
+     - 0.0
+     - not measured
+     - 49,950
+     - not routed
+     - not measured
+     - working tree
+   * - m10
+     - top
+     - detailed placement
+     - +46.9
+     - 0.0
+     - not measured
+     - 4,199
+     - global route stopped
+     - 12,187
+     - 91cc190
+   * - m9
+     - top
+     - timing ECO, two rounds (flat timing, func)
+     - +11.8
+     - 0.0
+     - -30.2
+     - 18,731
+     - 0
+     - 17,413
+     - 8ce29c3
+   * - m9h
+     - top
+     - third ECO round, hold only (flat timing, func)
+     - -243.1
+     - -5.7
+     - -17.3
+     - not rerouted
+     - 0
+     - not measured
+     - working tree
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
@@ -290,7 +370,9 @@ The runs that decided something have a record of their own:
   from 432,550 to 8,092.
 * "Top clock tree, routing and GDS (m6, m6b, m7)": the first routed tops and their clock trees.
 * "Top grid, shift-mode repair and timing ECO (m8, m8e)": the grid of 2 um straps, repairs that time
-  ``shift`` beside ``func``, and the two ECO rounds after which the top meets timing at sign-off; the top
+  ``shift`` beside ``func``, and the two ECO rounds after which the top met timing at sign-off.
+* "Top setup repair at placement and density (m9, m10)": setup repair on the legalized placement meets
+  the placement target, the overflow's cause and the trials against it, and the routed, repaired top
   that sign-off judges.
 * "Whole sign-off of the slice (route5)": every check passes but the slice's own draw of control
   mutants.
