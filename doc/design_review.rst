@@ -92,7 +92,9 @@ by its script, and sign-off by its check at the level named.
        tree and after global route time ``shift`` beside ``func``. On the routed top (run ``m8e``) the
        ring's registers see ``clk_core`` at 451 to 513 ps in ``shift`` at SS (mean 469.1 ps), inside the
        core registers' 447 to 561 ps (mean 491.9 ps), and hold passes in ``shift`` and ``tap`` at every
-       corner. The skew across both levels (121.4 ps at SS) is set by other branches.
+       corner. The skew across both levels (121.4 ps at SS) is set by other branches. On run ``m9`` the
+       flat timing's 1,070 hold misses at FF in ``shift`` are all at input ports, none on a ring-to-core
+       path (``make flat-timing``).
      - sign-off timing slack in ``shift`` and ``tap``, own insertion and skew report across levels
      - closed
    * - 10
@@ -114,9 +116,9 @@ by its script, and sign-off by its check at the level named.
        could not be assumed.
      - serious
      - M8 and M9 straps sized from the drop budget, bumps modelled by their pad footprint, 2.0% top and
-       0.4% slice. The slice's drop is 0.34% (run ``route5``). The top's is 2.34% (VDD) and 2.26% (VSS)
-       at the centres of the slices furthest from a bump column of their rail (run ``m8e``), 2.67% with
-       the slice's, after three grids were tried.
+       0.4% slice. The slice's drop is 0.34% (run ``route5``). The top's is 2.33% (VDD) and 2.25% (VSS)
+       at the centres of the slices furthest from a bump column of their rail (run ``m9``; 2.34% and
+       2.26% in run ``m8e``), 2.66% with the slice's, after three grids were tried.
      - sign-off ``ir`` at both levels, own drop sum
      - open
    * - 13
@@ -124,7 +126,7 @@ by its script, and sign-off by its check at the level named.
        not keep one value in every mode, and leaves the shift-to-capture switch untimed.
      - serious
      - ``scan_en`` is free in ``tap`` at both levels, with its 4 ns budget. Both levels meet it (slice run
-       ``route5``, top run ``m8e``).
+       ``route5``, top runs ``m8e`` and ``m9``).
      - sign-off timing slack in ``tap`` at both levels
      - closed
    * - 14
@@ -182,8 +184,8 @@ by its script, and sign-off by its check at the level named.
        (``u_noc.u_drain_s``), and the job and configuration buses of columns 0 and 3 in the row channels:
        319, 346 and 313 wires (73%, 79%, 72% of 437). The built top carries about twice these counts
        past columns 1 and 2, so M6 is also open to it over the slices; its first global route still
-       overflows by 5,247 track-gcells, most in the north and south channels (run ``m7``; 10,244 in run
-       ``m8``, whose detailed routing left no violation).
+       overflows by 10,169 track-gcells, most in the south channel, where a tracker section spreads
+       (run ``m9``, whose detailed routing left no violation; 5,247 in run ``m7``).
      - first global route (overflow per channel), ``scripts/check_floorplan.py`` (pin sides, channel
        widths)
      - open

@@ -996,7 +996,7 @@ floorplan are listed below.
 
 The widths add up as 11.664 + 4 x 137.646 + 11.826 + 11.772 + 11.826 + 4.050 = 601.722 um, and the
 heights as 9.990 + 2 x 170.370 + 11.880 + 11.880 = 374.490 um, so the ratio is 1.607
-(``make check-floorplan-top``, runs ``m7`` and ``m8e``). A channel is the
+(``make check-floorplan-top``, runs ``m7``, ``m8e`` and ``m9``). A channel is the
 widest that the grids allow up to 12 um: every slice origin lies on the 0.054 x 0.27 um site grid and puts
 the slice's pins on the top's 0.048 um M4 and M5 tracks, and a mirrored slice puts its far edge there
 instead. The floorplan script computes the origins and the die from the slice abstract's size.
@@ -1036,7 +1036,12 @@ channel, and use 256 of the 2,150 M7 tracks over a 137.646 um slice (12%).
 The channels alone were planned for the counts below. The built top carries about twice as many wires
 past columns 1 and 2, because the placed registers of the streams, the NoC and the crossbar do not all
 stand beside their pins, and with the channels alone its first global route overflowed by 432,550
-track-gcells (run ``final``). With M6 open over the slices it overflowed by 8,092 (run ``m6``).
+track-gcells (run ``final``). With M6 open over the slices it overflowed by 8,092 (run ``m6``). The
+placement with setup repair after legalization overflows by 10,169 (run ``m9``): at a target density of
+0.55 the centre channel cannot hold the tracker sections of slices 1, 2, 5 and 6 with the crossbar, and
+the section of slice 6 spreads along the south channel, whose cuts its own nets then cross. A density of
+0.70 keeps it in the centre channel (4,199, run ``m10``), but then the buffers of the design repair
+after global route do not fit beside it, and global routing stops.
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
 built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the south channel (11.61 um) has

@@ -416,6 +416,9 @@ catches 27 of 30 and 15 of 20. The survivors are listed below.
    * - ``dmu_tracker_section.sv:204``, a release not credited with the same slice's commit in its cycle (top)
      - Needs a release that fits only with a commit of the same slice and buffer in the same cycle. No run
        makes that case yet.
+   * - ``dmu_pack.sv:79``, slice 1's ``tile_encode`` stuck at 1 (top, control; drawn in the whole run on
+       top run ``m9``, which caught 27 of 30 and 16 of 20)
+     - Not analysed.
    * - ``dmu_slice_ctl.sv:299`` and ``:272``, a bit of a buffer's size or write copy stuck (slice, all)
      - Not analysed.
    * - ``dmu_bank_arb.sv:89``, the unpack request left out of the gap request (slice, all)
