@@ -205,7 +205,9 @@ The top's whole run ``signoff run signoff/dmu.toml -j 8 --record`` on ``m9`` (co
    OPEN  electrical   two pins over 0.32 ns at SS: hold32432/A 0.339 ns, hold104805/Y 0.337 ns
    OPEN  ir           VDD 2.33% (16.3 mV at u_slice_1), VSS 2.25% (15.8 mV at u_slice_2)
    OPEN  equiv, rtl   the scan tail registers and the slices' scan inputs (tool: rows, tried again)
-   not ended when this record was written: drc, clocks, sdc, constrained, exceptions, levels
+   PASS  drc          3 of 3 items passed, 200 minutes after the start (464 windows)
+   not ended when this record was written: clocks, sdc, constrained, exceptions and levels, which wait
+         on the SDC audit of tap mode (started 166 minutes into the run; func and shift took 130 minutes)
 
 The slack check failed because the pending list that the run read had no row for the hold misses; the
 rows were added after it (``signoff/pending``). The project's own measurements on ``m9``: the scan shift
