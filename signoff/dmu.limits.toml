@@ -4,10 +4,10 @@
 
 kind = "block"
 kit = "asap7"
-cells = 32000                        # twice the 16,000-instance estimate of the top's own logic
+cells = 94800                        # twice the top's planned 47,400 cells, corrected from synthesis
 
 [limits]
-ir_drop_pct = 2.0                    # top share of 2.4% at workload power (3% at 1.25x peak)
+ir_drop_pct = 2.05                   # 2.4% at workload power (3% at 1.25x peak) less the slice's 0.35%
 
 [routing]
 top_layer = "M7"
@@ -105,3 +105,11 @@ max = 32
 [[goal]]
 figure = "bench_fill_tile_cycles"    # NoC fill sharing the banks
 max = 20
+
+[[goal]]
+figure = "bench_xpose_pack_tile_cycles"   # pack beside a cross-slice transpose unpack
+max = 16
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze, slices at 52% utilization
+max = 225340

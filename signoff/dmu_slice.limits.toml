@@ -4,10 +4,10 @@
 
 kind = "block"
 kit = "asap7"
-cells = 52000                        # twice the 26,000-instance estimate
+cells = 89400                        # twice the slice's planned 44,700 cells, corrected from synthesis
 
 [limits]
-ir_drop_pct = 0.4                    # slice share of 2.4% at workload power (3% at 1.25x peak)
+ir_drop_pct = 0.35                   # slice share of 2.4% at workload power (3% at 1.25x peak)
 
 [routing]
 top_layer = "M6"
@@ -32,3 +32,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"                           # clocks derived inside the block
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze, 52% utilization
+max = 23451
