@@ -5,14 +5,15 @@
 include = "signoff/dmu_slice.limits.toml"
 design  = "designs/dmu_slice.json"
 
-# The layout run that is judged: signoff run ... -D run=NAME for another
+# The layout run that is judged, and its build folder: -D run=NAME -D build=DIR for others
 [vars]
-run = "route5"
+run   = "route5"
+build = "build"
 
 [files]
-synth = "build/dmu_slice/results/asap7/dmu_slice/$run/1_2_yosys.v"
-def   = "build/dmu_slice/results/asap7/dmu_slice/$run/6_final.def"
-gds   = "build/dmu_slice/results/asap7/dmu_slice/$run/6_final.gds"
+synth = "$build/dmu_slice/results/asap7/dmu_slice/$run/1_2_yosys.v"
+def   = "$build/dmu_slice/results/asap7/dmu_slice/$run/6_final.def"
+gds   = "$build/dmu_slice/results/asap7/dmu_slice/$run/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -64,12 +65,12 @@ load_ff    = 5
 
 [[macro]]
 name  = "fakeram_256x128"
-lib   = { typical = "build/macros/fakeram_256x128.lib" }
+lib   = { typical = "$build/macros/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-lib   = { typical = "build/macros/fakeregfile_64x64.lib" }
+lib   = { typical = "$build/macros/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------
