@@ -51,6 +51,38 @@ if {$::env(REPAIR_SETUP)} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+# Long nets behind hold delay cells
+# A delay cell is weak, so a long net behind it breaks the slew limit. Such
+# a net gets a buffer right after the delay cell to drive it. Upsizing the
+# delay cell instead would take back the delay that the hold fix needs. The
+# threshold keeps a margin on the 0.32 ns limit, since this session reads
+# slews about 8% above sign-off's.
+set slew_threshold_ps 300
+set dbu [$block getDbUnitsPerMicron]
+set slew_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match "HB*" [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin_name [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property [get_pins $pin_name] slew_max])}]
+    }
+    if {$worst <= $slew_threshold_ps} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slew_buf -net_name slew_net
+    utl::info FLW 763 "[$net getName]: [format %.1f $worst] ps at a load, buffered after [$inst getName]"
+    incr slew_buffers
+  }
+}
+utl::info FLW 762 "$slew_buffers buffers after hold delay cells"
+
 # Only new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]
