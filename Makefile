@@ -29,22 +29,35 @@ ci:
 	bash .ci/run
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# and the project's own measurements, in the runs that sign-off names.
-# The router's leftover violations go to the routing ECO, up to three
-# rounds, and two rounds of the timing ECO follow, the second keeping
-# 15 ps of setup in hand, each with up to three routing ECO rounds where
-# its own routing leaves violations. The slice's views are written before
-# the top is synthesized, which times the slices by them. The thread counts
-# are those that the runs were built with, so that they repeat exactly. A failing measurement does
-# not stop the others; make fails at the end if any failed.
+# the project's own measurements and the hand-off views, in the runs that
+# sign-off names. The slice's sign-off runs beside the top's layout, which
+# needs only the slice's views. The router's leftover violations go to the
+# routing ECO, up to three rounds, and two rounds of the timing ECO follow,
+# the second keeping 15 ps of setup in hand, each with up to three routing
+# ECO rounds where its own routing leaves violations. The slice's views are
+# written before the top is synthesized, which times the slices by them.
+# Thread counts are those that the runs were built with, so that they repeat
+# exactly. A failing check does not stop the others; make fails at the end
+# if any failed. The wall time of each part goes to signoff/wall_time.txt.
 SIGNOFF_SLICE_RUN = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu_slice.toml)
 SIGNOFF_TOP_RUN   = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu.toml)
 SIGNOFF_RUNS      = SLICE_RUN=$(SIGNOFF_SLICE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN)
 SIGNOFF_TOP_DRC   = $(BUILD)/dmu/reports/asap7/dmu/$(SIGNOFF_TOP_RUN)/5_route_drc.rpt
+SIGNOFF_JOBS      ?= 12
+SIGNOFF_WALL      = $(BUILD)/signoff/wall_time.txt
+signoff_mark      = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_WALL)
 
 signoff:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/dmu_slice.status
+	: > $(SIGNOFF_WALL)
+	$(call signoff_mark,start)
 	$(MAKE) gds-slice THREADS=8 $(SIGNOFF_RUNS)
 	$(MAKE) views-slice $(SIGNOFF_RUNS)
+	$(call signoff_mark,slice layout and views done)
+	( signoff run signoff/dmu_slice.toml -j 4 --out $(BUILD)/signoff/dmu_slice \
+	    > $(BUILD)/signoff/dmu_slice.log 2>&1; echo $$? > $(BUILD)/signoff/dmu_slice.status; \
+	  $(call signoff_mark,slice sign-off done) ) &
 	$(MAKE) place-top route-top THREADS=8 $(SIGNOFF_RUNS)
 	for round in 1 2 3; do \
 	  drc=$(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt; [ -f $$drc ] || drc=$(SIGNOFF_TOP_DRC); \
@@ -61,14 +74,19 @@ signoff:
 	  $(MAKE) gds-top $(SIGNOFF_RUNS) || exit 1; \
 	done
 	$(MAKE) views-top $(SIGNOFF_RUNS)
+	$(call signoff_mark,top layout done)
+	while [ ! -f $(BUILD)/signoff/dmu_slice.status ]; do sleep 30; done
 	failed=0; \
-	signoff run signoff/dmu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dmu_slice || failed=1; \
-	signoff run signoff/dmu.toml -j $(THREADS) --out $(BUILD)/signoff/dmu || failed=1; \
+	[ "$$(cat $(BUILD)/signoff/dmu_slice.status)" = 0 ] || failed=1; \
+	tail -1 $(BUILD)/signoff/dmu_slice.log; \
+	signoff run signoff/dmu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmu || failed=1; \
+	$(call signoff_mark,top sign-off done); \
 	for target in check-floorplan-top vt-share clock-report-levels flat-timing drop-sum \
 	              bist-sim-final bist-sim-final-fault; do \
 	  $(MAKE) $$target $(SIGNOFF_RUNS) || failed=1; \
 	done; \
 	$(MAKE) scan-sim-top SCAN_STAGE=6_final $(SIGNOFF_RUNS) || failed=1; \
+	$(call signoff_mark,own checks done); \
 	exit $$failed
 
 clean:
