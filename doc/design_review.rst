@@ -11,7 +11,7 @@ protocols were fixed, and the budgets were recomputed again while the specificat
 design as built was reviewed in the same way against the specification and the protocol models. Every
 finding below is a fault shown by its failing case. Rows 1 to 15 come from the first review, rows 16 to 19
 from the second, rows 20 to 27 from the recomputation, and rows 28 to 30 from the review of the built
-design. A row is closed when its fix, or the rule that the interface states in its place, is built and
+design. Rows 33 to 38 come from the closure review (section 2). A row is closed when its fix, or the rule that the interface states in its place, is built and
 covered, and open while its fault remains to be decided.
 
 Tests are named by their bench plusargs (``+test=NAME``), the protocol models by file, the floorplan check
@@ -315,7 +315,84 @@ by its script, and sign-off by its check at the level named.
      - none
      - open
 
-2. Recomputed Budgets
+2. Closure Review
+=================
+
+The closure plan (scan stitch order, a designed top clock tree, port registers at their pins, the power
+grid, bank arbitration for pack beside a transpose, the dropped fill row and the slew fix) was reviewed
+in the same way against the figures of the built design. Its findings are listed below. Where the run that
+covers a row has not yet been made, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 33
+     - With the top's registers moved behind the slice chain, the head register on the top's tree drives
+       the slice's first scan flop directly, so 32 crossings between the trees have no lockup latch, and
+       shift hold at FF rests on bare skew. A latch added in layout would drive a slice pin that the RTL
+       drives from the head register, which equivalence refuses.
+     - serious
+     - The head register and its lockup latch are written in the top's RTL behind a wrapper
+       (``dmu_scan_head``), the latch between the slice chain and the top's segment is stitched on the
+       scan path, and a ring-domain segment has a latch at both ends.
+     - lockup report of ``make scan-sim-top SCAN_STAGE=6_final``, sign-off timing slack in ``shift`` and
+       ``tap``, sign-off ``equiv`` and ``rtl`` of the top. Not yet run on the new stitch.
+     - open
+   * - 34
+     - A tree built to exactly 590 ps reads about 620 ps with the 5% late derate, and two sinks whose paths
+       split at the pin, at 590 and 490 ps, read 154 ps apart.
+     - serious
+     - The tree is built to about 560 ps and 90 ps, the trunk is shared up to the mid channel, and each top
+       cluster hangs off the branch of its neighbouring slice.
+     - ``make clock-report-levels`` at SS and FF in every mode, which reads the mean of early and late
+       arrival and does not yet report the derated one. Run ``m9``, built before this fix, reads 665.4 ps
+       and 138.3 ps at SS.
+     - open
+   * - 35
+     - The M8 and M9 mesh holds about 3.4 mV of the top's 15 mV drop, so alternating both nets along each
+       bump column would split each M9 bundle between the nets and gain nothing. Most of the drop lies in
+       M7, which covers 5% of the area for each net, and in the via stacks into the slices' M6 pins.
+     - serious
+     - The drop is read layer by layer at the worst point, and the M7 straps over the slices and their vias
+       are widened where it lies. The bump map and its 50 um pitch stay. The shares become 2.05% at the
+       top and 0.35% in a slice, whose grid measured 0.336%, and their sum stays 2.4%.
+     - sign-off ``ir`` of the top with a breakdown by layer, ``make drop-sum``. Not yet run on a widened M7;
+       run ``m9`` reads 2.33% at the top and 2.66% in all.
+     - open
+   * - 36
+     - Pack writes one row a cycle on alternating banks, so a transpose read paced at one every two cycles
+       behind pack finds a free slot only every third cycle, and takes 48 cycles a tile against 32.
+     - serious
+     - The transpose reads its 16 rows in 32 cycles on average, in pairs where the slots allow, with a
+       short buffer ahead of the crossbar.
+     - ``+test=workload`` (``xpose_tile_cycles`` and ``xpose_pack_tile_cycles`` together), sign-off
+       ``goals``. The workload does not yet print ``xpose_pack_tile_cycles``.
+     - open
+   * - 37
+     - A dropped fill row that returns no credit stops the fill queue after eight drops, and one that does
+       not advance the row count shifts the rest of its tile by a row.
+     - minor
+     - The credit is returned, the row count advances, and the interface specification states the tile's
+       outcome.
+     - ``+test=noc``, fill cases with an unknown buffer at the first, a middle and the last row of a tile.
+       Not yet landed or run.
+     - open
+   * - 38
+     - Upsizing a hold delay cell to fix its output slew takes back the delay that its hold fix needs.
+     - minor
+     - A buffer is placed right after the delay cell instead, and hold is timed again at FF in every mode.
+     - sign-off ``electrical`` and ``slack`` of the top. The timing ECO with this fix has not yet run on
+       a routed top.
+     - open
+
+3. Recomputed Budgets
 =====================
 
 The budgets that the plan rests on were recomputed as follows, and those not listed as findings hold.
