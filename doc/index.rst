@@ -18,6 +18,8 @@ below in reading order.
      - Ports, protocols, registers, job descriptors, TAP, and the outcome wherever requests meet
    * - `DMU Integration Notes <integration.rst>`_
      - Clocks, reset sequencing, pins, hand-off views, test access and power connection
+   * - `DMU Test Datasheet <test.rst>`_
+     - TAP instructions and sequences, memory BIST run time and status map, scan chains and protocol
    * - `DMU Design Review <design_review.rst>`_
      - Every finding of the plan's reviews with its fix and the test that covers it
    * - `DMU Protocol Models <protocol_models.rst>`_

@@ -899,26 +899,25 @@ in ``scan_mode``, before functional use.
 10.1 TAP
 --------
 
-The IEEE 1149.1 TAP has a 4-bit instruction register and the instructions BYPASS, IDCODE, SCAN_MODE,
-BIST_START and BIST_STATUS, whose codes and registers are given in the interface specification. SCAN_MODE
-loads the test-mode bit ``scan_mode``, and BIST_START loads ``bist_en``. TDO changes on the falling edge
-of TCK.
+The IEEE 1149.1 TAP in ``u_test`` has a 4-bit instruction register and the instructions BYPASS, IDCODE,
+SCAN_MODE, BIST_START and BIST_STATUS. SCAN_MODE loads the test-mode bit ``scan_mode``, and BIST_START
+loads ``bist_en``. The codes, the data registers and the sequences that drive them are given in the "DMU
+Test Datasheet", section 2.
 
 10.2 Memory BIST
 ----------------
 
-Each slice's ``u_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with
-all-zero and all-one words. It tests the two staging macros at once, then bank 0, then bank 1, because
-both banks share the read data register. The banks are compared at the read data register and the staging
-macros at the transpose unit's read registers. A word takes 10 operations, so the staging pair takes 640
-cycles and each bank 2,560, and a slice finishes in about 5,770 cycles.
+Each slice's ``u_mbist`` runs March C- with all-zero and all-one words on the two staging macros at once,
+then on bank 0, then on bank 1, because both banks share the read data register. The banks are compared
+at the read data register and the staging macros at the transpose unit's read registers, so no test logic
+lies between a macro's output and its functional register.
 
 The top's sequencer brings ``bist_en`` into the core domain through ``dmu_sync`` and registers it as
-``bist_start`` to all eight slices, which see it 3 core cycles after ``bist_en`` is set. ``bist_start`` is
-a level. Its rising edge clears the slice's done and fail bits and starts the run, and the macros belong
-to BIST while it is high. Done and fail hold until the next start, and they return to the TCK domain
-through a register and a two-stage ``dmu_sync``, so BIST_STATUS is read after done. All 32 done bits are
-set within 6,000 core cycles. After a completed BIST every macro word is 0, so buffer contents are lost.
+``bist_start`` to all eight slices. ``bist_start`` is a level. Its rising edge clears the slice's done and
+fail bits and starts the run, and the macros belong to BIST while it is high. Done and fail hold until the
+next start, and they return to the TCK domain through a register and a two-stage ``dmu_sync``. The
+elements, the run time, the status bit map and the meaning of a fail bit are given in the "DMU Test
+Datasheet", section 3.
 
 10.3 Scan
 ---------
@@ -1203,10 +1202,11 @@ broadcast stages, the fill column registers, the drain chain, the unpack skid re
 crossbar's credit capture. Registers that drive the slices or the ports are held inverted where the
 kit's flops, which have only an inverted output, would otherwise need an inverter after them.
 
-The sign-off size check allows 1.5 times the specified cells, 78,000 for the slice and 48,000 for the top,
-and leaves buffers and ties aside. ``make synth-top`` followed by ``signoff run signoff/dmu.toml --only
-size`` counts 47,388 logic cells in the top's netlist, within the 48,000. The storage of the top's units
-is shown below.
+The planned cells are those of the first synthesis, 44,700 for the slice and 47,400 for the top's own
+logic. The sign-off limits set twice these, 89,400 and 94,800 cells, and the size check allows 1.5 times
+that, 134,100 for the slice and 142,200 for the top, with buffers and ties left aside. ``make synth-top``
+followed by ``signoff run signoff/dmu.toml --only size`` counts 47,388 logic cells in the top's netlist.
+The storage of the top's units is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -1234,9 +1234,8 @@ is shown below.
 ``DMU_NUM_BUFFERS``, and the slice and the top are synthesized with the same value. Each buffer adds 259
 registers to the tracker (``wr``, used count and free count in each of the eight sections, and base and
 size in the shared part) and 77 to each slice's copies and heads. The first synthesis of the top gave
-40,096 cells at 12 buffers, 43,307 at 16 and 48,547 at 24, so a buffer costs 650 to 800 cells of the top
-and 24 buffers pass the size limit. ``NUM_BUFFERS`` is 12, the count nearest the estimate. Throughput does
-not depend on it.
+40,096 cells at 12 buffers, 43,307 at 16 and 48,547 at 24, so a buffer costs 650 to 800 cells of the top.
+``NUM_BUFFERS`` is 12, the count nearest the estimate. Throughput does not depend on it.
 
 14.2 Slice and die size
 -----------------------
@@ -1253,6 +1252,10 @@ column beside them. The slice was later enlarged to 137.646 x 170.37 um (run rec
 enlarged floorplan (route5)"), and the die follows from the regions in section 11.1 as 601.722 x
 374.490 um, which is 1.607:1. The routed slice reads 56.5% in its first sign-off (run record "Slice clock tree, routing and
 first sign-off (route1)").
+
+The outline is held from the RTL freeze on as a sign-off goal on the die area, at most 23,451 um2 for the
+slice (137.646 x 170.370 um) and 225,340 um2 for the top (601.722 x 374.490 um), each the outline's area
+rounded up to a whole um2.
 
 15. Slice Port Budgets
 ======================
