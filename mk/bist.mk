@@ -8,16 +8,16 @@ BIST_BUILD       := $(BUILD)/bist
 BIST_CELL_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BIST_MACRO_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
 
+# The routed runs may come from another build than the one written to
+FINAL_BUILD      ?= $(BUILD)
+
 # The runs that sign-off judges, unless TOP_RUN or SLICE_RUN is given
 bist_given        = $(filter-out file undefined,$(origin $(1)))
 bist_signoff_run  = $(firstword $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' signoff/$(1).toml))
 BIST_TOP_RUN      = $(if $(call bist_given,TOP_RUN),$(TOP_RUN),$(or $(call bist_signoff_run,dmu,run),$(TOP_RUN)))
 BIST_SLICE_RUN    = $(if $(call bist_given,SLICE_RUN),$(SLICE_RUN),$(or $(call bist_signoff_run,dmu,slice_run),$(call bist_signoff_run,dmu_slice,run),$(SLICE_RUN)))
-BIST_TOP_NETLIST  = $(BUILD)/dmu/results/asap7/dmu/$(BIST_TOP_RUN)/6_final.v
-BIST_SLICE_NETLIST = $(BUILD)/dmu_slice/results/asap7/dmu_slice/$(BIST_SLICE_RUN)/6_final.v
-
-# The bench's simulator command and thread limit, without its file list
-BIST_SIM_RUN      = $(filter-out -f tb/bench.f --top dmu_tb,$(BENCH_SIM_RUN))
+BIST_TOP_NETLIST  = $(FINAL_BUILD)/dmu/results/asap7/dmu/$(BIST_TOP_RUN)/6_final.v
+BIST_SLICE_NETLIST = $(FINAL_BUILD)/dmu_slice/results/asap7/dmu_slice/$(BIST_SLICE_RUN)/6_final.v
 
 # The stuck bits of the bench's bist_fault run, and one more for the broken run
 BIST_STUCK        = $(BENCH_STUCK)
@@ -38,7 +38,7 @@ bist_bench = python3 scripts/bist_sim_bench.py --netlist $(BIST_TOP_NETLIST) --n
 bist_run   = echo "bist: top run $(BIST_TOP_RUN), slice run $(BIST_SLICE_RUN)"; \
              cd $(1); status=0; \
              /usr/bin/time -f 'wall %e s, peak memory %M kB' -o time.txt \
-               $(BIST_SIM_RUN) -f files.f --top bist_tb -nospecify > sim.log 2>&1 || status=$$?; \
+               $(NETLIST_SIM_RUN) -f files.f --top bist_tb > sim.log 2>&1 || status=$$?; \
              cat sim.log time.txt; \
              [ $$status -eq 0 ] && tail -n 1 sim.log | grep -q '^BIST PASS'
 
@@ -50,9 +50,10 @@ bist-sim-final:
 	$(call bist_bench,$(BIST_BUILD)/final)
 	$(call bist_run,$(BIST_BUILD)/final)
 
-# Exactly the four planted macros must fail.
+# Exactly the four planted macros must fail, and the faults must include a
+# bank and a staging macro.
 bist-sim-final-fault:
-	$(call bist_bench,$(BIST_BUILD)/final_fault,--stuck-at $(BIST_STUCK))
+	$(call bist_bench,$(BIST_BUILD)/final_fault,--stuck-at $(BIST_STUCK) --every-type)
 	$(call bist_run,$(BIST_BUILD)/final_fault)
 
 # A stuck bit that the bench does not expect must fail the run, and the

@@ -25,17 +25,43 @@ MACROS         = ["u_bank0", "u_bank1", "u_stage0", "u_stage1"]
 # Stuck bits
 # ----------------------------------------------------------------------
 
-def failing_macros(stuck_at):
-    """Macro numbers 4s+k that a +stuck_at list names, one an entry."""
-    numbers = []
+def planted_faults(stuck_at):
+    """Entries of a +stuck_at list, each with its macro number 4s+k."""
+    faults = []
     for entry in filter(None, stuck_at.split(",")):
         match = re.fullmatch(r"u_slice_(\d+)\.(u_bank[01]|u_stage[01]):(\d+):([01])", entry)
         if not match or int(match.group(1)) >= SLICES:
             sys.exit(f"bist bench: cannot read stuck bit {entry}")
-        numbers.append(4 * int(match.group(1)) + MACROS.index(match.group(2)))
+        slice_index = int(match.group(1))
+        faults.append({"name": f"u_slice_{slice_index}.{match.group(2)}",
+                       "macro": 4 * slice_index + MACROS.index(match.group(2)),
+                       "bit": int(match.group(3)),
+                       "value": int(match.group(4))})
+    numbers = [fault["macro"] for fault in faults]
     if len(set(numbers)) != len(numbers):
         sys.exit("bist bench: two stuck bits in one macro")
-    return numbers
+    return faults
+
+
+# The bench reads back the stuck bits that each macro model took, through
+# the slice instances of the top netlist and the model instances of the
+# slice netlist.
+def model_paths(top_text, slice_text):
+    def reference(name):
+        name = name.strip()
+        return name + " " if name.startswith("\\") else name
+
+    slices = {}
+    for name in re.findall(r"^\s*dmu_slice\s+(\\\S+\s|\S+)\s*\(", top_text, re.M):
+        slices[int(re.search(r"u_slice_(\d+)", name).group(1))] = reference(name)
+    macros = {}
+    for name in re.findall(r"^\s*(?:fakeram_256x128|fakeregfile_64x64)\s+(\\\S+\s|\S+)\s*\(", slice_text, re.M):
+        wrapper = re.match(r"\\?(u_bank[01]|u_stage[01])(?![0-9])", name)
+        if wrapper:
+            macros[wrapper.group(1)] = reference(name)
+    if sorted(slices) != list(range(SLICES)) or sorted(macros) != sorted(MACROS):
+        sys.exit(f"bist bench: found slices {sorted(slices)} and macros {sorted(macros)} in the netlists")
+    return [f"dut.{slices[index]}.{macros[kind]}.stuck_mask" for index in range(SLICES) for kind in MACROS]
 
 
 def package_value(text, name, width):
@@ -71,7 +97,7 @@ def flavour_wrappers(masters, models):
 # Bench
 # ----------------------------------------------------------------------
 
-def write_bench(path, top, ports, codes, expected_fail):
+def write_bench(path, top, ports, codes, expected_fail, faults, stuck_paths):
     clocks = {"clk_core": CORE_PERIOD_NS, "clk_ring": RING_PERIOD_NS, "tck": TCK_PERIOD_NS}
     offsets = {"clk_core": 0, "clk_ring": 2, "tck": 1}
 
@@ -89,6 +115,8 @@ def write_bench(path, top, ports, codes, expected_fail):
             f"  localparam logic [3:0]  IR_BIST_STATUS = 4'b{codes['IR_BIST_STATUS']:04b};",
             f"  localparam logic [31:0] IDCODE_VALUE   = 32'h{codes['IDCODE_VALUE']:08x};",
             f"  localparam logic [31:0] EXPECTED_FAIL  = 32'h{expected_fail:08x};",
+            f"  localparam logic [31:0] PLANTED_MACROS = 32'h{sum(1 << fault['macro'] for fault in faults):08x};",
+            f"  localparam int          PLANTED_BITS   = {len(faults)};",
             f"  localparam int          POLL_LIMIT     = {POLL_LIMIT};",
             ""]
 
@@ -102,6 +130,12 @@ def write_bench(path, top, ports, codes, expected_fail):
     out.append("")
     connections = ",\n".join(f"    .{name}({name})" for _, _, name in ports)
     out += [f"  {top} dut (\n{connections}\n  );", ""]
+
+    # Stuck bits as the macro models took them
+    out += ["  // Stuck bits in the macro models",
+            "  wire [127:0] model_stuck [32];"]
+    out += [f"  assign model_stuck[{number:2d}] = 128'({reference});" for number, reference in enumerate(stuck_paths)]
+    out.append("")
 
     # Clocks, started apart so that no two edges meet
     out.append("  // Clocks")
@@ -170,6 +204,7 @@ def write_bench(path, top, ports, codes, expected_fail):
             "  string           kinds [4] = '{\"bank0 \", \"bank1 \", \"stage0\", \"stage1\"};",
             "  int              polls;",
             "  int              errors;",
+            "  int              taken;",
             "",
             "  initial begin",
             "",
@@ -221,6 +256,27 @@ def write_bench(path, top, ports, codes, expected_fail):
             "      errors++;",
             "    end",
             "",
+            "    // Planted faults, each on its own fail bit",
+            "    taken = 0;",
+            "    for (int m = 0; m < 32; m++)",
+            "      taken += $countones(model_stuck[m]);",
+            "    $display(\"stuck bits planted %0d, taken by the macro models %0d\", PLANTED_BITS, taken);",
+            "    if (taken != PLANTED_BITS)",
+            "      errors++;",
+            "    if (PLANTED_BITS != 0)",
+            "      $display(\"planted fault        macro  data bit  stuck at  in model  fail bit  read\");"]
+    for fault in faults:
+        number = fault["macro"]
+        columns = f"{fault['name']:<19}  {number:5d}  {fault['bit']:8d}  {fault['value']:8d}"
+        out += [f"    $display(\"{columns}  %s  {number:15d}     %b\",",
+                f"             model_stuck[{number}][{fault['bit']}] === 1'b1 ? \"yes\" : \"no \", failed[{number}]);",
+                f"    if (model_stuck[{number}][{fault['bit']}] !== 1'b1)",
+                "      errors++;"]
+    out += ["    if ((failed & ~PLANTED_MACROS) === 32'h0)",
+            "      $display(\"fail bits of the other macros: none\");",
+            "    else",
+            "      $display(\"fail bits of the other macros: 0x%08h\", failed & ~PLANTED_MACROS);",
+            "",
             "    // Result",
             "    if (done !== 32'hffff_ffff) begin",
             "      $display(\"done bits 0x%08h after %0d core cycles\", done, captured_at - started);",
@@ -255,6 +311,7 @@ def main():
     parser.add_argument("--package", required=True, help="package with the TAP instruction codes")
     parser.add_argument("--stuck-at", default="", help="stuck bits, SLICE.MACRO:BIT:VALUE[,...]")
     parser.add_argument("--expect-pass", action="store_true", help="expect no failing macro despite the stuck bits")
+    parser.add_argument("--every-type", action="store_true", help="require a stuck bit in a bank and in a staging macro")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
 
@@ -291,11 +348,15 @@ def main():
     package = open(args.package).read()
     codes = {name: package_value(package, name, 4) for name in ("IR_IDCODE", "IR_BIST_START", "IR_BIST_STATUS")}
     codes["IDCODE_VALUE"] = package_value(package, "IDCODE_VALUE", 32)
-    planted = sum(1 << number for number in failing_macros(args.stuck_at))
-    expected_fail = 0 if args.expect_pass else planted
+    faults = planted_faults(args.stuck_at)
+    for kind in ("u_bank", "u_stage"):
+        if args.every_type and not any(f".{kind}" in fault["name"] for fault in faults):
+            sys.exit(f"bist bench: no stuck bit in a {kind} macro")
+    expected_fail = 0 if args.expect_pass else sum(1 << fault["macro"] for fault in faults)
+    stuck_paths = model_paths(texts[0], texts[1] if len(texts) > 1 else texts[0])
 
     bench = os.path.join(args.out, "bist_tb.sv")
-    write_bench(bench, args.top, module_ports(texts[0], args.top), codes, expected_fail)
+    write_bench(bench, args.top, module_ports(texts[0], args.top), codes, expected_fail, faults, stuck_paths)
 
     sources = cell_files + [support] + args.macro_model + args.netlist + [bench]
     with open(os.path.join(args.out, "files.f"), "w") as handle:
