@@ -448,3 +448,179 @@ About half of the remaining C++ is the model of the slice itself.
 Some rules are not checked at the ports. Rule 3 is seen only through the full-rate unpack figure.
 ``ERROR.DRAIN_LAST`` and ``ERROR.XBAR_CONFLICT`` flag faults inside the block that no sequence at the
 ports can cause. A link drop in the middle of a fill tile is not run (section 2.1). Gate-level runs of the same bench are made by sign-off.
+
+7. Exit criteria on the final netlists
+======================================
+
+The final netlists are simulated in the four-state simulator from an unknown state, with the kit's cell
+models without their timing and the bench's macro models. Each make target reads the top and slice runs
+that sign-off judges, or those given as ``TOP_RUN`` and ``SLICE_RUN``, from ``FINAL_BUILD`` (``BUILD``
+unless given) and writes under ``BUILD``. The macro models are behavioural, so these runs say nothing of
+the macros' timing.
+
+7.1 Control outputs after reset
+-------------------------------
+
+``make xprop-final-top`` runs the three clocks at their functional periods (1 ns, 5 ns and 40 ns),
+asserts the three resets from time zero and releases them together at 400.1 ns, away from every clock
+edge. Every other input is held at 0, and ``tms`` at 1 so that the TAP stays in Test-Logic-Reset. The
+control outputs are taken from the top's RTL port list: every single-bit output whose name ends in
+``valid``, ``ready``, ``credit`` or ``active``, and ``tdo``. Each is sampled between the edges of its own
+domain's clock, and passes when it is known at the release and at every sample of the next 1,300 ns
+(1,300 core, 260 ring and 32 TCK cycles).
+
+The results on top run ``m9`` with slice run ``route5`` are listed below. Edges in reset are counted from
+time zero, and cycles from the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 24 16
+
+   * - Output
+     - Clock
+     - Known in reset from edge
+     - Known after release from cycle
+     - Value at the end
+   * - ``unp_valid``
+     - ``clk_core``
+     - 3
+     - 0
+     - 0
+   * - ``pck_ready``
+     - ``clk_core``
+     - 3
+     - 0
+     - 1
+   * - ``noc_in_credit``
+     - ``clk_core``
+     - 1
+     - 0
+     - 0
+   * - ``noc_out_active``
+     - ``clk_core``
+     - 3
+     - 0
+     - 1
+   * - ``noc_out_valid``
+     - ``clk_core``
+     - 3
+     - 0
+     - 0
+   * - ``ring_out_valid``
+     - ``clk_ring``
+     - 3
+     - 0
+     - 0
+   * - ``tdo``
+     - ``tck``
+     - 1
+     - 0
+     - 0
+
+The other outputs are reported and not judged. With no traffic, every bit of ``unp_data``,
+``noc_out_data`` and ``unp_last``, 15 of the 16 bits of ``noc_out_hdr``, 55 of the 64 bits of
+``ring_out_data`` and 27 of the 32 bits of ``scan_out`` stay unknown, because the registers behind them
+have no reset. Note that ``unp_last`` is therefore unknown whenever no beat has been sent.
+
+``make xprop-final-top-case`` copies the top netlist with the register behind the output named in
+``tests/cases/xprop_unreset_output.txt`` (``ring_out_valid``) loading its own inverted output, so that it
+never leaves the unknown state, and must fail on that output alone. On ``m9`` it fails with
+``ring_out_valid`` unknown at all 261 samples and the other six outputs passing.
+
+7.2 BIST with planted faults
+----------------------------
+
+``make bist-sim-final`` resets the design, starts BIST through the TAP, polls ``BIST_STATUS`` until all 32
+done bits are set and requires no fail bit. ``make bist-sim-final-fault`` plants the stuck bits of section
+5, two in banks and two in staging macros, and requires exactly those four fail bits. The bench reads back
+from each macro model the bits that it took, and the run fails unless every planted bit is taken by its
+own model and no other. The faults of top run ``m9`` with slice run ``route5`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 12 14 12 12
+
+   * - Planted fault
+     - Macro
+     - Data bit
+     - Stuck at
+     - Taken by model
+     - Fail bit
+     - Read
+   * - ``u_slice_1.u_bank0``
+     - 4
+     - 5
+     - 1
+     - yes
+     - 4
+     - 1
+   * - ``u_slice_3.u_bank1``
+     - 13
+     - 77
+     - 0
+     - yes
+     - 13
+     - 1
+   * - ``u_slice_4.u_stage0``
+     - 18
+     - 12
+     - 1
+     - yes
+     - 18
+     - 1
+   * - ``u_slice_6.u_stage1``
+     - 27
+     - 40
+     - 0
+     - yes
+     - 27
+     - 1
+
+The other 28 fail bits read 0. ``make bist-sim-final-broken`` plants bit 63 of slice 2's stage1 at 1 in
+a run that expects no failure, and must fail.
+
+7.3 Results
+-----------
+
+The table below lists the simulations of the exit criteria made on top run ``m9`` with slice run
+``route5``. Times are wall times on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 24 10
+
+   * - Report
+     - Make target
+     - Limit
+     - Result
+     - Run
+   * - Control outputs after reset
+     - ``xprop-final-top``
+     - Every control output known from the release on
+     - Pass, 7 of 7 known from cycle 0 (10.3 s)
+     - ``m9``
+   * - An output register without reset
+     - ``xprop-final-top-case``
+     - Must fail on that output alone
+     - Fails on ``ring_out_valid`` alone
+     - ``m9``
+   * - BIST of 32 macros through the TAP
+     - ``bist-sim-final``
+     - All 32 done, no fail bit
+     - Pass, done by core cycle 6,056 at a 10 ns core period (18.9 s)
+     - ``m9``
+   * - BIST with a fault in each macro type
+     - ``bist-sim-final-fault``
+     - Exactly the planted macros fail, each on its own bit
+     - Pass, fail bits ``0x08042010`` (18.6 s)
+     - ``m9``
+   * - BIST with an unexpected fault
+     - ``bist-sim-final-broken``
+     - Must fail
+     - Fails with fail bits ``0x00000800``
+     - ``m9``
+
+The scan shift simulation of the final netlists and the sign-off runs of both levels were not run with
+these. The reset simulation releases the three resets together and sends no traffic. Each reset alone, in
+mid-traffic and with an access in the first cycle after it, is covered by the bench's reset runs of
+section 2.
