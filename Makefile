@@ -82,7 +82,7 @@ signoff:
 	signoff run signoff/dmu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmu || failed=1; \
 	$(call signoff_mark,top sign-off done); \
 	for target in check-floorplan-top vt-share clock-report-levels flat-timing drop-sum \
-	              bist-sim-final bist-sim-final-fault; do \
+	              bist-sim-final bist-sim-final-fault xprop-final-top; do \
 	  $(MAKE) $$target $(SIGNOFF_RUNS) || failed=1; \
 	done; \
 	$(MAKE) scan-sim-top SCAN_STAGE=6_final $(SIGNOFF_RUNS) || failed=1; \
