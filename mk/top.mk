@@ -314,25 +314,10 @@ check-floorplan-top-case:
 # Hand-off views of the top
 # ----------------------------------------------------------------------
 
-# GDS, abstract, Liberty of each corner (each written in a session of its
-# own, from the SDC without its driving cells), netlist, parasitics and the
-# SDC of every mode, from the routed top.
-TOP_HANDOFF = $(TOP_BUILD)/handoff/$(TOP_RUN)
-
+# The top's views, with the slice's that they need, as mk/handoff.mk
+# writes them from the runs that sign-off names
 .PHONY: views-top
-views-top:
-	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
-	cp constraints/dmu/*.sdc $(TOP_HANDOFF)/
-	ODB_IN=$(TOP_RESULTS)/6_final.odb LEF_OUT=$(TOP_HANDOFF)/dmu.lef $(PNR_RUN) flow/dmu/slice_abstract.tcl
-	for corner in slow:SS typical:TT fast:FF; do \
-	  name=$${corner%%:*}; code=$${corner##*:}; \
-	  ODB_IN=$(TOP_RESULTS)/6_final.odb LIB_OUT=$(TOP_HANDOFF)/dmu_$$name.lib CORNER_NAME=$$name CELL_NAME=dmu \
-	  SPEF_IN=$(TOP_RESULTS)/6_final.spef SLICE_SDC=constraints/dmu/func.sdc \
-	  CORNER_LIBS="$$(echo '$(call top_corner_libs,SS) $(TOP_VIEWS)/dmu_slice_slow.lib' | sed "s/_SS_/_$${code}_/g; s/dmu_slice_slow/dmu_slice_$$name/")" \
-	  $(PNR_RUN) flow/dmu/slice_timing.tcl > $(TOP_HANDOFF)/dmu_$$name.log 2>&1 || exit 1; \
-	done
-	ls -la $(TOP_HANDOFF)
+views-top: handoff-top
 
 # ----------------------------------------------------------------------
 # Bench on the top's final netlist
