@@ -9,13 +9,98 @@ The DMU is a hard block of 601.722 x 374.490 um that sits on the tile's spine be
 router. It takes three asynchronous clocks and three resets, exchanges two 1,024-bit streams with the math
 engine on its north edge and a 256-bit NoC port each way with the router on its west edge, and joins the
 register ring, the chip's scan and the chip's JTAG chain on its south edge. Its ports, protocols and
-registers are given in the "DMU Interface Specification".
+registers are given in the "DMU Interface Specification", and its test access in the "DMU Test
+Datasheet".
 
-2. Clocks
+The figures below come from the routed top of run ``m9`` and the routed slice of run ``route5``, which
+are not signed off (see the README). They will change with the final runs.
+
+2. Pins
+=======
+
+2.1 Edges
+---------
+
+The pins are placed by interface on the edges listed below. Signal pins stay below M8, since M8 and M9
+carry only power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Edge
+     - Layers
+     - Pins
+   * - North
+     - M5, M7
+     - ``unp_*`` and ``pck_*`` (2,054 pins)
+   * - West
+     - M4
+     - ``noc_in_*`` and ``noc_out_*`` (550 pins)
+   * - South
+     - M5
+     - ``clk_core``, ``clk_ring``, ``tck``, ``rst_core_n``, ``rst_ring_n``, ``trst_n``, ``ring_*``,
+       ``scan_*``, ``tms``, ``tdi``, ``tdo`` (204 pins)
+   * - East
+     -
+     - none
+
+2.2 North-edge order
+--------------------
+
+Each stream lane leaves the slice that owns it straight north, so the north edge is grouped by slice
+column. Lane ``s`` of both streams stands above slice column ``s % 4``. The north-row lane's pins are on
+M5, each right above its slice pin, and the south-row lane's pins are on M7, each halfway between two of
+them, so the two lanes of a column alternate bit by bit. The groups from west to east are listed below
+(x of the pin centres, run ``m9``). In columns 2 and 3, which are mirrored, the bits run downwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - x (um)
+     - Pins
+     - Bits, west to east
+   * - 86.8 to 116.7
+     - ``pck_data``, column 0
+     - 0 and 512, 1 and 513, ... 127 and 639
+   * - 117.5 to 147.3
+     - ``unp_data``, column 0
+     - 0 and 512 ... 127 and 639
+   * - 236.3 to 266.1
+     - ``pck_data``, column 1
+     - 128 and 640 ... 255 and 767
+   * - 266.9 to 296.8
+     - ``unp_data``, column 1
+     - 128 and 640 ... 255 and 767
+   * - 302.2 to 307.2
+     - handshakes
+     - ``unp_valid``, ``unp_ready``, ``unp_last``, ``pck_valid``, ``pck_ready``, ``pck_last``
+   * - 312.7 to 342.5
+     - ``unp_data``, column 2
+     - 383 and 895 ... 256 and 768
+   * - 343.3 to 373.2
+     - ``pck_data``, column 2
+     - 383 and 895 ... 256 and 768
+   * - 462.2 to 492.0
+     - ``unp_data``, column 3
+     - 511 and 1023 ... 384 and 896
+   * - 492.8 to 522.6
+     - ``pck_data``, column 3
+     - 511 and 1023 ... 384 and 896
+
+On the west edge the NoC data bits alternate between ``noc_in_data`` and ``noc_out_data``. Bits 255:128
+face the south slice row and bits 127:0 the north row, and the valid, active, credit and header pins
+stand between the rows. On the south edge ``clk_core`` is at x = 304.7 um, the middle of the centre
+channel, with the TAP pins west of it and ``clk_ring``, the resets and ``scan_en`` east of it. The ring
+pins flank them, and the scan pins of chains ``4s`` to ``4s + 3`` stand below slice column ``s % 4``.
+The floorplan script places every pin, and the LEF abstract gives each one's exact shape.
+
+3. Clocks
 =========
 
-The clocks and their sources are listed below. The three are asynchronous to one another, and none is
-divided or forwarded inside the block.
+The clocks are listed below. The three are asynchronous to one another, and none is divided or forwarded
+inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -38,174 +123,236 @@ divided or forwarded inside the block.
      - Chip TAP
      - Runs in every mode
 
-The block's insertion delay on ``clk_core`` is at most 590 ps with 100 ps of skew, so that the math engine
-and the router, clocked from the same spine at that latency, meet the port budgets. The stream and NoC
-budgets (350 ps and 450 ps of outside time) count from the mean clock arrival at the block's registers,
-and the block's port registers stand within 30 ps of that mean. A neighbour whose own registers are
-clocked at a different latency owes the difference out of its share.
+The math engine and the router take ``clk_core`` from the same spine at a latency of 590 ps, so the block's
+insertion delay from its ``clk_core`` pin is capped at 590 ps with 100 ps of skew. The measured insertion
+across both levels, from the pin to every register and macro clock pin of ``clk_core`` (133,146 sinks), is
+shown below. Each arrival is the mean of its early and late arrival (``make clock-report-levels``, run
+``m9``).
 
-The ring answers a ``BUF_CFG`` write only after every slice holds the new configuration, and that order
-rests on the time that the answer's acknowledge takes through the ring clock's synchronizer. It holds
-with a margin of 10 core cycles at 200 MHz and for any ``clk_ring`` up to about 600 MHz ("DMU Design
-Review", row 30).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
 
-3. Reset Sequencing
-===================
+   * - Corner
+     - Earliest
+     - Latest
+     - Mean
+     - Skew
+     - Slice clock pins
+   * - SS
+     - 527.1 ps
+     - 665.4 ps
+     - 568.2 ps
+     - 138.3 ps
+     - 379.3 to 406.7 ps
+   * - FF
+     - 352.6 ps
+     - 459.8 ps
+     - 380.0 ps
+     - 107.3 ps
+     - 255.4 to 280.8 ps
+
+Run ``m9`` misses both limits at SS, and skew at FF. The latest sinks are the stream's lane FIFO entries
+behind their clock gates, and the earliest the fill queue's entries at SS and the slices' lockup latches
+at FF. The mean at SS lies 21.8 ps ahead of the 590 ps spine.
+
+4. Port Budgets
+===============
+
+Every budget below is the time left outside the block, counted from the mean clock arrival at the block's
+registers (568.2 ps after the ``clk_core`` pin at SS in run ``m9``), and likewise for the ring and TAP
+clocks. An input may change no earlier than a mean clock edge and must be stable by the budget after it.
+An output is valid from the budget before the next mean edge until that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 34
+
+   * - Ports
+     - Clock
+     - Budget
+     - Note
+   * - ``unp_*``, ``pck_*``
+     - ``clk_core``
+     - 350 ps
+     - in and out
+   * - ``noc_in_*``, ``noc_out_*``
+     - ``clk_core``
+     - 450 ps
+     - in and out
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 2.5 ns
+     - ``clk_core`` in ``shift`` and ``tap``
+   * - ``scan_in*``, ``scan_out*``, ``scan_en``
+     - ``clk_core``
+     - 4 ns in ``shift`` and ``tap``
+     - 400 ps in ``func`` and ``bist``
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 16 ns
+     -
+
+A neighbour whose registers are clocked later than this mean owes the difference out of its own share.
+On the 590 ps spine the math engine and the router are 21.8 ps later at SS in run ``m9``. Their
+outputs into the block must absorb that, and their inputs from it gain it in setup and lose it in hold.
+Run ``m9`` still misses hold at FF on ``noc_in_data`` into the fill queue, whose entries are clocked
+behind their gates: by 13.3 ps at sign-off, and by 30.2 ps in flat timing, where ``pck_data`` misses as
+well.
+
+5. Resets
+=========
 
 The core and ring resets are synchronized inside and act on their clocks, so the clocks must run while
-the resets are low. A reset must be held for at least 5 cycles of its clock. The resets may be released
-in any order.
+the resets are low, for at least 5 cycles of each domain's clock. Each reset can be asserted alone and
+the resets may be released in any order. The table below gives what the neighbours see. The full
+behaviour is given in the "DMU Specification", section 9.
 
-1. At power-up, hold ``trst_n``, ``rst_core_n`` and ``rst_ring_n`` low with ``clk_core`` and ``clk_ring``
-   running. ``trst_n`` clears ``scan_mode`` and ``bist_en`` without TCK.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Seen outside
+   * - ``rst_core_n``
+     - ``unp_valid``, ``pck_ready``, ``noc_out_active``, ``noc_out_valid`` and ``noc_in_credit`` fall at the
+       second core edge after the pin is sampled low, so no transfer is accepted after that. The first
+       transfer after release is at the fourth edge. The NoC link goes down and both sides drop their
+       credits. Buffers, pointers and jobs are lost. The ring still answers, with STATUS bit 0 at 1 and
+       ``CORE_RESET`` for core registers.
+   * - ``rst_ring_n``
+     - ``ring_out_valid`` falls and arriving packets are lost. A pending core access gets no response.
+       The streams and the NoC go on.
+   * - ``trst_n``
+     - The TAP enters Test-Logic-Reset, ``tdo`` is 0, and ``scan_mode`` and ``bist_en`` clear without TCK.
+       A running BIST stops and jobs resume.
+
+A power-up sequence is:
+
+1. Hold ``trst_n``, ``rst_core_n`` and ``rst_ring_n`` low with ``clk_core`` and ``clk_ring`` running.
 2. Release the resets. ``noc_out_active`` rises one cycle after the core leaves reset, and the fill
    credits follow once the router raises ``noc_in_active``.
-3. Before a ring access to a core register, read STATUS: bit 0 is 1 while the core is in reset, and such
-   accesses answer ``CORE_RESET``.
-4. Configure the buffers (BUF_CFG) and wait for the ring's answer before writing jobs or sending fill to
-   them. A core reset clears them. Before a buffer is configured again, read ``JOB_STATUS`` until every
-   job on it has finished, and ``BUF_PTR`` until every fill tile to it is committed ("DMU Specification",
-   section 7.3).
-5. After any use of ``scan_mode``, reset both the core and the ring domain before functional use, since
-   leaving scan mode switches the ring clock mux and the reset bypass while the clocks run.
-6. After BIST every macro word is 0. Reset the core, or write BUF_CFG again, before using the buffers.
+3. Configure the buffers (``BUF_CFG``) and wait for the ring's answer before writing jobs or sending fill
+   to them.
 
-The router must drop ``noc_in_active`` only between tiles. A drop in the middle of a fill tile leaves the
-buffers invalid until the next core reset.
+After any time in ``scan_mode`` both the core and the ring domain are reset before functional use, and
+after BIST the core is reset or the buffers are configured again ("DMU Test Datasheet", sections 3.3 and
+4.2).
 
-4. Pins
-=======
+6. Neighbours and Software
+==========================
 
-4.1 Edges
----------
-
-The pins are placed by interface on the edges below. Signal pins stay below M8, since M8 and M9 carry only
-power.
+The router, the math engine and the software that writes the ring registers must keep the rules below,
+which the DMU relies on and does not check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 18 82
 
-   * - Edge
-     - Pins
-   * - North
-     - ``unp_*`` and ``pck_*`` (2,054 pins)
-   * - West
-     - ``noc_in_*`` and ``noc_out_*`` (550 pins)
-   * - South
-     - ``clk_core`` (middle), ``clk_ring``, ``tck``, ``rst_core_n``, ``rst_ring_n``, ``trst_n``,
-       ``ring_*``, ``scan_*``, ``tms``, ``tdi``, ``tdo``
-   * - East
-     - none
-
-4.2 North-edge order
---------------------
-
-Each stream lane leaves the slice that owns it straight north, so the north edge is grouped by slice
-column. Lane ``s`` of both streams sits above slice column ``s % 4``, with the north-row lane and the
-south-row lane of a column side by side. The groups run from west to east as shown below. The control
-pins (``unp_valid``, ``unp_ready``, ``unp_last``, ``pck_valid``, ``pck_ready``, ``pck_last``) stand in the
-middle of the edge, between columns 1 and 2. The exact order of the bits inside each group is written by
-the floorplan script and listed in its output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 32 32
-
-   * - Group
-     - Above
-     - Unpack bits
-     - Pack bits
-   * - 0
-     - column 0 (slices 0, 4)
-     - ``unp_data[127:0]``, ``unp_data[639:512]``
-     - ``pck_data[127:0]``, ``pck_data[639:512]``
-   * - 1
-     - column 1 (slices 1, 5)
-     - ``unp_data[255:128]``, ``unp_data[767:640]``
-     - ``pck_data[255:128]``, ``pck_data[767:640]``
-   * - 2
-     - column 2 (slices 2, 6)
-     - ``unp_data[383:256]``, ``unp_data[895:768]``
-     - ``pck_data[383:256]``, ``pck_data[895:768]``
-   * - 3
-     - column 3 (slices 3, 7)
-     - ``unp_data[511:384]``, ``unp_data[1023:896]``
-     - ``pck_data[511:384]``, ``pck_data[1023:896]``
-
-5. Hand-off Views
-=================
-
-The block is handed over with the views below, built by the project's Makefile from a clean checkout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - View
-     - Content
-   * - GDS
-     - Final layout of ``dmu`` with the eight ``dmu_slice`` copies and the macros merged
-   * - LEF
-     - Abstract of ``dmu``: outline, pins, obstructions on M1 to M7, supply pins on M9
-   * - Liberty
-     - Timing model of ``dmu`` for each corner (SS, TT, FF), one corner written a session
-   * - Netlists
-     - Synthesized and final netlists of both levels, with scan inserted
-   * - SPEF
-     - Extracted parasitics of both levels for each corner
-   * - SDC
-     - One file for each mode (``func``, ``shift``, ``bist``, ``tap``) and each level
-   * - Scan chains
-     - For each of the 32 chains: scan-in and scan-out port, length, ordered cells with their inversion
-       parity, lockup latches
-   * - TAP and BIST
-     - The instruction set, data registers and bit order ("DMU Interface Specification", section 9), and
-       the sequences in section 6 below
-
-The Liberty views carry the macros' typical-only models with a 10% derate, and their timing is an
-estimate.
-
-6. Test Access
-==============
-
-6.1 Scan
---------
-
-A tester enters scan through the TAP and then drives the scan ports directly.
-
-1. With ``trst_n`` high, load IR with SCAN_MODE (0010), shift 1 into its data register, and pass
-   Update-DR. ``scan_mode`` is now 1, the ring registers run on ``clk_core``, and the reset pins drive the
-   reset nets directly.
-2. Run ``clk_core`` at 10 ns and hold ``scan_en`` at 1. Shift each chain for its length plus the head and
-   tail pipeline registers, which are counted in the chain definitions.
-3. Drop ``scan_en`` to 0 for the capture cycles, then shift again to unload.
-4. Leave scan by loading SCAN_MODE with 0 or by a TAP reset, then reset the core and ring domains.
-
-Chains invert, since the ASAP7 scan flops have only an inverted output, and the chain definitions give the
-parity of every cell. The scan ports are timed at 4 ns in ``shift`` and ``tap``.
-
-6.2 Memory BIST
----------------
-
-BIST runs on the functional clocks and is controlled only through the TAP.
-
-1. Run ``clk_core`` at 1.0 GHz with the core out of reset.
-2. Load IR with BIST_START (0011), shift 1, and pass Update-DR. All eight slices start March C- on their
-   four macros, and jobs stop.
-3. After at least 6,000 core cycles, or by polling, load IR with BIST_STATUS (0100) and shift out 64 bits:
-   done[31:0] first, then fail[31:0].
-4. BIST passes when all 32 done bits are 1 and all 32 fail bits are 0. Fail bit ``4s+k`` names macro
-   ``k`` (bank0, bank1, stage0, stage1) of slice ``s``.
-5. Load BIST_START with 0 to return the macros to function.
+   * - Who
+     - Rule
+   * - Router
+     - Drop ``noc_in_active`` only between tiles. A drop in the middle of a fill tile leaves the buffer
+       invalid until the next core reset, and the DMU does not accept a resend of the tile.
+   * - Router
+     - Expect the drain at no more than 8 flits in 9 cycles, so a BF16 tile of 64 flits takes about 72
+       cycles. Grant drain credits up to the router's own buffer depth, at most 63.
+   * - Software
+     - Before a ``BUF_CFG`` write, read ``JOB_STATUS`` until every job on that buffer has finished, and
+       ``BUF_PTR`` until every fill tile to it is committed. The end of a job seen on the streams is not
+       enough, because a pack commit can leave its slice 18 cycles after the last pack beat.
+   * - Software
+     - Start jobs and fills on a buffer only after the ring has answered its ``BUF_CFG`` write. The answer
+       follows the slices' update with a margin of 10 core cycles at 200 MHz, and the order holds for any
+       ``clk_ring`` up to about 600 MHz.
+   * - Math engine
+     - Register both streams within the 350 ps budget, and send pack beats only against ready, since
+       ``pck_ready`` falls within two core edges of a core reset.
 
 7. Power Connection
 ===================
 
 The block's supplies are VDD and VSS on M9, fed by bumps on a 50 um pitch that alternate between VDD and
 VSS by column, 48 bumps a rail in an array of 12 columns and 8 rows centred on the die (the first column
-at x = 25.861 um, VSS, and the first row at y = 12.245 um). M9 and M8 form the block's mesh, and M7 connects it to the slices'
-M6 straps and the channel rails. The block holds its static drop to 3% a rail at 1.25 times the peak
-workload, which is 2.4% at the workload's own power, 2.0% in the top mesh and 0.4% in each slice. The drop
-in the bumps and the package is outside that budget. The macros dissipate 6 mW a bank and 2 mW a staging
-macro at full rate, 128 mW in all, and sign-off reports the block's total power at the peak workload.
+at x = 25.861 um, VSS, and the first row at y = 12.245 um). M9 and M8 form the block's mesh, and M7 connects
+it to the slices' M6 straps and the channel rails.
+
+The block holds its static drop to 3% a rail at 1.25 times the peak workload, which is 2.4% at the
+workload's own power, shared as 2.05% in the top mesh and 0.35% in each slice. The drop in the bumps and
+the package is outside that budget. The measured figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at the peak workload
+     - 451.0 mW, the macros at their specified power included
+     - ``m9``
+   * - Top drop, VDD and VSS
+     - 2.33% (16.3 mV) and 2.25% (15.8 mV)
+     - ``m9``
+   * - Slice drop
+     - 0.34% (2.35 mV)
+     - ``route5``
+   * - Both levels added
+     - 2.66% against 2.4%
+     - ``m9``, ``route5``
+
+The macro power rests on the specified 6 mW a bank and 2 mW a staging macro at full rate, and every figure
+that rests on the macros' typical-only models is an estimate.
+
+8. Hand-off Views
+=================
+
+``make handoff`` writes the views below into ``build/handoff``, from the final databases of the runs that
+the sign-off configurations name. A missing input stops it.
+The files written from runs ``m9`` and ``route5`` are listed here, and ``MANIFEST`` in the same folder
+names the runs and the commit and gives each file's checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Files
+     - Use
+     - Written from
+   * - ``dmu.gds``
+     - Layout of the top with the eight slices and their macros merged in
+     - ``m9``, final stage
+   * - ``dmu_slice.gds``
+     - Layout of the slice
+     - ``route5``, final stage
+   * - ``dmu.lef``, ``dmu_slice.lef``
+     - Abstracts for placement and routing around the block. The slice's keeps its own M6 shapes and
+       leaves the rest of M6 open, as the top routed over it
+     - ``m9``, ``route5``
+   * - ``dmu_slow.lib``, ``dmu_typical.lib``, ``dmu_fast.lib`` and the same for ``dmu_slice``
+     - Timing models at SS, TT and FF, each written with one corner loaded, with the routed clock tree and
+       the extracted parasitics, and without the constraints' driving cells
+     - ``m9``, ``route5``
+   * - ``dmu.v``, ``dmu_slice.v``
+     - Final netlists with the scan chains stitched, for gate simulation and timing
+     - ``m9``, ``route5``
+   * - ``dmu_synth.v``, ``dmu_slice_synth.v``
+     - Synthesized netlists, before scan insertion, for equivalence checking
+     - ``m9``, ``route5``
+   * - ``dmu_slow.spef`` and so on, for both levels
+     - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three corners' files
+       of a level hold the same extraction
+     - ``m9``, ``route5``
+   * - ``dmu_func.sdc``, ``dmu_shift.sdc``, ``dmu_bist.sdc``, ``dmu_tap.sdc`` and the same for
+       ``dmu_slice``
+     - Constraints of each mode, written out by the timer in full, with the port budgets' reference pins
+       chosen on the routed tree at SS
+     - ``m9``, ``route5``
+   * - ``dmu_scan_chains.txt``
+     - The 32 chains: ports, length, ordered cells with their parity, lockup latches
+     - ``m9``
+
+The Liberty models carry the macros' typical-only views with a 10% derate, so their timing is an
+estimate. The scan chain definitions come from their own generator, which stopped while tracing chain 0
+of run ``m9``, stitched in the earlier order. The views of runs ``m9`` and ``route5`` therefore lack that
+file and the manifest, and ``make handoff`` ended with an error.
