@@ -73,7 +73,6 @@ signoff:
 	  done; \
 	  $(MAKE) gds-top $(SIGNOFF_RUNS) || exit 1; \
 	done
-	$(MAKE) views-top $(SIGNOFF_RUNS)
 	$(call signoff_mark,top layout done)
 	while [ ! -f $(BUILD)/signoff/dmu_slice.status ]; do sleep 30; done
 	failed=0; \
@@ -86,6 +85,7 @@ signoff:
 	  $(MAKE) $$target $(SIGNOFF_RUNS) || failed=1; \
 	done; \
 	$(MAKE) scan-sim-top SCAN_STAGE=6_final $(SIGNOFF_RUNS) || failed=1; \
+	$(MAKE) handoff $(SIGNOFF_RUNS) || failed=1; \
 	$(call signoff_mark,own checks done); \
 	exit $$failed
 
