@@ -62,11 +62,47 @@
                      u_noc.fill_tile_times[$] - fill_first));
   endtask
 
+  // Sixteen transposed tiles outlast the sixteen packed beside them, so
+  // every pack tile meets the transpose's reads. The transpose is timed
+  // over its first eight tiles, which leave while pack runs.
+  task automatic xpose_pack_phase(logic read_layout, logic pack_layout, output real pack_period,
+                                  output real xpose_period);
+    int a, b, c, d;
+    int unpack_first, pack_first;
+    a = buffer_number(0);
+    b = buffer_number(1);
+    c = buffer_number(2);
+    d = buffer_number(3);
+    pack_random(a, FMT_BF16, read_layout, 8);
+    pack_random(d, FMT_BF16, read_layout, 8);
+    wait_traffic("workload transpose prefill", 2000);
+
+    unpack_first = u_unpack.last_times.size();
+    pack_first   = u_pack.last_times.size();
+    unpack_tiles(a, FMT_BF16, read_layout, XPOSE_FULL, 8);
+    unpack_tiles(d, FMT_BF16, read_layout, XPOSE_FULL, 8);
+    pack_random(b, FMT_BF16, pack_layout, 8);
+    pack_random(c, FMT_BF16, pack_layout, 8);
+    wait_traffic("workload pack beside transpose", 4000);
+    pack_period  = steady_period(u_pack.last_times, pack_first, 16);
+    xpose_period = steady_period(u_unpack.last_times, unpack_first, 8);
+    $display("workload: transpose in the %s layout, pack in the %s layout: pack %s, transpose %s cycles a tile",
+             layout_name(read_layout), layout_name(pack_layout), figure_text(pack_period),
+             figure_text(xpose_period));
+    report_period("pack tile period beside transpose", u_pack.last_times, pack_first, 16, 16);
+    report_period("transpose tile period beside pack", u_unpack.last_times, unpack_first, 8, 32);
+
+    unpack_tiles(b, FMT_BF16, pack_layout, XPOSE_NONE, 8);
+    unpack_tiles(c, FMT_BF16, pack_layout, XPOSE_NONE, 8);
+    wait_traffic("workload packed beside transpose", 3000);
+  endtask
+
   task automatic test_workload();
     int  a, b, c, d;
     int  unpack_first, pack_first;
     real unpack_period, pack_period, period, face_period, row_period;
     real peak_start, peak_end;
+    real xpose_period, pack_worst, xpose_worst;
 
     a = buffer_number(0);
     b = buffer_number(1);
@@ -142,6 +178,18 @@
     unpack_tiles(c, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
     unpack_tiles(d, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
     wait_traffic("workload last tiles", 3000);
+
+    // Pack beside a full transpose, for every pair of layouts
+    pack_worst  = 0.0;
+    xpose_worst = 0.0;
+    for (int read_layout = 0; read_layout < 2; read_layout++)
+      for (int pack_layout = 0; pack_layout < 2; pack_layout++) begin
+        xpose_pack_phase(1'(read_layout), 1'(pack_layout), pack_period, xpose_period);
+        pack_worst  = pack_period > pack_worst ? pack_period : pack_worst;
+        xpose_worst = xpose_period > xpose_worst ? xpose_period : xpose_worst;
+      end
+    $display("FIGURE xpose_pack_tile_cycles %s", figure_text(pack_worst));
+    $display("FIGURE xpose_beside_pack_tile_cycles %s", figure_text(xpose_worst));
     expect_no_error("workload");
   endtask
 
