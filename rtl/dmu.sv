@@ -176,14 +176,20 @@ module dmu
   // Scan chain ends
   // ----------------------------------------------------------------------
 
-  logic [31:0] scan_head;
+  // Chain 4s + k enters slice s through a head register and lockup latch
+  // and leaves through a tail register. The tail takes the top's own scan
+  // cells on its scan input, so both ends stay as written here.
+  dmu_scan_head #(
+    .WIDTH (32)
+  ) u_scan_head (
+    .clk      (clk_core),
+    .scan_in  (scan_in),
+    .head_out (slice_scan_in)
+  );
 
   always_ff @(posedge clk_core) begin
-    scan_head <= scan_in;
-    scan_out  <= slice_scan_out;
+    scan_out <= slice_scan_out;
   end
-
-  assign slice_scan_in = scan_head;
 
   // ----------------------------------------------------------------------
   // Job broadcast

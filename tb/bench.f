@@ -19,6 +19,7 @@ rtl/dmu_pack.sv
 rtl/dmu_reset_mux.sv
 rtl/dmu_ring.sv
 rtl/dmu_rst_sync.sv
+rtl/dmu_scan_head.sv
 rtl/dmu_slice.sv
 rtl/dmu_slice_ctl.sv
 rtl/dmu_sram_2p.sv
