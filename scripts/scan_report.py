@@ -118,15 +118,43 @@ def read_netlist(path, module):
     return instances, ports, assigned
 
 
+def tail_registers(instances, ports):
+    """Scan flops that drive a scan output port through repeaters."""
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin in ("Y", "Q", "QN"):
+            if pin in pins:
+                drivers[pins[pin]] = (name, master)
+    tails = set()
+    for port in ports:
+        if not port.startswith("scan_out["):
+            continue
+        net = port
+        for _ in range(16):
+            if net not in drivers:
+                break
+            name, master = drivers[net]
+            if SCAN_FLOP.match(master):
+                tails.add(name)
+                break
+            if not REPEATER.match(master):
+                break
+            net = instances[name][1].get("A")
+    return tails
+
+
 def scan_output_misses(definition, netlist, module):
     """Prove from the stitched netlist that every scan output of a
-    hardened block reaches only lockup latch D or scan flop SI pins."""
+    hardened block reaches only lockup latch D pins, scan flop SI pins and
+    the data input of the tail register, a scan flop, that the RTL gives
+    it."""
     masters = {cell["master"] for chain in definition["chains"] for cell in chain["cells"] if "block" in cell}
     outputs = {cell["scan_out"].split("[")[0] for chain in definition["chains"] for cell in chain["cells"] if "block" in cell}
     if not masters:
         return [f"no hardened block in {definition['design']}'s chains, so no scan output to prove"], []
     instances, ports, assigned = read_netlist(netlist, module)
 
+    tails = tail_registers(instances, ports)
     loads = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
@@ -139,7 +167,7 @@ def scan_output_misses(definition, netlist, module):
             continue
         for pin in sorted(p for p in pins if p.split("[")[0] in outputs):
             start = pins[pin]
-            reached = {"lockup D": 0, "scan SI": 0}
+            reached = {"lockup D": 0, "scan SI": 0, "tail D": 0}
             bad = []
             front, seen = [(start, (name, pin))], {start}
             while front:
@@ -158,6 +186,8 @@ def scan_output_misses(definition, netlist, module):
                         reached["lockup D"] += 1
                     elif SCAN_FLOP.match(sink_master) and sink_pin == "SI":
                         reached["scan SI"] += 1
+                    elif sink in tails and sink_pin == "D":
+                        reached["tail D"] += 1
                     else:
                         bad.append(f"{sink}/{sink_pin} ({sink_master})")
             if not reached["lockup D"] and not reached["scan SI"] and not bad:
@@ -258,13 +288,13 @@ def main():
         print()
         print(f"Block scan outputs in {args.netlist}")
         print()
-        print(f"  {'pin':<28} {'scan SI':>7} {'lockup D':>8} {'repeaters':>9}  other loads")
+        print(f"  {'pin':<28} {'scan SI':>7} {'lockup D':>8} {'tail D':>6} {'repeaters':>9}  other loads")
         for pin, reached, repeaters, bad in rows:
-            print(f"  {pin:<28} {reached['scan SI']:>7} {reached['lockup D']:>8} {repeaters:>9}  "
+            print(f"  {pin:<28} {reached['scan SI']:>7} {reached['lockup D']:>8} {reached['tail D']:>6} {repeaters:>9}  "
                   f"{', '.join(bad) if bad else 'none'}")
         clean = sum(1 for row in rows if not row[3])
         print()
-        print(f"{clean} of {len(rows)} scan outputs reach only lockup latch D and scan flop SI pins")
+        print(f"{clean} of {len(rows)} scan outputs reach only lockup latch D, scan flop SI and tail register D pins")
 
     print()
     for miss in misses:

@@ -114,6 +114,147 @@ def flavour_wrappers(masters, models, portless=()):
 
 
 # ----------------------------------------------------------------------
+# Chain definitions
+# ----------------------------------------------------------------------
+
+def read_table(path):
+    """Chains of a chain definition table, as written by scan_chains.tcl."""
+    chains = []
+    chain = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if fields[0] == "chain":
+                if len(fields) != 10 or fields[4:10:2] != ["length", "inverted", "lockups"]:
+                    sys.exit(f"scan bench: {path}:{number}: unreadable chain line")
+                chain = {"scan_in": fields[2], "scan_out": fields[3], "length": int(fields[5]),
+                         "out_parity": int(fields[7]), "lockup_count": int(fields[9]), "elements": []}
+            elif fields[0] == "end" and chain is not None:
+                chains.append(chain)
+                chain = None
+            elif chain is not None:
+                if len(fields) != 8 or not fields[1].isdigit():
+                    sys.exit(f"scan bench: {path}:{number}: unreadable element line")
+                kind, bits, tree, domain, pin_in, pin_out, name, crossing = fields
+                chain["elements"].append({"kind": kind, "bits": int(bits), "tree": tree, "domain": domain,
+                                          "in": pin_in, "out": pin_out, "name": name, "crossing": crossing})
+            elif fields[0] not in ("design", "scan_enable", "shift_clock", "chains", "length"):
+                sys.exit(f"scan bench: {path}:{number}: unreadable line")
+    if chain is not None:
+        sys.exit(f"scan bench: {path}: chain {chain['scan_in']} has no end")
+    if not chains:
+        sys.exit(f"scan bench: {path}: no chain")
+    for chain in chains:
+        chain["cells"] = [{"inst": e["name"], "kind": e["kind"]} for e in chain["elements"] if e["kind"] != "slice"]
+    return chains
+
+
+def read_json(path):
+    """Chains of a flat block's JSON chain definition, in the table's terms."""
+    with open(path) as handle:
+        chains = json.load(handle)["chains"]
+    for chain in chains:
+        after = {}
+        for lockup in chain["lockups"]:
+            after.setdefault(lockup["after"], []).append(lockup)
+        elements = []
+        for cell in chain["cells"]:
+            name = cell.get("inst", cell.get("block"))
+            clock = cell.get("clock", "")
+            tree = name if "block" in cell else "top"
+            elements.append({"kind": cell.get("kind", "slice"), "bits": cell.get("length", 1), "tree": tree,
+                             "domain": clock.split(":", 1)[-1], "name": name, "crossing": "-"})
+            for lockup in after.get(name, []):
+                elements.append({"kind": "lockup", "bits": 0, "tree": "top",
+                                 "domain": lockup["clock"].split(":", 1)[-1], "name": lockup["inst"], "crossing": "-"})
+        chain["elements"] = elements
+        chain["lockup_count"] = len(chain["lockups"])
+    return chains
+
+
+def read_chains(path):
+    with open(path) as handle:
+        text = handle.read()
+    return read_json(path) if text.lstrip().startswith("{") else read_table(path)
+
+
+def chain_crossings(chain):
+    """Crossings between the clock trees or domains of consecutive cells,
+    each with the lockup latches between them."""
+    crossings = []
+    previous = None
+    latches = []
+    for element in chain["elements"]:
+        if element["kind"] == "lockup":
+            latches.append(element)
+            continue
+        place = (element["tree"], element["domain"])
+        if previous is not None and place != previous[1]:
+            crossings.append((previous[0], element, latches))
+        previous = (element, place)
+        latches = []
+    return crossings
+
+
+def check_chains(chains, expected, balance_pct):
+    """Report lengths, balance and lockup latches; return the misses."""
+    misses = []
+    lines = []
+    lengths = [chain["length"] for chain in chains]
+    lines.append(f"{'chain':>5}  {'scan in':<14} {'scan out':<14} {'length':>7} {'inverted':>8} {'lockups':>7}")
+    for index, chain in enumerate(chains):
+        bits = sum(element["bits"] for element in chain["elements"])
+        latches = sum(1 for element in chain["elements"] if element["kind"] == "lockup")
+        lines.append(f"{index:>5}  {chain['scan_in']:<14} {chain['scan_out']:<14} {chain['length']:>7} "
+                     f"{chain['out_parity']:>8} {latches:>7}")
+        if bits != chain["length"]:
+            misses.append(f"{chain['scan_in']}: length {chain['length']}, but its elements add up to {bits}")
+        if latches != chain["lockup_count"]:
+            misses.append(f"{chain['scan_in']}: {chain['lockup_count']} lockups stated, {latches} listed")
+    if expected is not None and len(chains) != expected:
+        misses.append(f"{len(chains)} chains, {expected} expected")
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(1, min(lengths))
+    lines.append("")
+    lines.append(f"Balance: longest {max(lengths)}, shortest {min(lengths)}, {spread:.2f}% against {balance_pct:.1f}%")
+    if spread > balance_pct:
+        misses.append(f"balance {spread:.2f}% over {balance_pct:.1f}%")
+
+    lines.append("")
+    lines.append("Lockup latches by crossing")
+    lines.append("")
+    lines.append(f"  {'chain':<14} {'from':<36} {'to':<36} latch")
+    crossing_count = 0
+    latch_count = 0
+    for chain in chains:
+        crossings = chain_crossings(chain)
+        placed = {latch["name"] for _, _, latches in crossings for latch in latches}
+        for launch, capture, latches in crossings:
+            crossing_count += 1
+            source = f"{launch['tree']}/{launch['domain']}"
+            target = f"{capture['tree']}/{capture['domain']}"
+            if not latches:
+                lines.append(f"  {chain['scan_in']:<14} {source:<36} {target:<36} none")
+                misses.append(f"{chain['scan_in']}: no lockup latch between {launch['name']} ({source}) "
+                              f"and {capture['name']} ({target})")
+            for latch in latches:
+                latch_count += 1
+                lines.append(f"  {chain['scan_in']:<14} {source:<36} {target:<36} {latch['name']}")
+        for position, element in enumerate(chain["elements"]):
+            if element["kind"] == "lockup" and element["name"] not in placed:
+                latch_count += 1
+                where = "(ahead of scan output)" if position == len(chain["elements"]) - 1 else "(no crossing)"
+                lines.append(f"  {chain['scan_in']:<14} {where:<36} {'':<36} {element['name']}")
+    lines.append("")
+    lines.append(f"{crossing_count} crossings, {latch_count} lockup latches")
+    lines.append("")
+    lines += [f"MISS {miss}" for miss in misses]
+    lines.append("SCAN CHAINS FAIL" if misses else "SCAN CHAINS PASS")
+    return lines, misses
+
+
+# ----------------------------------------------------------------------
 # Bench
 # ----------------------------------------------------------------------
 
@@ -135,9 +276,8 @@ def tap_steps(instruction):
     return steps
 
 
-# Lockup latches of a chain, those that end its block chains included
 def chain_lockups(chain):
-    return len(chain["lockups"]) + sum(cell.get("end_lockup", 0) for cell in chain["cells"] if "block" in cell)
+    return sum(1 for element in chain["elements"] if element["kind"] == "lockup")
 
 
 def write_bench(path, top, ports, chains, args, scan_mode_ir):
@@ -308,11 +448,14 @@ def bypass_cell(text, chains, chain_index):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a scan shift bench for a scanned netlist.")
-    parser.add_argument("--chains", required=True, help="chain definition (JSON)")
-    parser.add_argument("--netlist", required=True, action="append", help="netlist files, the design's own first")
+    parser.add_argument("--chains", required=True, help="chain definition: a table, or a flat block's JSON")
+    parser.add_argument("--expect-chains", type=int, help="chain count")
+    parser.add_argument("--balance-pct", type=float, default=3.0, help="longest over shortest, in percent")
+    parser.add_argument("--report-only", action="store_true", help="check and report the chains, write no bench")
+    parser.add_argument("--netlist", action="append", default=[], help="netlist files, the design's own first")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
-    parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--cell-models", help="folder of the kit's cell models")
     parser.add_argument("--package", help="package with IR_SCAN_MODE, where a TAP sets scan mode")
     parser.add_argument("--clock", action="append", help="clocks that shift, the first timing the bench")
     parser.add_argument("--enable", default="scan_en")
@@ -323,8 +466,17 @@ def main():
     args.clock = args.clock or ["clk_core"]
 
     os.makedirs(args.out, exist_ok=True)
-    with open(args.chains) as handle:
-        chains = json.load(handle)["chains"]
+    chains = read_chains(args.chains)
+    lines, misses = check_chains(chains, args.expect_chains, args.balance_pct)
+    with open(os.path.join(args.out, "chains.txt"), "w") as handle:
+        handle.write(f"Scan chains of {args.top} ({args.chains})\n\n" + "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if misses:
+        return 1
+    if args.report_only:
+        return 0
+    if not args.netlist or not args.cell_models:
+        sys.exit("scan bench: a bench needs --netlist and --cell-models")
     texts = []
     for path in args.netlist:
         with open(path) as handle:
@@ -372,7 +524,8 @@ def main():
         handle.write("\n".join(cell_files + [os.path.abspath(support)] + netlists + [os.path.abspath(bench)]) + "\n")
     print(f"scan bench: {len(chains)} chains, {len(stubs)} macro stubs, {len(flavours)} flavour wrappers, "
           f"bench {bench}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

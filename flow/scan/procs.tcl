@@ -22,6 +22,10 @@ proc scan_is_scan_flop {master_name} {
   return [regexp {^SDF[HL]x[0-9]_} $master_name]
 }
 
+proc scan_is_latch {master_name} {
+  return [regexp {^DLLx[0-9]_} $master_name]
+}
+
 proc scan_is_flop {master_name} {
   return [regexp {^(SDF[HL]x|DFF[HL]Q)} $master_name]
 }
@@ -166,6 +170,28 @@ proc scan_register_after {net} {
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[scan_is_flop $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[scan_is_repeater $master]} {
+        set next [[scan_output_iterm $inst] getNet]
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+# Latch fed by a net through repeaters, or NULL
+proc scan_latch_after {net} {
+  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[scan_is_latch $master] && [[$iterm getMTerm] getName] eq "D"} {
         return $inst
       }
       if {[scan_is_repeater $master]} {

@@ -300,9 +300,12 @@ if {[llength $scan_blocks] == 0} {
 }
 
 # ----------------------------------------------------------------------
-# Top with hardened blocks: head, top cells, block chain, top cells, tail
+# Top with hardened blocks: head, block chain, top cells, tail
 # ----------------------------------------------------------------------
 
+# The head register, its lockup latch and the tail register are the RTL's,
+# and so are their data inputs and the blocks' scan pins. Only scan inputs
+# are connected here, so that with scan enable low the netlist is the RTL.
 if {[llength $scan_blocks]} {
 
   # Block chains from their own chain files
@@ -316,14 +319,25 @@ if {[llength $scan_blocks]} {
     }
   }
 
-  # Each port's head and tail register and the block chain between them
+  # Each port's head register, head lockup, block chain and tail register
   set plans {}
   set fixed_total 0
+  set tails [dict create]
   foreach in_bterm $scan_ports_in out_bterm $scan_ports_out {
     set head [scan_register_after [$in_bterm getNet]]
     set tail [scan_register_before [$out_bterm getNet]]
     if {$head eq "NULL" || $tail eq "NULL"} {
       error "scan stitch: no pipeline register at [$in_bterm getName] or [$out_bterm getName]"
+    }
+    if {[scan_is_scan_flop [[$head getMaster] getName]]} {
+      error "scan stitch: head register [$head getName] was swapped; the swap must keep it out"
+    }
+    if {![scan_is_scan_flop [[$tail getMaster] getName]]} {
+      error "scan stitch: tail register [$tail getName] is no scan flop; the swap must take it"
+    }
+    set head_lockup [scan_latch_after [[scan_output_iterm $head] getNet]]
+    if {$head_lockup eq "NULL"} {
+      error "scan stitch: no lockup latch after head register [$head getName]"
     }
     set found ""
     foreach inst $scan_blocks {
@@ -333,46 +347,51 @@ if {[llength $scan_blocks]} {
         if {![string match $::scan_port_in $pin] || ![dict exists $block_chain_info $master $pin]} {
           continue
         }
-        if {[scan_link_parity [scan_iterm_net $head QN] $iterm] >= 0} {
+        if {[scan_link_parity [scan_iterm_net $head_lockup Q] $iterm] >= 0} {
           set found [list $inst $pin {*}[dict get $block_chain_info $master $pin]]
         }
       }
     }
     if {$found eq ""} {
-      error "scan stitch: [$head getName] reaches no block chain with a chain file"
+      error "scan stitch: [$head_lockup getName] reaches no block chain with a chain file"
     }
     lassign $found block_inst block_in block_out block_length block_parity block_lockup
+    if {[scan_link_parity [scan_iterm_net $block_inst $block_out] [$tail findITerm D]] < 0} {
+      error "scan stitch: [$tail getName] does not take [$block_inst getName]/$block_out on its data input"
+    }
+    dict set tails $tail 1
     set fixed [expr {2 + $block_length}]
     incr fixed_total $fixed
-    lappend plans [dict create in $in_bterm out $out_bterm head $head tail $tail \
+    lappend plans [dict create in $in_bterm out $out_bterm head $head head_lockup $head_lockup tail $tail \
       block $block_inst block_in $block_in block_out $block_out fixed $fixed \
       block_length $block_length block_parity $block_parity block_lockup $block_lockup]
   }
+  set scan_cells [lmap inst $scan_cells {
+    if {[dict exists $tails $inst]} {
+      continue
+    }
+    set inst
+  }]
 
   # Share the top cells out so that the whole chains come out equal
   set chain_count [llength $plans]
   set total [expr {$fixed_total + [llength $scan_cells]}]
   set target [expr {$total / $chain_count}]
   set spare  [expr {$total % $chain_count}]
-  set quotas {}
+  set room {}
   foreach plan $plans {
     set quota [expr {$target - [dict get $plan fixed] + ($spare > 0)}]
     incr spare -1
-    lappend quotas [expr {max(0, $quota)}]
+    lappend room [expr {max(0, $quota)}]
   }
 
-  # Segments: head to block input (a), block output to tail (b)
+  # One segment a chain, from the block's scan output to the tail
   set segments {}
-  for {set i 0} {$i < $chain_count} {incr i} {
-    set plan  [lindex $plans $i]
+  foreach plan $plans {
     set block_inst [dict get $plan block]
-    set head_point [scan_centre [dict get $plan head]]
-    set tail_point [scan_centre [dict get $plan tail]]
-    set in_point   [scan_centre [$block_inst findITerm [dict get $plan block_in]]]
     set out_point  [scan_centre [$block_inst findITerm [dict get $plan block_out]]]
-    set quota [lindex $quotas $i]
-    lappend segments [list $i a [expr {$quota / 2}] $head_point $in_point]
-    lappend segments [list $i b [expr {$quota - $quota / 2}] $out_point $tail_point]
+    set tail_point [scan_centre [dict get $plan tail]]
+    lappend segments [list $out_point $tail_point]
   }
 
   # Nearest segment with room. The cells farthest from every segment
@@ -384,7 +403,7 @@ if {[llength $scan_blocks]} {
     set index 0
     set options {}
     foreach segment $segments {
-      lassign $segment - - - start end
+      lassign $segment start end
       lassign $start x0 y0
       lassign $end x1 y1
       set dx [expr {$x1 - $x0}]
@@ -398,22 +417,18 @@ if {[llength $scan_blocks]} {
     set options [lsort -real -index 0 $options]
     lappend choices [list [lindex $options 0 0] $inst $options]
   }
-  set room   [lmap segment $segments {lindex $segment 2}]
   set member [lrepeat [llength $segments] {}]
 
-  # Each segment first takes the free cell nearest its block pin, because
-  # the hops on either side of the block have half a cycle: the block's
-  # end lockup and the lockup ahead of the block both launch on the
-  # falling edge.
+  # Each segment first takes the free cell nearest its block's scan output,
+  # because the block's end lockup leaves that hop half a cycle.
   set anchored [dict create]
   set index 0
   foreach segment $segments {
-    lassign $segment - part room_size start end
-    lassign [expr {$part eq "a" ? $end : $start}] px py
+    lassign [lindex $segment 0] px py
     set best ""
     set best_distance Inf
     foreach inst $scan_cells {
-      if {$room_size == 0 || [dict exists $anchored $inst]} {
+      if {[lindex $room $index] == 0 || [dict exists $anchored $inst]} {
         continue
       }
       lassign [scan_centre $inst] x y
@@ -426,7 +441,7 @@ if {[llength $scan_blocks]} {
     if {$best ne ""} {
       dict set anchored $best 1
       lset room $index [expr {[lindex $room $index] - 1}]
-      lset member $index [list [list $best [expr {$part eq "a" ? 1.0 : 0.0}] [scan_clock_root [$best findITerm CLK]]]]
+      lset member $index [list [list $best 0.0 [scan_clock_root [$best findITerm CLK]]]]
     }
     incr index
   }
@@ -446,18 +461,14 @@ if {[llength $scan_blocks]} {
     }
   }
 
-  # Order each segment by domain, then from cell to nearest cell. The
-  # head's domain leads a head segment and the tail's closes a tail
-  # segment, so that a foreign domain costs one lockup latch, not two.
-  # Cells in order of their projection alone zigzag across the channels,
-  # which gave up to 25 mm of scan wire a chain. A head segment is walked
-  # back from the block, so that it ends on the cell nearest the block.
+  # Order each segment by domain, then from cell to nearest cell. Other
+  # domains come first and the tail's closes the segment, so that a
+  # foreign domain costs the lockup latch after it, with the block's end
+  # lockup ahead of it. Cells in order of their projection alone zigzag
+  # across the channels, which gave up to 25 mm of scan wire a chain.
   set ordered {}
-  foreach segment $segments cells $member {
-    lassign $segment i part - start_point end_point
-    set plan [lindex $plans $i]
-    set end  [dict get $plan [expr {$part eq "a" ? "head" : "tail"}]]
-    set end_domain [scan_clock_root [$end findITerm CLK]]
+  foreach segment $segments cells $member plan $plans {
+    set tail_domain [scan_clock_root [[dict get $plan tail] findITerm CLK]]
     set domains [dict create]
     foreach cell $cells {
       lassign $cell inst t domain
@@ -466,16 +477,11 @@ if {[llength $scan_blocks]} {
     set groups {}
     dict for {domain list} $domains {
       set mean [expr {[tcl::mathop::+ {*}[lmap c $list {lindex $c 1}]] / [llength $list]}]
-      set rank [expr {($domain eq $end_domain) == ($part eq "a") ? 0 : 1}]
+      set rank [expr {$domain eq $tail_domain ? 1 : 0}]
       lappend groups [list $rank $mean [lmap c $list {lindex $c 0}]]
     }
     set groups [lsort -integer -index 0 [lsort -real -index 1 $groups]]
-    if {$part eq "a"} {
-      set groups [lreverse $groups]
-      set point  $end_point
-    } else {
-      set point  $start_point
-    }
+    set point [lindex $segment 0]
     set walk {}
     foreach group $groups {
       set group_walk [scan_nearest_walk [lindex $group 2] $point]
@@ -484,72 +490,36 @@ if {[llength $scan_blocks]} {
         set point [scan_centre [lindex $group_walk end]]
       }
     }
-    if {$part eq "a"} {
-      set walk [lreverse $walk]
-    }
     lappend ordered $walk
   }
 
   # Connect each chain
   set lockups 0
-  for {set i 0} {$i < $chain_count} {incr i} {
-    set plan  [lindex $plans $i]
-    set head  [dict get $plan head]
-    set tail  [dict get $plan tail]
-    set block_inst [dict get $plan block]
-    set head_out [scan_output_iterm $head]
-    set elements [list [scan_element head $head D [[$head_out getMTerm] getName]]]
+  foreach plan $plans walk $ordered {
+    set head        [dict get $plan head]
+    set head_lockup [dict get $plan head_lockup]
+    set tail        [dict get $plan tail]
+    set block_inst  [dict get $plan block]
+    set elements [list \
+      [scan_element head $head D [[[scan_output_iterm $head] getMTerm] getName]] \
+      [scan_element lockup $head_lockup D Q] \
+      [scan_element block $block_inst [dict get $plan block_in] [dict get $plan block_out] \
+        [list [dict get $plan block_length] [dict get $plan block_parity] [dict get $plan block_lockup]]]]
 
-    # Head to block input, a lockup at every domain change and at the block
-    set block_in_iterm [$block_inst findITerm [dict get $plan block_in]]
-    set net [$head_out getNet]
-    set old_in [$block_in_iterm getNet]
-    $block_in_iterm disconnect
-    set previous $head
-    set previous_domain [scan_clock_root [$head findITerm CLK]]
-    foreach inst [lindex $ordered [expr {2 * $i}]] {
-      set domain [scan_clock_root [$inst findITerm CLK]]
-      if {$domain ne $previous_domain} {
-        set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
-          [scan_iterm_net $previous CLK] $previous "scan_lockup_[incr lockups]"]
-        lappend elements [scan_element lockup $latch D Q]
-        set net [scan_iterm_net $latch Q]
-      }
-      set net [scan_connect_cells [list $inst] $net]
-      lappend elements [scan_element flop $inst SI QN]
-      set previous $inst
-      set previous_domain $domain
-    }
-    set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
-      [scan_iterm_net $previous CLK] $previous "scan_lockup_[incr lockups]"]
-    lappend elements [scan_element lockup $latch D Q]
-    $block_in_iterm connect [scan_iterm_net $latch Q]
-    if {$old_in ne "NULL"} {
-      scan_remove_dangling $old_in [$head_out getNet]
-    }
-
-    # Block chain; a block without its own end lockup gets one on its
-    # clock pin's net, the nearest point of its tree
-    lappend elements [scan_element block $block_inst [dict get $plan block_in] [dict get $plan block_out] \
-      [list [dict get $plan block_length] [dict get $plan block_parity] [dict get $plan block_lockup]]]
-    set tail_d [$tail findITerm D]
+    # A block without its own end lockup gets one on its clock pin's net,
+    # the nearest point of its tree
     set net [scan_iterm_net $block_inst [dict get $plan block_out]]
-    set old [$tail_d getNet]
-    $tail_d disconnect
-    if {$old ne "NULL" && $old ne $net} {
-      scan_remove_dangling $old $net
-    }
     if {![dict get $plan block_lockup]} {
       set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
-        [scan_iterm_net $block_inst $::scan_block_clock] $tail "scan_lockup_[incr lockups]"]
+        [scan_iterm_net $block_inst $::scan_block_clock] $block_inst "scan_lockup_[incr lockups]"]
       lappend elements [scan_element lockup $latch D Q]
       set net [scan_iterm_net $latch Q]
     }
 
-    # Block output to tail
+    # Top cells, a lockup latch after every change of domain
     set previous_domain [scan_clock_root [$block_inst findITerm $::scan_block_clock]]
     set previous ""
-    foreach inst [lindex $ordered [expr {2 * $i + 1}]] {
+    foreach inst $walk {
       set domain [scan_clock_root [$inst findITerm CLK]]
       if {$previous ne "" && $domain ne $previous_domain} {
         set latch [scan_add_lockup $scan_block $scan_lockup_master $net \
@@ -569,8 +539,10 @@ if {[llength $scan_blocks]} {
       lappend elements [scan_element lockup $latch D Q]
       set net [scan_iterm_net $latch Q]
     }
-    $tail_d connect $net
-    lappend elements [scan_element tail $tail D [[[scan_output_iterm $tail] getMTerm] getName]]
+
+    # Tail register, by its scan input alone
+    scan_connect_cells [list $tail] $net
+    lappend elements [scan_element tail $tail SI [[[scan_output_iterm $tail] getMTerm] getName]]
 
     lappend scan_chains [dict create in [dict get $plan in] out [dict get $plan out] elements $elements]
   }

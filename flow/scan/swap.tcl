@@ -49,9 +49,13 @@ foreach inst [$scan_block getInsts] {
   }
 }
 
-# The pipeline registers at the scan ports are the chains' own ends.
+# A head register shifts through its data input, straight from its scan
+# port. The tail registers are swapped, since the stitch reaches them by
+# their scan inputs.
 dict for {name entry} [scan_end_registers $scan_block] {
-  dict set scan_kept $name "[lindex $entry 0] register of [lindex $entry 1]"
+  if {[lindex $entry 0] eq "head"} {
+    dict set scan_kept $name "head register of [lindex $entry 1]"
+  }
 }
 
 foreach clock_name $::scan_exclude_clocks {
