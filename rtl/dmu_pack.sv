@@ -41,7 +41,7 @@ module dmu_pack
   output logic         last_error
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 9;
   localparam int QUEUE_WIDTH = 9 + 128 + 1 + 5 + 5 + 1;
   localparam int ENCODE_STAGES = 5;
 
@@ -73,7 +73,6 @@ module dmu_pack
   logic              claims_ok;
   logic [3:0]        rel;
   logic [3:0]        claim_count;
-  logic              queue_pop;
 
   assign cur_encode  = (cur_format != FMT_BF16);
   assign tile_encode = (tile_format != FMT_BF16);
@@ -89,8 +88,8 @@ module dmu_pack
       makes_row = beat[3];
   end
 
-  // A pop claims up to two rows. The queue never fills past its depth with
-  // QUEUE_DEPTH + 1 rows claimed, because a row stays in the queue only
+  // A pop claims up to two rows. The row store never fills past its depth
+  // with QUEUE_DEPTH + 1 rows claimed, because a row stays in the store only
   // while the slot of its bank is taken.
   assign makes_exp_row = (cur_format == FMT_BFP8) && beat_last;
   assign claims_ok     = (claims <= 4'(QUEUE_DEPTH - 1));
@@ -354,13 +353,21 @@ module dmu_pack
   end
 
   // ----------------------------------------------------------------------
-  // Write queue
+  // Row store, in order for each bank
   // ----------------------------------------------------------------------
+
+  // Rows wait in one store, and each bank takes its own rows in order, so
+  // that a row refused on one bank never holds back the rows of the other.
+  // A full transpose's reads can hold one bank for several cycles, and pack
+  // then catches up with a write on each bank in one cycle. Every row
+  // carries a push number, which orders a tile's commit row after the
+  // older rows of the other bank.
+  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
+  localparam int SEQ_BITS   = INDEX_BITS + 2;
+  localparam int ORDER_BITS = SEQ_BITS + INDEX_BITS;
 
   logic                   queue_push;
   logic [QUEUE_WIDTH-1:0] queue_in;
-  logic                   queue_head_valid;
-  logic [QUEUE_WIDTH-1:0] queue_head;
   logic [127:0]           encoded_data;
 
   assign encoded_data = t_exp_row[TAG_STAGES-1] ? {64'd0, exponent_row} : encoded_row;
@@ -378,52 +385,123 @@ module dmu_pack
     end
   end
 
-  dmu_fifo #(
-    .WIDTH (QUEUE_WIDTH),
-    .DEPTH (QUEUE_DEPTH)
-  ) u_write_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (queue_push),
-    .push_data  (queue_in),
-    .pop        (queue_pop),
-    .head_valid (queue_head_valid),
-    .head_data  (queue_head),
-    .full       (),
-    .count      ()
-  );
+  logic [QUEUE_WIDTH-1:0]       store [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]       store_free;
+  logic [INDEX_BITS-1:0]        free_index;
+  logic [SEQ_BITS-1:0]          push_seq;
+  logic                         push_bank;
+  logic [1:0]                   order_push;
+  logic [1:0]                   order_valid;
+  logic [1:0][ORDER_BITS-1:0]   order_head;
+  logic [1:0][SEQ_BITS-1:0]     head_seq;
+  logic [1:0][INDEX_BITS-1:0]   head_index;
+  logic [1:0][QUEUE_WIDTH-1:0]  head_row;
+  logic [1:0]                   slot_load;
+
+  assign push_bank = queue_in[QUEUE_WIDTH-9];
+
+  // Lowest free entry
+  always_comb begin
+    free_index = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (store_free[i])
+        free_index = INDEX_BITS'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push)
+      store[free_index] <= queue_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_free <= '1;
+      push_seq   <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_push && (free_index == INDEX_BITS'(i)))
+          store_free[i] <= 1'b0;
+        else if ((slot_load[0] && (head_index[0] == INDEX_BITS'(i))) ||
+                 (slot_load[1] && (head_index[1] == INDEX_BITS'(i))))
+          store_free[i] <= 1'b1;
+      end
+      if (queue_push)
+        push_seq <= push_seq + 1'b1;
+    end
+  end
+
+  // Each bank's order of entries
+  for (genvar b = 0; b < 2; b++) begin : g_order
+    logic [QUEUE_WIDTH-1:0] row;
+
+    assign order_push[b] = queue_push && (push_bank == 1'(b));
+
+    dmu_fifo #(
+      .WIDTH (ORDER_BITS),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_order (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (order_push[b]),
+      .push_data  ({push_seq, free_index}),
+      .pop        (slot_load[b]),
+      .head_valid (order_valid[b]),
+      .head_data  (order_head[b]),
+      .full       (),
+      .count      ()
+    );
+
+    assign {head_seq[b], head_index[b]} = order_head[b];
+
+    // Read mux over the real entries only
+    always_comb begin
+      row = store[0];
+      for (int i = 1; i < QUEUE_DEPTH; i++) begin
+        if (head_index[b] == INDEX_BITS'(i))
+          row = store[i];
+      end
+    end
+
+    assign head_row[b] = row;
+  end
 
   // ----------------------------------------------------------------------
   // Write slots, one row for each bank
   // ----------------------------------------------------------------------
 
-  // Rows leave the queue in order, each into the slot of its bank, so that
-  // the arbiter can write whichever of the next two rows finds its bank
-  // free. A tile's commit row waits until the older row in the other slot
-  // is written, so the commit never runs ahead of the tile's data.
-  logic [1:0]        slot_valid;
-  logic [1:0]        slot_load;
-  logic [1:0]        slot_remain;
-  logic [1:0]        slot_commit;
-  logic [1:0][4:0]   slot_buf;
-  logic [1:0][4:0]   slot_rows;
-  logic [1:0]        slot_job_last;
-  logic [1:0][1:0]   slot_age;
-  logic              slot_older;
-  logic              head_bank;
-
-  assign head_bank = queue_head[QUEUE_WIDTH-9];
+  // The arbiter writes whichever slot finds its bank free. A tile's commit
+  // row waits until the older row in the other slot is written, so the
+  // commit never runs ahead of the tile's data. An older row of the other
+  // bank is always in its slot: a row stays in the store only while its
+  // bank's slot is taken.
+  logic [1:0]                slot_valid;
+  logic [1:0]                slot_remain;
+  logic [1:0]                slot_commit;
+  logic [1:0][SEQ_BITS-1:0]  slot_seq;
+  logic [3:0][SEQ_BITS-1:0]  seq_distance;
+  logic [1:0][4:0]           slot_buf;
+  logic [1:0][4:0]           slot_rows;
+  logic [1:0]                slot_job_last;
+  logic [1:0][1:0]           slot_age;
+  logic                      slot_older;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       slot_remain[b] = slot_valid[b] && !wr_grant[b];
-      slot_load[b]   = queue_head_valid && (head_bank == b[0]) && !slot_remain[b];
+      slot_load[b]   = order_valid[b] && !slot_remain[b];
       wr_valid[b]    = slot_valid[b] &&
                        !(slot_commit[b] && slot_valid[1-b] && (slot_older == !b[0]));
     end
   end
 
-  assign queue_pop = |slot_load;
+  // Fewer than half the push numbers are ever in flight, so a difference's
+  // top bit tells which slot will hold the older row. All four pairs are
+  // compared ahead of the grants, which then only select.
+  assign seq_distance[0] = slot_seq[0] - slot_seq[1];
+  assign seq_distance[1] = head_seq[0] - slot_seq[1];
+  assign seq_distance[2] = slot_seq[0] - head_seq[1];
+  assign seq_distance[3] = head_seq[0] - head_seq[1];
 
   // A row refused twice is behind the unpack read on its bank. In the
   // row-major layout the read may stay there for eight rows, so the row
@@ -444,22 +522,20 @@ module dmu_pack
       wr_waiting <= (slot_remain[0] && (slot_age[0] != 2'd0)) ||
                     (slot_remain[1] && (slot_age[1] != 2'd0));
       slot_valid <= slot_load | slot_remain;
-      if (slot_load[0] && slot_remain[1])
-        slot_older <= 1'b1;
-      else if (slot_load[1] && slot_remain[0])
-        slot_older <= 1'b0;
+      slot_older <= !seq_distance[slot_load][SEQ_BITS-1];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (slot_load[b]) begin
-        wr_addr[b]       <= queue_head[QUEUE_WIDTH-1 -: 8];
-        wr_data[b]       <= queue_head[QUEUE_WIDTH-10 -: 128];
-        slot_commit[b]   <= queue_head[11];
-        slot_buf[b]      <= queue_head[10:6];
-        slot_rows[b]     <= queue_head[5:1];
-        slot_job_last[b] <= queue_head[0];
+        wr_addr[b]       <= head_row[b][QUEUE_WIDTH-1 -: 8];
+        wr_data[b]       <= head_row[b][QUEUE_WIDTH-10 -: 128];
+        slot_commit[b]   <= head_row[b][11];
+        slot_buf[b]      <= head_row[b][10:6];
+        slot_rows[b]     <= head_row[b][5:1];
+        slot_job_last[b] <= head_row[b][0];
+        slot_seq[b]      <= head_seq[b];
       end
     end
   end

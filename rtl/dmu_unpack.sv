@@ -94,6 +94,10 @@ module dmu_unpack
   logic [4:0]         claims;
   logic               claims_ok;
   logic               order_full;
+  logic               pace_ok;
+  logic               pace_free;
+  logic               paced_issue;
+  logic [1:0]         pace_history;
 
   // The read and decode pipeline takes ten cycles from issue to the FIFO's
   // pop, so the FIFO is sized to one claim a cycle over that loop. A
@@ -101,9 +105,27 @@ module dmu_unpack
   // in one cycle, since untransposed tiles wait for the transpose unit.
   assign narrow     = (cur_format != FMT_BF16);
   assign claims_ok  = (claims <= 5'(FIFO_DEPTH - 1));
-  assign issue      = cur_valid && !bist_active && !read_gap &&
+  assign issue      = cur_valid && !bist_active && !read_gap && pace_ok &&
                       (exp_phase || (cur_xpose != XPOSE_NONE) || claims_ok);
   assign issue_last = issue && !exp_phase && (beat == 4'd15);
+
+  // A full transpose leaves one tile in 32 cycles, so its 16 beat reads
+  // need only every second slot. They go in pairs, at most two in any four
+  // cycles, which leaves pack the slots that it needs on both banks. A BFP8
+  // exponent row is read outside the count, so that BFP8 keeps 32 cycles.
+  // The pace is decided a cycle ahead, to keep it off the issue path.
+  assign paced_issue = issue && !exp_phase;
+  assign pace_ok     = (cur_xpose != XPOSE_FULL) || exp_phase || pace_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_history <= 2'b00;
+      pace_free    <= 1'b1;
+    end else begin
+      pace_history <= {pace_history[0], paced_issue};
+      pace_free    <= (2'(paced_issue) + 2'(pace_history[0]) + 2'(pace_history[1])) < 2'd2;
+    end
+  end
 
   // Untransposed tiles wait for the transpose unit to empty, so that lane order holds
   assign mode_ok    = (tile_xpose == XPOSE_NONE) ? xp_empty : xp_slot_ok;
