@@ -468,6 +468,22 @@ is the stored row, so the layout plays no part. The DMU counts flits. A last bit
 count sets ``ERROR.FILL_LAST``, and the count restarts at flit 0 after a flit whose last bit is high or whose
 count ends the tile, whichever comes first.
 
+A flit whose buffer field is ``NUM_BUFFERS`` or more is still counted, and its two rows are dropped by
+their slices, wherever they fall in the tile. Each of the two slices returns the row's fill credit as
+for a written row and sets its ``FILL_ROW`` flag. The slice counts the dropped row in its tile and
+leaves its place unwritten, so that place keeps what the buffer held there before, and the rows after it
+land in their own places. The tile's outcome in each slice is as follows.
+
+* When at least one of the slice's rows of the tile names a known buffer, the tile is committed to that
+  buffer with all its R rows after the slice's last row of the tile, whether or not that row was
+  dropped. The pointers of every slice therefore stay in step, and only the dropped places hold stale
+  data.
+* When every row of the tile in that slice was dropped, nothing is committed and the pointers do not
+  move.
+
+A dropped place is claimed like a written row, so the rows behind it can wait up to two cycles longer
+for each dropped place.
+
 5.3 Drain
 ---------
 
@@ -771,9 +787,9 @@ The four slice flags are sticky in each slice until its reset, and each is raise
      - ``pck_lane_last`` disagreed with the slice's beat count
    * - 2
      - FILL_ROW
-     - A fill row named a buffer of ``NUM_BUFFERS`` or more and was dropped, or named another buffer
-       than the rows before it in its tile, or a tile ran past 16 rows without ``fill_last``, in which case
-       16 rows were committed
+     - A fill row named a buffer of ``NUM_BUFFERS`` or more and was dropped (section 5.2), or named
+       another buffer than the rows before it in its tile, or a tile ran past 16 rows without
+       ``fill_last``, in which case 16 rows were committed
    * - 3
      - CREDIT
      - The pack lane, fill or crossbar receive FIFO, or the unpack beat FIFO, took an item while full,

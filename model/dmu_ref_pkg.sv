@@ -456,4 +456,49 @@ package dmu_ref_pkg;
     return rows;
   endfunction
 
+  // ----------------------------------------------------------------------
+  // Fill rows for an unknown buffer
+  // ----------------------------------------------------------------------
+
+  // Bit k of a drop mask stands for flit k of the tile, whose header names
+  // a buffer of NUM_BUFFERS or more. Both rows of that flit are dropped and
+  // their places keep what the buffer held before the fill.
+  function automatic tile_rows_t fill_rows_kept(logic [1:0] format, tile_rows_t held, tile_rows_t filled,
+                                                logic [63:0] dropped);
+    tile_rows_t rows;
+    int         pair;
+    int         row;
+    rows = held;
+    for (int k = 0; k < 4 * rows_per_tile(format); k++) begin
+      pair = flit_pair(k);
+      row  = flit_row(k);
+      if (!dropped[k]) begin
+        rows[pair][row]     = filled[pair][row];
+        rows[pair + 4][row] = filled[pair + 4][row];
+      end
+    end
+    return rows;
+  endfunction
+
+  // A slice commits the tile's R rows when any of its rows names a known
+  // buffer, and nothing when every row was dropped.
+  function automatic int fill_rows_committed(logic [1:0] format, logic [63:0] dropped, int slice);
+    for (int k = 0; k < 4 * rows_per_tile(format); k++)
+      if (flit_pair(k) == slice % 4 && !dropped[k])
+        return rows_per_tile(format);
+    return 0;
+  endfunction
+
+  // Slices whose FILL_ROW flag the tile raises
+  function automatic logic [7:0] fill_row_flags(logic [1:0] format, logic [63:0] dropped);
+    logic [7:0] flags;
+    flags = '0;
+    for (int k = 0; k < 4 * rows_per_tile(format); k++)
+      if (dropped[k]) begin
+        flags[flit_pair(k)]     = 1'b1;
+        flags[flit_pair(k) + 4] = 1'b1;
+      end
+    return flags;
+  endfunction
+
 endpackage

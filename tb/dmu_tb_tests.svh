@@ -368,6 +368,72 @@
       passed_check();
   endtask
 
+  // One BF16 tile whose flits in the drop mask name an unknown buffer, and a
+  // whole tile behind it on the same rows. The buffer holds exactly one
+  // tile, so a dropped place still holds the row of the tile before.
+  task automatic fill_drop_case(int buffer, int unknown, logic [63:0] dropped, logic layout,
+                                inout tile_rows_t held, inout logic [7:0] flags, inout int written,
+                                input string what);
+    tile_rows_t  rows;
+    tile_rows_t  kept;
+    tile_flits_t flits;
+    tile_t       next;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0]  flags_now;
+    int          committed;
+    int          job;
+
+    rows  = stored_rows(FMT_BF16, layout, random_tile(FMT_BF16));
+    flits = row_flits(FMT_BF16, rows);
+    kept  = fill_rows_kept(FMT_BF16, held, rows, dropped);
+    for (int k = 0; k < 4 * ROWS_BF16; k++)
+      u_noc.fill_queue.push_back('{header: fill_header(dropped[k] ? unknown : buffer, FMT_BF16,
+                                                       k == 4 * ROWS_BF16 - 1),
+                                   data:   flits[k]});
+    wait_traffic(what, 400);
+    u_clocks.core_cycles(20);
+
+    // FILL_ROW in the pairs that dropped a row, and no other flag
+    flags_now = fill_row_flags(FMT_BF16, dropped);
+    flags     = flags | flags_now;
+    expected  = {8'h00, flags, 4'h0, (flags != '0) ? 4'b0100 : 4'b0000, 8'h00};
+    read_error(value);
+    if (value !== expected)
+      fail($sformatf("%s: ERROR 0x%08h, expected 0x%08h", what, value, expected));
+    else
+      passed_check();
+    wait_fill_credits(NOC_FILL_DEPTH, 20, what);
+
+    // Rows committed in the low slice of each pair that dropped a row. The
+    // other slices show theirs through the two unpacks below.
+    for (int s = 0; s < NUM_SLICES / 2; s++) begin
+      if (!flags_now[s])
+        continue;
+      expected = 32'(written + fill_rows_committed(FMT_BF16, dropped, s));
+      u_ring.read(buf_ptr_addr(buffer, s), value);
+      if (value[9:0] !== expected[9:0] || value[25:16] !== 10'(written))
+        fail($sformatf("%s: BUF_PTR[%0d][%0d] wr %0d rd %0d, expected %0d and %0d", what, buffer, s,
+                       value[9:0], value[25:16], expected, written));
+      else
+        passed_check();
+    end
+
+    // The tile as the model keeps it, then a whole tile on the same rows
+    committed = fill_rows_committed(FMT_BF16, dropped, 0);
+    if (committed != 0) begin
+      job = job_count + 1;
+      u_unpack.expect_stream(expected_from_rows(kept, FMT_BF16, layout, XPOSE_NONE), job, 0);
+      write_job(REG_UNPACK_JOB, job_desc(buffer, FMT_BF16, layout, XPOSE_NONE, 1));
+    end
+    next = random_tile(FMT_BF16);
+    fill_tiles(buffer, FMT_BF16, layout, '{next});
+    unpack_tiles(buffer, FMT_BF16, layout, XPOSE_NONE, 1);
+    wait_traffic(what, 1500);
+    written = written + committed + ROWS_BF16;
+    held    = stored_rows(FMT_BF16, layout, next);
+  endtask
+
   task automatic test_noc();
     int fill_buffer, drain_buffer, round_buffer, error_buffer, witness_buffer;
     tile_t tiles [$];
@@ -478,6 +544,30 @@
     wait_traffic("noc fill started on the configuration's answer", 1000);
     expect_no_error("noc fill after a configuration");
 
+    // Fill rows for an unknown buffer, each case in its own slice pair
+    // because FILL_ROW stays set until reset: row 7 of pair 2, row 15 of
+    // pair 3, row 0 of pair 1, and then a whole tile, whose 64 drops also
+    // need every credit back. The last-bit case below leaves the slices in
+    // mid-tile, so these come first.
+    begin
+      tile_rows_t held;
+      logic [7:0] flags;
+      int         written;
+      held    = '0;
+      flags   = '0;
+      written = 0;
+      setup_buffer(error_buffer, 384, ROWS_BF16);
+      fill_drop_case(error_buffer, 0, '0, LAYOUT_FACE, held, flags, written, "noc fill before the drops");
+      fill_drop_case(error_buffer, NUM_BUFFERS, 64'(1) << (4 * 7 + 2), LAYOUT_ROW, held, flags, written,
+                     "noc fill dropping a middle row");
+      fill_drop_case(error_buffer, 31, 64'(1) << 63, LAYOUT_FACE, held, flags, written,
+                     "noc fill dropping the last row");
+      fill_drop_case(error_buffer, NUM_BUFFERS + 1, 64'(1) << 1, LAYOUT_FACE, held, flags, written,
+                     "noc fill dropping the first row");
+      fill_drop_case(error_buffer, 31, '1, LAYOUT_ROW, held, flags, written,
+                     "noc fill dropping a whole tile");
+    end
+
     // Header last bit on flit 3 of a BF16 tile sets FILL_LAST
     begin
       tile_flits_t flits;
@@ -490,21 +580,6 @@
       wait_fill_credits(NOC_FILL_DEPTH, 20, "noc after the mismatch");
     end
 
-    // A fill flit for a buffer beyond NUM_BUFFERS is dropped by both slices
-    // of its pair, which keep FILL_ROW until reset, so this comes last
-    begin
-      logic [31:0] value;
-      u_noc.fill_queue.push_back('{header: fill_header(NUM_BUFFERS, FMT_BF16, 1'b0), data: '1});
-      wait_traffic("noc fill to a missing buffer", 200);
-      u_clocks.core_cycles(20);
-      read_error(value);
-      if (value[8 + 2] !== 1'b1 || value[23:16] !== 8'h11)
-        fail($sformatf("noc: ERROR 0x%08h after a fill flit for buffer %0d, expected FILL_ROW from slices 0 and 4",
-                       value, NUM_BUFFERS));
-      else
-        passed_check();
-      wait_fill_credits(NOC_FILL_DEPTH, 20, "noc after the dropped flit");
-    end
   endtask
 
   // ----------------------------------------------------------------------
