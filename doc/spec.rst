@@ -323,9 +323,37 @@ the face layout both streams alternate banks every row, so a single lost slot pu
 phase and they stay there. In the row-major BF16 layout each stream stays on one bank for 8 rows, and the
 streams settle 8 cycles apart after the first tile. Full rate is measured after that settling.
 
+Beside a full transpose each bank has 32 slots in the 32 cycles of one transposed tile. Pack takes 16 of
+them and the transpose's reads take 8, so 8 are spare on each bank. The spare slots serve only if neither
+stream holds a bank while the other waits for it, and in the row-major layout both pack and a read stay
+on one bank for 8 rows. Two rules keep both streams at their rates.
+
+1. A full transpose paces its reads. Its 16 beat reads are needed only once in 32 cycles, so the
+   unpacker issues them in pairs, at most two in any four cycles, and a read takes at most two of any
+   four slots of its bank. A BFP8 exponent row is read outside this count, so a BFP8 tile's 17 reads
+   also fit in 32 cycles. Unpaced, the 16 reads took 16 cycles, and a row-major read held one bank for
+   8 cycles in a row.
+2. Pack's rows leave in order for each bank, not in order overall. They wait in a store of
+   ``QUEUE_DEPTH`` rows, and each bank's slot takes the oldest row of its own bank. A row refused on one
+   bank therefore never holds back the rows of the other, and pack makes up a lost slot by writing on
+   both banks in one cycle.
+
+The store's depth is set by the worst pair of layouts, a row-major read beside row-major pack on the
+same bank. Over pack's run of 8 rows the paced read takes 4 of the bank's 8 slots, so pack falls 4 rows
+behind, and it makes them up during its next run, on the other bank, while the read leaves the first bank
+free every second cycle. Pack then holds 2 rows in its pipeline, 2 in its slots and 4 in the store, and a
+beat is taken only while at most ``QUEUE_DEPTH - 1`` rows are claimed, so ``QUEUE_DEPTH`` is 9. A trial
+build with 8 rows measured 16.43 cycles between pack tiles in that pair.
+
 The bench measures one tile in 16 cycles with unpack and pack at once, and one tile in 32 cycles with
-the full transpose. With NoC fill at full rate into another buffer the two streams measure as shown
-below, in cycles between tiles in Verilator.
+the full transpose. Beside a full transpose, pack measures one tile in 16 cycles and the transpose one
+tile in 32 cycles in each of the four pairs of layouts (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
+xpose_beside_pack_tile_cycles``, workload run, in Verilator in sign-off runs ``arb_top`` and
+``arb_slice``, and in the four-state simulator). Before the two rules the same case measured 22.43
+cycles between pack tiles with a row-major read and face-layout pack, 20.79 with a face-layout read and
+row-major pack, 18.21 with both row-major and 16 with both in the face layout. With NoC fill at full
+rate into another buffer the two streams measure as shown below, in cycles between tiles in Verilator
+(sign-off run ``arb_top``).
 
 .. list-table::
    :header-rows: 1
@@ -335,14 +363,15 @@ below, in cycles between tiles in Verilator.
      - Unpack
      - Pack
    * - Face
-     - 17.50
-     - 17.33
+     - 17
+     - 17
    * - Row-major
-     - 18.17
-     - 17.67
+     - 19
+     - 17
 
-``FIGURE fill_tile_cycles`` is the slowest of the four, 18.17 in Verilator and 18.33 in the four-state
-simulator, against the target of 20.
+``FIGURE fill_tile_cycles`` is the slowest of the four, 19 in Verilator and in the four-state simulator,
+against the target of 20. Before pack's rows left in order for each bank, the row-major case measured
+18.17 for unpack and 17.67 for pack. Pack now takes slots that the read used to get.
 
 5.2 Bank arbitration
 --------------------
@@ -356,8 +385,9 @@ has no stall once a read has issued. The rules are these.
 2. On each bank the read goes first, then the pack write, then the fill write, except where rule 4 lets an
    urgent fill row go before the pack write.
 3. The pack writer and the fill writer each hold one waiting row for each bank, and each is granted
-   whichever of its rows finds its bank free. The row that completes a tile (its last row, or the BFP8
-   exponent row) is written only after the older row in the other slot.
+   whichever of its rows finds its bank free. Pack's rows reach its two slots in order for each bank
+   (section 5.1). The row that completes a tile (its last row, or the BFP8 exponent row) is written
+   only after the older row in the other slot.
 4. A fill row takes a free bank in its first cycle in its slot and is urgent from its second cycle. An
    urgent fill row goes before the pack write when it is the pack's turn to yield, when a gap in the read
    could not free its bank, or when a gap reaches the bank.

@@ -89,8 +89,11 @@ Review" that it answers. All data is checked against the model in every run.
        buffer in the face and the row-major layouts (``FIGURE fill_tile_cycles``, the larger), and a peak
        phase of full-transpose unpack, pack and NoC fill together between ``FIGURE peak_start_ns`` and
        ``FIGURE peak_end_ns``, and face-transpose unpack with pack held to one tile in 16 cycles, the full
-       rate that the specification gives for the face transpose.
-     - Throughput targets, findings 1, 3, 16, 18, 21, 22, 26, the power window
+       rate that the specification gives for the face transpose. Last, pack of 16 tiles beside a
+       full-transpose unpack of 16, in each of the four pairs of layouts, with pack held to one tile in 16
+       cycles and the transpose to one in 32 (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
+       xpose_beside_pack_tile_cycles``, the slowest pair), and the packed tiles unpacked and checked.
+     - Throughput targets, findings 1, 3, 16, 18, 21, 22, 26, 31, the power window
    * - ``+test=formats``
      - Pack then unpack of BF16, E4M3, E5M2 and BFP8 in both layouts, with ties to even, the largest
        values and those beyond, NaN payloads, infinities, subnormals and BFP8 groups that round up into
@@ -286,6 +289,13 @@ consecutive tiles, leaving out the first tile of each phase.
    * - ``fill_tile_cycles``
      - 20
      - workload, unpack and pack with NoC fill, the slowest of both streams in both layouts
+   * - ``xpose_pack_tile_cycles``
+     - 16
+     - workload, pack beside a full-transpose unpack, the slowest of the four pairs of layouts
+   * - ``xpose_beside_pack_tile_cycles``
+     - 32
+     - workload, the full-transpose unpack beside pack over its first eight tiles, the slowest of the four
+       pairs of layouts
    * - ``peak_start_ns``, ``peak_end_ns``
      - 
      - workload, the window of the power analysis
@@ -340,9 +350,10 @@ so the RTL shows no miss against the specification's rules on buffers and config
      - Figures
    * - workload
      - pass
-     - 0.4
-     - ``tile_cycles`` 16, ``xpose_tile_cycles`` 32, ``fill_tile_cycles`` 18.17 (face layout 17.5,
-       row-major 18.17)
+     - 1.1
+     - ``tile_cycles`` 16, ``xpose_tile_cycles`` 32, ``fill_tile_cycles`` 19 (face layout 17,
+       row-major 19), ``xpose_pack_tile_cycles`` 16 and ``xpose_beside_pack_tile_cycles`` 32 (16 and 32
+       in each of the four pairs of layouts)
    * - formats
      - pass
      - 0.2
@@ -393,6 +404,12 @@ so the RTL shows no miss against the specification's rules on buffers and config
 logic (14 needed), with 8.9 s of simulation for the twelve runs. The slice's own draw
 (``signoff run signoff/dmu_slice.toml --only lock,design,bench,mutants -j 6``, run ``tb4_slice_1``)
 catches 27 of 30 and 15 of 20. The survivors are listed below.
+
+The workload row is from the RTL with pack's row store and the paced transpose reads, where ``signoff run
+signoff/dmu.toml --only bench,goals`` (run ``arb_top``) passes all twelve runs with 9.9 s of
+simulation, and ``make bench`` took 1.1 s for the workload. For that change the twelve runs were repeated
+at 24 buffers, and the workload from two random start states, in the four-state simulator only. Coverage
+and mutants were not run again.
 
 .. list-table::
    :header-rows: 1
