@@ -29,6 +29,10 @@ FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWER       := openroad
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -gui
 
+# The drop solve also stays with openroad, on the DEF: laypnr's solver read
+# 12.1 mV on run m9, where openroad's, which sign-off runs, read 16.3 mV
+DROP_RUN      = $(VIEWER) -exit -no_init -threads $(THREADS)
+
 # ----------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------
