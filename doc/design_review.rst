@@ -309,11 +309,16 @@ by its script, and sign-off by its check at the level named.
    * - 32
      - The specification drops a fill row that names a buffer of ``NUM_BUFFERS`` or more. The RTL drops it
        only at the start of a tile: in the middle of a tile the row is written into that tile's buffer and
-       ``FILL_ROW`` is set.
+       ``FILL_ROW`` is set. A dropped row that returned no credit would stop the fill queue after eight
+       drops, and one that did not advance the row count would shift the rest of the tile by a row.
      - minor
-     - None yet. The specification is to say which is intended.
-     - none
-     - open
+     - The row is dropped and flagged wherever it falls in the tile, its credit is returned, and it
+       counts in its tile. Its place is claimed and left unwritten, and the tile commits all its rows,
+       or none when every row of the tile in that slice was dropped (interface specification, section
+       5.2).
+     - ``+test=noc`` (unknown buffer at row 0, row 7 and row 15 of a tile, each in its own slice pair,
+       and a whole tile of 64 dropped flits)
+     - closed
 
 2. Closure Review
 =================

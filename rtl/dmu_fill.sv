@@ -127,6 +127,12 @@ module dmu_fill
   logic       write_row;
   logic       tile_end;
   logic       drop_row;
+  logic       skip_row;
+  logic [4:0] skips;
+  logic       owed;
+  logic [4:0] owed_buf;
+  logic [4:0] owed_rows;
+  logic       owed_commit;
 
   logic [1:0]      slot_valid;
   logic [1:0]      slot_remain;
@@ -137,22 +143,35 @@ module dmu_fill
 
   assign sel_buf     = tile_buf;
   assign bad_buf     = (head_buf >= 5'(NUM_BUFFERS));
-  assign drop_row    = (state == IDLE) && head_valid && bad_buf;
   assign row_address = base_reg + offset;
   assign row_bank    = row_address[0];
   assign tile_end    = head_last || (count == 5'd15);
   assign queue_pop   = write_row || drop_row;
 
+  // A row for an unknown buffer leaves the queue at once but still counts
+  // in its tile. Its place is claimed later and left unwritten, so the rows
+  // after it land in their own places.
+  assign drop_row = head_valid && bad_buf && ((state == IDLE) || ((state == RUN) && (count != 5'd0)));
+
   // A tile of the same buffer follows on at the local head, unless the
   // buffer's head has moved under it (a configuration write)
   assign tile_next = (count == 5'd0) && ((head_buf != tile_buf) || !head_current);
-  assign reload    = (state == RUN) && (settle == 2'd0) && head_valid && tile_next;
+  assign reload    = (state == RUN) && (settle == 2'd0) && head_valid && tile_next && (skips == 5'd0) && !owed;
 
   // A claim needs the slot of its bank empty, so no grant reaches the claim
-  assign write_row = (state == RUN) && (settle == 2'd0) && head_valid && !bist_active && !tile_next &&
+  assign write_row = (state == RUN) && (settle == 2'd0) && head_valid && !bad_buf && !bist_active &&
+                     !tile_next && (skips == 5'd0) && !owed &&
                      (claimed_before ? space_two_ok : space_ok) && !slot_valid[row_bank];
 
-  assign claim        = write_row;
+  // Dropped places, claimed ahead of any later row
+  assign skip_row  = (state == RUN) && (settle == 2'd0) && !bist_active && (skips != 5'd0) &&
+                     (claimed_before ? space_two_ok : space_ok);
+
+  // A tile whose last row was dropped commits once its skipped places are
+  // claimed and its written rows have left the slots
+  assign owed_commit = owed && (skips == 5'd0) && (slot_valid == 2'b00);
+
+  assign claim        = write_row || skip_row;
   assign claim_head   = head_ptr + 10'd1;
   assign claim_offset = offset_next;
 
@@ -174,7 +193,7 @@ module dmu_fill
       claimed_last   <= 1'b0;
       claimed_before <= 1'b0;
     end else begin
-      claimed_last   <= write_row;
+      claimed_last   <= claim;
       claimed_before <= claimed_last;
     end
   end
@@ -188,18 +207,20 @@ module dmu_fill
     end else begin
       case (state)
         IDLE: begin
-          if (head_valid && !bad_buf)
+          if (drop_row)
+            count <= tile_end ? 5'd0 : count + 5'd1;
+          else if (head_valid)
             state <= LOAD;
         end
         LOAD: begin
           state  <= RUN;
           settle <= 2'd2;
-          count  <= 5'd0;
         end
         default: begin
-          if (write_row) begin
+          if (write_row || drop_row)
+            count <= tile_end ? 5'd0 : count + 5'd1;
+          if (write_row || skip_row) begin
             settle <= 2'd1;
-            count  <= tile_end ? 5'd0 : count + 5'd1;
           end else if (reload) begin
             state <= bad_buf ? IDLE : LOAD;
           end else if (settle != 2'd0) begin
@@ -210,13 +231,40 @@ module dmu_fill
     end
   end
 
+  // Places owed for dropped rows. A tile dropped whole in IDLE names no
+  // buffer, so it owes nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skips <= 5'd0;
+      owed  <= 1'b0;
+    end else begin
+      if ((state == IDLE) && drop_row && tile_end)
+        skips <= 5'd0;
+      else if (drop_row && !skip_row)
+        skips <= skips + 5'd1;
+      else if (skip_row && !drop_row)
+        skips <= skips - 5'd1;
+      if ((state == RUN) && drop_row && tile_end)
+        owed <= 1'b1;
+      else if (owed_commit)
+        owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == RUN) && drop_row && tile_end) begin
+      owed_buf  <= tile_buf;
+      owed_rows <= count + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if ((state == IDLE) || reload)
       tile_buf <= head_buf;
     if (state == LOAD) begin
       head_ptr <= buf_head;
       offset   <= buf_offset;
-    end else if (write_row) begin
+    end else if (claim) begin
       head_ptr <= claim_head;
       offset   <= offset_next;
     end
@@ -273,7 +321,7 @@ module dmu_fill
       commit_valid <= 1'b0;
       fill_error   <= 1'b0;
     end else begin
-      commit_valid <= |(wr_grant & slot_commit);
+      commit_valid <= |(wr_grant & slot_commit) || owed_commit;
       fill_error   <= drop_row ||
                       (write_row && ((head_buf != tile_buf) || ((count == 5'd15) && !head_last)));
     end
@@ -286,6 +334,9 @@ module dmu_fill
     end else if (wr_grant[1] && slot_commit[1]) begin
       commit_buf  <= slot_buf[1];
       commit_rows <= slot_rows[1];
+    end else if (owed_commit) begin
+      commit_buf  <= owed_buf;
+      commit_rows <= owed_rows;
     end
   end
 
