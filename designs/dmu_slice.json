@@ -42,6 +42,7 @@
       "rtl/dmu_reset_mux.sv",
       "rtl/dmu_ring.sv",
       "rtl/dmu_rst_sync.sv",
+      "rtl/dmu_scan_head.sv",
       "rtl/dmu_stream.sv",
       "rtl/dmu_sync.sv",
       "rtl/dmu_test.sv",
