@@ -291,6 +291,26 @@
     end
     wait_traffic("formats", 2000);
 
+    // A BFP8 tile and then a BF16 tile with no gap between their beats. Both
+    // jobs are queued first, so the BF16 tile reaches the packer while the
+    // encoder still holds the BFP8 rows and must wait for them.
+    begin
+      tile_t encoded;
+      tile_t direct;
+      encoded = random_tile(FMT_BFP8);
+      direct  = random_tile(FMT_BF16);
+      setup_buffer(0, 0, 64);
+      remember(0, encoded, FMT_BFP8, LAYOUT_FACE);
+      remember(0, direct, FMT_BF16, LAYOUT_ROW);
+      write_job(REG_PACK_JOB, job_desc(0, FMT_BFP8, LAYOUT_FACE, XPOSE_NONE, 1));
+      write_job(REG_PACK_JOB, job_desc(0, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 1));
+      u_pack.push_stream(pack_stream(encoded));
+      u_pack.push_stream(pack_stream(direct));
+      unpack_tiles(0, FMT_BFP8, LAYOUT_FACE, XPOSE_NONE, 1);
+      unpack_tiles(0, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 1);
+      wait_traffic("formats BFP8 then BF16 without a gap", 1000);
+    end
+
     // Every stored code of the 8-bit formats, written raw over the NoC
     for (int format = FMT_E4M3; format <= FMT_BFP8; format++) begin
       setup_buffer(format, 64 * format, 64);
