@@ -690,6 +690,23 @@
     u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, "JOB_STATUS after the queued jobs");
     u_unpack.ready_percent = 100;
     u_pack.valid_percent   = 100;
+
+    // In every buffer an unpack job of two tiles waits ahead of its data,
+    // and the second tile's beats come 100 cycles after the first tile's,
+    // so every slice's unpacker must hold on its write copy. The sizes, 128
+    // and 256 rows, are single bits of the size field.
+    for (int b = 0; b < NUM_BUFFERS; b++) begin
+      tile_t tiles [$];
+      tiles = '{random_tile(FMT_BF16), random_tile(FMT_BF16)};
+      setup_buffer(b, 0, (b % 2) ? 128 : 256);
+      remember_tiles(b, FMT_BF16, LAYOUT_FACE, tiles);
+      unpack_tiles(b, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
+      write_job(REG_PACK_JOB, job_desc(b, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2));
+      u_pack.push_stream(pack_stream(tiles[0]));
+      u_clocks.core_cycles(100);
+      u_pack.push_stream(pack_stream(tiles[1]));
+      wait_traffic($sformatf("backpressure unpack waiting in buffer %0d", b), 500);
+    end
     expect_no_error("backpressure");
   endtask
 
