@@ -303,9 +303,12 @@ by its script, and sign-off by its check at the level named.
        (RTL before commit ``314df84``, bench workload extended by hand, not committed). No run checks pack's
        rate during a full transpose, and no throughput target rests on it.
      - minor
-     - None yet. The bank slots that the transpose's reads take leave pack's writes short.
-     - none; a check would fail on the current RTL
-     - open
+     - A full transpose issues its reads in pairs, at most two in any four cycles, and pack's write queue
+       became a nine-row store that each bank empties in its own order (commit ``be13b50``). Before the fix
+       the workload read 16 to 22.43 cycles a tile over the four layout pairs.
+     - ``+test=workload`` (``xpose_pack_tile_cycles`` 16 and ``xpose_beside_pack_tile_cycles`` 32 in every
+       layout pair), sign-off ``goals``
+     - closed
    * - 32
      - The specification drops a fill row that names a buffer of ``NUM_BUFFERS`` or more. The RTL drops it
        only at the start of a tile: in the middle of a tile the row is written into that tile's buffer and
@@ -375,11 +378,12 @@ covers a row has not yet been made, the row says so.
      - Pack writes one row a cycle on alternating banks, so a transpose read paced at one every two cycles
        behind pack finds a free slot only every third cycle, and takes 48 cycles a tile against 32.
      - serious
-     - The transpose reads its 16 rows in 32 cycles on average, in pairs where the slots allow, with a
-       short buffer ahead of the crossbar.
-     - ``+test=workload`` (``xpose_tile_cycles`` and ``xpose_pack_tile_cycles`` together), sign-off
-       ``goals``. The workload does not yet print ``xpose_pack_tile_cycles``.
-     - open
+     - The transpose reads its 16 rows in 32 cycles on average, in pairs where the slots allow. No buffer
+       was added ahead of the crossbar: in-order transpose reads cannot share a bank with row-major pack, so
+       the reordering went into pack's store instead (row 31).
+     - ``+test=workload`` (``xpose_pack_tile_cycles`` 16 and ``xpose_beside_pack_tile_cycles`` 32 together,
+       in every layout pair), sign-off ``goals``
+     - closed
    * - 37
      - A dropped fill row that returns no credit stops the fill queue after eight drops, and one that does
        not advance the row count shifts the rest of its tile by a row.
