@@ -88,16 +88,30 @@ export SKIP_REPORT_METRICS  = 1
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The tree balances the slices' clock pins by their views' insertion
-# delay, so the slices' registers and the top's see the clock together.
-# Its buffers are SLVT, which cut the latency of a tree that spans the die,
-# and with it the derated skew that hold repair pads. Clock wires keep M4
-# to M7: with M5 as their lowest layer the router left 557 violations
-# around the clock port at the south edge (run m6b).
+# The trunk, branches and cluster taps are placed by script
+# (clock_tree.tcl), and the builder makes only the trees below them. Its
+# buffers are SLVT, which cut the latency of a tree that spans the die.
+# Clock wires keep M4 to M7: with M5 as their lowest layer the router left
+# 557 violations around the clock port at the south edge (run m6b).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export CTS_TRUNK_BUF          = BUFx12_ASAP7_75t_SL
+export CTS_TRUNK_STEP         = 80
+export CTS_LEAF_SKEW          = 20
+export CTS_BIN_SIZE           = 50
+export CTS_BIN_SINKS          = 200
+export CTS_STAGE_DELAY        = 33
+export CTS_BIN_DELAY          = 100
 export PRE_CTS_TCL            = $(TOP_ROOT)/flow/dmu/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/dmu/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Branches are levelled after the tree by pads of the smallest SLVT
+# buffer. The slices' registers are reckoned at their clock pin plus the
+# mean insertion inside the slice at SS (route5's clock report).
+export CTS_PAD_BUF            = BUFx2_ASAP7_75t_SL
+export CTS_PAD_TOLERANCE      = 6
+export CTS_PAD_ROUNDS         = 4
+export TOP_SLICE_INSERTION    = 174
 export TOP_SDC_FILE           = $(SDC_FILE)
 
 # Routing took 24 ps of hold and 62 ps of setup from what repair left at

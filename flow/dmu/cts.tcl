@@ -1,6 +1,10 @@
 # ----------------------------------------------------------------------
-# cts.tcl              Top constraints and repair after the tree
+# cts.tcl              Branch balance, constraints and repair after the tree
 # ----------------------------------------------------------------------
+
+source $::env(TOP_ROOT)/flow/dmu/clock_balance.tcl
+set_dont_use [get_lib_cells */ICG*]
+detailed_placement
 
 # Constraints with the tree built
 # Port budgets count from the mean clock arrival at the registers, which

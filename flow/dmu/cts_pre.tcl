@@ -1,7 +1,24 @@
 # ----------------------------------------------------------------------
-# cts_pre.tcl          Clock wires before the top's tree
+# cts_pre.tcl          Clock wires and trunk before the top's tree
 # ----------------------------------------------------------------------
 
 # The platform prices clock wires at 51 ohm/um. The top's clock
 # routes run on M4 to M7, so the tree is built for M5.
 set_wire_rc -clock -layer M5
+
+source $::env(TOP_ROOT)/flow/dmu/clock_tree.tcl
+
+# Clock gates stay usable for this stage. With ICG cells barred, the
+# builder made no tree behind a gate, and one gate drove 463 registers
+# alone (run ck1). cts.tcl bars them again before repair.
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+
+# Builder settings
+# The builder makes only the trees below the taps and gates. It spends no
+# skew on data paths, since the port budgets count from the mean arrival.
+set ::env(CTS_ARGS) [list \
+  -clk_nets     [join $clock_tree::builder_nets] \
+  -buf_list     $::env(CTS_BUF_LIST) \
+  -max_skew     $::env(CTS_LEAF_SKEW) \
+  -useful_skew  0 \
+  -no_timing]
