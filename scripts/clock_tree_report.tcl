@@ -95,11 +95,57 @@ foreach pin $sinks {
 }
 set arrivals [lsort -real -index 0 $arrivals]
 
-# Every sink's arrival, for the report across levels
+# Every sink's arrival and the cell output that drives it, then each such
+# output up to the clock port, for the report across levels. A cell passes
+# on the clock from the input that carries it.
+proc driver_of {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  set net [expr {$iterm eq "NULL" ? [[$block findBTerm $pin_name] getNet] : [$iterm getNet]}]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getName] }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} { return [$port getName] }
+  }
+  fail "no driver of the clock net at $pin_name"
+}
+
+proc clock_input {output_name} {
+  set inst [[[ord::get_db_block] findITerm $output_name] getInst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [$iterm getName]]
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $names] && [regexp "^($::clock_pattern)\$" [lindex $names 0]]} {
+      return [$iterm getName]
+    }
+  }
+  fail "no clock input on the cell that drives $output_name"
+}
+
 if {[info exists ::env(ARRIVALS_OUT)] && $::env(ARRIVALS_OUT) ne ""} {
   set out [open $::env(ARRIVALS_OUT) w]
+  set known {}
   foreach entry $arrivals {
-    puts $out [format "%.3f\t%s" {*}$entry]
+    lassign $entry arrival pin
+    set parent [driver_of $pin]
+    puts $out [format "%.3f\t%s\t%s" $arrival $pin $parent]
+    while {![dict exists $known $parent]} {
+      if {[[ord::get_db_block] findBTerm $parent] ne "NULL"} {
+        dict set known $parent [list 0.0 ""]
+        break
+      }
+      set object [get_pins $parent]
+      set mean [expr {([get_property $object arrival_max_rise] + [get_property $object arrival_min_rise]) / 2.0}]
+      set above [driver_of [clock_input $parent]]
+      dict set known $parent [list $mean $above]
+      set parent $above
+    }
+  }
+  dict for {name node} $known {
+    lassign $node mean above
+    puts $out [format "%.3f\t%s\t%s" $mean $name $above]
   }
   close $out
 }
