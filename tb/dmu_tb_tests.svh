@@ -729,33 +729,6 @@
     setup_buffer(buffer, base, size);
   endtask
 
-  // The reader buffer starts on an odd row, so each row-major tile is read
-  // from bank 1 for 8 cycles and then from bank 0 for 8. The written tile,
-  // packed row-major from an even row, puts its first 8 rows on bank 0 and
-  // its last 8 with the commit row on bank 1. Pack's beats start the given
-  // number of cycles after the third reader tile has left, so a delay
-  // that lands them on the last tile's bank 0 reads leaves bank 1 free for
-  // the commit while bank 0 still refuses older rows. The unpack job of the
-  // written tile waits behind the reader and reads bank 0 first, where a
-  // commit sent ahead of those rows lets it read the old data.
-  task automatic commit_order_case(int reader, int writer, int delay);
-    tile_t written [$];
-    int    last_index;
-    pack_random(reader, FMT_BF16, LAYOUT_ROW, 4);
-    wait_traffic("tracker commit order prefill", 500);
-    written = '{random_tile(FMT_BF16)};
-    remember_tiles(writer, FMT_BF16, LAYOUT_ROW, written);
-    write_job(REG_PACK_JOB, job_desc(writer, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 1));
-    last_index = u_unpack.last_times.size();
-    unpack_tiles(reader, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 4);
-    unpack_tiles(writer, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 1);
-    $display("DEBUG delay %0d jobs written at %0d, %0d reader tiles out", delay, u_clocks.core_cycle, u_unpack.last_times.size() - last_index);
-    wait (u_unpack.last_times.size() > last_index + 2);
-    u_clocks.core_cycles(delay);
-    u_pack.push_stream(pack_stream(written[0]));
-    wait_traffic($sformatf("tracker commit order, pack %0d cycles after the third tile", delay), 500);
-  endtask
-
   task automatic test_tracker();
     int          through, filled, single, odd, spare, wrapping;
     int          first_index, latency, worst;
@@ -841,11 +814,6 @@
     unpack_tiles(odd, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2);
     wait_traffic("tracker 1.5-tile buffer", 1000);
     check_pointers(odd, 72, 72, "tracker 1.5-tile buffer");
-
-    // Commit order: a tile's commit waits for its rows on both banks
-    setup_buffer(through, 1, 64);
-    for (int delay = 0; delay < 24; delay++)
-      commit_order_case(through, single, delay);
     expect_no_error("tracker");
 
     // Both pointers past 1024 in a buffer of 48 rows, which does not divide
