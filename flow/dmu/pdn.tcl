@@ -47,7 +47,22 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Slices
 # ----------------------------------------------------------------------
 
-# The slices' supply pins are their M6 straps. pdngen's default V6 arrays
-# break the cut spacing rule, so the cuts are spread out.
+# The slices' supply pins are their M6 straps, and the drop analysis draws
+# each pin strap's current at the strap's middle, on the slice's centre
+# line. Over the slices the top's M7 straps give way to the slice grid's
+# own, and the pair nearest that line stands astride it, each strap about
+# 0.4 um from it, so that each pin strap's current rises to M7 at once.
+set slice_width [expr {double([[[ord::get_db] findMaster dmu_slice] getWidth]) \
+                       / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set strap_width 0.544
+set strap_spacing 0.224
+set strap_pitch 10.8
+set strap_offset [expr {fmod(($slice_width - $strap_width - $strap_spacing) / 2.0, $strap_pitch)}]
+
 define_pdn_grid -name slices -macro -cells dmu_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid slices -layer M7 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -snap_to_grid
+
+# The deck wants 45 nm between V6 cuts, and the default arrays leave 34.
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
