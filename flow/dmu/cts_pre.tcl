@@ -14,8 +14,9 @@ source $::env(TOP_ROOT)/flow/dmu/clock_tree.tcl
 set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
 
 # Builder settings
-# The builder makes only the trees below the taps and gates. It spends no
-# skew on data paths, since the port budgets count from the mean arrival.
+# The builder makes only the trees below the bin roots, through the gates.
+# It spends no skew on data paths, since the port budgets count from the
+# mean arrival.
 set ::env(CTS_ARGS) [list \
   -clk_nets     [join $clock_tree::builder_nets] \
   -buf_list     $::env(CTS_BUF_LIST) \
