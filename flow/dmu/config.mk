@@ -88,11 +88,14 @@ export SKIP_REPORT_METRICS  = 1
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The trunk, branches and cluster taps are placed by script
-# (clock_tree.tcl), and the builder makes only the trees below them. Its
+# With TOP_CLOCK_TREE=designed the trunk, branches and cluster taps are
+# placed by script (clock_tree.tcl), and the builder makes only the trees
+# below them. Its routing stage stopped in global route (run ck2), so the
+# stock tree, which the builder makes alone, stays the default. Its
 # buffers are SLVT, which cut the latency of a tree that spans the die.
 # Clock wires keep M4 to M7: with M5 as their lowest layer the router left
 # 557 violations around the clock port at the south edge (run m6b).
+export TOP_CLOCK_TREE        ?= stock
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export CTS_TRUNK_BUF          = BUFx12_ASAP7_75t_SL
 export CTS_TRUNK_STEP         = 80

@@ -2,9 +2,11 @@
 # cts.tcl              Branch balance, constraints and repair after the tree
 # ----------------------------------------------------------------------
 
-source $::env(TOP_ROOT)/flow/dmu/clock_balance.tcl
-set_dont_use [get_lib_cells */ICG*]
-detailed_placement
+if {$::env(TOP_CLOCK_TREE) eq "designed"} {
+  source $::env(TOP_ROOT)/flow/dmu/clock_balance.tcl
+  set_dont_use [get_lib_cells */ICG*]
+  detailed_placement
+}
 
 # Constraints with the tree built
 # Port budgets count from the mean clock arrival at the registers, which
