@@ -39,6 +39,7 @@ ci-checks:
 	$(MAKE) --no-print-directory scan-report-slice SLICE_RUN=$(CI_RUN)
 	$(MAKE) --no-print-directory scan-report-case
 	$(MAKE) --no-print-directory scan-report-outputs-case
+	$(MAKE) --no-print-directory scan-sim-lockup-case
 	$(MAKE) --no-print-directory clock-report-levels-case
 	$(MAKE) --no-print-directory drop-sum-case
 	$(MAKE) --no-print-directory vt-share-case
