@@ -98,11 +98,12 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT)
 # ----------------------------------------------------------------------
 
 TOP_RUN         ?= base
+TOP_CLOCK_TREE  ?= stock
 TOP_CONFIG      := flow/dmu/config.mk
 TOP_RESULTS      = $(TOP_BUILD)/results/asap7/dmu/$(TOP_RUN)
 TOP_REPORTS      = $(TOP_BUILD)/reports/asap7/dmu/$(TOP_RUN)
 TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
-                   WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) \
+                   WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
                    TOP_BUILD=$(abspath $(TOP_BUILD)) VIEWS=$(abspath $(TOP_VIEWS)) \
                    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
                    SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds \
@@ -145,7 +146,7 @@ place-top: floorplan-top
 # date itself. A stage is cleaned, and so runs again, when the content of
 # its hooks or of the settings changes.
 top_stage_inputs = mkdir -p $(TOP_RESULTS) && \
-	sha256sum $(TOP_CONFIG) $(2) > $(TOP_RESULTS)/$(1).inputs.new && \
+	{ sha256sum $(TOP_CONFIG) $(2); echo "TOP_CLOCK_TREE=$(TOP_CLOCK_TREE)"; } > $(TOP_RESULTS)/$(1).inputs.new && \
 	if cmp -s $(TOP_RESULTS)/$(1).inputs.new $(TOP_RESULTS)/$(1).inputs; then \
 	  rm $(TOP_RESULTS)/$(1).inputs.new; \
 	else \
@@ -154,7 +155,7 @@ top_stage_inputs = mkdir -p $(TOP_RESULTS) && \
 	fi
 
 cts-top: $(TOP_RESULTS)/1_2_yosys.v
-	$(call top_stage_inputs,cts,flow/dmu/cts_pre.tcl flow/dmu/cts.tcl flow/dmu/modes.tcl constraints/dmu/shift.sdc)
+	$(call top_stage_inputs,cts,flow/dmu/cts_pre.tcl flow/dmu/cts.tcl flow/dmu/clock_tree.tcl flow/dmu/clock_balance.tcl flow/dmu/modes.tcl constraints/dmu/shift.sdc)
 	$(TOP_FLOW_MAKE) cts
 	$(call top_def,4_cts)
 
@@ -212,12 +213,16 @@ ci-early: $(SLICE_NETLIST) $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $(TOP_NETLIST)
 # ----------------------------------------------------------------------
 
 # Every register and macro clock pin of clk_core in both levels, in every
-# mode and at both corners, against the plan's 590 ps and 100 ps. The
-# slice's arrivals come from its own routed database, counted from its
-# clock pin, and are added to the top's arrival at each slice's pin.
+# mode and at both corners, against the plan's 590 ps and 100 ps, without
+# and with the 5% late derate. The slice's arrivals come from its own routed
+# database, counted from its clock pin, and are added to the top's arrival
+# at each slice's pin. LEVELS_STAGE=4_cts judges the tree before routing,
+# with placement parasitics.
 LEVELS_INSERTION_MAX = 590
 LEVELS_SKEW_MAX      = 100
-LEVELS_REPORT        = $(TOP_REPORTS)/6_clock_levels.txt
+LEVELS_DERATE        = 0.05
+LEVELS_STAGE        ?= 6_final
+LEVELS_REPORT        = $(TOP_REPORTS)/$(if $(filter 6_final,$(LEVELS_STAGE)),6,$(LEVELS_STAGE))_clock_levels.txt
 top_corner_libs      = $(foreach vt,$(TOP_LAYOUT_VT),$(subst _SS_,_$(1)_,$(call asap7_ss_libs,$(vt))))
 
 clock_arrivals = ODB_IN=$(1) SPEF_IN=$(2) SDC_IN=$(3) CORNER_NAME=$(4) CORNER_LIBS="$(5)" \
@@ -225,11 +230,11 @@ clock_arrivals = ODB_IN=$(1) SPEF_IN=$(2) SDC_IN=$(3) CORNER_NAME=$(4) CORNER_LI
                  INSERTION_MAX=$(LEVELS_INSERTION_MAX) SKEW_MAX=$(LEVELS_SKEW_MAX) REPORT_OUT=/dev/null \
                  $(PNR_RUN) scripts/clock_tree_report.tcl
 
-levels_mode   = $(call clock_arrivals,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,constraints/dmu/$(3).sdc,$(1),$(call top_corner_libs,$(2)) $(TOP_VIEWS)/dmu_slice_$(1).lib,$(TOP_REPORTS)/clock_top_$(3)_$(1).tsv) && \
+levels_mode   = $(call clock_arrivals,$(TOP_RESULTS)/$(LEVELS_STAGE).odb,$(wildcard $(TOP_RESULTS)/$(LEVELS_STAGE).spef),constraints/dmu/$(3).sdc,$(1),$(call top_corner_libs,$(2)) $(TOP_VIEWS)/dmu_slice_$(1).lib,$(TOP_REPORTS)/clock_top_$(3)_$(1).tsv) && \
                 { python3 scripts/clock_levels.py --top $(TOP_REPORTS)/clock_top_$(3)_$(1).tsv \
                     --slice $(TOP_REPORTS)/clock_slice_$(1).tsv --label "$(3) $(1)" \
                     --insertion-max $(LEVELS_INSERTION_MAX) --skew-max $(LEVELS_SKEW_MAX) \
-                    --report $(LEVELS_REPORT) || failed=1; }
+                    --derate $(LEVELS_DERATE) --report $(LEVELS_REPORT) || failed=1; }
 levels_corner = $(call clock_arrivals,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_RESULTS)/6_final.sdc,$(1),$(call slice_corner_libs,$(2)),$(TOP_REPORTS)/clock_slice_$(1).tsv) && \
                 $(foreach mode,func shift bist tap,$(call levels_mode,$(1),$(2),$(mode)) && ) true
 
@@ -238,27 +243,70 @@ clock-report-levels:
 	rm -f $(LEVELS_REPORT)
 	failed=0; $(call levels_corner,slow,SS) && $(call levels_corner,fast,FF) && exit $$failed
 
-# Hand-made arrivals in which one slice's pin is 80 ps late must be refused.
+# Hand-made arrivals in which one slice's pin is 80 ps late must be refused,
+# and so must a register at 568 ps, within the limit only without the derate.
 .PHONY: clock-report-levels-case
 clock-report-levels-case:
 	! python3 scripts/clock_levels.py --top tests/cases/clock_top_late_slice.tsv \
 	  --slice tests/cases/clock_slice.tsv --insertion-max $(LEVELS_INSERTION_MAX) \
 	  --skew-max $(LEVELS_SKEW_MAX) --label case
+	! python3 scripts/clock_levels.py --top tests/cases/clock_top_derated.tsv \
+	  --slice tests/cases/clock_slice.tsv --insertion-max $(LEVELS_INSERTION_MAX) \
+	  --skew-max $(LEVELS_SKEW_MAX) --derate $(LEVELS_DERATE) --label case
 
 # ----------------------------------------------------------------------
 # Drop of both levels
 # ----------------------------------------------------------------------
 
-TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff/dmu/report.json
-SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/dmu_slice/report.json
+# Each level's sign-off output folder: its report, or its ir files where a
+# run wrote no report.
+TOP_SIGNOFF_OUT   ?= $(BUILD)/signoff/dmu
+SLICE_SIGNOFF_OUT ?= $(BUILD)/signoff/dmu_slice
 
 .PHONY: drop-sum drop-sum-case
 drop-sum:
-	python3 scripts/drop_sum.py --top $(TOP_SIGNOFF_REPORT) --slice $(SLICE_SIGNOFF_REPORT)
+	python3 scripts/drop_sum.py --top $(TOP_SIGNOFF_OUT) --slice $(SLICE_SIGNOFF_OUT)
 
-# A top drop of 2.3% with a slice's 0.35% must be refused.
+# A top drop of 2.3% with a slice's 0.35% must be refused, and so must ir
+# files with a voltage that can't be read.
 drop-sum-case:
 	! python3 scripts/drop_sum.py --top tests/cases/drop_top_high.json --slice tests/cases/drop_slice.json
+	! python3 scripts/drop_sum.py --top tests/cases/drop_top_unread --slice tests/cases/drop_slice.json
+
+# ----------------------------------------------------------------------
+# Drop of the top, layer by layer
+# ----------------------------------------------------------------------
+
+# Each rail is solved once as built and once more for each layer made
+# ideal, from the bumps down, with sign-off's feed points and the instance
+# powers of a top sign-off run. DROP_LAYERS= gives the whole drop alone, and
+# DROP_REFERENCE, a sign-off run's ir folder, the figure to calibrate against.
+DROP_STAGE   ?= 6_final
+DROP_LAYERS  ?= M9 V8 M8 V7 M7 V6 M6
+DROP_POWER   ?= $(TOP_SIGNOFF_OUT)/power/instances.tsv
+DROP_BUILD    = $(TOP_BUILD)/drop/$(TOP_RUN)_$(DROP_STAGE)
+DROP_LEFS     = $(ASAP7_TECH_LEF) $(foreach vt,$(TOP_LAYOUT_VT),$(call asap7_cell_lef,$(vt))) $(SLICE_LEF_VIEW)
+
+.PHONY: drop-breakdown drop-breakdown-case
+drop-breakdown:
+	rm -rf $(DROP_BUILD) && mkdir -p $(DROP_BUILD)
+	python3 scripts/drop_breakdown.py inputs --config signoff/dmu.toml --power $(DROP_POWER) \
+	  --slice-report $(SLICE_SIGNOFF_OUT)/report.json --out $(DROP_BUILD)
+	for net in VDD VSS; do \
+	  DEF_IN=$(TOP_RESULTS)/$(DROP_STAGE).def LEFS="$(DROP_LEFS)" NET=$$net VOLTS=0.7 \
+	  SOURCES=$(DROP_BUILD)/$$net.vsrc POWERS=$(DROP_BUILD)/powers.tsv IDEAL_LAYERS="$(DROP_LAYERS)" \
+	  OUT_DIR=$(DROP_BUILD) $(DROP_RUN) scripts/drop_breakdown.tcl > $(DROP_BUILD)/$$net.log 2>&1 || exit 1; \
+	done
+	rm -f $(DROP_BUILD)/table.txt
+	for net in VDD VSS; do \
+	  python3 scripts/drop_breakdown.py table --dir $(DROP_BUILD) --net $$net --steps "$(DROP_LAYERS)" \
+	    $(if $(DROP_REFERENCE),--reference $(DROP_REFERENCE)/$$net.voltage.csv) >> $(DROP_BUILD)/table.txt || exit 1; \
+	done
+	cat $(DROP_BUILD)/table.txt
+
+# A solve that lost the worst pin of the full solve must be refused.
+drop-breakdown-case:
+	! python3 scripts/drop_breakdown.py table --dir tests/cases/drop_breakdown_lost_pin --net VDD --steps M9
 
 # ----------------------------------------------------------------------
 # Flat timing across both levels
