@@ -956,11 +956,101 @@ Full scan uses a mux before each flip-flop, selected by ``scan_en``, which turns
 registers (the scan principle of "Design for Testability of the Sequential Benchmark Circuit S344",
 section 1.1). There are 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, ordered by placement. Each
 slice carries four chains on its own ports ``scan_in[3:0]`` and ``scan_out[3:0]``, which are declared in
-its RTL. Top chain ``4s+k`` runs from ``scan_in[4s+k]`` through a head pipeline register near the pin,
-top registers near slice ``s``, slice ``s`` chain ``k``, further top registers and a tail pipeline register
-to ``scan_out[4s+k]``. The top's registers are shared out so that the longest chain is within 3% of the
-shortest. ASAP7 scan flops have only an inverted output, so chains invert, and the chain definitions give
-each cell's parity.
+its RTL. ASAP7 scan flops have only an inverted output, so a chain may invert, and the chain definitions
+state whether each one does.
+
+Top chain ``4s+k`` is made of the elements below, in shift order. The head register, its lockup latch and
+the tail register are written in the top's RTL, the head register and latch behind the wrapper
+``dmu_scan_head``, because the latch drives a slice pin. The layout connects only the scan inputs of scan
+flops. The slice's ``scan_out[k]`` enters the top's registers through the slice's own end lockup latch,
+and the last of them drives the scan input of the tail register, a scan flop whose data input stays the
+slice's ``scan_out[k]``. With ``scan_en`` low every register's data input and every slice pin is thus as
+the RTL gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 14 18
+
+   * - Element
+     - Clock
+     - Bits
+     - Placed
+   * - Head register ``u_scan_head/head_q[4s+k]``
+     - top tree of ``clk_core``
+     - 1
+     - near ``scan_in``
+   * - Lockup latch ``u_scan_head/g_lockup[4s+k]``
+     - top tree, open while ``clk_core`` is low
+     - 0
+     - near the head register
+   * - Slice ``s`` chain ``k``, ending on the slice's lockup latch ``scan_lockup_out_k``
+     - slice tree
+     - 3,528 or 3,529
+     - in slice ``s``
+   * - Top registers, other domains first
+     - top trees
+     - 632 to 634
+     - near slice ``s`` and the path to the tail
+   * - Lockup latch after a ring-domain segment
+     - ring clock mux output
+     - 0
+     - beside the segment's last register
+   * - Tail register ``scan_out[4s+k]``, a scan flop
+     - top tree of ``clk_core``
+     - 1
+     - near ``scan_out``
+
+The top's registers are shared out so that the chains come out equal, and each goes to the chain whose
+path from slice to tail passes nearest to it. The longest chain must be within 3% of the shortest, since
+the longest sets the shift time (the section on scan compression of "Research and Design of Test Coverage
+Optimization and Scan Compression"). The table below gives the chains of run ``scan1``, which are the
+same as placed and as routed and hold 133,236 scan bits in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Run ``scan1``
+     - Limit
+   * - Shortest and longest chain
+     - 4,163 and 4,164
+     -
+   * - Longest over shortest
+     - 0.02%
+     - 3%
+   * - Top scan flops, tails included
+     - 20,284
+     -
+   * - Ring-domain registers in chains
+     - 254, in 7 chains
+     -
+
+A lockup latch (``DLLx1_ASAP7_75t_R``, which timing repair may size up) sits at every crossing between the
+top's and a slice's clock tree and at every crossing between domains, clocked on the launching side, so
+that it holds the launched bit through the high phase in which a later capture clock may still rise. A ring-domain segment is closed by
+a latch at both ends. It follows the slice's chain, whose end latch opens it. The crossings of run
+``scan1`` are listed below, 71 in all, each with exactly one latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing
+     - Latch
+     - Count
+   * - Top tree into a slice, at each chain's entry
+     - head lockup latch, in the RTL
+     - 32
+   * - Slice tree out to the top's core registers
+     - slice end latch
+     - 25
+   * - Slice tree out to a ring-domain segment
+     - slice end latch
+     - 7
+   * - Ring-domain segment to the top's core registers
+     - stitched latch
+     - 7
 
 The head and tail registers fix the delay between the scan ports on the south edge and chains that start
 in any slice, in the way that pipeline registers fix the codec-to-port path delay in "Research and Design
@@ -968,11 +1058,9 @@ of Test Coverage Optimization and Scan Compression" (the section on the scan com
 chip's compression codec lies outside this block, and the ports here keep 4 ns in ``shift`` and 40% of
 the period in ``func`` and ``bist``, which only a register near the pin meets.
 
-A lockup latch (``DLLx1_ASAP7_75t_R``) sits at every crossing between the top's and a slice's clock tree,
-at both ends of every slice chain, and at every crossing between domains, clocked on the launching side.
 The TAP's registers, the reset synchronizers and the ``dmu_sync`` stages are not scanned, because they
 hold the test configuration during shift or must not end a chain. No chain ends on a synchronizer's first
-stage.
+stage. The head registers shift through their data inputs and are not swapped for scan flops.
 
 11. Floorplan
 =============
@@ -1127,11 +1215,37 @@ channels by script and counts them.
 12. Clock Tree
 ==============
 
-``clk_core`` enters at the middle of the south edge. The top's trunk runs up the centre channel to the mid
-channel and branches to the eight slice clock pins on the inner side edges with matched delay. The longest
-branch, to a column 0 or 3 slice, is about 185 um up the centre channel, 145 um along the mid channel and
-90 um along the column channel to the clock pin at the middle of the slice's inner edge, about 420 um in
-all. The budget at SS is shown below.
+12.1 Structure
+--------------
+
+``clk_core`` enters at the middle of the south edge. The trunk runs up the centre channel to the mid
+channel, where it splits into one branch along the mid channel to each slice column channel and then one
+branch up or down that channel to each slice's clock pin at the middle of its inner edge. The longest
+branch, to a column 0 or 3 slice, is about 185 um of trunk, 150 um along the mid channel and 90 um along
+the column channel. Trunk and branch buffers are SLVT BUFx12 cells at most 80 um apart, placed by the
+clock script of the layout.
+
+Each of the top's registers and clock gates joins the cluster of the slice whose clock pin is nearest, so
+that its clock shares that slice's branch. A cluster is cut into bins of 50 um with at most 200 registers,
+those behind gates included. Each bin has a root buffer in the channel beside its registers, fed along the
+channels from a buffer of its slice's branch. A clock gate whose registers fall in more than one bin is
+copied once for each further bin, and every copy is placed at the centre of its registers. The tree
+builder makes only the trees below the bin roots, through the gates. The test clock mux lies on
+``clk_ring`` only. It is placed at the centre of the ring registers, and its ``clk_core`` input is fed from
+the trunk like a bin.
+
+After the tree, each bin root, each slice clock pin and the mux's ``clk_core`` input is delayed by a chain
+of BUFx2 pads until the mean late arrival of its registers at SS is within 6 ps of the latest branch. A
+slice's registers are counted at its pin's arrival plus the slice's own mean insertion at SS, 174 ps, so
+the top's registers and the ring registers share the slices' mean arrival, from which the port budgets
+count. In ``shift`` and ``tap`` the ring registers, which then run on ``clk_core``, join the core's skew
+window. The repairs after the tree and after global route time ``shift`` beside ``func``, so that the ring
+registers' hold against the core's registers is repaired too.
+
+12.2 Budget
+-----------
+
+The budget at SS is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -1153,16 +1267,48 @@ all. The budget at SS is shown below.
      - 590 ps
      - 100 ps
 
-The top's own registers are balanced to the mean arrival at the slices' registers, about 520 ps, and the
-registers on the block's port paths stand within 30 ps of that mean. Each slice's macros hang on its
-register tree, so that the bank's clock pin is not clocked ahead of the read data register. The test
-clock mux lies on ``clk_ring`` only. The ring registers' branch behind the mux is balanced to the same mean
-arrival as the core's registers, so that in ``shift`` and ``tap``, where it carries ``clk_core``, the ring
-registers join the core's skew window. The tree builder takes the mux's ``clk_core`` input as a sink of
-the core tree and the branch behind it as the mux's delay. Because the layout's own constraints time
-``func``, where the ring registers are on ``clk_ring``, the repairs after the tree and after global
-route time ``shift`` beside ``func``, so that the ring registers' hold against the core's registers is
-repaired too.
+The limits hold with the 5% late and early derate. A late arrival ``A`` then reads ``1.05 A``, so the
+tree is built to at most 560 ps of insertion, which reads 588 ps. For two sinks at ``A`` and ``B`` whose
+clock paths part at a point reached at ``C``, the derated skew is ``1.05 A - 0.95 B - 0.1 C``, that is
+``(A - B) + 0.05 (A - C) + 0.05 (B - C)`` once the shared path is credited. Sinks in different clusters
+part at the mid channel, about 150 ps after the pin at SS, so for sinks near 520 ps the derate adds about
+37 ps to their skew. The tree is therefore built to at most 60 ps of skew across both levels, not the 90
+ps that would hold only for sinks that share most of their path.
+
+12.3 Measured tree
+------------------
+
+The table below gives insertion and skew across both levels after the tree of run ``ck2``, with placement
+parasitics for the top and the routed slice ``route5`` (``make clock-report-levels LEVELS_STAGE=4_cts``).
+Insertion is counted from the clock pin to every register and macro clock pin of ``clk_core``, and each
+figure is the mean of the early and late arrival, or the derated one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 20 18
+
+   * - Corner and modes
+     - Insertion, min to max
+     - Skew
+     - Derated insertion
+     - Derated skew
+   * - SS, every mode
+     - 478.7 to 529.9 ps
+     - 51.2 ps
+     - 556.4 ps
+     - 85.6 ps
+   * - FF, ``func`` and ``bist``
+     - 301.9 to 341.3 ps
+     - 39.4 ps
+     - 358.4 ps
+     - 62.1 ps
+   * - FF, ``shift`` and ``tap``
+     - 297.6 to 341.3 ps
+     - 43.7 ps
+     - 358.4 ps
+     - 66.3 ps
+
+These figures precede routing, which was not yet judged by this report.
 
 13. Power
 =========
@@ -1172,21 +1318,124 @@ bump per 5,000 um2. The array is centred on the die: 12 columns from x = 25.861 
 y = 12.245 um, 48 bumps a rail on the die of 601.722 x 374.490 um. They feed M9, and M9 and M8 form the
 top mesh, whose straps carry no signals. The kit allows M8 and M9 at most 2 um wide, so each rail is built
 from 2 um straps 1.2 um apart: five M9 straps under each column of 16 um pads, and M8 straps that
-alternate between VSS and VDD every 3.2 um. M7 carries the vias down to the slices' M6 straps and to the
-channels' cell rails, in straps of 0.544 um every 10.8 um. The two cell rows along the north edge are
-left out, because the north pins on M7 stop the M7 straps short of their rails. Each slice's grid runs from the M1 rails to M6 straps, with M5 straps over the macros
-(whose pins are on M4), and its supply pins are on M6.
+alternate between VSS and VDD every 3.2 um. In the channels M7 carries the vias down to the cell rails,
+in straps of 0.544 um every 10.8 um. The two cell rows along the north edge are left out, because the
+north pins on M7 stop the M7 straps short of their rails. Each slice's grid runs from the M1 rails to M6
+straps, with M5 straps over the macros (whose pins are on M4), and its supply pins are on M6.
+
+Over each slice the M7 straps belong to a grid of the slice's own, with one VDD and one VSS strap of
+0.544 um (the kit's widest on M7) every 10.8 um. The pair nearest the slice's centre line stands astride
+it, the VSS strap on one side and the VDD strap on the other, and each strap meets every M6 pin strap of
+its rail with 21 V6 cuts (3 by 7 on an 80 nm pitch, which keeps the 45 nm cut spacing of the deck).
 
 The limit is 3% a rail at 1.25 times the peak workload. Static drop is linear in current, so at the
-workload's own power the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, so the limit is
-shared as 2.0% at the top and 0.4% in a slice, which is 14.0 mV and 2.8 mV at the typical 0.70 V. The
-workload's power window is the phase in which unpack, pack, full transpose and NoC fill run together.
+workload's own power the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, and the slice's own
+grid measured 0.336%, so the limit is shared as 2.05% at the top and 0.35% in a slice, which is 14.35 mV
+and 2.45 mV at the typical 0.70 V. The workload's power window is the phase in which unpack, pack, full
+transpose and NoC fill run together.
 
 Each bank dissipates 6 mW and each staging macro 2 mW at full rate, 16 mW a slice and 128 mW in the
 block. The macros' Liberty files carry a placeholder clock energy of 1.345 pJ an edge (2.69 mW a clock
 pin at 1 GHz), so the flow and sign-off use copies with that energy set to zero, written by a committed
 script, and the specified macro power is added at sign-off. Macro power figures rest on these specified
 values and on typical-only models, so they are estimates.
+
+13.1 Drop budget of the top grid
+--------------------------------
+
+The top's drop is solved statically with the bump points as feeds, each slice drawing its own run's
+power (49.15 mW, 70.2 mA). The solver draws each of a slice's 39 VDD pin straps at the middle of the
+strap, so 1.80 mA enters each pin strap on the slice's centre line, and the worst point of each rail is
+the centre of a slice that lies far from its rail's bump columns (slice 1 for VDD, 54 um from the nearest
+VDD column, and slices 2 and 0 for VSS).
+
+The drop at that point is split by layer in the table below (``make drop-breakdown``). A layer's part is
+the drop that goes when the layer is made ideal, with the layers above it already ideal. The solve
+matches sign-off on run ``m9`` within 0.01 mV on both rails (16.285 against 16.280 mV on VDD, 15.746
+against 15.753 mV on VSS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Layer (VDD, centre of slice 1)
+     - Run ``m9`` (mV)
+     - Run ``g2``, placed (mV)
+   * - M9 under the bumps
+     - 0.80
+     - 0.78
+   * - V8
+     - 0.15
+     - 0.08
+   * - M8, from the bump columns to the slice
+     - 7.39
+     - 8.82
+   * - V7
+     - 0.12
+     - 0.25
+   * - M7
+     - 0.28
+     - 0.44
+   * - V6 into the slice's pin straps
+     - 1.14
+     - 0.62
+   * - M6 pin straps, from M7 to their middle
+     - 6.40
+     - 0.90
+   * - Total
+     - 16.29
+     - 11.89
+
+The mesh above M7 carries the current sideways from the bump columns and held 8.35 mV of the 14.35 mV in
+run ``m9``. Its straps are at the kit's width and its bumps keep their pitch, so about 6 mV is left to the
+layers below M8. In run ``m9`` those took 7.94 mV, nearly all of it in the pin straps and their vias.
+There the nearest VDD straps stood 4.92 um and 5.96 um from the middle of the pin straps, so the 1.80 mA
+of each pin strap ran through up to 6 um of M6 (1.32 ohm/um) and a V6 array of 6 cuts (1.37 ohm) on each
+side, which is 4.2 ohm in parallel or 7.5 mV. M7 itself, at 5% cover a rail, held only 0.28 mV. With a
+strap of each rail at most 0.42 um from the middle and 21 cuts (0.39 ohm) at each crossing, the same path
+is about 0.9 ohm, or 1.6 mV. In run ``g2`` the layers below M8 took 2.2 mV. M8 took 1.4 mV more than
+before, because the pin straps no longer carry part of the current sideways. Scaled by run ``m9``'s ratio
+of sign-off's routed figure to its placed solve (1.009), the placed top of ``g2`` is estimated at
+12.0 mV (1.71%) on VDD and 11.7 mV (1.68%) on VSS. Sign-off of the routed ``g2`` read 1.70% and 1.67%,
+and the two levels together 2.04%, within 2.4%.
+
+The strap pitch hardly matters once a pair stands at the centre line. The worst drops below were solved
+on the placement of run ``m9`` with its own grid, with three pitches whose nearest pair stood 0.1 um (VDD)
+and 0.65 um (VSS) from the line, and with the built grid. The pitch therefore stays at 10.8 um, and M7
+keeps its cover of 5% a rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - M7 over the slices
+     - VDD (mV)
+     - VSS (mV)
+     - Share of the M7 tracks
+   * - Run ``m9``'s grid, 6 V6 cuts
+     - 16.13
+     - 15.62
+     - 13%
+   * - Pairs every 10.8 um, 21 cuts
+     - 11.25
+     - 12.12
+     - 13%
+   * - Pairs every 7.2 um, 21 cuts
+     - 10.82
+     - 11.97
+     - 20%
+   * - Pairs every 5.4 um, 21 cuts
+     - 10.89
+     - not solved
+     - 26%
+   * - Pairs every 10.8 um astride the line, 21 cuts (built)
+     - 11.89
+     - 11.61
+     - 13%
+
+A strap of 0.544 um and the wide-wire spacing of 0.072 um close 11 M7 tracks (0.064 um pitch), so a
+pair closes 22 of the 169 tracks in 10.8 um (13%). The top's signals use between 11% and 24% of the
+2,150 M7 tracks over a slice (routed wire over the slice's height, run ``m9``), so over 60% stay free.
 
 14. Sizes
 =========
