@@ -97,9 +97,10 @@ Review" that it answers. All data is checked against the model in every run.
    * - ``+test=formats``
      - Pack then unpack of BF16, E4M3, E5M2 and BFP8 in both layouts, with ties to even, the largest
        values and those beyond, NaN payloads, infinities, subnormals and BFP8 groups that round up into
-       saturation. Rows holding every 8-bit code, and BFP8 exponent rows with the extreme shared
-       exponents, are written raw by NoC fill and unpacked in both layouts, so that decode also meets codes
-       that no encode writes (E5M2 infinity, every NaN).
+       saturation. A BFP8 tile and a BF16 tile packed with no gap between their beats, so that the BF16
+       tile meets the encoder still busy. Rows holding every 8-bit code, and BFP8 exponent rows with the
+       extreme shared exponents, are written raw by NoC fill and unpacked in both layouts, so that decode
+       also meets codes that no encode writes (E5M2 infinity, every NaN).
      - Findings 5 and 16
    * - ``+test=transpose``
      - Face and full transpose in both layouts and every format, a numbered BF16 tile whose values
@@ -112,14 +113,16 @@ Review" that it answers. All data is checked against the model in every run.
        0's at 0, each tile checked by unpack or drain, fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
        credits while both streams run, a link drop between fill tiles in mid-traffic with the credits
        given again at link-up, a drop in mid-drain, a fill held by the router until the ring answers a
-       ``BUF_CFG`` write to its buffer (section 2.1), a last bit on the wrong flit setting
-       ``ERROR.FILL_LAST``, and a flit for a buffer beyond ``NUM_BUFFERS`` raising the slice flag FILL_ROW
-       in its slice pair only.
-     - Findings 3, 17, 18, 24, 30
+       ``BUF_CFG`` write to its buffer (section 2.1), fill flits for a buffer beyond ``NUM_BUFFERS`` at
+       row 7, row 15 and row 0 of a tile and then a whole tile of them (section 2.2), and a last bit on
+       the wrong flit setting ``ERROR.FILL_LAST``.
+     - Findings 3, 17, 18, 24, 30, 32
    * - ``+test=backpressure``
      - Random ``unp_ready`` and ``pck_valid`` gaps. Pack stalls on a full buffer with ``BUF_PTR`` showing
        two tiles, unpack waits on an empty one, several buffers and formats at once, and a fifth waiting
-       unpack job answered ``FULL`` with ``JOB_STATUS`` at 4.
+       unpack job answered ``FULL`` with ``JOB_STATUS`` at 4. Last, in every buffer, sized 144 rows, an
+       unpack job of two tiles waits ahead of its data while the second tile comes 100 cycles
+       after the first.
      - Findings 22 and 27, job queue rule
    * - ``+test=tracker``
      - The first unpack beat of a tile within 38 cycles of its last pack beat (``FIGURE
@@ -235,6 +238,43 @@ last flit (the models' link cases) are not run. The interface specification lets
 link only between tiles and does not support a resend, so these cases have no outcome to check at the
 ports. The drop between fill tiles and the drop in mid-drain are run in ``+test=noc``.
 
+2.2 Fill rows for an unknown buffer
+-----------------------------------
+
+The noc run fills a buffer of exactly one BF16 tile (16 rows) five times, each time with a tile and then
+a whole tile behind it on the same rows. In the last four, the flits below name a buffer of
+``NUM_BUFFERS`` or more, so a dropped place holds the row of the whole tile before, which the model's
+``fill_rows_kept`` gives. The slices keep ``FILL_ROW`` until reset, so each case uses its own slice pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Case
+     - Flits dropped
+     - Rows dropped
+   * - Middle row
+     - 30
+     - Row 7 of slices 2 and 6, row-major layout
+   * - Last row
+     - 63
+     - Row 15 of slices 3 and 7, which ends their tile
+   * - First row
+     - 1
+     - Row 0 of slices 1 and 5, right after a tile of the same buffer
+   * - Whole tile
+     - 0 to 63
+     - Every row of every slice, 64 drops against 8 router credits
+
+After each tile the bench checks ``ERROR`` for exactly the ``FILL_ROW`` flags of the pairs that dropped
+a row so far, all 8 router credits back, ``BUF_PTR`` of the low slice of each dropping pair (R rows
+committed, or none for the whole tile), and then unpacks the tile and the whole tile behind it against
+the model. On the fill writer that dropped a row only at the start of a tile, the middle and last cases
+fail on the unpacked data (the dropped row was written), and the first case fails on ``BUF_PTR``
+(15 rows committed in slices 1 and 5) and then hangs. The whole-tile case fails there only after that,
+since the old writer also drops every row of a tile that starts with an unknown buffer. ``make bench-fill-drop-case`` builds that writer
+from ``tests/cases/fill_drop_start_only.patch`` and shows the failure.
+
 3. Assertions
 =============
 
@@ -340,6 +380,12 @@ counts in the four-state simulator (``make bench-sim``), and there from a random
 design for the workload, noc, tracker, reset_core, ring and bist runs. Every case of section 2.1 passes,
 so the RTL shows no miss against the specification's rules on buffers and configuration.
 
+The workload row is from the RTL with pack's row store and the paced transpose reads, where ``signoff run
+signoff/dmu.toml --only bench,goals`` (run ``arb_top``) passes all twelve runs with 9.9 s of
+simulation, and ``make bench`` took 1.1 s for the workload. For that change the twelve runs were repeated
+at 24 buffers, and the workload from two random start states, in the four-state simulator only. Coverage
+and mutants were not run again.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 12 14 54
@@ -399,63 +445,130 @@ so the RTL shows no miss against the specification's rules on buffers and config
      - 0.4
      - 
 
-``signoff run signoff/dmu.toml --only lock,design,bench,mutants -j 6`` (run ``tb4_top``, RTL of commit
-``314df84``) catches 27 of the 30 mutants drawn over all modules (26 needed) and 17 of the 20 in control
-logic (14 needed), with 8.9 s of simulation for the twelve runs. The slice's own draw
-(``signoff run signoff/dmu_slice.toml --only lock,design,bench,mutants -j 6``, run ``tb4_slice_1``)
-catches 27 of 30 and 15 of 20. The survivors are listed below.
+With the fill drop cases of section 2.2 and the cases below (commit ``671fcce``), ``signoff run
+signoff/dmu.toml --only bench`` (run ``fill_top``) passes all twelve runs with 11.9 s of simulation, and
+the slice's (run ``fill_slice``) passes them too, with 13.6 s. One commit earlier (``200fdf6``, whose
+waiting-unpack case used sizes of 128 and 256 rows) ``make bench`` passed all twelve runs at 12 and at 24
+buffers, and the four-state simulator passed the noc, formats and backpressure runs at 12, the last
+again on commit ``671fcce``. Coverage and the other runs in the four-state simulator were not run again.
 
-The workload row is from the RTL with pack's row store and the paced transpose reads, where ``signoff run
-signoff/dmu.toml --only bench,goals`` (run ``arb_top``) passes all twelve runs with 9.9 s of
-simulation, and ``make bench`` took 1.1 s for the workload. For that change the twelve runs were repeated
-at 24 buffers, and the workload from two random start states, in the four-state simulator only. Coverage
-and mutants were not run again.
+Sign-off's mutant check was run at both levels on commit ``be13b50``, with the slice's bench list of
+commit ``4e79dc3``, before the cases below were added (``signoff run signoff/dmu.toml --only mutants``,
+run ``mut_top_before``, and the same for ``signoff/dmu_slice.toml``, run ``mut_slice_before``). It was run
+again on the bench with those cases, at the top on commit ``200fdf6`` (run ``mut_top``) and in the slice
+on commit ``671fcce`` (run ``mut_slice``). The slice's second draw also takes three mutants from the
+fill writer's new drop logic, and all three are caught. The counts are given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 28 18 18 18 18
+
+   * - Draw
+     - Top before
+     - Top after
+     - Slice before
+     - Slice after
+   * - All modules (26 of 30 needed)
+     - 27
+     - 27
+     - 26, one more proved equivalent
+     - 28, one more proved equivalent
+   * - Control logic (14 of 20 needed)
+     - 16
+     - 17
+     - 15
+     - 15
+
+Every survivor of the two first runs is listed below with what it changes, why no run failed, and what
+covers it now. The top's draw places a mutant in one instance (slice 1's packer, for example), and the
+slice's draw in slice 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
 
    * - Mutant
-     - Why no run fails
+     - Change and why no run failed
+     - Now
+   * - ``dmu_pack.sv:78``, ``tile_encode`` stuck at 1 (top, control)
+     - A BF16 tile may start while the encoder still holds the rows of an encoded tile, so rows of both
+       reach the row store in one cycle and one is lost. Every encoded tile of the bench was followed by
+       a BF16 tile only after the next job's ring write, with the pipeline empty.
+     - Caught by the formats run's BFP8 tile followed by a BF16 tile with no gap. A copy of the RTL with
+       ``tile_encode`` stuck in every slice fails that case on the BF16 tile's data.
+   * - ``dmu_slice_ctl.sv:299``, bit 7 of buffer 10's size stuck at 0 for the packer (slice)
+     - The packer sees a smaller buffer than the unpacker, so its free-space check and its wrap differ.
+       No bench buffer 10 had that bit in its size.
+     - Caught by the backpressure run, in which every buffer is 144 rows, so the packer sees 16 rows,
+       wraps its second tile onto the first tile's rows, and the unpacker reads other rows.
+   * - ``dmu_slice_ctl.sv:272``, bit 7 of buffer 8's write copy set on every update (slice)
+     - The unpacker sees 128 rows more than were committed and reads ahead of the packer. Every unpack
+       of the bench followed data packed at full rate, so the rows it read early were already written.
+     - Caught by the backpressure run, in which every buffer's unpack job of two tiles waits ahead of
+       its data and the second tile is packed 100 cycles after the first.
+   * - ``dmu_tracker_section.sv:204``, a release not credited with the same slice's commit in its
+       cycle (top, control)
+     - A release that fits only with a commit of the same buffer and slice in the same cycle is refused
+       and flags ``UNDERFLOW``. A reader releases only rows that its slice's copy shows written, and the
+       copy trails the tracker, so in legal traffic every release fits on its own. The case needs a
+       ``BUF_CFG`` write that empties a buffer while a tile is held, then that tile's release and a
+       commit in one cycle of one slice.
+     - Not caught. The ports give only bounds on the commit and release latencies, so the bench cannot
+       place both in one cycle.
    * - ``dmu_bank_arb.sv:97``, read alternation inverted (top)
-     - Changes only the order of bank reads against NoC fill. The fill case stays within its bound of 20
-       cycles a tile, and the specification gives no tighter one.
+     - The read gap is asked for on the wrong bank, which changes only the order of reads, pack and
+       fill writes. Every rate stays within its target, since all runs pass with it.
+     - Not caught. The specification bounds these rates only by their targets.
+   * - ``dmu_unpack.sv:109``, transposed and exponent-row reads also wait on claims (top, control)
+     - These reads do not use the lane FIFO, so the extra wait comes only while the FIFO is claimed
+       full, which needs ``unp_ready`` held low. At full rate the transposes keep 16 and 32 cycles a
+       tile.
+     - Not caught. It changes only the restart after back-pressure, which has no bound.
+   * - ``dmu_pack.sv:522``, a refused pack row on bank 0 never asks for a read gap (slice, control)
+     - Pack waits longer behind a row-major read on bank 0. Pack beside a full transpose still meets 16
+       cycles a tile in every pair of layouts.
+     - Not caught, for the reason of ``dmu_bank_arb.sv:97``.
+   * - ``dmu_pack.sv:504``, a bit of bank 1's head number inverted in the age compare (slice)
+     - When both bank slots load in one cycle, the wrong slot can be taken as the older, so a tile's
+       commit row may be written a few cycles before the older row on the other bank. That row is
+       written long before any reader reaches it, since the commit takes 4 cycles to reach the slice's
+       copy and the read follows.
+     - Not caught. No port shows the order of the two writes.
+   * - ``dmu_fill.sv:241`` (289 after the drop fix), the fill writer's ``slot_older`` held at reset (slice,
+       control)
+     - The same hazard in the fill writer. The older row is granted within 6 cycles, and a reader's
+       first read comes about 11 cycles after the commit.
+     - Not caught, for the same reason.
+   * - ``dmu_xpose.sv:349``, ``!low_valid`` stuck at 1 in the load of ``low_data`` (top, control)
+     - ``low_data`` is also loaded with the high half when a pair is taken. Equivalent: it is read only
+       while ``low_valid`` is 1, and the pop that raises ``low_valid`` loads it in both versions.
+     - Equivalent
+   * - ``dmu_unpack.sv:195``, ``issue_last`` inverted in the load of the release fields (slice)
+     - The fields are loaded in every cycle but the tile's last read, which the cycle before already
+       loaded with the same tile's values. They differ only in cycles without a release, which the
+       tracker ignores. Equivalent at the top's ports.
+     - Equivalent at the top
    * - ``dmu_noc_drain.sv:44``, reset of a drain stage's pop register removed (top)
-     - The register takes the load decision every cycle, and the decision register is itself reset, so
-       the pop is 0 from the first edge of any reset. Equivalent for every reset of at least one cycle.
+     - The register takes the load decision, itself a reset register, every cycle, and the read pointer
+       that it moves is reset too. Equivalent for every reset of two or more core cycles, which the
+       reset synchronizer always gives.
+     - Equivalent
    * - ``dmu_slice.sv:102``, bit 1 of slice 6's number stuck at 1 (top)
-     - Slice 6 has that bit set, so only the state before reset differs. Sign-off did not try the proof,
-       because the design is too large for it.
-   * - ``dmu_xpose.sv:349``, ``!low_valid`` stuck at 1 in the load of ``low_data`` (top)
-     - Not analysed.
-   * - ``dmu_unpack.sv:105``, transposed tiles also wait on claims (top)
-     - Face transpose still measures 16 cycles a tile and full transpose 32, the specification's bounds.
-   * - ``dmu_tracker_section.sv:204``, a release not credited with the same slice's commit in its cycle (top)
-     - Needs a release that fits only with a commit of the same slice and buffer in the same cycle. No run
-       makes that case yet.
-   * - ``dmu_pack.sv:79``, slice 1's ``tile_encode`` stuck at 1 (top, control; drawn in the whole run on
-       top run ``m9``, which caught 27 of 30 and 16 of 20)
-     - Not analysed.
-   * - ``dmu_slice_ctl.sv:299`` and ``:272``, a bit of a buffer's size or write copy stuck (slice, all)
-     - Not analysed.
-   * - ``dmu_bank_arb.sv:89``, the unpack request left out of the gap request (slice, all)
-     - Not analysed.
-   * - ``dmu_pack.sv:444``, the pack writer's wait for bank 0 (slice, control)
-     - Changes only performance, and the mutant measured as fast or faster: row-major both ways 16.17
-       against 16.17 cycles a tile of pack, face pack under row-major unpack 18.33 against 20, and pack under
-       a full-transpose unpack 18 against 20.17 (measured on the RTL before commit ``314df84``).
-   * - ``dmu_fill.sv:241``, the fill row queue's age held at reset (slice, control)
-     - Changes only commit timing. The older row is urgent from its second cycle and is granted within
-       the specified 6 cycles, and a reader's first read comes about 11 cycles after the commit.
+     - Slice 6's number has that bit set, and the register loads the tie every cycle, so only the state
+       before the first clock edge differs.
+     - Equivalent
    * - ``dmu_tile_claim.sv:113``, reset value of the drain claim's settle count (slice, control)
-     - Equivalent: the count is read only in the run state, which is entered only through the load
-       state, and that writes it.
+     - The count is read only in the run state, which is entered only through the load state, and that
+       writes it.
+     - Equivalent
    * - ``dmu_slice_ctl.sv:600``, the drain release's pending buffer loaded every cycle (slice, control)
-     - Equivalent at the ports: the release buffer changes only at the edge that raises the release's
-       valid, so the register holds the same value.
+     - The release buffer changes only at the edge that raises the release's valid, so the register
+       holds the same value.
+     - Equivalent at the ports
    * - ``dmu_fifo.sv:63``, the pack job queue's full flag stuck at 0 (slice, control)
-     - Unreachable from the top's ports: the top counts a job as held from its broadcast until two cycles
-       after its ``job_done`` and answers ``FULL`` at 4, and the slice pops its queue when a job starts.
+     - The top counts a job as held from its broadcast until two cycles after its ``job_done`` and
+       answers ``FULL`` at 4, and the slice pops its queue when a job starts, so the queue never fills.
+     - Unreachable from the top's ports
 
 The bench's Verilator build, with the flat loops of section 5, writes about 21 MB of C++ and compiles it
 in 135 s on two threads (4.1 minutes of processor time). With nested loops it wrote 40.9 MB and took 200 s
@@ -596,11 +709,29 @@ own model and no other. The faults of top run ``m9`` with slice run ``route5`` a
 The other 28 fail bits read 0. ``make bist-sim-final-broken`` plants bit 63 of slice 2's stage1 at 1 in
 a run that expects no failure, and must fail.
 
-7.3 Results
+7.3 Scan shift
+--------------
+
+``make scan-sim-top`` traces the top's chain definitions from the database of ``SCAN_STAGE`` (``make
+scan-chains-top``), writes the netlists of that database and of the slice, loads SCAN_MODE through the TAP
+with the resets held off and shifts all 32 chains at once at the 10 ns shift period. A pseudo-random bit
+stream enters every chain, and each bit must leave its chain exactly its length in cycles later,
+complemented where the definitions say the chain inverts. Before the shift the bench refuses definitions
+that hold other than 32 chains, whose longest chain is more than 3% longer than the shortest, or in which a
+crossing between clock trees or domains has no lockup latch. Its report gives each chain's length and
+every lockup latch with the crossing that it sits on.
+
+``make scan-sim-top-broken`` bypasses one top register of chain 17 in a copy of the top netlist and must
+fail on chain 17 alone. ``make scan-sim-lockup-case`` gives the bench the hand-made definitions in
+``tests/cases/scan_chains_no_lockup.txt``, where a ring-domain segment runs into a core register without a
+latch, and must refuse them for that crossing.
+
+7.4 Results
 -----------
 
 The table below lists the simulations of the exit criteria made on top run ``m9`` with slice run
-``route5``. Times are wall times on a shared machine.
+``route5``, and the scan shift simulations made on top run ``scan1``, built on the same slice run with the
+chain ends of section 10.3 of the specification. Times are wall times on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +767,24 @@ The table below lists the simulations of the exit criteria made on top run ``m9`
      - Must fail
      - Fails with fail bits ``0x00000800``
      - ``m9``
+   * - Scan shift through every chain
+     - ``scan-sim-top SCAN_STAGE=6_final``
+     - Every bit out of all 32 chains, balance within 3%, a latch at every crossing
+     - Pass, 4,180 or 4,181 bits a chain, lengths 4,163 and 4,164 (0.02%), 71 latches on 71 crossings
+     - ``scan1``
+   * - Scan shift with a bypassed register
+     - ``scan-sim-top-broken SCAN_STAGE=6_final``
+     - Must fail on chain 17 alone
+     - Fails on chain 17 alone, 2,114 of 4,180 bits wrong (50 s)
+     - ``scan1``
+   * - Chains without a lockup latch
+     - ``scan-sim-lockup-case``
+     - Must be refused before the shift
+     - Refused on chain 1's crossing from the ring clock mux to ``clk_core``
+     - case file
 
-The scan shift simulation of the final netlists and the sign-off runs of both levels were not run with
+The scan shift simulation of run ``scan1`` was also made on its placed netlist (``SCAN_STAGE=3_place``),
+with the same chain definitions and the same result. The sign-off runs of both levels were not run with
 these. The reset simulation releases the three resets together and sends no traffic. Each reset alone, in
 mid-traffic and with an access in the first cycle after it, is covered by the bench's reset runs of
 section 2.
