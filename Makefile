@@ -37,13 +37,15 @@ ci:
 # ECO rounds where its own routing leaves violations. The slice's views are
 # written before the top is synthesized, which times the slices by them.
 # Thread counts are those that the runs were built with, so that they repeat
-# exactly. A failing check does not stop the others; make fails at the end
-# if any failed. The wall time of each part goes to signoff/wall_time.txt.
+# exactly. The top's sign-off takes 10 jobs: at 12, beside other runs, it
+# ran out of memory (run m11). A failing check does not stop the others;
+# make fails at the end if any failed. The wall time of each part goes to
+# signoff/wall_time.txt.
 SIGNOFF_SLICE_RUN = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu_slice.toml)
 SIGNOFF_TOP_RUN   = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu.toml)
 SIGNOFF_RUNS      = SLICE_RUN=$(SIGNOFF_SLICE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN)
 SIGNOFF_TOP_DRC   = $(BUILD)/dmu/reports/asap7/dmu/$(SIGNOFF_TOP_RUN)/5_route_drc.rpt
-SIGNOFF_JOBS      ?= 12
+SIGNOFF_JOBS      ?= 10
 SIGNOFF_WALL      = $(BUILD)/signoff/wall_time.txt
 signoff_mark      = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_WALL)
 
