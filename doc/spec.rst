@@ -1310,6 +1310,41 @@ figure is the mean of the early and late arrival, or the derated one.
 
 These figures precede routing, which was not yet judged by this report.
 
+12.4 Tree of the layout of record
+---------------------------------
+
+The tree by script is built when the flow is run with ``TOP_CLOCK_TREE=designed``. The routing stage of
+its run ``ck2`` stopped in global route, because the balanced tree takes away the 140 ps by which the
+builder's tree clocked the slices' pins after the top's registers, and the top's long paths into the
+slices' pins then missed setup by up to 830 ps before repair (run record "Top clock tree by script (ck1,
+ck2)"). The flow's default is therefore still the builder's own tree (``TOP_CLOCK_TREE=stock``), which
+balances the slices' clock pins by their views' insertion delay, and run ``m11`` is built with it. Its
+figures across both levels, after routing and extraction, are shown below (``make clock-report-levels``,
+slice run ``route6``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 20 18
+
+   * - Corner and modes
+     - Insertion, min to max
+     - Skew
+     - Derated insertion
+     - Derated skew
+   * - SS, every mode
+     - 507.7 to 603.3 ps
+     - 95.6 ps
+     - 633.5 ps
+     - 137.3 ps
+   * - FF, every mode
+     - 338.3 to 419.3 ps
+     - 81.0 ps
+     - 440.3 ps
+     - 110.2 ps
+
+Insertion at SS and every derated figure miss their limits. The latest sink at SS is an entry of the
+stream's lane FIFO behind its clock gate, and the earliest are the head latches of the scan chains.
+
 13. Power
 =========
 

@@ -533,7 +533,11 @@ slice's draw in slice 0.
        commit row may be written a few cycles before the older row on the other bank. That row is
        written long before any reader reaches it, since the commit takes 4 cycles to reach the slice's
        copy and the read follows.
-     - Not caught. No port shows the order of the two writes.
+     - Not caught. No port shows the order of the two writes. A probe on a copy of the RTL that removed
+       the order guard altogether passed every bench run too: commit rows overtook older rows of their
+       tile by 1 to 3 cycles (26 times in the workload run, 32 in the transpose and formats runs), while
+       a commit reaches the slice's pointer copy 7 cycles after its row is written. No bench check can
+       see it at the ports, and the bench reaches into no instance of the design.
    * - ``dmu_fill.sv:241`` (289 after the drop fix), the fill writer's ``slot_older`` held at reset (slice,
        control)
      - The same hazard in the fill writer. The older row is granted within 6 cycles, and a reader's

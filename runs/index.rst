@@ -344,6 +344,56 @@ its detailed routing was stopped.
      - 0
      - not measured
      - working tree
+   * - route6
+     - slice
+     - GDS
+     - +61.1
+     - 0
+     - +10.9
+     - 7
+     - 0
+     - 12,853
+     - 4a926b7
+   * - scan1
+     - top
+     - GDS, no timing ECO (sign-off, func)
+     - -51.5
+     - not measured
+     - -10.7
+     - not measured
+     - 0
+     - not measured
+     - working tree
+   * - ck2
+     - top
+     - clock tree (global route stopped)
+     - +24.9
+     - not measured
+     - +19.3
+     - 10,169
+     - not routed
+     - not measured
+     - 4cc21ab
+   * - g2
+     - top
+     - GDS for the drop only (WNS and overflow at placement)
+     - +24.3
+     - not measured
+     - not measured
+     - 9,615
+     - 0
+     - not measured
+     - working tree
+   * - m11
+     - top
+     - detailed placement
+     - +36.4
+     - 0.0
+     - -4.4
+     - 3,596
+     - not routed
+     - 12,331
+     - e21e487
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
