@@ -2,6 +2,13 @@
 # place.tcl            Scan chains through the slices, then flow checks
 # ----------------------------------------------------------------------
 
+# Fill output registers at their slice pins
+# Only with the tree by script, since the builder's own tree clocks the
+# slices' pins late enough for the wires that the placer leaves.
+if {$::env(TOP_CLOCK_TREE) eq "designed"} {
+  source $::env(TOP_ROOT)/flow/dmu/place_groups.tcl
+}
+
 # Chain 4s + k runs from its head register through slice s's chain k to
 # its tail register, so the slices' own chain files are read.
 if {$::env(TOP_SCAN) && $::env(TOP_SCAN_STITCH)} {
