@@ -19,7 +19,7 @@ SLICE_LIB_VIEWS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/dmu_slice_$(c
 SLICE_CHAINS    := $(TOP_VIEWS)/dmu_slice_chains.json
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-route-top gds-top views-slice ci-early
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-route-top gds-top picture-top views-slice ci-early
 
 # ----------------------------------------------------------------------
 # Slice views
@@ -194,6 +194,26 @@ top_pictures = mkdir -p $(TOP_REPORTS) && LEFS="$(ASAP7_TECH_LEF) $(foreach vt,$
                DEF_IN=$(TOP_RESULTS)/$(1).def \
                PICTURES=$(TOP_REPORTS)/$(1) CONGESTION=$(2) ROUTED=$(or $(3),0) \
                $(VIEWER_RUN) flow/dmu/pictures.tcl
+
+# The README's picture: slices, macros and the top's cells of the final
+# layout, without wires. Slice cells and macros come from the slice's DEF,
+# since the macros' GDS cells are empty. The runs are those that sign-off
+# names unless TOP_RUN or SLICE_RUN is given, read from FINAL_BUILD.
+FINAL_BUILD       ?= $(BUILD)
+picture_given      = $(filter-out file undefined,$(origin $(1)))
+picture_signoff    = $(shell sed -n 's/^$(1) *= *"\(.*\)"/\1/p' signoff/dmu.toml)
+PICTURE_TOP_RUN    = $(if $(call picture_given,TOP_RUN),$(TOP_RUN),$(call picture_signoff,run))
+PICTURE_SLICE_RUN  = $(if $(call picture_given,SLICE_RUN),$(SLICE_RUN),$(call picture_signoff,slice_run))
+PICTURE_OUT        = $(TOP_BUILD)/reports/asap7/dmu/$(PICTURE_TOP_RUN)/6_final_picture.png
+
+picture-top:
+	mkdir -p $(dir $(PICTURE_OUT))
+	$(KLAYOUT_PYTHON) flow/dmu/layout_picture.py \
+	  --top-def $(FINAL_BUILD)/dmu/results/asap7/dmu/$(PICTURE_TOP_RUN)/6_final.def \
+	  --slice-def $(FINAL_BUILD)/dmu_slice/results/asap7/dmu_slice/$(PICTURE_SLICE_RUN)/6_final.def \
+	  $(foreach vt,$(sort $(TOP_LAYOUT_VT) $(SLICE_LAYOUT_VT)),--lef $(call asap7_cell_lef,$(vt))) \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --out $(PICTURE_OUT)
+	cp $(PICTURE_OUT) doc/images/dmu_layout.png
 
 # ----------------------------------------------------------------------
 # Early sign-off
