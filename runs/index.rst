@@ -394,6 +394,46 @@ its detailed routing was stopped.
      - not routed
      - 12,331
      - e21e487
+   * - ck5
+     - top
+     - detailed placement
+     - +13.8
+     - 0.0
+     - -4.5
+     - 13,666
+     - not routed
+     - not measured
+     - working tree
+   * - ck6
+     - top
+     - detailed placement
+     - +7.6
+     - 0.0
+     - -4.6
+     - 14,985
+     - not routed
+     - not measured
+     - working tree
+   * - ck7
+     - top
+     - detailed placement
+     - -3.7
+     - -0.004
+     - -4.6
+     - 7,293
+     - global route stopped
+     - not measured
+     - working tree
+   * - ck8
+     - top
+     - detailed placement
+     - -40.1
+     - -0.17
+     - -4.6
+     - 10,368
+     - routing stopped
+     - not measured
+     - working tree
 
 The old slice ``base`` kept plain flops, and its area is the global placement's figure. Slice ``scan``
 ran with the scan scripts of the working tree after ``f0a19f0``. The top's runs up to ``lvt`` took their
@@ -424,6 +464,8 @@ The runs that decided something have a record of their own:
 * "Top setup repair at placement and density (m9, m10)": setup repair on the legalized placement meets
   the placement target, the overflow's cause and the trials against it, and the routed, repaired top
   that sign-off judges.
+* "Top groups placed for the tree by script (ck5 to ck8)": the fill output registers at their slices'
+  pins, the tracker sections that crowd the south channel, and the routing stage that stopped.
 * "Whole sign-off of the slice (route5)": every check passes but the slice's own draw of control
   mutants.
 * "Slice clock tree, routing and first sign-off (route1)": an SLVT tree with the macros' clock pins on
