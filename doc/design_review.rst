@@ -350,18 +350,20 @@ covers a row has not yet been made, the row says so.
      - The head register and its lockup latch are written in the top's RTL behind a wrapper
        (``dmu_scan_head``), the latch between the slice chain and the top's segment is stitched on the
        scan path, and a ring-domain segment has a latch at both ends.
-     - lockup report of ``make scan-sim-top SCAN_STAGE=6_final``, sign-off timing slack in ``shift`` and
-       ``tap``, sign-off ``equiv`` and ``rtl`` of the top. Not yet run on the new stitch.
-     - open
+     - lockup report of ``make scan-sim-top SCAN_STAGE=6_final`` (run ``m11``: 70 latches, every chain
+       passes), sign-off slack in ``shift`` and ``tap`` and sign-off ``equiv`` and ``rtl`` of the top
+       (run ``m11``: pass)
+     - closed
    * - 34
      - A tree built to exactly 590 ps reads about 620 ps with the 5% late derate, and two sinks whose paths
        split at the pin, at 590 and 490 ps, read 154 ps apart.
      - serious
      - The tree is built to about 560 ps and 90 ps, the trunk is shared up to the mid channel, and each top
        cluster hangs off the branch of its neighbouring slice.
-     - ``make clock-report-levels`` at SS and FF in every mode, which reads the mean of early and late
-       arrival and does not yet report the derated one. Run ``m9``, built before this fix, reads 665.4 ps
-       and 138.3 ps at SS.
+     - ``make clock-report-levels`` at SS and FF in every mode, with and without the derate. The tree by
+       script meets both caps after the tree (runs ``ck2`` and ``ck7``) but its routing stage stops in
+       global route, so the layout of record keeps the builder's tree, which reads 603.3 ps and 95.6 ps
+       at SS, 633.5 ps and 137.3 ps derated (run ``m11``).
      - open
    * - 35
      - The M8 and M9 mesh holds about 3.4 mV of the top's 15 mV drop, so alternating both nets along each
@@ -371,9 +373,12 @@ covers a row has not yet been made, the row says so.
      - The drop is read layer by layer at the worst point, and the M7 straps over the slices and their vias
        are widened where it lies. The bump map and its 50 um pitch stay. The shares become 2.05% at the
        top and 0.35% in a slice, whose grid measured 0.336%, and their sum stays 2.4%.
-     - sign-off ``ir`` of the top with a breakdown by layer, ``make drop-sum``. Not yet run on a widened M7;
-       run ``m9`` reads 2.33% at the top and 2.66% in all.
-     - open
+     - sign-off ``ir`` of the top, ``make drop-breakdown`` and ``make drop-sum``. The breakdown of run
+       ``m9`` did not bear out the estimate: M8 held 7.4 mV, M7 0.3 mV, and the V6 cuts and the slices'
+       M6 pin straps 7.5 mV of the 16.3 mV. A pair of M7 straps astride each slice's centre line with 21
+       V6 cuts a crossing took the top to 1.77% on VDD and 1.78% on VSS, and the sum to 1.97% (run
+       ``m11``).
+     - closed
    * - 36
      - Pack writes one row a cycle on alternating banks, so a transpose read paced at one every two cycles
        behind pack finds a free slot only every third cycle, and takes 48 cycles a tile against 32.
@@ -390,16 +395,18 @@ covers a row has not yet been made, the row says so.
      - minor
      - The credit is returned, the row count advances, and the interface specification states the tile's
        outcome.
-     - ``+test=noc``, fill cases with an unknown buffer at the first, a middle and the last row of a tile.
-       Not yet landed or run.
-     - open
+     - ``+test=noc``, fill cases with an unknown buffer at the first, a middle and the last row of a tile
+       and a whole dropped tile, which failed on the fill writer before commit ``4a926b7``
+     - closed
    * - 38
      - Upsizing a hold delay cell to fix its output slew takes back the delay that its hold fix needs.
      - minor
      - A buffer is placed right after the delay cell instead, and hold is timed again at FF in every mode.
-     - sign-off ``electrical`` and ``slack`` of the top. The timing ECO with this fix has not yet run on
-       a routed top.
-     - open
+     - sign-off ``electrical`` and ``slack`` of the top at every corner and mode (run ``m11``: pass). On
+       ``m11`` no hold delay cell's net neared the limit, so the ECO step inserted no buffer; on run
+       ``m9``'s database it picked the six nets from 302 to 365 ps, among them the one that broke the
+       limit there.
+     - closed
 
 3. Recomputed Budgets
 =====================

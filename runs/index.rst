@@ -394,6 +394,16 @@ its detailed routing was stopped.
      - not routed
      - 12,331
      - e21e487
+   * - m11
+     - top
+     - timing ECO, two rounds (flat timing, func)
+     - +9.2
+     - 0.0
+     - +12.1
+     - 10,017
+     - 0
+     - 17,359
+     - e21e487
    * - ck5
      - top
      - detailed placement
@@ -473,5 +483,15 @@ The runs that decided something have a record of their own:
 * "Slice scan output buffers and hold margin (route2, route3)": the port buffers, 20 ps of hold margin,
   and a netlist that the flow had not read.
 * "Slice sign-off of the current netlist (route4)": the slice's sign-off run and what stays open.
-* "Slice on its enlarged floorplan (route5)": the run that sign-off names, and one track of global
-  route overflow between the banks.
+* "Slice on its enlarged floorplan (route5)": the run that sign-off named before ``route6``, and one
+  track of global route overflow between the banks.
+* "Slice with paired transpose reads (route6)": the slice that sign-off names, with the new RTL, and its
+  whole sign-off run.
+* "Scan stitch through scan inputs only (scan1)": the chain order with head and end latches, under which
+  sign-off's equivalence and RTL checks of the top pass.
+* "Top on the new RTL, stitch and grid (m11)": the top that sign-off names, its figures against run
+  ``m9`` and the checks run on it.
+* "Top clock tree by script (ck1, ck2)": the tree by script, within its caps after the tree, and the
+  routing stage that stopped.
+* "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
+  the M7 pairs over the slices that bring it within the top's share.
