@@ -19,20 +19,22 @@ dmu,synth_cells,47104
 dmu,timed_endpoints,204086
 dmu,wire_length_um,2.2079e+06
 dmu_slice,bench_commit_to_unpack_cycles,32
-dmu_slice,bench_fill_tile_cycles,18.17
-dmu_slice,bench_peak_end_ns,1716
-dmu_slice,bench_peak_start_ns,1589
+dmu_slice,bench_fill_tile_cycles,19
+dmu_slice,bench_peak_end_ns,1706
+dmu_slice,bench_peak_start_ns,1579
 dmu_slice,bench_tile_cycles,16
+dmu_slice,bench_xpose_beside_pack_tile_cycles,32
+dmu_slice,bench_xpose_pack_tile_cycles,16
 dmu_slice,bench_xpose_tile_cycles,32
-dmu_slice,cell_area_um2,9149.47
+dmu_slice,cell_area_um2,9484.19
 dmu_slice,core_area_um2,22790.1
 dmu_slice,die_area_um2,23450.7
 dmu_slice,excepted_endpoints,8
 dmu_slice,exceptions,13
-dmu_slice,hold_slack_ns,0.01274
+dmu_slice,hold_slack_ns,0.010852
 dmu_slice,period_ns,1
-dmu_slice,power_mw,49.1506
-dmu_slice,setup_slack_ns,0.067381
-dmu_slice,synth_cells,44688
+dmu_slice,power_mw,51.2807
+dmu_slice,setup_slack_ns,0.061066
+dmu_slice,synth_cells,48117
 dmu_slice,timed_endpoints,130116
-dmu_slice,wire_length_um,331982
+dmu_slice,wire_length_um,356195
