@@ -985,7 +985,7 @@ the RTL gives it.
      - near the head register
    * - Slice ``s`` chain ``k``, ending on the slice's lockup latch ``scan_lockup_out_k``
      - slice tree
-     - 3,528 or 3,529
+     - 3,623 or 3,624
      - in slice ``s``
    * - Top registers, other domains first
      - top trees
@@ -1003,18 +1003,19 @@ the RTL gives it.
 The top's registers are shared out so that the chains come out equal, and each goes to the chain whose
 path from slice to tail passes nearest to it. The longest chain must be within 3% of the shortest, since
 the longest sets the shift time (the section on scan compression of "Research and Design of Test Coverage
-Optimization and Scan Compression"). The table below gives the chains of run ``scan1``, which are the
-same as placed and as routed and hold 133,236 scan bits in all.
+Optimization and Scan Compression"). The table below gives the chains of run ``m11``, written by ``make scan-chains-top`` from its final
+database, which hold 136,276 scan bits in all. Run ``scan1``, on the slice of run ``route5``, had the
+same structure with chains of 4,163 and 4,164.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
    * - Figure
-     - Run ``scan1``
+     - Run ``m11``
      - Limit
    * - Shortest and longest chain
-     - 4,163 and 4,164
+     - 4,258 and 4,259
      -
    * - Longest over shortest
      - 0.02%
@@ -1023,14 +1024,14 @@ same as placed and as routed and hold 133,236 scan bits in all.
      - 20,284
      -
    * - Ring-domain registers in chains
-     - 254, in 7 chains
+     - 254, in 6 chains
      -
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, which timing repair may size up) sits at every crossing between the
 top's and a slice's clock tree and at every crossing between domains, clocked on the launching side, so
 that it holds the launched bit through the high phase in which a later capture clock may still rise. A ring-domain segment is closed by
 a latch at both ends. It follows the slice's chain, whose end latch opens it. The crossings of run
-``scan1`` are listed below, 71 in all, each with exactly one latch.
+``m11`` are listed below, 70 in all, each with exactly one latch.
 
 .. list-table::
    :header-rows: 1
@@ -1044,13 +1045,13 @@ a latch at both ends. It follows the slice's chain, whose end latch opens it. Th
      - 32
    * - Slice tree out to the top's core registers
      - slice end latch
-     - 25
+     - 26
    * - Slice tree out to a ring-domain segment
      - slice end latch
-     - 7
+     - 6
    * - Ring-domain segment to the top's core registers
      - stitched latch
-     - 7
+     - 6
 
 The head and tail registers fix the delay between the scan ports on the south edge and chains that start
 in any slice, in the way that pipeline registers fix the codec-to-port path delay in "Research and Design
