@@ -36,5 +36,5 @@ dmu_slice,period_ns,1
 dmu_slice,power_mw,51.2807
 dmu_slice,setup_slack_ns,0.061066
 dmu_slice,synth_cells,48117
-dmu_slice,timed_endpoints,130116
+dmu_slice,timed_endpoints,133536
 dmu_slice,wire_length_um,356195
