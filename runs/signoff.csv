@@ -1,23 +1,25 @@
 name,figure,value
 dmu,bench_commit_to_unpack_cycles,32
-dmu,bench_fill_tile_cycles,18.17
-dmu,bench_peak_end_ns,1716
-dmu,bench_peak_start_ns,1589
+dmu,bench_fill_tile_cycles,19
+dmu,bench_peak_end_ns,1706
+dmu,bench_peak_start_ns,1579
 dmu,bench_tile_cycles,16
+dmu,bench_xpose_beside_pack_tile_cycles,32
+dmu,bench_xpose_pack_tile_cycles,16
 dmu,bench_xpose_tile_cycles,32
-dmu,cell_area_um2,18034.7
+dmu,cell_area_um2,17359.2
 dmu,core_area_um2,225014
 dmu,die_area_um2,225339
 dmu,excepted_endpoints,10420
 dmu,exceptions,26
-dmu,hold_slack_ns,0.00294
+dmu,hold_slack_ns,0.012283
 dmu,max_delays_ns,56
 dmu,period_ns,1
-dmu,power_mw,454.833
-dmu,setup_slack_ns,0.003955
-dmu,synth_cells,47104
+dmu,power_mw,471.232
+dmu,setup_slack_ns,0.006355
+dmu,synth_cells,47357
 dmu,timed_endpoints,204086
-dmu,wire_length_um,2.2079e+06
+dmu,wire_length_um,2.04162e+06
 dmu_slice,bench_commit_to_unpack_cycles,32
 dmu_slice,bench_fill_tile_cycles,19
 dmu_slice,bench_peak_end_ns,1706

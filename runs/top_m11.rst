@@ -91,8 +91,11 @@ two pending rows were removed as well. ``make drop-sum`` with this run and slice
 1.784% + 0.191% = 1.974% against 2.4%. Lock, size, design, structure, placement, grid, crossings, macros,
 rtl, equiv, lvs, parasitics, corners, power and routing passed. The clocks check waits on the SDC audits,
 which had run for 15 minutes of their two hours when the run was stopped, so it did not report. A second
-run (``--only bench,size,placement,routing,power,slack,goals,record --record``) renews the figure record
-of those checks.
+run (``--only bench,size,placement,routing,power,slack,goals,record --record -j 4``) renewed the figure
+record of those checks. Its slack check passed all 84 items with the pending rows removed, with a worst
+setup of +6.4 ps and a worst hold of +12.3 ps, and its goals passed (die area 225,339 um2, pack beside a
+transpose at 16 cycles). Power was 471.2 mW, against 454.8 mW recorded before, since each slice now draws
+51.3 mW against 49.2 mW.
 
 4. Not checked
 ==============
