@@ -23,7 +23,8 @@ PNR_RUN       = $(PNR) -exit -no_init
 # OpenROAD-flow-scripts with the router in place of openroad
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=$(PNR) NUM_CORES=$(THREADS)
+                OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=$(PNR) NUM_CORES=$(THREADS) \
+                ROUTE_TOOL_SETTINGS=$(abspath tools/route_parts.tcl)
 
 # Pictures and DEF reading stay with openroad, which can't read the router's database
 VIEWER       := openroad
