@@ -60,7 +60,8 @@ signoff:
 	( signoff run signoff/dmu_slice.toml -j 4 --out $(BUILD)/signoff/dmu_slice \
 	    > $(BUILD)/signoff/dmu_slice.log 2>&1; echo $$? > $(BUILD)/signoff/dmu_slice.status; \
 	  $(call signoff_mark,slice sign-off done) ) &
-	$(MAKE) place-top route-top THREADS=8 $(SIGNOFF_RUNS)
+	$(MAKE) place-top THREADS=8 $(SIGNOFF_RUNS)
+	$(MAKE) route-top THREADS=4 $(SIGNOFF_RUNS)
 	for round in 1 2 3; do \
 	  drc=$(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt; [ -f $$drc ] || drc=$(SIGNOFF_TOP_DRC); \
 	  grep -q "violation type" $$drc || break; \

@@ -98,7 +98,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT)
 # ----------------------------------------------------------------------
 
 TOP_RUN         ?= base
-TOP_CLOCK_TREE  ?= stock
+TOP_CLOCK_TREE  ?= designed
 TOP_CONFIG      := flow/dmu/config.mk
 TOP_RESULTS      = $(TOP_BUILD)/results/asap7/dmu/$(TOP_RUN)
 TOP_REPORTS      = $(TOP_BUILD)/reports/asap7/dmu/$(TOP_RUN)

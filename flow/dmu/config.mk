@@ -74,6 +74,14 @@ export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/dmu/place_repair.tcl
 export TOP_PLACE_SETUP_MARGIN ?= 20
 export TNS_END_PERCENT      = 100
 
+# The fill output registers move to their slices' pins after global
+# placement (place_groups.tcl) only where this is 1. Run m9's netlist
+# needed it with the tree by script (run ck7). On the present netlist the
+# move raised the first global route from 3,596 to 6,848 track-gcells
+# (run ck9), and without it the routing stage's repair closes those paths
+# (run ck10), so it stays off.
+export TOP_PLACE_GROUPS     ?= 0
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
@@ -88,14 +96,16 @@ export SKIP_REPORT_METRICS  = 1
 # Clock tree
 # ----------------------------------------------------------------------
 
-# With TOP_CLOCK_TREE=designed the trunk, branches and cluster taps are
-# placed by script (clock_tree.tcl), and the builder makes only the trees
-# below them. Its routing stage stopped in global route (run ck2), so the
-# stock tree, which the builder makes alone, stays the default. Its
-# buffers are SLVT, which cut the latency of a tree that spans the die.
-# Clock wires keep M4 to M7: with M5 as their lowest layer the router left
-# 557 violations around the clock port at the south edge (run m6b).
-export TOP_CLOCK_TREE        ?= stock
+# The trunk, branches and cluster taps are placed by script
+# (clock_tree.tcl), and the builder makes only the trees below them. Its
+# routing stage stopped in global route while the repair after global
+# route still buffered nets over the slices for crosstalk (runs ck2 and
+# ck7); with that repair off it routes (run ck10). TOP_CLOCK_TREE=stock
+# leaves the whole tree to the builder, as in run m11. The tree's buffers
+# are SLVT, which cut the latency of a tree that spans the die. Clock wires
+# keep M4 to M7: with M5 as their lowest layer the router left 557
+# violations around the clock port at the south edge (run m6b).
+export TOP_CLOCK_TREE        ?= designed
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export CTS_TRUNK_BUF          = BUFx12_ASAP7_75t_SL
 export CTS_TRUNK_STEP         = 80
@@ -110,11 +120,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Branches are levelled after the tree by pads of the smallest SLVT
 # buffer. The slices' registers are reckoned at their clock pin plus the
-# mean insertion inside the slice at SS (route5's clock report).
+# mean insertion inside the slice at SS (route6's clock report, 180.1 ps).
 export CTS_PAD_BUF            = BUFx2_ASAP7_75t_SL
 export CTS_PAD_TOLERANCE      = 6
 export CTS_PAD_ROUNDS         = 4
-export TOP_SLICE_INSERTION    = 174
+export TOP_SLICE_INSERTION    ?= 180
 export TOP_SDC_FILE           = $(SDC_FILE)
 
 # Routing took 24 ps of hold and 62 ps of setup from what repair left at

@@ -4,3 +4,7 @@
 
 set ::clock_tree_built 1
 source $::env(TOP_ROOT)/flow/dmu/modes.tcl
+
+# The router's own settings for the repairs after global route, which
+# stand with the tools (README there)
+source $::env(ROUTE_TOOL_SETTINGS)

@@ -2,10 +2,9 @@
 # place.tcl            Scan chains through the slices, then flow checks
 # ----------------------------------------------------------------------
 
-# Fill output registers at their slice pins
-# Only with the tree by script, since the builder's own tree clocks the
-# slices' pins late enough for the wires that the placer leaves.
-if {$::env(TOP_CLOCK_TREE) eq "designed"} {
+# Fill output registers at their slice pins, where TOP_PLACE_GROUPS is 1
+# (config.mk says when)
+if {$::env(TOP_PLACE_GROUPS)} {
   source $::env(TOP_ROOT)/flow/dmu/place_groups.tcl
 }
 
