@@ -1003,8 +1003,9 @@ the RTL gives it.
 The top's registers are shared out so that the chains come out equal, and each goes to the chain whose
 path from slice to tail passes nearest to it. The longest chain must be within 3% of the shortest, since
 the longest sets the shift time (the section on scan compression of "Research and Design of Test Coverage
-Optimization and Scan Compression"). The table below gives the chains of run ``m11``, written by ``make scan-chains-top`` from its final
-database, which hold 136,276 scan bits in all. Run ``scan1``, on the slice of run ``route5``, had the
+Optimization and Scan Compression"). The table below gives the chains of run ``ck10``, written by ``make scan-chains-top`` from its final
+database, which hold 136,276 scan bits in all. Run ``ck10`` keeps run ``m11``'s placement and stitch, and
+its chain file equals ``m11``'s line for line. Run ``scan1``, on the slice of run ``route5``, had the
 same structure with chains of 4,163 and 4,164.
 
 .. list-table::
@@ -1012,7 +1013,7 @@ same structure with chains of 4,163 and 4,164.
    :widths: 40 20 40
 
    * - Figure
-     - Run ``m11``
+     - Run ``ck10``
      - Limit
    * - Shortest and longest chain
      - 4,258 and 4,259
@@ -1031,7 +1032,7 @@ A lockup latch (``DLLx1_ASAP7_75t_R``, which timing repair may size up) sits at 
 top's and a slice's clock tree and at every crossing between domains, clocked on the launching side, so
 that it holds the launched bit through the high phase in which a later capture clock may still rise. A ring-domain segment is closed by
 a latch at both ends. It follows the slice's chain, whose end latch opens it. The crossings of run
-``m11`` are listed below, 70 in all, each with exactly one latch.
+``ck10`` are listed below, 70 in all, each with exactly one latch.
 
 .. list-table::
    :header-rows: 1
@@ -1237,7 +1238,7 @@ the trunk like a bin.
 
 After the tree, each bin root, each slice clock pin and the mux's ``clk_core`` input is delayed by a chain
 of BUFx2 pads until the mean late arrival of its registers at SS is within 6 ps of the latest branch. A
-slice's registers are counted at its pin's arrival plus the slice's own mean insertion at SS, 174 ps, so
+slice's registers are counted at its pin's arrival plus the slice's own mean insertion at SS, 180 ps (slice run ``route6``), so
 the top's registers and the ring registers share the slices' mean arrival, from which the port budgets
 count. In ``shift`` and ``tap`` the ring registers, which then run on ``clk_core``, join the core's skew
 window. The repairs after the tree and after global route time ``shift`` beside ``func``, so that the ring
@@ -1314,14 +1315,14 @@ These figures precede routing, which was not yet judged by this report.
 12.4 Tree of the layout of record
 ---------------------------------
 
-The tree by script is built when the flow is run with ``TOP_CLOCK_TREE=designed``. The routing stage of
-its run ``ck2`` stopped in global route, because the balanced tree takes away the 140 ps by which the
-builder's tree clocked the slices' pins after the top's registers, and the top's long paths into the
-slices' pins then missed setup by up to 830 ps before repair (run record "Top clock tree by script (ck1,
-ck2)"). The flow's default is therefore still the builder's own tree (``TOP_CLOCK_TREE=stock``), which
-balances the slices' clock pins by their views' insertion delay, and run ``m11`` is built with it. Its
-figures across both levels, after routing and extraction, are shown below (``make clock-report-levels``,
-slice run ``route6``).
+The layout of record, run ``ck10``, is built with the tree by script, the flow's default
+(``TOP_CLOCK_TREE=designed``), with each slice's registers counted at 180 ps behind its pin (slice run
+``route6``'s mean insertion at SS). Runs ``ck2`` and ``ck7`` had built the same tree within its caps, but
+their routing stages stopped in global route, after the repair that follows it had buffered over 20,000
+nets into or over the slices against crosstalk, which no limit asks for and sign-off does not judge. With
+that buffering off the routing stage of ``ck10`` routes with no violation (run record "Top tree by script
+routed, with the crosstalk buffering off (ck9, ck10)"). Its figures across both levels, after routing
+and extraction, are shown below (``make clock-report-levels``, slice run ``route6``).
 
 .. list-table::
    :header-rows: 1
@@ -1333,18 +1334,21 @@ slice run ``route6``).
      - Derated insertion
      - Derated skew
    * - SS, every mode
-     - 507.7 to 603.3 ps
-     - 95.6 ps
-     - 633.5 ps
-     - 137.3 ps
+     - 501.0 to 555.4 ps
+     - 54.5 ps
+     - 583.2 ps
+     - 90.9 ps
    * - FF, every mode
-     - 338.3 to 419.3 ps
-     - 81.0 ps
-     - 440.3 ps
-     - 110.2 ps
+     - 312.4 to 350.3 ps
+     - 38.0 ps
+     - 367.9 ps
+     - 61.8 ps
 
-Insertion at SS and every derated figure miss their limits. The latest sink at SS is an entry of the
-stream's lane FIFO behind its clock gate, and the earliest are the head latches of the scan chains.
+Every figure meets its limit, with and without the derate. At SS the earliest sink is an entry of drain
+FIFO 7 and the latest a skid register of the stream's output 5; the slices' clock pins read 338.2 to
+351.4 ps at SS and 204.7 to 222.7 ps at FF. The
+builder's own tree (``TOP_CLOCK_TREE=stock``, run ``m11``) read 507.7 to 603.3 ps with 95.6 ps of skew at
+SS, and 633.5 ps and 137.3 ps derated.
 
 13. Power
 =========
