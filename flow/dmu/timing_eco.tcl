@@ -42,6 +42,76 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# Clock gates over their load limit
+# The builder sizes a gate and hangs its registers on it without a tree
+# where the slow corner allows, but a gate's output pin has less room at
+# the fast corner (92.16 fF for ICGx8DC), where three drain FIFO gates of
+# run ck10 drove 129 registers each with up to 94.5 fF. Such a gate gets a
+# copy on the same clock, enable and test enable, which takes the half of
+# its registers on one side of their median and stands at their centre, so
+# that both halves keep the gate's insertion. The threshold keeps a margin
+# on the limit, since this session's parasitics are the flow's extraction,
+# not sign-off's. Repairs then time the new clock nets.
+set gate_load_share 0.95
+set gate_copies 0
+set gate_nets {}
+set report [file join [file dirname $::env(DRC_OUT)] 5_timing_eco_gate_loads.rpt]
+foreach corner {slow fast} {
+  report_check_types -max_capacitance -max_count 100000 -corner $corner -digits 4 > $report.$corner
+}
+set over {}
+foreach corner {slow fast} {
+  set file [open $report.$corner]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] < 4 || ![string match */GCLK [lindex $line 0]]} continue
+    lassign $line pin limit cap
+    if {![string is double -strict $limit] || ![string is double -strict $cap]} {
+      utl::error FLW 771 "Unread line of the load report: $line"
+    }
+    if {$cap > $gate_load_share * $limit} {
+      dict set over [string range $pin 0 end-5] [list $corner $cap $limit]
+    }
+  }
+  close $file
+}
+dict for {name reading} $over {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+    utl::error FLW 772 "$name is over its load limit but is no clock gate in the database"
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} continue
+    set box [[$load getInst] getBBox]
+    lappend loads [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$inst getMaster] "${name}_load"]
+  set net [odb::dbNet_create $block "[$output getName]_load"]
+  $net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $net
+  foreach load $moved {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]}]
+  $copy setLocation [expr {int($x)}] [expr {int($y)}]
+  $copy setPlacementStatus PLACED
+  lappend gate_nets $output
+  utl::info FLW 773 "$name: [format %.2f [lindex $reading 1]] fF against [format %.2f [lindex $reading 2]] at [lindex $reading 0], [llength $moved] of [llength $loads] registers to a copy"
+  incr gate_copies
+}
+utl::info FLW 774 "$gate_copies clock gates copied for their load"
+
 # Repair, hold last so that setup repair does not undo it
 if {$::env(REPAIR_DESIGN)} {
   repair_design
@@ -112,6 +182,13 @@ foreach inst [$block getInsts] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  }
+}
+# A copied gate's own output net lost half its registers, whose wires go too
+foreach net $gate_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 utl::info FLW 761 "$changed cells added, resized or moved"
