@@ -91,7 +91,8 @@ dict for {name reading} $over {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$inst getMaster] "${name}_load"]
+  # The copy's name comes from the database's, whose brackets are escaped
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_load"]
   set net [odb::dbNet_create $block "[$output getName]_load"]
   $net setSigType CLOCK
   foreach pin {CLK ENA SE} {
