@@ -230,7 +230,9 @@ proc clock_tree::channel_point {x y} {
 
 # Buffers along a path of points: the first at its start, so that the
 # branch it leaves sees a short stub, then at most step um apart, the last
-# one short of the end, where the caller puts the root.
+# one short of the end, where the caller puts the root. CTS_FEED_OFFSET
+# moves the first buffer that many um along the path (up to half a step),
+# which spreads the first buffers of the bins of one branch (run ck11).
 proc clock_tree::path {name master input points step} {
   set lengths {}
   foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
@@ -239,8 +241,9 @@ proc clock_tree::path {name master input points step} {
   set total [tcl::mathop::+ 0.0 {*}$lengths]
   set count [expr {max(1, int(ceil($total / $step)))}]
   set net $input
+  set offset [expr {[info exists ::env(CTS_FEED_OFFSET)] ? $::env(CTS_FEED_OFFSET) : 0.0}]
   for {set index 0} {$index < $count} {incr index} {
-    set walked [expr {$total * $index / $count}]
+    set walked [expr {$index == 0 ? min($offset, $total / $count / 2.0) : $total * $index / $count}]
     foreach a [lrange $points 0 end-1] b [lrange $points 1 end] length $lengths {
       if {$walked <= $length || $b eq [lindex $points end]} break
       set walked [expr {$walked - $length}]

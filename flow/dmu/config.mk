@@ -114,6 +114,10 @@ export CTS_BIN_SIZE           = 50
 export CTS_BIN_SINKS          = 200
 export CTS_STAGE_DELAY        = 33
 export CTS_BIN_DELAY          = 100
+# Each bin's first feed buffer stands at its branch buffer. 20 um along its
+# path took the drop from 4.31% to 2.18% but the derated skew to 104.2 ps
+# (run ck11), so the offset stays 0.
+export CTS_FEED_OFFSET       ?= 0
 export PRE_CTS_TCL            = $(TOP_ROOT)/flow/dmu/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/dmu/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
