@@ -49,10 +49,12 @@ global_route -start_incremental
 # run ck10 drove 129 registers each with up to 94.5 fF. Such a gate gets a
 # copy on the same clock, enable and test enable, which takes the half of
 # its registers on one side of their median and stands at their centre, so
-# that both halves keep the gate's insertion. The threshold keeps a margin
-# on the limit, since this session's parasitics are the flow's extraction,
-# not sign-off's. Repairs then time the new clock nets.
-set gate_load_share 0.95
+# that both halves keep the gate's insertion. The threshold also holds
+# the slew at the registers' clock pins within sign-off's 60 ps at the
+# typical corner: in run ck10 the gates of drain FIFOs 2 and 7, at 67 to
+# 80 fF at the fast corner with 129 registers each, gave 76 ps there, and
+# gates of 53 fF and less passed. Repairs then time the new clock nets.
+set gate_load_share 0.65
 set gate_copies 0
 set gate_nets {}
 set report [file join [file dirname $::env(DRC_OUT)] 5_timing_eco_gate_loads.rpt]
