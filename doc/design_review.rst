@@ -361,10 +361,10 @@ covers a row has not yet been made, the row says so.
      - The tree is built to about 560 ps and 90 ps, the trunk is shared up to the mid channel, and each top
        cluster hangs off the branch of its neighbouring slice.
      - ``make clock-report-levels`` at SS and FF in every mode, with and without the derate. The tree by
-       script meets both caps after the tree (runs ``ck2`` and ``ck7``) but its routing stage stops in
-       global route, so the layout of record keeps the builder's tree, which reads 603.3 ps and 95.6 ps
-       at SS, 633.5 ps and 137.3 ps derated (run ``m11``).
-     - open
+       script, routed with the router's crosstalk buffering off, reads 494.0 to 555.4 ps with 61.4 ps of
+       skew at SS, and 583.2 ps and 97.5 ps derated (run ``ck10``, the layout of record); the builder's
+       own tree read 603.3 ps and 95.6 ps, 633.5 ps and 137.3 ps derated (run ``m11``).
+     - closed
    * - 35
      - The M8 and M9 mesh holds about 3.4 mV of the top's 15 mV drop, so alternating both nets along each
        bump column would split each M9 bundle between the nets and gain nothing. Most of the drop lies in
@@ -377,8 +377,10 @@ covers a row has not yet been made, the row says so.
        ``m9`` did not bear out the estimate: M8 held 7.4 mV, M7 0.3 mV, and the V6 cuts and the slices'
        M6 pin straps 7.5 mV of the 16.3 mV. A pair of M7 straps astride each slice's centre line with 21
        V6 cuts a crossing took the top to 1.77% on VDD and 1.78% on VSS, and the sum to 1.97% (run
-       ``m11``).
-     - closed
+       ``m11``). With the tree by script (run ``ck10``) the drop rose to 4.31% on VDD and 2.85% on VSS,
+       at clusters of clock buffers in the column channels beside the slices' clock pins, not in the
+       grid over the slices; those misses stand on the pending list.
+     - open
    * - 36
      - Pack writes one row a cycle on alternating banks, so a transpose read paced at one every two cycles
        behind pack finds a free slot only every third cycle, and takes 48 cycles a tile against 32.

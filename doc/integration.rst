@@ -12,9 +12,8 @@ register ring, the chip's scan and the chip's JTAG chain on its south edge. Its 
 registers are given in the "DMU Interface Specification", and its test access in the "DMU Test
 Datasheet".
 
-The figures below come from the routed top of run ``m11`` and the routed slice of run ``route6``, the
-layout that the sign-off configurations name. The block is not yet signed off (see the README). The
-sign-off run on ``m11`` quoted below did not include DRC and wrote no final report.
+The figures below come from the routed top of run ``ck10`` and the routed slice of run ``route6``, the
+layout that the sign-off configurations name. The block is not yet signed off (see the README).
 
 2. Pins
 =======
@@ -53,7 +52,7 @@ Each stream lane leaves the slice that owns it straight north, so the north edge
 column. Lane ``s`` of both streams stands above slice column ``s % 4``. The north-row lane's pins are on
 M5, each right above its slice pin, and the south-row lane's pins are on M7, each halfway between two of
 them, so the two lanes of a column alternate bit by bit. The groups from west to east are listed below
-(x of the pin centres, run ``m11``, where every pin stands as in run ``m9``). In columns 2 and 3, which
+(x of the pin centres, run ``ck10``, where every pin stands as in runs ``m11`` and ``m9``). In columns 2 and 3, which
 are mirrored, the bits run downwards.
 
 .. list-table::
@@ -129,7 +128,7 @@ The math engine and the router take ``clk_core`` from the same spine at a latenc
 insertion delay from its ``clk_core`` pin is capped at 590 ps with 100 ps of skew. The measured insertion
 across both levels, from the pin to every register and macro clock pin of ``clk_core`` (136,154 sinks in
 ``func``), is shown below. Each arrival is the mean of its early and late arrival (``make
-clock-report-levels``, run ``m11``), and the figures are the same in every mode.
+clock-report-levels``, run ``ck10``), and the figures are the same in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -142,31 +141,29 @@ clock-report-levels``, run ``m11``), and the figures are the same in every mode.
      - Skew
      - Slice clock pins
    * - SS
-     - 507.7 ps
-     - 603.3 ps
-     - 548.3 ps
-     - 95.6 ps
-     - 353.1 to 388.3 ps
+     - 494.0 ps
+     - 555.4 ps
+     - 526.0 ps
+     - 61.4 ps
+     - 338.2 to 351.4 ps
    * - FF
-     - 338.3 ps
-     - 419.3 ps
-     - 370.1 ps
-     - 81.0 ps
-     - 235.8 to 279.5 ps
+     - 312.0 ps
+     - 350.3 ps
+     - 330.3 ps
+     - 38.4 ps
+     - 204.7 to 222.7 ps
 
-Run ``m11`` misses the insertion limit at SS by 13.3 ps and keeps skew within its limit at both corners.
-With the 5% derate it reads 633.5 ps and 137.3 ps at SS and 440.3 ps and 110.2 ps at FF, so both limits
-are missed at SS and skew at FF. The latest sink is a stream lane FIFO entry
-(``u_stream/g_lane[1].u_fifo/g_entry[1]``) at SS and a stage of the NoC drain (``u_noc/u_drain_1``) at
-FF, and the earliest are the scan head's lockup latches at both corners. The mean at SS lies 41.7 ps ahead
-of the 590 ps spine. The tree is still the builder's own, since the tree by script, which meets both
-limits after the tree stage, has not yet been routed (runs ``ck2`` and ``ck7``).
+With the 5% derate the tree reads 583.2 ps and 97.5 ps of skew at SS, and 367.8 ps and 61.8 ps at FF,
+within both limits. The latest sink at SS is a skid register of the stream's output 5
+(``u_stream/g_out[5]``), and the earliest an entry of drain FIFO 0 (``u_noc/u_drain_0``). The mean at SS
+lies 64.0 ps ahead of the 590 ps spine. The tree is built by script (the specification's section on the
+clock tree).
 
 4. Port Budgets
 ===============
 
 Every budget below is the time left outside the block, counted from the mean clock arrival at the block's
-registers (548.3 ps after the ``clk_core`` pin at SS in run ``m11``), and likewise for the ring and TAP
+registers (526.0 ps after the ``clk_core`` pin at SS in run ``ck10``), and likewise for the ring and TAP
 clocks. An input may change no earlier than a mean clock edge and must be stable by the budget after it.
 An output is valid from the budget before the next mean edge until that edge.
 
@@ -200,12 +197,11 @@ An output is valid from the budget before the next mean edge until that edge.
      -
 
 A neighbour whose registers are clocked later than this mean owes the difference out of its own share.
-On the 590 ps spine the math engine and the router are 41.7 ps later at SS in run ``m11``. Their
+On the 590 ps spine the math engine and the router are 64.0 ps later at SS in run ``ck10``. Their
 outputs into the block must absorb that, and their inputs from it gain it in setup and lose it in hold.
-In run ``m11`` setup and hold pass at sign-off in every mode at SS, TT and FF, the ``noc_in_data`` and
-``pck_data`` inputs that missed hold in run ``m9`` included. Flat timing of both netlists (``make
-flat-timing``) leaves 9.2 ps of setup in ``func`` and ``bist`` at SS, and 16.7 ps of hold at SS and
-12.1 ps at FF in every mode.
+In run ``ck10`` setup and hold pass at sign-off in every mode at SS, TT and FF (worst setup +35.9 ps,
+worst hold +13.0 ps), at every port included. Flat timing of both netlists (``make flat-timing``) leaves 31.3 ps of setup in ``func`` and
+``bist`` at SS, and 45.5 ps of hold at SS and 13.4 ps at FF in every mode.
 
 5. Resets
 =========
@@ -297,21 +293,21 @@ the package is outside that budget. The measured figures are listed below.
      - Value
      - Run
    * - Power at the peak workload
-     - 471 mW, the macros at their specified power included
-     - ``m11``
+     - 480.1 mW, the macros at their specified power included
+     - ``ck10``
    * - Top drop, VDD and VSS
-     - 1.78% (12.4 mV) and 1.78% (12.5 mV)
-     - ``m11``
+     - 4.31% (30.2 mV) and 2.85% (20.0 mV), over the top's 2.05% share (pending)
+     - ``ck10``
    * - Slice drop
      - 0.19% (1.34 mV)
      - ``route6``
    * - Both levels added
-     - 1.97% against 2.4%
-     - ``m11``, ``route6``
+     - 4.50% against 2.4%
+     - ``ck10``, ``route6``
 
-The power and the top's drops are those of sign-off's drop check on run ``m11``, which passes on both
-rails, and the slice's drop is that of the sign-off run of ``route6``. Both levels are added by ``make
-drop-sum``, given the two runs' sign-off folders.
+The power and the top's drops are those of sign-off's drop check on run ``ck10``, and the slice's drop is
+that of the sign-off run of ``route6``. Both levels are added by ``make drop-sum``, given the two runs'
+sign-off folders.
 
 The macro power rests on the specified 6 mW a bank and 2 mW a staging macro at full rate, and every figure
 that rests on the macros' typical-only models is an estimate.
@@ -321,7 +317,7 @@ that rests on the macros' typical-only models is an estimate.
 
 ``make handoff`` writes the views below into ``build/handoff``, from the final databases of the runs that
 the sign-off configurations name. A missing input stops it.
-The files written from runs ``m11`` and ``route6`` are listed here. ``MANIFEST`` in the same folder
+The files written from runs ``ck10`` and ``route6`` are listed here. ``MANIFEST`` in the same folder
 names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksum.
 
 .. list-table::
@@ -333,38 +329,37 @@ names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksu
      - Written from
    * - ``dmu.gds``
      - Layout of the top with the eight slices and their macros merged in
-     - ``m11``, final stage
+     - ``ck10``, final stage
    * - ``dmu_slice.gds``
      - Layout of the slice
      - ``route6``, final stage
    * - ``dmu.lef``, ``dmu_slice.lef``
      - Abstracts for placement and routing around the block. The slice's keeps its own M6 shapes and
        leaves the rest of M6 open, as the top routed over it
-     - ``m11``, ``route6``
+     - ``ck10``, ``route6``
    * - ``dmu_slow.lib``, ``dmu_typical.lib``, ``dmu_fast.lib`` and the same for ``dmu_slice``
      - Timing models at SS, TT and FF, each written with one corner loaded, with the routed clock tree and
        the extracted parasitics, and without the constraints' driving cells
-     - ``m11``, ``route6``
+     - ``ck10``, ``route6``
    * - ``dmu.v``, ``dmu_slice.v``
      - Final netlists with the scan chains stitched, for gate simulation and timing
-     - ``m11``, ``route6``
+     - ``ck10``, ``route6``
    * - ``dmu_synth.v``, ``dmu_slice_synth.v``
      - Synthesized netlists, before scan insertion, for equivalence checking
-     - ``m11``, ``route6``
+     - ``ck10``, ``route6``
    * - ``dmu_slow.spef`` and so on, for both levels
      - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three corners' files
        of a level hold the same extraction
-     - ``m11``, ``route6``
+     - ``ck10``, ``route6``
    * - ``dmu_func.sdc``, ``dmu_shift.sdc``, ``dmu_bist.sdc``, ``dmu_tap.sdc`` and the same for
        ``dmu_slice``
      - Constraints of each mode, written out by the timer in full, with the port budgets' reference pins
        chosen on the routed tree at SS
-     - ``m11``, ``route6``
+     - ``ck10``, ``route6``
    * - ``dmu_scan_chains.txt``
      - The 32 chains: ports, length, ordered cells with their parity, lockup latches
-     - ``m11``
+     - ``ck10``
 
 The Liberty models carry the macros' typical-only views with a 10% derate, so their timing is an
 estimate. The scan chain definitions come from their own generator, which traced all 32 chains of run
-``m11`` (4,258 and 4,259 cells). ``MANIFEST`` names commit ``3bc2465`` with local changes, because the
-working tree held uncommitted edits when the views were written.
+``ck10`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from.

@@ -1232,7 +1232,9 @@ that its clock shares that slice's branch. A cluster is cut into bins of 50 um w
 those behind gates included. Each bin has a root buffer in the channel beside its registers, fed along the
 channels from a buffer of its slice's branch. A clock gate whose registers fall in more than one bin is
 copied once for each further bin, and every copy is placed at the centre of its registers. The tree
-builder makes only the trees below the bin roots, through the gates. The test clock mux lies on
+builder makes only the trees below the bin roots, through the gates. Where a gate's output load after
+routing comes within 5% of its limit at either corner, the timing ECO adds a copy of the gate on the same
+clock and enables for half its registers. The test clock mux lies on
 ``clk_ring`` only. It is placed at the centre of the ring registers, and its ``clk_core`` input is fed from
 the trunk like a bin.
 
@@ -1334,19 +1336,20 @@ and extraction, are shown below (``make clock-report-levels``, slice run ``route
      - Derated insertion
      - Derated skew
    * - SS, every mode
-     - 501.0 to 555.4 ps
-     - 54.5 ps
+     - 494.0 to 555.4 ps
+     - 61.4 ps
      - 583.2 ps
-     - 90.9 ps
+     - 97.5 ps
    * - FF, every mode
-     - 312.4 to 350.3 ps
-     - 38.0 ps
-     - 367.9 ps
+     - 312.0 to 350.3 ps
+     - 38.4 ps
+     - 367.8 ps
      - 61.8 ps
 
 Every figure meets its limit, with and without the derate. At SS the earliest sink is an entry of drain
-FIFO 7 and the latest a skid register of the stream's output 5; the slices' clock pins read 338.2 to
-351.4 ps at SS and 204.7 to 222.7 ps at FF. The
+FIFO 0 behind a clock gate that the timing ECO copied for its load (section 12.1 and the run record), and
+the latest a skid register of the stream's output 5; the slices' clock pins read 338.2 to 351.4 ps at SS
+and 204.7 to 222.7 ps at FF. The
 builder's own tree (``TOP_CLOCK_TREE=stock``, run ``m11``) read 507.7 to 603.3 ps with 95.6 ps of skew at
 SS, and 633.5 ps and 137.3 ps derated.
 

@@ -404,6 +404,56 @@ its detailed routing was stopped.
      - 0
      - 17,359
      - e21e487
+   * - ck9
+     - top
+     - detailed placement
+     - +45.3
+     - 0.0
+     - -4.4
+     - 6,848
+     - not routed
+     - not measured
+     - working tree
+   * - ck9
+     - top
+     - timing ECO, two rounds (flat timing, func)
+     - +28.9
+     - 0.0
+     - +17.6
+     - 9,368
+     - 0
+     - 15,393
+     - working tree
+   * - ck10
+     - top
+     - timing ECO, two rounds with the clock gate step (flat timing, func)
+     - +31.3
+     - 0.0
+     - +13.4
+     - 5,716
+     - 0
+     - 15,498
+     - 4ff759c
+   * - ck11
+     - top
+     - timing ECO, two rounds with the clock gate step (flow, func)
+     - not measured
+     - not measured
+     - not measured
+     - not read
+     - 0
+     - not measured
+     - working tree
+   * - ck12
+     - top
+     - ck10 with the clock gate step from 65% (sign-off not yet ended)
+     - not measured
+     - not measured
+     - not measured
+     - 5,716
+     - 0
+     - not measured
+     - ea708b2
    * - ck5
      - top
      - detailed placement
@@ -489,9 +539,12 @@ The runs that decided something have a record of their own:
   whole sign-off run.
 * "Scan stitch through scan inputs only (scan1)": the chain order with head and end latches, under which
   sign-off's equivalence and RTL checks of the top pass.
-* "Top on the new RTL, stitch and grid (m11)": the top that sign-off names, its figures against run
-  ``m9`` and the checks run on it.
+* "Top on the new RTL, stitch and grid (m11)": the top that sign-off named before ``ck10``, its figures
+  against run ``m9`` and the checks run on it.
 * "Top clock tree by script (ck1, ck2)": the tree by script, within its caps after the tree, and the
   routing stage that stopped.
+* "Top tree by script routed, with the crosstalk buffering off (ck9, ck10)": the router's crosstalk
+  buffering turned off, the tree by script routed within its caps, the top that sign-off names, its
+  static drop over the top's share at the clusters of clock buffers, and run ``ck11``, which spread them.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
   the M7 pairs over the slices that bring it within the top's share.
