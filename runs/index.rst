@@ -446,10 +446,10 @@ its detailed routing was stopped.
      - working tree
    * - ck12
      - top
-     - ck10 with the clock gate step from 65% (sign-off not yet ended)
-     - not measured
-     - not measured
-     - not measured
+     - ck10 with the clock gate step from 65% (flat timing, func)
+     - +31.3
+     - 0.0
+     - +11.3
      - 5,716
      - 0
      - not measured

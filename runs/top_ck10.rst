@@ -258,8 +258,15 @@ level.
 Run ``ck12`` takes ``ck10``'s routed database through both ECO rounds with the copy step starting at
 65% of a gate's load limit (commit ``ea708b2``): the first round copied 17 gates, those of drain FIFOs 2
 and 7 and two stage gates among them, the second none, and the router left no violation. Its whole
-sign-off run had not ended when this record was written, so whether it passes the clock-pin slew is not
-known; its drop is expected to miss as ``ck10``'s does, since the tree is the same.
+sign-off run (``signoff run signoff/dmu.toml -D run=ck12 -j 14``, 124 minutes) gives ``SIGNOFF FAIL``:
+28 checks pass, the figure record against ``ck10``'s among them, the drop stays open on the pending list
+as in ``ck10`` (4.31% and 2.85%), and clocks fails on clock-pin slew at the typical corner, now 67.1 ps
+at 93 registers of the fill queue, whose gate (50.6 fF at FF) lies under the 65% threshold. Worst setup +36.0 ps, worst hold +10.5 ps, power 480.1 mW. Across both levels
+it reads 494.0 to 555.8 ps with 61.8 ps at SS (583.5 ps and 97.9 ps derated) and 311.8 to 350.3 ps with
+38.5 ps at FF; flat timing +31.3 ps setup, +45.5 ps hold at SS and +11.3 ps at FF; 93,953 cells. Scan
+shift, BIST, the reset four-state run and the floorplan and SLVT checks pass on its final netlists.
+``ck12`` is the run that sign-off names from then on. The figure record (``runs/signoff.csv``) holds
+``ck10``'s run, which the ``ck12`` run matched within 2% and was not asked to renew.
 
 ``ck9`` was not judged by sign-off; its figures above come from the flow and the project's own reports.
 The gate copies clock their registers about 7 ps earlier than the gate did, which took the derated skew at
