@@ -12,8 +12,11 @@ register ring, the chip's scan and the chip's JTAG chain on its south edge. Its 
 registers are given in the "DMU Interface Specification", and its test access in the "DMU Test
 Datasheet".
 
-The figures below come from the routed top of run ``ck10`` and the routed slice of run ``route6``, the
-layout that the sign-off configurations name. The block is not yet signed off (see the README).
+The figures below come from the routed top of run ``ck10`` and the routed slice of run ``route6``. The
+sign-off configurations name run ``ck12``, which is ``ck10`` with its timing ECO rounds run again (more
+clock gates copied for their load); its clock figures differ by under 1 ps (494.0 to 555.8 ps at SS),
+its worst setup and hold at sign-off are +36.0 ps and +10.5 ps, and its power is 480.1 mW. The block is
+not yet signed off (see the README).
 
 2. Pins
 =======
@@ -317,7 +320,7 @@ that rests on the macros' typical-only models is an estimate.
 
 ``make handoff`` writes the views below into ``build/handoff``, from the final databases of the runs that
 the sign-off configurations name. A missing input stops it.
-The files written from runs ``ck10`` and ``route6`` are listed here. ``MANIFEST`` in the same folder
+The files written from runs ``ck12`` and ``route6`` are listed here. ``MANIFEST`` in the same folder
 names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksum.
 
 .. list-table::
@@ -329,37 +332,37 @@ names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksu
      - Written from
    * - ``dmu.gds``
      - Layout of the top with the eight slices and their macros merged in
-     - ``ck10``, final stage
+     - ``ck12``, final stage
    * - ``dmu_slice.gds``
      - Layout of the slice
      - ``route6``, final stage
    * - ``dmu.lef``, ``dmu_slice.lef``
      - Abstracts for placement and routing around the block. The slice's keeps its own M6 shapes and
        leaves the rest of M6 open, as the top routed over it
-     - ``ck10``, ``route6``
+     - ``ck12``, ``route6``
    * - ``dmu_slow.lib``, ``dmu_typical.lib``, ``dmu_fast.lib`` and the same for ``dmu_slice``
      - Timing models at SS, TT and FF, each written with one corner loaded, with the routed clock tree and
        the extracted parasitics, and without the constraints' driving cells
-     - ``ck10``, ``route6``
+     - ``ck12``, ``route6``
    * - ``dmu.v``, ``dmu_slice.v``
      - Final netlists with the scan chains stitched, for gate simulation and timing
-     - ``ck10``, ``route6``
+     - ``ck12``, ``route6``
    * - ``dmu_synth.v``, ``dmu_slice_synth.v``
      - Synthesized netlists, before scan insertion, for equivalence checking
-     - ``ck10``, ``route6``
+     - ``ck12``, ``route6``
    * - ``dmu_slow.spef`` and so on, for both levels
      - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three corners' files
        of a level hold the same extraction
-     - ``ck10``, ``route6``
+     - ``ck12``, ``route6``
    * - ``dmu_func.sdc``, ``dmu_shift.sdc``, ``dmu_bist.sdc``, ``dmu_tap.sdc`` and the same for
        ``dmu_slice``
      - Constraints of each mode, written out by the timer in full, with the port budgets' reference pins
        chosen on the routed tree at SS
-     - ``ck10``, ``route6``
+     - ``ck12``, ``route6``
    * - ``dmu_scan_chains.txt``
      - The 32 chains: ports, length, ordered cells with their parity, lockup latches
-     - ``ck10``
+     - ``ck12``
 
 The Liberty models carry the macros' typical-only views with a 10% derate, so their timing is an
 estimate. The scan chain definitions come from their own generator, which traced all 32 chains of run
-``ck10`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from.
+``ck12`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from.
