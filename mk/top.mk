@@ -155,7 +155,7 @@ top_stage_inputs = mkdir -p $(TOP_RESULTS) && \
 	fi
 
 cts-top: $(TOP_RESULTS)/1_2_yosys.v
-	$(call top_stage_inputs,cts,flow/dmu/cts_pre.tcl flow/dmu/cts.tcl flow/dmu/clock_tree.tcl flow/dmu/clock_balance.tcl flow/dmu/modes.tcl constraints/dmu/shift.sdc)
+	$(call top_stage_inputs,cts,flow/dmu/cts_pre.tcl flow/dmu/cts.tcl flow/dmu/clock_tree.tcl flow/dmu/clock_balance.tcl flow/dmu/clock_rows.tcl flow/dmu/modes.tcl constraints/dmu/shift.sdc)
 	$(TOP_FLOW_MAKE) cts
 	$(call top_def,4_cts)
 

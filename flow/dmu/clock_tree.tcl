@@ -9,6 +9,7 @@ namespace eval clock_tree {
   variable depth {}
   variable place_of {}
   variable chain_nets {}
+  variable taken {}
 }
 
 proc clock_tree::um {value} {
@@ -22,6 +23,35 @@ proc clock_tree::centre {box} {
 
 # One clock cell at (x, y) um, snapped to the site grid; the legalizer
 # moves it to a free site later.
+#
+# Buffers of the tree stand at least CTS_STACK_ROWS rows apart within
+# 10 um of x, each on the free row nearest its point, alternately above
+# and below it. The paths of the bins that one branch buffer feeds leave
+# it together and share their channels, so their first buffers, and often
+# their second and third, fall on one point each. Put there together, the
+# legalizer lined them up in that point's row, whose supply rails then
+# carried up to eight BUFx12 feeds to the channel's strap: sign-off's drop
+# check of runs ck10 and ck12 read 4.31% on VDD there, 23.6 mV of it along
+# 9 um of one row's M1 and M2 rails. At two rows apart, no two share a VDD
+# or a VSS rail.
+proc clock_tree::stack {x y} {
+  variable taken
+  set rows [expr {[info exists ::env(CTS_STACK_ROWS)] ? $::env(CTS_STACK_ROWS) : 0}]
+  if {$rows < 1} { return $y }
+  set column [expr {round($x / 10.0)}]
+  set row [expr {round($y / 0.270)}]
+  for {set step 0} {1} {incr step} {
+    set try [expr {$row + $rows * (($step + 1) / 2) * ($step % 2 ? 1 : -1)}]
+    set free 1
+    for {set near [expr {$try - $rows + 1}]} {$near < $try + $rows} {incr near} {
+      if {[dict exists $taken [list $column $near]]} { set free 0 }
+    }
+    if {$free} break
+  }
+  dict set taken [list $column $try] 1
+  expr {$try * 0.270}
+}
+
 proc clock_tree::place {inst x y} {
   variable dbu
   set site_x [expr {round($x / 0.054) * 54 * $dbu / 1000}]
@@ -43,6 +73,7 @@ proc clock_tree::buffer {name master input x y} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
+  set y [stack $x $y]
   place $inst $x $y
   lappend cells $name
   set before [expr {[dict exists $depth [$input getName]] ? [dict get $depth [$input getName]] : 0}]
@@ -233,6 +264,7 @@ proc clock_tree::channel_point {x y} {
 # one short of the end, where the caller puts the root. CTS_FEED_OFFSET
 # moves the first buffer that many um along the path (up to half a step),
 # which spreads the first buffers of the bins of one branch (run ck11).
+
 proc clock_tree::path {name master input points step} {
   set lengths {}
   foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {

@@ -118,6 +118,15 @@ export CTS_BIN_DELAY          = 100
 # path took the drop from 4.31% to 2.18% but the derated skew to 104.2 ps
 # (run ck11), so the offset stays 0.
 export CTS_FEED_OFFSET       ?= 0
+# Buffers of the tree by script that fall on one point stand two rows
+# apart, so that no two share a supply rail (clock_tree.tcl); 0 puts them
+# at one point, as in runs ck10 and ck12.
+export CTS_STACK_ROWS        ?= 2
+# After the builder's trees and the balance, every clock buffer and gate
+# that shares a supply rail with another between two straps moves to the
+# nearest row, at most this many rows away, whose rails it has alone
+# (clock_rows.tcl).
+export CTS_ROW_SEARCH        ?= 12
 export PRE_CTS_TCL            = $(TOP_ROOT)/flow/dmu/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/dmu/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

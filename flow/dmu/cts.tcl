@@ -4,6 +4,7 @@
 
 if {$::env(TOP_CLOCK_TREE) eq "designed"} {
   source $::env(TOP_ROOT)/flow/dmu/clock_balance.tcl
+  source $::env(TOP_ROOT)/flow/dmu/clock_rows.tcl
   set_dont_use [get_lib_cells */ICG*]
   detailed_placement
 }
