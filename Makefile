@@ -32,9 +32,11 @@ ci:
 # the project's own measurements and the hand-off views, in the runs that
 # sign-off names. The slice's sign-off runs beside the top's layout, which
 # needs only the slice's views. The router's leftover violations go to the
-# routing ECO, up to three rounds, and two rounds of the timing ECO follow,
-# the second keeping 15 ps of setup in hand, each with up to three routing
-# ECO rounds where its own routing leaves violations. The slice's views are
+# routing ECO, up to three rounds, and three rounds of the timing ECO
+# follow, the second keeping 15 ps of setup in hand and the third copying
+# no clock gate, only levelling the second's copies with pads, each with up
+# to three routing ECO rounds where its own routing leaves violations. The
+# slice's views are
 # written before the top is synthesized, which times the slices by them.
 # Thread counts are those that the runs were built with, so that they repeat
 # exactly. The top's sign-off takes 10 jobs: at 12, beside other runs, it
@@ -76,6 +78,12 @@ signoff:
 	  done; \
 	  $(MAKE) gds-top $(SIGNOFF_RUNS) || exit 1; \
 	done
+	$(MAKE) timing-eco-top TOP_ECO_SETUP_MARGIN=15 TOP_ECO_GATE_COPIES=0 THREADS=6 $(SIGNOFF_RUNS)
+	for round in 1 2 3; do \
+	  grep -q "violation type" $(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt || break; \
+	  $(MAKE) eco-route-top THREADS=6 $(SIGNOFF_RUNS) || true; \
+	done
+	$(MAKE) gds-top $(SIGNOFF_RUNS)
 	$(call signoff_mark,top layout done)
 	while [ ! -f $(BUILD)/signoff/dmu_slice.status ]; do sleep 30; done
 	failed=0; \

@@ -438,14 +438,33 @@ TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN  ?= 3
 TOP_FILL_CELLS        = $(foreach vt,$(TOP_LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
+# Before each round, clock_slew.tcl lists the clock gates with a register
+# clock pin over TOP_ECO_CLOCK_SLEW ps at the typical corner, which the
+# round copies. The threshold keeps a margin on sign-off's 60 ps: on run
+# ck12 that session read up to 66.5 ps at gates that sign-off read under
+# 60 ps, and 67.6 ps where sign-off read 67.1 ps.
+TOP_ECO_CLOCK_SLEW   ?= 55
+# Clock gates whose registers come early take pads of the tree's pad cell.
+# TOP_ECO_GATE_COPIES=0 makes a round that copies no gate and only pads,
+# which levels the copies of the round before.
+TOP_ECO_PAD_CELL     ?= BUFx2_ASAP7_75t_SL
+TOP_ECO_GATE_COPIES  ?= 1
+
 .PHONY: timing-eco-top
 timing-eco-top:
 	test -f $(TOP_RESULTS)/5_route_pre_timing_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_timing_eco.odb
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_timing_eco_in.odb
+	ODB_IN=$(TOP_RESULTS)/5_route_timing_eco_in.odb SPEF_IN=$(TOP_RESULTS)/6_final.spef \
+	MODE_SDC=constraints/dmu/$(TOP_ECO_MODE).sdc SLEW_LIMIT_PS=$(TOP_ECO_CLOCK_SLEW) \
+	TYPICAL_LIBS="$(call top_corner_libs,TT) $(TOP_VIEWS)/dmu_slice_typical.lib" \
+	LIST_OUT=$(TOP_REPORTS)/5_timing_eco_clock_slew.txt \
+	$(PNR_RUN) flow/dmu/clock_slew.tcl 2>&1 | tee $(TOP_REPORTS)/5_timing_eco_clock_slew.log
 	ODB_IN=$(TOP_RESULTS)/5_route_timing_eco_in.odb ODB_OUT=$(TOP_RESULTS)/5_route.odb \
 	SPEF_IN=$(TOP_RESULTS)/6_final.spef MODE_SDC=constraints/dmu/$(TOP_ECO_MODE).sdc \
 	SLOW_LIBS="$(call top_corner_libs,SS) $(TOP_VIEWS)/dmu_slice_slow.lib" \
 	FAST_LIBS="$(call top_corner_libs,FF) $(TOP_VIEWS)/dmu_slice_fast.lib" \
+	GATE_SLEW_LIST=$(TOP_REPORTS)/5_timing_eco_clock_slew.txt PAD_CELL=$(TOP_ECO_PAD_CELL) \
+	GATE_COPIES=$(TOP_ECO_GATE_COPIES) \
 	SHIFT_MODE=$(TOP_ECO_SHIFT) REPAIR_DESIGN=$(TOP_ECO_DESIGN) REPAIR_SETUP=$(TOP_ECO_SETUP) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
 	DRC_OUT=$(TOP_REPORTS)/5_route_eco_drc.rpt ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) \

@@ -42,18 +42,20 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-# Clock gates over their load limit
+# Clock gates over their load limit or slow at their registers
 # The builder sizes a gate and hangs its registers on it without a tree
 # where the slow corner allows, but a gate's output pin has less room at
 # the fast corner (92.16 fF for ICGx8DC), where three drain FIFO gates of
 # run ck10 drove 129 registers each with up to 94.5 fF. Such a gate gets a
 # copy on the same clock, enable and test enable, which takes the half of
 # its registers on one side of their median and stands at their centre, so
-# that both halves keep the gate's insertion. The threshold also holds
-# the slew at the registers' clock pins within sign-off's 60 ps at the
-# typical corner: in run ck10 the gates of drain FIFOs 2 and 7, at 67 to
-# 80 fF at the fast corner with 129 registers each, gave 76 ps there, and
-# gates of 53 fF and less passed. Repairs then time the new clock nets.
+# that both halves keep the gate's insertion. A gate's load does not tell
+# the slew at its registers' clock pins, which sign-off limits to 60 ps at
+# the typical corner: in run ck12 the fill queue's entry 2 gate read
+# 50.6 fF at the fast corner, under the load threshold of 65%, and 67.1 ps
+# at its registers. So clock_slew.tcl reads that slew in a session of the
+# typical corner alone, and every gate on its list (GATE_SLEW_LIST) is
+# copied too. Repairs then time the new clock nets.
 set gate_load_share 0.65
 set gate_copies 0
 set gate_nets {}
@@ -76,6 +78,115 @@ foreach corner {slow fast} {
   }
   close $file
 }
+# A levelling round (GATE_COPIES=0) copies nothing and only pads
+set file [open $::env(GATE_SLEW_LIST)]
+foreach line [split [read $file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    utl::error FLW 775 "Unread line of the clock slew list: $line"
+  }
+  lassign $line name slew
+  # The list names cells as the database does, with escaped brackets
+  if {![dict exists $over $name]} {
+    dict set over $name [list typical $slew ps]
+  }
+}
+close $file
+if {!$::env(GATE_COPIES)} {
+  set over {}
+}
+
+# Clock gates and leaf buffers whose registers come early
+# The tree is levelled bin by bin before routing, but a gate hangs its
+# registers on its output without a tree, and a gate with a light load, or
+# one that this step's copies below lightened in an earlier round, clocks
+# its registers early: on run ck14 the registers of the copied drain FIFO
+# gates came at 493.5 ps at SS, against a mean of 532.8 ps over all sinks,
+# which took the derated skew across both levels to 102.7 ps. Within a bin
+# the builder's leaf buffers also differ: on run ck16 the fill row
+# registers on three leaves of one bin came 40 ps before the mean. So a
+# clock gate, or a clock buffer that drives registers only, whose
+# registers' mean arrival at SS lies one pad's delay or more below the
+# mean of the top's registers of the core clock takes as many whole pads
+# of the tree's pad cell (PAD_CELL) ahead of its clock input, which moves
+# it towards the mean and never past it. The pads' delay is the mean of
+# the tree's own pads. The arrivals are those of the last extraction, so
+# a gate that this round copies is left to the next round; a copy of a
+# padded gate takes pads of its own (below), since a pad is too weak to
+# drive the copies' wires too (run ck18: 575.1 ps at the registers of a
+# fill queue gate padded once and copied twice behind that one pad).
+set dbu [$block getDbUnitsPerMicron]
+set pad_delays {}
+foreach inst [$block getInsts] {
+  if {![string match clock_pad_* [$inst getName]]} continue
+  set from [get_property [sta::db_to_sta_pin [$inst findITerm A]] arrival_max_rise]
+  set to [get_property [sta::db_to_sta_pin [$inst findITerm Y]] arrival_max_rise]
+  lappend pad_delays [expr {$to - $from}]
+}
+if {![llength $pad_delays]} {
+  utl::error FLW 791 "No clock pad of the tree in the database to time"
+}
+set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays]}]
+set arrivals {}
+set driver_arrivals {}
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  # Only the core clock's registers: the TAP's and the ring's have trees of
+  # their own, whose arrivals are no measure of this one's
+  if {[lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]] ne "clk_core"} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    utl::error FLW 792 "No clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals $arrival
+  dict set register_pins $iterm 1
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [regexp {^(ICG|BUF)} [[[$other getInst] getMaster] getName]]} {
+      dict lappend driver_arrivals [[$other getInst] getName] $arrival
+    }
+  }
+}
+set level [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# The gates that this round copies, by their database objects, since the
+# lists spell their names with and without escapes
+set copied {}
+dict for {name reading} $over {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { dict set copied $inst 1 }
+}
+set clock_pads 0
+set padded 0
+dict for {name driver_list} $driver_arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$driver_list] / [llength $driver_list]}]
+  set count [expr {int(($level - $mean) / $pad_delay)}]
+  set inst [$block findInst $name]
+  if {$count < 1 || [dict exists $copied $inst]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm CLK]
+  } else {
+    # A buffer that also feeds gates or buffers would move their registers too
+    set input [$inst findITerm A]
+    set only_registers 1
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $register_pins $load]} { set only_registers 0 }
+    }
+    if {!$only_registers} continue
+  }
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [insert_buffer -buffer_cell $::env(PAD_CELL) -load_pins [sta::db_to_sta_pin $input] \
+      -buffer_name clock_pad_eco -net_name clock_pad_eco_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $pad
+  }
+  utl::info FLW 793 "$name: registers at [format %.1f $mean] ps against [format %.1f $level] ps, $count pads"
+  incr clock_pads $count
+  incr padded
+}
+utl::info FLW 794 "$clock_pads pads of [format %.1f $pad_delay] ps ahead of $padded clock gates and buffers, top registers at [format %.1f $level] ps"
+
 dict for {name reading} $over {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
@@ -93,13 +204,35 @@ dict for {name reading} $over {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
-  # The copy's name comes from the database's, whose brackets are escaped
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_load"]
-  set net [odb::dbNet_create $block "[$output getName]_load"]
+  # The copy's name comes from the database's, whose brackets are escaped.
+  # A later round can copy a gate again, or a copy, so the suffix counts on
+  # until the name is free.
+  set suffix load
+  set count 1
+  while {[$block findInst "[$inst getName]_$suffix"] ne "NULL" ||
+         [$block findNet "[$output getName]_$suffix"] ne "NULL"} {
+    set suffix load[incr count]
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix"]
+  set net [odb::dbNet_create $block "[$output getName]_$suffix"]
   $net setSigType CLOCK
-  foreach pin {CLK ENA SE} {
+  foreach pin {ENA SE} {
     [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
   }
+  # Behind the pads of an earlier round, the copy takes the net ahead of
+  # them and pads of its own at its place
+  set clock_net [[$inst findITerm CLK] getNet]
+  set copy_pads 0
+  while 1 {
+    set driver {}
+    foreach other [$clock_net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match clock_pad_eco* [$driver getName]]} break
+    set clock_net [[$driver findITerm A] getNet]
+    incr copy_pads
+  }
+  [$copy findITerm CLK] connect $clock_net
   [$copy findITerm GCLK] connect $net
   foreach load $moved {
     [lindex $load 0] disconnect
@@ -109,11 +242,22 @@ dict for {name reading} $over {
   set y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]}]
   $copy setLocation [expr {int($x)}] [expr {int($y)}]
   $copy setPlacementStatus PLACED
+  for {set index 0} {$index < $copy_pads} {incr index} {
+    set pad [insert_buffer -buffer_cell $::env(PAD_CELL) -load_pins [sta::db_to_sta_pin [$copy findITerm CLK]] \
+      -buffer_name clock_pad_eco -net_name clock_pad_eco_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $pad
+  }
   lappend gate_nets $output
-  utl::info FLW 773 "$name: [format %.2f [lindex $reading 1]] fF against [format %.2f [lindex $reading 2]] at [lindex $reading 0], [llength $moved] of [llength $loads] registers to a copy"
+  if {[lindex $reading 2] eq "ps"} {
+    set why "[format %.2f [lindex $reading 1]] ps at a register's clock pin at the typical corner"
+  } else {
+    set why "[format %.2f [lindex $reading 1]] fF against [format %.2f [lindex $reading 2]] at [lindex $reading 0]"
+  }
+  utl::info FLW 773 "$name: $why, [llength $moved] of [llength $loads] registers to a copy"
   incr gate_copies
 }
-utl::info FLW 774 "$gate_copies clock gates copied for their load"
+utl::info FLW 774 "$gate_copies clock gates copied for their load or their registers' slew"
 
 # Repair, hold last so that setup repair does not undo it
 if {$::env(REPAIR_DESIGN)} {
