@@ -118,9 +118,12 @@ by its script, and sign-off by its check at the level named.
      - M8 and M9 straps sized from the drop budget, bumps modelled by their pad footprint, 2.0% top and
        0.4% slice. The slice's drop is 0.34% (run ``route5``). The top's is 2.33% (VDD) and 2.25% (VSS)
        at the centres of the slices furthest from a bump column of their rail (run ``m9``; 2.34% and
-       2.26% in run ``m8e``), 2.66% with the slice's, after three grids were tried.
+       2.26% in run ``m8e``), 2.66% with the slice's, after three grids were tried. The shares became
+       2.05% and 0.35% (row 35); with M7 pairs over the slices and the clock buffers on rails of their
+       own, the top reads 1.92% (VDD) and 1.89% (VSS) and the two levels 2.112% (run ``ck20``, slice run
+       ``route6``).
      - sign-off ``ir`` at both levels, own drop sum
-     - open
+     - closed
    * - 13
      - Holding ``scan_en`` by case analysis in all four modes fails the rule that an inserted enable may
        not keep one value in every mode, and leaves the shift-to-capture switch untimed.
@@ -361,9 +364,10 @@ covers a row has not yet been made, the row says so.
      - The tree is built to about 560 ps and 90 ps, the trunk is shared up to the mid channel, and each top
        cluster hangs off the branch of its neighbouring slice.
      - ``make clock-report-levels`` at SS and FF in every mode, with and without the derate. The tree by
-       script, routed with the router's crosstalk buffering off, reads 494.0 to 555.4 ps with 61.4 ps of
-       skew at SS, and 583.2 ps and 97.5 ps derated (run ``ck10``, the layout of record); the builder's
-       own tree read 603.3 ps and 95.6 ps, 633.5 ps and 137.3 ps derated (run ``m11``).
+       script, routed with the router's crosstalk buffering off, with its clock buffers on rails of their
+       own and the timing ECO's levelling pads, reads 511.9 to 561.7 ps with 49.8 ps of skew at SS, and
+       589.8 ps and 85.9 ps derated (run ``ck20``, the layout of record; 0.2 ps of insertion in hand); the
+       builder's own tree read 603.3 ps and 95.6 ps, 633.5 ps and 137.3 ps derated (run ``m11``).
      - closed
    * - 35
      - The M8 and M9 mesh holds about 3.4 mV of the top's 15 mV drop, so alternating both nets along each
@@ -379,8 +383,10 @@ covers a row has not yet been made, the row says so.
        V6 cuts a crossing took the top to 1.77% on VDD and 1.78% on VSS, and the sum to 1.97% (run
        ``m11``). With the tree by script (run ``ck10``) the drop rose to 4.31% on VDD and 2.85% on VSS,
        at clusters of clock buffers in the column channels beside the slices' clock pins, not in the
-       grid over the slices; those misses stand on the pending list.
-     - open
+       grid over the slices. With the clock buffers and gates on supply rails of their own (run
+       ``ck20``), sign-off reads 1.92% on VDD and 1.89% on VSS, and ``make drop-sum`` 2.112% against
+       2.4%.
+     - closed
    * - 36
      - Pack writes one row a cycle on alternating banks, so a transpose read paced at one every two cycles
        behind pack finds a free slot only every third cycle, and takes 48 cycles a tile against 32.

@@ -12,11 +12,10 @@ register ring, the chip's scan and the chip's JTAG chain on its south edge. Its 
 registers are given in the "DMU Interface Specification", and its test access in the "DMU Test
 Datasheet".
 
-The figures below come from the routed top of run ``ck10`` and the routed slice of run ``route6``. The
-sign-off configurations name run ``ck12``, which is ``ck10`` with its timing ECO rounds run again (more
-clock gates copied for their load); its clock figures differ by under 1 ps (494.0 to 555.8 ps at SS),
-its worst setup and hold at sign-off are +36.0 ps and +10.5 ps, and its power is 480.1 mW. The block is
-not yet signed off (see the README).
+The figures below come from the routed top of run ``ck20`` and the routed slice of run ``route6``, which
+the sign-off configurations name, both built by one ``make signoff`` from an empty build at commit
+``e62564b``, in which both levels give ``SIGNOFF PASS``. Release 1.0 is not declared: one target of the
+floorplan stays open (the README lists it).
 
 2. Pins
 =======
@@ -55,7 +54,7 @@ Each stream lane leaves the slice that owns it straight north, so the north edge
 column. Lane ``s`` of both streams stands above slice column ``s % 4``. The north-row lane's pins are on
 M5, each right above its slice pin, and the south-row lane's pins are on M7, each halfway between two of
 them, so the two lanes of a column alternate bit by bit. The groups from west to east are listed below
-(x of the pin centres, run ``ck10``, where every pin stands as in runs ``m11`` and ``m9``). In columns 2 and 3, which
+(x of the pin centres, run ``ck20``, where every pin stands as in runs ``m11`` and ``m9``). In columns 2 and 3, which
 are mirrored, the bits run downwards.
 
 .. list-table::
@@ -131,7 +130,7 @@ The math engine and the router take ``clk_core`` from the same spine at a latenc
 insertion delay from its ``clk_core`` pin is capped at 590 ps with 100 ps of skew. The measured insertion
 across both levels, from the pin to every register and macro clock pin of ``clk_core`` (136,154 sinks in
 ``func``), is shown below. Each arrival is the mean of its early and late arrival (``make
-clock-report-levels``, run ``ck10``), and the figures are the same in every mode.
+clock-report-levels``, run ``ck20``), and the figures are the same in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +143,29 @@ clock-report-levels``, run ``ck10``), and the figures are the same in every mode
      - Skew
      - Slice clock pins
    * - SS
-     - 494.0 ps
-     - 555.4 ps
-     - 526.0 ps
-     - 61.4 ps
-     - 338.2 to 351.4 ps
+     - 511.9 ps
+     - 561.7 ps
+     - 535.9 ps
+     - 49.8 ps
+     - 349.6 to 362.7 ps
    * - FF
-     - 312.0 ps
-     - 350.3 ps
-     - 330.3 ps
-     - 38.4 ps
-     - 204.7 to 222.7 ps
+     - 318.5 ps
+     - 353.1 ps
+     - 334.0 ps
+     - 34.5 ps
+     - 210.9 to 225.7 ps
 
-With the 5% derate the tree reads 583.2 ps and 97.5 ps of skew at SS, and 367.8 ps and 61.8 ps at FF,
-within both limits. The latest sink at SS is a skid register of the stream's output 5
-(``u_stream/g_out[5]``), and the earliest an entry of drain FIFO 0 (``u_noc/u_drain_0``). The mean at SS
-lies 64.0 ps ahead of the 590 ps spine. The tree is built by script (the specification's section on the
+With the 5% derate the tree reads 589.8 ps and 85.9 ps of skew at SS, and 370.7 ps and 58.2 ps at FF,
+within both limits (0.2 ps in hand on insertion at SS). The latest sink at SS is a register of tracker
+section 5 (``u_tracker/u_section_5``), and the earliest an entry of drain FIFO 5 (``u_noc/u_drain_5``).
+The mean at SS lies 54.1 ps ahead of the 590 ps spine. The tree is built by script (the specification's section on the
 clock tree).
 
 4. Port Budgets
 ===============
 
 Every budget below is the time left outside the block, counted from the mean clock arrival at the block's
-registers (526.0 ps after the ``clk_core`` pin at SS in run ``ck10``), and likewise for the ring and TAP
+registers (535.9 ps after the ``clk_core`` pin at SS in run ``ck20``), and likewise for the ring and TAP
 clocks. An input may change no earlier than a mean clock edge and must be stable by the budget after it.
 An output is valid from the budget before the next mean edge until that edge.
 
@@ -200,11 +199,12 @@ An output is valid from the budget before the next mean edge until that edge.
      -
 
 A neighbour whose registers are clocked later than this mean owes the difference out of its own share.
-On the 590 ps spine the math engine and the router are 64.0 ps later at SS in run ``ck10``. Their
+On the 590 ps spine the math engine and the router are 54.1 ps later at SS in run ``ck20``. Their
 outputs into the block must absorb that, and their inputs from it gain it in setup and lose it in hold.
-In run ``ck10`` setup and hold pass at sign-off in every mode at SS, TT and FF (worst setup +35.9 ps,
-worst hold +13.0 ps), at every port included. Flat timing of both netlists (``make flat-timing``) leaves 31.3 ps of setup in ``func`` and
-``bist`` at SS, and 45.5 ps of hold at SS and 13.4 ps at FF in every mode.
+In run ``ck20`` setup and hold pass at sign-off in every mode at SS, TT and FF (worst setup +20.4 ps, at
+the input ``noc_in_active``, worst hold +8.2 ps), at every port included. Flat timing of both netlists
+(``make flat-timing``) leaves 23.5 ps of setup in ``func`` and ``bist`` at SS, and 43.3 ps of hold at SS
+and 9.7 ps at FF in every mode.
 
 5. Resets
 =========
@@ -296,19 +296,19 @@ the package is outside that budget. The measured figures are listed below.
      - Value
      - Run
    * - Power at the peak workload
-     - 480.1 mW, the macros at their specified power included
-     - ``ck10``
+     - 480.3 mW, the macros at their specified power included
+     - ``ck20``
    * - Top drop, VDD and VSS
-     - 4.31% (30.2 mV) and 2.85% (20.0 mV), over the top's 2.05% share (pending)
-     - ``ck10``
+     - 1.92% (13.45 mV) and 1.89% (13.22 mV), within the top's 2.05% share
+     - ``ck20``
    * - Slice drop
      - 0.19% (1.34 mV)
      - ``route6``
    * - Both levels added
-     - 4.50% against 2.4%
-     - ``ck10``, ``route6``
+     - 2.112% against 2.4%
+     - ``ck20``, ``route6``
 
-The power and the top's drops are those of sign-off's drop check on run ``ck10``, and the slice's drop is
+The power and the top's drops are those of sign-off's drop check on run ``ck20``, and the slice's drop is
 that of the sign-off run of ``route6``. Both levels are added by ``make drop-sum``, given the two runs'
 sign-off folders.
 
@@ -320,7 +320,7 @@ that rests on the macros' typical-only models is an estimate.
 
 ``make handoff`` writes the views below into ``build/handoff``, from the final databases of the runs that
 the sign-off configurations name. A missing input stops it.
-The files written from runs ``ck12`` and ``route6`` are listed here. ``MANIFEST`` in the same folder
+The files written from runs ``ck20`` and ``route6`` are listed here. ``MANIFEST`` in the same folder
 names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksum.
 
 .. list-table::
@@ -332,37 +332,37 @@ names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksu
      - Written from
    * - ``dmu.gds``
      - Layout of the top with the eight slices and their macros merged in
-     - ``ck12``, final stage
+     - ``ck20``, final stage
    * - ``dmu_slice.gds``
      - Layout of the slice
      - ``route6``, final stage
    * - ``dmu.lef``, ``dmu_slice.lef``
      - Abstracts for placement and routing around the block. The slice's keeps its own M6 shapes and
        leaves the rest of M6 open, as the top routed over it
-     - ``ck12``, ``route6``
+     - ``ck20``, ``route6``
    * - ``dmu_slow.lib``, ``dmu_typical.lib``, ``dmu_fast.lib`` and the same for ``dmu_slice``
      - Timing models at SS, TT and FF, each written with one corner loaded, with the routed clock tree and
        the extracted parasitics, and without the constraints' driving cells
-     - ``ck12``, ``route6``
+     - ``ck20``, ``route6``
    * - ``dmu.v``, ``dmu_slice.v``
      - Final netlists with the scan chains stitched, for gate simulation and timing
-     - ``ck12``, ``route6``
+     - ``ck20``, ``route6``
    * - ``dmu_synth.v``, ``dmu_slice_synth.v``
      - Synthesized netlists, before scan insertion, for equivalence checking
-     - ``ck12``, ``route6``
+     - ``ck20``, ``route6``
    * - ``dmu_slow.spef`` and so on, for both levels
      - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three corners' files
        of a level hold the same extraction
-     - ``ck12``, ``route6``
+     - ``ck20``, ``route6``
    * - ``dmu_func.sdc``, ``dmu_shift.sdc``, ``dmu_bist.sdc``, ``dmu_tap.sdc`` and the same for
        ``dmu_slice``
      - Constraints of each mode, written out by the timer in full, with the port budgets' reference pins
        chosen on the routed tree at SS
-     - ``ck12``, ``route6``
+     - ``ck20``, ``route6``
    * - ``dmu_scan_chains.txt``
      - The 32 chains: ports, length, ordered cells with their parity, lockup latches
-     - ``ck12``
+     - ``ck20``
 
 The Liberty models carry the macros' typical-only views with a 10% derate, so their timing is an
 estimate. The scan chain definitions come from their own generator, which traced all 32 chains of run
-``ck12`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from.
+``ck20`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from.

@@ -1003,9 +1003,10 @@ the RTL gives it.
 The top's registers are shared out so that the chains come out equal, and each goes to the chain whose
 path from slice to tail passes nearest to it. The longest chain must be within 3% of the shortest, since
 the longest sets the shift time (the section on scan compression of "Research and Design of Test Coverage
-Optimization and Scan Compression"). The table below gives the chains of run ``ck10``, written by ``make scan-chains-top`` from its final
-database, which hold 136,276 scan bits in all. Run ``ck10`` keeps run ``m11``'s placement and stitch, and
-its chain file equals ``m11``'s line for line. Run ``scan1``, on the slice of run ``route5``, had the
+Optimization and Scan Compression"). The table below gives the chains of run ``ck20``, written by ``make scan-chains-top`` from its final
+database, which hold 136,276 scan bits in all. Run ``ck20`` keeps run ``m11``'s placement and stitch; its
+chain lengths and its 70 lockup latches are those of runs ``m11`` and ``ck10``, whose chain files were
+equal line for line. Run ``scan1``, on the slice of run ``route5``, had the
 same structure with chains of 4,163 and 4,164.
 
 .. list-table::
@@ -1013,7 +1014,7 @@ same structure with chains of 4,163 and 4,164.
    :widths: 40 20 40
 
    * - Figure
-     - Run ``ck10``
+     - Run ``ck20``
      - Limit
    * - Shortest and longest chain
      - 4,258 and 4,259
@@ -1032,7 +1033,7 @@ A lockup latch (``DLLx1_ASAP7_75t_R``, which timing repair may size up) sits at 
 top's and a slice's clock tree and at every crossing between domains, clocked on the launching side, so
 that it holds the launched bit through the high phase in which a later capture clock may still rise. A ring-domain segment is closed by
 a latch at both ends. It follows the slice's chain, whose end latch opens it. The crossings of run
-``ck10`` are listed below, 70 in all, each with exactly one latch.
+``ck20`` are listed below, 70 in all, each with exactly one latch.
 
 .. list-table::
    :header-rows: 1
@@ -1317,14 +1318,24 @@ These figures precede routing, which was not yet judged by this report.
 12.4 Tree of the layout of record
 ---------------------------------
 
-The layout of record, run ``ck10``, is built with the tree by script, the flow's default
+The layout of record, run ``ck20``, is built with the tree by script, the flow's default
 (``TOP_CLOCK_TREE=designed``), with each slice's registers counted at 180 ps behind its pin (slice run
 ``route6``'s mean insertion at SS). Runs ``ck2`` and ``ck7`` had built the same tree within its caps, but
 their routing stages stopped in global route, after the repair that follows it had buffered over 20,000
 nets into or over the slices against crosstalk, which no limit asks for and sign-off does not judge. With
-that buffering off the routing stage of ``ck10`` routes with no violation (run record "Top tree by script
-routed, with the crosstalk buffering off (ck9, ck10)"). Its figures across both levels, after routing
-and extraction, are shown below (``make clock-report-levels``, slice run ``route6``).
+that buffering off the routing stage routes with no violation (run record "Top tree by script routed,
+with the crosstalk buffering off (ck9, ck10)").
+
+The buffers that the script places stand two rows apart where they fall within 10 um of each other, and
+after the builder's trees below the bins every BUFx12 and clock gate moves by whole rows to supply rails
+that it shares with no other between two M7 straps (``CTS_STACK_ROWS``, ``CTS_ROW_SEARCH``). In runs
+``ck10`` and ``ck12`` the feed buffers of one branch stood side by side in one row, and the drop along
+its rails took the top to 4.31% (run record "Top clock buffers on rails of their own, gate copies by
+slew and levelling pads (ck13 to ck20)"). The timing ECO copies each clock gate whose registers' clock
+pins read over 55 ps at TT or whose load exceeds 65% of its limit, and pads with BUFx2 every gate or leaf
+buffer whose core-clock registers arrive a pad delay or more before the mean; its third round copies
+nothing and only pads, which levels the copies of the second. Its figures across both levels, after
+routing and extraction, are shown below (``make clock-report-levels``, slice run ``route6``).
 
 .. list-table::
    :header-rows: 1
@@ -1336,22 +1347,22 @@ and extraction, are shown below (``make clock-report-levels``, slice run ``route
      - Derated insertion
      - Derated skew
    * - SS, every mode
-     - 494.0 to 555.4 ps
-     - 61.4 ps
-     - 583.2 ps
-     - 97.5 ps
+     - 511.9 to 561.7 ps
+     - 49.8 ps
+     - 589.8 ps
+     - 85.9 ps
    * - FF, every mode
-     - 312.0 to 350.3 ps
-     - 38.4 ps
-     - 367.8 ps
-     - 61.8 ps
+     - 318.5 to 353.1 ps
+     - 34.5 ps
+     - 370.7 ps
+     - 58.2 ps
 
-Every figure meets its limit, with and without the derate. At SS the earliest sink is an entry of drain
-FIFO 0 behind a clock gate that the timing ECO copied for its load (section 12.1 and the run record), and
-the latest a skid register of the stream's output 5; the slices' clock pins read 338.2 to 351.4 ps at SS
-and 204.7 to 222.7 ps at FF. The
-builder's own tree (``TOP_CLOCK_TREE=stock``, run ``m11``) read 507.7 to 603.3 ps with 95.6 ps of skew at
-SS, and 633.5 ps and 137.3 ps derated.
+Every figure meets its limit, with and without the derate; the derated insertion at SS has 0.2 ps in
+hand, which is thin. At SS the earliest sink is an entry of drain FIFO 5 (``u_noc/u_drain_5``) and the
+latest a register of tracker section 5 (``u_tracker/u_section_5``); at FF the earliest is a register of
+slice 6's drain control and the latest an output register of fill port 3. The slices' clock pins read
+349.6 to 362.7 ps at SS and 210.9 to 225.7 ps at FF. The builder's own tree (``TOP_CLOCK_TREE=stock``, run ``m11``) read 507.7 to 603.3 ps with 95.6 ps of
+skew at SS, and 633.5 ps and 137.3 ps derated.
 
 13. Power
 =========

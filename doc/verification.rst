@@ -479,7 +479,9 @@ fill writer's new drop logic, and all three are caught. The counts are given in 
      - 15
      - 15
 
-Every survivor of the two first runs is listed below with what it changes, why no run failed, and what
+In the whole sign-off runs of commit ``e62564b`` (top run ``ck20``, slice run ``route6``) the top's draw
+caught 27 of 30 and 17 of 20, and the slice's 29 of 30, with two more proved equivalent, and 15 of 20;
+each of their survivors is one of those listed below. Every survivor of the two first runs is listed below with what it changes, why no run failed, and what
 covers it now. The top's draw places a mutant in one instance (slice 1's packer, for example), and the
 slice's draw in slice 0.
 

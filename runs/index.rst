@@ -454,6 +454,36 @@ its detailed routing was stopped.
      - 0
      - not measured
      - ea708b2
+   * - ck13
+     - top
+     - timing ECO, two rounds, first feeds stacked (flat timing, func)
+     - +20.3
+     - 0.0
+     - +11.2
+     - not read
+     - 0
+     - not measured
+     - working tree
+   * - ck16
+     - top
+     - timing ECO, two rounds, clock rows and gate pads (flat timing, func)
+     - +31.9
+     - 0.0
+     - +8.7
+     - not read
+     - 0
+     - not measured
+     - working tree
+   * - ck20
+     - top
+     - timing ECO, three rounds, the last levelling (flat timing, func), built by ``make signoff`` from an empty build
+     - +23.5
+     - 0.0
+     - +9.7
+     - 5,430
+     - 0
+     - 15,516
+     - e62564b
    * - ck5
      - top
      - detailed placement
@@ -546,5 +576,9 @@ The runs that decided something have a record of their own:
 * "Top tree by script routed, with the crosstalk buffering off (ck9, ck10)": the router's crosstalk
   buffering turned off, the tree by script routed within its caps, the top that sign-off names, its
   static drop over the top's share at the clusters of clock buffers, and run ``ck11``, which spread them.
+* "Top clock buffers on rails of their own, gate copies by slew and levelling pads (ck13 to ck20)": clock
+  buffers and gates moved to supply rails of their own, clock gates copied by their registers' slew and
+  levelled by pads, and the one ``make signoff`` from an empty build (108 minutes) in which both levels
+  give ``SIGNOFF PASS``; ``ck20`` is the top that sign-off names.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
   the M7 pairs over the slices that bring it within the top's share.
