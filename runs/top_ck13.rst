@@ -235,7 +235,9 @@ The setup slack at sign-off fell from +36.0 ps (``ck12``) to +20.4 ps. The worst
 input ``noc_in_active`` (450 ps after its reference register's clock, 583.3 ps at SS) through eight
 repair buffers to the enable of a clock gate of fill-queue entry 4 (``u_icg_bin4_0_1``), whose clock
 arrives at 486.2 ps, ahead of its registers as a gate's does. It stays within the figure record's 2% of
-the period of ``ck10``'s +35.9 ps.
+the period of ``ck10``'s +35.9 ps. A second whole run of the top on the same build (``signoff run
+signoff/dmu.toml -j 10 --record``) gave ``SIGNOFF PASS`` with the same figures and wrote them to the
+figure record, ``runs/signoff.csv``, in place of ``ck10``'s.
 
 7. Not done
 ===========
