@@ -1,6 +1,6 @@
-=====================================================================================
+==============================================================================================
 Top clock buffers on rails of their own, gate copies by slew and levelling pads (ck13 to ck20)
-=====================================================================================
+==============================================================================================
 
 1. Cause
 ========
@@ -150,7 +150,7 @@ reads. Each copy shifts its registers earlier, and the pads of the levelling rou
 SS, which is thin. ``ck20`` is the run that sign-off names from this record on.
 
 6. One ``make signoff`` from an empty build
-==========================================
+===========================================
 
 ``make signoff`` ran once at commit ``e62564b`` with ``build/`` empty (a new machine, no earlier result),
 alone but for the CI trial and the project's own checks run beside it. It rebuilt slice run ``route6``
