@@ -97,6 +97,7 @@ signoff:
 	done; \
 	$(MAKE) scan-sim-top SCAN_STAGE=6_final $(SIGNOFF_RUNS) || failed=1; \
 	$(MAKE) handoff $(SIGNOFF_RUNS) || failed=1; \
+	$(MAKE) view-corners $(SIGNOFF_RUNS) || failed=1; \
 	$(MAKE) picture-top $(SIGNOFF_RUNS) || failed=1; \
 	$(call signoff_mark,own checks done); \
 	exit $$failed

@@ -44,4 +44,5 @@ ci-checks:
 	$(MAKE) --no-print-directory drop-sum-case
 	$(MAKE) --no-print-directory vt-share-case
 	$(MAKE) --no-print-directory check-floorplan-top-case
+	$(MAKE) --no-print-directory view-corners-case
 	$(MAKE) --no-print-directory model-selftest

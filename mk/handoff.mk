@@ -114,3 +114,27 @@ handoff-scan: handoff-slice
 	$(MAKE) --no-print-directory scan-chains-top TOP_RUN=$(HANDOFF_TOP_RUN) SLICE_RUN=$(HANDOFF_SLICE_RUN) \
 	  SCAN_STAGE=6_final SCAN_CHAINS_OUT=$(HANDOFF_SCAN_CHAINS)
 	$(call handoff_need,$(HANDOFF_SCAN_CHAINS))
+
+# ----------------------------------------------------------------------
+# Corner order of the timing views
+# ----------------------------------------------------------------------
+
+# A view written with several corners loaded takes the slow corner's
+# clock-to-output at every corner. Each level's views must fall from SS
+# to TT to FF in clock-to-output and in clock tree path.
+.PHONY: view-corners view-corners-case
+view-corners:
+	for level in dmu_slice dmu; do \
+	  python3 scripts/view_corners.py --level $$level --ss $(HANDOFF)/$${level}_slow.lib \
+	    --tt $(HANDOFF)/$${level}_typical.lib --ff $(HANDOFF)/$${level}_fast.lib || exit 1; \
+	done
+
+# The slow view given as the fast one, and a view without an output arc,
+# must both be refused.
+view-corners-case:
+	python3 scripts/view_corners.py --level case --ss tests/cases/view_slow.lib \
+	  --tt tests/cases/view_typical.lib --ff tests/cases/view_fast.lib
+	! python3 scripts/view_corners.py --level case --ss tests/cases/view_slow.lib \
+	  --tt tests/cases/view_typical.lib --ff tests/cases/view_slow.lib
+	! python3 scripts/view_corners.py --level case --ss tests/cases/view_slow.lib \
+	  --tt tests/cases/view_typical.lib --ff tests/cases/view_no_arc.lib

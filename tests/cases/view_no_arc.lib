@@ -1,0 +1,19 @@
+/* Test input of scripts/view_corners.py: a one-cell timing view with
+   the clock tree paths but no output arc, written by hand. */
+library (view_case) {
+  time_unit : "1ps";
+  cell (view_case) {
+    pin (clk) {
+      direction : input;
+      clock : true;
+      timing () {
+        timing_type : min_clock_tree_path;
+        cell_rise (scalar) { values ("120, 125"); }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values ("139, 144"); }
+      }
+    }
+  }
+}

@@ -1,0 +1,29 @@
+/* Test input of scripts/view_corners.py: a one-cell timing view with
+   one output arc and the clock tree paths, written by hand. */
+library (view_case) {
+  time_unit : "1ps";
+  cell (view_case) {
+    pin (clk) {
+      direction : input;
+      clock : true;
+      timing () {
+        timing_type : min_clock_tree_path;
+        cell_rise (scalar) { values ("145, 150"); }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values ("165, 170"); }
+      }
+    }
+    pin (q) {
+      direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("230, 250", \
+                                     "240, 260"); }
+        cell_fall (scalar) { values ("215, 235"); }
+      }
+    }
+  }
+}
