@@ -100,10 +100,15 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT)
 TOP_RUN         ?= base
 TOP_CLOCK_TREE  ?= designed
 TOP_CONFIG      := flow/dmu/config.mk
+# Long nets' span and layers: the flow's settings give them unless given
+top_config_value = $(shell sed -n 's/^export $(1) *?= *//p' $(TOP_CONFIG))
+TOP_LONG_NET_SPAN   ?= $(call top_config_value,TOP_LONG_NET_SPAN)
+TOP_LONG_NET_LAYERS ?= $(call top_config_value,TOP_LONG_NET_LAYERS)
 TOP_RESULTS      = $(TOP_BUILD)/results/asap7/dmu/$(TOP_RUN)
 TOP_REPORTS      = $(TOP_BUILD)/reports/asap7/dmu/$(TOP_RUN)
 TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
                    WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
+                   TOP_LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) TOP_LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS) \
                    TOP_BUILD=$(abspath $(TOP_BUILD)) VIEWS=$(abspath $(TOP_VIEWS)) \
                    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
                    SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds \
@@ -128,6 +133,12 @@ floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEWS) $
 	$(call top_def,2_floorplan)
 	$(call top_pictures,2_floorplan,0)
 
+# The first global route reports overflow by channel and each row
+# channel's use of its horizontal layers, with the long nets held to their
+# layers as the routing stage holds them. CONGESTION_ITERATIONS gives the
+# router's rounds against overflow; empty leaves its default.
+CONGESTION_ITERATIONS ?=
+
 place-top: floorplan-top
 	$(TOP_FLOW_MAKE) place
 	$(call top_def,3_5_place_dp)
@@ -136,6 +147,9 @@ place-top: floorplan-top
 	CONGESTION_TABLE=$(TOP_REPORTS)/3_congestion_channels.txt \
 	CONGESTION_GUIDES=$(TOP_RESULTS)/3_congestion.guide \
 	CONGESTION_SLICES=$(TOP_RESULTS)/3_slices.txt \
+	CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
+	TOP_LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) TOP_LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS) \
+	LONG_NETS_TOOL_SETTINGS=$(LONG_NETS_TOOL_SETTINGS) \
 	$(PNR_RUN) flow/dmu/congestion.tcl
 	python3 scripts/channel_cuts.py --guides $(TOP_RESULTS)/3_congestion.guide \
 	  --boxes $(TOP_RESULTS)/3_slices.txt \
@@ -146,7 +160,8 @@ place-top: floorplan-top
 # date itself. A stage is cleaned, and so runs again, when the content of
 # its hooks or of the settings changes.
 top_stage_inputs = mkdir -p $(TOP_RESULTS) && \
-	{ sha256sum $(TOP_CONFIG) $(2); echo "TOP_CLOCK_TREE=$(TOP_CLOCK_TREE)"; } > $(TOP_RESULTS)/$(1).inputs.new && \
+	{ sha256sum $(TOP_CONFIG) $(2); echo "TOP_CLOCK_TREE=$(TOP_CLOCK_TREE)"; \
+	  echo "TOP_LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) TOP_LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS)"; } > $(TOP_RESULTS)/$(1).inputs.new && \
 	if cmp -s $(TOP_RESULTS)/$(1).inputs.new $(TOP_RESULTS)/$(1).inputs; then \
 	  rm $(TOP_RESULTS)/$(1).inputs.new; \
 	else \

@@ -150,6 +150,18 @@ export SETUP_SLACK_MARGIN     = 20
 # ----------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_ROOT)/flow/dmu/grt_pre.tcl
+
+# Signal nets whose pins span more than TOP_LONG_NET_SPAN um in x route on
+# TOP_LONG_NET_LAYERS, from the first global route of the placement on; 0
+# holds no net. At 60 um on M5 to M7 the long nets left M2 and M4 of the
+# north and south channels to the local ones, and the first global route
+# of run ck20's placement fell from 3,596 to 366 track-gcells, but M6 in
+# those channels was then 91 to 92% used: the routing stage routed clean,
+# and the timing ECO's reroute left 7,769 violations, most of them shorts
+# on M6 in the north channel (run ck21, record "First global route of the
+# top: long nets on M5 to M7"). So no net is held.
+export TOP_LONG_NET_SPAN     ?= 0
+export TOP_LONG_NET_LAYERS   ?= M5-M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL   = $(TOP_ROOT)/flow/dmu/final_pre.tcl

@@ -7,7 +7,16 @@ set_thread_count $::env(THREADS)
 
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion -congestion_report_file $::env(CONGESTION_RPT)
+
+# Long nets on their own layers, as the routing stage holds them
+source $::env(LONG_NETS_TOOL_SETTINGS)
+# CONGESTION_ITERATIONS, where given, sets the router's rounds against
+# overflow (and so turns its early end off); the router's default is 50.
+set rounds {}
+if {[info exists ::env(CONGESTION_ITERATIONS)] && $::env(CONGESTION_ITERATIONS) ne ""} {
+  set rounds [list -congestion_iterations $::env(CONGESTION_ITERATIONS)]
+}
+global_route -allow_congestion {*}$rounds -congestion_report_file $::env(CONGESTION_RPT)
 
 # ----------------------------------------------------------------------
 # Regions
@@ -64,6 +73,14 @@ set totals {}
 foreach name $regions {
   dict set totals $name {demand 0 capacity 0 horizontal 0 vertical 0 cells 0}
 }
+# Each row channel's use of each horizontal layer, against the capacity
+# that the layer adjustment leaves
+set row_layers {}
+foreach name {north mid south} {
+  foreach layer_name {M2 M4 M6} {
+    dict set row_layers $name $layer_name {demand 0 capacity 0}
+  }
+}
 foreach layer_name {M2 M3 M4 M5 M6 M7} {
   set layer     [$tech findLayer $layer_name]
   set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "horizontal" : "vertical"}]
@@ -75,6 +92,12 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
       set used   [$grid getUsage $layer $i $j]
       set region [region_of $x $y]
       if {$region eq "slices" && $layer_name ni {M6 M7}} { set region slices_closed }
+      if {[dict exists $row_layers $region $layer_name]} {
+        dict with row_layers $region $layer_name {
+          set demand   [expr {$demand + $used}]
+          set capacity [expr {$capacity + $room}]
+        }
+      }
       dict with totals $region {
         set demand   [expr {$demand + $used}]
         set capacity [expr {$capacity + $room}]
@@ -102,6 +125,16 @@ foreach name $regions {
   dict with totals $name {
     puts $report [format "%-14s %10.0f %10.0f %10.0f %10.0f %10.0f %14d" $name $demand $capacity \
       [expr {$horizontal + $vertical}] $horizontal $vertical $cells]
+  }
+}
+puts $report ""
+puts $report [format "%-14s %-6s %10s %10s %8s" channel layer demand capacity use]
+foreach name {north mid south} {
+  foreach layer_name {M2 M4 M6} {
+    dict with row_layers $name $layer_name {
+      puts $report [format "%-14s %-6s %10.0f %10.0f %7.1f%%" $name $layer_name $demand $capacity \
+        [expr {$capacity > 0 ? 100.0 * $demand / $capacity : 0}]]
+    }
   }
 }
 close $report

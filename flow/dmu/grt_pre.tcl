@@ -8,3 +8,7 @@ source $::env(TOP_ROOT)/flow/dmu/modes.tcl
 # The router's own settings for the repairs after global route, which
 # stand with the tools (README there)
 source $::env(ROUTE_TOOL_SETTINGS)
+
+# Long signal nets on the upper layers (flow setting TOP_LONG_NET_SPAN),
+# by the router's own command (README there)
+source $::env(LONG_NETS_TOOL_SETTINGS)
