@@ -187,8 +187,10 @@ by its script, and sign-off by its check at the level named.
        (``u_noc.u_drain_s``), and the job and configuration buses of columns 0 and 3 in the row channels:
        319, 346 and 313 wires (73%, 79%, 72% of 437). The built top carries about twice these counts
        past columns 1 and 2, so M6 is also open to it over the slices; its first global route still
-       overflows by 10,169 track-gcells, most in the south channel, where a tracker section spreads
-       (run ``m9``, whose detailed routing left no violation; 5,247 in run ``m7``).
+       overflows by 3,596 track-gcells, most in the south channel, where the north and south channels
+       use 85 to 89% of every horizontal layer (run ``ck20``, whose detailed routing left no violation;
+       10,169 in run ``m9``; 366 in run ``ck21`` with long nets on M5 to M7, whose timing ECO's reroute
+       did not close).
      - first global route (overflow per channel), ``scripts/check_floorplan.py`` (pin sides, channel
        widths)
      - open

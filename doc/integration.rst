@@ -365,4 +365,12 @@ names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksu
 
 The Liberty models carry the macros' typical-only views with a 10% derate, so their timing is an
 estimate. The scan chain definitions come from their own generator, which traced all 32 chains of run
-``ck20`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from.
+``ck20`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from;
+for the ``make signoff`` run at commit ``e3f0c3b`` it names that commit with no local change.
+
+Each timing model is written in a session with only its own corner loaded, since with several corners
+loaded every model takes the slow corner's clock-to-output, which would hide hold misses in the level
+above. ``make view-corners`` checks that each level's three models fall from SS to TT to FF. On the
+views of that run the least clock-to-output is 242.6, 177.0 and 141.4 ps for ``dmu_slice`` and 316.1,
+226.4 and 175.9 ps for ``dmu``, and the clock tree path at the least clock slew 160.1, 123.1 and 102.1
+ps and 206.4, 159.9 and 135.1 ps.

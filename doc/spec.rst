@@ -1161,7 +1161,11 @@ placement with setup repair after legalization overflows by 10,169 (run ``m9``):
 0.55 the centre channel cannot hold the tracker sections of slices 1, 2, 5 and 6 with the crossbar, and
 the section of slice 6 spreads along the south channel, whose cuts its own nets then cross. A density of
 0.70 keeps it in the centre channel (4,199, run ``m10``), but then the buffers of the design repair
-after global route do not fit beside it, and global routing stops.
+after global route do not fit beside it, and global routing stops. The stitch through scan inputs only
+brought it to 3,596 (run ``m11``, whose placement the signed-off top ``ck20`` keeps); there the north
+and south channels use 85 to 89% of M2, M4 and M6. Holding the nets that span over 60 um to M5 to M7
+brought it to 366 (run ``ck21``), but filled M6 in those channels to 91 to 92%, and the timing ECO's
+reroute among it did not close, so the flow holds no net there. The target stays open.
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
 built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the south channel (11.61 um) has

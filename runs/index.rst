@@ -484,6 +484,16 @@ its detailed routing was stopped.
      - 0
      - 15,516
      - e62564b
+   * - ck21
+     - top
+     - first timing ECO round; the routing ECO left violations and the final report stopped
+     - not measured
+     - not measured
+     - not measured
+     - 708
+     - 7,769
+     - not measured
+     - 19b5c3e with ``TOP_LONG_NET_SPAN=60``
    * - ck5
      - top
      - detailed placement
@@ -580,5 +590,8 @@ The runs that decided something have a record of their own:
   buffers and gates moved to supply rails of their own, clock gates copied by their registers' slew and
   levelled by pads, and the one ``make signoff`` from an empty build (108 minutes) in which both levels
   give ``SIGNOFF PASS``; ``ck20`` is the top that sign-off names.
+* "First global route of the top: long nets on M5 to M7 (ck21)": the first route's overflow by channel
+  and layer, the router's effort and the channels' heights ruled out as causes, long nets held to M5 to
+  M7 (366 track-gcells at the first route), and the timing ECO's reroute that did not close.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
   the M7 pairs over the slices that bring it within the top's share.

@@ -239,7 +239,65 @@ the period of ``ck10``'s +35.9 ps. A second whole run of the top on the same bui
 signoff/dmu.toml -j 10 --record``) gave ``SIGNOFF PASS`` with the same figures and wrote them to the
 figure record, ``runs/signoff.csv``, in place of ``ck10``'s.
 
-7. Not done
+7. A second ``make signoff`` from an empty build
+================================================
+
+``make signoff`` ran again at commit ``e3f0c3b`` with ``build/`` empty (a new machine), beside the
+trial layout of run ``ck21`` and its global-route trials (record "First global route of the top: long
+nets on M5 to M7"), which shared the cores from the top's layout on. It gave ``SIGNOFF PASS`` at both
+levels (29 and 30 checks) with every figure above unchanged: worst setup +20.4 ps, worst hold +8.2 ps,
+power 480.29 mW, drop 1.921% + 0.191% = 2.112%, insertion at FF 318.5 to 353.1 ps (370.7 ps and 58.2
+ps derated), flat timing +23.5 ps setup at SS and +9.7 ps hold at FF, BIST done with the planted faults
+on 0x08042010, all 32 chains flushed and all seven control outputs known. The hand-off ``MANIFEST``
+names the commit without local changes. Wall times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Ended (UTC)
+     - Minutes
+   * - Start
+     - 17:08:42
+     -
+   * - Slice synthesis, layout and views
+     - 17:11:55
+     - 3
+   * - Top synthesis, layout, three timing ECO rounds and GDS
+     - 17:25:31
+     - 14
+   * - Slice sign-off (4 jobs, beside the top's layout)
+     - 17:53:14
+     - 41 from its start
+   * - Top sign-off (10 jobs)
+     - 18:59:41
+     - 66
+   * - Own checks, hand-off views and picture
+     - 19:08:40
+     - 9
+   * - Whole run
+     -
+     - 120
+
+The top's sign-off run, from its log:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 694 s
+   PASS  lvs          7 of 7 items passed, 990 s
+   PASS  ir           2 of 2 items passed, 1162 s
+   PASS  mutants      2 of 2 items passed, 2126 s
+   PASS  drc          3 of 3 items passed, 3960 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The corner order of the hand-off views (``make view-corners``, from a later commit, on that run's
+``build/handoff``) passed at both levels. The least clock-to-output falls from 242.6 to 177.0 to 141.4
+ps (slice) and from 316.1 to 226.4 to 175.9 ps (top) at SS, TT and FF, and the clock tree path at the
+least clock slew from 160.1 to 123.1 to 102.1 ps and from 206.4 to 159.9 to 135.1 ps.
+
+8. Not done
 ===========
 
 The derated insertion margin (0.2 ps) and the VSS drop margin (0.04%) are thin; a change of the
