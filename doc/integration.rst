@@ -366,7 +366,8 @@ names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksu
 The Liberty models carry the macros' typical-only views with a 10% derate, so their timing is an
 estimate. The scan chain definitions come from their own generator, which traced all 32 chains of run
 ``ck20`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from;
-for the ``make signoff`` run at commit ``e3f0c3b`` it names that commit with no local change.
+for the ``make signoff`` runs at commits ``e3f0c3b`` and ``6e3075a`` it names that commit with no local
+change.
 
 Each timing model is written in a session with only its own corner loaded, since with several corners
 loaded every model takes the slow corner's clock-to-output, which would hide hold misses in the level

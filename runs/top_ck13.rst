@@ -297,6 +297,14 @@ The corner order of the hand-off views (``make view-corners``, from a later comm
 ps (slice) and from 316.1 to 226.4 to 175.9 ps (top) at SS, TT and FF, and the clock tree path at the
 least clock slew from 160.1 to 123.1 to 102.1 ps and from 206.4 to 159.9 to 135.1 ps.
 
+A third ``make signoff`` ran on an empty build at commit ``6e3075a``, which adds the channel layer
+table of the first global route, the long-net hooks at a span of 0 and ``make view-corners``. The
+top's placement and final DEF equal those of the run at ``e3f0c3b`` byte for byte, the routing stage's
+hook held no net, and both levels gave ``SIGNOFF PASS`` (29 and 30 checks) with the same figures; its
+own checks, ``make view-corners`` among them, all passed, and its ``MANIFEST`` names ``6e3075a``. It
+took 129 minutes (slice layout 4, top layout 16, slice sign-off 48 from its start, top sign-off 68, own
+checks 9), beside the CI trial of the same commit for its first 20 minutes.
+
 8. Not done
 ===========
 
