@@ -83,6 +83,9 @@ module dmu_unpack
   logic               cur_job_last;
   logic [3:0]         beat;
   logic               exp_phase;
+  logic               held_beat;
+  logic               exp_ahead;
+  logic               slot_read;
 
   logic               narrow;
   logic               issue;
@@ -108,6 +111,13 @@ module dmu_unpack
   assign issue      = cur_valid && !bist_active && !read_gap && pace_ok &&
                       (exp_phase || (cur_xpose != XPOSE_NONE) || claims_ok);
   assign issue_last = issue && !exp_phase && (beat == 4'd15);
+
+  // A BFP8 tile's last beat is the upper half of row 7, kept from that
+  // row's first read, so its slot reads the next BFP8 tile's exponent row
+  // instead. Each BFP8 tile then takes 16 reads in 16 issue cycles.
+  assign held_beat  = (cur_format == FMT_BFP8) && !exp_phase && (beat == 4'd15);
+  assign exp_ahead  = start_tile && held_beat && (tile_format == FMT_BFP8);
+  assign slot_read  = !held_beat || exp_ahead;
 
   // A full transpose leaves one tile in 32 cycles, so its 16 beat reads
   // need only every second slot. They go in pairs, at most two in any four
@@ -141,7 +151,7 @@ module dmu_unpack
     end else if (start_tile) begin
       cur_valid <= 1'b1;
       beat      <= 4'd0;
-      exp_phase <= (tile_format == FMT_BFP8);
+      exp_phase <= (tile_format == FMT_BFP8) && !exp_ahead;
     end else if (issue) begin
       if (exp_phase) begin
         exp_phase <= 1'b0;
@@ -203,10 +213,14 @@ module dmu_unpack
   // Address stages
   // ----------------------------------------------------------------------
 
-  // Tag: exponent row, half, group, format, transpose mode
-  localparam int TAG_BITS = 1 + 1 + 3 + 2 + 2;
+  // Tag: exponent row, beat, held half, half, group, format, transpose mode
+  localparam int TAG_BITS = 1 + 1 + 1 + 1 + 3 + 2 + 2;
 
   logic                a1_valid;
+  logic                a1_read;
+  logic                a2_valid;
+  logic [8:0]          next_exp_sum;
+  logic signed [10:0]  next_exp_sum_wrapped;
   logic [8:0]          a1_sum;
   logic signed [10:0]  a1_sum_wrapped;
   logic [8:0]          a1_base;
@@ -221,28 +235,42 @@ module dmu_unpack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a1_valid <= 1'b0;
+      a1_read  <= 1'b0;
+      a2_valid <= 1'b0;
       rd_valid <= 1'b0;
       t3_valid <= 1'b0;
       t4_valid <= 1'b0;
     end else begin
       a1_valid <= issue;
-      rd_valid <= a1_valid;
-      t3_valid <= rd_valid;
+      a1_read  <= issue && slot_read;
+      a2_valid <= a1_valid;
+      rd_valid <= a1_read;
+      t3_valid <= a2_valid;
       t4_valid <= t3_valid;
     end
   end
 
+  // Exponent row of the claimed tile, read in the held beat's slot
+  assign next_exp_sum         = 9'({2'b00, tile_offset} + 11'sd8);
+  assign next_exp_sum_wrapped = $signed({2'b00, tile_offset}) - $signed({1'b0, tile_size}) + 11'sd8;
+
   assign ring_offset = (a1_sum_wrapped >= 11'sd0) ? a1_sum_wrapped[8:0] : a1_sum;
 
   always_ff @(posedge clk) begin
-    a1_sum         <= 9'(cur_offset + $signed({7'd0, rel}));
-    a1_sum_wrapped <= cur_offset_wrapped + $signed({7'd0, rel});
-    a1_base        <= cur_base;
-    a1_tag         <= {exp_phase, half, rel[2:0], cur_format, cur_xpose};
-    rd_row         <= a1_base + ring_offset;
-    a2_tag         <= a1_tag;
-    t3_tag         <= a2_tag;
-    t4_tag         <= t3_tag;
+    if (held_beat) begin
+      a1_sum         <= next_exp_sum;
+      a1_sum_wrapped <= next_exp_sum_wrapped;
+      a1_base        <= tile_base;
+    end else begin
+      a1_sum         <= 9'(cur_offset + $signed({7'd0, rel}));
+      a1_sum_wrapped <= cur_offset_wrapped + $signed({7'd0, rel});
+      a1_base        <= cur_base;
+    end
+    a1_tag <= {exp_phase || exp_ahead, !exp_phase, held_beat, half, rel[2:0], cur_format, cur_xpose};
+    rd_row <= a1_base + ring_offset;
+    a2_tag <= a1_tag;
+    t3_tag <= a2_tag;
+    t4_tag <= t3_tag;
   end
 
   // ----------------------------------------------------------------------
@@ -250,11 +278,14 @@ module dmu_unpack
   // ----------------------------------------------------------------------
 
   logic         t4_exp;
+  logic         t4_beat;
+  logic         t4_held;
   logic         t4_half;
   logic [2:0]   t4_group;
   logic [1:0]   t4_format;
   logic [1:0]   t4_xpose;
   logic [63:0]  exponent_row;
+  logic [63:0]  held_half;
   logic         d1_valid;
   logic [1:0]   d1_format;
   logic [1:0]   d1_xpose;
@@ -268,12 +299,20 @@ module dmu_unpack
   logic [1:0]   d4_xpose;
   logic [127:0] decoded;
 
-  assign {t4_exp, t4_half, t4_group, t4_format, t4_xpose} = t4_tag;
+  assign {t4_exp, t4_beat, t4_held, t4_half, t4_group, t4_format, t4_xpose} = t4_tag;
 
-  // The exponent row arrives ahead of its tile's mantissa rows
+  // The exponent row arrives ahead of its tile's mantissa rows. In a held
+  // beat's slot it belongs to the next tile, and the held beat still takes
+  // its group's exponent from the old row at this edge.
   always_ff @(posedge clk) begin
     if (t4_valid && t4_exp)
       exponent_row <= rd_data[63:0];
+  end
+
+  // Upper half of a BFP8 tile's row 7 for its last beat
+  always_ff @(posedge clk) begin
+    if (t4_valid && t4_beat && !t4_held && !t4_half && (t4_format == FMT_BFP8) && (t4_group == 3'd7))
+      held_half <= rd_data[127:64];
   end
 
   always_ff @(posedge clk) begin
@@ -283,7 +322,7 @@ module dmu_unpack
       d3_valid <= 1'b0;
       d4_valid <= 1'b0;
     end else begin
-      d1_valid <= t4_valid && !t4_exp;
+      d1_valid <= t4_valid && t4_beat;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
       d4_valid <= d3_valid;
@@ -296,6 +335,8 @@ module dmu_unpack
     d1_exponent <= exponent_row[8*t4_group +: 8];
     if (t4_format == FMT_BF16)
       d1_data <= rd_data;
+    else if (t4_held)
+      d1_data <= {64'd0, held_half};
     else
       d1_data <= {64'd0, t4_half ? rd_data[127:64] : rd_data[63:0]};
     d2_xpose <= d1_xpose;
