@@ -90,9 +90,10 @@ module dmu_pack
 
   // A pop claims up to two rows. The row store never fills past its depth
   // with QUEUE_DEPTH + 1 rows claimed, because a row stays in the store only
-  // while the slot of its bank is taken.
+  // while the slot of its bank is taken. A beat that only goes to the hold
+  // claims no row, so it is taken whatever the count.
   assign makes_exp_row = (cur_format == FMT_BFP8) && beat_last;
-  assign claims_ok     = (claims <= 4'(QUEUE_DEPTH - 1));
+  assign claims_ok     = (claims <= 4'(QUEUE_DEPTH - 1)) || !makes_row;
   assign pop           = cur_valid && lane_valid && claims_ok;
   assign lane_pop      = pop;
 
