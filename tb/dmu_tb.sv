@@ -165,6 +165,7 @@ module dmu_tb;
       "bist", "bist_fault":        return 40000.0;
       "reset_tap":                 return 30000.0;
       "backpressure":              return 15000.0;
+      "workload":                  return 50000.0;
       "tracker":                   return 25000.0;
       default:                     return 10000.0;
     endcase

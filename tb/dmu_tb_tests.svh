@@ -37,6 +37,29 @@
       passed_check();
   endtask
 
+  // Each stream alone, in every format and layout: eight tiles packed into
+  // the buffer, then read back, at one tile in 16 cycles each way.
+  task automatic alone_phase(int buffer);
+    int    pack_first, unpack_first;
+    string name;
+    for (int format = FMT_BF16; format <= FMT_BFP8; format++)
+      for (int layout = LAYOUT_FACE; layout <= LAYOUT_ROW; layout++) begin
+        name       = $sformatf("%s %s layout", format_name(2'(format)), layout_name(1'(layout)));
+        pack_first = u_pack.last_times.size();
+        pack_random(buffer, 2'(format), 1'(layout), 8);
+        wait_traffic($sformatf("workload pack alone, %s", name), 1000);
+        unpack_first = u_unpack.last_times.size();
+        unpack_tiles(buffer, 2'(format), 1'(layout), XPOSE_NONE, 8);
+        wait_traffic($sformatf("workload unpack alone, %s", name), 1000);
+        $display("workload: alone in %s, pack %s, unpack %s cycles a tile", name,
+                 figure_text(steady_period(u_pack.last_times, pack_first, 8)),
+                 figure_text(steady_period(u_unpack.last_times, unpack_first, 8)));
+        report_period($sformatf("pack tile period alone (%s)", name), u_pack.last_times, pack_first, 8, 16);
+        report_period($sformatf("unpack tile period alone (%s)", name), u_unpack.last_times, unpack_first,
+                      8, 16);
+      end
+  endtask
+
   // Unpack and pack of eight tiles each at once, with NoC fill of three
   // tiles into a third buffer, and the slower stream's period.
   task automatic fill_phase(int from, int to, int target, logic layout, output real period);
@@ -108,6 +131,8 @@
     b = buffer_number(1);
     c = buffer_number(2);
     d = buffer_number(3);
+    setup_quarters();
+    alone_phase(a);
     setup_quarters();
 
     // Prefill A, which also gives the rate of pack alone
