@@ -23,13 +23,17 @@ module dmu_tb_pack_source
   // ----------------------------------------------------------------------
 
   int      valid_percent;
+  int      offer_limit;
   beat_t   queue [$];
+  int      beats_offered;
   int      beats_accepted;
   longint  last_times [$];
   longint  cycle;
 
   initial begin
     valid_percent  = 100;
+    offer_limit    = 32'h7FFF_FFFF;
+    beats_offered  = 0;
     beats_accepted = 0;
     cycle          = 0;
     pck_valid      = 1'b0;
@@ -51,8 +55,9 @@ module dmu_tb_pack_source
         last_times.push_back(cycle);
     end
     if (!pck_valid || pck_ready === 1'b1) begin
-      if (queue.size() > 0 && $urandom_range(99) < valid_percent) begin
+      if (queue.size() > 0 && $urandom_range(99) < valid_percent && beats_offered < offer_limit) begin
         beat = queue.pop_front();
+        beats_offered++;
         pck_valid <= 1'b1;
         pck_data  <= beat.data;
         pck_last  <= beat.last;

@@ -120,12 +120,223 @@
     wait_traffic("workload packed beside transpose", 3000);
   endtask
 
+  // ----------------------------------------------------------------------
+  // workload cases of every stored format, layout and buffer use
+  // ----------------------------------------------------------------------
+
+  // Six tiles a case leave four steady periods after the first tile.
+  localparam int CASE_TILES     = 6;
+  localparam int CASE_FILL_ROWS = 104;
+
+  typedef struct packed {
+    logic [1:0] read_format;
+    logic       read_layout;
+    logic [1:0] write_format;
+    logic       write_layout;
+    logic       one_buffer;
+    logic       with_fill;
+  } stream_case_t;
+
+  typedef stream_case_t case_list_t [$];
+
+  // Fill buffers and what the fill has queued into each since it was last
+  // configured
+  int     case_fills [2];
+  int     case_fill_bases [2];
+  int     fill_rows [2];
+  longint fill_free_cycle [2];
+  int     fill_index;
+  logic   fill_on = 1'b0;
+
+  // Case k of a chain reads format k and writes format k + 1, so each case
+  // unpacks the tiles that the case before it packed, and each of the 16
+  // ordered pairs of formats comes once.
+  function automatic logic [1:0] chain_format(int index);
+    logic [1:0] order [16];
+    order = '{FMT_BF16, FMT_BF16, FMT_E4M3, FMT_BF16, FMT_E5M2, FMT_BF16, FMT_BFP8, FMT_E4M3,
+              FMT_E4M3, FMT_E5M2, FMT_E4M3, FMT_BFP8, FMT_E5M2, FMT_E5M2, FMT_BFP8, FMT_BFP8};
+    return order[index % 16];
+  endfunction
+
+  function automatic case_list_t chain_cases(logic layout, logic one_buffer, logic with_fill);
+    case_list_t cases;
+    for (int k = 0; k < 16; k++)
+      cases.push_back('{read_format: chain_format(k), read_layout: layout, write_format: chain_format(k + 1),
+                        write_layout: layout, one_buffer: one_buffer, with_fill: with_fill});
+    return cases;
+  endfunction
+
+  function automatic string case_name(stream_case_t c);
+    string buffers;
+    string fill;
+    buffers = c.one_buffer ? "one buffer" : "two buffers";
+    fill    = c.with_fill ? ", with fill" : "";
+    return $sformatf("read %s %s, write %s %s, %s%s", format_name(c.read_format), layout_name(c.read_layout),
+                     format_name(c.write_format), layout_name(c.write_layout), buffers, fill);
+  endfunction
+
+  // E4M3 tiles of NoC fill at the link's rate, into the two fill buffers in
+  // turn. A full buffer is configured again 128 cycles after its last tile
+  // was queued here, well after that tile's last commit.
+  task automatic fill_process();
+    while (fill_on) begin
+      if (u_noc.fill_queue.size() < 32) begin
+        if (fill_rows[fill_index] + 8 > CASE_FILL_ROWS) begin
+          fill_free_cycle[fill_index] = u_noc.cycle + 128;
+          fill_index = 1 - fill_index;
+          if (fill_rows[fill_index] > 0)
+            fail("workload: fill buffer not configured again before the fill came back to it");
+          while (fill_rows[fill_index] > 0)
+            u_clocks.core_cycles(1);
+        end
+        fill_random(case_fills[fill_index], FMT_E4M3, LAYOUT_FACE, 1);
+        fill_rows[fill_index] += 8;
+      end
+      u_clocks.core_cycles(1);
+    end
+  endtask
+
+  task automatic clear_fill_buffers();
+    for (int i = 0; i < 2; i++)
+      if (i != fill_index && fill_rows[i] > 0 && u_noc.cycle >= fill_free_cycle[i]) begin
+        setup_buffer(case_fills[i], case_fill_bases[i], CASE_FILL_ROWS);
+        fill_rows[i] = 0;
+      end
+  endtask
+
+  // Expectations, jobs and pack beats of a case, which wait behind the
+  // streams' limits until the case opens
+  task automatic queue_case(stream_case_t c, int from, int to);
+    unpack_tiles(from, c.read_format, c.read_layout, XPOSE_NONE, CASE_TILES);
+    pack_random(to, c.write_format, c.write_layout, CASE_TILES);
+  endtask
+
+  // Every tile after the first takes exactly 16 cycles.
+  function automatic logic settled(longint times [$], int first);
+    for (int k = first + 2; k < first + CASE_TILES; k++)
+      if (times[k] - times[k - 1] != 16)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_case(stream_case_t c, int unpack_first, int pack_first, real fill_rate,
+                             output real period);
+    string name;
+    int    target;
+    real   unpack_period, pack_period;
+    name          = case_name(c);
+    target        = c.with_fill ? 20 : 16;
+    unpack_period = steady_period(u_unpack.last_times, unpack_first, CASE_TILES);
+    pack_period   = steady_period(u_pack.last_times, pack_first, CASE_TILES);
+    period        = unpack_period > pack_period ? unpack_period : pack_period;
+    if (c.with_fill)
+      $display("workload: %s: unpack %s, pack %s cycles a tile, fill %.2f flits a cycle", name,
+               figure_text(unpack_period), figure_text(pack_period), fill_rate);
+    else
+      $display("workload: %s: unpack %s, pack %s cycles a tile", name, figure_text(unpack_period),
+               figure_text(pack_period));
+    report_period($sformatf("unpack tile period (%s)", name), u_unpack.last_times, unpack_first, CASE_TILES,
+                  target);
+    report_period($sformatf("pack tile period (%s)", name), u_pack.last_times, pack_first, CASE_TILES, target);
+    if (c.with_fill && fill_rate < 0.95)
+      fail($sformatf("workload: fill ran at %.2f flits a cycle beside %s", fill_rate, name));
+
+    // Row-major BF16 streams settle after the first tile
+    if (!c.with_fill && c.read_format == FMT_BF16 && c.write_format == FMT_BF16
+        && c.read_layout == LAYOUT_ROW && c.write_layout == LAYOUT_ROW) begin
+      if (!settled(u_unpack.last_times, unpack_first) || !settled(u_pack.last_times, pack_first))
+        fail($sformatf("workload: %s: streams not settled at 16 cycles for every tile after the first",
+                       name));
+      else
+        passed_check();
+    end
+  endtask
+
+  // The cases run back to back. The streams are held between cases, so that
+  // both start a case in the same cycle, and the next case's jobs and beats
+  // are queued while a case runs.
+  task automatic run_cases(case_list_t cases, int x, int y, inout real both_worst, inout real fill_worst);
+    int     from [$];
+    int     to [$];
+    int     at;
+    int     unpack_first, pack_first;
+    int     window_flits;
+    longint window_cycle;
+    real    fill_rate, period;
+
+    at = x;
+    foreach (cases[k]) begin
+      from.push_back(at);
+      if (!cases[k].one_buffer)
+        at = at == x ? y : x;
+      to.push_back(at);
+    end
+
+    @(negedge clk_core);
+    u_unpack.take_limit = u_unpack.beats_received;
+    u_pack.offer_limit  = u_pack.beats_offered;
+    queue_case(cases[0], from[0], to[0]);
+    foreach (cases[k]) begin
+      // Fill across consecutive fill cases, and an idle link otherwise
+      if (cases[k].with_fill && !fill_on) begin
+        fill_on = 1'b1;
+        fork
+          fill_process();
+        join_none
+      end
+      if (!cases[k].with_fill) begin
+        fill_on = 1'b0;
+        while (u_noc.fill_queue.size() > 0 || u_noc.noc_in_valid)
+          u_clocks.core_cycles(1);
+      end
+
+      // Open both streams at one edge once the unpack has a beat
+      while (unp_valid !== 1'b1)
+        u_clocks.core_cycles(1);
+      @(negedge clk_core);
+      unpack_first = u_unpack.last_times.size();
+      pack_first   = u_pack.last_times.size();
+      u_unpack.take_limit += 16 * CASE_TILES;
+      u_pack.offer_limit  += 16 * CASE_TILES;
+
+      fork
+        begin
+          while (u_unpack.last_times.size() < unpack_first + 2 || u_pack.last_times.size() < pack_first + 2)
+            u_clocks.core_cycles(1);
+          window_flits = u_noc.flits_sent;
+          window_cycle = u_noc.cycle;
+        end
+        if (k + 1 < cases.size()) begin
+          clear_fill_buffers();
+          queue_case(cases[k + 1], from[k + 1], to[k + 1]);
+        end
+      join
+      while (u_unpack.beats_received < u_unpack.take_limit || u_pack.beats_accepted < u_pack.offer_limit)
+        u_clocks.core_cycles(1);
+      fill_rate = real'(u_noc.flits_sent - window_flits) / real'(u_noc.cycle - window_cycle);
+      report_case(cases[k], unpack_first, pack_first, fill_rate, period);
+      if (cases[k].with_fill)
+        fill_worst = period > fill_worst ? period : fill_worst;
+      else
+        both_worst = period > both_worst ? period : both_worst;
+    end
+
+    fill_on = 1'b0;
+    @(negedge clk_core);
+    u_unpack.take_limit = 32'h7FFF_FFFF;
+    u_pack.offer_limit  = 32'h7FFF_FFFF;
+    unpack_tiles(at, cases[$].write_format, cases[$].write_layout, XPOSE_NONE, CASE_TILES);
+    wait_traffic("workload after the cases", 1000);
+  endtask
+
   task automatic test_workload();
     int  a, b, c, d;
     int  unpack_first, pack_first;
     real unpack_period, pack_period, period, face_period, row_period;
     real peak_start, peak_end;
     real xpose_period, pack_worst, xpose_worst;
+    real both_worst, fill_worst;
+    case_list_t cases;
 
     a = buffer_number(0);
     b = buffer_number(1);
@@ -150,7 +361,7 @@
     unpack_period = steady_period(u_unpack.last_times, unpack_first, 8);
     pack_period   = steady_period(u_pack.last_times, pack_first, 8);
     period        = unpack_period > pack_period ? unpack_period : pack_period;
-    $display("FIGURE tile_cycles %s", figure_text(period));
+    both_worst    = period;
     $display("workload: unpack %s, pack %s cycles a tile", figure_text(unpack_period), figure_text(pack_period));
     report_period("unpack tile period", u_unpack.last_times, unpack_first, 8, 16);
     report_period("pack tile period", u_pack.last_times, pack_first, 8, 16);
@@ -169,8 +380,7 @@
     fill_phase(a, b, c, LAYOUT_FACE, face_period);
     wait_traffic("workload between fill phases", 500);
     fill_phase(d, a, c, LAYOUT_ROW, row_period);
-    period = face_period > row_period ? face_period : row_period;
-    $display("FIGURE fill_tile_cycles %s", figure_text(period));
+    fill_worst = face_period > row_period ? face_period : row_period;
 
     // Peak: unpack with full transpose, pack and NoC fill together
     unpack_first = u_unpack.first_times.size();
@@ -216,6 +426,35 @@
     $display("FIGURE xpose_pack_tile_cycles %s", figure_text(pack_worst));
     $display("FIGURE xpose_beside_pack_tile_cycles %s", figure_text(xpose_worst));
     expect_no_error("workload");
+
+    // Every pair of stored formats in both layouts, on one buffer and on
+    // two, without and with NoC fill. The two stream buffers start on rows
+    // of either bank, and the one buffer holds both jobs' tiles whole.
+    setup_buffer(a, 0, 2 * 16 * CASE_TILES);
+    setup_buffer(b, 2 * 16 * CASE_TILES + 1, 16 * CASE_TILES);
+    case_fills      = '{c, d};
+    case_fill_bases = '{512 - 2 * CASE_FILL_ROWS, 512 - CASE_FILL_ROWS};
+    for (int i = 0; i < 2; i++) begin
+      setup_buffer(case_fills[i], case_fill_bases[i], CASE_FILL_ROWS);
+      fill_rows[i] = 0;
+    end
+    fill_index = 0;
+    pack_random(a, FMT_BF16, LAYOUT_FACE, CASE_TILES);
+    wait_traffic("workload cases prefill", 1000);
+    cases = '{};
+    for (int layout = 0; layout < 2; layout++) begin
+      if (layout == 1)
+        cases.push_back('{read_format: FMT_BF16, read_layout: LAYOUT_FACE, write_format: FMT_BF16,
+                          write_layout: LAYOUT_ROW, one_buffer: 1'b1, with_fill: 1'b0});
+      cases = {cases, chain_cases(1'(layout), 1'b0, 1'b0), chain_cases(1'(layout), 1'b1, 1'b0),
+               chain_cases(1'(layout), 1'b0, 1'b1), chain_cases(1'(layout), 1'b1, 1'b1)};
+    end
+    cases.push_back('{read_format: FMT_BF16, read_layout: LAYOUT_ROW, write_format: FMT_BF16,
+                      write_layout: LAYOUT_FACE, one_buffer: 1'b1, with_fill: 1'b0});
+    run_cases(cases, a, b, both_worst, fill_worst);
+    $display("FIGURE tile_cycles %s", figure_text(both_worst));
+    $display("FIGURE fill_tile_cycles %s", figure_text(fill_worst));
+    expect_no_error("workload cases");
   endtask
 
   // ----------------------------------------------------------------------

@@ -26,6 +26,7 @@ module dmu_tb_unpack_sink
   // ----------------------------------------------------------------------
 
   int      ready_percent;
+  int      take_limit;
   beat_t   expected [$];
   int      beats_received;
   int      beat_failures;
@@ -36,6 +37,7 @@ module dmu_tb_unpack_sink
 
   initial begin
     ready_percent  = 100;
+    take_limit     = 32'h7FFF_FFFF;
     beats_received = 0;
     beat_failures  = 0;
     cycle          = 0;
@@ -93,7 +95,7 @@ module dmu_tb_unpack_sink
       else
         compare(expected.pop_front());
     end
-    unp_ready <= $urandom_range(99) < ready_percent;
+    unp_ready <= $urandom_range(99) < ready_percent && beats_received < take_limit;
   end
 
   // ----------------------------------------------------------------------
