@@ -33,7 +33,6 @@ module dmu_bank_arb (
   input  logic [1:0][7:0]       pack_addr,
   input  logic [1:0][127:0]     pack_data,
   output logic [1:0]            pack_grant,
-  input  logic                  pack_waiting,
 
   // Banks
   output logic [1:0]            bank_ce,
@@ -78,17 +77,14 @@ module dmu_bank_arb (
   // other bank, and one that stays (row-major layout) on the same. A gap is
   // asked for only where it frees a bank that a fill row waits for, and out
   // of turn when the read alone stands in front of the fill. A fill row on
-  // the other bank takes the pack write's slot instead. A pack row refused
-  // twice behind a read that stays on its bank asks for a gap as well,
-  // since that read can hold the bank for eight rows.
+  // the other bank takes the pack write's slot instead.
   assign gap_bank      = read_alternates ? !unpack_row[0] : unpack_row[0];
   assign read_helps    = unpack_valid && fill_valid[gap_bank];
   assign fill_blocked  = unpack_valid && ((fill_valid & ~read_hit) == 2'b00);
   assign gap_here      = gap_delay[1];
   assign fill_first    = fill_urgent && (gap_here || !(read_helps && read_turn));
-  assign gap_request   = !gap_pending && unpack_valid &&
-                         ((pack_waiting && !read_alternates) ||
-                          (fill_urgent && read_helps && (read_turn || fill_blocked)));
+  assign gap_request   = !gap_pending && unpack_valid && fill_urgent && read_helps &&
+                         (read_turn || fill_blocked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -28,7 +28,6 @@ module dmu_pack
 
   // Bank write requests, one waiting row for each bank
   output logic [1:0]        wr_valid,
-  output logic              wr_waiting,
   output logic [1:0][7:0]   wr_addr,
   output logic [1:0][127:0] wr_data,
   input  logic [1:0]        wr_grant,
@@ -484,7 +483,6 @@ module dmu_pack
   logic [1:0][4:0]           slot_buf;
   logic [1:0][4:0]           slot_rows;
   logic [1:0]                slot_job_last;
-  logic [1:0][1:0]           slot_age;
   logic                      slot_older;
 
   always_comb begin
@@ -504,24 +502,11 @@ module dmu_pack
   assign seq_distance[2] = slot_seq[0] - head_seq[1];
   assign seq_distance[3] = head_seq[0] - head_seq[1];
 
-  // A row refused twice is behind the unpack read on its bank. In the
-  // row-major layout the read may stay there for eight rows, so the row
-  // asks the arbiter for a gap in the read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 2'b00;
       slot_older <= 1'b0;
-      slot_age   <= '0;
-      wr_waiting <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (!slot_remain[b])
-          slot_age[b] <= 2'd0;
-        else if (slot_age[b] != 2'd2)
-          slot_age[b] <= slot_age[b] + 2'd1;
-      end
-      wr_waiting <= (slot_remain[0] && (slot_age[0] != 2'd0)) ||
-                    (slot_remain[1] && (slot_age[1] != 2'd0));
       slot_valid <= slot_load | slot_remain;
       slot_older <= !seq_distance[slot_load][SEQ_BITS-1];
     end

@@ -158,7 +158,6 @@ module dmu_slice
   logic [1:0][7:0]     pack_wr_addr;
   logic [1:0][127:0]   pack_wr_data;
   logic [1:0]          pack_wr_grant;
-  logic                pack_wr_waiting;
 
   logic         unpack_tile_valid;
   logic         unpack_tile_ready;
@@ -269,7 +268,6 @@ module dmu_slice
     .pack_addr    (pack_wr_addr),
     .pack_data    (pack_wr_data),
     .pack_grant   (pack_wr_grant),
-    .pack_waiting (pack_wr_waiting),
     .bank_ce      (bank_ce),
     .bank_we      (bank_we),
     .bank0_addr   (bank0_addr),
@@ -430,7 +428,6 @@ module dmu_slice
     .lane_last       (lane_last),
     .lane_pop        (lane_pop),
     .wr_valid        (pack_wr_valid),
-    .wr_waiting      (pack_wr_waiting),
     .wr_addr         (pack_wr_addr),
     .wr_data         (pack_wr_data),
     .wr_grant        (pack_wr_grant),
