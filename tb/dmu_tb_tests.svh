@@ -329,6 +329,44 @@
     wait_traffic("workload after the cases", 1000);
   endtask
 
+  // Row-major unpack and pack of twelve tiles at once, on buffers whose
+  // rows start on the same bank. The unpacker waits behind a low
+  // unp_ready, and unp_ready and pck_valid rise in one cycle, so both
+  // streams start on one bank and must settle 8 cycles apart.
+  task automatic row_major_phase();
+    int    from, to;
+    int    unpack_first, pack_first;
+    real   unpack_period, pack_period;
+    tile_t tiles [$];
+    from = buffer_number(0);
+    to   = buffer_number(1);
+    setup_buffer(from, 0, 192);
+    setup_buffer(to, 256, 192);
+    pack_random(from, FMT_BF16, LAYOUT_ROW, 12);
+    wait_traffic("workload row-major prefill", 2000);
+
+    u_unpack.ready_percent = 0;
+    unpack_first = u_unpack.last_times.size();
+    pack_first   = u_pack.last_times.size();
+    repeat (12)
+      tiles.push_back(random_tile(FMT_BF16));
+    remember_tiles(to, FMT_BF16, LAYOUT_ROW, tiles);
+    unpack_tiles(from, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 12);
+    write_job(REG_PACK_JOB, job_desc(to, FMT_BF16, LAYOUT_ROW, XPOSE_NONE, 12));
+    u_clocks.core_cycles(40);
+    u_unpack.ready_percent = 100;
+    foreach (tiles[i])
+      u_pack.push_stream(pack_stream(tiles[i]));
+    wait_traffic("workload row-major streams", 2000);
+
+    unpack_period = steady_period(u_unpack.last_times, unpack_first, 12);
+    pack_period   = steady_period(u_pack.last_times, pack_first, 12);
+    $display("workload: row-major at once, unpack %s, pack %s cycles a tile", figure_text(unpack_period),
+             figure_text(pack_period));
+    report_period("row-major unpack tile period", u_unpack.last_times, unpack_first, 12, 16);
+    report_period("row-major pack tile period", u_pack.last_times, pack_first, 12, 16);
+  endtask
+
   task automatic test_workload();
     int  a, b, c, d;
     int  unpack_first, pack_first;
@@ -425,6 +463,9 @@
       end
     $display("FIGURE xpose_pack_tile_cycles %s", figure_text(pack_worst));
     $display("FIGURE xpose_beside_pack_tile_cycles %s", figure_text(xpose_worst));
+
+    // Row-major streams from one bank
+    row_major_phase();
     expect_no_error("workload");
 
     // Every pair of stored formats in both layouts, on one buffer and on
@@ -441,7 +482,6 @@
     fill_index = 0;
     pack_random(a, FMT_BF16, LAYOUT_FACE, CASE_TILES);
     wait_traffic("workload cases prefill", 1000);
-    cases = '{};
     for (int layout = 0; layout < 2; layout++) begin
       if (layout == 1)
         cases.push_back('{read_format: FMT_BF16, read_layout: LAYOUT_FACE, write_format: FMT_BF16,
