@@ -366,6 +366,7 @@ module dmu_slice
     .clk             (clk_core),
     .rst_n           (rst_n),
     .slice_id        (slice_id_reg),
+    .bist_active     (bist_active),
     .in_valid        (xp_in_valid),
     .in_data         (xp_in_data),
     .in_full         (xp_in_full),

@@ -8,6 +8,7 @@ module dmu_xpose
   input  logic         clk,
   input  logic         rst_n,
   input  logic [2:0]   slice_id,
+  input  logic         bist_active,
 
   // Decoded beats of transposed tiles
   input  logic         in_valid,
@@ -69,6 +70,7 @@ module dmu_xpose
   logic [2:0] read_column;
   logic       read_quadrant;
   logic       read_issue;
+  logic       read_held;
 
   assign slot_ok = (slots_used < 3'd4);
   assign empty   = (slots_used == 3'd0);
@@ -175,7 +177,7 @@ module dmu_xpose
 
   // Slices 4-7 hold the off-diagonal quadrants, so B transposed leaves first
   assign read_quadrant = read_phase ^ slice_id[2];
-  assign read_issue    = written[read_slot][read_quadrant] && claim_ok;
+  assign read_issue    = written[read_slot][read_quadrant] && claim_ok && !bist_active;
   assign slot_free     = read_issue && read_phase && (read_column == 3'd7);
   assign claim         = read_issue;
 
@@ -186,7 +188,7 @@ module dmu_xpose
       read_column <= 3'd0;
       stage_ren   <= 1'b0;
     end else begin
-      stage_ren <= read_issue;
+      stage_ren <= read_issue || read_held;
       if (read_issue) begin
         read_column <= read_column + 3'd1;
         if (read_column == 3'd7) begin
@@ -198,9 +200,16 @@ module dmu_xpose
     end
   end
 
+  // A read whose access cycle finds the macros taken by BIST keeps its
+  // address and goes to the macros once BIST lets them go, so that no beat
+  // carries a word that BIST wrote.
+  assign read_held = stage_ren && bist_active;
+
   always_ff @(posedge clk) begin
-    stage0_raddr <= {read_slot, read_quadrant, read_column[0], read_column[2:1]};
-    stage1_raddr <= {read_slot, read_quadrant, !read_column[0], read_column[2:1]};
+    if (!read_held) begin
+      stage0_raddr <= {read_slot, read_quadrant, read_column[0], read_column[2:1]};
+      stage1_raddr <= {read_slot, read_quadrant, !read_column[0], read_column[2:1]};
+    end
   end
 
   // Read registers, also the BIST comparison point
@@ -219,13 +228,15 @@ module dmu_xpose
       out_pending <= 1'b0;
     end else begin
       read_done   <= stage_ren || bist_read;
-      out_pending <= stage_ren;
+      out_pending <= stage_ren && !bist_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_odd     <= read_column[0];
-    issue_remote  <= slot_remote[read_slot];
+    if (!read_held) begin
+      issue_odd    <= read_column[0];
+      issue_remote <= slot_remote[read_slot];
+    end
     access_odd    <= issue_odd;
     access_remote <= issue_remote;
     read_odd      <= access_odd;

@@ -162,7 +162,8 @@ module dmu_tb;
   // run's length, so a hang costs little of the runs' time budget.
   function automatic real watchdog_limit(string name);
     case (name)
-      "bist", "bist_fault":        return 40000.0;
+      "bist":                      return 100000.0;
+      "bist_fault":                return 40000.0;
       "reset_tap":                 return 30000.0;
       "backpressure":              return 15000.0;
       "workload":                  return 50000.0;

@@ -100,6 +100,14 @@ package dmu_tb_pkg;
     return (layout == LAYOUT_FACE) ? "face" : "row-major";
   endfunction
 
+  function automatic string xpose_name(logic [1:0] transpose);
+    case (transpose)
+      XPOSE_NONE: return "no";
+      XPOSE_FACE: return "face";
+      default:    return "full";
+    endcase
+  endfunction
+
   // ----------------------------------------------------------------------
   // Failures
   // ----------------------------------------------------------------------

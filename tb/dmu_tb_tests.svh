@@ -1606,6 +1606,77 @@
     u_tap.write_bit(IR_BIST_START, 1'b0, captured);
   endtask
 
+  // Beats that can stand between the macros and the stream port: the
+  // slice's 11 FIFO entries, claimed at the read, the top's lane FIFO and
+  // its output and skid registers. A full transpose adds the beats that
+  // the crossbar credits cover, counted in half beats.
+  function automatic int beats_past_read(logic [1:0] transpose);
+    return 11 + UNP_CREDITS + 2 + ((transpose == XPOSE_FULL) ? XBAR_CREDITS / 2 : 0);
+  endfunction
+
+  // BIST started under a stalled unpack job, with the stream let go at the
+  // Update-DR or one TCK cycle before it, so that reads are in flight when
+  // BIST takes the macros. Only beats read before then may leave while it
+  // runs, each with its tile's data. After bist_en falls the job ends over
+  // what BIST left in the macros, so those beats go unchecked.
+  task automatic bist_under_unpack(int index, logic [1:0] transpose, logic early);
+    int          buffer;
+    int          updated;
+    int          taken;
+    int          wrong;
+    int          left;
+    longint      job_cycle;
+    longint      update_cycle;
+    logic [63:0] data_out;
+
+    buffer = buffer_number(index);
+    setup_buffer(buffer, 128 * index, 128);
+    pack_random(buffer, FMT_BF16, LAYOUT_FACE, 8);
+    wait_traffic("bist packing", 1000);
+    u_tap.instruction(IR_BIST_START);
+
+    u_unpack.ready_percent = 0;
+    u_clocks.core_cycles(2);
+    unpack_tiles(buffer, FMT_BF16, LAYOUT_FACE, transpose, 8);
+    job_cycle = u_clocks.core_cycle;
+    u_clocks.core_cycles(160);
+    fork
+      u_tap.dr_scan(1, 64'd1, data_out);
+      if (early) begin
+        repeat (5) @(posedge tck);
+        u_unpack.ready_percent = 100;
+      end
+    join
+    u_unpack.ready_percent = 100;
+    update_cycle = u_clocks.core_cycle;
+    updated      = u_unpack.beats_received;
+    wrong        = u_unpack.beat_failures;
+
+    // bist_en passes two synchronizer stages, the top's bist_start register
+    // and the slice's start register, so BIST holds the macros from the
+    // fourth core edge after the Update-DR on.
+    u_clocks.core_cycles(4);
+    @(negedge clk_core);
+    taken = u_unpack.beats_received;
+
+    repeat (60) @(posedge tck);
+    left  = u_unpack.beats_received - taken;
+    wrong = u_unpack.beat_failures - wrong;
+    $display("bist: %s transpose, Update-DR %0d cycles after the job, %0d beats after it, %0d after BIST took the macros, %0d wrong",
+             xpose_name(transpose), update_cycle - job_cycle, u_unpack.beats_received - updated, left, wrong);
+    if (left > beats_past_read(transpose))
+      fail($sformatf("bist: %s transpose, %0d beats left while BIST held the macros, at most %0d had been read",
+                     xpose_name(transpose), left, beats_past_read(transpose)));
+    else
+      passed_check();
+
+    foreach (u_unpack.expected[i])
+      u_unpack.expected[i].check = 1'b0;
+    u_tap.dr_scan(1, 64'd0, data_out);
+    wait_traffic("bist job after bist_en fell", 2000);
+    expect_no_error("bist under unpack");
+  endtask
+
   task automatic test_bist();
     logic [31:0] done, failed;
     run_bist(done, failed);
@@ -1613,6 +1684,10 @@
       fail($sformatf("bist: fail bits 0x%08h on fault-free macros", failed));
     else
       passed_check();
+    bist_under_unpack(0, XPOSE_FACE, 1'b0);
+    bist_under_unpack(1, XPOSE_FULL, 1'b0);
+    bist_under_unpack(2, XPOSE_FACE, 1'b1);
+    bist_under_unpack(3, XPOSE_FULL, 1'b1);
   endtask
 
   // The stuck bits come from +stuck_at, a comma-separated list of
