@@ -231,6 +231,12 @@ module dmu_unpack
   logic                t4_valid;
   logic [TAG_BITS-1:0] t4_tag;
   logic [8:0]          ring_offset;
+  logic                read_held;
+
+  // A read whose bank access finds the banks taken by BIST waits there, with
+  // the read behind it, and goes once BIST lets the banks go. Without the
+  // wait its beat would carry a stale read data register.
+  assign read_held = rd_valid && bist_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,11 +247,11 @@ module dmu_unpack
       t3_valid <= 1'b0;
       t4_valid <= 1'b0;
     end else begin
-      a1_valid <= issue;
-      a1_read  <= issue && slot_read;
-      a2_valid <= a1_valid;
-      rd_valid <= a1_read;
-      t3_valid <= a2_valid;
+      a1_valid <= issue || (a1_valid && read_held);
+      a1_read  <= (issue && slot_read) || (a1_read && read_held);
+      a2_valid <= a1_valid || read_held;
+      rd_valid <= a1_read || read_held;
+      t3_valid <= a2_valid && !read_held;
       t4_valid <= t3_valid;
     end
   end
@@ -257,18 +263,20 @@ module dmu_unpack
   assign ring_offset = (a1_sum_wrapped >= 11'sd0) ? a1_sum_wrapped[8:0] : a1_sum;
 
   always_ff @(posedge clk) begin
-    if (held_beat) begin
-      a1_sum         <= next_exp_sum;
-      a1_sum_wrapped <= next_exp_sum_wrapped;
-      a1_base        <= tile_base;
-    end else begin
-      a1_sum         <= 9'(cur_offset + $signed({7'd0, rel}));
-      a1_sum_wrapped <= cur_offset_wrapped + $signed({7'd0, rel});
-      a1_base        <= cur_base;
+    if (!read_held) begin
+      if (held_beat) begin
+        a1_sum         <= next_exp_sum;
+        a1_sum_wrapped <= next_exp_sum_wrapped;
+        a1_base        <= tile_base;
+      end else begin
+        a1_sum         <= 9'(cur_offset + $signed({7'd0, rel}));
+        a1_sum_wrapped <= cur_offset_wrapped + $signed({7'd0, rel});
+        a1_base        <= cur_base;
+      end
+      a1_tag <= {exp_phase || exp_ahead, !exp_phase, held_beat, half, rel[2:0], cur_format, cur_xpose};
+      rd_row <= a1_base + ring_offset;
+      a2_tag <= a1_tag;
     end
-    a1_tag <= {exp_phase || exp_ahead, !exp_phase, held_beat, half, rel[2:0], cur_format, cur_xpose};
-    rd_row <= a1_base + ring_offset;
-    a2_tag <= a1_tag;
     t3_tag <= a2_tag;
     t4_tag <= t3_tag;
   end

@@ -1688,6 +1688,7 @@
     bist_under_unpack(1, XPOSE_FULL, 1'b0);
     bist_under_unpack(2, XPOSE_FACE, 1'b1);
     bist_under_unpack(3, XPOSE_FULL, 1'b1);
+    bist_under_unpack(0, XPOSE_NONE, 1'b1);
   endtask
 
   // The stuck bits come from +stuck_at, a comma-separated list of
