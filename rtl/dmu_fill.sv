@@ -18,6 +18,8 @@ module dmu_fill
 
   // Buffer state of the tile's buffer
   output logic [4:0]   sel_buf,
+  input  logic         head_moved,
+  input  logic         claim_hold,
   input  logic [9:0]   buf_copy,
   input  logic [9:0]   buf_head,
   input  logic [8:0]   buf_offset,
@@ -117,7 +119,6 @@ module dmu_fill
   logic       space_two_ok;
   logic       claimed_before;
   logic       claimed_last;
-  logic       head_current;
   logic       tile_next;
   logic       reload;
   logic [8:0] offset_next;
@@ -153,19 +154,18 @@ module dmu_fill
   // after it land in their own places.
   assign drop_row = head_valid && bad_buf && ((state == IDLE) || ((state == RUN) && (count != 5'd0)));
 
-  // A tile of the same buffer follows on at the local head, unless the
-  // buffer's head has moved under it (a configuration write)
-  assign tile_next = (count == 5'd0) && ((head_buf != tile_buf) || !head_current);
+  // A tile of the same buffer follows on without a reload
+  assign tile_next = (count == 5'd0) && (head_buf != tile_buf);
   assign reload    = (state == RUN) && (settle == 2'd0) && head_valid && tile_next && (skips == 5'd0) && !owed;
 
   // A claim needs the slot of its bank empty, so no grant reaches the claim
   assign write_row = (state == RUN) && (settle == 2'd0) && head_valid && !bad_buf && !bist_active &&
-                     !tile_next && (skips == 5'd0) && !owed &&
+                     !tile_next && (skips == 5'd0) && !owed && !head_moved && !claim_hold &&
                      (claimed_before ? space_two_ok : space_ok) && !slot_valid[row_bank];
 
   // Dropped places, claimed ahead of any later row
   assign skip_row  = (state == RUN) && (settle == 2'd0) && !bist_active && (skips != 5'd0) &&
-                     (claimed_before ? space_two_ok : space_ok);
+                     !head_moved && !claim_hold && (claimed_before ? space_two_ok : space_ok);
 
   // A tile whose last row was dropped commits once its skipped places are
   // claimed and its written rows have left the slots
@@ -185,7 +185,6 @@ module dmu_fill
     space_ok     <= (used <= size_reg);
     space_two_ok <= (used < size_reg);
     offset_next  <= ({1'b0, offset} + 10'd1 >= size_reg) ? 9'd0 : offset + 9'd1;
-    head_current <= (buf_head == head_ptr) && (buf_offset == offset);
   end
 
   always_ff @(posedge clk) begin
@@ -198,7 +197,8 @@ module dmu_fill
     end
   end
 
-  // A claim waits one cycle for the next offset, two after a new tile's load
+  // A claim waits one cycle for the next offset, and two after a new
+  // tile's load or a move of the slice's head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state  <= IDLE;
@@ -223,6 +223,8 @@ module dmu_fill
             settle <= 2'd1;
           end else if (reload) begin
             state <= bad_buf ? IDLE : LOAD;
+          end else if (head_moved) begin
+            settle <= 2'd2;
           end else if (settle != 2'd0) begin
             settle <= settle - 2'd1;
           end
@@ -261,12 +263,16 @@ module dmu_fill
   always_ff @(posedge clk) begin
     if ((state == IDLE) || reload)
       tile_buf <= head_buf;
-    if (state == LOAD) begin
-      head_ptr <= buf_head;
-      offset   <= buf_offset;
-    end else if (claim) begin
+  end
+
+  // Head and offset follow the slice's between claims
+  always_ff @(posedge clk) begin
+    if (claim) begin
       head_ptr <= claim_head;
       offset   <= offset_next;
+    end else begin
+      head_ptr <= buf_head;
+      offset   <= buf_offset;
     end
   end
 

@@ -241,6 +241,12 @@ module dmu_slice_ctl
   logic [8:0] pack_claim_offset;
   logic [8:0] drain_claim_offset;
   logic [8:0] fill_claim_offset;
+  logic       same_write;
+  logic       same_read;
+  logic       unpack_moved;
+  logic       pack_moved;
+  logic       drain_moved;
+  logic       fill_moved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,6 +315,36 @@ module dmu_slice_ctl
   endfunction
 
   // ----------------------------------------------------------------------
+  // Claim order
+  // ----------------------------------------------------------------------
+
+  // Pack claims before fill, and unpack before drain, when both name one
+  // buffer in one cycle. Every claimer holds its buffer for three cycles
+  // before it claims, so the compares that hold it off can be registered.
+  always_ff @(posedge clk) begin
+    same_write <= (pack_sel == fill_sel);
+    same_read  <= (unpack_sel == drain_sel);
+  end
+
+  // A claimer whose buffer's head was moved by the other claimer or by a
+  // configuration write reloads its head and checks its space again. These
+  // compares see the current buffers, because a claimer that has just chosen
+  // its buffer loads a head from before the move.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unpack_moved <= 1'b0;
+      pack_moved   <= 1'b0;
+      drain_moved  <= 1'b0;
+      fill_moved   <= 1'b0;
+    end else begin
+      unpack_moved <= (drain_claim && (drain_sel == unpack_sel)) || (cfg_in_valid && (cfg_in_buf == unpack_sel));
+      pack_moved   <= (fill_claim && (fill_sel == pack_sel)) || (cfg_in_valid && (cfg_in_buf == pack_sel));
+      drain_moved  <= (unpack_claim && (unpack_sel == drain_sel)) || (cfg_in_valid && (cfg_in_buf == drain_sel));
+      fill_moved   <= (pack_claim && (pack_sel == fill_sel)) || (cfg_in_valid && (cfg_in_buf == fill_sel));
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Tile claims
   // ----------------------------------------------------------------------
 
@@ -324,6 +360,8 @@ module dmu_slice_ctl
     .job_xpose     (unpack_job[9:8]),
     .job_tiles     (unpack_job[7:0]),
     .sel_buf       (unpack_sel),
+    .head_moved    (unpack_moved),
+    .claim_hold    (1'b0),
     .buf_copy      (pick10(wr_copy, unpack_sel)),
     .buf_head      (pick10(rd_head, unpack_sel)),
     .buf_offset    (pick9(rd_offset, unpack_sel)),
@@ -357,6 +395,8 @@ module dmu_slice_ctl
     .job_xpose     (2'd0),
     .job_tiles     (pack_job[7:0]),
     .sel_buf       (pack_sel),
+    .head_moved    (pack_moved),
+    .claim_hold    (1'b0),
     .buf_copy      (pick10(rd_copy, pack_sel)),
     .buf_head      (pick10(wr_head, pack_sel)),
     .buf_offset    (pick9(wr_offset, pack_sel)),
@@ -399,6 +439,8 @@ module dmu_slice_ctl
     .job_xpose     (2'd0),
     .job_tiles     (drain_job[7:0]),
     .sel_buf       (drain_sel),
+    .head_moved    (drain_moved),
+    .claim_hold    (unpack_claim && same_read),
     .buf_copy      (pick10(wr_copy, drain_sel)),
     .buf_head      (pick10(rd_head, drain_sel)),
     .buf_offset    (pick9(rd_offset, drain_sel)),
@@ -469,6 +511,8 @@ module dmu_slice_ctl
     .fill_data    (fill_data),
     .fill_credit  (fill_credit),
     .sel_buf      (fill_sel),
+    .head_moved   (fill_moved),
+    .claim_hold   (pack_claim && same_write),
     .buf_copy     (pick10(rd_copy, fill_sel)),
     .buf_head     (pick10(wr_head, fill_sel)),
     .buf_offset   (pick9(wr_offset, fill_sel)),

@@ -22,6 +22,8 @@ module dmu_tile_claim
 
   // Buffer state of the job's buffer
   output logic [4:0] sel_buf,
+  input  logic       head_moved,
+  input  logic       claim_hold,
   input  logic [9:0] buf_copy,
   input  logic [9:0] buf_head,
   input  logic [8:0] buf_offset,
@@ -86,8 +88,11 @@ module dmu_tile_claim
   end
 
   assign job_pop = (state == IDLE) && job_valid && !bist_active;
+
+  // A claim fills only an empty tile record, so it rests on registers and
+  // can hold off the buffer's other claimer in the same cycle
   assign claim   = (state == RUN) && (settle == 2'd0) && space_ok && !bist_active &&
-                   (!tile_valid || tile_ready);
+                   !tile_valid && !head_moved && !claim_hold;
   assign claim_head   = head + 10'(rows);
   assign claim_offset = offset_next;
 
@@ -128,6 +133,10 @@ module dmu_tile_claim
             settle <= 2'd3;
             if (tiles_left == 8'd0)
               state <= IDLE;
+          end else if (head_moved) begin
+            // Another claim or a configuration write moved the slice's
+            // head, so the check starts again from the new head
+            settle <= 2'd3;
           end else if (settle != 2'd0) begin
             settle <= settle - 2'd1;
           end
@@ -147,12 +156,16 @@ module dmu_tile_claim
     end else if (claim) begin
       tiles_left <= tiles_left - 8'd1;
     end
-    if (state == LOAD) begin
-      head   <= buf_head;
-      offset <= buf_offset;
-    end else if (claim) begin
+  end
+
+  // Head and offset follow the slice's between claims
+  always_ff @(posedge clk) begin
+    if (claim) begin
       head   <= claim_head;
       offset <= offset_next;
+    end else begin
+      head   <= buf_head;
+      offset <= buf_offset;
     end
   end
 
