@@ -165,9 +165,9 @@ module dmu_tb;
       "bist":                      return 100000.0;
       "bist_fault":                return 40000.0;
       "reset_tap":                 return 30000.0;
-      "backpressure":              return 15000.0;
+      "backpressure":              return 30000.0;
       "workload":                  return 50000.0;
-      "tracker":                   return 25000.0;
+      "tracker":                   return 40000.0;
       default:                     return 10000.0;
     endcase
   endfunction

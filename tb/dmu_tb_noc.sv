@@ -36,6 +36,7 @@ module dmu_tb_noc
   logic  router_active;
   int    fill_percent;
   int    drain_percent;
+  logic  drain_data_check;
   flit_t fill_queue [$];
   flit_t drain_expected [$];
 
@@ -60,6 +61,7 @@ module dmu_tb_noc
     router_active    = 1'b1;
     fill_percent     = 100;
     drain_percent    = 100;
+    drain_data_check = 1'b1;
     noc_in_active    = 1'b0;
     noc_in_valid     = 1'b0;
     noc_in_data      = '0;
@@ -157,7 +159,7 @@ module dmu_tb_noc
         if (noc_out_hdr !== flit.header)
           fail($sformatf("noc: drain flit %0d header %04h, expected %04h",
                          drain_received - 1, noc_out_hdr, flit.header));
-        else if (noc_out_data !== flit.data)
+        else if (drain_data_check && noc_out_data !== flit.data)
           fail($sformatf("noc: drain flit %0d data\n  got      %h\n  expected %h",
                          drain_received - 1, noc_out_data, flit.data));
         else

@@ -922,6 +922,131 @@
     end
   endtask
 
+  // Every element of a labelled tile holds 16'h4000 plus the tile's number,
+  // so any row of it that is read back names the tile.
+  localparam int LABELLED_TILES = 12;
+
+  function automatic tile_t labelled_tile(int number);
+    /*verilator no_inline_task*/
+    tile_t tile;
+    for (int n = 0; n < 1024; n++)
+      tile[n / 32][n % 32] = 16'h4000 + 16'(number);
+    return tile;
+  endfunction
+
+  function automatic int tile_label(logic [15:0] element);
+    return (element[15:8] == 8'h40 && element[7:0] < 8'(LABELLED_TILES)) ? int'(element[7:0]) : -1;
+  endfunction
+
+  // Rows of each labelled tile seen in each slice's lane of the unpack
+  // stream and in each slice's half of the drain flits
+  logic watch_labels = 1'b0;
+  int   drain_flit_index;
+  int   labelled_unpacked [NUM_SLICES][LABELLED_TILES];
+  int   labelled_drained  [NUM_SLICES][LABELLED_TILES];
+  int   unlabelled_rows;
+
+  function automatic void count_row(logic drained, int slice, logic [15:0] element);
+    int label;
+    label = tile_label(element);
+    if (label < 0)
+      unlabelled_rows++;
+    else if (drained)
+      labelled_drained[slice][label]++;
+    else
+      labelled_unpacked[slice][label]++;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (watch_labels) begin
+      if (unp_valid === 1'b1 && unp_ready)
+        for (int s = 0; s < NUM_SLICES; s++)
+          count_row(1'b0, s, unp_data[128*s +: 16]);
+      if (noc_in_active && noc_out_active === 1'b1 && noc_out_valid === 1'b1) begin
+        count_row(1'b1, flit_pair(drain_flit_index), noc_out_data[15:0]);
+        count_row(1'b1, flit_pair(drain_flit_index) + 4, noc_out_data[143:128]);
+        drain_flit_index++;
+      end
+    end
+  end
+
+  // Pack and fill write three tiles each into one buffer of four
+  // tiles at once, and one unpack job reads all six. Each writer claims
+  // its rows from the slice's write head, so every tile commits without a
+  // flag and nothing stalls. The data is undefined.
+  task automatic two_writers(logic [1:0] format, int base, int delay);
+    int          buffer;
+    int          rows;
+    string       what;
+    buffer = buffer_number(1);
+    rows   = rows_per_tile(format);
+    what   = $sformatf("backpressure: %s pack and fill at base %0d, fill %0d cycles after the job",
+                       format_name(format), base, delay);
+    setup_buffer(buffer, base, 4 * rows);
+    fork
+      pack_random(buffer, format, LAYOUT_FACE, 3);
+      begin
+        u_clocks.core_cycles(delay);
+        fill_random(buffer, format, LAYOUT_FACE, 3);
+      end
+    join
+    unpack_tiles(buffer, format, LAYOUT_FACE, XPOSE_NONE, 6, 1'b0);
+    wait_traffic(what, 1500);
+    u_clocks.core_cycles(20);
+    check_pointers(buffer, 6 * rows, 6 * rows, what);
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_no_error(what);
+  endtask
+
+  // An unpack job of 8 tiles and a drain job of 4 read one buffer
+  // of 12 labelled tiles at once. Each claims whole tiles from the slice's
+  // read head, so in every slice each tile is read once, by one of the two.
+  task automatic two_readers();
+    int    buffer;
+    int    unpacked;
+    int    drained;
+    tile_t tiles [$];
+    buffer = buffer_number(2);
+    setup_buffer(buffer, 64, 16 * LABELLED_TILES);
+    for (int t = 0; t < LABELLED_TILES; t++)
+      tiles.push_back(labelled_tile(t));
+    fill_tiles(buffer, FMT_BF16, LAYOUT_FACE, tiles);
+    wait_traffic("backpressure: fill of the labelled tiles", 2000);
+    u_clocks.core_cycles(20);
+    foreach (labelled_unpacked[s, t]) begin
+      labelled_unpacked[s][t] = 0;
+      labelled_drained[s][t]  = 0;
+    end
+    unlabelled_rows        = 0;
+    drain_flit_index       = 0;
+    watch_labels           = 1'b1;
+    u_noc.drain_data_check = 1'b0;
+    unpack_tiles(buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8, 1'b0);
+    drain_tiles(buffer, FMT_BF16, 4, 'h3C);
+    wait_traffic("backpressure: unpack and drain of one buffer", 2000);
+    u_clocks.core_cycles(20);
+    watch_labels           = 1'b0;
+    u_noc.drain_data_check = 1'b1;
+    if (unlabelled_rows != 0)
+      fail($sformatf("backpressure: %0d rows read from one buffer carry no tile label", unlabelled_rows));
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      string wrong;
+      wrong = "";
+      for (int t = 0; t < LABELLED_TILES; t++) begin
+        unpacked = labelled_unpacked[s][t];
+        drained  = labelled_drained[s][t];
+        if (!((unpacked == 16 && drained == 0) || (unpacked == 0 && drained == 16)))
+          wrong = {wrong, $sformatf(" tile %0d in %0d unpack and %0d drain rows;", t, unpacked, drained)};
+      end
+      if (wrong == "")
+        passed_check();
+      else
+        fail($sformatf("backpressure: slice %0d reads each tile in 16 rows of one reader, not so for%s", s, wrong));
+    end
+    check_pointers(buffer, 16 * LABELLED_TILES, 16 * LABELLED_TILES, "backpressure: two readers");
+    expect_no_error("backpressure: two readers");
+  endtask
+
   task automatic test_backpressure();
     int          narrow, other, third, waiting;
     int          accepted;
@@ -1012,6 +1137,15 @@
       wait_traffic($sformatf("backpressure unpack waiting in buffer %0d", b), 500);
     end
     expect_no_error("backpressure");
+
+    // One buffer with two writers, then with two readers
+    two_writers(FMT_BF16, 0, 0);
+    two_writers(FMT_E4M3, 1, 0);
+    two_writers(FMT_BF16, 1, 20);
+    two_writers(FMT_E4M3, 0, 20);
+    two_writers(FMT_BF16, 0, 40);
+    two_writers(FMT_BF16, 1, 60);
+    two_readers();
   endtask
 
   // ----------------------------------------------------------------------
@@ -1031,6 +1165,80 @@
     if (value[field +: 3] != 3'd0)
       fail($sformatf("%s: JOB_STATUS 0x%08h still shows jobs after %0d reads", what, value, polls));
     setup_buffer(buffer, base, size);
+  endtask
+
+  // BUF_CFG of a buffer in use. The pack job goes on from the
+  // cleared write head and takes all its beats, the unpack job goes on, and
+  // every slice's pointers count only what follows the write. A tile that a
+  // job holds across the write commits or releases into the new state, so
+  // OVERFLOW and UNDERFLOW may be set, and the unpack job may wait for a
+  // tile that was committed before the write.
+  task automatic configure_in_use(int delay);
+    int          buffer;
+    int          start;
+    int          received;
+    int          waited;
+    int          remaining;
+    logic [31:0] value;
+    logic [31:0] first;
+    string       what;
+    buffer = 3;
+    what   = $sformatf("tracker: BUF_CFG %0d cycles after the jobs on the buffer", delay);
+    setup_buffer(buffer, 0, 16);
+    start = u_unpack.beats_received;
+    pack_random(buffer, FMT_E5M2, LAYOUT_ROW, 6);
+    unpack_tiles(buffer, FMT_E5M2, LAYOUT_FACE, XPOSE_FULL, 6, 1'b0);
+    u_clocks.core_cycles(delay);
+    u_ring.write(buf_cfg_addr(buffer), buf_cfg_value(0, 16));
+    received = u_unpack.beats_received;
+    waited   = 0;
+    while (u_pack.pending() > 0 && waited < 400) begin
+      u_clocks.core_cycles(1);
+      waited++;
+    end
+    if (u_pack.pending() > 0)
+      fail($sformatf("%s: pack job stopped with %0d beats not taken", what, u_pack.pending()));
+    else
+      passed_check();
+    u_clocks.core_cycles(200);
+    if (u_unpack.beats_received == received)
+      fail($sformatf("%s: no unpack beat after the write", what));
+    else
+      passed_check();
+    u_ring.read(REG_JOB_STATUS, value);
+    if (value[6:4] !== 3'd0)
+      fail($sformatf("%s: JOB_STATUS 0x%08h, pack job not finished", what, value));
+    else
+      passed_check();
+    u_ring.read(buf_ptr_addr(buffer, 0), first);
+    if (first[25:16] > first[9:0] || first[9:0] - first[25:16] > 10'd16 || first[2:0] != 3'd0)
+      fail($sformatf("%s: BUF_PTR[%0d][0] 0x%08h", what, buffer, first));
+    else
+      passed_check();
+    for (int s = 1; s < NUM_SLICES; s++) begin
+      u_ring.read(buf_ptr_addr(buffer, s), value);
+      if (value !== first)
+        fail($sformatf("%s: BUF_PTR[%0d][%0d] 0x%08h, slice 0 reads 0x%08h", what, buffer, s, value, first));
+      else
+        passed_check();
+    end
+    read_error(value);
+    if ((value & ~32'(3)) !== '0)
+      fail($sformatf("%s: ERROR 0x%08h", what, value));
+    else
+      passed_check();
+    u_ring.write(REG_ERROR, 32'(3));
+
+    // An unpack job left waiting takes new tiles packed after a further
+    // write, so that the next case starts with no job held
+    remaining = 6 - (u_unpack.beats_received - start) / 16;
+    if (remaining > 0) begin
+      setup_buffer(buffer, 0, 16);
+      pack_random(buffer, FMT_E5M2, LAYOUT_ROW, remaining);
+    end
+    wait_traffic(what, 1000);
+    u_clocks.core_cycles(20);
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, what);
   endtask
 
   task automatic test_tracker();
@@ -1226,6 +1434,10 @@
     u_clocks.core_cycles(40);
     expect_error(ERR_UNDERFLOW, "tracker underflow");
     check_pointers(spare, 0, 0, "tracker after the underflow");
+
+    // BUF_CFG of a buffer while a pack job and an unpack job run on it
+    configure_in_use(20);
+    configure_in_use(60);
 
     // A BF16 fill tile whose header marks flit 60 as its last. Flit 60 brings
     // row 15 of pair 0, which ends that pair's tile by the count, but pairs 1
