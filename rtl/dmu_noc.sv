@@ -576,12 +576,17 @@ module dmu_noc
   //
   // The stages take each load and send a cycle after the decision, so the
   // flit of a send stands at the head of the chain a cycle later.
+  //
+  // A flit decided before an edge at which the link is down is withdrawn
+  // there, in this register and in the output register. The router dropped
+  // the credit that the flit was decided on, and a drop of one or two
+  // cycles would otherwise let the flit leave at the first edges after it.
   logic                    send_q;
   logic                    row_last_q;
   logic [NOC_HDR_BITS-1:0] hdr_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
+    if (!rst_n || !port_rst_n || !link) begin
       send_q <= 1'b0;
     end else begin
       send_q <= drain_send;
@@ -597,11 +602,18 @@ module dmu_noc
   logic out_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
+    if (!rst_n || !port_rst_n || !link) begin
       out_valid_q <= 1'b0;
-      error_drain <= 1'b0;
     end else begin
       out_valid_q <= send_q;
+    end
+  end
+
+  // Last-row check, also on a withdrawn flit
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      error_drain <= 1'b0;
+    end else begin
       error_drain <= send_q && ((drain_bus[0][128] != row_last_q) || (drain_bus[PAIRS][128] != row_last_q));
     end
   end

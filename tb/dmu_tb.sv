@@ -168,6 +168,7 @@ module dmu_tb;
       "backpressure":              return 30000.0;
       "workload":                  return 50000.0;
       "tracker":                   return 40000.0;
+      "noc":                       return 25000.0;
       default:                     return 10000.0;
     endcase
   endfunction

@@ -34,6 +34,7 @@ module dmu_tb_noc
   // ----------------------------------------------------------------------
 
   logic  router_active;
+  int    drop_edges;
   int    fill_percent;
   int    drain_percent;
   logic  drain_data_check;
@@ -57,8 +58,14 @@ module dmu_tb_noc
   longint  cycle;
   longint  up_cycle;
 
+  // Drain flits lost in the drops since the last flit received
+  int      drop_losses;
+  int      drop_allowance;
+  int      drop_length;
+
   initial begin
     router_active    = 1'b1;
+    drop_edges       = 0;
     fill_percent     = 100;
     drain_percent    = 100;
     drain_data_check = 1'b1;
@@ -78,6 +85,9 @@ module dmu_tb_noc
     drain_received   = 0;
     cycle            = 0;
     up_cycle         = 0;
+    drop_losses      = 0;
+    drop_allowance   = 0;
+    drop_length      = 0;
   end
 
   // ----------------------------------------------------------------------
@@ -97,6 +107,13 @@ module dmu_tb_noc
     // cycle after the link's first, so credit k counts at edge k after it.
     if (link && !link_up)
       up_cycle = cycle;
+    if (!link && link_up) begin
+      drop_length = 0;
+      if (drain_expected.size() > 0)
+        drop_allowance += 3;
+    end
+    if (!link)
+      drop_length++;
     if (link && noc_in_credit === 1'b1 && credits_since_up < NOC_FILL_DEPTH) begin
       if (cycle - up_cycle != longint'(credits_since_up + 1)) begin
         if (judge)
@@ -134,20 +151,34 @@ module dmu_tb_noc
     if (judge && $isunknown(noc_in_credit))
       fail("noc: noc_in_credit is unknown");
 
-    // Drain flits
-    if (link && noc_out_credit)
-      drain_granted++;
+    // Drain flits. A flit needs a credit counted at an earlier edge, since
+    // the DMU cannot have decided it on a credit that counts with it.
     if (judge && $isunknown(noc_out_valid))
       fail("noc: noc_out_valid is unknown");
-    // A drain flit at an edge without the link is lost, and the drain goes
-    // on with the next flit.
+    // A drain flit at an edge without the link is lost, and so are the
+    // flits that the DMU withdraws there, at most three for each drop. The
+    // drain goes on with the next flit.
     if (judge && !link && noc_out_valid === 1'b1 && drain_expected.size() > 0) begin
       void'(drain_expected.pop_front());
       drain_lost++;
+      drop_losses++;
+    end
+    if (judge && link && noc_out_valid === 1'b1 && drop_allowance > 0) begin
+      while (drain_expected.size() > 1 && drop_losses < drop_allowance
+             && (noc_out_hdr !== drain_expected[0].header || noc_out_data !== drain_expected[0].data)) begin
+        void'(drain_expected.pop_front());
+        drain_lost++;
+        drop_losses++;
+      end
+      if (drop_losses > drop_allowance)
+        fail($sformatf("noc: %0d drain flits lost in %0d link drops", drop_losses, drop_allowance / 3));
+      drop_losses    = 0;
+      drop_allowance = 0;
     end
     if (judge && link && noc_out_valid === 1'b1) begin
       if (drain_granted == 0)
-        fail("noc: drain flit sent without a credit");
+        fail($sformatf("noc: drain flit sent without a credit, %0d cycles after link-up (last drop %0d cycles)",
+                       cycle - up_cycle, drop_length));
       else
         drain_granted--;
       drain_buffered++;
@@ -166,13 +197,17 @@ module dmu_tb_noc
           passed_check();
       end
     end
+    if (link && noc_out_credit)
+      drain_granted++;
 
     // Router output buffer drains at its own rate
     if (drain_buffered > 0 && $urandom_range(99) < drain_percent)
       drain_buffered--;
 
     // Next cycle's outputs
-    noc_in_active <= router_active;
+    noc_in_active <= router_active && drop_edges == 0;
+    if (drop_edges > 0)
+      drop_edges--;
     if (link && router_active && fill_credits > 0 && fill_queue.size() > 0
         && $urandom_range(99) < fill_percent) begin
       flit = fill_queue.pop_front();
@@ -194,6 +229,12 @@ module dmu_tb_noc
   // ----------------------------------------------------------------------
   // Test tasks
   // ----------------------------------------------------------------------
+
+  // The link is down at exactly the given number of edges. noc_in_active
+  // falls at the model's next edge.
+  task automatic drop_link(int edges);
+    drop_edges = edges;
+  endtask
 
   task automatic wait_idle(int limit, output logic done);
     int waited;

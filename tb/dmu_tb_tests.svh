@@ -853,6 +853,24 @@
     $display("noc: %0d drain flits lost at the link drop", u_noc.drain_lost);
     expect_no_error("noc");
 
+    // Drops of one and two edges in mid-drain, at several phases of the
+    // drain. The router grants its free depth again after each, so a flit
+    // that left before a new credit would overflow it.
+    begin
+      int lost;
+      lost = u_noc.drain_lost;
+      pack_random(drain_buffer, FMT_BF16, LAYOUT_FACE, 4);
+      drain_tiles(drain_buffer, FMT_BF16, 4, 8'h43);
+      for (int i = 0; i < 8; i++) begin
+        wait (u_noc.drain_expected.size() < 240 - 24 * i);
+        u_clocks.core_cycles(i / 2);
+        u_noc.drop_link(1 + i % 2);
+      end
+      wait_traffic("noc drain across short link drops", 3000);
+      $display("noc: %0d drain flits lost at eight short link drops", u_noc.drain_lost - lost);
+      expect_no_error("noc short link drops");
+    end
+
     // A fill held by the router until the ring answers a BUF_CFG write to
     // its buffer lands at the new base in every slice. The old base's rows
     // belong to a second buffer, whose tile must come back unchanged.
