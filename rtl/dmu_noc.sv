@@ -91,30 +91,30 @@ module dmu_noc
   // Fill input queue and its credits
   // ----------------------------------------------------------------------
 
-  // The queue and the owed credits start over whenever the link is down.
-  logic                               fill_rst_n;
-  logic                               fill_push;
-  logic                               fill_pop;
-  logic                               fill_not_empty;
-  logic [NOC_BITS+7:0]                fill_head;
-  logic [$clog2(NOC_FILL_DEPTH+1)-1:0] credits_owed;
+  localparam int FILL_COUNT_BITS = $clog2(NOC_FILL_DEPTH + 1);
 
-  assign fill_rst_n = rst_n && link;
-  assign fill_push  = noc_in_valid && link;
+  logic                       fill_push;
+  logic                       fill_pop;
+  logic                       fill_not_empty;
+  logic [NOC_BITS+7:0]        fill_head;
+  logic [FILL_COUNT_BITS-1:0] fill_count;
+  logic [FILL_COUNT_BITS-1:0] credits_owed;
+
+  assign fill_push = noc_in_valid && link;
 
   dmu_wide_fifo #(
     .WIDTH (NOC_BITS + 8),
     .DEPTH (NOC_FILL_DEPTH)
   ) u_fill_queue (
     .clk        (clk),
-    .rst_n      (fill_rst_n),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (fill_push),
     .push_data  ({noc_in_hdr[7:0], noc_in_data}),
     .pop        (fill_pop),
     .head_data  (fill_head),
     .head_valid (fill_not_empty),
-    .count      ()
+    .count      (fill_count)
   );
 
   logic credit_send;
@@ -123,9 +123,15 @@ module dmu_noc
   assign credit_send   = (credits_owed != '0);
   assign noc_in_credit = credit_q;
 
+  // The queue keeps its flits across a link drop, because each of them
+  // counted. While the link is down the owed credits track the free
+  // entries, so the router gets back exactly the room it lost.
   always_ff @(posedge clk) begin
-    if (!fill_rst_n || !port_rst_n) begin
-      credits_owed <= ($clog2(NOC_FILL_DEPTH+1))'(NOC_FILL_DEPTH);
+    if (!rst_n || !port_rst_n) begin
+      credits_owed <= FILL_COUNT_BITS'(NOC_FILL_DEPTH);
+      credit_q     <= 1'b0;
+    end else if (!link) begin
+      credits_owed <= FILL_COUNT_BITS'(NOC_FILL_DEPTH) - fill_count + FILL_COUNT_BITS'(fill_pop);
       credit_q     <= 1'b0;
     end else begin
       credit_q     <= credit_send;
@@ -164,7 +170,7 @@ module dmu_noc
   end
 
   always_ff @(posedge clk) begin
-    if (!fill_rst_n) begin
+    if (!rst_n) begin
       fill_flit       <= '0;
       error_fill_last <= 1'b0;
     end else begin

@@ -58,6 +58,11 @@ module dmu_tb_noc
   longint  cycle;
   longint  up_cycle;
 
+  // Fill flits that the DMU may still hold in its queue, at most
+  int      fill_held;
+  int      held_at_up;
+  int      flits_since_up;
+
   // Drain flits lost in the drops since the last flit received
   int      drop_losses;
   int      drop_allowance;
@@ -85,6 +90,9 @@ module dmu_tb_noc
     drain_received   = 0;
     cycle            = 0;
     up_cycle         = 0;
+    fill_held        = 0;
+    held_at_up       = 0;
+    flits_since_up   = 0;
     drop_losses      = 0;
     drop_allowance   = 0;
     drop_length      = 0;
@@ -103,10 +111,15 @@ module dmu_tb_noc
     cycle <= cycle + 1;
     link = noc_in_active && noc_out_active === 1'b1;
 
-    // Link state. The DMU gives its fill credits one a cycle from the
-    // cycle after the link's first, so credit k counts at edge k after it.
-    if (link && !link_up)
-      up_cycle = cycle;
+    // Link state. The DMU gives a fill credit for each free entry of its
+    // queue one a cycle from the cycle after the link's first, so credit k
+    // counts at edge k after it. Only the entries that the DMU cannot be
+    // holding are known to be free.
+    if (link && !link_up) begin
+      up_cycle       = cycle;
+      held_at_up     = fill_held;
+      flits_since_up = 0;
+    end
     if (!link && link_up) begin
       drop_length = 0;
       if (drain_expected.size() > 0)
@@ -114,7 +127,7 @@ module dmu_tb_noc
     end
     if (!link)
       drop_length++;
-    if (link && noc_in_credit === 1'b1 && credits_since_up < NOC_FILL_DEPTH) begin
+    if (link && noc_in_credit === 1'b1 && credits_since_up < NOC_FILL_DEPTH - held_at_up) begin
       if (cycle - up_cycle != longint'(credits_since_up + 1)) begin
         if (judge)
           fail($sformatf("noc: fill credit %0d after link-up came %0d cycles after the link's first cycle",
@@ -132,6 +145,7 @@ module dmu_tb_noc
     if (noc_in_valid) begin
       if (link) begin
         flits_sent++;
+        flits_since_up++;
         if (noc_in_hdr[HDR_LAST_BIT])
           fill_tile_times.push_back(cycle);
       end
@@ -150,6 +164,14 @@ module dmu_tb_noc
     end
     if (judge && $isunknown(noc_in_credit))
       fail("noc: noc_in_credit is unknown");
+    if (link) begin
+      fill_held = held_at_up + flits_since_up;
+      if (fill_held > NOC_FILL_DEPTH + flits_since_up - credits_since_up)
+        fill_held = NOC_FILL_DEPTH + flits_since_up - credits_since_up;
+    end
+    // The DMU's side goes down only in its reset, which empties the queue
+    if (noc_out_active !== 1'b1)
+      fill_held = 0;
 
     // Drain flits. A flit needs a credit counted at an earlier edge, since
     // the DMU cannot have decided it on a credit that counts with it.

@@ -871,6 +871,24 @@
       expect_no_error("noc short link drops");
     end
 
+    // Drops between fill tiles with the fill queue backed up. The second
+    // tile waits for room in a buffer of 10 or 11 rows, and the link drops
+    // for four edges from 0 to 4 cycles after its last flit. Every flit
+    // had counted, so both tiles unpack with their data.
+    for (int rows = 10; rows <= 11; rows++)
+      for (int delay = 0; delay <= 4; delay++) begin
+        setup_buffer(error_buffer, 384, rows);
+        fill_random(error_buffer, FMT_E4M3, LAYOUT_FACE, 2);
+        wait (u_noc.fill_queue.size() == 0);
+        u_clocks.core_cycles(delay);
+        u_noc.drop_link(4);
+        u_clocks.core_cycles(12);
+        unpack_tiles(error_buffer, FMT_E4M3, LAYOUT_FACE, XPOSE_NONE, 2);
+        wait_traffic($sformatf("noc fill of %0d rows, link drop %0d cycles after the tile", rows, delay), 1000);
+        wait_fill_credits(NOC_FILL_DEPTH, 20, "noc fill credits after a drop between tiles");
+      end
+    expect_no_error("noc fill across drops between tiles");
+
     // A fill held by the router until the ring answers a BUF_CFG write to
     // its buffer lands at the new base in every slice. The old base's rows
     // belong to a second buffer, whose tile must come back unchanged.
