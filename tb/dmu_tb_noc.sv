@@ -253,7 +253,7 @@ module dmu_tb_noc
   // ----------------------------------------------------------------------
 
   // The link is down at exactly the given number of edges. noc_in_active
-  // falls at the model's next edge.
+  // falls at the model's next edge, and a count of zero ends a drop there.
   task automatic drop_link(int edges);
     drop_edges = edges;
   endtask

@@ -887,6 +887,24 @@
         wait_traffic($sformatf("noc fill of %0d rows, link drop %0d cycles after the tile", rows, delay), 1000);
         wait_fill_credits(NOC_FILL_DEPTH, 20, "noc fill credits after a drop between tiles");
       end
+
+    // The same with the link down until the unpack has made room, up again
+    // 10, 13 or 16 cycles after the first unpack beat, so that the queue
+    // has drained in part at link-up and its credits come back split.
+    for (int delay = 10; delay <= 16; delay += 3) begin
+      int beats;
+      setup_buffer(error_buffer, 384, 10);
+      fill_random(error_buffer, FMT_E4M3, LAYOUT_FACE, 2);
+      wait (u_noc.fill_queue.size() == 0);
+      u_noc.drop_link(1000);
+      beats = u_unpack.beats_received;
+      unpack_tiles(error_buffer, FMT_E4M3, LAYOUT_FACE, XPOSE_NONE, 2);
+      wait (u_unpack.beats_received > beats);
+      u_clocks.core_cycles(delay);
+      u_noc.drop_link(0);
+      wait_traffic($sformatf("noc fill, link up %0d cycles after the unpack started", delay), 1000);
+      wait_fill_credits(NOC_FILL_DEPTH, 20, "noc fill credits after a drop across the unpack");
+    end
     expect_no_error("noc fill across drops between tiles");
 
     // A fill held by the router until the ring answers a BUF_CFG write to
