@@ -236,8 +236,9 @@ behaviour is given in the "DMU Specification", section 9.
 A power-up sequence is:
 
 1. Hold ``trst_n``, ``rst_core_n`` and ``rst_ring_n`` low with ``clk_core`` and ``clk_ring`` running.
-2. Release the resets. ``noc_out_active`` rises one cycle after the core leaves reset, and the fill
-   credits follow once the router raises ``noc_in_active``.
+2. Release the resets. ``noc_out_active`` rises at edge 3 of the release of ``rst_core_n``
+   ("DMU Specification", section 9.1), and the fill credits follow once the router raises
+   ``noc_in_active``.
 3. Configure the buffers (``BUF_CFG``) and wait for the ring's answer before writing jobs or sending fill
    to them.
 

@@ -380,7 +380,9 @@ pack in the slice, crossbar in the destination slice, fill in the slice and drai
 Both streams use valid and ready. A beat is transferred at a rising edge of ``clk_core`` at which valid
 and ready are both high. On the unpack stream ``unp_valid``, ``unp_data`` and ``unp_last`` come from
 registers, and once ``unp_valid`` is high it stays high with the same data until the beat is taken. On the
-pack stream ``pck_ready`` comes from a register and may fall without a transfer. The math engine may hold
+pack stream ``pck_ready`` comes from a register and may fall without a transfer, and ``pck_valid`` may
+fall without a transfer too. Only an edge at which ``pck_valid`` and ``pck_ready`` are both high takes a
+beat, and ``pck_data`` and ``pck_last`` are ignored at every other edge. The math engine may hold
 ``pck_valid`` low for any number of cycles between beats.
 
 4.2 Beats and lanes
@@ -392,10 +394,12 @@ tile row and column is given in the "DMU Specification", section 3.2. For transp
 carries the face-transposed tile (every face transposed in place) or the transposed 32x32 tile in the same
 map.
 
-The unpack stream sends a beat only when all eight lanes have one, so its lanes are always aligned. The pack
-stream takes a beat only when all eight slices hold a pack credit. A ``pck_last`` that disagrees with the
-beat count (1 on a beat other than 15, or 0 on beat 15) sets ``ERROR.PACK_LAST`` and the count restarts
-after a beat with ``pck_last`` high.
+The unpack stream sends a beat only when all eight lanes have one, so its lanes are always aligned. The
+pack stream takes a beat only when all eight slices hold a pack credit. A ``pck_last`` that disagrees with
+the beat count (1 on a beat other than 15, or 0 on beat 15) sets ``ERROR.PACK_LAST`` and the count
+restarts after a beat with ``pck_last`` high. The slices frame each tile by their own count of 16 beats,
+so the same beat sets ``LANE_LAST`` in every slice when the slice's pack job takes it, and ``ERROR``
+then reads 0x00FF0208 if no other flag is set. ``LANE_LAST`` stays set until a core reset (section 7.4).
 
 4.3 Throughput and latency
 --------------------------
@@ -426,15 +430,20 @@ cycle break that rule: the lower-numbered source is passed and ``ERROR.XBAR_CONF
 5.1 Link
 --------
 
-``noc_out_active`` is the DMU's side of the link. It comes from a register, is low in reset and rises one
-cycle after the core leaves reset. ``noc_in_active`` is the router's side. The link is up in a cycle in
-which both are high, and a flit or a credit counts only at an edge at which the link is up.
+``noc_out_active`` is the DMU's side of the link. It comes from a register, is low in reset and rises at
+edge 3 of the release of ``rst_core_n`` ("DMU Specification", section 9.1). ``noc_in_active`` is the
+router's side. The link is up in a cycle in which both are high, and a flit or a credit counts only at an
+edge at which the link is up.
 
 When the link comes up, the DMU returns ``NOC_FILL_DEPTH`` (8) fill credits on ``noc_in_credit``, one a
 cycle, starting in the cycle after the first cycle of the link. The router starts with no fill credits.
 The DMU starts with no drain credits, and the router grants its own buffer depth (at most 63) on
 ``noc_out_credit``, one a cycle. When the link goes down, both sides drop every credit they hold, and the
 DMU empties its fill input queue and restarts its flit count at flit 0.
+
+A drop may last a single cycle, that is one edge at which the link is down, and has the same effect as a
+longer one. After a drop no drain flit leaves until the router has granted a credit after the link came
+up.
 
 5.2 Fill
 --------
@@ -463,10 +472,11 @@ listed below.
      - Source tag, ignored
 
 Flit ``k`` of a tile carries tile row ``k/4`` of slices ``k%4`` (bits 127:0) and ``k%4+4`` (bits 255:128),
-as in the "DMU Specification", section 3.5. A tile is ``4R`` flits, and tiles are not interleaved. The data
-is the stored row, so the layout plays no part. The DMU counts flits. A last bit that disagrees with the
-count sets ``ERROR.FILL_LAST``, and the count restarts at flit 0 after a flit whose last bit is high or whose
-count ends the tile, whichever comes first.
+as in the "DMU Specification", section 3.5. A tile is ``4R`` flits, every flit of a tile carries the same
+format, and tiles are not interleaved. A tile whose format changes between its flits is not supported. The
+data is the stored row, so the layout plays no part. The DMU counts flits. A last bit that disagrees with
+the count sets ``ERROR.FILL_LAST``, and the count restarts at flit 0 after a flit whose last bit is high
+or whose count ends the tile, whichever comes first.
 
 A flit whose buffer field is ``NUM_BUFFERS`` or more is still counted, and its two rows are dropped by
 their slices, wherever they fall in the tile. Each of the two slices returns the row's fill credit as
@@ -554,15 +564,21 @@ marks a slot that holds a packet. The packet fields are listed below.
 --------------------------
 
 A request with hop 0 is for this node and is consumed. A request with hop greater than 0 leaves with its
-hop decremented. Responses, and packets of kind 3, pass unchanged. A response has hop 0, kind 2, the request's tag and address, a
-status and data: the read value for a read, and the written value for a write.
+hop decremented. Responses, and packets of kind 3, pass unchanged. A response has hop 0, kind 2, the
+request's tag and address, a status and data. The data of an ``OK`` or ``FULL`` response is the read value
+for a read and the written value for a write. A response with status ``CORE_RESET``, ``BUSY`` or
+``BAD_ADDR`` carries the request's data field unchanged.
 
 A request for a ring-domain register (ID, STATUS, SCRATCH), a bad address, a busy node or a core in reset
 is answered in the request's own slot, so a request that arrives in ring cycle ``k`` is answered on
-``ring_out`` in cycle ``k+2``. A request for a core-domain register starts an access through the
-request and acknowledge handshake into the core domain, leaves its slot empty, and is answered in the
-first empty slot after the access completes. The node holds one core access at a time. It is busy from the access's start until its response has
-left, and after a ring reset until an acknowledge left over from an access cut short has fallen.
+``ring_out`` in cycle ``k+2``. A request for a core-domain register starts an access through the request
+and acknowledge handshake into the core domain, leaves its slot empty, and is answered in the first empty
+slot after the access completes. The node holds one core access at a time. It is busy from the access's
+start until its response has left and the handshake's acknowledge has fallen in the ring domain. A
+core-register request whose slot comes up to two slots after the response's can therefore be answered
+``BUSY`` at ring clocks up to 300 MHz, the specified 200 MHz included, and up to three slots after it at
+any ring clock up to about 600 MHz, the limit given in the "DMU Integration Notes", section 6. After a
+ring reset the node is also busy until an acknowledge left over from an access cut short has fallen.
 
 .. list-table::
    :header-rows: 1
@@ -672,8 +688,9 @@ nothing, and such a read returns 0. Ring-domain registers work while the core is
 
 ``b`` runs from 0 to ``NUM_BUFFERS``-1 (``NUM_BUFFERS`` is 12), and addresses of higher buffers answer
 ``BAD_ADDR``. A BUF_CFG write resets ``wr`` and ``rd`` of the buffer in every slice to 0 and broadcasts
-the new base and size to every slice, and the ring answers it after every slice holds them. When it may
-be written, and what may start after its answer, is given in the "DMU Specification", section 7.3. A BUF_CFG write with a size above 512 is not applied and sets ``ERROR.BAD_CFG``. A base and size
+the new base and size to every slice, and the ring answers it after every slice holds them. When it may be
+written, and what may start after its answer, is given in the "DMU Specification", section 7.3. A BUF_CFG
+write with a size above 512 is not applied, sets ``ERROR.BAD_CFG`` and answers ``OK``. A base and size
 whose sum exceeds 512 wrap modulo 512.
 
 7.2 STATUS
@@ -781,7 +798,9 @@ The four slice flags are sticky in each slice until its reset, and each is raise
    * - 0
      - JOB_DROP
      - A broadcast job was dropped, because it named a buffer of ``NUM_BUFFERS`` or more, kind 3, or
-       transpose 3 on an unpack job, or because the slice's queue of that kind was full
+       transpose 3 on an unpack job, or because the slice's queue of that kind was full. No job written
+       over the ring sets it, because the ring node drops a bad descriptor and refuses a job of a full
+       kind before the broadcast (section 8)
    * - 1
      - LANE_LAST
      - ``pck_lane_last`` disagreed with the slice's beat count
@@ -945,7 +964,8 @@ Every case in which two requests can meet on one address or resource is listed b
    * - Commits of the pack engine and the fill writer in one cycle
      - Pack goes first on ``trk_commit``, and the fill commit follows a cycle later.
    * - BUF_CFG write while a buffer is in use
-     - Base and size change and all pointers of the buffer go to 0 in every slice. A commit or release of
+     - Not a supported use ("DMU Specification", section 7.3, rule 1). If it is written, base and size
+       change and all pointers of the buffer go to 0 in every slice. A commit or release of
        that buffer that leaves its slice in cycle 1 of the write ("DMU Specification", section 6.4) is
        dropped without a flag, earlier ones are applied before the clear, and later ones are checked
        against the new state. Jobs on the buffer continue, and its data is abandoned.
