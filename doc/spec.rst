@@ -264,6 +264,9 @@ the rules below are the ones it implements. Round to nearest even (RNE) is used 
    * - BFP8
      - sign and 7-bit magnitude ``m``, shared 8-bit exponent ``E``
      - ``(-1)^s * m * 2^(E-133)``, exact, subnormal results included. ``m = 0`` gives zero with the sign.
+       ``E = 255`` with ``m`` of 64 or more has no BF16 value and gives exponent field 255 with fraction
+       ``2(m-64)`` and the sign, which is infinity for ``m = 64`` and NaN above. The packer never writes
+       ``E = 255``, but NoC fill can.
      - See below.
 
 The BFP8 encoder works on a group of 16 elements. Let ``e`` be an element's biased BF16 exponent, taken
@@ -1237,11 +1240,12 @@ that its clock shares that slice's branch. A cluster is cut into bins of 50 um w
 those behind gates included. Each bin has a root buffer in the channel beside its registers, fed along the
 channels from a buffer of its slice's branch. A clock gate whose registers fall in more than one bin is
 copied once for each further bin, and every copy is placed at the centre of its registers. The tree
-builder makes only the trees below the bin roots, through the gates. Where a gate's output load after
-routing comes within 5% of its limit at either corner, the timing ECO adds a copy of the gate on the same
-clock and enables for half its registers. The test clock mux lies on
-``clk_ring`` only. It is placed at the centre of the ring registers, and its ``clk_core`` input is fed from
-the trunk like a bin.
+builder makes only the trees below the bin roots, through the gates. After routing, the timing ECO copies
+each clock gate whose output load exceeds 65% of its limit at the slow or the fast corner, or one of whose
+registers' clock pins reads more than 55 ps of slew at the typical corner. The copy takes the same clock
+and enables, drives the half of the registers on one side of their median, and stands at their centre. The
+test clock mux lies on ``clk_ring`` only. It is placed at the centre of the ring registers, and its
+``clk_core`` input is fed from the trunk like a bin.
 
 After the tree, each bin root, each slice clock pin and the mux's ``clk_core`` input is delayed by a chain
 of BUFx2 pads until the mean late arrival of its registers at SS is within 6 ps of the latest branch. A
@@ -1333,13 +1337,13 @@ with the crosstalk buffering off (ck9, ck10)").
 The buffers that the script places stand two rows apart where they fall within 10 um of each other, and
 after the builder's trees below the bins every BUFx12 and clock gate moves by whole rows to supply rails
 that it shares with no other between two M7 straps (``CTS_STACK_ROWS``, ``CTS_ROW_SEARCH``). In runs
-``ck10`` and ``ck12`` the feed buffers of one branch stood side by side in one row, and the drop along
-its rails took the top to 4.31% (run record "Top clock buffers on rails of their own, gate copies by
-slew and levelling pads (ck13 to ck20)"). The timing ECO copies each clock gate whose registers' clock
-pins read over 55 ps at TT or whose load exceeds 65% of its limit, and pads with BUFx2 every gate or leaf
-buffer whose core-clock registers arrive a pad delay or more before the mean; its third round copies
-nothing and only pads, which levels the copies of the second. Its figures across both levels, after
-routing and extraction, are shown below (``make clock-report-levels``, slice run ``route6``).
+``ck10`` and ``ck12`` the feed buffers of one branch stood side by side in one row, and the drop along its
+rails took the top to 4.31% (run record "Top clock buffers on rails of their own, gate copies by slew and
+levelling pads (ck13 to ck20)"). The timing ECO copies clock gates by the rule of section 12.1, and pads
+with BUFx2 every gate or leaf buffer whose core-clock registers arrive a pad delay or more before the
+mean; its third round copies nothing and only pads, which levels the copies of the second. Its figures
+across both levels, after routing and extraction, are shown below (``make clock-report-levels``, slice run
+``route6``).
 
 .. list-table::
    :header-rows: 1
