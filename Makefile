@@ -42,12 +42,14 @@ ci:
 # exactly. The top's sign-off takes 10 jobs: at 12, beside other runs, it
 # ran out of memory (run m11). A failing check does not stop the others;
 # make fails at the end if any failed. The wall time of each part goes to
-# signoff/wall_time.txt.
+# signoff/wall_time.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv
+# from this run's figures, after a change that moves them.
 SIGNOFF_SLICE_RUN = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu_slice.toml)
 SIGNOFF_TOP_RUN   = $(shell sed -n 's/^run *= *"\(.*\)"/\1/p' signoff/dmu.toml)
 SIGNOFF_RUNS      = SLICE_RUN=$(SIGNOFF_SLICE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN)
 SIGNOFF_TOP_DRC   = $(BUILD)/dmu/reports/asap7/dmu/$(SIGNOFF_TOP_RUN)/5_route_drc.rpt
 SIGNOFF_JOBS      ?= 10
+SIGNOFF_RECORD    ?=
 SIGNOFF_WALL      = $(BUILD)/signoff/wall_time.txt
 signoff_mark      = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_WALL)
 
@@ -59,7 +61,7 @@ signoff:
 	$(MAKE) gds-slice THREADS=8 $(SIGNOFF_RUNS)
 	$(MAKE) views-slice $(SIGNOFF_RUNS)
 	$(call signoff_mark,slice layout and views done)
-	( signoff run signoff/dmu_slice.toml -j 4 --out $(BUILD)/signoff/dmu_slice \
+	( signoff run signoff/dmu_slice.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/dmu_slice \
 	    > $(BUILD)/signoff/dmu_slice.log 2>&1; echo $$? > $(BUILD)/signoff/dmu_slice.status; \
 	  $(call signoff_mark,slice sign-off done) ) &
 	$(MAKE) place-top THREADS=8 $(SIGNOFF_RUNS)
@@ -89,7 +91,7 @@ signoff:
 	failed=0; \
 	[ "$$(cat $(BUILD)/signoff/dmu_slice.status)" = 0 ] || failed=1; \
 	tail -1 $(BUILD)/signoff/dmu_slice.log; \
-	signoff run signoff/dmu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dmu || failed=1; \
+	signoff run signoff/dmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/dmu || failed=1; \
 	$(call signoff_mark,top sign-off done); \
 	for target in check-floorplan-top vt-share clock-report-levels flat-timing drop-sum \
 	              bist-sim-final bist-sim-final-fault xprop-final-top; do \
