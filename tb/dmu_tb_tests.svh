@@ -381,8 +381,6 @@
     c = buffer_number(2);
     d = buffer_number(3);
     setup_quarters();
-    alone_phase(a);
-    setup_quarters();
 
     // Prefill A, which also gives the rate of pack alone
     pack_first = u_pack.last_times.size();
@@ -466,6 +464,10 @@
 
     // Row-major streams from one bank
     row_major_phase();
+
+    // Each stream alone
+    setup_quarters();
+    alone_phase(a);
     expect_no_error("workload");
 
     // Every pair of stored formats in both layouts, on one buffer and on
