@@ -63,15 +63,19 @@ A slice sends its commits on one register shared by both buffers and its release
 absolute pointers, and a ``BUF_CFG`` write resets the buffer and sends the configuration to every
 slice. The math engine's pack stream gives each lane a beat at once, and the unpack stream takes a beat
 only when both lanes hold one. The NoC side has the router, the DMU's fill queue of depth 2, the credit
-return, link down and link up, and the drain with its own credits.
+return, link down and link up, and the drain with its own credits. At a link drop both sides drop every
+credit, and the DMU keeps its fill queue, which goes on passing flits to the slices while the link is
+down, and the slices keep their flit counts. At link-up the DMU owes a credit for each free queue entry,
+and then one for each entry as it frees. The router drops the link only between tiles and resends
+nothing.
 
 3.2 Rules decided in the model
 ------------------------------
 
 The model needed the rules below. The specification states rules 1 and 2 (sections 3.6 and 7.2) and
-rules 3 and 4 (section 7.3). In the built design rules 3 and 4 hold through the ring's crossing latency
-rather than through ``job_done`` and a wait for the slices, so software reads ``JOB_STATUS`` before it
-writes ``BUF_CFG``. Rule 5 is not built, and the router drops its link only between tiles.
+rules 3 and 4 (section 7.3), and the interface specification states rule 5 (sections 5.1 and 5.4). In
+the built design rules 3 and 4 hold through the ring's crossing latency rather than through ``job_done``
+and a wait for the slices, so software reads ``JOB_STATUS`` before it writes ``BUF_CFG``.
 
 .. list-table::
    :header-rows: 1
@@ -97,24 +101,26 @@ writes ``BUF_CFG``. Rule 5 is not built, and the router drops its link only betw
        and fills of that buffer start only after that answer. Job and configuration broadcasts keep
        their order.
    * - 5
-     - After a link drop the router resends, from its first flit, the oldest tile of which the DMU has
-       not credited every flit. The DMU counts the first ``NOC_FILL_DEPTH`` credits after the link comes
-       up as initial ones and the rest as flits freed in order, so both sides agree on that tile. The DMU
-       then drops, and credits at once, as many resent flits as it had already passed to the slices
-       since that tile began. A second drop during this skip adds the remaining skip to the new one.
+     - A link drop keeps the DMU's fill queue and the slices' flit counts, since every flit in them
+       counted at an edge at which the link was up. At link-up the DMU returns a credit for each free
+       queue entry, not ``NOC_FILL_DEPTH``, and then one for each entry as it frees. The router drops the
+       link only between tiles and resends nothing.
 
 3.3 What it leaves out
 ----------------------
 
-The model leaves out the bank ports and all timing, which the pipeline model and the bench cover. Work
-on one buffer starts only while the other buffer is quiet, because both buffers active together ran past
+The model leaves out the bank ports and all timing, which the pipeline model and the bench cover. Work on
+one buffer starts only while the other buffer is quiet, because both buffers active together ran past
 five minutes, so the two buffers meet only in turn on the shared commit and release registers. A job is
 one tile and is given to a slice only when its previous job is done, so the job queue is not modelled.
-The router queues one fill tile at a time, a ``BUF_CFG`` write keeps the size at 3 rows, and the drain
-credit depth is 1. Pointers count modulo 6, which a size of 3 divides, so this model cannot show the row wrap of
-finding 1. A run with pointers modulo 8 and the bank row taken as the pointer modulo the size found no
-error within 90 seconds, so finding 1 rests on the arithmetic alone and on its bench test. The tracker's base
-addresses are not modelled, since buffers never share rows.
+The router queues one fill tile at a time and takes the next once it has sent every flit of the one
+before, a ``BUF_CFG`` write keeps the size at 3 rows, and the drain credit depth is 1. A link drop in the
+middle of a fill tile is not modelled, because the router drops the link only between tiles. A drain flit
+leaves only while the link is up and the DMU holds a credit, so the drain flits that a drop loses or
+withdraws are left to the bench. Pointers count modulo 6, which a size of 3 divides, so this model cannot
+show the row wrap of finding 1. A run with pointers modulo 8 and the bank row taken as the pointer modulo
+the size found no error within 90 seconds, so finding 1 rests on the arithmetic alone and on its bench
+test. The tracker's base addresses are not modelled, since buffers never share rows.
 
 4. Pipeline model
 =================
@@ -158,17 +164,20 @@ The figures below come from ``make model`` on two threads.
      - Time
      - Result
    * - buffer_protocol
-     - 11,715,408
-     - 76,020,336
-     - 238 s
+     - 9,990,864
+     - 61,855,344
+     - 235 s
      - no error
    * - tracker_pipeline
      - 8,472
      - 542,208
-     - 10 s
+     - 11 s
      - no error
 
-Each rejected rule was run once in a copy of its model, and each failed as listed below.
+Each rejected rule was run once in a copy of its model, and each failed as listed below. The rejected
+link rules and ``job_done`` rule of the message model were run on one thread on the present model, which
+makes the count of states before the failure repeatable. The configuration rule was run on the model
+before its link rule changed, and not again.
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +188,13 @@ Each rejected rule was run once in a copy of its model, and each failed as liste
      - Failure
    * - buffer_protocol
      - ``job_done`` as soon as the last commit or release leaves
-     - configuration reaches a slice with its commit in flight, in 3,963 states
+     - configuration reaches a slice with its commit in flight, in 3,951 states
    * - buffer_protocol
-     - No skip of resent flits after a link drop
-     - a resent row arrives out of order, in 4,380 states
+     - Fill queue emptied at a link drop
+     - a row of the next tile reaches a fill writer in the middle of a tile, in 10,007 states
    * - buffer_protocol
-     - Skip only the flits passed of the current tile
-     - a resent row arrives out of order after a second drop, in 6,360 states
+     - ``NOC_FILL_DEPTH`` credits at link-up with the fill queue kept
+     - router credits, credits owed and queued flits exceed the depth after link-up, in 1,498 states
    * - buffer_protocol
      - Fill or job before the slices hold a new configuration
      - a fill row written before the configuration arrives
@@ -199,9 +208,9 @@ Each rejected rule was run once in a copy of its model, and each failed as liste
 6. Findings
 ===========
 
-The models found that the rules of the first plan left the cases below open. Findings 1 to 3 each have
-a bench case. Findings 4 and 5 follow a resend after a drop in the middle of a tile, which the ports do
-not allow, so they have none.
+The models found that the rules of the first plan left cases 1 to 3 below open. Cases 4 and 5 are the
+link drop's rule 5, which fails in the model when either part of it is changed (section 5). Every finding
+has a bench case ("DMU Verification Test Plan", section 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +231,11 @@ not allow, so they have none.
      - The slice writes a row of the old configuration, so fills and jobs wait for the ring's answer
        (rule 4)
    * - 4
-     - The link drops after the DMU passed the last flit of a tile but before its credit left
-     - The router resends the whole tile, so the DMU skips from the last tile credited in full (rule 5)
+     - The link drops after the router's last flit of a tile while the DMU's fill queue still holds
+       flits of it
+     - Emptying the queue loses flits that both sides counted, and the next tile's rows complete the
+       interrupted tile, so the queue and the flit counts are kept (rule 5)
    * - 5
-     - The link drops twice while resent flits are being skipped
-     - The rest of the first skip is kept (rule 5)
+     - The link comes up while the kept queue still holds flits
+     - ``NOC_FILL_DEPTH`` credits would let the router send into a full queue, so the DMU credits only
+       its free entries (rule 5)

@@ -26,8 +26,8 @@ const
   -- values are the rejected rules whose counterexamples are kept.
   DONE_AFTER_COPY   : 1; -- 0: job_done as soon as the last commit or release leaves
   ROW_FROM_POINTER  : 0; -- 1: bank row = pointer mod size
-  RESUME_RULE       : 2; -- 0: no skip, 1: skip flits forwarded in the current tile, 2: skip from the last credited tile
   COPY_FIRST        : 0; -- 1: slice copy advanced when the commit leaves
+  LINK_RULE         : 0; -- 1: queue kept, full depth credited at link-up, 2: queue emptied at a drop
 
 -- ----------------------------------------------------------------------
 -- Types
@@ -138,16 +138,12 @@ var
   fill_count      : 0..FILL_DEPTH;
   fill_lane       : array [slice_t] of item_t;
   fill_owed       : 0..FILL_DEPTH;
-  fill_initial    : 0..FILL_DEPTH;
-  fill_forwarded  : 0..TILE_ROWS+FILL_DEPTH;
-  fill_credited   : 0..TILE_ROWS-1;
-  fill_skip       : 0..TILE_ROWS+FILL_DEPTH;
   drain_lane      : array [slice_t] of item_t;
   drain_credits   : 0..DRAIN_DEPTH;
 
   -- router
   router_credits  : 0..FILL_DEPTH;
-  router_sent     : 0..TILE_ROWS*FILL_TILES;
+  router_sent     : tile_row_t;
   router_tiles    : 0..FILL_TILES;
   router_version  : version_t;
   router_owed     : 0..DRAIN_DEPTH;
@@ -334,10 +330,6 @@ begin
   endfor;
   fill_count := 0;
   fill_owed := 0;
-  fill_initial := 0;
-  fill_forwarded := 0;
-  fill_credited := 0;
-  fill_skip := 0;
   drain_credits := 0;
 
   router_credits := 0;
@@ -733,75 +725,71 @@ begin
   router_tiles := router_tiles + 1;
 end;
 
--- Both sides drop their credits. The DMU empties its fill queue, and the
--- router will resend from the first flit of its oldest tile that was not
--- credited in full.
+-- Both sides drop their credits. The DMU keeps its fill queue and the
+-- slices their flit counts. The router drops the link only between tiles
+-- and resends nothing.
 rule "link goes down"
   link_up
+  & router_sent = 0
 ==>
 begin
   link_up := false;
   router_credits := 0;
-  router_sent := 0;
   router_owed := 0;
-
-  for i := 0 to FILL_DEPTH-1 do
-    clear_item(fill_queue[i]);
-  endfor;
-  fill_count := 0;
   fill_owed := 0;
-  fill_initial := 0;
-  -- A drop while flits are still being skipped keeps the rest of the skip.
-  if RESUME_RULE = 2 then
-    fill_skip := fill_skip + fill_forwarded;
-  elsif RESUME_RULE = 1 then
-    fill_skip := fill_forwarded % TILE_ROWS;
-  else
-    fill_skip := 0;
-  endif;
-  fill_forwarded := 0;
-  fill_credited := 0;
   drain_credits := 0;
+
+  if LINK_RULE = 2 then
+    for i := 0 to FILL_DEPTH-1 do
+      clear_item(fill_queue[i]);
+    endfor;
+    fill_count := 0;
+  endif;
 end;
 
--- The DMU then returns FILL_DEPTH credits and the router grants its own
--- depth for the drain.
+-- The DMU owes a credit for each free queue entry, and the router grants
+-- its own depth for the drain.
 rule "link comes up"
   !link_up
 ==>
 begin
   link_up := true;
-  fill_initial := FILL_DEPTH;
+  if LINK_RULE = 1 then
+    fill_owed := FILL_DEPTH;
+  else
+    fill_owed := FILL_DEPTH - fill_count;
+  endif;
   router_owed := DRAIN_DEPTH;
 end;
 
 rule "router sends fill flit"
   link_up
   & router_credits > 0
-  & router_sent < router_tiles * TILE_ROWS
+  & router_tiles > 0
 ==>
 var item: item_t;
 begin
   item.valid := true;
-  item.version := (router_version + router_sent / TILE_ROWS) % VERSIONS;
-  item.row := router_sent % TILE_ROWS;
+  item.version := router_version;
+  item.row := router_sent;
   router_credits := router_credits - 1;
-  router_sent := router_sent + 1;
+  if fill_count = FILL_DEPTH then
+    error "fill flit without a free queue entry";
+  endif;
+  fill_queue[fill_count] := item;
+  fill_count := fill_count + 1;
 
-  -- flits that the slices already hold are dropped and credited at once
-  if fill_skip > 0 then
-    fill_skip := fill_skip - 1;
-    fill_forwarded := fill_forwarded + 1;
-    fill_owed := fill_owed + 1;
+  if router_sent = TILE_ROWS-1 then
+    router_sent := 0;
+    router_tiles := router_tiles - 1;
+    router_version := (router_version + 1) % VERSIONS;
   else
-    if fill_count = FILL_DEPTH then
-      error "fill flit without a free queue entry";
-    endif;
-    fill_queue[fill_count] := item;
-    fill_count := fill_count + 1;
+    router_sent := router_sent + 1;
   endif;
 end;
 
+-- The queue goes on feeding the slices while the link is down. An entry
+-- freed then is credited at link-up as a free entry.
 rule "fill queue feeds slices"
   fill_count > 0
   & forall s: slice_t do !fill_lane[s].valid end
@@ -815,39 +803,21 @@ begin
   endfor;
   clear_item(fill_queue[FILL_DEPTH-1]);
   fill_count := fill_count - 1;
-  fill_forwarded := fill_forwarded + 1;
-  fill_owed := fill_owed + 1;
+  if link_up then
+    fill_owed := fill_owed + 1;
+  endif;
 end;
 
 rule "fill credit returns"
   link_up
-  & (fill_initial > 0 | fill_owed > 0)
+  & fill_owed > 0
 ==>
 begin
   if router_credits = FILL_DEPTH then
     error "fill credit beyond the queue depth";
   endif;
   router_credits := router_credits + 1;
-
-  -- Credits carry no number. Both sides count the first FILL_DEPTH after
-  -- the link comes up as initial ones and the rest as flits freed in order,
-  -- so they agree on the first tile not yet credited in full.
-  if fill_initial > 0 then
-    fill_initial := fill_initial - 1;
-  else
-    fill_owed := fill_owed - 1;
-    if fill_credited = TILE_ROWS-1 then
-      fill_credited := 0;
-      fill_forwarded := fill_forwarded - TILE_ROWS;
-    else
-      fill_credited := fill_credited + 1;
-    endif;
-    if fill_credited = 0 then
-      router_sent := router_sent - TILE_ROWS;
-      router_tiles := router_tiles - 1;
-      router_version := (router_version + 1) % VERSIONS;
-    endif;
-  endif;
+  fill_owed := fill_owed - 1;
 end;
 
 rule "drain flit leaves"
@@ -891,7 +861,7 @@ end;
 -- Progress is left to the checker's deadlock search, because a liveness
 -- proof over this state space runs past five minutes.
 invariant "fill credits add up while the link is up"
-  link_up -> router_credits + fill_initial + fill_owed + fill_count = FILL_DEPTH;
+  link_up -> router_credits + fill_owed + fill_count = FILL_DEPTH;
 
 invariant "copy never ahead of the tracker"
   forall b: buffer_t do forall s: slice_t do
