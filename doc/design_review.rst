@@ -227,17 +227,21 @@ by its script, and sign-off by its check at the level named.
      - synthesis count, sign-off size check, ``scripts/check_floorplan.py`` (utilization)
      - closed
    * - 24
-     - A link drop in the middle of a fill tile empties the fill queue and restarts the flit count, but the
-       rows that the slices already took stay in their fill writers, and the slice port has no way to drop
-       them, so the next tile's rows complete the old tile. A router that resends the tile after link-up
-       delivers its first rows twice. A drain flit on the wires at the drop is lost.
+     - A link drop that empties the fill queue and restarts the flit count loses flits that both sides
+       counted, while the rows that the slices already took stay in their fill writers, and the slice port
+       has no way to drop them, so the next tile's rows complete the old tile. This happens at a drop in
+       the middle of a tile, and also at a drop between tiles while the queue still holds the end of a
+       tile. A router that resends the tile after link-up delivers its first rows twice. A drain flit on
+       the wires at the drop is lost.
      - serious
-     - None built. The router drops its link only between tiles, and a core reset recovers the buffers after
-       any other drop. The message model found a resend rule that works (the router resends the oldest tile
-       not fully credited, and the DMU skips and credits the flits that the slices already hold, adding a
-       second drop's skip to the first), which the NoC port alone could carry out.
-     - ``+test=noc`` (drop between tiles), ``+test=reset_core``, ``model/buffer_protocol.m``
-     - open
+     - The fill queue and the flit count are kept across a drop and reset only with the core. At link-up
+       the DMU credits only its free queue entries, and the rest as they free, so a drop between tiles
+       loses nothing that was counted. The router drops its link only between tiles and resends nothing,
+       and a core reset recovers the buffers after any other drop. A drain drop loses at most three flits,
+       and no flit leaves after it before the router grants a credit.
+     - ``+test=noc`` (drops between tiles with the fill queue empty and backed up, short drain drops),
+       ``+test=reset_core``, ``model/buffer_protocol.m``
+     - closed
    * - 25
      - A TAP reset while ``scan_mode`` is 1 switches the ring clock mux with both clocks running, which can
        cut a ring clock pulse short.
@@ -266,7 +270,8 @@ by its script, and sign-off by its check at the level named.
      - minor
      - None in the design: a buffer has one writer and one reader at a time, and the interface states the
        outcome of breaking that rule.
-     - ``+test=backpressure`` (several buffers), ``model/buffer_protocol.m``
+     - ``+test=backpressure`` (several buffers, pack and NoC fill writing one buffer, an unpack and a
+       drain job reading one buffer), ``model/buffer_protocol.m``
      - closed
    * - 28
      - A slice spends a drain credit when it issues the read, four edges before the row leaves it, so the
@@ -309,7 +314,7 @@ by its script, and sign-off by its check at the level named.
        rate during a full transpose, and no throughput target rests on it.
      - minor
      - A full transpose issues its reads in pairs, at most two in any four cycles, and pack's write queue
-       became a nine-row store that each bank empties in its own order (commit ``be13b50``). Before the fix
+       became a row store that each bank empties in its own order (commit ``be13b50``). Before the fix
        the workload read 16 to 22.43 cycles a tile over the four layout pairs.
      - ``+test=workload`` (``xpose_pack_tile_cycles`` 16 and ``xpose_beside_pack_tile_cycles`` 32 in every
        layout pair), sign-off ``goals``

@@ -259,8 +259,9 @@ which the DMU relies on and does not check.
    * - Who
      - Rule
    * - Router
-     - Drop ``noc_in_active`` only between tiles. A drop in the middle of a fill tile leaves the buffer
-       invalid until the next core reset, and the DMU does not accept a resend of the tile.
+     - Drop ``noc_in_active`` only between tiles. The DMU keeps every flit counted before a drop and does
+       not accept a resend of a tile, so a tile resent after a drop in its middle leaves the buffer invalid
+       until the next core reset.
    * - Router
      - Expect the drain at no more than 8 flits in 9 cycles, so a BF16 tile of 64 flits takes about 72
        cycles. Grant drain credits up to the router's own buffer depth, at most 63.

@@ -435,11 +435,13 @@ edge 3 of the release of ``rst_core_n`` ("DMU Specification", section 9.1). ``no
 router's side. The link is up in a cycle in which both are high, and a flit or a credit counts only at an
 edge at which the link is up.
 
-When the link comes up, the DMU returns ``NOC_FILL_DEPTH`` (8) fill credits on ``noc_in_credit``, one a
-cycle, starting in the cycle after the first cycle of the link. The router starts with no fill credits.
-The DMU starts with no drain credits, and the router grants its own buffer depth (at most 63) on
-``noc_out_credit``, one a cycle. When the link goes down, both sides drop every credit they hold, and the
-DMU empties its fill input queue and restarts its flit count at flit 0.
+When the link comes up, the DMU returns a fill credit on ``noc_in_credit`` for each free entry of its fill
+input queue of ``NOC_FILL_DEPTH`` (8) entries, one a cycle, starting in the cycle after the first cycle of
+the link, and one more for each entry as it frees. The queue is empty after a core reset, so the first
+link-up returns all 8. The router starts with no fill credits. The DMU starts with no drain credits, and
+the router grants its own buffer depth (at most 63) on ``noc_out_credit``, one a cycle. When the link
+goes down, both sides drop every credit they hold. The DMU keeps the flits in its fill input queue and
+its flit count, and the queue goes on passing flits to the slices while the link is down.
 
 A drop may last a single cycle, that is one edge at which the link is down, and has the same effect as a
 longer one. After a drop no drain flit leaves until the router has granted a credit after the link came
@@ -501,28 +503,31 @@ A drain job names the buffer, the format, the tile count and a tag. The DMU send
 from slices ``k%4`` and ``k%4+4`` in the fill order, with ``noc_out_hdr`` = {tag[7:0], last, format,
 buffer} in the fields of the fill header. A flit is sent only while the link is up and the DMU holds a
 drain credit, and ``noc_out_valid`` is high for exactly the one cycle of each flit. The DMU decides each
-flit on the link state of two cycles before, so a flit can leave in the first two cycles of a drop. A slice's
-last-row marking that disagrees with the DMU's count sets ``ERROR.DRAIN_LAST``. The flits leave in groups
-of four, one row of every slice, and a group starts only when all eight slices hold their rows. Flit
-``p`` of a group (pair ``p``) leaves on ``noc_out_data`` ``p + 3`` edges after the edge at which the
-group's load is registered, link and credits allowing. The load is registered at the earliest at the edge
-at which the last of the eight rows is written into its drain FIFO in the top. A drain sends at most 8
-flits in 9 cycles, because each slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification",
-section 5.3).
+flit on the link state of two cycles before and withdraws a decided flit at any edge at which the link is
+down. A flit can therefore be presented in the first cycle of a drop, but never at an edge after a drop
+before the router has granted a credit since the link came up. A slice's last-row marking that disagrees
+with the DMU's count sets ``ERROR.DRAIN_LAST``. The flits leave in groups of four, one row of every
+slice, and a group starts only when all eight slices hold their rows. Flit ``p`` of a group (pair ``p``)
+leaves on ``noc_out_data`` ``p + 3`` edges after the edge at which the group's load is registered, link
+and credits allowing. The load is registered at the earliest at the edge at which the last of the eight
+rows is written into its drain FIFO in the top. A drain sends at most 8 flits in 9 cycles, because each
+slice's 2 drain credits cover 2 rows in 9 cycles ("DMU Specification", section 5.3).
 
 5.4 A link drop in mid-traffic
 ------------------------------
 
 A fill flit that the router presents at an edge at which the link is down is not transferred, and the
-router keeps it. Flits already in the DMU's fill queue when the link drops are discarded. A drain flit
-whose valid cycle ends at an edge at which the link is down is lost, and the drain goes on with the next
-flit of the tile after the link comes up.
+router keeps it. Flits already in the DMU's fill queue when the link drops stay there and go on to the
+slices. A drain flit whose valid cycle ends at an edge at which the link is down is lost. The DMU also
+withdraws at that edge the flits that it had decided but not yet presented, at most two, so a drop loses
+at most three consecutive drain flits. The drain goes on with the next flit of the tile once the link is
+up and the router has granted a credit.
 
-A link drop between tiles therefore loses nothing that both sides counted. A drop in the middle of a fill
-tile leaves the rows that the slices have already taken uncommitted in their fill writers, and the rows of
-the next tile complete that tile, so the buffer's data is not valid until the core is reset. The router
-must drop its link only between tiles. The DMU does not support a resend of a tile after a drop in its
-middle.
+A link drop between fill tiles therefore loses nothing that both sides counted. A drop in the middle of a
+fill tile also keeps the flits counted so far, and the DMU takes the next flits that the router sends as
+the rest of that tile. The DMU does not support a resend of a tile after a drop in its middle, because
+the resent flits would complete the interrupted tile and the buffer's data would not be valid until the
+core is reset. The router must drop its link only between tiles.
 
 6. Ring Protocol
 ================
@@ -946,13 +951,16 @@ Every case in which two requests can meet on one address or resource is listed b
        as seen at the ports, and a fill row is written within 6 cycles of reaching the slice.
    * - Pack and fill writing one buffer in one slice
      - Not a supported use: a buffer has one writer at a time. If both write, each claims its rows from
-       the slice's write head of the buffer (pack first in one cycle), so no row is written twice and the
-       pointers stay consistent. Commits count rows, not places, so a tile may be shown as written before
-       its rows are, and the buffer's data is undefined until it is configured again.
+       the slice's write head of the buffer. In a cycle in which both would claim, the pack claims and
+       the fill waits. After either claims, the other checks its space again from the moved head before
+       it claims, so no row is written twice and the pointers stay consistent. Commits count rows, not
+       places, so a tile may be shown as written before its rows are, and the buffer's data is undefined
+       until it is configured again.
    * - Unpack and drain reading one buffer in one slice
      - Not a supported use: a buffer has one reader at a time. If both read, each claims whole tiles from
-       the slice's read head (unpack first in one cycle), so every tile is read once, but a release may free
-       a tile that the other reader is still reading.
+       the slice's read head. In a cycle in which both would claim, the unpack claims and the drain waits,
+       and after either claims the other checks its space again from the moved head, so every tile is read
+       once, but a release may free a tile that the other reader is still reading.
    * - Commit and release of one buffer in one cycle
      - Both are checked and applied in that cycle. The commit is checked against the pointers before the
        cycle, the release against the write pointer after the commit. A failing one is dropped and flagged
@@ -968,7 +976,10 @@ Every case in which two requests can meet on one address or resource is listed b
        change and all pointers of the buffer go to 0 in every slice. A commit or release of
        that buffer that leaves its slice in cycle 1 of the write ("DMU Specification", section 6.4) is
        dropped without a flag, earlier ones are applied before the clear, and later ones are checked
-       against the new state. Jobs on the buffer continue, and its data is abandoned.
+       against the new state. Jobs on the buffer continue from the cleared heads, and its data is
+       abandoned. A tile that a job claimed before the write commits or releases after it against the new
+       state, so it may set ``OVERFLOW`` or ``UNDERFLOW``, and an unpack job may then wait for a tile that
+       was committed before the write.
    * - BUF_CFG write after a job on the buffer has finished
      - Written after a ``JOB_STATUS`` read that shows the job finished, the configuration reaches the
        tracker after the job's last commit or release and the slices after their copies show it, so no
@@ -991,7 +1002,9 @@ Every case in which two requests can meet on one address or resource is listed b
      - ``FULL``. The job is dropped and the queued ones are kept.
    * - BIST started while jobs run
      - BIST takes the macros at once. Queued jobs stay queued and no tile starts, jobs and fill make no
-       bank or staging access, their credits stop, and the streams and the NoC wait. After ``bist_en`` falls
+       bank or staging access, and their credits stop. The unpack stream still sends the beats that were
+       read from the macros before BIST took them, each with its tile's data, at most 17 beats, or 22
+       during a full transpose. Then the streams and the NoC wait. After ``bist_en`` falls
        the jobs go on, over macros that BIST has left at 0, with pointers unchanged.
    * - BIST_START update while the core is in reset
      - ``bist_en`` is set, and BIST starts when the core leaves reset.

@@ -203,11 +203,14 @@ A BFP8 group is the 16 elements of one mantissa row, so the group follows the la
 every shared exponent inside its own slice, and for the row-major layout it holds beats 0 to 7 until
 their partner beats arrive.
 
-The exponent row holds the shared exponents of the tile's 8 groups, group ``j`` in bits ``8j+7:8j``,
-with bits 127:64 zero. There is exactly one exponent row per tile in each slice, written after the 8
-mantissa rows, and the tile is committed only after it. The unpacker reads the exponent row first and
-the mantissa rows after it. Mantissa element ``i`` of a row is bits ``8i+7:8i``, with the sign in bit 7
-and a 7-bit magnitude.
+The exponent row holds the shared exponents of the tile's 8 groups, group ``j`` in bits ``8j+7:8j``, with
+bits 127:64 zero. There is exactly one exponent row per tile in each slice, written after the 8 mantissa
+rows, and the tile is committed only after it. The unpacker reads the exponent row first and the mantissa
+rows after it. The tile's last beat takes the upper half of row 7 from that row's first read, and its
+issue slot reads the exponent row of the next tile when that tile is BFP8 and starts at once. A BFP8 tile
+that follows a BFP8 tile at once therefore takes 16 reads in 16 issue cycles, and any other BFP8 tile
+reads its exponent row in an issue cycle of its own. Mantissa element ``i`` of a row is bits ``8i+7:8i``,
+with the sign in bit 7 and a 7-bit magnitude.
 
 3.5 NoC flits
 -------------
@@ -380,8 +383,10 @@ against the target of 20. Before pack's rows left in order for each bank, the ro
 --------------------
 
 ``u_bank_arb`` grants each bank to one access a cycle. While BIST runs, ``u_mbist`` owns all four macros
-and no functional request is granted. The unpack read is never refused at the bank, because its pipeline
-has no stall once a read has issued. The rules are these.
+and no functional request is granted. Outside BIST the unpack read is never refused at the bank, because
+its pipeline has no stall once a read has issued. A read that reaches the bank while BIST holds the banks
+waits there, with the read behind it, until BIST lets them go, and a staging read of the transpose unit
+waits at its macros in the same way. The rules are these.
 
 1. One read a cycle in the slice: the unpack read before the drain read, even when they name different
    banks.
@@ -703,13 +708,15 @@ belong to BIST, jobs stay queued and no tile starts.
 
 Each producer and consumer keeps its own pointer, and the slice keeps it as a write head and a read head
 for every buffer. The heads run ahead of the slice's pointer copies by the rows claimed and not yet
-committed or released and broadcast back. The packer and the fill writer check free space from the write
-head against the read copy, and the unpacker and the drain engine wait until the write copy, counted from
-the read head, shows the whole tile. A pack or unpack job claims a whole tile at the head once the
-copies show its rows free or written, and fill claims rows one at a time in arrival order and commits R
-rows after the slice's last row of the tile. A check made from a copy in place of the head lets a packer
-write a row that is still unread, and a copy moved forward when the commit leaves the slice runs ahead of
-the tracker, so neither is allowed. A buffer has one writer and one reader at a time.
+committed or released and broadcast back. Each claimer takes the head from the slice in every cycle in
+which it does not claim. When a configuration write or the buffer's other claimer moves the head, the
+claimer checks its space again before it claims. The packer and the fill writer check free space from the
+write head against the read copy, and the unpacker and the drain engine wait until the write copy,
+counted from the read head, shows the whole tile. A pack or unpack job claims a whole tile at the head
+once the copies show its rows free or written, and fill claims rows one at a time in arrival order and
+commits R rows after the slice's last row of the tile. A check made from a copy in place of the head lets
+a packer write a row that is still unread, and a copy moved forward when the commit leaves the slice runs
+ahead of the tracker, so neither is allowed. A buffer has one writer and one reader at a time.
 
 7.3 Job completion and configuration
 ------------------------------------
@@ -1695,7 +1702,8 @@ The rules that the models needed stand in this specification as follows.
      - Section 7.3, rule 1, held by the ring's latency rather than by ``job_done``
    * - The ring answers ``BUF_CFG`` only after every slice holds the new configuration
      - Section 7.3, held by the ring's latency at the specified clocks
-   * - After a link drop in the middle of a fill tile the router resends the tile and the DMU skips the
-       flits it holds
-     - Not built. The router drops its link only between tiles ("DMU Interface Specification", section
-       5.4)
+   * - A link drop keeps the DMU's fill queue and flit count, and at link-up the DMU credits only its free
+       queue entries
+     - "DMU Interface Specification", section 5.1
+   * - The router drops its link only between fill tiles and resends nothing
+     - "DMU Interface Specification", section 5.4, and "DMU Integration Notes", section 6
