@@ -44,8 +44,8 @@ The bench consists of the modules below, each wired to one group of ports.
    * - ``tb/dmu_tb_tap.sv``
      - IEEE 1149.1 driver: TMS and TDI on the falling edge, TDO sampled on the rising edge
    * - ``tb/dmu_tb_noc.sv``
-     - Router model: link-active, fill credits, drain credits with a 4-flit router buffer, drain
-       scoreboard
+     - Router model: link-active with drops of a given number of edges, fill credits, drain credits with
+       a 4-flit router buffer, drain scoreboard that allows for the flits lost at a drop
    * - ``tb/dmu_tb_pack_source.sv``
      - Pack stream source with random gaps, holding each beat until it is taken
    * - ``tb/dmu_tb_unpack_sink.sv``
@@ -84,16 +84,26 @@ Review" that it answers. All data is checked against the model in every run.
      - Coverage
      - Rule or finding
    * - ``+test=workload``
-     - Sustained traffic: unpack and pack at once (``FIGURE tile_cycles``), full-transpose unpack with pack
-       behind it (``FIGURE xpose_tile_cycles``), unpack and pack with NoC fill at full rate into another
-       buffer in the face and the row-major layouts (``FIGURE fill_tile_cycles``, the larger), and a peak
-       phase of full-transpose unpack, pack and NoC fill together between ``FIGURE peak_start_ns`` and
-       ``FIGURE peak_end_ns``, and face-transpose unpack with pack held to one tile in 16 cycles, the full
-       rate that the specification gives for the face transpose. Last, pack of 16 tiles beside a
-       full-transpose unpack of 16, in each of the four pairs of layouts, with pack held to one tile in 16
-       cycles and the transpose to one in 32 (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
-       xpose_beside_pack_tile_cycles``, the slowest pair), and the packed tiles unpacked and checked.
-     - Throughput targets, findings 1, 3, 16, 18, 21, 22, 26, 31, the power window
+     - Sustained traffic. First each stream alone in every format and layout, eight tiles a case, each
+       held to one tile in 16 cycles. Then unpack and pack at once, full-transpose unpack with pack behind
+       it (``FIGURE xpose_tile_cycles``), unpack and pack with NoC fill at full rate into another buffer in
+       the face and the row-major layouts, a peak phase of full-transpose unpack, pack and NoC fill
+       together between ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, and face-transpose unpack
+       with pack held to one tile in 16 cycles, the full rate that the specification gives for the face
+       transpose. Then pack of 16 tiles beside a full-transpose unpack of 16, in each of the four pairs of
+       layouts, with pack held to one tile in 16 cycles and the transpose to one in 32 (``FIGURE
+       xpose_pack_tile_cycles`` and ``FIGURE xpose_beside_pack_tile_cycles``, the slowest pair), and the
+       packed tiles unpacked and checked. Then row-major BF16 unpack and pack of twelve tiles at once,
+       from buffers whose rows start on the same bank (rows 0 and 256), with ``unp_ready`` and
+       ``pck_valid`` rising in one cycle, each stream held to exactly 16 cycles for every tile after the
+       first. Last, 130 cases of unpack and pack at once, six tiles each: the 16 ordered pairs of stored
+       formats (BF16, E4M3, E5M2, BFP8) in each layout, on one buffer and on two buffers whose bases lie
+       on rows of opposite banks, without and with E4M3 NoC fill at the link's rate into two further
+       buffers, and two BF16 cases that pass from one layout to the other. Each case is held to 16
+       cycles a tile, or 20 with fill, over the four periods after its first tile, and row-major BF16 to
+       exactly 16 for every tile after the first. ``FIGURE tile_cycles`` and ``FIGURE fill_tile_cycles``
+       are the worst of these cases and of the earlier phases without and with fill.
+     - Throughput targets in every format, findings 1, 3, 16, 18, 21, 22, 26, 31, the power window
    * - ``+test=formats``
      - Pack then unpack of BF16, E4M3, E5M2 and BFP8 in both layouts, with ties to even, the largest
        values and those beyond, NaN payloads, infinities, subnormals and BFP8 groups that round up into
@@ -112,7 +122,12 @@ Review" that it answers. All data is checked against the model in every run.
      - NoC fill into buffers 1 to 11 while their pointers stand 8 rows a buffer number apart and buffer
        0's at 0, each tile checked by unpack or drain, fill then unpack, pack then drain against a slow router, fill then drain, fill throttled by its
        credits while both streams run, a link drop between fill tiles in mid-traffic with the credits
-       given again at link-up, a drop in mid-drain, a fill held by the router until the ring answers a
+       given again at link-up, a drop in mid-drain, drops of one and of two edges at eight points of a
+       four-tile BF16 drain with no flit before a credit granted after link-up, drops of four edges 0 to 4
+       cycles after the last flit of a second E4M3 tile that waits in the fill queue for room in a buffer
+       of 10 or 11 rows, and the same drop lasting until 10, 13 or 16 cycles after the first unpack beat,
+       so that the queue drains in part while the link is down (both tiles unpack intact and all 8
+       credits come back each time), a fill held by the router until the ring answers a
        ``BUF_CFG`` write to its buffer (section 2.1), fill flits for a buffer beyond ``NUM_BUFFERS`` at
        row 7, row 15 and row 0 of a tile and then a whole tile of them (section 2.2), and a last bit on
        the wrong flit setting ``ERROR.FILL_LAST``.
@@ -122,8 +137,13 @@ Review" that it answers. All data is checked against the model in every run.
        two tiles, unpack waits on an empty one, several buffers and formats at once, and a fifth waiting
        unpack job answered ``FULL`` with ``JOB_STATUS`` at 4. Last, in every buffer, sized 144 rows, an
        unpack job of two tiles waits ahead of its data while the second tile comes 100 cycles
-       after the first.
-     - Findings 22 and 27, job queue rule
+       after the first. Then pack and NoC fill writing three tiles each into one buffer of four tiles at
+       once, in six rounds (BF16 and E4M3, both base parities, the fill started 0 to 60 cycles after the
+       pack job), each followed by one unpack job of all six tiles, with every slice's ``BUF_PTR`` showing
+       all six tiles written and read, no stall and no flag. Last, an unpack job of 8 tiles and a drain
+       job of 4, written one ring access apart, read one buffer of twelve tiles whose every element names
+       its tile, and every slice reads each tile once, by one of the two.
+     - Findings 22 and 27, job queue rule, section 10 of the interface specification
    * - ``+test=tracker``
      - The first unpack beat of a tile within 38 cycles of its last pack beat (``FIGURE
        commit_to_unpack_cycles``), skewed commits with NoC fill loading the slice pairs in turn, a buffer of
@@ -132,7 +152,10 @@ Review" that it answers. All data is checked against the model in every run.
        ``BUF_PTR`` of every slice after each, a ``BUF_CFG`` write resetting the pointers, ``BUF_CFG`` written right after the
        last pack and unpack job, ``OVERFLOW`` from a buffer shrunk under a pack job whose tile is half
        taken, an unpack job that does not see that refused tile, ``UNDERFLOW`` from a buffer emptied
-       under an unpack job whose second tile is held by ``unp_ready``, and fill tiles whose header ends them
+       under an unpack job whose second tile is held by ``unp_ready``, ``BUF_CFG`` of a buffer written 20
+       and then 60 cycles after a pack job and an unpack job on it (the pack job takes all its beats, the
+       unpack job goes on after the write, every slice's pointers agree, and ``OVERFLOW`` and
+       ``UNDERFLOW`` are allowed), and fill tiles whose header ends them
        at flit 60, so that three slice pairs run past 16 rows without a last flag and must still commit 16
        rows at a time (``BUF_PTR``, ``FILL_ROW``, ``ERROR.FILL_LAST``).
      - Rules 1 and 2, findings 2 and 29
@@ -157,9 +180,13 @@ Review" that it answers. All data is checked against the model in every run.
      - Findings 8 and 25
    * - ``+test=bist``
      - Through the TAP alone: Capture-IR, IDCODE, instruction and data scans paused in Pause-IR and
-       Pause-DR or going from Capture straight to Exit1, BYPASS and an unlisted code, BIST_START, polling of BIST_STATUS until all 32 done bits
-       are set, and no fail bit.
-     - Finding 4
+       Pause-DR or going from Capture straight to Exit1, BYPASS and an unlisted code, BIST_START, polling
+       of BIST_STATUS until all 32 done bits are set, and no fail bit. Then five cases of BIST started
+       through the TAP while an unpack job of 8 BF16 tiles is held by ``unp_ready``, with face, full and no
+       transpose and the stream let go at the Update-DR or one TCK cycle before it. Every beat that leaves
+       while BIST holds the macros matches the reference, and no more leave than the pipeline from the
+       macros to the stream port holds (17, or 22 with full transpose).
+     - Finding 4, section 10 of the interface specification
    * - ``+test=bist_fault``
      - Stuck bits planted in a bank0, a bank1, a stage0 and a stage1 macro of four slices by
        ``+stuck_at``. BIST through the TAP must report exactly those four fail bits.
@@ -211,9 +238,16 @@ at the ports in the run named. Review findings are those of the "DMU Design Revi
      - 65 BF16 tiles are packed into 48 rows, which do not divide 1024, and 62 unpacked, with the packer
        three tiles ahead, so ``BUF_PTR`` reads ``wr`` 16 and ``rd`` 992. Two more tiles unpack and the
        first tile past the wrap is drained, which leaves both pointers at 16.
-   * - Resend after a link drop in mid-tile (models' findings 4 and 5)
-     - none
-     - Not allowed at the ports, see below.
+   * - Fill queue emptied at a link drop (models' finding 4)
+     - noc
+     - Two E4M3 tiles are filled into a buffer of 10 or 11 rows, so that the second waits in the fill
+       queue (8 or 4 flits held), and the link drops for four edges 0 to 4 cycles after its last flit.
+       Both tiles unpack intact.
+   * - Full queue depth credited at link-up with flits still queued (models' finding 5)
+     - noc
+     - The same drop lasts until 10, 13 or 16 cycles after the first unpack beat, so that 7 to 1 flits
+       are still queued at link-up. The router never holds more than 8 fill credits, and all 8 are back
+       after the traffic.
 
 The pointer wrap needs 1024 committed rows in every slice. BF16 pack commits one row a cycle, which no
 other writer reaches (8-bit formats half a row, fill a quarter), so 65 tiles in about 1,400 cycles is the
@@ -233,10 +267,10 @@ configuration case confirms the order as software sees it, and cannot show a ``j
 early by less than that. The same holds for the ring's answer to ``BUF_CFG``, which leaves more than 10
 core cycles after the slices hold the configuration.
 
-A link drop in the middle of a fill tile, a second drop during a resend, and a drop just after a tile's
-last flit (the models' link cases) are not run. The interface specification lets the router drop its
-link only between tiles and does not support a resend, so these cases have no outcome to check at the
-ports. The drop between fill tiles and the drop in mid-drain are run in ``+test=noc``.
+A link drop in the middle of a fill tile is not run. The interface specification lets the router drop
+its link only between tiles and does not support a resend, so such a drop has no outcome to check at the
+ports. Drops between fill tiles, with the fill queue empty and with it backed up, and drops in mid-drain
+are run in ``+test=noc``.
 
 2.2 Fill rows for an unknown buffer
 -----------------------------------
@@ -293,9 +327,13 @@ The checks below run in every run from the end of the first reset.
    * - Unpack beat held until taken
      - ``unp_valid``, ``unp_data`` and ``unp_last`` stable while ``unp_ready`` is low
    * - NoC credits within the depth
-     - The router never holds more than 8 fill credits, and the DMU never sends a drain flit without one
+     - The router never holds more than 8 fill credits, and the DMU never sends a drain flit without a
+       credit counted at an earlier edge
    * - Fill credits at link-up
-     - Credit ``k`` of the 8 arrives ``k`` cycles after the link's first cycle
+     - Credit ``k`` of those owed for the queue entries that the DMU cannot be holding arrives ``k`` cycles
+       after the link's first cycle
+   * - Drain flits lost at a link drop
+     - At most three for each drop, found by the data of the flits that follow
    * - Known handshakes
      - No unknown value on the valid, ready, credit and active outputs out of reset
    * - Free-space check and pointer update in one cycle (rule 1)
@@ -481,9 +519,13 @@ fill writer's new drop logic, and all three are caught. The counts are given in 
 
 In the whole sign-off runs of commit ``e62564b`` (top run ``ck20``, slice run ``route6``) the top's draw
 caught 27 of 30 and 17 of 20, and the slice's 29 of 30, with two more proved equivalent, and 15 of 20;
-each of their survivors is one of those listed below. Every survivor of the two first runs is listed below with what it changes, why no run failed, and what
-covers it now. The top's draw places a mutant in one instance (slice 1's packer, for example), and the
-slice's draw in slice 0.
+each of their survivors is one of those listed below. The mutant check has not been run on the
+present RTL, so the counts above are of an earlier RTL, and the logic of the tile claims' head reload and
+claim order, the fill queue and drain flits at a link drop, the reads held during BIST and the BFP8 last
+beat is not yet mutation-tested. Every survivor of the two first runs is listed below with what it
+changes, why no run failed, and what covers it now. Each is named by the line at which its statement
+stands in the present RTL. The top's draw places a mutant in one instance (slice 1's packer, for
+example), and the slice's draw in slice 0.
 
 .. list-table::
    :header-rows: 1
@@ -492,18 +534,18 @@ slice's draw in slice 0.
    * - Mutant
      - Change and why no run failed
      - Now
-   * - ``dmu_pack.sv:78``, ``tile_encode`` stuck at 1 (top, control)
+   * - ``dmu_pack.sv:77``, ``tile_encode`` stuck at 1 (top, control)
      - A BF16 tile may start while the encoder still holds the rows of an encoded tile, so rows of both
        reach the row store in one cycle and one is lost. Every encoded tile of the bench was followed by
        a BF16 tile only after the next job's ring write, with the pipeline empty.
      - Caught by the formats run's BFP8 tile followed by a BF16 tile with no gap. A copy of the RTL with
        ``tile_encode`` stuck in every slice fails that case on the BF16 tile's data.
-   * - ``dmu_slice_ctl.sv:299``, bit 7 of buffer 10's size stuck at 0 for the packer (slice)
+   * - ``dmu_slice_ctl.sv:305``, bit 7 of buffer 10's size stuck at 0 for the packer (slice)
      - The packer sees a smaller buffer than the unpacker, so its free-space check and its wrap differ.
        No bench buffer 10 had that bit in its size.
      - Caught by the backpressure run, in which every buffer is 144 rows, so the packer sees 16 rows,
        wraps its second tile onto the first tile's rows, and the unpacker reads other rows.
-   * - ``dmu_slice_ctl.sv:272``, bit 7 of buffer 8's write copy set on every update (slice)
+   * - ``dmu_slice_ctl.sv:278``, bit 7 of buffer 8's write copy set on every update (slice)
      - The unpacker sees 128 rows more than were committed and reads ahead of the packer. Every unpack
        of the bench followed data packed at full rate, so the rows it read early were already written.
      - Caught by the backpressure run, in which every buffer's unpack job of two tiles waits ahead of
@@ -517,20 +559,22 @@ slice's draw in slice 0.
        commit in one cycle of one slice.
      - Not caught. The ports give only bounds on the commit and release latencies, so the bench cannot
        place both in one cycle.
-   * - ``dmu_bank_arb.sv:97``, read alternation inverted (top)
+   * - ``dmu_bank_arb.sv:93``, read alternation inverted (top)
      - The read gap is asked for on the wrong bank, which changes only the order of reads, pack and
        fill writes. Every rate stays within its target, since all runs pass with it.
      - Not caught. The specification bounds these rates only by their targets.
-   * - ``dmu_unpack.sv:109``, transposed and exponent-row reads also wait on claims (top, control)
+   * - ``dmu_unpack.sv:112``, transposed and exponent-row reads also wait on claims (top, control)
      - These reads do not use the lane FIFO, so the extra wait comes only while the FIFO is claimed
        full, which needs ``unp_ready`` held low. At full rate the transposes keep 16 and 32 cycles a
        tile.
      - Not caught. It changes only the restart after back-pressure, which has no bound.
-   * - ``dmu_pack.sv:522``, a refused pack row on bank 0 never asks for a read gap (slice, control)
-     - Pack waits longer behind a row-major read on bank 0. Pack beside a full transpose still meets 16
+   * - ``dmu_pack.sv:522`` of the earlier RTL, a refused pack row on bank 0 never asks for a read gap
+       (slice, control)
+     - Pack waited longer behind a row-major read on bank 0. Pack beside a full transpose still met 16
        cycles a tile in every pair of layouts.
-     - Not caught, for the reason of ``dmu_bank_arb.sv:97``.
-   * - ``dmu_pack.sv:504``, a bit of bank 1's head number inverted in the age compare (slice)
+     - No longer in the RTL. A refused pack row no longer asks for a gap in the read, so the statement
+       and its signal ``wr_waiting`` are gone.
+   * - ``dmu_pack.sv:503``, a bit of bank 1's head number inverted in the age compare (slice)
      - When both bank slots load in one cycle, the wrong slot can be taken as the older, so a tile's
        commit row may be written a few cycles before the older row on the other bank. That row is
        written long before any reader reaches it, since the commit takes 4 cycles to reach the slice's
@@ -540,16 +584,16 @@ slice's draw in slice 0.
        tile by 1 to 3 cycles (26 times in the workload run, 32 in the transpose and formats runs), while
        a commit reaches the slice's pointer copy 7 cycles after its row is written. No bench check can
        see it at the ports, and the bench reaches into no instance of the design.
-   * - ``dmu_fill.sv:241`` (289 after the drop fix), the fill writer's ``slot_older`` held at reset (slice,
+   * - ``dmu_fill.sv:295``, the fill writer's ``slot_older`` held at reset (slice,
        control)
      - The same hazard in the fill writer. The older row is granted within 6 cycles, and a reader's
        first read comes about 11 cycles after the commit.
      - Not caught, for the same reason.
-   * - ``dmu_xpose.sv:349``, ``!low_valid`` stuck at 1 in the load of ``low_data`` (top, control)
+   * - ``dmu_xpose.sv:360``, ``!low_valid`` stuck at 1 in the load of ``low_data`` (top, control)
      - ``low_data`` is also loaded with the high half when a pair is taken. Equivalent: it is read only
        while ``low_valid`` is 1, and the pop that raises ``low_valid`` loads it in both versions.
      - Equivalent
-   * - ``dmu_unpack.sv:195``, ``issue_last`` inverted in the load of the release fields (slice)
+   * - ``dmu_unpack.sv:205``, ``issue_last`` inverted in the load of the release fields (slice)
      - The fields are loaded in every cycle but the tile's last read, which the cycle before already
        loaded with the same tile's values. They differ only in cycles without a release, which the
        tracker ignores. Equivalent at the top's ports.
@@ -563,11 +607,11 @@ slice's draw in slice 0.
      - Slice 6's number has that bit set, and the register loads the tie every cycle, so only the state
        before the first clock edge differs.
      - Equivalent
-   * - ``dmu_tile_claim.sv:113``, reset value of the drain claim's settle count (slice, control)
+   * - ``dmu_tile_claim.sv:118``, reset value of the drain claim's settle count (slice, control)
      - The count is read only in the run state, which is entered only through the load state, and that
        writes it.
      - Equivalent
-   * - ``dmu_slice_ctl.sv:600``, the drain release's pending buffer loaded every cycle (slice, control)
+   * - ``dmu_slice_ctl.sv:644``, the drain release's pending buffer loaded every cycle (slice, control)
      - The release buffer changes only at the edge that raises the release's valid, so the register
        holds the same value.
      - Equivalent at the ports
