@@ -1031,6 +1031,7 @@
   // its rows from the slice's write head, so every tile commits without a
   // flag and nothing stalls. The data is undefined.
   task automatic two_writers(logic [1:0] format, int base, int delay);
+    logic        fill_started;
     int          buffer;
     int          rows;
     string       what;
@@ -1039,13 +1040,19 @@
     what   = $sformatf("backpressure: %s pack and fill at base %0d, fill %0d cycles after the job",
                        format_name(format), base, delay);
     setup_buffer(buffer, base, 4 * rows);
+
+    // The fill starts from a process of its own rather than a fork-join,
+    // which Verilator's split output fails to compile in this task.
+    fill_started = 1'b0;
     fork
-      pack_random(buffer, format, LAYOUT_FACE, 3);
       begin
         u_clocks.core_cycles(delay);
         fill_random(buffer, format, LAYOUT_FACE, 3);
+        fill_started = 1'b1;
       end
-    join
+    join_none
+    pack_random(buffer, format, LAYOUT_FACE, 3);
+    wait (fill_started);
     unpack_tiles(buffer, format, LAYOUT_FACE, XPOSE_NONE, 6, 1'b0);
     wait_traffic(what, 1500);
     u_clocks.core_cycles(20);
