@@ -40,7 +40,7 @@ module dmu_pack
   output logic         last_error
 );
 
-  localparam int QUEUE_DEPTH = 10;
+  localparam int QUEUE_DEPTH = 12;
   localparam int QUEUE_WIDTH = 9 + 128 + 1 + 5 + 5 + 1;
   localparam int ENCODE_STAGES = 5;
 
