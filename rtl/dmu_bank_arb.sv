@@ -30,6 +30,7 @@ module dmu_bank_arb (
 
   // Pack writes, one waiting row for each bank
   input  logic [1:0]            pack_valid,
+  input  logic                  pack_stalled,
   input  logic [1:0][7:0]       pack_addr,
   input  logic [1:0][127:0]     pack_data,
   output logic [1:0]            pack_grant,
@@ -70,6 +71,8 @@ module dmu_bank_arb (
   logic       read_helps;
   logic       read_last_bank;
   logic       read_alternates;
+  logic       fill_gap;
+  logic       pack_gap;
   logic       gap_request;
   logic       pack_yields;
 
@@ -78,13 +81,19 @@ module dmu_bank_arb (
   // asked for only where it frees a bank that a fill row waits for, and out
   // of turn when the read alone stands in front of the fill. A fill row on
   // the other bank takes the pack write's slot instead.
+  //
+  // Pack asks for a gap only when its row store is full and no fill row
+  // waits. Its store holds any fixed phase of the two streams, so this
+  // happens only after the read shifts its bank phase, as a row-major read
+  // does when its next tile starts on the bank of its last run.
   assign gap_bank      = read_alternates ? !unpack_row[0] : unpack_row[0];
   assign read_helps    = unpack_valid && fill_valid[gap_bank];
   assign fill_blocked  = unpack_valid && ((fill_valid & ~read_hit) == 2'b00);
   assign gap_here      = gap_delay[1];
   assign fill_first    = fill_urgent && (gap_here || !(read_helps && read_turn));
-  assign gap_request   = !gap_pending && unpack_valid && fill_urgent && read_helps &&
-                         (read_turn || fill_blocked);
+  assign fill_gap      = fill_urgent && read_helps && (read_turn || fill_blocked);
+  assign pack_gap      = pack_stalled && !fill_urgent && (fill_valid == 2'b00) && pack_valid[gap_bank];
+  assign gap_request   = !gap_pending && unpack_valid && (fill_gap || pack_gap);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

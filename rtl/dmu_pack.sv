@@ -31,6 +31,7 @@ module dmu_pack
   output logic [1:0][7:0]   wr_addr,
   output logic [1:0][127:0] wr_data,
   input  logic [1:0]        wr_grant,
+  output logic              wr_stalled,
 
   // Commit and errors
   output logic         commit_valid,
@@ -95,6 +96,7 @@ module dmu_pack
   assign claims_ok     = (claims <= 4'(QUEUE_DEPTH - 1)) || !makes_row;
   assign pop           = cur_valid && lane_valid && claims_ok;
   assign lane_pop      = pop;
+  assign wr_stalled    = cur_valid && lane_valid && !claims_ok;
 
   // A tile that changes between the direct and the encoded path waits for the pipeline to empty
   assign start_tile = tile_valid &&

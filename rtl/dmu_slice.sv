@@ -155,6 +155,7 @@ module dmu_slice
   logic [1:0][127:0]   fill_wr_data;
   logic [1:0]          fill_wr_grant;
   logic [1:0]          pack_wr_valid;
+  logic                pack_wr_stalled;
   logic [1:0][7:0]     pack_wr_addr;
   logic [1:0][127:0]   pack_wr_data;
   logic [1:0]          pack_wr_grant;
@@ -265,6 +266,7 @@ module dmu_slice
     .fill_data    (fill_wr_data),
     .fill_grant   (fill_wr_grant),
     .pack_valid   (pack_wr_valid),
+    .pack_stalled (pack_wr_stalled),
     .pack_addr    (pack_wr_addr),
     .pack_data    (pack_wr_data),
     .pack_grant   (pack_wr_grant),
@@ -432,6 +434,7 @@ module dmu_slice
     .wr_addr         (pack_wr_addr),
     .wr_data         (pack_wr_data),
     .wr_grant        (pack_wr_grant),
+    .wr_stalled      (pack_wr_stalled),
     .commit_valid    (pack_commit_valid),
     .commit_buf      (pack_commit_buf),
     .commit_rows     (pack_commit_rows),
