@@ -367,6 +367,39 @@
     report_period("row-major pack tile period", u_pack.last_times, pack_first, 12, 16);
   endtask
 
+  // Unpack behind pack in one buffer of four tiles, with E4M3 fill at the
+  // link's rate into the rest of the rows throughout. The streams run ahead
+  // of their steady rate while the fill starts, so the period is taken over
+  // the last 24 of the 40 tiles.
+  task automatic shared_fill_phase(logic layout, inout real fill_worst);
+    int  shared, target;
+    int  unpack_first, pack_first;
+    real unpack_period, pack_period;
+    shared = buffer_number(0);
+    target = buffer_number(1);
+    setup_buffer(shared, 0, 64);
+    setup_buffer(target, 64, 448);
+    unpack_first = u_unpack.last_times.size() + 15;
+    pack_first   = u_pack.last_times.size() + 15;
+    fill_random(target, FMT_E4M3, layout, 30);
+    pack_random(shared, FMT_BF16, layout, 40);
+    unpack_tiles(shared, FMT_BF16, layout, XPOSE_NONE, 40);
+    wait (u_unpack.last_times.size() >= unpack_first + 25);
+    if (u_noc.fill_queue.size() == 0)
+      fail("workload: NoC fill ran out before the streams ended");
+    wait_traffic("workload one buffer with fill", 2000);
+
+    unpack_period = steady_period(u_unpack.last_times, unpack_first, 25);
+    pack_period   = steady_period(u_pack.last_times, pack_first, 25);
+    $display("workload: one buffer with fill in the %s layout, unpack %s, pack %s cycles a tile",
+             layout_name(layout), figure_text(unpack_period), figure_text(pack_period));
+    report_period("one-buffer unpack tile period with fill", u_unpack.last_times, unpack_first, 25, 20);
+    report_period("one-buffer pack tile period with fill", u_pack.last_times, pack_first, 25, 20);
+    fill_worst = unpack_period > fill_worst ? unpack_period : fill_worst;
+    fill_worst = pack_period > fill_worst ? pack_period : fill_worst;
+    forget(target);
+  endtask
+
   task automatic test_workload();
     int  a, b, c, d;
     int  unpack_first, pack_first;
@@ -464,6 +497,10 @@
 
     // Row-major streams from one bank
     row_major_phase();
+
+    // Both layouts on one buffer beside NoC fill into another
+    shared_fill_phase(LAYOUT_ROW, fill_worst);
+    shared_fill_phase(LAYOUT_FACE, fill_worst);
 
     // Each stream alone
     setup_quarters();
