@@ -373,8 +373,10 @@
   // the last 24 of the 40 tiles.
   task automatic shared_fill_phase(logic layout, inout real fill_worst);
     int  shared, target;
-    int  unpack_first, pack_first;
-    real unpack_period, pack_period;
+    int     unpack_first, pack_first;
+    int     window_flits;
+    longint window_cycle;
+    real    unpack_period, pack_period, fill_rate;
     shared = buffer_number(0);
     target = buffer_number(1);
     setup_buffer(shared, 0, 64);
@@ -384,15 +386,23 @@
     fill_random(target, FMT_E4M3, layout, 30);
     pack_random(shared, FMT_BF16, layout, 40);
     unpack_tiles(shared, FMT_BF16, layout, XPOSE_NONE, 40);
+    wait (u_unpack.last_times.size() > unpack_first + 1);
+    window_flits = u_noc.flits_sent;
+    window_cycle = u_noc.cycle;
     wait (u_unpack.last_times.size() >= unpack_first + 25);
+    fill_rate = real'(u_noc.flits_sent - window_flits) / real'(u_noc.cycle - window_cycle);
     if (u_noc.fill_queue.size() == 0)
       fail("workload: NoC fill ran out before the streams ended");
+    else if (fill_rate < 0.95)
+      fail($sformatf("workload: fill ran at %.2f flits a cycle beside one buffer", fill_rate));
+    else
+      passed_check();
     wait_traffic("workload one buffer with fill", 2000);
 
     unpack_period = steady_period(u_unpack.last_times, unpack_first, 25);
     pack_period   = steady_period(u_pack.last_times, pack_first, 25);
-    $display("workload: one buffer with fill in the %s layout, unpack %s, pack %s cycles a tile",
-             layout_name(layout), figure_text(unpack_period), figure_text(pack_period));
+    $display("workload: one buffer with fill in the %s layout, unpack %s, pack %s cycles a tile, fill %.2f flits a cycle",
+             layout_name(layout), figure_text(unpack_period), figure_text(pack_period), fill_rate);
     report_period("one-buffer unpack tile period with fill", u_unpack.last_times, unpack_first, 25, 20);
     report_period("one-buffer pack tile period with fill", u_pack.last_times, pack_first, 25, 20);
     fill_worst = unpack_period > fill_worst ? unpack_period : fill_worst;
