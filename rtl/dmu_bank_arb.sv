@@ -75,6 +75,9 @@ module dmu_bank_arb (
   logic       pack_gap;
   logic       gap_request;
   logic       pack_yields;
+  logic [2:0] fill_wait;
+  logic       fill_overdue;
+  logic [1:0] fill_holds;
 
   // At the gap a read that alternates banks (face layout) would be on the
   // other bank, and one that stays (row-major layout) on the same. A gap is
@@ -103,6 +106,33 @@ module dmu_bank_arb (
       read_last_bank  <= unpack_row[0];
       read_alternates <= (unpack_row[0] != read_last_bank);
     end
+  end
+
+  // Beside a read that stays on the other bank, a pack write is a row-major
+  // run that leaves its bank idle when it moves on. An urgent fill row that
+  // is the fill's only waiting row waits for that slot instead of taking one
+  // from the run, for at most FILL_PATIENCE cycles. A second waiting row
+  // ends the wait, because the fill FIFO holds only four rows and the link
+  // must keep its rate.
+  localparam int FILL_PATIENCE = 6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_wait    <= 3'd0;
+      fill_overdue <= 1'b0;
+    end else begin
+      if (!fill_urgent || (|fill_grant))
+        fill_wait <= 3'd0;
+      else if (!fill_overdue)
+        fill_wait <= fill_wait + 3'd1;
+      fill_overdue <= fill_urgent && !(|fill_grant) && (fill_wait >= 3'(FILL_PATIENCE - 1));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      fill_holds[b] = read_hit[1-b] && !read_alternates && pack_valid[b] && !fill_valid[1-b] &&
+                      !fill_overdue && !gap_here;
   end
 
   always_ff @(posedge clk) begin
@@ -139,7 +169,7 @@ module dmu_bank_arb (
     for (int b = 0; b < 2; b++) begin
       read_hit[b]   = read_valid && (read_row[0] == b[0]);
       bank_free[b]  = !bist_active && !read_hit[b];
-      fill_grant[b] = bank_free[b] && fill_valid[b] && (fill_first || !pack_valid[b]);
+      fill_grant[b] = bank_free[b] && fill_valid[b] && ((fill_first && !fill_holds[b]) || !pack_valid[b]);
       pack_grant[b] = bank_free[b] && pack_valid[b] && !fill_grant[b];
     end
   end
