@@ -175,12 +175,18 @@ dict for {name driver_list} $driver_arrivals {
     if {!$only_registers} continue
   }
   lassign [$inst getLocation] x y
+
+  # The tree's own buffers are held against repair, and insert_buffer
+  # refuses a held load, so the hold is lifted around the pads.
+  set held [$inst isDoNotTouch]
+  if {$held} { unset_dont_touch [get_cells [$inst getName]] }
   for {set index 0} {$index < $count} {incr index} {
     set pad [insert_buffer -buffer_cell $::env(PAD_CELL) -load_pins [sta::db_to_sta_pin $input] \
       -buffer_name clock_pad_eco -net_name clock_pad_eco_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     set_dont_touch $pad
   }
+  if {$held} { set_dont_touch [get_cells [$inst getName]] }
   utl::info FLW 793 "$name: registers at [format %.1f $mean] ps against [format %.1f $level] ps, $count pads"
   incr clock_pads $count
   incr padded
