@@ -262,6 +262,7 @@
     int     unpack_first, pack_first;
     int     window_flits;
     longint window_cycle;
+    logic   window_open;
     real    fill_rate, period;
 
     at = x;
@@ -299,18 +300,23 @@
       u_unpack.take_limit += 16 * CASE_TILES;
       u_pack.offer_limit  += 16 * CASE_TILES;
 
+      // The window opens from a process of its own while the next case is
+      // queued. A fork-join here failed to compile in Verilator's split output.
+      window_open = 1'b0;
       fork
         begin
           while (u_unpack.last_times.size() < unpack_first + 2 || u_pack.last_times.size() < pack_first + 2)
             u_clocks.core_cycles(1);
           window_flits = u_noc.flits_sent;
           window_cycle = u_noc.cycle;
+          window_open  = 1'b1;
         end
-        if (k + 1 < cases.size()) begin
-          clear_fill_buffers();
-          queue_case(cases[k + 1], from[k + 1], to[k + 1]);
-        end
-      join
+      join_none
+      if (k + 1 < cases.size()) begin
+        clear_fill_buffers();
+        queue_case(cases[k + 1], from[k + 1], to[k + 1]);
+      end
+      wait (window_open);
       while (u_unpack.beats_received < u_unpack.take_limit || u_pack.beats_accepted < u_pack.offer_limit)
         u_clocks.core_cycles(1);
       fill_rate = real'(u_noc.flits_sent - window_flits) / real'(u_noc.cycle - window_cycle);
@@ -1962,13 +1968,15 @@
     unpack_tiles(buffer, FMT_BF16, LAYOUT_FACE, transpose, 8);
     job_cycle = u_clocks.core_cycle;
     u_clocks.core_cycles(160);
-    fork
-      u_tap.dr_scan(1, 64'd1, data_out);
-      if (early) begin
-        repeat (5) @(posedge tck);
-        u_unpack.ready_percent = 100;
-      end
-    join
+    // A fork-join here failed to compile in Verilator's split output
+    if (early)
+      fork
+        begin
+          repeat (5) @(posedge tck);
+          u_unpack.ready_percent = 100;
+        end
+      join_none
+    u_tap.dr_scan(1, 64'd1, data_out);
     u_unpack.ready_percent = 100;
     update_cycle = u_clocks.core_cycle;
     updated      = u_unpack.beats_received;
