@@ -21,22 +21,22 @@ dmu,synth_cells,47357
 dmu,timed_endpoints,206743
 dmu,wire_length_um,1.90219e+06
 dmu_slice,bench_commit_to_unpack_cycles,32
-dmu_slice,bench_fill_tile_cycles,19
-dmu_slice,bench_peak_end_ns,1706
-dmu_slice,bench_peak_start_ns,1579
+dmu_slice,bench_fill_tile_cycles,19.25
+dmu_slice,bench_peak_end_ns,1696
+dmu_slice,bench_peak_start_ns,1569
 dmu_slice,bench_tile_cycles,16
 dmu_slice,bench_xpose_beside_pack_tile_cycles,32
 dmu_slice,bench_xpose_pack_tile_cycles,16
 dmu_slice,bench_xpose_tile_cycles,32
-dmu_slice,cell_area_um2,9484.19
+dmu_slice,cell_area_um2,9906.37
 dmu_slice,core_area_um2,22790.1
 dmu_slice,die_area_um2,23450.7
 dmu_slice,excepted_endpoints,8
 dmu_slice,exceptions,13
-dmu_slice,hold_slack_ns,0.010852
+dmu_slice,hold_slack_ns,0.011422
 dmu_slice,period_ns,1
-dmu_slice,power_mw,51.2807
-dmu_slice,setup_slack_ns,0.061066
-dmu_slice,synth_cells,48117
-dmu_slice,timed_endpoints,133536
-dmu_slice,wire_length_um,356195
+dmu_slice,power_mw,52.592
+dmu_slice,setup_slack_ns,0.043856
+dmu_slice,synth_cells,51199
+dmu_slice,timed_endpoints,138801
+dmu_slice,wire_length_um,368714
