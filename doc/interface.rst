@@ -1004,7 +1004,9 @@ Every case in which two requests can meet on one address or resource is listed b
      - BIST takes the macros at once. Queued jobs stay queued and no tile starts, jobs and fill make no
        bank or staging access, and their credits stop. The unpack stream still sends the beats that were
        read from the macros before BIST took them, each with its tile's data, at most 17 beats, or 22
-       during a full transpose. Then the streams and the NoC wait. After ``bist_en`` falls
+       during a full transpose. The pack stream may still take the beats of a tile already started, until
+       the slices' pack row stores are full ("DMU Specification", section 5.1), and their rows are written
+       once BIST lets the banks go. Then the streams and the NoC wait. After ``bist_en`` falls
        the jobs go on, over macros that BIST has left at 0, with pointers unchanged.
    * - BIST_START update while the core is in reset
      - ``bist_en`` is set, and BIST starts when the core leaves reset.

@@ -326,8 +326,10 @@ transposed tile leaves.
 
 The 32 of 32 case holds only while the read and the pack write go to different banks in every cycle. In
 the face layout both streams alternate banks every row, so a single lost slot puts them in opposite
-phase and they stay there. In the row-major BF16 layout each stream stays on one bank for 8 rows, and the
-streams settle 8 cycles apart after the first tile. Full rate is measured after that settling.
+phase and they stay there. In the row-major BF16 layout each stream stays on one bank for 8 rows. Pack's
+rows wait in its row store while the read holds their bank, so from the second tile on both streams take
+exactly 16 cycles a tile, in whatever phase they start, with the read and the pack write on opposite
+banks. The bench asserts this for row-major BF16 on one buffer and on two.
 
 Beside a full transpose each bank has 32 slots in the 32 cycles of one transposed tile. Pack takes 16 of
 them and the transpose's reads take 8, so 8 are spare on each bank. The spare slots serve only if neither
@@ -336,48 +338,57 @@ on one bank for 8 rows. Two rules keep both streams at their rates.
 
 1. A full transpose paces its reads. Its 16 beat reads are needed only once in 32 cycles, so the
    unpacker issues them in pairs, at most two in any four cycles, and a read takes at most two of any
-   four slots of its bank. A BFP8 exponent row is read outside this count, so a BFP8 tile's 17 reads
-   also fit in 32 cycles. Unpaced, the 16 reads took 16 cycles, and a row-major read held one bank for
+   four slots of its bank. A BFP8 exponent row is read outside this count, so a BFP8 tile's reads
+   (section 3.4) also fit in 32 cycles. Unpaced, the 16 reads took 16 cycles, and a row-major read held one bank for
    8 cycles in a row.
 2. Pack's rows leave in order for each bank, not in order overall. They wait in a store of
    ``QUEUE_DEPTH`` rows, and each bank's slot takes the oldest row of its own bank. A row refused on one
    bank therefore never holds back the rows of the other, and pack makes up a lost slot by writing on
    both banks in one cycle.
 
-The store's depth is set by the worst pair of layouts, a row-major read beside row-major pack on the
-same bank. Over pack's run of 8 rows the paced read takes 4 of the bank's 8 slots, so pack falls 4 rows
-behind, and it makes them up during its next run, on the other bank, while the read leaves the first bank
-free every second cycle. Pack then holds 2 rows in its pipeline, 2 in its slots and 4 in the store, and a
-beat is taken only while at most ``QUEUE_DEPTH - 1`` rows are claimed, so ``QUEUE_DEPTH`` is 9. A trial
-build with 8 rows measured 16.43 cycles between pack tiles in that pair.
+The store's depth is set by row-major BF16 unpack and pack at once. In the worst phase of the two
+streams the read holds a bank for all 8 rows of a pack run, and a row is claimed from the cycle its beat is
+taken until its write, 4 cycles when its bank is free, so 12 rows are claimed at most. A beat that claims
+a row is taken only while at most ``QUEUE_DEPTH - 1`` rows are claimed, and a beat that only fills the beat
+hold is taken whatever the count, so ``QUEUE_DEPTH`` is 12. With 10 rows pack measured 18.50 cycles
+between tiles with row-major BF16 on two buffers and 16.50 with a row-major read beside face-layout pack
+on one buffer, and with 11 rows 18 and 16.
 
-The bench measures one tile in 16 cycles with unpack and pack at once, and one tile in 32 cycles with
-the full transpose. Beside a full transpose, pack measures one tile in 16 cycles and the transpose one
+The workload run measures unpack and pack at once in 130 cases: every pair of stored formats of the
+reader and the writer (BF16, E4M3, E5M2, BFP8), in both layouts, on one buffer and on two, without and
+with NoC fill at the link's rate into other buffers. It also measures each stream alone in every format
+and layout, and the row-major BF16 case of twelve tiles from one bank. Every case without fill takes one
+tile in 16 cycles (``FIGURE tile_cycles``), and the full transpose one tile in 32 cycles. Beside a full transpose, pack measures one tile in 16 cycles and the transpose one
 tile in 32 cycles in each of the four pairs of layouts (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
-xpose_beside_pack_tile_cycles``, workload run, in Verilator in sign-off runs ``arb_top`` and
-``arb_slice``, and in the four-state simulator). Before the two rules the same case measured 22.43
+xpose_beside_pack_tile_cycles``, workload run, in Verilator in sign-off runs ``ck22`` and
+``route7``, and in the four-state simulator). Before the two rules the same case measured 22.43
 cycles between pack tiles with a row-major read and face-layout pack, 20.79 with a face-layout read and
 row-major pack, 18.21 with both row-major and 16 with both in the face layout. With NoC fill at full
-rate into another buffer the two streams measure as shown below, in cycles between tiles in Verilator
-(sign-off run ``arb_top``).
+rate the BF16 streams measure as shown below, in cycles between tiles in Verilator. On one buffer the
+unpack reads each tile soon after pack commits it, the case in which the fill costs most.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Layout, with NoC fill
+   * - Layout and buffers, with NoC fill
      - Unpack
      - Pack
-   * - Face
-     - 17
-     - 17
-   * - Row-major
-     - 19
-     - 17
+   * - Face, two buffers
+     - 17.17
+     - 16.33
+   * - Row-major, two buffers
+     - 18.17
+     - 16.83
+   * - Face, one buffer of four tiles, 40 tiles
+     - 18.17
+     - 18.26
+   * - Row-major, one buffer of four tiles, 40 tiles
+     - 18.26
+     - 18.30
 
-``FIGURE fill_tile_cycles`` is the slowest of the four, 19 in Verilator and in the four-state simulator,
-against the target of 20. Before pack's rows left in order for each bank, the row-major case measured
-18.17 for unpack and 17.67 for pack. Pack now takes slots that the read used to get.
+``FIGURE fill_tile_cycles`` is the slowest case with fill over the whole workload, 19.25 (the unpack of
+row-major BF16 read and written on one buffer), against the target of 20.
 
 5.2 Bank arbitration
 --------------------
@@ -398,21 +409,26 @@ waits at its macros in the same way. The rules are these.
    only after the older row in the other slot.
 4. A fill row takes a free bank in its first cycle in its slot and is urgent from its second cycle. An
    urgent fill row goes before the pack write when it is the pack's turn to yield, when a gap in the read
-   could not free its bank, or when a gap reaches the bank.
+   could not free its bank, or when a gap reaches the bank. While the read stays on the other bank, an
+   urgent fill row that is the fill's only waiting row does not go before the pack write on its bank
+   until it has waited ``FILL_PATIENCE`` (6) cycles or a gap reaches the bank. Pack is then in a run of
+   8 rows on that bank, and the bank is free when pack moves on.
 5. The read yields through a one-cycle gap in the unpacker's issue (``read_gap``), which reaches the bank 3
    cycles after it is asked for. A gap is asked for an urgent fill row only if the fill has a row waiting
    on the bank that the read is predicted to use at the gap. That is the other bank if the read changed
    banks in the last cycle, and the same bank if it did not. Gaps are asked for in turn, or out of turn
-   when every waiting fill row is behind the read. A pack row refused twice while the read stays on its
-   bank also asks for a gap, because a row-major read can hold one bank for 8 rows.
+   when every waiting fill row is behind the read. Pack asks for a gap on the bank of a waiting row only
+   while its row store is full and no fill row waits. This happens only after the read shifts its bank
+   phase, as a row-major read does when its next tile starts on the bank of its last run and holds that
+   bank for 16 cycles.
 6. After the pack write yields to a fill row it is the read's turn, and after a fill row uses a gap it is
    the pack's turn.
 
 The fill writer claims a row at most every 2 cycles, twice the arrival rate, so a row that loses a bank
 is written at the next chance, and it goes on into the next tile of the same buffer without a pause.
-Every fill row is granted within 6 cycles of reaching the slice's fill FIFO, since the NoC rate is fixed
-by the router and the FIFO holds only ``FILL_CREDITS`` rows. The bench measures this bound in its
-workload, noc and tracker runs.
+The NoC rate is fixed by the router and the slice's fill FIFO holds only ``FILL_CREDITS`` rows, so a fill
+row that waited too long would slow the link. The workload run checks that the fill keeps at least 0.95
+flits a cycle in every case with fill, and it read 1.00 in each. The bench does not time single rows.
 
 No fixed order of the three meets the 20-cycle target in the face layout. An unpack read and a pack write
 in order each alternate banks every cycle, in opposite phase. A fill write takes one of the two banks in
