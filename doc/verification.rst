@@ -519,10 +519,11 @@ fill writer's new drop logic, and all three are caught. The counts are given in 
 
 In the whole sign-off runs of commit ``e62564b`` (top run ``ck20``, slice run ``route6``) the top's draw
 caught 27 of 30 and 17 of 20, and the slice's 29 of 30, with two more proved equivalent, and 15 of 20;
-each of their survivors is one of those listed below. The mutant check has not been run on the
-present RTL, so the counts above are of an earlier RTL, and the logic of the tile claims' head reload and
-claim order, the fill queue and drain flits at a link drop, the reads held during BIST and the BFP8 last
-beat is not yet mutation-tested. Every survivor of the two first runs is listed below with what it
+each of their survivors is one of those listed below. On the present RTL (commit ``9906653``) the top's
+draw in the landing checks caught 28 of 30 and 17 of 20, and the slice's draw in run ``route7`` 25 of 30,
+with one more proved equivalent, and 16 of 20, which misses the 26 of 30 needed. The slice's five
+survivors of the draw of all modules (``dmu_bank_arb.sv:119``, ``dmu_unpack.sv:205`` and ``:127``,
+``dmu_pack.sv:505`` and ``:99``) have no better test yet and are not in the table below. Every survivor of the two first runs is listed below with what it
 changes, why no run failed, and what covers it now. Each is named by the line at which its statement
 stands in the present RTL. The top's draw places a mutant in one instance (slice 1's packer, for
 example), and the slice's draw in slice 0.

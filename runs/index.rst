@@ -494,6 +494,46 @@ its detailed routing was stopped.
      - 7,769
      - not measured
      - 19b5c3e with ``TOP_LONG_NET_SPAN=60``
+   * - ck22 (first try)
+     - top
+     - detailed placement; the timing ECO stopped (RSZ-3017)
+     - +44.5
+     - 0
+     - -4.5
+     - 2,758
+     - not routed
+     - not measured
+     - 0eb487b
+   * - ck22
+     - top
+     - detailed placement
+     - +53.1
+     - 0
+     - -4.5
+     - 4,435
+     - not routed
+     - not measured
+     - 9906653
+   * - ck22
+     - top
+     - GDS after three timing ECO rounds; no sign-off run
+     - +12.2 (flow's report)
+     - not measured
+     - +1.0 (flow's report)
+     - not measured
+     - 0
+     - not measured
+     - 9906653
+   * - route7
+     - slice
+     - GDS; sign-off fails the mutant draw of all modules only
+     - +43.9
+     - 0
+     - +11.4
+     - not measured
+     - 0
+     - not measured
+     - 9906653
    * - ck5
      - top
      - detailed placement
@@ -593,5 +633,9 @@ The runs that decided something have a record of their own:
 * "First global route of the top: long nets on M5 to M7 (ck21)": the first route's overflow by channel
   and layer, the router's effort and the channels' heights ruled out as causes, long nets held to M5 to
   M7 (366 track-gcells at the first route), and the timing ECO's reroute that did not close.
+* "Layout of the mended RTL (route7, ck22)": the seven RTL mends and the stream-rate measurement of every
+  format, layout and buffer arrangement, the timing ECO's pads ahead of a held tree buffer, the bench's
+  fork-joins that Verilator's split output could not build, the slice's sign-off run (only the mutant
+  draw of all modules fails) and the slice's floorplan at 55.3%.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
   the M7 pairs over the slices that bring it within the top's share.

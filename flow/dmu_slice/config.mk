@@ -31,10 +31,11 @@ export GDS_ALLOW_EMPTY      = fake.*
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Cells with scan flops, taps and the four macros take 11,849 um2 at the
-# floorplan (run ci of the check_floorplan script, 54.4% of the last core).
-# A core of 135.486 x 168.21 um (2,509 sites by 623 rows, the plan's
-# shape) is 52% full.
+# Cells with scan flops, taps and the four macros took 11,849 um2 at the
+# floorplan at RTL freeze (run ci of the check_floorplan script, 54.4% of
+# the last core), and a core of 135.486 x 168.21 um (2,509 sites by 623
+# rows, the plan's shape) was 52% full. The mended RTL takes 12,603 um2,
+# 55.3%, which the locked die area leaves open.
 export SLICE_WIDTH         ?= 137.646
 export SLICE_HEIGHT        ?= 170.37
 export CORE_MARGIN_X        = 1.08
