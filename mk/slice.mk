@@ -173,7 +173,10 @@ slice_pictures = LEFS="$(ASAP7_TECH_LEF) $(SLICE_LAYOUT_LEFS) $(MACRO_LEFS)" \
 # Floorplan and scan targets
 # ----------------------------------------------------------------------
 
-SLICE_CHECK = python3 scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+# A miss that signoff/pending lists as slice-own:ITEM reads OPEN, as the
+# sign-off command reads a pending check, and fails nothing; any other
+# miss fails.
+SLICE_CHECK = python3 scripts/check_floorplan.py --config $(SLICE_CONFIG) --pending signoff/pending \
               $(foreach lef,$(SLICE_LAYOUT_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 check-floorplan-slice:

@@ -18,7 +18,8 @@ count of violations. Run ``route2`` was not judged by sign-off: its WNS is the f
 both corners. The top's routed rows give the project's flat timing in func mode (setup and TNS at SS,
 hold at FF), the tracks over the adjusted capacity of the routing stage's global route, and the router's
 count of violations; the row of ``m6b`` gives the figures after the tree (placement parasitics), since
-its detailed routing was stopped.
+its detailed routing was stopped. The two rows of ``route8`` give the flow's worst setup and hold
+slack after the slice's tree, at both corners with placement parasitics, and the area of the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +535,26 @@ its detailed routing was stopped.
      - 0
      - not measured
      - 9906653
+   * - route8 (gate an entry)
+     - slice
+     - clock tree; 28 ps later at every register, not routed
+     - +28.0
+     - not measured
+     - +20.0
+     - not measured
+     - not measured
+     - 11,744
+     - working tree
+   * - route8 (gate for 32 bits)
+     - slice
+     - clock tree; 6 to 7 levels, not routed
+     - +33.1
+     - not measured
+     - +19.7
+     - not measured
+     - not measured
+     - 11,831
+     - working tree
    * - ck5
      - top
      - detailed placement
@@ -637,5 +658,7 @@ The runs that decided something have a record of their own:
   format, layout and buffer arrangement, the timing ECO's pads ahead of a held tree buffer, the bench's
   fork-joins that Verilator's split output could not build, the slice's sign-off run (only the mutant
   draw of all modules fails) and the slice's floorplan at 55.3%.
+* "Slice storage behind clock gates (route8)": the storage loaded through clock gates in place of its
+  load muxes, 51.5 to 51.9% at the floorplan, and the tree level that this adds under the 590 ps cap.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
   the M7 pairs over the slices that bring it within the top's share.

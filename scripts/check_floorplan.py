@@ -124,13 +124,35 @@ def read_def(path):
 # ----------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    """PASS or FAIL for each item; a miss that the pending list names reads OPEN."""
+
+    def __init__(self, listed=()):
         self.misses = 0
+        self.open = 0
+        self.listed = set(listed)
 
     def line(self, passed, name, detail):
-        if not passed:
+        if passed:
+            verdict = "PASS"
+        elif name in self.listed:
+            verdict = "OPEN"
+            self.open += 1
+        else:
+            verdict = "FAIL"
             self.misses += 1
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {detail}")
+        print(f"{verdict:<4}  {name:<16} {detail}")
+
+
+def read_pending(path, prefix):
+    """Items of the pending list under one prefix, such as 'slice-own:'."""
+    if not path:
+        return []
+    items = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0].startswith(prefix):
+            items.append(words[0][len(prefix):])
+    return items
 
 
 def core_box(layout, config):
@@ -347,6 +369,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF files")
     parser.add_argument("--level", choices=["slice"], default="slice")
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
+    parser.add_argument("--pending", help="the pending list; a miss that it names as "
+                                          "'slice-own:ITEM' is reported OPEN and does not fail")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -354,7 +378,7 @@ def main():
     sizes, classes = read_lef_sizes(args.lef)
     core = core_box(layout, config)
     halo = (float(config.get("MACRO_ROWS_HALO_X", 0)), float(config.get("MACRO_ROWS_HALO_Y", 0)))
-    report = Report()
+    report = Report(read_pending(args.pending, f"{args.level}-own:"))
 
     # Repair and the clock tree add cells after the floorplan's 52%.
     tolerance = (2.0, 2.0) if args.stage == "floorplan" else (2.0, 8.0)
@@ -367,7 +391,12 @@ def main():
     if args.stage == "place":
         check_chains(report, layout, 4)
 
-    print(f"{report.misses} of the checks missed" if report.misses else "all checks met")
+    if report.misses:
+        print(f"{report.misses} of the checks missed")
+    elif report.open:
+        print(f"{report.open} of the checks missed, each open on the pending list")
+    else:
+        print("all checks met")
     sys.exit(1 if report.misses else 0)
 
 
