@@ -62,12 +62,14 @@ skew). Taking only buffers that drive registers alone as leaves mended that.
 
 The tree builder traces through the gates and puts a buffer of its own under every gate, so the gated
 registers sit one level deeper, and it balances every other register to them. All registers of the
-slice then arrive about 28 ps later. Across both levels the derated insertion at SS was 589.8 ps on the
-last measured pair (``ck20``), against the cap of 590 ps, so 28 ps more in every slice breaks the cap
-that the math engine and router share. With the gate's output kept from the builder and the gate on an
+slice then arrive about 28 ps later. Across both levels, top run ``ck22`` on slice ``route7`` reads 496.5
+to 545.8 ps at SS, 573.1 ps with the 5% derate, and its slices' clock pins 337.1 to 346.0 ps (``make
+clock-report-levels``). Slice registers at up to 346.0 + 235.7 = 581.7 ps read 610.8 ps derated, over
+the cap of 590 ps that the math engine and router share. With the gate's output kept from the builder and the gate on an
 SLVT twin, the gate itself takes the place of a leaf buffer, but the fill row queue's entries lie spread
 over the slice, its gates drive long nets (two nets over their slew limit, 260.8 ps at a register), and
-the skew doubles. The insertion at the slowest register still rises by 16 ps.
+the skew doubles. The slowest register still comes 16 ps later, 566.0 ps and 594.3 ps derated on the
+same pins.
 
 4. Result
 =========
