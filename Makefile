@@ -86,6 +86,12 @@ signoff:
 	  $(MAKE) eco-route-top THREADS=6 $(SIGNOFF_RUNS) || true; \
 	done
 	$(MAKE) gds-top $(SIGNOFF_RUNS)
+	$(MAKE) slew-eco-top THREADS=4 $(SIGNOFF_RUNS)
+	for round in 1 2 3; do \
+	  grep -q "violation type" $(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt || break; \
+	  $(MAKE) eco-route-top THREADS=6 $(SIGNOFF_RUNS) || true; \
+	done
+	$(MAKE) gds-top $(SIGNOFF_RUNS)
 	$(call signoff_mark,top layout done)
 	while [ ! -f $(BUILD)/signoff/dmu_slice.status ]; do sleep 30; done
 	failed=0; \
