@@ -120,6 +120,32 @@
     wait_traffic("workload packed beside transpose", 3000);
   endtask
 
+  // Pack beside a row-major full transpose and NoC fill into a third
+  // buffer. The transpose's paced reads leave pack and fill enough slots on
+  // both banks for pack to keep one tile in 16 cycles.
+  task automatic xpose_fill_phase();
+    int a, b, c;
+    int pack_first;
+    a = buffer_number(0);
+    b = buffer_number(1);
+    c = buffer_number(2);
+    pack_random(a, FMT_BF16, LAYOUT_ROW, 8);
+    wait_traffic("workload transpose and fill prefill", 2000);
+
+    pack_first = u_pack.last_times.size();
+    fill_random(c, FMT_BF16, LAYOUT_FACE, 3);
+    unpack_tiles(a, FMT_BF16, LAYOUT_ROW, XPOSE_FULL, 8);
+    pack_random(b, FMT_BF16, LAYOUT_FACE, 8);
+    wait_traffic("workload pack beside transpose and fill", 4000);
+    $display("workload: pack beside a row-major transpose and fill %s cycles a tile",
+             figure_text(steady_period(u_pack.last_times, pack_first, 8)));
+    report_period("pack tile period beside transpose and fill", u_pack.last_times, pack_first, 8, 16);
+
+    unpack_tiles(b, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 8);
+    unpack_tiles(c, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 3);
+    wait_traffic("workload packed beside transpose and fill", 3000);
+  endtask
+
   // ----------------------------------------------------------------------
   // workload cases of every stored format, layout and buffer use
   // ----------------------------------------------------------------------
@@ -510,6 +536,9 @@
       end
     $display("FIGURE xpose_pack_tile_cycles %s", figure_text(pack_worst));
     $display("FIGURE xpose_beside_pack_tile_cycles %s", figure_text(xpose_worst));
+
+    // Pack beside a full transpose and NoC fill
+    xpose_fill_phase();
 
     // Row-major streams from one bank
     row_major_phase();
