@@ -357,11 +357,17 @@ on one buffer, and with 11 rows 18 and 16.
 The workload run measures unpack and pack at once in 130 cases: every pair of stored formats of the
 reader and the writer (BF16, E4M3, E5M2, BFP8), in both layouts, on one buffer and on two, without and
 with NoC fill at the link's rate into other buffers. It also measures each stream alone in every format
-and layout, and the row-major BF16 case of twelve tiles from one bank. Every case without fill takes one
-tile in 16 cycles (``FIGURE tile_cycles``), and the full transpose one tile in 32 cycles. Beside a full transpose, pack measures one tile in 16 cycles and the transpose one
+and layout, and the row-major BF16 case of twelve tiles from one bank. Every one of these cases without
+fill takes one tile in 16 cycles (``FIGURE tile_cycles``), and the full transpose one tile in 32 cycles.
+A row-major BF16 unpack that reads each tile right behind pack on one buffer, a case that none of them
+holds without fill, is slower: a probe of the bench, not committed, measured 17 cycles a tile with a
+buffer of 4 tiles and 16.8 with 5 to 10 tiles, while the face layout held 16 with 64 rows or more. This
+misses requirement 1 and is listed as open. Beside a full transpose, pack measures one tile in 16 cycles and the transpose one
 tile in 32 cycles in each of the four pairs of layouts (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
 xpose_beside_pack_tile_cycles``, workload run, in Verilator in sign-off runs ``ck22`` and
-``route7``, and in the four-state simulator). Before the two rules the same case measured 22.43
+``route7``, and in the four-state simulator). With NoC fill at the link's rate into a third buffer beside a
+row-major full transpose, face-layout pack still takes one tile in 16 cycles, because the paced reads leave
+pack its slots on both banks, and the workload run holds it to that. Before the two rules the same case measured 22.43
 cycles between pack tiles with a row-major read and face-layout pack, 20.79 with a face-layout read and
 row-major pack, 18.21 with both row-major and 16 with both in the face layout. With NoC fill at full
 rate the BF16 streams measure as shown below, in cycles between tiles in Verilator. On one buffer the

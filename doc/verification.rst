@@ -93,7 +93,8 @@ Review" that it answers. All data is checked against the model in every run.
        transpose. Then pack of 16 tiles beside a full-transpose unpack of 16, in each of the four pairs of
        layouts, with pack held to one tile in 16 cycles and the transpose to one in 32 (``FIGURE
        xpose_pack_tile_cycles`` and ``FIGURE xpose_beside_pack_tile_cycles``, the slowest pair), and the
-       packed tiles unpacked and checked. Then row-major BF16 unpack and pack of twelve tiles at once,
+       packed tiles unpacked and checked. Then pack beside a row-major full-transpose unpack and NoC fill
+       into a third buffer, held to one tile in 16 cycles. Then row-major BF16 unpack and pack of twelve tiles at once,
        from buffers whose rows start on the same bank (rows 0 and 256), with ``unp_ready`` and
        ``pck_valid`` rising in one cycle, each stream held to exactly 16 cycles for every tile after the
        first. Last, 130 cases of unpack and pack at once, six tiles each: the 16 ordered pairs of stored
@@ -520,10 +521,11 @@ fill writer's new drop logic, and all three are caught. The counts are given in 
 In the whole sign-off runs of commit ``e62564b`` (top run ``ck20``, slice run ``route6``) the top's draw
 caught 27 of 30 and 17 of 20, and the slice's 29 of 30, with two more proved equivalent, and 15 of 20;
 each of their survivors is one of those listed below. On the present RTL (commit ``9906653``) the top's
-draw in the landing checks caught 28 of 30 and 17 of 20, and the slice's draw in run ``route7`` 25 of 30,
-with one more proved equivalent, and 16 of 20, which misses the 26 of 30 needed. The slice's five
-survivors of the draw of all modules (``dmu_bank_arb.sv:119``, ``dmu_unpack.sv:205`` and ``:127``,
-``dmu_pack.sv:505`` and ``:99``) have no better test yet and are not in the table below. Every survivor of the two first runs is listed below with what it
+draw in the landing checks caught 28 of 30 and 17 of 20. The slice's draw in run ``route7`` caught 25 of
+30, with one more proved equivalent, against the 26 needed. With the workload run's phase of pack beside a
+transpose and NoC fill (commit ``17e1300``), ``signoff run signoff/dmu_slice.toml --only mutants`` catches
+26 of 30, with one more proved equivalent, and 16 of 20. Its survivors of the draw of all modules are in
+the table below, and so are its survivors of the control draw. Every survivor of the two first runs is listed below with what it
 changes, why no run failed, and what covers it now. Each is named by the line at which its statement
 stands in the present RTL. The top's draw places a mutant in one instance (slice 1's packer, for
 example), and the slice's draw in slice 0.
@@ -575,7 +577,7 @@ example), and the slice's draw in slice 0.
        cycles a tile in every pair of layouts.
      - No longer in the RTL. A refused pack row no longer asks for a gap in the read, so the statement
        and its signal ``wr_waiting`` are gone.
-   * - ``dmu_pack.sv:503``, a bit of bank 1's head number inverted in the age compare (slice)
+   * - ``dmu_pack.sv:505``, a bit of bank 1's head number inverted in the age compare (slice)
      - When both bank slots load in one cycle, the wrong slot can be taken as the older, so a tile's
        commit row may be written a few cycles before the older row on the other bank. That row is
        written long before any reader reaches it, since the commit takes 4 cycles to reach the slice's
@@ -599,6 +601,24 @@ example), and the slice's draw in slice 0.
        loaded with the same tile's values. They differ only in cycles without a release, which the
        tracker ignores. Equivalent at the top's ports.
      - Equivalent at the top
+   * - ``dmu_unpack.sv:127``, ``exp_phase`` stuck at 1 in the transpose's read pacing (slice)
+     - The full transpose's beat reads go unpaced, one a cycle, and hold a bank for up to 8 cycles. Pack
+       beside the transpose still met 16 cycles a tile in the four pairs of layouts without fill.
+     - Caught by the workload run's pack beside a row-major full transpose and NoC fill into a third
+       buffer, which reads 16.33 cycles a tile with the mutant and 16 without it.
+   * - ``dmu_bank_arb.sv:119``, bit 1 of the fill row's wait count inverted (slice)
+     - A waiting fill row is taken as urgent after 5 cycles instead of 6 (``FILL_PATIENCE``). In the
+       workload run this happens 18 times, and every unpack, pack and fill tile still ends in the same
+       cycle; only the cycle in which one fill row is written moves.
+     - Not caught. No port shows when a single fill row is written, and the bench bounds the fill by its
+       rate alone.
+   * - ``dmu_pack.sv:99``, pack's stall flag raised without a tile and a lane beat (slice)
+     - The flag also rises while pack waits for a tile or a beat with its claims full. It reaches only the
+       read gap request, which a waiting fill row holds back in the same cycles: in the workload run the
+       mutated flag differs 5 times, each with a fill row waiting. About 750 variants of traffic (pack
+       pauses, shifted bank phases, random pack gaps, one buffer of several sizes), run as a probe that is
+       not committed, showed no difference at the ports.
+     - Not caught
    * - ``dmu_noc_drain.sv:44``, reset of a drain stage's pop register removed (top)
      - The register takes the load decision, itself a reset register, every cycle, and the read pointer
        that it moves is reset too. Equivalent for every reset of two or more core cycles, which the
