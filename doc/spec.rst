@@ -364,7 +364,7 @@ holds without fill, is slower: a probe of the bench, not committed, measured 17 
 buffer of 4 tiles and 16.8 with 5 to 10 tiles, while the face layout held 16 with 64 rows or more. This
 misses requirement 1 and is listed as open. Beside a full transpose, pack measures one tile in 16 cycles and the transpose one
 tile in 32 cycles in each of the four pairs of layouts (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
-xpose_beside_pack_tile_cycles``, workload run, in Verilator in sign-off runs ``ck22`` and
+xpose_beside_pack_tile_cycles``, workload run, in Verilator in sign-off runs ``ck23`` and
 ``route7``, and in the four-state simulator). With NoC fill at the link's rate into a third buffer beside a
 row-major full transpose, face-layout pack still takes one tile in 16 cycles, because the paced reads leave
 pack its slots on both banks, and the workload run holds it to that. Before the two rules the same case measured 22.43

@@ -525,6 +525,16 @@ slack after the slice's tree, at both corners with placement parasitics, and the
      - 0
      - not measured
      - 9906653
+   * - ck23
+     - top
+     - GDS, ck22 with the slew stage; sign-off passes every check (levels in a run of its own)
+     - +37.1
+     - 0
+     - +10.2
+     - 4,435 (ck22's placement)
+     - 0
+     - not measured
+     - 31cdf16
    * - route7
      - slice
      - GDS; sign-off fails the mutant draw of all modules only
@@ -535,6 +545,16 @@ slack after the slice's tree, at both corners with placement parasitics, and the
      - 0
      - not measured
      - 9906653
+   * - route7
+     - slice
+     - GDS; SIGNOFF PASS with the workload run's transpose and fill phase
+     - +43.9
+     - 0
+     - +11.4
+     - not measured
+     - 0
+     - not measured
+     - 0479828
    * - route8 (gate an entry)
      - slice
      - clock tree; 28 ps later at every register, not routed
@@ -658,6 +678,9 @@ The runs that decided something have a record of their own:
   format, layout and buffer arrangement, the timing ECO's pads ahead of a held tree buffer, the bench's
   fork-joins that Verilator's split output could not build, the slice's sign-off run (only the mutant
   draw of all modules fails) and the slice's floorplan at 55.3%.
+* "Top sign-off of the mended RTL (ck23)": the hold buffer whose long net broke the slew limit on ``ck22``,
+  the scripted slew stage that buffered it, the top's sign-off run and the project's own checks of
+  ``ck23``, and the slice's ``SIGNOFF PASS`` on ``route7`` with the workload run's transpose and fill phase.
 * "Slice storage behind clock gates (route8)": the storage loaded through clock gates in place of its
   load muxes, 51.5 to 51.9% at the floorplan, and the tree level that this adds under the 590 ps cap.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and

@@ -1,25 +1,25 @@
 name,figure,value
 dmu,bench_commit_to_unpack_cycles,32
-dmu,bench_fill_tile_cycles,19
-dmu,bench_peak_end_ns,1706
-dmu,bench_peak_start_ns,1579
+dmu,bench_fill_tile_cycles,19.25
+dmu,bench_peak_end_ns,1696
+dmu,bench_peak_start_ns,1569
 dmu,bench_tile_cycles,16
 dmu,bench_xpose_beside_pack_tile_cycles,32
 dmu,bench_xpose_pack_tile_cycles,16
 dmu,bench_xpose_tile_cycles,32
-dmu,cell_area_um2,15516.4
+dmu,cell_area_um2,15461.4
 dmu,core_area_um2,225014
 dmu,die_area_um2,225339
-dmu,excepted_endpoints,10732
+dmu,excepted_endpoints,11084
 dmu,exceptions,26
-dmu,hold_slack_ns,0.008195
+dmu,hold_slack_ns,0.010153
 dmu,max_delays_ns,56
 dmu,period_ns,1
-dmu,power_mw,480.286
-dmu,setup_slack_ns,0.020367
-dmu,synth_cells,47357
-dmu,timed_endpoints,206743
-dmu,wire_length_um,1.90219e+06
+dmu,power_mw,491.178
+dmu,setup_slack_ns,0.037143
+dmu,synth_cells,47420
+dmu,timed_endpoints,207073
+dmu,wire_length_um,1.9121e+06
 dmu_slice,bench_commit_to_unpack_cycles,32
 dmu_slice,bench_fill_tile_cycles,19.25
 dmu_slice,bench_peak_end_ns,1696
