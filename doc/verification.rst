@@ -198,6 +198,12 @@ Review" that it answers. All data is checked against the model in every run.
        request, a ring register served behind a pending core access, hop decrement and responses passing
        through, and the 2-cycle answer of a ring register.
      - Ring protocol and register map
+   * - ``+test=behind_pack``
+     - BF16 unpack queued ahead of pack on one buffer without NoC fill, so that it reads each tile as
+       soon as pack commits it. Twelve tiles in each layout with buffers of 4, 5, 8 and 10 tiles, each
+       stream held to one tile in 16 cycles over the periods after its first tile, with the period of
+       every tile printed.
+     - Throughput target with unpack right behind pack
 
 2.1 Cases from the protocol models
 ----------------------------------

@@ -582,6 +582,70 @@
   endtask
 
   // ----------------------------------------------------------------------
+  // behind_pack
+  // ----------------------------------------------------------------------
+
+  // BF16 unpack reading each tile as soon as pack commits it, on one buffer
+  // and without NoC fill. The unpack job is queued ahead of the pack job, so
+  // that it waits on the first commit.
+  localparam int BEHIND_TILES = 12;
+
+  function automatic string tile_gaps(longint times [$], int first);
+    string text;
+    text = "";
+    for (int k = first + 1; k < first + BEHIND_TILES && k < times.size(); k++)
+      text = {text, $sformatf(" %0d", times[k] - times[k - 1])};
+    return text;
+  endfunction
+
+  task automatic behind_case(logic layout, int buffer_tiles, inout real worst);
+    int    shared;
+    int    unpack_first, pack_first;
+    real   unpack_period, pack_period;
+    string name;
+    tile_t tiles [$];
+    shared = buffer_number(0);
+    name   = $sformatf("%s layout, buffer of %0d tiles", layout_name(layout), buffer_tiles);
+    setup_buffer(shared, 0, 16 * buffer_tiles);
+
+    unpack_first = u_unpack.last_times.size();
+    pack_first   = u_pack.last_times.size();
+    repeat (BEHIND_TILES)
+      tiles.push_back(random_tile(FMT_BF16));
+    remember_tiles(shared, FMT_BF16, layout, tiles);
+    unpack_tiles(shared, FMT_BF16, layout, XPOSE_NONE, BEHIND_TILES);
+    pack_job(shared, FMT_BF16, layout, tiles);
+    wait_traffic($sformatf("behind_pack: %s", name), 40 * BEHIND_TILES);
+
+    unpack_period = steady_period(u_unpack.last_times, unpack_first, BEHIND_TILES);
+    pack_period   = steady_period(u_pack.last_times, pack_first, BEHIND_TILES);
+    $display("behind_pack: %s: unpack %s, pack %s cycles a tile", name, figure_text(unpack_period),
+             figure_text(pack_period));
+    $display("behind_pack: %s: unpack tile gaps%s, pack tile gaps%s", name,
+             tile_gaps(u_unpack.last_times, unpack_first), tile_gaps(u_pack.last_times, pack_first));
+    if (unpack_period < 0.0 || pack_period < 0.0)
+      fail($sformatf("behind_pack: %s: too few tiles", name));
+    else if (unpack_period > 16.0 || pack_period > 16.0)
+      fail($sformatf("behind_pack: %s: unpack %s, pack %s cycles a tile, target 16", name,
+                     figure_text(unpack_period), figure_text(pack_period)));
+    else
+      passed_check();
+    worst = unpack_period > worst ? unpack_period : worst;
+    worst = pack_period > worst ? pack_period : worst;
+  endtask
+
+  task automatic test_behind_pack();
+    int  sizes [4] = '{4, 5, 8, 10};
+    real worst;
+    worst = 0.0;
+    for (int layout = LAYOUT_FACE; layout <= LAYOUT_ROW; layout++)
+      foreach (sizes[i])
+        behind_case(1'(layout), sizes[i], worst);
+    $display("behind_pack: slowest stream %s cycles a tile", figure_text(worst));
+    expect_no_error("behind_pack");
+  endtask
+
+  // ----------------------------------------------------------------------
   // formats
   // ----------------------------------------------------------------------
 
