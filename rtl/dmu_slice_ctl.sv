@@ -576,17 +576,9 @@ module dmu_slice_ctl
   // Commit and release merging, pack and unpack first
   // ----------------------------------------------------------------------
 
-  logic       pack_pending;
-  logic [4:0] pack_pending_buf;
-  logic [4:0] pack_pending_rows;
-  logic       pack_pending_last;
   logic       fill_pending;
   logic [4:0] fill_pending_buf;
   logic [4:0] fill_pending_rows;
-  logic       unpack_pending;
-  logic [4:0] unpack_pending_buf;
-  logic [4:0] unpack_pending_rows;
-  logic       unpack_pending_last;
   logic       drain_pending;
   logic [4:0] drain_pending_buf;
   logic [4:0] drain_pending_rows;
@@ -594,21 +586,20 @@ module dmu_slice_ctl
   logic       fill_waits;
   logic       drain_waits;
 
-  assign fill_waits  = pack_pending;
-  assign drain_waits = unpack_pending;
+  // Pack's commit and unpack's release leave registers in their units and go
+  // straight to the tracker ports, because both lie on the loop of a reader
+  // that follows a writer on one small buffer.
+  assign fill_waits  = pack_commit_valid;
+  assign drain_waits = unpack_release_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pack_pending      <= 1'b0;
       fill_pending      <= 1'b0;
-      unpack_pending    <= 1'b0;
       drain_pending     <= 1'b0;
       trk_commit_valid  <= 1'b0;
       trk_release_valid <= 1'b0;
       job_done          <= 3'd0;
     end else begin
-      pack_pending   <= pack_commit_valid;
-      unpack_pending <= unpack_release_valid;
       if (fill_commit_valid)
         fill_pending <= 1'b1;
       else if (!fill_waits)
@@ -618,38 +609,28 @@ module dmu_slice_ctl
       else if (!drain_waits)
         drain_pending <= 1'b0;
 
-      trk_commit_valid  <= pack_pending || fill_pending;
-      trk_release_valid <= unpack_pending || drain_pending;
-      job_done[JOB_PACK]   <= pack_pending && pack_pending_last;
-      job_done[JOB_UNPACK] <= unpack_pending && unpack_pending_last;
+      trk_commit_valid  <= pack_commit_valid || fill_pending;
+      trk_release_valid <= unpack_release_valid || drain_pending;
+      job_done[JOB_PACK]   <= pack_commit_valid && pack_commit_job_last;
+      job_done[JOB_UNPACK] <= unpack_release_valid && unpack_release_job_last;
       job_done[JOB_DRAIN]  <= drain_pending && !drain_waits && drain_pending_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pack_commit_valid) begin
-      pack_pending_buf  <= pack_commit_buf;
-      pack_pending_rows <= pack_commit_rows;
-      pack_pending_last <= pack_commit_job_last;
-    end
     if (fill_commit_valid) begin
       fill_pending_buf  <= fill_commit_buf;
       fill_pending_rows <= fill_commit_rows;
-    end
-    if (unpack_release_valid) begin
-      unpack_pending_buf  <= unpack_release_buf;
-      unpack_pending_rows <= unpack_release_rows;
-      unpack_pending_last <= unpack_release_job_last;
     end
     if (drain_release_valid) begin
       drain_pending_buf  <= drain_release_buf;
       drain_pending_rows <= drain_release_rows;
       drain_pending_last <= drain_release_job_last;
     end
-    trk_commit_buf   <= pack_pending ? pack_pending_buf  : fill_pending_buf;
-    trk_commit_rows  <= pack_pending ? pack_pending_rows : fill_pending_rows;
-    trk_release_buf  <= unpack_pending ? unpack_pending_buf  : drain_pending_buf;
-    trk_release_rows <= unpack_pending ? unpack_pending_rows : drain_pending_rows;
+    trk_commit_buf   <= pack_commit_valid ? pack_commit_buf  : fill_pending_buf;
+    trk_commit_rows  <= pack_commit_valid ? pack_commit_rows : fill_pending_rows;
+    trk_release_buf  <= unpack_release_valid ? unpack_release_buf  : drain_pending_buf;
+    trk_release_rows <= unpack_release_valid ? unpack_release_rows : drain_pending_rows;
   end
 
   // ----------------------------------------------------------------------
