@@ -601,7 +601,7 @@ bench relies on the bounds in the last column.
 The pack path holds each row in a slot stage before the bank, so the last pack beat reaches its commit 8
 cycles later with idle banks. The path is longer while the banks are busy or a format packs two beats
 into a row, and reaches 18 cycles at worst in the formats run, so only the sum from the last pack beat to
-the first unpack beat is bounded. The worst sum in the tracker run is 31 cycles (``FIGURE
+the first unpack beat is bounded. The worst sum in the tracker run is 30 cycles (``FIGURE
 commit_to_unpack_cycles``).
 
 An unpack beat takes 3 cycles from its slice's lane register to ``unp_data`` when it reaches an empty

@@ -69,7 +69,6 @@ module dmu_tile_claim
   logic [9:0] copy_reg;
   logic [8:0] base_reg;
   logic [9:0] size_reg;
-  logic [9:0] space;
   logic       space_ok;
   logic [8:0] offset_next;
   logic [9:0] offset_sum;
@@ -96,7 +95,9 @@ module dmu_tile_claim
   assign claim_head   = head + 10'(rows);
   assign claim_offset = offset_next;
 
-  // Space check, pipelined; a claim waits for it to settle
+  // Space check, pipelined; a claim waits for it to settle. The difference
+  // and its compare share one stage, so that a commit or release reaches a
+  // claim one cycle after the copy shows it.
   assign offset_sum = {1'b0, offset} + 10'(rows);
 
   always_ff @(posedge clk) begin
@@ -105,13 +106,10 @@ module dmu_tile_claim
     size_reg    <= buf_size;
     offset_next <= (offset_sum >= size_reg) ? 9'(offset_sum - size_reg) : offset_sum[8:0];
     head_end    <= head + 10'(rows);
-    if (WRITE_SIDE) begin
-      space    <= head_end - copy_reg;
-      space_ok <= (space <= size_reg);
-    end else begin
-      space    <= copy_reg - head;
-      space_ok <= (space >= 10'(rows));
-    end
+    if (WRITE_SIDE)
+      space_ok <= (10'(head_end - copy_reg) <= size_reg);
+    else
+      space_ok <= (10'(copy_reg - head) >= 10'(rows));
   end
 
   always_ff @(posedge clk) begin
