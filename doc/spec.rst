@@ -565,7 +565,7 @@ bench relies on the bounds in the last column.
      - 3 or more
      -
    * - Tile's last row written to its commit leaving the slice (rule 2, cycle 0), pack
-     - 2
+     - 1
      -
    * - Tile's last row written to its commit leaving the slice, fill
      - 3
@@ -577,7 +577,7 @@ bench relies on the bounds in the last column.
      - 2
      -
    * - Last pack beat of a BF16 tile taken on ``pck_*`` to its commit leaving the slice
-     - 8
+     - 7
      -
    * - Commit leaving the slice to the slice's pointer copy (rule 2)
      - 4
@@ -598,10 +598,10 @@ bench relies on the bounds in the last column.
      - about 5,770
      - 6,000
 
-The pack path holds each row in a slot stage before the bank, so the last pack beat reaches its commit 8
+The pack path holds each row in a slot stage before the bank, so the last pack beat reaches its commit 7
 cycles later with idle banks. The path is longer while the banks are busy or a format packs two beats
 into a row, and reaches 18 cycles at worst in the formats run, so only the sum from the last pack beat to
-the first unpack beat is bounded. The worst sum in the tracker run is 30 cycles (``FIGURE
+the first unpack beat is bounded. The worst sum in the tracker run is 27 cycles (``FIGURE
 commit_to_unpack_cycles``).
 
 An unpack beat takes 3 cycles from its slice's lane register to ``unp_data`` when it reaches an empty

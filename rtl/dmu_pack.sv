@@ -545,26 +545,21 @@ module dmu_pack
   // Commit after the tile's last row is written
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_valid <= 1'b0;
-      last_error   <= 1'b0;
-    end else begin
-      commit_valid <= |(wr_grant & slot_commit);
-      last_error   <= pop && (lane_last != beat_last);
-    end
-  end
+  // The commit leaves in the cycle of the row's write and is registered at
+  // the slice's tracker port
+  logic commit_slot;
+
+  assign commit_slot     = !(wr_grant[0] && slot_commit[0]);
+  assign commit_valid    = |(wr_grant & slot_commit);
+  assign commit_buf      = slot_buf[commit_slot];
+  assign commit_rows     = slot_rows[commit_slot];
+  assign commit_job_last = slot_job_last[commit_slot];
 
   always_ff @(posedge clk) begin
-    if (wr_grant[0] && slot_commit[0]) begin
-      commit_buf      <= slot_buf[0];
-      commit_rows     <= slot_rows[0];
-      commit_job_last <= slot_job_last[0];
-    end else if (wr_grant[1] && slot_commit[1]) begin
-      commit_buf      <= slot_buf[1];
-      commit_rows     <= slot_rows[1];
-      commit_job_last <= slot_job_last[1];
-    end
+    if (!rst_n)
+      last_error <= 1'b0;
+    else
+      last_error <= pop && (lane_last != beat_last);
   end
 
 endmodule

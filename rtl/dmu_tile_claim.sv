@@ -66,7 +66,6 @@ module dmu_tile_claim
   logic [8:0] offset;
   logic [1:0] settle;
 
-  logic [9:0] copy_reg;
   logic [8:0] base_reg;
   logic [9:0] size_reg;
   logic       space_ok;
@@ -88,28 +87,31 @@ module dmu_tile_claim
 
   assign job_pop = (state == IDLE) && job_valid && !bist_active;
 
-  // A claim fills only an empty tile record, so it rests on registers and
-  // can hold off the buffer's other claimer in the same cycle
+  // A claim fills only an empty tile record
   assign claim   = (state == RUN) && (settle == 2'd0) && space_ok && !bist_active &&
                    !tile_valid && !head_moved && !claim_hold;
   assign claim_head   = head + 10'(rows);
   assign claim_offset = offset_next;
 
-  // Space check, pipelined; a claim waits for it to settle. The difference
-  // and its compare share one stage, so that a commit or release reaches a
-  // claim one cycle after the copy shows it.
+  // The space check reads the slice's pointer copy in the claim's own cycle.
+  // A reader that waits on each commit of a row-major BF16 writer then
+  // starts its tile 9 cycles after the commit row is written, in the
+  // opposite bank phase to the writer's next run of 8 rows. The head side
+  // is registered, and a claim waits for it to settle.
   assign offset_sum = {1'b0, offset} + 10'(rows);
 
   always_ff @(posedge clk) begin
-    copy_reg    <= buf_copy;
     base_reg    <= buf_base;
     size_reg    <= buf_size;
     offset_next <= (offset_sum >= size_reg) ? 9'(offset_sum - size_reg) : offset_sum[8:0];
     head_end    <= head + 10'(rows);
+  end
+
+  always_comb begin
     if (WRITE_SIDE)
-      space_ok <= (10'(head_end - copy_reg) <= size_reg);
+      space_ok = (10'(head_end - buf_copy) <= size_reg);
     else
-      space_ok <= (10'(copy_reg - head) >= 10'(rows));
+      space_ok = (10'(buf_copy - head) >= 10'(rows));
   end
 
   always_ff @(posedge clk) begin
