@@ -34,9 +34,15 @@ if {[llength [get_cells -quiet *]] && $::env(CONGESTION)} {
   gui::set_display_controls "Nets/Ground" visible false
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -signal M2-M7
-  global_route -allow_congestion -congestion_iterations 2
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -area $area -width 2400 $::env(PICTURES)_congestion.png
+  # This router can stop on a placement that the layout tool's own router
+  # takes (an edge's usage read as 65535), so the picture is then left out
+  # and the reason printed.
+  if {[catch {global_route -allow_congestion -congestion_iterations 2} message]} {
+    puts "pictures: no congestion picture, the global route stopped: $message"
+  } else {
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -area $area -width 2400 $::env(PICTURES)_congestion.png
+  }
 }
 
 # Routed layout, signal wires over the cells
