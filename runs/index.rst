@@ -555,6 +555,26 @@ slack after the slice's tree, at both corners with placement parasitics, and the
      - 0
      - not measured
      - 0479828
+   * - route7
+     - slice
+     - GDS from an empty build by ``make signoff``; SIGNOFF PASS, the figures repeated
+     - +43.9
+     - 0
+     - +11.4
+     - not measured
+     - 0
+     - not measured
+     - 83f882a
+   * - ck23
+     - top
+     - GDS from an empty build by ``make signoff``; SIGNOFF PASS in the same run, the figures repeated
+     - +37.1
+     - 0
+     - +10.2
+     - 4,435
+     - 0
+     - not measured
+     - 83f882a
    * - route8 (gate an entry)
      - slice
      - clock tree; 28 ps later at every register, not routed
@@ -680,7 +700,9 @@ The runs that decided something have a record of their own:
   draw of all modules fails) and the slice's floorplan at 55.3%.
 * "Top sign-off of the mended RTL (ck23)": the hold buffer whose long net broke the slew limit on ``ck22``,
   the scripted slew stage that buffered it, the top's sign-off run and the project's own checks of
-  ``ck23``, and the slice's ``SIGNOFF PASS`` on ``route7`` with the workload run's transpose and fill phase.
+  ``ck23``, the slice's ``SIGNOFF PASS`` on ``route7`` with the workload run's transpose and fill phase,
+  and the whole ``make signoff`` from an empty build at ``83f882a`` (2 hours 12 minutes) in which both
+  levels give ``SIGNOFF PASS`` and the figures repeat.
 * "Slice storage behind clock gates (route8)": the storage loaded through clock gates in place of its
   load muxes, 51.5 to 51.9% at the floorplan, and the tree level that this adds under the 590 ps cap.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and

@@ -131,10 +131,30 @@ Run again on the slice's finished report, the top's ``levels`` check passed:
 ``make drop-sum`` then read 1.915% + 0.198% = 2.113% against 2.4%, and ``make handoff``, ``make
 view-corners`` and ``make picture-top`` passed on ``ck23`` and ``route7``.
 
-6. Not done
+6. Whole sign-off from an empty build
+=====================================
+
+``make signoff SIGNOFF_RECORD=--record`` ran at commit ``83f882a`` on an empty build folder, with the
+slice laid out again from its RTL and the top's placement, tree, routing, timing ECO rounds and slew
+stage in one run. Both levels give ``SIGNOFF PASS`` and every project check passed. The layout
+repeated: ``runs/signoff.csv`` was written again with the same 41 figures, so setup, hold, power, cell
+counts and wire length equal those of ``ck23`` and ``route7`` above. The wall times of its parts, from
+``signoff/wall_time.txt``:
+
+.. code-block:: text
+
+   18:48:44  start
+   18:52:19  slice layout and views done
+   19:06:56  top layout done
+   19:39:07  slice sign-off done         SIGNOFF PASS dmu_slice: 28 passed
+   20:50:55  top sign-off done           SIGNOFF PASS dmu: 29 passed
+   21:00:30  own checks done             scan, BIST, x-propagation, hand-off, picture: every one passed
+
+The whole run took 2 hours 12 minutes. In it the top's mutant draw caught 28 of 30 and 17 of 20 and the
+slice's 27 of 30 (2 others proved equivalent) and 16 of 20.
+
+7. Not done
 ===========
 
-* No ``make signoff`` ran from an empty build at the present commit: the slice was not laid out again
-  (its RTL and flow are those of ``route7``), and ``ck23`` is ``ck22``'s database with the slew stage.
-* The top's sign-off run took the bench of ``b1f74f9``; the landing checks run the top's bench, mutant and
-  coverage checks on the present one.
+* The top's sign-off run took the bench of ``b1f74f9`` in section 4; the run of section 6 took the bench
+  of ``83f882a``.
