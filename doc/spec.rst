@@ -359,11 +359,15 @@ reader and the writer (BF16, E4M3, E5M2, BFP8), in both layouts, on one buffer a
 with NoC fill at the link's rate into other buffers. It also measures each stream alone in every format
 and layout, and the row-major BF16 case of twelve tiles from one bank. Every one of these cases without
 fill takes one tile in 16 cycles (``FIGURE tile_cycles``), and the full transpose one tile in 32 cycles.
-A row-major BF16 unpack that reads each tile right behind pack on one buffer, a case that none of them
-holds without fill, is slower: a probe of the bench, not committed, measured 17 cycles a tile with a
-buffer of 4 tiles and 16.8 with 5 to 10 tiles, while the face layout held 16 with 64 rows or more. This
-misses requirement 1 and is listed as open. Beside a full transpose, pack measures one tile in 16 cycles and the transpose one
-tile in 32 cycles in each of the four pairs of layouts (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
+The behind_pack run queues a BF16 unpack ahead of pack on one buffer of 4 to 10 tiles, so that it
+reads each tile as soon as pack commits it, and holds both streams to one tile in 16 cycles in both
+layouts. A row-major reader that waits on each commit starts its tile 9 cycles after the tile's last
+row is written, which puts its run of 8 rows on one bank in the opposite bank phase to the writer's
+next run. The length of this loop matters. With a delay line in it (a probe of the bench, not
+committed), every length from 12 to 24 cycles lost about 8 cycles before the streams settled, and a
+loop of 10 or 11 cycles gave 17 cycles to every third tile.
+
+Beside a full transpose, pack measures one tile in 16 cycles and the transpose one tile in 32 cycles in each of the four pairs of layouts (``FIGURE xpose_pack_tile_cycles`` and ``FIGURE
 xpose_beside_pack_tile_cycles``, workload run, in Verilator in sign-off runs ``ck23`` and
 ``route7``, and in the four-state simulator). With NoC fill at the link's rate into a third buffer beside a
 row-major full transpose, face-layout pack still takes one tile in 16 cycles, because the paced reads leave
