@@ -101,8 +101,7 @@
       "+test=reset_tap",
       "+test=bist",
       "+test=bist_fault +stuck_at=u_slice_1.u_bank0:5:1,u_slice_3.u_bank1:77:0,u_slice_4.u_stage0:12:1,u_slice_6.u_stage1:40:0",
-      "+test=ring",
-      "+test=behind_pack"
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

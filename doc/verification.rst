@@ -102,8 +102,11 @@ Review" that it answers. All data is checked against the model in every run.
        on rows of opposite banks, without and with E4M3 NoC fill at the link's rate into two further
        buffers, and two BF16 cases that pass from one layout to the other. Each case is held to 16
        cycles a tile, or 20 with fill, over the four periods after its first tile, and row-major BF16 to
-       exactly 16 for every tile after the first. ``FIGURE tile_cycles`` and ``FIGURE fill_tile_cycles``
-       are the worst of these cases and of the earlier phases without and with fill.
+       exactly 16 for every tile after the first. Then BF16 unpack queued ahead of pack on one buffer
+       without fill, so that it reads each tile as soon as pack commits it: twelve tiles in each layout
+       with buffers of 4, 5, 8 and 10 tiles, each stream held to one tile in 16 cycles over the periods
+       after its first tile, with the period of every tile printed. ``FIGURE tile_cycles`` and ``FIGURE
+       fill_tile_cycles`` are the worst of these cases and of the earlier phases without and with fill.
      - Throughput targets in every format, findings 1, 3, 16, 18, 21, 22, 26, 31, the power window
    * - ``+test=formats``
      - Pack then unpack of BF16, E4M3, E5M2 and BFP8 in both layouts, with ties to even, the largest
@@ -198,12 +201,6 @@ Review" that it answers. All data is checked against the model in every run.
        request, a ring register served behind a pending core access, hop decrement and responses passing
        through, and the 2-cycle answer of a ring register.
      - Ring protocol and register map
-   * - ``+test=behind_pack``
-     - BF16 unpack queued ahead of pack on one buffer without NoC fill, so that it reads each tile as
-       soon as pack commits it. Twelve tiles in each layout with buffers of 4, 5, 8 and 10 tiles, each
-       stream held to one tile in 16 cycles over the periods after its first tile, with the period of
-       every tile printed.
-     - Throughput target with unpack right behind pack
 
 2.1 Cases from the protocol models
 ----------------------------------

@@ -13,7 +13,7 @@ BENCH_BINARY   := $(BENCH_BUILD)/obj/Vdmu_tb
 
 # Runs, named as the documents cite them
 BENCH_RUNS     := workload formats transpose noc backpressure tracker \
-                  reset_core reset_ring reset_tap bist bist_fault ring behind_pack
+                  reset_core reset_ring reset_tap bist bist_fault ring
 
 # One stuck bit in a macro of each kind, in four different slices
 BENCH_STUCK    := u_slice_1.u_bank0:5:1,u_slice_3.u_bank1:77:0,u_slice_4.u_stage0:12:1,u_slice_6.u_stage1:40:0

@@ -166,10 +166,9 @@ module dmu_tb;
       "bist_fault":                return 40000.0;
       "reset_tap":                 return 30000.0;
       "backpressure":              return 30000.0;
-      "workload":                  return 50000.0;
+      "workload":                  return 80000.0;
       "tracker":                   return 40000.0;
       "noc":                       return 25000.0;
-      "behind_pack":               return 20000.0;
       default:                     return 10000.0;
     endcase
   endfunction
@@ -186,9 +185,8 @@ module dmu_tb;
 
   // Each run sits in its own process, so that the simulator compiles the
   // runs as separate functions.
-  string test_names [13] = '{"workload", "formats", "transpose", "noc", "backpressure", "tracker",
-                             "reset_core", "reset_ring", "reset_tap", "bist", "bist_fault", "ring",
-                             "behind_pack"};
+  string test_names [12] = '{"workload", "formats", "transpose", "noc", "backpressure", "tracker",
+                             "reset_core", "reset_ring", "reset_tap", "bist", "bist_fault", "ring"};
   int    test_index = -1;
 
   initial begin : main
@@ -220,6 +218,5 @@ module dmu_tb;
   initial begin wait (test_index == 9);  test_bist();           finish_bench(); end
   initial begin wait (test_index == 10); test_bist_fault();     finish_bench(); end
   initial begin wait (test_index == 11); test_ring();           finish_bench(); end
-  initial begin wait (test_index == 12); test_behind_pack();    finish_bench(); end
 
 endmodule

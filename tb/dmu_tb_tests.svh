@@ -576,13 +576,17 @@
     cases.push_back('{read_format: FMT_BF16, read_layout: LAYOUT_ROW, write_format: FMT_BF16,
                       write_layout: LAYOUT_FACE, one_buffer: 1'b1, with_fill: 1'b0});
     run_cases(cases, a, b, both_worst, fill_worst);
+    wait_traffic("workload after the format cases", 1000);
+
+    // Unpack reading each tile right behind pack on one buffer
+    behind_phase(both_worst);
     $display("FIGURE tile_cycles %s", figure_text(both_worst));
     $display("FIGURE fill_tile_cycles %s", figure_text(fill_worst));
     expect_no_error("workload cases");
   endtask
 
   // ----------------------------------------------------------------------
-  // behind_pack
+  // workload: unpack right behind pack
   // ----------------------------------------------------------------------
 
   // BF16 unpack reading each tile as soon as pack commits it, on one buffer
@@ -615,18 +619,18 @@
     remember_tiles(shared, FMT_BF16, layout, tiles);
     unpack_tiles(shared, FMT_BF16, layout, XPOSE_NONE, BEHIND_TILES);
     pack_job(shared, FMT_BF16, layout, tiles);
-    wait_traffic($sformatf("behind_pack: %s", name), 40 * BEHIND_TILES);
+    wait_traffic($sformatf("workload behind pack, %s", name), 40 * BEHIND_TILES);
 
     unpack_period = steady_period(u_unpack.last_times, unpack_first, BEHIND_TILES);
     pack_period   = steady_period(u_pack.last_times, pack_first, BEHIND_TILES);
-    $display("behind_pack: %s: unpack %s, pack %s cycles a tile", name, figure_text(unpack_period),
+    $display("workload: behind pack, %s: unpack %s, pack %s cycles a tile", name, figure_text(unpack_period),
              figure_text(pack_period));
-    $display("behind_pack: %s: unpack tile gaps%s, pack tile gaps%s", name,
+    $display("workload: behind pack, %s: unpack tile gaps%s, pack tile gaps%s", name,
              tile_gaps(u_unpack.last_times, unpack_first), tile_gaps(u_pack.last_times, pack_first));
     if (unpack_period < 0.0 || pack_period < 0.0)
-      fail($sformatf("behind_pack: %s: too few tiles", name));
+      fail($sformatf("workload: behind pack, %s: too few tiles", name));
     else if (unpack_period > 16.0 || pack_period > 16.0)
-      fail($sformatf("behind_pack: %s: unpack %s, pack %s cycles a tile, target 16", name,
+      fail($sformatf("workload: behind pack, %s: unpack %s, pack %s cycles a tile, target 16", name,
                      figure_text(unpack_period), figure_text(pack_period)));
     else
       passed_check();
@@ -634,15 +638,16 @@
     worst = pack_period > worst ? pack_period : worst;
   endtask
 
-  task automatic test_behind_pack();
+  task automatic behind_phase(inout real worst);
     int  sizes [4] = '{4, 5, 8, 10};
-    real worst;
-    worst = 0.0;
+    real behind_worst;
+    behind_worst = 0.0;
     for (int layout = LAYOUT_FACE; layout <= LAYOUT_ROW; layout++)
       foreach (sizes[i])
-        behind_case(1'(layout), sizes[i], worst);
-    $display("behind_pack: slowest stream %s cycles a tile", figure_text(worst));
-    expect_no_error("behind_pack");
+        behind_case(1'(layout), sizes[i], behind_worst);
+    $display("workload: behind pack, slowest stream %s cycles a tile", figure_text(behind_worst));
+    worst = behind_worst > worst ? behind_worst : worst;
+    expect_no_error("workload behind pack");
   endtask
 
   // ----------------------------------------------------------------------
