@@ -528,7 +528,10 @@ draw in the landing checks caught 28 of 30 and 17 of 20. The slice's draw in run
 30, with one more proved equivalent, against the 26 needed. With the workload run's phase of pack beside a
 transpose and NoC fill (commit ``17e1300``), ``signoff run signoff/dmu_slice.toml --only mutants`` catches
 26 of 30, with one more proved equivalent, and 16 of 20. Its survivors of the draw of all modules are in
-the table below, and so are its survivors of the control draw. Every survivor of the two first runs is listed below with what it
+the table below, and so are its survivors of the control draw. With the loop from pack's commit row to
+unpack's first read shortened to 9 cycles (commit ``1569a04``), the slice's draw in run ``route9``
+caught 27 of 30, with two more proved equivalent, and 16 of 20, with the same survivors, and the top's
+draw in the landing checks caught 28 of 30 and 17 of 20. Every survivor of the two first runs is listed below with what it
 changes, why no run failed, and what covers it now. Each is named by the line at which its statement
 stands in the present RTL. The top's draw places a mutant in one instance (slice 1's packer, for
 example), and the slice's draw in slice 0.
@@ -588,7 +591,7 @@ example), and the slice's draw in slice 0.
      - Not caught. No port shows the order of the two writes. A probe on a copy of the RTL that removed
        the order guard altogether passed every bench run too: commit rows overtook older rows of their
        tile by 1 to 3 cycles (26 times in the workload run, 32 in the transpose and formats runs), while
-       a commit reaches the slice's pointer copy 7 cycles after its row is written. No bench check can
+       a commit reached the slice's pointer copy 7 cycles after its row was written (5 on the present RTL). No bench check can
        see it at the ports, and the bench reaches into no instance of the design.
    * - ``dmu_fill.sv:295``, the fill writer's ``slot_older`` held at reset (slice,
        control)
@@ -635,7 +638,7 @@ example), and the slice's draw in slice 0.
      - The count is read only in the run state, which is entered only through the load state, and that
        writes it.
      - Equivalent
-   * - ``dmu_slice_ctl.sv:644``, the drain release's pending buffer loaded every cycle (slice, control)
+   * - ``dmu_slice_ctl.sv:625``, the drain release's pending buffer loaded every cycle (slice, control)
      - The release buffer changes only at the edge that raises the release's valid, so the register
        holds the same value.
      - Equivalent at the ports

@@ -575,6 +575,26 @@ slack after the slice's tree, at both corners with placement parasitics, and the
      - 0
      - not measured
      - 83f882a
+   * - route9
+     - slice
+     - GDS from an empty build by ``make signoff``; sign-off fails port_buffers only
+     - +38.1
+     - 0
+     - +11.8
+     - not measured
+     - 0
+     - not measured
+     - 1569a04
+   * - ck24
+     - top
+     - GDS from an empty build by ``make signoff`` on route9; sign-off run not ended
+     - +1.3 (sign-off slack alone)
+     - 0
+     - +9.1
+     - 10,809
+     - 0
+     - not measured
+     - 1569a04
    * - route8 (gate an entry)
      - slice
      - clock tree; 28 ps later at every register, not routed
@@ -703,6 +723,10 @@ The runs that decided something have a record of their own:
   ``ck23``, the slice's ``SIGNOFF PASS`` on ``route7`` with the workload run's transpose and fill phase,
   and the whole ``make signoff`` from an empty build at ``83f882a`` (2 hours 12 minutes) in which both
   levels give ``SIGNOFF PASS`` and the figures repeat.
+* "Unpack right behind pack: the commit-to-read loop (route9, ck24)": the 14-cycle loop from pack's
+  commit row to unpack's first read that cost row-major BF16 streams on one buffer up to a cycle a tile,
+  three attempts at it, the 9-cycle loop that holds 16 cycles a tile, and the layout and sign-off of that
+  RTL from an empty build, whose slice lost one port's input buffer in timing repair.
 * "Slice storage behind clock gates (route8)": the storage loaded through clock gates in place of its
   load muxes, 51.5 to 51.9% at the floorplan, and the tree level that this adds under the 590 ps cap.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
