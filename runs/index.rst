@@ -587,7 +587,7 @@ slack after the slice's tree, at both corners with placement parasitics, and the
      - 1569a04
    * - ck24
      - top
-     - GDS from an empty build by ``make signoff`` on route9; sign-off run not ended
+     - GDS from an empty build by ``make signoff`` on route9; sign-off fails slew at SS on 10 pins
      - +1.3 (sign-off slack alone)
      - 0
      - +9.1

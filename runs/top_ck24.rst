@@ -136,12 +136,28 @@ picture out and prints why (commit ``0ae1a76``). The top's three timing ECO roun
 +1.3 ps and hold +9.1 ps in a ``signoff run --only slack`` on the finished layout, against +37.1 ps and
 +10.2 ps on ``ck23``.
 
-The top's sign-off run of ``ck24`` had not ended when this record was written.
+The top's sign-off run of ``ck24`` fails the slew limit at SS in every mode:
+
+.. code-block:: text
+
+   FAIL  electrical   21 of 25 items passed, 644 s
+           fail slew/func/SS: 10 pins over; worst u_tracker/u_section_5/_2428_/C1 0.3673 ns (at most 0.32)
+   PASS  slack        84 of 84 items passed, 660 s
+
+The pins lie on the nets of two scan registers of tracker section 5, ``g_buffer[8].wr_q[3]`` (0.367 ns at
+its loads) and ``g_buffer[3].wr_q[6]`` (0.322 ns), each an ``SDFHx1`` whose ``QN`` drives three gates and
+the next register's scan input across the south channel. The slew stage of the top's ECOs looks only at
+nets behind hold cells, so it passed them by. A probe of that stage on ``ck24``'s routed database with
+every signal net taken (not committed) buffered 17 nets with a load over 280 ps at SS, these two among
+them (386.1 and 339.4 ps in its session), and the router ended with no violation. Its database was not
+streamed or judged by sign-off, because the stages of the probe's build folder ran again from the
+floorplan.
 
 4. Not done
 ===========
 
-* The slice's inputs were not buffered again, so no ``make signoff`` of the present RTL passes.
+* The slice's inputs were not buffered again and the slew stage was not widened in a committed flow, so
+  no ``make signoff`` of the present RTL passes.
 * The top's first global route was not studied on ``ck24``'s placement; its overflow is listed with the
   earlier attempts in ``signoff/pending``.
 * The delay-line sweep of section 1 and the attempts' synthesis figures come from builds that were not
