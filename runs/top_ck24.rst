@@ -80,6 +80,7 @@ simulator too. Sign-off takes at most twelve bench runs, so the case became a ph
    21:55:25  slice layout and views done
    22:13:18  top layout done
    22:47     slice sign-off done (the run's status file was not written; it was written by hand at 23:17)
+   00:28     top sign-off done
 
 The slice's sign-off run of ``route9`` failed one item:
 
@@ -152,6 +153,21 @@ every signal net taken (not committed) buffered 17 nets with a load over 280 ps 
 them (386.1 and 339.4 ps in its session), and the router ended with no violation. Its database was not
 streamed or judged by sign-off, because the stages of the probe's build folder ran again from the
 floorplan.
+
+The top's ``levels`` check fails on the slice's verdict. Every other check of the top passes:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed       setup +1.3 ps, hold +9.1 ps
+   PASS  ir           2 of 2 items passed         1.83% at 493.8 mW
+   PASS  mutants      2 of 2 items passed         28 of 30, 17 of 20
+   PASS  drc          3 of 3 items passed, 4016 s
+   FAIL  levels       0 of 1 items passed
+           fail dmu_slice: build/signoff/dmu_slice/report.json says FAIL
+   SIGNOFF FAIL dmu (not signed off): 27 passed; failed: electrical, levels
+
+The project's own checks of ``ck24`` and ``route9`` ran after the top's sign-off and are not recorded
+here.
 
 4. Not done
 ===========
