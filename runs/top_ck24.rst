@@ -166,8 +166,12 @@ The top's ``levels`` check fails on the slice's verdict. Every other check of th
            fail dmu_slice: build/signoff/dmu_slice/report.json says FAIL
    SIGNOFF FAIL dmu (not signed off): 27 passed; failed: electrical, levels
 
-The project's own checks of ``ck24`` and ``route9`` ran after the top's sign-off and are not recorded
-here.
+The project's own checks of ``ck24`` and ``route9`` then passed (done at 00:33): flat timing of both
+netlists setup +14.9 ps at SS and hold +34.2 ps at SS and +9.9 ps at FF in ``func``; insertion across
+both levels 502.8 to 553.1 ps at SS, 580.8 ps and 86.2 ps of skew derated, against 590 ps and 100 ps;
+drop 1.830% + 0.242% = 2.072% against 2.4%; SLVT 14.65% of the top's instances and 2.04% of the
+slice's; 32 scan chains flushed; BIST through the TAP clean and with planted faults; every control
+output known from reset. ``make signoff`` exited 1 on the two sign-off verdicts.
 
 4. Not done
 ===========
