@@ -159,10 +159,14 @@ Review" that it answers. All data is checked against the model in every run.
        under an unpack job whose second tile is held by ``unp_ready``, ``BUF_CFG`` of a buffer written 20
        and then 60 cycles after a pack job and an unpack job on it (the pack job takes all its beats, the
        unpack job goes on after the write, every slice's pointers agree, and ``OVERFLOW`` and
-       ``UNDERFLOW`` are allowed), and fill tiles whose header ends them
+       ``UNDERFLOW`` are allowed), ``BUF_CFG`` of a buffer of three E5M2 tiles written while 32, 28 and
+       24 beats of a six-tile pack job are left, so that tiles claimed before the write commit after it
+       (``BUF_PTR`` shows them in the new buffer of 32 rows and the unpack job reads them, and a tile
+       packed 300 cycles later is committed and unpacked intact, with ``BUF_PTR`` at 24 rows in every
+       slice, ``JOB_STATUS`` clear and no flag), and fill tiles whose header ends them
        at flit 60, so that three slice pairs run past 16 rows without a last flag and must still commit 16
        rows at a time (``BUF_PTR``, ``FILL_ROW``, ``ERROR.FILL_LAST``).
-     - Rules 1 and 2, findings 2 and 29
+     - Rules 1 and 2, findings 2 and 29, section 10 of the interface specification
    * - ``+test=reset_core``
      - ``rst_core_n`` alone, asserted in a cycle in which both streams transfer. Ports closed and the NoC
        link down in reset, core registers answering ``CORE_RESET`` while ring registers work, a pack beat

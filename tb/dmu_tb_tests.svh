@@ -1455,6 +1455,79 @@
     u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, what);
   endtask
 
+  // BUF_CFG over the last tiles of a pack job, written while 32 to 24 of
+  // its 96 beats are left. The tiles that pack claimed before the write
+  // commit into the new, empty buffer of 32 rows, and the unpack job reads
+  // them from its cleared head, though their data stayed at the old base.
+  // The tile that unpack holds across the write releases into the new
+  // state, so OVERFLOW and UNDERFLOW may be set there. A tile packed 300
+  // cycles later must then be claimed, committed and unpacked intact, with
+  // no stall and no flag.
+  task automatic configure_over_claims(int left);
+    int          buffer;
+    int          job;
+    logic [31:0] value;
+    tile_t       tiles [$];
+    tile_t       late;
+    stored_t     entry;
+    string       what;
+    buffer = NUM_BUFFERS - 1;
+    what   = $sformatf("tracker: BUF_CFG over claimed tiles, %0d beats left", left);
+    setup_buffer(buffer, 0, 24);
+    repeat (6)
+      tiles.push_back(random_tile(FMT_E5M2));
+    late = random_tile(FMT_E5M2);
+
+    // Tiles 4 and 5 are read from rows that they never reached
+    pack_job(buffer, FMT_E5M2, LAYOUT_ROW, tiles);
+    job = job_count + 1;
+    tiles.push_back(late);
+    foreach (tiles[i]) begin
+      entry = '{buffer: buffer, tile: tiles[i], format: FMT_E5M2, layout: LAYOUT_ROW};
+      u_unpack.expect_stream(expected_unpack(entry, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE), job, i,
+                             i < 4 || i == 6);
+    end
+    write_job(REG_UNPACK_JOB, job_desc(buffer, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE, 7));
+
+    for (int waited = 0; u_pack.pending() > left && waited < 1000; waited++)
+      u_clocks.core_cycles(1);
+    u_ring.write(buf_cfg_addr(buffer), buf_cfg_value(378, 32));
+
+    // Two tiles committed and read after the write
+    u_clocks.core_cycles(300);
+    check_pointers(buffer, 16, 16, $sformatf("%s, before the late tile", what));
+    if (u_unpack.expected.size() != 16)
+      fail($sformatf("%s: %0d unpack beats left before the late tile, expected 16", what,
+                     u_unpack.expected.size()));
+    else
+      passed_check();
+    read_error(value);
+    if ((value & ~32'(3)) !== '0)
+      fail($sformatf("%s: ERROR 0x%08h before the late tile", what, value));
+    else
+      passed_check();
+    u_ring.write(REG_ERROR, 32'(3));
+
+    pack_job(buffer, FMT_E5M2, LAYOUT_ROW, '{late});
+    wait_traffic(what, 400);
+
+    // A further write frees a stuck job, so that the run goes on
+    if (!traffic_done()) begin
+      u_ring.read(REG_JOB_STATUS, value);
+      fail($sformatf("%s: JOB_STATUS 0x%08h with the late tile stuck", what, value));
+      setup_buffer(buffer, 378, 32);
+      wait_traffic($sformatf("%s, after a further write", what), 400);
+      u_unpack.flush();
+    end
+    u_clocks.core_cycles(20);
+    check_pointers(buffer, 24, 24, what);
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_no_error(what);
+
+    // No flag of a failed case reaches the next one
+    u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
+  endtask
+
   task automatic test_tracker();
     int          through, filled, single, odd, spare, wrapping;
     int          first_index, latency, worst;
@@ -1652,6 +1725,9 @@
     // BUF_CFG of a buffer while a pack job and an unpack job run on it
     configure_in_use(20);
     configure_in_use(60);
+    configure_over_claims(32);
+    configure_over_claims(28);
+    configure_over_claims(24);
 
     // A BF16 fill tile whose header marks flit 60 as its last. Flit 60 brings
     // row 15 of pair 0, which ends that pair's tile by the count, but pairs 1
