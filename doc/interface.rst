@@ -979,7 +979,8 @@ Every case in which two requests can meet on one address or resource is listed b
        against the new state. Jobs on the buffer continue from the cleared heads, and its data is
        abandoned. A tile that a job claimed before the write commits or releases after it against the new
        state, so it may set ``OVERFLOW`` or ``UNDERFLOW``, and an unpack job may then wait for a tile that
-       was committed before the write.
+       was committed before the write. The next claim on that side of the buffer starts after the rows
+       that such a commit or release counts, so a later job on the buffer writes and reads the same rows.
    * - BUF_CFG write after a job on the buffer has finished
      - Written after a ``JOB_STATUS`` read that shows the job finished, the configuration reaches the
        tracker after the job's last commit or release and the slices after their copies show it, so no

@@ -740,7 +740,11 @@ belong to BIST, jobs stay queued and no tile starts.
 
 Each producer and consumer keeps its own pointer, and the slice keeps it as a write head and a read head
 for every buffer. The heads run ahead of the slice's pointer copies by the rows claimed and not yet
-committed or released and broadcast back. Each claimer takes the head from the slice in every cycle in
+committed or released and broadcast back. A ``BUF_CFG`` write clears heads and copies together, so a tile
+claimed before it and committed or released after it moves a copy past its head. A claimer whose own copy
+(the write copy for the packer and the fill writer, the read copy for the unpacker and the drain engine)
+has passed the head moves the head and its offset up to the copy one row at a time, with the same settle
+time as a claim, and claims only from there. Each claimer takes the head from the slice in every cycle in
 which it does not claim. When a configuration write or the buffer's other claimer moves the head, the
 claimer checks its space again before it claims. The packer and the fill writer check free space from the
 write head against the read copy, and the unpacker and the drain engine wait until the write copy,

@@ -21,6 +21,7 @@ module dmu_fill
   input  logic         head_moved,
   input  logic         claim_hold,
   input  logic [9:0]   buf_copy,
+  input  logic [9:0]   buf_own_copy,
   input  logic [9:0]   buf_head,
   input  logic [8:0]   buf_offset,
   input  logic [8:0]   buf_base,
@@ -115,6 +116,9 @@ module dmu_fill
   logic [8:0] base_reg;
   logic [9:0] size_reg;
   logic [9:0] used;
+  logic [9:0] lead;
+  logic       behind;
+  logic       move_row;
   logic       space_ok;
   logic       space_two_ok;
   logic       claimed_before;
@@ -160,25 +164,34 @@ module dmu_fill
 
   // A claim needs the slot of its bank empty, so no grant reaches the claim
   assign write_row = (state == RUN) && (settle == 2'd0) && head_valid && !bad_buf && !bist_active &&
-                     !tile_next && (skips == 5'd0) && !owed && !head_moved && !claim_hold &&
+                     !tile_next && (skips == 5'd0) && !owed && !head_moved && !claim_hold && !behind &&
                      (claimed_before ? space_two_ok : space_ok) && !slot_valid[row_bank];
 
   // Dropped places, claimed ahead of any later row
   assign skip_row  = (state == RUN) && (settle == 2'd0) && !bist_active && (skips != 5'd0) &&
-                     !head_moved && !claim_hold && (claimed_before ? space_two_ok : space_ok);
+                     !head_moved && !claim_hold && !behind && (claimed_before ? space_two_ok : space_ok);
+
+  // A head that the write copy has passed, after a BUF_CFG write over
+  // claimed rows, moves up a place at a time, as a skip does. A reload
+  // goes first, because it starts the space check again.
+  assign move_row  = (state == RUN) && (settle == 2'd0) && behind && !head_moved && !claim_hold && !reload;
 
   // A tile whose last row was dropped commits once its skipped places are
   // claimed and its written rows have left the slots
   assign owed_commit = owed && (skips == 5'd0) && (slot_valid == 2'b00);
 
-  assign claim        = write_row || skip_row;
+  assign claim        = write_row || skip_row || move_row;
   assign claim_head   = head_ptr + 10'd1;
   assign claim_offset = offset_next;
+
+  // Write copy past the head
+  assign lead = head_ptr - buf_own_copy;
 
   // Space check, pipelined two cycles behind the head. A claim two cycles
   // back is not yet in the check, so the next claim needs room for two.
   always_ff @(posedge clk) begin
     copy_reg     <= buf_copy;
+    behind       <= lead[9];
     base_reg     <= buf_base;
     size_reg     <= buf_size;
     used         <= head_ptr + 10'd1 - copy_reg;
@@ -219,7 +232,7 @@ module dmu_fill
         default: begin
           if (write_row || drop_row)
             count <= tile_end ? 5'd0 : count + 5'd1;
-          if (write_row || skip_row) begin
+          if (claim) begin
             settle <= 2'd1;
           end else if (reload) begin
             state <= bad_buf ? IDLE : LOAD;

@@ -25,12 +25,13 @@ module dmu_tile_claim
   input  logic       head_moved,
   input  logic       claim_hold,
   input  logic [9:0] buf_copy,
+  input  logic [9:0] buf_own_copy,
   input  logic [9:0] buf_head,
   input  logic [8:0] buf_offset,
   input  logic [8:0] buf_base,
   input  logic [9:0] buf_size,
 
-  // Head and offset written back on a claim
+  // Head and offset written back on a claim or a move
   output logic       claim,
   output logic [9:0] claim_head,
   output logic [8:0] claim_offset,
@@ -62,12 +63,19 @@ module dmu_tile_claim
   logic [1:0] job_xp;
   logic [7:0] tiles_left;
   logic [4:0] rows;
+  logic [4:0] step;
   logic [9:0] head;
   logic [8:0] offset;
   logic [1:0] settle;
 
   logic [8:0] base_reg;
   logic [9:0] size_reg;
+  logic [9:0] lead;
+  logic       behind;
+  logic       step_move;
+  logic       move_ready;
+  logic       take;
+  logic       move;
   logic       space_ok;
   logic [8:0] offset_next;
   logic [9:0] offset_sum;
@@ -87,10 +95,17 @@ module dmu_tile_claim
 
   assign job_pop = (state == IDLE) && job_valid && !bist_active;
 
-  // A claim fills only an empty tile record
-  assign claim   = (state == RUN) && (settle == 2'd0) && space_ok && !bist_active &&
-                   !tile_valid && !head_moved && !claim_hold;
-  assign claim_head   = head + 10'(rows);
+  // A tile claim fills only an empty tile record
+  assign take = (state == RUN) && (settle == 2'd0) && !move_ready && space_ok && !bist_active &&
+                !tile_valid && !head_moved && !claim_hold;
+
+  // A head that its own pointer copy has passed moves up a row at a time,
+  // with its offset. Only a tile claimed before a BUF_CFG write and
+  // committed or released after it can leave the head behind the copy.
+  assign move = (state == RUN) && (settle == 2'd0) && move_ready && !head_moved && !claim_hold;
+
+  assign claim        = take || move;
+  assign claim_head   = head + 10'(step);
   assign claim_offset = offset_next;
 
   // The space check reads the slice's pointer copy in the claim's own cycle.
@@ -98,13 +113,25 @@ module dmu_tile_claim
   // starts its tile 9 cycles after the commit row is written, in the
   // opposite bank phase to the writer's next run of 8 rows. The head side
   // is registered, and a claim waits for it to settle.
-  assign offset_sum = {1'b0, offset} + 10'(rows);
+  assign offset_sum = {1'b0, offset} + 10'(step);
 
   always_ff @(posedge clk) begin
     base_reg    <= buf_base;
     size_reg    <= buf_size;
     offset_next <= (offset_sum >= size_reg) ? 9'(offset_sum - size_reg) : offset_sum[8:0];
-    head_end    <= head + 10'(rows);
+    head_end    <= head + 10'(step);
+  end
+
+  // The step and its kind reach the sums three cycles after the head, the
+  // settle time. The copy only grows until the head moves, so a one-row
+  // step seen three cycles back never passes it.
+  assign lead = head - buf_own_copy;
+
+  always_ff @(posedge clk) begin
+    behind     <= lead[9];
+    step       <= behind ? 5'd1 : rows;
+    step_move  <= behind;
+    move_ready <= step_move;
   end
 
   always_comb begin
@@ -131,7 +158,7 @@ module dmu_tile_claim
         default: begin
           if (claim) begin
             settle <= 2'd3;
-            if (tiles_left == 8'd0)
+            if (take && (tiles_left == 8'd0))
               state <= IDLE;
           end else if (head_moved) begin
             // Another claim or a configuration write moved the slice's
@@ -153,7 +180,7 @@ module dmu_tile_claim
       job_xp     <= job_xpose;
       rows       <= job_rows;
       tiles_left <= job_tiles;
-    end else if (claim) begin
+    end else if (take) begin
       tiles_left <= tiles_left - 8'd1;
     end
   end
@@ -173,14 +200,14 @@ module dmu_tile_claim
   always_ff @(posedge clk) begin
     if (!rst_n)
       tile_valid <= 1'b0;
-    else if (claim)
+    else if (take)
       tile_valid <= 1'b1;
     else if (tile_ready)
       tile_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (claim) begin
+    if (take) begin
       tile_buf      <= job_buffer;
       tile_format   <= job_fmt;
       tile_layout   <= job_lay;
