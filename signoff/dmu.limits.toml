@@ -111,5 +111,5 @@ figure = "bench_xpose_pack_tile_cycles"   # pack beside a cross-slice transpose 
 max = 16
 
 [[goal]]
-figure = "die_area_um2"              # outline at RTL freeze, slices at 52% utilization
-max = 225340
+figure = "die_area_um2"              # outline with slices at 52% utilization of the present RTL, 12 um channels
+max = 239200

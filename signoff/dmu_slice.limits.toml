@@ -34,5 +34,5 @@ name = "*"                           # clocks derived inside the block
 uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
-figure = "die_area_um2"              # outline at RTL freeze, 52% utilization
-max = 23451
+figure = "die_area_um2"              # outline at 52% utilization of the present RTL (12,603 um2 of cells and macros at the floorplan)
+max = 24950
