@@ -1118,7 +1118,7 @@ stage. The head registers shift through their data inputs and are not swapped fo
 ------------
 
 The die is a 1.6:1 rectangle with its long edges north and south. The eight slices stand in two rows of
-four with channels between them. The slice is 137.646 x 170.37 um (section 14.2), and the regions of the
+four with channels between them. The slice is 141.912 x 175.77 um (section 14.2), and the regions of the
 floorplan are listed below.
 
 .. list-table::
@@ -1129,40 +1129,40 @@ floorplan are listed below.
      - Size (um)
      - Contents
    * - Die
-     - 601.722 x 374.490
-     - 1.607:1, 225,339 um2
+     - 619.002 x 386.370
+     - 1.602:1, 239,164 um2
    * - Slice, each
-     - 137.646 x 170.370
+     - 141.912 x 175.770
      - 4 macros, 52% utilization
    * - North channel
-     - 601.722 x 11.880
+     - 619.002 x 11.880
      - Stream lane FIFOs and port registers, north-row NoC buses, north-row drain FIFOs
    * - Mid channel
-     - 601.722 x 11.880
+     - 619.002 x 11.880
      - Crossbar links of columns 0 and 3, tracker read-back and configuration of columns 0 and 3, scan
        and BIST wires
    * - South channel
-     - 601.722 x 9.990
+     - 619.002 x 11.070
      - South-row NoC buses and drain FIFOs, ring node, TAP, scan pipeline registers, reset synchronizers
    * - West channel
-     - 11.664 x 352.620
+     - 11.664 x 363.420
      - NoC port logic and fill queue
    * - Column channel 0 and 1
-     - 11.826 x 352.620
+     - 11.880 x 363.420
      - Tracker sections of column 0, clock branches
    * - Centre channel
-     - 11.772 x 352.620
+     - 11.880 x 363.420
      - Crossbar, core registers, tracker shared part and sections of columns 1 and 2, clock trunk
    * - Column channel 2 and 3
-     - 11.826 x 352.620
+     - 11.880 x 363.420
      - Tracker sections of column 3, clock branches
    * - East channel
-     - 4.050 x 352.620
+     - 4.050 x 363.420
      - Die clearance
 
-The widths add up as 11.664 + 4 x 137.646 + 11.826 + 11.772 + 11.826 + 4.050 = 601.722 um, and the
-heights as 9.990 + 2 x 170.370 + 11.880 + 11.880 = 374.490 um, so the ratio is 1.607
-(``make check-floorplan-top``, runs ``m7``, ``m8e`` and ``m9``). A channel is the
+The widths add up as 11.664 + 4 x 141.912 + 3 x 11.880 + 4.050 = 619.002 um, and the heights as
+11.070 + 2 x 175.770 + 11.880 + 11.880 = 386.370 um, so the ratio is 1.602
+(``make check-floorplan-top``). A channel is the
 widest that the grids allow up to 12 um: every slice origin lies on the 0.054 x 0.27 um site grid and puts
 the slice's pins on the top's 0.048 um M4 and M5 tracks, and a mirrored slice puts its far edge there
 instead. The floorplan script computes the origins and the die from the slice abstract's size.
@@ -1193,11 +1193,11 @@ edge.
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The top's horizontal routes
 run in the channels on M4 and M6, and M2 is left to the channels' own cells. They also cross the slices on
 M6 between the slice's own M6 shapes. A routed slice uses M6 for its supply straps (0.288 um on a 4.32 um
-pitch, which are its supply pins) and a few signal wires, which close 907 um2 of its 23,451 um2 (3.9%,
-run ``route5``), so the top's abstract of the slice keeps those shapes and leaves the rest of M6 open. Its
+pitch, which are its supply pins) and a few signal wires, which closed 907 um2 of the 23,451 um2 outline
+of run ``route5`` (3.9%), so the top's abstract of the slice keeps those shapes and leaves the rest of M6 open. Its
 vertical routes cross the slices on M7, which the slices leave free. The south row's 256 stream wires in
 each column run north on M7 over their own slice and the north-row slice, with one repeater in the mid
-channel, and use 256 of the 2,150 M7 tracks over a 137.646 um slice (12%).
+channel, and use 256 of the 2,217 M7 tracks over a 141.912 um slice (12%).
 
 The channels alone were planned for the counts below. The built top carries about twice as many wires
 past columns 1 and 2, because the placed registers of the streams, the NoC and the crossbar do not all
@@ -1214,8 +1214,8 @@ brought it to 366 (run ``ck21``), but filled M6 in those channels to 91 to 92%, 
 reroute among it did not close, so the flow holds no net there. The target stays open.
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
-built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the south channel (11.61 um) has
-241 and 181, 422 in all. The horizontal demand at the cut between columns 0 and 1 is counted from the
+built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the south channel (11.07 um) has
+230 and 172, 402 in all. The horizontal demand at the cut between columns 0 and 1 is counted from the
 slice ports below, and the cut between columns 2 and 3 is the same. A slice has 135 crossbar wires (64
 data bits each way with valid, destination and credit), 35 job wires and 25 configuration wires (both
 broadcasts), 7 for job done and errors, 5 for BIST and 8 for scan. A tracker section's read-back and error
@@ -1247,7 +1247,7 @@ counts and a valid.
      - fill bus 140, drain chain 134, configuration bus 25 of slice 4, job done and errors 14
      - 313
      - 72%
-     - 74%
+     - 78%
 
 The counts rest on three rules of the top's layout. Each row's fill is one 128-bit bus from one row
 register with a valid for each slice, and a register between each two columns of the row drives the fill
@@ -1419,8 +1419,9 @@ skew at SS, and 633.5 ps and 137.3 ps derated.
 =========
 
 Bumps sit on a 50 um pitch over the die, alternating between VDD and VSS by column, so each rail has one
-bump per 5,000 um2. The array is centred on the die: 12 columns from x = 25.861 um and 8 rows from
-y = 12.245 um, 48 bumps a rail on the die of 601.722 x 374.490 um. They feed M9, and M9 and M8 form the
+bump per 5,000 um2. The array is centred on the die: 13 columns from x = 9.501 um and 8 rows from
+y = 18.185 um on the die of 619.002 x 386.370 um, 56 bumps on VSS (the outer columns) and 48 on VDD.
+They feed M9, and M9 and M8 form the
 top mesh, whose straps carry no signals. The kit allows M8 and M9 at most 2 um wide, so each rail is built
 from 2 um straps 1.2 um apart: five M9 straps under each column of 16 um pads, and M8 straps that
 alternate between VSS and VDD every 3.2 um. In the channels M7 carries the vias down to the cell rails,
@@ -1626,20 +1627,15 @@ size in the shared part) and 77 to each slice's copies and heads. The first synt
 
 The slice is sized so that cells, taps and macros fill 52% of its core. The macros take 3,277 um2: two
 banks of 16.72 x 84.0 um (1,404.5 um2 each) and two staging macros of 8.36 x 28.0 um (234.1 um2 each).
-The first floorplan assumed 3,500 um2 of cells, which gave (3,500 + 3,277) / 0.52 = 13,033 um2 and a
-slice of 103 x 127 um. The first synthesis of the slice gave about 46,600 cells and 13,600 registers in
-10,185 um2 with the macros, and 11,219 um2 once its flops became scan flops. That area at 52%, with about
-one tap for every 240 um2 of core, needs a core of about 21,700 um2. In the first floorplan's shape, on
-the site grid and rows, this is a core of 132.462 x 164.43 um (21,781 um2), and with a margin of 1.08 um
-on each side the slice was 134.622 x 166.59 um. The height leaves room for the 84 um banks and the logic
-column beside them. The slice was later enlarged to 137.646 x 170.37 um (run record "Slice on its
-enlarged floorplan (route5)"), and the die follows from the regions in section 11.1 as 601.722 x
-374.490 um, which is 1.607:1. The routed slice reads 56.5% in its first sign-off (run record "Slice clock tree, routing and
-first sign-off (route1)").
+Cells with scan flops, taps and the four macros take 12,603 um2 at the floorplan of the present RTL
+(run ``route9``), so 52% needs a core of about 24,240 um2. In the plan's shape, on the site grid and rows,
+this is a core of 139.752 x 173.61 um (2,588 sites by 643 rows, 24,262 um2), and with a margin of 1.08 um
+on each side the slice is 141.912 x 175.77 um. The height leaves room for the 84 um banks and the logic
+column beside them. The die follows from the regions in section 11.1 as 619.002 x 386.370 um, which is
+1.602:1.
 
-The outline is held from the RTL freeze on as a sign-off goal on the die area, at most 23,451 um2 for the
-slice (137.646 x 170.370 um) and 225,340 um2 for the top (601.722 x 374.490 um), each the outline's area
-rounded up to a whole um2.
+The outline is held as a sign-off goal on the die area, at most 24,950 um2 for the slice (141.912 x
+175.770 um, 24,944 um2) and 239,200 um2 for the top (619.002 x 386.370 um, 239,164 um2).
 
 15. Slice Port Budgets
 ======================

@@ -31,13 +31,12 @@ export GDS_ALLOW_EMPTY      = fake.*
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Cells with scan flops, taps and the four macros took 11,849 um2 at the
-# floorplan at RTL freeze (run ci of the check_floorplan script, 54.4% of
-# the last core), and a core of 135.486 x 168.21 um (2,509 sites by 623
-# rows, the plan's shape) was 52% full. The mended RTL takes 12,603 um2,
-# 55.3%, which the locked die area leaves open.
-export SLICE_WIDTH         ?= 137.646
-export SLICE_HEIGHT        ?= 170.37
+# Cells with scan flops, taps and the four macros take 12,603 um2 at the
+# floorplan (run route9 of the check_floorplan script), so a core of
+# 139.752 x 173.61 um (2,588 sites by 643 rows, the plan's shape) is 52%
+# full.
+export SLICE_WIDTH         ?= 141.912
+export SLICE_HEIGHT        ?= 175.77
 export CORE_MARGIN_X        = 1.08
 export CORE_MARGIN_Y        = 1.08
 export DIE_AREA             = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
