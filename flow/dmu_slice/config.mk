@@ -112,5 +112,6 @@ export SETUP_SLACK_MARGIN   = 0
 # Routing and finishing
 # ----------------------------------------------------------------------
 
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

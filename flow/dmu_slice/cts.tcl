@@ -69,8 +69,9 @@ source $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Timing repair at both corners
+# Timing repair at both corners, then the ports' buffers back
 repair_timing_helper
+source $::env(SLICE_FLOW)/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
