@@ -486,9 +486,10 @@ timing-eco-top:
 	$(PNR_RUN) flow/dmu/timing_eco.tcl 2>&1 | tee $(TOP_REPORTS)/5_timing_eco_$(TOP_ECO_MODE).log
 	$(call top_def,5_route)
 
-# The last stage before the final stream: a BUFx4 after each hold cell
-# whose net reaches a load over TOP_SLEW_ECO_PS at SS (flow/dmu/slew_eco.tcl),
-# from the routed database and the last finish stage's parasitics.
+# The last stage before the final stream: a BUFx4 after the driver of each
+# signal net that reaches a load over TOP_SLEW_ECO_PS at SS
+# (flow/dmu/slew_eco.tcl), from the routed database and the last finish
+# stage's parasitics.
 TOP_SLEW_ECO_PS      ?= 280
 
 .PHONY: slew-eco-top

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------
-# slew_eco.tcl         Buffers on long nets behind hold cells of the routed top
+# slew_eco.tcl         Buffers on slow signal nets of the routed top
 # ----------------------------------------------------------------------
 
-# Hold repair puts its buffers and delay cells beside the driver of the
-# path, and a weak one can then drive a long wire: on run ck22 a BUFx2 at
-# the north edge drove 177 um to a stream lane register, which sign-off
-# read at 330.7 ps against the 0.32 ns slew limit. Each such net gets a
-# BUFx4 right after the hold cell. The hold cell keeps its size, so the
-# path keeps the delay that the hold fix needs. The threshold keeps a
-# margin on the limit, since this session read that pin at 308.9 ps. Only
-# the new buffers are placed, and only their nets are routed again.
+# A weak driver on a long channel wire can break the 0.32 ns slew limit
+# at SS after the last timing ECO: hold cells beside a path's driver, and
+# SDFHx1 tracker registers with four loads across the south channel (run
+# ck24, 0.367 ns). Every signal net whose worst load reads over the
+# threshold gets a BUFx4 right after its driver. The driver keeps its size,
+# so a hold path keeps its delay. The threshold keeps a margin on the
+# limit, since this session reads about 20 ps under sign-off. Only the new
+# buffers are placed, and only their nets are routed again.
 
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
@@ -33,37 +33,45 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-# Long nets behind hold cells
+# Slow signal nets, by the worst slew at a load
 set threshold_ps $::env(SLEW_THRESHOLD_PS)
 set dbu [$block getDbUnitsPerMicron]
-set buffered 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match HB* $master] && ![string match hold* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set worst 0.0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set pin_name [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      set slew [get_property [get_pins $pin_name] slew_max]
-      if {![string is double -strict $slew]} {
-        utl::error FLW 781 "No slew at $pin_name"
-      }
-      set worst [expr {max($worst, $slew)}]
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
     }
-    if {$worst <= $threshold_ps} continue
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $::env(BUFFER_CELL) -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name hold_slew_buf -net_name hold_slew_net
-    utl::info FLW 782 "[$net getName]: [format %.1f $worst] ps at a load, buffered after [$inst getName] ($master)"
-    incr buffered
+    if {![$iterm isInputSignal]} continue
+    set pin_name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 781 "No slew at $pin_name"
+    }
+    set worst [expr {max($worst, $slew)}]
   }
+  if {$worst <= $threshold_ps} continue
+  if {$driver eq ""} {
+    utl::warn FLW 785 "[$net getName]: [format %.1f $worst] ps at a load and no cell drives it, left as it is"
+    continue
+  }
+  lappend slow_nets [list $net $driver $worst]
 }
-utl::info FLW 783 "$buffered long nets behind hold cells buffered"
+
+foreach entry $slow_nets {
+  lassign $entry net driver worst
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(BUFFER_CELL) -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slew_buf -net_name slew_net
+  utl::info FLW 782 "[$net getName]: [format %.1f $worst] ps at a load, buffered after\
+    [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+}
+utl::info FLW 783 "[llength $slow_nets] slow signal nets buffered"
 
 # Only new cells move
 foreach inst [$block getInsts] {
