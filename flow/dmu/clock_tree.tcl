@@ -183,6 +183,7 @@ dict for {index inst} $clock_tree::slices {
 # every slice and cluster
 set hub [clock_tree::chain clock_trunk $clock_tree::master $clock_tree::root \
   $port_x [expr {$port_y + 2}] $port_x $mid_y $clock_tree::step]
+set trunk_feeds $clock_tree::chain_nets
 
 # ----------------------------------------------------------------------
 # Branches and taps
@@ -385,6 +386,14 @@ proc clock_tree::route {from to horizontal} {
     set length [expr {abs($feed_y - $channel_y) + abs($root_y - $channel_y)}]
     if {$best eq "" || $length < [lindex $best 1]} { set best [list $channel_y $length] }
   }
+
+  # A root that stands in a horizontal channel is reached along it. By the
+  # shorter way round, the last leg crossed a slice, and the legalizer then
+  # moved its buffers out to the west channel (trial run ck25: the roots of
+  # the north-west bins came 45 ps late).
+  foreach channel_y $horizontal {
+    if {abs($root_y - $channel_y) < 7} { set best [list $channel_y 0] }
+  }
   set channel_y [lindex $best 0]
   list $from [list $feed_x $channel_y] [list $root_x $channel_y] $to
 }
@@ -401,8 +410,11 @@ proc clock_tree::length {points} {
 # CTS_STAGE_DELAY a buffer, and CTS_BIN_DELAY for the bin's own tree and
 # gate. A slice's registers come CTS_STAGE_DELAY a buffer and its own
 # insertion after the clock pin. Each bin takes the feed whose estimate
-# comes nearest to the latest of the earliest estimates, from below, so
-# that the pads after the tree stay few.
+# comes nearest to the latest of the earliest estimates less
+# CTS_FEED_MARGIN, from below, so that the pads after the tree stay few.
+# The estimate reads a slice about 20 ps earlier than a bin against the
+# built tree, so a bin whose estimate reached the latest came after the
+# slices and raised the balance's target for every branch.
 set stage_delay $::env(CTS_STAGE_DELAY)
 set bin_delay   $::env(CTS_BIN_DELAY)
 set choices {}
@@ -434,7 +446,7 @@ dict for {bin members} $bins {
   lassign [dict get $choices $bin] root_x root_y options
   set best [lindex $options 0]
   foreach option $options {
-    if {[lindex $option 0] <= $latest} { set best $option }
+    if {[lindex $option 0] <= $latest - $::env(CTS_FEED_MARGIN)} { set best $option }
   }
   lassign $best - feed_net points
   set name clock_bin_[join $bin _]
@@ -454,9 +466,13 @@ utl::info FLW 101 "Clock tree: $moved registers and gates in [dict size $bin_net
 
 # In shift and tap the ring registers take clk_core through the test clock
 # mux. The mux stands at the centre of the ring registers, and its core
-# input is fed like a bin, from the buffer of the nearest slice's branch
-# that reaches it through the fewest buffers. The balance after the tree
-# delays it to the core's arrival.
+# input is fed from the buffer of the trunk or of the nearest slice's
+# branch that reaches it through the fewest buffers. The ring's own tree
+# below the mux is the deepest branch (263 ps on trial run ck25, against
+# about 100 ps for a bin), so the mux takes the trunk below the hub where
+# that is shorter, and the balance after the tree delays it to the core's
+# arrival. Fed from the hub, the ring set the balance's target 20 ps above
+# every other branch on that run.
 set mux [$clock_tree::block findInst u_test/u_ring_clock_mux/u_mux]
 set ring_points {}
 foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
@@ -467,7 +483,7 @@ set mux_y [expr {[tcl::mathop::+ {*}[lmap point $ring_points {lindex $point 1}]]
 lassign [clock_tree::channel_point $mux_x $mux_y] mux_x mux_y
 clock_tree::place $mux $mux_x $mux_y
 set best {}
-foreach feed [dict get $feeds [clock_tree::nearest_pin $mux_x $mux_y]] {
+foreach feed [concat $trunk_feeds [dict get $feeds [clock_tree::nearest_pin $mux_x $mux_y]]] {
   set name [$feed getName]
   set points [clock_tree::route [dict get $clock_tree::place_of $name] [list $mux_x $mux_y] $horizontal]
   set stages [expr {[dict get $clock_tree::depth $name] + ceil([clock_tree::length $points] / $clock_tree::step)}]

@@ -114,6 +114,11 @@ export CTS_BIN_SIZE           = 50
 export CTS_BIN_SINKS          = 200
 export CTS_STAGE_DELAY        = 33
 export CTS_BIN_DELAY          = 100
+# A bin's feed keeps one stage below the latest estimate. Without it the
+# corner bins of trial run ck25 took their slice's tap chain, one stage
+# deeper, and came 30 ps after the slices (560.9 ps against 530.7 ps at
+# SS before the balance).
+export CTS_FEED_MARGIN        = 33
 # Each bin's first feed buffer stands at its branch buffer. 20 um along its
 # path took the drop from 4.31% to 2.18% but the derated skew to 104.2 ps
 # (run ck11), so the offset stays 0.
