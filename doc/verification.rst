@@ -163,7 +163,10 @@ Review" that it answers. All data is checked against the model in every run.
        24 beats of a six-tile pack job are left, so that tiles claimed before the write commit after it
        (``BUF_PTR`` shows them in the new buffer of 32 rows and the unpack job reads them, and a tile
        packed 300 cycles later is committed and unpacked intact, with ``BUF_PTR`` at 24 rows in every
-       slice, ``JOB_STATUS`` clear and no flag), and fill tiles whose header ends them
+       slice, ``JOB_STATUS`` clear and no flag), the same write while an unpack job holds its last tile,
+       whose release after a tile packed after the write makes the next unpack job start behind that
+       tile and receive the next one, and in the middle of a BF16 fill tile, after whose commit a second
+       fill tile must land where the unpack job reads it, and fill tiles whose header ends them
        at flit 60, so that three slice pairs run past 16 rows without a last flag and must still commit 16
        rows at a time (``BUF_PTR``, ``FILL_ROW``, ``ERROR.FILL_LAST``).
      - Rules 1 and 2, findings 2 and 29, section 10 of the interface specification

@@ -1528,6 +1528,86 @@
     u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
   endtask
 
+  // BUF_CFG while an unpack job holds its last tile. A tile packed after
+  // the write commits first, and the held tile's release then counts it as
+  // read, so the next unpack job must start after it and receive the second
+  // tile packed after the write.
+  task automatic configure_over_held_tile();
+    int          buffer;
+    tile_t       tiles [$];
+    tile_t       first;
+    tile_t       second;
+    string       what;
+    buffer = NUM_BUFFERS - 1;
+    what   = "tracker: BUF_CFG over a held unpack tile";
+    setup_buffer(buffer, 0, 16);
+    pack_random(buffer, FMT_E5M2, LAYOUT_FACE, 2);
+    wait_traffic(what, 500);
+    u_unpack.ready_percent = 0;
+    unpack_tiles(buffer, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE, 2, 1'b0);
+    u_clocks.core_cycles(80);
+    u_ring.write(buf_cfg_addr(buffer), buf_cfg_value(378, 16));
+
+    first  = random_tile(FMT_E5M2);
+    second = random_tile(FMT_E5M2);
+    pack_job(buffer, FMT_E5M2, LAYOUT_FACE, '{first});
+    u_clocks.core_cycles(100);
+    u_unpack.ready_percent = 100;
+    wait_traffic(what, 500);
+    u_clocks.core_cycles(40);
+    check_pointers(buffer, 8, 8, $sformatf("%s, after its release", what));
+
+    tiles = '{second};
+    remember_tiles(buffer, FMT_E5M2, LAYOUT_FACE, tiles);
+    unpack_tiles(buffer, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE, 1);
+    pack_job(buffer, FMT_E5M2, LAYOUT_FACE, tiles);
+    wait_traffic(what, 500);
+    u_clocks.core_cycles(20);
+    check_pointers(buffer, 16, 16, what);
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_no_error(what);
+    u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
+  endtask
+
+  // BUF_CFG in the middle of a BF16 fill tile. The tile's 16 rows commit
+  // into the new buffer, so a fill tile sent after that commit must land
+  // after them, where the unpack job reads its second tile.
+  task automatic configure_over_fill();
+    int          buffer;
+    int          job;
+    tile_t       tiles [$];
+    stored_t     entry;
+    string       what;
+    buffer = NUM_BUFFERS - 1;
+    what   = "tracker: BUF_CFG in the middle of a fill tile";
+    setup_buffer(buffer, 0, 32);
+    tiles = '{random_tile(FMT_BF16), random_tile(FMT_BF16)};
+    fill_tiles(buffer, FMT_BF16, LAYOUT_FACE, '{tiles[0]});
+    for (int waited = 0; u_noc.fill_queue.size() > 56 && waited < 1000; waited++)
+      u_clocks.core_cycles(1);
+    u_ring.write(buf_cfg_addr(buffer), buf_cfg_value(378, 32));
+    wait_traffic(what, 500);
+    u_clocks.core_cycles(100);
+    check_pointers(buffer, 16, 0, $sformatf("%s, after its commit", what));
+
+    // The first tile's rows were split between the two bases
+    fill_tiles(buffer, FMT_BF16, LAYOUT_FACE, '{tiles[1]});
+    forget(buffer);
+    wait_traffic(what, 500);
+    job = job_count + 1;
+    foreach (tiles[i]) begin
+      entry = '{buffer: buffer, tile: tiles[i], format: FMT_BF16, layout: LAYOUT_FACE};
+      u_unpack.expect_stream(expected_unpack(entry, FMT_BF16, LAYOUT_FACE, XPOSE_NONE), job, i, i == 1);
+    end
+    write_job(REG_UNPACK_JOB, job_desc(buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 2));
+    wait_traffic(what, 500);
+    u_clocks.core_cycles(20);
+    check_pointers(buffer, 32, 32, what);
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_no_error(what);
+    u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
+  endtask
+
   task automatic test_tracker();
     int          through, filled, single, odd, spare, wrapping;
     int          first_index, latency, worst;
@@ -1728,6 +1808,8 @@
     configure_over_claims(32);
     configure_over_claims(28);
     configure_over_claims(24);
+    configure_over_held_tile();
+    configure_over_fill();
 
     // A BF16 fill tile whose header marks flit 60 as its last. Flit 60 brings
     // row 15 of pair 0, which ends that pair's tile by the count, but pairs 1
