@@ -5,7 +5,7 @@ DMU Integration Notes
 1. The Block in the Tile
 ========================
 
-The DMU is a hard block of 601.722 x 374.490 um that sits on the tile's spine beside the math engine and the
+The DMU is a hard block of 619.002 x 386.370 um that sits on the tile's spine beside the math engine and the
 router. It takes three asynchronous clocks and three resets, exchanges two 1,024-bit streams with the math
 engine on its north edge and a 256-bit NoC port each way with the router on its west edge, and joins the
 register ring, the chip's scan and the chip's JTAG chain on its south edge. Its ports, protocols and
@@ -54,7 +54,7 @@ Each stream lane leaves the slice that owns it straight north, so the north edge
 column. Lane ``s`` of both streams stands above slice column ``s % 4``. The north-row lane's pins are on
 M5, each right above its slice pin, and the south-row lane's pins are on M7, each halfway between two of
 them, so the two lanes of a column alternate bit by bit. The groups from west to east are listed below
-(x of the pin centres, run ``ck20``, where every pin stands as in runs ``m11`` and ``m9``). In columns 2 and 3, which
+(x of the pin centres, run ``ck25``). In columns 2 and 3, which
 are mirrored, the bits run downwards.
 
 .. list-table::
@@ -64,37 +64,37 @@ are mirrored, the bits run downwards.
    * - x (um)
      - Pins
      - Bits, west to east
-   * - 86.8 to 116.7
+   * - 89.1 to 120.0
      - ``pck_data``, column 0
      - 0 and 512, 1 and 513, ... 127 and 639
-   * - 117.5 to 147.3
+   * - 120.8 to 151.6
      - ``unp_data``, column 0
      - 0 and 512 ... 127 and 639
-   * - 236.3 to 266.1
+   * - 242.9 to 273.7
      - ``pck_data``, column 1
      - 128 and 640 ... 255 and 767
-   * - 266.9 to 296.8
+   * - 274.6 to 305.4
      - ``unp_data``, column 1
      - 128 and 640 ... 255 and 767
-   * - 302.2 to 307.2
+   * - 310.8 to 315.8
      - handshakes
      - ``unp_valid``, ``unp_ready``, ``unp_last``, ``pck_valid``, ``pck_ready``, ``pck_last``
-   * - 312.7 to 342.5
+   * - 321.4 to 352.1
      - ``unp_data``, column 2
      - 383 and 895 ... 256 and 768
-   * - 343.3 to 373.2
+   * - 353.0 to 383.8
      - ``pck_data``, column 2
      - 383 and 895 ... 256 and 768
-   * - 462.2 to 492.0
+   * - 475.2 to 505.9
      - ``unp_data``, column 3
      - 511 and 1023 ... 384 and 896
-   * - 492.8 to 522.6
+   * - 506.8 to 537.6
      - ``pck_data``, column 3
      - 511 and 1023 ... 384 and 896
 
 On the west edge the NoC data bits alternate between ``noc_in_data`` and ``noc_out_data``. Bits 255:128
 face the south slice row and bits 127:0 the north row, and the valid, active, credit and header pins
-stand between the rows. On the south edge ``clk_core`` is at x = 304.7 um, the middle of the centre
+stand between the rows. On the south edge ``clk_core`` is at x = 313.3 um, the middle of the centre
 channel, with the TAP pins west of it and ``clk_ring``, the resets and ``scan_en`` east of it. The ring
 pins flank them, and the scan pins of chains ``4s`` to ``4s + 3`` stand below slice column ``s % 4``.
 The floorplan script places every pin, and the LEF abstract gives each one's exact shape.
@@ -281,8 +281,8 @@ which the DMU relies on and does not check.
 ===================
 
 The block's supplies are VDD and VSS on M9, fed by bumps on a 50 um pitch that alternate between VDD and
-VSS by column, 48 bumps a rail in an array of 12 columns and 8 rows centred on the die (the first column
-at x = 25.861 um, VSS, and the first row at y = 12.245 um). M9 and M8 form the block's mesh, and M7 connects
+VSS by column, in an array of 13 columns and 8 rows centred on the die, 56 bumps on VSS and 48 on VDD
+(the first column at x = 9.501 um, VSS, and the first row at y = 18.185 um). M9 and M8 form the block's mesh, and M7 connects
 it to the channel rails and to the slices' M6 straps. Over each slice the M7 straps come in pairs every
 10.8 um, and one pair stands astride the slice's centre line.
 

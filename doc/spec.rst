@@ -1274,21 +1274,24 @@ channels by script and counts them.
 ``clk_core`` enters at the middle of the south edge. The trunk runs up the centre channel to the mid
 channel, where it splits into one branch along the mid channel to each slice column channel and then one
 branch up or down that channel to each slice's clock pin at the middle of its inner edge. The longest
-branch, to a column 0 or 3 slice, is about 185 um of trunk, 150 um along the mid channel and 90 um along
+branch, to a column 0 or 3 slice, is about 190 um of trunk, 155 um along the mid channel and 95 um along
 the column channel. Trunk and branch buffers are SLVT BUFx12 cells at most 80 um apart, placed by the
 clock script of the layout.
 
 Each of the top's registers and clock gates joins the cluster of the slice whose clock pin is nearest, so
 that its clock shares that slice's branch. A cluster is cut into bins of 50 um with at most 200 registers,
 those behind gates included. Each bin has a root buffer in the channel beside its registers, fed along the
-channels from a buffer of its slice's branch. A clock gate whose registers fall in more than one bin is
+channels from a buffer of its slice's branch, chosen so that the bin's estimated arrival stays at least one
+buffer stage below the latest branch. A root in a horizontal channel is reached along that channel, so
+that the path's last leg does not cross a slice. A clock gate whose registers fall in more than one bin is
 copied once for each further bin, and every copy is placed at the centre of its registers. The tree
 builder makes only the trees below the bin roots, through the gates. After routing, the timing ECO copies
 each clock gate whose output load exceeds 65% of its limit at the slow or the fast corner, or one of whose
 registers' clock pins reads more than 55 ps of slew at the typical corner. The copy takes the same clock
 and enables, drives the half of the registers on one side of their median, and stands at their centre. The
 test clock mux lies on ``clk_ring`` only. It is placed at the centre of the ring registers, and its
-``clk_core`` input is fed from the trunk like a bin.
+``clk_core`` input is fed from the trunk buffer that reaches it through the fewest buffers, by the south
+edge.
 
 After the tree, each bin root, each slice clock pin and the mux's ``clk_core`` input is delayed by a chain
 of BUFx2 pads until the mean late arrival of its registers at SS is within 6 ps of the latest branch. A
