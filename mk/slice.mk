@@ -103,8 +103,8 @@ SLICE_FLOORPLAN_HOOKS := flow/dmu_slice/floorplan.tcl flow/dmu_slice/macros.tcl 
                          flow/dmu_slice/pdn.tcl flow/common/pins.tcl flow/common/taps.tcl \
                          flow/scan/swap.tcl flow/scan/procs.tcl
 SLICE_PLACE_HOOKS     := flow/dmu_slice/place.tcl flow/scan/stitch.tcl flow/scan/procs.tcl
-SLICE_CTS_HOOKS       := flow/dmu_slice/cts_pre.tcl flow/dmu_slice/cts.tcl flow/dmu_slice/port_buffers.tcl
-SLICE_ROUTE_HOOKS     := flow/dmu_slice/grt_post.tcl flow/dmu_slice/port_buffers.tcl
+SLICE_CTS_HOOKS       := flow/dmu_slice/cts_pre.tcl flow/dmu_slice/cts.tcl flow/common/port_buffers.tcl
+SLICE_ROUTE_HOOKS     := flow/dmu_slice/grt_post.tcl flow/common/port_buffers.tcl
 
 # The flow itself brings placement up to date first, without the
 # placement pictures.

@@ -487,9 +487,9 @@ timing-eco-top:
 	$(call top_def,5_route)
 
 # The last stage before the final stream: a BUFx4 after the driver of each
-# signal net that reaches a load over TOP_SLEW_ECO_PS at SS
-# (flow/dmu/slew_eco.tcl), from the routed database and the last finish
-# stage's parasitics.
+# signal net that reaches a load over TOP_SLEW_ECO_PS at SS, and a buffer
+# at every port that repair left without one (flow/dmu/slew_eco.tcl),
+# from the routed database and the last finish stage's parasitics.
 TOP_SLEW_ECO_PS      ?= 280
 
 .PHONY: slew-eco-top
@@ -499,6 +499,6 @@ slew-eco-top:
 	SPEF_IN=$(TOP_RESULTS)/6_final.spef MODE_SDC=constraints/dmu/func.sdc \
 	SLOW_LIBS="$(call top_corner_libs,SS) $(TOP_VIEWS)/dmu_slice_slow.lib" \
 	SLEW_THRESHOLD_PS=$(TOP_SLEW_ECO_PS) BUFFER_CELL=BUFx4_ASAP7_75t_R FILL_CELLS="$(TOP_FILL_CELLS)" \
-	DRC_OUT=$(TOP_REPORTS)/5_route_eco_drc.rpt ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) \
+	COMMON_FLOW=flow/common DRC_OUT=$(TOP_REPORTS)/5_route_eco_drc.rpt ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) \
 	$(PNR_RUN) flow/dmu/slew_eco.tcl 2>&1 | tee $(TOP_REPORTS)/5_slew_eco.log
 	$(call top_def,5_route)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# slew_eco.tcl         Buffers on slow signal nets of the routed top
+# slew_eco.tcl         Slow nets and port buffers of the routed top
 # ----------------------------------------------------------------------
 
 # A weak driver on a long channel wire can break the 0.32 ns slew limit
@@ -8,8 +8,10 @@
 # ck24, 0.367 ns). Every signal net whose worst load reads over the
 # threshold gets a BUFx4 right after its driver. The driver keeps its size,
 # so a hold path keeps its delay. The threshold keeps a margin on the
-# limit, since this session reads about 20 ps under sign-off. Only the new
-# buffers are placed, and only their nets are routed again.
+# limit, since this session reads about 20 ps under sign-off. As the last
+# stage after every repair, it also gives each port its buffer back where
+# repair took it (run ck25: trst_n). Only the new buffers are placed, and
+# only their nets are routed again.
 
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
@@ -72,6 +74,9 @@ foreach entry $slow_nets {
     [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
 }
 utl::info FLW 783 "[llength $slow_nets] slow signal nets buffered"
+
+# Port buffers after the last repair
+source $::env(COMMON_FLOW)/port_buffers.tcl
 
 # Only new cells move
 foreach inst [$block getInsts] {

@@ -71,7 +71,7 @@ estimate_parasitics -placement
 
 # Timing repair at both corners, then the ports' buffers back
 repair_timing_helper
-source $::env(SLICE_FLOW)/port_buffers.tcl
+source $::env(COMMON_FLOW)/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

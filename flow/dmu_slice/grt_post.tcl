@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 global_route -start_incremental
-source $::env(SLICE_FLOW)/port_buffers.tcl
+source $::env(COMMON_FLOW)/port_buffers.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

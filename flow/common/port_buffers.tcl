@@ -1,16 +1,17 @@
 # ----------------------------------------------------------------------
-# port_buffers.tcl     A buffer at every slice port after repair
+# port_buffers.tcl     A buffer at every port after repair
 # ----------------------------------------------------------------------
 
 # Timing repair rebuilds the logic behind a port and can take the port's
-# buffer away (run route9: pck_lane_valid met an AND2). Every port whose
-# net reaches anything but one buffer or inverter gets a buffer again,
-# placed at the pin, and the caller legalizes it.
+# buffer away (slice run route9: pck_lane_valid met an AND2; top run ck25:
+# trst_n met a TAP register beside its buffer). Every port whose net
+# reaches anything but one buffer or inverter gets a buffer again, placed
+# at the pin, and the caller legalizes it. Clock nets are left alone.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set count  0
 
-proc slice_port_single_input {iterm} {
+proc port_single_input {iterm} {
   set name [[[$iterm getInst] getMaster] getName]
   expr {[string match BUF* $name] || [string match INV* $name]}
 }
@@ -33,10 +34,10 @@ foreach bterm [$block getBTerms] {
   # feeds nothing else
   if {$direction eq "INPUT"} {
     if {[llength $loads] == 0} continue
-    if {[llength $loads] == 1 && [slice_port_single_input [lindex $loads 0]]} continue
+    if {[llength $loads] == 1 && [port_single_input [lindex $loads 0]]} continue
   } elseif {$direction eq "OUTPUT"} {
     if {[llength $drivers] == 1 && [llength $loads] == 0 && \
-        [slice_port_single_input [lindex $drivers 0]]} continue
+        [port_single_input [lindex $drivers 0]]} continue
   } else {
     continue
   }
@@ -62,4 +63,4 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 751 "[$bterm getName] buffered again by [$buffer getName]"
   incr count
 }
-utl::info FLW 752 "$count slice ports buffered again"
+utl::info FLW 752 "$count ports buffered again"
