@@ -25,11 +25,16 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=$(PNR) NUM_CORES=$(THREADS) \
                 ROUTE_TOOL_SETTINGS=$(abspath tools/route_parts.tcl) \
-                LONG_NETS_TOOL_SETTINGS=$(LONG_NETS_TOOL_SETTINGS)
+                LONG_NETS_TOOL_SETTINGS=$(LONG_NETS_TOOL_SETTINGS) \
+                CLOCK_LAYERS_TOOL_SETTINGS=$(CLOCK_LAYERS_TOOL_SETTINGS)
 
 # The top's long nets on their own layers, before each global route of
 # the placement and of the routing stage
 LONG_NETS_TOOL_SETTINGS = $(abspath tools/long_nets.tcl)
+
+# The top's clock nets by script on their own layers, before the routing
+# stage's global route
+CLOCK_LAYERS_TOOL_SETTINGS = $(abspath tools/clock_layers.tcl)
 
 # Pictures and DEF reading stay with openroad, which can't read the router's database
 VIEWER       := openroad
