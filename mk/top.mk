@@ -104,11 +104,13 @@ TOP_CONFIG      := flow/dmu/config.mk
 top_config_value = $(shell sed -n 's/^export $(1) *?= *//p' $(TOP_CONFIG))
 TOP_LONG_NET_SPAN   ?= $(call top_config_value,TOP_LONG_NET_SPAN)
 TOP_LONG_NET_LAYERS ?= $(call top_config_value,TOP_LONG_NET_LAYERS)
+TOP_CLOCK_TREE_LAYERS ?= $(call top_config_value,TOP_CLOCK_TREE_LAYERS)
 TOP_RESULTS      = $(TOP_BUILD)/results/asap7/dmu/$(TOP_RUN)
 TOP_REPORTS      = $(TOP_BUILD)/reports/asap7/dmu/$(TOP_RUN)
 TOP_FLOW_MAKE    = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) \
                    WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=$(TOP_RUN) TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
                    TOP_LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) TOP_LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS) \
+                   TOP_CLOCK_TREE_LAYERS="$(TOP_CLOCK_TREE_LAYERS)" \
                    TOP_BUILD=$(abspath $(TOP_BUILD)) VIEWS=$(abspath $(TOP_VIEWS)) \
                    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
                    SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds \
@@ -161,7 +163,8 @@ place-top: floorplan-top
 # its hooks or of the settings changes.
 top_stage_inputs = mkdir -p $(TOP_RESULTS) && \
 	{ sha256sum $(TOP_CONFIG) $(2); echo "TOP_CLOCK_TREE=$(TOP_CLOCK_TREE)"; \
-	  echo "TOP_LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) TOP_LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS)"; } > $(TOP_RESULTS)/$(1).inputs.new && \
+	  echo "TOP_LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) TOP_LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS)"; \
+	  echo "TOP_CLOCK_TREE_LAYERS=$(TOP_CLOCK_TREE_LAYERS)"; } > $(TOP_RESULTS)/$(1).inputs.new && \
 	if cmp -s $(TOP_RESULTS)/$(1).inputs.new $(TOP_RESULTS)/$(1).inputs; then \
 	  rm $(TOP_RESULTS)/$(1).inputs.new; \
 	else \
@@ -175,7 +178,7 @@ cts-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_def,4_cts)
 
 route-top: cts-top
-	$(call top_stage_inputs,route,flow/dmu/grt_pre.tcl flow/dmu/modes.tcl)
+	$(call top_stage_inputs,route,flow/dmu/grt_pre.tcl flow/dmu/modes.tcl tools/clock_layers.tcl)
 	$(TOP_FLOW_MAKE) route
 	$(call top_def,5_route)
 

@@ -180,8 +180,14 @@ dict for {index inst} $clock_tree::slices {
 # ----------------------------------------------------------------------
 
 # From the clock pin up the centre channel to the mid channel, shared by
-# every slice and cluster
-set hub [clock_tree::chain clock_trunk $clock_tree::master $clock_tree::root \
+# every slice and cluster. The first buffer stands at the pin, so that the
+# port's driver (a BUFx2 in the constraints) sees only its input: driving
+# the first step of wire itself, it put the first trunk buffer's output
+# 78.7 ps after the port at SS on trial run ck26, where a trunk buffer
+# takes 40 to 55 ps.
+set port_feed [clock_tree::buffer clock_trunk_0 $clock_tree::master $clock_tree::root \
+  $port_x [expr {$port_y + 2}]]
+set hub [clock_tree::chain clock_trunk $clock_tree::master $port_feed \
   $port_x [expr {$port_y + 2}] $port_x $mid_y $clock_tree::step]
 set trunk_feeds $clock_tree::chain_nets
 
@@ -498,7 +504,7 @@ clock_tree::move_pin [$mux findITerm A1] $ring_net
 # ----------------------------------------------------------------------
 
 set left [lmap iterm [$clock_tree::root getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_1"} { $iterm getName / } else continue
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_0"} { $iterm getName / } else continue
 }]
 if {[llength $left]} {
   error "clock tree: [llength $left] loads left on clk_core, such as [lrange $left 0 4]"

@@ -119,6 +119,10 @@ export CTS_BIN_DELAY          = 100
 # deeper, and came 30 ps after the slices (560.9 ps against 530.7 ps at
 # SS before the balance).
 export CTS_FEED_MARGIN        = 33
+# The nets of the tree by script route on these layers, the builder's and
+# the pads' on the clock layers above (tools/clock_layers.tcl); empty
+# leaves them there too.
+export TOP_CLOCK_TREE_LAYERS ?= M6-M7
 # Each bin's first feed buffer stands at its branch buffer. 20 um along its
 # path took the drop from 4.31% to 2.18% but the derated skew to 104.2 ps
 # (run ck11), so the offset stays 0.

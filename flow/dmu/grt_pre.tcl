@@ -12,3 +12,7 @@ source $::env(ROUTE_TOOL_SETTINGS)
 # Long signal nets on the upper layers (flow setting TOP_LONG_NET_SPAN),
 # by the router's own command (README there)
 source $::env(LONG_NETS_TOOL_SETTINGS)
+
+# The clock nets of the tree by script on the upper layers (flow setting
+# TOP_CLOCK_TREE_LAYERS), by the router's own command (README there)
+source $::env(CLOCK_LAYERS_TOOL_SETTINGS)

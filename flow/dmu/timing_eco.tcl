@@ -193,6 +193,77 @@ dict for {name driver_list} $driver_arrivals {
 }
 utl::info FLW 794 "$clock_pads pads of [format %.1f $pad_delay] ps ahead of $padded clock gates and buffers, top registers at [format %.1f $level] ps"
 
+# The ring registers in shift and tap
+# There the ring registers take clk_core through the test clock mux. Their
+# tree below the mux is read on clk_ring, which passes the mux in func, and
+# added to clk_core's arrival at the mux's core input, as the balance
+# before routing reckons it. That balance reads the tree at placement
+# parasitics, about 50 ps slower than routed on run ck25, so its pads fell
+# short and the ring registers came 5 ps before the core's earliest
+# register in shift and tap, which took the derated skew there to
+# 106.2 ps. So the mux's core input takes whole pads, by the same rule as
+# the gates, until the ring registers' mean lies within one pad of the
+# core registers' mean, never past it.
+set mux [$block findInst u_test/u_ring_clock_mux/u_mux]
+if {$mux eq "NULL"} {
+  utl::error FLW 795 "No test clock mux u_test/u_ring_clock_mux/u_mux in the database"
+}
+set ring_pins {}
+set queue [list [[$mux findITerm Y] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output ""
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
+    }
+    # Buffers, gates and the mux cells of the tree pass the clock on, as in
+    # the balance before routing
+    if {[regexp {^(ICG|BUF|AO22)} [[[$iterm getInst] getMaster] getName]] && $output ne ""} {
+      lappend queue $output
+    } else {
+      lappend ring_pins $iterm
+    }
+  }
+}
+# Late arrival of one clock's rising edge at a pin in one scene, or ""
+# where it has none
+proc clock_late {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} { return $late }
+  return ""
+}
+# With shift timed beside func, the ring registers carry clk_core's own
+# arrival in its slow scene; without it, clk_ring's tree is added to
+# clk_core's arrival at the mux's core input. The core registers' level
+# above is the late arrival at the slow corner too.
+set ring_arrivals {}
+foreach iterm $ring_pins {
+  set pin [sta::db_to_sta_pin $iterm]
+  if {$::env(SHIFT_MODE)} {
+    lappend ring_arrivals [clock_late $pin clk_core shift_slow]
+  } else {
+    set late [clock_late $pin clk_ring slow]
+    lappend ring_arrivals [expr {$late eq "" ? "" : $late \
+      + [clock_late [sta::db_to_sta_pin [$mux findITerm A1]] clk_core slow] \
+      - [clock_late [sta::db_to_sta_pin [$mux findITerm B1]] clk_ring slow]}]
+  }
+}
+if {![llength $ring_pins] || [lsearch -exact $ring_arrivals ""] >= 0} {
+  utl::error FLW 796 "No clock arrival at some of the [llength $ring_pins] ring registers"
+}
+set ring [expr {[tcl::mathop::+ {*}$ring_arrivals] / [llength $ring_arrivals]}]
+set ring_pads [expr {max(0, int(($level - $ring) / $pad_delay))}]
+lassign [$mux getLocation] x y
+for {set index 0} {$index < $ring_pads} {incr index} {
+  set pad [insert_buffer -buffer_cell $::env(PAD_CELL) -load_pins [sta::db_to_sta_pin [$mux findITerm A1]] \
+    -buffer_name clock_pad_eco -net_name clock_pad_eco_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set_dont_touch $pad
+}
+utl::info FLW 797 "Ring registers in shift at [format %.1f $ring] ps against [format %.1f $level] ps ([llength $ring_pins] registers), $ring_pads pads at the test clock mux"
+
 dict for {name reading} $over {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
