@@ -54,7 +54,7 @@ Each stream lane leaves the slice that owns it straight north, so the north edge
 column. Lane ``s`` of both streams stands above slice column ``s % 4``. The north-row lane's pins are on
 M5, each right above its slice pin, and the south-row lane's pins are on M7, each halfway between two of
 them, so the two lanes of a column alternate bit by bit. The groups from west to east are listed below
-(x of the pin centres, run ``ck25``). In columns 2 and 3, which
+(x of the pin centres, runs ``ck25`` and ``ck28``). In columns 2 and 3, which
 are mirrored, the bits run downwards.
 
 .. list-table::

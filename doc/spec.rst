@@ -1201,17 +1201,10 @@ channel, and use 256 of the 2,217 M7 tracks over a 141.912 um slice (12%).
 
 The channels alone were planned for the counts below. The built top carries about twice as many wires
 past columns 1 and 2, because the placed registers of the streams, the NoC and the crossbar do not all
-stand beside their pins, and with the channels alone its first global route overflowed by 432,550
-track-gcells (run ``final``). With M6 open over the slices it overflowed by 8,092 (run ``m6``). The
-placement with setup repair after legalization overflows by 10,169 (run ``m9``): at a target density of
-0.55 the centre channel cannot hold the tracker sections of slices 1, 2, 5 and 6 with the crossbar, and
-the section of slice 6 spreads along the south channel, whose cuts its own nets then cross. A density of
-0.70 keeps it in the centre channel (4,199, run ``m10``), but then the buffers of the design repair
-after global route do not fit beside it, and global routing stops. The stitch through scan inputs only
-brought it to 3,596 (run ``m11``, whose placement the signed-off top ``ck20`` keeps); there the north
-and south channels use 85 to 89% of M2, M4 and M6. Holding the nets that span over 60 um to M5 to M7
-brought it to 366 (run ``ck21``), but filled M6 in those channels to 91 to 92%, and the timing ECO's
-reroute among it did not close, so the flow holds no net there. The target stays open.
+stand beside their pins. With M6 open over the slices its first global route overflows by 6,688
+track-gcells (runs ``ck25`` and ``ck28``, whose placements are the same), 3,934 of them in the south
+channel, whose M2, M4 and M6 are 86 to 88% used against the adjusted capacity. Detailed routing ends with
+no violation, and the target of no overflow stays open on the pending list with the attempts made.
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
 built north and mid channels (11.88 um) have 247 and 185, 432 in all, and the south channel (11.07 um) has
@@ -1276,7 +1269,9 @@ channel, where it splits into one branch along the mid channel to each slice col
 branch up or down that channel to each slice's clock pin at the middle of its inner edge. The longest
 branch, to a column 0 or 3 slice, is about 190 um of trunk, 155 um along the mid channel and 95 um along
 the column channel. Trunk and branch buffers are SLVT BUFx12 cells at most 80 um apart, placed by the
-clock script of the layout.
+clock script of the layout. The first stands at the clock pin, so that the port's driver sees only its
+input. The nets between the buffers that the script places route on M6 and M7, whose resistance is about
+60% of that of M4 and M5; the nets of the builder's trees and the pads keep the clock layers M4 to M7.
 
 Each of the top's registers and clock gates joins the cluster of the slice whose clock pin is nearest, so
 that its clock shares that slice's branch. A cluster is cut into bins of 50 um with at most 200 registers,
@@ -1299,7 +1294,10 @@ slice's registers are counted at its pin's arrival plus the slice's own mean ins
 the top's registers and the ring registers share the slices' mean arrival, from which the port budgets
 count. In ``shift`` and ``tap`` the ring registers, which then run on ``clk_core``, join the core's skew
 window. The repairs after the tree and after global route time ``shift`` beside ``func``, so that the ring
-registers' hold against the core's registers is repaired too.
+registers' hold against the core's registers is repaired too. After routing, each round of the timing ECO
+reads the ring's tree again with the extracted wires and pads the mux's ``clk_core`` input by whole pads
+until the ring registers' mean lies within one pad below the mean of the top's core registers, since the
+placement parasitics read that tree slower than it routes.
 
 12.2 Budget
 -----------
@@ -1372,24 +1370,21 @@ These figures precede routing, which was not yet judged by this report.
 12.4 Tree of the layout of record
 ---------------------------------
 
-The layout of record, run ``ck20``, is built with the tree by script, the flow's default
-(``TOP_CLOCK_TREE=designed``), with each slice's registers counted at 180 ps behind its pin (slice run
-``route6``'s mean insertion at SS). Runs ``ck2`` and ``ck7`` had built the same tree within its caps, but
-their routing stages stopped in global route, after the repair that follows it had buffered over 20,000
-nets into or over the slices against crosstalk, which no limit asks for and sign-off does not judge. With
-that buffering off the routing stage routes with no violation (run record "Top tree by script routed,
-with the crosstalk buffering off (ck9, ck10)").
+The layout of record, run ``ck28``, is built with the tree by script, the flow's default
+(``TOP_CLOCK_TREE=designed``), with each slice's registers counted at 180 ps behind its pin (the slice's
+mean insertion at SS). The router's crosstalk buffering is off, since with it the routing stage stopped in
+global route after buffering over 20,000 nets into or over the slices, which no limit asks for (run
+record "Top tree by script routed, with the crosstalk buffering off (ck9, ck10)").
 
 The buffers that the script places stand two rows apart where they fall within 10 um of each other, and
 after the builder's trees below the bins every BUFx12 and clock gate moves by whole rows to supply rails
-that it shares with no other between two M7 straps (``CTS_STACK_ROWS``, ``CTS_ROW_SEARCH``). In runs
-``ck10`` and ``ck12`` the feed buffers of one branch stood side by side in one row, and the drop along its
-rails took the top to 4.31% (run record "Top clock buffers on rails of their own, gate copies by slew and
-levelling pads (ck13 to ck20)"). The timing ECO copies clock gates by the rule of section 12.1, and pads
-with BUFx2 every gate or leaf buffer whose core-clock registers arrive a pad delay or more before the
-mean; its third round copies nothing and only pads, which levels the copies of the second. Its figures
-across both levels, after routing and extraction, are shown below (``make clock-report-levels``, slice run
-``route6``).
+that it shares with no other between two M7 straps (``CTS_STACK_ROWS``, ``CTS_ROW_SEARCH``), which keeps
+the drop along the rails of a branch's feed buffers within the top's share. The timing ECO copies clock
+gates by the rule of section 12.1, pads with BUFx2 every gate or leaf buffer whose core-clock registers
+arrive a pad delay or more before the mean, and pads the test clock mux's core input by the same rule for
+the ring registers in ``shift``; its third round copies nothing and only pads, which levels the copies of
+the second. Its figures across both levels, after routing and extraction, are shown below (``make
+clock-report-levels``, top run ``ck28`` with slice run ``route10``).
 
 .. list-table::
    :header-rows: 1
@@ -1400,23 +1395,36 @@ across both levels, after routing and extraction, are shown below (``make clock-
      - Skew
      - Derated insertion
      - Derated skew
-   * - SS, every mode
-     - 511.9 to 561.7 ps
-     - 49.8 ps
-     - 589.8 ps
-     - 85.9 ps
-   * - FF, every mode
-     - 318.5 to 353.1 ps
-     - 34.5 ps
-     - 370.7 ps
-     - 58.2 ps
+   * - SS, ``func`` and ``bist``
+     - 493.4 to 545.4 ps
+     - 52.0 ps
+     - 572.7 ps
+     - 88.5 ps
+   * - SS, ``shift`` and ``tap``
+     - 493.4 to 545.4 ps
+     - 52.0 ps
+     - 572.7 ps
+     - 91.7 ps
+   * - FF, ``func`` and ``bist``
+     - 321.5 to 357.2 ps
+     - 35.6 ps
+     - 375.0 ps
+     - 59.7 ps
+   * - FF, ``shift`` and ``tap``
+     - 308.2 to 357.2 ps
+     - 49.0 ps
+     - 375.0 ps
+     - 80.5 ps
 
-Every figure meets its limit, with and without the derate; the derated insertion at SS has 0.2 ps in
-hand, which is thin. At SS the earliest sink is an entry of drain FIFO 5 (``u_noc/u_drain_5``) and the
-latest a register of tracker section 5 (``u_tracker/u_section_5``); at FF the earliest is a register of
-slice 6's drain control and the latest an output register of fill port 3. The slices' clock pins read
-349.6 to 362.7 ps at SS and 210.9 to 225.7 ps at FF. The builder's own tree (``TOP_CLOCK_TREE=stock``, run ``m11``) read 507.7 to 603.3 ps with 95.6 ps of
-skew at SS, and 633.5 ps and 137.3 ps derated.
+Every figure meets its limit with and without the derate; the derated insertion at SS has 17.3 ps in hand
+and the derated skew of ``shift`` and ``tap`` at SS 8.3 ps. The slices' clock pins read 333.2 to 341.2 ps
+at SS and 213.6 to 225.6 ps at FF, and the balance's target at placement is 510.7 ps. At SS the earliest
+sink is an entry of drain FIFO 5 (``u_noc/u_drain_5``) and the latest a register of tracker section 1,
+at the end of a bin padded up to that target; at FF in ``shift`` and ``tap`` the earliest are the ring
+registers, and the latest is an entry of the fill queue. On run ``ck25``, without the root buffer, the
+nets held to M6 and M7 and the ring's pad after routing, the same report read 598.4 ps derated at SS and
+106.2 ps of derated skew in ``shift`` (run record "Slices at 52%, the top on the larger die and its clock
+tree (route10, ck25 to ck28)").
 
 13. Power
 =========
@@ -1630,11 +1638,11 @@ size in the shared part) and 77 to each slice's copies and heads. The first synt
 
 The slice is sized so that cells, taps and macros fill 52% of its core. The macros take 3,277 um2: two
 banks of 16.72 x 84.0 um (1,404.5 um2 each) and two staging macros of 8.36 x 28.0 um (234.1 um2 each).
-Cells with scan flops, taps and the four macros take 12,603 um2 at the floorplan of the present RTL
-(run ``route9``), so 52% needs a core of about 24,240 um2. In the plan's shape, on the site grid and rows,
+Cells with scan flops, taps and the four macros took 12,603 um2 at the floorplan of run ``route9``, so 52%
+needs a core of about 24,240 um2. In the plan's shape, on the site grid and rows,
 this is a core of 139.752 x 173.61 um (2,588 sites by 643 rows, 24,262 um2), and with a margin of 1.08 um
-on each side the slice is 141.912 x 175.77 um. The height leaves room for the 84 um banks and the logic
-column beside them. The die follows from the regions in section 11.1 as 619.002 x 386.370 um, which is
+on each side the slice is 141.912 x 175.77 um. The present RTL fills 52.2% of that core at the floorplan
+(run ``route10``). The height leaves room for the 84 um banks and the logic column beside them. The die follows from the regions in section 11.1 as 619.002 x 386.370 um, which is
 1.602:1.
 
 The outline is held as a sign-off goal on the die area, at most 24,950 um2 for the slice (141.912 x
