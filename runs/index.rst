@@ -595,6 +595,78 @@ slack after the slice's tree, at both corners with placement parasitics, and the
      - 0
      - not measured
      - 1569a04
+   * - route10
+     - slice
+     - GDS from an empty build by ``make signoff``; SIGNOFF PASS (its sign-off run started by hand)
+     - +51.6
+     - 0
+     - +10.0
+     - not measured
+     - 0
+     - not measured
+     - 847c639
+   * - ck25
+     - top
+     - detailed placement
+     - +19.0
+     - 0
+     - -2.6
+     - 6,688
+     - not routed
+     - not measured
+     - 847c639
+   * - ck25
+     - top
+     - GDS from an empty build by ``make signoff``, stopped before the top's sign-off run; derated
+       insertion across both levels 598.4 ps
+     - not measured
+     - not measured
+     - not measured
+     - 6,688
+     - 0
+     - not measured
+     - 41e2939
+   * - ck26
+     - top
+     - GDS, trial: the clock nets by script on M6 and M7; derated insertion 592.8 ps
+     - not measured
+     - not measured
+     - not measured
+     - 6,688
+     - 0
+     - not measured
+     - working tree
+   * - ck27
+     - top
+     - GDS, trial: with the root buffer and the ring's first pad; derated insertion 572.7 ps, derated skew
+       in shift 107.6 ps (90.8 ps after a fourth ECO round)
+     - not measured
+     - not measured
+     - not measured
+     - 6,688
+     - 0
+     - not measured
+     - working tree
+   * - route10
+     - slice
+     - GDS from an empty build by ``make signoff``; SIGNOFF PASS, the figures of ``847c639`` repeated
+     - +51.6
+     - 0
+     - +10.0
+     - not measured
+     - 0
+     - not measured
+     - 1e3d2dd
+   * - ck28
+     - top
+     - GDS from an empty build by ``make signoff``; SIGNOFF FAIL on the static drop on VSS alone (2.511%); insertion across both levels 572.7 ps derated
+     - +30.1
+     - 0
+     - +4.9
+     - 6,688
+     - 0
+     - not measured
+     - 1e3d2dd
    * - route8 (gate an entry)
      - slice
      - clock tree; 28 ps later at every register, not routed
@@ -727,6 +799,13 @@ The runs that decided something have a record of their own:
   commit row to unpack's first read that cost row-major BF16 streams on one buffer up to a cycle a tile,
   three attempts at it, the 9-cycle loop that holds 16 cycles a tile, and the layout and sign-off of that
   RTL from an empty build, whose slice lost one port's input buffer in timing repair.
+* "Slices at 52%, the top on the larger die and its clock tree (route10, ck25 to ck28)": the slice's
+  outline for 52% and the die around it, the port buffers after every repair and the slew stage over
+  every net, the port pass that moved into the top's last ECO stage, the clock tree's root buffer at the
+  pin, its nets by script on M6 and M7 and the ring's pad after routing that bring the derated insertion
+  across both levels from 598.4 to 572.7 ps, and the ``make signoff`` from an empty build at ``1e3d2dd``
+  in which the slice gives ``SIGNOFF PASS`` and the top fails only its static drop on VSS (2.511%
+  against 2.05%), with that drop read layer by layer and one bump map solved.
 * "Slice storage behind clock gates (route8)": the storage loaded through clock gates in place of its
   load muxes, 51.5 to 51.9% at the floorplan, and the tree level that this adds under the 590 ps cap.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
