@@ -1554,6 +1554,18 @@ A strap of 0.544 um and the wide-wire spacing of 0.072 um close 11 M7 tracks (0.
 pair closes 22 of the 169 tracks in 10.8 um (13%). The top's signals use between 11% and 24% of the
 2,150 M7 tracks over a slice (routed wire over the slice's height, run ``m9``), so over 60% stay free.
 
+13.2 Drop on the present outline
+--------------------------------
+
+On the die of 619.002 x 386.370 um the bump array has 13 columns, centred, with VSS at x = 9.5, 109.5,
+..., 609.5 um and VDD at 59.5, ..., 559.5 um. The worst points then lie in the top row of the north
+channel, under the buffers of the stream lanes that stand above each slice column, and midway between two
+columns of their rail. Sign-off of run ``ck28`` reads 1.65% (11.6 mV) on VDD at (110.8, 376.1) um and
+2.51% (17.6 mV) on VSS at (258.6, 375.8) um, against the top's share of 2.05%, and run ``ck25`` read
+2.35% on VSS at (268.2, 375.8) um. At the VSS point the drop splits into 0.69 mV on M9, 10.04 mV on M8,
+0.47 mV on M7 and 5.97 mV below V6, in the rails and the via stacks onto them (``make drop-breakdown``,
+run ``ck28``). The VSS figure misses the share, and the target stays open on the pending list.
+
 14. Sizes
 =========
 

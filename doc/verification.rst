@@ -538,7 +538,11 @@ transpose and NoC fill (commit ``17e1300``), ``signoff run signoff/dmu_slice.tom
 the table below, and so are its survivors of the control draw. With the loop from pack's commit row to
 unpack's first read shortened to 9 cycles (commit ``1569a04``), the slice's draw in run ``route9``
 caught 27 of 30, with two more proved equivalent, and 16 of 20, with the same survivors, and the top's
-draw in the landing checks caught 28 of 30 and 17 of 20. Every survivor of the two first runs is listed below with what it
+draw in the landing checks caught 28 of 30 and 17 of 20. With the claim heads that follow their own pointer
+copies, the slice's draw in run ``route10`` caught 27 of 30, with three more proved equivalent, and 16 of
+20, with the same survivors as ``route9`` (``make signoff`` at commit ``1e3d2dd``). In an earlier sign-off
+run of the same RTL and slice (commit ``847c639``) the prover left the release fields' mutant of
+``dmu_unpack.sv:205`` undecided, so that run counted it as a survivor and caught 26 of 30. Every survivor of the two first runs is listed below with what it
 changes, why no run failed, and what covers it now. Each is named by the line at which its statement
 stands in the present RTL. The top's draw places a mutant in one instance (slice 1's packer, for
 example), and the slice's draw in slice 0.
