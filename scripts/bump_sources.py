@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------
 #
 # Bumps stand on a 50 um pitch, centred on the die, with VSS and VDD
-# alternating by column from VSS at the west, as the top's grid places
-# its M9 bundles. Each 16 um pad covers the five straps of its bundle and
+# alternating by column from VSS at the west and an even number of
+# columns, as the top's grid places its M9 bundles. Each 16 um pad covers the five straps of its bundle and
 # feeds each at five points along the pad, which sign-off takes as the
 # rail's sources.
 #
@@ -18,8 +18,10 @@ STRAPS = (-6.4, -3.2, 0.0, 3.2, 6.4)
 POINTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
-def centres(length):
+def centres(length, even=False):
     count = int((length - PAD) / PITCH) + 1
+    if even and count % 2:
+        count -= 1
     first = (length - PITCH * (count - 1)) / 2.0
     return [first + PITCH * index for index in range(count)]
 
@@ -27,7 +29,7 @@ def centres(length):
 width, height = (float(value) for value in sys.argv[1:3])
 
 sources = {"VDD": [], "VSS": []}
-for column, x in enumerate(centres(width)):
+for column, x in enumerate(centres(width, even=True)):
     rail = "VSS" if column % 2 == 0 else "VDD"
     for y in centres(height):
         for strap in STRAPS:

@@ -15,17 +15,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # width on either. M8 alternates VSS and VDD straps of 2 um, 1.2 um apart.
 # M9 puts a bundle of five 2 um straps under each column of 16 um bump
 # pads, whose nets alternate every 50 um from VSS at the west. The bump
-# array is centred on the die.
+# array is centred on the die, with an even number of columns, so that
+# each rail has as many as the other. On the 619.002 um die the 13 columns
+# that fit put VSS at 209.5 and 309.5 um, 50 um either side of the stream
+# lanes' buffers above slice column 1, where sign-off of run ck28 read
+# 2.511% on VSS in the north channel's top row; 12 columns stand a quarter
+# pitch over, with each such cluster 25 um from a column of each rail.
 set bump_pitch 50.0
 set bump_pad 16.0
 set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
 set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+if {$bump_columns % 2} { incr bump_columns -1 }
 set bump_first_x [expr {($die_width - $bump_pitch * ($bump_columns - 1)) / 2.0}]
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -snap_to_grid
+# M7 straps stand every 5.4 um a rail in the channels. At 10.8 um, the
+# rails and via stacks below M7 held 6.0 mV of that point's 17.6 mV.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0 -starts_with GROUND
 for {set column 0} {$column < $bump_columns} {incr column} {
   set x [expr {$bump_first_x + $bump_pitch * $column}]

@@ -201,9 +201,12 @@ utl::info FLW 794 "$clock_pads pads of [format %.1f $pad_delay] ps ahead of $pad
 # parasitics, about 50 ps slower than routed on run ck25, so its pads fell
 # short and the ring registers came 5 ps before the core's earliest
 # register in shift and tap, which took the derated skew there to
-# 106.2 ps. So the mux's core input takes whole pads, by the same rule as
-# the gates, until the ring registers' mean lies within one pad of the
-# core registers' mean, never past it.
+# 106.2 ps. So the mux's core input takes whole pads until the ring
+# registers' mean lies within half a pad of the core registers' mean. The
+# ring's own tree spreads its registers more than a gate's, and on trial
+# run ck29 one pad short of the mean (13.2 ps below it) left a scan lockup
+# latch of the ring the earliest sink in shift, at 107.3 ps of derated
+# skew.
 set mux [$block findInst u_test/u_ring_clock_mux/u_mux]
 if {$mux eq "NULL"} {
   utl::error FLW 795 "No test clock mux u_test/u_ring_clock_mux/u_mux in the database"
@@ -254,7 +257,7 @@ if {![llength $ring_pins] || [lsearch -exact $ring_arrivals ""] >= 0} {
   utl::error FLW 796 "No clock arrival at some of the [llength $ring_pins] ring registers"
 }
 set ring [expr {[tcl::mathop::+ {*}$ring_arrivals] / [llength $ring_arrivals]}]
-set ring_pads [expr {max(0, int(($level - $ring) / $pad_delay))}]
+set ring_pads [expr {max(0, int(round(($level - $ring) / $pad_delay)))}]
 lassign [$mux getLocation] x y
 for {set index 0} {$index < $ring_pads} {incr index} {
   set pad [insert_buffer -buffer_cell $::env(PAD_CELL) -load_pins [sta::db_to_sta_pin [$mux findITerm A1]] \
