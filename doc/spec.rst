@@ -744,7 +744,8 @@ committed or released and broadcast back. A ``BUF_CFG`` write clears heads and c
 claimed before it and committed or released after it moves a copy past its head. A claimer whose own copy
 (the write copy for the packer and the fill writer, the read copy for the unpacker and the drain engine)
 has passed the head moves the head and its offset up to the copy one row at a time, with the same settle
-time as a claim, and claims only from there. Each claimer takes the head from the slice in every cycle in
+time as a claim, and claims only from there: from the cycle in which the copy shows the pass until the
+head has caught up, it claims no tile or row. Each claimer takes the head from the slice in every cycle in
 which it does not claim. When a configuration write or the buffer's other claimer moves the head, the
 claimer checks its space again before it claims. The packer and the fill writer check free space from the
 write head against the read copy, and the unpacker and the drain engine wait until the write copy,

@@ -166,7 +166,15 @@ Review" that it answers. All data is checked against the model in every run.
        slice, ``JOB_STATUS`` clear and no flag), the same write while an unpack job holds its last tile,
        whose release after a tile packed after the write makes the next unpack job start behind that
        tile and receive the next one, and in the middle of a BF16 fill tile, after whose commit a second
-       fill tile must land where the unpack job reads it, and fill tiles whose header ends them
+       fill tile must land where the unpack job reads it, ``BUF_CFG`` (base 0 and 8 rows, then base 100 and
+       32 rows) written while the first tile of a three-tile E5M2 pack job is claimed, with its beats
+       started at each core cycle from 40 before the ring write to 40 after it, so that at some starts the
+       tile's commit lands after the write in the cycles in which the next tile's claim may run (a later
+       pack job and unpack job of two tiles on the buffer, with no write between, must carry the same data,
+       with ``BUF_PTR`` counting every row in every slice, ``JOB_STATUS`` clear and no flag; the first
+       unpack job's data is not judged, since the rows that the late commit counts hold none of it), the
+       same for two BF16 fill tiles back to back, with their flits started at each core cycle from 50
+       before the write to the write, and a later fill tile, and fill tiles whose header ends them
        at flit 60, so that three slice pairs run past 16 rows without a last flag and must still commit 16
        rows at a time (``BUF_PTR``, ``FILL_ROW``, ``ERROR.FILL_LAST``).
      - Rules 1 and 2, findings 2 and 29, section 10 of the interface specification
@@ -666,6 +674,11 @@ About half of the remaining C++ is the model of the slice itself.
 Some rules are not checked at the ports. Rule 3 is seen only through the full-rate unpack figure.
 ``ERROR.DRAIN_LAST`` and ``ERROR.XBAR_CONFLICT`` flag faults inside the block that no sequence at the
 ports can cause. A link drop in the middle of a fill tile is not run (section 2.1). Gate-level runs of the same bench are made by sign-off.
+Of the claimers' hold while a copy passes the head, only the part that covers the move's one-row step is
+seen at the ports: the tracker run's pack sweep fails without it (start -9). A tile or fill row claimed
+in the cycle in which the copy first shows the pass, or in the next, lands in rows that the late commit
+counts, which at the ports reads the same as a claim made just before the commit landed, so those terms
+(``lead[9]`` and ``behind`` of the tile claim, ``lead[9]`` of the fill writer) are held by no test.
 
 7. Exit criteria on the final netlists
 ======================================

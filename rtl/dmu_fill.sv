@@ -118,6 +118,7 @@ module dmu_fill
   logic [9:0] used;
   logic [9:0] lead;
   logic       behind;
+  logic       passed;
   logic       move_row;
   logic       space_ok;
   logic       space_two_ok;
@@ -164,12 +165,12 @@ module dmu_fill
 
   // A claim needs the slot of its bank empty, so no grant reaches the claim
   assign write_row = (state == RUN) && (settle == 2'd0) && head_valid && !bad_buf && !bist_active &&
-                     !tile_next && (skips == 5'd0) && !owed && !head_moved && !claim_hold && !behind &&
+                     !tile_next && (skips == 5'd0) && !owed && !head_moved && !claim_hold && !passed &&
                      (claimed_before ? space_two_ok : space_ok) && !slot_valid[row_bank];
 
   // Dropped places, claimed ahead of any later row
   assign skip_row  = (state == RUN) && (settle == 2'd0) && !bist_active && (skips != 5'd0) &&
-                     !head_moved && !claim_hold && !behind && (claimed_before ? space_two_ok : space_ok);
+                     !head_moved && !claim_hold && !passed && (claimed_before ? space_two_ok : space_ok);
 
   // A head that the write copy has passed, after a BUF_CFG write over
   // claimed rows, moves up a place at a time, as a skip does. A reload
@@ -184,8 +185,10 @@ module dmu_fill
   assign claim_head   = head_ptr + 10'd1;
   assign claim_offset = offset_next;
 
-  // Write copy past the head
-  assign lead = head_ptr - buf_own_copy;
+  // Write copy past the head. No row is claimed from the cycle in which the
+  // copy shows the pass, so that none lands in rows a commit has counted.
+  assign lead   = head_ptr - buf_own_copy;
+  assign passed = lead[9] || behind;
 
   // Space check, pipelined two cycles behind the head. A claim two cycles
   // back is not yet in the check, so the next claim needs room for two.

@@ -74,6 +74,7 @@ module dmu_tile_claim
   logic       behind;
   logic       step_move;
   logic       move_ready;
+  logic       catching_up;
   logic       take;
   logic       move;
   logic       space_ok;
@@ -95,8 +96,13 @@ module dmu_tile_claim
 
   assign job_pop = (state == IDLE) && job_valid && !bist_active;
 
-  // A tile claim fills only an empty tile record
-  assign take = (state == RUN) && (settle == 2'd0) && !move_ready && space_ok && !bist_active &&
+  // A tile claim fills only an empty tile record. It waits while a copy
+  // that passes the head is anywhere in the step's pipeline, from the copy
+  // itself to the move's first step, so that it claims neither rows that a
+  // commit or release has counted nor with a one-row step beside a tile's
+  // offset and end.
+  assign catching_up = lead[9] || behind || step_move || move_ready;
+  assign take = (state == RUN) && (settle == 2'd0) && !catching_up && space_ok && !bist_active &&
                 !tile_valid && !head_moved && !claim_hold;
 
   // A head that its own pointer copy has passed moves up a row at a time,

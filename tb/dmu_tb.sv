@@ -167,7 +167,7 @@ module dmu_tb;
       "reset_tap":                 return 30000.0;
       "backpressure":              return 30000.0;
       "workload":                  return 80000.0;
-      "tracker":                   return 40000.0;
+      "tracker":                   return 500000.0;
       "noc":                       return 25000.0;
       default:                     return 10000.0;
     endcase

@@ -1608,6 +1608,209 @@
     u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
   endtask
 
+  // BUF_CFG written while a pack job's first tile is claimed and its beats
+  // arrive, with the beats started from 40 core cycles before the ring
+  // write to 40 after it. At some starts the tile's commit lands after the
+  // write, in the new buffer, in the cycles in which the next tile's claim
+  // may run. That claim must start after the rows that the commit counted:
+  // the tiles claimed after the write are unpacked intact, and a later pack
+  // job and unpack job on the buffer, with no BUF_CFG between them, write
+  // and read the same rows.
+  task automatic configure_at_commit(int shift, output logic wrong, output int counted);
+    int          buffer;
+    int          job;
+    int          failed_before;
+    logic [31:0] value;
+    tile_t       tiles [$];
+    tile_t       later [$];
+    stored_t     entry;
+    string       what;
+    buffer = 2;
+    failed_before = failures;
+    what   = $sformatf("tracker: BUF_CFG at a commit, beats %0d cycles from the write", shift);
+    setup_buffer(buffer, 0, 8);
+    repeat (3)
+      tiles.push_back(random_tile(FMT_E5M2));
+
+    // Tile 0 is claimed at once and tile 1 waits for room
+    write_job(REG_PACK_JOB, job_desc(buffer, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE, 3));
+    u_clocks.core_cycles(30);
+    fork
+      begin
+        u_clocks.core_cycles(40);
+        u_ring.write(buf_cfg_addr(buffer), buf_cfg_value(100, 32));
+      end
+      begin
+        u_clocks.core_cycles(40 + shift);
+        foreach (tiles[i])
+          u_pack.push_stream(pack_stream(tiles[i]));
+      end
+    join
+    for (int waited = 0; u_pack.pending() > 0 && waited < 400; waited++)
+      u_clocks.core_cycles(1);
+    if (u_pack.pending() > 0)
+      fail($sformatf("%s: pack job stopped with %0d beats not taken", what, u_pack.pending()));
+    u_clocks.core_cycles(40);
+
+    // Tile 0 counts in the new buffer when its commit came after the write
+    u_ring.read(buf_ptr_addr(buffer, 0), value);
+    counted = int'(value[9:0]);
+    if ((counted != 16 && counted != 24) || value[25:16] !== 10'd0) begin
+      fail($sformatf("%s: BUF_PTR[%0d][0] 0x%08h, expected 16 or 24 rows written and none read",
+                     what, buffer, value));
+      counted = 24;
+    end
+
+    // The rows hold tiles 1 and 2 in the order of their claims, and the
+    // rows that tile 0's commit counted hold no data of it, so the unpack
+    // job's data is not judged
+    job = job_count + 1;
+    for (int i = 0; i < counted / 8; i++) begin
+      entry = '{buffer: buffer, tile: tiles[i], format: FMT_E5M2, layout: LAYOUT_FACE};
+      u_unpack.expect_stream(expected_unpack(entry, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE), job, i, 1'b0);
+    end
+    write_job(REG_UNPACK_JOB, job_desc(buffer, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE, counted / 8));
+    wait_traffic(what, 500);
+
+    // Later jobs on the buffer, not configured again
+    later = '{random_tile(FMT_E5M2), random_tile(FMT_E5M2)};
+    remember_tiles(buffer, FMT_E5M2, LAYOUT_FACE, later);
+    pack_job(buffer, FMT_E5M2, LAYOUT_FACE, later);
+    unpack_tiles(buffer, FMT_E5M2, LAYOUT_FACE, XPOSE_NONE, 2);
+    wait_traffic($sformatf("%s, later jobs", what), 500);
+    if (!traffic_done()) begin
+      setup_buffer(buffer, 0, 32);
+      wait_traffic($sformatf("%s, after a further write", what), 400);
+      u_unpack.flush();
+      u_pack.flush();
+    end
+    u_clocks.core_cycles(20);
+    check_pointers(buffer, counted + 16, counted + 16, $sformatf("%s, after the later jobs", what));
+    u_ring.check_read(REG_JOB_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_no_error(what);
+    u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
+    wrong = (failures != failed_before);
+  endtask
+
+  task automatic configure_at_commits();
+    logic  wrong;
+    int    counted;
+    int    missed;
+    int    after;
+    string shifts;
+    missed = 0;
+    after  = 0;
+    shifts = "";
+    for (int shift = -40; shift <= 40; shift++) begin
+      configure_at_commit(shift, wrong, counted);
+      if (counted == 24)
+        after++;
+      if (wrong) begin
+        missed++;
+        shifts = {shifts, $sformatf(" %0d", shift)};
+      end
+    end
+    $display("tracker: BUF_CFG at a commit: tile 0 committed after the write at %0d of 81 starts", after);
+    if (after == 0 || after == 81)
+      fail($sformatf("tracker: BUF_CFG at a commit: tile 0 committed after the write at %0d of 81 starts, so the sweep misses the window",
+                     after));
+    if (missed > 0) begin
+      $display("tracker: BUF_CFG at a commit: failed at %0d of 81 starts:%s", missed, shifts);
+      fail($sformatf("tracker: BUF_CFG at a commit: failed at %0d of 81 starts:%s", missed, shifts));
+    end
+    else
+      passed_check();
+  endtask
+
+  // The same for NoC fill: BUF_CFG written while a BF16 fill tile's rows
+  // arrive, with a second tile right behind it, the flits started from 50
+  // core cycles before the ring write to the write itself, where the first
+  // tile commits after the write in every slice pair (each pair commits at
+  // its own time, so at earlier starts the pairs count different rows, and
+  // the slices' pointers rightly disagree). Fill claims a
+  // row at a time, so rows of the second tile claimed before the first
+  // one's late commit lie in the rows that the commit counts, and neither
+  // tile is read intact. The heads must still agree afterwards: a later
+  // tile filled into the buffer, with no BUF_CFG between, is unpacked
+  // intact and the pointers count every row.
+  task automatic configure_at_fill_commit(int shift, output logic wrong, output int counted);
+    int          buffer;
+    int          job;
+    int          failed_before;
+    tile_t       tiles [$];
+    tile_t       later;
+    stored_t     entry;
+    string       what;
+    buffer = 2;
+    failed_before = failures;
+    what   = $sformatf("tracker: BUF_CFG at a fill commit, flits %0d cycles from the write", shift);
+    setup_buffer(buffer, 0, 32);
+    tiles = '{random_tile(FMT_BF16), random_tile(FMT_BF16)};
+    fork
+      begin
+        u_clocks.core_cycles(60);
+        u_ring.write(buf_cfg_addr(buffer), buf_cfg_value(100, 64));
+      end
+      begin
+        u_clocks.core_cycles(60 + shift);
+        fill_tiles(buffer, FMT_BF16, LAYOUT_FACE, tiles);
+      end
+    join
+    forget(buffer);
+    wait_traffic(what, 400);
+    u_clocks.core_cycles(40);
+
+    // The first tile counts in the new buffer, in every slice
+    counted = 32;
+    check_pointers(buffer, counted, 0, $sformatf("%s, after the fill", what));
+
+    job = job_count + 1;
+    for (int i = 0; i < counted / 16; i++) begin
+      entry = '{buffer: buffer, tile: tiles[i], format: FMT_BF16, layout: LAYOUT_FACE};
+      u_unpack.expect_stream(expected_unpack(entry, FMT_BF16, LAYOUT_FACE, XPOSE_NONE), job, i, 1'b0);
+    end
+    write_job(REG_UNPACK_JOB, job_desc(buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, counted / 16));
+    wait_traffic(what, 500);
+
+    // A later tile filled into the buffer, not configured again
+    later = random_tile(FMT_BF16);
+    fill_tiles(buffer, FMT_BF16, LAYOUT_FACE, '{later});
+    unpack_tiles(buffer, FMT_BF16, LAYOUT_FACE, XPOSE_NONE, 1);
+    wait_traffic($sformatf("%s, later tile", what), 500);
+    if (!traffic_done()) begin
+      setup_buffer(buffer, 0, 32);
+      wait_traffic($sformatf("%s, after a further write", what), 400);
+      u_unpack.flush();
+    end
+    u_clocks.core_cycles(20);
+    check_pointers(buffer, counted + 16, counted + 16, $sformatf("%s, after the later tile", what));
+    expect_no_error(what);
+    u_ring.write(REG_ERROR, 32'hFFFF_FFFF);
+    wrong = (failures != failed_before);
+  endtask
+
+  task automatic configure_at_fill_commits();
+    logic  wrong;
+    int    counted;
+    int    missed;
+    string shifts;
+    missed = 0;
+    shifts = "";
+    for (int shift = -50; shift <= 0; shift++) begin
+      configure_at_fill_commit(shift, wrong, counted);
+      if (wrong) begin
+        missed++;
+        shifts = {shifts, $sformatf(" %0d", shift)};
+      end
+    end
+    if (missed > 0) begin
+      $display("tracker: BUF_CFG at a fill commit: failed at %0d of 51 starts:%s", missed, shifts);
+      fail($sformatf("tracker: BUF_CFG at a fill commit: failed at %0d of 51 starts:%s", missed, shifts));
+    end
+    else
+      passed_check();
+  endtask
+
   task automatic test_tracker();
     int          through, filled, single, odd, spare, wrapping;
     int          first_index, latency, worst;
@@ -1810,6 +2013,8 @@
     configure_over_claims(24);
     configure_over_held_tile();
     configure_over_fill();
+    configure_at_commits();
+    configure_at_fill_commits();
 
     // A BF16 fill tile whose header marks flit 60 as its last. Flit 60 brings
     // row 15 of pair 0, which ends that pair's tile by the count, but pairs 1
