@@ -281,8 +281,8 @@ which the DMU relies on and does not check.
 ===================
 
 The block's supplies are VDD and VSS on M9, fed by bumps on a 50 um pitch that alternate between VDD and
-VSS by column, in an array of 13 columns and 8 rows centred on the die, 56 bumps on VSS and 48 on VDD
-(the first column at x = 9.501 um, VSS, and the first row at y = 18.185 um). M9 and M8 form the block's mesh, and M7 connects
+VSS by column, in an array of 12 columns and 8 rows centred on the die, 48 bumps on each rail
+(the first column at x = 34.501 um, VSS, and the first row at y = 18.185 um). M9 and M8 form the block's mesh, and M7 connects
 it to the channel rails and to the slices' M6 straps. Over each slice the M7 straps come in pairs every
 10.8 um, and one pair stands astride the slice's centre line.
 

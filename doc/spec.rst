@@ -1431,13 +1431,14 @@ tree (route10, ck25 to ck28)").
 =========
 
 Bumps sit on a 50 um pitch over the die, alternating between VDD and VSS by column, so each rail has one
-bump per 5,000 um2. The array is centred on the die: 13 columns from x = 9.501 um and 8 rows from
-y = 18.185 um on the die of 619.002 x 386.370 um, 56 bumps on VSS (the outer columns) and 48 on VDD.
+bump per 5,000 um2. The array is centred on the die with an even number of columns, so that each rail
+has as many as the other: 12 columns from x = 34.501 um and 8 rows from y = 18.185 um on the die of
+619.002 x 386.370 um, 48 bumps on VSS (the west column and every second one after it) and 48 on VDD.
 They feed M9, and M9 and M8 form the
 top mesh, whose straps carry no signals. The kit allows M8 and M9 at most 2 um wide, so each rail is built
 from 2 um straps 1.2 um apart: five M9 straps under each column of 16 um pads, and M8 straps that
 alternate between VSS and VDD every 3.2 um. In the channels M7 carries the vias down to the cell rails,
-in straps of 0.544 um every 10.8 um. The two cell rows along the north edge are left out, because the
+in straps of 0.544 um every 5.4 um a rail. The two cell rows along the north edge are left out, because the
 north pins on M7 stop the M7 straps short of their rails. Each slice's grid runs from the M1 rails to M6
 straps, with M5 straps over the macros (whose pins are on M4), and its supply pins are on M6.
 
@@ -1558,14 +1559,10 @@ pair closes 22 of the 169 tracks in 10.8 um (13%). The top's signals use between
 13.2 Drop on the present outline
 --------------------------------
 
-On the die of 619.002 x 386.370 um the bump array has 13 columns, centred, with VSS at x = 9.5, 109.5,
-..., 609.5 um and VDD at 59.5, ..., 559.5 um. The worst points then lie in the top row of the north
-channel, under the buffers of the stream lanes that stand above each slice column, and midway between two
-columns of their rail. Sign-off of run ``ck28`` reads 1.65% (11.6 mV) on VDD at (110.8, 376.1) um and
-2.51% (17.6 mV) on VSS at (258.6, 375.8) um, against the top's share of 2.05%, and run ``ck25`` read
-2.35% on VSS at (268.2, 375.8) um. At the VSS point the drop splits into 0.69 mV on M9, 10.04 mV on M8,
-0.47 mV on M7 and 5.97 mV below V6, in the rails and the via stacks onto them (``make drop-breakdown``,
-run ``ck28``). The VSS figure misses the share, and the target stays open on the pending list.
+On the die of 619.002 x 386.370 um the 12 bump columns put VSS at x = 34.5, 134.5, ..., 534.5 um and
+VDD at 84.5, ..., 584.5 um. The worst points lie in the top row of the north channel, under the buffers
+of the stream lanes that stand above each slice column. The sign-off figures of the layout of record are
+given in the README's targets table with the run that made them.
 
 14. Sizes
 =========

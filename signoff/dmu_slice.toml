@@ -7,7 +7,7 @@ design  = "designs/dmu_slice.json"
 
 # The layout run that is judged, and its build folder: -D run=NAME -D build=DIR for others
 [vars]
-run   = "route10"
+run   = "route11"
 build = "build"
 
 [files]

@@ -16,11 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 puts a bundle of five 2 um straps under each column of 16 um bump
 # pads, whose nets alternate every 50 um from VSS at the west. The bump
 # array is centred on the die, with an even number of columns, so that
-# each rail has as many as the other. On the 619.002 um die the 13 columns
-# that fit put VSS at 209.5 and 309.5 um, 50 um either side of the stream
-# lanes' buffers above slice column 1, where sign-off of run ck28 read
-# 2.511% on VSS in the north channel's top row; 12 columns stand a quarter
-# pitch over, with each such cluster 25 um from a column of each rail.
+# each rail has as many columns as the other: on the 619.002 um die, 12
+# columns with VSS at 34.5 to 534.5 um and VDD at 84.5 to 584.5 um.
 set bump_pitch 50.0
 set bump_pad 16.0
 set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
@@ -31,8 +28,8 @@ set bump_first_x [expr {($die_width - $bump_pitch * ($bump_columns - 1)) / 2.0}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-# M7 straps stand every 5.4 um a rail in the channels. At 10.8 um, the
-# rails and via stacks below M7 held 6.0 mV of that point's 17.6 mV.
+# M7 straps stand every 5.4 um a rail in the channels, so that the rails
+# and via stacks below M7 carry the channels' cells over a short span.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0 -starts_with GROUND
 for {set column 0} {$column < $bump_columns} {incr column} {
