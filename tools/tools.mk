@@ -40,8 +40,8 @@ CLOCK_LAYERS_TOOL_SETTINGS = $(abspath tools/clock_layers.tcl)
 VIEWER       := openroad
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -gui
 
-# The drop solve also stays with openroad, on the DEF: laypnr's solver read
-# 12.1 mV on run m9, where openroad's, which sign-off runs, read 16.3 mV
+# The drop solve also stays with openroad, on the DEF: laypnr's solver reads
+# less drop than openroad's, which sign-off runs
 DROP_RUN      = $(VIEWER) -exit -no_init -threads $(THREADS)
 
 # ----------------------------------------------------------------------
