@@ -39,8 +39,8 @@ ci:
 # slice's views are
 # written before the top is synthesized, which times the slices by them.
 # Thread counts are those that the runs were built with, so that they repeat
-# exactly. The top's sign-off takes 10 jobs: at 12, beside other runs, it
-# ran out of memory (run m11). A failing check does not stop the others;
+# exactly. The top's sign-off takes 10 jobs, since at 12, beside other
+# runs, it runs out of memory. A failing check does not stop the others;
 # make fails at the end if any failed. The wall time of each part goes to
 # signoff/wall_time.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv
 # from this run's figures, after a change that moves them.

@@ -444,9 +444,9 @@ gatesim-final-top-case:
 # TOP_ECO_SHIFT is 0, from the routed database and the last finish stage's
 # parasitics; gds-top then extracts and streams it again. The margins are
 # small so that only the few ends that miss take new cells. Design repair
-# is off by default: on the routed top of run m8 it buffered 372 nets over
-# the slices for sharper edges, and the router could not fit them at the
-# south edge (run m8e).
+# is off by default, since on the routed top it buffers hundreds of nets
+# over the slices for sharper edges, and the router cannot fit them at the
+# south edge.
 # The router's own database stays beside it as 5_route_pre_timing_eco.odb.
 TOP_ECO_MODE         ?= func
 TOP_ECO_SHIFT        ?= 1
@@ -458,9 +458,8 @@ TOP_FILL_CELLS        = $(foreach vt,$(TOP_LAYOUT_VT),$(foreach cell,FILLERxp5 F
 
 # Before each round, clock_slew.tcl lists the clock gates with a register
 # clock pin over TOP_ECO_CLOCK_SLEW ps at the typical corner, which the
-# round copies. The threshold keeps a margin on sign-off's 60 ps: on run
-# ck12 that session read up to 66.5 ps at gates that sign-off read under
-# 60 ps, and 67.6 ps where sign-off read 67.1 ps.
+# round copies. The threshold keeps a margin on sign-off's 60 ps, since
+# that session's slew at a gate can differ from sign-off's by several ps.
 TOP_ECO_CLOCK_SLEW   ?= 55
 # Clock gates whose registers come early take pads of the tree's pad cell.
 # TOP_ECO_GATE_COPIES=0 makes a round that copies no gate and only pads,

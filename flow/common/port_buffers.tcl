@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------
 
 # Timing repair rebuilds the logic behind an input and can take the
-# input's buffer away (slice run route9: pck_lane_valid met an AND2; top run
-# ck25: trst_n met a TAP register beside its buffer). Every input whose net
+# input's buffer away (pck_lane_valid in the slice can reach an AND2, and
+# trst_n in the top a TAP register beside its buffer). Every input whose net
 # reaches anything but buffers and inverters gets a buffer again, placed at
 # the pin, ahead of those other loads, and the caller legalizes it. Clock
 # nets are left alone.

@@ -5,16 +5,15 @@
 # A BUFx12 of the clock tree draws about 12 to 22 uW and a clock gate
 # about as much, against a fraction of a uW for most logic cells, and
 # each draws it along its row's M1 and M2 rails to the nearest M7 strap of
-# its net (pdn.tcl: 10.8 um apart). Where the builder put a bin's root and
-# its leaf buffers side by side in one row, that row's rails carried the
-# current of all of them: in run ck14 the drop on VSS read 14.2 mV there
-# against 12.2 mV at the slices' pins (own solve, drop-breakdown). So,
-# after the tree and its balance, each clock buffer and gate that shares a
-# supply rail with another one between two straps moves up or down by
-# whole rows, at most CTS_ROW_SEARCH rows, to the nearest row whose rails
-# no other such cell uses there, keeping its x. Adjacent rows share a rail,
-# so two such cells stand at least two rows apart. The legalizer then
-# puts each on a free site of its new row.
+# its net (pdn.tcl: 10.8 um apart). Where the builder puts a bin's root
+# and its leaf buffers side by side in one row, that row's rails carry the
+# current of all of them, and the drop on VSS there exceeds that at the
+# slices' pins. So, after the tree and its balance, each clock buffer and
+# gate that shares a supply rail with another one between two straps moves
+# up or down by whole rows, at most CTS_ROW_SEARCH rows, to the nearest row
+# whose rails no other such cell uses there, keeping its x. Adjacent rows
+# share a rail, so two such cells stand at least two rows apart. The
+# legalizer then puts each on a free site of its new row.
 
 namespace eval clock_rows {}
 set block [ord::get_db_block]

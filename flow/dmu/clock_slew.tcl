@@ -4,10 +4,9 @@
 
 # Sign-off limits the slew at every register's clock pin at the typical
 # corner (60 ps). A clock gate drives its registers without a tree, and
-# its load at one corner does not tell that slew: in run ck12 the gate of
-# the fill queue's entry 2 read 50.6 fF at the fast corner, under the
-# timing ECO's copy threshold, and gave 67.1 ps at its registers. So this
-# session loads the typical corner alone, with the routed database and
+# its load at one corner does not tell that slew, and a gate under the
+# timing ECO's copy threshold can still exceed it. So this session loads
+# the typical corner alone, with the routed database and
 # its parasitics, and lists each gate of which one register's clock pin
 # reads more than SLEW_LIMIT_PS. The timing ECO copies every gate on the
 # list. Clock pins over the threshold behind any other driver are listed

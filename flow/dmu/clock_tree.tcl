@@ -29,11 +29,9 @@ proc clock_tree::centre {box} {
 # and below it. The paths of the bins that one branch buffer feeds leave
 # it together and share their channels, so their first buffers, and often
 # their second and third, fall on one point each. Put there together, the
-# legalizer lined them up in that point's row, whose supply rails then
-# carried up to eight BUFx12 feeds to the channel's strap: sign-off's drop
-# check of runs ck10 and ck12 read 4.31% on VDD there, 23.6 mV of it along
-# 9 um of one row's M1 and M2 rails. At two rows apart, no two share a VDD
-# or a VSS rail.
+# legalizer lines them up in that point's row, whose supply rails then
+# carry up to eight BUFx12 feeds to the channel's strap, past the 3% drop
+# limit on VDD. At two rows apart, no two share a VDD or a VSS rail.
 proc clock_tree::stack {x y} {
   variable taken
   set rows [expr {[info exists ::env(CTS_STACK_ROWS)] ? $::env(CTS_STACK_ROWS) : 0}]
@@ -181,10 +179,9 @@ dict for {index inst} $clock_tree::slices {
 
 # From the clock pin up the centre channel to the mid channel, shared by
 # every slice and cluster. The first buffer stands at the pin, so that the
-# port's driver (a BUFx2 in the constraints) sees only its input: driving
-# the first step of wire itself, it put the first trunk buffer's output
-# 78.7 ps after the port at SS on trial run ck26, where a trunk buffer
-# takes 40 to 55 ps.
+# port's driver (a BUFx2 in the constraints) sees only its input. Driving
+# the first step of wire itself, it would take longer than a trunk buffer,
+# which takes 40 to 55 ps at SS.
 set port_feed [clock_tree::buffer clock_trunk_0 $clock_tree::master $clock_tree::root \
   $port_x [expr {$port_y + 2}]]
 set hub [clock_tree::chain clock_trunk $clock_tree::master $port_feed \
@@ -270,7 +267,7 @@ proc clock_tree::channel_point {x y} {
 # branch it leaves sees a short stub, then at most step um apart, the last
 # one short of the end, where the caller puts the root. CTS_FEED_OFFSET
 # moves the first buffer that many um along the path (up to half a step),
-# which spreads the first buffers of the bins of one branch (run ck11).
+# which spreads the first buffers of the bins of one branch.
 
 proc clock_tree::path {name master input points step} {
   set lengths {}
@@ -394,9 +391,9 @@ proc clock_tree::route {from to horizontal} {
   }
 
   # A root that stands in a horizontal channel is reached along it. By the
-  # shorter way round, the last leg crossed a slice, and the legalizer then
-  # moved its buffers out to the west channel (trial run ck25: the roots of
-  # the north-west bins came 45 ps late).
+  # shorter way round, the last leg crosses a slice, and the legalizer then
+  # moves its buffers out to the west channel, which makes the roots of the
+  # north-west bins late.
   foreach channel_y $horizontal {
     if {abs($root_y - $channel_y) < 7} { set best [list $channel_y 0] }
   }
@@ -474,11 +471,11 @@ utl::info FLW 101 "Clock tree: $moved registers and gates in [dict size $bin_net
 # mux. The mux stands at the centre of the ring registers, and its core
 # input is fed from the buffer of the trunk or of the nearest slice's
 # branch that reaches it through the fewest buffers. The ring's own tree
-# below the mux is the deepest branch (263 ps on trial run ck25, against
-# about 100 ps for a bin), so the mux takes the trunk below the hub where
+# below the mux is the deepest branch, with more than twice the delay of
+# a bin (about 100 ps), so the mux takes the trunk below the hub where
 # that is shorter, and the balance after the tree delays it to the core's
-# arrival. Fed from the hub, the ring set the balance's target 20 ps above
-# every other branch on that run.
+# arrival. Fed from the hub, the ring would set the balance's target above
+# every other branch.
 set mux [$clock_tree::block findInst u_test/u_ring_clock_mux/u_mux]
 set ring_points {}
 foreach iterm [[[$mux findITerm Y] getNet] getITerms] {

@@ -60,12 +60,11 @@ export POST_FLOORPLAN_TCL   = $(TOP_ROOT)/flow/dmu/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-# The target density stays at 0.55. At 0.70 the centre channel held the
-# tracker sections of slices 1, 2, 5 and 6, and the first global route's
-# overflow fell from 10,169 to 4,199 track-gcells, but the 20,098 buffers
-# that design repair adds after global route then crowded the south
-# channel beside the centre channel (1,273 nets across 1,033 tracks), and
-# global routing stopped (run m10).
+# The target density stays at 0.55. At 0.70 the centre channel takes the
+# tracker sections of slices 1, 2, 5 and 6, which eases the first global
+# route, but the buffers that design repair adds after global route then
+# crowd the south channel beside the centre channel with more nets than
+# tracks, and global routing stops.
 export PLACE_DENSITY        = 0.55
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -75,11 +74,9 @@ export TOP_PLACE_SETUP_MARGIN ?= 20
 export TNS_END_PERCENT      = 100
 
 # The fill output registers move to their slices' pins after global
-# placement (place_groups.tcl) only where this is 1. Run m9's netlist
-# needed it with the tree by script (run ck7). On the present netlist the
-# move raised the first global route from 3,596 to 6,848 track-gcells
-# (run ck9), and without it the routing stage's repair closes those paths
-# (run ck10), so it stays off.
+# placement (place_groups.tcl) only where this is 1. The move about
+# doubles the first global route's overflow, and without it the routing
+# stage's repair closes those paths, so it stays off.
 export TOP_PLACE_GROUPS     ?= 0
 
 # ----------------------------------------------------------------------
@@ -98,13 +95,12 @@ export SKIP_REPORT_METRICS  = 1
 
 # The trunk, branches and cluster taps are placed by script
 # (clock_tree.tcl), and the builder makes only the trees below them. Its
-# routing stage stopped in global route while the repair after global
-# route still buffered nets over the slices for crosstalk (runs ck2 and
-# ck7); with that repair off it routes (run ck10). TOP_CLOCK_TREE=stock
-# leaves the whole tree to the builder, as in run m11. The tree's buffers
-# are SLVT, which cut the latency of a tree that spans the die. Clock wires
-# keep M4 to M7: with M5 as their lowest layer the router left 557
-# violations around the clock port at the south edge (run m6b).
+# routing stage stops in global route when the repair after global route
+# buffers nets over the slices for crosstalk, and routes with that repair
+# off. TOP_CLOCK_TREE=stock leaves the whole tree to the builder. The
+# tree's buffers are SLVT, which cut the latency of a tree that spans the
+# die. Clock wires keep M4 to M7, since with M5 as their lowest layer the
+# router leaves violations around the clock port at the south edge.
 export TOP_CLOCK_TREE        ?= designed
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export CTS_TRUNK_BUF          = BUFx12_ASAP7_75t_SL
@@ -115,21 +111,20 @@ export CTS_BIN_SINKS          = 200
 export CTS_STAGE_DELAY        = 33
 export CTS_BIN_DELAY          = 100
 # A bin's feed keeps one stage below the latest estimate. Without it the
-# corner bins of trial run ck25 took their slice's tap chain, one stage
-# deeper, and came 30 ps after the slices (560.9 ps against 530.7 ps at
-# SS before the balance).
+# corner bins take their slice's tap chain, one stage deeper, and come
+# about 30 ps after the slices at SS before the balance.
 export CTS_FEED_MARGIN        = 33
 # The nets of the tree by script route on these layers, the builder's and
 # the pads' on the clock layers above (tools/clock_layers.tcl); empty
 # leaves them there too.
 export TOP_CLOCK_TREE_LAYERS ?= M6-M7
 # Each bin's first feed buffer stands at its branch buffer. 20 um along its
-# path took the drop from 4.31% to 2.18% but the derated skew to 104.2 ps
-# (run ck11), so the offset stays 0.
+# path halves the drop there but takes the derated skew past 100 ps, so
+# the offset stays 0.
 export CTS_FEED_OFFSET       ?= 0
 # Buffers of the tree by script that fall on one point stand two rows
 # apart, so that no two share a supply rail (clock_tree.tcl); 0 puts them
-# at one point, as in runs ck10 and ck12.
+# at one point.
 export CTS_STACK_ROWS        ?= 2
 # After the builder's trees and the balance, every clock buffer and gate
 # that shares a supply rail with another between two straps moves to the
@@ -142,15 +137,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Branches are levelled after the tree by pads of the smallest SLVT
 # buffer. The slices' registers are reckoned at their clock pin plus the
-# mean insertion inside the slice at SS (route6's clock report, 180.1 ps).
+# mean insertion inside the slice at SS, from the routed slice's clock
+# report.
 export CTS_PAD_BUF            = BUFx2_ASAP7_75t_SL
 export CTS_PAD_TOLERANCE      = 6
 export CTS_PAD_ROUNDS         = 4
 export TOP_SLICE_INSERTION    ?= 180
 export TOP_SDC_FILE           = $(SDC_FILE)
 
-# Routing took 24 ps of hold and 62 ps of setup from what repair left at
-# global route in run m7, so repair keeps 20 ps of each in hand.
+# Routing takes hold and setup slack from what repair leaves at global
+# route, so repair keeps 20 ps of each in hand.
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 20
 
@@ -162,13 +158,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_ROOT)/flow/dmu/grt_pre.tcl
 
 # Signal nets whose pins span more than TOP_LONG_NET_SPAN um in x route on
 # TOP_LONG_NET_LAYERS, from the first global route of the placement on; 0
-# holds no net. At 60 um on M5 to M7 the long nets left M2 and M4 of the
-# north and south channels to the local ones, and the first global route
-# of run ck20's placement fell from 3,596 to 366 track-gcells, but M6 in
-# those channels was then 91 to 92% used: the routing stage routed clean,
-# and the timing ECO's reroute left 7,769 violations, most of them shorts
-# on M6 in the north channel (run ck21, record "First global route of the
-# top: long nets on M5 to M7"). So no net is held.
+# holds no net. At 60 um on M5 to M7 the long nets leave M2 and M4 of the
+# north and south channels to the local ones, and the first global route's
+# overflow falls tenfold, but M6 in those channels is then over 90% used,
+# and the timing ECO's reroute leaves shorts on M6 in the north channel.
+# So no net is held.
 export TOP_LONG_NET_SPAN     ?= 0
 export TOP_LONG_NET_LAYERS   ?= M5-M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -14,8 +14,8 @@ if {$::env(TOP_CLOCK_TREE) eq "designed"} {
   source $::env(TOP_ROOT)/flow/dmu/clock_tree.tcl
 
   # Clock gates stay usable for this stage. With ICG cells barred, the
-  # builder made no tree behind a gate, and one gate drove 463 registers
-  # alone (run ck1). cts.tcl bars them again before repair.
+  # builder makes no tree behind a gate, and one gate can drive hundreds of
+  # registers alone. cts.tcl bars them again before repair.
   set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
 
   # Builder settings

@@ -7,8 +7,8 @@ source $::env(TOP_ROOT)/flow/dmu/pins.tcl
 
 # North edge rows
 # The north pins on M7 stop the M7 straps short of the two top rows, whose
-# rails are then fed only between the pin groups (61 mV of drop there in
-# run m7). Those rows are removed.
+# rails are then fed only between the pin groups, too sparsely for the
+# IR-drop limit. Those rows are removed.
 set block [ord::get_db_block]
 set die_top [[$block getDieArea] yMax]
 foreach row [$block getRows] {

@@ -2,12 +2,12 @@
 # place_groups.tcl     Top groups moved beside the slices they serve
 # ----------------------------------------------------------------------
 
-# Global placement put the fill output registers of every column pair at
-# the west edge, beside the fill queue, and in run ck2 those of pair 1
-# reached slice 3's pins through 940 ps of buffers. The builder's own tree
-# hid this by clocking the slices' pins about 140 ps late (run m9), and
-# the balanced tree does not. The groups below are therefore moved after
-# global placement, ahead of repair and legalization.
+# Global placement puts the fill output registers of every column pair at
+# the west edge, beside the fill queue, and those of pair 1 then reach
+# slice 3's pins through nearly a period of buffers. The builder's own
+# tree hides this by clocking the slices' pins late, and the balanced tree
+# does not. The groups below are therefore moved after global placement,
+# ahead of repair and legalization.
 
 namespace eval place_groups {
   variable block [ord::get_db_block]
@@ -158,8 +158,8 @@ proc place_groups::move {name insts channel anchor target} {
 
 # Fill output registers of each column pair, at the NoC pins of the
 # pair's first slice along the row bus. Moving the drain FIFOs to their
-# own slices' pins as well crowded the south channel, and the first global
-# route's overflow rose from 7,293 to 14,985 track-gcells (runs ck7, ck6).
+# own slices' pins as well crowds the south channel and doubles the first
+# global route's overflow.
 set groups {}
 foreach inst [$place_groups::block getInsts] {
   if {[regexp {^(u_noc/g_fill_out\[[0-9]+\])} [string map {\\ {}} [$inst getName]] -> group]} {

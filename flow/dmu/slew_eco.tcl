@@ -4,13 +4,13 @@
 
 # A weak driver on a long channel wire can break the 0.32 ns slew limit
 # at SS after the last timing ECO: hold cells beside a path's driver, and
-# SDFHx1 tracker registers with four loads across the south channel (run
-# ck24, 0.367 ns). Every signal net whose worst load reads over the
-# threshold gets a BUFx4 right after its driver. The driver keeps its size,
-# so a hold path keeps its delay. The threshold keeps a margin on the
-# limit, since this session reads about 20 ps under sign-off. As the last
+# SDFHx1 tracker registers with four loads across the south channel.
+# Every signal net whose worst load reads over the threshold gets a BUFx4
+# right after its driver. The driver keeps its size, so a hold path keeps
+# its delay. The threshold keeps a margin on the limit, since this session
+# reads about 20 ps under sign-off. As the last
 # stage after every repair, it also gives each port its buffer back where
-# repair took it (run ck25: trst_n). Only the new buffers are placed, and
+# repair took it (trst_n, for one). Only the new buffers are placed, and
 # only their nets are routed again.
 
 foreach lib $::env(SLOW_LIBS) {

@@ -45,15 +45,14 @@ global_route -start_incremental
 # Clock gates over their load limit or slow at their registers
 # The builder sizes a gate and hangs its registers on it without a tree
 # where the slow corner allows, but a gate's output pin has less room at
-# the fast corner (92.16 fF for ICGx8DC), where three drain FIFO gates of
-# run ck10 drove 129 registers each with up to 94.5 fF. Such a gate gets a
-# copy on the same clock, enable and test enable, which takes the half of
+# the fast corner (92.16 fF for ICGx8DC), which a drain FIFO gate with
+# over 100 registers exceeds. Such a gate gets a copy on the same clock,
+# enable and test enable, which takes the half of
 # its registers on one side of their median and stands at their centre, so
 # that both halves keep the gate's insertion. A gate's load does not tell
 # the slew at its registers' clock pins, which sign-off limits to 60 ps at
-# the typical corner: in run ck12 the fill queue's entry 2 gate read
-# 50.6 fF at the fast corner, under the load threshold of 65%, and 67.1 ps
-# at its registers. So clock_slew.tcl reads that slew in a session of the
+# the typical corner, and a gate under the load threshold of 65% can still
+# exceed it. So clock_slew.tcl reads that slew in a session of the
 # typical corner alone, and every gate on its list (GATE_SLEW_LIST) is
 # copied too. Repairs then time the new clock nets.
 set gate_load_share 0.65
@@ -99,12 +98,10 @@ if {!$::env(GATE_COPIES)} {
 # Clock gates and leaf buffers whose registers come early
 # The tree is levelled bin by bin before routing, but a gate hangs its
 # registers on its output without a tree, and a gate with a light load, or
-# one that this step's copies below lightened in an earlier round, clocks
-# its registers early: on run ck14 the registers of the copied drain FIFO
-# gates came at 493.5 ps at SS, against a mean of 532.8 ps over all sinks,
-# which took the derated skew across both levels to 102.7 ps. Within a bin
-# the builder's leaf buffers also differ: on run ck16 the fill row
-# registers on three leaves of one bin came 40 ps before the mean. So a
+# one that this step's copies below lightened in a previous round, clocks
+# its registers early, about 40 ps before the mean of all sinks at SS,
+# which takes the derated skew across both levels past 100 ps. Within a
+# bin the builder's leaf buffers also differ by as much. So a
 # clock gate, or a clock buffer that drives registers only, whose
 # registers' mean arrival at SS lies one pad's delay or more below the
 # mean of the top's registers of the core clock takes as many whole pads
@@ -113,8 +110,7 @@ if {!$::env(GATE_COPIES)} {
 # the tree's own pads. The arrivals are those of the last extraction, so
 # a gate that this round copies is left to the next round; a copy of a
 # padded gate takes pads of its own (below), since a pad is too weak to
-# drive the copies' wires too (run ck18: 575.1 ps at the registers of a
-# fill queue gate padded once and copied twice behind that one pad).
+# drive the copies' wires too.
 set dbu [$block getDbUnitsPerMicron]
 set pad_delays {}
 foreach inst [$block getInsts] {
@@ -198,15 +194,13 @@ utl::info FLW 794 "$clock_pads pads of [format %.1f $pad_delay] ps ahead of $pad
 # tree below the mux is read on clk_ring, which passes the mux in func, and
 # added to clk_core's arrival at the mux's core input, as the balance
 # before routing reckons it. That balance reads the tree at placement
-# parasitics, about 50 ps slower than routed on run ck25, so its pads fell
-# short and the ring registers came 5 ps before the core's earliest
-# register in shift and tap, which took the derated skew there to
-# 106.2 ps. So the mux's core input takes whole pads until the ring
-# registers' mean lies within half a pad of the core registers' mean. The
-# ring's own tree spreads its registers more than a gate's, and on trial
-# run ck29 one pad short of the mean (13.2 ps below it) left a scan lockup
-# latch of the ring the earliest sink in shift, at 107.3 ps of derated
-# skew.
+# parasitics, about 50 ps slower than routed, so its pads fall short and
+# the ring registers come before the core's earliest register in shift
+# and tap, past the skew limit. So the mux's core input takes whole pads
+# until the ring registers' mean lies within half a pad of the core
+# registers' mean. The ring's own tree spreads its registers more than a
+# gate's, and one pad short of the mean leaves a scan lockup latch of the
+# ring the earliest sink in shift, again past the limit.
 set mux [$block findInst u_test/u_ring_clock_mux/u_mux]
 if {$mux eq "NULL"} {
   utl::error FLW 795 "No test clock mux u_test/u_ring_clock_mux/u_mux in the database"

@@ -32,7 +32,7 @@ export GDS_ALLOW_EMPTY      = fake.*
 # ----------------------------------------------------------------------
 
 # Cells with scan flops, taps and the four macros take 12,603 um2 at the
-# floorplan (run route9 of the check_floorplan script), so a core of
+# floorplan (as the check_floorplan script reads it), so a core of
 # 139.752 x 173.61 um (2,588 sites by 643 rows, the plan's shape) is 52%
 # full.
 export SLICE_WIDTH         ?= 141.912
