@@ -92,6 +92,14 @@ signoff:
 	  $(MAKE) eco-route-top THREADS=6 $(SIGNOFF_RUNS) || true; \
 	done
 	$(MAKE) gds-top $(SIGNOFF_RUNS)
+	if [ -f flow/dmu/eco/$(SIGNOFF_TOP_RUN).tcl ]; then \
+	  $(MAKE) signoff-eco-top THREADS=4 $(SIGNOFF_RUNS) || exit 1; \
+	  for round in 1 2 3; do \
+	    grep -q "violation type" $(dir $(SIGNOFF_TOP_DRC))5_route_eco_drc.rpt || break; \
+	    $(MAKE) eco-route-top THREADS=6 $(SIGNOFF_RUNS) || true; \
+	  done; \
+	  $(MAKE) gds-top $(SIGNOFF_RUNS) || exit 1; \
+	fi
 	$(call signoff_mark,top layout done)
 	while [ ! -f $(BUILD)/signoff/dmu_slice.status ]; do sleep 30; done
 	failed=0; \

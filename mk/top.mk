@@ -494,6 +494,25 @@ timing-eco-top:
 # from the routed database and the last finish stage's parasitics.
 TOP_SLEW_ECO_PS      ?= 280
 
+# Sign-off's last misses of a layout run are mended by the edits that
+# flow/dmu/eco/RUN.tcl lists for it (flow/dmu/signoff_eco.tcl), on the
+# routed database after the slew stage; gds-top then extracts and streams
+# it again. A run without such a file needs none.
+TOP_SIGNOFF_ECO       = flow/dmu/eco/$(TOP_RUN).tcl
+
+.PHONY: signoff-eco-top
+signoff-eco-top:
+	test -f $(TOP_SIGNOFF_ECO)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_signoff_eco_in.odb
+	ODB_IN=$(TOP_RESULTS)/5_route_signoff_eco_in.odb ODB_OUT=$(TOP_RESULTS)/5_route.odb \
+	SLOW_LIBS="$(call top_corner_libs,SS) $(TOP_VIEWS)/dmu_slice_slow.lib" \
+	ECO_EDITS=$(TOP_SIGNOFF_ECO) BUFFER_CELL=BUFx4_ASAP7_75t_R FILL_CELLS="$(TOP_FILL_CELLS)" \
+	DRC_OUT=$(TOP_REPORTS)/5_route_eco_drc.rpt ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) \
+	$(PNR_RUN) flow/dmu/signoff_eco.tcl > $(TOP_REPORTS)/5_signoff_eco.log 2>&1 \
+	  || { tail -n 20 $(TOP_REPORTS)/5_signoff_eco.log; exit 1; }
+	grep FLW-08 $(TOP_REPORTS)/5_signoff_eco.log
+	$(call top_def,5_route)
+
 .PHONY: slew-eco-top
 slew-eco-top:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_slew_eco_in.odb
