@@ -15,7 +15,8 @@ eco_buffer_loads net19623 {u_test/rebuffer19624/A} 313.0 40.0
 # cycle. The latch stands by the scan input in the south channel, and the
 # slice's scan pins face the mid channel, so the path runs 300 um. The
 # latch's leaf buffer drives only the latch. Its input moves from the bin
-# root to the output of the bin's eighth pad, two pads and the root
-# earlier, so that the latch opens about 60 ps sooner, still later than
-# the earliest registers of the top.
-eco_move_input clkbuf_leaf_6_clock_bin_5_4_0_0_out A clock_pad_112_out29095
+# root to the root's input, the output of the bin's last pad, so that the
+# latch opens about 25 ps sooner. Two pads earlier it came 30 ps before
+# the top's earliest register, 465.1 ps at SS, and the derated skew across
+# both levels read 116.6 ps against 100 ps.
+eco_move_input clkbuf_leaf_6_clock_bin_5_4_0_0_out A clock_pad_894_out29877
