@@ -667,6 +667,58 @@ slack after the slice's tree, at both corners with placement parasitics, and the
      - 0
      - not measured
      - 1e3d2dd
+   * - ck29
+     - top
+     - GDS, trial: 12 bump columns and M7 every 5.4 um in the channels, the ring's pad count truncated;
+       derated skew in shift 107.3 ps
+     - -20.9 (placement)
+     - 0
+     - -3.2 (placement)
+     - 7,348
+     - 0
+     - not measured
+     - working tree
+   * - ck30
+     - top
+     - GDS with the grid of ``0986b29``; insertion derated 575.5 ps, skew 90.8 ps; its sign-off run read
+       1.860% on VSS and was stopped on a stale pending row
+     - not measured
+     - not measured
+     - not measured
+     - 7,348
+     - 0
+     - not measured
+     - 0986b29
+   * - route11
+     - slice
+     - GDS from an empty build by ``make signoff``; SIGNOFF PASS
+     - +42.5
+     - 0
+     - +14.1
+     - not measured
+     - 0
+     - not measured
+     - 2060dbb
+   * - ck31
+     - top
+     - detailed placement
+     - +10.8
+     - 0
+     - -4.5
+     - 8,426
+     - not routed
+     - not measured
+     - 2060dbb
+   * - ck31
+     - top
+     - GDS from an empty build by ``make signoff``, then the sign-off ECO stage; SIGNOFF PASS; insertion across both levels 573.1 ps derated, 88.3 ps of derated skew
+     - +4.9
+     - 0
+     - +10.1
+     - 8,426
+     - 0
+     - not measured
+     - 2060dbb, e0cbc78
    * - route8 (gate an entry)
      - slice
      - clock tree; 28 ps later at every register, not routed
@@ -806,6 +858,11 @@ The runs that decided something have a record of their own:
   across both levels from 598.4 to 572.7 ps, and the ``make signoff`` from an empty build at ``1e3d2dd``
   in which the slice gives ``SIGNOFF PASS`` and the top fails only its static drop on VSS (2.511%
   against 2.05%), with that drop read layer by layer and one bump map solved.
+* "Claims held through a copy's pass, twelve bump columns and a sign-off ECO (route11, ck29 to ck31)": the
+  claims held while a copy that passes the head is in the step's pipeline and the tracker run's sweeps
+  that place the window, the top's grid of 12 bump columns with M7 every 5.4 um in the channels (trials
+  ``ck29`` and ``ck30``), the ``make signoff`` from an empty build at ``2060dbb``, and the sign-off ECO
+  stage that mends the slew pin and the half-cycle scan path that the top's first sign-off run failed.
 * "Slice storage behind clock gates (route8)": the storage loaded through clock gates in place of its
   load muxes, 51.5 to 51.9% at the floorplan, and the tree level that this adds under the 590 ps cap.
 * "Top grid over the slices, read layer by layer (g2)": the top's drop layer by layer on run ``m9``, and
