@@ -12,9 +12,9 @@ register ring, the chip's scan and the chip's JTAG chain on its south edge. Its 
 registers are given in the "DMU Interface Specification", and its test access in the "DMU Test
 Datasheet".
 
-The figures below come from the routed top of run ``ck20`` and the routed slice of run ``route6``, which
+The figures below come from the routed top of run ``ck31`` and the routed slice of run ``route11``, which
 the sign-off configurations name, both built by one ``make signoff`` from an empty build at commit
-``e62564b``, in which both levels give ``SIGNOFF PASS``. Release 1.0 is not declared: one target of the
+``2060dbb``, the top then mended by the sign-off ECO stage of commit ``e0cbc78``; both levels give ``SIGNOFF PASS``. Release 1.0 is not declared: one target of the
 floorplan stays open (the README lists it).
 
 2. Pins
@@ -130,7 +130,8 @@ The math engine and the router take ``clk_core`` from the same spine at a latenc
 insertion delay from its ``clk_core`` pin is capped at 590 ps with 100 ps of skew. The measured insertion
 across both levels, from the pin to every register and macro clock pin of ``clk_core`` (136,154 sinks in
 ``func``), is shown below. Each arrival is the mean of its early and late arrival (``make
-clock-report-levels``, run ``ck20``), and the figures are the same in every mode.
+clock-report-levels``, run ``ck31``), and the figures are the same in every mode but FF in ``shift``
+and ``tap``, where a ring-domain lockup latch comes at 317.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -143,29 +144,29 @@ clock-report-levels``, run ``ck20``), and the figures are the same in every mode
      - Skew
      - Slice clock pins
    * - SS
-     - 511.9 ps
-     - 561.7 ps
-     - 535.9 ps
-     - 49.8 ps
-     - 349.6 to 362.7 ps
+     - 494.9 ps
+     - 545.8 ps
+     - 514.5 ps
+     - 51.0 ps
+     - 332.1 to 343.1 ps
    * - FF
-     - 318.5 ps
-     - 353.1 ps
-     - 334.0 ps
-     - 34.5 ps
-     - 210.9 to 225.7 ps
+     - 319.8 ps
+     - 357.2 ps
+     - 333.3 ps
+     - 37.3 ps
+     - 213.4 to 225.2 ps
 
-With the 5% derate the tree reads 589.8 ps and 85.9 ps of skew at SS, and 370.7 ps and 58.2 ps at FF,
-within both limits (0.2 ps in hand on insertion at SS). The latest sink at SS is a register of tracker
-section 5 (``u_tracker/u_section_5``), and the earliest an entry of drain FIFO 5 (``u_noc/u_drain_5``).
-The mean at SS lies 54.1 ps ahead of the 590 ps spine. The tree is built by script (the specification's section on the
+With the 5% derate the tree reads 573.1 ps and 87.4 ps of skew at SS (88.3 ps in ``shift`` and
+``tap``), and 375.0 ps and 61.3 ps at FF (72.0 ps in ``shift`` and ``tap``), within both limits. The
+latest sink at SS is a register of stream lane 6's FIFO (``u_stream``), and the earliest an entry of the
+fill queue (``u_noc/u_fill_queue``). The mean at SS lies 75.5 ps ahead of the 590 ps spine. The tree is built by script (the specification's section on the
 clock tree).
 
 4. Port Budgets
 ===============
 
 Every budget below is the time left outside the block, counted from the mean clock arrival at the block's
-registers (535.9 ps after the ``clk_core`` pin at SS in run ``ck20``), and likewise for the ring and TAP
+registers (514.5 ps after the ``clk_core`` pin at SS in run ``ck31``), and likewise for the ring and TAP
 clocks. An input may change no earlier than a mean clock edge and must be stable by the budget after it.
 An output is valid from the budget before the next mean edge until that edge.
 
@@ -199,12 +200,11 @@ An output is valid from the budget before the next mean edge until that edge.
      -
 
 A neighbour whose registers are clocked later than this mean owes the difference out of its own share.
-On the 590 ps spine the math engine and the router are 54.1 ps later at SS in run ``ck20``. Their
+On the 590 ps spine the math engine and the router are 75.5 ps later at SS in run ``ck31``. Their
 outputs into the block must absorb that, and their inputs from it gain it in setup and lose it in hold.
-In run ``ck20`` setup and hold pass at sign-off in every mode at SS, TT and FF (worst setup +20.4 ps, at
-the input ``noc_in_active``, worst hold +8.2 ps), at every port included. Flat timing of both netlists
-(``make flat-timing``) leaves 23.5 ps of setup in ``func`` and ``bist`` at SS, and 43.3 ps of hold at SS
-and 9.7 ps at FF in every mode.
+In run ``ck31`` setup and hold pass at sign-off in every mode at SS, TT and FF (worst setup +2.9 ps, at the input ``noc_in_active``, worst hold +9.3 ps), at every
+port included. Flat timing of both netlists (``make flat-timing``) leaves 4.9 ps of setup in ``func``
+and ``bist`` at SS, and 39.3 ps of hold at SS and 10.1 ps at FF in every mode.
 
 5. Resets
 =========
@@ -298,20 +298,20 @@ the package is outside that budget. The measured figures are listed below.
      - Value
      - Run
    * - Power at the peak workload
-     - 480.3 mW, the macros at their specified power included
-     - ``ck20``
+     - 491.2 mW, the macros at their specified power included
+     - ``ck31``
    * - Top drop, VDD and VSS
-     - 1.92% (13.45 mV) and 1.89% (13.22 mV), within the top's 2.05% share
-     - ``ck20``
+     - 1.76% (12.3 mV) and 1.78% (12.5 mV), within the top's 2.05% share
+     - ``ck31``
    * - Slice drop
-     - 0.19% (1.34 mV)
-     - ``route6``
+     - 0.163% (1.14 mV)
+     - ``route11``
    * - Both levels added
-     - 2.112% against 2.4%
-     - ``ck20``, ``route6``
+     - 1.943% against 2.4%
+     - ``ck31``, ``route11``
 
-The power and the top's drops are those of sign-off's drop check on run ``ck20``, and the slice's drop is
-that of the sign-off run of ``route6``. Both levels are added by ``make drop-sum``, given the two runs'
+The power and the top's drops are those of sign-off's drop check on run ``ck31``, and the slice's drop is
+that of the sign-off run of ``route11``. Both levels are added by ``make drop-sum``, given the two runs'
 sign-off folders.
 
 The macro power rests on the specified 6 mW a bank and 2 mW a staging macro at full rate, and every figure
@@ -322,7 +322,7 @@ that rests on the macros' typical-only models is an estimate.
 
 ``make handoff`` writes the views below into ``build/handoff``, from the final databases of the runs that
 the sign-off configurations name. A missing input stops it.
-The files written from runs ``ck20`` and ``route6`` are listed here. ``MANIFEST`` in the same folder
+The files written from runs ``ck31`` and ``route11`` are listed here. ``MANIFEST`` in the same folder
 names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksum.
 
 .. list-table::
@@ -334,46 +334,46 @@ names the runs and the commit, and ``MANIFEST.sha256`` gives each file's checksu
      - Written from
    * - ``dmu.gds``
      - Layout of the top with the eight slices and their macros merged in
-     - ``ck20``, final stage
+     - ``ck31``, final stage
    * - ``dmu_slice.gds``
      - Layout of the slice
-     - ``route6``, final stage
+     - ``route11``, final stage
    * - ``dmu.lef``, ``dmu_slice.lef``
      - Abstracts for placement and routing around the block. The slice's keeps its own M6 shapes and
        leaves the rest of M6 open, as the top routed over it
-     - ``ck20``, ``route6``
+     - ``ck31``, ``route11``
    * - ``dmu_slow.lib``, ``dmu_typical.lib``, ``dmu_fast.lib`` and the same for ``dmu_slice``
      - Timing models at SS, TT and FF, each written with one corner loaded, with the routed clock tree and
        the extracted parasitics, and without the constraints' driving cells
-     - ``ck20``, ``route6``
+     - ``ck31``, ``route11``
    * - ``dmu.v``, ``dmu_slice.v``
      - Final netlists with the scan chains stitched, for gate simulation and timing
-     - ``ck20``, ``route6``
+     - ``ck31``, ``route11``
    * - ``dmu_synth.v``, ``dmu_slice_synth.v``
      - Synthesized netlists, before scan insertion, for equivalence checking
-     - ``ck20``, ``route6``
+     - ``ck31``, ``route11``
    * - ``dmu_slow.spef`` and so on, for both levels
      - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three corners' files
        of a level hold the same extraction
-     - ``ck20``, ``route6``
+     - ``ck31``, ``route11``
    * - ``dmu_func.sdc``, ``dmu_shift.sdc``, ``dmu_bist.sdc``, ``dmu_tap.sdc`` and the same for
        ``dmu_slice``
      - Constraints of each mode, written out by the timer in full, with the port budgets' reference pins
        chosen on the routed tree at SS
-     - ``ck20``, ``route6``
+     - ``ck31``, ``route11``
    * - ``dmu_scan_chains.txt``
      - The 32 chains: ports, length, ordered cells with their parity, lockup latches
-     - ``ck20``
+     - ``ck31``
 
 The Liberty models carry the macros' typical-only views with a 10% derate, so their timing is an
 estimate. The scan chain definitions come from their own generator, which traced all 32 chains of run
-``ck20`` (4,258 and 4,259 cells). ``MANIFEST`` names the commit that the views were written from;
-for the ``make signoff`` runs at commits ``e3f0c3b`` and ``6e3075a`` it names that commit with no local
-change.
+``ck31`` (4,386 and 4,387 cells). ``MANIFEST`` names the commit that the views were written from; for
+the views of ``ck31`` it names ``2060dbb`` with local changes, the sign-off ECO stage's files of
+``e0cbc78``.
 
 Each timing model is written in a session with only its own corner loaded, since with several corners
 loaded every model takes the slow corner's clock-to-output, which would hide hold misses in the level
 above. ``make view-corners`` checks that each level's three models fall from SS to TT to FF. On the
-views of that run the least clock-to-output is 242.6, 177.0 and 141.4 ps for ``dmu_slice`` and 316.1,
-226.4 and 175.9 ps for ``dmu``, and the clock tree path at the least clock slew 160.1, 123.1 and 102.1
-ps and 206.4, 159.9 and 135.1 ps.
+views of ``ck31`` and ``route11`` the least clock-to-output is 240.4, 176.4 and 142.0 ps for
+``dmu_slice`` and 337.5, 251.6 and 204.1 ps for ``dmu``, and the least clock tree path 155.9, 121.3 and
+102.8 ps and 224.4, 176.1 and 150.2 ps.

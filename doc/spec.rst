@@ -1050,37 +1050,37 @@ the RTL gives it.
 The top's registers are shared out so that the chains come out equal, and each goes to the chain whose
 path from slice to tail passes nearest to it. The longest chain must be within 3% of the shortest, since
 the longest sets the shift time (the section on scan compression of "Research and Design of Test Coverage
-Optimization and Scan Compression"). The table below gives the chains of run ``ck20``, written by ``make scan-chains-top`` from its final
-database, which hold 136,276 scan bits in all. Run ``ck20`` keeps run ``m11``'s placement and stitch; its
-chain lengths and its 70 lockup latches are those of runs ``m11`` and ``ck10``, whose chain files were
-equal line for line. Run ``scan1``, on the slice of run ``route5``, had the
-same structure with chains of 4,163 and 4,164.
+Optimization and Scan Compression"). The table below gives the chains of the layout of record, run
+``ck31``, written by ``make scan-chains-top`` from its final database, which hold 140,364 scan bits in
+all; each slice's four chains hold 3,751 and 3,752 bits (run ``route11``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
    * - Figure
-     - Run ``ck20``
+     - Run ``ck31``
      - Limit
    * - Shortest and longest chain
-     - 4,258 and 4,259
+     - 4,386 and 4,387
      -
    * - Longest over shortest
      - 0.02%
      - 3%
-   * - Top scan flops, tails included
-     - 20,284
+   * - Top scan elements, heads and tails included
+     - 20,316
      -
    * - Ring-domain registers in chains
-     - 254, in 6 chains
+     - 254, in 9 chains
      -
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, which timing repair may size up) sits at every crossing between the
 top's and a slice's clock tree and at every crossing between domains, clocked on the launching side, so
 that it holds the launched bit through the high phase in which a later capture clock may still rise. A ring-domain segment is closed by
 a latch at both ends. It follows the slice's chain, whose end latch opens it. The crossings of run
-``ck20`` are listed below, 70 in all, each with exactly one latch.
+``ck31`` are listed below, 73 in all, each with exactly one latch. The path from a head lockup latch,
+which stands by the scan input on the south edge, to its slice's scan input is half a cycle in every
+mode; the latch of chain 21 takes its clock ahead of its bin's root so that this path meets setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1094,13 +1094,13 @@ a latch at both ends. It follows the slice's chain, whose end latch opens it. Th
      - 32
    * - Slice tree out to the top's core registers
      - slice end latch
-     - 26
+     - 23
    * - Slice tree out to a ring-domain segment
      - slice end latch
-     - 6
+     - 9
    * - Ring-domain segment to the top's core registers
      - stitched latch
-     - 6
+     - 9
 
 The head and tail registers fix the delay between the scan ports on the south edge and chains that start
 in any slice, in the way that pipeline registers fix the codec-to-port path delay in "Research and Design
@@ -1202,9 +1202,10 @@ channel, and use 256 of the 2,217 M7 tracks over a 141.912 um slice (12%).
 
 The channels alone were planned for the counts below. The built top carries about twice as many wires
 past columns 1 and 2, because the placed registers of the streams, the NoC and the crossbar do not all
-stand beside their pins. With M6 open over the slices its first global route overflows by 6,688
-track-gcells (runs ``ck25`` and ``ck28``, whose placements are the same), 3,934 of them in the south
-channel, whose M2, M4 and M6 are 86 to 88% used against the adjusted capacity. Detailed routing ends with
+stand beside their pins. With M6 open over the slices the first global route of the layout of record
+(run ``ck31``) overflows by 8,426 track-gcells, 5,672 of them in the south channel and 1,236 in the
+centre channel, and the north and south channels' M2, M4 and M6 are 85 to 88% used against the adjusted
+capacity. Detailed routing ends with
 no violation, and the target of no overflow stays open on the pending list with the attempts made.
 
 A 12 um channel has 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064 um pitch), 437 in all. The
@@ -1371,7 +1372,7 @@ These figures precede routing, which was not yet judged by this report.
 12.4 Tree of the layout of record
 ---------------------------------
 
-The layout of record, run ``ck28``, is built with the tree by script, the flow's default
+The layout of record, run ``ck31``, is built with the tree by script, the flow's default
 (``TOP_CLOCK_TREE=designed``), with each slice's registers counted at 180 ps behind its pin (the slice's
 mean insertion at SS). The router's crosstalk buffering is off, since with it the routing stage stopped in
 global route after buffering over 20,000 nets into or over the slices, which no limit asks for (run
@@ -1385,7 +1386,7 @@ gates by the rule of section 12.1, pads with BUFx2 every gate or leaf buffer who
 arrive a pad delay or more before the mean, and pads the test clock mux's core input by the same rule for
 the ring registers in ``shift``; its third round copies nothing and only pads, which levels the copies of
 the second. Its figures across both levels, after routing and extraction, are shown below (``make
-clock-report-levels``, top run ``ck28`` with slice run ``route10``).
+clock-report-levels``, top run ``ck31`` with slice run ``route11``).
 
 .. list-table::
    :header-rows: 1
@@ -1397,35 +1398,32 @@ clock-report-levels``, top run ``ck28`` with slice run ``route10``).
      - Derated insertion
      - Derated skew
    * - SS, ``func`` and ``bist``
-     - 493.4 to 545.4 ps
-     - 52.0 ps
-     - 572.7 ps
-     - 88.5 ps
+     - 494.9 to 545.8 ps
+     - 51.0 ps
+     - 573.1 ps
+     - 87.4 ps
    * - SS, ``shift`` and ``tap``
-     - 493.4 to 545.4 ps
-     - 52.0 ps
-     - 572.7 ps
-     - 91.7 ps
+     - 494.9 to 545.8 ps
+     - 51.0 ps
+     - 573.1 ps
+     - 88.3 ps
    * - FF, ``func`` and ``bist``
-     - 321.5 to 357.2 ps
-     - 35.6 ps
+     - 319.8 to 357.2 ps
+     - 37.3 ps
      - 375.0 ps
-     - 59.7 ps
+     - 61.3 ps
    * - FF, ``shift`` and ``tap``
-     - 308.2 to 357.2 ps
-     - 49.0 ps
+     - 317.1 to 357.2 ps
+     - 40.1 ps
      - 375.0 ps
-     - 80.5 ps
+     - 72.0 ps
 
-Every figure meets its limit with and without the derate; the derated insertion at SS has 17.3 ps in hand
-and the derated skew of ``shift`` and ``tap`` at SS 8.3 ps. The slices' clock pins read 333.2 to 341.2 ps
-at SS and 213.6 to 225.6 ps at FF, and the balance's target at placement is 510.7 ps. At SS the earliest
-sink is an entry of drain FIFO 5 (``u_noc/u_drain_5``) and the latest a register of tracker section 1,
-at the end of a bin padded up to that target; at FF in ``shift`` and ``tap`` the earliest are the ring
-registers, and the latest is an entry of the fill queue. On run ``ck25``, without the root buffer, the
-nets held to M6 and M7 and the ring's pad after routing, the same report read 598.4 ps derated at SS and
-106.2 ps of derated skew in ``shift`` (run record "Slices at 52%, the top on the larger die and its clock
-tree (route10, ck25 to ck28)").
+Every figure meets its limit with and without the derate; the derated insertion at SS has 16.9 ps in hand
+and the derated skew at SS 11.7 ps. The slices' clock pins read 332.1 to 343.1 ps at SS and 213.4 to
+225.2 ps at FF. At SS the earliest sink is an entry of the fill queue and the latest a register of stream
+lane 6's FIFO; at FF the earliest are the head lockup latch of chain 21 and, in ``shift`` and ``tap``, a
+lockup latch of a ring-domain segment, and the latest an entry of drain FIFO 5. The head lockup latch of
+chain 21 takes its clock from the last pad of its bin, ahead of the bin's root (section 10.3).
 
 13. Power
 =========
@@ -1463,98 +1461,18 @@ values and on typical-only models, so they are estimates.
 --------------------------------
 
 The top's drop is solved statically with the bump points as feeds, each slice drawing its own run's
-power (49.15 mW, 70.2 mA). The solver draws each of a slice's 39 VDD pin straps at the middle of the
-strap, so 1.80 mA enters each pin strap on the slice's centre line, and the worst point of each rail is
-the centre of a slice that lies far from its rail's bump columns (slice 1 for VDD, 54 um from the nearest
-VDD column, and slices 2 and 0 for VSS).
-
-The drop at that point is split by layer in the table below (``make drop-breakdown``). A layer's part is
-the drop that goes when the layer is made ideal, with the layers above it already ideal. The solve
-matches sign-off on run ``m9`` within 0.01 mV on both rails (16.285 against 16.280 mV on VDD, 15.746
-against 15.753 mV on VSS).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - Layer (VDD, centre of slice 1)
-     - Run ``m9`` (mV)
-     - Run ``g2``, placed (mV)
-   * - M9 under the bumps
-     - 0.80
-     - 0.78
-   * - V8
-     - 0.15
-     - 0.08
-   * - M8, from the bump columns to the slice
-     - 7.39
-     - 8.82
-   * - V7
-     - 0.12
-     - 0.25
-   * - M7
-     - 0.28
-     - 0.44
-   * - V6 into the slice's pin straps
-     - 1.14
-     - 0.62
-   * - M6 pin straps, from M7 to their middle
-     - 6.40
-     - 0.90
-   * - Total
-     - 16.29
-     - 11.89
-
-The mesh above M7 carries the current sideways from the bump columns and held 8.35 mV of the 14.35 mV in
-run ``m9``. Its straps are at the kit's width and its bumps keep their pitch, so about 6 mV is left to the
-layers below M8. In run ``m9`` those took 7.94 mV, nearly all of it in the pin straps and their vias.
-There the nearest VDD straps stood 4.92 um and 5.96 um from the middle of the pin straps, so the 1.80 mA
-of each pin strap ran through up to 6 um of M6 (1.32 ohm/um) and a V6 array of 6 cuts (1.37 ohm) on each
-side, which is 4.2 ohm in parallel or 7.5 mV. M7 itself, at 5% cover a rail, held only 0.28 mV. With a
-strap of each rail at most 0.42 um from the middle and 21 cuts (0.39 ohm) at each crossing, the same path
-is about 0.9 ohm, or 1.6 mV. In run ``g2`` the layers below M8 took 2.2 mV. M8 took 1.4 mV more than
-before, because the pin straps no longer carry part of the current sideways. Scaled by run ``m9``'s ratio
-of sign-off's routed figure to its placed solve (1.009), the placed top of ``g2`` is estimated at
-12.0 mV (1.71%) on VDD and 11.7 mV (1.68%) on VSS. Sign-off of the routed ``g2`` read 1.70% and 1.67%,
-and the two levels together 2.04%, within 2.4%.
-
-The strap pitch hardly matters once a pair stands at the centre line. The worst drops below were solved
-on the placement of run ``m9`` with its own grid, with three pitches whose nearest pair stood 0.1 um (VDD)
-and 0.65 um (VSS) from the line, and with the built grid. The pitch therefore stays at 10.8 um, and M7
-keeps its cover of 5% a rail.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 18 30
-
-   * - M7 over the slices
-     - VDD (mV)
-     - VSS (mV)
-     - Share of the M7 tracks
-   * - Run ``m9``'s grid, 6 V6 cuts
-     - 16.13
-     - 15.62
-     - 13%
-   * - Pairs every 10.8 um, 21 cuts
-     - 11.25
-     - 12.12
-     - 13%
-   * - Pairs every 7.2 um, 21 cuts
-     - 10.82
-     - 11.97
-     - 20%
-   * - Pairs every 5.4 um, 21 cuts
-     - 10.89
-     - not solved
-     - 26%
-   * - Pairs every 10.8 um astride the line, 21 cuts (built)
-     - 11.89
-     - 11.61
-     - 13%
-
-A strap of 0.544 um and the wide-wire spacing of 0.072 um close 11 M7 tracks (0.064 um pitch), so a
-pair closes 22 of the 169 tracks in 10.8 um (13%). The top's signals use between 11% and 24% of the
-2,150 M7 tracks over a slice (routed wire over the slice's height, run ``m9``), so over 60% stay free.
+power. The solver draws each of a slice's VDD and VSS pin straps at the middle of the strap, on the
+slice's centre line, so the current of every pin strap enters there. The mesh above M7 carries the
+current sideways from the bump columns; its straps are at the kit's width and its bumps keep their pitch,
+so the layers below M8 must hold their part small. That is why an M7 pair stands astride each slice's
+centre line with 21 V6 cuts at each crossing: each pin strap's current then rises to M7 at once, in
+place of running along up to 6 um of M6 (1.32 ohm/um) and through a small via array. M7 over the slices
+keeps a pair every 10.8 um, which closes 22 of the 169 M7 tracks in that span (13%, a strap of 0.544 um
+and the wide-wire spacing of 0.072 um closing 11 tracks at the 0.064 um pitch), since a closer pitch
+gains little once a pair stands at the centre line. ``make drop-breakdown`` splits the drop at the worst
+point by layer: a layer's part is the drop that goes when the layer is made ideal, with the layers above
+it already ideal. The record "Top grid over the slices, read layer by layer (g2)" gives the solves that
+chose this grid.
 
 13.2 Drop on the present outline
 --------------------------------
@@ -1651,8 +1569,8 @@ banks of 16.72 x 84.0 um (1,404.5 um2 each) and two staging macros of 8.36 x 28.
 Cells with scan flops, taps and the four macros took 12,603 um2 at the floorplan of run ``route9``, so 52%
 needs a core of about 24,240 um2. In the plan's shape, on the site grid and rows,
 this is a core of 139.752 x 173.61 um (2,588 sites by 643 rows, 24,262 um2), and with a margin of 1.08 um
-on each side the slice is 141.912 x 175.77 um. The present RTL fills 52.2% of that core at the floorplan
-(run ``route10``). The height leaves room for the 84 um banks and the logic column beside them. The die follows from the regions in section 11.1 as 619.002 x 386.370 um, which is
+on each side the slice is 141.912 x 175.77 um. The present RTL fills 52.5% of that core at the floorplan
+(run ``route11``). The height leaves room for the 84 um banks and the logic column beside them. The die follows from the regions in section 11.1 as 619.002 x 386.370 um, which is
 1.602:1.
 
 The outline is held as a sign-off goal on the die area, at most 24,950 um2 for the slice (141.912 x

@@ -332,10 +332,10 @@ for the second half of the cycle and adds no shift cycle. A segment of ring-doma
 latch at both ends. The ASAP7 scan flops have only an inverted output, so chains invert, and the chain
 definitions give each cell's parity and each chain's length with its head and tail registers.
 
-In run ``ck20`` (whose placement and stitch are run ``m11``'s), stitched in the order above, the chains hold 4,258 to 4,259 cells (0.02% apart) with 70
-lockup latches. Chains 9, 22, 24, 25, 27 and 29 hold a third latch, at the end of a ring-domain segment.
-The scan shift simulation of the final netlists of runs ``ck20`` and ``route6`` passed through all 32
-chains (``make scan-sim-top SCAN_STAGE=6_final``).
+In run ``ck31``, stitched in the order above, the chains hold 4,386 to 4,387 cells (0.02% apart) with 73
+lockup latches. Chains 9, 10, 21, 22, 23, 24, 26, 27 and 28 hold a third latch, at the end of a
+ring-domain segment. The scan shift simulation of the final netlists of runs ``ck31`` and ``route11``
+passed through all 32 chains (``make scan-sim-top SCAN_STAGE=6_final``).
 
 4.2 Mode entry and exit
 -----------------------
@@ -383,14 +383,14 @@ The sequences above are run by the testbench and by simulations of the final net
    * - ``+test=reset_tap``
      - ``trst_n`` with TCK stopped clears ``scan_mode`` and ``bist_en``, and a TAP reset stops BIST
    * - ``make bist-sim-final``
-     - BIST through the TAP on the final netlists of runs ``ck20`` and ``route6`` at a 10 ns core period:
+     - BIST through the TAP on the final netlists of runs ``ck31`` and ``route11`` at a 10 ns core period:
        every done bit read 1 between core cycles 5,740 and 6,056 after the start, and no fail bit
    * - ``make bist-sim-final-fault``
-     - The four planted stuck bits on the final netlists of runs ``ck20`` and ``route6``, reported as
+     - The four planted stuck bits on the final netlists of runs ``ck31`` and ``route11``, reported as
        above (fail bits 0x08042010)
    * - ``make scan-sim-top SCAN_STAGE=6_final``
-     - Scan mode entered through the TAP, and every chain shifted end to end (runs ``ck20`` and
-       ``route6``)
+     - Scan mode entered through the TAP, and every chain shifted end to end (runs ``ck31`` and
+       ``route11``)
 
 No run applies capture clocks or a pattern from an ATPG tool, and the run time of section 3.2 is counted
 from the RTL rather than measured at 1.0 GHz.

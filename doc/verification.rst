@@ -428,9 +428,11 @@ nested loops over elements more than doubled the bench's C++ and its build time.
 ==========
 
 The table below gives the runs on the RTL as it stands, in Verilator with ``NUM_BUFFERS`` at 12, from
-``signoff run signoff/dmu.toml --only design,bench``, which passes all twelve and gives 8.4 s of
-simulation for them together (``rtl_simulation_s``), against the 40 s allowed. The times in the table
-come from the command lines of ``make bench`` on a loaded machine, 12.3 s together. ``signoff run
+``signoff run signoff/dmu.toml --only lock,design,bench`` on commit ``a392c51``, which passes all twelve
+and gives 26.5 s of simulation for them together (``rtl_simulation_s``), against the 40 s allowed; the
+tracker run's two sweeps of ``BUF_CFG`` at a commit take most of the rise from 8.4 s. The times in the
+table come from the command lines of ``make bench`` on a loaded machine, 12.3 s together before those
+sweeps; with them the tracker run took 16.0 s at 12 buffers and 21.5 s at 24. ``signoff run
 signoff/dmu.toml --only coverage`` gives 99.9% of the RTL's lines and 99.6% of its branches. All twelve
 runs also pass at 24 buffers in Verilator (``make bench BENCH_DEFINES=DMU_NUM_BUFFERS=24``), at both
 counts in the four-state simulator (``make bench-sim``), and there from a random start state of the
@@ -475,8 +477,9 @@ and mutants were not run again.
      - 
    * - tracker
      - pass
-     - 1.8
-     - ``commit_to_unpack_cycles`` 32, pointer wrap phase 1,941 cycles
+     - 16.0
+     - ``commit_to_unpack_cycles`` 27, pointer wrap phase 1,840 cycles; with the fill writer idle, tile 0
+       of the pack sweep commits after the write at 52 of its 81 starts
    * - reset_core
      - pass
      - 0.2
@@ -548,7 +551,10 @@ unpack's first read shortened to 9 cycles (commit ``1569a04``), the slice's draw
 caught 27 of 30, with two more proved equivalent, and 16 of 20, with the same survivors, and the top's
 draw in the landing checks caught 28 of 30 and 17 of 20. With the claim heads that follow their own pointer
 copies, the slice's draw in run ``route10`` caught 27 of 30, with three more proved equivalent, and 16 of
-20, with the same survivors as ``route9`` (``make signoff`` at commit ``1e3d2dd``). In an earlier sign-off
+20, with the same survivors as ``route9`` (``make signoff`` at commit ``1e3d2dd``). With the claims held
+through a copy's pass, the slice's draw in run ``route11`` caught 26 of 30, with two more proved
+equivalent, and 16 of 20, and the top's draw in run ``ck31`` caught 28 of 30 and 17 of 20; every survivor is one listed
+below (``make signoff`` at commit ``2060dbb``). In an earlier sign-off
 run of the same RTL and slice (commit ``847c639``) the prover left the release fields' mutant of
 ``dmu_unpack.sv:205`` undecided, so that run counted it as a survivor and caught 26 of 30. Every survivor of the two first runs is listed below with what it
 changes, why no run failed, and what covers it now. Each is named by the line at which its statement
@@ -612,7 +618,7 @@ example), and the slice's draw in slice 0.
        tile by 1 to 3 cycles (26 times in the workload run, 32 in the transpose and formats runs), while
        a commit reached the slice's pointer copy 7 cycles after its row was written (5 on the present RTL). No bench check can
        see it at the ports, and the bench reaches into no instance of the design.
-   * - ``dmu_fill.sv:295``, the fill writer's ``slot_older`` held at reset (slice,
+   * - ``dmu_fill.sv:311``, the fill writer's ``slot_older`` held at reset (slice,
        control)
      - The same hazard in the fill writer. The older row is granted within 6 cycles, and a reader's
        first read comes about 11 cycles after the commit.
@@ -653,11 +659,11 @@ example), and the slice's draw in slice 0.
      - Slice 6's number has that bit set, and the register loads the tie every cycle, so only the state
        before the first clock edge differs.
      - Equivalent
-   * - ``dmu_tile_claim.sv:118``, reset value of the drain claim's settle count (slice, control)
+   * - ``dmu_tile_claim.sv:151``, reset value of the drain claim's settle count (slice, control)
      - The count is read only in the run state, which is entered only through the load state, and that
        writes it.
      - Equivalent
-   * - ``dmu_slice_ctl.sv:625``, the drain release's pending buffer loaded every cycle (slice, control)
+   * - ``dmu_slice_ctl.sv:629``, the drain release's pending buffer loaded every cycle (slice, control)
      - The release buffer changes only at the edge that raises the release's valid, so the register
        holds the same value.
      - Equivalent at the ports
