@@ -1,6 +1,6 @@
-==========================================================================================
+=================================================================================================
 Claims held through a copy's pass, twelve bump columns and a sign-off ECO (route11, ck29 to ck31)
-==========================================================================================
+=================================================================================================
 
 1. Cause
 ========
